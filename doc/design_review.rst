@@ -1,0 +1,207 @@
+==========================
+Havelock NIC design review
+==========================
+
+The plan was reviewed against the requirements alone, by working concrete cases
+through it step by step and recomputing its budgets. Each row below is a fault
+shown with its failing case. Rows R1 to R14 were found in the plan
+(Havelock NIC architecture) before any design work, and rows S1 to S6 were found
+in the plan as fixed after them. Every row has been fixed in
+``doc/specification.rst``, and none was settled by easing a requirement.
+
+The last column says whether the covering test exists in the repository. Every
+test is still being written, so every row reads "planned" until its test lands.
+Scenario files are in ``tests/cases/``, and the Murphi models are in
+``formal/`` and run with ``make model``.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Merging acknowledgments by OR and the larger base. Packet 8 is lost, and
+       ack(8, {9..16}) then ack(17, {}) leave ring bits 9 to 16 set. They now
+       stand for packets 137 to 144, so a real loss of 140 is never requested
+       and the RPC never completes. A reordered older ack does the same.
+     - critical
+     - B = max(Bs, Br) and S' = (S and ring(B, Bs+128)) or (R and ring(B,
+       Br+128)), with masks from thermometer codes.
+     - ``ack_merge_stale_bits.scn``, ``ack_merge_swapped.scn``,
+       ``formal/transport.m``, ``make full`` at 1% loss
+     - planned
+   * - R2
+     - Forwarding the execute output before normalization. Two events of one
+       slot a cycle apart both find the message complete, giving two
+       completions and two final acknowledgments.
+     - critical
+     - The normalize stage takes the done flag and the last acknowledged and
+       granted points from the next older normalized output of the slot, and
+       issues a completion only when done changes.
+     - ``formal/inbound_pipe.m``, ``same_slot_back_to_back.scn``
+     - planned
+   * - R3
+     - One shared 32-entry shortest-first set. Short RPCs to one busy or dead
+       port fill it, and long RPCs to the other three ports wait for
+       milliseconds. Grants have the same fault.
+     - critical
+     - Both schedulers split by port, each with an 8-entry sorted set and
+       size-class lists, served round-robin among ports with room.
+     - ``make full``, with a port-0 backlog of short RPCs and a dead-port
+       variant
+     - planned
+   * - R4
+     - Finished RPCs kept their slots for the linger time. At 5.95 million
+       one-packet RPCs a second any linger over 344 µs leaves no slot free,
+       so 2,048 live RPCs cannot be reached.
+     - critical
+     - Slot and lookup entry are freed at completion, and the key, final count
+       and outcome move to a done table sized from peak rate times linger.
+     - ``runs/model_fill``, ``done_table_reack.scn``, ``make full``
+     - planned
+   * - R5
+     - A PHY loss flushed the receive FIFO although the events of its committed
+       frames had already been acted on. Their payload was lost, or stale
+       handles read new frames after link-up.
+     - critical
+     - The core drains committed frames and drops only the uncommitted tail.
+       The write side stays in reset until the read side is empty, then both
+       pointers reset together.
+     - ``port_recovery.scn``, ``make full``
+     - planned
+   * - R6
+     - A completion overtook its last payload write, because events run
+       microseconds ahead of payload.
+     - critical
+     - A completion carries the mover sequence of its last placement and is
+       released only after that sequence has gone to the host link.
+     - ``completion_after_payload.scn``
+     - planned
+   * - R7
+     - Acknowledgments built by the data-frame builder waited behind one
+       1,518-byte frame (2 µs) or four of them (8.6 µs).
+     - critical
+     - A separate control builder per port fed by a control queue that the
+       engine writes directly. The MAC sends a ready control frame before the
+       next data frame.
+     - ``make full``, four ports sending 1,518-byte frames with the 1 µs
+       assertion
+     - planned
+   * - R8
+     - One 78-byte acknowledgment frame per one-packet message needs 117% of
+       the return wire at 64 bytes, and separate grant frames take 27% at long
+       messages.
+     - critical
+     - Grants ride in acknowledgments, entries for one peer are merged into one
+       frame, and line rate is wire occupancy with goodput from the model.
+     - ``make full`` with 2-byte RPCs both ways, ``runs/model_goodput``
+     - planned
+   * - R9
+     - The per-slot state did not fit. Outbound needed about 312 bits against
+       252 in 28 EBR, inbound about 304 against 288 in 32 EBR, and timer-driven
+       acknowledgments had no RPC id.
+     - major
+     - Field tables per RAM with a 16-bit buffer handle. Both engines take
+       36 EBR of state.
+     - ``make test`` (synthesis EBR count per unit)
+     - planned
+   * - R10
+     - A lookup of 2,048 RPCs in 8 EBR is a full table, and at 1,900 keys half
+       of all inserts fail. Two inserts to one bucket on consecutive cycles
+       could take the same way.
+     - critical
+     - Two 512-bucket 4-way tables (4,096 entries, half load), an 8-entry
+       stash, and forwarding of inserts.
+     - ``runs/model_fill``, ``same_bucket_inserts.scn``
+     - planned
+   * - R11
+     - At one-packet 64-byte RPCs the host link needs about 95 million words a
+       second from NIC to host against 84.4 million.
+     - major
+     - Descriptors fetched and completions written 8 at a time, and payloads of
+       up to 16 bytes inline in the completion.
+     - ``make full`` at 64 bytes both ways, reporting host-link occupancy
+     - planned
+   * - R12
+     - The register read response was listed as travelling host to NIC.
+     - minor
+     - It travels NIC to host in its own credit class RR.
+     - ``register_read.scn``
+     - planned
+   * - R13
+     - After a core reset alone, read completions for old tags matched reissued
+       tags, and a half-sent write stayed in the host-link FIFO.
+     - major
+     - Core reset fences the link at a transaction boundary and advances a tag
+       epoch, and stale completions are dropped.
+     - ``core_reset_reads.scn``, ``formal/hostlink.m``
+     - planned
+   * - R14
+     - A 63-byte frame padded to 64 bytes had its UDP checksum summed to the
+       frame end, padding included.
+     - minor
+     - The IPv4 and UDP lengths bound checksums and payload, and padding is
+       ignored.
+     - ``padded_min_frame.scn`` with non-zero padding, good and bad checksum
+     - planned
+   * - S1
+     - An inbound RPC timed out (link lost mid-message) and was aborted. A late
+       packet was then acknowledged from the done table as fully delivered, and
+       its sender reported success.
+     - critical
+     - The done entry stores the outcome. A hit on a failed entry is answered
+       with DONE and ABORT, which ends the sender's RPC with TX_ERR.
+     - ``done_table_abort.scn``
+     - planned
+   * - S2
+     - A lost acknowledgment was never repeated for a live RPC, because
+       duplicates change no state and entries were sent only on a change. The
+       sender ran out of retries although the data had arrived.
+     - critical
+     - The change test applies to completions only. A duplicate, an ACK_REQ
+       packet or a receiver timer expiry always queues an entry with the
+       current base, bitmap and grant.
+     - ``duplicate_reacks.scn``, ``formal/transport.m``
+     - planned
+   * - S3
+     - Eight blocked RPCs (peer crashed, window or grant exhausted) filled a
+       port's 8-entry sorted set and stopped all other scheduled traffic on
+       that port.
+     - critical
+     - An RPC that cannot proceed leaves the sorted set and the next one is
+       promoted. It returns when an acknowledgment or data packet lets it
+       proceed.
+     - ``sched_blocked_rpcs.scn``
+     - planned
+   * - S4
+     - A port that failed in mid-frame blocked the single transmit payload path
+       for the other three ports.
+     - critical
+     - A discard stage in ``core_clk`` ahead of each transmit FIFO accepts and
+       drops the rest of the frame and the port's outstanding read completions
+       while the port is in reset.
+     - ``port_loss_tx_discard.scn``
+     - planned
+   * - S5
+     - The link-loss reset also held the in-band status decoder and the
+       clock-activity toggle, so the port could never see its PHY recover.
+     - critical
+     - Both sit on a separate ``rx_clk`` reset that only the device reset
+       asserts.
+     - ``port_recovery.scn``
+     - planned
+   * - S6
+     - Acknowledgments took about 59% of the return wire at 64-byte one-packet
+       messages, not 20%, because a waiting control frame went ahead of every
+       data frame and carried only 2.4 entries.
+     - major
+     - While data frames wait, a control frame is held until it has CTRL_HOLD
+       entries, its oldest entry reaches the age limit, or another peer's entry
+       waits behind it. Entries are still queued within 1 µs.
+     - ``runs/model_goodput``, ``make full``
+     - planned

@@ -1,0 +1,1659 @@
+==========================
+Havelock NIC specification
+==========================
+
+The Havelock NIC is a four-port gigabit endpoint for a connectionless RPC
+transport carried in IPv4/UDP. It keeps reliability per RPC, not per
+connection, for 2,048 inbound and 2,048 outbound RPCs at once. Payloads stay in
+host memory and are fetched again for retransmission, so the board has no
+external memory. The host SoC reaches the NIC over a source-synchronous LVDS
+link that carries memory transactions and the register bus. The device is an
+LFE5U-85F-8BG381C.
+
+This guide tells you how the transport behaves on the wire, how the core holds
+and updates its state, how the host link and the clocks and resets work, and
+how the main sizes and margins follow from the rates. Registers, rings and
+top-level ports are in ``doc/interface.rst``, and pins in ``doc/pinout.rst``.
+The customer's document is cited as the Havelock NIC requirements and the plan
+as the Havelock NIC architecture.
+
+Transport
+=========
+
+Frames
+------
+
+Every frame is Ethernet II with ethertype 0x0800, an IPv4 header of 20 bytes,
+a UDP header and a 16-byte transport header, followed by the payload and the
+FCS. All multi-byte wire fields are big-endian. A frame is accepted only when
+all of these hold:
+
+* the FCS is good and the frame is 64 to 1,518 bytes long,
+* the destination MAC equals LOCAL_MAC (broadcast and multicast are dropped),
+* IPv4 version 4, IHL 5, no fragment (MF clear and offset 0), protocol 17,
+* the IPv4 header checksum verifies,
+* the destination address equals LOCAL_IP and the source address lies in the
+  /24 given by SUBNET,
+* the UDP destination port equals UDP_PORT,
+* the UDP checksum verifies or is 0x0000,
+* the transport header has version 1 and type DATA or CONTROL, and its lengths
+  agree with the UDP length.
+
+The TTL is not checked. The last octet of the source address is the peer index
+(0 to 255), which selects an entry of the peer table. The IPv4 total length and
+the UDP length bound the checksums and the payload, and any Ethernet padding
+after them is ignored whatever its bytes are. A 64-byte frame therefore carries
+a DATA packet with 2 bytes of payload, and a 1,518-byte frame carries 1,456.
+
+Every DATA packet except the last of its message carries exactly 1,456 bytes
+(MSS). The byte offset of packet *i* is *i* × 1,456, which the parser and the
+frame builder compute as a sum of shifts (1,456 = 1,024 + 256 + 128 + 32 + 16),
+never with a multiplier. A message has 1 to 16,777,215 bytes and
+ceil(bytes/1,456) packets. A DATA packet whose offset, packet count or payload
+length disagrees with these rules is dropped and counted as malformed.
+
+The transport header is laid out as follows.
+
+.. list-table:: Transport header
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Bytes
+     - DATA
+     - CONTROL
+   * - 0
+     - type 1 in bits 7:4, version 1 in bits 3:0
+     - type 2 in bits 7:4, version 1 in bits 3:0
+   * - 1
+     - flags: bit 0 ACK_REQ, bit 1 RETX, other bits 0
+     - 0
+   * - 2-3
+     - packet index
+     - entry count *k* (1 to 63)
+   * - 4-7
+     - RPC id (the sender's)
+     - 0
+   * - 8-10
+     - byte offset
+     - 0
+   * - 11-13
+     - message length in bytes
+     - 0
+   * - 14-15
+     - message length in packets
+     - 0
+
+ACK_REQ asks the receiver to acknowledge at once. RETX marks a retransmission
+and changes nothing at the receiver.
+
+Control frames
+--------------
+
+Acknowledgments and grants travel together in acknowledgment entries, so there
+is one control frame type. A control frame carries *k* entries for one peer
+(its IPv4 destination), back to back after the transport header. Each entry is
+16 bytes and is followed by a 16-byte bitmap only when its HAS_BITMAP flag is
+set. The frame is 62 + 16\ *k* bytes plus 16 for each bitmap, and the builder
+never makes it longer than 1,518 bytes.
+
+.. list-table:: Acknowledgment entry
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bytes
+     - Field
+   * - 0
+     - flags: bit 0 HAS_BITMAP, bit 1 ABORT (the receiver failed this RPC),
+       bit 2 DONE (the message is complete at the receiver)
+   * - 1
+     - 0
+   * - 2-3
+     - base Br: every packet with a lower index was received
+   * - 4-7
+     - RPC id of the message (the sender's id)
+   * - 8-9
+     - grant limit G: the sender may send packets with an index below G
+   * - 10-15
+     - 0
+
+In the bitmap, bit *b* (bit 0 is the LSB) of byte *j* stands for ring
+position 8\ *j* + *b*. A set bit means that the packet at that ring position
+inside [Br, Br + 128) was received. HAS_BITMAP is set only when a bit is set,
+which is the case exactly when holes exist above Br.
+
+Windows and ring positions
+--------------------------
+
+Each RPC keeps a 128-bit bitmap indexed by absolute ring position (packet index
+mod 128), so no barrel shifter is needed anywhere. Packet *p* is inside the
+window of an RPC with base *b* when (*p* − *b*) mod 2\ :sup:`16` < 128. Packet
+indices and bases are compared as 16-bit serial numbers, so *x* is ahead of
+*y* when (*x* − *y*) mod 2\ :sup:`16` lies in 1 to 32,767. ``ring(a, b)`` is the
+set of ring positions of packets *a* to *b* − 1 (at most 128 of them). It is
+built from two thermometer codes, T(*b*) and T(*a*), where T(*x*) has the bits
+below *x* mod 128 set. It is T(*b*) and not T(*a*) when *a* mod 128 ≤ *b* mod
+128, T(*b*) or not T(*a*) otherwise, all ones when *b* − *a* = 128 and empty
+when *a* = *b*.
+
+Receiver
+--------
+
+The inbound engine handles each DATA event in these steps.
+
+1. Look up (peer, RPC id). On a miss, look up the done table. A done hit
+   queues an acknowledgment entry with Br = G = the stored final count, DONE,
+   and ABORT if the stored outcome is an abort, and the payload is dropped. A
+   miss in both allocates a slot, a receive buffer from the peer's queue and a
+   lookup entry. If any of the three is missing, the packet is dropped and
+   counted. A new slot starts with base 0, bitmap 0 and grant min(U, message
+   packets). A packet whose message length differs from that of its live RPC
+   is dropped and counted as malformed.
+2. Execute. The packet is in window when (*idx* − base) mod 2\ :sup:`16` < 128,
+   *idx* < grant and *idx* < message packets. In window with its bit clear, the
+   bit is set and a placement command places the payload. In window with the
+   bit set, or behind base, the packet is a duplicate and its payload is
+   dropped. Beyond the window or the grant, it is dropped and counted.
+3. Normalize. The first zero at or after base becomes the new base, the passed
+   bits are cleared, and the slot is done when base equals the message
+   packets.
+4. Decide. A completion is issued only when done changes from 0 to 1. An
+   acknowledgment entry with the current base, bitmap and grant is queued when
+   done changes, when 8 new packets have arrived since the last entry, when the
+   packet has ACK_REQ, when the packet is a duplicate, on a grant raise, and on
+   a receiver timer expiry that does not abort. Duplicates, ACK_REQ packets and
+   timer expiries always queue an entry, because the previous one may have been
+   lost. One event queues at most one entry.
+
+A message of at most 16 bytes is delivered inline in its completion entry and
+is not written to the buffer. The receive buffer is still consumed and
+returned. A new RPC whose message is longer than the receive buffer is aborted
+at once with an RX_ERR completion that returns the buffer, and its done entry
+carries the abort with a final count of 0.
+
+At completion the slot and its lookup entry are freed at once, and the done
+table receives (peer, RPC id, message packets, ok, time stamp). The receiver
+timer is armed at allocation and re-armed on every new packet, which also clears
+the expiry count. Each expiry is counted and re-arms the timer. The first three
+expiries queue an acknowledgment entry, and the fourth ends the RPC with an
+RX_ERR completion, frees the slot, and writes (peer, RPC id, base, abort) to the
+done table.
+
+Sender
+------
+
+A host descriptor allocates an outbound slot and a lookup entry with base 0,
+bitmap 0, grant min(U, message packets), next new packet 0 and retransmit mark
+0. A descriptor with an invalid peer, a packet count that disagrees with its
+byte count, or the key of a live outbound RPC ends at once with TX_ERR. So does
+one whose key cannot be inserted into the lookup. A queue engine passes a
+descriptor on only while a free outbound slot exists, so running out of slots
+delays descriptors instead of failing them.
+
+An arriving entry (Br, R, G) meets the send state (Bs, S) in the merge stage.
+
+* The new base is B = max(Bs, Br), compared as serial numbers.
+* The new bitmap is S' = (S and ring(B, Bs + 128)) or (R and ring(B, Br + 128)).
+  A bit that stands for a packet outside the new window is cleared, so a stale
+  bit can never stand for a packet 128 ahead, and a reordered older entry adds
+  nothing.
+* The base then advances over consecutive set bits, and the passed bits are
+  cleared.
+* The grant becomes max(grant, G).
+* DONE sets base to the message packets. ABORT ends the RPC with TX_ERR.
+* When base equals the message packets, the RPC ends with TX_DONE, and its slot
+  and lookup entry are freed.
+
+The encoder stage then requests the missing ranges. A hole [*a*, *b*) is a run
+of zeros from a first zero *a* to the first one *b* after it, below the highest
+acknowledged packet. Every hole that starts at or after max(B, retransmit
+mark) is requested at once, lowest first, and the retransmit mark moves to the
+end of the last of them. Masked 128-bit priority encoders find the first zero
+from that start, the highest set bit, and the highest zero below it, whose
+successor ends the last hole. When no resend was pending, the resend pointer
+moves to the first new hole. Resends walk the pointer up to the mark in order,
+with RETX set, and skip every packet that is acknowledged by the time it would
+be sent. A later entry that still shows a hole does not request it again, so
+each hole is requested once per loss episode, and the retransmit timer starts a
+new episode.
+
+The retransmit timer is armed at submission and re-armed whenever a packet is
+sent and whenever an acknowledgment advances B or raises the grant. That
+progress also returns the retry count to 0. On expiry the retry count is
+incremented, and over RETRY_LIMIT the RPC ends with TX_ERR. Otherwise the
+pending resends are dropped, packet B is queued as the only resend with ACK_REQ
+and RETX, the retransmit mark is set to B, and the timer is re-armed. A resend
+of a packet that was never sent counts as its first send. When packet B lies
+at or beyond the grant, the resend is a probe whose payload the receiver drops,
+and its ACK_REQ still returns the current grant.
+
+Scheduling
+----------
+
+The grant scheduler and the transmit scheduler are split by port. Each port
+keeps its 8 most urgent RPCs in a sorted array, and the others wait in
+size-class lists in block RAM and are promoted as entries leave. The key is the
+remaining packet count (message packets − base), and ties go to the lower slot
+index. Each cycle a scheduler serves one port, round-robin among the ports that
+have room, so a busy, full or dead port never holds back the others.
+
+An inbound RPC is eligible for a grant when grant < min(message packets, base +
+GRANT_WINDOW). The grant scheduler raises the grant of the first eligible RPC of
+the port to min(message packets, base + GRANT_WINDOW). A port has room when its
+control queue has a free entry. The raise passes through the inbound pipeline
+as an event, which computes the new grant from the base it meets there and
+queues the acknowledgment entry.
+
+An outbound RPC is eligible for transmission when a resend is pending or when
+next new packet < min(grant, base + 128, message packets). A port has room when
+its transmit FIFO can take a 1,518-byte frame. For the selected RPC, an RTO
+resend goes first, then a pending hole resend, then the next new packet.
+
+In both schedulers an RPC that becomes ineligible (grant or window exhausted)
+leaves the sorted set, and the next one is promoted. It returns when a data
+packet, an acknowledgment or a timer expiry makes it eligible again, so blocked
+RPCs never fill the sorted set.
+
+Timers and constants
+--------------------
+
+A tick is TICK_DIV core cycles. Both timer wheels have 256 buckets, so every
+timeout is 1 to 255 ticks. An entry armed in tick *t* with timeout *T* is
+delivered as an event in tick *t* + *T*. Each wheel entry carries the
+generation of its slot at arming. Re-arming increments the generation, and an
+expiry whose generation differs from the slot's is discarded.
+
+.. list-table:: Transport constants and defaults
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Name
+     - Default
+     - Meaning
+   * - MSS
+     - 1,456 bytes
+     - payload of every packet except the last (fixed)
+   * - UNSCHEDULED (U)
+     - 8 packets
+     - initial grant of a new RPC
+   * - GRANT_WINDOW (W)
+     - 32 packets
+     - grants reach at most W packets beyond base, W ≤ 128
+   * - N_ACK
+     - 8 packets
+     - new packets between acknowledgment entries (fixed)
+   * - TICK_DIV
+     - 94 cycles
+     - one tick is 1.003 µs
+   * - RTO
+     - 40 ticks
+     - sender retransmit timeout
+   * - RETRY_LIMIT
+     - 5
+     - timer expiries allowed before TX_ERR (at most 6)
+   * - RX_INACTIVITY
+     - 60 ticks
+     - receiver timeout, the fourth expiry in a row aborts (fixed)
+   * - LINGER
+     - 300 ticks
+     - lifetime of a done entry
+   * - CTRL_HOLD
+     - 16 entries, 8 µs
+     - control-frame hold limits
+
+The whole retry span of a sender is RTO × (RETRY_LIMIT + 1) = 240 ticks, which
+is less than LINGER. You must keep it so when you change either register.
+
+Completion and the done table
+-----------------------------
+
+Every RPC completes exactly once at each end. Because slots are freed at
+completion, a late duplicate can only be recognized by the done table. A done
+entry lives for LINGER ticks from its time stamp, and a lookup hit on an older
+entry counts as a miss. An entry that failed stores the abort, so a late
+duplicate of an aborted RPC is answered with DONE and ABORT and ends its sender
+with TX_ERR instead of TX_DONE.
+
+The host must not reuse an RPC id towards the same peer while the receiver may
+still hold the old one. After TX_DONE that is LINGER ticks. After TX_ERR it is
+LINGER + 4 × RX_INACTIVITY ticks (540 µs by default), because the receiver's
+slot can outlive the sender by four inactivity periods. ``doc/interface.rst``
+states what happens when this rule is broken.
+
+Control queue and the hold rule
+-------------------------------
+
+The inbound engine writes each acknowledgment entry straight into the control
+queue of the peer's egress port, within the 1 µs that the specification allows
+(Havelock NIC requirements, Response latency). A full queue drops the entry and
+counts it. A later duplicate or timer expiry repeats it.
+
+The control builder of a port takes the entry at the head of its queue and the
+run of waiting entries behind it that are for the same peer, up to 63 entries
+or 1,518 bytes, and sends them as one frame. The MAC sends a ready control frame
+ahead of the next data frame. While data frames are waiting, the head frame is
+held until one of these is true:
+
+* it has CTRL_HOLD entries,
+* its oldest entry has waited the CTRL_HOLD age (8 µs by default),
+* an entry for another peer waits behind it, so the run cannot grow.
+
+When no data frame waits, the frame goes at once. The hold never delays the
+queueing of an entry, only its frame. Without it, acknowledgments take about
+59% of a loaded wire at one-packet messages (see `Port wire load`_).
+
+Core records
+============
+
+The parser, the engines, the payload mover and the queue engines exchange fixed
+records in ``core_clk``. Bit 0 is the LSB. The bit positions are defined once,
+as macros in ``rtl/include/hv_defs.vh``, and every unit uses those macros.
+
+.. list-table:: Event record (216 bits), parser to core
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits
+     - Field
+   * - 2:0
+     - kind: 1 DATA, 2 ACK
+   * - 4:3
+     - port
+   * - 12:5
+     - peer index
+   * - 20:13
+     - flags (DATA: header flags byte, ACK: entry flags byte)
+   * - 52:21
+     - RPC id
+   * - 68:53
+     - DATA: packet index. ACK: base Br
+   * - 92:69
+     - DATA: byte offset
+   * - 84:69
+     - ACK: grant limit G
+   * - 116:93
+     - DATA: message bytes
+   * - 132:117
+     - DATA: message packets
+   * - 143:133
+     - DATA: payload length in bytes (0 to 1,456)
+   * - 152:144
+     - DATA: receive-FIFO handle, the word address of the first payload word
+   * - 212:85
+     - ACK: bitmap R, ring position 127 in bit 212
+   * - 215:213
+     - 0
+
+There is one DATA event per good DATA frame and one ACK event per entry of a
+good CONTROL frame.
+
+The receive FIFO of each port is 512 words of 72 bits. A word holds a byte-valid
+mask in bits 71:64 and 64 bits of data, with payload byte 0 in bits 7:0. Only the
+transport payload of good DATA frames is kept, and each payload starts on a word
+boundary. The write pointer is committed at the end of a good frame and rolled
+back otherwise. The mover releases space in order with ``rxf_release`` pulses,
+one per DATA event, each carrying the word count.
+
+.. list-table:: Control-queue entry (208 bits), inbound engine to control builder
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits
+     - Field
+   * - 7:0
+     - peer
+   * - 15:8
+     - flags: bit 0 HAS_BITMAP, bit 1 ABORT, bit 2 DONE
+   * - 47:16
+     - RPC id
+   * - 63:48
+     - base
+   * - 79:64
+     - grant
+   * - 207:80
+     - bitmap
+
+.. list-table:: Placement command (96 bits), inbound engine to payload mover
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits
+     - Field
+   * - 0
+     - 1 place, 0 drop
+   * - 2:1
+     - port
+   * - 11:3
+     - receive-FIFO handle
+   * - 22:12
+     - payload length
+   * - 46:23
+     - byte offset in the buffer
+   * - 62:47
+     - buffer handle
+   * - 78:63
+     - RPC slot
+   * - 95:79
+     - 0
+
+Every DATA event yields exactly one placement command, in port order, so the
+mover can release each receive FIFO in order. A placement with offset 0 and a
+length of at most 16 bytes belongs to an inline message. The mover hands its
+bytes to the queue engine of the buffer handle instead of writing them to host
+memory.
+
+.. list-table:: Completion record (128 bits), engines to queue engine
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits
+     - Field
+   * - 1:0
+     - kind: 0 RX_DONE, 1 TX_DONE, 2 RX_ERR, 3 TX_ERR
+   * - 4:2
+     - queue
+   * - 12:5
+     - peer
+   * - 44:13
+     - RPC id
+   * - 68:45
+     - message bytes
+   * - 84:69
+     - buffer handle
+   * - 100:85
+     - mover sequence of the RPC's last placement
+   * - 127:101
+     - 0
+
+The mover numbers its placements with a 16-bit count, and the inbound engine
+keeps the same count. It reports a sequence number as sent once the last memory
+write of that placement has entered the host-link transmit FIFO. A queue engine
+releases an RX completion only after its sequence has been reported, and the
+completion's own memory write enters the same FIFO later, so the host sees the
+payload before the completion. A new slot takes the sequence of the last
+placement already issued, so an RPC that placed nothing never waits. TX
+completions do not wait, and their sequence field is ignored.
+
+Inbound pipeline
+================
+
+The inbound engine is one pipeline and the only writer of inbound state. Every
+event for a slot passes through it, whether a DATA event, a grant raise, a timer
+expiry or an allocation. It takes one event a cycle and has no ready input, so
+its upstream never waits for it. When several sources offer an event in the
+same cycle, DATA events go first, then grant raises, then timer expiries.
+
+.. list-table:: Inbound pipeline stages
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - R (read)
+     - The slot from the lookup addresses the state RAM.
+   * - X (execute)
+     - The window test, the duplicate test and the OR of the new bit. The state
+       comes from the RAM, or from a later stage when that stage holds the same
+       slot.
+   * - N (normalize)
+     - Window advance (first zero from base, clear the passed bits, move base),
+       done test, and the decisions on completion, acknowledgment, grant and
+       placement.
+   * - W (write-back)
+     - The normalized state is written to the RAM, and the outputs are issued.
+
+Events of one slot may arrive on consecutive cycles, and the pipeline never
+stalls for a RAM round trip. The X stage takes the state left by the youngest
+older event of the same slot. That is the X result of the event one cycle ahead
+(the short loop), the N result of the event two cycles ahead, or the value that
+the event three cycles ahead wrote in the previous cycle. The last is needed
+because the RAM returns the old value during a write to the same address.
+Without a match the state comes from the RAM. To keep the loop short, X only checks the window, tests the bit and sets it. A state whose
+base has not advanced yet is still correct, because a grant never reaches beyond
+the base that was committed when it was sent, so a stale base inside the
+pipeline never rejects a valid packet.
+
+The N stage has its own bypass. When the next older event in W is for the same
+slot, N takes the done flag, the new-packet count since the last entry, and the
+grant from that event's normalized output instead of from its own input. A
+completion is issued only when that done flag changes, and the count of 8 new
+packets is not reached twice, so two events of one slot a cycle apart give one
+completion, as the reference model does. After a completion the slot's done flag stays set until the slot is
+allocated again, and an expiry count of 4 marks a slot that was aborted. An
+event that still carries the freed slot is handled as a done hit with the
+slot's own outcome.
+
+Outbound engine
+===============
+
+The outbound engine is built the same way and is the only writer of outbound
+state. Its events are ACK events, sent-packet updates from the transmit
+scheduler, timer expiries and new submissions, in that order of priority. It has
+the same R and X stages and forwarding, followed by two stages.
+
+.. list-table:: Outbound pipeline stages
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - M (merge)
+     - B = max(Bs, Br), the masked OR of S and R with ring() masks from two
+       thermometer codes each, the advance over set bits, the grant maximum,
+       and the DONE and ABORT flags.
+   * - E (encoder)
+     - Masked 128-bit priority encoders find the missing ranges and the next
+       resend. Completion and eligibility changes for the transmit scheduler
+       are decided here, and the state is written back.
+
+The E stage has the same bypass as the inbound N stage for the done flag, so two
+acknowledgments of one RPC a cycle apart give one completion.
+
+Per-slot state and lookup tables
+================================
+
+Each EBR is a DP16KD used as 512 × 36 in these tables. A table of *w* bits per
+row and *d* rows takes ceil(*w*/36) columns and ceil(*d*/512) banks, and its EBR
+count is columns × banks. The slot RAMs are 2,048 deep (4 banks, selected by
+slot bits 10:9). The bucket tables are read a whole bucket at a time, so all
+four ways sit side by side in one 512-deep bank.
+
+.. list-table:: Inbound slot state (2,048 slots)
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Field
+     - Bits
+     - Notes
+   * - RPC id
+     - 32
+     - also needed by timer-driven entries
+   * - peer
+     - 8
+     -
+   * - port
+     - 2
+     - egress port for the acknowledgment entries
+   * - base
+     - 16
+     -
+   * - bitmap
+     - 128
+     - absolute ring positions
+   * - message packets
+     - 16
+     -
+   * - message bytes
+     - 24
+     -
+   * - grant
+     - 16
+     -
+   * - new packets since the last entry
+     - 4
+     - 0 to 8
+   * - done
+     - 1
+     - also marks a free slot
+   * - timer generation
+     - 8
+     -
+   * - expiry count
+     - 3
+     - 0 to 4
+   * - buffer handle
+     - 16
+     - entry in the queue engine's table, queue in bits 15:13
+   * - mover sequence
+     - 16
+     - of the last placement
+   * - total
+     - 290
+     - 9 columns (324 bits) × 4 banks = **36 EBR**
+
+.. list-table:: Outbound slot state (2,048 slots)
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Field
+     - Bits
+     - Notes
+   * - RPC id
+     - 32
+     -
+   * - peer
+     - 8
+     -
+   * - port
+     - 2
+     - from the peer table at submission
+   * - base
+     - 16
+     -
+   * - bitmap
+     - 128
+     - absolute ring positions
+   * - next new packet
+     - 16
+     -
+   * - grant
+     - 16
+     -
+   * - retransmit mark
+     - 16
+     - end of the last requested hole
+   * - resend pointer
+     - 16
+     - a resend is pending while it is below the mark
+   * - RTO resend pending
+     - 1
+     -
+   * - retries
+     - 3
+     - 0 to 7
+   * - timer generation
+     - 8
+     -
+   * - message packets
+     - 16
+     -
+   * - message bytes
+     - 24
+     - gives the length of the last packet
+   * - buffer handle
+     - 16
+     - buffer address and cookie in the queue engine's table, queue in bits
+       15:13
+   * - done
+     - 1
+     -
+   * - total
+     - 319
+     - 9 columns (324 bits) × 4 banks = **36 EBR**
+
+.. list-table:: Lookup and done tables
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Table
+     - Entry
+     - EBR
+   * - lookup table 0 and table 1 (each 512 buckets × 4 ways)
+     - valid 1, peer 8, RPC id 32, slot 11 = 52 bits, 208 bits a bucket
+     - 6 columns × 1 bank = 6 each, 12 for each lookup unit
+   * - stash (8 entries)
+     - as above
+     - flip-flops, no EBR
+   * - done table (512 buckets × 4 ways, inbound only)
+     - valid 1, peer 8, RPC id 32, final count 16, outcome 1 (0 ok, 1 abort),
+       time stamp 14 = 72 bits, 288 bits a bucket
+     - 8 columns × 1 bank = 8
+
+Each engine also keeps a free-slot FIFO of 2,048 entries of 11 bits (2 EBR as
+1,024 × 18). Slots that were never used are handed out by a counter first, so
+the FIFO starts empty and needs no clearing.
+
+The time stamp is the tick count mod 2\ :sup:`14`. An aging sweep visits one
+done bucket a tick and clears expired entries, so no entry reaches an age of
+LINGER + 512 ticks and the stamp never wraps onto a live entry. LINGER must
+therefore stay below 8,192.
+
+Hash functions
+--------------
+
+The key is {peer[7:0], RPC id[31:0]}, 40 bits with the peer in the top byte.
+*c* is the CRC-32 with polynomial 0x04C11DB7 and initial value 0xFFFFFFFF,
+without reflection or final XOR, fed the key from bit 39 down to bit 0. Table 0
+uses bucket *c*\ [8:0], table 1 uses *c*\ [24:16], and the done table uses
+*c*\ [17:9]. The reference model uses the same functions.
+
+An insert goes to the table whose bucket has fewer valid ways (table 0 on a
+tie), into its lowest free way. When both buckets are full it goes to the
+stash, and when the stash is full the insert fails. Entries are never moved
+between tables. A lookup reads both buckets and the stash in parallel. The
+insert of a new RPC is forwarded to the next lookup, so two new RPCs that hash
+to one bucket on consecutive cycles take different ways. A done entry goes into
+an invalid or expired way of its bucket, or else replaces the oldest entry. A
+replacement of an entry younger than LINGER is counted (DONE_EVICT).
+
+Host queues
+===========
+
+Each of the eight queues has a submission ring, a receive-buffer ring and a
+completion ring in host memory. Their registers and entry layouts are in
+``doc/interface.rst``. A queue engine prefetches descriptors, up to 8 in one
+memory read and never past the ring end or the producer index. It writes all
+ready completion entries, up to 8 in one memory write, as soon as the host link
+takes a transaction, so entries are batched only under load. It fetches a
+descriptor only when it holds room for the completion that the descriptor will
+cause, so the engines' completion records never wait.
+
+A queue engine keeps a table of 512 buffers (address and cookie, 72 bits) in its
+2 EBR. A table entry is taken when a descriptor is fetched and freed when its
+completion is written. The buffer handle is {queue, entry}. A queue therefore
+holds at most 512 RPCs in flight across both directions, and the full 2,048 in
+each direction needs traffic spread over all eight queues.
+
+Host link
+=========
+
+Each direction has ten LVDS data lanes and a forwarded clock at 600 Mb/s a
+lane. The lanes use ODDRX2F and IDDRX2F with ECLKSYNCB and CLKDIVF, so each
+lane moves 4 bits per 150 MHz cycle. A link word is 40 bits, and lane *l*
+carries bits 4\ *l* + 3 to 4\ *l*, bit 4\ *l* + 3 first in time. A flit is 16
+link words (640 bits), sent from bit 639.
+
+.. list-table:: Flit
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 639:608
+     - header
+   * - 607:32
+     - nine 64-bit payload words, word 0 in 607:544
+   * - 31:0
+     - CRC-32 over bits 639 to 32, MSB first, polynomial 0x04C11DB7, initial
+       value 0xFFFFFFFF, final XOR 0xFFFFFFFF
+
+.. list-table:: Flit header
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31:30
+     - kind: 0 IDLE, 1 DATA, 2 TRAIN, 3 reserved
+   * - 29:22
+     - sequence number (DATA only, 0 in IDLE)
+   * - 21:14
+     - ack: the last in-order sequence number received in the other direction
+   * - 13
+     - NAK: replay from ack + 1
+   * - 12
+     - RETRAIN_REQ: the sender's receiver is not locked
+   * - 11:10
+     - credit class returned: 0 write, 1 read request, 2 response, 3 none
+   * - 9:4
+     - credits returned, in payload words
+   * - 3:0
+     - valid payload words (0 to 9)
+
+Transactions
+------------
+
+Transactions ride the payload words of DATA flits as one continuous stream and
+may cross flit boundaries. Each starts with a header word. Data words are
+little-endian, with byte lane *i* in bits 8\ *i* + 7 to 8\ *i*.
+
+.. list-table:: Transaction header word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 63:60
+     - type
+   * - 59:52
+     - tag, {epoch [7:6], index [5:0]} for memory reads
+   * - 51:46
+     - length in data words (0 to 32)
+   * - 45:43
+     - first byte lane (address bits 2:0)
+   * - 42:40
+     - last byte lane of the last data word
+   * - 39:0
+     - byte address
+   * - 47:32, 31:0
+     - register transactions only: register address and data, bits 51:48 are 0
+
+.. list-table:: Transaction types
+   :header-rows: 1
+   :widths: 26 20 14 40
+
+   * - Type
+     - Direction
+     - Class
+     - Data words
+   * - 1 MEM_WRITE
+     - NIC to host
+     - MW (0)
+     - length
+   * - 2 MEM_READ
+     - NIC to host
+     - MR (1)
+     - none
+   * - 3 REG_READ_RESP
+     - NIC to host
+     - RR (2)
+     - none, data in the header
+   * - 8 REG_WRITE
+     - host to NIC
+     - RW (0)
+     - none, data in the header
+   * - 9 REG_READ
+     - host to NIC
+     - RRQ (1)
+     - none
+   * - 10 READ_COMPLETION
+     - host to NIC
+     - RC (2)
+     - length
+
+A READ_COMPLETION returns all words of one MEM_READ, with the tag and address of
+the request. A REG_READ_RESP carries the tag and register address of its request.
+The host must apply memory writes in the order they arrive.
+
+Sequence numbers, replay and credits
+------------------------------------
+
+Every DATA flit takes the next 8-bit sequence number, including a DATA flit
+with no payload words that only returns credits. IDLE and TRAIN flits take none.
+Every flit header carries the ack. A receiver accepts a DATA flit only with a
+good CRC and the expected sequence number. Otherwise it sends one NAK and
+ignores DATA flits until the expected number arrives. The transmitter keeps
+unacknowledged flits in its replay buffer (48 flits) and replays from ack + 1 on
+a NAK, or when the ack has not moved for 1,024 flit times while flits are
+outstanding. No transaction is therefore lost or duplicated across a CRC error
+or a retrain.
+
+Credits count payload words of the receiver's buffer per class. A transaction
+of length *n* needs 1 + *n* words of its class. Credit returns ride only in
+DATA flits, so a replay cannot count a return twice. After the first lock each
+receiver returns its whole buffer as credits. The NIC returns 32 words for RW,
+32 for RRQ and 512 for RC. The NIC issues a memory read only when it has
+reserved completion-buffer space for all its data, so read completions never
+wait on RC credits.
+
+Training and lock
+-----------------
+
+A TRAIN flit is a fixed pattern of 16 link words rather than a header, payload
+and CRC. Word 0 is the marker, with every lane carrying 0xB, so bits 639:638
+still read as kind TRAIN. Word 1 is 0x5 on every lane in TRAIN-L (the sender's
+receiver is locked) and 0xC in TRAIN-U (it is not). Words 2 to 15 are 0x5 on
+every lane. On each lane this sequence matches itself only at one nibble
+rotation and one word offset, for both variants.
+
+A receiver trains each lane in these steps.
+
+1. Scan DELAYF over its taps. A tap passes when the lane matches the TRAIN
+   pattern, at any rotation, for 16 flits.
+2. Set DELAYF to the middle of the longest passing range.
+3. Pulse ALIGNWD until the marker nibble 0xB lands on the nibble boundary (at
+   most three pulses).
+4. Delay each lane by the number of link words by which its marker leads the
+   latest lane (up to 3 words), so that all markers line up.
+5. Declare lock after 64 consecutive TRAIN flits that are correct on all ten
+   lanes. An error restarts the count.
+
+A retrain first repeats step 5 with the settings it had (about 7 µs) and runs
+the full scan (about 230 µs) only when that fails. A locked receiver loses lock
+on 4 CRC errors among the last 256 flits, on loss of the forwarded clock (no
+edge for 64 ``hl_tx_clk`` cycles), or on a TRAIN flit whose marker does not
+match on every lane.
+
+What a transmitter sends depends on its own receiver and on what that receiver
+last received from the partner.
+
+.. list-table:: Transmitter choice
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Own receiver
+     - Last received from the partner
+     - Sends
+   * - unlocked
+     - nothing since the device reset, or unlocked for 16,384 flit times
+     - TRAIN-U
+   * - unlocked
+     - a header with RETRAIN_REQ clear (before the lock was lost)
+     - DATA or IDLE, RETRAIN_REQ set
+   * - locked
+     - TRAIN-U, or a header with RETRAIN_REQ set
+     - TRAIN-L
+   * - locked
+     - TRAIN-L, or a header with RETRAIN_REQ clear
+     - DATA or IDLE, RETRAIN_REQ clear
+
+When one receiver loses lock, its own direction keeps carrying data with
+RETRAIN_REQ set. The partner sends TRAIN-L until that receiver locks again and
+then replays from the last acknowledged flit, so only the affected direction
+stops. Sequence numbers, credits and the replay buffer are kept, and a retrain
+needs no reset. The 16,384-flit fallback (1.7 ms) covers both directions
+failing at once, because neither side can then decode the other's request.
+
+Tag epoch
+---------
+
+The tag epoch is a 2-bit count kept in the ``hl_rx_clk`` domain. It advances
+each time ``core_rst`` is asserted. Every memory read carries the epoch in its
+tag, and a read completion whose epoch is not the current one is dropped and its
+RC credits returned. A completion issued before a core reset can therefore never
+match a tag reused after it.
+
+Register bus
+------------
+
+REG_WRITE and REG_READ become requests on the register bus in ``core_clk``, in
+arrival order, and each REG_READ yields one REG_READ_RESP with the same tag. The
+bus is specified in ``doc/interface.rst``.
+
+Clocks and resets
+=================
+
+Every clock follows from a rate, and every crossing between two clocks is
+treated as asynchronous, even where nextpnr sees two PLL outputs as related.
+
+.. list-table:: Clock domains
+   :header-rows: 1
+   :widths: 20 14 30 36
+
+   * - Clock
+     - MHz
+     - Source
+     - Logic
+   * - ``clk25``
+     - 25
+     - board oscillator
+     - reset controller, PLL lock monitors
+   * - ``core_clk``
+     - 93.75
+     - PLL_CORE, VCO 750 MHz divided by 8
+     - transport core, lookups, schedulers, timers, queue engines, mover,
+       register block, discard stages, core sides of the crossing FIFOs
+   * - ``gtx_clk``
+     - 125
+     - PLL_CORE, VCO divided by 6
+     - MAC transmit, control builders, read sides of the transmit FIFOs and
+       control queue
+   * - ``gtx_clk90``
+     - 125, 90°
+     - PLL_CORE, VCO divided by 6 with phase
+     - only the TXC ODDRX1F of each port
+   * - ``rx_clk[p]``
+     - 125 ± 100 ppm
+     - RXC of PHY *p* (PCLKT0_0, PCLKT0_1, PCLKT1_0, PCLKT1_1)
+     - MAC receive, parser, write sides of the receive and event FIFOs, in-band
+       status decoder
+   * - ``hl_tx_eclk``, ``hl_tx_clk``
+     - 300, 150
+     - PLL_HOST (VCO 600 MHz divided by 2), ECLKSYNCB, CLKDIVF by 2,
+       ECLKBRIDGECS across banks 2 and 3
+     - flit builder, CRC, replay buffer, ODDRX2F
+   * - ``hl_rx_eclk``, ``hl_rx_clk``
+     - 300, 150
+     - forwarded clock on the PCLKT6_0 pair, ECLKSYNCB, CLKDIVF by 2
+     - IDDRX2F, DELAYF, ALIGNWD, deskew, flit check, tag epoch
+
+Every reset is asserted asynchronously and released synchronously through two
+flip-flops of its own clock. No port accepts a transfer while the logic behind
+it is in reset (its ready is low), and a crossing FIFO is reset as a pair only
+in the sequences below.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Asserted by
+     - A reset of this domain alone
+   * - ``core_rst``
+     - device reset, RESET.CORE
+     - All transport state, tables, schedulers, timers, queue engines and
+       registers return to their reset values, and the tag epoch advances.
+       After release the core clears its lookup, done, wheel and peer tables in
+       512 cycles, with its inputs not ready. The receive, event and transmit
+       FIFOs and the control queue are reset on both sides with the core, and a
+       frame in transmission is cut short with a bad FCS. The MACs and parsers
+       keep running and count the frames they cannot deliver. The host link
+       keeps its lock and is fenced as described below.
+   * - ``gtx_rst``
+     - device reset, RESET.GTX
+     - Asserts every ``tx_port_rst[p]``.
+   * - ``tx_port_rst[p]``
+     - ``gtx_rst``, link loss of port *p*, RESET.PORT, PORT_ENABLE clear
+     - The MAC transmit, the control builder and the read sides of the
+       transmit FIFO and control-queue partition of port *p* reset. A frame in
+       progress is cut short with a bad FCS. The discard stage drops data for
+       the port, and its control entries are dropped and counted.
+   * - ``rx_rst[p]``
+     - device reset, link loss of port *p* (in-band status or RXC),
+       RESET.PORT, PORT_ENABLE clear
+     - The MAC receive, the parser and the write sides of the receive and event
+       FIFOs of port *p* reset, and the drain sequence below runs.
+   * - ``rx_por_rst[p]``
+     - device reset only
+     - The in-band status decoder and the clock-activity toggle of port *p*
+       reset, so the port can always see its own recovery.
+   * - ``hl_tx_rst``, ``hl_rx_rst``
+     - device reset, RESET.HOST_LINK (both)
+     - The link restarts training. Flits and transactions in flight are lost or
+       may be repeated, so you must follow this reset with a core reset. It is
+       meant for bring-up and test, and a retrain never needs it.
+
+At a device reset the releases come in this order:
+
+1. ``rst_n_pin`` is high and both PLLs report lock to the reset controller.
+2. ``core_rst`` and ``gtx_rst`` are released, and the core clears its tables.
+3. ``hl_tx_rst`` and ``hl_rx_rst`` are released, and training starts.
+4. ``rx_por_rst[p]`` is released on the first edges of each ``rx_clk[p]``.
+5. ``rx_rst[p]`` and ``tx_port_rst[p]`` are released once PORT_ENABLE[p] is set,
+   the link has been up for 1,024 ``rx_clk`` cycles, the RXC is active and the
+   core has finished clearing.
+
+Loss of a PHY
+-------------
+
+A port loses link when its in-band status reports link down or when
+``core_clk`` sees no edge of ``rx_alive_toggle[p]`` for 64 cycles. The toggle
+flips every ``rx_clk[p]`` cycle in the ``rx_por_rst[p]`` domain and is sampled
+through two flip-flops. Both ``rx_rst[p]`` and ``tx_port_rst[p]`` are asserted.
+
+The events of frames already committed to the receive FIFO have been acted on
+(bits set, entries queued), so their payload must still reach the host. The core
+keeps draining committed frames up to the last committed write pointer that it
+has synchronized, and drops only the uncommitted tail. The write side stays in
+reset until the read side is empty, and then both pointers are reset together.
+The event FIFOs follow the same sequence.
+
+On the transmit side, a discard stage in ``core_clk`` sits ahead of each
+transmit FIFO. While its port is in reset it accepts and drops the rest of the
+current frame and every outstanding read completion for that port, so the single
+transmit payload path never waits for a dead port. The port's RPCs then end by
+timeout with error completions, while the other ports carry on.
+
+Core reset fence
+----------------
+
+The core-to-host FIFO holds only whole transactions, because its write pointer
+is committed at the end of each one. At a core reset the host-link transmitter
+finishes the transaction it is sending, and the rest of the FIFO is discarded.
+The host-to-core FIFO keeps its contents and its core-side pointer through a
+core reset, so register accesses that arrive during the reset are executed once
+the core has finished clearing. Read completions with the old epoch are dropped,
+whether they are in that FIFO or still arriving. The link itself stays locked
+throughout.
+
+Clock crossings
+---------------
+
+Every crossing has a synchronizer, and its routed delay is bounded by the
+project's own crossing report. The bound is less than the destination clock
+period for every path into a synchronizer, and the skew between the bits of a
+gray pointer is less than the source clock period.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+   :widths: 16 16 32 20 16
+
+   * - From
+     - To
+     - Signals
+     - Synchronizer
+     - Bound (ns)
+   * - ``rx_clk[p]``
+     - ``core_clk``
+     - receive FIFO committed write pointer, DATA and ACK event FIFO write
+       pointers
+     - gray code, 2 flops
+     - delay 10.67, skew 8.0
+   * - ``core_clk``
+     - ``rx_clk[p]``
+     - receive and event FIFO read pointers, drain done
+     - gray code, 2 flops
+     - delay 8.0, skew 10.67
+   * - ``rx_clk[p]`` (``rx_por_rst``)
+     - ``core_clk``
+     - ``rx_alive_toggle[p]``, in-band link status
+     - 2 flops
+     - delay 10.67
+   * - ``rx_clk[p]``
+     - ``core_clk``
+     - receive counters
+     - request and acknowledge, data held
+     - delay 10.67
+   * - ``core_clk``
+     - ``gtx_clk``
+     - transmit FIFO and control-queue write pointers
+     - gray code, 2 flops
+     - delay 8.0, skew 10.67
+   * - ``gtx_clk``
+     - ``core_clk``
+     - transmit FIFO and control-queue read pointers, transmit counters
+     - gray code, 2 flops, or request and acknowledge
+     - delay 10.67, skew 8.0
+   * - ``hl_rx_clk``
+     - ``core_clk``
+     - host-to-core FIFO write pointer, tag epoch
+     - gray code, 2 flops
+     - delay 10.67, skew 6.67
+   * - ``core_clk``
+     - ``hl_rx_clk``
+     - host-to-core FIFO read pointer
+     - gray code, 2 flops
+     - delay 6.67, skew 10.67
+   * - ``core_clk``
+     - ``hl_tx_clk``
+     - core-to-host FIFO write pointer, freed credit counts
+     - gray code, 2 flops
+     - delay 6.67, skew 10.67
+   * - ``hl_tx_clk``
+     - ``core_clk``
+     - core-to-host FIFO read pointer
+     - gray code, 2 flops
+     - delay 10.67, skew 6.67
+   * - ``hl_rx_clk``
+     - ``hl_tx_clk``
+     - ack, NAK, credit returns, lock and partner state
+     - request and acknowledge, data held
+     - delay 6.67
+   * - ``hl_rx_clk``
+     - ``hl_tx_clk``
+     - forwarded-clock activity toggle
+     - 2 flops
+     - delay 6.67
+   * - ``core_clk``
+     - every domain
+     - configuration registers
+     - request and acknowledge, data held
+     - delay of one destination period
+   * - ``clk25``
+     - every domain
+     - reset release
+     - 2-flop reset synchronizer
+     - delay of one destination period
+   * - ``clk25``
+     - ``hl_rx_clk``
+     - tag epoch advance
+     - toggle, 2 flops
+     - delay 6.67
+   * - every domain
+     - ``clk25``
+     - reset requests, PLL lock
+     - 2 flops
+     - delay 40.0
+
+``gtx_clk90`` drives only output registers and crosses nothing.
+
+Sizes and margins
+=================
+
+The figures below use a wire byte time of 8 ns. A frame of *n* bytes occupies
+*n* + 20 byte times with its preamble (8) and minimum gap (12).
+
+Port wire load
+--------------
+
+A 64-byte data frame takes 84 byte times and a 1,518-byte frame takes 1,538, so
+a port carries at most 1,488,095 and 81,274 data frames a second each way. A
+control frame with *k* entries and no bitmaps takes 82 + 16\ *k* byte times,
+and each bitmap adds 16.
+
+.. list-table:: Wire load of one port with one-packet messages and one peer
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Traffic
+     - Frame
+     - Data frames a second
+     - Control share
+     - Wire busy
+   * - one way, data wire
+     - 64
+     - 1,488,095
+     - 0%
+     - 100%
+   * - one way, return wire
+     - 64
+     - 0
+     - 100%
+     - 100%
+   * - both ways, each wire
+     - 64
+     - 1,147,500
+     - 23%
+     - 100%
+   * - one way, data wire
+     - 1,518
+     - 81,274
+     - 0%
+     - 100%
+   * - one way, return wire
+     - 1,518
+     - 0
+     - 100%
+     - 6%
+   * - both ways, each wire
+     - 1,518
+     - 76,406
+     - 6.0%
+     - 100%
+
+With no data frame waiting, every entry leaves at once. One way at 64 bytes the
+return wire then carries only control frames, which merge to 82/68 = 1.21
+entries each while the previous frame is on the wire, and fill it. The both-ways
+rows use the frame sizes of `Goodput`_ below.
+
+Take one-packet 64-byte messages arriving at full line rate on one wire, while
+the return wire also carries data frames. Each arriving frame queues one entry,
+one every 84 byte times. If a waiting control frame goes ahead of every data
+frame, one control frame follows each data frame on the return wire, and it
+carries the *k* entries that arrived meanwhile:
+
+   84\ *k* = 84 + 82 + 16\ *k*, so *k* = 166/68 = 2.44.
+
+Control frames then take (82 + 16 × 2.44)/(84 × 2.44) = 59% of the return wire.
+The architecture's figure of about 20% is close to the limit of 16/84 = 19%,
+which only fully merged frames reach (Havelock NIC architecture, Data path and
+rates).
+
+With the hold rule a frame carries *H* entries, and control frames take
+(82 + 16\ *H*)/(84\ *H*) of the return wire.
+
+.. list-table:: Control share of the return wire at one-packet 64-byte messages
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Entries a frame
+     - Control share
+   * - 2.44 (no hold)
+     - 59%
+   * - 11.9 (8 µs age limit, default)
+     - 27%
+   * - 16 (entry limit)
+     - 25%
+   * - 63
+     - 21%
+
+At the default, entries arrive every 0.67 µs, so the 8 µs age limit closes a
+frame at about 11.9 entries, before the 16-entry limit. A longer age limit would
+merge more, but the acknowledgment must still reach the sender well inside its
+RTO. Its worst delay is 1 µs to queue, 8 µs of hold, a data frame in progress
+(12.3 µs), a control frame of up to 12.3 µs and the sender's processing, about
+34 µs against 40 µs. When entries for many peers interleave on one port, runs
+are short and frames approach one entry each (98 byte times). The wire is then
+still busy in both directions, which is line rate as the architecture defines
+it, but the goodput is lower.
+
+Goodput
+-------
+
+Goodput is message payload delivered per second on one port in one direction,
+with both directions carrying the same traffic and one peer per port. Entries
+then arrive every 0.87 µs at one-packet 64-byte messages, so a control frame
+carries about 9.2 entries (24.9 byte times an entry). At 64
+bytes, a message of *n* packets has *n* − 1 full packets and a 2-byte last
+packet. At 1,518 bytes every packet is full. Messages of up to 8 packets need
+one entry each (at completion), and long messages need one grant entry a packet
+and one acknowledgment entry every 8. The arithmetic below assumes no loss.
+Entries at 1,518 bytes arrive further apart than the age limit, so each control
+frame carries about one entry (98 byte times).
+
+* 1 packet, 64 bytes: 2/(84 + 24.9) = 1.84%, or 18.4 Mb/s.
+* 1 packet, 1,518 bytes: 1,456/(1,538 + 98) = 89.0%.
+* 2 packets, 64 bytes: 1,458/(1,538 + 84 + 98) = 84.8%.
+* 2 packets, 1,518 bytes: 2,912/(3,076 + 98) = 91.7%.
+* 8 packets, 64 bytes: 10,194/(10,850 + 98) = 93.1%.
+* 8 packets, 1,518 bytes: 11,648/(12,304 + 98) = 93.9%.
+* Long messages: 1,456/(1,538 + 100) = 88.9%, because 8 packets need 9 entries
+  in 8 frames (7 × 98 + 114 = 800 byte times).
+
+The figures that count are computed by the C++ model's goodput driver with
+loss, reordering and duplicates injected at 1%, as the Havelock NIC
+requirements ask. They have not been run yet.
+
+.. list-table:: Data goodput per port and direction
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - Message
+     - Frame
+     - Arithmetic, no loss
+     - Model at 1% loss (``runs/model_goodput``)
+   * - 1 packet
+     - 64
+     - 1.84%
+     - not yet run
+   * - 1 packet
+     - 1,518
+     - 89.0%
+     - not yet run
+   * - 2 packets
+     - 64
+     - 84.8%
+     - not yet run
+   * - 2 packets
+     - 1,518
+     - 91.7%
+     - not yet run
+   * - 8 packets
+     - 64
+     - 93.1%
+     - not yet run
+   * - 8 packets
+     - 1,518
+     - 93.9%
+     - not yet run
+   * - long
+     - 64
+     - 88.9%
+     - not yet run
+   * - long
+     - 1,518
+     - 88.9%
+     - not yet run
+
+Core payload path and event rate
+--------------------------------
+
+The core has one 64-bit payload path in each direction at 93.75 MHz, or 6 Gb/s.
+A frame of *n* bytes takes ceil(*n*/8) beats and one cycle of arbitration. Four
+ports deliver 4 × 125/(*n* + 20) million frames a second, which gives a load of
+57.1% at 64 bytes, 66.2% at 1,518 bytes, and a maximum of 66.4% at 1,513 bytes.
+The path is loaded to at most 67% at any frame size.
+
+Four ports deliver at most 5.95 million DATA events a second, 6.3% of the
+inbound engine's one event a cycle. ACK events are at most one per 16 wire
+bytes, 31.25 million a second for four ports, or 33% of the outbound engine.
+
+Host-link load
+--------------
+
+The link carries 40 bits per 150 MHz cycle (6 Gb/s raw). A flit of 16 link
+words holds 9 payload words, so 84.4 million payload words a second (5.4 Gb/s)
+are left for transactions. A memory write of 1,456 bytes takes 6 transactions
+(at most 32 data words each) and 188 words. Descriptors are fetched 8 to a read
+and completions written 8 to a write, so each costs 1/8 of a header word.
+
+.. list-table:: Words per message pair (one inbound and one outbound message)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Case
+     - NIC to host
+     - Host to NIC
+     - NIC to host load
+     - Host to NIC load
+   * - 64 bytes, no batching, no inline
+     - 15
+     - 13
+     - 106%
+     - 92%
+   * - 64 bytes, batching and inline
+     - 9.5
+     - 8.625
+     - 67%
+     - 61%
+   * - 1,518 bytes, batching
+     - 202.5
+     - 194.6
+     - 78%
+     - 75%
+
+At 64 bytes, the pair rate is taken as 5.95 million a second in each
+direction, which is above what the wires allow once acknowledgments are counted,
+so the figures are upper bounds. Without batching, NIC to host needs a
+payload write (2 words), a completion (5), a receive-buffer read (1), a
+descriptor read (1), a payload read (1) and a completion (5), or 15 words. That
+is 89.3 million words a second against 84.4 million. The architecture quotes
+about 95 million, and both exceed the link. With batching and inline payloads
+the inbound message needs 4.25 words and the outbound one 5.25. Host to NIC
+carries the descriptor returns (2.125 and 4.125 words), the payload read
+completion (2 words) and the doorbell and consumer-index writes, one register
+write per 8 entries. At
+1,518 bytes the pair rate is 325,098 a second, and the payload writes and read
+completions (188 words each) dominate.
+
+Response latency
+----------------
+
+An acknowledgment or grant that a DATA packet triggers must be queued at its
+port within 1 µs of the packet's last byte at the pins, with every port loaded
+(Havelock NIC requirements, Response latency). The budget below counts the
+worst queueing at each shared point. Four ports can each deliver an event in the
+same cycle, DATA events wait for at most three others at the inbound arbiter,
+and a grant raise can wait behind the raises of four DATA events and the
+round-robin among four ports.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Core cycles
+     - ns
+   * - IDDR, MAC, FCS check, checksum fold, event commit
+     - 8 ``rx_clk``
+     - 64
+   * - event pointer synchronizer
+     - 3
+     - 32
+   * - event record read (5 words of 36 bits)
+     - 5
+     - 53
+   * - arbitration behind three ports
+     - 3
+     - 32
+   * - lookup and done table
+     - 6
+     - 64
+   * - inbound pipeline to decision
+     - 8
+     - 85
+   * - control-queue write
+     - 2
+     - 21
+   * - **acknowledgment entry queued**
+     -
+     - **351**
+   * - decision, as above without the queue write
+     -
+     - 330
+   * - grant scheduler, worst case
+     - 16
+     - 171
+   * - grant raise through the pipeline
+     - 8
+     - 85
+   * - control-queue write
+     - 2
+     - 21
+   * - **grant entry queued**
+     -
+     - **607**
+
+The worst path leaves 393 ns of the 1,000 ns. The control queue is written
+directly by the engine, never behind a data frame or the payload path.
+
+FIFO depths
+-----------
+
+.. list-table:: FIFOs
+   :header-rows: 1
+   :widths: 24 24 8 44
+
+   * - FIFO
+     - Size
+     - EBR
+     - Reason
+   * - receive FIFO, per port
+     - 512 × 72
+     - 2
+     - Holds 2.8 full payloads (182 words each) or 512 minimum ones. A full
+       payload waits at most for three others on the host link (6.7 µs) plus
+       its own 2.2 µs, while 0.73 more frames arrive.
+   * - DATA event FIFO, per port
+     - 102 records of 5 × 36
+     - 1
+     - Drains at one record per 5 cycles against one per 63 cycles.
+   * - ACK event FIFO, per port
+     - 85 records of 6 × 36
+     - 1
+     - Entries are read only after the frame's FCS, so it must hold one
+       63-entry frame while the next one arrives. Separate from the DATA FIFO
+       so that a burst of entries never delays a DATA event.
+   * - control queue, per port
+     - 128 entries of 208 bits
+     - 6 for all
+     - One 512 × 216 RAM in four partitions. Holds a held frame of 16 plus 73
+       entries that four ports can queue during one 1,518-byte frame (12.3 µs
+       at 5.95 million a second).
+   * - transmit FIFO, per port
+     - 512 × 72
+     - 2
+     - Two 1,518-byte frames (190 words each). The builder back-fills the UDP
+       checksum, so a frame is sent only when complete.
+   * - host-to-core and core-to-host FIFOs
+     - 512 × 72 each
+     - 4
+     - About 6 µs of link traffic each.
+   * - replay buffer
+     - 48 flits
+     - 2
+     - 9 words of 72 bits a flit. 48 flits last 5.1 µs, against an assumed ack
+       round trip of 1 µs.
+
+A retrain with the full scan (about 230 µs) lasts longer than the receive FIFOs
+can absorb, so frames arriving meanwhile are dropped, counted and later
+retransmitted by their senders. Because 230 µs is close to the retry span of
+240 µs, an RPC whose packets all fall into such a retrain can end with an error
+completion.
+
+Read tags and completion buffer
+-------------------------------
+
+The host memory round trip is assumed to be 2 µs. This figure is not measured
+and must be checked against the host. At 84.4 million words a second, 2 µs
+holds 169 words in flight, which is 5.3 reads of 32 words. At 64 bytes the NIC
+issues 5.95 million one-word payload reads and 1.49 million descriptor reads a
+second, or about 15 in flight. The 6-bit tag index (64 reads) covers more than
+four times the larger count. The completion buffer holds 512 words (2 EBR), three
+times the data in flight, so reads keep flowing up to a round trip of about
+6 µs.
+
+Done table
+----------
+
+At a peak of 5.95 million completions a second (one-packet 64-byte messages on
+four ports, one way) and a linger of 300 µs, 1,785 done entries are live, against
+2,048 places (87%). The count fits, but the buckets do not. With a single hash,
+a bucket holds a Poisson number of live entries with a mean of 3.49, and 46% of
+inserts find all four ways live. With replacement of the oldest entry, an entry
+is lost before its linger ends when four newer entries land in its bucket (one
+every 86 µs on average). That happens within 40 µs (the first retry) for 0.13%
+of entries and within 240 µs (the retry span) for 31%. A lost acknowledgment
+whose sender retries after its done entry was replaced starts a new RPC, and the
+message is delivered twice. At a sustained peak with loss, the exactly-once rule
+therefore holds only with this probability. The DONE_EVICT counter shows how
+often it happens. A second bucket choice for the done table (8 more EBR) would
+bring the load down to that of the lookup tables.
+
+Timer wheels
+------------
+
+A live slot holds one current wheel entry, and stale entries remain until their
+bucket comes round. Re-arming happens at most once a packet, or 5.95 million
+times a second, so with timeouts of up to 255 ticks a wheel holds at most
+2,048 + 5.95 × 255 = 3,565 entries. A multi-packet message re-arms at most once
+per 12.3 µs on one port, so 8 generation bits cover any timeout.
+
+Resources
+---------
+
+The LUT figures are the budgets in the requirements' unit table. The EBR figures
+follow from the tables above. The register block (with the peer table), the
+reset controller and the payload mover are not in that table, and their LUTs
+are an estimate.
+
+.. list-table:: LUT and EBR budget
+   :header-rows: 1
+   :widths: 34 8 12 12 10 24
+
+   * - Unit
+     - Count
+     - LUTs each
+     - LUTs
+     - EBR
+     - EBR use
+   * - RGMII MAC
+     - 4
+     - 2,000
+     - 8,000
+     - 16
+     - receive and transmit FIFOs
+   * - frame parser and builder
+     - 4
+     - 1,600
+     - 6,400
+     - 8
+     - event FIFOs
+   * - control queues
+     -
+     -
+     -
+     - 6
+     - 512 × 216
+   * - RPC lookup
+     - 2
+     - 1,500
+     - 3,000
+     - 32
+     - 2 × 12 tables, 8 done table
+   * - inbound engine
+     - 1
+     - 7,000
+     - 7,000
+     - 38
+     - 36 state, 2 free slots
+   * - outbound engine
+     - 1
+     - 6,500
+     - 6,500
+     - 38
+     - 36 state, 2 free slots
+   * - grant and transmit schedulers
+     - 2
+     - 3,500
+     - 7,000
+     - 4
+     - size-class list links
+   * - timer wheels
+     - 2
+     - 1,500
+     - 3,000
+     - 8
+     - wheel entries
+   * - host link
+     - 2
+     - 3,000
+     - 6,000
+     - 8
+     - FIFOs, replay, completion buffer
+   * - host queue engines
+     - 8
+     - 1,000
+     - 8,000
+     - 16
+     - buffer tables
+   * - register block, reset controller, mover
+     - 1
+     - 1,500
+     - 1,500
+     - 2
+     - peer table (256 × 54)
+   * - **total**
+     -
+     -
+     - **56,400**
+     - **176**
+     -
+
+The device has 83,640 LUTs and 208 EBR, so the design uses 67% and 85%. The
+architecture counted 164 EBR (Havelock NIC architecture, Units), which is the
+same table without the free-slot FIFOs (4), the control queue (6) and the peer
+table (2). The requirements' unit table lists 136 RAMs. The difference of 40 is
+the lookup and done tables (16 more), the slot state (4 more inbound and 8 more
+outbound) and the same 12. The requirements give their RAM column as an
+estimate, not a limit, so the count above replaces it, while their LUT column
+is kept as the budget of each unit.
