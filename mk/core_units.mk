@@ -1,0 +1,79 @@
+# Core units: RPC lookup, timer wheel, schedulers
+
+CORE_PNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+  --freq 125 --placer static --seed 1
+
+LOOKUP_SRC := rtl/lookup/hv_lookup.v
+TIMER_SRC  := rtl/timer/hv_timer_wheel.v
+SCHED_SRC  := rtl/sched/hv_sched.v
+
+.PHONY: lookup-lint lookup-ooc timer-lint timer-ooc sched-lint sched-ooc
+
+# Lint, once per parameter setting
+lookup-lint: $(BUILD)/lookup/lint.ok
+$(BUILD)/lookup/lint.ok: $(call hv_stamp,lookup_src,$(LOOKUP_SRC))
+	@mkdir -p $(@D)
+	@echo "lookup-lint: inbound (done table)"
+	verilator --lint-only -Wall -Irtl/include --top-module hv_lookup -GDONE_TABLE=1 $(LOOKUP_SRC)
+	@echo "lookup-lint: outbound"
+	verilator --lint-only -Wall -Irtl/include --top-module hv_lookup -GDONE_TABLE=0 $(LOOKUP_SRC)
+	@touch $@
+
+timer-lint: $(BUILD)/timer/lint.ok
+$(BUILD)/timer/lint.ok: $(call hv_stamp,timer_src,$(TIMER_SRC))
+	@mkdir -p $(@D)
+	@echo "timer-lint: wheel"
+	verilator --lint-only -Wall --top-module hv_timer_wheel $(TIMER_SRC)
+	@touch $@
+
+sched-lint: $(BUILD)/sched/lint.ok
+$(BUILD)/sched/lint.ok: $(call hv_stamp,sched_src,$(SCHED_SRC))
+	@mkdir -p $(@D)
+	@echo "sched-lint: transmit mode"
+	verilator --lint-only -Wall --top-module hv_sched -GSERVE_REMOVES=0 $(SCHED_SRC)
+	@echo "sched-lint: grant mode"
+	verilator --lint-only -Wall --top-module hv_sched -GSERVE_REMOVES=1 $(SCHED_SRC)
+	@touch $@
+
+# Out-of-context synthesis and place and route at 125 MHz
+lookup-ooc: $(BUILD)/lookup/inbound.route $(BUILD)/lookup/outbound.route
+
+$(BUILD)/lookup/inbound.json: $(call hv_stamp,lookup_src,$(LOOKUP_SRC))
+	@mkdir -p $(@D)
+	@echo "lookup-ooc: synthesis, inbound"
+	yosys -q -l $(BUILD)/lookup/inbound.synth.log -p "read_verilog -Irtl/include $(LOOKUP_SRC); \
+	  chparam -set DONE_TABLE 1 hv_lookup; synth_ecp5 -top hv_lookup -json $@; tee -o $(BUILD)/lookup/inbound.stat stat"
+
+$(BUILD)/lookup/outbound.json: $(call hv_stamp,lookup_src,$(LOOKUP_SRC))
+	@mkdir -p $(@D)
+	@echo "lookup-ooc: synthesis, outbound"
+	yosys -q -l $(BUILD)/lookup/outbound.synth.log -p "read_verilog -Irtl/include $(LOOKUP_SRC); \
+	  chparam -set DONE_TABLE 0 hv_lookup; synth_ecp5 -top hv_lookup -json $@; tee -o $(BUILD)/lookup/outbound.stat stat"
+
+timer-ooc: $(BUILD)/timer/wheel.route
+
+$(BUILD)/timer/wheel.json: $(call hv_stamp,timer_src,$(TIMER_SRC))
+	@mkdir -p $(@D)
+	@echo "timer-ooc: synthesis"
+	yosys -q -l $(BUILD)/timer/wheel.synth.log -p "read_verilog $(TIMER_SRC); \
+	  synth_ecp5 -top hv_timer_wheel -json $@; tee -o $(BUILD)/timer/wheel.stat stat"
+
+sched-ooc: $(BUILD)/sched/grant.route $(BUILD)/sched/transmit.route
+
+$(BUILD)/sched/grant.json: $(call hv_stamp,sched_src,$(SCHED_SRC))
+	@mkdir -p $(@D)
+	@echo "sched-ooc: synthesis, grant mode"
+	yosys -q -l $(BUILD)/sched/grant.synth.log -p "read_verilog $(SCHED_SRC); \
+	  chparam -set SERVE_REMOVES 1 hv_sched; synth_ecp5 -top hv_sched -json $@; tee -o $(BUILD)/sched/grant.stat stat"
+
+$(BUILD)/sched/transmit.json: $(call hv_stamp,sched_src,$(SCHED_SRC))
+	@mkdir -p $(@D)
+	@echo "sched-ooc: synthesis, transmit mode"
+	yosys -q -l $(BUILD)/sched/transmit.synth.log -p "read_verilog $(SCHED_SRC); \
+	  chparam -set SERVE_REMOVES 0 hv_sched; synth_ecp5 -top hv_sched -json $@; tee -o $(BUILD)/sched/transmit.stat stat"
+
+# Place and route fails when 125 MHz is not met
+$(BUILD)/%.route: $(BUILD)/%.json
+	@echo "$*: place and route at 125 MHz"
+	$(CORE_PNR) --json $< --report $(BUILD)/$*.report.json -l $(BUILD)/$*.pnr.log
+	@touch $@
