@@ -1,0 +1,46 @@
+# Port unit: RGMII MAC, parser and frame builders (one hv_port instance)
+
+PORT_DIR  := $(BUILD)/port
+PORT_SRC  := $(sort $(wildcard rtl/port/*.v)) rtl/include/hv_defs.vh
+PORT_SEED ?= 1
+
+.PHONY: port-lint port-synth port-ooc
+
+port-lint: $(PORT_DIR)/lint.ok
+
+$(PORT_DIR)/lint.ok: $(call hv_stamp,port_src,$(PORT_SRC))
+	@mkdir -p $(PORT_DIR)
+	@echo "port-lint: verilator -Wall on rtl/port"
+	verilator --lint-only -Wall -Irtl/include --top-module hv_port $(filter %.v,$(PORT_SRC))
+	@touch $@
+
+port-synth: $(PORT_DIR)/hv_port.json
+
+$(PORT_DIR)/hv_port.json: $(call hv_stamp,port_src,$(PORT_SRC)) mk/port.mk
+	@mkdir -p $(PORT_DIR)
+	@echo "port-synth: yosys synth_ecp5, log in $(PORT_DIR)/synth.log"
+	yosys -q -l $(PORT_DIR)/synth.log -p "read_verilog -Irtl/include $(filter %.v,$(PORT_SRC)); \
+	  synth_ecp5 -top hv_port -json $@; tee -o $(PORT_DIR)/synth_stat.txt stat"
+	@grep -E "LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D" $(PORT_DIR)/synth_stat.txt | tail -6
+	@! grep -q MULT18X18D $(PORT_DIR)/synth_stat.txt || (echo "port-synth: multiplier found"; exit 1)
+
+# Out-of-context timing targets leave a third of margin on each clock:
+# rx_clk and gtx_clk run at 125 MHz, core_clk at 93.75 MHz. The clocks are
+# set from a pre-pack script because an LPF would make nextpnr treat every
+# top-level port as a package pin.
+$(PORT_DIR)/ooc_clocks.py: mk/port.mk
+	@mkdir -p $(PORT_DIR)
+	@printf '%s\n' \
+	  'ctx.addClock("rx_clk", 166.0)' \
+	  'ctx.addClock("gtx_clk", 166.0)' \
+	  'ctx.addClock("core_clk", 125.0)' > $@
+
+port-ooc: $(PORT_DIR)/hv_port.json $(PORT_DIR)/ooc_clocks.py
+	@echo "port-ooc: nextpnr-ecp5 out of context, seed $(PORT_SEED)"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --ignore-rel-clk \
+	  --placer static --seed $(PORT_SEED) \
+	  --json $(PORT_DIR)/hv_port.json --pre-pack $(PORT_DIR)/ooc_clocks.py \
+	  --report $(PORT_DIR)/ooc_report_$(PORT_SEED).json \
+	  --write $(PORT_DIR)/hv_port_routed_$(PORT_SEED).json \
+	  -l $(PORT_DIR)/ooc_$(PORT_SEED).log
+	@grep -E "Max frequency for clock|ERROR" $(PORT_DIR)/ooc_$(PORT_SEED).log | tail -6

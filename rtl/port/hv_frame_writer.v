@@ -1,0 +1,396 @@
+// Transmit frame writer
+
+module hv_frame_writer #(
+  parameter [8:0] DATA_BASE = 9'd0,
+  parameter [9:0] DATA_SIZE = 10'd376,
+  parameter [8:0] CTRL_BASE = 9'd376,
+  parameter [9:0] CTRL_SIZE = 10'd136
+) (
+  input  wire         clk,
+  input  wire         rst,
+
+  input  wire [47:0]  local_mac,
+  input  wire [31:0]  local_ip,
+  input  wire [23:0]  subnet,
+  input  wire [15:0]  udp_port,
+
+  // data frame start, header fields taken in the same cycle
+  input  wire         data_start,
+  input  wire [47:0]  data_mac,
+  input  wire [7:0]   data_peer,
+  input  wire [111:0] data_transport,
+  input  wire [15:0]  data_tail,
+
+  // control frame start and end
+  input  wire         ctrl_start,
+  input  wire [7:0]   ctrl_peer,
+  input  wire [47:0]  ctrl_mac,
+  input  wire [5:0]   ctrl_count,
+
+  input  wire         body_valid,
+  output wire         body_ready,
+  input  wire [63:0]  body_data,
+  input  wire [3:0]   body_bytes,
+  input  wire         body_end,
+
+  output wire         idle,
+  output wire         is_ctrl,
+  output reg  [9:0]   data_free,
+  output wire         data_pending,
+
+  output wire         mem_we,
+  output wire [8:0]   mem_addr,
+  output wire [71:0]  mem_data,
+
+  output reg  [6:0]   data_frames_gray,
+  output reg  [6:0]   ctrl_frames_gray,
+  input  wire [9:0]   data_read_gray,
+  input  wire [9:0]   ctrl_read_gray
+);
+
+  localparam [2:0] W_IDLE  = 3'd0,
+                   W_BODY  = 3'd1,
+                   W_FLUSH = 3'd2,
+                   W_HDR   = 3'd3,
+                   W_FOLD  = 3'd4,
+                   W_DONE  = 3'd5;
+
+  function [9:0] gray_to_bin10(input [9:0] g);
+    integer i;
+    begin
+      gray_to_bin10[9] = g[9];
+      for (i = 8; i >= 0; i = i - 1)
+        gray_to_bin10[i] = gray_to_bin10[i+1] ^ g[i];
+    end
+  endfunction
+
+  reg  [2:0]   state;
+  reg          ctrl_frame;
+  reg  [47:0]  dst_mac;
+  reg  [7:0]   peer;
+  reg  [111:0] transport;
+  reg  [15:0]  tail;
+  reg  [8:0]   data_start_addr;
+  reg  [8:0]   ctrl_start_addr;
+  reg  [9:0]   data_written;
+  reg  [9:0]   ctrl_written;
+  reg  [6:0]   data_frames;
+  reg  [6:0]   ctrl_frames;
+  reg  [9:0]   ctrl_free;
+  reg  [7:0]   offset;
+  reg  [7:0]   frame_words;
+  reg  [15:0]  carry;
+  reg  [2:0]   carry_count;
+  reg  [63:0]  held;
+  reg  [2:0]   held_lane;
+  reg          held_valid;
+  reg          flush_two;
+  reg          flush_second;
+  reg  [10:0]  body_len;
+  reg  [25:0]  udp_acc;
+  reg  [25:0]  ip_acc;
+  reg  [17:0]  lane_sum;
+  reg          lane_valid;
+  reg          lane_ip;
+  reg  [3:0]   step;
+  reg          fold_second;
+  reg  [16:0]  fold;
+  reg  [15:0]  ip_csum;
+  reg  [15:0]  udp_csum;
+  wire [9:0]   data_read;
+  wire [9:0]   ctrl_read;
+
+  hv_sync #(.WIDTH(10)) u_data_read (.clk(clk), .rst(rst), .d(data_read_gray), .q(data_read));
+  hv_sync #(.WIDTH(10)) u_ctrl_read (.clk(clk), .rst(rst), .d(ctrl_read_gray), .q(ctrl_read));
+
+  wire [9:0] data_used = data_written - gray_to_bin10(data_read);
+  wire [9:0] ctrl_used = ctrl_written - gray_to_bin10(ctrl_read);
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      data_free <= 10'd0;
+      ctrl_free <= 10'd0;
+    end else begin
+      data_free <= DATA_SIZE - data_used;
+      ctrl_free <= CTRL_SIZE - ctrl_used;
+    end
+
+  assign data_pending = data_used != 10'd0;
+  assign idle         = state == W_IDLE;
+  assign is_ctrl      = ctrl_frame;
+
+  // ---------------------------------------------------------------
+  // header schedule: word, lanes for the IPv4 sum, lanes for the UDP
+  // sum, and whether the word is written in this step
+  reg  [2:0] step_word;
+  reg  [3:0] step_ip;
+  reg  [3:0] step_udp;
+  reg        step_write;
+  reg        step_last;
+
+  always @* begin
+    step_word  = 3'd0;
+    step_ip    = 4'b0000;
+    step_udp   = 4'b0000;
+    step_write = 1'b0;
+    step_last  = 1'b0;
+    case (step)
+      4'd0:  begin step_word = 3'd1; step_ip  = 4'b1000; step_write = 1'b1; end
+      4'd1:  begin step_word = 3'd2; step_ip  = 4'b1111; step_write = 1'b1; end
+      4'd2:  begin step_word = 3'd3; step_ip  = 4'b1111; end
+      4'd3:  begin step_word = 3'd3; step_udp = 4'b1110; end
+      4'd4:  begin step_word = 3'd4; step_ip  = 4'b0001; end
+      4'd5:  begin step_word = 3'd4; step_udp = 4'b1111; step_write = 1'b1; end
+      4'd6:  begin step_word = 3'd5; step_udp = 4'b1111; end
+      4'd7:  begin step_word = 3'd6; step_udp = 4'b1111; step_write = 1'b1; end
+      4'd8:  begin step_word = 3'd7; step_udp = 4'b0001; end
+      4'd9:  begin step_word = 3'd0; step_write = 1'b1; end
+      4'd10: begin step_word = 3'd3; step_write = 1'b1; end
+      default: begin step_word = 3'd5; step_write = 1'b1; step_last = 1'b1; end
+    endcase
+  end
+
+  // ---------------------------------------------------------------
+  // header words
+  wire [15:0] ip_len  = {5'd0, body_len} + 16'd44;
+  wire [15:0] udp_len = {5'd0, body_len} + 16'd24;
+  reg  [63:0] hdr;
+
+  always @* begin
+    case (step_word)
+      3'd0: hdr = {local_mac[39:32], local_mac[47:40], dst_mac[7:0], dst_mac[15:8],
+                   dst_mac[23:16], dst_mac[31:24], dst_mac[39:32], dst_mac[47:40]};
+      3'd1: hdr = {8'h00, 8'h45, 8'h00, 8'h08,
+                   local_mac[7:0], local_mac[15:8], local_mac[23:16], local_mac[31:24]};
+      3'd2: hdr = {8'h11, 8'd64, 8'h00, 8'h40, 8'h00, 8'h00, ip_len[7:0], ip_len[15:8]};
+      3'd3: hdr = {subnet[15:8], subnet[23:16], local_ip[7:0], local_ip[15:8],
+                   local_ip[23:16], local_ip[31:24], ip_csum[7:0], ip_csum[15:8]};
+      3'd4: hdr = {udp_len[7:0], udp_len[15:8], udp_port[7:0], udp_port[15:8],
+                   udp_port[7:0], udp_port[15:8], peer, subnet[7:0]};
+      3'd5: hdr = {transport[71:64], transport[79:72], transport[87:80], transport[95:88],
+                   transport[103:96], transport[111:104], udp_csum[7:0], udp_csum[15:8]};
+      3'd6: hdr = {transport[7:0], transport[15:8], transport[23:16], transport[31:24],
+                   transport[39:32], transport[47:40], transport[55:48], transport[63:56]};
+      default: hdr = {48'd0, tail[7:0], tail[15:8]};
+    endcase
+  end
+
+  // The UDP length lane is summed rotated left by one, which counts it twice
+  // (UDP header and pseudo header) in ones' complement arithmetic.
+  wire [63:0] hdr_sum_word = (step_word == 3'd4) ?
+                             {udp_len[6:0], udp_len[15], udp_len[14:7], hdr[47:0]} : hdr;
+
+  // ---------------------------------------------------------------
+  // body stream, two bytes behind because the header is 58 bytes
+  wire [63:0] joined      = {body_data[47:0], carry};
+  wire [2:0]  joined_lane = (body_bytes > 4'd6) ? 3'd7 : body_bytes[2:0] + 3'd1;
+  wire [2:0]  next_carry  = (body_bytes > 4'd6) ? body_bytes[2:0] + 3'd2 : 3'd0;
+
+  wire [9:0] free_now = ctrl_frame ? ctrl_free : data_free;
+  wire       room     = {2'd0, offset} + 10'd2 <= free_now;
+  wire       body_take = state == W_BODY && body_valid && room;
+
+  assign body_ready = state == W_BODY && room;
+
+  // lane adder input: a masked body half or a header word
+  reg  [63:0] body_masked;
+  integer b;
+  always @*
+    for (b = 0; b < 8; b = b + 1)
+      body_masked[8*b +: 8] = (b < body_bytes) ? body_data[8*b +: 8] : 8'h00;
+
+  wire [63:0] sum_word = state == W_BODY ? body_masked : hdr_sum_word;
+  wire [3:0]  sum_mask = state == W_BODY ? 4'b1111 : (step_ip | step_udp);
+
+  wire [17:0] lanes = (sum_mask[0] ? {2'd0, sum_word[7:0],   sum_word[15:8]}  : 18'd0) +
+                      (sum_mask[1] ? {2'd0, sum_word[23:16], sum_word[31:24]} : 18'd0) +
+                      (sum_mask[2] ? {2'd0, sum_word[39:32], sum_word[47:40]} : 18'd0) +
+                      (sum_mask[3] ? {2'd0, sum_word[55:48], sum_word[63:56]} : 18'd0);
+
+  // ---------------------------------------------------------------
+  // ring addressing
+  wire [8:0] ring_base  = ctrl_frame ? CTRL_BASE : DATA_BASE;
+  wire [9:0] ring_size  = ctrl_frame ? CTRL_SIZE : DATA_SIZE;
+  wire [8:0] ring_start = ctrl_frame ? ctrl_start_addr : data_start_addr;
+  wire [7:0] word_index = state == W_HDR ? {5'd0, step_word} : offset;
+  wire [9:0] ring_pos   = {1'b0, ring_start} + {2'd0, word_index};
+  wire [8:0] ring_wrap  = ring_pos[8:0] - ring_size[8:0];
+  wire [8:0] ring_addr  = ring_pos >= ring_size ? ring_wrap : ring_pos[8:0];
+
+  wire held_last = state == W_FLUSH && !flush_two;
+
+  assign mem_we   = (state == W_BODY && body_take && held_valid) || state == W_FLUSH ||
+                    (state == W_HDR && step_write);
+  assign mem_addr = ring_addr + ring_base;
+  assign mem_data = state == W_HDR ? {8'd0, hdr} :
+                    flush_second   ? {1'b1, 4'd0, carry_count - 3'd1, 48'd0, carry} :
+                                     {held_last, 4'd0, held_lane, held};
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      state            <= W_IDLE;
+      ctrl_frame          <= 1'b0;
+      dst_mac          <= 48'd0;
+      peer             <= 8'd0;
+      transport        <= 112'd0;
+      tail             <= 16'd0;
+      data_start_addr  <= 9'd0;
+      ctrl_start_addr  <= 9'd0;
+      data_written     <= 10'd0;
+      ctrl_written     <= 10'd0;
+      data_frames      <= 7'd0;
+      ctrl_frames      <= 7'd0;
+      data_frames_gray <= 7'd0;
+      ctrl_frames_gray <= 7'd0;
+      offset           <= 8'd0;
+      frame_words      <= 8'd0;
+      carry            <= 16'd0;
+      carry_count      <= 3'd0;
+      held             <= 64'd0;
+      held_lane        <= 3'd0;
+      held_valid       <= 1'b0;
+      flush_two        <= 1'b0;
+      flush_second     <= 1'b0;
+      body_len         <= 11'd0;
+      udp_acc          <= 26'd0;
+      ip_acc           <= 26'd0;
+      lane_sum         <= 18'd0;
+      lane_valid       <= 1'b0;
+      lane_ip          <= 1'b0;
+      step             <= 4'd0;
+      fold_second      <= 1'b0;
+      fold             <= 17'd0;
+      ip_csum          <= 16'd0;
+      udp_csum         <= 16'd0;
+    end else begin
+      lane_valid <= 1'b0;
+
+      // second adder stage
+      if (lane_valid) begin
+        if (lane_ip)
+          ip_acc <= ip_acc + {8'd0, lane_sum};
+        else
+          udp_acc <= udp_acc + {8'd0, lane_sum};
+      end
+
+      case (state)
+        // control frames are started ahead of data frames
+        W_IDLE: begin
+          if (ctrl_start) begin
+            ctrl_frame   <= 1'b1;
+            tail      <= 16'h0000;
+          end else if (data_start) begin
+            ctrl_frame   <= 1'b0;
+            dst_mac   <= data_mac;
+            peer      <= data_peer;
+            transport <= data_transport;
+            tail      <= data_tail;
+          end
+          if (ctrl_start || data_start) begin
+            state       <= W_BODY;
+            offset      <= 8'd7;
+            carry       <= ctrl_start ? 16'h0000 : {data_tail[7:0], data_tail[15:8]};
+            carry_count <= 3'd2;
+            held_valid  <= 1'b0;
+            body_len    <= 11'd0;
+            udp_acc     <= 26'h0000011;
+            ip_acc      <= 26'd0;
+            ip_csum     <= 16'd0;
+            udp_csum    <= 16'd0;
+          end
+        end
+
+        // each half pushes out the word held from the half before
+        W_BODY:
+          if (body_take) begin
+            if (held_valid)
+              offset <= offset + 8'd1;
+            held        <= joined;
+            held_lane   <= joined_lane;
+            held_valid  <= 1'b1;
+            carry       <= body_data[63:48];
+            carry_count <= next_carry;
+            body_len    <= body_len + {7'd0, body_bytes};
+            lane_sum    <= lanes;
+            lane_valid  <= 1'b1;
+            lane_ip     <= 1'b0;
+          end else if (body_end) begin
+            state        <= W_FLUSH;
+            flush_two    <= carry_count != 3'd0 && held_valid;
+            flush_second <= 1'b0;
+            if (!held_valid) begin
+              held      <= {48'd0, carry};
+              held_lane <= 3'd1;
+            end
+          end
+
+        W_FLUSH: begin
+          offset <= offset + 8'd1;
+          if (flush_two && !flush_second)
+            flush_second <= 1'b1;
+          else begin
+            flush_second <= 1'b0;
+            frame_words  <= offset + 8'd1;
+            state        <= W_HDR;
+            step         <= 4'd0;
+            if (ctrl_frame) begin
+              dst_mac   <= ctrl_mac;
+              peer      <= ctrl_peer;
+              transport <= {8'h21, 8'h00, 10'd0, ctrl_count, 80'd0};
+            end
+          end
+        end
+
+        // sums first, then the words that carry the checksums
+        W_HDR: begin
+          if (step_ip != 4'b0000 || step_udp != 4'b0000) begin
+            lane_sum   <= lanes;
+            lane_valid <= 1'b1;
+            lane_ip    <= step_ip != 4'b0000;
+          end
+          if (step == 4'd9) begin
+            state       <= W_FOLD;
+            fold_second <= 1'b0;
+          end else if (step_last)
+            state <= W_DONE;
+          step <= step + 4'd1;
+        end
+
+        W_FOLD:
+          if (!lane_valid) begin
+            fold_second <= 1'b1;
+            if (!fold_second)
+              fold <= {1'b0, udp_acc[15:0]} + {7'd0, udp_acc[25:16]};
+            else begin
+              udp_csum <= ~(fold[15:0] + {15'd0, fold[16]});
+              fold     <= {1'b0, ip_acc[15:0]} + {7'd0, ip_acc[25:16]};
+              state    <= W_DONE;
+              step     <= 4'd10;
+            end
+          end
+
+        // finish the IPv4 checksum, write words 3 and 5, then commit
+        default:
+          if (step == 4'd10) begin
+            ip_csum <= ~(fold[15:0] + {15'd0, fold[16]});
+            if (udp_csum == 16'h0000)
+              udp_csum <= 16'hFFFF;
+            state <= W_HDR;
+          end else begin
+            state <= W_IDLE;
+            if (ctrl_frame) begin
+              ctrl_start_addr  <= ring_addr;
+              ctrl_written     <= ctrl_written + {2'd0, frame_words};
+              ctrl_frames      <= ctrl_frames + 7'd1;
+              ctrl_frames_gray <= (ctrl_frames + 7'd1) ^ ((ctrl_frames + 7'd1) >> 1);
+            end else begin
+              data_start_addr  <= ring_addr;
+              data_written     <= data_written + {2'd0, frame_words};
+              data_frames      <= data_frames + 7'd1;
+              data_frames_gray <= (data_frames + 7'd1) ^ ((data_frames + 7'd1) >> 1);
+            end
+          end
+      endcase
+    end
+
+endmodule

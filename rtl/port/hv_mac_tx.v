@@ -1,0 +1,205 @@
+// RGMII transmit MAC
+
+module hv_mac_tx #(
+  parameter [8:0] DATA_BASE = 9'd0,
+  parameter [9:0] DATA_SIZE = 10'd376,
+  parameter [8:0] CTRL_BASE = 9'd376,
+  parameter [9:0] CTRL_SIZE = 10'd136
+) (
+  input  wire        clk,
+  input  wire        rst,
+
+  output reg  [8:0]  rd_addr,
+  input  wire [71:0] rd_data,
+
+  input  wire [6:0]  data_frames_gray,
+  input  wire [6:0]  ctrl_frames_gray,
+  output reg  [9:0]  data_read_gray,
+  output reg  [9:0]  ctrl_read_gray,
+
+  output reg  [4:0]  tx_rise,
+  output reg  [4:0]  tx_fall,
+
+  output reg         sent_data,
+  output reg         sent_ctrl
+);
+
+  localparam [2:0] T_IDLE = 3'd0,
+                   T_PRE  = 3'd1,
+                   T_DATA = 3'd2,
+                   T_PAD  = 3'd3,
+                   T_FCS  = 3'd4,
+                   T_GAP  = 3'd5;
+
+  function [6:0] gray_to_bin7(input [6:0] g);
+    integer i;
+    begin
+      gray_to_bin7[6] = g[6];
+      for (i = 5; i >= 0; i = i - 1)
+        gray_to_bin7[i] = gray_to_bin7[i+1] ^ g[i];
+    end
+  endfunction
+
+  reg  [2:0]  state;
+  reg         use_ctrl;
+  reg  [3:0]  count;
+  reg  [2:0]  lane;
+  reg  [71:0] word;
+  reg  [10:0] length;
+  reg  [31:0] crc;
+  reg  [6:0]  data_seen;
+  reg  [6:0]  ctrl_seen;
+  reg  [8:0]  data_ptr;
+  reg  [8:0]  ctrl_ptr;
+  reg  [9:0]  data_count;
+  reg  [9:0]  ctrl_count;
+  reg  [7:0]  out_byte;
+  reg         out_en;
+  wire [6:0]  data_frames;
+  wire [6:0]  ctrl_frames;
+  wire [31:0] crc_next;
+
+  hv_sync #(.WIDTH(7)) u_data_sync (.clk(clk), .rst(rst), .d(data_frames_gray), .q(data_frames));
+  hv_sync #(.WIDTH(7)) u_ctrl_sync (.clk(clk), .rst(rst), .d(ctrl_frames_gray), .q(ctrl_frames));
+
+  wire data_ready = gray_to_bin7(data_frames) != data_seen;
+  wire ctrl_ready = gray_to_bin7(ctrl_frames) != ctrl_seen;
+
+  wire        word_last  = word[71];
+  wire [2:0]  last_lane  = word[66:64];
+  wire [7:0]  word_byte  = word[8*lane +: 8];
+  wire [7:0]  crc_input  = state == T_DATA ? word_byte : 8'h00;
+
+  hv_crc32_byte u_crc (.crc(crc), .data(crc_input), .next(crc_next));
+
+  wire [9:0] data_step  = data_count + 10'd1;
+  wire [9:0] ctrl_step  = ctrl_count + 10'd1;
+  wire [8:0] data_after = (data_ptr == DATA_SIZE[8:0] - 9'd1) ? 9'd0 : data_ptr + 9'd1;
+  wire [8:0] ctrl_after = (ctrl_ptr == CTRL_SIZE[8:0] - 9'd1) ? 9'd0 : ctrl_ptr + 9'd1;
+
+  // read the next word of the chosen ring
+  task fetch(input from_ctrl);
+    begin
+      if (from_ctrl) begin
+        rd_addr        <= ctrl_ptr + CTRL_BASE;
+        ctrl_ptr       <= ctrl_after;
+        ctrl_count     <= ctrl_step;
+        ctrl_read_gray <= ctrl_step ^ (ctrl_step >> 1);
+      end else begin
+        rd_addr        <= data_ptr + DATA_BASE;
+        data_ptr       <= data_after;
+        data_count     <= data_step;
+        data_read_gray <= data_step ^ (data_step >> 1);
+      end
+    end
+  endtask
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      state          <= T_IDLE;
+      use_ctrl       <= 1'b0;
+      count          <= 4'd0;
+      lane           <= 3'd0;
+      word           <= 72'd0;
+      length         <= 11'd0;
+      crc            <= 32'hFFFFFFFF;
+      data_seen      <= 7'd0;
+      ctrl_seen      <= 7'd0;
+      data_ptr       <= 9'd0;
+      ctrl_ptr       <= 9'd0;
+      data_count     <= 10'd0;
+      ctrl_count     <= 10'd0;
+      data_read_gray <= 10'd0;
+      ctrl_read_gray <= 10'd0;
+      rd_addr        <= 9'd0;
+      out_byte       <= 8'h00;
+      out_en         <= 1'b0;
+      sent_data      <= 1'b0;
+      sent_ctrl      <= 1'b0;
+      tx_rise        <= 5'd0;
+      tx_fall        <= 5'd0;
+    end else begin
+      sent_data <= 1'b0;
+      sent_ctrl <= 1'b0;
+      out_en    <= 1'b0;
+      out_byte  <= 8'h00;
+
+      case (state)
+        // a waiting control frame goes ahead of the next data frame
+        T_IDLE:
+          if (ctrl_ready || data_ready) begin
+            use_ctrl <= ctrl_ready;
+            fetch(ctrl_ready);
+            state    <= T_PRE;
+            count    <= 4'd0;
+          end
+
+        T_PRE: begin
+          out_en   <= 1'b1;
+          out_byte <= (count == 4'd7) ? 8'hD5 : 8'h55;
+          count    <= count + 4'd1;
+          if (count == 4'd1)
+            word <= rd_data;
+          if (count == 4'd7) begin
+            state  <= T_DATA;
+            lane   <= 3'd0;
+            length <= 11'd0;
+            crc    <= 32'hFFFFFFFF;
+          end
+        end
+
+        T_DATA: begin
+          out_en   <= 1'b1;
+          out_byte <= word_byte;
+          crc      <= crc_next;
+          length   <= length + 11'd1;
+          lane     <= lane + 3'd1;
+          if (lane == 3'd0 && !word_last)
+            fetch(use_ctrl);
+          if (word_last && lane == last_lane)
+            state <= (length < 11'd59) ? T_PAD : T_FCS;
+          else if (lane == 3'd7)
+            word <= rd_data;
+          count <= 4'd0;
+        end
+
+        // zero fill to 60 bytes before the FCS
+        T_PAD: begin
+          out_en   <= 1'b1;
+          out_byte <= 8'h00;
+          crc      <= crc_next;
+          length   <= length + 11'd1;
+          if (length == 11'd59)
+            state <= T_FCS;
+        end
+
+        T_FCS: begin
+          out_en   <= 1'b1;
+          out_byte <= ~crc[8*count[1:0] +: 8];
+          count    <= count + 4'd1;
+          if (count == 4'd3) begin
+            state <= T_GAP;
+            count <= 4'd0;
+            if (use_ctrl) begin
+              ctrl_seen <= ctrl_seen + 7'd1;
+              sent_ctrl <= 1'b1;
+            end else begin
+              data_seen <= data_seen + 7'd1;
+              sent_data <= 1'b1;
+            end
+          end
+        end
+
+        // eleven gap bytes here and one in T_IDLE
+        default: begin
+          count <= count + 4'd1;
+          if (count == 4'd10)
+            state <= T_IDLE;
+        end
+      endcase
+
+      tx_rise <= {out_en, out_byte[3:0]};
+      tx_fall <= {out_en, out_byte[7:4]};
+    end
+
+endmodule

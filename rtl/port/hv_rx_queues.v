@@ -1,0 +1,305 @@
+// Receive FIFO and event FIFO
+
+module hv_rx_queues #(
+  parameter [1:0] PORT = 2'd0
+) (
+  input  wire         rx_clk,
+  input  wire         rx_rst,
+  input  wire         core_clk,
+  input  wire         core_rst,
+
+  output wire         wr_rst,
+
+  input  wire         pl_we,
+  input  wire [71:0]  pl_wdata,
+  output wire         pl_full,
+  output wire [8:0]   pl_head,
+
+  input  wire         ev_we,
+  input  wire [2:0]   ev_word,
+  input  wire [3:0]   ev_be,
+  input  wire [35:0]  ev_wdata,
+  input  wire         ev_next,
+  output wire         ev_full,
+
+  input  wire         fr_done,
+  input  wire         fr_commit,
+
+  output reg          ev_valid,
+  output wire [215:0] ev_data,
+  input  wire         ev_ready,
+
+  input  wire [8:0]   rxf_rd_addr,
+  output reg  [71:0]  rxf_rd_data,
+  input  wire         rxf_release_valid,
+  input  wire [9:0]   rxf_release_words
+);
+
+  function [9:0] gray_to_bin10(input [9:0] g);
+    integer i;
+    begin
+      gray_to_bin10[9] = g[9];
+      for (i = 8; i >= 0; i = i - 1)
+        gray_to_bin10[i] = gray_to_bin10[i+1] ^ g[i];
+    end
+  endfunction
+
+  function [6:0] gray_to_bin7(input [6:0] g);
+    integer i;
+    begin
+      gray_to_bin7[6] = g[6];
+      for (i = 5; i >= 0; i = i - 1)
+        gray_to_bin7[i] = gray_to_bin7[i+1] ^ g[i];
+    end
+  endfunction
+
+  // drain control states (core_clk)
+  localparam [1:0] D_RUN     = 2'd0,
+                   D_DRAIN   = 2'd1,
+                   D_CLEAR   = 2'd2,
+                   D_RELEASE = 2'd3;
+
+  reg  [1:0] drain_state;
+  reg        wr_block;
+  reg        ptr_clear;
+  wire       rx_down;
+
+  // ---------------------------------------------------------------
+  // storage
+  reg [71:0] pl_mem [0:511];
+  reg [35:0] ev_mem [0:511];
+
+  // ---------------------------------------------------------------
+  // write side (rx_clk)
+  hv_rst_sync u_wr_rst (.clk(rx_clk), .rst_in(rx_rst | wr_block), .rst_out(wr_rst));
+
+  reg  [9:0] pl_commit;
+  reg  [6:0] ev_commit;
+  reg  [9:0] pl_offset;
+  reg  [6:0] ev_offset;
+  wire [9:0] pl_read_gray;
+  wire [6:0] ev_read_gray;
+  wire [9:0] pl_read_sync;
+  wire [6:0] ev_read_sync;
+  wire [6:0] ev_commit_gray;
+
+  // The committed pointers survive rx_rst. Only the core's pointer clear,
+  // issued once the read side is empty, resets them.
+  always @(posedge rx_clk or posedge ptr_clear)
+    if (ptr_clear) begin
+      pl_commit <= 10'd0;
+      ev_commit <= 7'd0;
+    end else if (fr_done && fr_commit) begin
+      pl_commit <= pl_commit + pl_offset;
+      ev_commit <= ev_commit + ev_offset;
+    end
+
+  wire [9:0] pl_write = pl_commit + pl_offset;
+  wire [6:0] ev_write = ev_commit + ev_offset;
+  wire [9:0] pl_used  = pl_write - gray_to_bin10(pl_read_sync);
+  wire [6:0] ev_used  = ev_write + {6'd0, ev_next} - gray_to_bin7(ev_read_sync);
+
+  assign pl_full = pl_used == 10'd512;
+  assign ev_full = ev_used == 7'd64;
+  assign pl_head = pl_commit[8:0];
+
+  // speculative offsets of the frame in flight
+  always @(posedge rx_clk or posedge wr_rst)
+    if (wr_rst) begin
+      pl_offset <= 10'd0;
+      ev_offset <= 7'd0;
+    end else if (fr_done) begin
+      pl_offset <= 10'd0;
+      ev_offset <= 7'd0;
+    end else begin
+      if (pl_we && !pl_full)
+        pl_offset <= pl_offset + 10'd1;
+      if (ev_next)
+        ev_offset <= ev_offset + 7'd1;
+    end
+
+  always @(posedge rx_clk) begin
+    if (pl_we && !pl_full)
+      pl_mem[pl_write[8:0]] <= pl_wdata;
+  end
+
+  // byte-lane writes of event records
+  always @(posedge rx_clk) begin
+    if (ev_we) begin
+      if (ev_be[0]) ev_mem[{ev_write[5:0], ev_word}][8:0]   <= ev_wdata[8:0];
+      if (ev_be[1]) ev_mem[{ev_write[5:0], ev_word}][17:9]  <= ev_wdata[17:9];
+      if (ev_be[2]) ev_mem[{ev_write[5:0], ev_word}][26:18] <= ev_wdata[26:18];
+      if (ev_be[3]) ev_mem[{ev_write[5:0], ev_word}][35:27] <= ev_wdata[35:27];
+    end
+  end
+
+  hv_gray_chase #(.WIDTH(7)) u_ev_commit (
+    .clk(rx_clk), .rst(ptr_clear), .target(ev_commit), .gray(ev_commit_gray));
+
+  hv_sync #(.WIDTH(10)) u_pl_read_sync (
+    .clk(rx_clk), .rst(ptr_clear), .d(pl_read_gray), .q(pl_read_sync));
+  hv_sync #(.WIDTH(7)) u_ev_read_sync (
+    .clk(rx_clk), .rst(ptr_clear), .d(ev_read_gray), .q(ev_read_sync));
+
+  // ---------------------------------------------------------------
+  // read side (core_clk)
+  hv_rst_sync u_rx_down (.clk(core_clk), .rst_in(rx_rst), .rst_out(rx_down));
+
+  wire [6:0] ev_commit_sync;
+  wire       clearing = drain_state == D_CLEAR;
+
+  hv_sync #(.WIDTH(7)) u_ev_commit_sync (
+    .clk(core_clk), .rst(core_rst | ptr_clear), .d(ev_commit_gray), .q(ev_commit_sync));
+
+  reg  [9:0]   pl_read;
+  reg  [9:0]   pl_expect;
+  reg  [6:0]   ev_read;
+  reg  [6:0]   ev_read_gray_q;
+  reg  [2:0]   issue_word;
+  reg  [2:0]   load_word;
+  reg          issuing;
+  reg          loading;
+  reg  [2:0]   last_word;
+  reg          last_known;
+  reg          is_ack;
+  reg  [207:0] grid;
+  // Only lane 0 uses its ninth bit (the ACK kind), so bits 17, 26 and 35
+  // of a word are never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  reg  [35:0]  ev_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire [6:0] ev_avail   = gray_to_bin7(ev_commit_sync);
+  wire       ev_pending = ev_avail != ev_read;
+  wire       reading    = issuing || loading;
+
+  always @(posedge core_clk)
+    rxf_rd_data <= pl_mem[rxf_rd_addr];
+
+  always @(posedge core_clk)
+    ev_q <= ev_mem[{ev_read[5:0], issue_word}];
+
+  // release pointer, published one word a cycle
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      pl_read <= 10'd0;
+    else if (clearing)
+      pl_read <= 10'd0;
+    else if (rxf_release_valid)
+      pl_read <= pl_read + rxf_release_words;
+
+  hv_gray_chase #(.WIDTH(10)) u_pl_read (
+    .clk(core_clk), .rst(core_rst | ptr_clear), .target(pl_read), .gray(pl_read_gray));
+
+  assign ev_read_gray = ev_read_gray_q;
+
+  wire [6:0]  ev_step     = ev_read + 7'd1;
+  wire [2:0]  word0_last  = !ev_q[8] ? 3'd4 : (ev_q[9] ? 3'd6 : 3'd2);
+  wire [10:0] meta_length = {ev_q[11:9], ev_q[7:0]};
+  wire [7:0]  meta_words  = meta_length[10:3] + {7'd0, |meta_length[2:0]};
+  wire        drop_bitmap = load_word == 3'd2 && is_ack && last_word == 3'd2;
+
+  // read one record, three to seven words, one word a cycle
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      ev_read        <= 7'd0;
+      ev_read_gray_q <= 7'd0;
+      ev_valid       <= 1'b0;
+      issuing        <= 1'b0;
+      loading        <= 1'b0;
+      issue_word     <= 3'd0;
+      load_word      <= 3'd0;
+      last_word      <= 3'd6;
+      last_known     <= 1'b0;
+      is_ack         <= 1'b0;
+      pl_expect      <= 10'd0;
+      grid           <= 208'd0;
+    end else if (clearing) begin
+      ev_read        <= 7'd0;
+      ev_read_gray_q <= 7'd0;
+      ev_valid       <= 1'b0;
+      issuing        <= 1'b0;
+      loading        <= 1'b0;
+      issue_word     <= 3'd0;
+      pl_expect      <= 10'd0;
+    end else begin
+      if (ev_valid && ev_ready)
+        ev_valid <= 1'b0;
+
+      loading   <= issuing;
+      load_word <= issue_word;
+
+      if (!issuing && !loading && !ev_valid && ev_pending) begin
+        issuing    <= 1'b1;
+        issue_word <= 3'd0;
+        last_known <= 1'b0;
+        grid       <= 208'd0;
+      end else if (issuing) begin
+        if ((last_known && issue_word == last_word) || issue_word == 3'd6)
+          issuing <= 1'b0;
+        else
+          issue_word <= issue_word + 3'd1;
+      end
+
+      if (loading) begin
+        grid[{load_word, 5'd0}  +: 8] <= ev_q[7:0];
+        grid[{load_word, 5'd8}  +: 8] <= ev_q[16:9];
+        if (!drop_bitmap && load_word != 3'd6) begin
+          grid[{load_word, 5'd16} +: 8] <= ev_q[25:18];
+          grid[{load_word, 5'd24} +: 8] <= ev_q[34:27];
+        end
+        if (load_word == 3'd0) begin
+          is_ack     <= ev_q[8];
+          last_known <= 1'b1;
+          last_word  <= word0_last;
+        end else if (last_known && load_word == last_word) begin
+          loading        <= 1'b0;
+          issuing        <= 1'b0;
+          ev_valid       <= 1'b1;
+          ev_read        <= ev_step;
+          ev_read_gray_q <= ev_step ^ (ev_step >> 1);
+          if (!is_ack)
+            pl_expect <= pl_expect + {2'd0, meta_words};
+        end
+      end
+    end
+
+  assign ev_data[212:5]   = grid;
+  assign ev_data[4:3]     = PORT;
+  assign ev_data[2:0]     = is_ack ? 3'd2 : 3'd1;
+  assign ev_data[215:213] = 3'd0;
+
+  // ---------------------------------------------------------------
+  // PHY-loss drain
+  wire empty = !ev_pending && !reading && !ev_valid && (pl_read == pl_expect);
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      drain_state <= D_CLEAR;
+      wr_block    <= 1'b1;
+      ptr_clear   <= 1'b1;
+    end else begin
+      case (drain_state)
+        D_RUN:
+          if (rx_down) begin
+            drain_state <= D_DRAIN;
+            wr_block    <= 1'b1;
+          end
+        D_DRAIN:
+          if (empty) begin
+            drain_state <= D_CLEAR;
+            ptr_clear   <= 1'b1;
+          end
+        D_CLEAR:
+          if (!rx_down) begin
+            drain_state <= D_RELEASE;
+            ptr_clear   <= 1'b0;
+          end
+        default: begin
+          drain_state <= D_RUN;
+          wr_block    <= 1'b0;
+        end
+      endcase
+    end
+
+endmodule
