@@ -1,0 +1,558 @@
+// Havelock transport model
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <string>
+#include <vector>
+
+namespace hv {
+
+// device constants
+constexpr unsigned kPorts = 4;
+constexpr unsigned kQueues = 8;
+constexpr unsigned kPeers = 256;
+constexpr unsigned kSlots = 2048;
+constexpr unsigned kRing = 128;
+constexpr unsigned kMss = 1456;
+constexpr uint32_t kMaxMessageBytes = 16777215;
+constexpr unsigned kBuckets = 512;
+constexpr unsigned kWays = 4;
+constexpr unsigned kStashSize = 8;
+constexpr unsigned kWheelBuckets = 256;
+constexpr unsigned kSetSize = 8;
+constexpr unsigned kSizeClasses = 17;
+constexpr unsigned kRxExpiryLimit = 4;
+constexpr unsigned kNewPacketsPerAck = 8;
+constexpr unsigned kMaxEntriesPerFrame = 63;
+constexpr unsigned kControlQueueDepth = 512;
+
+// frame sizes in bytes
+constexpr unsigned kFrameOverhead = 62;
+constexpr unsigned kMinFrame = 64;
+constexpr unsigned kMaxFrame = 1518;
+constexpr unsigned kPreambleAndGap = 20;
+constexpr unsigned kEntryBytes = 16;
+constexpr unsigned kBitmapBytes = 16;
+
+// header flags
+constexpr uint8_t kFlagAckReq = 0x01;
+constexpr uint8_t kFlagRetx = 0x02;
+
+// acknowledgment entry flags
+constexpr uint8_t kAckHasBitmap = 0x01;
+constexpr uint8_t kAckAbort = 0x02;
+constexpr uint8_t kAckDone = 0x04;
+
+// 16-bit packet index arithmetic
+inline bool serial_after(uint16_t a, uint16_t b) {
+    uint16_t d = static_cast<uint16_t>(a - b);
+    return d != 0 && d < 0x8000;
+}
+inline uint16_t serial_max(uint16_t a, uint16_t b) { return serial_after(a, b) ? a : b; }
+
+inline uint32_t packets_for(uint32_t bytes) { return (bytes + kMss - 1) / kMss; }
+inline uint32_t packet_offset(uint16_t idx) { return static_cast<uint32_t>(idx) * kMss; }
+uint16_t packet_length(uint32_t message_bytes, uint16_t idx);
+
+// 128-bit ring bitmap, bit n is ring position n
+struct Bitmap {
+    uint64_t lo = 0;
+    uint64_t hi = 0;
+
+    bool test(unsigned pos) const { return pos < 64 ? (lo >> pos) & 1 : (hi >> (pos - 64)) & 1; }
+    void set(unsigned pos) { (pos < 64 ? lo : hi) |= uint64_t(1) << (pos & 63); }
+    void clear(unsigned pos) { (pos < 64 ? lo : hi) &= ~(uint64_t(1) << (pos & 63)); }
+    bool any() const { return lo || hi; }
+    unsigned count() const;
+
+    Bitmap operator&(const Bitmap& o) const { return {lo & o.lo, hi & o.hi}; }
+    Bitmap operator|(const Bitmap& o) const { return {lo | o.lo, hi | o.hi}; }
+    Bitmap operator~() const { return {~lo, ~hi}; }
+    bool operator==(const Bitmap& o) const { return lo == o.lo && hi == o.hi; }
+    bool operator!=(const Bitmap& o) const { return !(*this == o); }
+
+    // ring positions of packets first .. end-1, empty when end is not after first
+    static Bitmap ring(uint16_t first, uint16_t end);
+
+    // distance from start to the first clear (or set) position in ring order, 128 if none
+    unsigned first_clear_from(uint16_t start) const;
+    unsigned first_set_from(uint16_t start) const;
+
+    // distance from start to the highest set position in ring order, -1 if empty
+    int last_set_from(uint16_t start) const;
+
+    // 32 hex digits, position 127 first
+    std::string hex() const;
+    static bool parse_hex(const std::string& text, Bitmap& out);
+};
+
+// hashes of the lookup and the done table
+uint32_t crc32_bytes(const uint8_t* data, unsigned length, uint32_t crc = 0xFFFFFFFFu);
+uint32_t key_crc(uint64_t key);
+inline uint64_t make_key(uint8_t peer, uint32_t rpc) { return (uint64_t(peer) << 32) | rpc; }
+inline unsigned table0_bucket(uint32_t crc) { return crc & 0x1FF; }
+inline unsigned table1_bucket(uint32_t crc) { return (crc >> 16) & 0x1FF; }
+inline unsigned done_bucket(uint32_t crc, unsigned buckets = kBuckets) { return (crc >> 9) & (buckets - 1); }
+
+// (peer, RPC id) to slot
+class Lookup {
+public:
+    // Table0First is the device's policy. LessLoaded (table 0 unless table 1's bucket
+    // holds fewer keys) is only measured by the fill run.
+    enum class Policy : uint8_t { Table0First, LessLoaded };
+    enum class Place : uint8_t { Table0, Table1, Stash, None };
+    struct Location {
+        Place place = Place::None;
+        uint16_t bucket = 0;
+        uint8_t way = 0;
+    };
+
+    explicit Lookup(Policy policy = Policy::Table0First);
+    bool find(uint64_t key, uint16_t& slot, Location* where = nullptr) const;
+    bool insert(uint64_t key, uint16_t slot, Location* where = nullptr);
+    bool erase(uint64_t key);
+
+    unsigned live() const { return live_; }
+    unsigned stash_used() const { return stash_used_; }
+    unsigned stash_high_water() const { return stash_high_water_; }
+    uint64_t insert_drops() const { return insert_drops_; }
+
+private:
+    struct Way {
+        bool valid = false;
+        uint64_t key = 0;
+        uint16_t slot = 0;
+    };
+    Policy policy_;
+    std::vector<Way> table0_;
+    std::vector<Way> table1_;
+    std::array<Way, kStashSize> stash_;
+    unsigned live_ = 0;
+    unsigned stash_used_ = 0;
+    unsigned stash_high_water_ = 0;
+    uint64_t insert_drops_ = 0;
+};
+
+// finished RPCs, kept for the linger time
+class DoneTable {
+public:
+    struct Entry {
+        bool valid = false;
+        uint64_t key = 0;
+        uint16_t count = 0;
+        bool abort = false;
+        uint64_t stamp = 0;
+    };
+
+    // the device has 512 x 4; other sizes are only measured by the fill run
+    explicit DoneTable(unsigned buckets = kBuckets, unsigned ways = kWays);
+    bool find(uint64_t key, uint64_t tick, uint32_t linger, Entry& out) const;
+    void insert(uint64_t key, uint16_t count, bool abort, uint64_t tick, uint32_t linger);
+    unsigned live(uint64_t tick, uint32_t linger) const;
+
+    uint64_t inserts() const { return inserts_; }
+    uint64_t early_evictions() const { return early_evictions_; }
+
+private:
+    unsigned buckets_;
+    unsigned ways_per_bucket_;
+    std::vector<Entry> ways_;
+    uint64_t inserts_ = 0;
+    uint64_t early_evictions_ = 0;
+};
+
+// hashed timer wheel with lazy cancellation
+//
+// An arm writes (slot, generation, deadline tick) into bucket deadline mod 256 and
+// bumps the slot's 8-bit generation, which cancels every older entry of the slot.
+// When the wheel's current tick becomes T it walks bucket T mod 256 in insertion
+// order. An entry whose generation differs from its slot's is discarded. An entry
+// whose stored deadline equals T fires and is removed. Any other entry stays for a
+// later lap, so a deadline 256 or more ticks ahead is kept until it comes due.
+class TimerWheel {
+public:
+    explicit TimerWheel(unsigned slots);
+    void arm(uint16_t slot, uint64_t deadline);
+    void cancel(uint16_t slot);
+    void expire(uint64_t tick, std::vector<uint16_t>& fired);
+    bool armed(uint16_t slot) const { return armed_[slot]; }
+    uint64_t deadline(uint16_t slot) const { return deadline_[slot]; }
+    size_t pending() const;
+
+private:
+    struct Entry {
+        uint16_t slot;
+        uint8_t generation;
+        uint64_t deadline;
+    };
+    std::vector<std::vector<Entry>> buckets_;
+    std::vector<uint8_t> generation_;
+    std::vector<bool> armed_;
+    std::vector<uint64_t> deadline_;
+};
+
+// shortest remaining first, one per port
+//
+// Up to 8 members sit in a sorted set on (key, slot). The rest wait in FIFO lists
+// by size class (bit length of the key at the time they joined). A newcomer that
+// beats the worst member of a full set takes its place and the worst moves to its
+// class list. When a member leaves, the head of the lowest non-empty class joins
+// the set with its current key. A waiting entry keeps its class when its key drops.
+class SrfScheduler {
+public:
+    SrfScheduler();
+    void insert(uint16_t slot, uint16_t key);
+    void update(uint16_t slot, uint16_t key);
+    void remove(uint16_t slot);
+    bool contains(uint16_t slot) const { return members_[slot].present; }
+    bool empty() const { return set_.empty(); }
+    uint16_t head() const { return set_.front().slot; }
+    size_t size() const { return count_; }
+    std::vector<uint16_t> set_order() const;
+
+private:
+    struct SetEntry {
+        uint16_t key;
+        uint16_t slot;
+    };
+    struct Member {
+        bool present = false;
+        bool in_set = false;
+        uint16_t key = 0;
+        uint8_t size_class = 0;
+    };
+    static unsigned class_of(uint16_t key);
+    void place_in_set(uint16_t slot);
+    void push_waiting(uint16_t slot);
+    void promote();
+
+    std::vector<SetEntry> set_;
+    std::array<std::deque<uint16_t>, kSizeClasses> waiting_;
+    std::vector<Member> members_;
+    size_t count_ = 0;
+};
+
+struct AckEntry {
+    uint8_t flags = 0;
+    uint16_t base = 0;
+    uint32_t rpc = 0;
+    uint16_t grant = 0;
+    Bitmap bitmap;
+
+    unsigned wire_bytes() const { return kEntryBytes + ((flags & kAckHasBitmap) ? kBitmapBytes : 0); }
+    bool operator==(const AckEntry& o) const {
+        return flags == o.flags && base == o.base && rpc == o.rpc && grant == o.grant && bitmap == o.bitmap;
+    }
+};
+
+struct ControlFrame {
+    uint8_t peer = 0;
+    std::vector<AckEntry> entries;
+    unsigned bytes() const;
+};
+
+// per-port control queue with per-peer merging
+class ControlQueue {
+public:
+    bool push(uint8_t peer, const AckEntry& entry, uint64_t cycle);
+    bool pick(uint64_t cycle, bool data_waiting, unsigned hold, unsigned age, ControlFrame& frame);
+    void clear();
+    size_t size() const { return queue_.size(); }
+    bool full() const { return queue_.size() >= kControlQueueDepth; }
+    size_t high_water() const { return high_water_; }
+
+private:
+    struct Queued {
+        uint8_t peer;
+        AckEntry entry;
+        uint64_t cycle;
+    };
+    std::deque<Queued> queue_;
+    std::array<unsigned, kPeers> per_peer_{};
+    size_t high_water_ = 0;
+};
+
+// registers and peer table
+struct PeerInfo {
+    bool valid = true;
+    uint8_t port = 0;
+    uint8_t queue = 0;
+};
+
+struct Config {
+    uint32_t unscheduled = 8;
+    uint32_t grant_window = 32;
+    uint32_t rto = 40;
+    uint32_t retry_limit = 5;
+    uint32_t rx_inactivity = 60;
+    uint32_t linger = 300;
+    uint32_t tick_div = 94;
+    uint32_t ctrl_hold = 8;
+    uint32_t ctrl_age = 48;
+    std::array<PeerInfo, kPeers> peers;
+
+    Config();
+    bool set(const std::string& name, uint32_t value);
+};
+
+// events into the core
+struct DataEvent {
+    uint8_t port = 0;
+    uint8_t peer = 0;
+    uint8_t flags = 0;
+    uint32_t rpc = 0;
+    uint16_t idx = 0;
+    uint32_t offset = 0;
+    uint32_t message_bytes = 0;
+    uint16_t message_packets = 0;
+    uint16_t length = 0;
+    uint16_t handle = 0;
+};
+
+struct AckEvent {
+    uint8_t port = 0;
+    uint8_t peer = 0;
+    uint8_t flags = 0;
+    uint32_t rpc = 0;
+    uint16_t base = 0;
+    uint16_t grant = 0;
+    Bitmap bitmap;
+};
+
+struct Descriptor {
+    uint8_t peer = 0;
+    uint8_t flags = 0;
+    uint16_t message_packets = 0;
+    uint32_t rpc = 0;
+    uint32_t message_bytes = 0;
+    uint16_t buffer = 0;
+};
+
+// outputs of the core
+enum class CompletionKind : uint8_t { RxDone = 0, TxDone = 1, RxError = 2, TxError = 3 };
+const char* completion_name(CompletionKind kind);
+
+struct AckRecord {
+    uint64_t cycle = 0;
+    uint8_t port = 0;
+    uint8_t peer = 0;
+    AckEntry entry;
+};
+
+struct SendRecord {
+    uint64_t cycle = 0;
+    uint8_t port = 0;
+    uint8_t peer = 0;
+    uint8_t flags = 0;
+    uint32_t rpc = 0;
+    uint16_t idx = 0;
+    uint32_t offset = 0;
+    uint16_t length = 0;
+    uint32_t message_bytes = 0;
+    uint16_t message_packets = 0;
+    uint16_t slot = 0;
+};
+
+struct CompletionRecord {
+    uint64_t cycle = 0;
+    CompletionKind kind = CompletionKind::RxDone;
+    uint8_t queue = 0;
+    uint8_t peer = 0;
+    uint32_t rpc = 0;
+    uint32_t bytes = 0;
+    uint16_t buffer = 0;
+};
+
+struct PlacementRecord {
+    uint64_t cycle = 0;
+    bool place = false;
+    uint8_t port = 0;
+    uint16_t handle = 0;
+    uint16_t length = 0;
+    uint32_t offset = 0;
+    uint16_t buffer = 0;
+    uint16_t slot = 0;
+};
+
+struct Records {
+    std::vector<AckRecord> acks;
+    std::vector<SendRecord> sends;
+    std::vector<CompletionRecord> completions;
+    std::vector<PlacementRecord> placements;
+
+    bool empty() const { return acks.empty() && sends.empty() && completions.empty() && placements.empty(); }
+    void clear();
+};
+
+// one frame handed to a port's transmit path
+struct Frame {
+    enum class Kind : uint8_t { Data, Control } kind = Kind::Data;
+    uint8_t port = 0;
+    uint8_t peer = 0;
+    SendRecord data;
+    std::vector<AckEntry> entries;
+    unsigned bytes = 0;
+};
+
+struct Counters {
+    uint64_t rx_events = 0;
+    uint64_t rx_new_rpcs = 0;
+    uint64_t rx_placed = 0;
+    uint64_t rx_duplicates = 0;
+    uint64_t rx_outside_window = 0;
+    uint64_t rx_malformed = 0;
+    uint64_t rx_bad_peer = 0;
+    uint64_t rx_done_hits = 0;
+    uint64_t rx_drop_no_slot = 0;
+    uint64_t rx_drop_no_buffer = 0;
+    uint64_t rx_drop_no_lookup = 0;
+    uint64_t rx_expiries = 0;
+    uint64_t rx_aborts = 0;
+    uint64_t grants = 0;
+    uint64_t ack_entries = 0;
+    uint64_t ack_drop_link_down = 0;
+    uint64_t ack_drop_queue_full = 0;
+    uint64_t control_frames = 0;
+    uint64_t tx_submits = 0;
+    uint64_t tx_submit_rejects = 0;
+    uint64_t tx_packets = 0;
+    uint64_t tx_retransmits = 0;
+    uint64_t tx_acks = 0;
+    uint64_t tx_ack_unknown = 0;
+    uint64_t tx_timeouts = 0;
+    uint64_t tx_errors = 0;
+};
+
+// the transport core as seen from its event interface
+class Transport {
+public:
+    explicit Transport(const Config& config = Config());
+
+    // inputs, each with the core cycle it enters at (never decreasing)
+    void data(uint64_t cycle, const DataEvent& event);
+    void ack(uint64_t cycle, const AckEvent& event);
+    bool submit(uint64_t cycle, const Descriptor& descriptor);
+    void post_buffer(uint64_t cycle, unsigned queue, uint16_t buffer);
+    void set_link(uint64_t cycle, unsigned port, bool up);
+    bool set_register(uint64_t cycle, const std::string& name, uint32_t value);
+    void advance(uint64_t cycle);
+
+    // the port's transmit path takes its next frame
+    bool pull(uint64_t cycle, unsigned port, Frame& frame);
+    bool data_waiting(unsigned port) const;
+    bool control_waiting(unsigned port) const { return control_[port].size() != 0; }
+
+    Records& records() { return records_; }
+    Records take();
+    const Counters& counters() const { return counters_; }
+    const Config& config() const { return config_; }
+    uint64_t cycle() const { return now_; }
+    uint64_t tick() const { return tick_; }
+
+    const Lookup& inbound_lookup() const { return in_lookup_; }
+    const Lookup& outbound_lookup() const { return out_lookup_; }
+    const DoneTable& done_table() const { return done_; }
+    const ControlQueue& control_queue(unsigned port) const { return control_[port]; }
+    unsigned inbound_live() const { return kSlots - static_cast<unsigned>(in_free_.size()); }
+    unsigned outbound_live() const { return kSlots - static_cast<unsigned>(out_free_.size()); }
+    size_t buffers_posted(unsigned queue) const { return buffers_[queue].size(); }
+
+private:
+    struct InSlot {
+        bool live = false;
+        uint8_t peer = 0;
+        uint8_t port = 0;
+        uint8_t queue = 0;
+        uint32_t rpc = 0;
+        uint32_t message_bytes = 0;
+        uint16_t message_packets = 0;
+        uint16_t base = 0;
+        uint16_t grant = 0;
+        uint16_t buffer = 0;
+        uint8_t fresh = 0;
+        uint8_t expiries = 0;
+        Bitmap received;
+    };
+
+    struct Range {
+        uint16_t first;
+        uint16_t end;
+        uint8_t flags;
+    };
+
+    struct OutSlot {
+        bool live = false;
+        uint8_t peer = 0;
+        uint8_t port = 0;
+        uint8_t queue = 0;
+        uint32_t rpc = 0;
+        uint32_t message_bytes = 0;
+        uint16_t message_packets = 0;
+        uint16_t base = 0;
+        uint16_t grant = 0;
+        uint16_t next_new = 0;
+        uint16_t retx_mark = 0;
+        uint16_t buffer = 0;
+        uint32_t retries = 0;
+        Bitmap acked;
+        std::deque<Range> retransmit;
+    };
+
+    // time
+    void sync(uint64_t cycle);
+    void on_tick();
+    bool grant_ready() const;
+    void serve_grant();
+
+    // inbound
+    bool well_formed(const DataEvent& event) const;
+    void place(const DataEvent& event, bool keep, uint16_t buffer, uint16_t slot);
+    void queue_ack(uint8_t port, uint8_t peer, const AckEntry& entry);
+    AckEntry in_state(const InSlot& slot) const;
+    void ack_inbound(uint16_t slot);
+    void update_grant_candidate(uint16_t slot);
+    void finish_inbound(uint16_t slot, CompletionKind kind);
+    void inbound_expiry(uint16_t slot);
+
+    // outbound
+    void extract_holes(OutSlot& slot);
+    void trim_retransmits(OutSlot& slot);
+    bool is_acked(const OutSlot& slot, uint16_t idx) const;
+    void update_transmit_candidate(uint16_t slot);
+    void finish_outbound(uint16_t slot, CompletionKind kind);
+    void outbound_expiry(uint16_t slot);
+    bool send_retransmit(uint16_t slot, Frame& frame);
+    void emit_data(uint16_t slot, uint16_t idx, uint8_t flags, Frame& frame);
+    void reject_submit(const Descriptor& descriptor);
+
+    Config config_;
+    uint64_t now_ = 0;
+    uint64_t tick_ = 0;
+    uint32_t divider_ = 0;
+
+    std::vector<InSlot> in_;
+    std::vector<OutSlot> out_;
+    std::deque<uint16_t> in_free_;
+    std::deque<uint16_t> out_free_;
+    Lookup in_lookup_;
+    Lookup out_lookup_;
+    DoneTable done_;
+    TimerWheel in_wheel_;
+    TimerWheel out_wheel_;
+    std::array<std::deque<uint16_t>, kQueues> buffers_;
+
+    std::array<SrfScheduler, kPorts> grant_sched_;
+    std::array<SrfScheduler, kPorts> retx_sched_;
+    std::array<SrfScheduler, kPorts> new_sched_;
+    std::array<ControlQueue, kPorts> control_;
+    std::array<bool, kPorts> link_up_{{true, true, true, true}};
+    unsigned grant_turn_ = 0;
+
+    std::vector<uint16_t> fired_;
+    Records records_;
+    Counters counters_;
+};
+
+}  // namespace hv

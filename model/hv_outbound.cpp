@@ -1,0 +1,225 @@
+// Outbound engine
+#include "hv_model.hpp"
+
+#include <algorithm>
+
+namespace hv {
+
+void Transport::reject_submit(const Descriptor& descriptor) {
+    ++counters_.tx_submit_rejects;
+    ++counters_.tx_errors;
+    CompletionRecord record;
+    record.cycle = now_;
+    record.kind = CompletionKind::TxError;
+    record.queue = config_.peers[descriptor.peer].queue;
+    record.peer = descriptor.peer;
+    record.rpc = descriptor.rpc;
+    record.bytes = descriptor.message_bytes;
+    record.buffer = descriptor.buffer;
+    records_.completions.push_back(record);
+}
+
+bool Transport::submit(uint64_t cycle, const Descriptor& descriptor) {
+    sync(cycle);
+    ++counters_.tx_submits;
+
+    const PeerInfo& peer = config_.peers[descriptor.peer];
+    uint64_t key = make_key(descriptor.peer, descriptor.rpc);
+    uint16_t index = 0;
+    bool valid = peer.valid && descriptor.message_bytes >= 1 && descriptor.message_bytes <= kMaxMessageBytes &&
+                 descriptor.message_packets == packets_for(descriptor.message_bytes);
+    if (!valid || out_lookup_.find(key, index) || out_free_.empty()) {
+        reject_submit(descriptor);
+        return false;
+    }
+    index = out_free_.front();
+    if (!out_lookup_.insert(key, index)) {
+        reject_submit(descriptor);
+        return false;
+    }
+    out_free_.pop_front();
+
+    OutSlot& slot = out_[index];
+    slot = OutSlot();
+    slot.live = true;
+    slot.peer = descriptor.peer;
+    slot.port = peer.port;
+    slot.queue = peer.queue;
+    slot.rpc = descriptor.rpc;
+    slot.message_bytes = descriptor.message_bytes;
+    slot.message_packets = descriptor.message_packets;
+    slot.grant = static_cast<uint16_t>(std::min<uint32_t>(config_.unscheduled, descriptor.message_packets));
+    slot.buffer = descriptor.buffer;
+    out_wheel_.arm(index, tick_ + config_.rto);
+    update_transmit_candidate(index);
+    return true;
+}
+
+bool Transport::is_acked(const OutSlot& slot, uint16_t idx) const {
+    if (serial_after(slot.base, idx))
+        return true;
+    uint16_t distance = static_cast<uint16_t>(idx - slot.base);
+    return distance < kRing && slot.acked.test(idx % kRing);
+}
+
+void Transport::update_transmit_candidate(uint16_t index) {
+    OutSlot& slot = out_[index];
+    uint16_t remaining = static_cast<uint16_t>(slot.message_packets - slot.base);
+    if (!slot.retransmit.empty())
+        retx_sched_[slot.port].insert(index, remaining);
+    else
+        retx_sched_[slot.port].remove(index);
+
+    if (serial_after(slot.grant, slot.next_new) && serial_after(slot.message_packets, slot.next_new))
+        new_sched_[slot.port].insert(index, remaining);
+    else
+        new_sched_[slot.port].remove(index);
+}
+
+void Transport::trim_retransmits(OutSlot& slot) {
+    for (auto it = slot.retransmit.begin(); it != slot.retransmit.end();) {
+        while (it->first != it->end && !(it->flags & kFlagAckReq) && is_acked(slot, it->first))
+            ++it->first;
+        if (it->first == it->end)
+            it = slot.retransmit.erase(it);
+        else
+            ++it;
+    }
+}
+
+void Transport::extract_holes(OutSlot& slot) {
+    int highest = slot.acked.last_set_from(slot.base);
+    if (highest <= 0)
+        return;
+
+    // holes below the highest acknowledged packet, each once per loss episode
+    uint16_t start = serial_max(slot.base, slot.retx_mark);
+    unsigned from = static_cast<uint16_t>(start - slot.base);
+    while (from < static_cast<unsigned>(highest)) {
+        unsigned first = from + slot.acked.first_clear_from(static_cast<uint16_t>(slot.base + from));
+        if (first >= static_cast<unsigned>(highest))
+            break;
+        unsigned end = first + slot.acked.first_set_from(static_cast<uint16_t>(slot.base + first));
+        uint16_t a = static_cast<uint16_t>(slot.base + first);
+        uint16_t b = static_cast<uint16_t>(slot.base + end);
+        slot.retransmit.push_back({a, b, kFlagRetx});
+        slot.retx_mark = b;
+        from = end;
+    }
+}
+
+void Transport::finish_outbound(uint16_t index, CompletionKind kind) {
+    OutSlot& slot = out_[index];
+    CompletionRecord record;
+    record.cycle = now_;
+    record.kind = kind;
+    record.queue = slot.queue;
+    record.peer = slot.peer;
+    record.rpc = slot.rpc;
+    record.bytes = slot.message_bytes;
+    record.buffer = slot.buffer;
+    records_.completions.push_back(record);
+    if (kind == CompletionKind::TxError)
+        ++counters_.tx_errors;
+
+    out_lookup_.erase(make_key(slot.peer, slot.rpc));
+    out_wheel_.cancel(index);
+    retx_sched_[slot.port].remove(index);
+    new_sched_[slot.port].remove(index);
+    slot.live = false;
+    slot.retransmit.clear();
+    out_free_.push_back(index);
+}
+
+void Transport::ack(uint64_t cycle, const AckEvent& event) {
+    sync(cycle);
+    ++counters_.tx_acks;
+
+    uint16_t index = 0;
+    if (!out_lookup_.find(make_key(event.peer, event.rpc), index)) {
+        ++counters_.tx_ack_unknown;
+        return;
+    }
+    OutSlot& slot = out_[index];
+
+    if (event.flags & kAckAbort) {
+        finish_outbound(index, CompletionKind::TxError);
+        return;
+    }
+    if (event.flags & kAckDone) {
+        slot.base = slot.message_packets;
+        finish_outbound(index, CompletionKind::TxDone);
+        return;
+    }
+
+    // merge: keep only bits that stand for packets inside each side's own window
+    uint16_t their_base = event.base;
+    if (serial_after(their_base, slot.message_packets))
+        their_base = slot.message_packets;
+    uint16_t base = serial_max(slot.base, their_base);
+    Bitmap theirs = (event.flags & kAckHasBitmap) ? event.bitmap : Bitmap();
+    Bitmap mine_mask = Bitmap::ring(base, static_cast<uint16_t>(slot.base + kRing));
+    Bitmap theirs_mask = Bitmap::ring(base, static_cast<uint16_t>(their_base + kRing));
+    slot.acked = (slot.acked & mine_mask) | (theirs & theirs_mask);
+    bool progress = base != slot.base;
+    slot.base = base;
+
+    // advance base over consecutive acknowledged packets
+    unsigned run = slot.acked.first_clear_from(slot.base);
+    for (unsigned d = 0; d < run; ++d)
+        slot.acked.clear((slot.base + d) % kRing);
+    slot.base = static_cast<uint16_t>(slot.base + run);
+    progress = progress || run > 0;
+
+    uint16_t grant = static_cast<uint16_t>(std::min<uint32_t>(event.grant, slot.message_packets));
+    if (serial_after(grant, slot.grant)) {
+        slot.grant = grant;
+        progress = true;
+    }
+
+    if (!serial_after(slot.message_packets, slot.base)) {
+        finish_outbound(index, CompletionKind::TxDone);
+        return;
+    }
+    if (serial_after(slot.base, slot.next_new))
+        slot.next_new = slot.base;
+    if (progress) {
+        slot.retries = 0;
+        out_wheel_.arm(index, tick_ + config_.rto);
+    }
+
+    extract_holes(slot);
+    trim_retransmits(slot);
+    update_transmit_candidate(index);
+}
+
+void Transport::outbound_expiry(uint16_t index) {
+    OutSlot& slot = out_[index];
+    if (!slot.live)
+        return;
+    // on a live port, an RPC that has not sent yet or whose resend still waits for the wire is not counted
+    if (link_up_[slot.port] && (slot.next_new == 0 || !slot.retransmit.empty())) {
+        out_wheel_.arm(index, tick_ + config_.rto);
+        return;
+    }
+
+    ++counters_.tx_timeouts;
+    if (++slot.retries > config_.retry_limit) {
+        finish_outbound(index, CompletionKind::TxError);
+        return;
+    }
+
+    // resend base with ACK_REQ and start a new loss episode
+    // At the grant limit packet base may already be granted by an ack that was lost, so
+    // probe with the acknowledged packet before it, which the receiver answers as a duplicate.
+    uint16_t probe = slot.base;
+    if (!serial_after(slot.grant, slot.base) && slot.base != 0)
+        probe = static_cast<uint16_t>(slot.base - 1);
+    slot.retransmit.clear();
+    slot.retransmit.push_back({probe, static_cast<uint16_t>(probe + 1), uint8_t(kFlagRetx | kFlagAckReq)});
+    slot.retx_mark = slot.base;
+    out_wheel_.arm(index, tick_ + config_.rto);
+    update_transmit_candidate(index);
+}
+
+}  // namespace hv

@@ -1,0 +1,766 @@
+// Transport model unit tests
+#include "hv_model.hpp"
+
+#include <cstdio>
+#include <cstring>
+#include <functional>
+#include <string>
+#include <vector>
+
+using namespace hv;
+
+namespace {
+
+struct Test {
+    const char* name;
+    std::function<void()> body;
+};
+
+std::vector<Test>& registry() {
+    static std::vector<Test> tests;
+    return tests;
+}
+
+struct Register {
+    Register(const char* name, std::function<void()> body) { registry().push_back({name, body}); }
+};
+
+int failures_in_test = 0;
+
+#define TEST(name)                                   \
+    void test_##name();                              \
+    Register register_##name(#name, test_##name);    \
+    void test_##name()
+
+#define CHECK(cond)                                                               \
+    do {                                                                          \
+        if (!(cond)) {                                                            \
+            ++failures_in_test;                                                   \
+            std::printf("    %s:%d: check failed: %s\n", __FILE__, __LINE__, #cond); \
+        }                                                                         \
+    } while (0)
+
+#define CHECK_EQ(a, b)                                                                            \
+    do {                                                                                          \
+        long long va = static_cast<long long>(a), vb = static_cast<long long>(b);                 \
+        if (va != vb) {                                                                           \
+            ++failures_in_test;                                                                   \
+            std::printf("    %s:%d: %s == %s failed (%lld vs %lld)\n", __FILE__, __LINE__, #a, #b, va, vb); \
+        }                                                                                         \
+    } while (0)
+
+// element access that fails the test instead of reading past the end
+template <class T>
+const T& item(const std::vector<T>& list, size_t index) {
+    static const T empty{};
+    if (index < list.size())
+        return list[index];
+    ++failures_in_test;
+    std::printf("    index %zu past the end of a list of %zu\n", index, list.size());
+    return empty;
+}
+
+// bit-serial reference of the lookup hash
+uint32_t reference_crc(uint64_t key) {
+    uint32_t crc = 0xFFFFFFFFu;
+    for (int bit = 39; bit >= 0; --bit) {
+        uint32_t in = (key >> bit) & 1;
+        uint32_t top = crc >> 31;
+        crc <<= 1;
+        if (top ^ in)
+            crc ^= 0x04C11DB7u;
+    }
+    return crc;
+}
+
+DataEvent packet(uint8_t peer, uint32_t rpc, uint32_t bytes, uint16_t idx, uint8_t flags = 0) {
+    DataEvent event;
+    event.port = peer % kPorts;
+    event.peer = peer;
+    event.flags = flags;
+    event.rpc = rpc;
+    event.idx = idx;
+    event.offset = packet_offset(idx);
+    event.message_bytes = bytes;
+    event.message_packets = static_cast<uint16_t>(packets_for(bytes));
+    event.length = packet_length(bytes, idx);
+    return event;
+}
+
+AckEvent ack_of(uint8_t peer, uint32_t rpc, uint16_t base, uint16_t grant, std::vector<uint16_t> received = {},
+                uint8_t flags = 0) {
+    AckEvent event;
+    event.port = peer % kPorts;
+    event.peer = peer;
+    event.rpc = rpc;
+    event.base = base;
+    event.grant = grant;
+    event.flags = flags;
+    for (uint16_t idx : received)
+        event.bitmap.set(idx % kRing);
+    if (event.bitmap.any())
+        event.flags |= kAckHasBitmap;
+    return event;
+}
+
+Descriptor message(uint8_t peer, uint32_t rpc, uint32_t bytes) {
+    Descriptor d;
+    d.peer = peer;
+    d.rpc = rpc;
+    d.message_bytes = bytes;
+    d.message_packets = static_cast<uint16_t>(packets_for(bytes));
+    return d;
+}
+
+Transport with_buffers(const Config& config = Config()) {
+    Transport core(config);
+    for (unsigned q = 0; q < kQueues; ++q)
+        for (unsigned b = 0; b < 64; ++b)
+            core.post_buffer(0, q, static_cast<uint16_t>(q * 64 + b));
+    return core;
+}
+
+// data frames the port sends at this cycle, control frames dropped
+std::vector<SendRecord> drain_data(Transport& core, uint64_t cycle, unsigned port) {
+    std::vector<SendRecord> sent;
+    Frame frame;
+    while (core.pull(cycle, port, frame))
+        if (frame.kind == Frame::Kind::Data)
+            sent.push_back(frame.data);
+    return sent;
+}
+
+// keys of one peer that share a table-0 bucket (and optionally a table-1 bucket)
+std::vector<uint64_t> colliding_keys(uint8_t peer, unsigned count, bool both_tables) {
+    uint32_t first = key_crc(make_key(peer, 0));
+    std::vector<uint64_t> keys{make_key(peer, 0)};
+    for (uint32_t id = 1; keys.size() < count; ++id) {
+        uint32_t crc = key_crc(make_key(peer, id));
+        if (table0_bucket(crc) != table0_bucket(first))
+            continue;
+        if (both_tables && table1_bucket(crc) != table1_bucket(first))
+            continue;
+        keys.push_back(make_key(peer, id));
+    }
+    return keys;
+}
+
+// hashes and bitmaps
+
+TEST(crc_check_value) {
+    const char* text = "123456789";
+    CHECK_EQ(crc32_bytes(reinterpret_cast<const uint8_t*>(text), 9), 0x0376E6E7u);
+}
+
+TEST(key_hash_matches_bit_serial) {
+    uint64_t keys[] = {0, make_key(0xFF, 0xFFFFFFFFu), make_key(7, 0x12345678u), make_key(200, 1)};
+    for (uint64_t key : keys)
+        CHECK_EQ(key_crc(key), reference_crc(key));
+    for (uint32_t id = 0; id < 5000; id += 7)
+        CHECK_EQ(key_crc(make_key(id & 0xFF, id * 2654435761u)), reference_crc(make_key(id & 0xFF, id * 2654435761u)));
+    uint32_t crc = 0xABCDE123u;
+    CHECK_EQ(table0_bucket(crc), 0x123);
+    CHECK_EQ(table1_bucket(crc), 0x1CD);
+    CHECK_EQ(done_bucket(crc), (crc >> 9) & 0x1FF);
+}
+
+TEST(ring_masks) {
+    Bitmap wrap = Bitmap::ring(120, 136);
+    CHECK_EQ(wrap.count(), 16);
+    CHECK(wrap.test(120) && wrap.test(127) && wrap.test(0) && wrap.test(7));
+    CHECK(!wrap.test(8) && !wrap.test(119));
+    CHECK(!Bitmap::ring(5, 5).any());
+    CHECK(!Bitmap::ring(10, 8).any());
+    CHECK_EQ(Bitmap::ring(0, 200).count(), 128);
+    CHECK_EQ(Bitmap::ring(65530, 4).count(), 10);
+}
+
+TEST(ring_scans) {
+    Bitmap bits;
+    for (unsigned p : {126u, 127u, 0u, 1u, 5u})
+        bits.set(p);
+    CHECK_EQ(bits.first_clear_from(126), 4);
+    CHECK_EQ(bits.first_set_from(2), 3);
+    CHECK_EQ(bits.last_set_from(126), 7);
+    CHECK_EQ(Bitmap().last_set_from(3), -1);
+    CHECK_EQ(Bitmap().first_set_from(3), 128);
+    CHECK_EQ((~Bitmap()).first_clear_from(9), 128);
+}
+
+TEST(bitmap_hex) {
+    Bitmap bits;
+    CHECK(Bitmap::parse_hex("80000000000000000000000000000001", bits));
+    CHECK(bits.test(127) && bits.test(0));
+    CHECK_EQ(bits.count(), 2);
+    CHECK(bits.hex() == "80000000000000000000000000000001");
+    CHECK(!Bitmap::parse_hex("8000", bits));
+    CHECK(!Bitmap::parse_hex("g0000000000000000000000000000000", bits));
+}
+
+TEST(packet_sizes) {
+    CHECK_EQ(packets_for(1), 1);
+    CHECK_EQ(packets_for(1456), 1);
+    CHECK_EQ(packets_for(1457), 2);
+    CHECK_EQ(packets_for(kMaxMessageBytes), 11523);
+    CHECK_EQ(packet_length(1458, 1), 2);
+    CHECK_EQ(packet_offset(3), 4368);
+}
+
+// lookup and done table
+
+TEST(lookup_insert_order) {
+    Lookup lookup;
+    std::vector<uint64_t> keys = colliding_keys(3, 17, true);
+    Lookup::Location where;
+    for (unsigned i = 0; i < 16; ++i) {
+        CHECK(lookup.insert(keys[i], static_cast<uint16_t>(i), &where));
+        Lookup::Place expected = i < 4 ? Lookup::Place::Table0 : i < 8 ? Lookup::Place::Table1 : Lookup::Place::Stash;
+        CHECK(where.place == expected);
+        CHECK_EQ(where.way, i < 8 ? i % 4 : i - 8);
+    }
+    CHECK_EQ(lookup.stash_high_water(), 8);
+    CHECK(!lookup.insert(keys[16], 16, &where));
+    CHECK_EQ(lookup.insert_drops(), 1);
+
+    // every key is found where it went
+    for (unsigned i = 0; i < 16; ++i) {
+        uint16_t slot = 0xFFFF;
+        CHECK(lookup.find(keys[i], slot));
+        CHECK_EQ(slot, i);
+    }
+
+    // a freed table-0 way is reused before the stash
+    CHECK(lookup.erase(keys[1]));
+    CHECK(lookup.insert(keys[16], 16, &where));
+    CHECK(where.place == Lookup::Place::Table0 && where.way == 1);
+    CHECK(lookup.erase(keys[9]));
+    CHECK_EQ(lookup.stash_used(), 7);
+    CHECK_EQ(lookup.live(), 15);
+}
+
+TEST(lookup_same_bucket_back_to_back) {
+    Lookup lookup;
+    std::vector<uint64_t> keys = colliding_keys(9, 2, false);
+    Lookup::Location first, second;
+    CHECK(lookup.insert(keys[0], 1, &first));
+    CHECK(lookup.insert(keys[1], 2, &second));
+    CHECK(first.place == Lookup::Place::Table0 && second.place == Lookup::Place::Table0);
+    CHECK_EQ(first.bucket, second.bucket);
+    CHECK(first.way != second.way);
+}
+
+TEST(done_table_linger_and_eviction) {
+    DoneTable done;
+    uint32_t base_crc = key_crc(make_key(1, 0));
+    std::vector<uint64_t> keys{make_key(1, 0)};
+    for (uint32_t id = 1; keys.size() < 6; ++id)
+        if (done_bucket(key_crc(make_key(1, id))) == done_bucket(base_crc))
+            keys.push_back(make_key(1, id));
+
+    DoneTable::Entry entry;
+    done.insert(keys[0], 5, false, 100, 300);
+    CHECK(done.find(keys[0], 399, 300, entry));
+    CHECK_EQ(entry.count, 5);
+    CHECK(!done.find(keys[0], 400, 300, entry));
+
+    // a full bucket drops its oldest entry early
+    for (unsigned i = 1; i < 5; ++i)
+        done.insert(keys[i], static_cast<uint16_t>(i), i == 2, 100 + i, 300);
+    CHECK_EQ(done.early_evictions(), 1);
+    CHECK(!done.find(keys[0], 110, 300, entry));
+    CHECK(done.find(keys[2], 110, 300, entry) && entry.abort);
+
+    // an expired entry is reused without counting
+    done.insert(keys[5], 9, false, 500, 300);
+    CHECK_EQ(done.early_evictions(), 1);
+    CHECK(done.find(keys[5], 501, 300, entry));
+}
+
+// timer wheel
+
+TEST(wheel_fires_on_deadline) {
+    TimerWheel wheel(16);
+    std::vector<uint16_t> fired;
+    wheel.arm(1, 10);
+    wheel.arm(2, 266);
+    for (uint64_t t = 0; t < 10; ++t) {
+        wheel.expire(t, fired);
+        CHECK(fired.empty());
+    }
+    wheel.expire(10, fired);
+    CHECK(fired.size() == 1 && fired[0] == 1);
+    CHECK(wheel.armed(2));
+    for (uint64_t t = 11; t < 266; ++t) {
+        wheel.expire(t, fired);
+        CHECK(fired.empty());
+    }
+    wheel.expire(266, fired);
+    CHECK(fired.size() == 1 && fired[0] == 2);
+    CHECK_EQ(wheel.pending(), 0);
+}
+
+TEST(wheel_lazy_cancel) {
+    TimerWheel wheel(16);
+    std::vector<uint16_t> fired;
+    wheel.arm(3, 5);
+    wheel.arm(3, 7);
+    wheel.arm(4, 5);
+    wheel.cancel(4);
+    wheel.expire(5, fired);
+    CHECK(fired.empty());
+    CHECK_EQ(wheel.pending(), 1);
+    wheel.expire(7, fired);
+    CHECK(fired.size() == 1 && fired[0] == 3);
+}
+
+// schedulers
+
+TEST(srf_order_and_ties) {
+    SrfScheduler sched;
+    sched.insert(5, 10);
+    sched.insert(2, 10);
+    sched.insert(9, 3);
+    CHECK(sched.set_order() == std::vector<uint16_t>({9, 2, 5}));
+    sched.update(5, 1);
+    CHECK_EQ(sched.head(), 5);
+    sched.remove(5);
+    CHECK_EQ(sched.head(), 9);
+}
+
+TEST(srf_waiting_and_promotion) {
+    SrfScheduler sched;
+    for (uint16_t s = 0; s < 8; ++s)
+        sched.insert(s, static_cast<uint16_t>(20 + s));
+    sched.insert(100, 200);
+    sched.insert(101, 40);
+    CHECK_EQ(sched.size(), 10);
+    CHECK(!sched.contains(200));
+
+    // a newcomer that beats the worst member pushes it out
+    sched.insert(50, 1);
+    CHECK_EQ(sched.head(), 50);
+    std::vector<uint16_t> order = sched.set_order();
+    CHECK_EQ(order.size(), 8);
+    CHECK_EQ(order.back(), 6);
+
+    // members leave and the lowest size class is promoted first, FIFO inside it
+    sched.remove(50);
+    order = sched.set_order();
+    CHECK_EQ(order.back(), 7);
+    sched.remove(0);
+    order = sched.set_order();
+    CHECK_EQ(order.back(), 101);
+    for (uint16_t s = 1; s < 8; ++s)
+        sched.remove(s);
+    CHECK(sched.set_order() == std::vector<uint16_t>({101, 100}));
+    sched.remove(101);
+    sched.remove(100);
+    CHECK(sched.empty());
+    CHECK_EQ(sched.size(), 0);
+}
+
+TEST(control_hold_rule) {
+    ControlQueue queue;
+    AckEntry entry;
+    ControlFrame frame;
+    for (unsigned i = 0; i < 7; ++i)
+        CHECK(queue.push(4, entry, 100));
+    CHECK(!queue.pick(147, true, 8, 48, frame));
+    CHECK(queue.pick(148, true, 8, 48, frame));
+    CHECK_EQ(frame.entries.size(), 7);
+
+    for (unsigned i = 0; i < 8; ++i)
+        queue.push(4, entry, 200);
+    CHECK(queue.pick(201, true, 8, 48, frame));
+    CHECK_EQ(frame.entries.size(), 8);
+
+    queue.push(6, entry, 300);
+    CHECK(queue.pick(300, false, 8, 48, frame));
+    CHECK_EQ(frame.peer, 6);
+    CHECK_EQ(queue.size(), 0);
+}
+
+TEST(control_merge_limits) {
+    ControlQueue queue;
+    AckEntry plain;
+    AckEntry holes;
+    holes.flags = kAckHasBitmap;
+    holes.bitmap.set(3);
+    ControlFrame frame;
+
+    for (unsigned i = 0; i < 70; ++i) {
+        queue.push(1, plain, 0);
+        queue.push(2, plain, 0);
+    }
+    CHECK(queue.pick(0, false, 8, 48, frame));
+    CHECK_EQ(frame.peer, 1);
+    CHECK_EQ(frame.entries.size(), 63);
+    CHECK(queue.pick(0, false, 8, 48, frame));
+    CHECK_EQ(frame.peer, 2);
+    queue.clear();
+
+    for (unsigned i = 0; i < 50; ++i)
+        queue.push(1, holes, 0);
+    CHECK(queue.pick(0, false, 8, 48, frame));
+    CHECK_EQ(frame.entries.size(), 45);
+    CHECK(frame.bytes() <= kMaxFrame);
+}
+
+// inbound engine
+
+TEST(inbound_in_order_message) {
+    Transport core = with_buffers();
+    uint32_t bytes = 10 * kMss;
+    for (uint16_t i = 0; i < 8; ++i)
+        core.data(0, packet(1, 77, bytes, i));
+    Records out = core.take();
+    CHECK_EQ(out.placements.size(), 8);
+    CHECK_EQ(out.acks.size(), 1);
+    CHECK_EQ(item(out.acks, 0).entry.base, 8);
+    CHECK_EQ(item(out.acks, 0).entry.grant, 8);
+    CHECK_EQ(item(out.acks, 0).entry.flags, 0);
+    CHECK_EQ(item(out.acks, 0).port, 1);
+
+    // grant raise follows at the end of the cycle
+    core.advance(1);
+    out = core.take();
+    CHECK_EQ(out.acks.size(), 1);
+    CHECK_EQ(item(out.acks, 0).entry.grant, 10);
+
+    core.data(20, packet(1, 77, bytes, 8));
+    core.data(21, packet(1, 77, bytes, 9));
+    out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK(item(out.completions, 0).kind == CompletionKind::RxDone);
+    CHECK_EQ(item(out.completions, 0).bytes, bytes);
+    CHECK_EQ(out.acks.size(), 1);
+    CHECK_EQ(item(out.acks, 0).entry.flags, kAckDone);
+    CHECK_EQ(item(out.acks, 0).entry.base, 10);
+    CHECK_EQ(core.inbound_live(), 0);
+}
+
+TEST(inbound_holes_and_duplicates) {
+    Transport core = with_buffers();
+    uint32_t bytes = 6 * kMss;
+    core.data(0, packet(2, 5, bytes, 0));
+    core.data(1, packet(2, 5, bytes, 2));
+    core.data(2, packet(2, 5, bytes, 3));
+    Records out = core.take();
+    CHECK(out.acks.empty());
+
+    // a duplicate re-acknowledges the current state
+    core.data(3, packet(2, 5, bytes, 2));
+    out = core.take();
+    CHECK_EQ(out.acks.size(), 1);
+    CHECK_EQ(item(out.acks, 0).entry.base, 1);
+    CHECK_EQ(item(out.acks, 0).entry.flags, kAckHasBitmap);
+    CHECK(item(out.acks, 0).entry.bitmap.test(2) && item(out.acks, 0).entry.bitmap.test(3));
+    CHECK_EQ(item(out.acks, 0).entry.bitmap.count(), 2);
+    CHECK(!item(out.placements, 0).place);
+
+    // behind base is a duplicate too, ACK_REQ always acknowledges
+    core.data(4, packet(2, 5, bytes, 0));
+    core.data(5, packet(2, 5, bytes, 4, kFlagAckReq));
+    out = core.take();
+    CHECK_EQ(out.acks.size(), 2);
+    CHECK_EQ(item(out.acks, 1).entry.base, 1);
+    CHECK_EQ(item(out.acks, 1).entry.bitmap.count(), 3);
+    CHECK_EQ(core.counters().rx_duplicates, 2);
+
+    // filling the hole completes exactly once
+    core.data(6, packet(2, 5, bytes, 1));
+    core.data(7, packet(2, 5, bytes, 5));
+    out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK_EQ(out.acks.back().entry.flags, kAckDone);
+    core.data(8, packet(2, 5, bytes, 5));
+    out = core.take();
+    CHECK(out.completions.empty());
+    CHECK_EQ(out.acks.size(), 1);
+    CHECK_EQ(item(out.acks, 0).entry.flags, kAckDone);
+    CHECK_EQ(item(out.acks, 0).entry.base, 6);
+    CHECK_EQ(core.counters().rx_done_hits, 1);
+}
+
+TEST(inbound_window_and_grant_limits) {
+    Transport core = with_buffers();
+    uint32_t bytes = 300 * kMss;
+    core.data(0, packet(0, 1, bytes, 8));
+    Records out = core.take();
+    CHECK(!item(out.placements, 0).place);
+    CHECK_EQ(core.counters().rx_outside_window, 1);
+    CHECK_EQ(core.counters().rx_new_rpcs, 1);
+
+    // malformed offsets never reach the slot
+    DataEvent bad = packet(0, 1, bytes, 2);
+    bad.offset += 1;
+    core.data(1, bad);
+    CHECK_EQ(core.counters().rx_malformed, 1);
+}
+
+TEST(inbound_needs_buffer) {
+    Transport core;
+    core.data(0, packet(0, 1, 100, 0));
+    CHECK_EQ(core.counters().rx_drop_no_buffer, 1);
+    CHECK_EQ(core.inbound_live(), 0);
+    core.post_buffer(1, 0, 7);
+    core.data(2, packet(0, 1, 100, 0));
+    Records out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK_EQ(item(out.completions, 0).buffer, 7);
+}
+
+TEST(inbound_timer_and_abort) {
+    Config config;
+    Transport core = with_buffers(config);
+    uint32_t bytes = 3 * kMss;
+    core.data(0, packet(1, 9, bytes, 0));
+    core.take();
+
+    // armed at tick 0, fires at ticks 60, 120, 180 and aborts at 240
+    uint64_t tick = config.tick_div;
+    core.advance(60 * tick - 1);
+    CHECK(core.take().acks.empty());
+    core.advance(60 * tick);
+    Records out = core.take();
+    CHECK_EQ(out.acks.size(), 1);
+    CHECK_EQ(item(out.acks, 0).entry.base, 1);
+    core.advance(240 * tick - 1);
+    out = core.take();
+    CHECK_EQ(out.acks.size(), 2);
+    CHECK(out.completions.empty());
+    core.advance(240 * tick);
+    out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK(item(out.completions, 0).kind == CompletionKind::RxError);
+
+    // the late packet meets the done table
+    core.data(240 * tick + 5, packet(1, 9, bytes, 1));
+    out = core.take();
+    CHECK_EQ(out.acks.size(), 1);
+    CHECK_EQ(item(out.acks, 0).entry.flags, kAckDone | kAckAbort);
+    CHECK_EQ(item(out.acks, 0).entry.base, 1);
+    CHECK_EQ(item(out.acks, 0).entry.grant, 1);
+}
+
+TEST(inbound_new_packet_resets_expiries) {
+    Config config;
+    Transport core = with_buffers(config);
+    uint32_t bytes = 5 * kMss;
+    uint64_t tick = config.tick_div;
+    core.data(0, packet(1, 9, bytes, 0));
+    core.advance(150 * tick);
+    core.data(150 * tick, packet(1, 9, bytes, 1));
+    core.advance(330 * tick);
+    Records out = core.take();
+    CHECK(out.completions.empty());
+    CHECK_EQ(core.counters().rx_expiries, 5);
+}
+
+TEST(grant_shortest_first_and_round_robin) {
+    Transport core = with_buffers();
+    uint32_t longer = 100 * kMss;
+    uint32_t shorter = 50 * kMss;
+    core.data(0, packet(4, 1, longer, 0));
+    core.data(0, packet(8, 2, shorter, 0));
+    core.data(0, packet(1, 3, longer, 0));
+    core.advance(3);
+    Records out = core.take();
+    CHECK_EQ(out.acks.size(), 3);
+    CHECK_EQ(item(out.acks, 0).entry.rpc, 2);
+    CHECK_EQ(item(out.acks, 1).entry.rpc, 3);
+    CHECK_EQ(item(out.acks, 2).entry.rpc, 1);
+    CHECK_EQ(item(out.acks, 0).cycle, 0);
+    CHECK_EQ(item(out.acks, 1).cycle, 1);
+    CHECK_EQ(item(out.acks, 2).cycle, 2);
+    CHECK_EQ(item(out.acks, 0).entry.grant, 33);
+}
+
+// outbound engine
+
+TEST(outbound_unscheduled_then_grant) {
+    Transport core;
+    core.submit(0, message(1, 40, 20 * kMss));
+    std::vector<SendRecord> sent = drain_data(core, 1, 1);
+    CHECK_EQ(sent.size(), 8);
+    CHECK_EQ(item(sent, 7).idx, 7);
+    CHECK_EQ(item(sent, 3).offset, 3 * kMss);
+    core.ack(2, ack_of(1, 40, 8, 20));
+    sent = drain_data(core, 3, 1);
+    CHECK_EQ(sent.size(), 12);
+    core.ack(4, ack_of(1, 40, 20, 20));
+    Records out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK(item(out.completions, 0).kind == CompletionKind::TxDone);
+    CHECK_EQ(core.outbound_live(), 0);
+}
+
+TEST(outbound_stale_bits_masked) {
+    Transport core;
+    core.submit(0, message(5, 1, 200 * kMss));
+    core.ack(1, ack_of(5, 1, 0, 17));
+    CHECK_EQ(drain_data(core, 2, 1).size(), 17);
+
+    // packet 8 lost
+    std::vector<uint16_t> nine_to_sixteen;
+    for (uint16_t i = 9; i <= 16; ++i)
+        nine_to_sixteen.push_back(i);
+    core.ack(3, ack_of(5, 1, 8, 17, nine_to_sixteen));
+    std::vector<SendRecord> sent = drain_data(core, 4, 1);
+    CHECK(sent.size() == 1 && item(sent, 0).idx == 8 && item(sent, 0).flags == kFlagRetx);
+
+    core.ack(5, ack_of(5, 1, 17, 145));
+    CHECK_EQ(drain_data(core, 6, 1).size(), 128);
+
+    // ring bits 9..16 now stand for 137..144, and 140 is really lost
+    core.ack(7, ack_of(5, 1, 137, 145));
+    core.ack(8, ack_of(5, 1, 140, 145, {141, 142, 143, 144}));
+    sent = drain_data(core, 9, 1);
+    CHECK(sent.size() == 1 && item(sent, 0).idx == 140 && item(sent, 0).flags == kFlagRetx);
+}
+
+TEST(outbound_older_ack_adds_nothing) {
+    Transport core;
+    core.submit(0, message(5, 2, 200 * kMss));
+    core.ack(1, ack_of(5, 2, 0, 17));
+    drain_data(core, 2, 1);
+    core.ack(3, ack_of(5, 2, 17, 145));
+    core.ack(4, ack_of(5, 2, 8, 17, {10, 11, 12, 13, 14, 15, 16}));
+    CHECK_EQ(drain_data(core, 5, 1).size(), 128);
+    core.ack(6, ack_of(5, 2, 138, 145, {139, 140}));
+    std::vector<SendRecord> sent = drain_data(core, 7, 1);
+    CHECK(sent.size() == 1 && item(sent, 0).idx == 138);
+}
+
+TEST(outbound_hole_requested_once) {
+    Transport core;
+    core.submit(0, message(2, 3, 12 * kMss));
+    core.ack(0, ack_of(2, 3, 0, 12));
+    CHECK_EQ(drain_data(core, 1, 2).size(), 12);
+    core.ack(2, ack_of(2, 3, 2, 12, {4, 6}));
+    std::vector<SendRecord> sent = drain_data(core, 3, 2);
+    CHECK(sent.size() == 3 && item(sent, 0).idx == 2 && item(sent, 1).idx == 3 && item(sent, 2).idx == 5);
+
+    // the same state again asks for nothing
+    core.ack(4, ack_of(2, 3, 2, 12, {4, 6}));
+    CHECK(drain_data(core, 5, 2).empty());
+
+    // a new hole above the mark is still requested
+    core.ack(6, ack_of(2, 3, 2, 12, {3, 4, 6, 9}));
+    sent = drain_data(core, 7, 2);
+    CHECK(sent.size() == 2 && item(sent, 0).idx == 7 && item(sent, 1).idx == 8);
+    core.ack(8, ack_of(2, 3, 10, 12));
+    CHECK(drain_data(core, 9, 2).empty());
+    CHECK(core.take().completions.empty());
+}
+
+TEST(outbound_timeout_and_retry_limit) {
+    Config config;
+    Transport core(config);
+    uint64_t tick = config.tick_div;
+    core.submit(0, message(3, 4, 4 * kMss));
+    drain_data(core, 1, 3);
+    core.ack(2, ack_of(3, 4, 1, 4));
+
+    // each expiry resends base with ACK_REQ, the sixth gives up
+    for (unsigned retry = 1; retry <= 5; ++retry) {
+        uint64_t when = (40 * retry) * tick;
+        std::vector<SendRecord> sent = drain_data(core, when - 1, 3);
+        CHECK(sent.empty());
+        sent = drain_data(core, when, 3);
+        CHECK(sent.size() == 1 && item(sent, 0).idx == 1 && item(sent, 0).flags == (kFlagRetx | kFlagAckReq));
+    }
+    Records out = core.take();
+    CHECK(out.completions.empty());
+    core.advance(240 * tick);
+    out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK(item(out.completions, 0).kind == CompletionKind::TxError);
+}
+
+TEST(outbound_done_and_abort_flags) {
+    Transport core;
+    core.submit(0, message(1, 10, 50 * kMss));
+    core.submit(0, message(1, 11, 50 * kMss));
+    core.ack(1, ack_of(1, 10, 0, 8, {}, kAckDone));
+    core.ack(1, ack_of(1, 11, 0, 8, {}, kAckDone | kAckAbort));
+    Records out = core.take();
+    CHECK_EQ(out.completions.size(), 2);
+    CHECK(item(out.completions, 0).kind == CompletionKind::TxDone);
+    CHECK(item(out.completions, 1).kind == CompletionKind::TxError);
+    core.ack(2, ack_of(1, 12, 0, 8));
+    CHECK_EQ(core.counters().tx_ack_unknown, 1);
+}
+
+TEST(retransmit_ahead_of_new_data) {
+    Transport core;
+    core.submit(0, message(1, 20, 2 * kMss));
+    core.submit(0, message(1, 21, 30 * kMss));
+    std::vector<SendRecord> sent = drain_data(core, 1, 1);
+    CHECK_EQ(sent.size(), 10);
+    CHECK_EQ(item(sent, 0).rpc, 20);
+    core.ack(2, ack_of(1, 21, 0, 30, {1}));
+    core.ack(2, ack_of(1, 20, 1, 2));
+    core.submit(2, message(1, 22, 1));
+    Frame frame;
+    CHECK(core.pull(3, 1, frame));
+    CHECK(frame.data.rpc == 21 && frame.data.idx == 0 && frame.data.flags == kFlagRetx);
+    CHECK(core.pull(3, 1, frame));
+    CHECK(frame.data.rpc == 22);
+}
+
+TEST(transmit_hold_rule) {
+    Transport core = with_buffers();
+    core.submit(0, message(1, 30, 100 * kMss));
+    core.data(0, packet(1, 5, 3 * kMss, 0, kFlagAckReq));
+    Frame frame;
+    CHECK(core.pull(1, 1, frame));
+    CHECK(frame.kind == Frame::Kind::Data);
+    CHECK(core.pull(47, 1, frame));
+    CHECK(frame.kind == Frame::Kind::Data);
+    CHECK(core.pull(48, 1, frame));
+    CHECK(frame.kind == Frame::Kind::Control);
+    CHECK_EQ(frame.entries.size(), 1);
+    CHECK_EQ(frame.bytes, 64 + 14);
+}
+
+TEST(link_down_ends_rpcs) {
+    Config config;
+    Transport core = with_buffers(config);
+    uint64_t tick = config.tick_div;
+    core.submit(0, message(2, 1, 5 * kMss));
+    core.data(0, packet(2, 2, 5 * kMss, 0));
+    core.set_link(1, 2, false);
+    Frame frame;
+    CHECK(!core.pull(2, 2, frame));
+    core.advance(300 * tick);
+    Records out = core.take();
+    CHECK_EQ(out.completions.size(), 2);
+    CHECK(item(out.completions, 0).kind == CompletionKind::TxError || item(out.completions, 1).kind == CompletionKind::TxError);
+    CHECK(item(out.completions, 0).kind == CompletionKind::RxError || item(out.completions, 1).kind == CompletionKind::RxError);
+    CHECK_EQ(core.counters().ack_drop_link_down, 3);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    const char* only = argc > 1 ? argv[1] : nullptr;
+    unsigned passed = 0, failed = 0;
+    for (const Test& test : registry()) {
+        if (only && std::strcmp(only, test.name) != 0)
+            continue;
+        failures_in_test = 0;
+        std::printf("test %s\n", test.name);
+        std::fflush(stdout);
+        test.body();
+        if (failures_in_test) {
+            ++failed;
+            std::printf("  FAIL %s\n", test.name);
+        } else {
+            ++passed;
+            std::printf("  ok\n");
+        }
+    }
+    std::printf("%u passed, %u failed\n", passed, failed);
+    return failed ? 1 : 0;
+}
