@@ -4,7 +4,7 @@ PORT_DIR  := $(BUILD)/port
 PORT_SRC  := $(sort $(wildcard rtl/port/*.v)) rtl/include/hv_defs.vh
 PORT_SEED ?= 1
 
-.PHONY: port-lint port-synth port-ooc
+.PHONY: port-lint port-synth port-ooc port-ooc-seeds
 
 port-lint: $(PORT_DIR)/lint.ok
 
@@ -44,3 +44,31 @@ port-ooc: $(PORT_DIR)/hv_port.json $(PORT_DIR)/ooc_clocks.py
 	  --write $(PORT_DIR)/hv_port_routed_$(PORT_SEED).json \
 	  -l $(PORT_DIR)/ooc_$(PORT_SEED).log
 	@grep -E "Max frequency for clock|ERROR" $(PORT_DIR)/ooc_$(PORT_SEED).log | tail -6
+
+# The committed seed must meet every clock, and so must one of the other two.
+# nextpnr runs on one core, so the three seeds run side by side.
+PORT_SEEDS := 1 2 3
+
+port-ooc-seeds: $(PORT_DIR)/hv_port.json $(PORT_DIR)/ooc_clocks.py
+	@echo "port-ooc-seeds: nextpnr-ecp5 out of context, seeds $(PORT_SEEDS) side by side"
+	@for seed in $(PORT_SEEDS); do \
+	  ( nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --ignore-rel-clk \
+	      --placer static --seed $$seed \
+	      --json $(PORT_DIR)/hv_port.json --pre-pack $(PORT_DIR)/ooc_clocks.py \
+	      --report $(PORT_DIR)/ooc_report_$$seed.json \
+	      --write $(PORT_DIR)/hv_port_routed_$$seed.json \
+	      -l $(PORT_DIR)/ooc_$$seed.log > /dev/null 2>&1; \
+	    echo $$? > $(PORT_DIR)/ooc_$$seed.rc ) & \
+	done; wait
+	@passed=0; \
+	for seed in $(PORT_SEEDS); do \
+	  grep -E "Max frequency for clock" $(PORT_DIR)/ooc_$$seed.log | tail -3 | sed "s/^/seed $$seed: /"; \
+	  if [ "$$(cat $(PORT_DIR)/ooc_$$seed.rc)" = 0 ] && \
+	     [ "$$(grep -E 'Max frequency for clock' $(PORT_DIR)/ooc_$$seed.log | tail -3 | grep -c PASS)" = 3 ]; then \
+	    passed=$$((passed + 1)); \
+	  elif [ $$seed = $(PORT_SEED) ]; then \
+	    echo "port-ooc-seeds: committed seed $(PORT_SEED) misses timing"; exit 1; \
+	  fi; \
+	done; \
+	echo "port-ooc-seeds: $$passed of 3 seeds meet every clock"; \
+	[ $$passed -ge 2 ]

@@ -37,10 +37,11 @@ module hv_frame_writer #(
   output wire         is_ctrl,
   output reg  [9:0]   data_free,
   output wire         data_pending,
+  output reg          ctrl_room,
 
-  output wire         mem_we,
-  output wire [8:0]   mem_addr,
-  output wire [71:0]  mem_data,
+  output reg          mem_we,
+  output reg  [8:0]   mem_addr,
+  output reg  [71:0]  mem_data,
 
   output reg  [6:0]   data_frames_gray,
   output reg  [6:0]   ctrl_frames_gray,
@@ -72,6 +73,8 @@ module hv_frame_writer #(
   reg  [15:0]  tail;
   reg  [8:0]   data_start_addr;
   reg  [8:0]   ctrl_start_addr;
+  reg  [8:0]   data_start_back;
+  reg  [8:0]   ctrl_start_back;
   reg  [9:0]   data_written;
   reg  [9:0]   ctrl_written;
   reg  [6:0]   data_frames;
@@ -89,6 +92,10 @@ module hv_frame_writer #(
   reg  [10:0]  body_len;
   reg  [25:0]  udp_acc;
   reg  [25:0]  ip_acc;
+  reg  [63:0]  sum_word;
+  reg  [3:0]   sum_mask;
+  reg          sum_valid;
+  reg          sum_ip;
   reg  [17:0]  lane_sum;
   reg          lane_valid;
   reg          lane_ip;
@@ -186,21 +193,25 @@ module hv_frame_writer #(
   wire [2:0]  joined_lane = (body_bytes > 4'd6) ? 3'd7 : body_bytes[2:0] + 3'd1;
   wire [2:0]  next_carry  = (body_bytes > 4'd6) ? body_bytes[2:0] + 3'd2 : 3'd0;
 
-  wire [9:0] free_now = ctrl_frame ? ctrl_free : data_free;
-  wire       room     = {2'd0, offset} + 10'd2 <= free_now;
-  wire       body_take = state == W_BODY && body_valid && room;
+  // Data frames are accepted only when the whole frame fits, and the
+  // control builder waits for ctrl_room before each entry, so a beat is
+  // never refused for want of ring space.
+  wire body_take = state == W_BODY && body_valid;
 
-  assign body_ready = state == W_BODY && room;
+  assign body_ready = state == W_BODY;
 
-  // lane adder input: a masked body half or a header word
+  always @(posedge clk or posedge rst)
+    if (rst)
+      ctrl_room <= 1'b0;
+    else
+      ctrl_room <= {2'd0, offset} + 10'd12 <= ctrl_free;
+
+  // lane adder input: a masked body beat or a header word, registered
   reg  [63:0] body_masked;
   integer b;
   always @*
     for (b = 0; b < 8; b = b + 1)
       body_masked[8*b +: 8] = (b < body_bytes) ? body_data[8*b +: 8] : 8'h00;
-
-  wire [63:0] sum_word = state == W_BODY ? body_masked : hdr_sum_word;
-  wire [3:0]  sum_mask = state == W_BODY ? 4'b1111 : (step_ip | step_udp);
 
   wire [17:0] lanes = (sum_mask[0] ? {2'd0, sum_word[7:0],   sum_word[15:8]}  : 18'd0) +
                       (sum_mask[1] ? {2'd0, sum_word[23:16], sum_word[31:24]} : 18'd0) +
@@ -209,22 +220,43 @@ module hv_frame_writer #(
 
   // ---------------------------------------------------------------
   // ring addressing
-  wire [8:0] ring_base  = ctrl_frame ? CTRL_BASE : DATA_BASE;
-  wire [9:0] ring_size  = ctrl_frame ? CTRL_SIZE : DATA_SIZE;
+  // Start addresses are absolute. The wrapped address is formed beside the
+  // plain one from a start already moved back by the ring size.
+  localparam [9:0] DATA_END = {1'b0, DATA_BASE} + DATA_SIZE;
+  localparam [9:0] CTRL_END = {1'b0, CTRL_BASE} + CTRL_SIZE;
+
   wire [8:0] ring_start = ctrl_frame ? ctrl_start_addr : data_start_addr;
+  wire [8:0] ring_back  = ctrl_frame ? ctrl_start_back : data_start_back;
   wire [7:0] word_index = state == W_HDR ? {5'd0, step_word} : offset;
   wire [9:0] ring_pos   = {1'b0, ring_start} + {2'd0, word_index};
-  wire [8:0] ring_wrap  = ring_pos[8:0] - ring_size[8:0];
-  wire [8:0] ring_addr  = ring_pos >= ring_size ? ring_wrap : ring_pos[8:0];
+  wire [8:0] ring_wrap  = ring_back + {1'b0, word_index};
+  wire       ring_over  = ring_pos >= (ctrl_frame ? CTRL_END : DATA_END);
+  wire [8:0] ring_addr  = ring_over ? ring_wrap : ring_pos[8:0];
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      data_start_back <= DATA_BASE - DATA_SIZE[8:0];
+      ctrl_start_back <= CTRL_BASE - CTRL_SIZE[8:0];
+    end else begin
+      data_start_back <= data_start_addr - DATA_SIZE[8:0];
+      ctrl_start_back <= ctrl_start_addr - CTRL_SIZE[8:0];
+    end
 
   wire held_last = state == W_FLUSH && !flush_two;
 
-  assign mem_we   = (state == W_BODY && body_take && held_valid) || state == W_FLUSH ||
-                    (state == W_HDR && step_write);
-  assign mem_addr = ring_addr + ring_base;
-  assign mem_data = state == W_HDR ? {8'd0, hdr} :
-                    flush_second   ? {1'b1, 4'd0, carry_count - 3'd1, 48'd0, carry} :
-                                     {held_last, 4'd0, held_lane, held};
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      mem_we   <= 1'b0;
+      mem_addr <= 9'd0;
+      mem_data <= 72'd0;
+    end else begin
+      mem_we   <= (state == W_BODY && body_take && held_valid) || state == W_FLUSH ||
+                  (state == W_HDR && step_write);
+      mem_addr <= ring_addr;
+      mem_data <= state == W_HDR ? {8'd0, hdr} :
+                  flush_second   ? {1'b1, 4'd0, carry_count - 3'd1, 48'd0, carry} :
+                                   {held_last, 4'd0, held_lane, held};
+    end
 
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -234,8 +266,8 @@ module hv_frame_writer #(
       peer             <= 8'd0;
       transport        <= 112'd0;
       tail             <= 16'd0;
-      data_start_addr  <= 9'd0;
-      ctrl_start_addr  <= 9'd0;
+      data_start_addr  <= DATA_BASE;
+      ctrl_start_addr  <= CTRL_BASE;
       data_written     <= 10'd0;
       ctrl_written     <= 10'd0;
       data_frames      <= 7'd0;
@@ -254,6 +286,10 @@ module hv_frame_writer #(
       body_len         <= 11'd0;
       udp_acc          <= 26'd0;
       ip_acc           <= 26'd0;
+      sum_word         <= 64'd0;
+      sum_mask         <= 4'd0;
+      sum_valid        <= 1'b0;
+      sum_ip           <= 1'b0;
       lane_sum         <= 18'd0;
       lane_valid       <= 1'b0;
       lane_ip          <= 1'b0;
@@ -263,7 +299,10 @@ module hv_frame_writer #(
       ip_csum          <= 16'd0;
       udp_csum         <= 16'd0;
     end else begin
-      lane_valid <= 1'b0;
+      sum_valid  <= 1'b0;
+      lane_valid <= sum_valid;
+      lane_ip    <= sum_ip;
+      lane_sum   <= lanes;
 
       // second adder stage
       if (lane_valid) begin
@@ -311,9 +350,10 @@ module hv_frame_writer #(
             carry       <= body_data[63:48];
             carry_count <= next_carry;
             body_len    <= body_len + {7'd0, body_bytes};
-            lane_sum    <= lanes;
-            lane_valid  <= 1'b1;
-            lane_ip     <= 1'b0;
+            sum_word    <= body_masked;
+            sum_mask    <= 4'b1111;
+            sum_valid   <= 1'b1;
+            sum_ip      <= 1'b0;
           end else if (body_end) begin
             state        <= W_FLUSH;
             flush_two    <= carry_count != 3'd0 && held_valid;
@@ -344,9 +384,10 @@ module hv_frame_writer #(
         // sums first, then the words that carry the checksums
         W_HDR: begin
           if (step_ip != 4'b0000 || step_udp != 4'b0000) begin
-            lane_sum   <= lanes;
-            lane_valid <= 1'b1;
-            lane_ip    <= step_ip != 4'b0000;
+            sum_word  <= hdr_sum_word;
+            sum_mask  <= step_ip | step_udp;
+            sum_valid <= 1'b1;
+            sum_ip    <= step_ip != 4'b0000;
           end
           if (step == 4'd9) begin
             state       <= W_FOLD;
@@ -357,7 +398,7 @@ module hv_frame_writer #(
         end
 
         W_FOLD:
-          if (!lane_valid) begin
+          if (!lane_valid && !sum_valid) begin
             fold_second <= 1'b1;
             if (!fold_second)
               fold <= {1'b0, udp_acc[15:0]} + {7'd0, udp_acc[25:16]};

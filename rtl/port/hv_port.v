@@ -174,8 +174,8 @@ module hv_port #(
     .fr_done(fr_done), .fr_commit(fr_commit), .fr_code(fr_code));
 
   hv_rx_queues #(.PORT(PORT)) u_queues (
-    .rx_clk(rx_clk), .rx_rst(rx_rst), .core_clk(core_clk), .core_rst(core_rst),
-    .wr_rst(wr_rst),
+    .rx_clk(rx_clk), .rx_rst(rx_rst), .rx_por_rst(rx_por_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .wr_rst(wr_rst),
     .pl_we(pl_we), .pl_wdata(pl_wdata), .pl_full(pl_full), .pl_head(pl_head),
     .ev_we(ev_we), .ev_word(ev_word), .ev_be(ev_be), .ev_wdata(ev_wdata),
     .ev_next(ev_next), .ev_full(ev_full),
@@ -217,6 +217,7 @@ module hv_port #(
   wire         w_body_ready;
   wire [9:0]   w_data_free;
   wire         w_data_pending;
+  wire         w_ctrl_room;
   wire         w_we;
   wire [8:0]   w_addr;
   wire [71:0]  w_data;
@@ -245,9 +246,9 @@ module hv_port #(
     .cq_valid(cq_valid), .cq_ready(cq_ready), .cq_data(cq_data),
     .peer_rd_addr(peer_rd_addr), .peer_rd_mac(peer_rd_mac),
     .want(c_want), .start(c_start), .dst_mac(c_dst_mac), .count(c_count),
-    .body_valid(c_body_valid), .body_ready(w_body_ready && w_ctrl),
+    .body_valid(c_body_valid),
     .body_data(c_body_data), .body_end(c_body_end),
-    .writer_idle(w_idle), .sent_valid(sent_valid));
+    .writer_idle(w_idle), .room(w_ctrl_room), .sent_valid(sent_valid));
 
   hv_frame_writer #(
     .DATA_BASE(DATA_BASE), .DATA_SIZE(DATA_SIZE),
@@ -264,6 +265,7 @@ module hv_port #(
     .body_bytes(w_ctrl ? 4'd8 : d_body_bytes),
     .body_end(w_ctrl ? c_body_end : d_body_end),
     .idle(w_idle), .is_ctrl(w_ctrl), .data_free(w_data_free), .data_pending(w_data_pending),
+    .ctrl_room(w_ctrl_room),
     .mem_we(w_we), .mem_addr(w_addr), .mem_data(w_data),
     .data_frames_gray(data_frames_gray), .ctrl_frames_gray(ctrl_frames_gray),
     .data_read_gray(data_read_gray), .ctrl_read_gray(ctrl_read_gray));

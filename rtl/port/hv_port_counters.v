@@ -51,9 +51,26 @@ module hv_port_counters (
   wire [7:0] scan_delta = (scan == 4'd10) ? entries_pending : {4'd0, scan_value - scan_seen};
   wire       hold_tx    = tx_down && (scan == 4'd8 || scan == 4'd9);
 
-  wire [3:0]  target  = clearing ? clear_index[3:0] : counter_of(scan);
-  wire [31:0] updated = clearing ? 32'd0 : count_rmw[target] + {24'd0, scan_delta};
-  wire        write   = clearing || (scan_delta != 8'd0 && !hold_tx);
+  // The update is taken one cycle after the scan. Sources are eleven
+  // cycles apart, so no counter is read while its last update is pending.
+  reg  [3:0]  target;
+  reg  [7:0]  delta;
+  reg         write;
+  reg         zero;
+  wire [31:0] updated = zero ? 32'd0 : count_rmw[target] + {24'd0, delta};
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      target <= 4'd0;
+      delta  <= 8'd0;
+      write  <= 1'b0;
+      zero   <= 1'b1;
+    end else begin
+      target <= clearing ? clear_index[3:0] : counter_of(scan);
+      delta  <= scan_delta;
+      write  <= clearing || (scan_delta != 8'd0 && !hold_tx);
+      zero   <= clearing;
+    end
 
   // The counters sit in LUT RAM, which has no reset, so every address is
   // written with zero after a reset before counting starts.

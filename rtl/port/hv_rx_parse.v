@@ -43,294 +43,311 @@ module hv_rx_parse (
                    C_OTHER     = 4'd6,
                    C_MALFORMED = 4'd10;
 
-  localparam [2:0] S_ETH  = 3'd0,
-                   S_THDR = 3'd1,
-                   S_PAY  = 3'd2,
-                   S_ENT  = 3'd3,
-                   S_TAIL = 3'd4;
+  localparam [1:0] K_BYTE = 2'd0,
+                   K_DATA = 2'd1,
+                   K_ACK  = 2'd2,
+                   K_META = 2'd3;
 
-  reg  [2:0]  state;
+  localparam [1:0] S_HEAD = 2'd0,
+                   S_PAY  = 2'd1,
+                   S_ENT  = 2'd2,
+                   S_TAIL = 2'd3;
+
+  // at[k] is set while byte k of the frame is on the input; byte 0 is in_first
+  reg  [59:1] at;
+  reg  [1:0]  state;
   reg  [10:0] pos;
-  reg  [3:0]  tb;
-  reg  [4:0]  eb;
+  reg  [39:0] recent;
   reg         other;
   reg         malformed;
   reg         overflow;
   reg         is_ctrl;
-  reg  [7:0]  hold;
+  reg         ev_skip;
   reg  [16:0] ip_sum;
   reg  [16:0] udp_sum;
-  reg  [15:0] ip_total;
+  reg  [10:0] ip_total;
+  reg  [10:0] min_length;
+  reg  [15:0] udp_max;
+  reg         total_bad;
+  reg         type_bad;
+  reg  [6:0]  field_bad;
+  reg         udp_len_bad;
+  reg         long_enough;
   reg  [10:0] udp_len;
+  reg  [10:0] udp_left;
+  reg         udp_tail;
+  reg         udp_prev;
   reg         udp_zero;
   reg  [7:0]  peer;
-  reg  [10:0] udp_left;
   reg  [10:0] pl_left;
   reg  [2:0]  lane;
   reg  [63:0] pl_word;
   reg  [7:0]  pl_mask;
   reg  [5:0]  ent_left;
-  reg         ent_bitmap;
-  reg         ev_skip;
+  reg         ent_more;
+  reg         udp_more;
 
-  wire [10:0] idx   = in_first ? 11'd0 : pos;
-  wire [15:0] word  = {hold, in_byte};
-  wire        odd   = idx[0];
+  // event writes are decided here and formed one cycle later
+  reg         put_we;
+  reg  [1:0]  put_kind;
+  reg  [4:0]  put_grid;
+  reg  [7:0]  put_byte;
+  reg         put_next;
+  reg         ent_bitmap;
+  reg  [4:0]  eb;
+
+  wire [7:0]  hold = recent[7:0];
+  wire [15:0] word = {hold, in_byte};
+  wire        odd  = pos[0];
+
+  assign pl_wdata = {pl_mask, pl_word};
+
+  // header fields against the configuration
+  wire mac_bad   = {recent, in_byte} != local_mac;
+  wire eth_bad   = {recent[15:0], in_byte} != 24'h080045;
+  wire frag_bad  = {recent[5:0], in_byte} != 14'd0;
+  wire proto_bad = in_byte != 8'h11;
+  wire net_bad   = {recent[15:0], in_byte} != subnet;
+  wire ip_bad    = {recent[23:0], in_byte} != local_ip;
+  wire port_bad  = word != udp_port;
+
+
+  // checksum word positions
+  wire ip_word  = at[15] | at[17] | at[19] | at[21] | at[23] | at[25] | at[27] | at[29] |
+                  at[31] | at[33];
+  wire udp_head = at[27] | at[29] | at[31] | at[33] | at[35] | at[37] | at[39];
+
+  // The UDP length is added rotated left by one, which counts it twice
+  // (UDP header and pseudo header) in ones' complement arithmetic. An odd
+  // last byte is added with a zero low byte one position later.
+  wire        udp_add  = udp_head || (udp_tail && odd && udp_prev);
+  wire [15:0] udp_term = at[39]                ? {word[14:0], word[15]} :
+                         udp_tail && !udp_more ? {hold, 8'h00} : word;
+
+  // record byte of entry byte n; bit 5 says whether it is kept
+  function [5:0] entry_grid(input [4:0] n);
+    begin
+      case (n)
+        5'd0:    entry_grid = {1'b1, 5'd1};
+        5'd2:    entry_grid = {1'b1, 5'd7};
+        5'd3:    entry_grid = {1'b1, 5'd6};
+        5'd4:    entry_grid = {1'b1, 5'd5};
+        5'd5:    entry_grid = {1'b1, 5'd4};
+        5'd6:    entry_grid = {1'b1, 5'd3};
+        5'd7:    entry_grid = {1'b1, 5'd2};
+        5'd8:    entry_grid = {1'b1, 5'd9};
+        5'd9:    entry_grid = {1'b1, 5'd8};
+        default: entry_grid = {n[4], n - 5'd6};
+      endcase
+    end
+  endfunction
+
+  // event record byte of a DATA header byte or an entry byte
+  reg  [4:0] grid;
+  reg        grid_use;
+  reg  [5:0] eb_grid;
+
+  always @* begin
+    grid     = 5'd0;
+    grid_use = 1'b1;
+    if (state == S_HEAD) begin
+      case (1'b1)
+        at[43]: grid = 5'd1;
+        at[44]: grid = 5'd7;
+        at[45]: grid = 5'd6;
+        at[46]: grid = 5'd5;
+        at[47]: grid = 5'd4;
+        at[48]: grid = 5'd3;
+        at[49]: grid = 5'd2;
+        at[50]: grid = 5'd10;
+        at[51]: grid = 5'd9;
+        at[52]: grid = 5'd8;
+        at[53]: grid = 5'd13;
+        at[54]: grid = 5'd12;
+        at[55]: grid = 5'd11;
+        at[56]: grid = 5'd15;
+        at[57]: grid = 5'd14;
+        default: grid_use = 1'b0;
+      endcase
+    end else begin
+      grid     = eb_grid[4:0];
+      grid_use = eb_grid[5];
+    end
+  end
 
   // fold-free ones' complement test, the carry bit still pending
   wire ip_ok  = ip_sum[16]  ? (ip_sum[15:0]  == 16'hFFFE) : (ip_sum[15:0]  == 16'hFFFF);
   wire udp_ok = udp_sum[16] ? (udp_sum[15:0] == 16'hFFFE) : (udp_sum[15:0] == 16'hFFFF);
 
-  wire [16:0] ip_add  = ip_sum[15:0]  + {15'd0, ip_sum[16]};
-  wire [16:0] udp_add = udp_sum[15:0] + {15'd0, udp_sum[16]};
-
-  // inside the UDP segment at this byte
-  wire in_udp = (idx >= 11'd34 && idx < 11'd40) || (idx >= 11'd40 && udp_left != 11'd0);
-
-  // expected header bytes
-  reg  [7:0] expect_value;
-  reg  [7:0] expect_mask;
-  reg        expect_check;
-
-  always @* begin
-    expect_value = 8'h00;
-    expect_mask  = 8'hFF;
-    expect_check = 1'b1;
-    case (idx)
-      11'd0:  expect_value = local_mac[47:40];
-      11'd1:  expect_value = local_mac[39:32];
-      11'd2:  expect_value = local_mac[31:24];
-      11'd3:  expect_value = local_mac[23:16];
-      11'd4:  expect_value = local_mac[15:8];
-      11'd5:  expect_value = local_mac[7:0];
-      11'd12: expect_value = 8'h08;
-      11'd13: expect_value = 8'h00;
-      11'd14: expect_value = 8'h45;
-      11'd20: expect_mask  = 8'h3F;
-      11'd21: expect_value = 8'h00;
-      11'd23: expect_value = 8'h11;
-      11'd26: expect_value = subnet[23:16];
-      11'd27: expect_value = subnet[15:8];
-      11'd28: expect_value = subnet[7:0];
-      11'd30: expect_value = local_ip[31:24];
-      11'd31: expect_value = local_ip[23:16];
-      11'd32: expect_value = local_ip[15:8];
-      11'd33: expect_value = local_ip[7:0];
-      11'd36: expect_value = udp_port[15:8];
-      11'd37: expect_value = udp_port[7:0];
-      default: expect_check = 1'b0;
-    endcase
-  end
-
-  wire mismatch = expect_check && ((in_byte & expect_mask) != expect_value);
-
-  // event grid of a transport byte, DATA header or ACK entry
-  reg  [4:0] grid;
-  reg        grid_use;
-
-  always @* begin
-    grid     = 5'd0;
-    grid_use = 1'b1;
-    if (state == S_THDR) begin
-      case (tb)
-        4'd1:  grid = 5'd1;
-        4'd2:  grid = 5'd7;
-        4'd3:  grid = 5'd6;
-        4'd4:  grid = 5'd5;
-        4'd5:  grid = 5'd4;
-        4'd6:  grid = 5'd3;
-        4'd7:  grid = 5'd2;
-        4'd8:  grid = 5'd10;
-        4'd9:  grid = 5'd9;
-        4'd10: grid = 5'd8;
-        4'd11: grid = 5'd13;
-        4'd12: grid = 5'd12;
-        4'd13: grid = 5'd11;
-        4'd14: grid = 5'd15;
-        4'd15: grid = 5'd14;
-        default: grid_use = 1'b0;
-      endcase
-    end else begin
-      case (eb)
-        5'd0: grid = 5'd1;
-        5'd2: grid = 5'd7;
-        5'd3: grid = 5'd6;
-        5'd4: grid = 5'd5;
-        5'd5: grid = 5'd4;
-        5'd6: grid = 5'd3;
-        5'd7: grid = 5'd2;
-        5'd8: grid = 5'd9;
-        5'd9: grid = 5'd8;
-        default: begin
-          grid     = eb - 5'd6;
-          grid_use = eb[4];
-        end
-      endcase
-    end
-  end
-
-  assign pl_wdata = {pl_mask, pl_word};
-
-  wire [10:0] udp_len_now = {hold[2:0], in_byte};
-  wire [10:0] pay_bytes   = udp_len - 11'd24;
+  wire [10:0] pay_bytes = udp_len - 11'd24;
+  wire        ent_end   = (eb == 5'd15 && !ent_bitmap) || eb == 5'd31;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      state      <= S_ETH;
-      pos        <= 11'd0;
-      tb         <= 4'd0;
-      eb         <= 5'd0;
-      other      <= 1'b0;
-      malformed  <= 1'b0;
-      overflow   <= 1'b0;
-      is_ctrl    <= 1'b0;
-      hold       <= 8'h00;
-      ip_sum     <= 17'd0;
-      udp_sum    <= 17'd0;
-      ip_total   <= 16'd0;
-      udp_len    <= 11'd0;
-      udp_zero   <= 1'b0;
-      peer       <= 8'h00;
-      udp_left   <= 11'd0;
-      pl_left    <= 11'd0;
-      lane       <= 3'd0;
-      pl_word    <= 64'd0;
-      pl_mask    <= 8'h00;
-      ent_left   <= 6'd0;
-      ent_bitmap <= 1'b0;
-      ev_skip    <= 1'b0;
-      pl_we      <= 1'b0;
-      ev_we      <= 1'b0;
-      ev_word    <= 3'd0;
-      ev_be      <= 4'd0;
-      ev_wdata   <= 36'd0;
-      ev_next    <= 1'b0;
-      fr_done    <= 1'b0;
-      fr_commit  <= 1'b0;
-      fr_code    <= C_GOOD;
+      at          <= 59'd0;
+      state       <= S_HEAD;
+      pos         <= 11'd0;
+      recent      <= 40'd0;
+      other       <= 1'b0;
+      malformed   <= 1'b0;
+      overflow    <= 1'b0;
+      is_ctrl     <= 1'b0;
+      ev_skip     <= 1'b0;
+      ip_sum      <= 17'd0;
+      udp_sum     <= 17'd0;
+      ip_total    <= 11'd0;
+      min_length  <= 11'd0;
+      udp_max     <= 16'd0;
+      total_bad   <= 1'b0;
+      type_bad    <= 1'b0;
+      field_bad   <= 7'd0;
+      udp_len_bad <= 1'b0;
+      long_enough <= 1'b0;
+      udp_len     <= 11'd0;
+      udp_left    <= 11'd0;
+      udp_tail    <= 1'b0;
+      udp_prev    <= 1'b0;
+      udp_zero    <= 1'b0;
+      peer        <= 8'h00;
+      pl_left     <= 11'd0;
+      lane        <= 3'd0;
+      pl_word     <= 64'd0;
+      pl_mask     <= 8'h00;
+      ent_left    <= 6'd0;
+      ent_more    <= 1'b0;
+      udp_more    <= 1'b0;
+      put_we      <= 1'b0;
+      put_kind    <= K_BYTE;
+      put_grid    <= 5'd0;
+      put_byte    <= 8'h00;
+      put_next    <= 1'b0;
+      ent_bitmap  <= 1'b0;
+      eb          <= 5'd0;
+      eb_grid  <= {1'b1, 5'd1};
+      pl_we       <= 1'b0;
+      fr_done     <= 1'b0;
+      fr_commit   <= 1'b0;
+      fr_code     <= C_GOOD;
     end else begin
       pl_we   <= 1'b0;
-      ev_we   <= 1'b0;
-      ev_next <= 1'b0;
-      fr_done <= 1'b0;
+      put_we   <= 1'b0;
+      put_next <= 1'b0;
+      put_byte <= in_byte;
+      fr_done  <= 1'b0;
 
       // restart per frame
       if (in_valid && in_first) begin
-        state     <= S_ETH;
-        other     <= !cfg_valid;
-        malformed <= 1'b0;
-        overflow  <= 1'b0;
-        is_ctrl   <= 1'b0;
-        ip_sum    <= 17'd0;
-        udp_sum   <= 17'h00011;
-        udp_left  <= 11'd0;
-        ev_skip   <= 1'b0;
+        other       <= !cfg_valid;
+        malformed   <= 1'b0;
+        total_bad   <= 1'b0;
+        type_bad    <= 1'b0;
+        field_bad   <= 7'd0;
+        udp_len_bad <= 1'b0;
+        overflow    <= 1'b0;
+        is_ctrl     <= 1'b0;
+        ev_skip     <= 1'b0;
+        ip_sum      <= 17'd0;
+        udp_sum     <= 17'h00011;
+        udp_left    <= 11'd0;
+        udp_more    <= 1'b0;
+        udp_tail    <= 1'b0;
+        ent_more    <= 1'b0;
       end
 
       if (in_valid) begin
-        pos  <= idx + 11'd1;
-        hold <= in_byte;
+        at     <= {at[58:1], in_first};
+        pos    <= pos + 11'd1;
+        recent <= {recent[31:0], in_byte};
 
-        if (mismatch)
-          other <= 1'b1;
+        // each field check is registered on its own and gathered later
+        field_bad <= (in_first ? 7'd0 : field_bad) | {at[5] & mac_bad, at[14] & eth_bad, at[21] & frag_bad,
+                                                       at[23] & proto_bad, at[28] & net_bad, at[33] & ip_bad,
+                                                       at[37] & port_bad};
 
-        // header checksum, bytes 14 to 33
-        if (odd && idx >= 11'd15 && idx <= 11'd33)
-          ip_sum <= ip_add + {1'b0, word};
-
-        // UDP checksum with the pseudo header, the length counted twice
-        if (idx >= 11'd26 && in_udp || idx >= 11'd26 && idx < 11'd34) begin
-          if (odd) begin
-            if (idx == 11'd39)
-              udp_sum <= udp_add + {1'b0, word[14:0], word[15]};
-            else
-              udp_sum <= udp_add + {1'b0, word};
-          end else if (idx >= 11'd40 && udp_left == 11'd1)
-            udp_sum <= udp_add + {1'b0, in_byte, 8'h00};
-        end
-
-        if (idx >= 11'd40 && udp_left != 11'd0)
+        // checksums
+        if (ip_word)
+          ip_sum <= {1'b0, ip_sum[15:0]} + {1'b0, word} + {16'd0, ip_sum[16]};
+        if (udp_add)
+          udp_sum <= {1'b0, udp_sum[15:0]} + {1'b0, udp_term} + {16'd0, udp_sum[16]};
+        if (udp_tail && udp_more) begin
           udp_left <= udp_left - 11'd1;
+          udp_more <= udp_left != 11'd1;
+        end
+        udp_prev <= udp_tail && udp_more;
 
-        // capture lengths and the peer
-        if (idx == 11'd17) begin
-          ip_total <= word;
-          if (word > 16'd1500 || word < 16'd44)
-            malformed <= 1'b1;
+        // lengths and the peer
+        if (at[17]) begin
+          ip_total  <= word[10:0];
+          total_bad <= word > 16'd1500 || word < 16'd44;
         end
-        if (idx == 11'd29)
+        if (at[18]) begin
+          min_length <= ip_total + 11'd17;
+          udp_max    <= {5'd0, ip_total} - 16'd20;
+        end
+        long_enough <= pos >= min_length;
+        if (at[29])
           peer <= in_byte;
-        if (idx == 11'd39) begin
+        if (at[39]) begin
+          udp_tail <= 1'b1;
           udp_len  <= word[10:0];
-          udp_left <= udp_len_now - 11'd6;
-          if (word < 16'd24 || word > ip_total - 16'd20)
-            malformed <= 1'b1;
+          udp_left <= word[10:0] - 11'd6;
+          udp_more <= word[10:0] != 11'd6;
+          udp_len_bad <= word < 16'd24 || word > udp_max;
         end
-        if (idx == 11'd41)
-          udp_zero <= (word == 16'h0000);
-        if (idx == 11'd40)
+        if (at[40])
           pl_left <= pay_bytes;
+        if (at[41])
+          udp_zero <= word == 16'h0000;
+
+        // transport type; a DATA record starts with the peer
+        // The type decides one byte later whether the record is kept, and the
+        // peer word of a DATA record is written at byte 58.
+        if (at[42]) begin
+          is_ctrl  <= in_byte == 8'h21;
+          type_bad <= in_byte != 8'h21 && in_byte != 8'h11;
+          ev_skip  <= ev_full;
+        end
+        if (at[43] && !is_ctrl && ev_skip)
+          overflow <= 1'b1;
+        if (at[58] && !is_ctrl && !ev_skip) begin
+          put_we   <= 1'b1;
+          put_kind <= K_DATA;
+        end
+
+        if (is_ctrl) begin
+          if (at[44] && in_byte != 8'h00)
+            malformed <= 1'b1;
+          if (at[45]) begin
+            ent_left <= in_byte[5:0];
+            ent_more <= in_byte[5:0] != 6'd0;
+            if (in_byte == 8'h00 || in_byte > 8'd63)
+              malformed <= 1'b1;
+          end
+        end else if (state == S_HEAD && grid_use && !ev_skip) begin
+          put_we   <= 1'b1;
+          put_kind <= K_BYTE;
+          put_grid <= grid;
+        end
+
+        if (at[57]) begin
+          state <= is_ctrl ? S_ENT : S_PAY;
+          eb         <= 5'd0;
+          eb_grid <= entry_grid(5'd0);
+          lane  <= 3'd0;
+        end
 
         case (state)
-          S_ETH:
-            if (idx == 11'd41) begin
-              state <= S_THDR;
-              tb    <= 4'd0;
-            end
-
-          // transport header
-          S_THDR: begin
-            tb <= tb + 4'd1;
-            if (tb == 4'd0) begin
-              if (in_byte == 8'h21)
-                is_ctrl <= 1'b1;
-              else if (in_byte != 8'h11)
-                other <= 1'b1;
-              if (in_byte != 8'h21) begin
-                ev_skip <= ev_full;
-                if (ev_full)
-                  overflow <= 1'b1;
-                else begin
-                  ev_we    <= 1'b1;
-                  ev_word  <= 3'd0;
-                  ev_be    <= 4'b0001;
-                  ev_wdata <= {27'd0, 1'b0, peer};
-                end
-              end
-            end else if (is_ctrl) begin
-              if (tb == 4'd2 && in_byte != 8'h00)
-                malformed <= 1'b1;
-              if (tb == 4'd3) begin
-                ent_left <= in_byte[5:0];
-                if (in_byte == 8'h00 || in_byte > 8'd63)
-                  malformed <= 1'b1;
-              end
-            end else if (grid_use && !ev_skip) begin
-              ev_we    <= 1'b1;
-              ev_word  <= grid[4:2];
-              ev_be    <= 4'b0001 << grid[1:0];
-              ev_wdata <= {4{1'b0, in_byte}};
-            end
-            if (tb == 4'd15) begin
-              state <= is_ctrl ? S_ENT : S_PAY;
-              eb    <= 5'd0;
-              lane  <= 3'd0;
-            end
-          end
-
-          // DATA payload into the receive FIFO
+          // DATA payload into the receive FIFO; the record closes on its first byte
           S_PAY: begin
-            if (idx == 11'd58 && !ev_skip) begin
-              ev_we    <= 1'b1;
-              ev_word  <= 3'd4;
-              ev_be    <= 4'b1111;
-              ev_wdata <= {9'd0, 5'd0, pl_head[8:5], 1'b0, pl_head[4:0], pay_bytes[10:8], 1'b0, pay_bytes[7:0]};
-              ev_next  <= 1'b1;
+            if (at[59] && !ev_skip) begin
+              put_we   <= 1'b1;
+              put_kind <= K_META;
+              put_next <= 1'b1;
             end
             if (pl_left != 11'd0) begin
               pl_left <= pl_left - 11'd1;
               lane    <= lane + 3'd1;
-              pl_word[lane*8 +: 8] <= in_byte;
+              pl_word[8*lane +: 8] <= in_byte;
               pl_mask <= (lane == 3'd0) ? 8'h01 : (pl_mask | (8'h01 << lane));
               if (lane == 3'd7 || pl_left == 11'd1) begin
                 if (pl_full)
@@ -344,15 +361,16 @@ module hv_rx_parse (
 
           // acknowledgment entries, each an event
           S_ENT:
-            if (!in_udp) begin
-              if (ent_left != 6'd0 || eb != 5'd0)
+            if (!udp_more) begin
+              if (ent_more || eb != 5'd0)
                 malformed <= 1'b1;
               state <= S_TAIL;
-            end else if (ent_left == 6'd0) begin
+            end else if (!ent_more) begin
               malformed <= 1'b1;
               state     <= S_TAIL;
             end else begin
-              eb <= eb + 5'd1;
+              eb         <= eb + 5'd1;
+              eb_grid <= entry_grid(eb + 5'd1);
               if (eb == 5'd0) begin
                 ent_bitmap <= in_byte[0];
                 ev_skip    <= ev_full || overflow;
@@ -361,22 +379,21 @@ module hv_rx_parse (
               end
               if (eb == 5'd1) begin
                 if (!ev_skip) begin
-                  ev_we    <= 1'b1;
-                  ev_word  <= 3'd0;
-                  ev_be    <= 4'b0001;
-                  ev_wdata <= {27'd0, 1'b1, peer};
+                  put_we   <= 1'b1;
+                  put_kind <= K_ACK;
                 end
               end else if (grid_use && !(eb == 5'd0 ? (ev_full || overflow) : ev_skip)) begin
-                ev_we    <= 1'b1;
-                ev_word  <= grid[4:2];
-                ev_be    <= 4'b0001 << grid[1:0];
-                ev_wdata <= {4{1'b0, in_byte}};
+                put_we   <= 1'b1;
+                put_kind <= K_BYTE;
+                put_grid <= grid;
               end
-              if ((eb == 5'd15 && !ent_bitmap) || eb == 5'd31) begin
-                eb       <= 5'd0;
+              if (ent_end) begin
+                eb         <= 5'd0;
+                eb_grid <= entry_grid(5'd0);
                 ent_left <= ent_left - 6'd1;
+                ent_more <= ent_left != 6'd1;
                 if (!ev_skip)
-                  ev_next <= 1'b1;
+                  put_next <= 1'b1;
               end
             end
 
@@ -391,11 +408,11 @@ module hv_rx_parse (
           fr_code <= C_FCS;
         else if (!in_len_ok)
           fr_code <= C_LENGTH;
-        else if (other)
+        else if (other || type_bad || field_bad != 7'd0)
           fr_code <= C_OTHER;
         else if (!ip_ok)
           fr_code <= C_IP_SUM;
-        else if (malformed || state != S_TAIL || pos < ip_total[10:0] + 11'd18)
+        else if (malformed || total_bad || udp_len_bad || state != S_TAIL || !long_enough)
           fr_code <= C_MALFORMED;
         else if (!udp_ok && !udp_zero)
           fr_code <= C_UDP_SUM;
@@ -403,11 +420,44 @@ module hv_rx_parse (
           fr_code <= C_FULL;
         else
           fr_code <= C_GOOD;
-        fr_commit <= in_fcs_ok && in_len_ok && !other && ip_ok && !malformed &&
-                     state == S_TAIL && pos >= ip_total[10:0] + 11'd18 &&
-                     (udp_ok || udp_zero) && !overflow;
-        state <= S_ETH;
+        fr_commit <= in_fcs_ok && in_len_ok && !other && !type_bad && field_bad == 7'd0 &&
+                     ip_ok && !malformed &&
+                     !total_bad && !udp_len_bad &&
+                     state == S_TAIL && long_enough && (udp_ok || udp_zero) && !overflow;
+        at    <= 59'd0;
+        pos   <= 11'd0;
+        state <= S_HEAD;
       end
     end
 
+  // record word of each event write
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      ev_we    <= 1'b0;
+      ev_word  <= 3'd0;
+      ev_be    <= 4'd0;
+      ev_wdata <= 36'd0;
+      ev_next  <= 1'b0;
+    end else begin
+      ev_we   <= put_we;
+      ev_next <= put_next;
+      case (put_kind)
+        K_BYTE: begin
+          ev_word  <= put_grid[4:2];
+          ev_be    <= 4'b0001 << put_grid[1:0];
+          ev_wdata <= {4{1'b0, put_byte}};
+        end
+        K_META: begin
+          ev_word  <= 3'd4;
+          ev_be    <= 4'b1111;
+          ev_wdata <= {9'd0, 5'd0, pl_head[8:5], 1'b0, pl_head[4:0], pay_bytes[10:8],
+                       1'b0, pay_bytes[7:0]};
+        end
+        default: begin
+          ev_word  <= 3'd0;
+          ev_be    <= 4'b0001;
+          ev_wdata <= {27'd0, put_kind == K_ACK, peer};
+        end
+      endcase
+    end
 endmodule

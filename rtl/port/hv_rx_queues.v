@@ -5,6 +5,7 @@ module hv_rx_queues #(
 ) (
   input  wire         rx_clk,
   input  wire         rx_rst,
+  input  wire         rx_por_rst,
   input  wire         core_clk,
   input  wire         core_rst,
 
@@ -60,9 +61,11 @@ module hv_rx_queues #(
                    D_RELEASE = 2'd3;
 
   reg  [1:0] drain_state;
+  reg  [6:0] drain_wait;
   reg        wr_block;
   reg        ptr_clear;
   wire       rx_down;
+  wire       ptr_clear_rx;
 
   // ---------------------------------------------------------------
   // storage
@@ -71,7 +74,25 @@ module hv_rx_queues #(
 
   // ---------------------------------------------------------------
   // write side (rx_clk)
-  hv_rst_sync u_wr_rst (.clk(rx_clk), .rst_in(rx_rst | wr_block), .rst_out(wr_rst));
+
+  // The write side takes its reset on an rx_clk edge, both ways. The
+  // committed pointers are not reset with it, so an asynchronous assertion
+  // could race a frame commit and leave them torn. With RXC stopped nothing
+  // is written anyway, and the pointer clear below still acts at once.
+  reg [1:0] wr_rst_pipe;
+
+  // rx_rst is sampled here as data and is an asynchronous reset elsewhere
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge rx_clk or posedge rx_por_rst)
+    if (rx_por_rst)
+      wr_rst_pipe <= 2'b11;
+    else
+      wr_rst_pipe <= {wr_rst_pipe[0], rx_rst | wr_block};
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign wr_rst = wr_rst_pipe[1];
+
+  hv_rst_sync u_ptr_clear (.clk(rx_clk), .rst_in(ptr_clear), .rst_out(ptr_clear_rx));
 
   reg  [9:0] pl_commit;
   reg  [6:0] ev_commit;
@@ -82,11 +103,15 @@ module hv_rx_queues #(
   wire [9:0] pl_read_sync;
   wire [6:0] ev_read_sync;
   wire [6:0] ev_commit_gray;
+  reg  [9:0] pl_read_bin;
+  reg  [6:0] ev_read_bin;
+  reg        pl_full_q;
+  reg        ev_full_q;
 
   // The committed pointers survive rx_rst. Only the core's pointer clear,
   // issued once the read side is empty, resets them.
-  always @(posedge rx_clk or posedge ptr_clear)
-    if (ptr_clear) begin
+  always @(posedge rx_clk or posedge ptr_clear_rx)
+    if (ptr_clear_rx) begin
       pl_commit <= 10'd0;
       ev_commit <= 7'd0;
     end else if (fr_done && fr_commit) begin
@@ -96,11 +121,27 @@ module hv_rx_queues #(
 
   wire [9:0] pl_write = pl_commit + pl_offset;
   wire [6:0] ev_write = ev_commit + ev_offset;
-  wire [9:0] pl_used  = pl_write - gray_to_bin10(pl_read_sync);
-  wire [6:0] ev_used  = ev_write + {6'd0, ev_next} - gray_to_bin7(ev_read_sync);
+  wire [9:0] pl_used  = pl_write - pl_read_bin;
+  wire [6:0] ev_used  = ev_write + {6'd0, ev_next} - ev_read_bin;
 
-  assign pl_full = pl_used == 10'd512;
-  assign ev_full = ev_used == 7'd64;
+  // The full flags are registered. Payload words are eight bytes apart, so
+  // the payload flag is exact. A record can finish while the event flag is
+  // still in flight, so that flag rises one record early.
+  always @(posedge rx_clk or posedge ptr_clear_rx)
+    if (ptr_clear_rx) begin
+      pl_read_bin <= 10'd0;
+      ev_read_bin <= 7'd0;
+      pl_full_q   <= 1'b0;
+      ev_full_q   <= 1'b0;
+    end else begin
+      pl_read_bin <= gray_to_bin10(pl_read_sync);
+      ev_read_bin <= gray_to_bin7(ev_read_sync);
+      pl_full_q   <= pl_used == 10'd512;
+      ev_full_q   <= ev_used >= 7'd63;
+    end
+
+  assign pl_full = pl_full_q;
+  assign ev_full = ev_full_q;
   assign pl_head = pl_commit[8:0];
 
   // speculative offsets of the frame in flight
@@ -134,12 +175,12 @@ module hv_rx_queues #(
   end
 
   hv_gray_chase #(.WIDTH(7)) u_ev_commit (
-    .clk(rx_clk), .rst(ptr_clear), .target(ev_commit), .gray(ev_commit_gray));
+    .clk(rx_clk), .rst(ptr_clear_rx), .target(ev_commit), .gray(ev_commit_gray));
 
   hv_sync #(.WIDTH(10)) u_pl_read_sync (
-    .clk(rx_clk), .rst(ptr_clear), .d(pl_read_gray), .q(pl_read_sync));
+    .clk(rx_clk), .rst(ptr_clear_rx), .d(pl_read_gray), .q(pl_read_sync));
   hv_sync #(.WIDTH(7)) u_ev_read_sync (
-    .clk(rx_clk), .rst(ptr_clear), .d(ev_read_gray), .q(ev_read_sync));
+    .clk(rx_clk), .rst(ptr_clear_rx), .d(ev_read_gray), .q(ev_read_sync));
 
   // ---------------------------------------------------------------
   // read side (core_clk)
@@ -156,8 +197,10 @@ module hv_rx_queues #(
   reg  [6:0]   ev_read;
   reg  [6:0]   ev_read_gray_q;
   reg  [2:0]   issue_word;
+  reg  [2:0]   fetch_word;
   reg  [2:0]   load_word;
   reg          issuing;
+  reg          fetching;
   reg          loading;
   reg  [2:0]   last_word;
   reg          last_known;
@@ -167,17 +210,21 @@ module hv_rx_queues #(
   // of a word are never read.
   /* verilator lint_off UNUSEDSIGNAL */
   reg  [35:0]  ev_q;
+  reg  [35:0]  ev_r;
   /* verilator lint_on UNUSEDSIGNAL */
 
   wire [6:0] ev_avail   = gray_to_bin7(ev_commit_sync);
   wire       ev_pending = ev_avail != ev_read;
-  wire       reading    = issuing || loading;
+  wire       reading    = issuing || fetching || loading;
 
   always @(posedge core_clk)
     rxf_rd_data <= pl_mem[rxf_rd_addr];
 
-  always @(posedge core_clk)
+  // the record RAM output is registered once more before it is used
+  always @(posedge core_clk) begin
     ev_q <= ev_mem[{ev_read[5:0], issue_word}];
+    ev_r <= ev_q;
+  end
 
   // release pointer, published one word a cycle
   always @(posedge core_clk or posedge core_rst)
@@ -194,8 +241,8 @@ module hv_rx_queues #(
   assign ev_read_gray = ev_read_gray_q;
 
   wire [6:0]  ev_step     = ev_read + 7'd1;
-  wire [2:0]  word0_last  = !ev_q[8] ? 3'd4 : (ev_q[9] ? 3'd6 : 3'd2);
-  wire [10:0] meta_length = {ev_q[11:9], ev_q[7:0]};
+  wire [2:0]  word0_last  = !ev_r[8] ? 3'd4 : (ev_r[9] ? 3'd6 : 3'd2);
+  wire [10:0] meta_length = {ev_r[11:9], ev_r[7:0]};
   wire [7:0]  meta_words  = meta_length[10:3] + {7'd0, |meta_length[2:0]};
   wire        drop_bitmap = load_word == 3'd2 && is_ack && last_word == 3'd2;
 
@@ -206,19 +253,21 @@ module hv_rx_queues #(
       ev_read_gray_q <= 7'd0;
       ev_valid       <= 1'b0;
       issuing        <= 1'b0;
+      fetching       <= 1'b0;
       loading        <= 1'b0;
       issue_word     <= 3'd0;
+      fetch_word     <= 3'd0;
       load_word      <= 3'd0;
       last_word      <= 3'd6;
       last_known     <= 1'b0;
       is_ack         <= 1'b0;
       pl_expect      <= 10'd0;
-      grid           <= 208'd0;
     end else if (clearing) begin
       ev_read        <= 7'd0;
       ev_read_gray_q <= 7'd0;
       ev_valid       <= 1'b0;
       issuing        <= 1'b0;
+      fetching       <= 1'b0;
       loading        <= 1'b0;
       issue_word     <= 3'd0;
       pl_expect      <= 10'd0;
@@ -226,14 +275,15 @@ module hv_rx_queues #(
       if (ev_valid && ev_ready)
         ev_valid <= 1'b0;
 
-      loading   <= issuing;
-      load_word <= issue_word;
+      fetching   <= issuing;
+      fetch_word <= issue_word;
+      loading    <= fetching;
+      load_word  <= fetch_word;
 
-      if (!issuing && !loading && !ev_valid && ev_pending) begin
+      if (!reading && !ev_valid && ev_pending) begin
         issuing    <= 1'b1;
         issue_word <= 3'd0;
         last_known <= 1'b0;
-        grid       <= 208'd0;
       end else if (issuing) begin
         if ((last_known && issue_word == last_word) || issue_word == 3'd6)
           issuing <= 1'b0;
@@ -241,19 +291,15 @@ module hv_rx_queues #(
           issue_word <= issue_word + 3'd1;
       end
 
-      if (loading) begin
-        grid[{load_word, 5'd0}  +: 8] <= ev_q[7:0];
-        grid[{load_word, 5'd8}  +: 8] <= ev_q[16:9];
-        if (!drop_bitmap && load_word != 3'd6) begin
-          grid[{load_word, 5'd16} +: 8] <= ev_q[25:18];
-          grid[{load_word, 5'd24} +: 8] <= ev_q[34:27];
-        end
+      // words issued past the end of a record are dropped here
+      if (loading && !ev_valid) begin
         if (load_word == 3'd0) begin
-          is_ack     <= ev_q[8];
+          is_ack     <= ev_r[8];
           last_known <= 1'b1;
           last_word  <= word0_last;
         end else if (last_known && load_word == last_word) begin
           loading        <= 1'b0;
+          fetching       <= 1'b0;
           issuing        <= 1'b0;
           ev_valid       <= 1'b1;
           ev_read        <= ev_step;
@@ -261,6 +307,22 @@ module hv_rx_queues #(
           if (!is_ack)
             pl_expect <= pl_expect + {2'd0, meta_words};
         end
+      end
+    end
+
+  // Record bytes have no reset, so the start-of-record clear can use the
+  // flip-flops' own synchronous reset.
+  wire record_start = !reading && !ev_valid && ev_pending && !clearing;
+
+  always @(posedge core_clk)
+    if (record_start)
+      grid <= 208'd0;
+    else if (loading && !ev_valid) begin
+      grid[{load_word, 5'd0}  +: 8] <= ev_r[7:0];
+      grid[{load_word, 5'd8}  +: 8] <= ev_r[16:9];
+      if (!drop_bitmap && load_word != 3'd6) begin
+        grid[{load_word, 5'd16} +: 8] <= ev_r[25:18];
+        grid[{load_word, 5'd24} +: 8] <= ev_r[34:27];
       end
     end
 
@@ -273,9 +335,13 @@ module hv_rx_queues #(
   // PHY-loss drain
   wire empty = !ev_pending && !reading && !ev_valid && (pl_read == pl_expect);
 
+  // A commit just before the write side stopped reaches this side only
+  // after the gray chase (up to 63 rx_clk steps) and the synchronizer, so
+  // the drain looks for an empty FIFO only after 127 cycles.
   always @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       drain_state <= D_CLEAR;
+      drain_wait  <= 7'd0;
       wr_block    <= 1'b1;
       ptr_clear   <= 1'b1;
     end else begin
@@ -283,10 +349,13 @@ module hv_rx_queues #(
         D_RUN:
           if (rx_down) begin
             drain_state <= D_DRAIN;
+            drain_wait  <= 7'd0;
             wr_block    <= 1'b1;
           end
         D_DRAIN:
-          if (empty) begin
+          if (drain_wait != 7'd127)
+            drain_wait <= drain_wait + 7'd1;
+          else if (empty) begin
             drain_state <= D_CLEAR;
             ptr_clear   <= 1'b1;
           end
