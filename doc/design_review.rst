@@ -205,3 +205,55 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        waits behind it. Entries are still queued within 1 µs.
      - ``runs/model_goodput``, ``make full``
      - planned
+   * - S8
+     - One-packet 64-byte messages both ways with 16 peers on a port. An entry
+       for another peer is nearly always behind the head, which released every
+       control frame at once with about one entry. Such a frame takes 98 byte
+       times for one 84-byte data frame, and a ready control frame goes first,
+       so one direction of each port sent only control frames. The model showed
+       0.0 Mb/s that way, a full control queue and 30,830 timeouts.
+     - critical
+     - The frame takes every waiting entry of the head entry's peer, and
+       another peer's entry no longer releases it. While data waits it is held
+       for CTRL_HOLD entries or the age limit. Both directions then carry
+       12.2 to 12.5 Mb/s.
+     - ``runs/model_goodput`` (16 peers a port), ``make full`` with 16 peers a
+       port
+     - planned
+   * - S9
+     - 2,048 live RPCs with churn and inserts into the less-loaded bucket. The
+       8-entry stash filled, and 37 to 64 of 10 million inserts were dropped.
+       An outbound drop ends the descriptor with TX_ERR.
+     - major
+     - A 16-entry stash, which dropped none with a high-water mark of 14.
+     - ``runs/model_fill``
+     - planned
+   * - S10
+     - Every granted packet is acknowledged and the ack that raises the grant
+       is lost. The RTO resend of packet B lies at the grant, and a receiver
+       that did raise it takes the packet as new data, so its next ack runs
+       ahead of the packets sent.
+     - critical
+     - At the grant the RTO resend is packet B − 1, which the receiver answers
+       as a duplicate with its current base and grant.
+     - ``rto_probe_at_grant_limit.scn``, ``formal/transport.m``
+     - planned
+   * - S11
+     - One-packet 64-byte messages, 64 in flight per port and direction. With
+       every expiry counted, RPCs that were only waiting for the wire, with
+       nothing sent yet or a resend queued, ran out of retries and ended with
+       TX_ERR.
+     - critical
+     - On a live port an expiry is not counted while the RPC has sent nothing
+       or a resend still waits for the wire.
+     - ``runs/model_goodput`` (one-packet messages)
+     - planned
+   * - S12
+     - Three 200-packet messages a port from the NIC. With the RPC chosen
+       shortest first and its resend sent only when it was chosen, a started
+       message got no packet for 240 µs and its receiver aborted it.
+     - critical
+     - Resends of any RPC of the port go ahead of new data, so the RTO resend
+       of a waiting message reaches its receiver every RTO.
+     - ``runs/model_goodput`` (200-packet messages)
+     - planned

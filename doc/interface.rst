@@ -403,7 +403,7 @@ reserved.
    * - RTO
      - 7:0
      - 1 to 255
-     -
+     - lower it only while no outbound RPC is live
    * - RETRY_LIMIT
      - 2:0
      - 0 to 6
@@ -411,7 +411,8 @@ reserved.
    * - RX_INACTIVITY
      - 7:0
      - 1 to 255
-     - the fourth expiry in a row aborts the RPC
+     - the fourth expiry in a row aborts the RPC, lower it only while no
+       inbound RPC is live
    * - LINGER
      - 12:0
      - 1 to 8,191
@@ -868,7 +869,8 @@ descriptors for the queue, and other queues carry on.
 A queue holds at most 512 RPCs in flight, counting both directions. A new
 inbound RPC that finds its queue without a fetched receive buffer is dropped and
 counted (IN_NO_BUFFER), and its sender retries. An inbound message longer than
-its receive buffer ends at once with RX_ERR, which returns the buffer.
+its receive buffer ends at once with RX_ERR, which returns the buffer, and its
+sender is answered with DONE and ABORT.
 
 RPC ids
 -------
@@ -913,7 +915,12 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - An acknowledgment and a retransmit timer expiry of one RPC in one cycle
      - The acknowledgment goes first. If it advanced the base or raised the
        grant, the timer was re-armed and the expiry is ignored. Otherwise the
-       expiry counts a retry and queues the RTO resend.
+       expiry counts a retry and queues the RTO resend, unless the port's link
+       is up and the RPC has sent nothing yet or still has a resend waiting, in
+       which case the timer is only re-armed.
+   * - A descriptor while every outbound slot is taken
+     - It waits in its queue engine and enters once a slot is freed. It does
+       not fail.
    * - An acknowledgment entry for an RPC that has completed, or is unknown
      - Dropped and counted (OUT_ACK_UNKNOWN).
    * - A done entry for a bucket whose four ways are live

@@ -166,9 +166,15 @@ The inbound engine handles each DATA event in these steps.
 
 A message of at most 16 bytes is delivered inline in its completion entry and
 is not written to the buffer. The receive buffer is still consumed and
-returned. A new RPC whose message is longer than the receive buffer is aborted
-at once with an RX_ERR completion that returns the buffer, and its done entry
-carries the abort with a final count of 0.
+returned.
+
+A new RPC whose message is longer than the receive buffer at the head of its
+queue is aborted at once. The test is made once a free slot and a buffer have
+been found, before the lookup insert. The RPC takes the buffer but no slot or
+lookup entry, the buffer returns in an RX_ERR completion, and the done table
+receives (peer, RPC id, 0, abort). The packet is then answered like a done hit,
+with DONE and ABORT and Br = G = 0, so the sender ends with TX_ERR without
+waiting for a retry.
 
 At completion the slot and its lookup entry are freed at once, and the done
 table receives (peer, RPC id, message packets, ok, time stamp). The receiver
@@ -218,49 +224,107 @@ new episode.
 
 The retransmit timer is armed at submission and re-armed whenever a packet is
 sent and whenever an acknowledgment advances B or raises the grant. That
-progress also returns the retry count to 0. On expiry the retry count is
-incremented, and over RETRY_LIMIT the RPC ends with TX_ERR. Otherwise the
-pending resends are dropped, packet B is queued as the only resend with ACK_REQ
-and RETX, the retransmit mark is set to B, and the timer is re-armed. A resend
-of a packet that was never sent counts as its first send. When packet B lies
-at or beyond the grant, the resend is a probe whose payload the receiver drops,
-and its ACK_REQ still returns the current grant.
+progress also returns the retry count to 0.
+
+On a port whose link is up, an expiry is not counted while the RPC has sent
+nothing yet or while one of its resends still waits for the wire. The timer is
+then only re-armed. Such an RPC has been waiting behind other RPCs of its port,
+not for the network, and counting that time ended queued one-packet RPCs with
+TX_ERR after 240 µs in the model's goodput driver. Every other expiry
+increments the retry count, and over RETRY_LIMIT the RPC ends with TX_ERR. On a
+port whose link is down every expiry counts, so the port's RPCs end by timeout.
+
+A counted expiry that stays within the limit drops the pending resends and
+queues one packet as the only resend, with ACK_REQ and RETX. The retransmit
+mark is set to B and the timer is re-armed. The packet is B, or B − 1 when B
+has reached the grant. Packet B then lies at the grant, which the sender may
+not send, and the acknowledgment that raised the grant may have been lost. A
+receiver that had raised it would take packet B as new data, and its next
+acknowledgment would run ahead of the packets sent. Packet B − 1 is already
+acknowledged, so the receiver answers it as a duplicate with its current base
+and grant (``tests/cases/rto_probe_at_grant_limit.scn``). This resend is sent
+even though it is acknowledged. A resend of a packet that was never sent
+counts as its first send.
 
 Scheduling
 ----------
 
-The grant scheduler and the transmit scheduler are split by port. Each port
-keeps its 8 most urgent RPCs in a sorted array, and the others wait in
-size-class lists in block RAM and are promoted as entries leave. The key is the
-remaining packet count (message packets − base), and ties go to the lower slot
-index. Each cycle a scheduler serves one port, round-robin among the ports that
-have room, so a busy, full or dead port never holds back the others.
+The grant scheduler and the transmit schedulers serve RPCs shortest remaining
+first and are split by port. The key of an RPC is its remaining packet count
+(message packets − base), and ties go to the lower slot index.
+
+For each port a scheduler keeps a sorted set of up to 8 entries and FIFO lists
+by size class, where the class of a key is its bit length (1 to 16). The lists
+are linked through a record per slot in block RAM. After every event that
+changes the key or the eligibility of an RPC, the engine sends the scheduler an
+update (slot, port, key), with key 0 for an RPC that is not eligible. An
+update of slot *s* for port *q* takes these steps in order.
+
+1. If *s* is in the set of another port, it leaves that set, which is then
+   refilled.
+2. If *s* waits in a list of another port and the key is not 0, it is
+   unlinked from that list.
+3. The key of *s* is stored.
+4. If *s* is in the set of *q*, it leaves the set and, with a non-zero key,
+   enters again at its new place.
+5. If *s* waits in a list, it keeps its place and its class, even when its key
+   has dropped.
+6. Otherwise, with a non-zero key, *s* enters the set when the set has fewer
+   than 8 entries or when *s* sorts before the last entry. A full set then
+   moves its last entry to the tail of that entry's class list. If *s* does
+   not enter, it goes to the tail of its own class list.
+
+A set with fewer than 8 entries takes the head of its lowest non-empty class
+list. A slot whose stored key is 0 when it reaches the head of a list is
+dropped there as stale, so an RPC that cannot proceed never enters a set and
+blocked RPCs never fill one. It returns when a data packet, an acknowledgment
+or a timer expiry makes it eligible again. Each cycle a scheduler serves one
+port, round-robin from the port after the last one served, among the ports
+that have room and a non-empty set. The first entry of that port's set is
+served, so a busy, full or dead port never holds back the others.
 
 An inbound RPC is eligible for a grant when grant < min(message packets, base +
-GRANT_WINDOW). The grant scheduler raises the grant of the first eligible RPC of
-the port to min(message packets, base + GRANT_WINDOW). A port has room when its
-control queue has a free entry. The raise passes through the inbound pipeline
-as an event, which computes the new grant from the base it meets there and
-queues the acknowledgment entry.
+GRANT_WINDOW). For the grant scheduler a port has room when its link is up and
+its control queue has a free entry. A served entry leaves the set until the
+next update of its RPC. The raise passes through the inbound pipeline as an
+event, which sets the grant to min(message packets, base + GRANT_WINDOW) from
+the base it meets there and queues the acknowledgment entry.
 
-An outbound RPC is eligible for transmission when a resend is pending or when
+The transmit side has two schedulers of this kind. The resend scheduler holds
+the RPCs with a resend pending, and the new-data scheduler holds those with
 next new packet < min(grant, base + 128, message packets). A port has room when
-its transmit FIFO can take a 1,518-byte frame. For the selected RPC, an RTO
-resend goes first, then a pending hole resend, then the next new packet.
+its transmit FIFO can take a 1,518-byte frame. The port takes the first RPC of
+its resend set whenever that set is not empty, and otherwise the first RPC of
+its new-data set. A served entry stays in its set until the engine's update
+after the send moves or removes it.
 
-In both schedulers an RPC that becomes ineligible (grant or window exhausted)
-leaves the sorted set, and the next one is promoted. It returns when a data
-packet, an acknowledgment or a timer expiry makes it eligible again, so blocked
-RPCs never fill the sorted set.
+Resends of any RPC of a port therefore go ahead of new data of every RPC of
+that port. A started message that gets no packet for 4 × RX_INACTIVITY (240 µs)
+is aborted by its receiver. Its RTO resend, one packet every RTO ahead of new
+data, keeps the receiver's timer from running out. When the RPC was chosen
+first and its resend sent after it, the goodput driver's 200-packet messages
+were aborted in this way.
 
 Timers and constants
 --------------------
 
-A tick is TICK_DIV core cycles. Both timer wheels have 256 buckets, so every
-timeout is 1 to 255 ticks. An entry armed in tick *t* with timeout *T* is
-delivered as an event in tick *t* + *T*. Each wheel entry carries the
-generation of its slot at arming. Re-arming increments the generation, and an
-expiry whose generation differs from the slot's is discarded.
+A tick is TICK_DIV core cycles, and every timeout is 1 to 255 ticks. Each
+engine has a timer wheel of 256 buckets with exactly one entry per slot, so an
+arm never fails for want of space. Arming a slot whose entry is in no bucket
+links it into bucket (deadline mod 256). Arming a slot whose entry is linked
+rewrites its deadline in place, and a cancel only clears its armed flag. In
+tick *T* the wheel walks bucket *T* mod 256. A cancelled entry is unlinked, an
+entry whose deadline is *T* fires and is unlinked, and any other entry moves to
+the bucket of its deadline.
+
+An entry armed in tick *t* with timeout *T* therefore fires in tick *t* + *T*,
+and a re-arm moves its deadline. Each wheel uses one timeout, so the deadlines
+of a slot never decrease, and its entry is walked at the old deadline at the
+latest and then moves on. For the same reason you must not shorten RTO or
+RX_INACTIVITY while RPCs are live, because a deadline moved earlier is found
+only after a full turn of the 13-bit deadline (8,192 ticks). An expiry enters
+its engine as an event with the slot's generation at arming, and the engine
+ignores it when the slot has been re-armed or reused since.
 
 .. list-table:: Transport constants and defaults
    :header-rows: 1
@@ -327,19 +391,24 @@ queue of the peer's egress port, within the 1 µs that the specification allows
 (Havelock NIC requirements, Response latency). A full queue drops the entry and
 counts it. A later duplicate or timer expiry repeats it.
 
-The control builder of a port takes the entry at the head of its queue and the
-run of waiting entries behind it that are for the same peer, up to 63 entries
+The control builder of a port takes the entry at the head of its queue and
+every other waiting entry for the same peer, in queue order, up to 63 entries
 or 1,518 bytes, and sends them as one frame. The MAC sends a ready control frame
 ahead of the next data frame. While data frames are waiting, the head frame is
-held until one of these is true:
+held until it has CTRL_HOLD entries (16 by default) or its head entry has
+waited the CTRL_HOLD age (8 µs by default). Entries for other peers wait behind
+a held head, for at most the age limit. When no data frame waits, the frame
+goes at once. The hold never delays the queueing of an entry, only its frame.
+Without it, acknowledgments take about 59% of a loaded wire at one-packet
+messages (see `Port wire load`_).
 
-* it has CTRL_HOLD entries,
-* its oldest entry has waited the CTRL_HOLD age (8 µs by default),
-* an entry for another peer waits behind it, so the run cannot grow.
-
-When no data frame waits, the frame goes at once. The hold never delays the
-queueing of an entry, only its frame. Without it, acknowledgments take about
-59% of a loaded wire at one-packet messages (see `Port wire load`_).
+An entry for another peer behind the head does not release the frame. With 16
+peers on a port such an entry is nearly always there, and frames would leave
+with about one entry each, 98 byte times for the acknowledgment of one 84-byte
+data frame. Because a ready control frame goes first, the direction that falls
+behind then sends only control frames and its data stops. Taking every entry
+of the head's peer, not only the run behind the head, lets a held frame grow
+while the entries of several peers interleave.
 
 Core records
 ============
@@ -1271,10 +1340,12 @@ frame at about 11.9 entries, before the 16-entry limit. A longer age limit would
 merge more, but the acknowledgment must still reach the sender well inside its
 RTO. Its worst delay is 1 µs to queue, 8 µs of hold, a data frame in progress
 (12.3 µs), a control frame of up to 12.3 µs and the sender's processing, about
-34 µs against 40 µs. When entries for many peers interleave on one port, runs
-are short and frames approach one entry each (98 byte times). The wire is then
-still busy in both directions, which is line rate as the architecture defines
-it, but the goodput is lower.
+34 µs against 40 µs. When entries for many peers interleave on one port, a
+frame gathers only the entries of its peer that arrive within the age limit.
+With 16 peers on a port the model merges 1.4 entries a frame, and control
+frames take 47% of each wire (see `Goodput`_). The wire is then still busy in
+both directions, which is line rate as the architecture defines it, but the
+goodput is lower.
 
 Goodput
 -------
@@ -1301,7 +1372,10 @@ frame carries about one entry (98 byte times).
 
 The figures that count are computed by the C++ model's goodput driver with
 loss, reordering and duplicates injected at 1%, as the Havelock NIC
-requirements ask. They have not been run yet.
+requirements ask. The model column gives the range over the four ports and
+both directions with seed 1. Its one-packet 64-byte row has one peer a port,
+and every other row has 16. With 16 peers a port, one-packet 64-byte messages
+reach 1.22% to 1.25%, because each control frame carries only 1.4 entries.
 
 .. list-table:: Data goodput per port and direction
    :header-rows: 1
@@ -1314,35 +1388,35 @@ requirements ask. They have not been run yet.
    * - 1 packet
      - 64
      - 1.84%
-     - not yet run
+     - 1.81% to 1.82%
    * - 1 packet
      - 1,518
      - 89.0%
-     - not yet run
+     - 86.1% to 87.8%
    * - 2 packets
      - 64
      - 84.8%
-     - not yet run
+     - 80.3% to 83.3%
    * - 2 packets
      - 1,518
      - 91.7%
-     - not yet run
+     - 88.9% to 90.5%
    * - 8 packets
      - 64
      - 93.1%
-     - not yet run
+     - 89.8% to 92.3%
    * - 8 packets
      - 1,518
      - 93.9%
-     - not yet run
+     - 90.9% to 93.2%
    * - long
      - 64
      - 88.9%
-     - not yet run
+     - 89.0% to 92.3%
    * - long
      - 1,518
      - 88.9%
-     - not yet run
+     - 89.8% to 92.3%
 
 Core payload path and event rate
 --------------------------------
@@ -1552,11 +1626,28 @@ bring the load down to that of the lookup tables.
 Timer wheels
 ------------
 
-A live slot holds one current wheel entry, and stale entries remain until their
-bucket comes round. Re-arming happens at most once a packet, or 5.95 million
-times a second, so with timeouts of up to 255 ticks a wheel holds at most
-2,048 + 5.95 × 255 = 3,565 entries. A multi-packet message re-arms at most once
-per 12.3 µs on one port, so 8 generation bits cover any timeout.
+Each wheel holds exactly 2,048 entries, one per slot, so it can never fill.
+Re-arming happens at most once a packet, or 5.95 million times a second in all,
+and rewrites an entry in place. An entry that is re-armed all the time is
+walked about once per timeout, when its old deadline comes round, and is then
+moved on. At the default RTO of 40 ticks a wheel of 2,048 such entries
+therefore walks about 51 entries a tick, and the walk must keep up with that
+in the 94 cycles of a tick. Entries whose deadlines fall in one tick add to the
+walk of that tick. A walk that runs into the next tick makes expiries late but
+never early and never lost. The generation that an expiry carries only has to
+tell apart the arms of one slot that can be in flight between the wheel and
+the engine, so 8 bits are ample.
+
+Lookup stash
+------------
+
+With 2,048 live keys the two lookup tables are half full, and a new key finds
+both of its buckets full now and then. The model's fill run keeps 2,048 keys
+live while retiring a random key and inserting a new one, 10 million times,
+with the device's hash and insert policy (``runs/model_fill``). An 8-entry
+stash filled up and dropped 37 inserts with random RPC ids and 64 with ids
+counted up per peer. A 16-entry stash dropped none, with a high-water mark of
+11 and 14, so the stash has 16 entries.
 
 Resources
 ---------

@@ -37,6 +37,8 @@ struct Options {
     uint64_t drain = 1875000;
     double wall_limit = 600;
     std::string out;
+    unsigned max_packets = 0;
+    unsigned last_frame = 0;
 };
 
 struct Shape {
@@ -44,7 +46,6 @@ struct Shape {
     unsigned last_frame;
     unsigned per_port;
     unsigned peers;
-    unsigned ctrl_age;
 };
 
 uint32_t shape_bytes(const Shape& shape) {
@@ -111,6 +112,7 @@ struct OutMessage {
     uint32_t rpc = 0;
     uint32_t bytes = 0;
     uint16_t packets = 0;
+    uint8_t queue = 0;
     unsigned tx_done = 0;
     unsigned tx_error = 0;
     std::vector<bool> received;
@@ -128,6 +130,7 @@ struct OutMessage {
 struct HostBuffer {
     std::vector<uint8_t> data;
     uint64_t placed = 0;
+    std::vector<uint8_t> inline_data;
 };
 
 struct PortFigures {
@@ -141,6 +144,8 @@ struct PortFigures {
 
 struct RunResult {
     Shape shape;
+    unsigned hold = 0;
+    unsigned age = 0;
     uint32_t bytes = 0;
     double loss = 0;
     PortFigures nic_tx[kPorts];
@@ -472,6 +477,10 @@ void Driver::process_records() {
             continue;
         const std::vector<uint8_t>& payload = fifo_[record.port][record.handle];
         HostBuffer& buffer = buffers_[record.buffer];
+        if (record.inline_payload()) {
+            buffer.inline_data.assign(payload.begin(), payload.begin() + record.length);
+            continue;
+        }
         if (buffer.data.size() < record.offset + record.length)
             buffer.data.resize(record.offset + record.length);
         std::copy(payload.begin(), payload.begin() + record.length, buffer.data.begin() + record.offset);
@@ -496,11 +505,16 @@ void Driver::process_records() {
                     ++msg.rx_done;
                     if (msg.rx_done > 1)
                         error("message from peer " + std::to_string(record.peer) + " completed twice");
-                    bool same = buffer.placed == msg.bytes && buffer.data.size() >= msg.bytes;
+
+                    // a short message comes inline in its completion and leaves the buffer untouched
+                    bool inline_message = msg.bytes <= kInlineBytes;
+                    const std::vector<uint8_t>& data = inline_message ? buffer.inline_data : buffer.data;
+                    bool same = record.inline_bytes == (inline_message ? msg.bytes : 0) && data.size() >= msg.bytes &&
+                                buffer.placed == (inline_message ? 0 : msg.bytes);
                     for (uint32_t k = 0; same && k < msg.bytes; ++k)
-                        same = buffer.data[k] == content(true, msg.peer, msg.rpc, k);
+                        same = data[k] == content(true, msg.peer, msg.rpc, k);
                     if (!same)
-                        error("host buffer does not hold the sent message");
+                        error("host buffer or inline payload does not hold the sent message");
                     for (uint16_t i = 0; i < msg.packets; ++i)
                         if (!msg.delivered[i]) {
                             error("RX_DONE before every packet arrived");
@@ -510,8 +524,9 @@ void Driver::process_records() {
                 }
             }
             buffer.data.clear();
+            buffer.inline_data.clear();
             buffer.placed = 0;
-            core_.post_buffer(now_, record.queue, record.buffer);
+            core_.post_buffer(now_, record.queue, record.buffer, shape_bytes(shape_));
             break;
         }
         case CompletionKind::TxDone:
@@ -522,6 +537,9 @@ void Driver::process_records() {
                 break;
             }
             OutMessage& msg = it->second;
+            if (record.queue != msg.queue)
+                error("send completion on queue " + std::to_string(record.queue) + " instead of " +
+                      std::to_string(msg.queue));
             if (record.kind == CompletionKind::TxError) {
                 ++msg.tx_error;
                 error("TX_ERR for a message to peer " + std::to_string(record.peer));
@@ -556,7 +574,10 @@ void Driver::start_messages() {
             msg.packets = static_cast<uint16_t>(packets_for(bytes));
             msg.received.assign(msg.packets, false);
             msg.data.assign(bytes, 0);
+            // submit on a queue other than the peer's receive queue
+            msg.queue = static_cast<uint8_t>((peer / kPorts + 3) % kQueues);
             Descriptor descriptor;
+            descriptor.queue = msg.queue;
             descriptor.peer = peer;
             descriptor.rpc = msg.rpc;
             descriptor.message_bytes = bytes;
@@ -711,12 +732,13 @@ void Driver::send_peer_data(unsigned port, InMessage& msg, uint16_t idx, uint8_t
 RunResult Driver::run() {
     auto wall_start = std::chrono::steady_clock::now();
     result_.shape = shape_;
+    result_.hold = core_.config().ctrl_hold;
+    result_.age = core_.config().ctrl_age;
     result_.bytes = shape_bytes(shape_);
     result_.loss = rate_;
     for (unsigned q = 0; q < kQueues; ++q)
         for (unsigned b = 0; b < kBuffersPerQueue; ++b)
-            core_.post_buffer(0, q, static_cast<uint16_t>(q * kBuffersPerQueue + b));
-    core_.set_register(0, "CTRL_AGE", shape_.ctrl_age);
+            core_.post_buffer(0, q, static_cast<uint16_t>(q * kBuffersPerQueue + b), result_.bytes);
 
     uint64_t generate_end = options_.warmup + options_.window;
     uint64_t last_cycle = generate_end + options_.drain;
@@ -836,6 +858,10 @@ bool parse_options(int argc, char** argv, Options& options) {
             options.loss = options.reorder = options.duplicate = std::atof(text);
         else if (arg == "--out" && (text = value()))
             options.out = text;
+        else if (arg == "--max-packets" && (text = value()))
+            options.max_packets = static_cast<unsigned>(std::strtoul(text, nullptr, 10));
+        else if (arg == "--last-frame" && (text = value()))
+            options.last_frame = static_cast<unsigned>(std::strtoul(text, nullptr, 10));
         else
             return false;
     }
@@ -847,15 +873,16 @@ bool parse_options(int argc, char** argv, Options& options) {
 int main(int argc, char** argv) {
     Options options;
     if (!parse_options(argc, argv, options)) {
-        std::fprintf(stderr, "usage: hv_driver [--seed N] [--window CYCLES] [--rate FRACTION] [--out FILE]\n");
+        std::fprintf(stderr, "usage: hv_driver [--seed N] [--window CYCLES] [--rate FRACTION] [--out FILE]\n"
+                             "                 [--max-packets N] [--last-frame BYTES]\n");
         return 2;
     }
 
     const Shape shapes[] = {
-        {1, kMinFrame, 64, 16, 48},  {1, kMinFrame, 64, 4, 48},   {1, kMinFrame, 64, 1, 48},
-        {1, kMinFrame, 64, 1, 504},  {1, kMaxFrame, 32, 16, 48},  {2, kMinFrame, 32, 16, 48},
-        {2, kMaxFrame, 16, 16, 48},  {8, kMinFrame, 12, 16, 48},  {8, kMaxFrame, 12, 16, 48},
-        {200, kMinFrame, 3, 16, 48}, {200, kMaxFrame, 3, 16, 48},
+        {1, kMinFrame, 64, 16},  {1, kMinFrame, 64, 4},  {1, kMinFrame, 64, 1},
+        {1, kMaxFrame, 32, 16},  {2, kMinFrame, 32, 16}, {2, kMaxFrame, 16, 16},
+        {8, kMinFrame, 12, 16},  {8, kMaxFrame, 12, 16}, {200, kMinFrame, 3, 16},
+        {200, kMaxFrame, 3, 16},
     };
     const double rates[] = {options.loss, 0.0};
 
@@ -863,6 +890,9 @@ int main(int argc, char** argv) {
     bool failed = false;
     for (double rate : rates) {
         for (const Shape& shape : shapes) {
+            if ((options.max_packets && shape.packets > options.max_packets) ||
+                (options.last_frame && shape.last_frame != options.last_frame))
+                continue;
             std::printf("run: %u-packet messages of %u bytes, last frame %u bytes, %u peers per port, impairments %.1f%%\n",
                         shape.packets, shape_bytes(shape), shape.last_frame, shape.peers, rate * 100);
             std::fflush(stdout);
@@ -892,9 +922,9 @@ int main(int argc, char** argv) {
     for (const RunResult& r : results) {
         std::snprintf(line, sizeof line,
                       "%u-packet messages of %u bytes (last frame %u bytes), %u at a time per port and direction, "
-                      "%u peers per port, CTRL_AGE %u\nimpairments %.1f%% each: lost %llu, reordered %llu, "
+                      "%u peers per port, CTRL_HOLD %u entries, %u cycles\nimpairments %.1f%% each: lost %llu, reordered %llu, "
                       "duplicated %llu\n",
-                      r.shape.packets, r.bytes, r.shape.last_frame, r.shape.per_port, r.shape.peers, r.shape.ctrl_age,
+                      r.shape.packets, r.bytes, r.shape.last_frame, r.shape.per_port, r.shape.peers, r.hold, r.age,
                       r.loss * 100,
                       static_cast<unsigned long long>(r.lost), static_cast<unsigned long long>(r.reordered),
                       static_cast<unsigned long long>(r.duplicated));

@@ -42,12 +42,8 @@ private:
     uint32_t next_id_[kPeers] = {};
 };
 
-const char* policy_name(Lookup::Policy policy) {
-    return policy == Lookup::Policy::Table0First ? "table 0 first (device)" : "less-loaded bucket";
-}
-
 struct LookupResult {
-    Lookup::Policy policy;
+    unsigned stash_size;
     Ids ids;
     uint64_t operations = 0;
     unsigned stash_high_water = 0;
@@ -57,12 +53,12 @@ struct LookupResult {
 };
 
 // keep 2048 keys live, replacing a random one each operation
-LookupResult fill_lookup(Lookup::Policy policy, Ids ids, const Options& options) {
+LookupResult fill_lookup(unsigned stash_size, Ids ids, const Options& options) {
     LookupResult result;
-    result.policy = policy;
+    result.stash_size = stash_size;
     result.ids = ids;
     KeySource source(ids, options.seed);
-    Lookup lookup(policy);
+    Lookup lookup(stash_size);
     std::vector<uint64_t> live;
     std::unordered_set<uint64_t> used;
 
@@ -112,8 +108,6 @@ LookupResult fill_lookup(Lookup::Policy policy, Ids ids, const Options& options)
 }
 
 struct DoneResult {
-    unsigned buckets;
-    unsigned ways;
     Ids ids;
     uint64_t inserts = 0;
     uint64_t early = 0;
@@ -121,13 +115,11 @@ struct DoneResult {
 };
 
 // completions at the peak packet rate of four ports, each lingering 300 ticks
-DoneResult fill_done(unsigned buckets, unsigned ways, Ids ids, const Options& options) {
+DoneResult fill_done(Ids ids, const Options& options) {
     DoneResult result;
-    result.buckets = buckets;
-    result.ways = ways;
     result.ids = ids;
     KeySource source(ids, options.seed + 17);
-    DoneTable done(buckets, ways);
+    DoneTable done;
     Config config;
     double due = 0;
     uint64_t tick = 0;
@@ -167,22 +159,17 @@ int main(int argc, char** argv) {
     auto start = std::chrono::steady_clock::now();
     std::vector<LookupResult> lookups;
     std::vector<DoneResult> dones;
-    for (Lookup::Policy policy : {Lookup::Policy::Table0First, Lookup::Policy::LessLoaded}) {
+    for (unsigned stash : {8u, 16u}) {
         for (Ids ids : {Ids::Random, Ids::Sequential}) {
-            std::printf("lookup fill: %s, %s\n", policy_name(policy), ids_name(ids));
+            std::printf("lookup fill: stash of %u, %s\n", stash, ids_name(ids));
             std::fflush(stdout);
-            lookups.push_back(fill_lookup(policy, ids, options));
+            lookups.push_back(fill_lookup(stash, ids, options));
         }
     }
-    const struct {
-        unsigned buckets, ways;
-        Ids ids;
-    } sizes[] = {{512, 4, Ids::Random}, {512, 4, Ids::Sequential}, {1024, 4, Ids::Random},
-                 {512, 8, Ids::Random}, {1024, 8, Ids::Random}};
-    for (const auto& size : sizes) {
-        std::printf("done table fill: %u x %u, %s\n", size.buckets, size.ways, ids_name(size.ids));
+    for (Ids ids : {Ids::Random, Ids::Sequential}) {
+        std::printf("done table fill: %s\n", ids_name(ids));
         std::fflush(stdout);
-        dones.push_back(fill_done(size.buckets, size.ways, size.ids, options));
+        dones.push_back(fill_done(ids, options));
     }
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
 
@@ -191,29 +178,29 @@ int main(int argc, char** argv) {
     char line[400];
     std::snprintf(line, sizeof line,
                   "Havelock lookup fill, seed %llu, %llu operations a row, %.0f s\n\n"
-                  "RPC lookup, 2 x 512 x 4 ways and an 8-entry stash, 2,048 live keys, each operation retires a\n"
-                  "random live key and inserts a new one\n"
-                  "policy                  keys                                 operations  stash high-water  "
-                  "stash size  insert drops  lost keys\n",
+                  "RPC lookup, 2 x 512 x 4 ways and a stash, insert into the less-loaded bucket, 2,048 live\n"
+                  "keys, each operation retires a random live key and inserts a new one\n"
+                  "stash size  keys                                 operations  stash high-water  insert drops  "
+                  "lost keys\n",
                   static_cast<unsigned long long>(options.seed), static_cast<unsigned long long>(options.operations),
                   seconds);
     report += line;
     for (const LookupResult& r : lookups) {
-        std::snprintf(line, sizeof line, "%-22s  %-35s  %10llu  %16u  %10u  %12llu  %9llu\n",
-                      policy_name(r.policy), ids_name(r.ids),
-                      static_cast<unsigned long long>(r.operations), r.stash_high_water, kStashSize,
+        std::snprintf(line, sizeof line, "%10u  %-35s  %10llu  %16u  %12llu  %9llu\n", r.stash_size,
+                      ids_name(r.ids), static_cast<unsigned long long>(r.operations), r.stash_high_water,
                       static_cast<unsigned long long>(r.drops), static_cast<unsigned long long>(r.missing));
         report += line;
     }
     std::snprintf(line, sizeof line,
-                  "\nDone table, linger 300 ticks, %.2f completions a tick (5.95 M/s), the device has 512 x 4\n"
-                  "size      keys                                    inserts  early evictions  share  live entries (sampled max)\n",
+                  "\nDone table, 2 x 512 x 4 ways, insert into the less-loaded bucket, linger 300 ticks,\n"
+                  "%.2f completions a tick (5.95 M/s)\n"
+                  "keys                                    inserts  early evictions  share    live entries (sampled max)\n",
                   kCompletionsPerTick);
     report += line;
     for (const DoneResult& r : dones) {
-        std::snprintf(line, sizeof line, "%4u x %u  %-35s  %10llu  %15llu  %4.1f%%  %26u\n", r.buckets, r.ways,
-                      ids_name(r.ids), static_cast<unsigned long long>(r.inserts),
-                      static_cast<unsigned long long>(r.early), 100.0 * r.early / r.inserts, r.live_max);
+        std::snprintf(line, sizeof line, "%-35s  %10llu  %15llu  %6.4f%%  %26u\n", ids_name(r.ids),
+                      static_cast<unsigned long long>(r.inserts), static_cast<unsigned long long>(r.early),
+                      100.0 * r.early / r.inserts, r.live_max);
         report += line;
     }
     std::printf("\n%s", report.c_str());
@@ -229,15 +216,13 @@ int main(int argc, char** argv) {
     // the device's rows must show no drop, no lost key and no early eviction
     unsigned passed = 0, failed = 0;
     for (const LookupResult& r : lookups) {
-        if (r.policy != Lookup::Policy::Table0First)
+        if (r.stash_size != kStashSize)
             continue;
         bool ok = r.drops == 0 && r.missing == 0;
-        std::printf("lookup, %s: %s\n", ids_name(r.ids), ok ? "pass" : "FAIL");
+        std::printf("lookup, stash of %u, %s: %s\n", r.stash_size, ids_name(r.ids), ok ? "pass" : "FAIL");
         ok ? ++passed : ++failed;
     }
     for (const DoneResult& r : dones) {
-        if (r.buckets != kBuckets || r.ways != kWays)
-            continue;
         bool ok = r.early == 0;
         std::printf("done table, %s: %s\n", ids_name(r.ids), ok ? "pass" : "FAIL");
         ok ? ++passed : ++failed;

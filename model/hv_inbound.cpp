@@ -68,10 +68,7 @@ void Transport::ack_inbound(uint16_t index) {
 void Transport::update_grant_candidate(uint16_t index) {
     InSlot& slot = in_[index];
     uint32_t target = std::min<uint32_t>(slot.message_packets, uint32_t(slot.base) + config_.grant_window);
-    if (slot.grant < target)
-        grant_sched_[slot.port].insert(index, static_cast<uint16_t>(slot.message_packets - slot.base));
-    else
-        grant_sched_[slot.port].remove(index);
+    grant_sched_.update(index, slot.port, static_cast<uint16_t>(slot.message_packets - slot.base), slot.grant < target);
 }
 
 void Transport::finish_inbound(uint16_t index, CompletionKind kind) {
@@ -84,6 +81,8 @@ void Transport::finish_inbound(uint16_t index, CompletionKind kind) {
     record.rpc = slot.rpc;
     record.bytes = slot.message_bytes;
     record.buffer = slot.buffer;
+    if (kind == CompletionKind::RxDone && slot.message_bytes <= kInlineBytes)
+        record.inline_bytes = static_cast<uint8_t>(slot.message_bytes);
     records_.completions.push_back(record);
 
     // free slot and lookup entry at once, the done table answers late packets
@@ -91,9 +90,31 @@ void Transport::finish_inbound(uint16_t index, CompletionKind kind) {
     done_.insert(key, slot.base, kind == CompletionKind::RxError, tick_, config_.linger);
     in_lookup_.erase(key);
     in_wheel_.cancel(index);
-    grant_sched_[slot.port].remove(index);
+    grant_sched_.update(index, slot.port, 0, false);
     slot.live = false;
     in_free_.push_back(index);
+}
+
+// a new RPC longer than its buffer fails at once and is answered like a done hit
+void Transport::abort_oversize(const DataEvent& event, const PeerInfo& peer, const Buffer& buffer) {
+    ++counters_.rx_buffer_aborts;
+    ++counters_.rx_aborts;
+    CompletionRecord record;
+    record.cycle = now_;
+    record.kind = CompletionKind::RxError;
+    record.queue = peer.queue;
+    record.peer = event.peer;
+    record.rpc = event.rpc;
+    record.bytes = event.message_bytes;
+    record.buffer = buffer.handle;
+    records_.completions.push_back(record);
+
+    done_.insert(make_key(event.peer, event.rpc), 0, true, tick_, config_.linger);
+    AckEntry entry;
+    entry.flags = kAckDone | kAckAbort;
+    entry.rpc = event.rpc;
+    queue_ack(peer.port, event.peer, entry);
+    place(event, false, 0, 0);
 }
 
 void Transport::data(uint64_t cycle, const DataEvent& event) {
@@ -138,6 +159,12 @@ void Transport::data(uint64_t cycle, const DataEvent& event) {
             place(event, false, 0, 0);
             return;
         }
+        Buffer buffer = buffers_[peer.queue].front();
+        if (event.message_bytes > buffer.size) {
+            buffers_[peer.queue].pop_front();
+            abort_oversize(event, peer, buffer);
+            return;
+        }
         index = in_free_.front();
         if (!in_lookup_.insert(key, index)) {
             ++counters_.rx_drop_no_lookup;
@@ -156,7 +183,7 @@ void Transport::data(uint64_t cycle, const DataEvent& event) {
         fresh.message_bytes = event.message_bytes;
         fresh.message_packets = event.message_packets;
         fresh.grant = static_cast<uint16_t>(std::min<uint32_t>(config_.unscheduled, event.message_packets));
-        fresh.buffer = buffers_[peer.queue].front();
+        fresh.buffer = buffer.handle;
         buffers_[peer.queue].pop_front();
         in_wheel_.arm(index, tick_ + config_.rx_inactivity);
         ++counters_.rx_new_rpcs;

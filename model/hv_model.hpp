@@ -19,14 +19,18 @@ constexpr unsigned kMss = 1456;
 constexpr uint32_t kMaxMessageBytes = 16777215;
 constexpr unsigned kBuckets = 512;
 constexpr unsigned kWays = 4;
-constexpr unsigned kStashSize = 8;
+constexpr unsigned kStashSize = 16;
+constexpr unsigned kInlineBytes = 16;
 constexpr unsigned kWheelBuckets = 256;
 constexpr unsigned kSetSize = 8;
 constexpr unsigned kSizeClasses = 17;
 constexpr unsigned kRxExpiryLimit = 4;
 constexpr unsigned kNewPacketsPerAck = 8;
 constexpr unsigned kMaxEntriesPerFrame = 63;
-constexpr unsigned kControlQueueDepth = 512;
+constexpr unsigned kControlQueueDepth = 128;
+
+// CTRL_HOLD's age field of 255 us in core cycles
+constexpr unsigned kMaxCtrlAge = 23906;
 
 // frame sizes in bytes
 constexpr unsigned kFrameOverhead = 62;
@@ -94,14 +98,16 @@ uint32_t key_crc(uint64_t key);
 inline uint64_t make_key(uint8_t peer, uint32_t rpc) { return (uint64_t(peer) << 32) | rpc; }
 inline unsigned table0_bucket(uint32_t crc) { return crc & 0x1FF; }
 inline unsigned table1_bucket(uint32_t crc) { return (crc >> 16) & 0x1FF; }
-inline unsigned done_bucket(uint32_t crc, unsigned buckets = kBuckets) { return (crc >> 9) & (buckets - 1); }
+inline unsigned done0_bucket(uint32_t crc) { return (crc >> 9) & 0x1FF; }
+inline unsigned done1_bucket(uint32_t crc) { return (crc >> 23) & 0x1FF; }
 
 // (peer, RPC id) to slot
+//
+// An insert goes to the table whose bucket holds fewer keys (table 0 on a tie),
+// into its lowest free way. With both buckets full it takes the lowest free stash
+// entry, and with the stash full it is dropped and counted. Keys never move.
 class Lookup {
 public:
-    // Table0First is the device's policy. LessLoaded (table 0 unless table 1's bucket
-    // holds fewer keys) is only measured by the fill run.
-    enum class Policy : uint8_t { Table0First, LessLoaded };
     enum class Place : uint8_t { Table0, Table1, Stash, None };
     struct Location {
         Place place = Place::None;
@@ -109,12 +115,14 @@ public:
         uint8_t way = 0;
     };
 
-    explicit Lookup(Policy policy = Policy::Table0First);
+    // the stash size is a parameter only so that the fill run can compare sizes
+    explicit Lookup(unsigned stash_size = kStashSize);
     bool find(uint64_t key, uint16_t& slot, Location* where = nullptr) const;
     bool insert(uint64_t key, uint16_t slot, Location* where = nullptr);
     bool erase(uint64_t key);
 
     unsigned live() const { return live_; }
+    unsigned stash_size() const { return static_cast<unsigned>(stash_.size()); }
     unsigned stash_used() const { return stash_used_; }
     unsigned stash_high_water() const { return stash_high_water_; }
     uint64_t insert_drops() const { return insert_drops_; }
@@ -125,10 +133,9 @@ private:
         uint64_t key = 0;
         uint16_t slot = 0;
     };
-    Policy policy_;
     std::vector<Way> table0_;
     std::vector<Way> table1_;
-    std::array<Way, kStashSize> stash_;
+    std::vector<Way> stash_;
     unsigned live_ = 0;
     unsigned stash_used_ = 0;
     unsigned stash_high_water_ = 0;
@@ -136,6 +143,13 @@ private:
 };
 
 // finished RPCs, kept for the linger time
+//
+// Two tables of 512 buckets x 4 ways, table 0 on c[17:9] and table 1 on c[31:23].
+// A way is live while (tick - stamp) < LINGER. An insert goes to the bucket with
+// fewer live ways (table 0 on a tie), into its lowest way that is empty or expired.
+// Only when both buckets are full is the oldest of their eight entries replaced,
+// table 0 and the lower way first on equal stamps, and that counts as an early
+// eviction.
 class DoneTable {
 public:
     struct Entry {
@@ -145,32 +159,36 @@ public:
         bool abort = false;
         uint64_t stamp = 0;
     };
+    struct Location {
+        uint8_t table = 0;
+        uint16_t bucket = 0;
+        uint8_t way = 0;
+    };
 
-    // the device has 512 x 4; other sizes are only measured by the fill run
-    explicit DoneTable(unsigned buckets = kBuckets, unsigned ways = kWays);
+    DoneTable();
     bool find(uint64_t key, uint64_t tick, uint32_t linger, Entry& out) const;
-    void insert(uint64_t key, uint16_t count, bool abort, uint64_t tick, uint32_t linger);
+    Location insert(uint64_t key, uint16_t count, bool abort, uint64_t tick, uint32_t linger);
     unsigned live(uint64_t tick, uint32_t linger) const;
 
     uint64_t inserts() const { return inserts_; }
     uint64_t early_evictions() const { return early_evictions_; }
 
 private:
-    unsigned buckets_;
-    unsigned ways_per_bucket_;
+    Entry* bucket(unsigned table, unsigned index) { return &ways_[(table * kBuckets + index) * kWays]; }
     std::vector<Entry> ways_;
     uint64_t inserts_ = 0;
     uint64_t early_evictions_ = 0;
 };
 
-// hashed timer wheel with lazy cancellation
+// timer wheel with one entry per slot
 //
-// An arm writes (slot, generation, deadline tick) into bucket deadline mod 256 and
-// bumps the slot's 8-bit generation, which cancels every older entry of the slot.
-// When the wheel's current tick becomes T it walks bucket T mod 256 in insertion
-// order. An entry whose generation differs from its slot's is discarded. An entry
-// whose stored deadline equals T fires and is removed. Any other entry stays for a
-// later lap, so a deadline 256 or more ticks ahead is kept until it comes due.
+// An arm of a slot without an entry links one into bucket (deadline mod 256). An
+// arm of a slot that has one rewrites its deadline in place, and a cancel only
+// marks it. In tick T, bucket (T mod 256) is walked: a cancelled entry is removed,
+// an entry whose deadline is T fires and is removed, and any other entry moves to
+// the bucket of its deadline. Each wheel uses one timeout, so the deadlines of a
+// slot never decrease and the entry is always walked no later than its deadline.
+// An arm that would move a deadline earlier throws.
 class TimerWheel {
 public:
     explicit TimerWheel(unsigned slots);
@@ -179,59 +197,75 @@ public:
     void expire(uint64_t tick, std::vector<uint16_t>& fired);
     bool armed(uint16_t slot) const { return armed_[slot]; }
     uint64_t deadline(uint16_t slot) const { return deadline_[slot]; }
-    size_t pending() const;
+    size_t pending() const { return linked_count_; }
 
 private:
-    struct Entry {
-        uint16_t slot;
-        uint8_t generation;
-        uint64_t deadline;
-    };
-    std::vector<std::vector<Entry>> buckets_;
-    std::vector<uint8_t> generation_;
+    std::vector<std::vector<uint16_t>> buckets_;
     std::vector<bool> armed_;
+    std::vector<bool> linked_;
     std::vector<uint64_t> deadline_;
+    size_t linked_count_ = 0;
 };
 
-// shortest remaining first, one per port
+// shortest remaining first, the four ports of one engine
 //
-// Up to 8 members sit in a sorted set on (key, slot). The rest wait in FIFO lists
-// by size class (bit length of the key at the time they joined). A newcomer that
-// beats the worst member of a full set takes its place and the worst moves to its
-// class list. When a member leaves, the head of the lowest non-empty class joins
-// the set with its current key. A waiting entry keeps its class when its key drops.
+// Per port a sorted set of up to 8 entries on (key, slot) and FIFO lists by size
+// class, the bit length of the key (1 to 16). An update carries the RPC's
+// remaining packets as the key, or 0 when the RPC is not eligible. The steps of
+// an update of slot s for port q, in order:
+//   a. s in the set of another port leaves it, and that set is refilled.
+//   b. s waiting in a list of another port with a non-zero key is unlinked.
+//   c. the key of s is stored.
+//   d. s in the set of q leaves it and, with a non-zero key, enters again at its
+//      new place.
+//   e. s waiting in a list keeps its place and its class. A waiting slot whose
+//      key is 0 is dropped when it reaches the head of its list (stale).
+//   f. otherwise, with a non-zero key, s enters the set if it has fewer than 8
+//      entries or if s sorts before its last entry, which then goes to the tail
+//      of its class list. If s does not enter, it goes to the tail of its own.
+// A set with fewer than 8 entries takes the head of its lowest non-empty class.
+// In grant mode a served entry leaves the set until its next update. In transmit
+// mode a serve changes nothing, and the entry stays until an update removes it.
 class SrfScheduler {
 public:
-    SrfScheduler();
-    void insert(uint16_t slot, uint16_t key);
-    void update(uint16_t slot, uint16_t key);
-    void remove(uint16_t slot);
-    bool contains(uint16_t slot) const { return members_[slot].present; }
-    bool empty() const { return set_.empty(); }
-    uint16_t head() const { return set_.front().slot; }
-    size_t size() const { return count_; }
-    std::vector<uint16_t> set_order() const;
+    enum class Mode : uint8_t { Grant, Transmit };
+    explicit SrfScheduler(Mode mode);
+    void update(uint16_t slot, unsigned port, uint16_t remaining, bool eligible);
+    bool empty(unsigned port) const { return sets_[port].empty(); }
+    uint16_t head(unsigned port) const { return sets_[port].front().slot; }
+    uint16_t serve(unsigned port);
+    bool in_set(uint16_t slot) const { return records_[slot].in_set; }
+    bool waiting(uint16_t slot) const { return records_[slot].linked; }
+    std::vector<uint16_t> set_order(unsigned port) const;
+    size_t waiting_count(unsigned port) const;
+    uint64_t stale() const { return stale_; }
 
 private:
     struct SetEntry {
         uint16_t key;
         uint16_t slot;
     };
-    struct Member {
-        bool present = false;
-        bool in_set = false;
+    struct Record {
         uint16_t key = 0;
-        uint8_t size_class = 0;
+        bool in_set = false;
+        uint8_t set_port = 0;
+        bool linked = false;
+        uint8_t list_port = 0;
+        uint8_t list_class = 0;
     };
     static unsigned class_of(uint16_t key);
-    void place_in_set(uint16_t slot);
-    void push_waiting(uint16_t slot);
-    void promote();
+    static bool before(const SetEntry& a, const SetEntry& b);
+    void enter(unsigned port, uint16_t slot);
+    void leave(uint16_t slot);
+    void append(unsigned port, uint16_t slot);
+    void unlink(uint16_t slot);
+    void refill(unsigned port);
 
-    std::vector<SetEntry> set_;
-    std::array<std::deque<uint16_t>, kSizeClasses> waiting_;
-    std::vector<Member> members_;
-    size_t count_ = 0;
+    Mode mode_;
+    std::array<std::vector<SetEntry>, kPorts> sets_;
+    std::array<std::array<std::deque<uint16_t>, kSizeClasses>, kPorts> lists_;
+    std::vector<Record> records_;
+    uint64_t stale_ = 0;
 };
 
 struct AckEntry {
@@ -289,8 +323,10 @@ struct Config {
     uint32_t rx_inactivity = 60;
     uint32_t linger = 300;
     uint32_t tick_div = 94;
-    uint32_t ctrl_hold = 8;
-    uint32_t ctrl_age = 48;
+    uint32_t ctrl_hold = 16;
+
+    // the register's 8 us in core cycles
+    uint32_t ctrl_age = 750;
     std::array<PeerInfo, kPeers> peers;
 
     Config();
@@ -322,6 +358,7 @@ struct AckEvent {
 };
 
 struct Descriptor {
+    uint8_t queue = 0;
     uint8_t peer = 0;
     uint8_t flags = 0;
     uint16_t message_packets = 0;
@@ -363,6 +400,7 @@ struct CompletionRecord {
     uint32_t rpc = 0;
     uint32_t bytes = 0;
     uint16_t buffer = 0;
+    uint8_t inline_bytes = 0;
 };
 
 struct PlacementRecord {
@@ -374,6 +412,9 @@ struct PlacementRecord {
     uint32_t offset = 0;
     uint16_t buffer = 0;
     uint16_t slot = 0;
+
+    // the mover hands the payload of a message of at most 16 bytes to the queue engine
+    bool inline_payload() const { return place && offset == 0 && length <= kInlineBytes; }
 };
 
 struct Records {
@@ -410,6 +451,7 @@ struct Counters {
     uint64_t rx_drop_no_lookup = 0;
     uint64_t rx_expiries = 0;
     uint64_t rx_aborts = 0;
+    uint64_t rx_buffer_aborts = 0;
     uint64_t grants = 0;
     uint64_t ack_entries = 0;
     uint64_t ack_drop_link_down = 0;
@@ -417,6 +459,7 @@ struct Counters {
     uint64_t control_frames = 0;
     uint64_t tx_submits = 0;
     uint64_t tx_submit_rejects = 0;
+    uint64_t tx_submit_waits = 0;
     uint64_t tx_packets = 0;
     uint64_t tx_retransmits = 0;
     uint64_t tx_acks = 0;
@@ -433,15 +476,15 @@ public:
     // inputs, each with the core cycle it enters at (never decreasing)
     void data(uint64_t cycle, const DataEvent& event);
     void ack(uint64_t cycle, const AckEvent& event);
-    bool submit(uint64_t cycle, const Descriptor& descriptor);
-    void post_buffer(uint64_t cycle, unsigned queue, uint16_t buffer);
+    void submit(uint64_t cycle, const Descriptor& descriptor);
+    void post_buffer(uint64_t cycle, unsigned queue, uint16_t buffer, uint32_t size);
     void set_link(uint64_t cycle, unsigned port, bool up);
     bool set_register(uint64_t cycle, const std::string& name, uint32_t value);
     void advance(uint64_t cycle);
 
     // the port's transmit path takes its next frame
     bool pull(uint64_t cycle, unsigned port, Frame& frame);
-    bool data_waiting(unsigned port) const;
+    bool data_waiting(unsigned port) const { return !retx_sched_.empty(port) || !new_sched_.empty(port); }
     bool control_waiting(unsigned port) const { return control_[port].size() != 0; }
 
     Records& records() { return records_; }
@@ -458,6 +501,10 @@ public:
     unsigned inbound_live() const { return kSlots - static_cast<unsigned>(in_free_.size()); }
     unsigned outbound_live() const { return kSlots - static_cast<unsigned>(out_free_.size()); }
     size_t buffers_posted(unsigned queue) const { return buffers_[queue].size(); }
+    size_t descriptors_waiting() const { return waiting_.size(); }
+    const SrfScheduler& grant_scheduler() const { return grant_sched_; }
+    const SrfScheduler& retransmit_scheduler() const { return retx_sched_; }
+    const SrfScheduler& new_data_scheduler() const { return new_sched_; }
 
 private:
     struct InSlot {
@@ -500,9 +547,14 @@ private:
         std::deque<Range> retransmit;
     };
 
+    struct Buffer {
+        uint16_t handle;
+        uint32_t size;
+    };
+
     // time
     void sync(uint64_t cycle);
-    void on_tick();
+    void end_cycle();
     bool grant_ready() const;
     void serve_grant();
 
@@ -514,6 +566,7 @@ private:
     void ack_inbound(uint16_t slot);
     void update_grant_candidate(uint16_t slot);
     void finish_inbound(uint16_t slot, CompletionKind kind);
+    void abort_oversize(const DataEvent& event, const PeerInfo& peer, const Buffer& buffer);
     void inbound_expiry(uint16_t slot);
 
     // outbound
@@ -525,12 +578,15 @@ private:
     void outbound_expiry(uint16_t slot);
     bool send_retransmit(uint16_t slot, Frame& frame);
     void emit_data(uint16_t slot, uint16_t idx, uint8_t flags, Frame& frame);
+    void admit_descriptors();
+    bool admit(const Descriptor& descriptor);
     void reject_submit(const Descriptor& descriptor);
 
     Config config_;
     uint64_t now_ = 0;
     uint64_t tick_ = 0;
     uint32_t divider_ = 0;
+    bool tick_started_ = true;
 
     std::vector<InSlot> in_;
     std::vector<OutSlot> out_;
@@ -541,11 +597,12 @@ private:
     DoneTable done_;
     TimerWheel in_wheel_;
     TimerWheel out_wheel_;
-    std::array<std::deque<uint16_t>, kQueues> buffers_;
+    std::array<std::deque<Buffer>, kQueues> buffers_;
+    std::deque<Descriptor> waiting_;
 
-    std::array<SrfScheduler, kPorts> grant_sched_;
-    std::array<SrfScheduler, kPorts> retx_sched_;
-    std::array<SrfScheduler, kPorts> new_sched_;
+    SrfScheduler grant_sched_{SrfScheduler::Mode::Grant};
+    SrfScheduler retx_sched_{SrfScheduler::Mode::Transmit};
+    SrfScheduler new_sched_{SrfScheduler::Mode::Transmit};
     std::array<ControlQueue, kPorts> control_;
     std::array<bool, kPorts> link_up_{{true, true, true, true}};
     unsigned grant_turn_ = 0;

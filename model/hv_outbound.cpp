@@ -11,7 +11,7 @@ void Transport::reject_submit(const Descriptor& descriptor) {
     CompletionRecord record;
     record.cycle = now_;
     record.kind = CompletionKind::TxError;
-    record.queue = config_.peers[descriptor.peer].queue;
+    record.queue = descriptor.queue;
     record.peer = descriptor.peer;
     record.rpc = descriptor.rpc;
     record.bytes = descriptor.message_bytes;
@@ -19,16 +19,28 @@ void Transport::reject_submit(const Descriptor& descriptor) {
     records_.completions.push_back(record);
 }
 
-bool Transport::submit(uint64_t cycle, const Descriptor& descriptor) {
+// descriptors enter after the cycle's other outbound events, and wait while no slot is free
+void Transport::submit(uint64_t cycle, const Descriptor& descriptor) {
     sync(cycle);
     ++counters_.tx_submits;
+    waiting_.push_back(descriptor);
+}
 
+void Transport::admit_descriptors() {
+    while (!waiting_.empty() && !out_free_.empty()) {
+        admit(waiting_.front());
+        waiting_.pop_front();
+    }
+    counters_.tx_submit_waits += !waiting_.empty();
+}
+
+bool Transport::admit(const Descriptor& descriptor) {
     const PeerInfo& peer = config_.peers[descriptor.peer];
     uint64_t key = make_key(descriptor.peer, descriptor.rpc);
     uint16_t index = 0;
     bool valid = peer.valid && descriptor.message_bytes >= 1 && descriptor.message_bytes <= kMaxMessageBytes &&
                  descriptor.message_packets == packets_for(descriptor.message_bytes);
-    if (!valid || out_lookup_.find(key, index) || out_free_.empty()) {
+    if (!valid || out_lookup_.find(key, index)) {
         reject_submit(descriptor);
         return false;
     }
@@ -44,7 +56,7 @@ bool Transport::submit(uint64_t cycle, const Descriptor& descriptor) {
     slot.live = true;
     slot.peer = descriptor.peer;
     slot.port = peer.port;
-    slot.queue = peer.queue;
+    slot.queue = descriptor.queue;
     slot.rpc = descriptor.rpc;
     slot.message_bytes = descriptor.message_bytes;
     slot.message_packets = descriptor.message_packets;
@@ -65,15 +77,10 @@ bool Transport::is_acked(const OutSlot& slot, uint16_t idx) const {
 void Transport::update_transmit_candidate(uint16_t index) {
     OutSlot& slot = out_[index];
     uint16_t remaining = static_cast<uint16_t>(slot.message_packets - slot.base);
-    if (!slot.retransmit.empty())
-        retx_sched_[slot.port].insert(index, remaining);
-    else
-        retx_sched_[slot.port].remove(index);
-
-    if (serial_after(slot.grant, slot.next_new) && serial_after(slot.message_packets, slot.next_new))
-        new_sched_[slot.port].insert(index, remaining);
-    else
-        new_sched_[slot.port].remove(index);
+    bool new_data = serial_after(slot.grant, slot.next_new) && serial_after(slot.message_packets, slot.next_new) &&
+                    static_cast<uint16_t>(slot.next_new - slot.base) < kRing;
+    retx_sched_.update(index, slot.port, remaining, !slot.retransmit.empty());
+    new_sched_.update(index, slot.port, remaining, new_data);
 }
 
 void Transport::trim_retransmits(OutSlot& slot) {
@@ -124,8 +131,8 @@ void Transport::finish_outbound(uint16_t index, CompletionKind kind) {
 
     out_lookup_.erase(make_key(slot.peer, slot.rpc));
     out_wheel_.cancel(index);
-    retx_sched_[slot.port].remove(index);
-    new_sched_[slot.port].remove(index);
+    retx_sched_.update(index, slot.port, 0, false);
+    new_sched_.update(index, slot.port, 0, false);
     slot.live = false;
     slot.retransmit.clear();
     out_free_.push_back(index);

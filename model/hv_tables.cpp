@@ -2,12 +2,14 @@
 #include "hv_model.hpp"
 
 #include <algorithm>
+#include <stdexcept>
 
 namespace hv {
 
 // lookup
 
-Lookup::Lookup(Policy policy) : policy_(policy), table0_(kBuckets * kWays), table1_(kBuckets * kWays) {}
+Lookup::Lookup(unsigned stash_size)
+    : table0_(kBuckets * kWays), table1_(kBuckets * kWays), stash_(stash_size) {}
 
 bool Lookup::find(uint64_t key, uint16_t& slot, Location* where) const {
     uint32_t crc = key_crc(key);
@@ -32,7 +34,7 @@ bool Lookup::find(uint64_t key, uint16_t& slot, Location* where) const {
             return true;
         }
     }
-    for (unsigned s = 0; s < kStashSize; ++s) {
+    for (unsigned s = 0; s < stash_.size(); ++s) {
         if (stash_[s].valid && stash_[s].key == key) {
             slot = stash_[s].slot;
             if (where)
@@ -48,37 +50,30 @@ bool Lookup::insert(uint64_t key, uint16_t slot, Location* where) {
     unsigned b0 = table0_bucket(crc);
     unsigned b1 = table1_bucket(crc);
 
-    // take the lowest free way of table 0, then of table 1, then the stash
-    bool table0 = true;
-    if (policy_ == Policy::LessLoaded) {
-        unsigned used0 = 0, used1 = 0;
-        for (unsigned w = 0; w < kWays; ++w) {
-            used0 += table0_[b0 * kWays + w].valid;
-            used1 += table1_[b1 * kWays + w].valid;
-        }
-        table0 = used0 <= used1;
-    }
-    for (unsigned w = 0; w < kWays && table0; ++w) {
-        Way& way = table0_[b0 * kWays + w];
-        if (!way.valid) {
-            way = {true, key, slot};
-            ++live_;
-            if (where)
-                *where = {Place::Table0, static_cast<uint16_t>(b0), static_cast<uint8_t>(w)};
-            return true;
-        }
-    }
+    // pick the bucket with fewer keys, table 0 on a tie
+    unsigned used0 = 0, used1 = 0;
     for (unsigned w = 0; w < kWays; ++w) {
-        Way& way = table1_[b1 * kWays + w];
-        if (!way.valid) {
+        used0 += table0_[b0 * kWays + w].valid;
+        used1 += table1_[b1 * kWays + w].valid;
+    }
+    bool first = used0 <= used1;
+    std::vector<Way>& table = first ? table0_ : table1_;
+    unsigned bucket = first ? b0 : b1;
+    if (std::min(used0, used1) < kWays) {
+        for (unsigned w = 0; w < kWays; ++w) {
+            Way& way = table[bucket * kWays + w];
+            if (way.valid)
+                continue;
             way = {true, key, slot};
             ++live_;
             if (where)
-                *where = {Place::Table1, static_cast<uint16_t>(b1), static_cast<uint8_t>(w)};
+                *where = {first ? Place::Table0 : Place::Table1, static_cast<uint16_t>(bucket), static_cast<uint8_t>(w)};
             return true;
         }
     }
-    for (unsigned s = 0; s < kStashSize; ++s) {
+
+    // fall back to the stash
+    for (unsigned s = 0; s < stash_.size(); ++s) {
         if (!stash_[s].valid) {
             stash_[s] = {true, key, slot};
             ++live_;
@@ -116,41 +111,57 @@ bool Lookup::erase(uint64_t key) {
 
 // done table
 
-DoneTable::DoneTable(unsigned buckets, unsigned ways)
-    : buckets_(buckets), ways_per_bucket_(ways), ways_(buckets * ways) {}
+DoneTable::DoneTable() : ways_(2 * kBuckets * kWays) {}
 
 bool DoneTable::find(uint64_t key, uint64_t tick, uint32_t linger, Entry& out) const {
-    unsigned bucket = done_bucket(key_crc(key), buckets_);
-    for (unsigned w = 0; w < ways_per_bucket_; ++w) {
-        const Entry& entry = ways_[bucket * ways_per_bucket_ + w];
-        if (entry.valid && entry.key == key && tick - entry.stamp < linger) {
-            out = entry;
-            return true;
+    uint32_t crc = key_crc(key);
+    unsigned buckets[2] = {done0_bucket(crc), done1_bucket(crc)};
+    for (unsigned t = 0; t < 2; ++t) {
+        for (unsigned w = 0; w < kWays; ++w) {
+            const Entry& entry = ways_[(t * kBuckets + buckets[t]) * kWays + w];
+            if (entry.valid && entry.key == key && tick - entry.stamp < linger) {
+                out = entry;
+                return true;
+            }
         }
     }
     return false;
 }
 
-void DoneTable::insert(uint64_t key, uint16_t count, bool abort, uint64_t tick, uint32_t linger) {
-    unsigned bucket = done_bucket(key_crc(key), buckets_);
-    Entry* ways = &ways_[bucket * ways_per_bucket_];
+DoneTable::Location DoneTable::insert(uint64_t key, uint16_t count, bool abort, uint64_t tick, uint32_t linger) {
+    uint32_t crc = key_crc(key);
+    unsigned index[2] = {done0_bucket(crc), done1_bucket(crc)};
+    Entry* ways[2] = {bucket(0, index[0]), bucket(1, index[1])};
     ++inserts_;
 
-    // reuse an expired or empty way, lowest first
-    Entry* chosen = nullptr;
-    for (unsigned w = 0; w < ways_per_bucket_ && !chosen; ++w)
-        if (!ways[w].valid || tick - ways[w].stamp >= linger)
-            chosen = &ways[w];
+    // count live ways per bucket
+    unsigned live[2] = {0, 0};
+    for (unsigned t = 0; t < 2; ++t)
+        for (unsigned w = 0; w < kWays; ++w)
+            live[t] += ways[t][w].valid && tick - ways[t][w].stamp < linger;
 
-    // otherwise evict the oldest, which has not lingered its full time
-    if (!chosen) {
-        chosen = &ways[0];
-        for (unsigned w = 1; w < ways_per_bucket_; ++w)
-            if (ways[w].stamp < chosen->stamp)
-                chosen = &ways[w];
+    // take the lowest empty or expired way of the less-loaded bucket
+    Location at;
+    if (std::min(live[0], live[1]) < kWays) {
+        at.table = live[1] < live[0] ? 1 : 0;
+        for (unsigned w = 0; w < kWays; ++w) {
+            const Entry& way = ways[at.table][w];
+            if (!way.valid || tick - way.stamp >= linger) {
+                at.way = static_cast<uint8_t>(w);
+                break;
+            }
+        }
+    } else {
+        // replace the oldest of the eight, before its linger ends
+        for (unsigned t = 0; t < 2; ++t)
+            for (unsigned w = 0; w < kWays; ++w)
+                if (ways[t][w].stamp < ways[at.table][at.way].stamp)
+                    at = {static_cast<uint8_t>(t), 0, static_cast<uint8_t>(w)};
         ++early_evictions_;
     }
-    *chosen = {true, key, count, abort, tick};
+    at.bucket = static_cast<uint16_t>(index[at.table]);
+    ways[at.table][at.way] = {true, key, count, abort, tick};
+    return at;
 }
 
 unsigned DoneTable::live(uint64_t tick, uint32_t linger) const {
@@ -164,48 +175,47 @@ unsigned DoneTable::live(uint64_t tick, uint32_t linger) const {
 // timer wheel
 
 TimerWheel::TimerWheel(unsigned slots)
-    : buckets_(kWheelBuckets), generation_(slots, 0), armed_(slots, false), deadline_(slots, 0) {}
+    : buckets_(kWheelBuckets), armed_(slots, false), linked_(slots, false), deadline_(slots, 0) {}
 
 void TimerWheel::arm(uint16_t slot, uint64_t deadline) {
-    ++generation_[slot];
+    if (linked_[slot]) {
+        if (deadline < deadline_[slot])
+            throw std::logic_error("timer re-armed to an earlier deadline");
+    } else {
+        linked_[slot] = true;
+        ++linked_count_;
+        buckets_[deadline % kWheelBuckets].push_back(slot);
+    }
     armed_[slot] = true;
     deadline_[slot] = deadline;
-    buckets_[deadline % kWheelBuckets].push_back({slot, generation_[slot], deadline});
 }
 
-void TimerWheel::cancel(uint16_t slot) {
-    ++generation_[slot];
-    armed_[slot] = false;
-}
+void TimerWheel::cancel(uint16_t slot) { armed_[slot] = false; }
 
 void TimerWheel::expire(uint64_t tick, std::vector<uint16_t>& fired) {
     fired.clear();
-    std::vector<Entry>& bucket = buckets_[tick % kWheelBuckets];
-    size_t kept = 0;
-    for (size_t i = 0; i < bucket.size(); ++i) {
-        const Entry entry = bucket[i];
-        if (entry.generation != generation_[entry.slot])
-            continue;
-        if (entry.deadline == tick) {
-            armed_[entry.slot] = false;
-            fired.push_back(entry.slot);
+    std::vector<uint16_t> walk;
+    walk.swap(buckets_[tick % kWheelBuckets]);
+    for (uint16_t slot : walk) {
+        if (armed_[slot] && deadline_[slot] != tick) {
+            buckets_[deadline_[slot] % kWheelBuckets].push_back(slot);
             continue;
         }
-        bucket[kept++] = entry;
+        linked_[slot] = false;
+        --linked_count_;
+        if (armed_[slot]) {
+            armed_[slot] = false;
+            fired.push_back(slot);
+        }
     }
-    bucket.resize(kept);
-}
-
-size_t TimerWheel::pending() const {
-    size_t n = 0;
-    for (const auto& bucket : buckets_)
-        n += bucket.size();
-    return n;
 }
 
 // shortest-remaining-first scheduler
 
-SrfScheduler::SrfScheduler() : members_(kSlots) { set_.reserve(kSetSize + 1); }
+SrfScheduler::SrfScheduler(Mode mode) : mode_(mode), records_(kSlots) {
+    for (auto& set : sets_)
+        set.reserve(kSetSize + 1);
+}
 
 unsigned SrfScheduler::class_of(uint16_t key) {
     unsigned size_class = 0;
@@ -216,103 +226,116 @@ unsigned SrfScheduler::class_of(uint16_t key) {
     return size_class;
 }
 
-void SrfScheduler::place_in_set(uint16_t slot) {
-    Member& member = members_[slot];
-    member.in_set = true;
-    SetEntry entry{member.key, slot};
-    auto at = std::upper_bound(set_.begin(), set_.end(), entry, [](const SetEntry& a, const SetEntry& b) {
-        return a.key != b.key ? a.key < b.key : a.slot < b.slot;
-    });
-    set_.insert(at, entry);
+bool SrfScheduler::before(const SetEntry& a, const SetEntry& b) {
+    return a.key != b.key ? a.key < b.key : a.slot < b.slot;
 }
 
-void SrfScheduler::push_waiting(uint16_t slot) {
-    Member& member = members_[slot];
-    member.in_set = false;
-    member.size_class = static_cast<uint8_t>(class_of(member.key));
-    waiting_[member.size_class].push_back(slot);
+void SrfScheduler::enter(unsigned port, uint16_t slot) {
+    Record& record = records_[slot];
+    record.in_set = true;
+    record.set_port = static_cast<uint8_t>(port);
+    SetEntry entry{record.key, slot};
+    auto& set = sets_[port];
+    set.insert(std::upper_bound(set.begin(), set.end(), entry, before), entry);
 }
 
-void SrfScheduler::promote() {
-    for (auto& list : waiting_) {
-        if (list.empty())
-            continue;
-        uint16_t slot = list.front();
-        list.pop_front();
-        place_in_set(slot);
-        return;
-    }
-}
-
-void SrfScheduler::insert(uint16_t slot, uint16_t key) {
-    Member& member = members_[slot];
-    if (member.present) {
-        update(slot, key);
-        return;
-    }
-    member.present = true;
-    member.key = key;
-    ++count_;
-
-    if (set_.size() < kSetSize) {
-        place_in_set(slot);
-        return;
-    }
-
-    // a newcomer that beats the worst member pushes it out to the waiting lists
-    const SetEntry& worst = set_.back();
-    if (key < worst.key || (key == worst.key && slot < worst.slot)) {
-        uint16_t loser = worst.slot;
-        set_.pop_back();
-        push_waiting(loser);
-        place_in_set(slot);
-    } else {
-        push_waiting(slot);
-    }
-}
-
-void SrfScheduler::update(uint16_t slot, uint16_t key) {
-    Member& member = members_[slot];
-    if (!member.present)
-        return;
-    member.key = key;
-    if (!member.in_set)
-        return;
-    for (size_t i = 0; i < set_.size(); ++i) {
-        if (set_[i].slot == slot) {
-            set_.erase(set_.begin() + i);
+void SrfScheduler::leave(uint16_t slot) {
+    Record& record = records_[slot];
+    auto& set = sets_[record.set_port];
+    for (size_t i = 0; i < set.size(); ++i) {
+        if (set[i].slot == slot) {
+            set.erase(set.begin() + i);
             break;
         }
     }
-    place_in_set(slot);
+    record.in_set = false;
 }
 
-void SrfScheduler::remove(uint16_t slot) {
-    Member& member = members_[slot];
-    if (!member.present)
-        return;
-    member.present = false;
-    --count_;
-    if (member.in_set) {
-        member.in_set = false;
-        for (size_t i = 0; i < set_.size(); ++i) {
-            if (set_[i].slot == slot) {
-                set_.erase(set_.begin() + i);
-                break;
-            }
-        }
-        promote();
-        return;
-    }
-    auto& list = waiting_[member.size_class];
+void SrfScheduler::append(unsigned port, uint16_t slot) {
+    Record& record = records_[slot];
+    record.linked = true;
+    record.list_port = static_cast<uint8_t>(port);
+    record.list_class = static_cast<uint8_t>(class_of(record.key));
+    lists_[port][record.list_class].push_back(slot);
+}
+
+void SrfScheduler::unlink(uint16_t slot) {
+    Record& record = records_[slot];
+    auto& list = lists_[record.list_port][record.list_class];
     list.erase(std::find(list.begin(), list.end(), slot));
+    record.linked = false;
 }
 
-std::vector<uint16_t> SrfScheduler::set_order() const {
+void SrfScheduler::refill(unsigned port) {
+    auto& set = sets_[port];
+    for (auto& list : lists_[port]) {
+        while (set.size() < kSetSize && !list.empty()) {
+            uint16_t slot = list.front();
+            list.pop_front();
+            records_[slot].linked = false;
+            if (records_[slot].key)
+                enter(port, slot);
+            else
+                ++stale_;
+        }
+    }
+}
+
+void SrfScheduler::update(uint16_t slot, unsigned port, uint16_t remaining, bool eligible) {
+    Record& record = records_[slot];
+    uint16_t key = eligible ? remaining : 0;
+
+    // leave the set or list of another port
+    if (record.in_set && record.set_port != port) {
+        unsigned old = record.set_port;
+        leave(slot);
+        refill(old);
+    }
+    if (record.linked && record.list_port != port && key)
+        unlink(slot);
+    record.key = key;
+
+    if (record.in_set) {
+        leave(slot);
+        if (key)
+            enter(port, slot);
+    } else if (!record.linked && key) {
+        auto& set = sets_[port];
+        if (set.size() < kSetSize) {
+            enter(port, slot);
+        } else if (before({key, slot}, set.back())) {
+            uint16_t last = set.back().slot;
+            leave(last);
+            append(port, last);
+            enter(port, slot);
+        } else {
+            append(port, slot);
+        }
+    }
+    refill(port);
+}
+
+uint16_t SrfScheduler::serve(unsigned port) {
+    uint16_t slot = head(port);
+    if (mode_ == Mode::Grant) {
+        leave(slot);
+        refill(port);
+    }
+    return slot;
+}
+
+std::vector<uint16_t> SrfScheduler::set_order(unsigned port) const {
     std::vector<uint16_t> order;
-    for (const SetEntry& entry : set_)
+    for (const SetEntry& entry : sets_[port])
         order.push_back(entry.slot);
     return order;
+}
+
+size_t SrfScheduler::waiting_count(unsigned port) const {
+    size_t n = 0;
+    for (const auto& list : lists_[port])
+        n += list.size();
+    return n;
 }
 
 // control queue
@@ -334,29 +357,21 @@ bool ControlQueue::push(uint8_t peer, const AckEntry& entry, uint64_t cycle) {
 }
 
 bool ControlQueue::pick(uint64_t cycle, bool data_waiting, unsigned hold, unsigned age, ControlFrame& frame) {
-    // the oldest entry of a ready peer chooses the frame
-    std::array<bool, kPeers> seen{};
-    const Queued* first = nullptr;
-    for (const Queued& queued : queue_) {
-        if (seen[queued.peer])
-            continue;
-        seen[queued.peer] = true;
-        bool ready = !data_waiting || per_peer_[queued.peer] >= hold || cycle - queued.cycle >= age;
-        if (ready) {
-            first = &queued;
-            break;
-        }
-    }
-    if (!first)
+    if (queue_.empty())
         return false;
 
-    // merge that peer's entries in queue order while the frame has room
-    uint8_t peer = first->peer;
-    frame.peer = peer;
+    // The head entry's peer picks the frame. Another peer's entry behind it does not
+    // release it, because with many peers that would send nearly every entry alone.
+    const Queued& head = queue_.front();
+    if (data_waiting && per_peer_[head.peer] < hold && cycle - head.cycle < age)
+        return false;
+
+    // take that peer's entries in queue order while the frame has room
+    frame.peer = head.peer;
     frame.entries.clear();
     unsigned payload = 0;
     for (auto it = queue_.begin(); it != queue_.end();) {
-        if (it->peer != peer) {
+        if (it->peer != frame.peer) {
             ++it;
             continue;
         }
@@ -365,7 +380,7 @@ bool ControlQueue::pick(uint64_t cycle, bool data_waiting, unsigned hold, unsign
             break;
         payload += size;
         frame.entries.push_back(it->entry);
-        --per_peer_[peer];
+        --per_peer_[frame.peer];
         it = queue_.erase(it);
     }
     return true;

@@ -13,25 +13,27 @@ Config::Config() {
     }
 }
 
+// out-of-range values are clamped as the register block does
 bool Config::set(const std::string& name, uint32_t value) {
-    if (name == "UNSCHEDULED" && value >= 1 && value <= kRing)
-        unscheduled = value;
-    else if (name == "GRANT_WINDOW" && value >= 1 && value <= kRing)
-        grant_window = value;
-    else if (name == "RTO" && value >= 1)
-        rto = value;
+    auto clamp = [value](uint32_t low, uint32_t high) { return std::min(std::max(value, low), high); };
+    if (name == "UNSCHEDULED")
+        unscheduled = clamp(1, kRing);
+    else if (name == "GRANT_WINDOW")
+        grant_window = clamp(1, kRing);
+    else if (name == "RTO")
+        rto = clamp(1, 255);
     else if (name == "RETRY_LIMIT")
-        retry_limit = value;
-    else if (name == "RX_INACTIVITY" && value >= 1)
-        rx_inactivity = value;
-    else if (name == "LINGER" && value >= 1)
-        linger = value;
-    else if (name == "TICK_DIV" && value >= 1)
-        tick_div = value;
-    else if (name == "CTRL_HOLD" && value >= 1)
-        ctrl_hold = value;
+        retry_limit = clamp(0, 6);
+    else if (name == "RX_INACTIVITY")
+        rx_inactivity = clamp(1, 255);
+    else if (name == "LINGER")
+        linger = clamp(1, 8191);
+    else if (name == "TICK_DIV")
+        tick_div = clamp(1, 65535);
+    else if (name == "CTRL_HOLD")
+        ctrl_hold = clamp(1, kMaxEntriesPerFrame);
     else if (name == "CTRL_AGE")
-        ctrl_age = value;
+        ctrl_age = clamp(0, kMaxCtrlAge);
     else
         return false;
     return true;
@@ -66,8 +68,7 @@ void Transport::sync(uint64_t cycle) {
     if (cycle < now_)
         throw std::invalid_argument("event cycle is earlier than the model's time");
     while (now_ < cycle) {
-        // finish the current cycle with its one grant
-        serve_grant();
+        end_cycle();
 
         // skip idle cycles up to the next tick
         uint64_t step = 1;
@@ -80,26 +81,34 @@ void Transport::sync(uint64_t cycle) {
         if (divider_ >= config_.tick_div) {
             divider_ = 0;
             ++tick_;
-            on_tick();
+            tick_started_ = true;
         }
     }
 }
 
-void Transport::on_tick() {
-    in_wheel_.expire(tick_, fired_);
-    std::vector<uint16_t> fired = fired_;
-    for (uint16_t slot : fired)
-        inbound_expiry(slot);
+// after the cycle's events: one grant raise, the expiries of a new tick, then descriptors
+void Transport::end_cycle() {
+    serve_grant();
 
-    out_wheel_.expire(tick_, fired_);
-    fired = fired_;
-    for (uint16_t slot : fired)
-        outbound_expiry(slot);
+    if (tick_started_) {
+        tick_started_ = false;
+        in_wheel_.expire(tick_, fired_);
+        std::vector<uint16_t> fired = fired_;
+        for (uint16_t slot : fired)
+            inbound_expiry(slot);
+
+        out_wheel_.expire(tick_, fired_);
+        fired = fired_;
+        for (uint16_t slot : fired)
+            outbound_expiry(slot);
+    }
+
+    admit_descriptors();
 }
 
 bool Transport::grant_ready() const {
     for (unsigned p = 0; p < kPorts; ++p)
-        if (link_up_[p] && !control_[p].full() && !grant_sched_[p].empty())
+        if (link_up_[p] && !control_[p].full() && !grant_sched_.empty(p))
             return true;
     return false;
 }
@@ -107,14 +116,14 @@ bool Transport::grant_ready() const {
 void Transport::serve_grant() {
     for (unsigned i = 0; i < kPorts; ++i) {
         unsigned port = (grant_turn_ + i) % kPorts;
-        if (!link_up_[port] || control_[port].full() || grant_sched_[port].empty())
+        if (!link_up_[port] || control_[port].full() || grant_sched_.empty(port))
             continue;
 
-        uint16_t index = grant_sched_[port].head();
+        // the raise meets the slot's current base
+        uint16_t index = grant_sched_.serve(port);
         InSlot& slot = in_[index];
         uint32_t target = std::min<uint32_t>(slot.message_packets, uint32_t(slot.base) + config_.grant_window);
         slot.grant = static_cast<uint16_t>(target);
-        grant_sched_[port].remove(index);
         ++counters_.grants;
         ack_inbound(index);
         grant_turn_ = (port + 1) % kPorts;
@@ -136,16 +145,12 @@ bool Transport::set_register(uint64_t cycle, const std::string& name, uint32_t v
     return config_.set(name, value);
 }
 
-void Transport::post_buffer(uint64_t cycle, unsigned queue, uint16_t buffer) {
+void Transport::post_buffer(uint64_t cycle, unsigned queue, uint16_t buffer, uint32_t size) {
     sync(cycle);
-    buffers_[queue % kQueues].push_back(buffer);
+    buffers_[queue % kQueues].push_back({buffer, size});
 }
 
 // transmit path
-
-bool Transport::data_waiting(unsigned port) const {
-    return !retx_sched_[port].empty() || !new_sched_[port].empty();
-}
 
 bool Transport::pull(uint64_t cycle, unsigned port, Frame& frame) {
     sync(cycle);
@@ -164,14 +169,14 @@ bool Transport::pull(uint64_t cycle, unsigned port, Frame& frame) {
         return true;
     }
 
-    // retransmissions go ahead of new data
-    while (!retx_sched_[port].empty())
-        if (send_retransmit(retx_sched_[port].head(), frame))
+    // resends of any RPC of the port go ahead of new data
+    while (!retx_sched_.empty(port))
+        if (send_retransmit(retx_sched_.serve(port), frame))
             return true;
 
-    if (new_sched_[port].empty())
+    if (new_sched_.empty(port))
         return false;
-    uint16_t index = new_sched_[port].head();
+    uint16_t index = new_sched_.serve(port);
     OutSlot& slot = out_[index];
     uint16_t idx = slot.next_new++;
     emit_data(index, idx, 0, frame);

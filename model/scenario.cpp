@@ -335,6 +335,7 @@ void Scenario::execute(const std::vector<std::string>& words) {
         if (msg.inbound)
             throw Malformed{"submit is for out-messages"};
         Descriptor descriptor;
+        descriptor.queue = core_->config().peers[msg.peer].queue;
         descriptor.peer = msg.peer;
         descriptor.rpc = msg.id;
         descriptor.message_bytes = msg.bytes;
@@ -463,7 +464,7 @@ void Scenario::collect() {
     for (const CompletionRecord& record : out.completions) {
         bool rx = record.kind == CompletionKind::RxDone || record.kind == CompletionKind::RxError;
         if (rx)
-            core_->post_buffer(now_, record.queue, record.buffer);
+            core_->post_buffer(now_, record.queue, record.buffer, kMaxMessageBytes);
         auto it = by_key_.find({rx ? 1 : 0, make_key(record.peer, record.rpc)});
         if (it == by_key_.end())
             continue;
@@ -534,7 +535,7 @@ bool Scenario::run() {
     }
     for (unsigned queue = 0; queue < kQueues; ++queue)
         for (unsigned b = 0; b < kBuffersPerQueue; ++b)
-            core_->post_buffer(0, queue, static_cast<uint16_t>(0x8000 + queue * kBuffersPerQueue + b));
+            core_->post_buffer(0, queue, static_cast<uint16_t>(0x8000 + queue * kBuffersPerQueue + b), kMaxMessageBytes);
 
     std::string text;
     while (std::getline(file, text)) {

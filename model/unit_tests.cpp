@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <cstring>
 #include <functional>
+#include <stdexcept>
 #include <string>
 #include <vector>
 
@@ -103,8 +104,9 @@ AckEvent ack_of(uint8_t peer, uint32_t rpc, uint16_t base, uint16_t grant, std::
     return event;
 }
 
-Descriptor message(uint8_t peer, uint32_t rpc, uint32_t bytes) {
+Descriptor message(uint8_t peer, uint32_t rpc, uint32_t bytes, uint8_t queue = 0) {
     Descriptor d;
+    d.queue = queue;
     d.peer = peer;
     d.rpc = rpc;
     d.message_bytes = bytes;
@@ -116,7 +118,7 @@ Transport with_buffers(const Config& config = Config()) {
     Transport core(config);
     for (unsigned q = 0; q < kQueues; ++q)
         for (unsigned b = 0; b < 64; ++b)
-            core.post_buffer(0, q, static_cast<uint16_t>(q * 64 + b));
+            core.post_buffer(0, q, static_cast<uint16_t>(q * 64 + b), kMaxMessageBytes);
     return core;
 }
 
@@ -145,6 +147,18 @@ std::vector<uint64_t> colliding_keys(uint8_t peer, unsigned count, bool both_tab
     return keys;
 }
 
+// keys of one peer that share both done-table buckets
+std::vector<uint64_t> done_colliding_keys(uint8_t peer, unsigned count) {
+    uint32_t first = key_crc(make_key(peer, 0));
+    std::vector<uint64_t> keys{make_key(peer, 0)};
+    for (uint32_t id = 1; keys.size() < count; ++id) {
+        uint32_t crc = key_crc(make_key(peer, id));
+        if (done0_bucket(crc) == done0_bucket(first) && done1_bucket(crc) == done1_bucket(first))
+            keys.push_back(make_key(peer, id));
+    }
+    return keys;
+}
+
 // hashes and bitmaps
 
 TEST(crc_check_value) {
@@ -161,7 +175,8 @@ TEST(key_hash_matches_bit_serial) {
     uint32_t crc = 0xABCDE123u;
     CHECK_EQ(table0_bucket(crc), 0x123);
     CHECK_EQ(table1_bucket(crc), 0x1CD);
-    CHECK_EQ(done_bucket(crc), (crc >> 9) & 0x1FF);
+    CHECK_EQ(done0_bucket(crc), 0xF0);
+    CHECK_EQ(done1_bucket(crc), 0x157);
 }
 
 TEST(ring_masks) {
@@ -210,70 +225,92 @@ TEST(packet_sizes) {
 
 TEST(lookup_insert_order) {
     Lookup lookup;
-    std::vector<uint64_t> keys = colliding_keys(3, 17, true);
+    unsigned capacity = 2 * kWays + kStashSize;
+    std::vector<uint64_t> keys = colliding_keys(3, capacity + 1, true);
     Lookup::Location where;
-    for (unsigned i = 0; i < 16; ++i) {
+
+    // both buckets fill in turn, table 0 on each tie, then the stash
+    for (unsigned i = 0; i < capacity; ++i) {
         CHECK(lookup.insert(keys[i], static_cast<uint16_t>(i), &where));
-        Lookup::Place expected = i < 4 ? Lookup::Place::Table0 : i < 8 ? Lookup::Place::Table1 : Lookup::Place::Stash;
+        Lookup::Place expected = i >= 2 * kWays ? Lookup::Place::Stash
+                                 : i % 2      ? Lookup::Place::Table1
+                                              : Lookup::Place::Table0;
         CHECK(where.place == expected);
-        CHECK_EQ(where.way, i < 8 ? i % 4 : i - 8);
+        CHECK_EQ(where.way, i < 2 * kWays ? i / 2 : i - 2 * kWays);
     }
-    CHECK_EQ(lookup.stash_high_water(), 8);
-    CHECK(!lookup.insert(keys[16], 16, &where));
+    CHECK_EQ(lookup.stash_high_water(), kStashSize);
+    CHECK(!lookup.insert(keys[capacity], 99, &where));
     CHECK_EQ(lookup.insert_drops(), 1);
 
     // every key is found where it went
-    for (unsigned i = 0; i < 16; ++i) {
+    for (unsigned i = 0; i < capacity; ++i) {
         uint16_t slot = 0xFFFF;
         CHECK(lookup.find(keys[i], slot));
         CHECK_EQ(slot, i);
     }
 
-    // a freed table-0 way is reused before the stash
+    // a freed table-1 way is the less-loaded bucket and is reused before the stash
     CHECK(lookup.erase(keys[1]));
-    CHECK(lookup.insert(keys[16], 16, &where));
-    CHECK(where.place == Lookup::Place::Table0 && where.way == 1);
-    CHECK(lookup.erase(keys[9]));
-    CHECK_EQ(lookup.stash_used(), 7);
-    CHECK_EQ(lookup.live(), 15);
+    CHECK(lookup.insert(keys[capacity], 99, &where));
+    CHECK(where.place == Lookup::Place::Table1 && where.way == 0);
+    CHECK(lookup.erase(keys[2 * kWays + 1]));
+    CHECK_EQ(lookup.stash_used(), kStashSize - 1);
+    CHECK_EQ(lookup.live(), capacity - 1);
 }
 
-TEST(lookup_same_bucket_back_to_back) {
+TEST(lookup_less_loaded_bucket) {
     Lookup lookup;
-    std::vector<uint64_t> keys = colliding_keys(9, 2, false);
-    Lookup::Location first, second;
+    std::vector<uint64_t> keys = colliding_keys(9, 3, false);
+    uint32_t crc0 = key_crc(keys[0]);
+    uint32_t crc1 = key_crc(keys[1]);
+    Lookup::Location first, second, third;
+
+    // two keys of one table-0 bucket spread over both tables
     CHECK(lookup.insert(keys[0], 1, &first));
     CHECK(lookup.insert(keys[1], 2, &second));
-    CHECK(first.place == Lookup::Place::Table0 && second.place == Lookup::Place::Table0);
-    CHECK_EQ(first.bucket, second.bucket);
-    CHECK(first.way != second.way);
+    CHECK(first.place == Lookup::Place::Table0 && first.bucket == table0_bucket(crc0));
+    CHECK(second.place == Lookup::Place::Table1 && second.bucket == table1_bucket(crc1));
+
+    // a third finds one key in each of its buckets only if its table-1 bucket is the second's
+    CHECK(lookup.insert(keys[2], 3, &third));
+    bool shared = table1_bucket(key_crc(keys[2])) == table1_bucket(crc1);
+    CHECK(third.place == (shared ? Lookup::Place::Table0 : Lookup::Place::Table1));
+    if (shared)
+        CHECK_EQ(third.way, 1);
 }
 
 TEST(done_table_linger_and_eviction) {
     DoneTable done;
-    uint32_t base_crc = key_crc(make_key(1, 0));
-    std::vector<uint64_t> keys{make_key(1, 0)};
-    for (uint32_t id = 1; keys.size() < 6; ++id)
-        if (done_bucket(key_crc(make_key(1, id))) == done_bucket(base_crc))
-            keys.push_back(make_key(1, id));
-
+    std::vector<uint64_t> keys = done_colliding_keys(1, 10);
     DoneTable::Entry entry;
+
     done.insert(keys[0], 5, false, 100, 300);
     CHECK(done.find(keys[0], 399, 300, entry));
     CHECK_EQ(entry.count, 5);
     CHECK(!done.find(keys[0], 400, 300, entry));
 
-    // a full bucket drops its oldest entry early
-    for (unsigned i = 1; i < 5; ++i)
-        done.insert(keys[i], static_cast<uint16_t>(i), i == 2, 100 + i, 300);
-    CHECK_EQ(done.early_evictions(), 1);
-    CHECK(!done.find(keys[0], 110, 300, entry));
-    CHECK(done.find(keys[2], 110, 300, entry) && entry.abort);
+    // the two buckets fill in turn, table 0 on a tie
+    for (unsigned i = 1; i < 8; ++i) {
+        DoneTable::Location at = done.insert(keys[i], static_cast<uint16_t>(i), i == 2, 100 + i, 300);
+        CHECK_EQ(at.table, i % 2);
+        CHECK_EQ(at.way, i / 2);
+    }
+    CHECK_EQ(done.early_evictions(), 0);
+    CHECK(done.find(keys[7], 110, 300, entry) && entry.count == 7);
 
-    // an expired entry is reused without counting
-    done.insert(keys[5], 9, false, 500, 300);
+    // with both full the oldest of the eight goes early
+    DoneTable::Location at = done.insert(keys[8], 8, false, 120, 300);
+    CHECK(at.table == 0 && at.way == 0);
     CHECK_EQ(done.early_evictions(), 1);
-    CHECK(done.find(keys[5], 501, 300, entry));
+    CHECK(!done.find(keys[0], 121, 300, entry));
+    CHECK(done.find(keys[2], 121, 300, entry) && entry.abort);
+
+    // expired ways are free and not live, so they are reused without counting
+    at = done.insert(keys[9], 9, false, 402, 300);
+    CHECK(at.table == 0 && at.way == 1);
+    CHECK_EQ(done.early_evictions(), 1);
+    CHECK(done.find(keys[9], 403, 300, entry));
+    CHECK_EQ(done.inserts(), 10);
 }
 
 // timer wheel
@@ -306,78 +343,176 @@ TEST(wheel_lazy_cancel) {
     wheel.arm(3, 7);
     wheel.arm(4, 5);
     wheel.cancel(4);
+    CHECK_EQ(wheel.pending(), 2);
     wheel.expire(5, fired);
     CHECK(fired.empty());
     CHECK_EQ(wheel.pending(), 1);
     wheel.expire(7, fired);
     CHECK(fired.size() == 1 && fired[0] == 3);
+    CHECK_EQ(wheel.pending(), 0);
+}
+
+TEST(wheel_one_entry_per_slot) {
+    TimerWheel wheel(16);
+    std::vector<uint16_t> fired;
+
+    // re-arms move the deadline of one entry, which fires once at the last one
+    for (uint64_t deadline = 10; deadline <= 600; deadline += 37)
+        wheel.arm(5, deadline);
+    CHECK_EQ(wheel.pending(), 1);
+    unsigned fires = 0;
+    for (uint64_t t = 0; t <= 700; ++t) {
+        wheel.expire(t, fired);
+        for (uint16_t slot : fired) {
+            CHECK_EQ(slot, 5);
+            CHECK_EQ(t, 565);
+            ++fires;
+        }
+    }
+    CHECK_EQ(fires, 1);
+
+    // a deadline may not move earlier
+    wheel.arm(6, 900);
+    bool thrown = false;
+    try {
+        wheel.arm(6, 899);
+    } catch (const std::logic_error&) {
+        thrown = true;
+    }
+    CHECK(thrown);
 }
 
 // schedulers
 
 TEST(srf_order_and_ties) {
-    SrfScheduler sched;
-    sched.insert(5, 10);
-    sched.insert(2, 10);
-    sched.insert(9, 3);
-    CHECK(sched.set_order() == std::vector<uint16_t>({9, 2, 5}));
-    sched.update(5, 1);
-    CHECK_EQ(sched.head(), 5);
-    sched.remove(5);
-    CHECK_EQ(sched.head(), 9);
+    SrfScheduler sched(SrfScheduler::Mode::Transmit);
+    sched.update(5, 1, 10, true);
+    sched.update(2, 1, 10, true);
+    sched.update(9, 1, 3, true);
+    CHECK(sched.set_order(1) == std::vector<uint16_t>({9, 2, 5}));
+    sched.update(5, 1, 1, true);
+    CHECK_EQ(sched.head(1), 5);
+
+    // a transmit serve leaves the entry where it is
+    CHECK_EQ(sched.serve(1), 5);
+    CHECK_EQ(sched.head(1), 5);
+    sched.update(5, 1, 1, false);
+    CHECK_EQ(sched.head(1), 9);
+    CHECK(sched.empty(0));
 }
 
-TEST(srf_waiting_and_promotion) {
-    SrfScheduler sched;
+TEST(srf_displacement_and_promotion) {
+    SrfScheduler sched(SrfScheduler::Mode::Transmit);
     for (uint16_t s = 0; s < 8; ++s)
-        sched.insert(s, static_cast<uint16_t>(20 + s));
-    sched.insert(100, 200);
-    sched.insert(101, 40);
-    CHECK_EQ(sched.size(), 10);
-    CHECK(!sched.contains(200));
+        sched.update(s, 2, static_cast<uint16_t>(20 + s), true);
+    sched.update(100, 2, 200, true);
+    sched.update(101, 2, 40, true);
+    CHECK(sched.waiting(100) && sched.waiting(101));
+    CHECK_EQ(sched.waiting_count(2), 2);
 
-    // a newcomer that beats the worst member pushes it out
-    sched.insert(50, 1);
-    CHECK_EQ(sched.head(), 50);
-    std::vector<uint16_t> order = sched.set_order();
+    // a newcomer that sorts before the last entry displaces it to its class list
+    sched.update(50, 2, 1, true);
+    CHECK_EQ(sched.head(2), 50);
+    std::vector<uint16_t> order = sched.set_order(2);
     CHECK_EQ(order.size(), 8);
     CHECK_EQ(order.back(), 6);
+    CHECK(sched.waiting(7));
 
-    // members leave and the lowest size class is promoted first, FIFO inside it
-    sched.remove(50);
-    order = sched.set_order();
-    CHECK_EQ(order.back(), 7);
-    sched.remove(0);
-    order = sched.set_order();
-    CHECK_EQ(order.back(), 101);
+    // the lowest class is promoted first (7 waits in class 5, 101 in class 6)
+    sched.update(50, 2, 0, false);
+    CHECK_EQ(sched.set_order(2).back(), 7);
+    sched.update(0, 2, 0, false);
+    CHECK_EQ(sched.set_order(2).back(), 101);
     for (uint16_t s = 1; s < 8; ++s)
-        sched.remove(s);
-    CHECK(sched.set_order() == std::vector<uint16_t>({101, 100}));
-    sched.remove(101);
-    sched.remove(100);
-    CHECK(sched.empty());
-    CHECK_EQ(sched.size(), 0);
+        sched.update(s, 2, 0, false);
+    CHECK(sched.set_order(2) == std::vector<uint16_t>({101, 100}));
+    sched.update(101, 2, 0, false);
+    sched.update(100, 2, 0, false);
+    CHECK(sched.empty(2));
+    CHECK_EQ(sched.waiting_count(2), 0);
+    CHECK_EQ(sched.stale(), 0);
+}
+
+TEST(srf_waiting_entries_keep_their_place) {
+    SrfScheduler sched(SrfScheduler::Mode::Transmit);
+    for (uint16_t s = 0; s < 8; ++s)
+        sched.update(s, 0, 10, true);
+    sched.update(20, 0, 100, true);
+    sched.update(21, 0, 100, true);
+
+    // a waiting RPC whose count drops stays in its list and is not promoted early
+    sched.update(21, 0, 2, true);
+    CHECK(sched.waiting(21) && !sched.in_set(21));
+
+    // an ineligible waiting RPC is dropped when it reaches the head of its list
+    sched.update(20, 0, 0, false);
+    CHECK(sched.waiting(20));
+    sched.update(3, 0, 0, false);
+    CHECK_EQ(sched.stale(), 1);
+    CHECK(!sched.waiting(20) && !sched.in_set(20));
+    CHECK(sched.in_set(21));
+    CHECK_EQ(sched.head(0), 21);
+}
+
+TEST(srf_grant_serve_and_port_move) {
+    SrfScheduler sched(SrfScheduler::Mode::Grant);
+    for (uint16_t s = 0; s < 9; ++s)
+        sched.update(s, 3, static_cast<uint16_t>(5 + s), true);
+    CHECK(sched.waiting(8));
+
+    // a grant serve takes the entry out until its next update, and the set refills
+    CHECK_EQ(sched.serve(3), 0);
+    CHECK(!sched.in_set(0) && !sched.waiting(0));
+    CHECK(sched.in_set(8));
+    sched.update(0, 3, 4, true);
+    CHECK_EQ(sched.head(3), 0);
+    CHECK(sched.waiting(8));
+
+    // a slot reused on another port leaves the old set and list
+    sched.update(8, 1, 7, true);
+    CHECK(sched.in_set(8) && !sched.waiting(8));
+    CHECK(sched.set_order(1) == std::vector<uint16_t>({8}));
+    sched.update(1, 2, 9, true);
+    CHECK_EQ(sched.set_order(3).size(), 7);
+    CHECK(sched.set_order(2) == std::vector<uint16_t>({1}));
 }
 
 TEST(control_hold_rule) {
     ControlQueue queue;
     AckEntry entry;
     ControlFrame frame;
+
+    // held while data waits, until the head is 750 cycles old
     for (unsigned i = 0; i < 7; ++i)
         CHECK(queue.push(4, entry, 100));
-    CHECK(!queue.pick(147, true, 8, 48, frame));
-    CHECK(queue.pick(148, true, 8, 48, frame));
+    CHECK(!queue.pick(849, true, 16, 750, frame));
+    CHECK(queue.pick(850, true, 16, 750, frame));
     CHECK_EQ(frame.entries.size(), 7);
 
-    for (unsigned i = 0; i < 8; ++i)
-        queue.push(4, entry, 200);
-    CHECK(queue.pick(201, true, 8, 48, frame));
-    CHECK_EQ(frame.entries.size(), 8);
+    // or until the head's peer has 16 entries, wherever they sit
+    for (unsigned i = 0; i < 15; ++i) {
+        queue.push(4, entry, 1000);
+        queue.push(9, entry, 1000);
+    }
+    CHECK(!queue.pick(1001, true, 16, 750, frame));
+    queue.push(4, entry, 1001);
+    CHECK(queue.pick(1001, true, 16, 750, frame));
+    CHECK_EQ(frame.peer, 4);
+    CHECK_EQ(frame.entries.size(), 16);
 
-    queue.push(6, entry, 300);
-    CHECK(queue.pick(300, false, 8, 48, frame));
-    CHECK_EQ(frame.peer, 6);
+    // another peer's entries behind the head do not release it, and the head blocks them
+    CHECK_EQ(queue.size(), 15);
+    CHECK(!queue.pick(1749, true, 16, 750, frame));
+    CHECK(queue.pick(1750, true, 16, 750, frame));
+    CHECK_EQ(frame.peer, 9);
     CHECK_EQ(queue.size(), 0);
+
+    // with no data waiting every entry leaves at once
+    queue.push(6, entry, 3000);
+    queue.push(7, entry, 3000);
+    CHECK(queue.pick(3000, false, 16, 750, frame));
+    CHECK_EQ(frame.peer, 6);
+    CHECK_EQ(queue.size(), 1);
 }
 
 TEST(control_merge_limits) {
@@ -388,20 +523,24 @@ TEST(control_merge_limits) {
     holes.bitmap.set(3);
     ControlFrame frame;
 
-    for (unsigned i = 0; i < 70; ++i) {
-        queue.push(1, plain, 0);
-        queue.push(2, plain, 0);
+    for (unsigned i = 0; i < 64; ++i) {
+        CHECK(queue.push(1, plain, 0));
+        CHECK(queue.push(2, plain, 0));
     }
-    CHECK(queue.pick(0, false, 8, 48, frame));
+    CHECK(queue.full());
+    CHECK(!queue.push(3, plain, 0));
+    CHECK(queue.pick(0, false, 16, 750, frame));
     CHECK_EQ(frame.peer, 1);
     CHECK_EQ(frame.entries.size(), 63);
-    CHECK(queue.pick(0, false, 8, 48, frame));
+    CHECK(queue.pick(0, false, 16, 750, frame));
     CHECK_EQ(frame.peer, 2);
+    CHECK_EQ(frame.entries.size(), 63);
     queue.clear();
 
+    // entries with bitmaps end a frame at 1,518 bytes
     for (unsigned i = 0; i < 50; ++i)
         queue.push(1, holes, 0);
-    CHECK(queue.pick(0, false, 8, 48, frame));
+    CHECK(queue.pick(0, false, 16, 750, frame));
     CHECK_EQ(frame.entries.size(), 45);
     CHECK(frame.bytes() <= kMaxFrame);
 }
@@ -503,11 +642,65 @@ TEST(inbound_needs_buffer) {
     core.data(0, packet(0, 1, 100, 0));
     CHECK_EQ(core.counters().rx_drop_no_buffer, 1);
     CHECK_EQ(core.inbound_live(), 0);
-    core.post_buffer(1, 0, 7);
+    core.post_buffer(1, 0, 7, 100);
     core.data(2, packet(0, 1, 100, 0));
     Records out = core.take();
     CHECK_EQ(out.completions.size(), 1);
     CHECK_EQ(item(out.completions, 0).buffer, 7);
+    CHECK_EQ(item(out.completions, 0).inline_bytes, 0);
+}
+
+TEST(inbound_buffer_too_small) {
+    Transport core;
+    core.post_buffer(0, 3, 40, 2911);
+    core.post_buffer(0, 3, 41, 2912);
+    core.data(1, packet(3, 8, 2912, 1));
+    Records out = core.take();
+
+    // aborted at once, the buffer returns and the sender learns it like a done hit
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK(item(out.completions, 0).kind == CompletionKind::RxError);
+    CHECK_EQ(item(out.completions, 0).buffer, 40);
+    CHECK_EQ(item(out.completions, 0).queue, 3);
+    CHECK_EQ(out.acks.size(), 1);
+    CHECK_EQ(item(out.acks, 0).entry.flags, kAckDone | kAckAbort);
+    CHECK_EQ(item(out.acks, 0).entry.base, 0);
+    CHECK_EQ(item(out.acks, 0).entry.grant, 0);
+    CHECK(!item(out.placements, 0).place);
+    CHECK_EQ(core.inbound_live(), 0);
+    CHECK_EQ(core.inbound_lookup().live(), 0);
+
+    // the next packet meets the done entry and takes no buffer
+    core.data(2, packet(3, 8, 2912, 0));
+    out = core.take();
+    CHECK(out.completions.empty());
+    CHECK_EQ(item(out.acks, 0).entry.flags, kAckDone | kAckAbort);
+    CHECK_EQ(core.buffers_posted(3), 1);
+
+    // a buffer of exactly the message length is enough
+    core.data(3, packet(3, 9, 2912, 0));
+    core.data(4, packet(3, 9, 2912, 1));
+    out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK(item(out.completions, 0).kind == CompletionKind::RxDone);
+    CHECK_EQ(item(out.completions, 0).buffer, 41);
+}
+
+TEST(inbound_inline_delivery) {
+    Transport core = with_buffers();
+    core.data(0, packet(5, 1, 16, 0));
+    core.data(1, packet(5, 2, 17, 0));
+    Records out = core.take();
+    CHECK_EQ(out.completions.size(), 2);
+    CHECK_EQ(item(out.completions, 0).inline_bytes, 16);
+    CHECK_EQ(item(out.completions, 1).inline_bytes, 0);
+    CHECK(item(out.placements, 0).inline_payload());
+    CHECK(!item(out.placements, 1).inline_payload());
+
+    // the first packet of a long message is never inline
+    core.data(2, packet(5, 3, 3000, 0));
+    out = core.take();
+    CHECK(item(out.placements, 0).place && !item(out.placements, 0).inline_payload());
 }
 
 TEST(inbound_timer_and_abort) {
@@ -517,19 +710,20 @@ TEST(inbound_timer_and_abort) {
     core.data(0, packet(1, 9, bytes, 0));
     core.take();
 
-    // armed at tick 0, fires at ticks 60, 120, 180 and aborts at 240
+    // armed at tick 0, fires at ticks 60, 120, 180 and aborts at 240, each at the end
+    // of the tick's first cycle
     uint64_t tick = config.tick_div;
-    core.advance(60 * tick - 1);
-    CHECK(core.take().acks.empty());
     core.advance(60 * tick);
+    CHECK(core.take().acks.empty());
+    core.advance(60 * tick + 1);
     Records out = core.take();
     CHECK_EQ(out.acks.size(), 1);
     CHECK_EQ(item(out.acks, 0).entry.base, 1);
-    core.advance(240 * tick - 1);
+    core.advance(240 * tick);
     out = core.take();
     CHECK_EQ(out.acks.size(), 2);
     CHECK(out.completions.empty());
-    core.advance(240 * tick);
+    core.advance(240 * tick + 1);
     out = core.take();
     CHECK_EQ(out.completions.size(), 1);
     CHECK(item(out.completions, 0).kind == CompletionKind::RxError);
@@ -551,7 +745,7 @@ TEST(inbound_new_packet_resets_expiries) {
     core.data(0, packet(1, 9, bytes, 0));
     core.advance(150 * tick);
     core.data(150 * tick, packet(1, 9, bytes, 1));
-    core.advance(330 * tick);
+    core.advance(330 * tick + 1);
     Records out = core.take();
     CHECK(out.completions.empty());
     CHECK_EQ(core.counters().rx_expiries, 5);
@@ -635,7 +829,7 @@ TEST(outbound_older_ack_adds_nothing) {
 TEST(outbound_hole_requested_once) {
     Transport core;
     core.submit(0, message(2, 3, 12 * kMss));
-    core.ack(0, ack_of(2, 3, 0, 12));
+    core.ack(1, ack_of(2, 3, 0, 12));
     CHECK_EQ(drain_data(core, 1, 2).size(), 12);
     core.ack(2, ack_of(2, 3, 2, 12, {4, 6}));
     std::vector<SendRecord> sent = drain_data(core, 3, 2);
@@ -664,7 +858,7 @@ TEST(outbound_timeout_and_retry_limit) {
 
     // each expiry resends base with ACK_REQ, the sixth gives up
     for (unsigned retry = 1; retry <= 5; ++retry) {
-        uint64_t when = (40 * retry) * tick;
+        uint64_t when = (40 * retry) * tick + 1;
         std::vector<SendRecord> sent = drain_data(core, when - 1, 3);
         CHECK(sent.empty());
         sent = drain_data(core, when, 3);
@@ -672,7 +866,7 @@ TEST(outbound_timeout_and_retry_limit) {
     }
     Records out = core.take();
     CHECK(out.completions.empty());
-    core.advance(240 * tick);
+    core.advance(240 * tick + 1);
     out = core.take();
     CHECK_EQ(out.completions.size(), 1);
     CHECK(item(out.completions, 0).kind == CompletionKind::TxError);
@@ -716,12 +910,96 @@ TEST(transmit_hold_rule) {
     Frame frame;
     CHECK(core.pull(1, 1, frame));
     CHECK(frame.kind == Frame::Kind::Data);
-    CHECK(core.pull(47, 1, frame));
+    CHECK(core.pull(749, 1, frame));
     CHECK(frame.kind == Frame::Kind::Data);
-    CHECK(core.pull(48, 1, frame));
+    CHECK(core.pull(750, 1, frame));
     CHECK(frame.kind == Frame::Kind::Control);
     CHECK_EQ(frame.entries.size(), 1);
     CHECK_EQ(frame.bytes, 64 + 14);
+}
+
+TEST(outbound_completion_queue) {
+    Transport core;
+    core.submit(0, message(9, 1, 100, 6));
+    core.submit(0, message(200, 2, 100, 2));
+    core.submit(0, message(9, 1, 100, 5));
+    core.ack(1, ack_of(9, 1, 1, 1));
+    Records out = core.take();
+
+    // TX completions go to the submitting queue, not the peer's
+    CHECK_EQ(out.completions.size(), 2);
+    CHECK(item(out.completions, 0).kind == CompletionKind::TxError);
+    CHECK_EQ(item(out.completions, 0).queue, 5);
+    CHECK(item(out.completions, 1).kind == CompletionKind::TxDone);
+    CHECK_EQ(item(out.completions, 1).queue, 6);
+    CHECK_EQ(core.counters().tx_submit_rejects, 1);
+}
+
+TEST(descriptor_waits_for_a_slot) {
+    Config config;
+    Transport core(config);
+    for (uint32_t id = 0; id < kSlots; ++id)
+        core.submit(0, message(static_cast<uint8_t>(id % 64), id, 3 * kMss));
+    core.submit(0, message(1, 5000, 100));
+    core.advance(1);
+    CHECK_EQ(core.outbound_live(), kSlots);
+    CHECK_EQ(core.descriptors_waiting(), 1);
+
+    // no error while it waits, and it enters once an RPC completes
+    core.advance(100);
+    CHECK(core.take().completions.empty());
+    core.ack(100, ack_of(7, 7, 3, 3));
+    CHECK_EQ(core.descriptors_waiting(), 1);
+    core.advance(101);
+    CHECK_EQ(core.descriptors_waiting(), 0);
+    CHECK_EQ(core.outbound_live(), kSlots);
+    Records out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK(item(out.completions, 0).kind == CompletionKind::TxDone);
+    CHECK_EQ(core.counters().tx_submit_rejects, 0);
+}
+
+TEST(order_within_a_cycle) {
+    Config config;
+    Transport core = with_buffers(config);
+    uint64_t tick = config.tick_div;
+    uint32_t bytes = 3 * kMss;
+
+    // an expiry in the cycle of a new packet loses to the packet
+    core.data(0, packet(1, 9, bytes, 0));
+    core.data(60 * tick, packet(1, 9, bytes, 1));
+    core.advance(60 * tick + 1);
+    CHECK_EQ(core.counters().rx_expiries, 0);
+
+    // after a duplicate in that cycle the expiry still counts
+    core.data(120 * tick, packet(1, 9, bytes, 1));
+    core.advance(120 * tick + 1);
+    CHECK_EQ(core.counters().rx_expiries, 1);
+    Records out = core.take();
+    CHECK_EQ(out.acks.size(), 2);
+
+    // a grant raise of the cycle comes before its expiries
+    core.data(180 * tick, packet(2, 4, 60 * kMss, 0));
+    core.advance(180 * tick + 1);
+    out = core.take();
+    CHECK_EQ(out.acks.size(), 2);
+    CHECK_EQ(item(out.acks, 0).entry.rpc, 4);
+    CHECK_EQ(item(out.acks, 1).entry.rpc, 9);
+}
+
+TEST(registers_clamp) {
+    Transport core;
+    CHECK(core.set_register(0, "RTO", 5000));
+    CHECK_EQ(core.config().rto, 255);
+    CHECK(core.set_register(0, "RETRY_LIMIT", 9));
+    CHECK_EQ(core.config().retry_limit, 6);
+    CHECK(core.set_register(0, "GRANT_WINDOW", 0));
+    CHECK_EQ(core.config().grant_window, 1);
+    CHECK(core.set_register(0, "CTRL_HOLD", 64));
+    CHECK_EQ(core.config().ctrl_hold, 63);
+    CHECK(core.set_register(0, "LINGER", 300));
+    CHECK_EQ(core.config().linger, 300);
+    CHECK(!core.set_register(0, "UDP_PORT", 1));
 }
 
 TEST(link_down_ends_rpcs) {
