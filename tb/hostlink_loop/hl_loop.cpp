@@ -1,0 +1,656 @@
+// Host-link loopback bench
+#include <algorithm>
+#include <chrono>
+#include <cstdio>
+#include <functional>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "Vhl_loop_top.h"
+#include "core_fixture.hpp"
+#include "host_link.hpp"
+#include "runner.hpp"
+#include "verilated.h"
+
+namespace tb {
+
+constexpr uint64_t kNs = 1000;
+constexpr uint64_t kUs = 1000 * kNs;
+
+struct Bench {
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<Vhl_loop_top> top;
+    HostMemory memory;
+    std::unique_ptr<HostLink> host;
+    std::unique_ptr<CoreFixture> core;
+    std::vector<std::string> failures;
+    std::string name;
+    uint64_t now = 0;
+    uint64_t next_clk25 = 0;
+    bool last_core_clk = false;
+    bool last_nic_locked = false;
+    unsigned nic_lock_losses = 0;
+    uint64_t nic_lock_lost_at = 0;
+    uint64_t nic_relocked_at = 0;
+    bool verbose = true;
+
+    Bench(const std::string& test_name, const HostLinkConfig& config, uint32_t seed) : name(test_name) {
+        context = std::make_unique<VerilatedContext>();
+        top = std::make_unique<Vhl_loop_top>(context.get());
+        host = std::make_unique<HostLink>(config, memory);
+        host->log = [this](const std::string& text) { note(text); };
+        core = std::make_unique<CoreFixture>(*top, memory, seed * 7919u + 1);
+        top->rst_n_pin = 0;
+        top->clk25_pin = 0;
+        top->hl_rxc = 0;
+        top->hl_rxd = 0;
+    }
+
+    void note(const std::string& text) {
+        if (verbose)
+            std::printf("  [%s %7.2f us] %s\n", name.c_str(), now / double(kUs), text.c_str());
+    }
+
+    void fail(const std::string& text) {
+        failures.push_back(text);
+        note("FAIL: " + text);
+    }
+
+    // Advance to the earlier of the next harness edge and the model's next time slot
+    void step() {
+        uint64_t next = std::min(next_clk25, host->next_event());
+        if (top->eventsPending())
+            next = std::min(next, top->nextTimeSlot());
+        now = next;
+        context->time(now);
+
+        if (now == next_clk25) {
+            top->clk25_pin = !top->clk25_pin;
+            next_clk25 += 20 * kNs;
+            if (now >= 1 * kUs)
+                top->rst_n_pin = 1;
+        }
+        uint8_t rxc;
+        uint16_t rxd;
+        host->drive(now, rxc, rxd);
+        top->hl_rxc = rxc;
+        top->hl_rxd = rxd;
+        top->eval();
+        host->observe(now, top->hl_txc, top->hl_txd);
+
+        bool core_clk = top->core_clk;
+        if (last_core_clk && !core_clk) {
+            core->falling_edge();
+            top->eval();
+            core->predict();
+        }
+        last_core_clk = core_clk;
+
+        // Note every change of the NIC's lock
+        bool nic_locked = top->hl_locked;
+        if (last_nic_locked && !nic_locked) {
+            ++nic_lock_losses;
+            nic_lock_lost_at = now;
+            note("NIC receiver lost lock");
+        } else if (!last_nic_locked && nic_locked) {
+            nic_relocked_at = now;
+            note("NIC receiver locked");
+        }
+        last_nic_locked = nic_locked;
+    }
+
+    void run_for(uint64_t duration) {
+        uint64_t end = now + duration;
+        while (now < end)
+            step();
+    }
+
+    bool run_until(const std::function<bool()>& done, uint64_t timeout) {
+        uint64_t end = now + timeout;
+        uint64_t poll = now;
+        while (now < end) {
+            step();
+            if (now >= poll) {
+                poll = now + 100 * kNs;
+                if (done())
+                    return true;
+            }
+        }
+        return done();
+    }
+
+    bool link_up() const { return top->hl_locked && host->partner_ready() && host->credits_from_nic()[0] > 0; }
+
+    bool bring_up(uint64_t timeout = 1500 * kUs) {
+        if (!run_until([this] { return link_up(); }, timeout)) {
+            fail("link not up after " + std::to_string(timeout / kUs) + " us (NIC locked " +
+                 std::to_string(int(top->hl_locked)) + ", host locked " + std::to_string(int(host->locked())) +
+                 ", host sending data " + std::to_string(int(host->data_mode())) + ")");
+            return false;
+        }
+        note("link up, host locked at " + std::to_string(host->lock_time() / kNs) + " ns");
+        return true;
+    }
+};
+
+// Traffic of one test and its checks
+
+struct Traffic {
+    unsigned writes = 0;
+    unsigned reads = 0;
+    unsigned registers = 0;
+    std::vector<uint8_t> read_tags;
+    std::vector<uint16_t> register_writes;
+};
+
+void start_traffic(Bench& bench, Traffic& traffic, std::mt19937& random) {
+    for (unsigned i = 0; i < traffic.writes; ++i) {
+        unsigned length = 1 + random() % 32;
+        uint64_t address = 0x100000 + 0x400ull * i + random() % 8;
+        bench.core->queue_write(address, length, random() % 8);
+    }
+    for (unsigned i = 0; i < traffic.reads; ++i)
+        bench.core->queue_read(0x8000000 + 0x200ull * (random() % 4096) + random() % 8, 1 + random() % 32);
+    for (unsigned i = 0; i < traffic.registers; ++i) {
+        uint16_t address = uint16_t(4 * (random() % 64));
+        if (random() % 3 == 0) {
+            traffic.read_tags.push_back(bench.host->reg_read(address));
+        } else {
+            bench.host->reg_write(address, random());
+            traffic.register_writes.push_back(address);
+        }
+    }
+}
+
+bool traffic_done(Bench& bench, const Traffic& traffic) {
+    return bench.core->idle() && bench.host->transactions_waiting() == 0 &&
+           bench.host->writes.size() >= bench.core->sent_writes.size() &&
+           bench.host->responses.size() >= traffic.read_tags.size() &&
+           bench.core->requests.size() >= traffic.registers;
+}
+
+bool same_write(const MemWriteRecord& seen, const SentWrite& sent) {
+    if (seen.header.pack() != sent.words[0] || seen.data.size() + 1 != sent.words.size())
+        return false;
+    return std::equal(seen.data.begin(), seen.data.end(), sent.words.begin() + 1);
+}
+
+// Delivery in order and exactly once, both ways
+void check_traffic(Bench& bench, const Traffic& traffic) {
+    auto& host = *bench.host;
+    auto& core = *bench.core;
+
+    // NIC to host memory writes. After a core reset the writes accepted before
+    // it may lose a tail, but never a middle entry, and nothing may repeat.
+    size_t seen = 0;
+    size_t sent = 0;
+    while (sent < core.sent_writes.size()) {
+        if (seen < host.writes.size() && same_write(host.writes[seen], core.sent_writes[sent])) {
+            ++seen;
+            ++sent;
+            continue;
+        }
+        unsigned epoch = core.sent_writes[sent].resets_before;
+        if (epoch < core.resets()) {
+            while (sent < core.sent_writes.size() && core.sent_writes[sent].resets_before == epoch)
+                ++sent;
+            continue;
+        }
+        bench.fail("memory write " + std::to_string(sent) + " of " + std::to_string(core.sent_writes.size()) +
+                   " missing or out of order at the host (host saw " + std::to_string(host.writes.size()) + ")");
+        break;
+    }
+    if (seen != host.writes.size())
+        bench.fail("host saw " + std::to_string(host.writes.size() - seen) + " memory writes it should not have");
+
+    // Every read of the current epoch completes once
+    if (core.completed_reads.size() + core.abandoned_reads != traffic.reads)
+        bench.fail(std::to_string(core.completed_reads.size()) + " reads completed and " +
+                   std::to_string(core.abandoned_reads) + " abandoned, of " + std::to_string(traffic.reads));
+
+    // Host to NIC register requests
+    size_t writes_seen = 0;
+    size_t reads_seen = 0;
+    for (const RegisterRequest& request : core.requests)
+        (request.write ? writes_seen : reads_seen)++;
+    if (writes_seen != traffic.register_writes.size() || reads_seen != traffic.read_tags.size())
+        bench.fail("register bus saw " + std::to_string(writes_seen) + " writes and " + std::to_string(reads_seen) +
+                   " reads, host sent " + std::to_string(traffic.register_writes.size()) + " and " +
+                   std::to_string(traffic.read_tags.size()));
+
+    // Writes and reads each keep their order, with every tag once
+    std::vector<uint8_t> read_order;
+    std::vector<uint16_t> write_order;
+    for (const RegisterRequest& request : core.requests) {
+        if (request.write)
+            write_order.push_back(request.address);
+        else
+            read_order.push_back(request.tag);
+    }
+    if (write_order != traffic.register_writes)
+        bench.fail("register writes reached the bus out of order or changed");
+    if (read_order != traffic.read_tags)
+        bench.fail("register reads reached the bus out of order or changed");
+
+    // Each read answered once, in order, with the data the register block returned
+    std::vector<const RegisterRequest*> executed;
+    for (const RegisterRequest& request : core.requests)
+        if (!request.write)
+            executed.push_back(&request);
+    if (host.responses.size() != executed.size()) {
+        bench.fail(std::to_string(host.responses.size()) + " register responses for " +
+                   std::to_string(executed.size()) + " reads");
+    } else {
+        for (size_t i = 0; i < executed.size(); ++i) {
+            const RegisterResponse& response = host.responses[i];
+            if (response.tag != executed[i]->tag || response.address != executed[i]->address ||
+                response.data != executed[i]->returned) {
+                char text[160];
+                std::snprintf(text, sizeof text,
+                              "register response %zu: tag %u addr 0x%04x data 0x%08x, expected tag %u addr 0x%04x "
+                              "data 0x%08x",
+                              i, response.tag, response.address, response.data, executed[i]->tag,
+                              executed[i]->address, executed[i]->returned);
+                bench.fail(text);
+                break;
+            }
+        }
+    }
+}
+
+void check_clean(Bench& bench) {
+    for (const std::string& text : bench.host->errors)
+        bench.fail("host: " + text);
+    for (const std::string& text : bench.core->errors)
+        bench.fail("core fixture: " + text);
+    if (bench.top->hl_fault)
+        bench.fail("NIC reports hl_fault");
+}
+
+void report_counters(Bench& bench) {
+    const HostLinkCounters& c = bench.host->counters();
+    char text[400];
+    std::snprintf(text, sizeof text,
+                  "host flits sent %lu (data %lu, replayed %lu, corrupted %lu), received %lu (accepted %lu, CRC "
+                  "errors %lu, gaps %lu, duplicates %lu), NAKs sent %lu received %lu, timer replays %lu, locks %lu, "
+                  "lock losses %lu",
+                  c.flits_sent, c.data_flits_sent, c.flits_replayed, c.corrupted_sent, c.flits_received,
+                  c.data_flits_accepted, c.crc_errors, c.sequence_gaps, c.duplicates, c.naks_sent, c.naks_received,
+                  c.replays_on_timer, c.locks, c.lock_losses);
+    bench.note(text);
+}
+
+HostLinkConfig as_built_config() {
+    HostLinkConfig config;
+    config.format = TrainFormat::AsBuilt;
+    config.accept_sequenced_idle = true;
+    config.lane_skew_ps = {{0, 410, 2150, 5230, 930, 3470, 1290, 6980, 260, 4400}};
+    return config;
+}
+
+// Run mixed traffic with an action part way through, then check it all
+void traffic_test(Bench& bench, Traffic& traffic, uint32_t seed, const std::function<void(Bench&)>& during,
+                  uint64_t timeout = 1500 * kUs) {
+    if (!bench.bring_up())
+        return;
+    bench.run_for(20 * kUs);
+    auto credits = bench.host->credits_from_nic();
+    auto used = bench.host->credits_used();
+    std::mt19937 random(seed);
+    start_traffic(bench, traffic, random);
+    if (during)
+        during(bench);
+    if (!bench.run_until([&] { return traffic_done(bench, traffic); }, timeout))
+        bench.fail("traffic did not drain within " + std::to_string(timeout / kUs) + " us (fixture idle " +
+                   std::to_string(bench.core->idle()) + ", host waiting " +
+                   std::to_string(bench.host->transactions_waiting()) + ", writes " +
+                   std::to_string(bench.host->writes.size()) + "/" +
+                   std::to_string(bench.core->sent_writes.size()) + ", responses " +
+                   std::to_string(bench.host->responses.size()) + "/" + std::to_string(traffic.read_tags.size()) +
+                   ", reads " + std::to_string(bench.core->completed_reads.size()) + "/" +
+                   std::to_string(traffic.reads) + ")");
+    bench.run_for(20 * kUs);
+    check_traffic(bench, traffic);
+
+    // Every credit comes back once the traffic has drained
+    auto credits_after = bench.host->credits_from_nic();
+    auto used_after = bench.host->credits_used();
+    for (unsigned cls = 0; cls < kClasses; ++cls) {
+        uint64_t before = credits[cls] - used[cls];
+        uint64_t after = credits_after[cls] - used_after[cls];
+        if (before != after)
+            bench.fail("NIC holds " + std::to_string(after) + " words of class " + std::to_string(cls) +
+                       " free after the traffic, " + std::to_string(before) + " before it");
+    }
+    check_clean(bench);
+    report_counters(bench);
+}
+
+// Tests
+
+struct Test {
+    const char* name;
+    std::function<HostLinkConfig()> config;
+    std::function<void(Bench&)> body;
+};
+
+std::vector<Test> tests() {
+    std::vector<Test> list;
+
+    list.push_back({"train_lock_skew", as_built_config, [](Bench& bench) {
+                        if (!bench.bring_up())
+                            return;
+                        if (bench.host->lock_time() > 600 * kUs)
+                            bench.fail("host locked only at " + std::to_string(bench.host->lock_time() / kUs) + " us");
+                        bench.run_for(20 * kUs);
+                        if (!bench.top->hl_locked || !bench.host->locked())
+                            bench.fail("lock lost while idle");
+                        auto credits = bench.host->credits_from_nic();
+                        bench.note("NIC returned credits RW " + std::to_string(credits[0]) + ", RRQ " +
+                                   std::to_string(credits[1]) + ", RC " + std::to_string(credits[2]));
+                        for (unsigned cls = 0; cls < kClasses; ++cls)
+                            if (credits[cls] == 0)
+                                bench.fail("no credit of class " + std::to_string(cls) + " after lock");
+                        check_clean(bench);
+                        report_counters(bench);
+                    }});
+
+    list.push_back({"train_spec_format",
+                    [] {
+                        HostLinkConfig config = as_built_config();
+                        config.format = TrainFormat::Spec;
+                        return config;
+                    },
+                    [](Bench& bench) {
+                        bench.bring_up();
+                        check_clean(bench);
+                    }});
+
+    list.push_back({"credit_grant_spec", as_built_config, [](Bench& bench) {
+                        if (!bench.bring_up())
+                            return;
+                        bench.run_for(20 * kUs);
+                        auto credits = bench.host->credits_from_nic();
+                        const uint64_t expected[kClasses] = {32, 32, 512};
+                        for (unsigned cls = 0; cls < kClasses; ++cls)
+                            if (credits[cls] != expected[cls])
+                                bench.fail("NIC returned " + std::to_string(credits[cls]) + " words of class " +
+                                           std::to_string(cls) + " after lock, specified " +
+                                           std::to_string(expected[cls]));
+                    }});
+
+    list.push_back({"credit_only_flits",
+                    [] {
+                        HostLinkConfig config = as_built_config();
+                        config.accept_sequenced_idle = false;
+                        return config;
+                    },
+                    [](Bench& bench) {
+                        bench.run_until([&] { return bench.top->hl_locked && bench.host->partner_ready(); },
+                                        1500 * kUs);
+                        bench.run_for(50 * kUs);
+                        if (bench.host->counters().sequenced_idle == 0 && bench.host->credits_from_nic()[0] == 0)
+                            bench.fail("no credits returned in DATA flits");
+                        check_clean(bench);
+                    }});
+
+    list.push_back({"register_access", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.registers = 400;
+                        traffic_test(bench, traffic, 11, nullptr);
+                    }});
+
+    list.push_back({"memory_write", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 300;
+                        traffic_test(bench, traffic, 12, nullptr);
+                    }});
+
+    list.push_back({"memory_read", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.reads = 300;
+                        traffic_test(bench, traffic, 13, nullptr);
+                    }});
+
+    list.push_back({"mixed_traffic", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 200;
+                        traffic.reads = 200;
+                        traffic.registers = 200;
+                        traffic_test(bench, traffic, 14, nullptr);
+                    }});
+
+    list.push_back({"credit_backpressure",
+                    [] {
+                        HostLinkConfig config = as_built_config();
+                        config.host_buffer = {{40, 2, 2}};
+                        return config;
+                    },
+                    [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 150;
+                        traffic.reads = 100;
+                        traffic.registers = 150;
+                        traffic_test(bench, traffic, 15, nullptr);
+                    }});
+
+    list.push_back({"crc_to_nic", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 150;
+                        traffic.reads = 150;
+                        traffic.registers = 300;
+                        traffic_test(bench, traffic, 16, [](Bench& b) {
+                            for (int i = 0; i < 10; ++i) {
+                                b.run_for(12 * kUs);
+                                b.host->corrupt_outgoing(1);
+                            }
+                        });
+                        if (bench.host->counters().naks_received == 0)
+                            bench.fail("no NAK after corrupted flits");
+                        if (bench.nic_lock_losses != 0)
+                            bench.fail("NIC lost lock on isolated CRC errors");
+                    }});
+
+    list.push_back({"crc_to_host", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 200;
+                        traffic.reads = 100;
+                        traffic.registers = 100;
+                        traffic_test(bench, traffic, 17, [](Bench& b) {
+                            for (int i = 0; i < 10; ++i) {
+                                b.run_for(12 * kUs);
+                                b.host->corrupt_incoming(1);
+                            }
+                        });
+                        if (bench.host->counters().naks_sent == 0)
+                            bench.fail("host sent no NAK");
+                        if (bench.host->counters().lock_losses != 0)
+                            bench.fail("host lost lock on isolated CRC errors");
+                    }});
+
+    list.push_back({"replay_timer", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 200;
+                        traffic.registers = 50;
+                        traffic_test(bench, traffic, 18, [](Bench& b) {
+                            for (int i = 0; i < 3; ++i) {
+                                b.run_for(8 * kUs);
+                                b.host->lose_incoming(1);
+                            }
+                        });
+                    }});
+
+    list.push_back({"retrain_crc_burst", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 300;
+                        traffic.reads = 150;
+                        traffic.registers = 300;
+                        traffic_test(
+                            bench, traffic, 19,
+                            [](Bench& b) {
+                                b.run_for(10 * kUs);
+                                b.host->corrupt_outgoing(6);
+                                if (!b.run_until([&] { return !b.top->hl_locked; }, 20 * kUs))
+                                    b.fail("NIC kept its lock through 6 bad flits");
+                            },
+                            2000 * kUs);
+                        if (!bench.top->hl_locked)
+                            bench.fail("NIC not locked again");
+                    }});
+
+    list.push_back({"retrain_clock_stop", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 300;
+                        traffic.reads = 150;
+                        traffic.registers = 300;
+                        traffic_test(
+                            bench, traffic, 20,
+                            [](Bench& b) {
+                                b.run_for(10 * kUs);
+                                b.host->stop_clock(b.now, 3 * kUs);
+                                if (!b.run_until([&] { return !b.top->hl_locked; }, 20 * kUs))
+                                    b.fail("NIC kept its lock through a 3 us clock stop");
+                            },
+                            2000 * kUs);
+                        if (!bench.top->hl_locked)
+                            bench.fail("NIC not locked again");
+                    }});
+
+    list.push_back({"retrain_host_side", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 300;
+                        traffic.reads = 150;
+                        traffic.registers = 300;
+                        traffic_test(
+                            bench, traffic, 21,
+                            [](Bench& b) {
+                                b.run_for(10 * kUs);
+                                b.host->retrain_host();
+                            },
+                            2000 * kUs);
+                        if (bench.host->counters().locks < 2)
+                            bench.fail("host receiver did not lock again");
+                    }});
+
+    list.push_back({"retrain_quick_relock", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 100;
+                        traffic.registers = 100;
+                        traffic_test(
+                            bench, traffic, 24,
+                            [](Bench& b) {
+                                b.run_for(10 * kUs);
+                                b.host->corrupt_outgoing(6);
+                                if (!b.run_until([&] { return !b.top->hl_locked; }, 20 * kUs)) {
+                                    b.fail("NIC kept its lock through 6 bad flits");
+                                    return;
+                                }
+                                uint64_t lost = b.nic_lock_lost_at;
+                                if (!b.run_until([&] { return bool(b.top->hl_locked); }, 1000 * kUs)) {
+                                    b.fail("NIC not locked again within 1 ms");
+                                    return;
+                                }
+                                uint64_t took = b.nic_relocked_at - lost;
+                                b.note("NIC relocked " + std::to_string(took / kNs) + " ns after losing lock");
+                                if (took > 20 * kUs)
+                                    b.fail("retrain with unchanged lanes took " + std::to_string(took / kNs) +
+                                           " ns, the quick relock is about 7 us");
+                            },
+                            2000 * kUs);
+                    }});
+
+    list.push_back({"retrain_keeps_other_direction", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 2000;
+                        traffic_test(
+                            bench, traffic, 25,
+                            [](Bench& b) {
+                                b.run_for(10 * kUs);
+                                b.host->corrupt_outgoing(6);
+                                if (!b.run_until([&] { return !b.top->hl_locked; }, 20 * kUs)) {
+                                    b.fail("NIC kept its lock through 6 bad flits");
+                                    return;
+                                }
+                                size_t before = b.host->writes.size();
+                                uint64_t train_before = b.host->counters().partner_train_flits;
+                                b.run_for(30 * kUs);
+                                size_t during = b.host->writes.size() - before;
+                                uint64_t train = b.host->counters().partner_train_flits - train_before;
+                                b.note(std::to_string(during) + " memory writes and " + std::to_string(train) +
+                                       " training flits reached the host in 30 us of the NIC's retrain");
+                                if (b.top->hl_locked)
+                                    b.fail("NIC relocked within 30 us, so the window was not measured");
+                                else if (during == 0)
+                                    b.fail("NIC to host direction stopped while only the NIC's receiver retrained");
+                            },
+                            3000 * kUs);
+                    }});
+
+    list.push_back({"replay_timer_interval", as_built_config, [](Bench& bench) {
+                        if (!bench.bring_up())
+                            return;
+                        bench.run_for(10 * kUs);
+                        Traffic traffic;
+                        traffic.writes = 40;
+                        std::mt19937 random(26);
+                        start_traffic(bench, traffic, random);
+                        bench.run_until([&] { return bench.host->writes.size() >= 5; }, 100 * kUs);
+                        uint64_t lost = bench.now;
+                        uint64_t gaps = bench.host->counters().sequence_gaps;
+                        bench.host->lose_incoming(1);
+                        bench.run_until([&] { return bench.host->counters().sequence_gaps > gaps; }, 100 * kUs);
+                        uint64_t accepted = bench.host->counters().data_flits_accepted;
+                        bench.run_until([&] { return bench.host->counters().data_flits_accepted > accepted; },
+                                        400 * kUs);
+                        double flits = double(bench.now - lost) / (16.0 * 20000.0 / 3.0);
+                        char text[120];
+                        std::snprintf(text, sizeof text, "NIC replayed %.0f flit times after the loss", flits);
+                        bench.note(text);
+                        if (flits < 1000)
+                            bench.fail(std::string(text) + ", the replay timer is 1024 flit times");
+                        check_clean(bench);
+                    }});
+
+    list.push_back({"core_reset", as_built_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 200;
+                        traffic.reads = 150;
+                        traffic.registers = 100;
+                        traffic_test(bench, traffic, 22, [&traffic](Bench& b) {
+                            b.run_for(6 * kUs);
+                            b.core->request_core_reset(60);
+                            b.run_until([&] { return b.top->core_rst; }, 2 * kUs);
+                            std::mt19937 random(23);
+                            for (int i = 0; i < 20; ++i) {
+                                uint16_t address = uint16_t(0x100 + 4 * i);
+                                b.host->reg_write(address, random());
+                                traffic.register_writes.push_back(address);
+                            }
+                            traffic.registers += 20;
+                        });
+                        if (bench.core->resets() != 1)
+                            bench.fail("core reset not seen by the fixture");
+                        else
+                            bench.note("core reset released at cycle " +
+                                       std::to_string(bench.core->reset_release_cycle) +
+                                       ", first register request at cycle " +
+                                       std::to_string(bench.core->first_request_after_reset));
+                    }});
+
+    return list;
+}
+
+}  // namespace tb
+
+int main(int argc, char** argv) {
+    std::vector<tb::RunnerTest> list;
+    for (const tb::Test& test : tb::tests())
+        list.push_back({test.name, [test](bool verbose) {
+                            tb::Bench bench(test.name, test.config(), 1);
+                            bench.verbose = verbose;
+                            test.body(bench);
+                            return bench.failures;
+                        }});
+    return tb::run_tests(argc, argv, list, "hostlink-loop");
+}

@@ -1,0 +1,216 @@
+// Reference-model scoreboard
+#include "scoreboard.hpp"
+
+#include <cstdio>
+
+namespace tb {
+
+namespace {
+
+std::string describe(const hv::AckEntry& entry) {
+    char text[160];
+    std::snprintf(text, sizeof text, "flags %u base %u grant %u bitmap %s", entry.flags, entry.base, entry.grant,
+                  entry.bitmap.hex().c_str());
+    return text;
+}
+
+bool transmit_kind(unsigned kind) { return kind == 1 || kind == 3; }
+
+}  // namespace
+
+void Scoreboard::data_at_pins(unsigned port, const Packet& packet, uint8_t peer, uint64_t cycle) {
+    pins_[{port, peer, packet.rpc, packet.idx}].push_back(cycle);
+}
+
+void Scoreboard::take_model(uint64_t cycle, uint64_t trigger, bool timed) {
+    hv::Records records = model_->take();
+    for (const hv::AckRecord& ack : records.acks) {
+        Key key{ack.peer, ack.entry.rpc};
+        bool by_data = timed;
+        uint64_t from = trigger;
+        if (!by_data) {
+            // A grant raise soon after a DATA event of the RPC belongs to that packet
+            auto last = last_data_.find(key);
+            if (last != last_data_.end() && cycle - last->second.first <= kGrantWindowCycles) {
+                by_data = true;
+                from = last->second.second;
+            }
+        }
+        model_acks_[key].push_back({cycle, ack.entry, from, by_data});
+    }
+    for (const hv::SendRecord& send : records.sends)
+        model_sends_[{send.peer, send.rpc}].push_back({cycle, send.port, send.flags, send.idx});
+    for (const hv::CompletionRecord& completion : records.completions)
+        model_completions_[{completion.peer, completion.rpc}].push_back(
+            {cycle, unsigned(completion.kind), completion.queue, completion.bytes, completion.buffer});
+}
+
+void Scoreboard::cycle(uint64_t cycle, const MonitorSample& sample) {
+    last_cycle_ = cycle;
+
+    // The model counts cycles from the release of the core reset
+    if (!started_) {
+        started_ = true;
+        origin_ = cycle;
+    }
+    uint64_t at = cycle - origin_;
+
+    // Inputs of the model, in the model's order within a cycle
+    if (sample.buffer_valid)
+        model_->post_buffer(at, unsigned(sample.buffer.field(2, 0)), uint16_t(sample.buffer.field(18, 3)),
+                            uint32_t(sample.buffer.field(42, 19)));
+    for (unsigned port = 0; port < hv::kPorts; ++port) {
+        bool up = (sample.ports_up >> port) & 1;
+        model_->set_link(at, port, up);
+    }
+    if (sample.event_valid) {
+        unsigned kind = unsigned(sample.event.field(2, 0));
+        if (kind == 1) {
+            hv::DataEvent data = decode_data(sample.event);
+            uint64_t pin_cycle = cycle;
+            auto found = pins_.find({data.port, data.peer, data.rpc, data.idx});
+            if (found == pins_.end() || found->second.empty()) {
+                error("DATA event of peer " + std::to_string(data.peer) + " RPC " + std::to_string(data.rpc) +
+                      " packet " + std::to_string(data.idx) + " on port " + std::to_string(data.port) +
+                      " that no PHY delivered");
+            } else {
+                pin_cycle = found->second.front();
+                found->second.pop_front();
+            }
+            last_data_[{data.peer, data.rpc}] = {cycle, pin_cycle};
+            model_->data(at, data);
+            take_model(cycle, pin_cycle, true);
+        } else if (kind == 2) {
+            model_->ack(at, decode_ack(sample.event));
+            take_model(cycle, 0, false);
+        } else {
+            error("event record of kind " + std::to_string(kind) + " at cycle " + std::to_string(cycle));
+        }
+    }
+    if (sample.send_valid) {
+        uint8_t peer = uint8_t(sample.send.field(55, 48));
+        uint32_t rpc = uint32_t(sample.send.field(47, 16));
+        rtl_sends_[{peer, rpc}].push_back({cycle, sample.send_port, uint8_t(sample.send.field(63, 56)),
+                                           uint16_t(sample.send.field(15, 0))});
+
+        // The port's transmit path takes its next data frame in the model too
+        hv::Frame frame;
+        while (model_->pull(at, sample.send_port, frame) && frame.kind != hv::Frame::Kind::Data) {
+        }
+        take_model(cycle, 0, false);
+    }
+    if (sample.submit_valid)
+        model_->submit(at, decode_submit(sample.submit));
+    model_->advance(at);
+    take_model(cycle, 0, false);
+
+    // Outputs of the RTL
+    if (sample.control_valid) {
+        hv::AckEntry entry;
+        uint8_t peer = uint8_t(sample.control.field(7, 0));
+        entry.flags = uint8_t(sample.control.field(15, 8));
+        entry.rpc = uint32_t(sample.control.field(47, 16));
+        entry.base = uint16_t(sample.control.field(63, 48));
+        entry.grant = uint16_t(sample.control.field(79, 64));
+        entry.bitmap = sample.control.bitmap(80);
+        rtl_acks_[{peer, entry.rpc}].push_back({cycle, sample.control_port, entry});
+    }
+    if (sample.completion_valid) {
+        const Wide& c = sample.completion;
+        rtl_completions_[{uint8_t(c.field(12, 5)), uint32_t(c.field(44, 13))}].push_back(
+            {cycle, unsigned(c.field(1, 0)), unsigned(c.field(4, 2)), uint32_t(c.field(68, 45)),
+             uint16_t(c.field(84, 69))});
+    }
+    compare();
+}
+
+void Scoreboard::compare() {
+    for (auto& [key, rtl] : rtl_acks_) {
+        auto& model = model_acks_[key];
+        while (!rtl.empty() && !model.empty()) {
+            const RtlAck& seen = rtl.front();
+            const TimedAck& expected = model.front();
+            if (!(seen.entry == expected.entry))
+                error("ack entry of peer " + std::to_string(key.first) + " RPC " + std::to_string(key.second) +
+                      " at cycle " + std::to_string(seen.cycle) + ": RTL " + describe(seen.entry) + ", model " +
+                      describe(expected.entry));
+            if (expected.timed) {
+                uint64_t took = seen.cycle - expected.trigger;
+                ++latency_.checked;
+                if (took > latency_.worst_cycles)
+                    latency_.worst_cycles = took;
+                if (took > kLatencyCycles) {
+                    ++latency_.late;
+                    error("ack entry of peer " + std::to_string(key.first) + " RPC " + std::to_string(key.second) +
+                          " queued " + std::to_string(took) + " core cycles after its packet's last byte");
+                }
+            }
+            ++matched_;
+            rtl.pop_front();
+            model.pop_front();
+        }
+    }
+    for (auto& [key, rtl] : rtl_sends_) {
+        auto& model = model_sends_[key];
+        while (!rtl.empty() && !model.empty()) {
+            if (rtl.front().idx != model.front().idx || rtl.front().flags != model.front().flags ||
+                rtl.front().port != model.front().port)
+                error("send of peer " + std::to_string(key.first) + " RPC " + std::to_string(key.second) +
+                      ": RTL packet " + std::to_string(rtl.front().idx) + " flags " +
+                      std::to_string(rtl.front().flags) + ", model packet " + std::to_string(model.front().idx) +
+                      " flags " + std::to_string(model.front().flags));
+            ++matched_;
+            rtl.pop_front();
+            model.pop_front();
+        }
+    }
+    for (auto& [key, rtl] : rtl_completions_) {
+        auto& model = model_completions_[key];
+        while (!rtl.empty() && !model.empty()) {
+            const Completion& seen = rtl.front();
+            const Completion& expected = model.front();
+            if (seen.kind != expected.kind || seen.queue != expected.queue || seen.bytes != expected.bytes ||
+                (!transmit_kind(seen.kind) && seen.buffer != expected.buffer))
+                error("completion of peer " + std::to_string(key.first) + " RPC " + std::to_string(key.second) +
+                      ": RTL kind " + std::to_string(seen.kind) + " queue " + std::to_string(seen.queue) +
+                      " bytes " + std::to_string(seen.bytes) + ", model kind " + std::to_string(expected.kind) +
+                      " queue " + std::to_string(expected.queue) + " bytes " + std::to_string(expected.bytes));
+            ++matched_;
+            rtl.pop_front();
+            model.pop_front();
+        }
+    }
+}
+
+void Scoreboard::reset(uint64_t cycle) {
+    (void)cycle;
+    started_ = false;
+    model_ = std::make_unique<hv::Transport>(config_);
+    pins_.clear();
+    last_data_.clear();
+    model_acks_.clear();
+    rtl_acks_.clear();
+    model_sends_.clear();
+    rtl_sends_.clear();
+    model_completions_.clear();
+    rtl_completions_.clear();
+}
+
+void Scoreboard::finish(uint64_t cycle) {
+    (void)cycle;
+    compare();
+    auto leftover = [this](const char* what, const auto& queues, const char* side) {
+        for (const auto& [key, queue] : queues)
+            if (!queue.empty())
+                error(std::to_string(queue.size()) + " " + what + " of peer " + std::to_string(key.first) + " RPC " +
+                      std::to_string(key.second) + " from the " + side + " were never matched");
+    };
+    leftover("ack entries", model_acks_, "model");
+    leftover("ack entries", rtl_acks_, "RTL");
+    leftover("sends", model_sends_, "model");
+    leftover("sends", rtl_sends_, "RTL");
+    leftover("completions", model_completions_, "model");
+    leftover("completions", rtl_completions_, "RTL");
+}
+
+}  // namespace tb

@@ -1,0 +1,102 @@
+// Reference-model scoreboard
+#pragma once
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <memory>
+#include <string>
+#include <tuple>
+#include <vector>
+
+#include "frames.hpp"
+#include "hv_model.hpp"
+#include "monitor.hpp"
+
+namespace tb {
+
+struct LatencyFigures {
+    uint64_t checked = 0;
+    uint64_t worst_cycles = 0;
+    uint64_t late = 0;
+};
+
+// Feeds hv::Transport the records that enter the core and matches its acks,
+// sends and completions per RPC, in order, against the RTL's control-queue
+// writes, send requests and completion records.
+class Scoreboard {
+public:
+    static constexpr uint64_t kLatencyCycles = 93;
+    // a grant raise counts as triggered by the DATA event of its RPC that came this many cycles before
+    static constexpr uint64_t kGrantWindowCycles = 24;
+
+    explicit Scoreboard(const hv::Config& config) : config_(config) { model_ = std::make_unique<hv::Transport>(config); }
+
+    // a DATA frame's last byte at the pins of port
+    void data_at_pins(unsigned port, const Packet& packet, uint8_t peer, uint64_t cycle);
+
+    // one core cycle of the monitor, with the cycle count of its next rising edge
+    void cycle(uint64_t cycle, const MonitorSample& sample);
+
+    // a core reset ends every RPC in flight in the RTL and the model
+    void reset(uint64_t cycle);
+
+    // every output compared, nothing left over
+    void finish(uint64_t cycle);
+
+    const LatencyFigures& latency() const { return latency_; }
+    const hv::Transport& model() const { return *model_; }
+    uint64_t matched() const { return matched_; }
+    std::vector<std::string> errors;
+
+private:
+    using Key = std::pair<uint8_t, uint32_t>;
+    struct TimedAck {
+        uint64_t cycle;
+        hv::AckEntry entry;
+        uint64_t trigger;
+        bool timed;
+    };
+    struct RtlAck {
+        uint64_t cycle;
+        unsigned port;
+        hv::AckEntry entry;
+    };
+    struct Send {
+        uint64_t cycle;
+        unsigned port;
+        uint8_t flags;
+        uint16_t idx;
+    };
+    struct Completion {
+        uint64_t cycle;
+        unsigned kind;
+        unsigned queue;
+        uint32_t bytes;
+        uint16_t buffer;
+    };
+
+    void error(const std::string& text) {
+        if (errors.size() < 100)
+            errors.push_back(text);
+    }
+    void take_model(uint64_t cycle, uint64_t trigger, bool timed);
+    void compare();
+
+    hv::Config config_;
+    std::unique_ptr<hv::Transport> model_;
+    std::map<std::tuple<unsigned, uint8_t, uint32_t, uint16_t>, std::deque<uint64_t>> pins_;
+    std::map<Key, std::pair<uint64_t, uint64_t>> last_data_;
+    std::map<Key, std::deque<TimedAck>> model_acks_;
+    std::map<Key, std::deque<RtlAck>> rtl_acks_;
+    std::map<Key, std::deque<Send>> model_sends_;
+    std::map<Key, std::deque<Send>> rtl_sends_;
+    std::map<Key, std::deque<Completion>> model_completions_;
+    std::map<Key, std::deque<Completion>> rtl_completions_;
+    LatencyFigures latency_;
+    uint64_t matched_ = 0;
+    uint64_t last_cycle_ = 0;
+    uint64_t origin_ = 0;
+    bool started_ = false;
+};
+
+}  // namespace tb

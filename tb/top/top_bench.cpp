@@ -1,0 +1,352 @@
+// Top-level bench of havelock_top
+#include "top_bench.hpp"
+
+#include <cstdio>
+
+namespace tb {
+
+TopBench::TopBench(const std::string& test_name, const BenchConfig& bench_config)
+    : name(test_name), config(bench_config) {
+    context = std::make_unique<VerilatedContext>();
+    top = std::make_unique<Vhavelock_top>(context.get());
+    host = std::make_unique<HostLink>(config.link, memory);
+    host->log = [this](const std::string& text) { note(text); };
+    queues = std::make_unique<HostQueues>(*host, memory);
+
+    Endpoint nic{kLocalMac, kLocalIp, kDefaultUdpPort};
+    PeerConfig peer_config;
+    peer_config.automatic = !config.scripted_peers;
+    peer_config.unscheduled = config.transport.unscheduled;
+    peer_config.grant_window = config.transport.grant_window;
+    for (unsigned port = 0; port < 4; ++port) {
+        PhyConfig phy;
+        phy.ppm = config.ppm[port];
+        phy.wander = config.wander;
+        phy.seed = config.seed * 31 + port;
+        phy.start_ps = 200000 + 1700 * port;
+        phys.push_back(std::make_unique<RgmiiPhy>(port, phy));
+        NetworkConfig net;
+        net.loss = config.loss;
+        net.reorder = config.reorder;
+        net.duplicate = config.duplicate;
+        net.seed = config.seed * 131 + port;
+        networks.push_back(std::make_unique<Network>(net));
+
+        phys[port]->on_error = [this](const std::string& text) { fail(text); };
+        phys[port]->on_receive = [this, port](const Bytes& frame, uint64_t) { networks[port]->to_peers(now_, frame); };
+        phys[port]->on_sent = [this, port](const Bytes& frame, uint64_t) {
+            ParsedFrame parsed = parse_frame(frame);
+            if (parsed.ok && parsed.packet.type == kTypeData && scoreboard)
+                scoreboard->data_at_pins(port, parsed.packet, uint8_t(parsed.from.ip & 0xFF), cycles_);
+        };
+    }
+
+    // Peer i sits on port i mod 4, as the model's default peer table has it
+    for (unsigned which = 0; which < config.peers_per_port; ++which)
+        for (unsigned port = 0; port < 4; ++port) {
+            uint8_t index = peer_on(port, which);
+            Endpoint self{0x02C0FFEE0000ull | index, kSubnet | index, kDefaultUdpPort};
+            peers[index] = std::make_unique<Peer>(index, self, nic, peer_config);
+        }
+    if (config.scoreboard)
+        scoreboard = std::make_unique<Scoreboard>(config.transport);
+
+    top->rst_n_pin = 0;
+    top->clk25_pin = 0;
+    top->rgmii_rxc = 0;
+    top->rgmii_rx_ctl = 0;
+    top->rgmii_rxd = 0;
+    top->hl_rxc = 0;
+    top->hl_rxd = 0;
+    top->eval();
+
+    std::string missing;
+    if (config.scoreboard && !monitor.open(missing)) {
+        fail("monitor signals not found: " + missing);
+        scoreboard.reset();
+    }
+}
+
+void TopBench::note(const std::string& text) {
+    if (verbose)
+        std::printf("  [%s %8.2f us] %s\n", name.c_str(), now_ / double(kUs), text.c_str());
+}
+
+void TopBench::fail(const std::string& text) {
+    if (failures.size() < 100)
+        failures.push_back(text);
+    note("FAIL: " + text);
+}
+
+void TopBench::step() {
+    uint64_t next = std::min(next_clk25_, host->next_event());
+    for (unsigned port = 0; port < 4; ++port) {
+        next = std::min(next, phys[port]->next_event());
+        next = std::min(next, networks[port]->next_event());
+    }
+    if (top->eventsPending())
+        next = std::min(next, top->nextTimeSlot());
+    now_ = next;
+    context->time(now_);
+
+    if (now_ == next_clk25_) {
+        top->clk25_pin = !top->clk25_pin;
+        next_clk25_ += 20 * kNs;
+        if (now_ >= 1 * kUs)
+            top->rst_n_pin = 1;
+    }
+    uint8_t rxc;
+    uint16_t rxd;
+    host->drive(now_, rxc, rxd);
+    top->hl_rxc = rxc;
+    top->hl_rxd = rxd;
+    uint8_t rgmii_rxc = top->rgmii_rxc;
+    uint8_t rgmii_ctl = top->rgmii_rx_ctl;
+    uint16_t rgmii_rxd = top->rgmii_rxd;
+    for (unsigned port = 0; port < 4; ++port)
+        phys[port]->drive(now_, rgmii_rxc, rgmii_ctl, rgmii_rxd);
+    top->rgmii_rxc = rgmii_rxc;
+    top->rgmii_rx_ctl = rgmii_ctl;
+    top->rgmii_rxd = rgmii_rxd;
+    top->eval();
+
+    host->observe(now_, top->hl_txc, top->hl_txd);
+    for (unsigned port = 0; port < 4; ++port)
+        phys[port]->observe(now_, (top->rgmii_txc >> port) & 1, (top->rgmii_tx_ctl >> port) & 1,
+                            uint8_t((top->rgmii_txd >> (4 * port)) & 15));
+
+    // Sample the monitor between the edges of core_clk
+    if (scoreboard) {
+        bool core_clk = monitor.core_clk();
+        if (core_clk && !last_core_clk_) {
+            ++cycles_;
+        } else if (!core_clk && last_core_clk_) {
+            MonitorSample sample;
+            monitor.read(sample);
+            if (sample.core_rst && !last_core_rst_) {
+                note("core reset, the scoreboard starts again");
+                scoreboard->reset(cycles_);
+            }
+            last_core_rst_ = sample.core_rst;
+            if (!sample.core_rst)
+                scoreboard->cycle(cycles_ + 1, sample);
+        }
+        last_core_clk_ = core_clk;
+    }
+
+    for (unsigned port = 0; port < 4; ++port)
+        deliver(port);
+    pace_peers();
+    if (now_ >= next_poll_) {
+        next_poll_ = now_ + 1 * kUs;
+        queues->poll(now_);
+    }
+}
+
+void TopBench::deliver(unsigned port) {
+    networks[port]->deliver(
+        now_, [&](const Bytes& frame) { phys[port]->send(frame); },
+        [&](const Bytes& frame) {
+            ParsedFrame parsed = parse_frame(frame);
+            if (!parsed.ok) {
+                fail("port " + std::to_string(port) + " sent a frame that does not parse: " + parsed.reason);
+                return;
+            }
+            if (parsed.from.mac != kLocalMac || parsed.from.ip != kLocalIp)
+                fail("port " + std::to_string(port) + " sent a frame with a wrong source address");
+            uint8_t index = uint8_t(parsed.to.ip & 0xFF);
+            auto peer = peers.find(index);
+            if (peer == peers.end() || (parsed.to.ip & 0xFFFFFF00u) != kSubnet) {
+                fail("frame for unknown peer address " + std::to_string(parsed.to.ip));
+                return;
+            }
+            if (index % 4 != port)
+                fail("frame for peer " + std::to_string(index) + " left on port " + std::to_string(port));
+            peer->second->receive(now_, parsed.packet);
+        });
+}
+
+// Keep a few frames queued at each PHY, peers of a port taking turns
+void TopBench::pace_peers() {
+    for (unsigned port = 0; port < 4; ++port) {
+        if (phys[port]->queued() >= 2 || !phys[port]->link_up())
+            continue;
+        for (unsigned step = 0; step < config.peers_per_port; ++step) {
+            unsigned which = (turn_[port] + step) % config.peers_per_port;
+            Peer& peer = *peers[peer_on(port, which)];
+            Bytes frame;
+            if (peer.wants_to_send(now_) && peer.next_frame(now_, frame)) {
+                networks[port]->to_nic(now_, frame);
+                turn_[port] = which + 1;
+                break;
+            }
+        }
+    }
+}
+
+void TopBench::run_for(uint64_t duration) {
+    uint64_t end = now_ + duration;
+    while (now_ < end)
+        step();
+}
+
+bool TopBench::run_until(const std::function<bool()>& done, uint64_t timeout) {
+    uint64_t end = now_ + timeout;
+    uint64_t poll = now_;
+    while (now_ < end) {
+        step();
+        if (now_ >= poll) {
+            poll = now_ + 200 * kNs;
+            if (done())
+                return true;
+        }
+    }
+    return done();
+}
+
+void TopBench::run_cycles(uint64_t cycles) {
+    uint64_t end = cycles_ + cycles;
+    run_until([&] { return cycles_ >= end; }, cycles * 11 * kNs + 1 * kUs);
+}
+
+bool TopBench::wait_registers(uint64_t timeout) {
+    return run_until([&] { return host->transactions_waiting() == 0; }, timeout);
+}
+
+uint32_t TopBench::read_register(uint16_t address, uint64_t timeout) {
+    size_t before = host->responses.size();
+    uint8_t tag = host->reg_read(address);
+    if (!run_until([&] { return host->responses.size() > before; }, timeout)) {
+        fail("no response to the read of register " + std::to_string(address));
+        return 0;
+    }
+    const RegisterResponse& response = host->responses[before];
+    if (response.tag != tag || response.address != address)
+        fail("register response with tag " + std::to_string(response.tag) + " address " +
+             std::to_string(response.address) + " for tag " + std::to_string(tag) + " address " +
+             std::to_string(address));
+    return response.data;
+}
+
+bool TopBench::bring_up() {
+    if (!run_until([&] { return host->partner_ready() && host->credits_from_nic()[0] > 0; }, 1500 * kUs)) {
+        fail("host link not up after 1.5 ms");
+        return false;
+    }
+    note("host link up");
+    uint32_t id = read_register(reg::kId);
+    if (id != 0x48564E31u)
+        fail("ID register reads " + std::to_string(id));
+
+    // Addresses, peers, transport settings, queues, then enable
+    write_register(reg::kLocalMacLo, uint32_t(kLocalMac));
+    write_register(reg::kLocalMacHi, uint32_t(kLocalMac >> 32));
+    write_register(reg::kLocalIp, kLocalIp);
+    write_register(reg::kSubnet, kSubnet);
+    write_register(reg::kUdpPort, kDefaultUdpPort);
+    for (const auto& [index, peer] : peers) {
+        uint64_t mac = peer->endpoint().mac;
+        write_register(reg::peer_entry(index), uint32_t(mac));
+        write_register(uint16_t(reg::peer_entry(index) + 4),
+                       0x80000000u | ((index % 8u) << 24) | ((index % 4u) << 16) | uint32_t(mac >> 32));
+    }
+    const hv::Config& t = config.transport;
+    write_register(reg::kUnscheduled, t.unscheduled);
+    write_register(reg::kGrantWindow, t.grant_window);
+    write_register(reg::kRto, t.rto);
+    write_register(reg::kRetryLimit, t.retry_limit);
+    write_register(reg::kRxInactivity, t.rx_inactivity);
+    write_register(reg::kLinger, t.linger);
+    write_register(reg::kTickDiv, t.tick_div);
+    queues->setup();
+    for (unsigned q = 0; q < 8; ++q)
+        queues->post_buffers(q, 64, 1 << 20);
+    write_register(reg::kControl, 0x1F);
+    if (!wait_registers()) {
+        fail("configuration writes not taken");
+        return false;
+    }
+    if (!run_until([&] { return (read_register(reg::kStatus) & 15) == 15; }, 200 * kUs)) {
+        fail("ports not up after configuration");
+        return false;
+    }
+    note("NIC configured, every port up");
+    return true;
+}
+
+void TopBench::message_in(uint8_t peer, uint32_t rpc, uint32_t bytes) {
+    inbound[{peer, rpc}] = bytes;
+    peers.at(peer)->start_message(now_, rpc, bytes);
+}
+
+bool TopBench::message_out(uint8_t peer, uint32_t rpc, uint32_t bytes) {
+    if (!queues->submit(peer % 8u, peer, rpc, bytes))
+        return false;
+    outbound[{peer, rpc}] = bytes;
+    return true;
+}
+
+bool TopBench::all_done() const {
+    size_t rx = 0;
+    size_t tx = 0;
+    for (const HostCompletion& completion : queues->completions) {
+        bool transmit =
+            completion.kind == hv::CompletionKind::TxDone || completion.kind == hv::CompletionKind::TxError;
+        (transmit ? tx : rx)++;
+    }
+    return rx >= inbound.size() && tx >= outbound.size();
+}
+
+// The bench's own record, independent of the model
+void TopBench::check_exactly_once() {
+    std::map<std::pair<uint8_t, uint32_t>, unsigned> rx_count;
+    std::map<std::pair<uint8_t, uint32_t>, unsigned> tx_count;
+    for (const HostCompletion& completion : queues->completions) {
+        bool transmit =
+            completion.kind == hv::CompletionKind::TxDone || completion.kind == hv::CompletionKind::TxError;
+        auto key = std::make_pair(completion.peer, completion.rpc);
+        (transmit ? tx_count : rx_count)[key]++;
+        if (completion.kind == hv::CompletionKind::RxError || completion.kind == hv::CompletionKind::TxError)
+            fail(std::string(hv::completion_name(completion.kind)) + " for peer " + std::to_string(completion.peer) +
+                 " RPC " + std::to_string(completion.rpc));
+    }
+    for (const auto& [key, bytes] : inbound) {
+        if (rx_count[key] != 1)
+            fail("message " + std::to_string(key.second) + " of peer " + std::to_string(key.first) + " completed " +
+                 std::to_string(rx_count[key]) + " times at the host");
+        const PeerMessage& sent = peers.at(key.first)->messages.at(key.second);
+        if (!sent.done)
+            fail("peer " + std::to_string(key.first) + " never saw DONE for RPC " + std::to_string(key.second));
+    }
+    for (const auto& [key, bytes] : outbound) {
+        if (tx_count[key] != 1)
+            fail("submission " + std::to_string(key.second) + " to peer " + std::to_string(key.first) +
+                 " completed " + std::to_string(tx_count[key]) + " times");
+        auto& receives = peers.at(key.first)->receives;
+        auto found = receives.find(key.second);
+        if (found == receives.end() || !found->second.done)
+            fail("peer " + std::to_string(key.first) + " did not receive every packet of RPC " +
+                 std::to_string(key.second));
+    }
+}
+
+void TopBench::collect_errors() {
+    for (const std::string& text : host->errors)
+        fail("host link: " + text);
+    for (const std::string& text : queues->errors)
+        fail("host queues: " + text);
+    for (const auto& [index, peer] : peers)
+        for (const std::string& text : peer->errors)
+            fail(text);
+    if (scoreboard) {
+        scoreboard->finish(cycles_);
+        for (const std::string& text : scoreboard->errors)
+            fail("scoreboard: " + text);
+        const LatencyFigures& latency = scoreboard->latency();
+        note("scoreboard matched " + std::to_string(scoreboard->matched()) + " records, " +
+             std::to_string(latency.checked) + " ack entries timed, worst " + std::to_string(latency.worst_cycles) +
+             " core cycles");
+    }
+}
+
+}  // namespace tb

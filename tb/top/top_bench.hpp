@@ -1,0 +1,106 @@
+// Top-level bench of havelock_top
+#pragma once
+#include <array>
+#include <cstdint>
+#include <functional>
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "Vhavelock_top.h"
+#include "host_link.hpp"
+#include "host_queues.hpp"
+#include "monitor.hpp"
+#include "network.hpp"
+#include "peer.hpp"
+#include "rgmii_phy.hpp"
+#include "scoreboard.hpp"
+#include "verilated.h"
+
+namespace tb {
+
+constexpr uint64_t kNs = 1000;
+constexpr uint64_t kUs = 1000 * kNs;
+
+struct BenchConfig {
+    std::array<double, 4> ppm{{60, -85, 25, -40}};
+    double wander = 0;
+    double loss = 0;
+    double reorder = 0;
+    double duplicate = 0;
+    unsigned peers_per_port = 1;
+    HostLinkConfig link;
+    hv::Config transport;
+    bool scripted_peers = false;
+    bool scoreboard = true;
+    uint32_t seed = 1;
+};
+
+class TopBench {
+public:
+    static constexpr uint64_t kLocalMac = 0x02AABBCC0001ull;
+    static constexpr uint32_t kLocalIp = 0x0A000101u;
+    static constexpr uint32_t kSubnet = 0x0A000200u;
+
+    TopBench(const std::string& name, const BenchConfig& config);
+
+    // time
+    void step();
+    void run_for(uint64_t duration);
+    bool run_until(const std::function<bool()>& done, uint64_t timeout);
+    void run_cycles(uint64_t cycles);
+    uint64_t now() const { return now_; }
+    uint64_t core_cycles() const { return cycles_; }
+
+    // bring-up and configuration through the host link
+    bool bring_up();
+    uint32_t read_register(uint16_t address, uint64_t timeout = 200 * kUs);
+    void write_register(uint16_t address, uint32_t value) { host->reg_write(address, value); }
+    bool wait_registers(uint64_t timeout = 200 * kUs);
+
+    // traffic
+    uint8_t peer_on(unsigned port, unsigned which) const { return uint8_t(4 * which + port); }
+    void message_in(uint8_t peer, uint32_t rpc, uint32_t bytes);
+    bool message_out(uint8_t peer, uint32_t rpc, uint32_t bytes);
+    bool all_done() const;
+    void check_exactly_once();
+
+    // reporting
+    void note(const std::string& text);
+    void fail(const std::string& text);
+    void collect_errors();
+
+    std::string name;
+    BenchConfig config;
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<Vhavelock_top> top;
+    HostMemory memory;
+    std::unique_ptr<HostLink> host;
+    std::unique_ptr<HostQueues> queues;
+    std::vector<std::unique_ptr<RgmiiPhy>> phys;
+    std::vector<std::unique_ptr<Network>> networks;
+    std::map<uint8_t, std::unique_ptr<Peer>> peers;
+    Monitor monitor;
+    std::unique_ptr<Scoreboard> scoreboard;
+    std::vector<std::string> failures;
+    bool verbose = true;
+
+    // messages the bench started, for the exactly-once check
+    std::map<std::pair<uint8_t, uint32_t>, uint32_t> inbound;
+    std::map<std::pair<uint8_t, uint32_t>, uint32_t> outbound;
+
+private:
+    void pace_peers();
+    void deliver(unsigned port);
+
+    uint64_t now_ = 0;
+    uint64_t next_clk25_ = 0;
+    uint64_t cycles_ = 0;
+    uint64_t next_poll_ = 0;
+    bool last_core_clk_ = false;
+    bool last_core_rst_ = true;
+    std::array<unsigned, 4> turn_{};
+};
+
+}  // namespace tb

@@ -1,0 +1,94 @@
+# Top-level testbench
+
+The testbench drives `havelock_top` through its pins only. Verilator builds the RTL with the project's own models of the ECP5 primitives (`tb/prims/`), and a C++ harness plays every party outside the chip: four RGMII PHYs with their own drifting clocks, a lossy network and peer endpoints behind each port, and the host with its memory, its host-link transmitter and receiver and its queue software. The C++ reference model of the transport (`model/`) runs beside the RTL as the scoreboard, and the harness keeps its own record of what each peer and the host memory really received, so a fault that the model shares with the RTL still fails a test.
+
+The host-link part of the harness also runs now, before the whole top exists, in the loopback bench of `tb/hostlink_loop/` against the real `rtl/hostlink` and the I/O ring.
+
+## Building and running
+
+| Target | What it does |
+|---|---|
+| `make tb-top-build` | verilates `havelock_top` with the harness into `build/tb_top/`, and fails with a message while `rtl/top/havelock_top.v` does not exist |
+| `make tb-top-short` | the CI cases below, each in its own process, several side by side (`TB_TOP_JOBS`) |
+| `make tb-top-full` | the full-length cases, outside CI |
+| `make tb-top-selftest` | the harness parts that need no RTL: CRCs, frames, a PHY wired into another PHY, two peers through a lossy network |
+| `make hostlink-loop-test` | the host-link loopback bench, described in `tb/hostlink_loop/README.md` |
+
+Verilator is run with `--timing`, because the PLL, DELAYF and DELAYG models use delays, and with `--vpi` for the monitor. The harness is compiled with `-O2` and never with `-march=native`. It links `build/cmodel/libhvmodel.a`, which `make cmodel-build` makes.
+
+Every runner prints a line per test as it starts and ends, and ends with `N passed, N failed`. You can name tests on the command line (`build/tb_top/Vhavelock_top smoke errors`), list them with `--list`, and silence the per-test notes with `--quiet`. A test that fails stays in. It is listed in `tb/top/known_misses.txt` with its reason, and the make targets pass only when exactly the listed tests fail.
+
+## How time advances
+
+The harness owns every clock that enters the chip, and the models own the clocks made inside it. Each step sets the time to the earliest of these and evaluates the model once:
+
+* the next edge of `clk25_pin` (20 ns half period),
+* the next pin event of the host model (forwarded clock and lane edges),
+* the next event of each PHY (RXC edges and the data a quarter period before them),
+* the next frame due out of each network,
+* `nextTimeSlot()` of the Verilated model, while it has events pending.
+
+Time is counted in picoseconds. After each evaluation the host model samples `hl_txd` on every edge of `hl_txc`, each PHY samples its transmit pins on every edge of its `rgmii_txc`, and the scoreboard reads the monitor on every falling edge of the core clock. Frames that the networks deliver go to the PHYs or the peers, and peers may queue a new frame whenever their PHY holds fewer than two.
+
+| Part | Clock | Notes |
+|---|---|---|
+| PHY *p* receive | 125 MHz, own offset (default +60, -85, +25, -40 ppm) | optional random walk of the offset, kept within 100 ppm |
+| host transmit | 299.9 MHz forwarded clock, 600 Mb/s a lane | per-lane skew up to 4.2 bit times and ±200 ps jitter on every edge |
+| host receive | NIC's `hl_txc` | all lanes aligned together on the training marker |
+| host memory | 2 µs read round trip | set by `HostLinkConfig::read_latency_ps` |
+
+## Monitor path
+
+The scoreboard needs the records that enter and leave the transport core. The integrated top must carry the wires below in the scope of module `havelock_top`, and `tb/top/monitor.vlt` makes every `mon_*` signal readable. `Monitor::open` looks each name up with `vpi_handle_by_name("TOP.havelock_top.<name>")`, and a missing name fails the test at once. A valid means that its record is taken at the next rising edge of the core clock, so the integrator drives it as valid and ready of that interface. The harness reads the bundle on the falling edge.
+
+| Signal | Width | Content |
+|---|---|---|
+| `mon_core_clk` | 1 | `core_clk` |
+| `mon_core_rst` | 1 | `core_rst` |
+| `mon_ev_valid`, `mon_ev` | 1, 216 | event record after the port arbiter, as it enters the engines |
+| `mon_sub_valid`, `mon_sub` | 1, 107 | descriptor offered to the outbound engine: buffer handle [106:91], bytes [90:67], RPC id [66:35], packets [34:19], flags [18:11], peer [10:3], queue [2:0] |
+| `mon_buf_valid`, `mon_buf` | 1, 43 | receive buffer made available to the inbound engine: size [42:19], buffer handle [18:3], queue [2:0] |
+| `mon_cq_valid`, `mon_cq_port`, `mon_cq` | 1, 2, 208 | control-queue write |
+| `mon_tx_valid`, `mon_tx_port`, `mon_tx` | 1, 2, 64 | data-frame send request of a port: flags [63:56], peer [55:48], RPC id [47:16], packet index [15:0] |
+| `mon_cm_valid`, `mon_cm` | 1, 128 | completion record |
+| `mon_port_up` | 4 | ports out of reset with link up |
+
+The scoreboard feeds `hv::Transport` the events, descriptors, buffers and link states, and it calls `pull` for the port of each send request. Acknowledgment entries, sends and completions are matched per RPC and in order. An entry that the model queues while it takes a DATA event, or within 24 core cycles after one for a grant raise, must appear at the RTL's control queue within 93 core cycles of that packet's last byte at the pins, which the PHY model time-stamps. A core reset starts the model again.
+
+## Tests
+
+| Test | What it checks |
+|---|---|
+| `smoke` | one 2,000-byte message each way on every port |
+| `short_frames` | 32 two-byte messages each way on every port |
+| `stalls` | host credits of 48, 4 and 4 words and a 6 µs memory round trip |
+| `errors` | bad FCS, bad IPv4 and UDP checksums, a runt, a zero UDP checksum and non-zero padding, with the port counters read back |
+| `reset_core`, `reset_gtx`, `reset_port0` to `reset_port3`, `reset_host_link` | each reset alone through RESET in mid-traffic, with register reads queued to run the moment it ends |
+| `drift` | PHY clocks at +100, -100, +73 and -64 ppm, wandering |
+| `link_loss_rxc`, `link_loss_inband` | one PHY stops its clock or reports link down, its RPCs end in error and the others complete |
+| `scenario_*` | every `tests/cases/*.scn`, with scripted peers |
+| `line_rate_64`, `line_rate_1518` (full) | four ports both ways with 1% loss, reordering and duplicates, four peers a port, every RPC exactly once with its payload checked in host memory |
+
+Every traffic test ends with the bench's own checks: each message completes exactly once at the host and at its peer, every RX_DONE payload is in host memory (or inline) with the right bytes before its completion is seen, and every peer saw each packet of its messages.
+
+## Adding a test
+
+A test is a name, a `BenchConfig` and a body that runs against a `TopBench` that is already up and configured. Add it to `short_tests()` or `full_tests()` in `tb_top.cpp` with `make(name, config, body)`.
+
+| Call | Use |
+|---|---|
+| `message_in(peer, rpc, bytes)` | the peer sends a message to the NIC |
+| `message_out(peer, rpc, bytes)` | the host submits a message for the peer |
+| `run_for(ps)`, `run_until(done, timeout)`, `run_cycles(n)` | advance time |
+| `read_register(address)`, `write_register(address, value)` | register access over the host link |
+| `phys[p]->set_link(up)`, `phys[p]->stop_clock(stopped)` | link loss |
+| `host->corrupt_outgoing(n)`, `host->stop_clock(now, ps)`, `host->retrain_host()` | host-link faults |
+| `peers.at(i)->next_faults` | damage the next frame of a peer |
+| `all_done()`, `check_exactly_once()` | end of traffic and the bench's own record |
+| `fail(text)`, `note(text)` | report |
+
+A directed scenario needs no code. Put it in `tests/cases/` and it runs as `scenario_<name>`. Its `data` and `ackin` lines become frames from a scripted peer, `submit` becomes a host submission, and its expectations are matched against the entries and packets that the peer receives on the wire and the completions in the host rings.
+
+## Limits
+
+The harness does not model MDIO, so `phy_mdio` and `phy_mdc` are left alone. The host receiver expects all ten NIC lanes with the same delay, which holds in simulation because every ODDRX2F model shares one clock. The grant-raise window of 24 cycles is the harness's rule for tying a grant entry to its packet, not a figure of the specification.
