@@ -4,7 +4,7 @@ PORT_DIR  := $(BUILD)/port
 PORT_SRC  := $(sort $(wildcard rtl/port/*.v)) rtl/include/hv_defs.vh
 PORT_SEED ?= 1
 
-.PHONY: port-lint port-synth port-ooc port-ooc-seeds
+.PHONY: port-lint port-synth port-ooc port-ooc-seeds port-modules
 
 port-lint: $(PORT_DIR)/lint.ok
 
@@ -72,3 +72,24 @@ port-ooc-seeds: $(PORT_DIR)/hv_port.json $(PORT_DIR)/ooc_clocks.py
 	done; \
 	echo "port-ooc-seeds: $$passed of 3 seeds meet every clock"; \
 	[ $$passed -ge 2 ]
+
+# Module split for the run record: LUT4 plus two per CCU2C and six per
+# TRELLIS_DPR16X4, from a hierarchical synthesis of the same sources.
+port-modules: $(PORT_DIR)/synth_modules.txt
+
+$(PORT_DIR)/synth_modules.txt: $(call hv_stamp,port_src,$(PORT_SRC)) mk/port.mk
+	@mkdir -p $(PORT_DIR)
+	@echo "port-modules: yosys synth_ecp5 -noflatten, table in $@"
+	yosys -q -l $(PORT_DIR)/synth_hier.log -p "read_verilog -Irtl/include $(filter %.v,$(PORT_SRC)); \
+	  synth_ecp5 -noflatten -top hv_port; tee -q -o $(PORT_DIR)/synth_hier_stat.txt stat"
+	awk 'function dec(b,  v, i) { v = 0; for (i = 1; i <= length(b); i++) v = 2 * v + substr(b, i, 1); return v } \
+	  /^=== / { name = $$2; if ($$3 != "===") name = name " " $$3; sub(/^\$$paramod(\$$[0-9a-f]+)?\\/, "", name); \
+	    if (split(name, part, "\\") == 2) { split(part[2], kv, "'"'"'"); sub(/=.*/, "", part[2]); name = part[1] " " part[2] "=" dec(kv[2]) } next } \
+	  name != "" && $$2 ~ /^(LUT4|CCU2C|TRELLIS_DPR16X4|TRELLIS_FF|DP16KD)$$/ { n[name, $$2] = $$1; if (!(name in seen)) { seen[name] = 1; order[++count] = name } } \
+	  END { if (count == 0) { print "port-modules: no module statistics found" > "/dev/stderr"; exit 1 } \
+	    for (k = 1; k <= count; k++) { m = order[k]; lut = n[m, "LUT4"] + 2 * n[m, "CCU2C"] + 6 * n[m, "TRELLIS_DPR16X4"]; \
+	      printf "%-32s LUT4 %5d CCU2C %4d DPR %3d ~LUTeq %5d FF %5d EBR %2d\n", substr(m, 1, 32), n[m, "LUT4"], n[m, "CCU2C"], \
+	        n[m, "TRELLIS_DPR16X4"], lut, n[m, "TRELLIS_FF"], n[m, "DP16KD"] } }' \
+	  $(PORT_DIR)/synth_hier_stat.txt > $@.tmp
+	@mv $@.tmp $@
+	@cat $@

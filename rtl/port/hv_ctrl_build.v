@@ -12,8 +12,11 @@ module hv_ctrl_build (
   input  wire         data_waiting,
 
   input  wire         cq_valid,
-  output wire         cq_ready,
+  // flag bits 7:3 are always zero and are not stored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [207:0] cq_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output wire         cq_full,
 
   output reg  [7:0]   peer_rd_addr,
   input  wire [47:0]  peer_rd_mac,
@@ -23,7 +26,7 @@ module hv_ctrl_build (
   output reg  [47:0]  dst_mac,
   output reg  [5:0]   count,
   output reg          body_valid,
-  output wire [63:0]  body_data,
+  output reg  [63:0]  body_data,
   output wire         body_end,
   input  wire         writer_idle,
   input  wire         room,
@@ -31,359 +34,499 @@ module hv_ctrl_build (
   output reg          sent_valid
 );
 
-  localparam SLOTS = 32;
-
   // Entries are kept to 960 bytes a frame, so the last entry still finds
   // room in the 136-word control ring behind the writer's margin.
   localparam [10:0] ENTRY_BYTES_MAX = 11'd960;
+  localparam [5:0]  ENTRIES_MAX     = 6'd63;
 
-  // one microsecond tick (TICK_DIV default) for the age limit
-  localparam [6:0] TICK_LAST = 7'd93;
+  localparam [3:0] S_INIT  = 4'd0,
+                   S_SCAN  = 4'd1,
+                   S_LOOK  = 4'd2,
+                   S_HOLD  = 4'd3,
+                   S_WANT  = 4'd4,
+                   S_FIT   = 4'd5,
+                   S_FETCH = 4'd6,
+                   S_TAKE  = 4'd7,
+                   S_BEATS = 4'd8,
+                   S_DRAIN = 4'd9,
+                   S_END   = 4'd10,
+                   S_CLEAR = 4'd11,
+                   S_DEAD  = 4'd12;
 
-  localparam [3:0] B_HEAD  = 4'd0,
-                   B_MATCH = 4'd1,
-                   B_COUNT = 4'd2,
-                   B_DECIDE = 4'd3,
-                   B_WANT  = 4'd4,
-                   B_PICK  = 4'd5,
-                   B_SLOT  = 4'd6,
-                   B_FIT   = 4'd7,
-                   B_READ  = 4'd8,
-                   B_DRAIN = 4'd9,
-                   B_END   = 4'd10;
+  // stored entry: bitmap, grant, base, RPC id, flags, stamp, peer
+  localparam D_GRANT = 128;
+  localparam D_BASE  = 144;
+  localparam D_RPC   = 160;
+  localparam D_FLAGS = 192;
+  localparam D_STAMP = 195;
+  localparam D_PEER  = 208;
 
-  function [5:0] ones(input [SLOTS-1:0] v);
-    integer i;
-    begin
-      ones = 6'd0;
-      for (i = 0; i < SLOTS; i = i + 1)
-        ones = ones + {5'd0, v[i]};
+  // Queue positions are 10-bit indices into a 512-entry ring, so bit 9 is
+  // the lap. At most 128 entries are live, and the ring keeps the holes that
+  // a frame leaves behind the head until the head passes them.
+  //
+  // Link word, one a position: bit 0 lap mark, bit 1 link valid, bits 11:2
+  // index of the next entry of the same peer, bit 12 its HAS_BITMAP flag.
+  // An entry is live while its lap mark differs from its own lap. Taking an
+  // entry writes its lap into the mark and drops the link, so the position
+  // reads live again once the ring brings a new entry to it.
+  (* no_rw_check *) reg [215:0] dmem [0:511];
+  (* no_rw_check *) reg [12:0]  nmem [0:511];
+  (* no_rw_check *) reg [10:0]  tmem [0:255];
+
+  reg  [3:0]   state;
+  reg  [15:0]  cycle;
+  reg  [14:0]  age_cycles;
+  reg  [15:0]  age_limit;
+
+  reg  [9:0]   wr;
+  reg  [9:0]   rd;
+  reg          full;
+  reg  [7:0]   live;
+  reg  [8:0]   init_addr;
+
+  // ---------------------------------------------------------------
+  // push pipeline: tail lookup, link and tail update
+  reg          a_push;
+  reg          a_clear;
+  reg  [7:0]   a_peer;
+  reg  [9:0]   a_index;
+  reg          a_bitmap;
+  reg          b_push;
+  reg          b_clear;
+  reg  [7:0]   b_peer;
+  reg  [9:0]   b_index;
+  reg          b_bitmap;
+  reg  [10:0]  t_q;
+  reg  [10:0]  t_r;
+  reg          h1_we;
+  reg  [7:0]   h1_peer;
+  reg  [10:0]  h1_data;
+  reg          h2_we;
+  reg  [7:0]   h2_peer;
+  reg  [10:0]  h2_data;
+
+  // tail of the last frame's peer, kept until the table has dropped it
+  reg          clr_pending;
+  reg          clr_sent;
+  reg  [7:0]   clr_peer;
+  reg  [9:0]   clr_tail;
+
+  // the flag is up in the first cycle of a transmit reset as well
+  assign cq_full = full || tx_down;
+
+  wire accept = cq_valid && !cq_full;
+  wire a_load = accept || (clr_pending && !clr_sent);
+
+  // The tail read misses the two table writes just ahead of it (one
+  // collides with the read), so those are forwarded.
+  wire [10:0] tail = (h1_we && h1_peer == b_peer) ? h1_data :
+                     (h2_we && h2_peer == b_peer) ? h2_data : t_r;
+
+  wire clr_hit = clr_pending && b_peer == clr_peer && tail[10] && tail[9:0] == clr_tail;
+
+  wire        t_we    = state == S_INIT || b_push || (b_clear && clr_hit);
+  wire [7:0]  t_waddr = state == S_INIT ? init_addr[7:0] : b_peer;
+  wire [10:0] t_wdata = b_push && state != S_INIT ? {1'b1, b_index} : 11'd0;
+
+  wire        na_we    = b_push && tail[10] && !clr_hit;
+  wire [8:0]  na_addr  = tail[8:0];
+  wire [12:0] na_wdata = {b_bitmap, b_index, 1'b1, ~tail[9]};
+
+  // ---------------------------------------------------------------
+  // builder side
+  reg  [7:0]   key;
+  reg  [12:0]  key_stamp;
+  reg          head_bitmap;
+  reg  [5:0]   held;
+  reg  [9:0]   walk;
+  reg  [1:0]   settle;
+  reg  [15:0]  age;
+  reg          aged;
+
+  reg  [9:0]   bound;
+  reg  [9:0]   cur;
+  reg          cur_bitmap;
+  reg  [9:0]   prev;
+  reg          prev_valid;
+  reg  [10:0]  bytes;
+  reg  [1:0]   beat;
+  reg          took;
+  reg          more;
+  reg  [9:0]   next;
+  reg          next_bitmap;
+
+  reg          rq1;
+  reg          rq2;
+  reg  [215:0] d_q;
+  reg  [215:0] d_r;
+  reg  [12:0]  n_q;
+  reg  [12:0]  n_r;
+  reg          coll_q;
+  reg          coll_r;
+
+  wire issue = (state == S_SCAN && rd != wr) ||
+               (state == S_HOLD && !rq1 && held != ENTRIES_MAX) ||
+               state == S_FETCH;
+
+  wire dead_we = (state == S_BEATS && beat == 2'd0 && prev_valid) || state == S_DEAD;
+
+  wire        walk_step = state == S_HOLD && rq2 && !coll_r && n_r[1];
+  wire [9:0]  nb_index = state == S_SCAN  ? rd :
+                         walk_step        ? n_r[11:2] :
+                         state == S_HOLD  ? walk :
+                         state == S_BEATS ? prev : cur;
+  wire [8:0]  nb_addr  = state == S_INIT ? init_addr : nb_index[8:0];
+  wire        nb_we    = state == S_INIT || dead_we;
+  wire [12:0] nb_wdata = state == S_INIT ? 13'd1 : {12'd0, nb_index[9]};
+
+  wire        release_now = !data_waiting || aged || held >= cfg_hold;
+  wire [10:0] entry_size  = cur_bitmap ? 11'd32 : 11'd16;
+  wire [10:0] bytes_after = bytes + entry_size;
+  wire [1:0]  last_beat   = cur_bitmap ? 2'd3 : 2'd1;
+
+  assign want     = state == S_WANT;
+  assign start    = want && writer_idle;
+  assign body_end = state == S_END;
+
+  // ---------------------------------------------------------------
+  // storage
+  always @(posedge clk) begin
+    if (accept)
+      dmem[wr[8:0]] <= {cq_data[`HV_CQ_PEER], cycle[15:3], cq_data[10:8],
+                        cq_data[`HV_CQ_RPC], cq_data[`HV_CQ_BASE],
+                        cq_data[`HV_CQ_GRANT], cq_data[`HV_CQ_BITMAP]};
+    if (issue)
+      d_q <= dmem[nb_index[8:0]];
+  end
+
+  always @(posedge clk)
+    if (na_we)
+      nmem[na_addr] <= na_wdata;
+
+  always @(posedge clk) begin
+    if (nb_we)
+      nmem[nb_addr] <= nb_wdata;
+    if (issue)
+      n_q <= nmem[nb_addr];
+  end
+
+  always @(posedge clk) begin
+    if (t_we)
+      tmem[t_waddr] <= t_wdata;
+    if (a_load)
+      t_q <= tmem[accept ? cq_data[`HV_CQ_PEER] : clr_peer];
+  end
+
+  // Register the RAM outputs before use. A link read in the cycle of a
+  // link write to the same position returns undefined data, so that read
+  // is flagged and repeated.
+  always @(posedge clk) begin
+    coll_q <= na_we && na_addr == nb_addr;
+    if (rq1) begin
+      d_r    <= d_q;
+      n_r    <= n_q;
+      coll_r <= coll_q;
     end
-  endfunction
-
-  function [4:0] encode(input [SLOTS-1:0] v);
-    integer i;
-    begin
-      encode = 5'd0;
-      for (i = 0; i < SLOTS; i = i + 1)
-        if (v[i])
-          encode = encode | i[4:0];
-    end
-  endfunction
-
-  reg         alive;
-  reg  [6:0]  tick_div;
-  reg  [8:0]  tick;
-
-  // slot table, allocated in arrival order
-  reg  [SLOTS-1:0] valid;
-  reg  [SLOTS-1:0] has_bitmap;
-  reg  [7:0]       slot_peer [0:SLOTS-1];
-  reg  [16:0]      slot_meta [0:SLOTS-1];
-  reg  [4:0]       wr_ptr;
-  reg  [SLOTS-1:0] wr_onehot;
-  reg  [4:0]       rd_ptr;
-  reg              wr_slot_free;
-
-  // entry store in wire order, eight words a slot: 0-3 entry, 4-7 bitmap
-  reg  [31:0] cq_mem [0:255];
-  reg  [7:0]  rd_addr;
-  reg  [31:0] cq_q;
-  reg  [31:0] cq_r;
-
-  // staging of one incoming entry
-  reg          stage_busy;
-  reg  [2:0]   stage_word;
-  reg  [207:0] stage;
-
-  // frame selection and walk
-  reg  [3:0]       bstate;
-  reg  [7:0]       key;
-  reg  [8:0]       key_stamp;
-  reg              key_live;
-  reg  [SLOTS-1:0] match;
-  reg  [SLOTS-1:0] others;
-  reg              aged;
-  reg  [5:0]       same_count;
-  reg              other_peer;
-  reg  [SLOTS-1:0] walk;
-  reg  [SLOTS-1:0] cur_onehot;
-  reg  [4:0]       cur_slot;
-  reg              cur_bitmap;
-  reg  [2:0]       word;
-  reg  [10:0]      bytes;
-
-  // read pipeline: issued, in the EBR, in cq_r
-  reg         issue_valid;
-  reg         issue_odd;
-  reg         mem_valid;
-  reg         mem_odd;
-  reg         out_valid;
-  reg         out_odd;
-  reg  [31:0] low;
-
-  wire accept = cq_valid && cq_ready && !tx_down;
-
-  assign cq_ready = alive && (tx_down || (!stage_busy && wr_slot_free));
-
-  // stored words of the staged entry
-  wire [7:0]   st_flags  = stage[`HV_CQ_FLAGS];
-  wire [31:0]  st_rpc    = stage[`HV_CQ_RPC];
-  wire [15:0]  st_base   = stage[`HV_CQ_BASE];
-  wire [15:0]  st_grant  = stage[`HV_CQ_GRANT];
-  wire [127:0] st_bitmap = stage[`HV_CQ_BITMAP];
-  reg  [31:0]  stage_wdata;
-
-  always @* begin
-    case (stage_word)
-      3'd0:    stage_wdata = {st_base[7:0], st_base[15:8], 8'h00, st_flags};
-      3'd1:    stage_wdata = {st_rpc[7:0], st_rpc[15:8], st_rpc[23:16], st_rpc[31:24]};
-      3'd2:    stage_wdata = {16'h0000, st_grant[7:0], st_grant[15:8]};
-      3'd3:    stage_wdata = 32'd0;
-      3'd4:    stage_wdata = st_bitmap[31:0];
-      3'd5:    stage_wdata = st_bitmap[63:32];
-      3'd6:    stage_wdata = st_bitmap[95:64];
-      default: stage_wdata = st_bitmap[127:96];
-    endcase
   end
 
-  wire stage_last = stage_word == 3'd7 || (stage_word == 3'd3 && !stage[8 + `HV_ACKF_BITMAP]);
-  wire finalize   = stage_busy && stage_last;
-
-  wire [SLOTS-1:0] set_slot   = finalize ? wr_onehot : {SLOTS{1'b0}};
-  wire             entry_done = bstate == B_READ && word == (cur_bitmap ? 3'd7 : 3'd3);
-  wire [SLOTS-1:0] clr_slot   = entry_done ? cur_onehot : {SLOTS{1'b0}};
-
-  wire [SLOTS-1:0] walk_lowest = walk & ~(walk - {{(SLOTS-1){1'b0}}, 1'b1});
-  wire [10:0]      entry_size  = cur_bitmap ? 11'd32 : 11'd16;
-  wire [10:0]      bytes_after = bytes + entry_size;
-  wire [16:0]      head_meta   = slot_meta[rd_ptr];
-  wire             release_now = !data_waiting || aged || other_peer ||
-                                 same_count >= cfg_hold;
-
-  assign want      = bstate == B_WANT;
-  assign start     = want && writer_idle;
-  assign body_data = {cq_r, low};
-  assign body_end  = bstate == B_END;
-
-  always @(posedge clk) begin
-    if (stage_busy)
-      cq_mem[{wr_ptr, stage_word}] <= stage_wdata;
-    cq_q <= cq_mem[rd_addr];
-    cq_r <= cq_q;
-  end
-
-  // peer and time stamp of each slot, written when the entry is complete
-  always @(posedge clk) begin
-    if (finalize)
-      slot_meta[wr_ptr] <= {stage[`HV_CQ_PEER], tick};
-  end
-
-  integer s;
-  always @(posedge clk) begin
-    for (s = 0; s < SLOTS; s = s + 1)
-      if (set_slot[s])
-        slot_peer[s] <= stage[`HV_CQ_PEER];
-  end
+  // ---------------------------------------------------------------
+  // Age limit: cfg_age microseconds of 93.75 cycles, rounded down, plus the
+  // 7 cycles that a stamp can lag because stamps count in steps of eight.
+  // Ages wrap after 65,536 cycles (699 us), while a head entry is never
+  // older than the 255 us limit plus the drain time of a full queue.
+  // The two low bits of the product are the dropped quarter cycles.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [16:0] age_product = {1'b0, cfg_age, 8'd0} + {2'b0, cfg_age, 7'd0} -
+                            {6'd0, cfg_age, 3'd0} - {9'd0, cfg_age};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      alive    <= 1'b0;
-      tick_div <= 7'd0;
-      tick     <= 9'd0;
+      cycle      <= 16'd0;
+      age_cycles <= 15'd0;
+      age_limit  <= 16'd0;
     end else begin
-      alive <= 1'b1;
-      if (tick_div == TICK_LAST) begin
-        tick_div <= 7'd0;
-        tick     <= tick + 9'd1;
-      end else
-        tick_div <= tick_div + 7'd1;
+      cycle      <= cycle + 16'd1;
+      age_cycles <= age_product[16:2];
+      age_limit  <= {1'b0, age_cycles} + 16'd7;
     end
 
-  // staging and slot table
+  // ---------------------------------------------------------------
+  // push pipeline and tail table
   always @(posedge clk or posedge rst)
     if (rst) begin
-      valid        <= {SLOTS{1'b0}};
-      has_bitmap   <= {SLOTS{1'b0}};
-      wr_ptr       <= 5'd0;
-      wr_onehot    <= {{(SLOTS-1){1'b0}}, 1'b1};
-      rd_ptr       <= 5'd0;
-      wr_slot_free <= 1'b0;
-      stage_busy   <= 1'b0;
-      stage_word   <= 3'd0;
-      stage        <= 208'd0;
+      a_push      <= 1'b0;
+      a_clear     <= 1'b0;
+      a_peer      <= 8'd0;
+      a_index     <= 10'd0;
+      a_bitmap    <= 1'b0;
+      b_push      <= 1'b0;
+      b_clear     <= 1'b0;
+      b_peer      <= 8'd0;
+      b_index     <= 10'd0;
+      b_bitmap    <= 1'b0;
+      t_r         <= 11'd0;
+      h1_we       <= 1'b0;
+      h1_peer     <= 8'd0;
+      h1_data     <= 11'd0;
+      h2_we       <= 1'b0;
+      h2_peer     <= 8'd0;
+      h2_data     <= 11'd0;
+      clr_pending <= 1'b0;
+      clr_sent    <= 1'b0;
+      clr_peer    <= 8'd0;
+      clr_tail    <= 10'd0;
     end else if (tx_down) begin
-      valid      <= {SLOTS{1'b0}};
-      rd_ptr     <= wr_ptr;
-      stage_busy <= 1'b0;
+      a_push      <= 1'b0;
+      a_clear     <= 1'b0;
+      b_push      <= 1'b0;
+      b_clear     <= 1'b0;
+      h1_we       <= 1'b0;
+      h2_we       <= 1'b0;
+      clr_pending <= 1'b0;
+      clr_sent    <= 1'b0;
     end else begin
-      wr_slot_free <= !valid[wr_ptr];
+      a_push   <= accept;
+      a_clear  <= !accept && clr_pending && !clr_sent;
+      a_peer   <= accept ? cq_data[`HV_CQ_PEER] : clr_peer;
+      a_index  <= wr;
+      a_bitmap <= cq_data[8 + `HV_ACKF_BITMAP];
 
-      // store words 0-3, and 4-7 only with a bitmap
-      if (accept) begin
-        stage_busy <= 1'b1;
-        stage_word <= 3'd0;
-        stage      <= cq_data;
-      end else if (stage_busy) begin
-        stage_word <= stage_word + 3'd1;
-        if (stage_last)
-          stage_busy <= 1'b0;
+      b_push   <= a_push;
+      b_clear  <= a_clear;
+      b_peer   <= a_peer;
+      b_index  <= a_index;
+      b_bitmap <= a_bitmap;
+      t_r      <= t_q;
+
+      h1_we   <= t_we && state != S_INIT;
+      h1_peer <= b_peer;
+      h1_data <= t_wdata;
+      h2_we   <= h1_we;
+      h2_peer <= h1_peer;
+      h2_data <= h1_data;
+
+      // a clear goes down the pipeline in a cycle without a push
+      if (a_load && !accept)
+        clr_sent <= 1'b1;
+      if (b_clear) begin
+        clr_pending <= 1'b0;
+        clr_sent    <= 1'b0;
       end
 
-      // the entry joins the table once its words are stored
-      if (finalize) begin
-        wr_ptr    <= wr_ptr + 5'd1;
-        wr_onehot <= {wr_onehot[SLOTS-2:0], wr_onehot[SLOTS-1]};
-        if (stage[8 + `HV_ACKF_BITMAP])
-          has_bitmap <= has_bitmap | wr_onehot;
-        else
-          has_bitmap <= has_bitmap & ~wr_onehot;
+      if (state == S_CLEAR && !clr_pending) begin
+        clr_pending <= 1'b1;
+        clr_peer    <= key;
+        clr_tail    <= cur;
       end
-      valid <= (valid | set_slot) & ~clr_slot;
-
-      // the head skips slots already sent, never the one being staged
-      if (rd_ptr != wr_ptr && !valid[rd_ptr])
-        rd_ptr <= rd_ptr + 5'd1;
     end
 
-  // The frame takes the head entry's peer. While data frames wait it is
-  // held until it has cfg_hold entries, its head is cfg_age ticks old, or
-  // another peer's entry waits. The decision is made for each frame.
+  // ---------------------------------------------------------------
+  // ring pointers, live count and the full flag
+  wire [9:0] wr_next   = wr + {9'd0, accept};
+  wire       rd_step   = state == S_LOOK && rq2 && !coll_r && n_r[0] == rd[9];
+  wire [9:0] rd_next   = rd + {9'd0, rd_step};
+  wire [7:0] live_next = live + {7'd0, accept} - {7'd0, took};
+  wire [9:0] used_next = wr_next - rd_next;
+
   always @(posedge clk or posedge rst)
     if (rst) begin
-      bstate       <= B_HEAD;
+      wr      <= 10'd0;
+      rd      <= 10'd0;
+      live    <= 8'd0;
+      full    <= 1'b1;
+    end else if (tx_down || state == S_INIT) begin
+      wr      <= 10'd0;
+      rd      <= 10'd0;
+      live    <= 8'd0;
+      full    <= tx_down || init_addr != 9'd511;
+    end else begin
+      wr      <= wr_next;
+      rd      <= rd_next;
+      live    <= live_next;
+      full    <= live_next[7] || used_next == 10'd512;
+    end
+
+  // ---------------------------------------------------------------
+  // head search, hold and frame walk
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      state        <= S_INIT;
+      init_addr    <= 9'd0;
+      rq1          <= 1'b0;
+      rq2          <= 1'b0;
       key          <= 8'd0;
-      key_stamp    <= 9'd0;
-      key_live     <= 1'b0;
-      match        <= {SLOTS{1'b0}};
-      others       <= {SLOTS{1'b0}};
+      key_stamp    <= 13'd0;
+      head_bitmap  <= 1'b0;
+      held         <= 6'd0;
+      walk         <= 10'd0;
+      settle       <= 2'd0;
+      age          <= 16'd0;
       aged         <= 1'b0;
-      same_count   <= 6'd0;
-      other_peer   <= 1'b0;
-      walk         <= {SLOTS{1'b0}};
-      cur_onehot   <= {SLOTS{1'b0}};
-      cur_slot     <= 5'd0;
+      bound        <= 10'd0;
+      cur          <= 10'd0;
       cur_bitmap   <= 1'b0;
-      word         <= 3'd0;
+      prev         <= 10'd0;
+      prev_valid   <= 1'b0;
       bytes        <= 11'd0;
+      beat         <= 2'd0;
+      took         <= 1'b0;
+      more         <= 1'b0;
+      next         <= 10'd0;
+      next_bitmap  <= 1'b0;
       count        <= 6'd0;
-      rd_addr      <= 8'd0;
-      issue_valid  <= 1'b0;
-      issue_odd    <= 1'b0;
-      mem_valid    <= 1'b0;
-      mem_odd      <= 1'b0;
-      out_valid    <= 1'b0;
-      out_odd      <= 1'b0;
-      low          <= 32'd0;
       body_valid   <= 1'b0;
+      body_data    <= 64'd0;
       peer_rd_addr <= 8'd0;
       dst_mac      <= 48'd0;
       sent_valid   <= 1'b0;
     end else if (tx_down) begin
-      bstate      <= B_HEAD;
-      issue_valid <= 1'b0;
-      mem_valid   <= 1'b0;
-      out_valid   <= 1'b0;
-      body_valid  <= 1'b0;
-      sent_valid  <= 1'b0;
-    end else begin
-      sent_valid  <= 1'b0;
-      issue_valid <= 1'b0;
-
-      // words come back two cycles after their address; odd words close a beat
-      mem_valid  <= issue_valid;
-      mem_odd    <= issue_odd;
-      out_valid  <= mem_valid;
-      out_odd    <= mem_odd;
+      state      <= S_INIT;
+      init_addr  <= 9'd0;
+      rq1        <= 1'b0;
+      rq2        <= 1'b0;
+      took       <= 1'b0;
       body_valid <= 1'b0;
-      if (out_valid && !out_odd)
-        low <= cq_r;
-      if (mem_valid && mem_odd)
-        body_valid <= 1'b1;
+      sent_valid <= 1'b0;
+    end else begin
+      rq1        <= issue;
+      rq2        <= rq1;
+      took       <= 1'b0;
+      sent_valid <= 1'b0;
+      body_valid <= 1'b0;
 
-      case (bstate)
-        B_HEAD: begin
-          key       <= head_meta[16:9];
-          key_stamp <= head_meta[8:0];
-          key_live  <= rd_ptr != wr_ptr && valid[rd_ptr];
-          bstate    <= B_MATCH;
+      age  <= cycle - {key_stamp, 3'd0};
+      aged <= age >= age_limit;
+      if (settle != 2'd0)
+        settle <= settle - 2'd1;
+
+      case (state)
+        // mark every position taken in lap 1 and every tail unused
+        S_INIT: begin
+          init_addr <= init_addr + 9'd1;
+          if (init_addr == 9'd511)
+            state <= S_SCAN;
         end
 
-        B_MATCH: begin
-          for (s = 0; s < SLOTS; s = s + 1) begin
-            match[s]  <= valid[s] && slot_peer[s] == key;
-            others[s] <= valid[s] && slot_peer[s] != key;
+        S_SCAN:
+          if (rd != wr)
+            state <= S_LOOK;
+
+        // skip taken positions; the first live one is the head
+        S_LOOK:
+          if (rq2) begin
+            if (coll_r || n_r[0] == rd[9])
+              state <= S_SCAN;
+            else begin
+              key         <= d_r[D_PEER +: 8];
+              key_stamp   <= d_r[D_STAMP +: 13];
+              head_bitmap <= d_r[D_FLAGS + `HV_ACKF_BITMAP];
+              held        <= 6'd1;
+              walk        <= rd;
+              settle      <= 2'd3;
+              state       <= S_HOLD;
+            end
           end
-          aged   <= tick - key_stamp >= {1'b0, cfg_age};
-          bstate <= B_COUNT;
+
+        // Count the head peer's entries along its links while the frame is
+        // held, one link every two cycles. A read still in flight at the
+        // release returns before the frame's own reads and is ignored.
+        S_HOLD: begin
+          if (walk_step) begin
+            walk <= n_r[11:2];
+            held <= held + 6'd1;
+          end
+          if (settle == 2'd0 && release_now)
+            state <= S_WANT;
         end
 
-        B_COUNT: begin
-          same_count <= ones(match);
-          other_peer <= |others;
-          bstate     <= B_DECIDE;
-        end
-
-        B_DECIDE:
-          if (key_live && release_now)
-            bstate <= B_WANT;
-          else
-            bstate <= B_HEAD;
-
-        // held until the shared writer is free; data frames then wait
-        B_WANT:
+        // The frame takes the entries queued before it starts. Reads of
+        // their links begin two cycles later, after the last link write.
+        S_WANT:
           if (writer_idle) begin
             peer_rd_addr <= key;
-            walk         <= match;
+            bound        <= wr - rd;
+            cur          <= rd;
+            cur_bitmap   <= head_bitmap;
+            prev_valid   <= 1'b0;
             count        <= 6'd0;
             bytes        <= 11'd0;
-            bstate       <= B_PICK;
+            state        <= S_FIT;
           end
 
-        B_PICK:
-          if (walk == {SLOTS{1'b0}})
-            bstate <= B_DRAIN;
-          else begin
-            cur_onehot <= walk_lowest;
-            bstate     <= B_SLOT;
+        // Stop at the frame limit, where the last entry taken is prev. Wait
+        // for ring room before each entry.
+        S_FIT:
+          if (count == ENTRIES_MAX || bytes_after > ENTRY_BYTES_MAX) begin
+            cur   <= prev;
+            state <= S_DRAIN;
+          end else if (room) begin
+            took  <= 1'b1;
+            count <= count + 6'd1;
+            bytes <= bytes_after;
+            state <= S_FETCH;
           end
 
-        B_SLOT: begin
-          cur_slot   <= encode(cur_onehot);
-          cur_bitmap <= |(has_bitmap & cur_onehot);
-          bstate     <= B_FIT;
+        S_FETCH:
+          state <= S_TAKE;
+
+        S_TAKE:
+          if (rq2) begin
+            if (coll_r)
+              state <= S_FETCH;
+            else begin
+              more        <= n_r[1] && (n_r[11:2] - rd) < bound;
+              next        <= n_r[11:2];
+              next_bitmap <= n_r[12];
+              beat        <= 2'd0;
+              state       <= S_BEATS;
+            end
+          end
+
+        // send the entry; the previous entry is taken on the first beat
+        S_BEATS: begin
+          body_valid <= 1'b1;
+          case (beat)
+            2'd0: body_data <= {d_r[D_RPC +: 8], d_r[D_RPC + 8 +: 8],
+                                d_r[D_RPC + 16 +: 8], d_r[D_RPC + 24 +: 8],
+                                d_r[D_BASE +: 8], d_r[D_BASE + 8 +: 8],
+                                8'h00, 5'd0, d_r[D_FLAGS +: 3]};
+            2'd1: body_data <= {48'd0, d_r[D_GRANT +: 8], d_r[D_GRANT + 8 +: 8]};
+            2'd2: body_data <= d_r[63:0];
+            default: body_data <= d_r[127:64];
+          endcase
+          beat <= beat + 2'd1;
+          if (beat == last_beat) begin
+            if (more) begin
+              prev       <= cur;
+              prev_valid <= 1'b1;
+              cur        <= next;
+              cur_bitmap <= next_bitmap;
+              state      <= S_FIT;
+            end else
+              state <= S_DRAIN;
+          end
         end
 
-        // stop at the frame limit; wait for ring room before each entry
-        B_FIT:
-          if (bytes_after > ENTRY_BYTES_MAX)
-            bstate <= B_DRAIN;
-          else if (room) begin
-            walk   <= walk & ~cur_onehot;
-            count  <= count + 6'd1;
-            bytes  <= bytes_after;
-            word   <= 3'd0;
-            bstate <= B_READ;
-          end
+        S_DRAIN:
+          if (!body_valid)
+            state <= S_END;
 
-        B_READ: begin
-          rd_addr     <= {cur_slot, word};
-          issue_valid <= 1'b1;
-          issue_odd   <= word[0];
-          word        <= word + 3'd1;
-          if (entry_done)
-            bstate <= B_PICK;
-        end
-
-        B_DRAIN:
-          if (!issue_valid && !mem_valid && !out_valid && !body_valid)
-            bstate <= B_END;
-
-        default: begin
+        S_END: begin
           dst_mac    <= peer_rd_mac;
           sent_valid <= 1'b1;
-          bstate     <= B_HEAD;
+          state      <= S_CLEAR;
         end
+
+        // Publish the last entry before taking it, so that no push links
+        // to it afterwards and brings it back to life.
+        S_CLEAR:
+          if (!clr_pending)
+            state <= S_DEAD;
+
+        default:
+          state <= S_SCAN;
       endcase
     end
 

@@ -42,8 +42,11 @@ module hv_port #(
   input  wire                  rxf_release_valid,
   input  wire [9:0]            rxf_release_words,
 
+  // An entry is pushed in any cycle with cq_valid high and cq_full low. An
+  // entry offered while cq_full is high is lost, and the sender counts it.
   input  wire                  cq_valid,
   input  wire [`HV_CQ_W-1:0]   cq_data,
+  output wire                  cq_full,
   output wire                  cq_ready,
 
   output wire [7:0]            peer_rd_addr,
@@ -243,12 +246,14 @@ module hv_port #(
   hv_ctrl_build u_ctrl_build (
     .clk(core_clk), .rst(core_rst), .tx_down(tx_down),
     .cfg_hold(cfg_ctrl_hold), .cfg_age(cfg_ctrl_age), .data_waiting(data_waiting),
-    .cq_valid(cq_valid), .cq_ready(cq_ready), .cq_data(cq_data),
+    .cq_valid(cq_valid), .cq_data(cq_data), .cq_full(cq_full),
     .peer_rd_addr(peer_rd_addr), .peer_rd_mac(peer_rd_mac),
     .want(c_want), .start(c_start), .dst_mac(c_dst_mac), .count(c_count),
     .body_valid(c_body_valid),
     .body_data(c_body_data), .body_end(c_body_end),
     .writer_idle(w_idle), .room(w_ctrl_room), .sent_valid(sent_valid));
+
+  assign cq_ready = !cq_full;
 
   hv_frame_writer #(
     .DATA_BASE(DATA_BASE), .DATA_SIZE(DATA_SIZE),

@@ -97,7 +97,7 @@ module hv_rx_queues #(
   reg  [9:0] pl_commit;
   reg  [6:0] ev_commit;
   reg  [9:0] pl_offset;
-  reg  [6:0] ev_offset;
+  reg  [6:0] ev_write;
   wire [9:0] pl_read_gray;
   wire [6:0] ev_read_gray;
   wire [9:0] pl_read_sync;
@@ -116,13 +116,27 @@ module hv_rx_queues #(
       ev_commit <= 7'd0;
     end else if (fr_done && fr_commit) begin
       pl_commit <= pl_commit + pl_offset;
-      ev_commit <= ev_commit + ev_offset;
+      ev_commit <= ev_write;
     end
 
+  // The event write pointer has a register of its own, so the full check
+  // starts from it instead of from commit plus offset. It returns to the
+  // committed pointer at a dropped frame and while the write side is in
+  // reset, which is synchronous to rx_clk here.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge rx_clk or posedge ptr_clear_rx)
+    if (ptr_clear_rx)
+      ev_write <= 7'd0;
+    else if (wr_rst || (fr_done && !fr_commit))
+      ev_write <= ev_commit;
+    else if (ev_next && !fr_done)
+      ev_write <= ev_write + 7'd1;
+  /* verilator lint_on SYNCASYNCNET */
+
   wire [9:0] pl_write = pl_commit + pl_offset;
-  wire [6:0] ev_write = ev_commit + ev_offset;
   wire [9:0] pl_used  = pl_write - pl_read_bin;
-  wire [6:0] ev_used  = ev_write + {6'd0, ev_next} - ev_read_bin;
+  wire [6:0] ev_used  = ev_write - ev_read_bin;
+  wire       ev_limit = ev_next ? ev_used >= 7'd62 : ev_used >= 7'd63;
 
   // The full flags are registered. Payload words are eight bytes apart, so
   // the payload flag is exact. A record can finish while the event flag is
@@ -137,27 +151,21 @@ module hv_rx_queues #(
       pl_read_bin <= gray_to_bin10(pl_read_sync);
       ev_read_bin <= gray_to_bin7(ev_read_sync);
       pl_full_q   <= pl_used == 10'd512;
-      ev_full_q   <= ev_used >= 7'd63;
+      ev_full_q   <= ev_limit;
     end
 
   assign pl_full = pl_full_q;
   assign ev_full = ev_full_q;
   assign pl_head = pl_commit[8:0];
 
-  // speculative offsets of the frame in flight
+  // speculative payload offset of the frame in flight
   always @(posedge rx_clk or posedge wr_rst)
-    if (wr_rst) begin
+    if (wr_rst)
       pl_offset <= 10'd0;
-      ev_offset <= 7'd0;
-    end else if (fr_done) begin
+    else if (fr_done)
       pl_offset <= 10'd0;
-      ev_offset <= 7'd0;
-    end else begin
-      if (pl_we && !pl_full)
-        pl_offset <= pl_offset + 10'd1;
-      if (ev_next)
-        ev_offset <= ev_offset + 7'd1;
-    end
+    else if (pl_we && !pl_full)
+      pl_offset <= pl_offset + 10'd1;
 
   always @(posedge rx_clk) begin
     if (pl_we && !pl_full)
