@@ -205,6 +205,17 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        waits behind it. Entries are still queued within 1 µs.
      - ``runs/model_goodput``, ``make full``
      - planned
+   * - S7
+     - A single-hash done table at 87% load at the peak completion rate. It
+       replaces 31% of its entries within the 240 µs retry span, a retried
+       packet of such an RPC then opens a new RPC, and the message is
+       delivered twice.
+     - critical
+     - A two-choice done table of 4,096 entries (two tables of 512 × 4). An
+       entry goes to the less loaded bucket, and the oldest entry is replaced
+       only when both buckets are full.
+     - ``runs/model_fill``, ``done_table_reack.scn``
+     - planned
    * - S8
      - One-packet 64-byte messages both ways with 16 peers on a port. An entry
        for another peer is nearly always behind the head, which released every
@@ -256,4 +267,36 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - Resends of any RPC of the port go ahead of new data, so the RTO resend
        of a waiting message reaches its receiver every RTO.
      - ``runs/model_goodput`` (200-packet messages)
+     - planned
+   * - S13
+     - 2,048 live outbound RPCs at the default RTO of 40 ticks. The wheel walk
+       visits every armed entry once per timeout, 51 entries a tick, but it
+       visits one entry every four cycles and reached about 16.6 in the 94
+       cycles of a tick. In the check against the RTL the walk fell 83 ticks
+       behind, every RTO stretched to about 123 ticks, and the retry span of
+       about 740 µs outlived LINGER, so a late retry could open a new RPC and
+       deliver its message twice. The inbound wheel at 60 ticks fell 63 ticks
+       behind.
+     - critical
+     - The walk must sustain 51 visits a tick beside the arms, at most 1.8
+       cycles a visit (Sizes and margins, Timer wheels), for example with the
+       slots split over four wheels walked side by side. Such a split changes
+       the expiry order within a tick, and the specification and the model must
+       follow it.
+     - ``make cmodel-rtl-check`` (wheel-load rows)
+     - failing
+   * - S14
+     - One transmit scheduler instance, as built, with the outbound engine
+       choosing a resend over new data only for the RPC that the scheduler
+       serves. A started message with an RTO resend still waits behind shorter
+       RPCs that have new data. With the model reduced to that rule, the
+       200-packet goodput runs of seed 1 failed with and without impairments,
+       as receivers gave up on started messages and their senders ended with
+       TX_ERR.
+     - critical
+     - A resend queue per port in front of the transmit scheduler. An RPC with
+       a resend pending is queued once, the queue is served ahead of the set,
+       and each send takes one packet of one RPC in turn (Scheduling).
+     - ``cmodel-test`` (``resend_queue_takes_rpcs_in_turn``),
+       ``runs/model_goodput`` (200-packet messages)
      - planned

@@ -249,79 +249,152 @@ counts as its first send.
 Scheduling
 ----------
 
-The grant scheduler and the transmit schedulers serve RPCs shortest remaining
-first and are split by port. The key of an RPC is its remaining packet count
-(message packets − base), and ties go to the lower slot index.
+The grant scheduler and the transmit scheduler are two instances of one
+per-port scheduler (``rtl/sched/hv_sched.v``) that serves RPCs shortest
+remaining first. The key of an RPC is its remaining packet count (message
+packets − base), and ties go to the lower slot index. After every event that
+can change the key or the eligibility of an RPC, the engine sends its scheduler
+an update (slot, port, remaining, eligible). The scheduler stores the key r(*s*)
+of slot *s* as the remaining count when the RPC is eligible and as 0 when it is
+not, so a key of 0 always means ineligible.
 
-For each port a scheduler keeps a sorted set of up to 8 entries and FIFO lists
-by size class, where the class of a key is its bit length (1 to 16). The lists
-are linked through a record per slot in block RAM. After every event that
-changes the key or the eligibility of an RPC, the engine sends the scheduler an
-update (slot, port, key), with key 0 for an RPC that is not eligible. An
-update of slot *s* for port *q* takes these steps in order.
+For each port *p* the scheduler keeps a sorted set S(*p*) of at most 8 entries,
+in ascending order of (key, slot), and 16 FIFO lists L(*p*, *c*). The class *c*
+of a key is its bit length (1 to 16). The lists are linked through a record per
+slot in block RAM, which also holds r(*s*) and the list that the slot is
+linked in. A slot that is linked in a list is never in a set.
 
-1. If *s* is in the set of another port, it leaves that set, which is then
-   refilled.
-2. If *s* waits in a list of another port and the key is not 0, it is
-   unlinked from that list.
-3. The key of *s* is stored.
-4. If *s* is in the set of *q*, it leaves the set and, with a non-zero key,
-   enters again at its new place.
-5. If *s* waits in a list, it keeps its place and its class, even when its key
-   has dropped.
-6. Otherwise, with a non-zero key, *s* enters the set when the set has fewer
-   than 8 entries or when *s* sorts before the last entry. A full set then
-   moves its last entry to the tail of that entry's class list. If *s* does
-   not enter, it goes to the tail of its own class list.
+Operations take effect one at a time, and refills go first. While some set has
+fewer than 8 entries and its port has a non-empty list, the head *h* of the
+lowest non-empty class of the lowest such port is unlinked. If r(*h*) is not
+0, (r(*h*), *h*) enters the set. Otherwise *h* is dropped as stale and counted.
+Only then is the next update or serve taken. An update of slot *s* for port *q*
+with key *k* takes these steps in order.
 
-A set with fewer than 8 entries takes the head of its lowest non-empty class
-list. A slot whose stored key is 0 when it reaches the head of a list is
-dropped there as stale, so an RPC that cannot proceed never enters a set and
-blocked RPCs never fill one. It returns when a data packet, an acknowledgment
-or a timer expiry makes it eligible again. Each cycle a scheduler serves one
-port, round-robin from the port after the last one served, among the ports
-that have room and a non-empty set. The first entry of that port's set is
-served, so a busy, full or dead port never holds back the others.
+1. If *s* is in the set of another port, it leaves that set and the refills
+   run. The update then continues as for a slot in no set.
+2. If *s* is linked in a list of another port and *k* is not 0, it is unlinked,
+   and the other entries of that list keep their order.
+3. r(*s*) becomes *k*.
+4. If *s* is in S(*q*), it leaves the set and, when *k* is not 0, enters again
+   at its new place.
+5. If *s* is still linked, it keeps its place in its list and its class is not
+   revised. It is compared with a set only when a refill pops it, and it is
+   dropped there if its key is 0 by then.
+6. Otherwise, when *k* is not 0, *s* enters S(*q*) if the set has fewer than 8
+   entries or if (*k*, *s*) sorts before its last entry *d*. A full set then
+   moves *d* to the tail of L(*q*, class(r(*d*))). If *s* does not enter, it
+   goes to the tail of L(*q*, class(*k*)).
 
-An inbound RPC is eligible for a grant when grant < min(message packets, base +
-GRANT_WINDOW). For the grant scheduler a port has room when its link is up and
-its control queue has a free entry. A served entry leaves the set until the
-next update of its RPC. The raise passes through the inbound pipeline as an
-event, which sets the grant to min(message packets, base + GRANT_WINDOW) from
-the base it meets there and queues the acknowledgment entry.
+An RPC that cannot proceed therefore never holds a place in a set, and it comes
+back with the update that makes it eligible again. The port of an RPC is fixed
+while it lives, so steps 1 and 2 only apply to a slot that is reused for a peer
+on another port.
 
-The transmit side has two schedulers of this kind. The resend scheduler holds
-the RPCs with a resend pending, and the new-data scheduler holds those with
-next new packet < min(grant, base + 128, message packets). A port has room when
-its transmit FIFO can take a 1,518-byte frame. The port takes the first RPC of
-its resend set whenever that set is not empty, and otherwise the first RPC of
-its new-data set. A served entry stays in its set until the engine's update
-after the send moves or removes it.
+A port is served when it has room and a non-empty set, round-robin from the port
+after the one served last, so a busy, full or dead port never holds back the
+others. The first entry of that port's set is served.
 
-Resends of any RPC of a port therefore go ahead of new data of every RPC of
-that port. A started message that gets no packet for 4 × RX_INACTIVITY (240 µs)
-is aborted by its receiver. Its RTO resend, one packet every RTO ahead of new
-data, keeps the receiver's timer from running out. When the RPC was chosen
-first and its resend sent after it, the goodput driver's 200-packet messages
-were aborted in this way.
+.. list-table:: Scheduler instances
+   :header-rows: 1
+   :widths: 16 34 22 28
+
+   * - Instance
+     - An RPC is eligible when
+     - A port has room when
+     - A serve
+   * - grant (``SERVE_REMOVES`` = 1)
+     - grant < min(message packets, base + GRANT_WINDOW)
+     - its link is up and its control queue has a free entry
+     - removes the entry until the next update of its RPC, and the refills run
+   * - transmit (``SERVE_REMOVES`` = 0)
+     - a resend is pending, or next new packet < min(grant, base + 128,
+       message packets)
+     - its transmit FIFO can take a 1,518-byte frame
+     - changes nothing, and the entry stays until an update moves or removes it
+
+A grant serve enters the inbound engine as a GRANT event. It sets the grant to
+min(message packets, base + GRANT_WINDOW) from the base that it meets there and
+always queues an acknowledgment entry (see `Inbound pipeline`_). The inbound
+engine updates the grant scheduler after an insert and after every well-formed
+DATA event, with key 0 at completion and at abort, but not after a GRANT event.
+
+The transmit side has a single scheduler, so the priority of resends over new
+data is kept by a resend queue per port in front of it. The queue is a FIFO of
+slots, and a slot is in at most one of the four queues at a time. After every
+event of an outbound RPC (acknowledgment, timer expiry, sent packet or
+submission), its slot is appended to the queue of its port when the RPC has a
+resend pending and the slot is not queued yet. When a port can take a frame,
+the slot to send for is chosen as follows.
+
+1. While the port's resend queue is not empty, its head is taken off the queue.
+   An entry whose slot holds no live RPC, or the RPC of another port, is
+   dropped, and the next entry is taken. A slot reused on the same port is
+   served for its new RPC.
+2. When the queue is empty, the first entry of the port's transmit set is taken.
+3. For that slot the outbound engine sends the timeout resend if one is pending,
+   else the lowest pending resend, else the next new packet if the RPC may send
+   one. When a queue entry yields no packet, step 1 continues with the next
+   entry.
+
+A send that leaves a resend pending appends the slot again at the tail. Every
+RPC of the port with a resend therefore sends one packet in turn, and all of
+them go ahead of new data of any RPC of the port. For the hold rule of the
+control queue, data is waiting on a port while its resend queue or its transmit
+set is not empty.
+
+A started message that gets no packet for 4 × RX_INACTIVITY (240 µs) is aborted
+by its receiver. Its RTO resend, one packet every RTO ahead of new data, keeps
+the receiver's timer from running out. When the RPC was chosen first and its
+resend sent after it, the goodput driver's 200-packet messages were aborted in
+this way.
 
 Timers and constants
 --------------------
 
 A tick is TICK_DIV core cycles, and every timeout is 1 to 255 ticks. Each
-engine has a timer wheel of 256 buckets with exactly one entry per slot, so an
-arm never fails for want of space. Arming a slot whose entry is in no bucket
-links it into bucket (deadline mod 256). Arming a slot whose entry is linked
-rewrites its deadline in place, and a cancel only clears its armed flag. In
-tick *T* the wheel walks bucket *T* mod 256. A cancelled entry is unlinked, an
-entry whose deadline is *T* fires and is unlinked, and any other entry moves to
-the bucket of its deadline.
+engine has a timer wheel of 256 buckets (``rtl/timer/hv_timer_wheel.v``). Every
+slot owns exactly one entry of 34 bits (deadline 13, generation 8, armed,
+linked and a next pointer of 11), so an arm never fails for want of space. A
+bucket is a list threaded through the entries, and a push puts an entry at the
+front of its list.
 
-An entry armed in tick *t* with timeout *T* therefore fires in tick *t* + *T*,
-and a re-arm moves its deadline. Each wheel uses one timeout, so the deadlines
-of a slot never decrease, and its entry is walked at the old deadline at the
-latest and then moves on. For the same reason you must not shorten RTO or
-RX_INACTIVITY while RPCs are live, because a deadline moved earlier is found
+Arming a slot whose entry is not linked pushes it onto bucket (deadline mod
+256). Arming a slot whose entry is linked rewrites its deadline and generation
+in place and sets armed, and the entry keeps its place in its list. A cancel
+only clears armed. Tick *T* is walked once the tick count has reached *T*, in
+tick order, and no tick is skipped when a walk overruns. The walk detaches the
+list of bucket *T* mod 256 and visits it front to back.
+
+.. list-table:: Walk of tick T
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Entry
+     - Action
+   * - not armed
+     - unlinked, no expiry
+   * - armed, deadline *T*
+     - fires with its slot, generation and deadline, and is unlinked
+   * - armed, any other deadline
+     - pushed onto bucket (deadline mod 256), which is bucket *T* mod 256 again
+       when the entry waits another lap
+
+The expiries of one tick therefore leave newest push first. Arms of unlinked
+slots push in arm order, and walks of earlier ticks push the entries that they
+move on, in visit order. The walk of the previous lap of a bucket pushes its
+waiting entries one by one, so the next lap visits them in reverse. An arm in
+place moves nothing. Arms have priority on the entry table and the walk takes
+the cycles that they leave free, so a long walk delays expiries but never an
+arm. Note that an arm in tick *T* of a slot whose entry is still in bucket *T*
+mod 256 is applied in place when it comes before the walk of *T* has reached
+the entry, so a testbench compares expiries per RPC (see ``model/README.md``).
+
+An entry armed in tick *t* with a timeout of *d* ticks therefore fires in tick
+*t* + *d*, and a re-arm moves its deadline. Each wheel uses one timeout, so the
+deadlines of a slot never decrease, and its entry is walked at the old deadline
+at the latest and then moves on. For the same reason you must not shorten RTO
+or RX_INACTIVITY while RPCs are live, because a deadline moved earlier is found
 only after a full turn of the 13-bit deadline (8,192 ticks). An expiry enters
 its engine as an event with the slot's generation at arming, and the engine
 ignores it when the slot has been re-armed or reused since.
@@ -545,59 +618,195 @@ completions do not wait, and their sequence field is ignored.
 Inbound pipeline
 ================
 
-The inbound engine is one pipeline and the only writer of inbound state. Every
-event for a slot passes through it, whether a DATA event, a grant raise, a timer
-expiry or an allocation. It takes one event a cycle and has no ready input, so
-its upstream never waits for it. When several sources offer an event in the
-same cycle, DATA events go first, then grant raises, then timer expiries.
+The inbound engine (``rtl/inbound/hv_inbound.v``) is one pipeline and the only
+writer of inbound state. Every event for a slot passes through it, whether a
+DATA event, an insert, a grant raise or a timer expiry. It takes one event a
+cycle and has no ready input, so its upstream never waits for it. The lookup,
+the done table and the slot and buffer allocation sit upstream and hand the
+engine their result as the event's kind. When several sources offer an event in
+the same cycle, DATA events go first, then grant raises, then timer expiries.
+
+.. list-table:: Inbound engine event (216 bits)
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Bits
+     - Field
+     - Used by
+   * - 2:0
+     - kind
+     - 1 DATA, 2 INSERT, 3 INSERT+DATA, 4 GRANT, 5 TIMER, 6 DONE_HIT, 7 NO_SLOT
+   * - 13:3
+     - slot
+     - DATA, INSERT, INSERT+DATA, GRANT, TIMER
+   * - 15:14
+     - receive port of the frame
+     - every kind with a placement (DATA, INSERT+DATA, DONE_HIT, NO_SLOT)
+   * - 17:16
+     - egress port of the peer
+     - INSERT, INSERT+DATA, DONE_HIT
+   * - 25:18
+     - peer
+     - INSERT, INSERT+DATA, DONE_HIT
+   * - 33:26
+     - header flags
+     - DATA, INSERT+DATA
+   * - 65:34
+     - RPC id
+     - INSERT, INSERT+DATA, DONE_HIT
+   * - 81:66
+     - packet index
+     - DATA, INSERT+DATA
+   * - 92:82
+     - payload length
+     - placements
+   * - 101:93
+     - receive-FIFO handle
+     - placements
+   * - 117:102
+     - message packets
+     - INSERT, INSERT+DATA
+   * - 141:118
+     - message bytes
+     - DATA and INSERT+DATA (length check), INSERT, DONE_HIT with reject
+   * - 157:142
+     - buffer handle
+     - INSERT, INSERT+DATA, DONE_HIT with reject
+   * - 160:158
+     - queue
+     - INSERT, INSERT+DATA, DONE_HIT with reject
+   * - 176:161
+     - final packet count, sent as Br and G
+     - DONE_HIT
+   * - 184:177
+     - generation of the expired arm
+     - TIMER
+   * - 185
+     - stored outcome is an abort
+     - DONE_HIT
+   * - 186
+     - reject, a new RPC longer than its buffer
+     - DONE_HIT
+   * - 210:187
+     - byte offset
+     - placements
+   * - 215:211
+     - 0
+     -
+
+An INSERT starts the slot from the event with base 0, bitmap 0 and grant
+min(UNSCHEDULED, message packets), and INSERT+DATA then applies the packet as a
+DATA event would. A DONE_HIT answers the packet from the event alone with DONE,
+Br = G = the final count and ABORT when the outcome is an abort. With reject
+set it also gives the RX_ERR completion that returns the buffer. A NO_SLOT event
+only gives the drop placement. DONE_HIT and NO_SLOT do not touch the slot RAM.
 
 .. list-table:: Inbound pipeline stages
    :header-rows: 1
-   :widths: 16 84
+   :widths: 12 88
 
    * - Stage
      - Work
-   * - R (read)
-     - The slot from the lookup addresses the state RAM.
-   * - X (execute)
-     - The window test, the duplicate test and the OR of the new bit. The state
-       comes from the RAM, or from a later stage when that stage holds the same
-       slot.
-   * - N (normalize)
-     - Window advance (first zero from base, clear the passed bits, move base),
-       done test, and the decisions on completion, acknowledgment, grant and
-       placement.
-   * - W (write-back)
-     - The normalized state is written to the RAM, and the outputs are issued.
+   * - RA
+     - The event is registered and its slot addresses the state RAM. The
+       initial grant of an insert is formed.
+   * - RD
+     - The RAM word arrives, and the slot is compared with the older events in
+       flight.
+   * - PM
+     - Base and bitmap are taken from the newest written record of the slot,
+       and the new bits of the events two and three ahead are ORed in. The
+       window, grant and length tests are made against that state.
+   * - EX
+     - The short loop. The new bit of the event one ahead is added, the bit is
+       tested and set, and the packet is classed as new, duplicate or beyond.
+       Expiries are counted here and the acknowledgment is decided.
+   * - N1
+     - The first hole at or after base is found.
+   * - N2
+     - Base advances to that hole, the passed bits are cleared, done is tested,
+       and the raise min(message packets, new base + GRANT_WINDOW) is formed.
+   * - DC
+     - Completion, acknowledgment entry, placement, grant-scheduler update,
+       timer arm and release are issued, and the record is written.
 
 Events of one slot may arrive on consecutive cycles, and the pipeline never
-stalls for a RAM round trip. The X stage takes the state left by the youngest
-older event of the same slot. That is the X result of the event one cycle ahead
-(the short loop), the N result of the event two cycles ahead, or the value that
-the event three cycles ahead wrote in the previous cycle. The last is needed
-because the RAM returns the old value during a write to the same address.
-Without a match the state comes from the RAM. To keep the loop short, X only checks the window, tests the bit and sets it. A state whose
-base has not advanced yet is still correct, because a grant never reaches beyond
-the base that was committed when it was sent, so a stale base inside the
-pipeline never rejects a valid packet.
+stalls. When an event is in PM, the three events ahead of it (in EX, N1 and N2)
+have not written their records. The record in DC is written in that cycle, and
+with the two written in the cycles before it, these are the written records
+that PM can take. Without a match the state comes from the RAM. The other
+fields (live, counts, generation, message length) come from the youngest older
+record, whether written or not, and an INSERT among the events ahead starts the
+state afresh.
 
-The N stage has its own bypass. When the next older event in W is for the same
-slot, N takes the done flag, the new-packet count since the last entry, and the
-grant from that event's normalized output instead of from its own input. A
-completion is issued only when that done flag changes, and the count of 8 new
-packets is not reached twice, so two events of one slot a cycle apart give one
-completion, as the reference model does. After a completion the slot's done flag stays set until the slot is
-allocated again, and an expiry count of 4 marks a slot that was aborted. An
-event that still carries the freed slot is handled as a done hit with the
-slot's own outcome.
+The base used by EX can lag the true base by up to three events, and the result
+is still that of the sequential rules. A packet between the stale base and the
+true base finds its bit still set and is a duplicate, as it should be, and a
+packet below the stale base is behind it. No packet at or beyond the stale base
++ 128 can pass, because the grant that PM tests comes from the same or an older
+written record and never exceeds that record's base + 128.
+
+Completions need no bypass of their own. DC gives a completion only when a new
+packet completes the message, and only the packet that sets the last bit is new,
+so two events of one slot a cycle apart give one completion. A DATA event that
+meets a slot whose message is done, or that was aborted, is answered like a done
+hit with DONE, Br = G = base and ABORT for an abort. A GRANT or TIMER event that
+meets a done slot is dropped.
+
+.. list-table:: Decisions in DC
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Output
+     - Given when
+   * - acknowledgment entry
+     - the 8th new packet since the last entry, a packet with ACK_REQ, a
+       duplicate, a GRANT event, an expiry that does not abort, or a completion,
+       one entry at most per event
+   * - completion
+     - a new packet completes the message (RX_DONE), the 4th expiry in a row
+       (RX_ERR), or a DONE_HIT with reject (RX_ERR)
+   * - timer arm
+     - an insert or a new packet that does not complete the message, with a
+       new generation, or an expiry that does not abort, with the same
+       generation
+   * - grant-scheduler update
+     - an insert, a well-formed DATA event of a live slot (the completing one
+       included, with key 0), or an abort (key 0)
+   * - placement
+     - every DATA, INSERT+DATA, DONE_HIT and NO_SLOT event, place only for a
+       new packet
+   * - release to the lookup and done table
+     - completion with the message packets, abort with the base
+
+An expiry counts only when the slot is live and the event's generation equals
+the slot's, and a new packet clears the expiry count. The grant-scheduler
+update carries eligible = live and grant < message packets and grant − base <
+GRANT_WINDOW, and never right after a raise.
+
+The grant is raised in the engine itself. The Murphi pipeline model
+(``formal/README.rst``, Findings and decisions) applies a value computed at
+issue from the written state in its execute stage. Here N2 computes the raise
+from the base that the GRANT event meets in event order, which is the base of
+the sequential rules at that event, so the written grant is exact. Two rules
+keep it so. First, a raise is never lost. The events up to five places behind
+a raise carried the old grant, and DC gives each of them the grant of the
+youngest older record of the slot written in the last five cycles. Second, the
+events behind a raise in the pipeline still test the old grant, so they differ
+from the sequential rules only for a packet at or beyond that grant. No peer
+can send one, because the entry that carries the new grant leaves from the same
+DC, and a peer uses a grant only a round trip later. The Murphi model assumes
+the same of its peer. Note that it checks the value formed at issue, not the
+five-place grant history.
 
 Outbound engine
 ===============
 
 The outbound engine is built the same way and is the only writer of outbound
 state. Its events are ACK events, sent-packet updates from the transmit
-scheduler, timer expiries and new submissions, in that order of priority. It has
-the same R and X stages and forwarding, followed by two stages.
+scheduler, timer expiries and new submissions, in that order of priority. It
+reads and forwards the slot state as the inbound engine does, and two stages
+follow its execute stage.
 
 .. list-table:: Outbound pipeline stages
    :header-rows: 1
@@ -614,8 +823,8 @@ the same R and X stages and forwarding, followed by two stages.
        resend. Completion and eligibility changes for the transmit scheduler
        are decided here, and the state is written back.
 
-The E stage has the same bypass as the inbound N stage for the done flag, so two
-acknowledgments of one RPC a cycle apart give one completion.
+The E stage takes the done flag from the youngest older event of the same RPC,
+so two acknowledgments of one RPC a cycle apart give one completion.
 
 Per-slot state and lookup tables
 ================================
@@ -747,15 +956,17 @@ four ways sit side by side in one 512-deep bank.
      - Entry
      - EBR
    * - lookup table 0 and table 1 (each 512 buckets × 4 ways)
-     - valid 1, peer 8, RPC id 32, slot 11 = 52 bits, 208 bits a bucket
-     - 6 columns × 1 bank = 6 each, 12 for each lookup unit
-   * - stash (8 entries)
-     - as above
+     - valid 1, peer 8, hash bits 23, slot 11 = 43 bits in five 9-bit lanes,
+       180 bits a bucket
+     - 5 columns × 1 bank = 5 each, 10 for each lookup unit
+   * - stash (16 entries)
+     - valid 1, peer 8, CRC 32, slot 11 = 52 bits
      - flip-flops, no EBR
-   * - done table (512 buckets × 4 ways, inbound only)
-     - valid 1, peer 8, RPC id 32, final count 16, outcome 1 (0 ok, 1 abort),
-       time stamp 14 = 72 bits, 288 bits a bucket
-     - 8 columns × 1 bank = 8
+   * - done table 0 and table 1 (each 512 buckets × 4 ways, inbound only)
+     - a lane of valid 1 and rank 2, then seven lanes of peer 8, hash bits 23,
+       final count 16, outcome 1 (0 ok, 1 abort) and time stamp 15, 72 bits a
+       way, 288 bits a bucket
+     - 8 columns × 1 bank = 8 each, 16
 
 Each engine also keeps a free-slot FIFO of 2,048 entries of 11 bits (2 EBR as
 1,024 × 18). Slots that were never used are handed out by a counter first, so
@@ -771,18 +982,56 @@ Hash functions
 
 The key is {peer[7:0], RPC id[31:0]}, 40 bits with the peer in the top byte.
 *c* is the CRC-32 with polynomial 0x04C11DB7 and initial value 0xFFFFFFFF,
-without reflection or final XOR, fed the key from bit 39 down to bit 0. Table 0
-uses bucket *c*\ [8:0], table 1 uses *c*\ [24:16], and the done table uses
-*c*\ [17:9]. The reference model uses the same functions.
+without reflection or final XOR, fed the key from bit 39 down to bit 0. Each
+table takes its bucket number from nine bits of *c*. A way stores the peer and
+the other 23 bits of *c* instead of the RPC id. For a fixed peer, *c* is a
+one-to-one function of the RPC id, so the peer and these bits identify the key.
+A stash entry stores the peer and all of *c*. The reference model uses the same
+functions.
 
-An insert goes to the table whose bucket has fewer valid ways (table 0 on a
-tie), into its lowest free way. When both buckets are full it goes to the
-stash, and when the stash is full the insert fails. Entries are never moved
-between tables. A lookup reads both buckets and the stash in parallel. The
-insert of a new RPC is forwarded to the next lookup, so two new RPCs that hash
-to one bucket on consecutive cycles take different ways. A done entry goes into
-an invalid or expired way of its bucket, or else replaces the oldest entry. A
-replacement of an entry younger than LINGER is counted (DONE_EVICT).
+.. list-table:: Buckets and stored hash bits
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Table
+     - Bucket
+     - Stored bits of *c*
+   * - lookup table 0
+     - *c*\ [8:0]
+     - *c*\ [31:9]
+   * - lookup table 1
+     - *c*\ [24:16]
+     - *c*\ [31:25], *c*\ [15:0]
+   * - done table 0
+     - *c*\ [17:9]
+     - *c*\ [31:18], *c*\ [8:0]
+   * - done table 1
+     - *c*\ [31:23]
+     - *c*\ [22:0]
+
+An insert goes to the lookup table whose bucket has fewer valid ways (table 0
+on a tie), into its lowest free way. When both buckets are full it goes to the
+lowest free stash entry, and when the stash is full the insert fails. Entries
+are never moved between tables. A lookup reads both buckets and the stash in
+parallel. A slot returned by a delete can be handed out again from the fourth
+operation after the delete.
+
+A done entry goes to the done bucket with fewer live entries, table 0 on a tie.
+An entry is live while it is valid and younger than LINGER. A done bucket keeps
+the insertion order of its ways as a 2-bit rank, and the new entry replaces the
+earliest inserted way of the chosen bucket. Entries expire in the order in which
+they were inserted, so that way is invalid or expired whenever the bucket has
+one. When both buckets are full, the earliest inserted entries of the two
+buckets are compared, and the one with the older time stamp is replaced (the
+one in table 0 when the stamps are equal). That replacement is counted
+(DONE_EVICT). A done lookup checks both buckets.
+
+A bucket is read four cycles before the operation that read it writes it back,
+so the lookup takes the writes of the four operations ahead of it from their
+write records. Two new RPCs that hash to one bucket on consecutive cycles take
+different ways. The same new key twice in a row gets one slot, a delete
+followed by a lookup of its key misses, and a completion followed by a lookup
+of its key finds the new done entry.
 
 Host queues
 ===========
@@ -1610,33 +1859,104 @@ Done table
 ----------
 
 At a peak of 5.95 million completions a second (one-packet 64-byte messages on
-four ports, one way) and a linger of 300 µs, 1,785 done entries are live, against
-2,048 places (87%). The count fits, but the buckets do not. With a single hash,
-a bucket holds a Poisson number of live entries with a mean of 3.49, and 46% of
-inserts find all four ways live. With replacement of the oldest entry, an entry
-is lost before its linger ends when four newer entries land in its bucket (one
-every 86 µs on average). That happens within 40 µs (the first retry) for 0.13%
-of entries and within 240 µs (the retry span) for 31%. A lost acknowledgment
-whose sender retries after its done entry was replaced starts a new RPC, and the
-message is delivered twice. At a sustained peak with loss, the exactly-once rule
-therefore holds only with this probability. The DONE_EVICT counter shows how
-often it happens. A second bucket choice for the done table (8 more EBR) would
-bring the load down to that of the lookup tables.
+four ports, one way) and a linger of 300 µs, 1,785 done entries are live. One
+table of 512 buckets × 4 ways would hold them in 2,048 places (87%). A bucket
+would then hold a Poisson number of live entries with a mean of 3.49, and an
+entry would be replaced before its linger ends whenever four newer entries land
+in its bucket. A lost acknowledgment whose sender retries after its done entry
+was replaced starts a new RPC, and the message is delivered twice.
+
+The done table therefore has two tables of 512 × 4 (4,096 places, 44%), and
+each entry goes to the less loaded of its two buckets. The figures below come
+from a Monte Carlo run of the insert rule, run once, with 10\ :sup:`9` inserts
+of random keys at 5.95 a tick and a linger of 300 ticks. The same run with one
+table gives the first column, which agrees with the Poisson estimate of 46% full
+buckets. The model's fill run finds 0.011% replacements with two tables
+(``runs/model_fill``).
+
+.. list-table:: Done-table replacement at the peak completion rate
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Share of inserts or entries
+     - one table
+     - two tables
+   * - inserts that find every way of their bucket or buckets live
+     - 45.9%
+     - 0.010%
+   * - entries replaced within 40 µs (the first retry)
+     - 0.13%
+     - none seen
+   * - entries replaced within 240 µs (the retry span)
+     - 30.4%
+     - 1.7 × 10\ :sup:`−5`
+   * - entries replaced before their linger ends (DONE_EVICT)
+     - 45.9%
+     - 0.010%
+
+At a sustained peak an RPC is therefore delivered twice only when its done
+entry is among the 1.7 × 10\ :sup:`−5` replaced within the retry span and its
+final acknowledgment is lost as well. The DONE_EVICT counter shows how often
+replacement happens. The two tables take 16 EBR, 8 more than one table.
+
+Time stamps are the tick count mod 2\ :sup:`15`. An entry stamped *s* is
+younger than LINGER when bit 14 of *s* + LINGER − now − 1 is clear, which is
+exact up to an age of LINGER + 16,383 ticks. A sweep clears expired entries.
+It visits one bucket number in both tables on every cycle without a request,
+and when 8 ticks have passed without a visit it takes a cycle from the requests
+(request ready low). A full pass takes at most 4,096 ticks and 512 cycles, so
+no valid entry reaches an age of 8,191 + 4,608 = 12,799 ticks, and the test
+stays exact just after LINGER was lowered. A changed LINGER applies to the
+entries already in the table, but raising it does not bring back an entry that
+the sweep has cleared.
 
 Timer wheels
 ------------
 
 Each wheel holds exactly 2,048 entries, one per slot, so it can never fill.
 Re-arming happens at most once a packet, or 5.95 million times a second in all,
-and rewrites an entry in place. An entry that is re-armed all the time is
-walked about once per timeout, when its old deadline comes round, and is then
-moved on. At the default RTO of 40 ticks a wheel of 2,048 such entries
-therefore walks about 51 entries a tick, and the walk must keep up with that
-in the 94 cycles of a tick. Entries whose deadlines fall in one tick add to the
-walk of that tick. A walk that runs into the next tick makes expiries late but
-never early and never lost. The generation that an expiry carries only has to
-tell apart the arms of one slot that can be in flight between the wheel and
-the engine, so 8 bits are ample.
+and rewrites an entry in place. The walk visits every armed entry at least once
+per timeout, at its deadline when it fires, or at its old deadline when it was
+re-armed and then moves on. With every slot live, a wheel must therefore visit
+2,048 / 40 = 51 entries a tick at the default RTO and 2,048 / 60 = 34 at the
+default RX_INACTIVITY. The walk therefore has 94 / 51 = 1.8 cycles a visit,
+less the table cycles that the arms take (about 6 a tick at 5.95 Mpps, and one
+for each expiry that re-arms).
+
+The wheel as built visits one entry every four cycles. The check against the
+RTL (``make cmodel-rtl-check``) keeps a number of slots live, re-arms each one
+when it fires and re-arms 6 others in place every tick. The walk then managed
+16 to 17 visits a tick and fell behind until the period of every entry,
+timeout plus lag, matched that rate.
+
+.. list-table:: Walk lag of the wheel as built, TICK_DIV 94, 3,000 ticks
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Live slots
+     - Timeout
+     - Highest lag
+     - Lag at the end
+   * - 900
+     - 40 ticks
+     - 38 ticks
+     - 16 ticks
+   * - 2,048
+     - 40 ticks
+     - 87 ticks
+     - 83 ticks
+   * - 2,048
+     - 60 ticks
+     - 86 ticks
+     - 63 ticks
+
+A lag stretches every timeout by that much. At 2,048 live outbound RPCs the
+retry span becomes about 6 × 123 = 740 ticks, which exceeds LINGER, so the
+exactly-once rule does not hold at full load until the walk reaches the rate
+above (``doc/design_review.rst``, S13). A walk that runs into the next tick
+makes expiries late but never early and never lost. The generation that an
+expiry carries only has to tell apart the arms of one slot that can be in
+flight between the wheel and the engine, so 8 bits are ample.
 
 Lookup stash
 ------------

@@ -54,3 +54,48 @@ cmodel-goodput: $(CMODEL_DIR)/goodput.ok
 
 cmodel-fill: $(CMODEL_DIR)/fill.ok
 	@cat $(CMODEL_DIR)/fill.txt
+
+# Scheduler and timer wheel models against their RTL, through Verilator
+CMODEL_RTL_DIR := $(CMODEL_DIR)/rtl
+CMODEL_VERILATOR := verilator --cc --exe --build -j 4 -Wno-fatal \
+  -CFLAGS "-std=c++17 -O2 -I$(abspath model)" -LDFLAGS "$(abspath $(CMODEL_DIR)/libhvmodel.a)"
+
+.PHONY: cmodel-rtl-check
+
+$(CMODEL_RTL_DIR)/sched_%/Vsched: $(call hv_stamp,cmodel-rtl-sched,rtl/sched/hv_sched.v model/rtl_sched_check.cpp model/hv_model.hpp) $(CMODEL_DIR)/libhvmodel.a
+	@command -v verilator >/dev/null || { echo "cmodel-rtl-check: FAIL, verilator not found"; exit 1; }
+	@echo "cmodel: building the $* scheduler check"
+	@mkdir -p $(@D) && rm -f $@
+	$(CMODEL_VERILATOR) --top-module hv_sched --prefix Vsched --public-flat-rw \
+	  -GSERVE_REMOVES=$(if $(filter grant,$*),1,0) -CFLAGS -DGRANT_MODE=$(if $(filter grant,$*),1,0) \
+	  -Mdir $(@D) -o Vsched rtl/sched/hv_sched.v model/rtl_sched_check.cpp > $(@D).build.log
+
+$(CMODEL_RTL_DIR)/wheel/Vwheel: $(call hv_stamp,cmodel-rtl-wheel,rtl/timer/hv_timer_wheel.v model/rtl_wheel_check.cpp model/hv_model.hpp) $(CMODEL_DIR)/libhvmodel.a
+	@command -v verilator >/dev/null || { echo "cmodel-rtl-check: FAIL, verilator not found"; exit 1; }
+	@echo "cmodel: building the timer wheel check"
+	@mkdir -p $(@D) && rm -f $@
+	$(CMODEL_VERILATOR) --top-module hv_timer_wheel --prefix Vwheel \
+	  -Mdir $(@D) -o Vwheel rtl/timer/hv_timer_wheel.v model/rtl_wheel_check.cpp > $(@D).build.log
+
+# The walk-load rows stay failing while the wheel visits one entry every four
+# cycles.
+CMODEL_RTL_RUNS := \
+  sched-transmit:$(CMODEL_RTL_DIR)/sched_transmit/Vsched:--seed_1_--operations_200000 \
+  sched-grant:$(CMODEL_RTL_DIR)/sched_grant/Vsched:--seed_1_--operations_200000 \
+  wheel-order:$(CMODEL_RTL_DIR)/wheel/Vwheel:--seed_1_--ticks_600 \
+  wheel-load-900:$(CMODEL_RTL_DIR)/wheel/Vwheel:--load_900_--timeout_40_--ticks_3000 \
+  wheel-load-2048-rto:$(CMODEL_RTL_DIR)/wheel/Vwheel:--load_2048_--timeout_40_--ticks_3000 \
+  wheel-load-2048-rx:$(CMODEL_RTL_DIR)/wheel/Vwheel:--load_2048_--timeout_60_--ticks_3000
+
+$(CMODEL_DIR)/rtl-check.ok: $(CMODEL_RTL_DIR)/sched_transmit/Vsched $(CMODEL_RTL_DIR)/sched_grant/Vsched \
+  $(CMODEL_RTL_DIR)/wheel/Vwheel
+	@rm -f $@
+	@passed=0; failed=0; for run in $(CMODEL_RTL_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; program=$${rest%%:*}; args=$$(echo $${rest#*:} | tr _ ' '); \
+	  echo "cmodel-rtl-check: $$name"; \
+	  if timeout 600 $$program $$args > $(CMODEL_DIR)/rtl-$$name.txt 2>&1; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "  FAIL"; fi; tail -n 3 $(CMODEL_DIR)/rtl-$$name.txt; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	@touch $@
+
+cmodel-rtl-check: $(CMODEL_DIR)/rtl-check.ok

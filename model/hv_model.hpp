@@ -182,13 +182,16 @@ private:
 
 // timer wheel with one entry per slot
 //
-// An arm of a slot without an entry links one into bucket (deadline mod 256). An
-// arm of a slot that has one rewrites its deadline in place, and a cancel only
-// marks it. In tick T, bucket (T mod 256) is walked: a cancelled entry is removed,
-// an entry whose deadline is T fires and is removed, and any other entry moves to
-// the bucket of its deadline. Each wheel uses one timeout, so the deadlines of a
-// slot never decrease and the entry is always walked no later than its deadline.
-// An arm that would move a deadline earlier throws.
+// A bucket is a list, and a push puts an entry at its front. An arm of a slot
+// without an entry pushes one onto bucket (deadline mod 256). An arm of a slot
+// that has one rewrites its deadline in place, and the entry keeps its position.
+// A cancel only marks it. In tick T, bucket (T mod 256) is detached and visited
+// front to back: a cancelled entry is removed, an entry whose deadline is T
+// fires and is removed, and any other entry is pushed onto the bucket of its
+// deadline. Expiries of one tick therefore come out newest push first. Each
+// wheel uses one timeout, so the deadlines of a slot never decrease and the
+// entry is always walked no later than its deadline. An arm that would move a
+// deadline earlier throws.
 class TimerWheel {
 public:
     explicit TimerWheel(unsigned slots);
@@ -199,7 +202,11 @@ public:
     uint64_t deadline(uint16_t slot) const { return deadline_[slot]; }
     size_t pending() const { return linked_count_; }
 
+    // slots of a bucket from its front
+    std::vector<uint16_t> bucket_order(unsigned bucket) const;
+
 private:
+    // each list is stored back to front, so a push is a push_back
     std::vector<std::vector<uint16_t>> buckets_;
     std::vector<bool> armed_;
     std::vector<bool> linked_;
@@ -223,9 +230,10 @@ private:
 //   f. otherwise, with a non-zero key, s enters the set if it has fewer than 8
 //      entries or if s sorts before its last entry, which then goes to the tail
 //      of its class list. If s does not enter, it goes to the tail of its own.
-// A set with fewer than 8 entries takes the head of its lowest non-empty class.
-// In grant mode a served entry leaves the set until its next update. In transmit
-// mode a serve changes nothing, and the entry stays until an update removes it.
+// A set with fewer than 8 entries takes the head of its lowest non-empty class,
+// one slot at a time, before anything else happens. In grant mode a served entry
+// leaves the set until its next update. In transmit mode a serve changes
+// nothing, and the entry stays until an update removes it.
 class SrfScheduler {
 public:
     enum class Mode : uint8_t { Grant, Transmit };
@@ -484,7 +492,7 @@ public:
 
     // the port's transmit path takes its next frame
     bool pull(uint64_t cycle, unsigned port, Frame& frame);
-    bool data_waiting(unsigned port) const { return !retx_sched_.empty(port) || !new_sched_.empty(port); }
+    bool data_waiting(unsigned port) const { return !resend_queue_[port].empty() || !tx_sched_.empty(port); }
     bool control_waiting(unsigned port) const { return control_[port].size() != 0; }
 
     Records& records() { return records_; }
@@ -503,8 +511,8 @@ public:
     size_t buffers_posted(unsigned queue) const { return buffers_[queue].size(); }
     size_t descriptors_waiting() const { return waiting_.size(); }
     const SrfScheduler& grant_scheduler() const { return grant_sched_; }
-    const SrfScheduler& retransmit_scheduler() const { return retx_sched_; }
-    const SrfScheduler& new_data_scheduler() const { return new_sched_; }
+    const SrfScheduler& transmit_scheduler() const { return tx_sched_; }
+    const std::deque<uint16_t>& resend_queue(unsigned port) const { return resend_queue_[port]; }
 
 private:
     struct InSlot {
@@ -573,7 +581,9 @@ private:
     void extract_holes(OutSlot& slot);
     void trim_retransmits(OutSlot& slot);
     bool is_acked(const OutSlot& slot, uint16_t idx) const;
+    bool new_data_allowed(const OutSlot& slot) const;
     void update_transmit_candidate(uint16_t slot);
+    bool send_for(uint16_t slot, Frame& frame);
     void finish_outbound(uint16_t slot, CompletionKind kind);
     void outbound_expiry(uint16_t slot);
     bool send_retransmit(uint16_t slot, Frame& frame);
@@ -601,8 +611,11 @@ private:
     std::deque<Descriptor> waiting_;
 
     SrfScheduler grant_sched_{SrfScheduler::Mode::Grant};
-    SrfScheduler retx_sched_{SrfScheduler::Mode::Transmit};
-    SrfScheduler new_sched_{SrfScheduler::Mode::Transmit};
+    SrfScheduler tx_sched_{SrfScheduler::Mode::Transmit};
+
+    // slots with a resend pending, each at most once in all four queues
+    std::array<std::deque<uint16_t>, kPorts> resend_queue_;
+    std::vector<bool> resend_queued_;
     std::array<ControlQueue, kPorts> control_;
     std::array<bool, kPorts> link_up_{{true, true, true, true}};
     unsigned grant_turn_ = 0;

@@ -74,13 +74,23 @@ bool Transport::is_acked(const OutSlot& slot, uint16_t idx) const {
     return distance < kRing && slot.acked.test(idx % kRing);
 }
 
+// next_new < min(grant, message packets, base + 128)
+bool Transport::new_data_allowed(const OutSlot& slot) const {
+    return serial_after(slot.grant, slot.next_new) && serial_after(slot.message_packets, slot.next_new) &&
+           static_cast<uint16_t>(slot.next_new - slot.base) < kRing;
+}
+
 void Transport::update_transmit_candidate(uint16_t index) {
     OutSlot& slot = out_[index];
     uint16_t remaining = static_cast<uint16_t>(slot.message_packets - slot.base);
-    bool new_data = serial_after(slot.grant, slot.next_new) && serial_after(slot.message_packets, slot.next_new) &&
-                    static_cast<uint16_t>(slot.next_new - slot.base) < kRing;
-    retx_sched_.update(index, slot.port, remaining, !slot.retransmit.empty());
-    new_sched_.update(index, slot.port, remaining, new_data);
+    bool resend = !slot.retransmit.empty();
+    tx_sched_.update(index, slot.port, remaining, resend || new_data_allowed(slot));
+
+    // a pending resend puts the slot in its port's resend queue once
+    if (resend && !resend_queued_[index]) {
+        resend_queue_[slot.port].push_back(index);
+        resend_queued_[index] = true;
+    }
 }
 
 void Transport::trim_retransmits(OutSlot& slot) {
@@ -131,8 +141,7 @@ void Transport::finish_outbound(uint16_t index, CompletionKind kind) {
 
     out_lookup_.erase(make_key(slot.peer, slot.rpc));
     out_wheel_.cancel(index);
-    retx_sched_.update(index, slot.port, 0, false);
-    new_sched_.update(index, slot.port, 0, false);
+    tx_sched_.update(index, slot.port, 0, false);
     slot.live = false;
     slot.retransmit.clear();
     out_free_.push_back(index);

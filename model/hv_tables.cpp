@@ -194,9 +194,12 @@ void TimerWheel::cancel(uint16_t slot) { armed_[slot] = false; }
 
 void TimerWheel::expire(uint64_t tick, std::vector<uint16_t>& fired) {
     fired.clear();
+
+    // detach the bucket, then visit it from the newest push
     std::vector<uint16_t> walk;
     walk.swap(buckets_[tick % kWheelBuckets]);
-    for (uint16_t slot : walk) {
+    for (auto it = walk.rbegin(); it != walk.rend(); ++it) {
+        uint16_t slot = *it;
         if (armed_[slot] && deadline_[slot] != tick) {
             buckets_[deadline_[slot] % kWheelBuckets].push_back(slot);
             continue;
@@ -208,6 +211,11 @@ void TimerWheel::expire(uint64_t tick, std::vector<uint16_t>& fired) {
             fired.push_back(slot);
         }
     }
+}
+
+std::vector<uint16_t> TimerWheel::bucket_order(unsigned bucket) const {
+    const std::vector<uint16_t>& list = buckets_[bucket % kWheelBuckets];
+    return std::vector<uint16_t>(list.rbegin(), list.rend());
 }
 
 // shortest-remaining-first scheduler

@@ -47,7 +47,7 @@ void Records::clear() {
 }
 
 Transport::Transport(const Config& config)
-    : config_(config), in_(kSlots), out_(kSlots), in_wheel_(kSlots), out_wheel_(kSlots) {
+    : config_(config), in_(kSlots), out_(kSlots), in_wheel_(kSlots), out_wheel_(kSlots), resend_queued_(kSlots, false) {
     for (unsigned s = 0; s < kSlots; ++s) {
         in_free_.push_back(static_cast<uint16_t>(s));
         out_free_.push_back(static_cast<uint16_t>(s));
@@ -169,15 +169,33 @@ bool Transport::pull(uint64_t cycle, unsigned port, Frame& frame) {
         return true;
     }
 
-    // resends of any RPC of the port go ahead of new data
-    while (!retx_sched_.empty(port))
-        if (send_retransmit(retx_sched_.serve(port), frame))
-            return true;
+    // resend queue first, so every resend of the port goes ahead of new data
+    std::deque<uint16_t>& queue = resend_queue_[port];
+    while (!queue.empty()) {
+        uint16_t index = queue.front();
+        queue.pop_front();
+        resend_queued_[index] = false;
 
-    if (new_sched_.empty(port))
+        // an entry left by an ended RPC, or by an earlier use of the slot on another port, is dropped
+        if (!out_[index].live || out_[index].port != port)
+            continue;
+        if (send_for(index, frame))
+            return true;
+    }
+
+    if (tx_sched_.empty(port))
         return false;
-    uint16_t index = new_sched_.serve(port);
+    return send_for(tx_sched_.serve(port), frame);
+}
+
+// one packet of a slot: its resend if one is pending, else its next new packet
+bool Transport::send_for(uint16_t index, Frame& frame) {
+    if (send_retransmit(index, frame))
+        return true;
+
     OutSlot& slot = out_[index];
+    if (!new_data_allowed(slot))
+        return false;
     uint16_t idx = slot.next_new++;
     emit_data(index, idx, 0, frame);
     update_transmit_candidate(index);

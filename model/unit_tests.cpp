@@ -382,6 +382,40 @@ TEST(wheel_one_entry_per_slot) {
     CHECK(thrown);
 }
 
+TEST(wheel_newest_push_first) {
+    TimerWheel wheel(16);
+    std::vector<uint16_t> fired;
+    for (uint16_t slot = 1; slot <= 3; ++slot)
+        wheel.arm(slot, 10);
+    wheel.arm(4, 266);
+    wheel.arm(5, 266);
+    CHECK(wheel.bucket_order(10) == std::vector<uint16_t>({5, 4, 3, 2, 1}));
+
+    // the walk fires from the front and pushes the waiting entries back one by one
+    wheel.expire(10, fired);
+    CHECK(fired == std::vector<uint16_t>({3, 2, 1}));
+    CHECK(wheel.bucket_order(10) == std::vector<uint16_t>({4, 5}));
+    wheel.expire(266, fired);
+    CHECK(fired == std::vector<uint16_t>({4, 5}));
+}
+
+TEST(wheel_in_place_arm_keeps_position) {
+    TimerWheel wheel(16);
+    std::vector<uint16_t> fired;
+    wheel.arm(1, 20);
+    wheel.arm(2, 20);
+    wheel.arm(1, 30);
+    wheel.arm(3, 30);
+    CHECK(wheel.bucket_order(20) == std::vector<uint16_t>({2, 1}));
+    wheel.expire(20, fired);
+    CHECK(fired == std::vector<uint16_t>({2}));
+
+    // moved by the walk of tick 20, so newer than the arm of slot 3
+    CHECK(wheel.bucket_order(30) == std::vector<uint16_t>({1, 3}));
+    wheel.expire(30, fired);
+    CHECK(fired == std::vector<uint16_t>({1, 3}));
+}
+
 // schedulers
 
 TEST(srf_order_and_ties) {
@@ -901,6 +935,46 @@ TEST(retransmit_ahead_of_new_data) {
     CHECK(frame.data.rpc == 21 && frame.data.idx == 0 && frame.data.flags == kFlagRetx);
     CHECK(core.pull(3, 1, frame));
     CHECK(frame.data.rpc == 22);
+}
+
+TEST(resend_queue_takes_rpcs_in_turn) {
+    Transport core;
+    core.submit(0, message(1, 41, 30 * kMss));
+    core.submit(0, message(1, 42, 20 * kMss));
+    std::vector<SendRecord> sent = drain_data(core, 1, 1);
+    CHECK_EQ(sent.size(), 16);
+    CHECK_EQ(item(sent, 0).rpc, 42);
+
+    // two holes of 41, then one of 42, each request queued once
+    core.ack(2, ack_of(1, 41, 0, 30, {1, 3, 4, 5, 6, 7}));
+    core.ack(2, ack_of(1, 42, 1, 20, {2, 3, 4, 5, 6, 7}));
+    core.submit(2, message(1, 43, 1));
+    CHECK(core.resend_queue(1) == std::deque<uint16_t>({0, 1}));
+
+    // one resend per RPC in turn, then new data shortest first
+    sent = drain_data(core, 3, 1);
+    CHECK(item(sent, 0).rpc == 41 && item(sent, 0).idx == 0 && item(sent, 0).flags == kFlagRetx);
+    CHECK(item(sent, 1).rpc == 42 && item(sent, 1).idx == 1 && item(sent, 1).flags == kFlagRetx);
+    CHECK(item(sent, 2).rpc == 41 && item(sent, 2).idx == 2 && item(sent, 2).flags == kFlagRetx);
+    CHECK(item(sent, 3).rpc == 43 && item(sent, 3).flags == 0);
+    CHECK(item(sent, 4).rpc == 42 && item(sent, 4).idx == 8);
+    CHECK(core.resend_queue(1).empty());
+}
+
+TEST(resend_queue_drops_ended_rpcs) {
+    Transport core;
+    core.submit(0, message(2, 50, 10 * kMss));
+    core.submit(0, message(2, 51, 3 * kMss));
+    drain_data(core, 1, 2);
+    core.ack(2, ack_of(2, 50, 0, 8, {1}));
+    CHECK_EQ(core.resend_queue(2).size(), 1);
+
+    // the RPC ends with its resend still queued, and the entry is dropped at the head
+    core.ack(3, ack_of(2, 50, 0, 8, {}, kAckDone));
+    Frame frame;
+    CHECK(!core.pull(4, 2, frame));
+    CHECK(core.resend_queue(2).empty());
+    CHECK(!core.data_waiting(2));
 }
 
 TEST(transmit_hold_rule) {

@@ -13,6 +13,7 @@ The library is `hv_model.hpp` with `hv_bits.cpp`, `hv_tables.cpp`, `hv_inbound.c
 | `cmodel-scenarios` | runs every `tests/cases/*.scn` through `hv_scenario` | a few seconds |
 | `cmodel-goodput` | standalone driver with 1% loss, reordering and duplicates, seeds 1 and 2 | about 20 s |
 | `cmodel-fill` | lookup and done-table fill with the device's hashes, 10 million operations a row | about 20 s |
+| `cmodel-rtl-check` | `SrfScheduler` and `TimerWheel` against `hv_sched` and `hv_timer_wheel` under Verilator | about 2 min |
 
 Rules depend on content stamps, so a fresh checkout rebuilds nothing whose content is unchanged. Every runner prints its progress and ends with a line `N passed, N failed`, and its exit status is non-zero on any failure. The goodput and fill results are written to `build/cmodel/` and their records are kept in `runs/model_goodput/` and `runs/model_fill/`. `hv_driver --max-packets N --last-frame BYTES` runs a subset of the goodput shapes.
 
@@ -32,7 +33,7 @@ Everything is in namespace `hv`. A testbench links `libhvmodel.a` and includes `
 | `bool set_register(cycle, name, value)` | register write by name, clamped to the register's range, false for an unknown name |
 | `void advance(cycle)` | run timers and grants up to a cycle with no event |
 | `Records& records()`, `Records take()` | outputs since the last `take` or `clear` |
-| `counters()`, `inbound_lookup()`, `outbound_lookup()`, `done_table()`, `control_queue(port)`, `grant_scheduler()`, `retransmit_scheduler()`, `new_data_scheduler()`, `descriptors_waiting()` | inspection |
+| `counters()`, `inbound_lookup()`, `outbound_lookup()`, `done_table()`, `control_queue(port)`, `grant_scheduler()`, `transmit_scheduler()`, `resend_queue(port)`, `descriptors_waiting()` | inspection |
 
 The register names are `UNSCHEDULED`, `GRANT_WINDOW`, `RTO`, `RETRY_LIMIT`, `RX_INACTIVITY`, `LINGER`, `TICK_DIV`, `CTRL_HOLD` (entries) and `CTRL_AGE`. `CTRL_AGE` is in core cycles, and its default of 750 is the register's 8 µs. Note that the port builders count the age in their own 94-cycle units, so an RTL frame can close up to one such unit away from the model's.
 
@@ -51,7 +52,12 @@ Cycle 0 is the first cycle after reset and starts tick 0. A divider counts core 
 
 This is the specification's order: DATA events, then grant raises, then timer expiries for the inbound engine, and ACK events, sent packets, expiries and submissions for the outbound engine. You must therefore make the `ack` calls of a cycle before its `pull` calls. An expiry of tick T is seen only after cycle T × `TICK_DIV` has ended, so `advance(c)` leaves cycle c open for further events.
 
-The RTL has pipeline latency that the model does not have, so you must compare outputs per RPC in order, not by cycle. Where an expiry and a data event of the same RPC fall within the RTL's latency of each other, their order can differ from the model's.
+The RTL has pipeline latency that the model does not have, so you must compare outputs per RPC in order, not by cycle. Where two events fall within the RTL's latency of each other, their order can differ from the model's, and so can what follows from it. Note these cases in particular:
+
+- An expiry and a data event of the same RPC.
+- A data event that arrives between the grant serve and the GRANT event in the inbound engine. The model raises the grant from the base at the serve, and the RTL from the base that the GRANT event meets, so the raise in that acknowledgment entry differs.
+- An arm in tick T of a slot whose entry sits in bucket T mod 256. The model walks the bucket at the end of the first cycle of the tick, and the RTL some cycles later, so the arm can be applied in place in the RTL where the model pushes a fresh entry. The expiry order of a later tick then differs.
+- The order in which the scheduler takes updates and serves. The model applies the updates of a cycle and then serves, and the RTL takes them through its queue.
 
 ## Rules decided by the model
 
@@ -75,16 +81,26 @@ The specification fixes every transport rule. The rules below are those it leave
 
 Expectations are matched per message and kind (ack, data, completion) in order. The n-th `expect` line of a kind must match the n-th output of that kind for that message, whether the output came before or after the line, so nothing can be skipped. Fields left out of an `expect` line must be zero or absent in the output. `run N` checks that every expectation so far has been met. From an `expect none NAME` line on, every output for that message must be matched by an expectation. An unmet expectation at the end of the file, a malformed line or a file with no `expect` line is a failure.
 
+## Agreement with the RTL
+
+`make cmodel-rtl-check` builds `hv_sched` in both modes and `hv_timer_wheel` with Verilator and drives each with random operations, one at a time, against `SrfScheduler` and `TimerWheel`. The scheduler check compares the set of every port and the stale count after each operation. It serves under random room masks and also sends bursts of up to 25 updates into the 16-entry queue. The wheel check arms, re-arms and cancels after the walk of each tick, with timeouts from 1 to 700 ticks, and compares every expiry in order with its slot, generation and deadline. The load rows keep many slots live at `TICK_DIV` 94 and require the walk lag to stay within 2 ticks. Each program prints its progress and a line `N passed, N failed`, and the figures are written to `build/cmodel/rtl-*.txt`.
+
+| check | stimulus, seed 1 | result |
+|---|---|---|
+| scheduler, transmit mode | 200,000 operations: 544,603 updates, 30,035 bursts, 30,115 serves | 230,121 comparisons, none differ |
+| scheduler, grant mode | the same operations, 30,107 serves | 230,121 comparisons, none differ |
+| wheel, expiry order | 9 timeouts × 600 ticks, 68,739 arms, 20,413 expiries | 5,400 ticks, none differ |
+| wheel load, 900 live, timeout 40 | 3,000 ticks | highest lag 38 ticks, fails |
+| wheel load, 2,048 live, timeout 40 | 3,000 ticks | highest lag 87 ticks, fails |
+| wheel load, 2,048 live, timeout 60 | 3,000 ticks | highest lag 86 ticks, fails |
+
+The three load rows stay failing until the wheel's walk is faster (design review S13). Each comparison was seen to fail once on a planted fault in the model: with expiries in arm order, the previous rule of this model, 313 of 900 ticks differed, and with ineligible list entries removed at once, 15,618 of 22,949 scheduler comparisons differed.
+
+The check does not cover the RTL's timing. Arms are only issued once the walk of the tick has ended, updates and serves never meet in the grant scheduler's queue, and the port room is held for one cycle. The outbound engine has no resend queue yet (`rtl/outbound/`), so the transmit rule of the specification's Scheduling subsection is checked in the model only.
+
 ## Differences from the specification
 
-The specification's Hash functions subsection, its field table of the lookup and done tables, its Done table subsection and the done-table EBR in its Resources table still describe one done table, and the field table still gives an 8-entry stash. They differ from the model as follows.
-
-| topic | model | Havelock NIC specification |
-|---|---|---|
-| done table | two tables of 512 buckets × 4 ways, buckets c[17:9] and c[31:23], insert into the bucket with fewer live ways (table 0 on a tie), the oldest of the eight replaced only when both are full | one table of 512 × 4 on c[17:9], 8 EBR, the oldest way replaced when its bucket is full |
-| lookup stash | 16 entries, sized by `runs/model_fill` | 8 entries in the field table (the Lookup stash subsection gives 16) |
-
-The interface guide's row for a done entry whose bucket is full also still describes one bucket.
+The specification gives the done table as two tables whose ways are chosen by insertion rank. The model takes the lowest empty or expired way of the less loaded bucket and has not been compared with the rank rule. The interface guide's row for a done entry whose bucket is full still describes one bucket.
 
 ## What the model leaves out
 

@@ -38,6 +38,10 @@ At this rate about 1,785 entries are live in 4,096 ways.
 
 The done table still misses its target of no early eviction at the sustained peak. About one insert in 10,000 finds all eight ways of its two buckets live, and the oldest of them is then replaced before its linger ends. A late duplicate of that RPC can then open a new slot and deliver the message twice, so the exactly-once rule holds at a sustained peak with this probability. The goodput run, whose completion rate is lower, saw no early eviction. The make target stays failing on these two rows until the done table or its policy changes again.
 
+## Rerun after the scheduler and wheel change
+
+The run was repeated after the transmit scheduler of the model was reduced to one instance with a resend queue and the timer wheel's expiry order was changed. The fill run uses only `Lookup` and `DoneTable`, which did not change, and `fill.txt` came out the same in every figure, with the same two failing done-table rows (`2 passed, 2 failed`).
+
 ## What was not checked
 
 The run uses the model's tables, not the RTL. The figures in the files are from seed 1 only. A new key that is already live is drawn again, so the lookup never sees a duplicate insert. The done-table run inserts at a steady peak rate and does not model bursts.
