@@ -3,7 +3,7 @@
 CORE_PNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
   --freq 125 --placer static --seed 1
 
-LOOKUP_SRC := rtl/lookup/hv_lookup.v
+LOOKUP_SRC := $(sort $(wildcard rtl/lookup/*.v))
 TIMER_SRC  := rtl/timer/hv_timer_wheel.v
 SCHED_SRC  := rtl/sched/hv_sched.v
 
@@ -42,13 +42,48 @@ $(BUILD)/lookup/inbound.json: $(call hv_stamp,lookup_src,$(LOOKUP_SRC))
 	@mkdir -p $(@D)
 	@echo "lookup-ooc: synthesis, inbound"
 	yosys -q -l $(BUILD)/lookup/inbound.synth.log -p "read_verilog -Irtl/include $(LOOKUP_SRC); \
-	  chparam -set DONE_TABLE 1 hv_lookup; synth_ecp5 -top hv_lookup -json $@; tee -o $(BUILD)/lookup/inbound.stat stat"
+	  chparam -set DONE_TABLE 1 hv_lookup; synth_ecp5 -top hv_lookup -abc9 -json $@; tee -o $(BUILD)/lookup/inbound.stat stat"
 
 $(BUILD)/lookup/outbound.json: $(call hv_stamp,lookup_src,$(LOOKUP_SRC))
 	@mkdir -p $(@D)
 	@echo "lookup-ooc: synthesis, outbound"
 	yosys -q -l $(BUILD)/lookup/outbound.synth.log -p "read_verilog -Irtl/include $(LOOKUP_SRC); \
-	  chparam -set DONE_TABLE 0 hv_lookup; synth_ecp5 -top hv_lookup -json $@; tee -o $(BUILD)/lookup/outbound.stat stat"
+	  chparam -set DONE_TABLE 0 hv_lookup; synth_ecp5 -top hv_lookup -abc9 -json $@; tee -o $(BUILD)/lookup/outbound.stat stat"
+
+# The lookup keeps its routed designs for the placement picture. nextpnr
+# fails the route when 125 MHz is not met.
+LOOKUP_PNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 125 --placer static
+
+$(BUILD)/lookup/inbound.route $(BUILD)/lookup/outbound.route: $(BUILD)/lookup/%.route: $(BUILD)/lookup/%.json
+	@echo "lookup-ooc: place and route at 125 MHz, $*, seed 1"
+	$(LOOKUP_PNR) --seed 1 --json $< --report $(BUILD)/lookup/$*.report.json \
+	  --write $(BUILD)/lookup/$*.routed.json -l $(BUILD)/lookup/$*.pnr.log
+	@grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|Max frequency" $(BUILD)/lookup/$*.pnr.log
+	@touch $@
+
+# Seeds side by side. Seed 1 and one other seed must meet 125 MHz for each
+# instance, and a log without a frequency line fails.
+LOOKUP_SEEDS := 1 2 3 4
+
+.PHONY: lookup-ooc-seeds lookup-png
+lookup-ooc-seeds: $(BUILD)/lookup/inbound.json $(BUILD)/lookup/outbound.json
+	@echo "lookup-ooc-seeds: seeds $(LOOKUP_SEEDS), both instances side by side"
+	@rm -f $(BUILD)/lookup/*.seed*.log
+	@for unit in inbound outbound; do for seed in $(LOOKUP_SEEDS); do \
+	  $(LOOKUP_PNR) --seed $$seed --json $(BUILD)/lookup/$$unit.json \
+	    -l $(BUILD)/lookup/$$unit.seed$$seed.log > /dev/null 2>&1 & \
+	done; done; wait
+	@status=0; for unit in inbound outbound; do others=0; for seed in $(LOOKUP_SEEDS); do \
+	  line=$$(grep "Max frequency for clock 'clk'" $(BUILD)/lookup/$$unit.seed$$seed.log | tail -1); \
+	  if [ -z "$$line" ]; then echo "$$unit seed $$seed: no frequency line"; status=1; continue; fi; \
+	  echo "$$unit seed $$seed: $${line##*: }"; \
+	  case "$$line" in *PASS*) [ $$seed = 1 ] || others=1;; *) [ $$seed != 1 ] || status=1;; esac; \
+	done; [ $$others = 1 ] || status=1; done; \
+	if [ $$status = 0 ]; then echo "lookup-ooc-seeds: pass"; else echo "lookup-ooc-seeds: FAIL"; fi; exit $$status
+
+lookup-png: $(BUILD)/lookup/inbound.route $(BUILD)/lookup/outbound.route
+	python3 scripts/placement_png.py $(BUILD)/lookup/inbound.routed.json $(BUILD)/lookup/inbound.png
+	python3 scripts/placement_png.py $(BUILD)/lookup/outbound.routed.json $(BUILD)/lookup/outbound.png
 
 timer-ooc: $(BUILD)/timer/wheel.route
 

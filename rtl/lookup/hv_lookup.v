@@ -18,7 +18,7 @@ module hv_lookup #(
     input  wire [TAG_W-1:0] req_tag,
 
     input  wire             tick,
-    input  wire [10:0]      linger,
+    input  wire [12:0]      linger,
 
     output reg              res_valid,
     output reg  [2:0]       res_kind,
@@ -34,16 +34,17 @@ module hv_lookup #(
     output reg  [15:0]      cnt_drop_noslot,
     output reg  [15:0]      cnt_delete_miss,
     output reg  [15:0]      cnt_early_evict,
-    output reg  [3:0]       stash_used,
-    output reg  [3:0]       stash_peak,
-    output wire [11:0]      free_slots
+    output reg  [4:0]       stash_used,
+    output reg  [4:0]       stash_peak,
+    output reg  [11:0]      free_slots
 );
 
-    // Operation and result codes
+    localparam HAS_DONE = (DONE_TABLE != 0);
+
     localparam OP_FIND   = 2'd0;
     localparam OP_INSERT = 2'd1;
     localparam OP_DELETE = 2'd2;
-    localparam OP_SCRUB  = 2'd3;
+    localparam OP_SPARE  = 2'd3;
 
     localparam K_HIT   = 3'd0;
     localparam K_NEW   = 3'd1;
@@ -55,873 +56,946 @@ module hv_lookup #(
     localparam R_NOSLOT = 2'd1;
     localparam R_FULL   = 2'd2;
 
-    // Location of a live entry
-    localparam L_T0    = 2'd0;
-    localparam L_T1    = 2'd1;
-    localparam L_STASH = 2'd2;
+    // Name the relations between two operations
+    localparam SAME_LIVE0 = 0;
+    localparam SAME_LIVE1 = 1;
+    localparam SAME_DONE0 = 2;
+    localparam SAME_DONE1 = 3;
+    localparam SAME_KEY   = 4;
 
-    function [31:0] key_crc;
-        input [39:0] key;
-        integer i;
-        reg [31:0] c;
-        reg fb;
+    // Start with every done way invalid and ranked by its number
+    localparam [11:0] META_INIT = 12'b11_10_01_00_0000;
+
+    // Give the sweep bucket number the layout of a CRC. All four tables then
+    // see a permutation of it, and the bucket compares work unchanged.
+    function [31:0] sweep_crc;
+        input [8:0] n;
         begin
-            c = 32'hFFFF_FFFF;
-            for (i = 39; i >= 0; i = i - 1) begin
-                fb = c[31] ^ key[i];
-                c = {c[30:0], 1'b0} ^ (fb ? 32'h04C1_1DB7 : 32'h0);
+            sweep_crc = {n[8:7], n[4:0], n[6:5], n[4:0], n, n};
+        end
+    endfunction
+
+    function [3:0] lowest4;
+        input [3:0] v;
+        begin
+            lowest4 = v & ~{v[2:0] | {v[1:0], 1'b0} | {v[0], 2'b00}, 1'b0};
+        end
+    endfunction
+
+    function [15:0] lowest16;
+        input [15:0] v;
+        integer i;
+        reg seen;
+        begin
+            seen = 1'b0;
+            for (i = 0; i < 16; i = i + 1) begin
+                lowest16[i] = v[i] & ~seen;
+                seen = seen | v[i];
             end
-            key_crc = c;
         end
     endfunction
 
-    function [1:0] low_way;
-        input [2:0] v;
+    function [2:0] count4;
+        input [3:0] v;
         begin
-            low_way = v[0] ? 2'd0 : v[1] ? 2'd1 : v[2] ? 2'd2 : 2'd3;
+            count4 = {2'd0, v[0]} + {2'd0, v[1]} + {2'd0, v[2]} + {2'd0, v[3]};
         end
     endfunction
 
-    function [2:0] low_index8;
-        input [6:0] v;
+    function [4:0] count16;
+        input [15:0] v;
         begin
-            low_index8 = v[0] ? 3'd0 : v[1] ? 3'd1 : v[2] ? 3'd2 : v[3] ? 3'd3 :
-                         v[4] ? 3'd4 : v[5] ? 3'd5 : v[6] ? 3'd6 : 3'd7;
+            count16 = {2'd0, count4(v[3:0])} + {2'd0, count4(v[7:4])} +
+                      {2'd0, count4(v[11:8])} + {2'd0, count4(v[15:12])};
         end
     endfunction
 
-    function [3:0] count8;
-        input [7:0] v;
-        integer i;
+    function [3:0] rank_is;
+        input [11:0] meta;
+        input [1:0]  rank;
+        integer way;
         begin
-            count8 = 4'd0;
-            for (i = 0; i < 8; i = i + 1)
-                count8 = count8 + {3'd0, v[i]};
+            for (way = 0; way < 4; way = way + 1)
+                rank_is[way] = meta[4 + 2*way +: 2] == rank;
         end
     endfunction
 
-    integer i, w;
+    function [11:0] meta_rotate;
+        input [11:0] meta;
+        integer way;
+        begin
+            meta_rotate = meta;
+            for (way = 0; way < 4; way = way + 1)
+                meta_rotate[4 + 2*way +: 2] = meta[4 + 2*way +: 2] - 2'd1;
+        end
+    endfunction
 
-    // Reset sweep: clears both tables and the done table, fills the free list
-    reg  [11:0] init_count;
-    reg         init_busy;
+    integer w, i;
+
+    // Pace the clear and the sweep
+    reg        init_busy;
+    reg  [8:0] sweep_bucket;
+    reg  [3:0] ticks_unswept;
+
+    wire sweep_force = HAS_DONE && ticks_unswept[3];
+    wire scrub_go    = HAS_DONE && ~init_busy && (~req_valid || sweep_force);
+    wire accept      = req_valid & req_ready;
+
+    assign req_ready = ~init_busy & ~sweep_force;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            init_count <= 12'd0;
-            init_busy  <= 1'b1;
-        end else if (init_busy) begin
-            init_count <= init_count + 12'd1;
-            if (init_count == 12'd2047)
+            init_busy     <= 1'b1;
+            sweep_bucket  <= 9'd0;
+            ticks_unswept <= 4'd0;
+        end else begin
+            if (init_busy | scrub_go)
+                sweep_bucket <= sweep_bucket + 9'd1;
+            if (init_busy && sweep_bucket == 9'd511)
                 init_busy <= 1'b0;
+            if (scrub_go)
+                ticks_unswept <= 4'd0;
+            else if (tick & ~ticks_unswept[3])
+                ticks_unswept <= ticks_unswept + 4'd1;
         end
     end
 
-    assign req_ready = ~init_busy;
-
-    // Tick count and linger setting
-    reg [11:0] now_tick;
-    reg [10:0] linger_q;
-    reg        linger_nonzero;
-    reg        linger_over_one;
+    // Count ticks and sample LINGER
+    reg [14:0] now_tick;
+    reg [12:0] linger_q;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
-            now_tick <= 12'd0;
+            now_tick <= 15'd0;
         else if (tick)
-            now_tick <= now_tick + 12'd1;
+            now_tick <= now_tick + 15'd1;
     end
 
-    always @(posedge clk) begin
-        linger_q        <= linger;
-        linger_nonzero  <= |linger;
-        linger_over_one <= |linger[10:1];
-    end
+    always @(posedge clk)
+        linger_q <= linger;
 
-    // Stage 1: accept request or inject a scrub of the done table
-    reg [8:0] scrub_ptr;
-    wire      accept = req_valid & ~init_busy;
-    wire      scrub_go = (DONE_TABLE != 0) & ~init_busy & ~req_valid;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            scrub_ptr <= 9'd0;
-        else if (scrub_go)
-            scrub_ptr <= scrub_ptr + 9'd1;
-    end
-
-    reg             s1_valid;
+    // Take a request, a sweep or a clear
+    reg             s1_valid, s1_keyed, s1_init;
     reg [1:0]       s1_op;
-    reg [39:0]      s1_key;
-    reg [8:0]       s1_scrub_bucket;
+    reg [7:0]       s1_peer;
+    reg [31:0]      s1_rpc;
+    reg [8:0]       s1_bucket;
     reg [15:0]      s1_count;
-    reg             s1_abort;
-    reg             s1_record;
+    reg             s1_abort, s1_record;
     reg [TAG_W-1:0] s1_tag;
-    reg [11:0]      s1_now;
+    reg [14:0]      s1_now;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             s1_valid <= 1'b0;
-        else
-            s1_valid <= accept | scrub_go;
+            s1_keyed <= 1'b0;
+            s1_init  <= 1'b0;
+        end else begin
+            s1_valid <= accept | scrub_go | init_busy;
+            s1_keyed <= accept;
+            s1_init  <= init_busy;
+        end
     end
 
     always @(posedge clk) begin
-        s1_op           <= accept ? req_op : OP_SCRUB;
-        s1_key          <= {req_peer, req_rpc};
-        s1_scrub_bucket <= scrub_ptr;
-        s1_count        <= req_count;
-        s1_abort        <= req_abort;
-        s1_record       <= req_record;
-        s1_tag          <= req_tag;
-        s1_now          <= now_tick;
+        s1_op     <= req_op;
+        s1_peer   <= req_peer;
+        s1_rpc    <= req_rpc;
+        s1_bucket <= sweep_bucket;
+        s1_count  <= req_count;
+        s1_abort  <= req_abort;
+        s1_record <= req_record;
+        s1_tag    <= req_tag;
+        s1_now    <= now_tick;
     end
 
-    // Stage 2: hash
-    wire [31:0] s1_crc = key_crc(s1_key);
+    // Hash the key
+    wire [31:0] s1_hash;
 
-    reg             s2_valid;
+    hv_lookup_hash u_hash (.key({s1_peer, s1_rpc}), .crc(s1_hash));
+
+    reg             s2_valid, s2_keyed, s2_init;
     reg [1:0]       s2_op;
-    reg [39:0]      s2_key;
+    reg [7:0]       s2_peer;
+    reg [31:0]      s2_rpc;
     reg [31:0]      s2_crc;
-    reg [8:0]       s2_bucket0, s2_bucket1, s2_bucketd;
     reg [15:0]      s2_count;
-    reg             s2_abort;
-    reg             s2_record;
+    reg             s2_abort, s2_record;
     reg [TAG_W-1:0] s2_tag;
-    reg [11:0]      s2_now;
+    reg [14:0]      s2_now;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             s2_valid <= 1'b0;
-        else
+            s2_keyed <= 1'b0;
+            s2_init  <= 1'b0;
+        end else begin
             s2_valid <= s1_valid;
+            s2_keyed <= s1_keyed;
+            s2_init  <= s1_init;
+        end
     end
 
     always @(posedge clk) begin
-        s2_op      <= s1_op;
-        s2_key     <= s1_key;
-        s2_crc     <= s1_crc;
-        s2_bucket0 <= s1_crc[8:0];
-        s2_bucket1 <= s1_crc[24:16];
-        s2_bucketd <= (s1_op == OP_SCRUB) ? s1_scrub_bucket : s1_crc[17:9];
-        s2_count   <= s1_count;
-        s2_abort   <= s1_abort;
-        s2_record  <= s1_record;
-        s2_tag     <= s1_tag;
-        s2_now     <= s1_now;
+        s2_op     <= s1_op;
+        s2_peer   <= s1_peer;
+        s2_rpc    <= s1_rpc;
+        s2_crc    <= s1_keyed ? s1_hash : sweep_crc(s1_bucket);
+        s2_count  <= s1_count;
+        s2_abort  <= s1_abort;
+        s2_record <= s1_record;
+        s2_tag    <= s1_tag;
+        s2_now    <= s1_now;
     end
 
-    // Stages 3 to 5 carry the operation
+    // Carry the operation through stages 3 to 5
     reg             s3_valid, s4_valid, s5_valid;
+    reg             s3_keyed, s4_keyed, s5_keyed;
+    reg             s3_init, s4_init, s5_init;
     reg [1:0]       s3_op, s4_op, s5_op;
-    reg [39:0]      s3_key, s4_key, s5_key;
+    reg [7:0]       s3_peer, s4_peer, s5_peer;
+    reg [31:0]      s3_rpc, s4_rpc, s5_rpc;
     reg [31:0]      s3_crc, s4_crc, s5_crc;
-    reg [8:0]       s3_bucket0, s4_bucket0, s5_bucket0;
-    reg [8:0]       s3_bucket1, s4_bucket1, s5_bucket1;
-    reg [8:0]       s3_bucketd, s4_bucketd, s5_bucketd;
     reg [15:0]      s3_count, s4_count, s5_count;
     reg             s3_abort, s4_abort, s5_abort;
     reg             s3_record, s4_record, s5_record;
     reg [TAG_W-1:0] s3_tag, s4_tag, s5_tag;
-    reg [11:0]      s3_now, s4_now, s5_now;
+    reg [14:0]      s3_now, s4_now, s5_now;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            s3_valid <= 1'b0;
-            s4_valid <= 1'b0;
-            s5_valid <= 1'b0;
+            s3_valid <= 1'b0; s4_valid <= 1'b0; s5_valid <= 1'b0;
+            s3_keyed <= 1'b0; s4_keyed <= 1'b0; s5_keyed <= 1'b0;
+            s3_init  <= 1'b0; s4_init  <= 1'b0; s5_init  <= 1'b0;
         end else begin
-            s3_valid <= s2_valid;
-            s4_valid <= s3_valid;
-            s5_valid <= s4_valid;
+            s3_valid <= s2_valid; s4_valid <= s3_valid; s5_valid <= s4_valid;
+            s3_keyed <= s2_keyed; s4_keyed <= s3_keyed; s5_keyed <= s4_keyed;
+            s3_init  <= s2_init;  s4_init  <= s3_init;  s5_init  <= s4_init;
         end
     end
 
     always @(posedge clk) begin
-        s3_op <= s2_op;         s4_op <= s3_op;         s5_op <= s4_op;
-        s3_key <= s2_key;       s4_key <= s3_key;       s5_key <= s4_key;
-        s3_crc <= s2_crc;       s4_crc <= s3_crc;       s5_crc <= s4_crc;
-        s3_bucket0 <= s2_bucket0; s4_bucket0 <= s3_bucket0; s5_bucket0 <= s4_bucket0;
-        s3_bucket1 <= s2_bucket1; s4_bucket1 <= s3_bucket1; s5_bucket1 <= s4_bucket1;
-        s3_bucketd <= s2_bucketd; s4_bucketd <= s3_bucketd; s5_bucketd <= s4_bucketd;
-        s3_count <= s2_count;   s4_count <= s3_count;   s5_count <= s4_count;
-        s3_abort <= s2_abort;   s4_abort <= s3_abort;   s5_abort <= s4_abort;
+        s3_op     <= s2_op;     s4_op     <= s3_op;     s5_op     <= s4_op;
+        s3_peer   <= s2_peer;   s4_peer   <= s3_peer;   s5_peer   <= s4_peer;
+        s3_rpc    <= s2_rpc;    s4_rpc    <= s3_rpc;    s5_rpc    <= s4_rpc;
+        s3_crc    <= s2_crc;    s4_crc    <= s3_crc;    s5_crc    <= s4_crc;
+        s3_count  <= s2_count;  s4_count  <= s3_count;  s5_count  <= s4_count;
+        s3_abort  <= s2_abort;  s4_abort  <= s3_abort;  s5_abort  <= s4_abort;
         s3_record <= s2_record; s4_record <= s3_record; s5_record <= s4_record;
-        s3_tag <= s2_tag;       s4_tag <= s3_tag;       s5_tag <= s4_tag;
-        s3_now <= s2_now;       s4_now <= s3_now;       s5_now <= s4_now;
+        s3_tag    <= s2_tag;    s4_tag    <= s3_tag;    s5_tag    <= s4_tag;
+        s3_now    <= s2_now;    s4_now    <= s3_now;    s5_now    <= s4_now;
     end
 
-    // Relate the operation in stage 2 to the three ahead of it.
-    // An operation reads its buckets at the end of stage 2 and writes at the end
-    // of stage 5, so the three operations ahead may have written the same bucket
-    // after the read. Their writes are patched in at stages 4 and 5.
-    wire s2_keyed = s2_valid & (s2_op != OP_SCRUB);
-    wire s3_keyed = s3_valid & (s3_op != OP_SCRUB);
-    wire s4_keyed = s4_valid & (s4_op != OP_SCRUB);
-    wire s5_keyed = s5_valid & (s5_op != OP_SCRUB);
-
-    reg s3_same_key1, s3_same_key2, s3_same_key3;
-    reg s3_same_b0_1, s3_same_b0_2, s3_same_b0_3;
-    reg s3_same_b1_1, s3_same_b1_2, s3_same_b1_3;
-    reg s3_same_bd_1, s3_same_bd_2, s3_same_bd_3;
-    reg s3_same_now1, s3_same_now2, s3_same_now3;
+    // An entry stamped s is younger than LINGER when bit 14 of
+    // s + (LINGER - now - 1) is clear. The test needs every valid entry below
+    // an age of 16,385 ticks, also just after LINGER was lowered, and the
+    // sweep keeps that with 15-bit stamps.
+    reg [14:0] s3_young_offset, s4_young_offset;
+    reg        s3_linger_high, s4_linger_high;
+    reg [2:0]  s3_linger_low, s4_linger_low;
 
     always @(posedge clk) begin
-        s3_same_key1 <= s2_keyed & s3_keyed & (s2_key == s3_key);
-        s3_same_key2 <= s2_keyed & s4_keyed & (s2_key == s4_key);
-        s3_same_key3 <= s2_keyed & s5_keyed & (s2_key == s5_key);
-        s3_same_b0_1 <= s2_bucket0 == s3_bucket0;
-        s3_same_b0_2 <= s2_bucket0 == s4_bucket0;
-        s3_same_b0_3 <= s2_bucket0 == s5_bucket0;
-        s3_same_b1_1 <= s2_bucket1 == s3_bucket1;
-        s3_same_b1_2 <= s2_bucket1 == s4_bucket1;
-        s3_same_b1_3 <= s2_bucket1 == s5_bucket1;
-        s3_same_bd_1 <= s2_bucketd == s3_bucketd;
-        s3_same_bd_2 <= s2_bucketd == s4_bucketd;
-        s3_same_bd_3 <= s2_bucketd == s5_bucketd;
-        s3_same_now1 <= s2_now == s3_now;
-        s3_same_now2 <= s2_now == s4_now;
-        s3_same_now3 <= s2_now == s5_now;
+        s3_young_offset <= {2'b00, linger_q} + ~s2_now;
+        s3_linger_high  <= |linger_q[12:3];
+        s3_linger_low   <= linger_q[2:0];
+        s4_young_offset <= s3_young_offset;
+        s4_linger_high  <= s3_linger_high;
+        s4_linger_low   <= s3_linger_low;
     end
 
-    reg s4_same_key1, s4_same_key2, s4_same_key3;
-    reg s4_same_b0_1, s4_same_b0_2, s4_same_b0_3;
-    reg s4_same_b1_1, s4_same_b1_2, s4_same_b1_3;
-    reg s4_same_bd_1, s4_same_bd_2, s4_same_bd_3;
-    reg s4_same_now1, s4_same_now2, s4_same_now3;
+    // Keep three write records. rec1 is written in this cycle, and rec2 and
+    // rec3 were written in the two cycles before, after the bucket read of the
+    // operation now in stage 4. A done bucket's meta holds the valid bits in
+    // 3:0 and the rank of way w in 5+2w to 4+2w.
+    reg        rec1_lnew, rec2_lnew, rec3_lnew;
+    reg        rec1_lany, rec2_lany, rec3_lany;
+    // Enable table 0 ways in 3:0, table 1 ways in 7:4 and the stash in 23:8
+    reg [23:0] rec1_lwe, rec2_lwe, rec3_lwe;
+    reg [10:0] rec1_lslot, rec2_lslot, rec3_lslot;
+    reg        rec1_push;
+    reg        rec1_dwe, rec2_dwe, rec3_dwe;
+    reg [11:0] rec1_meta0, rec2_meta0, rec3_meta0;
+    reg [11:0] rec1_meta1, rec2_meta1, rec3_meta1;
+    reg [7:0]  rec1_dsel, rec2_dsel, rec3_dsel;
+    reg [15:0] rec1_count, rec2_count, rec3_count;
+    reg        rec1_abort, rec2_abort, rec3_abort;
+    reg [14:0] rec1_now, rec2_now, rec3_now;
+    reg [31:0] rec1_crc;
+    reg [7:0]  rec1_peer;
+    reg        rec1_keyed;
 
-    always @(posedge clk) begin
-        s4_same_key1 <= s3_same_key1; s4_same_key2 <= s3_same_key2; s4_same_key3 <= s3_same_key3;
-        s4_same_b0_1 <= s3_same_b0_1; s4_same_b0_2 <= s3_same_b0_2; s4_same_b0_3 <= s3_same_b0_3;
-        s4_same_b1_1 <= s3_same_b1_1; s4_same_b1_2 <= s3_same_b1_2; s4_same_b1_3 <= s3_same_b1_3;
-        s4_same_bd_1 <= s3_same_bd_1; s4_same_bd_2 <= s3_same_bd_2; s4_same_bd_3 <= s3_same_bd_3;
-        s4_same_now1 <= s3_same_now1; s4_same_now2 <= s3_same_now2; s4_same_now3 <= s3_same_now3;
-    end
+    // Relate stage 2 to the four operations that write after its read
+    wire [159:0] ahead_key   = {rec1_peer, rec1_crc, s5_peer, s5_crc, s4_peer, s4_crc, s3_peer, s3_crc};
+    wire [3:0]   ahead_keyed = {rec1_keyed, s5_keyed, s4_keyed, s3_keyed};
+    wire [19:0]  s2_same;
 
-    // Bucket memories
-    // Live entry, 45 bits a way: valid, peer, 23 hash bits, slot, 2 spare.
-    // Done entry, 63 bits a way: peer, 23 hash bits, count[15:5], stamp, then a
-    // meta lane of valid, abort, rank and count[4:0]. Lane writes are 9 bits wide.
-    // The stored peer and hash bits identify the key, because for a fixed peer
-    // the CRC is a bijection of the 32-bit RPC id.
-    (* no_rw_check *) reg [179:0] table0 [0:511];
-    (* no_rw_check *) reg [179:0] table1 [0:511];
-    reg [179:0] table0_rd, table1_rd;
-
-    reg  [3:0]  t0_we, t1_we;
-    reg  [8:0]  t0_waddr, t1_waddr;
-    reg  [44:0] t0_wdata, t1_wdata;
-
-    always @(posedge clk) begin
-        for (w = 0; w < 4; w = w + 1) begin
-            if (t0_we[w]) table0[t0_waddr][45*w +: 45] <= t0_wdata;
-            if (t1_we[w]) table1[t1_waddr][45*w +: 45] <= t1_wdata;
-        end
-        table0_rd <= table0[s2_bucket0];
-        table1_rd <= table1[s2_bucket1];
-    end
-
-    // Without the done table these drive nothing.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [251:0] doneram_rd;
-    reg  [27:0]  d_we;
-    reg  [8:0]   d_waddr;
-    reg  [251:0] d_wdata;
-    /* verilator lint_on UNUSEDSIGNAL */
-
+    genvar g;
     generate
-        if (DONE_TABLE != 0) begin : g_done_ram
-            (* no_rw_check *) reg [251:0] done_mem [0:511];
-            reg [251:0] done_rd;
-            integer l;
-            always @(posedge clk) begin
-                for (l = 0; l < 28; l = l + 1)
-                    if (d_we[l]) done_mem[d_waddr][9*l +: 9] <= d_wdata[9*l +: 9];
-                done_rd <= done_mem[s2_bucketd];
-            end
-            assign doneram_rd = done_rd;
-        end else begin : g_no_done_ram
-            assign doneram_rd = 252'd0;
+        for (g = 0; g < 4; g = g + 1) begin : g_relate
+            wire [39:0] other = ahead_key[40*g +: 40];
+            wire low, mid, b16, b18, b23, high, peer;
+            hv_lookup_equal #(.WIDTH(9)) u_low  (.a(s2_crc[8:0]),   .b(other[8:0]),   .equal(low));
+            hv_lookup_equal #(.WIDTH(7)) u_mid  (.a(s2_crc[15:9]),  .b(other[15:9]),  .equal(mid));
+            hv_lookup_equal #(.WIDTH(2)) u_b16  (.a(s2_crc[17:16]), .b(other[17:16]), .equal(b16));
+            hv_lookup_equal #(.WIDTH(5)) u_b18  (.a(s2_crc[22:18]), .b(other[22:18]), .equal(b18));
+            hv_lookup_equal #(.WIDTH(2)) u_b23  (.a(s2_crc[24:23]), .b(other[24:23]), .equal(b23));
+            hv_lookup_equal #(.WIDTH(7)) u_high (.a(s2_crc[31:25]), .b(other[31:25]), .equal(high));
+            hv_lookup_equal #(.WIDTH(8)) u_peer (.a(s2_peer),       .b(other[39:32]), .equal(peer));
+            assign s2_same[5*g + SAME_LIVE0] = low;
+            assign s2_same[5*g + SAME_LIVE1] = b16 & b18 & b23;
+            assign s2_same[5*g + SAME_DONE0] = mid & b16;
+            assign s2_same[5*g + SAME_DONE1] = b23 & high;
+            assign s2_same[5*g + SAME_KEY]   = s2_keyed & ahead_keyed[g] & low & mid & b16 & b18 & b23 & high & peer;
         end
     endgenerate
 
-    // Stage 4: raw bucket words
-    reg [179:0] s4_raw0, s4_raw1;
-    reg [251:0] s4_rawd;
+    reg [4:0] s3_same1, s3_same2, s3_same3, s3_same4;
+    reg [4:0] s4_same1, s4_same2, s4_same3, s4_same4;
+    reg [4:0] s5_same1;
 
     always @(posedge clk) begin
-        s4_raw0 <= table0_rd;
-        s4_raw1 <= table1_rd;
-        s4_rawd <= doneram_rd;
+        s3_same1 <= s2_same[4:0];
+        s3_same2 <= s2_same[9:5];
+        s3_same3 <= s2_same[14:10];
+        s3_same4 <= s2_same[19:15];
+        s4_same1 <= s3_same1;
+        s4_same2 <= s3_same2;
+        s4_same3 <= s3_same3;
+        s4_same4 <= s3_same4;
+        s5_same1 <= s4_same1;
     end
 
-    // Write records of the last two decisions
-    reg        rec1_new, rec1_freed;
-    reg [1:0]  rec1_loc;
-    reg [2:0]  rec1_idx;
-    reg [10:0] rec1_slot;
-    reg        rec1_dwe, rec1_dins;
-    reg [1:0]  rec1_dway;
-    reg [35:0] rec1_meta;
-    reg [15:0] rec1_count;
-    reg        rec1_abort;
+    // Store 45 bits a live way (valid, peer, 23 hash bits, slot and 2 spare
+    // bits). For a fixed peer the CRC is a bijection of the RPC id, so the
+    // peer and the hash bits outside the bucket number identify the key.
+    (* no_rw_check *) reg [179:0] live0 [0:511];
+    (* no_rw_check *) reg [179:0] live1 [0:511];
 
-    reg        rec2_new, rec2_freed;
-    reg [1:0]  rec2_loc;
-    reg [1:0]  rec2_idx;
-    reg [10:0] rec2_slot;
-    reg        rec2_dwe, rec2_dins;
-    reg [1:0]  rec2_dway;
-    reg [35:0] rec2_meta;
-    reg [10:0] rec2_count_hi;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The spare bits of every way are never read.
+    reg [179:0] live0_q, live1_q;
+    reg [179:0] s4_live0, s4_live1;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    // Stash
-    reg [7:0]  stash_valid;
-    reg [39:0] stash_key  [0:7];
-    reg [10:0] stash_slot [0:7];
+    wire [44:0] live0_wdata = {2'b00, rec1_lslot, rec1_crc[31:9], rec1_peer, rec1_lnew};
+    wire [44:0] live1_wdata = {2'b00, rec1_lslot, rec1_crc[31:25], rec1_crc[15:0], rec1_peer, rec1_lnew};
 
-    // Stage 4 work: patch the two older writes and compare
-    wire [22:0] s4_tag0 = s4_crc[31:9];
-    wire [22:0] s4_tag1 = {s4_crc[31:25], s4_crc[15:0]};
-    wire [22:0] s4_tagd = {s4_crc[31:18], s4_crc[8:0]};
+    always @(posedge clk) begin : live_write
+        integer way;
+        for (way = 0; way < 4; way = way + 1) begin
+            if (rec1_lwe[way])
+                live0[rec1_crc[8:0]][45*way +: 45] <= live0_wdata;
+            if (rec1_lwe[4 + way])
+                live1[rec1_crc[24:16]][45*way +: 45] <= live1_wdata;
+        end
+        live0_q <= live0[s2_crc[8:0]];
+        live1_q <= live1[s2_crc[24:16]];
+    end
 
-    wire rec1_live = (rec1_new | rec1_freed) & (rec1_loc != L_STASH);
-    wire rec2_live = (rec2_new | rec2_freed) & (rec2_loc != L_STASH);
+    // Store 72 bits a done way, a lane of valid and rank and seven lanes of
+    // peer, 23 hash bits, count, abort and stamp.
+    /* verilator lint_off UNUSEDSIGNAL */
+    // These stay zero without the done table, and spare bits are never read.
+    wire [287:0] done0_q, done1_q;
+    reg  [287:0] s4_done0, s4_done1;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    reg [3:0]  v_valid0, v_valid1, v_match0, v_match1;
-    reg [10:0] v_slot0 [0:3];
-    reg [10:0] v_slot1 [0:3];
-    reg [7:0]  v_smatch;
-    reg        p2_hit, p3_hit;
-    reg [42:0] entry;
+    generate
+        if (HAS_DONE) begin : g_done
+            (* no_rw_check *) reg [287:0] done0 [0:511];
+            (* no_rw_check *) reg [287:0] done1 [0:511];
+            reg [287:0] done0_rd, done1_rd;
+            wire [62:0] done0_entry = {rec1_now, rec1_abort, rec1_count, rec1_crc[31:18], rec1_crc[8:0], rec1_peer};
+            wire [62:0] done1_entry = {rec1_now, rec1_abort, rec1_count, rec1_crc[22:0], rec1_peer};
+            always @(posedge clk) begin : done_write
+                integer way;
+                for (way = 0; way < 4; way = way + 1) begin
+                    if (rec1_dwe) begin
+                        done0[rec1_crc[17:9]][72*way +: 9] <= {6'd0, rec1_meta0[4 + 2*way +: 2], rec1_meta0[way]};
+                        done1[rec1_crc[31:23]][72*way +: 9] <= {6'd0, rec1_meta1[4 + 2*way +: 2], rec1_meta1[way]};
+                    end
+                    if (rec1_dsel[way])
+                        done0[rec1_crc[17:9]][72*way + 9 +: 63] <= done0_entry;
+                    if (rec1_dsel[4 + way])
+                        done1[rec1_crc[31:23]][72*way + 9 +: 63] <= done1_entry;
+                end
+                done0_rd <= done0[s2_crc[17:9]];
+                done1_rd <= done1[s2_crc[31:23]];
+            end
+            assign done0_q = done0_rd;
+            assign done1_q = done1_rd;
+        end else begin : g_no_done
+            assign done0_q = 288'd0;
+            assign done1_q = 288'd0;
+        end
+    endgenerate
+
+    // Register the bucket words
+    always @(posedge clk) begin
+        s4_live0 <= live0_q;
+        s4_live1 <= live1_q;
+        s4_done0 <= done0_q;
+        s4_done1 <= done1_q;
+    end
+
+    // Hold 16 stash entries of peer, CRC and slot
+    reg [15:0]  stash_valid;
+    reg [639:0] stash_key;
+    reg [175:0] stash_slot;
+
+    // Compare keys in stage 4
+    wire [7:0]  live_equal, done_equal;
+    wire [15:0] stash_equal;
+    wire [22:0] s4_tag0  = s4_crc[31:9];
+    wire [22:0] s4_tag1  = {s4_crc[31:25], s4_crc[15:0]};
+    wire [22:0] s4_dtag0 = {s4_crc[31:18], s4_crc[8:0]};
+    wire [22:0] s4_dtag1 = s4_crc[22:0];
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_way_compare
+            hv_lookup_equal #(.WIDTH(31)) u_live0 (
+                .a(s4_live0[45*g + 1 +: 31]), .b({s4_tag0, s4_peer}), .equal(live_equal[g]));
+            hv_lookup_equal #(.WIDTH(31)) u_live1 (
+                .a(s4_live1[45*g + 1 +: 31]), .b({s4_tag1, s4_peer}), .equal(live_equal[4 + g]));
+            hv_lookup_equal #(.WIDTH(31)) u_done0 (
+                .a(s4_done0[72*g + 9 +: 31]), .b({s4_dtag0, s4_peer}), .equal(done_equal[g]));
+            hv_lookup_equal #(.WIDTH(31)) u_done1 (
+                .a(s4_done1[72*g + 9 +: 31]), .b({s4_dtag1, s4_peer}), .equal(done_equal[4 + g]));
+        end
+        for (g = 0; g < 16; g = g + 1) begin : g_stash_compare
+            hv_lookup_equal #(.WIDTH(40)) u_stash (
+                .a(stash_key[40*g +: 40]), .b({s4_peer, s4_crc}), .equal(stash_equal[g]));
+        end
+    endgenerate
+
+    // Build the live view in stage 4
+    reg [3:0]  lfree0, lfree1;
+    reg [23:0] lplace;
+    reg        fwd1, fwd2, fwd3;
+    reg        t1, t2, t3;
+    reg        way_valid;
 
     always @(*) begin
         for (w = 0; w < 4; w = w + 1) begin
-            entry  = s4_raw0[45*w +: 43];
-            p2_hit = rec1_live & (rec1_loc == L_T0) & (rec1_idx[1:0] == w[1:0]) & s4_same_b0_2;
-            p3_hit = rec2_live & (rec2_loc == L_T0) & (rec2_idx == w[1:0]) & s4_same_b0_3;
-            if (p2_hit) begin
-                v_valid0[w] = rec1_new;
-                v_match0[w] = rec1_new & s4_same_key2;
-                v_slot0[w]  = rec1_slot;
-            end else if (p3_hit) begin
-                v_valid0[w] = rec2_new;
-                v_match0[w] = rec2_new & s4_same_key3;
-                v_slot0[w]  = rec2_slot;
-            end else begin
-                v_valid0[w] = entry[0];
-                v_match0[w] = entry[0] & (entry[8:1] == s4_key[39:32]) & (entry[31:9] == s4_tag0);
-                v_slot0[w]  = entry[42:32];
-            end
+            t1 = rec1_lwe[w] & s4_same2[SAME_LIVE0];
+            t2 = rec2_lwe[w] & s4_same3[SAME_LIVE0];
+            t3 = rec3_lwe[w] & s4_same4[SAME_LIVE0];
+            way_valid = s4_live0[45*w];
+            lfree0[w] = t1 ? ~rec1_lnew : t2 ? ~rec2_lnew : t3 ? ~rec3_lnew : ~way_valid;
+            lplace[w] = way_valid & ~(t1 | t2 | t3) & live_equal[w];
 
-            entry  = s4_raw1[45*w +: 43];
-            p2_hit = rec1_live & (rec1_loc == L_T1) & (rec1_idx[1:0] == w[1:0]) & s4_same_b1_2;
-            p3_hit = rec2_live & (rec2_loc == L_T1) & (rec2_idx == w[1:0]) & s4_same_b1_3;
-            if (p2_hit) begin
-                v_valid1[w] = rec1_new;
-                v_match1[w] = rec1_new & s4_same_key2;
-                v_slot1[w]  = rec1_slot;
-            end else if (p3_hit) begin
-                v_valid1[w] = rec2_new;
-                v_match1[w] = rec2_new & s4_same_key3;
-                v_slot1[w]  = rec2_slot;
-            end else begin
-                v_valid1[w] = entry[0];
-                v_match1[w] = entry[0] & (entry[8:1] == s4_key[39:32]) & (entry[31:9] == s4_tag1);
-                v_slot1[w]  = entry[42:32];
-            end
+            t1 = rec1_lwe[4 + w] & s4_same2[SAME_LIVE1];
+            t2 = rec2_lwe[4 + w] & s4_same3[SAME_LIVE1];
+            t3 = rec3_lwe[4 + w] & s4_same4[SAME_LIVE1];
+            way_valid = s4_live1[45*w];
+            lfree1[w] = t1 ? ~rec1_lnew : t2 ? ~rec2_lnew : t3 ? ~rec3_lnew : ~way_valid;
+            lplace[4 + w] = way_valid & ~(t1 | t2 | t3) & live_equal[4 + w];
+        end
+        lplace[23:8] = stash_valid & stash_equal;
+
+        fwd1 = s4_same2[SAME_KEY] & rec1_lany;
+        fwd2 = s4_same3[SAME_KEY] & rec2_lany;
+        fwd3 = s4_same4[SAME_KEY] & rec3_lany;
+    end
+
+    // Build the done view in stage 4
+    reg [11:0] dmeta0, dmeta1;
+    reg [7:0]  dhit, dyoung;
+    reg [14:0] stamp_old0, stamp_next0, stamp_old1, stamp_next1;
+    reg        young_r1, young_r2, young_r3;
+    reg        dfwd1, dfwd2, dfwd3;
+    reg        e1, e2, e3;
+    reg [14:0] entry_stamp;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Only the top bit of the youth sum is used.
+    reg [14:0] entry_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [3:0]  rank0_way, rank1_way;
+
+    always @(*) begin
+        young_r1 = s4_linger_high | (s4_linger_low > (s4_now[2:0] - rec1_now[2:0]));
+        young_r2 = s4_linger_high | (s4_linger_low > (s4_now[2:0] - rec2_now[2:0]));
+        young_r3 = s4_linger_high | (s4_linger_low > (s4_now[2:0] - rec3_now[2:0]));
+
+        for (w = 0; w < 4; w = w + 1) begin
+            dmeta0[w] = s4_done0[72*w];
+            dmeta0[4 + 2*w +: 2] = s4_done0[72*w + 1 +: 2];
+            dmeta1[w] = s4_done1[72*w];
+            dmeta1[4 + 2*w +: 2] = s4_done1[72*w + 1 +: 2];
+        end
+        if (rec1_dwe & s4_same2[SAME_DONE0])
+            dmeta0 = rec1_meta0;
+        else if (rec2_dwe & s4_same3[SAME_DONE0])
+            dmeta0 = rec2_meta0;
+        else if (rec3_dwe & s4_same4[SAME_DONE0])
+            dmeta0 = rec3_meta0;
+        if (rec1_dwe & s4_same2[SAME_DONE1])
+            dmeta1 = rec1_meta1;
+        else if (rec2_dwe & s4_same3[SAME_DONE1])
+            dmeta1 = rec2_meta1;
+        else if (rec3_dwe & s4_same4[SAME_DONE1])
+            dmeta1 = rec3_meta1;
+
+        for (w = 0; w < 4; w = w + 1) begin
+            e1 = rec1_dsel[w] & s4_same2[SAME_DONE0];
+            e2 = rec2_dsel[w] & s4_same3[SAME_DONE0];
+            e3 = rec3_dsel[w] & s4_same4[SAME_DONE0];
+            entry_stamp = s4_done0[72*w + 57 +: 15];
+            entry_sum   = entry_stamp + s4_young_offset;
+            dyoung[w]  = e1 ? young_r1 : e2 ? young_r2 : e3 ? young_r3 : ~entry_sum[14];
+            dhit[w]    = ~(e1 | e2 | e3) & dmeta0[w] & dyoung[w] & done_equal[w];
+
+            e1 = rec1_dsel[4 + w] & s4_same2[SAME_DONE1];
+            e2 = rec2_dsel[4 + w] & s4_same3[SAME_DONE1];
+            e3 = rec3_dsel[4 + w] & s4_same4[SAME_DONE1];
+            entry_stamp = s4_done1[72*w + 57 +: 15];
+            entry_sum   = entry_stamp + s4_young_offset;
+            dyoung[4 + w] = e1 ? young_r1 : e2 ? young_r2 : e3 ? young_r3 : ~entry_sum[14];
+            dhit[4 + w]   = ~(e1 | e2 | e3) & dmeta1[w] & dyoung[4 + w] & done_equal[4 + w];
         end
 
+        // Only a way that no record wrote can hold rank 0, and rank 1 only
+        // when three records in a row wrote the bucket.
+        rank0_way = rank_is(dmeta0, 2'd0);
+        rank1_way = rank_is(dmeta0, 2'd1);
+        stamp_old0  = 15'd0;
+        stamp_next0 = 15'd0;
+        for (w = 0; w < 4; w = w + 1) begin
+            stamp_old0  = stamp_old0  | ({15{rank0_way[w]}} & s4_done0[72*w + 57 +: 15]);
+            stamp_next0 = stamp_next0 | ({15{rank1_way[w]}} & s4_done0[72*w + 57 +: 15]);
+        end
+        if ((|rec1_dsel[3:0]) & s4_same2[SAME_DONE0] & (|rec2_dsel[3:0]) & s4_same3[SAME_DONE0] &
+            (|rec3_dsel[3:0]) & s4_same4[SAME_DONE0])
+            stamp_next0 = rec3_now;
+
+        rank0_way = rank_is(dmeta1, 2'd0);
+        rank1_way = rank_is(dmeta1, 2'd1);
+        stamp_old1  = 15'd0;
+        stamp_next1 = 15'd0;
+        for (w = 0; w < 4; w = w + 1) begin
+            stamp_old1  = stamp_old1  | ({15{rank0_way[w]}} & s4_done1[72*w + 57 +: 15]);
+            stamp_next1 = stamp_next1 | ({15{rank1_way[w]}} & s4_done1[72*w + 57 +: 15]);
+        end
+        if ((|rec1_dsel[7:4]) & s4_same2[SAME_DONE1] & (|rec2_dsel[7:4]) & s4_same3[SAME_DONE1] &
+            (|rec3_dsel[7:4]) & s4_same4[SAME_DONE1])
+            stamp_next1 = rec3_now;
+
+        // A done entry that a record wrote for this key stays for at least
+        // four more inserts, so it cannot have been replaced yet.
+        dfwd1 = s4_same2[SAME_KEY] & (|rec1_dsel);
+        dfwd2 = s4_same3[SAME_KEY] & (|rec2_dsel);
+        dfwd3 = s4_same4[SAME_KEY] & (|rec3_dsel);
+    end
+
+    // Register the views for stage 5
+    reg        s5_lfwd, s5_lfwd_new;
+    reg [2:0]  s5_lany;
+    reg [10:0] s5_fwd_slot;
+    reg [23:0] s5_fwd_place, s5_lplace;
+    reg [87:0] s5_way_slot;
+    reg [3:0]  s5_lfree0, s5_lfree1;
+    reg [11:0] s5_dmeta0, s5_dmeta1;
+    reg [7:0]  s5_dhit, s5_dyoung;
+    reg        s5_dfwd, s5_dfwd_hit;
+    reg [15:0] s5_dfwd_count;
+    reg        s5_dfwd_abort;
+    reg [135:0] s5_way_result;
+    reg [14:0] s5_stamp_old0, s5_stamp_next0, s5_stamp_old1, s5_stamp_next1;
+    reg        s5_young_b;
+
+    always @(posedge clk) begin
+        s5_lfree0 <= lfree0;
+        s5_lfree1 <= lfree1;
+        s5_lfwd   <= fwd1 | fwd2 | fwd3;
+        s5_lfwd_new <= fwd1 ? rec1_lnew : fwd2 ? rec2_lnew : rec3_lnew;
+        s5_lany     <= {|lplace[23:8], |lplace[7:4], |lplace[3:0]};
+        s5_lplace <= lplace;
+        if (fwd1) begin
+            s5_fwd_slot  <= rec1_lslot;
+            s5_fwd_place <= rec1_lwe;
+        end else if (fwd2) begin
+            s5_fwd_slot  <= rec2_lslot;
+            s5_fwd_place <= rec2_lwe;
+        end else begin
+            s5_fwd_slot  <= rec3_lslot;
+            s5_fwd_place <= rec3_lwe;
+        end
+
+        s5_dmeta0 <= dmeta0;
+        s5_dmeta1 <= dmeta1;
+        s5_dhit   <= dhit;
+        s5_dyoung <= dyoung;
+        s5_dfwd     <= dfwd1 | dfwd2 | dfwd3;
+        s5_dfwd_hit <= dfwd1 ? young_r1 : dfwd2 ? young_r2 : dfwd3 & young_r3;
+        if (dfwd1) begin
+            s5_dfwd_count <= rec1_count;
+            s5_dfwd_abort <= rec1_abort;
+        end else if (dfwd2) begin
+            s5_dfwd_count <= rec2_count;
+            s5_dfwd_abort <= rec2_abort;
+        end else begin
+            s5_dfwd_count <= rec3_count;
+            s5_dfwd_abort <= rec3_abort;
+        end
+        s5_stamp_old0  <= stamp_old0;
+        s5_stamp_next0 <= stamp_next0;
+        s5_stamp_old1  <= stamp_old1;
+        s5_stamp_next1 <= stamp_next1;
+        s5_young_b     <= s4_linger_high | (s4_linger_low > (s4_now[2:0] - s5_now[2:0]));
+    end
+
+    // Keep way slots and done results for stage 5
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_way_capture
+            always @(posedge clk) begin
+                s5_way_slot[11*g +: 11]         <= s4_live0[45*g + 32 +: 11];
+                s5_way_slot[11*(4 + g) +: 11]   <= s4_live1[45*g + 32 +: 11];
+                s5_way_result[17*g +: 17]       <= s4_done0[72*g + 40 +: 17];
+                s5_way_result[17*(4 + g) +: 17] <= s4_done1[72*g + 40 +: 17];
+            end
+        end
+    endgenerate
+
+    // Supply free slots
+    reg [10:0] slot_buffer [0:3];
+    reg [1:0]  buffer_head, buffer_tail;
+    reg [2:0]  buffer_count;
+    wire       slot_ready = buffer_count != 3'd0;
+    wire [10:0] slot_next = slot_buffer[buffer_head];
+
+    // Apply the live write of the operation one ahead
+    wire s5_find   = s5_valid & s5_keyed & (s5_op == OP_FIND || s5_op == OP_SPARE);
+    wire s5_insert = s5_valid & s5_keyed & (s5_op == OP_INSERT);
+    wire s5_delete = s5_valid & s5_keyed & (s5_op == OP_DELETE);
+    wire s5_scrub  = s5_valid & ~s5_keyed & ~s5_init;
+
+    wire live_fwd = s5_same1[SAME_KEY] & rec1_lany;
+
+    // The stash slot is read a cycle after the compare. An entry that matched
+    // can only change by a record of the same key, which takes precedence.
+    reg [10:0] table_slot;
+
+    always @(*) begin
+        table_slot = 11'd0;
         for (i = 0; i < 8; i = i + 1)
-            v_smatch[i] = stash_valid[i] & (stash_key[i] == s4_key);
+            table_slot = table_slot | ({11{s5_lplace[i]}} & s5_way_slot[11*i +: 11]);
+        for (i = 0; i < 16; i = i + 1)
+            table_slot = table_slot | ({11{s5_lplace[8 + i]}} & stash_slot[11*i +: 11]);
     end
 
-    // Select the live hit
-    reg        v_hit;
-    reg [10:0] v_hit_slot;
-    reg [1:0]  v_hit_loc;
-    reg [2:0]  v_hit_idx;
+    wire        live_hit  = live_fwd ? rec1_lnew : s5_lfwd ? s5_lfwd_new : |s5_lany;
+    wire [10:0] hit_slot  = live_fwd ? rec1_lslot : s5_lfwd ? s5_fwd_slot : table_slot;
+    wire [23:0] hit_place = live_fwd ? rec1_lwe : s5_lfwd ? s5_fwd_place : s5_lplace;
 
-    always @(*) begin
-        v_hit      = 1'b0;
-        v_hit_slot = 11'd0;
-        v_hit_loc  = L_T0;
-        v_hit_idx  = 3'd0;
-        for (i = 7; i >= 0; i = i - 1)
-            if (v_smatch[i]) begin
-                v_hit = 1'b1;
-                v_hit_slot = stash_slot[i];
-                v_hit_loc = L_STASH;
-                v_hit_idx = i[2:0];
-            end
-        for (w = 3; w >= 0; w = w - 1)
-            if (v_match1[w]) begin
-                v_hit = 1'b1;
-                v_hit_slot = v_slot1[w];
-                v_hit_loc = L_T1;
-                v_hit_idx = {1'b0, w[1:0]};
-            end
-        for (w = 3; w >= 0; w = w - 1)
-            if (v_match0[w]) begin
-                v_hit = 1'b1;
-                v_hit_slot = v_slot0[w];
-                v_hit_loc = L_T0;
-                v_hit_idx = {1'b0, w[1:0]};
-            end
-    end
-
-    // Done table view: meta lanes patch by bucket, entry fields by way
-    reg [35:0] v_meta;
-    reg [3:0]  v_dmatch_young, v_dyoung;
-    reg [15:0] v_dcount;
-    reg        v_dabort;
-    reg [53:0] dentry;
-    reg [11:0] dage;
-    reg        p2_dhit, p3_dhit, dkey, dyoung;
-    reg [10:0] dcount_hi;
-    wire young_rec2 = s4_same_now2 ? linger_nonzero : linger_over_one;
-    wire young_rec3 = s4_same_now3 ? linger_nonzero : linger_over_one;
-
-    always @(*) begin
-        v_meta = 36'd0;
-        for (w = 0; w < 4; w = w + 1)
-            v_meta[9*w +: 9] = s4_rawd[63*w + 54 +: 9];
-        if (rec1_dwe & s4_same_bd_2)
-            v_meta = rec1_meta;
-        else if (rec2_dwe & s4_same_bd_3)
-            v_meta = rec2_meta;
-
-        v_dcount       = 16'd0;
-        v_dabort       = 1'b0;
-        v_dmatch_young = 4'd0;
-        v_dyoung       = 4'd0;
-        for (w = 0; w < 4; w = w + 1) begin
-            dentry  = s4_rawd[63*w +: 54];
-            dage    = s4_now - dentry[53:42];
-            p2_dhit = rec1_dwe & rec1_dins & (rec1_dway == w[1:0]) & s4_same_bd_2;
-            p3_dhit = rec2_dwe & rec2_dins & (rec2_dway == w[1:0]) & s4_same_bd_3;
-            if (p2_dhit) begin
-                dkey      = s4_same_key2;
-                dyoung    = young_rec2;
-                dcount_hi = rec1_count[15:5];
-            end else if (p3_dhit) begin
-                dkey      = s4_same_key3;
-                dyoung    = young_rec3;
-                dcount_hi = rec2_count_hi;
-            end else begin
-                dkey      = (dentry[7:0] == s4_key[39:32]) & (dentry[30:8] == s4_tagd);
-                dyoung    = dage < {1'b0, linger_q};
-                dcount_hi = dentry[41:31];
-            end
-            v_dyoung[w]       = dyoung;
-            v_dmatch_young[w] = v_meta[9*w] & dkey & dyoung;
-            if (v_dmatch_young[w]) begin
-                v_dcount = {dcount_hi, v_meta[9*w + 4 +: 5]};
-                v_dabort = v_meta[9*w + 1];
-            end
-        end
-    end
-
-    // Stage 5 registers
-    reg [3:0]  s5_free0, s5_free1;
-    reg        s5_hit;
-    reg [10:0] s5_hit_slot;
-    reg [1:0]  s5_hit_loc;
-    reg [2:0]  s5_hit_idx;
-    reg [35:0] s5_meta;
-    reg [3:0]  s5_dmatch_young, s5_dyoung;
-    reg [15:0] s5_dcount;
-    reg        s5_dabort;
-    reg        s5_same_key1, s5_same_b0_1, s5_same_b1_1, s5_same_bd_1, s5_young1;
-
-    always @(posedge clk) begin
-        s5_free0        <= ~v_valid0;
-        s5_free1        <= ~v_valid1;
-        s5_hit          <= v_hit;
-        s5_hit_slot     <= v_hit_slot;
-        s5_hit_loc      <= v_hit_loc;
-        s5_hit_idx      <= v_hit_idx;
-        s5_meta         <= v_meta;
-        s5_dmatch_young <= v_dmatch_young;
-        s5_dyoung       <= v_dyoung;
-        s5_dcount       <= v_dcount;
-        s5_dabort       <= v_dabort;
-        s5_same_key1    <= s4_same_key1;
-        s5_same_b0_1    <= s4_same_b0_1;
-        s5_same_b1_1    <= s4_same_b1_1;
-        s5_same_bd_1    <= s4_same_bd_1;
-        s5_young1       <= s4_same_now1 ? linger_nonzero : linger_over_one;
-    end
-
-    // Free-slot prefetch buffer, refilled from the free-list FIFO
-    reg [10:0] prefetch [0:3];
-    reg [2:0]  prefetch_count;
-    wire       slot_ready = prefetch_count != 3'd0;
-    wire [10:0] slot_next = prefetch[0];
-
-    // Stage 5 work: apply the write of the operation one ahead, then decide
-    wire p1_live  = (rec1_new | rec1_freed) & (rec1_loc != L_STASH);
-
-    reg        live_hit;
-    reg [10:0] hit_slot;
-    reg [1:0]  hit_loc;
-    reg [2:0]  hit_idx;
     reg [3:0]  free0, free1;
-    reg [7:0]  stash_free;
-    reg [35:0] meta_c;
-    reg [3:0]  dmatch_c, young_c, valid_c, free_d;
-    reg        done_hit;
-    reg [15:0] done_count;
-    reg        done_abort;
+    reg [15:0] stash_free;
+    reg        to_table1, full0, room;
+    reg [23:0] new_place;
 
     always @(*) begin
-        live_hit = s5_hit;
-        hit_slot = s5_hit_slot;
-        hit_loc  = s5_hit_loc;
-        hit_idx  = s5_hit_idx;
-        if (s5_same_key1 & rec1_new) begin
-            live_hit = 1'b1;
-            hit_slot = rec1_slot;
-            hit_loc  = rec1_loc;
-            hit_idx  = rec1_idx;
-        end else if (s5_same_key1 & rec1_freed) begin
-            live_hit = 1'b0;
-        end
-
-        free0 = s5_free0;
-        free1 = s5_free1;
         for (w = 0; w < 4; w = w + 1) begin
-            if (p1_live & (rec1_loc == L_T0) & (rec1_idx[1:0] == w[1:0]) & s5_same_b0_1)
-                free0[w] = rec1_freed;
-            if (p1_live & (rec1_loc == L_T1) & (rec1_idx[1:0] == w[1:0]) & s5_same_b1_1)
-                free1[w] = rec1_freed;
+            free0[w] = (rec1_lwe[w] & s5_same1[SAME_LIVE0]) ? ~rec1_lnew : s5_lfree0[w];
+            free1[w] = (rec1_lwe[4 + w] & s5_same1[SAME_LIVE1]) ? ~rec1_lnew : s5_lfree1[w];
         end
-        stash_free = ~stash_valid;
+        for (i = 0; i < 16; i = i + 1)
+            stash_free[i] = rec1_lwe[8 + i] ? ~rec1_lnew : ~stash_valid[i];
 
-        meta_c   = (rec1_dwe & s5_same_bd_1) ? rec1_meta : s5_meta;
-        dmatch_c = s5_dmatch_young;
-        young_c  = s5_dyoung;
-        for (w = 0; w < 4; w = w + 1)
-            if (rec1_dwe & rec1_dins & (rec1_dway == w[1:0]) & s5_same_bd_1) begin
-                dmatch_c[w] = s5_same_key1 & s5_young1;
-                young_c[w]  = s5_young1;
-            end
-        for (w = 0; w < 4; w = w + 1)
-            valid_c[w] = meta_c[9*w];
-        free_d = ~valid_c | ~young_c;
-
-        done_hit   = (DONE_TABLE != 0) & ~live_hit & (|dmatch_c);
-        done_count = s5_dcount;
-        done_abort = s5_dabort;
-        if (s5_same_key1 & rec1_dwe & rec1_dins & s5_same_bd_1) begin
-            done_count = rec1_count;
-            done_abort = rec1_abort;
-        end
+        // Pick the bucket with fewer valid ways, table 0 on a tie
+        to_table1 = count4(free1) > count4(free0);
+        full0 = ~|free0;
+        room  = to_table1 | ~full0 | (|stash_free);
+        if (to_table1)
+            new_place = {16'd0, lowest4(free1), 4'd0};
+        else if (~full0)
+            new_place = {20'd0, lowest4(free0)};
+        else
+            new_place = {lowest16(stash_free), 8'd0};
     end
+
+    // Apply the done write of the operation one ahead
+    wire b_meta0 = rec1_dwe & s5_same1[SAME_DONE0];
+    wire b_meta1 = rec1_dwe & s5_same1[SAME_DONE1];
+    wire [7:0] b_entry = rec1_dsel & {{4{s5_same1[SAME_DONE1]}}, {4{s5_same1[SAME_DONE0]}}};
+    wire [11:0] meta0 = b_meta0 ? rec1_meta0 : s5_dmeta0;
+    wire [11:0] meta1 = b_meta1 ? rec1_meta1 : s5_dmeta1;
+    wire [7:0]  young = (b_entry & {8{s5_young_b}}) | (~b_entry & s5_dyoung);
+    wire [7:0]  live  = {meta1[3:0], meta0[3:0]} & young;
+    wire        b_same_done = s5_same1[SAME_KEY] & (|rec1_dsel);
+
+    wire done_hit = HAS_DONE &&
+                    ((|(s5_dhit & ~b_entry)) | (b_same_done ? s5_young_b : s5_dfwd_hit));
+    reg [16:0] table_result;
+
+    always @(*) begin
+        table_result = 17'd0;
+        for (i = 0; i < 8; i = i + 1)
+            table_result = table_result | ({17{s5_dhit[i]}} & s5_way_result[17*i +: 17]);
+    end
+
+    wire [15:0] done_count = b_same_done ? rec1_count : s5_dfwd ? s5_dfwd_count : table_result[15:0];
+    wire        done_abort = b_same_done ? rec1_abort : s5_dfwd ? s5_dfwd_abort : table_result[16];
+
+    // Compare the oldest entries of the two buckets, table 0 on a tie. An
+    // insert one ahead into a bucket moves its rank 1 entry to rank 0.
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Only the sign bits of the differences are used.
+    wire [14:0] diff_old_old  = s5_stamp_old1  - s5_stamp_old0;
+    wire [14:0] diff_old_next = s5_stamp_old1  - s5_stamp_next0;
+    wire [14:0] diff_next_old = s5_stamp_next1 - s5_stamp_old0;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        b_insert0 = |b_entry[3:0];
+    wire        b_insert1 = |b_entry[7:4];
+    wire        evict_table0 = b_insert0 ? ~diff_old_next[14] :
+                               b_insert1 ? ~diff_next_old[14] : ~diff_old_old[14];
 
     // Decide
-    reg        d_new, d_freed, d_drop, d_done_hit, d_hit;
-    reg [1:0]  d_reason;
-    reg [1:0]  new_loc;
-    reg [2:0]  new_idx;
-    reg        d_dins, d_scrub_write, d_early, d_delete_miss;
-    reg [1:0]  victim;
-    reg [3:0]  scrub_clear;
-    reg [35:0] meta_new;
-    reg [1:0]  rank_v;
+    wire d_hit    = (s5_find | s5_insert) & live_hit;
+    wire d_done   = (s5_find | s5_insert) & ~live_hit & done_hit;
+    wire d_try    = s5_insert & ~live_hit & ~done_hit;
+    wire d_new    = d_try & slot_ready & room;
+    wire d_noslot = d_try & ~slot_ready;
+    wire d_full   = d_try & slot_ready & ~room;
+    wire d_freed  = s5_delete & live_hit;
+    wire d_miss   = s5_delete & ~live_hit;
+    wire d_dins   = HAS_DONE && d_freed && s5_record;
 
-    wire s5_find   = s5_valid & (s5_op == OP_FIND);
-    wire s5_insert = s5_valid & (s5_op == OP_INSERT);
-    wire s5_delete = s5_valid & (s5_op == OP_DELETE);
-    wire s5_scrub  = s5_valid & (s5_op == OP_SCRUB);
-
-    always @(*) begin
-        d_hit = 1'b0;
-        d_new = 1'b0;
-        d_freed = 1'b0;
-        d_drop = 1'b0;
-        d_done_hit = 1'b0;
-        d_reason = R_MISS;
-        d_delete_miss = 1'b0;
-
-        if (|free0) begin
-            new_loc = L_T0;
-            new_idx = {1'b0, low_way(free0[2:0])};
-        end else if (|free1) begin
-            new_loc = L_T1;
-            new_idx = {1'b0, low_way(free1[2:0])};
-        end else begin
-            new_loc = L_STASH;
-            new_idx = low_index8(stash_free[6:0]);
-        end
-
-        if (s5_find | s5_insert) begin
-            if (live_hit)
-                d_hit = 1'b1;
-            else if (done_hit)
-                d_done_hit = 1'b1;
-            else if (s5_find)
-                d_drop = 1'b1;
-            else if (~slot_ready) begin
-                d_drop = 1'b1;
-                d_reason = R_NOSLOT;
-            end else if ((|free0) | (|free1) | (|stash_free))
-                d_new = 1'b1;
-            else begin
-                d_drop = 1'b1;
-                d_reason = R_FULL;
-            end
-        end
-
-        if (s5_delete) begin
-            if (live_hit)
-                d_freed = 1'b1;
-            else begin
-                d_drop = 1'b1;
-                d_delete_miss = 1'b1;
-            end
-        end
-
-        // Done insert: lowest free way, else the way inserted longest ago (rank 0)
-        d_dins = (DONE_TABLE != 0) & d_freed & s5_record;
-        victim = low_way(free_d[2:0]);
-        if (~|free_d)
-            for (w = 3; w >= 0; w = w - 1)
-                if (meta_c[9*w + 2 +: 2] == 2'd0)
-                    victim = w[1:0];
-        d_early = d_dins & ~|free_d;
-        rank_v  = meta_c[9*victim + 2 +: 2];
-
-        scrub_clear   = valid_c & ~young_c;
-        d_scrub_write = (DONE_TABLE != 0) & s5_scrub & (|scrub_clear);
-
-        meta_new = meta_c;
-        for (w = 0; w < 4; w = w + 1) begin
-            if (d_dins) begin
-                if (victim == w[1:0])
-                    meta_new[9*w +: 9] = {s5_count[4:0], 2'd3, s5_abort, 1'b1};
-                else if (meta_c[9*w + 2 +: 2] > rank_v)
-                    meta_new[9*w + 2 +: 2] = meta_c[9*w + 2 +: 2] - 2'd1;
-            end else if (scrub_clear[w])
-                meta_new[9*w] = 1'b0;
-        end
-    end
-
-    // Table writes
-    wire [22:0] s5_tag0 = s5_crc[31:9];
-    wire [22:0] s5_tag1 = {s5_crc[31:25], s5_crc[15:0]};
-    wire [22:0] s5_tagd = {s5_crc[31:18], s5_crc[8:0]};
-    wire [1:0]  wr_loc  = d_new ? new_loc : hit_loc;
-    wire [2:0]  wr_idx  = d_new ? new_idx : hit_idx;
-    wire        wr_live = d_new | d_freed;
+    // Insert a done entry into the rank 0 way of the less loaded bucket, table
+    // 0 on a tie. That way is free whenever the bucket has a free way, because
+    // live ways always hold the highest ranks. When both buckets are full, the
+    // older of the two rank 0 entries is replaced.
+    reg        dfull0, dfull1, d_early, pick1;
+    reg [3:0]  victim0, victim1;
+    reg [11:0] meta_next0, meta_next1;
+    reg [7:0]  dsel_next;
 
     always @(*) begin
-        if (init_busy) begin
-            t0_we    = 4'hF;
-            t1_we    = 4'hF;
-            t0_waddr = init_count[8:0];
-            t1_waddr = init_count[8:0];
-            t0_wdata = 45'd0;
-            t1_wdata = 45'd0;
+        dfull0  = &live[3:0];
+        dfull1  = &live[7:4];
+        d_early = d_dins & dfull0 & dfull1;
+        pick1   = (dfull0 & dfull1) ? ~evict_table0 : (count4(live[7:4]) < count4(live[3:0]));
+        victim0 = rank_is(meta0, 2'd0);
+        victim1 = rank_is(meta1, 2'd0);
+
+        if (s5_scrub) begin
+            meta_next0 = {meta0[11:4], live[3:0]};
+            meta_next1 = {meta1[11:4], live[7:4]};
+        end else if (pick1) begin
+            meta_next0 = meta0;
+            meta_next1 = meta_rotate(meta1) | {8'd0, victim1};
         end else begin
-            for (w = 0; w < 4; w = w + 1) begin
-                t0_we[w] = wr_live & (wr_loc == L_T0) & (wr_idx[1:0] == w[1:0]);
-                t1_we[w] = wr_live & (wr_loc == L_T1) & (wr_idx[1:0] == w[1:0]);
-            end
-            t0_waddr = s5_bucket0;
-            t1_waddr = s5_bucket1;
-            t0_wdata = {2'b00, slot_next, s5_tag0, s5_key[39:32], d_new};
-            t1_wdata = {2'b00, slot_next, s5_tag1, s5_key[39:32], d_new};
+            meta_next0 = meta_rotate(meta0) | {8'd0, victim0};
+            meta_next1 = meta1;
         end
+        dsel_next = {8{d_dins}} & (pick1 ? {victim1, 4'd0} : {4'd0, victim0});
     end
 
-    always @(*) begin
-        d_we    = 28'd0;
-        d_waddr = s5_bucketd;
-        d_wdata = 252'd0;
-        if (init_busy) begin
-            d_we    = {28{1'b1}};
-            d_waddr = init_count[8:0];
-            for (w = 0; w < 4; w = w + 1)
-                d_wdata[63*w + 56 +: 2] = w[1:0];
-        end else begin
-            for (w = 0; w < 4; w = w + 1) begin
-                d_wdata[63*w +: 54] = {s5_now, s5_count[15:5], s5_tagd, s5_key[39:32]};
-                d_wdata[63*w + 54 +: 9] = meta_new[9*w +: 9];
-                if (d_dins | d_scrub_write)
-                    d_we[7*w + 6] = 1'b1;
-                if (d_dins & (victim == w[1:0]))
-                    d_we[7*w +: 6] = 6'h3F;
-            end
-        end
-    end
-
-    // Stash update
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            stash_valid <= 8'd0;
-        else if (~init_busy) begin
-            if (d_new & (new_loc == L_STASH))
-                stash_valid[new_idx] <= 1'b1;
-            if (d_freed & (hit_loc == L_STASH))
-                stash_valid[hit_idx] <= 1'b0;
-        end
-    end
-
-    always @(posedge clk)
-        if (d_new & (new_loc == L_STASH)) begin
-            stash_key[new_idx]  <= s5_key;
-            stash_slot[new_idx] <= slot_next;
-        end
-
+    // Record the decision for the write stage
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            stash_used <= 4'd0;
-            stash_peak <= 4'd0;
+            rec1_lnew  <= 1'b0;
+            rec1_lany  <= 1'b0;
+            rec1_lwe   <= 24'd0;
+            rec1_push  <= 1'b0;
+            rec1_dwe   <= 1'b0;
+            rec1_dsel  <= 8'd0;
+            rec1_keyed <= 1'b0;
         end else begin
-            stash_used <= count8(stash_valid);
-            if (stash_used > stash_peak)
-                stash_peak <= stash_used;
-        end
-    end
-
-    // Records for the next operations
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            rec1_new <= 1'b0;
-            rec1_freed <= 1'b0;
-            rec1_dwe <= 1'b0;
-            rec2_new <= 1'b0;
-            rec2_freed <= 1'b0;
-            rec2_dwe <= 1'b0;
-        end else begin
-            rec1_new   <= d_new;
-            rec1_freed <= d_freed;
-            rec1_dwe   <= d_dins | d_scrub_write;
-            rec2_new   <= rec1_new;
-            rec2_freed <= rec1_freed;
-            rec2_dwe   <= rec1_dwe;
+            rec1_lnew  <= d_new;
+            rec1_lany  <= d_new | d_freed;
+            rec1_push  <= d_freed;
+            rec1_dsel  <= dsel_next;
+            rec1_keyed <= s5_valid & s5_keyed;
+            if (s5_init) begin
+                rec1_lwe <= 24'h0000FF;
+                rec1_dwe <= 1'b1;
+            end else begin
+                rec1_lwe <= d_new ? new_place : d_freed ? hit_place : 24'd0;
+                rec1_dwe <= d_dins | s5_scrub;
+            end
         end
     end
 
     always @(posedge clk) begin
-        rec1_loc   <= wr_loc;
-        rec1_idx   <= wr_idx;
-        rec1_slot  <= d_new ? slot_next : hit_slot;
-        rec1_dins  <= d_dins;
-        rec1_dway  <= victim;
-        rec1_meta  <= meta_new;
+        rec1_lslot <= d_new ? slot_next : hit_slot;
+        rec1_meta0 <= s5_init ? META_INIT : meta_next0;
+        rec1_meta1 <= s5_init ? META_INIT : meta_next1;
         rec1_count <= s5_count;
         rec1_abort <= s5_abort;
-
-        rec2_loc   <= rec1_loc;
-        rec2_idx   <= rec1_idx[1:0];
-        rec2_slot  <= rec1_slot;
-        rec2_dins  <= rec1_dins;
-        rec2_dway  <= rec1_dway;
-        rec2_meta  <= rec1_meta;
-        rec2_count_hi <= rec1_count[15:5];
+        rec1_now   <= s5_now;
+        rec1_crc   <= s5_crc;
+        rec1_peer  <= s5_peer;
     end
 
-    // Result
+    // Age the records
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rec2_lany <= 1'b0;
+            rec2_lwe  <= 24'd0;
+            rec2_dwe  <= 1'b0;
+            rec2_dsel <= 8'd0;
+            rec3_lany <= 1'b0;
+            rec3_lwe  <= 24'd0;
+            rec3_dwe  <= 1'b0;
+            rec3_dsel <= 8'd0;
+        end else begin
+            rec2_lany <= rec1_lany;
+            rec2_lwe  <= rec1_lwe;
+            rec2_dwe  <= rec1_dwe;
+            rec2_dsel <= rec1_dsel;
+            rec3_lany <= rec2_lany;
+            rec3_lwe  <= rec2_lwe;
+            rec3_dwe  <= rec2_dwe;
+            rec3_dsel <= rec2_dsel;
+        end
+    end
+
+    always @(posedge clk) begin
+        rec2_lnew  <= rec1_lnew;  rec3_lnew  <= rec2_lnew;
+        rec2_lslot <= rec1_lslot; rec3_lslot <= rec2_lslot;
+        rec2_meta0 <= rec1_meta0; rec3_meta0 <= rec2_meta0;
+        rec2_meta1 <= rec1_meta1; rec3_meta1 <= rec2_meta1;
+        rec2_count <= rec1_count; rec3_count <= rec2_count;
+        rec2_abort <= rec1_abort; rec3_abort <= rec2_abort;
+        rec2_now   <= rec1_now;   rec3_now   <= rec2_now;
+    end
+
+    // Write the stash
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : g_stash
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    stash_valid[g] <= 1'b0;
+                else if (rec1_lwe[8 + g])
+                    stash_valid[g] <= rec1_lnew;
+            end
+
+            always @(posedge clk)
+                if (rec1_lwe[8 + g] & rec1_lnew) begin
+                    stash_key[40*g +: 40]  <= {rec1_peer, rec1_crc};
+                    stash_slot[11*g +: 11] <= rec1_lslot;
+                end
+        end
+    endgenerate
+
+    // Return the result
     always @(posedge clk or posedge rst) begin
         if (rst)
             res_valid <= 1'b0;
         else
-            res_valid <= s5_valid & ~s5_scrub;
+            res_valid <= s5_valid & s5_keyed;
     end
 
     always @(posedge clk) begin
-        res_kind   <= d_new ? K_NEW : d_hit ? K_HIT : d_done_hit ? K_DONE : d_freed ? K_FREED : K_DROP;
-        res_reason <= d_reason;
+        res_kind   <= d_new ? K_NEW : d_hit ? K_HIT : d_done ? K_DONE : d_freed ? K_FREED : K_DROP;
+        res_reason <= d_noslot ? R_NOSLOT : d_full ? R_FULL : R_MISS;
         res_slot   <= d_new ? slot_next : hit_slot;
         res_count  <= done_count;
         res_abort  <= done_abort;
-        res_peer   <= s5_key[39:32];
-        res_rpc    <= s5_key[31:0];
+        res_peer   <= s5_peer;
+        res_rpc    <= s5_rpc;
         res_tag    <= s5_tag;
     end
 
-    // Counters
+    // Count a cycle behind the decision
+    reg ev_full, ev_noslot, ev_miss, ev_early;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            ev_full         <= 1'b0;
+            ev_noslot       <= 1'b0;
+            ev_miss         <= 1'b0;
+            ev_early        <= 1'b0;
             cnt_drop_full   <= 16'd0;
             cnt_drop_noslot <= 16'd0;
             cnt_delete_miss <= 16'd0;
             cnt_early_evict <= 16'd0;
         end else begin
-            if (d_drop & (d_reason == R_FULL))
-                cnt_drop_full <= cnt_drop_full + 16'd1;
-            if (d_drop & (d_reason == R_NOSLOT))
-                cnt_drop_noslot <= cnt_drop_noslot + 16'd1;
-            if (d_delete_miss)
-                cnt_delete_miss <= cnt_delete_miss + 16'd1;
-            if (d_early)
-                cnt_early_evict <= cnt_early_evict + 16'd1;
+            ev_full   <= d_full;
+            ev_noslot <= d_noslot;
+            ev_miss   <= d_miss;
+            ev_early  <= d_early;
+            cnt_drop_full   <= cnt_drop_full   + {15'd0, ev_full};
+            cnt_drop_noslot <= cnt_drop_noslot + {15'd0, ev_noslot};
+            cnt_delete_miss <= cnt_delete_miss + {15'd0, ev_miss};
+            cnt_early_evict <= cnt_early_evict + {15'd0, ev_early};
         end
-    end
-
-    // Free list: FIFO in block RAM, filled by the reset sweep
-    (* no_rw_check *) reg [10:0] free_mem [0:2047];
-    reg  [11:0] free_wr, free_rd;
-    reg         push_valid;
-    reg  [10:0] push_slot;
-    reg  [10:0] free_rdata;
-    reg         fill_valid;
-    wire [11:0] free_level = free_wr - free_rd;
-    wire        fetch = ~init_busy & (free_level != 12'd0) &
-                        ({1'b0, prefetch_count} + {3'd0, fill_valid} < 4'd4);
-
-    always @(posedge clk) begin
-        if (init_busy)
-            free_mem[init_count[10:0]] <= init_count[10:0];
-        else if (push_valid)
-            free_mem[free_wr[10:0]] <= push_slot;
-        free_rdata <= free_mem[free_rd[10:0]];
-    end
-
-    always @(posedge clk) begin
-        push_slot <= hit_slot;
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            free_wr    <= 12'd0;
-            free_rd    <= 12'd0;
-            push_valid <= 1'b0;
-            fill_valid <= 1'b0;
+            stash_used <= 5'd0;
+            stash_peak <= 5'd0;
         end else begin
-            push_valid <= d_freed;
-            fill_valid <= fetch;
-            if (init_busy | push_valid)
-                free_wr <= free_wr + 12'd1;
-            if (fetch)
-                free_rd <= free_rd + 12'd1;
+            stash_used <= count16(stash_valid);
+            if (stash_used > stash_peak)
+                stash_peak <= stash_used;
         end
     end
 
-    // Pop on NEW, append the word fetched last cycle
-    wire [1:0] fill_index = prefetch_count[1:0] - {1'b0, d_new};
+    // Hand out unused slots from a counter and freed ones from a FIFO
+    (* no_rw_check *) reg [10:0] free_mem [0:2047];
+    reg [11:0] fresh_next;
+    reg [11:0] free_wr, free_rd;
+    reg [10:0] free_rdata;
+    reg        fill_pending, fill_fresh;
+    reg [10:0] fill_slot;
+
+    wire fresh_left = ~fresh_next[11];
+    wire fifo_ready = free_wr != free_rd;
+    wire fetch = (fresh_left | fifo_ready) & ({1'b0, buffer_count} + {3'd0, fill_pending} <= 4'd2);
+
+    always @(posedge clk) begin
+        if (rec1_push)
+            free_mem[free_wr[10:0]] <= rec1_lslot;
+        free_rdata <= free_mem[free_rd[10:0]];
+    end
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
-            prefetch_count <= 3'd0;
-        else
-            prefetch_count <= prefetch_count - {2'd0, d_new} + {2'd0, fill_valid};
+        if (rst) begin
+            fresh_next   <= 12'd0;
+            free_wr      <= 12'd0;
+            free_rd      <= 12'd0;
+            fill_pending <= 1'b0;
+            fill_fresh   <= 1'b0;
+            buffer_head  <= 2'd0;
+            buffer_tail  <= 2'd0;
+            buffer_count <= 3'd0;
+        end else begin
+            if (rec1_push)
+                free_wr <= free_wr + 12'd1;
+            fill_pending <= fetch;
+            fill_fresh   <= fresh_left;
+            if (fetch & fresh_left)
+                fresh_next <= fresh_next + 12'd1;
+            if (fetch & ~fresh_left)
+                free_rd <= free_rd + 12'd1;
+            if (fill_pending)
+                buffer_tail <= buffer_tail + 2'd1;
+            if (d_new)
+                buffer_head <= buffer_head + 2'd1;
+            buffer_count <= buffer_count + {2'd0, fill_pending} - {2'd0, d_new};
+        end
     end
 
     always @(posedge clk) begin
-        if (d_new) begin
-            prefetch[0] <= prefetch[1];
-            prefetch[1] <= prefetch[2];
-            prefetch[2] <= prefetch[3];
-        end
-        if (fill_valid)
-            prefetch[fill_index] <= free_rdata;
+        fill_slot <= fresh_next[10:0];
+        if (fill_pending)
+            slot_buffer[buffer_tail] <= fill_fresh ? fill_slot : free_rdata;
     end
 
-    assign free_slots = free_level + {9'd0, prefetch_count};
+    // Count free slots a cycle behind the decision
+    reg taken, returned;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            taken      <= 1'b0;
+            returned   <= 1'b0;
+            free_slots <= 12'd2048;
+        end else begin
+            taken      <= d_new;
+            returned   <= d_freed;
+            free_slots <= free_slots - {11'd0, taken} + {11'd0, returned};
+        end
+    end
 
 endmodule

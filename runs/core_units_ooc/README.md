@@ -45,18 +45,98 @@ distributed RAM for this, which is why the wheel holds 96 RAM slices.
 
 ## Lookup
 
-Both instances stop at about 105 MHz. The worst path starts at the write
-record of the operation one ahead (`rec1_freed`, `s5_same_b0_1`), runs through the stage 5
-decision and ends on the clock enable of the stash registers:
+Both lookup instances now meet 125 MHz out of context on all four seeds that
+were tried. They were synthesized with `synth_ecp5 -abc9`, as in the
+whole-design flow, and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 125 --placer static`.
+You can repeat the runs with `make lookup-ooc` (seed 1), `make lookup-ooc-seeds`
+(seeds 1 to 4 side by side) and `make lookup-png`. The tool figures are in
+`lookup_pnr.txt` and `lookup_synth.txt`, and `lookup_placement.png` shows the
+inbound instance as placed. The lookup rows of the Results table,
+`pnr_figures.txt` and `synth_cells.txt` are from the earlier run and are the
+"before" column below.
 
-    clk-to-q  0.40  0.40 Source rec1_freed_TRELLIS_FF_Q.Q
-    setup     0.00  9.47 Source stash_slot[3]_TRELLIS_FF_Q_5.CE
+### Cause and fix
 
-Stage 5 applies the neighbour's write and decides, then drives the bucket RAM
-write enables and the stash update in the same cycle. This feedback loop is
-meant to be one cycle deep. The next step is to write the RAMs and the stash one
-cycle after the decision and to forward one more write record into stage 4.
-That was not done in this run.
+The stage 5 decision drove the bucket RAM write enables and the stash clock
+enables directly, so the one-cycle loop through the write record of the
+operation one ahead also carried several hundred loads. The decision now only
+loads a write record, and the RAMs, the stash and the free-slot FIFO are
+written from that record a cycle later. A bucket is then read four cycles
+before its own operation writes it, so a third record was added, and stage 4
+patches the writes of the three older records by bucket and way.
+
+The critical path then moved to stage 4, from the key compares through the slot
+and done-count selects (8.7 ns). Those selects were moved into stage 5, off the
+decision loop, and stage 4 now registers the match bits and three partial ORs.
+ABC mapped the wide key compares and the CRC trees into wide LUTs at nearly
+twice the size, so the two-bit compares and the four-input XOR groups are kept
+(`hv_lookup_equal.v`, `hv_lookup_hash.v`). A live way holds 23 hash bits
+instead of the RPC id (5 EBR a table instead of 6), and the free-slot count is a
+counter instead of a sum of FIFO levels.
+
+The same run added the second done table (16 EBR in all) and took the stash
+from 8 to 16 entries, as `runs/model_fill` asks. The larger stash costs about
+350 LUTs in each instance. The inbound instance stays above its budget of
+1,500 LUTs, mostly for the two done tables, and the outbound instance now
+exceeds it by about 240.
+
+```
+inbound  seed 1: Max frequency for clock 'clk': 141.34 MHz (PASS at 125.00 MHz)
+inbound  seed 1: 1.82 ns logic, 5.26 ns routing, s5_same1 -> rec1_lwe (stage 5 loop)
+outbound seed 1: Max frequency for clock 'clk': 147.17 MHz (PASS at 125.00 MHz)
+outbound seed 1: 2.29 ns logic, 4.50 ns routing, s4_peer -> s5_lany (stash compare)
+```
+
+| Instance | Figure | before | after |
+|---|---|---|---|
+| inbound | Fmax, seed 1 (MHz) | 105.6 | 141.3 |
+| inbound | Fmax, seeds 2 to 4 (MHz) | not run | 140.5, 133.8, 136.4 |
+| inbound | TRELLIS_COMB | 3,673 | 2,841 |
+| inbound | TRELLIS_FF | 2,175 | 3,416 |
+| inbound | DP16KD | 19 | 28 |
+| outbound | Fmax, seed 1 (MHz) | 109.1 | 147.2 |
+| outbound | Fmax, seeds 2 to 4 (MHz) | not run | 129.2, 138.3, 142.5 |
+| outbound | TRELLIS_COMB | 2,545 | 1,742 |
+| outbound | TRELLIS_FF | 1,478 | 2,150 |
+| outbound | DP16KD | 12 | 12 |
+
+The "before" figures come from the committed RTL, synthesized with plain
+`synth_ecp5`. The Results table gives 105.3 MHz for the outbound instance, and
+a run of the same RTL for this record gave 109.1 MHz.
+
+The steps in between, seed 1:
+
+| Step | inbound MHz | inbound COMB | outbound MHz | outbound COMB |
+|---|---|---|---|---|
+| write stage after the decision, third record, two done tables | 115.3 | 3,311 | 115.2 | 3,079 |
+| two-bit compares kept | 116.4 | 3,112 | 124.9 | 1,912 |
+| slot select in stage 5 | 115.4 | 3,010 | 139.1 | 1,508 |
+| done-count select in stage 5 | 137.4 | 2,563 | not run | not run |
+| hash groups kept, free-slot counter | 117.9 (fail) | 2,486 | 140.2 | 1,409 |
+| hit OR split into three registered parts | 146.2 | 2,482 | 164.2 | 1,359 |
+| 16-entry stash | 141.3 | 2,841 | 147.2 | 1,742 |
+
+The kept hash groups failed at first. The inbound instance missed 125 MHz on
+four seeds (107.4 to 123.2 MHz) on a path from the compares through a 16-input
+OR of the match bits, and it passed after that OR was split.
+
+### Not checked
+
+No unit testbench exists yet, and none was written for this record. The RTL
+was compared cycle by cycle with a sequential C++ model of the lookup under
+Verilator, for both instances, in a private run that is not in the repository.
+That run covered random operations on keys chosen to share buckets, with a full
+stash, replacements in the done table, LINGER from 1 to 8,191 and a tick on
+every cycle. It agrees with the model except in one case that it showed. A
+slot returned by a delete is handed out again only from the fourth operation
+after the delete, so an insert in between finds no slot when every other slot
+is taken. The whole-design flow, hold timing and the 4-state reset run were not
+run for the lookup.
+
+`make lookup-ooc-seeds` was seen to fail with a 200 MHz target and with
+nextpnr replaced by `false` (no frequency line), and `make lookup-lint` failed
+on a planted width error in `slot_next`. Each passed again once restored.
 
 ## Scheduler
 
