@@ -1,0 +1,33 @@
+# CI test set
+
+# lint of every unit and the I/O ring, with the pin plan check
+TEST_LINT   := ioring-lint port-lint inbound-lint outbound-lint hostlink-lint lookup-lint timer-lint sched-lint \
+               mover-lint host-lint
+# reference model, directed scenarios and primitive models
+TEST_MODEL  := cmodel-test cmodel-scenarios prims-test tb-top-selftest hostlink-loop-test inbound-test
+# synthesis of every unit with its cell checks
+TEST_SYNTH  := port-synth inbound-synth outbound-synth hostlink-synth mover-synth host-synth
+# planted faults, each against the check that must catch it
+TEST_FAULTS := mutants
+
+.PHONY: test lint mutants
+lint: $(TEST_LINT)
+
+mutants:
+	python3 scripts/mutants/run.py
+
+test:
+	@set -e; total=0; failed=0; failures=""; \
+	for target in $(TEST_LINT) $(TEST_MODEL) $(TEST_SYNTH) $(TEST_FAULTS); do \
+	  total=$$((total + 1)); start=$$(date +%s); \
+	  echo "test: $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    echo "test: $$target passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$target"; \
+	    echo "test: $$target FAILED"; \
+	  fi; \
+	done; \
+	echo "test: failed:$${failures:- none}"; \
+	echo "$$((total - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
