@@ -12,18 +12,24 @@ import operators  # noqa: E402
 from draw import TABLE, ROOT, line_hash  # noqa: E402
 
 
-def tracked_files():
-    out = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT,
-                         check=True, capture_output=True, text=True).stdout
-    return [f for f in out.splitlines() if f and (ROOT / f).is_file()]
-
-
-def copy_tree(work, files):
+def copy_tree(work):
+    # take the committed design, so edits in progress in the work tree never leak in
     shutil.rmtree(work, ignore_errors=True)
-    for name in files:
-        (work / name).parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy2(ROOT / name, work / name)
+    work.mkdir(parents=True)
+    archive = subprocess.run(["git", "archive", "HEAD"], cwd=ROOT, check=True, capture_output=True).stdout
+    subprocess.run(["tar", "-x", "-C", str(work)], input=archive, check=True)
     return work
+
+
+def builds(row, work):
+    # parse the planted unit alone: a fault that does not parse leaves the table
+    if not row["file"].startswith("rtl/"):
+        return True
+    unit = Path(row["file"]).parent
+    sources = sorted(str(p.relative_to(work)) for p in (work / unit).glob("*.v"))
+    result = subprocess.run(["yosys", "-q", "-p", "read_verilog -Irtl/include " + " ".join(sources)],
+                            cwd=work, capture_output=True, text=True)
+    return result.returncode == 0
 
 
 def plant(row, work):
@@ -56,11 +62,10 @@ def main():
         sys.exit("mutants: no rows to run")
 
     base = ROOT / "build" / "mutants"
-    files = tracked_files()
 
     # run each check once on a clean copy, so that a broken check cannot pass as a catch
     for check in sorted({r["check"] for r in rows}):
-        work = copy_tree(base / f"clean-{check}", files)
+        work = copy_tree(base / f"clean-{check}")
         print(f"mutants: baseline make {check}", flush=True)
         result = subprocess.run(["make", "-C", str(work), check], capture_output=True, text=True,
                                 timeout=args.timeout)
@@ -71,10 +76,14 @@ def main():
 
     caught = missed = gone = 0
     for row in rows:
-        work = copy_tree(base / row["id"], files)
+        work = copy_tree(base / row["id"])
         where = plant(row, work)
         if where is None:
             print(f"mutants: {row['id']} line gone from {row['file']}, row retired", flush=True)
+            gone += 1
+            continue
+        if not builds(row, work):
+            print(f"mutants: {row['id']} does not build, row retired", flush=True)
             gone += 1
             continue
         print(f"mutants: {row['id']} {row['operator']} at {row['file']}:{where}, running make {row['check']}", flush=True)
