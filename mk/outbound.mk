@@ -1,8 +1,8 @@
 # Outbound engine: lint, synthesis, out-of-context place and route
 
 OUTBOUND_DIR := $(BUILD)/outbound
-OUTBOUND_SRC := rtl/outbound/hv_outbound.v rtl/outbound/hv_outbound_lowest.v \
-                rtl/outbound/hv_outbound_prefix.v rtl/outbound/hv_outbound_ram.v
+OUTBOUND_SRC := rtl/outbound/hv_outbound.v rtl/outbound/hv_outbound_lowest.v rtl/outbound/hv_outbound_copy.v \
+                rtl/outbound/hv_outbound_ram.v
 OUTBOUND_IN   = $(call hv_stamp,outbound_src,$(OUTBOUND_SRC) rtl/include/hv_defs.vh mk/outbound.mk)
 
 # slot state is 9 columns by 4 banks of DP16KD
@@ -17,8 +17,7 @@ $(OUTBOUND_DIR)/lint.ok: $(OUTBOUND_IN)
 	verilator --lint-only -Wall -Irtl/include --top-module hv_outbound $(OUTBOUND_SRC)
 	@touch $@
 
-# synth_ecp5 maps with ABC9 in this Yosys, and -nowidelut made the prefix
-# OR of the resend pick a long chain, so the defaults are kept.
+# synth_ecp5 maps with ABC9 in this Yosys, and the defaults are kept
 outbound-synth: $(OUTBOUND_DIR)/outbound.json
 $(OUTBOUND_DIR)/outbound.json: $(OUTBOUND_IN)
 	@mkdir -p $(@D)

@@ -13,10 +13,11 @@ module hv_outbound (
     input  wire [`HV_EV_W-1:0] ack_event,
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // transmit scheduler service
+    // slot chosen for a port, from the resend queue or the transmit scheduler
     input  wire                send_valid,
     output wire                send_ready,
     input  wire [10:0]         send_slot,
+    input  wire [1:0]          send_port,
 
     // retransmit timer expiries
     input  wire                tmo_valid,
@@ -35,10 +36,11 @@ module hv_outbound (
     input  wire [23:0]         sub_msg_bytes,
     input  wire [15:0]         sub_buffer,
 
-    // settings and time
+    // settings, link state and time
     input  wire [7:0]          cfg_unscheduled,
     input  wire [7:0]          cfg_rto,
     input  wire [2:0]          cfg_retry_limit,
+    input  wire [3:0]          port_up,
     input  wire [12:0]         tick_now,
 
     // data packets for the frame builders
@@ -56,6 +58,11 @@ module hv_outbound (
     output reg  [15:0]         tx_buffer,
     input  wire                tx_full,
 
+    // outcome of every accepted send request
+    output reg                 sent_valid,
+    output reg  [1:0]          sent_port,
+    output reg                 sent_packet,
+
     // transmit scheduler updates
     output reg                 ts_valid,
     output reg  [10:0]         ts_slot,
@@ -63,6 +70,11 @@ module hv_outbound (
     output reg  [15:0]         ts_remaining,
     output reg                 ts_eligible,
     input  wire                ts_full,
+
+    // slots to append to the resend queue of their port
+    output reg                 rq_valid,
+    output reg  [10:0]         rq_slot,
+    output reg  [1:0]          rq_port,
 
     // retransmit timer arms
     output reg                 tm_valid,
@@ -90,7 +102,6 @@ module hv_outbound (
     output reg  [4:0]          inc_lost
 );
 
-    // event kinds inside the pipeline
     localparam [1:0] K_ACK  = 2'd0;
     localparam [1:0] K_SEND = 2'd1;
     localparam [1:0] K_TMO  = 2'd2;
@@ -102,12 +113,7 @@ module hv_outbound (
     localparam R_RETRY = R_RTO + 1;
     localparam R_GEN   = R_RETRY + 3;
     localparam R_PEER  = R_GEN + 8;
-    localparam R_PORT  = R_PEER + 8;
-    localparam R_RPC   = R_PORT + 2;
-    localparam R_MSGP  = R_RPC + 32;
-    localparam R_MSGB  = R_MSGP + 16;
-    localparam R_BUF   = R_MSGB + 24;
-    localparam R_BASE  = R_BUF + 16;
+    localparam R_BASE  = R_PEER + 98;
     localparam R_GRANT = R_BASE + 16;
     localparam R_MAP   = R_GRANT + 16;
     localparam R_NEXT  = R_MAP + 128;
@@ -115,7 +121,7 @@ module hv_outbound (
     localparam R_PTR   = R_MARK + 16;
     localparam REC_W   = R_PTR + 16;
 
-    // fixed fields, written only by a submission
+    // fixed fields, written by a submission
     localparam S_PEER = 0;
     localparam S_PORT = S_PEER + 8;
     localparam S_RPC  = S_PORT + 2;
@@ -124,58 +130,45 @@ module hv_outbound (
     localparam S_BUF  = S_MSGB + 24;
     localparam ST_W   = S_BUF + 16;
 
-    // send state, settled in the encoder stage
-    localparam G_DONE  = 0;
-    localparam G_RTO   = G_DONE + 1;
-    localparam G_RETRY = G_RTO + 1;
-    localparam G_GEN   = G_RETRY + 3;
-    localparam G_BASE  = G_GEN + 8;
-    localparam G_NEXT  = G_BASE + 16;
-    localparam G_MARK  = G_NEXT + 16;
-    localparam G_PTR   = G_MARK + 16;
-    localparam EG_W    = G_PTR + 16;
+    // merge state: base, grant, bitmap and the thermometer of the base
+    localparam M_BASE  = 0;
+    localparam M_GRANT = M_BASE + 16;
+    localparam M_MAP   = M_GRANT + 16;
+    localparam M_THERM = M_MAP + 128;
+    localparam MS_W    = M_THERM + 128;
 
-    // Stop elaboration when the record no longer matches its field table or
-    // the fixed fields stop being one contiguous run of the record.
+    // send state, settled in stage Z
+    localparam C_DONE  = 0;
+    localparam C_RTO   = C_DONE + 1;
+    localparam C_RETRY = C_RTO + 1;
+    localparam C_GEN   = C_RETRY + 3;
+    localparam C_BASE  = C_GEN + 8;
+    localparam C_NEXT  = C_BASE + 16;
+    localparam C_MARK  = C_NEXT + 16;
+    localparam C_PTR   = C_MARK + 16;
+    localparam SC_W    = C_PTR + 16;
+
+    // Stop elaboration when the record outgrows its 9 columns of EBR.
     generate
-        if (REC_W != 319 || R_BUF + 16 - R_PEER != ST_W || R_MAP != R_GRANT + 16 ||
-            R_GRANT != R_BASE + 16) begin : layout_check
+        if (REC_W != 319 || ST_W != 98) begin : layout_check
             hv_outbound_record_layout_mismatch layout_error();
         end
     endgenerate
 
     localparam [127:0] ALL = {128{1'b1}};
 
-    // ring positions below p
+    // ring positions below p, built from the upper and lower bits apart
     function [127:0] below;
         input [6:0] p;
+        reg   [15:0] low;
+        reg   [7:0]  high, same;
+        integer i;
         begin
-            below = ~(ALL << p);
-        end
-    endfunction
-
-    // ring positions of [a, b) mod 128, empty when a equals b
-    function [127:0] span7;
-        input [6:0] a;
-        input [6:0] b;
-        begin
-            span7 = below(a) ^ below(b) ^ {128{a > b}};
-        end
-    endfunction
-
-    // ring positions of packets a to b-1 on the 16-bit serial line
-    function [127:0] span16;
-        input [15:0] a;
-        input [15:0] b;
-        reg   [15:0] n;
-        begin
-            n = b - a;
-            if (n == 16'd0 || n[15])
-                span16 = 128'd0;
-            else if (n[14:7] != 8'd0)
-                span16 = ALL;
-            else
-                span16 = span7(a[6:0], b[6:0]);
+            low  = ~(16'hFFFF << p[3:0]);
+            high = ~(8'hFF << p[6:4]);
+            same = 8'd1 << p[6:4];
+            for (i = 0; i < 128; i = i + 1)
+                below[i] = high[i / 16] | (same[i / 16] & low[i % 16]);
         end
     endfunction
 
@@ -190,87 +183,132 @@ module hv_outbound (
         end
     endfunction
 
-    // packet p acknowledged by a merged state with base b and bitmap s
-    function acked16;
-        input [15:0]  p;
-        input [15:0]  b;
-        input [127:0] s;
-        /* verilator lint_off UNUSEDSIGNAL */
-        reg   [15:0]  off;
-        /* verilator lint_on UNUSEDSIGNAL */
+    // Where their base a stands against our base b: {a mod 128 > b mod 128,
+    // b at least 128 ahead, a at least 128 ahead, a ahead}.
+    function [3:0] relation;
+        input [15:0] a;
+        input [15:0] b;
+        reg   [15:0] d;
         begin
-            off     = p - b;
-            acked16 = after16(b, p) | (s[p[6:0]] & off[15:7] == 9'd0);
+            d = a - b;
+            relation = {~(d[7] ^ a[7] ^ b[7]) & (d[6:0] != 7'd0),
+                        d[15] & ((d[14:7] != 8'hFF) | (d[6:0] == 7'd0)),
+                        ~d[15] & (d[14:7] != 8'd0),
+                        ~d[15] & (d != 16'd0)};
+        end
+    endfunction
+
+    function [SC_W-1:0] rec_send_state;
+        input [REC_W-1:0] rec;
+        begin
+            rec_send_state = {rec[R_PTR +: 16], rec[R_MARK +: 16], rec[R_NEXT +: 16], rec[R_BASE +: 16],
+                              rec[R_GEN +: 8], rec[R_RETRY +: 3], rec[R_RTO], rec[R_DONE]};
         end
     endfunction
 
     // registered settings
-    reg [7:0]  unscheduled_q;
-    reg [7:0]  rto_q;
-    reg [2:0]  retry_limit_q;
+    reg [7:0] unscheduled_q;
+    reg [7:0] rto_q;
+    reg [2:0] retry_limit_q;
+    reg [3:0] port_up_q;
 
     always @(posedge core_clk) begin
         unscheduled_q <= cfg_unscheduled;
-        rto_q         <= cfg_rto;
+        rto_q         <= cfg_rto == 8'd0 ? 8'd1 : cfg_rto;
         retry_limit_q <= cfg_retry_limit;
+        port_up_q     <= port_up;
     end
 
+    // stage valid and slot registers, A to W, then the written records
+    reg        a_valid, r_valid, p_valid, s_valid, f_valid, x_valid, v_valid, u_valid, z_valid, w_valid;
+    reg [10:0] a_slot, r_slot, p_slot, s_slot, f_slot, x_slot, v_slot, u_slot, z_slot, w_slot;
+    reg [1:0]  a_kind, r_kind, p_kind, s_kind, f_kind, x_kind, v_kind, u_kind, z_kind;
+    reg        h1_valid;
+    reg [10:0] h1_slot;
+    reg [REC_W-1:0] h1_rec, h2_rec, h3_rec;
+
     // ---------------------------------------------------------------
-    // A: pick one source and address the slot RAM
+    // Accept. A send, expiry or submission waits while an older event of
+    // its slot has not been written, so it always reads final state and
+    // only acknowledgments need forwarding.
 
-    // Hold a SEND for one cycle when the event just taken is for the same
-    // slot. The resend pick then always starts from registered state, which
-    // keeps the priority encoders out of the one-cycle loop.
-    reg        a_valid;
-    reg [10:0] a_slot;
-    wire       send_clash = a_valid && a_slot == send_slot;
+    function in_flight;
+        input [10:0] slot;
+        begin
+            in_flight = (a_valid & a_slot == slot) | (r_valid & r_slot == slot) |
+                        (p_valid & p_slot == slot) | (s_valid & s_slot == slot) |
+                        (f_valid & f_slot == slot) | (x_valid & x_slot == slot) |
+                        (v_valid & v_slot == slot) | (u_valid & u_slot == slot) |
+                        (z_valid & z_slot == slot);
+        end
+    endfunction
 
-    assign send_ready = ~core_rst & ~ack_valid & ~send_clash;
-    assign tmo_ready  = ~core_rst & ~ack_valid & ~(send_valid & ~send_clash);
-    assign sub_ready  = tmo_ready & ~tmo_valid;
+    wire send_busy = in_flight(send_slot);
+    wire tmo_busy  = in_flight(tmo_slot);
+    wire sub_busy  = in_flight(sub_slot);
+
+    assign send_ready = ~core_rst & ~ack_valid & ~send_busy;
+    assign tmo_ready  = ~core_rst & ~ack_valid & ~(send_valid & ~send_busy) & ~tmo_busy;
+    // Submissions are spaced so that the last one can stand in for the
+    // fixed fields of its slot until every event that read the RAM before
+    // its write has passed stage P.
+    reg [3:0] sub_gap;
+
+    assign sub_ready  = ~core_rst & ~ack_valid & ~(send_valid & ~send_busy) &
+                        ~(tmo_valid & ~tmo_busy) & ~sub_busy & (sub_gap == 4'd0);
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0] ack_flags = ack_event[`HV_EV_FLAGS];
     /* verilator lint_on UNUSEDSIGNAL */
-
     wire take_ack  = ~core_rst & ack_valid;
     wire take_send = send_ready & send_valid;
     wire take_tmo  = tmo_ready & tmo_valid;
     wire take_sub  = sub_ready & sub_valid;
 
-    reg [1:0]   a_kind;
-    reg [7:0]   a_peer;
-    reg [31:0]  a_rpc;
-    reg         a_abort, a_done;
-    reg [15:0]  a_base, a_grant;
-    reg [127:0] a_map;
-    reg [7:0]   a_gen;
-    reg [1:0]   a_port;
-    reg [15:0]  a_msgp;
-    reg [23:0]  a_msgb;
-    reg [15:0]  a_buf;
+    reg            last_sub_valid;
+    reg [10:0]     last_sub_slot;
+    reg [ST_W-1:0] last_sub_st;
 
     always @(posedge core_clk) begin
-        a_valid <= take_ack | take_send | take_tmo | take_sub;
-        a_kind  <= take_ack ? K_ACK : take_send ? K_SEND : take_tmo ? K_TMO : K_SUB;
-        a_slot  <= take_ack ? ack_slot : take_send ? send_slot : take_tmo ? tmo_slot : sub_slot;
-        a_peer  <= take_ack ? ack_event[`HV_EV_PEER] : sub_peer;
-        a_rpc   <= take_ack ? ack_event[`HV_EV_RPC] : sub_rpc;
-        a_abort <= ack_flags[`HV_ACKF_ABORT];
-        a_done  <= ack_flags[`HV_ACKF_DONE];
-        a_base  <= ack_event[`HV_EV_ACK_BASE];
-        a_grant <= ack_event[`HV_EV_ACK_GRANT];
-        a_map   <= ack_flags[`HV_ACKF_BITMAP] ? ack_event[`HV_EV_ACK_BITMAP] : 128'd0;
-        a_gen   <= tmo_gen;
-        a_port  <= sub_port;
-        a_msgp  <= sub_msg_pkts;
-        a_msgb  <= sub_msg_bytes;
-        a_buf   <= sub_buffer;
+        if (core_rst) begin
+            sub_gap        <= 4'd0;
+            last_sub_valid <= 1'b0;
+        end else if (take_sub) begin
+            sub_gap        <= 4'd11;
+            last_sub_valid <= 1'b1;
+        end else if (sub_gap != 4'd0) begin
+            sub_gap        <= sub_gap - 4'd1;
+        end
+        if (take_sub) begin
+            last_sub_slot <= sub_slot;
+            last_sub_st   <= {sub_buffer, sub_msg_bytes, sub_msg_pkts, sub_rpc, sub_port, sub_peer};
+        end
+    end
+
+    reg [39:0]     a_key;
+    reg            a_abort, a_done;
+    reg [15:0]     a_br, a_grant;
+    reg [127:0]    a_map;
+    reg [7:0]      a_gen;
+    reg [1:0]      a_send_port;
+    reg [ST_W-1:0] a_new;
+
+    always @(posedge core_clk) begin
+        a_valid     <= take_ack | take_send | take_tmo | take_sub;
+        a_kind      <= take_ack ? K_ACK : take_send ? K_SEND : take_tmo ? K_TMO : K_SUB;
+        a_slot      <= take_ack ? ack_slot : take_send ? send_slot : take_tmo ? tmo_slot : sub_slot;
+        a_key       <= {ack_event[`HV_EV_PEER], ack_event[`HV_EV_RPC]};
+        a_abort     <= ack_flags[`HV_ACKF_ABORT];
+        a_done      <= ack_flags[`HV_ACKF_DONE];
+        a_br        <= ack_event[`HV_EV_ACK_BASE];
+        a_grant     <= ack_event[`HV_EV_ACK_GRANT];
+        a_map       <= ack_flags[`HV_ACKF_BITMAP] ? ack_event[`HV_EV_ACK_BITMAP] : 128'd0;
+        a_gen       <= tmo_gen;
+        a_send_port <= send_port;
+        a_new       <= {sub_buffer, sub_msg_bytes, sub_msg_pkts, sub_rpc, sub_port, sub_peer};
     end
 
     wire [REC_W-1:0] ram_q;
-    wire             wr_en;
-    wire [10:0]      wr_slot;
     wire [REC_W-1:0] wr_rec;
 
     // an unused slot reads as finished
@@ -287,734 +325,871 @@ module hv_outbound (
         .clk     (core_clk),
         .rd_addr (a_slot),
         .rd_data (ram_q),
-        .wr_en   (wr_en),
-        .wr_addr (wr_slot),
+        .wr_en   (w_valid),
+        .wr_addr (w_slot),
         .wr_data (wr_rec)
     );
 
     // ---------------------------------------------------------------
-    // R: RAM data on its way, compare with the older events in flight
+    // R: the RAM word is on its way, find the older events of the slot
 
-    reg         r_valid;
-    reg [1:0]   r_kind;
-    reg [10:0]  r_slot;
-    reg [7:0]   r_peer;
-    reg [31:0]  r_rpc;
-    reg         r_abort, r_done;
-    reg [15:0]  r_base, r_grant;
-    reg [127:0] r_map;
-    reg [7:0]   r_gen;
-    reg [1:0]   r_port;
-    reg [15:0]  r_msgp;
-    reg [23:0]  r_msgb;
-    reg [15:0]  r_buf;
+    reg [39:0]     r_key;
+    reg            r_abort, r_done;
+    reg [15:0]     r_br, r_grant;
+    reg [127:0]    r_map;
+    reg [7:0]      r_gen;
+    reg [1:0]      r_send_port;
+    reg [ST_W-1:0] r_new;
+    reg [15:0]     r_ginit;
 
     always @(posedge core_clk) begin
-        r_valid <= a_valid & ~core_rst;
-        r_kind  <= a_kind;
-        r_slot  <= a_slot;
-        r_peer  <= a_peer;
-        r_rpc   <= a_rpc;
-        r_abort <= a_abort;
-        r_done  <= a_done;
-        r_base  <= a_base;
-        r_grant <= a_grant;
-        r_map   <= a_map;
-        r_gen   <= a_gen;
-        r_port  <= a_port;
-        r_msgp  <= a_msgp;
-        r_msgb  <= a_msgb;
-        r_buf   <= a_buf;
+        r_valid     <= a_valid & ~core_rst;
+        r_kind      <= a_kind;
+        r_slot      <= a_slot;
+        r_key       <= a_kind == K_SUB ? {a_new[S_PEER +: 8], a_new[S_RPC +: 32]} : a_key;
+        r_abort     <= a_abort;
+        r_done      <= a_done;
+        r_br        <= a_br;
+        r_grant     <= a_grant;
+        r_map       <= a_map;
+        r_gen       <= a_gen;
+        r_send_port <= a_send_port;
+        r_new       <= a_new;
+        r_ginit     <= a_new[S_MSGP +: 16] < {8'd0, unscheduled_q} ? a_new[S_MSGP +: 16] : {8'd0, unscheduled_q};
     end
 
-    // stage registers declared ahead for the slot compares
-    reg              p_valid, x_valid, m_valid, e_valid, w_valid, h1_valid;
-    reg [10:0]       p_slot, x_slot, m_slot, e_slot, w_slot, h1_slot;
-    reg [REC_W-1:0]  h1_rec, h2_rec;
-
-    // Bit j-1 is set when the event j places ahead is for the same slot. The
-    // flags are taken one cycle early and move down with the event.
-    wire [6:1] r_hit = {h1_valid & (h1_slot == r_slot),
+    // bit d-1 is set when the event d places ahead is for the same slot
+    wire [9:1] r_hit = {h1_valid & (h1_slot == r_slot),
                         w_valid  & (w_slot  == r_slot),
-                        e_valid  & (e_slot  == r_slot),
-                        m_valid  & (m_slot  == r_slot),
+                        z_valid  & (z_slot  == r_slot),
+                        u_valid  & (u_slot  == r_slot),
+                        v_valid  & (v_slot  == r_slot),
                         x_valid  & (x_slot  == r_slot),
-                        p_valid  & (p_slot  == r_slot)};
+                        f_valid  & (f_slot  == r_slot),
+                        s_valid  & (s_slot  == r_slot),
+                        p_valid  & (p_slot  == r_slot)} & {9{r_valid}};
 
     // ---------------------------------------------------------------
-    // P: choose the youngest older state of the slot
+    // P: register the RAM word beside the RAM, fixed fields of the slot
 
-    reg [1:0]        p_kind;
-    reg [7:0]        p_peer;
-    reg [31:0]       p_rpc;
+    reg [39:0]       p_key;
     reg              p_abort, p_done;
-    reg [15:0]       p_base, p_grant;
-    reg [127:0]      p_map;
+    reg [15:0]       p_br, p_grant;
+    reg [127:0]      p_map, p_br_therm;
     reg [7:0]        p_gen;
-    reg [1:0]        p_port;
-    reg [15:0]       p_msgp;
-    reg [23:0]       p_msgb;
-    reg [15:0]       p_buf;
-    reg [6:1]        p_hit;
+    reg [1:0]        p_send_port;
+    reg [ST_W-1:0]   p_new;
+    reg [15:0]       p_ginit;
+    reg [9:1]        p_hit;
     reg [REC_W-1:0]  p_ram;
 
     always @(posedge core_clk) begin
-        p_valid <= r_valid & ~core_rst;
-        p_kind  <= r_kind;
-        p_slot  <= r_slot;
-        p_peer  <= r_peer;
-        p_rpc   <= r_rpc;
-        p_abort <= r_abort;
-        p_done  <= r_done;
-        p_base  <= r_base;
-        p_grant <= r_grant;
-        p_map   <= r_map;
-        p_gen   <= r_gen;
-        p_port  <= r_port;
-        p_msgp  <= r_msgp;
-        p_msgb  <= r_msgb;
-        p_buf   <= r_buf;
-        p_hit   <= r_hit & {6{r_valid}};
-        p_ram   <= ram_q;
+        p_valid     <= r_valid & ~core_rst;
+        p_kind      <= r_kind;
+        p_slot      <= r_slot;
+        p_key       <= r_key;
+        p_abort     <= r_abort;
+        p_done      <= r_done;
+        p_br        <= r_br;
+        p_grant     <= r_grant;
+        p_map       <= r_map;
+        p_br_therm  <= below(r_br[6:0]);
+        p_gen       <= r_gen;
+        p_send_port <= r_send_port;
+        p_new       <= r_new;
+        p_ginit     <= r_ginit;
+        p_hit       <= r_hit;
+        p_ram       <= ram_q;
     end
 
-    // later stages, declared here for forwarding
-    reg [1:0]       x_kind;
-    reg [ST_W-1:0]  x_st_in, x_st_new;
-    reg [ST_W-1:0]  m_st, e_st, w_st;
-    reg [15:0]      m_base, e_base, w_base;
-    reg [127:0]     m_map, e_map, w_map;
-    reg [15:0]      m_grant, e_grant, w_grant;
-    reg [EG_W-1:0]  w_eg;
-    reg [127:0]     w_resend, w_pick;
+    // Fixed fields change only with a submission, and nothing of its slot
+    // is older than it, so the last submission of the slot overrides the RAM.
+    reg [ST_W-1:0] s_st, f_st, x_st, v_st, u_st, z_st, w_st;
 
-    wire [ST_W-1:0] ram_st = p_ram[R_PEER +: ST_W];
-    wire [ST_W-1:0] h1_st  = h1_rec[R_PEER +: ST_W];
-    wire [ST_W-1:0] h2_st  = h2_rec[R_PEER +: ST_W];
+    wire            p_last_sub = last_sub_valid & (last_sub_slot == p_slot);
+    wire [ST_W-1:0] p_st       = p_kind == K_SUB ? p_new : p_last_sub ? last_sub_st : p_ram[R_PEER +: ST_W];
 
-    // fixed fields as the event one place ahead leaves them
-    wire [ST_W-1:0] x_st_out = x_kind == K_SUB ? x_st_new : x_st_in;
+    // youngest older source for stage S, merge state and send state
+    wire [9:3] p_merge_pick;
+    wire [9:6] p_send_pick;
 
-    wire [ST_W-1:0] p_st = p_hit[1] ? x_st_out :
-                           p_hit[2] ? m_st :
-                           p_hit[3] ? e_st :
-                           p_hit[4] ? w_st :
-                           p_hit[5] ? h1_st :
-                           p_hit[6] ? h2_st : ram_st;
-
-    // base, bitmap and grant, any pair of base and bitmap that belong together
-    wire [159:0] p_xg = p_hit[2] ? {m_map, m_grant, m_base} :
-                        p_hit[3] ? {e_map, e_grant, e_base} :
-                        p_hit[4] ? {w_map, w_grant, w_base} :
-                        p_hit[5] ? h1_rec[R_BASE +: 160] :
-                        p_hit[6] ? h2_rec[R_BASE +: 160] : p_ram[R_BASE +: 160];
-
-    function [EG_W-1:0] send_state;
-        input [REC_W-1:0] rec;
-        begin
-            send_state = {rec[R_PTR +: 16], rec[R_MARK +: 16], rec[R_NEXT +: 16],
-                          rec[R_BASE +: 16], rec[R_GEN +: 8], rec[R_RETRY +: 3],
-                          rec[R_RTO], rec[R_DONE]};
+    genvar d;
+    generate
+        for (d = 3; d <= 9; d = d + 1) begin : merge_pick
+            if (d == 3) begin : first
+                assign p_merge_pick[d] = p_hit[d];
+            end else begin : later
+                assign p_merge_pick[d] = p_hit[d] & ~|p_hit[d-1:3];
+            end
         end
-    endfunction
+        for (d = 6; d <= 9; d = d + 1) begin : send_pick
+            if (d == 6) begin : first
+                assign p_send_pick[d] = p_hit[d];
+            end else begin : later
+                assign p_send_pick[d] = p_hit[d] & ~|p_hit[d-1:6];
+            end
+        end
+    endgenerate
 
-    // send state from events that have left the encoder stage
-    wire [EG_W-1:0] p_eg = p_hit[5] ? send_state(h1_rec) :
-                           p_hit[6] ? send_state(h2_rec) : send_state(p_ram);
-
-    // An acknowledged base beyond the message length is not bounded here,
-    // because it finishes the RPC with TX_DONE either way.
-    wire        p_key_ok  = p_st[S_PEER +: 8] == p_peer && p_st[S_RPC +: 32] == p_rpc;
-    wire [15:0] p_unsched = {8'd0, unscheduled_q};
-    wire [15:0] p_ginit   = p_msgp < p_unsched ? p_msgp : p_unsched;
-
-    reg         x_ack, x_abort, x_done;
-    reg [15:0]  x_ev_base, x_ev_grant, x_ginit;
-    reg [127:0] x_ev_map;
-    reg [7:0]   x_gen;
-    reg [159:0] x_xg;
-    reg [EG_W-1:0] x_eg;
-    reg [4:1]   x_hit;
+    reg [39:0]      s_key;
+    reg             s_abort, s_done;
+    reg [15:0]      s_br, s_grant;
+    reg [127:0]     s_map, s_br_therm;
+    reg [7:0]       s_gen;
+    reg [1:0]       s_send_port;
+    reg [15:0]      s_ginit;
+    reg [2:1]       s_hit;
+    reg [2:1]       f_hit;
+    reg [15:0]      f_br;
+    reg [9:3]       s_merge_pick;
+    reg [9:6]       s_send_pick;
+    reg [5:2]       s_late_hit;
+    reg [REC_W-1:0] s_ram;
+    reg [127:0]     s_ptr_therm, s_mark_therm;
 
     always @(posedge core_clk) begin
-        x_valid    <= p_valid & ~core_rst;
-        x_kind     <= p_kind;
-        x_slot     <= p_slot;
-        x_ack      <= p_kind == K_ACK && p_key_ok;
-        x_abort    <= p_abort;
-        x_done     <= p_done;
-        x_ev_base  <= p_base;
-        x_ev_grant <= p_grant;
-        x_ev_map   <= p_map;
-        x_gen      <= p_gen;
-        x_ginit    <= p_ginit;
-        x_st_in    <= p_st;
-        x_st_new   <= {p_buf, p_msgb, p_msgp, p_rpc, p_port, p_peer};
-        x_xg       <= p_xg;
-        x_eg       <= p_eg;
-        x_hit      <= p_hit[4:1];
+        s_valid      <= p_valid & ~core_rst;
+        s_kind       <= p_kind;
+        s_slot       <= p_slot;
+        s_key        <= p_key;
+        s_abort      <= p_abort;
+        s_done       <= p_done;
+        s_br         <= p_br;
+        s_grant      <= p_grant;
+        s_map        <= p_map;
+        s_br_therm   <= p_br_therm;
+        s_gen        <= p_gen;
+        s_send_port  <= p_send_port;
+        s_ginit      <= p_ginit;
+        s_st         <= p_st;
+        s_hit        <= p_hit[2:1];
+        s_merge_pick <= p_merge_pick;
+        s_send_pick  <= p_send_pick;
+        s_late_hit   <= p_hit[5:2];
+        s_ram        <= p_ram;
+        s_ptr_therm  <= below(p_ram[R_PTR +: 7]);
+        s_mark_therm <= below(p_ram[R_MARK +: 7]);
     end
 
     // ---------------------------------------------------------------
-    // X: merge the acknowledgment, the short loop
+    // S: merge state and send state of the youngest older event
 
-    wire [15:0]  xs_base  = x_hit[1] ? m_base  : x_xg[15:0];
-    wire [15:0]  xs_grant = x_hit[1] ? m_grant : x_xg[31:16];
-    wire [127:0] xs_map   = x_hit[1] ? m_map   : x_xg[159:32];
+    reg [MS_W-1:0] v_ms, u_ms, z_ms, w_ms;
+    reg [SC_W-1:0] w_sc;
 
-    wire [15:0]  x_up     = x_ev_base - xs_base;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0]  x_down   = xs_base - x_ev_base;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire         x_ahead  = x_up != 16'd0 && !x_up[15];
-    wire         x_same   = x_up == 16'd0;
-    wire         x_far_up = x_up[14:7] != 8'd0;
-    wire         x_far_dn = x_down[15:7] != 9'd0;
+    wire            s_ram_pick = ~|s_merge_pick;
+    wire [159:0] s_state = ({160{s_merge_pick[3]}} & v_ms[159:0]) | ({160{s_merge_pick[4]}} & u_ms[159:0]) |
+                           ({160{s_merge_pick[5]}} & z_ms[159:0]) | ({160{s_merge_pick[6]}} & w_ms[159:0]) |
+                           ({160{s_merge_pick[7]}} & h1_rec[R_BASE +: 160]) |
+                           ({160{s_merge_pick[8]}} & h2_rec[R_BASE +: 160]) |
+                           ({160{s_merge_pick[9]}} & h3_rec[R_BASE +: 160]) |
+                           ({160{s_ram_pick}}      & s_ram[R_BASE +: 160]);
+    wire [MS_W-1:0] s_ms = {below(s_state[M_BASE +: 7]), s_state};
 
-    // positions of packets [their base, our base) on the ring
-    wire [127:0] x_between = span7(x_ev_base[6:0], xs_base[6:0]);
+    wire            s_ram_send = ~|s_send_pick;
+    wire [SC_W-1:0] s_sc = ({SC_W{s_send_pick[6]}} & w_sc) |
+                           ({SC_W{s_send_pick[7]}} & rec_send_state(h1_rec)) |
+                           ({SC_W{s_send_pick[8]}} & rec_send_state(h2_rec)) |
+                           ({SC_W{s_send_pick[9]}} & rec_send_state(h3_rec)) |
+                           ({SC_W{s_ram_send}}     & rec_send_state(s_ram));
 
-    // keep each side's bits only inside its own window from the new base
-    wire [127:0] x_keep_s = x_ahead ? (x_far_up ? 128'd0 : x_between) : ALL;
-    wire [127:0] x_keep_r = (x_ahead | x_same) ? ALL : (x_far_dn ? 128'd0 : ~x_between);
+    wire s_ack_ok = s_kind == K_ACK && s_key == {s_st[S_PEER +: 8], s_st[S_RPC +: 32]};
 
-    // grant bounded by the message length, both compares side by side
-    wire [15:0]  x_msgp    = x_st_in[S_MSGP +: 16];
-    wire         x_g_over  = x_ev_grant > x_msgp;
-    wire [15:0]  x_grant_c = x_g_over ? x_msgp : x_ev_grant;
-    wire         x_raise   = x_ack & (x_g_over ? after16(x_msgp, xs_grant) : after16(x_ev_grant, xs_grant));
+    // The event one ahead ends on zero, on its own base or on its source,
+    // and that choice is already made in stage F, so the serial compare of
+    // the merge is done here and stage F only uses the result.
+    wire [15:0] f_src_base;
+    wire [15:0] x_base_out;
+    wire        f_ahead;
+    wire        f_clear;
 
-    reg [15:0]  x_base_out, x_grant_out;
-    reg [127:0] x_map_out;
+    wire [3:0] rel_one = f_clear ? relation(s_br, 16'd0) : f_ahead ? relation(s_br, f_br) :
+                         f_hit[1] ? relation(s_br, x_base_out) : relation(s_br, f_src_base);
+    wire [3:0] rel_two = relation(s_br, x_base_out);
+    wire [3:0] rel_own = relation(s_br, s_state[M_BASE +: 16]);
+    wire [3:0] s_rel   = s_hit[1] ? rel_one : s_hit[2] ? rel_two : rel_own;
 
-    always @(*) begin
-        x_base_out  = xs_base;
-        x_grant_out = xs_grant;
-        x_map_out   = xs_map;
-        if (x_kind == K_SUB) begin
-            x_base_out  = 16'd0;
-            x_grant_out = x_ginit;
-            x_map_out   = 128'd0;
-        end else if (x_ack) begin
-            x_base_out  = x_ahead ? x_ev_base : xs_base;
-            x_map_out   = (xs_map & x_keep_s) | (x_ev_map & x_keep_r);
-            if (x_raise)
-                x_grant_out = x_grant_c;
-        end
-    end
+    // Resend pick of a send or an expiry: unacknowledged packets in
+    // [max(pointer, base), mark). These events have nothing older in
+    // flight, so the RAM word is their state.
+    wire [15:0] d_base  = s_ram[R_BASE +: 16];
+    wire [15:0] d_ptr   = s_ram[R_PTR +: 16];
+    wire [15:0] d_mark  = s_ram[R_MARK +: 16];
+    wire [15:0] d_next  = s_ram[R_NEXT +: 16];
+    wire [15:0] d_grant = s_ram[R_GRANT +: 16];
+    wire [15:0] d_msgp  = s_st[S_MSGP +: 16];
 
-    // Send state of the event four ahead, taken here so that the next
-    // stage starts from registers.
-    wire [EG_W-1:0] x_eg_old  = x_hit[4] ? send_state(h1_rec) : x_eg;
-    wire [127:0]    x_pending = span16(x_eg_old[G_PTR +: 16], x_eg_old[G_MARK +: 16]);
+    wire         d_from_ptr = after16(d_ptr, d_base);
+    wire [8:0]   d_start    = d_from_ptr ? d_ptr[15:7] : d_base[15:7];
+    wire [15:0]  d_count    = d_from_ptr ? d_mark - d_ptr : d_mark - d_base;
+    wire         d_empty    = d_count == 16'd0 || d_count[15];
+    wire [15:0]  d_window   = d_next - d_base;
+    wire         d_new_ok   = after16(d_grant, d_next) & after16(d_msgp, d_next) & (d_window < 16'd128);
 
-    // Requested region [base, mark) of an older state four or more places
-    // ahead, for the next stage to build from. It is measured from the base
-    // that this stage merged into and cut by the merge's own mask, so the
-    // next stage needs no subtract from the new base. It is only used when
-    // the event one ahead is for another slot, and then the merge source is
-    // the registered one.
-    wire [127:0]    x_asked    = span16(x_xg[15:0], x_eg_old[G_MARK +: 16]) & (x_ack ? x_keep_s : ALL);
+    // at the grant limit the probe is the acknowledged packet below base
+    wire         d_at_grant = ~after16(d_grant, d_base) & (d_base != 16'd0);
 
-    reg [15:0]     e_new_base;
-    reg            w_restarted;
-    reg [1:0]      m_kind;
-    reg [127:0]    m_upper;
-    reg            m_ack, m_abort, m_done, m_raise;
-    reg [7:0]      m_gen;
-    reg [EG_W-1:0] m_eg;
-    reg [127:0]    m_pending, m_asked_old, m_keep;
-    reg [3:1]      m_hit;
+    reg [MS_W-1:0]  f_ms;
+    reg [SC_W-1:0]  f_sc;
+    reg             f_ack_ok;
+    reg             f_abort, f_done;
+    reg [15:0]      f_grant;
+    reg [127:0]     f_map, f_br_therm;
+    reg [7:0]       f_gen;
+    reg [1:0]       f_send_port;
+    reg [15:0]      f_ginit;
+    reg [5:2]       f_late_hit;
+    reg             f_from_ptr;
+    reg [127:0]     f_ptr_therm, f_mark_therm;
+    reg             f_start_gt, f_empty, f_full, f_new_ok;
+    reg [8:0]       f_start_lap;
+    reg [15:0]      f_probe;
 
     always @(posedge core_clk) begin
-        m_valid <= x_valid & ~core_rst;
-        m_kind  <= x_kind;
-        m_slot  <= x_slot;
-        m_ack   <= x_ack;
-        m_abort <= x_abort;
-        m_done  <= x_done;
-        m_raise <= x_raise;
-        m_gen   <= x_gen;
-        m_st    <= x_st_out;
-        m_base  <= x_base_out;
-        m_upper <= ~below(x_base_out[6:0]);
-        m_grant <= x_grant_out;
-        m_map   <= x_map_out;
-        m_eg      <= x_eg_old;
-        m_pending <= x_pending;
-        m_asked_old <= x_asked;
-        m_keep      <= x_ack ? x_keep_s : ALL;
-        m_hit     <= x_hit[3:1];
+        f_valid       <= s_valid & ~core_rst;
+        f_kind        <= s_kind;
+        f_slot        <= s_slot;
+        f_st          <= s_st;
+        f_ms          <= s_ms;
+        f_sc          <= s_sc;
+        f_ack_ok      <= s_ack_ok;
+        f_abort       <= s_abort;
+        f_done        <= s_done;
+        f_br          <= s_br;
+        f_grant       <= s_grant;
+        f_map         <= s_map;
+        f_br_therm    <= s_br_therm;
+        f_gen         <= s_gen;
+        f_send_port   <= s_send_port;
+        f_ginit       <= s_ginit;
+        f_hit         <= s_hit;
+        f_late_hit    <= s_late_hit;
+        f_from_ptr    <= d_from_ptr;
+        f_ptr_therm   <= s_ptr_therm;
+        f_mark_therm  <= s_mark_therm;
+        f_start_gt    <= d_from_ptr ? d_ptr[6:0] > d_mark[6:0] : d_base[6:0] > d_mark[6:0];
+        f_empty       <= d_empty;
+        f_full        <= ~d_empty & (d_count[14:7] != 8'd0);
+        f_new_ok      <= d_new_ok;
+        f_start_lap   <= d_start;
+        f_probe       <= d_at_grant ? d_base - 16'd1 : d_base;
     end
 
     // ---------------------------------------------------------------
-    // M: window advance, highest acknowledged packet, resend candidates
+    // F: both candidate merges prepared a stage early. The event one
+    // ahead ends on its own base or on its source, so every compare here
+    // starts from registers and stage X only selects.
 
-    wire [8:0]   m_lap   = m_base[15:7];
-    wire [8:0]   m_lap1  = m_lap + 9'd1;
-    wire [8:0]   m_lap2  = m_lap + 9'd2;
+    reg             x_hit1, x_take_br, x_clear, x_ack_ok;
+    wire [127:0]    x_therm_out;
+    reg [15:0]      x_br, x_src_base;
+    reg [127:0]     x_br_therm, x_src_therm;
 
-    wire       m_zero_hi_found, m_zero_lo_found, m_set_hi_found, m_set_lo_found;
-    wire [6:0] m_zero_hi, m_zero_lo, m_set_hi_rev, m_set_lo_rev;
+    assign       f_src_base  = f_hit[2] ? v_ms[M_BASE +: 16] : f_ms[M_BASE +: 16];
+    wire [127:0] f_src_therm = f_hit[2] ? v_ms[M_THERM +: 128] : f_ms[M_THERM +: 128];
+    wire [127:0] f_src_map   = f_hit[2] ? v_ms[M_MAP +: 128] : f_ms[M_MAP +: 128];
+    wire [15:0]  f_src_grant = f_hit[2] ? v_ms[M_GRANT +: 16] : f_ms[M_GRANT +: 16];
 
-    // first zero at or after base, wrapping once
-    hv_outbound_lowest zero_upper (
-        .vec   (~m_map & m_upper),
-        .found (m_zero_hi_found),
-        .index (m_zero_hi)
+    wire [127:0] therm_src = f_hit[1] ? x_therm_out : f_src_therm;
+
+    assign       f_clear   = f_kind == K_SUB;
+
+    // each group of 16 bitmap bits takes its own copy of the controls
+    wire [127:0] f_keep_s, f_keep_r;
+    wire [7:0]   group_ahead;
+    wire [7:0]   x_group_hit1, x_group_clear, x_group_take;
+
+    assign f_ahead = group_ahead[0];
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : merge_group
+            wire [3:0]  rel;
+            wire        ack_ok, clear;
+            wire [15:0] between;
+
+            hv_outbound_copy #(.WIDTH(6)) controls (
+                .clk (core_clk),
+                .d   ({s_kind == K_SUB, s_ack_ok, s_rel}),
+                .q   ({clear, ack_ok, rel})
+            );
+
+            assign group_ahead[g] = ack_ok & rel[0];
+
+            hv_outbound_copy #(.WIDTH(3)) merge_controls (
+                .clk (core_clk),
+                .d   ({f_hit[1], clear, group_ahead[g]}),
+                .q   ({x_group_hit1[g], x_group_clear[g], x_group_take[g]})
+            );
+            assign between = f_br_therm[16*g +: 16] ^ therm_src[16*g +: 16] ^ {16{rel[3]}};
+            assign f_keep_s[16*g +: 16] = {16{~clear}} & ({16{~group_ahead[g]}} | ({16{~rel[1]}} & between));
+            assign f_keep_r[16*g +: 16] = {16{ack_ok}} & ({16{group_ahead[g]}} | ({16{~rel[2]}} & ~between));
+        end
+    endgenerate
+
+    // the grant is clamped to the message here, the compare stays in X
+    wire [15:0] f_msgp    = f_st[S_MSGP +: 16];
+    wire [15:0] f_grant_c = after16(f_grant, f_msgp) ? f_msgp : f_grant;
+
+    // pending resends of a send or an expiry
+    wire [127:0] f_start_therm = f_from_ptr ? f_ptr_therm : f_ms[M_THERM +: 128];
+    wire [127:0] f_span    = f_full ? ALL : f_empty ? 128'd0 : f_start_therm ^ f_mark_therm ^ {128{f_start_gt}};
+    wire [127:0] f_pending = ~f_ms[M_MAP +: 128] & f_span;
+
+    reg [127:0]     x_keep, x_theirs, x_src_map, x_pending, x_start_therm;
+    reg [15:0]      x_src_grant, x_grant, x_msgp, x_ginit;
+    reg [SC_W-1:0]  x_sc;
+    reg             x_abort, x_done, x_new_ok;
+    reg [7:0]       x_gen;
+    reg [1:0]       x_send_port;
+    reg [5:2]       x_late_hit;
+    reg [8:0]       x_start_lap;
+    reg [15:0]      x_probe;
+
+    always @(posedge core_clk) begin
+        x_valid       <= f_valid & ~core_rst;
+        x_kind        <= f_kind;
+        x_slot        <= f_slot;
+        x_st          <= f_st;
+        x_hit1        <= f_hit[1];
+        x_take_br     <= f_ahead;
+        x_clear       <= f_clear;
+        x_ack_ok      <= f_ack_ok;
+        x_br          <= f_br;
+        x_br_therm    <= f_br_therm;
+        x_src_base    <= f_src_base;
+        x_src_therm   <= f_src_therm;
+        x_src_map     <= f_src_map;
+        x_src_grant   <= f_src_grant;
+        x_keep        <= f_keep_s;
+        x_theirs      <= f_map & f_keep_r;
+        x_grant       <= f_grant_c;
+        x_msgp        <= f_msgp;
+        x_ginit       <= f_ginit;
+        x_sc          <= f_sc;
+        x_abort       <= f_abort;
+        x_done        <= f_done;
+        x_gen         <= f_gen;
+        x_send_port   <= f_send_port;
+        x_late_hit    <= f_late_hit;
+        x_pending     <= f_pending;
+        x_start_therm <= f_start_therm;
+        x_start_lap   <= f_start_lap;
+        x_probe       <= f_probe;
+        x_new_ok      <= f_new_ok;
+    end
+
+    // ---------------------------------------------------------------
+    // X: the merge, the one-cycle loop
+
+    wire [15:0]  x_base_in  = x_hit1 ? v_ms[M_BASE +: 16] : x_src_base;
+    wire [15:0]  x_grant_in = x_hit1 ? v_ms[M_GRANT +: 16] : x_src_grant;
+
+    wire         x_up       = after16(x_grant, x_grant_in);
+    wire         x_raise    = x_ack_ok & x_up & after16(x_msgp, x_grant_in);
+
+    assign       x_base_out  = x_clear ? 16'd0 : x_take_br ? x_br : x_base_in;
+    wire [127:0] x_map_out;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : loop_group
+            wire [15:0] therm_in = x_group_hit1[g] ? v_ms[M_THERM + 16*g +: 16] : x_src_therm[16*g +: 16];
+            wire [15:0] map_in   = x_group_hit1[g] ? v_ms[M_MAP + 16*g +: 16] : x_src_map[16*g +: 16];
+
+            assign x_therm_out[16*g +: 16] = x_group_clear[g] ? 16'd0 : x_group_take[g] ? x_br_therm[16*g +: 16] : therm_in;
+            assign x_map_out[16*g +: 16]   = (map_in & x_keep[16*g +: 16]) | x_theirs[16*g +: 16];
+        end
+    endgenerate
+    wire [15:0]  x_grant_out = x_clear ? x_ginit : (x_ack_ok & x_up) ? x_grant : x_grant_in;
+
+    // resend pick, group stage inside the encoder
+    wire       pick_found;
+    wire [7:0] pick_index;
+
+    hv_outbound_lowest pick_first (
+        .clk   (core_clk),
+        .vec   ({x_pending & x_start_therm, x_pending & ~x_start_therm}),
+        .found (pick_found),
+        .index (pick_index)
     );
 
-    hv_outbound_lowest zero_lower (
-        .vec   (~m_map & ~m_upper),
-        .found (m_zero_lo_found),
-        .index (m_zero_lo)
-    );
+    reg             v_ack_ok, v_raise, v_abort, v_done, v_new_ok;
+    reg [SC_W-1:0]  v_sc;
+    reg [7:0]       v_gen;
+    reg [1:0]       v_send_port;
+    reg [5:2]       v_late_hit;
+    reg             v_hit1;
+    reg [8:0]       v_start_lap;
+    reg [15:0]      v_probe;
 
-    // highest set bit in ring order, the wrapped part comes last
-    function [127:0] reversed;
-        input [127:0] v;
+    always @(posedge core_clk) begin
+        v_valid     <= x_valid & ~core_rst;
+        v_kind      <= x_kind;
+        v_slot      <= x_slot;
+        v_st        <= x_st;
+        v_ms        <= {x_therm_out, x_map_out, x_grant_out, x_base_out};
+        v_ack_ok    <= x_ack_ok;
+        v_raise     <= x_raise;
+        v_abort     <= x_abort;
+        v_done      <= x_done;
+        v_sc        <= x_sc;
+        v_gen       <= x_gen;
+        v_send_port <= x_send_port;
+        v_late_hit  <= x_late_hit;
+        v_hit1      <= x_hit1;
+        v_start_lap <= x_start_lap;
+        v_probe     <= x_probe;
+        v_new_ok    <= x_new_ok;
+    end
+
+    // ---------------------------------------------------------------
+    // V: first zero and highest set bit from base, in ring order
+
+    wire [127:0] v_map   = v_ms[M_MAP +: 128];
+    wire [127:0] v_therm = v_ms[M_THERM +: 128];
+
+    function [255:0] reversed;
+        input [255:0] vec;
         integer i;
         begin
-            for (i = 0; i < 128; i = i + 1)
-                reversed[i] = v[127 - i];
+            for (i = 0; i < 256; i = i + 1)
+                reversed[i] = vec[255 - i];
         end
     endfunction
 
-    hv_outbound_lowest set_upper (
-        .vec   (reversed(m_map & m_upper)),
-        .found (m_set_hi_found),
-        .index (m_set_hi_rev)
+    wire       zero_found, high_found;
+    wire [7:0] zero_index, high_index_rev;
+
+    hv_outbound_lowest zero_first (
+        .clk   (core_clk),
+        .vec   ({~v_map & v_therm, ~v_map & ~v_therm}),
+        .found (zero_found),
+        .index (zero_index)
     );
 
-    hv_outbound_lowest set_lower (
-        .vec   (reversed(m_map & ~m_upper)),
-        .found (m_set_lo_found),
-        .index (m_set_lo_rev)
+    hv_outbound_lowest high_first (
+        .clk   (core_clk),
+        .vec   (reversed({v_map & v_therm, v_map & ~v_therm})),
+        .found (high_found),
+        .index (high_index_rev)
     );
 
-    wire [6:0] m_set_hi = ~m_set_hi_rev;
-    wire [6:0] m_set_lo = ~m_set_lo_rev;
-
-    wire [15:0] m_new_base   = m_zero_hi_found ? {m_lap, m_zero_hi} :
-                               m_zero_lo_found ? {m_lap1, m_zero_lo} : {m_lap1, m_base[6:0]};
-    wire [15:0] m_window_end = m_zero_hi_found ? {m_lap1, m_zero_hi} :
-                               m_zero_lo_found ? {m_lap2, m_zero_lo} : {m_lap2, m_base[6:0]};
-
-    wire [15:0] m_high  = m_set_lo_found ? {m_lap1, m_set_lo} : {m_lap, m_set_hi};
-
-    reg [127:0] w_req, h1_resend, h1_req;
-
-    // send state of the youngest older event that is not one place ahead
-    wire [EG_W-1:0] m_eg3    = send_state(h1_rec);
-    wire [EG_W-1:0] m_eg_alt = m_hit[2] ? w_eg : m_hit[3] ? m_eg3 : m_eg;
-
-    // The base moves exactly when this event acknowledges the packet at
-    // the previous base, and a pending timeout resend is dropped when its
-    // packet is acknowledged. Both are tested here for each possible
-    // source of the send state, the event one ahead included. A pending
-    // timeout resend never follows a hole resend, so its pointer is the raw
-    // one and needs no fix-up from the write-back stage.
-    wire [15:0] e_ptr_in;
-    wire m_rto_acked  = acked16(m_eg_alt[G_PTR +: 16], m_base, m_map);
-    wire m_base_moved = acked16(m_eg_alt[G_BASE +: 16], m_base, m_map);
-    wire m_moved1     = acked16(e_new_base, m_base, m_map);
-    wire m_rto_acked1 = acked16(e_ptr_in, m_base, m_map);
-
-    // Pending resends are the unacknowledged packets in [pointer, mark) and
-    // the requested region is [base, mark). Events two and three ahead hand
-    // both over as vectors, older ones as pointer and mark. The merge source
-    // of this event is the same older event, so the positions passed since
-    // are those outside the merge's keep mask.
-    wire [127:0] m_passed = ~m_keep;
-    wire [127:0] m_resend = m_hit[2] ? (w_resend & ~w_pick & ~m_map & ~m_passed) :
-                            m_hit[3] ? (h1_resend & ~m_map & ~m_passed) :
-                                       (~m_map & m_pending & m_asked_old);
-    wire [127:0] m_asked  = m_hit[2] ? (w_req & ~m_passed) :
-                            m_hit[3] ? (h1_req & ~m_passed) : m_asked_old;
-
-    reg [1:0]       e_kind;
-    reg             e_ack, e_abort, e_done, e_raise, e_hit1, e_hit2, e_rto_acked_alt;
-    reg             e_base_moved, e_moved1, e_rto_acked1;
-    reg [7:0]       e_gen;
-    reg [127:0]     e_upper;
-    reg [8:0]       e_lap, e_lap1;
-    reg             e_zero_found, e_high_any;
-    reg [15:0]      e_high, e_window_end;
-    reg [EG_W-1:0]  e_eg_alt;
-    reg [127:0]     e_resend_alt, e_asked_alt, e_passed1;
+    reg             u_ack_ok, u_raise, u_abort, u_done, u_new_ok;
+    reg [SC_W-1:0]  u_sc;
+    reg [7:0]       u_gen;
+    reg [1:0]       u_send_port;
+    reg [8:0]       u_lap, u_lap1, u_start_lap, u_start_lap1;
+    reg [4:1]       u_send_pick;
+    reg             u_hit1;
+    reg             u_pick_found;
+    reg [7:0]       u_pick_index;
+    reg [15:0]      u_probe;
 
     always @(posedge core_clk) begin
-        e_valid         <= m_valid & ~core_rst;
-        e_kind          <= m_kind;
-        e_slot          <= m_slot;
-        e_ack           <= m_ack;
-        e_abort         <= m_abort;
-        e_done          <= m_done;
-        e_raise         <= m_raise;
-        e_gen           <= m_gen;
-        e_hit1          <= m_hit[1];
-        e_hit2          <= m_hit[2];
-        e_st            <= m_st;
-        e_base          <= m_base;
-        e_map           <= m_map;
-        e_grant         <= m_grant;
-        e_new_base      <= m_new_base;
-        e_window_end    <= m_window_end;
-        e_upper         <= m_upper;
-        e_lap           <= m_lap;
-        e_lap1          <= m_lap1;
-        e_zero_found    <= m_zero_hi_found | m_zero_lo_found;
-        e_high_any      <= m_set_hi_found | m_set_lo_found;
-        e_high          <= m_high;
-        e_eg_alt        <= m_eg_alt;
-        e_rto_acked_alt <= m_rto_acked;
-        e_base_moved    <= m_base_moved;
-        e_moved1        <= m_moved1;
-        e_rto_acked1    <= m_rto_acked1;
-        e_resend_alt    <= m_resend;
-        e_asked_alt     <= m_asked;
-        e_passed1       <= m_passed;
+        u_valid      <= v_valid & ~core_rst;
+        u_kind       <= v_kind;
+        u_slot       <= v_slot;
+        u_st         <= v_st;
+        u_ms         <= v_ms;
+        u_ack_ok     <= v_ack_ok;
+        u_raise      <= v_raise;
+        u_abort      <= v_abort;
+        u_done       <= v_done;
+        u_sc         <= v_sc;
+        u_gen        <= v_gen;
+        u_send_port  <= v_send_port;
+        u_lap        <= v_ms[M_BASE + 7 +: 9];
+        u_lap1       <= v_ms[M_BASE + 7 +: 9] + 9'd1;
+        u_start_lap  <= v_start_lap;
+        u_start_lap1 <= v_start_lap + 9'd1;
+        u_send_pick  <= {v_late_hit[5] & ~|v_late_hit[4:2], v_late_hit[4] & ~|v_late_hit[3:2],
+                         v_late_hit[3] & ~v_late_hit[2], v_late_hit[2]};
+        u_hit1       <= v_hit1;
+        u_pick_found <= pick_found;
+        u_pick_index <= pick_index;
+        u_probe      <= v_probe;
+        u_new_ok     <= v_new_ok;
     end
 
     // ---------------------------------------------------------------
-    // E: resend list, retries, completion, the second loop
+    // U: new base and highest acknowledged packet, send state of the
+    // events two to five ahead
 
-    wire [EG_W-1:0] eg_in     = e_hit1 ? w_eg : e_eg_alt;
-    assign          e_ptr_in  = eg_in[G_PTR +: 16];
-    wire [127:0]    resend_in = e_hit1 ? (w_resend & ~w_pick & ~e_map & ~e_passed1) : e_resend_alt;
-    wire [127:0]    asked_in  = e_hit1 ? (w_req & ~e_passed1) : e_asked_alt;
+    wire [7:0]  high_index = ~high_index_rev;
+    wire [6:0]  u_base7    = u_ms[M_BASE +: 7];
+    wire [15:0] u_new_base = zero_found ? {zero_index[7] ? u_lap1 : u_lap, zero_index[6:0]} : {u_lap1, u_base7};
+    wire [15:0] u_high     = {high_index[7] ? u_lap1 : u_lap, high_index[6:0]};
+    wire [15:0] u_msgp     = u_st[S_MSGP +: 16];
+    wire [15:0] u_grant    = u_ms[M_GRANT +: 16];
+    wire        u_ram_send = ~|u_send_pick;
 
-    wire        in_done  = eg_in[G_DONE];
-    wire        in_rto   = eg_in[G_RTO];
-    wire [2:0]  in_retry = eg_in[G_RETRY +: 3];
-    wire [7:0]  in_gen   = eg_in[G_GEN +: 8];
-    wire [15:0] in_next  = eg_in[G_NEXT +: 16];
-    wire [15:0] in_mark  = eg_in[G_MARK +: 16];
+    wire [SC_W-1:0] u_sc_in = ({SC_W{u_send_pick[1]}} & w_sc) |
+                              ({SC_W{u_send_pick[2]}} & rec_send_state(h1_rec)) |
+                              ({SC_W{u_send_pick[3]}} & rec_send_state(h2_rec)) |
+                              ({SC_W{u_send_pick[4]}} & rec_send_state(h3_rec)) |
+                              ({SC_W{u_ram_send}}     & u_sc);
+
+    reg             z_ack_ok, z_raise, z_abort, z_done, z_new_ok;
+    reg [SC_W-1:0]  z_sc;
+    reg [7:0]       z_gen;
+    reg [1:0]       z_send_port;
+    reg             z_hit1;
+    reg [15:0]      z_new_base, z_high, z_grant_c, z_pick, z_probe;
+    reg             z_high_found, z_zero_found, z_zero_wrap, z_pick_found;
+    reg [6:0]       z_zero7;
+
+    always @(posedge core_clk) begin
+        z_valid      <= u_valid & ~core_rst;
+        z_kind       <= u_kind;
+        z_slot       <= u_slot;
+        z_st         <= u_st;
+        z_ms         <= u_ms;
+        z_ack_ok     <= u_ack_ok;
+        z_raise      <= u_raise;
+        z_abort      <= u_abort;
+        z_done       <= u_done;
+        z_sc         <= u_sc_in;
+        z_gen        <= u_gen;
+        z_send_port  <= u_send_port;
+        z_hit1       <= u_hit1;
+        z_new_base   <= u_new_base;
+        z_high       <= u_high;
+        z_high_found <= high_found;
+        z_zero_found <= zero_found;
+        z_zero_wrap  <= zero_index[7];
+        z_zero7      <= zero_index[6:0];
+        z_grant_c    <= after16(u_grant, u_msgp) ? u_msgp : u_grant;
+        z_pick       <= {u_pick_index[7] ? u_start_lap1 : u_start_lap, u_pick_index[6:0]};
+        z_pick_found <= u_pick_found;
+        z_probe      <= u_probe;
+        z_new_ok     <= u_new_ok;
+    end
+
+    // ---------------------------------------------------------------
+    // Z: clear the passed bits, settle the send state, the second loop
+
+    wire [127:0] z_zero_therm = below(z_zero7);
+    wire [127:0] z_therm      = z_ms[M_THERM +: 128];
+    wire [127:0] z_passed     = z_zero_found ? z_therm ^ z_zero_therm ^ {128{z_zero_wrap}} : ALL;
+    wire [127:0] z_map_out    = z_ms[M_MAP +: 128] & ~z_passed;
+    wire [127:0] z_therm_out  = z_zero_found ? z_zero_therm : z_therm;
+
+    wire [SC_W-1:0] z_in = z_hit1 ? w_sc : z_sc;
+
+    wire        in_done  = z_in[C_DONE];
+    wire        in_rto   = z_in[C_RTO];
+    wire [2:0]  in_retry = z_in[C_RETRY +: 3];
+    wire [7:0]  in_gen   = z_in[C_GEN +: 8];
+    wire [15:0] in_base  = z_in[C_BASE +: 16];
+    wire [15:0] in_next  = z_in[C_NEXT +: 16];
+    wire [15:0] in_mark  = z_in[C_MARK +: 16];
+    wire [15:0] in_ptr   = z_in[C_PTR +: 16];
     wire        live     = ~in_done;
 
-    wire [15:0] e_msgp = e_st[S_MSGP +: 16];
+    wire [15:0] z_msgp  = z_st[S_MSGP +: 16];
+    wire [1:0]  z_port  = z_st[S_PORT +: 2];
+    wire        is_ack  = z_kind == K_ACK;
+    wire        is_send = z_kind == K_SEND;
+    wire        is_tmo  = z_kind == K_TMO;
+    wire        is_sub  = z_kind == K_SUB;
 
-    // clear the packets that the base passed
-    wire [127:0] e_passed   = e_zero_found ? span7(e_base[6:0], e_new_base[6:0]) : ALL;
-    wire [127:0] e_map_norm = e_map & ~e_passed;
-
-    // holes and the requested region up to the highest acknowledged packet
-    wire         e_high_ok   = e_high_any & after16(e_high, e_new_base);
-    wire [127:0] e_high_bit  = ~(ALL << e_high[6:0]) ^ ~(ALL << (e_high[6:0] + 7'd1)) ^ {128{&e_high[6:0]}};
-    wire [127:0] e_upto_high = (span7(e_base[6:0], e_high[6:0]) | e_high_bit) & {128{e_high_ok}};
-    wire [127:0] e_holes     = ~e_map & e_upto_high;
-
-    // acknowledgment: request the holes outside the requested region
-    wire [127:0] ack_resend = resend_in | (e_holes & ~asked_in);
-    wire [127:0] ack_asked  = asked_in | e_upto_high;
-    // the mark moves to one past the highest acknowledged packet
-    wire [15:0]  high_gap   = e_high - in_mark;
-    wire         mark_up    = e_high_ok && !high_gap[15] && high_gap != 16'h7FFF;
-    wire [15:0]  ack_mark   = mark_up ? e_high + 16'd1 : in_mark;
-    wire         progress   = (e_hit1 ? e_moved1 : e_base_moved) | e_raise;
-    wire [15:0]  ack_next   = after16(e_new_base, in_next) ? e_new_base : in_next;
-    wire         finished   = !after16(e_msgp, e_new_base);
-
-    // The timeout resend is dropped once its packet is acknowledged. After
-    // a timer restart one ahead, that packet is the previous base.
-    wire         rto_live   = in_rto & ~(e_hit1 ? (w_restarted ? e_moved1 : e_rto_acked1) : e_rto_acked_alt);
+    // acknowledgment
+    wire        ack_ok    = is_ack & z_ack_ok & live;
+    wire        ack_end   = ack_ok & (z_abort | z_done | ~after16(z_msgp, z_new_base));
+    wire        ack_go    = ack_ok & ~ack_end;
+    wire        progress  = ack_go & ((z_new_base != in_base) | z_raise);
+    wire [15:0] high_gap  = z_high - in_mark;
+    wire        mark_up   = ack_go & z_high_found & after16(z_high, z_new_base) &
+                            ~high_gap[15] & (high_gap != 16'h7FFF);
+    wire [15:0] ack_next  = after16(z_new_base, in_next) ? z_new_base : in_next;
 
     // send: timeout resend, then the lowest pending resend, then new data
-    wire [127:0] resend_hi = e_resend_alt & e_upper;
-    wire [127:0] resend_lo = e_resend_alt & ~e_upper;
-    wire [127:0] below_hi, below_lo;
+    wire        send_go   = is_send & live & (z_send_port == z_port);
+    wire        use_rto   = send_go & in_rto;
+    wire        use_hole  = send_go & ~in_rto & z_pick_found;
+    wire        use_new   = send_go & ~in_rto & ~z_pick_found & z_new_ok;
+    wire        sent      = use_rto | use_hole | use_new;
+    wire [15:0] send_idx  = use_rto ? in_ptr : use_hole ? z_pick : in_next;
+    wire [7:0]  send_flag = use_rto ? 8'h03 : use_hole ? 8'h02 : 8'h00;
 
-    hv_outbound_prefix lower_hi (
-        .vec       (resend_hi),
-        .below_any (below_hi)
-    );
+    // a resend of a packet never sent counts as its first send
+    wire        first_send = (send_idx == in_next) & after16(z_grant_c, send_idx);
+    wire        next_step  = use_new | ((use_rto | use_hole) & first_send);
 
-    hv_outbound_prefix lower_lo (
-        .vec       (resend_lo),
-        .below_any (below_lo)
-    );
+    // Expiry. On a live port it is not counted while nothing was sent or a
+    // resend still waits for the wire, and the timer is only re-armed.
+    wire        tmo_hit   = is_tmo & live & (z_gen == in_gen);
+    wire        waiting   = (in_next == 16'd0) | in_rto | z_pick_found;
+    wire        counted   = tmo_hit & (~port_up_q[z_port] | ~waiting);
+    wire        tmo_fail  = counted & (in_retry >= retry_limit_q);
+    wire        tmo_rearm = counted & ~tmo_fail;
+    wire        tmo_only  = tmo_hit & ~counted;
 
-    wire         any_hi     = below_hi[127] | resend_hi[127];
-    wire         any_resend = |e_resend_alt;
-    wire [127:0] pick       = any_hi ? (resend_hi & ~below_hi) : (resend_lo & ~below_lo);
+    wire        finish    = ack_end | tmo_fail;
+    wire        arm       = progress | sent | tmo_rearm | tmo_only | is_sub;
 
-    // Find the position of the pick alongside it for the packet index. A
-    // hole resend always has its candidate in one of the two halves.
-    wire         first_hi_found;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire         first_lo_found;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [6:0]   first_hi, first_lo;
+    // settled send state
+    wire        out_done  = is_sub ? 1'b0 : in_done | finish;
+    wire        out_rto   = is_sub ? 1'b0 : tmo_rearm ? 1'b1 : use_rto ? 1'b0 : in_rto;
+    wire [2:0]  out_retry = is_sub ? 3'd0 : tmo_rearm ? in_retry + 3'd1 : progress ? 3'd0 : in_retry;
+    wire [7:0]  out_gen   = arm ? in_gen + 8'd1 : in_gen;
+    wire [15:0] out_next  = is_sub ? 16'd0 : ack_go ? ack_next : next_step ? in_next + 16'd1 : in_next;
+    wire [15:0] out_mark  = is_sub ? 16'd0 : tmo_rearm ? z_new_base : mark_up ? z_high + 16'd1 : in_mark;
+    wire [15:0] out_ptr   = is_sub ? 16'd0 : tmo_rearm ? z_probe : use_hole ? z_pick + 16'd1 : in_ptr;
 
-    hv_outbound_lowest first_upper (
-        .vec   (resend_hi),
-        .found (first_hi_found),
-        .index (first_hi)
-    );
+    // Outputs that depend on pending resends are settled after the write.
+    // An event that concerns its RPC reports the resend state, and some
+    // also update the scheduler.
+    wire        concerns  = ack_ok | send_go | tmo_hit | is_sub;
+    wire        upd_now   = (ack_ok & (progress | mark_up)) | counted | is_sub | finish;
+    wire        upd_idle  = send_go & ~finish;
 
-    hv_outbound_lowest first_lower (
-        .vec   (resend_lo),
-        .found (first_lo_found),
-        .index (first_lo)
-    );
-
-    wire [15:0] hole_idx = first_hi_found ? {e_lap, first_hi} : {e_lap1, first_lo};
-
-    // A SEND never follows an event of its own slot, so it decides from
-    // the registered state alone.
-    wire        alt_live = ~e_eg_alt[G_DONE];
-    wire [15:0] alt_next = e_eg_alt[G_NEXT +: 16];
-    wire [15:0] alt_ptr  = e_eg_alt[G_PTR +: 16];
-    wire [7:0]  alt_gen  = e_eg_alt[G_GEN +: 8];
-    wire        new_ok   = after16(e_grant, alt_next) & after16(e_msgp, alt_next) & after16(e_window_end, alt_next);
-    wire        use_rto  = e_eg_alt[G_RTO] & ~e_rto_acked_alt;
-    wire        use_hole = ~use_rto & any_resend;
-    wire        use_new  = ~use_rto & ~any_resend & new_ok;
-
-    // a timeout resend of a packet never sent counts as its first send
-    wire rto_first = alt_ptr == alt_next && after16(e_grant, alt_ptr);
-
-    // timer expiry of the current generation
-    wire tmo_hit  = live & (e_gen == in_gen);
-    wire tmo_fail = tmo_hit & (in_retry >= retry_limit_q);
-
-    localparam [1:0] HOW_NEW  = 2'd0;
-    localparam [1:0] HOW_HOLE = 2'd1;
-    localparam [1:0] HOW_RTO  = 2'd2;
-
-    // decisions of the event kinds
-    wire is_ack    = e_kind == K_ACK;
-    wire is_send   = e_kind == K_SEND;
-    wire is_sub    = e_kind == K_SUB;
-    wire ack_ok    = is_ack & e_ack & live;
-    wire ack_end   = ack_ok & (e_abort | e_done | finished);
-    wire ack_go    = ack_ok & ~ack_end;
-    wire send_any  = is_send & alt_live & (use_rto | use_hole | use_new);
-    wire hole_go   = is_send & alt_live & use_hole;
-    wire tmo_live  = e_kind == K_TMO && tmo_hit;
-    wire tmo_rearm = tmo_live & ~tmo_fail;
-    wire restart   = tmo_rearm | is_sub;
-    wire finish    = ack_end | (tmo_live & tmo_fail);
-
-    // The vectors of a slot that finishes are left as they are, because
-    // nothing reads them before the next submission clears them.
-    // A hole resend leaves its bit in the vector. The consumers clear it
-    // with the registered pick, which keeps the encoders short.
-    wire [127:0] resend_out = is_send ? e_resend_alt :
-                              ack_ok  ? ack_resend :
-                              restart ? 128'd0 : resend_in;
-    wire [127:0] asked_out  = is_send ? e_asked_alt :
-                              ack_ok  ? ack_asked :
-                              restart ? 128'd0 : asked_in;
-
-    // send state written back
-    wire        out_done  = is_sub ? 1'b0 : is_send ? e_eg_alt[G_DONE] : (in_done | finish);
-    wire        out_rto   = is_sub ? 1'b0 : is_send ? 1'b0 : tmo_rearm ? 1'b1 : ack_ok ? rto_live : in_rto;
-    wire [2:0]  out_retry = restart   ? (is_sub ? 3'd0 : in_retry + 3'd1) :
-                            is_send   ? e_eg_alt[G_RETRY +: 3] :
-                            (ack_go & progress) ? 3'd0 : in_retry;
-    wire [7:0]  out_gen   = is_send ? (send_any ? alt_gen + 8'd1 : alt_gen) :
-                            (restart | (ack_go & progress)) ? in_gen + 8'd1 : in_gen;
-    wire        next_step = send_any & (use_rto ? rto_first : ~use_hole);
-    wire [15:0] out_next  = is_sub ? 16'd0 : is_send ? (next_step ? alt_next + 16'd1 : alt_next) :
-                            ack_ok ? ack_next : in_next;
-    wire [15:0] out_mark  = is_sub ? 16'd0 : tmo_rearm ? e_new_base : is_send ? e_eg_alt[G_MARK +: 16] :
-                            ack_ok ? ack_mark : in_mark;
-    wire [15:0] out_ptr   = is_sub ? 16'd0 : tmo_rearm ? e_new_base : is_send ? alt_ptr : e_ptr_in;
-
-    wire [EG_W-1:0] eg_out = {out_ptr, out_mark, out_next, e_new_base, out_gen, out_retry, out_rto, out_done};
-
-    // outputs
-    wire        arm         = (ack_go & progress) | send_any | restart;
-    wire        update      = (ack_go & (progress | (in_rto & ~rto_live) | mark_up)) | is_send | restart | finish;
-    wire        finish_err  = (ack_end & e_abort) | (tmo_live & tmo_fail);
-    wire        cnt_unknown = is_ack & ~(e_ack & live);
-    wire        cnt_retx    = send_any & (use_rto | use_hole);
-    wire        cnt_timeout = tmo_live;
-    wire [1:0]  send_how    = use_rto ? HOW_RTO : use_hole ? HOW_HOLE : HOW_NEW;
-    wire [15:0] send_idx    = use_rto ? alt_ptr : alt_next;
-
-    reg [1:0]   w_kind;
-    reg         w_send, w_arm, w_finish, w_finish_err, w_update;
-    reg [1:0]   w_ptr_from;
-    reg         w_unknown, w_retx, w_timeout;
-    reg [1:0]   w_how;
-    reg [15:0]  w_idx, w_hole_idx;
+    reg             w_concerns, w_upd_now, w_upd_idle, w_sent, w_finish, w_error, w_arm;
+    reg             w_unknown, w_retx, w_timeout, w_send_req;
+    reg [15:0]      w_idx;
+    reg [7:0]       w_flags;
+    reg [1:0]       w_send_port;
 
     always @(posedge core_clk) begin
-        w_valid      <= e_valid & ~core_rst;
-        w_kind       <= e_kind;
-        w_slot       <= e_slot;
-        w_st         <= e_st;
-        w_base       <= e_new_base;
-        w_map        <= e_map_norm;
-        w_grant      <= e_grant;
-        w_eg         <= eg_out;
-        w_resend     <= resend_out;
-        w_req        <= asked_out & ~e_passed;
-        w_send       <= e_valid & send_any;
-        w_arm        <= e_valid & arm;
-        w_finish     <= e_valid & finish;
-        w_finish_err <= finish_err;
-        w_update     <= e_valid & update;
-        w_restarted  <= tmo_rearm;
-        w_ptr_from   <= restart ? 2'd0 : e_hit1 ? 2'd1 : e_hit2 ? 2'd2 : 2'd0;
-        w_unknown    <= e_valid & cnt_unknown;
-        w_retx       <= e_valid & cnt_retx;
-        w_timeout    <= e_valid & cnt_timeout;
-        w_how        <= send_how;
-        w_idx        <= send_idx;
-        w_hole_idx   <= hole_idx;
-        w_pick       <= pick & {128{hole_go}};
+        w_valid     <= z_valid & ~core_rst;
+        w_slot      <= z_slot;
+        w_st        <= z_st;
+        w_ms        <= {z_therm_out, z_map_out, z_grant_c, z_new_base};
+        w_sc        <= {out_ptr, out_mark, out_next, z_new_base, out_gen, out_retry, out_rto, out_done};
+        w_concerns  <= concerns & ~finish;
+        w_upd_now   <= z_valid & upd_now;
+        w_upd_idle  <= z_valid & upd_idle;
+        w_sent      <= z_valid & sent;
+        w_finish    <= z_valid & finish;
+        w_error     <= (ack_end & z_abort) | tmo_fail;
+        w_arm       <= z_valid & arm & ~finish;
+        w_unknown   <= z_valid & is_ack & ~ack_ok;
+        w_retx      <= z_valid & (use_rto | use_hole);
+        w_timeout   <= z_valid & counted;
+        w_send_req  <= z_valid & is_send;
+        w_send_port <= z_send_port;
+        w_idx       <= send_idx;
+        w_flags     <= send_flag;
     end
 
     // ---------------------------------------------------------------
-    // W: write back and decide the outputs
+    // W: write back, then find the pending resends of the new state
 
-    wire        w_hole     = w_send && w_how == HOW_HOLE;
+    wire [15:0] w_base = w_ms[M_BASE +: 16];
+    wire [15:0] w_next = w_sc[C_NEXT +: 16];
+    wire [15:0] w_mark = w_sc[C_MARK +: 16];
+    wire [15:0] w_ptr  = w_sc[C_PTR +: 16];
+    wire [15:0] w_msgp = w_st[S_MSGP +: 16];
 
-    // The pointer is a lower bound that moves past each hole resend. The
-    // move is only settled here, so an event one or two places behind its
-    // own slot took the old pointer and picks up the new one from the
-    // record written one or two cycles earlier.
-    wire [15:0] w_ptr = w_hole            ? w_hole_idx + 16'd1 :
-                        w_ptr_from == 2'd1 ? h1_rec[R_PTR +: 16] :
-                        w_ptr_from == 2'd2 ? h2_rec[R_PTR +: 16] : w_eg[G_PTR +: 16];
-
-    assign wr_en   = w_valid;
-    assign wr_slot = w_slot;
-    assign wr_rec  = {w_ptr, w_eg[G_MARK +: 16], w_eg[G_NEXT +: 16],
-                      w_map, w_grant, w_base, w_st,
-                      w_eg[G_GEN +: 8], w_eg[G_RETRY +: 3], w_eg[G_RTO], w_eg[G_DONE]};
+    assign wr_rec = {w_ptr, w_mark, w_next, w_ms[M_MAP +: 128], w_ms[M_GRANT +: 16], w_base, w_st,
+                     w_sc[C_GEN +: 8], w_sc[C_RETRY +: 3], w_sc[C_RTO], w_sc[C_DONE]};
 
     always @(posedge core_clk) begin
         h1_valid <= w_valid & ~core_rst;
         h1_slot  <= w_slot;
-        h1_rec    <= wr_rec;
-        h1_resend <= w_resend & ~w_pick;
-        h1_req    <= w_req;
+        h1_rec   <= wr_rec;
         h2_rec   <= h1_rec;
+        h3_rec   <= h2_rec;
     end
 
-    wire [15:0] w_tx_idx   = w_how == HOW_HOLE ? w_hole_idx : w_idx;
-    wire [7:0]  w_tx_flags = w_how == HOW_RTO  ? 8'h03 : w_how == HOW_HOLE ? 8'h02 : 8'h00;
+    wire        w_from_ptr = after16(w_ptr, w_base);
+    wire [15:0] w_window   = w_next - w_base;
 
-    wire [15:0] w_msgp     = w_st[S_MSGP +: 16];
-    wire [15:0] w_next     = w_eg[G_NEXT +: 16];
-    wire [15:0] w_win_end  = {w_base[15:7] + 9'd1, w_base[6:0]};
-    wire        w_eligible = ~w_eg[G_DONE] &
-                             (w_eg[G_RTO] | (|(w_resend & ~w_pick)) |
-                              (after16(w_grant, w_next) & after16(w_msgp, w_next) & after16(w_win_end, w_next)));
+    reg             o_new_ok, o_rto, o_live, o_from_ptr, o_ptr_gt, o_base_gt;
+    reg [127:0]     o_map, o_ptr_therm, o_base_therm, o_mark_therm;
+    reg [15:0]      o_ptr_count, o_base_count;
+    reg             o_concerns, o_upd_now, o_upd_idle, o_sent, o_finish, o_error, o_arm;
+    reg             o_unknown, o_retx, o_timeout, o_send_req;
+    reg [1:0]       o_send_port;
+    reg [10:0]      o_slot;
+    reg [ST_W-1:0]  o_st;
+    reg [15:0]      o_idx, o_remaining;
+    reg [7:0]       o_flags, o_gen;
 
-    // packet header fields, offset and length follow one stage later
-    reg         o_send;
-    reg [1:0]   o_port;
-    reg [10:0]  o_slot;
-    reg [7:0]   o_peer;
-    reg [31:0]  o_rpc;
-    reg [15:0]  o_idx;
-    reg [7:0]   o_flags;
-    reg [23:0]  o_msgb;
-    reg [15:0]  o_msgp;
-    reg [15:0]  o_buf;
 
     always @(posedge core_clk) begin
-        o_send  <= w_send & ~core_rst;
-        o_port  <= w_st[S_PORT +: 2];
-        o_slot  <= w_slot;
-        o_peer  <= w_st[S_PEER +: 8];
-        o_rpc   <= w_st[S_RPC +: 32];
-        o_idx   <= w_tx_idx;
-        o_flags <= w_tx_flags;
-        o_msgb  <= w_st[S_MSGB +: 24];
-        o_msgp  <= w_msgp;
-        o_buf   <= w_st[S_BUF +: 16];
+        o_from_ptr    <= w_from_ptr;
+        o_ptr_therm   <= below(w_ptr[6:0]);
+        o_base_therm  <= w_ms[M_THERM +: 128];
+        o_mark_therm  <= below(w_mark[6:0]);
+        o_ptr_gt      <= w_ptr[6:0] > w_mark[6:0];
+        o_base_gt     <= w_base[6:0] > w_mark[6:0];
+        o_ptr_count   <= w_mark - w_ptr;
+        o_base_count  <= w_mark - w_base;
+        o_map         <= w_ms[M_MAP +: 128];
+        o_new_ok      <= after16(w_ms[M_GRANT +: 16], w_next) & after16(w_msgp, w_next) & (w_window < 16'd128);
+        o_rto         <= w_sc[C_RTO];
+        o_live        <= ~w_sc[C_DONE];
+        o_concerns    <= w_concerns;
+        o_upd_now     <= w_upd_now;
+        o_upd_idle    <= w_upd_idle;
+        o_sent        <= w_sent;
+        o_finish      <= w_finish;
+        o_error       <= w_error;
+        o_arm         <= w_arm;
+        o_unknown     <= w_unknown;
+        o_retx        <= w_retx;
+        o_timeout     <= w_timeout;
+        o_send_req    <= w_send_req;
+        o_send_port   <= w_send_port;
+        o_slot        <= w_slot;
+        o_st          <= w_st;
+        o_idx         <= w_idx;
+        o_flags       <= w_flags;
+        o_gen         <= w_sc[C_GEN +: 8];
+        o_remaining   <= w_msgp - w_base;
     end
 
-    // place packet idx at idx * 1456 bytes
+    // packet offset is idx * 1456 bytes
     wire [23:0] o_idx24  = {8'd0, o_idx};
     wire [23:0] o_offset = (o_idx24 << 10) + (o_idx24 << 8) + (o_idx24 << 7) +
                            (o_idx24 << 5) + (o_idx24 << 4);
 
-    reg         q_send;
-    reg [1:0]   q_port;
-    reg [10:0]  q_slot;
-    reg [7:0]   q_peer;
-    reg [31:0]  q_rpc;
-    reg [15:0]  q_idx;
-    reg [7:0]   q_flags;
-    reg [23:0]  q_offset;
-    reg [23:0]  q_msgb;
-    reg [15:0]  q_msgp;
-    reg [15:0]  q_buf;
+    wire [15:0]  o_count = o_from_ptr ? o_ptr_count : o_base_count;
+    wire         o_empty = o_count == 16'd0 || o_count[15];
+
+    reg             n_new_ok, n_rto, n_live, n_start_gt, n_empty, n_full;
+    reg [127:0]     n_map, n_start_therm, n_mark_therm;
+    reg             n_concerns, n_upd_now, n_upd_idle, n_sent, n_finish, n_error, n_arm;
+    reg             n_unknown, n_retx, n_timeout, n_send_req;
+    reg [1:0]       n_send_port;
+    reg [10:0]      n_slot;
+    reg [ST_W-1:0]  n_st;
+    reg [15:0]      n_idx, n_remaining;
+    reg [7:0]       n_flags, n_gen;
+    reg [23:0]      n_offset;
 
     always @(posedge core_clk) begin
-        q_send   <= o_send & ~core_rst;
-        q_port   <= o_port;
-        q_slot   <= o_slot;
-        q_peer   <= o_peer;
-        q_rpc    <= o_rpc;
-        q_idx    <= o_idx;
-        q_flags  <= o_flags;
-        q_offset <= o_offset;
-        q_msgb   <= o_msgb;
-        q_msgp   <= o_msgp;
-        q_buf    <= o_buf;
+        n_new_ok      <= o_new_ok;
+        n_rto         <= o_rto;
+        n_live        <= o_live;
+        n_start_gt    <= o_from_ptr ? o_ptr_gt : o_base_gt;
+        n_empty       <= o_empty;
+        n_full        <= ~o_empty & (o_count[14:7] != 8'd0);
+        n_map         <= o_map;
+        n_start_therm <= o_from_ptr ? o_ptr_therm : o_base_therm;
+        n_mark_therm  <= o_mark_therm;
+        n_concerns    <= o_concerns;
+        n_upd_now     <= o_upd_now;
+        n_upd_idle    <= o_upd_idle;
+        n_sent        <= o_sent;
+        n_finish      <= o_finish;
+        n_error       <= o_error;
+        n_arm         <= o_arm;
+        n_unknown     <= o_unknown;
+        n_retx        <= o_retx;
+        n_timeout     <= o_timeout;
+        n_send_req    <= o_send_req;
+        n_send_port   <= o_send_port;
+        n_slot        <= o_slot;
+        n_st          <= o_st;
+        n_idx         <= o_idx;
+        n_flags       <= o_flags;
+        n_gen         <= o_gen;
+        n_remaining   <= o_remaining;
+        n_offset      <= o_offset;
+    end
+
+    wire [127:0] n_span = n_full ? ALL : n_empty ? 128'd0 : n_start_therm ^ n_mark_therm ^ {128{n_start_gt}};
+
+    reg             q_new_ok, q_rto, q_live;
+    reg [127:0]     q_pending;
+    reg             q_concerns, q_upd_now, q_upd_idle, q_sent, q_finish, q_error, q_arm;
+    reg             q_unknown, q_retx, q_timeout, q_send_req;
+    reg [1:0]       q_send_port;
+    reg [10:0]      q_slot;
+    reg [ST_W-1:0]  q_st;
+    reg [15:0]      q_idx, q_remaining;
+    reg [7:0]       q_flags, q_gen;
+    reg [23:0]      q_offset;
+
+    always @(posedge core_clk) begin
+        q_pending   <= ~n_map & n_span;
+        q_new_ok    <= n_new_ok;
+        q_rto       <= n_rto;
+        q_live      <= n_live;
+        q_concerns  <= n_concerns;
+        q_upd_now   <= n_upd_now;
+        q_upd_idle  <= n_upd_idle;
+        q_sent      <= n_sent;
+        q_finish    <= n_finish;
+        q_error     <= n_error;
+        q_arm       <= n_arm;
+        q_unknown   <= n_unknown;
+        q_retx      <= n_retx;
+        q_timeout   <= n_timeout;
+        q_send_req  <= n_send_req;
+        q_send_port <= n_send_port;
+        q_slot      <= n_slot;
+        q_st        <= n_st;
+        q_idx       <= n_idx;
+        q_flags     <= n_flags;
+        q_gen       <= n_gen;
+        q_remaining <= n_remaining;
+        q_offset    <= n_offset;
     end
 
     // every packet carries MSS bytes except the last
-    wire [24:0] q_left = {1'b0, q_msgb} - {1'b0, q_offset};
-    wire [10:0] q_len  = q_left[24] || q_left == 25'd0 ? 11'd0 :
-                         q_left < 25'd1456 ? q_left[10:0] : `HV_MSS;
+    wire [23:0] q_msgb    = q_st[S_MSGB +: 24];
+    wire [24:0] q_left    = {1'b0, q_msgb} - {1'b0, q_offset};
+    wire [10:0] q_len     = q_left[24] || q_left == 25'd0 ? 11'd0 :
+                            q_left < 25'd1456 ? q_left[10:0] : `HV_MSS;
+    wire        q_resend  = q_rto | (|q_pending);
+    wire        q_eligible = q_live & (q_resend | q_new_ok);
+
+    wire [127:0] q_cm = {27'd0,
+                         16'd0,
+                         q_st[S_BUF +: 16],
+                         q_msgb,
+                         q_st[S_RPC +: 32],
+                         q_st[S_PEER +: 8],
+                         q_st[S_BUF + 13 +: 3],
+                         q_error ? `HV_CM_TX_ERR : `HV_CM_TX_DONE};
 
     always @(posedge core_clk) begin
-        tx_valid     <= q_send & ~core_rst;
-        tx_port      <= q_port;
+        tx_valid     <= ~core_rst & q_sent;
+        tx_port      <= q_st[S_PORT +: 2];
         tx_slot      <= q_slot;
-        tx_peer      <= q_peer;
-        tx_rpc       <= q_rpc;
+        tx_peer      <= q_st[S_PEER +: 8];
+        tx_rpc       <= q_st[S_RPC +: 32];
         tx_idx       <= q_idx;
         tx_flags     <= q_flags;
         tx_offset    <= q_offset;
         tx_len       <= q_len;
         tx_msg_bytes <= q_msgb;
-        tx_msg_pkts  <= q_msgp;
-        tx_buffer    <= q_buf;
-    end
+        tx_msg_pkts  <= q_st[S_MSGP +: 16];
+        tx_buffer    <= q_st[S_BUF +: 16];
 
-    // scheduler, timer, completion and release
-    wire [127:0] w_cm = {27'd0,
-                         16'd0,
-                         w_st[S_BUF +: 16],
-                         w_st[S_MSGB +: 24],
-                         w_st[S_RPC +: 32],
-                         w_st[S_PEER +: 8],
-                         w_st[S_BUF + 13 +: 3],
-                         w_finish_err ? `HV_CM_TX_ERR : `HV_CM_TX_DONE};
+        sent_valid   <= ~core_rst & q_send_req;
+        sent_port    <= q_send_port;
+        sent_packet  <= q_sent;
 
-    always @(posedge core_clk) begin
-        ts_valid     <= ~core_rst & w_update & ~(w_kind == K_SEND && w_eligible);
-        ts_slot      <= w_slot;
-        ts_port      <= w_st[S_PORT +: 2];
-        ts_remaining <= w_msgp - w_base;
-        ts_eligible  <= w_eligible;
+        ts_valid     <= ~core_rst & (q_upd_now | (q_upd_idle & ~q_eligible));
+        ts_slot      <= q_slot;
+        ts_port      <= q_st[S_PORT +: 2];
+        ts_remaining <= q_remaining;
+        ts_eligible  <= q_eligible & ~q_finish;
 
-        tm_valid     <= ~core_rst & w_arm;
-        tm_slot      <= w_slot;
-        tm_gen       <= w_eg[G_GEN +: 8];
+        rq_valid     <= ~core_rst & q_concerns & q_live & q_resend;
+        rq_slot      <= q_slot;
+        rq_port      <= q_st[S_PORT +: 2];
+
+        tm_valid     <= ~core_rst & q_arm;
+        tm_slot      <= q_slot;
+        tm_gen       <= q_gen;
         tm_deadline  <= tick_now + {5'd0, rto_q};
 
-        cm_valid     <= ~core_rst & w_finish;
-        cm_record    <= w_cm;
+        cm_valid     <= ~core_rst & q_finish;
+        cm_record    <= q_cm;
 
-        rel_valid    <= ~core_rst & w_finish;
-        rel_slot     <= w_slot;
-        rel_key      <= {w_st[S_PEER +: 8], w_st[S_RPC +: 32]};
+        rel_valid    <= ~core_rst & q_finish;
+        rel_slot     <= q_slot;
+        rel_key      <= {q_st[S_PEER +: 8], q_st[S_RPC +: 32]};
 
-        inc_ack_unknown <= ~core_rst & w_unknown;
-        inc_retransmit  <= ~core_rst & w_retx;
-        inc_timeout     <= ~core_rst & w_timeout;
-        inc_abort       <= ~core_rst & w_finish & w_finish_err;
+        inc_ack_unknown <= ~core_rst & q_unknown;
+        inc_retransmit  <= ~core_rst & q_retx;
+        inc_timeout     <= ~core_rst & q_timeout;
+        inc_abort       <= ~core_rst & q_finish & q_error;
         inc_lost        <= core_rst ? 5'd0 : {rel_valid & rel_full, cm_valid & cm_full,
                                               tm_valid & tm_full, ts_valid & ts_full,
                                               tx_valid & tx_full};

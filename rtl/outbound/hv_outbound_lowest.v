@@ -1,38 +1,63 @@
-// Lowest set bit of 128
+// Lowest set bit, two cycles
 
-module hv_outbound_lowest (
-    input  wire [127:0] vec,
-    output wire         found,
-    output wire [6:0]   index
+module hv_outbound_lowest #(
+    parameter integer WIDTH = 256,
+    parameter integer GROUP = 16,
+    parameter integer IBITS = 8,
+    parameter integer GBITS = 4
+) (
+    input  wire             clk,
+    input  wire [WIDTH-1:0] vec,
+    output wire             found,
+    output reg  [IBITS-1:0] index
 );
 
-    // Binary tree stored as a heap. Node n has children 2n and 2n+1, the
-    // leaves 128 to 255 are the input bits, and node 0 is unused.
-    wire [255:1]     node_any;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [256*7-1:0] node_pos;
-    /* verilator lint_on UNUSEDSIGNAL */
+    localparam integer GROUPS = WIDTH / GROUP;
+    localparam integer LBITS  = IBITS - GBITS;
 
-    assign node_pos[6:0] = 7'd0;
-
-    genvar n;
+    // refuse sizes that do not divide into groups
     generate
-        for (n = 128; n < 256; n = n + 1) begin : leaf
-            assign node_any[n]         = vec[n - 128];
-            assign node_pos[7*n +: 7]  = 7'd0;
-        end
-
-        // prefer the left child, which holds the lower bits
-        for (n = 1; n < 128; n = n + 1) begin : inner
-            localparam integer WEIGHT = n >= 64 ? 1 : n >= 32 ? 2 : n >= 16 ? 4 : n >= 8 ? 8 :
-                                        n >= 4 ? 16 : n >= 2 ? 32 : 64;
-            assign node_any[n]        = node_any[2*n] | node_any[2*n + 1];
-            assign node_pos[7*n +: 7] = node_any[2*n] ? node_pos[7*(2*n) +: 7]
-                                                      : node_pos[7*(2*n + 1) +: 7] | WEIGHT[6:0];
+        if (GROUPS * GROUP != WIDTH || (1 << IBITS) != WIDTH || (1 << GBITS) != GROUPS) begin : size_check
+            hv_outbound_lowest_bad_size size_error();
         end
     endgenerate
 
-    assign found = node_any[1];
-    assign index = node_pos[13:7];
+    // first cycle: any bit and lowest position inside each group
+    reg [GROUPS-1:0]       group_any;
+    reg [GROUPS*LBITS-1:0] group_pos;
+
+    integer g, b;
+    reg [GROUPS*LBITS-1:0] pos;
+
+    always @(*) begin
+        pos = {(GROUPS*LBITS){1'b0}};
+        for (g = 0; g < GROUPS; g = g + 1)
+            for (b = GROUP - 1; b >= 0; b = b - 1)
+                if (vec[g*GROUP + b])
+                    pos[g*LBITS +: LBITS] = b[LBITS-1:0];
+    end
+
+    always @(posedge clk) begin
+        for (g = 0; g < GROUPS; g = g + 1)
+            group_any[g] <= |vec[g*GROUP +: GROUP];
+        group_pos <= pos;
+    end
+
+    // second cycle: first group with a bit, then its position
+    reg [GROUPS-1:0] first;
+
+    always @(*) begin
+        for (g = 0; g < GROUPS; g = g + 1)
+            first[g] = group_any[g] & ~|(group_any & ~({GROUPS{1'b1}} << g));
+    end
+
+    assign found = |group_any;
+
+    always @(*) begin
+        index = {IBITS{1'b0}};
+        for (g = 0; g < GROUPS; g = g + 1)
+            if (first[g])
+                index = index | {g[GBITS-1:0], group_pos[g*LBITS +: LBITS]};
+    end
 
 endmodule
