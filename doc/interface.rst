@@ -336,7 +336,9 @@ Control and status
      - The NIC's host-link receiver is locked.
    * - 9
      - HL_PARTNER_LOCKED
-     - The last header from the host had RETRAIN_REQ clear.
+     - The last flit header with a good CRC from the host had RETRAIN_REQ
+       clear, and the NIC's receiver has not been unlocked for 16,384 flit
+       times since.
    * - 31:10
      - reserved
      -
@@ -491,16 +493,18 @@ Core counters
      - descriptors ended at once (invalid, key already live, lookup full)
    * - 0x00B4
      - HL_CRC_ERRORS
-     - received flits with a bad CRC (``hl_rx_clk``)
+     - flits with a bad CRC received while the NIC's receiver is locked
    * - 0x00B8
      - HL_REPLAYS
-     - replays started by the NIC's transmitter (``hl_tx_clk``)
+     - replays started by the NIC's transmitter (a NAK, the replay timer or
+       the end of a retrain)
    * - 0x00BC
      - HL_RETRAINS
-     - losses of lock of the NIC's receiver (``hl_rx_clk``)
+     - losses of lock of the NIC's receiver
    * - 0x00C0
      - HL_STALE_COMPLETIONS
-     - read completions dropped for a stale tag epoch (``hl_rx_clk``)
+     - read completions dropped for a stale tag epoch, counted once each at
+       the header
    * - 0x00C4
      - IN_MALFORMED
      - DATA packets whose message length differs from that of their RPC
@@ -962,6 +966,13 @@ Where two requests meet on one address or resource, the outcome is as follows.
        tables are clear (512 cycles).
    * - A transaction in flight during a host-link retrain
      - Delivered once after the replay, never lost or repeated.
+   * - The NIC's receiver retrains while the NIC has data for the host
+     - The NIC keeps sending, with RETRAIN_REQ set, until 30 flits are
+       unacknowledged or its credits run out. After the relock it replays
+       from ack + 1, and the host drops the flits it already has as
+       duplicates.
+   * - A NAK, a replay-timer expiry and the end of a retrain in one cycle
+     - One replay from ack + 1, counted once in HL_REPLAYS.
    * - Link loss of a port during a frame
      - That frame is dropped whole. Frames committed earlier are still
        delivered, and their payload reaches the host.

@@ -1058,7 +1058,8 @@ Each direction has ten LVDS data lanes and a forwarded clock at 600 Mb/s a
 lane. The lanes use ODDRX2F and IDDRX2F with ECLKSYNCB and CLKDIVF, so each
 lane moves 4 bits per 150 MHz cycle. A link word is 40 bits, and lane *l*
 carries bits 4\ *l* + 3 to 4\ *l*, bit 4\ *l* + 3 first in time. A flit is 16
-link words (640 bits), sent from bit 639.
+link words (640 bits). Link word *k* carries flit bits 639 − 40\ *k* to
+600 − 40\ *k*, and word 0 is sent first.
 
 .. list-table:: Flit
    :header-rows: 1
@@ -1083,7 +1084,7 @@ link words (640 bits), sent from bit 639.
    * - 31:30
      - kind: 0 IDLE, 1 DATA, 2 TRAIN, 3 reserved
    * - 29:22
-     - sequence number (DATA only, 0 in IDLE)
+     - sequence number of a sequenced flit, otherwise 0
    * - 21:14
      - ack: the last in-order sequence number received in the other direction
    * - 13
@@ -1091,9 +1092,10 @@ link words (640 bits), sent from bit 639.
    * - 12
      - RETRAIN_REQ: the sender's receiver is not locked
    * - 11:10
-     - credit class returned: 0 write, 1 read request, 2 response, 3 none
+     - credit class returned: 0 write, 1 read request, 2 response (ignored
+       when bits 9:4 are 0)
    * - 9:4
-     - credits returned, in payload words
+     - credits returned, in payload words (0 to 63)
    * - 3:0
      - valid payload words (0 to 9)
 
@@ -1165,97 +1167,199 @@ The host must apply memory writes in the order they arrive.
 Sequence numbers, replay and credits
 ------------------------------------
 
-Every DATA flit takes the next 8-bit sequence number, including a DATA flit
-with no payload words that only returns credits. IDLE and TRAIN flits take none.
-Every flit header carries the ack. A receiver accepts a DATA flit only with a
-good CRC and the expected sequence number. Otherwise it sends one NAK and
-ignores DATA flits until the expected number arrives. The transmitter keeps
-unacknowledged flits in its replay buffer (48 flits) and replays from ack + 1 on
-a NAK, or when the ack has not moved for 1,024 flit times while flits are
-outstanding. No transaction is therefore lost or duplicated across a CRC error
-or a retrain.
+A flit is sequenced when its kind is DATA, or when its kind is IDLE and its
+credit count (header bits 9:4) is not zero. A DATA flit carries 1 to 9 payload
+words. A flit that only returns credits is therefore an IDLE flit with no
+payload words, the next sequence number and a non-zero credit count. Every
+sequenced flit takes the next 8-bit sequence number and is kept for replay, so
+a credit return is never lost to a CRC error and never counted twice. Other
+IDLE flits and every TRAIN flit carry sequence number 0 and take none.
 
-Credits count payload words of the receiver's buffer per class. A transaction
-of length *n* needs 1 + *n* words of its class. Credit returns ride only in
-DATA flits, so a replay cannot count a return twice. After the first lock each
-receiver returns its whole buffer as credits. The NIC returns 32 words for RW,
-32 for RRQ and 512 for RC. The NIC issues a memory read only when it has
-reserved completion-buffer space for all its data, so read completions never
-wait on RC credits.
+Every flit header carries the ack, the NAK bit and RETRAIN_REQ, and a receiver
+takes them from any flit with a good CRC. A locked receiver accepts a sequenced
+flit only with a good CRC and the expected sequence number. A sequenced flit
+that is behind the expected number is a duplicate and is dropped silently. A
+bad CRC or a flit ahead of the expected number is dropped and answered with
+one NAK. Further errors are not answered until the expected flit arrives or
+32 flit times have passed, after which the next error gets another NAK.
+
+The transmitter keeps sequenced flits in a replay buffer of 32 flits, and at
+most 30 are unacknowledged at once. It replays from ack + 1 in these cases:
+
+- a header with NAK set arrives,
+- the ack has not moved for 1,024 flit times (16,384 ``hl_tx_clk`` cycles)
+  while flits are unacknowledged,
+- it starts sending DATA and IDLE flits again after TRAIN flits,
+- its own receiver locks again after a loss of lock.
+
+The replay timer is held at zero while the transmitter sends TRAIN flits and
+while its own receiver is not locked, because no ack can arrive then. An ack
+that arrives during a replay releases the flits that were not resent yet, and
+the replay continues from the new oldest flit. No transaction is therefore lost
+or duplicated across a CRC error or a retrain.
+
+Credits count payload words of the receiver's buffer per class, and a
+transaction of length *n* needs 1 + *n* words of its class. A flit returns at
+most 63 words of one class. After its first lock each receiver returns its
+whole buffer as credits. The NIC's buffers and the credits it returns are
+these:
+
+.. list-table:: NIC receive buffers
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Class
+     - Credits
+     - Buffer
+   * - RW (0)
+     - 256
+     - half of the 512-word register FIFO
+   * - RRQ (1)
+     - 256
+     - the other half of the register FIFO
+   * - RC (2)
+     - 512
+     - the 512-word completion FIFO
+
+REG_WRITE and REG_READ share one FIFO so that they reach the register bus in
+arrival order, and the two classes together never exceed its 512 words. A
+credit is returned when its word leaves the FIFO, that is when the register
+bus accepts the request or when a completion word is delivered or dropped. The
+NIC writes a flit's transactions into these FIFOs as the flit arrives and keeps
+them only when the flit is accepted. A kept flit that overruns a FIFO or
+carries an unknown transaction type sets ``hl_fault``, because only a host that
+breaks the credit rules can cause it. The NIC issues a memory read only when it
+has reserved completion-buffer space for all its data, so read completions
+never wait on RC credits.
 
 Training and lock
 -----------------
 
-A TRAIN flit is a fixed pattern of 16 link words rather than a header, payload
-and CRC. Word 0 is the marker, with every lane carrying 0xB, so bits 639:638
-still read as kind TRAIN. Word 1 is 0x5 on every lane in TRAIN-L (the sender's
-receiver is locked) and 0xC in TRAIN-U (it is not). Words 2 to 15 are 0x5 on
-every lane. On each lane this sequence matches itself only at one nibble
-rotation and one word offset, for both variants.
+A TRAIN flit has a header and a CRC like any other flit, and its payload is a
+fixed pattern.
 
-A receiver trains each lane in these steps.
+.. list-table:: TRAIN flit
+   :header-rows: 1
+   :widths: 20 80
 
-1. Scan DELAYF over its taps. A tap passes when the lane matches the TRAIN
-   pattern, at any rotation, for 16 flits.
-2. Set DELAYF to the middle of the longest passing range.
-3. Pulse ALIGNWD until the marker nibble 0xB lands on the nibble boundary (at
-   most three pulses).
-4. Delay each lane by the number of link words by which its marker leads the
-   latest lane (up to 3 words), so that all markers line up.
-5. Declare lock after 64 consecutive TRAIN flits that are correct on all ten
-   lanes. An error restarts the count.
+   * - Bits
+     - Content
+   * - 639:608
+     - header: kind 2, sequence number 0, ack 0, NAK 0, RETRAIN_REQ set when
+       the sender's receiver is not locked (TRAIN-U) and clear when it is
+       (TRAIN-L), bits 11:0 zero
+   * - 607:600
+     - 0x00
+   * - 599:560
+     - 0x5555555555, the marker, which is link word 1
+   * - 559:32
+     - 0xCC in every byte
+   * - 31:0
+     - CRC
 
-A retrain first repeats step 5 with the settings it had (about 7 µs) and runs
-the full scan (about 230 µs) only when that fails. A locked receiver loses lock
-on 4 CRC errors among the last 256 flits, on loss of the forwarded clock (no
-edge for 64 ``hl_tx_clk`` cycles), or on a TRAIN flit whose marker does not
-match on every lane.
+Link word 0 is therefore 0x8000000000 for TRAIN-L and 0x8000100000 for
+TRAIN-U, and link words 2 to 14 are 0xCCCCCCCCCC. On every lane the 0xC nibbles
+fix the bit order within a nibble, and the 0x5 nibbles of the marker fix the
+word within the flit.
 
-What a transmitter sends depends on its own receiver and on what that receiver
-last received from the partner.
+A receiver trains its lanes in these steps after a device reset.
+
+1. Wait 1,024 cycles, then step DELAYF through all 128 taps. At each tap, wait
+   24 cycles and then watch the lane for 128 cycles (8 flits). The tap passes
+   when every nibble equals the nibble one flit earlier. A failing tap is
+   watched a second time before it counts as failed.
+2. Set DELAYF to the middle of the longest passing run. A run shorter than 8
+   taps restarts the scan.
+3. Pulse ALIGNWD on each lane until at least 32 of 64 nibbles read 0xC. After
+   7 pulses without success the scan restarts.
+4. Time the marker on every lane against the earliest lane, twice, and delay
+   each lane by 7 words minus its arrival (up to 7 words) so that all markers
+   line up. Two measurements that disagree are repeated, up to 7 times.
+5. Frame on the marker word and declare lock after 64 consecutive TRAIN flits
+   with a good CRC. A flit that fails restarts the count, and 2,048 flits
+   without lock restart the scan.
+
+This takes about 250 µs. A locked receiver loses lock when 4 flits among 256
+consecutive flits have a bad CRC, when the forwarded clock stops (no edge seen
+for 63 ``hl_tx_clk`` cycles), or when a TRAIN flit arrives whose 0xCC words
+are intact but whose marker word is wrong.
+
+After a loss of lock the receiver first keeps its taps, word alignment and
+deskew, frames on the marker again and counts 64 good TRAIN flits, restarting
+the count at the marker search after any flit that fails. This quick relock
+takes about 8 µs. If it has not locked within 128 flit times (13.7 µs), the
+receiver repeats steps 3 to 5 with the taps it has, which recovers a word
+alignment that a clock stop has shifted, and only when these fail does it run
+the full scan. A retrain keeps the sequence numbers, the credits and the
+replay buffer, and needs no reset.
+
+What a transmitter sends depends on its own receiver and on the partner's
+receiver, as the last good header from the partner reports it. That header
+can be of any kind, and it counts also while the own receiver is framing but
+not yet locked. Until the first such header after a device reset, and after
+the own receiver has been unlocked for 16,384 flit times, the partner's
+receiver is taken to be unlocked.
 
 .. list-table:: Transmitter choice
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 30 20 50
 
-   * - Own receiver
-     - Last received from the partner
+   * - Partner's receiver
+     - Own receiver
      - Sends
    * - unlocked
-     - nothing since the device reset, or unlocked for 16,384 flit times
+     - unlocked
      - TRAIN-U
    * - unlocked
-     - a header with RETRAIN_REQ clear (before the lock was lost)
-     - DATA or IDLE, RETRAIN_REQ set
-   * - locked
-     - TRAIN-U, or a header with RETRAIN_REQ set
+     - locked
      - TRAIN-L
    * - locked
-     - TRAIN-L, or a header with RETRAIN_REQ clear
+     - unlocked
+     - DATA or IDLE, RETRAIN_REQ set
+   * - locked
+     - locked
      - DATA or IDLE, RETRAIN_REQ clear
 
-When one receiver loses lock, its own direction keeps carrying data with
-RETRAIN_REQ set. The partner sends TRAIN-L until that receiver locks again and
-then replays from the last acknowledged flit, so only the affected direction
-stops. Sequence numbers, credits and the replay buffer are kept, and a retrain
-needs no reset. The 16,384-flit fallback (1.7 ms) covers both directions
-failing at once, because neither side can then decode the other's request.
+When one receiver loses lock, the direction towards the other side keeps
+carrying data with RETRAIN_REQ set, and the partner sends TRAIN-L until that
+receiver locks again. Only the affected direction stops. While its own
+receiver retrains, a transmitter cannot see acks, NAKs or credit returns, so
+it sends until its 30 unacknowledged flits or its credits run out, and then
+waits. Once the receiver has locked again, both transmitters replay from
+ack + 1. The 16,384-flit fallback (1.7 ms) covers both directions failing at
+once, because neither side can then decode the other's request.
 
 Tag epoch
 ---------
 
-The tag epoch is a 2-bit count kept in the ``hl_rx_clk`` domain. It advances
-each time ``core_rst`` is asserted. Every memory read carries the epoch in its
-tag, and a read completion whose epoch is not the current one is dropped and its
-RC credits returned. A completion issued before a core reset can therefore never
-match a tag reused after it.
+The tag epoch is a 2-bit count that the register block keeps outside
+``core_rst`` and advances on every core reset. Every memory read carries the
+epoch in its tag. When the host link takes the header of a read completion
+from its completion FIFO in ``core_clk``, it compares the tag's epoch with the
+current one. A completion of another epoch is dropped word by word, its RC
+credits are returned, and it is counted once (HL_STALE_COMPLETIONS). A
+completion issued before a core reset can therefore never match a tag reused
+after it. Completions wait in the FIFO while ``core_rst`` is asserted.
 
 Register bus
 ------------
 
 REG_WRITE and REG_READ become requests on the register bus in ``core_clk``, in
-arrival order, and each REG_READ yields one REG_READ_RESP with the same tag. The
+arrival order, and each REG_READ yields one REG_READ_RESP with the same tag and
+register address. At most 4 reads wait for their responses at once, and a
+fifth read holds the head of the FIFO until a response arrives. Requests wait in the FIFO while
+``core_rst`` is asserted, and a core reset drops the responses still owed. The
 bus is specified in ``doc/interface.rst``.
+
+Events for the counters
+-----------------------
+
+The host link gives the register block one ``core_clk`` pulse per event for
+the counters HL_CRC_ERRORS (a flit with a bad CRC while locked),
+HL_RETRAINS (a loss of lock of the NIC's receiver), HL_REPLAYS (a replay
+started by the NIC's transmitter) and HL_STALE_COMPLETIONS. Events in the link
+clocks cross as toggles, which is safe because two events are at least one
+flit apart. It also gives ``hl_locked`` and ``hl_partner_locked`` for STATUS.
 
 Clocks and resets
 =================

@@ -3,7 +3,7 @@
 HOSTLINK_DIR   := $(BUILD)/hostlink
 HOSTLINK_SRC   := $(sort $(wildcard rtl/hostlink/*.v))
 HOSTLINK_TOPS  := hl_rx hl_tx hostlink
-HOSTLINK_SEED  ?= 1
+HOSTLINK_SEED  ?= 2
 HOSTLINK_SEEDS := 1 2 3
 
 .PHONY: hostlink-lint hostlink-synth hostlink-ooc hostlink-ooc-seeds

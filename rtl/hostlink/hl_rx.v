@@ -51,7 +51,11 @@ module hl_rx #(
     output wire [11:0] rrq_pops_gray,
     output reg  [11:0] rc_pops_gray,
     output wire        locked_core,
-    output wire        fault_core
+    output wire        partner_locked_core,
+    output wire        fault_core,
+    output wire        count_crc,
+    output wire        count_retrain,
+    output wire        count_stale
 );
 
     localparam [1:0] KIND_IDLE  = 2'd0;
@@ -294,6 +298,36 @@ module hl_rx #(
             end
         end
 
+    // Time a loss of lock up to 16,384 flit times
+    reg  [17:0] unlocked_time;
+    wire        unlocked_long = &unlocked_time;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            unlocked_time <= 18'd0;
+        else if (rx_locked)
+            unlocked_time <= 18'd0;
+        else if (!unlocked_long)
+            unlocked_time <= unlocked_time + 18'd1;
+
+    // Flag CRC errors and losses of lock for the counters
+    reg locked_last;
+    reg crc_toggle;
+    reg retrain_toggle;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            locked_last    <= 1'b0;
+            crc_toggle     <= 1'b0;
+            retrain_toggle <= 1'b0;
+        end else begin
+            locked_last <= rx_locked;
+            if (crc_bad && rx_locked)
+                crc_toggle <= !crc_toggle;
+            if (locked_last && !rx_locked)
+                retrain_toggle <= !retrain_toggle;
+        end
+
     // Keep order and request replays
     reg        nak_armed;
     reg  [4:0] nak_wait;
@@ -319,7 +353,7 @@ module hl_rx #(
             nak_wait        <= 5'd0;
             nak_flag        <= 1'b0;
             peer_ack        <= 8'hFF;
-            rx_peer_retrain <= 1'b0;
+            rx_peer_retrain <= 1'b1;
             rx_info_req     <= 1'b0;
             rx_info         <= {8'hFF, 49'd0};
             for (g = 0; g < 3; g = g + 1)
@@ -346,10 +380,12 @@ module hl_rx #(
                     nak_armed <= 1'b1;
             end
 
-            if (!rx_locked)
-                rx_peer_retrain <= 1'b0;
-            else if (good)
+            // Take the partner's lock state from every good header, and
+            // forget it after a long loss of lock
+            if (good)
                 rx_peer_retrain <= done_retrain;
+            else if (unlocked_long)
+                rx_peer_retrain <= 1'b1;
 
             // Pass acknowledgments and grants to the transmit half
             if (info_ack_sync == rx_info_req) begin
@@ -516,12 +552,26 @@ module hl_rx #(
         .q   (fence)
     );
 
-    hl_sync #(.WIDTH(2)) sync_status (
+    wire [1:0] event_sync;
+    reg  [1:0] event_last;
+
+    hl_sync #(.WIDTH(5)) sync_status (
         .clk (core_clk),
         .rst (core_side_rst),
-        .d   ({rx_locked, fault}),
-        .q   ({locked_core, fault_core})
+        .d   ({rx_locked, !rx_peer_retrain, fault, crc_toggle, retrain_toggle}),
+        .q   ({locked_core, partner_locked_core, fault_core, event_sync})
     );
+
+    // Turn the event toggles into counter pulses. Events are at least a
+    // flit apart, far longer than the synchronizer.
+    always @(posedge core_clk or posedge core_side_rst)
+        if (core_side_rst)
+            event_last <= 2'd0;
+        else
+            event_last <= event_sync;
+
+    assign count_crc     = event_sync[1] != event_last[1];
+    assign count_retrain = event_sync[0] != event_last[0];
 
     wire        reg_head_valid;
     wire [56:0] reg_head;
@@ -600,6 +650,9 @@ module hl_rx #(
     assign rc_data  = rc_head[63:0];
     assign rc_last  = compl_count == 6'd1;
     assign rc_pop   = rc_head_valid && core_open && (is_head || !current || rc_ready);
+
+    // Count each completion of a stale epoch once, at its header
+    assign count_stale = rc_pop && is_head && rc_head[59:58] != rc_epoch;
 
     always @(posedge core_clk or posedge core_side_rst)
         if (core_side_rst) begin

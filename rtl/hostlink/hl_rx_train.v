@@ -55,6 +55,8 @@ module hl_rx_train #(
     reg  [3:0]  stamp;
     reg  [5:0]  good_run;
     reg  [10:0] flits;
+    reg         quick;
+    reg  [11:0] budget;
 
     wire [9:0]  lane_clean;
     wire [9:0]  lane_eye;
@@ -68,7 +70,9 @@ module hl_rx_train #(
     // Lane commands, registered so that the FSM decode does not reach the
     // lane registers in the same cycle. Every lane step trails its state by
     // one cycle, and the centring steps keep their order.
-    wire dwell_end  = state == S_DWELL && timer == DWELL - 1;
+    reg  dwell_last;
+    reg  budget_out;
+    wire dwell_end  = state == S_DWELL && dwell_last;
     reg  all_clean;
     reg  all_eye;
     reg  all_aligned;
@@ -83,6 +87,18 @@ module hl_rx_train #(
     reg  step_down;
     reg  count_clear;
     reg  counting;
+
+    // Compare the counters a cycle ahead. The timer counts up through a
+    // dwell, and the budget counts up while quick is set, so each flag is
+    // right whenever the state that reads it is still in force.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            dwell_last <= 1'b0;
+            budget_out <= 1'b0;
+        end else begin
+            dwell_last <= state == S_DWELL && timer == DWELL - 2;
+            budget_out <= quick && budget == 12'h7FE;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -307,10 +323,30 @@ module hl_rx_train #(
             stamp    <= 4'd0;
             good_run <= 6'd0;
             flits    <= 11'd0;
+            quick    <= 1'b0;
+            budget   <= 12'd0;
         end else if (clock_lost) begin
-            state <= S_HOLD;
+            // Try the old settings first after a clock stop as well
+            timer  <= 12'd0;
+            budget <= 12'd0;
+            if (state == S_LOCKED || quick) begin
+                state <= S_FRAME;
+                quick <= 1'b1;
+            end else begin
+                state <= S_HOLD;
+            end
+        end else if (quick && budget_out) begin
+            // The old settings gave no lock within 128 flit times. Keep the
+            // taps and find the nibble boundary and the skew again, which
+            // a clock stop can shift.
+            state <= S_ASETTLE;
             timer <= 12'd0;
+            tries <= 3'd0;
+            quick <= 1'b0;
         end else begin
+            if (quick)
+                budget <= budget + 12'd1;
+
             case (state)
                 S_HOLD: begin
                     timer <= timer + 12'd1;
@@ -445,14 +481,16 @@ module hl_rx_train #(
                     end
                 end
 
-                // Find the marker word once the taps have settled
+                // Find the marker word once the taps have settled. A quick
+                // relock waits for it until its budget runs out, because the
+                // partner needs a few flit times to answer RETRAIN_REQ.
                 S_FRAME: begin
                     timer <= timer + 12'd1;
-                    if (timer > 12'd16 && word_marker) begin
+                    if ((quick || timer > 12'd16) && word_marker) begin
                         state    <= S_LOCKING;
                         good_run <= 6'd0;
                         flits    <= 11'd0;
-                    end else if (timer == 12'd63) begin
+                    end else if (!quick && timer == 12'd63) begin
                         state <= S_HOLD;
                         timer <= 12'd0;
                     end
@@ -466,8 +504,13 @@ module hl_rx_train #(
                         flits <= flits + 11'd1;
                         if (!flit_good_train) begin
                             good_run <= 6'd0;
+                            if (quick) begin
+                                state <= S_FRAME;
+                                timer <= 12'd0;
+                            end
                         end else if (good_run == 6'd63) begin
                             state <= S_LOCKED;
+                            quick <= 1'b0;
                         end else begin
                             good_run <= good_run + 6'd1;
                         end
@@ -478,10 +521,14 @@ module hl_rx_train #(
                     end
                 end
 
+                // Keep the taps, the word alignment and the deskew, and
+                // look for the marker again
                 S_LOCKED: begin
                     if (lose_lock) begin
-                        state <= S_HOLD;
-                        timer <= 12'd0;
+                        state  <= S_FRAME;
+                        timer  <= 12'd0;
+                        quick  <= 1'b1;
+                        budget <= 12'd0;
                     end
                 end
 

@@ -1,10 +1,10 @@
 // Host link transmit half
 
 module hl_tx #(
-    parameter INIT_RW     = 255,
-    parameter INIT_RRQ    = 255,
-    parameter INIT_RC     = 510,
-    parameter REPLAY_WAIT = 4095
+    parameter INIT_RW     = 256,
+    parameter INIT_RRQ    = 256,
+    parameter INIT_RC     = 512,
+    parameter REPLAY_WAIT = 16383
 ) (
     input  wire        hl_tx_clk,
     input  wire        hl_tx_rst,
@@ -34,7 +34,8 @@ module hl_tx #(
     output reg         rx_info_ack,
     input  wire        rx_alive,
     output reg         clk_lost_req,
-    input  wire        clk_lost_ack
+    input  wire        clk_lost_ack,
+    output wire        count_replay
 );
 
     localparam [1:0] SRC_IDLE  = 2'd0;
@@ -240,8 +241,10 @@ module hl_tx #(
                 clk_lost_req <= 1'b0;
         end
 
+    // Send TRAIN flits only while the partner's receiver is unlocked. While
+    // our own receiver retrains, DATA and IDLE flits carry RETRAIN_REQ.
     wire rx_ok      = locked_sync && !clk_lost_req;
-    wire train_mode = !rx_ok || retrain_sync;
+    wire train_mode = retrain_sync;
 
     // Take acknowledgments and credit grants
     reg        info_new;
@@ -271,6 +274,8 @@ module hl_tx #(
     reg  [15:0] avail [0:2];
     reg  [11:0] given [0:2];
     reg  [11:0] owed  [0:2];
+    reg  [2:0]  owed_any;
+    reg  [5:0]  owed_cap [0:2];
     wire [11:0] init_credit [0:2];
 
     assign init_credit[0] = INIT_RW;
@@ -288,7 +293,11 @@ module hl_tx #(
     reg  [3:0]  fill;
     reg         replay_req;
     reg         train_last;
-    reg  [11:0] replay_timer;
+    reg  [13:0] replay_timer;
+    reg         rx_ok_last;
+    reg         replay_toggle;
+    wire        replay_start = (info_new && peer_nak) || (train_last && !train_mode) ||
+                               (rx_ok && !rx_ok_last) || (replay_timer == REPLAY_WAIT[13:0]);
     reg  [1:0]  credit_turn;
     reg  [1:0]  credit_class;
     reg  [5:0]  credit_amount;
@@ -297,18 +306,21 @@ module hl_tx #(
     reg        room;
     wire [7:0] ack_step    = peer_ack - acked;
     reg        ack_moves;
-    wire [7:0] resend_from = acked + 8'd1;
+    reg  [7:0] resend_from;
     wire [7:0] lag         = resend_from - send_seq;
-    wire       behind      = (lag != 8'd0) && !lag[7];
+    reg        behind;
     reg  [7:0] base;
     reg        replay_used;
     reg        can_close;
-    wire       decide      = k == 4'd11;
+    reg        decide;
     wire       close_now   = (fill == 4'd9) ||
                              (decide && !train_mode && (base == next_seq) && can_close);
 
     // Choose a class for the credit return a cycle ahead
-    reg [1:0] close_age;
+    reg [2:0] close_age;
+    reg       closed;
+    reg [1:0] closed_class;
+    reg [5:0] closed_amount;
     reg [1:0] choose_class;
     reg [5:0] choose_amount;
 
@@ -321,9 +333,9 @@ module hl_tx #(
         for (step = 2; step >= 0; step = step - 1) begin
             slot = {1'b0, credit_turn} + step[2:0];
             cls  = (slot >= 3'd3) ? slot[1:0] - 2'd3 : slot[1:0];
-            if (owed[cls] != 12'd0) begin
+            if (owed_any[cls]) begin
                 choose_class  = cls;
-                choose_amount = (|owed[cls][11:6]) ? 6'd63 : owed[cls][5:0];
+                choose_amount = owed_cap[cls];
             end
         end
     end
@@ -342,6 +354,7 @@ module hl_tx #(
     // ------------------------------------------------------------------
 
     reg        txn_active;
+    reg  [2:0] txn_hot;
     reg  [1:0] txn_class;
     reg  [5:0] txn_left;
     reg  [1:0] txn_turn;
@@ -363,6 +376,16 @@ module hl_tx #(
     assign can_go[1] = head_valid[1] && (avail[1] != 16'd0);
     assign can_go[2] = head_valid[2] && (avail[2] != 16'd0);
 
+    // Judge credit a cycle ahead. A class whose head was just popped is
+    // judged again, because its head and its credit are both changing.
+    reg [2:0] fits;
+
+    always @(posedge hl_tx_clk or posedge hl_tx_rst)
+        if (hl_tx_rst)
+            fits <= 3'd0;
+        else
+            fits <= can_go & ~head_pop;
+
     reg [1:0] pick_class;
     reg       pick_any;
 
@@ -375,7 +398,7 @@ module hl_tx #(
         for (step = 2; step >= 0; step = step - 1) begin
             slot = {1'b0, txn_turn} + step[2:0];
             cls  = (slot >= 3'd3) ? slot[1:0] - 2'd3 : slot[1:0];
-            if (can_go[cls]) begin
+            if (fits[cls]) begin
                 pick_class = cls;
                 pick_any   = 1'b1;
             end
@@ -384,12 +407,11 @@ module hl_tx #(
 
     wire [63:0] txn_word = (txn_class == 2'd0) ? head_mw :
                            (txn_class == 2'd1) ? head_mr : head_rr;
-    wire        txn_ready = txn_active && head_valid[txn_class];
     reg         build_ok;
-    wire        take      = txn_ready && build_ok;
+    wire        take      = |(txn_hot & head_valid) && build_ok;
     wire        start     = !txn_active && next_ok;
 
-    assign head_pop = {3{take}} & {txn_class == 2'd2, txn_class == 2'd1, txn_class == 2'd0};
+    assign head_pop = txn_hot & head_valid & {3{build_ok}};
 
     // Choose the next transaction a cycle ahead. Nothing pops while the mux
     // is idle and credit only grows, so the choice still holds a cycle later.
@@ -407,17 +429,21 @@ module hl_tx #(
     always @(posedge hl_tx_clk or posedge hl_tx_rst)
         if (hl_tx_rst) begin
             txn_active <= 1'b0;
+            txn_hot    <= 3'd0;
             txn_class  <= 2'd0;
             txn_left   <= 6'd0;
             txn_turn   <= 2'd0;
         end else if (start) begin
             txn_active <= 1'b1;
+            txn_hot    <= 3'd1 << next_class;
             txn_class  <= next_class;
             txn_left   <= next_len + 6'd1;
             txn_turn   <= (next_class == 2'd2) ? 2'd0 : next_class + 2'd1;
         end else if (take) begin
             txn_left   <= txn_left - 6'd1;
             txn_active <= txn_left != 6'd1;
+            if (txn_left == 6'd1)
+                txn_hot <= 3'd0;
         end
 
     // Update credit counters
@@ -429,10 +455,15 @@ module hl_tx #(
                 avail[c] <= 16'd0;
                 given[c] <= 12'd0;
                 owed[c]  <= 12'd0;
+                owed_cap[c] <= 6'd0;
             end
+            owed_any      <= 3'd0;
             avail_big     <= 1'b0;
             credit_turn   <= 2'd0;
-            close_age     <= 2'd3;
+            close_age     <= 3'd4;
+            closed        <= 1'b0;
+            closed_class  <= 2'd0;
+            closed_amount <= 6'd0;
             credit_class  <= 2'd0;
             credit_amount <= 6'd0;
         end else begin
@@ -440,42 +471,48 @@ module hl_tx #(
                 if (start && next_class == c[1:0])
                     spent[c] <= spent[c] + {10'd0, next_len} + 16'd1;
                 avail[c] <= room_next[c];
-                if (close_now && credit_class == c[1:0])
-                    given[c] <= given[c] + {6'd0, credit_amount};
+                if (closed && closed_class == c[1:0])
+                    given[c] <= given[c] + {6'd0, closed_amount};
                 owed[c] <= pops[c] + init_credit[c] - given[c];
+                owed_any[c] <= owed[c] != 12'd0;
+                owed_cap[c] <= (|owed[c][11:6]) ? 6'd63 : owed[c][5:0];
             end
             avail_big <= |room_next[0][15:6];
-            if (close_now && credit_amount != 6'd0)
-                credit_turn <= (credit_class == 2'd2) ? 2'd0 : credit_class + 2'd1;
+            if (closed && closed_amount != 6'd0)
+                credit_turn <= (closed_class == 2'd2) ? 2'd0 : closed_class + 2'd1;
 
-            // The owed counts trail a close by two cycles, so offer no
-            // credit until they have caught up. Two flits never close in
-            // consecutive cycles, so the close itself need not be checked.
-            close_age     <= close_now ? 2'd0 : (close_age == 2'd3 ? 2'd3 : close_age + 2'd1);
+            // Book the credit of a closed flit a cycle later. The owed counts
+            // then trail the close by four cycles, so offer no credit until
+            // they have caught up. Two flits never close in consecutive
+            // cycles, so the close itself need not be checked.
+            closed        <= close_now;
+            closed_class  <= credit_class;
+            closed_amount <= credit_amount;
+            close_age     <= close_now ? 3'd0 : (close_age == 3'd4 ? 3'd4 : close_age + 3'd1);
             credit_class  <= choose_class;
-            credit_amount <= (close_age < 2'd2) ? 6'd0 : choose_amount;
+            credit_amount <= (close_age != 3'd4) ? 6'd0 : choose_amount;
         end
 
     // ------------------------------------------------------------------
     // Replay buffer
     // ------------------------------------------------------------------
 
-    // The builder never writes the slot that is being read, so the RAM
-    // needs no read-during-write bypass behind its slow output
-    (* no_rw_check *) reg [63:0] replay [0:511];
+    // Read every cycle and use only the scheduled reads. The builder never
+    // writes the slot that is being read.
     reg  [8:0]  read_addr;
-    reg  [63:0] read_q;
-    reg  [63:0] read_q2;
+    wire [63:0] read_q2;
 
-    always @(posedge hl_tx_clk)
-        if (take)
-            replay[{next_seq[4:0], fill}] <= txn_word;
-
-    // Read every cycle and use only the scheduled reads
-    always @(posedge hl_tx_clk) begin
-        read_q  <= replay[read_addr];
-        read_q2 <= read_q;
-    end
+    hl_ram #(.WIDTH(64)) replay (
+        .wr_clk  (hl_tx_clk),
+        .wr_en   (take),
+        .wr_addr ({next_seq[4:0], fill}),
+        .wr_data (txn_word),
+        .rd_clk  (hl_tx_clk),
+        .rd_en   (1'b1),
+        .rd_addr (read_addr),
+        .out_en  (1'b1),
+        .rd_data (read_q2)
+    );
 
     // Advance the sequence state
     reg  [1:0] desc_src;
@@ -489,9 +526,12 @@ module hl_tx #(
     always @(posedge hl_tx_clk or posedge hl_tx_rst)
         if (hl_tx_rst) begin
             k            <= 4'd0;
+            decide       <= 1'b0;
             next_seq     <= 8'd0;
             send_seq     <= 8'd0;
             acked        <= 8'hFF;
+            resend_from  <= 8'd0;
+            behind       <= 1'b0;
             room         <= 1'b1;
             build_ok     <= 1'b0;
             can_close    <= 1'b0;
@@ -501,8 +541,10 @@ module hl_tx #(
             replay_used  <= 1'b0;
             fill         <= 4'd0;
             replay_req   <= 1'b0;
+            replay_toggle <= 1'b0;
             train_last   <= 1'b1;
-            replay_timer <= 12'd0;
+            rx_ok_last   <= 1'b0;
+            replay_timer <= 14'd0;
             desc_src     <= SRC_TRAIN;
             desc_seq     <= 8'd0;
             desc_slot    <= 5'd0;
@@ -512,7 +554,9 @@ module hl_tx #(
             desc_count   <= 4'd0;
         end else begin
             k          <= k + 4'd1;
+            decide     <= k == 4'd10;
             train_last <= train_mode;
+            rx_ok_last <= rx_ok;
 
             // Count the flits in flight, check an acknowledgment against
             // them and take it a cycle later. The count trails by a cycle,
@@ -525,7 +569,7 @@ module hl_tx #(
             // because the far end would take it for an unsequenced IDLE.
             can_close <= room && !close_now &&
                          ((fill != 4'd0) || take ||
-                          (close_age >= 2'd2 && choose_amount != 6'd0));
+                          (close_age == 3'd4 && owed_any != 3'd0));
 
             // Keep spare slots for the flits that may close before the count
             // and these flags catch up
@@ -536,13 +580,16 @@ module hl_tx #(
             // Settle the next sequence number a cycle before the decision. A
             // base made stale by a late acknowledgment only resends a flit
             // that the far end drops as a duplicate.
+            behind <= (lag != 8'd0) && !lag[7];
             if (k == 4'd10) begin
                 base        <= (replay_req || behind) ? resend_from : send_seq;
                 replay_used <= replay_req;
             end
 
-            if (ack_moves)
-                acked <= peer_ack;
+            if (ack_moves) begin
+                acked       <= peer_ack;
+                resend_from <= peer_ack + 8'd1;
+            end
 
             if (close_now) begin
                 next_seq <= next_seq + 8'd1;
@@ -551,13 +598,14 @@ module hl_tx #(
                 fill <= fill + 4'd1;
             end
 
-            // Time out a missing acknowledgment
-            if (ack_moves || train_mode || outstanding == 8'd0)
-                replay_timer <= 12'd0;
-            else if (replay_timer == REPLAY_WAIT[11:0])
-                replay_timer <= 12'd0;
+            // Time out a missing acknowledgment. No acknowledgment can
+            // arrive while our own receiver retrains, so the timer waits.
+            if (ack_moves || train_mode || !rx_ok || outstanding == 8'd0)
+                replay_timer <= 14'd0;
+            else if (replay_timer == REPLAY_WAIT[13:0])
+                replay_timer <= 14'd0;
             else
-                replay_timer <= replay_timer + 12'd1;
+                replay_timer <= replay_timer + 14'd1;
 
             if (decide) begin
                 if (train_mode) begin
@@ -592,10 +640,11 @@ module hl_tx #(
                 end
             end
 
-            // Replay after a NAK, a time-out or a retrain
-            if ((info_new && peer_nak) || (train_last && !train_mode) ||
-                (replay_timer == REPLAY_WAIT[11:0]))
+            // Replay after a NAK, a time-out or a retrain of either direction
+            if (replay_start)
                 replay_req <= 1'b1;
+            if (replay_start && !replay_req)
+                replay_toggle <= !replay_toggle;
         end
 
     // ------------------------------------------------------------------
@@ -733,5 +782,24 @@ module hl_tx #(
             index_2    <= index_1;
             hl_tx_word <= (index_2 == 4'd15) ? {delay_2[39:32], crc} : delay_2;
         end
+
+    // Pass replay starts to the counters
+    wire replay_sync;
+    reg  replay_last;
+
+    hl_sync sync_replay (
+        .clk (core_clk),
+        .rst (core_side_rst),
+        .d   (replay_toggle),
+        .q   (replay_sync)
+    );
+
+    always @(posedge core_clk or posedge core_side_rst)
+        if (core_side_rst)
+            replay_last <= 1'b0;
+        else
+            replay_last <= replay_sync;
+
+    assign count_replay = replay_sync != replay_last;
 
 endmodule

@@ -44,14 +44,19 @@ module hostlink #(
     input  wire [7:0]  rb_rsp_tag,
     output wire        rb_rsp_ready,
     output wire        hl_locked,
-    output wire        hl_fault
+    output wire        hl_partner_locked,
+    output wire        hl_fault,
+    output wire        hl_count_crc,
+    output wire        hl_count_replay,
+    output wire        hl_count_retrain,
+    output wire        hl_count_stale
 );
 
-    // Both receive FIFOs hold 510 usable words, and the register FIFO is
-    // shared by writes and reads
-    localparam INIT_RW  = 255;
-    localparam INIT_RRQ = 255;
-    localparam INIT_RC  = 510;
+    // Give out each receive buffer whole. REG_WRITE and REG_READ share the
+    // 512-word register FIFO, so each class gets half of it.
+    localparam INIT_RW  = 256;
+    localparam INIT_RRQ = 256;
+    localparam INIT_RC  = 512;
 
     wire        rx_locked;
     wire        rx_peer_retrain;
@@ -118,8 +123,12 @@ module hostlink #(
         .rw_pops_gray    (rw_pops_gray),
         .rrq_pops_gray   (rrq_pops_gray),
         .rc_pops_gray    (rc_pops_gray),
-        .locked_core     (hl_locked),
-        .fault_core      (hl_fault)
+        .locked_core         (hl_locked),
+        .partner_locked_core (hl_partner_locked),
+        .fault_core          (hl_fault),
+        .count_crc           (hl_count_crc),
+        .count_retrain       (hl_count_retrain),
+        .count_stale         (hl_count_stale)
     );
 
     hl_tx #(
@@ -153,7 +162,8 @@ module hostlink #(
         .rx_info_ack     (rx_info_ack),
         .rx_alive        (rx_alive),
         .clk_lost_req    (clk_lost_req),
-        .clk_lost_ack    (clk_lost_ack)
+        .clk_lost_ack    (clk_lost_ack),
+        .count_replay    (hl_count_replay)
     );
 
 endmodule
