@@ -64,7 +64,7 @@ def main():
     base = ROOT / "build" / "mutants"
 
     # run each check once on a clean copy, so that a broken check cannot pass as a catch
-    for check in sorted({r["check"] for r in rows}):
+    for check in sorted({r["check"] for r in rows if not r["note"].startswith("equivalent")}):
         work = copy_tree(base / f"clean-{check}")
         print(f"mutants: baseline make {check}", flush=True)
         result = subprocess.run(["make", "-C", str(work), check], capture_output=True, text=True,
@@ -76,6 +76,9 @@ def main():
 
     caught = missed = gone = 0
     for row in rows:
+        if row["note"].startswith("equivalent"):
+            print(f"mutants: {row['id']} listed as {row['note']}, not run", flush=True)
+            continue
         work = copy_tree(base / row["id"])
         where = plant(row, work)
         if where is None:
