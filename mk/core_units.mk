@@ -85,13 +85,43 @@ lookup-png: $(BUILD)/lookup/inbound.route $(BUILD)/lookup/outbound.route
 	python3 scripts/placement_png.py $(BUILD)/lookup/inbound.routed.json $(BUILD)/lookup/inbound.png
 	python3 scripts/placement_png.py $(BUILD)/lookup/outbound.routed.json $(BUILD)/lookup/outbound.png
 
-timer-ooc: $(BUILD)/timer/wheel.route
-
 $(BUILD)/timer/wheel.json: $(call hv_stamp,timer_src,$(TIMER_SRC))
 	@mkdir -p $(@D)
 	@echo "timer-ooc: synthesis"
 	yosys -q -l $(BUILD)/timer/wheel.synth.log -p "read_verilog $(TIMER_SRC); \
 	  synth_ecp5 -top hv_timer_wheel -json $@; tee -o $(BUILD)/timer/wheel.stat stat"
+
+# Seeds side by side, and every seed must meet 125 MHz. A log without a
+# frequency line fails.
+TIMER_SEEDS := 1 2
+TIMER_PNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 125 --placer static
+
+.PHONY: timer-catchup
+timer-ooc: $(BUILD)/timer/wheel.route
+
+$(BUILD)/timer/wheel.route: $(BUILD)/timer/wheel.json
+	@echo "timer-ooc: place and route at 125 MHz, seeds $(TIMER_SEEDS) side by side"
+	@rm -f $@ $(BUILD)/timer/wheel.seed*.log
+	@for seed in $(TIMER_SEEDS); do \
+	  $(TIMER_PNR) --seed $$seed --json $< --report $(BUILD)/timer/wheel.seed$$seed.json \
+	    -l $(BUILD)/timer/wheel.seed$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@status=0; for seed in $(TIMER_SEEDS); do \
+	  log=$(BUILD)/timer/wheel.seed$$seed.log; \
+	  line=$$(grep "Max frequency for clock 'clk'" $$log | tail -1); \
+	  if [ -z "$$line" ]; then echo "seed $$seed: no frequency line"; status=1; continue; fi; \
+	  echo "seed $$seed: $${line##*: }"; \
+	  case "$$line" in *PASS*) ;; *) status=1;; esac; \
+	done; grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" $(BUILD)/timer/wheel.seed1.log | tail -3; \
+	if [ $$status = 0 ]; then echo "timer-ooc: pass"; else echo "timer-ooc: FAIL"; fi; exit $$status
+	@touch $@
+
+# All 2,048 slots due in one tick: the walk must catch up within 23 ticks
+timer-catchup: $(CMODEL_RTL_DIR)/wheel/Vwheel
+	@echo "timer-catchup: 2,048 live, all due in one tick, timeout 40"
+	@mkdir -p $(BUILD)/timer
+	@status=0; $(CMODEL_RTL_DIR)/wheel/Vwheel --load 2048 --timeout 40 --ticks 3000 --all-due 1 --lag-limit 23 \
+	  > $(BUILD)/timer/catchup.txt 2>&1 || status=1; cat $(BUILD)/timer/catchup.txt; exit $$status
 
 sched-ooc: $(BUILD)/sched/grant.route $(BUILD)/sched/transmit.route
 

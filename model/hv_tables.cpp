@@ -174,8 +174,33 @@ unsigned DoneTable::live(uint64_t tick, uint32_t linger) const {
 
 // timer wheel
 
+// Each bucket has one list for even slots and one for odd slots, as the RTL
+// keeps the two halves of the table in separate memories.
+namespace {
+
+unsigned wheel_list(uint16_t slot, uint64_t deadline) {
+    return (slot & 1u) * kWheelBuckets + static_cast<unsigned>(deadline % kWheelBuckets);
+}
+
+// visit order of one bucket: even and odd fronts in turn, then the rest of the longer list
+std::vector<uint16_t> interleave(const std::vector<uint16_t>& even, const std::vector<uint16_t>& odd) {
+    std::vector<uint16_t> order;
+    order.reserve(even.size() + odd.size());
+    auto e = even.rbegin();
+    auto o = odd.rbegin();
+    while (e != even.rend() || o != odd.rend()) {
+        if (e != even.rend())
+            order.push_back(*e++);
+        if (o != odd.rend())
+            order.push_back(*o++);
+    }
+    return order;
+}
+
+}  // namespace
+
 TimerWheel::TimerWheel(unsigned slots)
-    : buckets_(kWheelBuckets), armed_(slots, false), linked_(slots, false), deadline_(slots, 0) {}
+    : buckets_(2 * kWheelBuckets), armed_(slots, false), linked_(slots, false), deadline_(slots, 0) {}
 
 void TimerWheel::arm(uint16_t slot, uint64_t deadline) {
     if (linked_[slot]) {
@@ -184,7 +209,7 @@ void TimerWheel::arm(uint16_t slot, uint64_t deadline) {
     } else {
         linked_[slot] = true;
         ++linked_count_;
-        buckets_[deadline % kWheelBuckets].push_back(slot);
+        buckets_[wheel_list(slot, deadline)].push_back(slot);
     }
     armed_[slot] = true;
     deadline_[slot] = deadline;
@@ -195,13 +220,14 @@ void TimerWheel::cancel(uint16_t slot) { armed_[slot] = false; }
 void TimerWheel::expire(uint64_t tick, std::vector<uint16_t>& fired) {
     fired.clear();
 
-    // detach the bucket, then visit it from the newest push
-    std::vector<uint16_t> walk;
-    walk.swap(buckets_[tick % kWheelBuckets]);
-    for (auto it = walk.rbegin(); it != walk.rend(); ++it) {
-        uint16_t slot = *it;
+    // detach both lists of the bucket, then visit them in turn
+    unsigned bucket = static_cast<unsigned>(tick % kWheelBuckets);
+    std::vector<uint16_t> even, odd;
+    even.swap(buckets_[bucket]);
+    odd.swap(buckets_[kWheelBuckets + bucket]);
+    for (uint16_t slot : interleave(even, odd)) {
         if (armed_[slot] && deadline_[slot] != tick) {
-            buckets_[deadline_[slot] % kWheelBuckets].push_back(slot);
+            buckets_[wheel_list(slot, deadline_[slot])].push_back(slot);
             continue;
         }
         linked_[slot] = false;
@@ -214,8 +240,8 @@ void TimerWheel::expire(uint64_t tick, std::vector<uint16_t>& fired) {
 }
 
 std::vector<uint16_t> TimerWheel::bucket_order(unsigned bucket) const {
-    const std::vector<uint16_t>& list = buckets_[bucket % kWheelBuckets];
-    return std::vector<uint16_t>(list.rbegin(), list.rend());
+    bucket %= kWheelBuckets;
+    return interleave(buckets_[bucket], buckets_[kWheelBuckets + bucket]);
 }
 
 // shortest-remaining-first scheduler

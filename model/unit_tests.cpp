@@ -389,11 +389,12 @@ TEST(wheel_newest_push_first) {
         wheel.arm(slot, 10);
     wheel.arm(4, 266);
     wheel.arm(5, 266);
-    CHECK(wheel.bucket_order(10) == std::vector<uint16_t>({5, 4, 3, 2, 1}));
+    // even and odd banks in turn, even first, each newest push first
+    CHECK(wheel.bucket_order(10) == std::vector<uint16_t>({4, 5, 2, 3, 1}));
 
     // the walk fires from the front and pushes the waiting entries back one by one
     wheel.expire(10, fired);
-    CHECK(fired == std::vector<uint16_t>({3, 2, 1}));
+    CHECK(fired == std::vector<uint16_t>({2, 3, 1}));
     CHECK(wheel.bucket_order(10) == std::vector<uint16_t>({4, 5}));
     wheel.expire(266, fired);
     CHECK(fired == std::vector<uint16_t>({4, 5}));

@@ -253,3 +253,90 @@ exercised). They did not compare the transmit-mode serve output or serves that
 overlap updates in flight. The timer simulation checked that every expiry
 fires at its deadline tick and that no live arm goes missing, but not the
 order of expiries within one tick. No placement picture was drawn.
+
+## Timer wheel at full load
+
+The wheel walked one entry every four cycles, about 16.6 visits in a tick of
+94 cycles. With 2,048 live RPCs at an RTO of 40 ticks it must visit 51 a tick,
+so the walk fell about 90 ticks behind and every timeout stretched by that
+much (design review S13).
+
+The entries are now split by slot parity into two banks, each with its own
+memory (2 EBR) and its own 256 bucket heads. Each bank runs a pipeline of
+issue, read, decide and write stages. The walk reads the next entry of a list
+in the decide stage of the previous one, and the banks take turns, so the walk
+visits one entry a cycle. Arms wait in a four-entry queue of their bank for a
+cycle that the walk leaves free, and a full queue takes a cycle from the walk,
+so `arm_ready` still drops only during the reset sweep. The expiries of a tick
+now leave with the even and odd lists in turn, and the model's `TimerWheel`
+follows that order. The port list is unchanged.
+
+Three changes were needed to reach 125 MHz. The due flags now come from a
+registered count of the ticks that the scan is behind, instead of three
+chained adders. The decide stage reads the bucket head but the entry is
+written a stage later, which keeps the head RAM out of the memory's write
+data. The third change is a home bit in each entry, set when the entry is written if
+its deadline is the next visit of its bucket. The walk then picks the head
+address from the memory output without a 13-bit compare. The worst paths are
+now the memory output into the last-entry compare and the registered head
+into the scan advance:
+
+    clk-to-q  4.26  4.26 Source half[1].table_mem.0.1.DOB11
+    setup     0.00  7.45 Source half[1].s2_last_TRELLIS_FF_Q.DI
+
+| Figure | before | after |
+|---|---|---|
+| highest lag, 900 live, timeout 40 | 39 ticks | 2 ticks |
+| highest lag, 2,048 live, timeout 40 | 91 ticks | 2 ticks |
+| highest lag, 2,048 live, timeout 60 | 90 ticks | 2 ticks |
+| highest lag, 2,048 all due at once | 109 ticks, no catch-up | 22 ticks, caught up after 23 |
+| latest expiry after its tick began, 2,048 live, timeout 40 | 8,493 cycles | 161 cycles |
+| Fmax, seeds 1 and 2 (MHz) | 134.0, 140.0 | 134.3, 133.6 |
+| TRELLIS_COMB | 1,355 | 2,677 |
+| TRELLIS_FF | 380 | 944 |
+| DP16KD | 4 | 4 |
+
+The "before" lags come from the committed wheel run under the new check. That
+check re-arms 6 slots a tick through the arm port, where the old one re-armed
+only in idle cycles and reported 38, 87 and 86 ticks. The lag counts the tick
+being walked, so 2 means that a walk ran into the next tick. That happens only
+in the first lap, when one arm a cycle puts 94 entries into each of 22
+buckets and every one of them fires. The expiry port passes one a cycle, so no
+design can finish such a tick within it. You can repeat the runs with
+`make cmodel-rtl-check timer-catchup timer-ooc timer-lint`. The figures are
+in `timer_pnr.txt`, `timer_cells.txt` and `timer_load.txt`, and
+`timer_placement.png` shows seed 1 as placed.
+
+### Checks
+
+The wheel check now also audits every expiry in the load rows. An expiry must
+match an arm of its slot, may not repeat or come early, and may not fire when
+a later arm came well before its tick. Each arm must fire unless a later arm
+came before its tick's walk ended. The order rows cancel listed, already
+cancelled entries while the walk reaches them, so that visits are read again.
+Quiet ticks at the end walk every bucket before the linked counts are compared.
+The RTL also stops when a home entry turns out not to be due where it is
+visited. Each new part was seen to fail on a planted fault and pass again:
+
+| Planted fault | Result |
+|---|---|
+| the walk ignores an arm's write to the entry it reads | the 2,048-live load row stops on the home assertion |
+| arms ignore the writes still in flight | linked counts differ in the order rows, and both rows stop on the home assertion |
+| the next visit of the other bank is not dropped after a read again | 135 of 7,740 order ticks fail |
+| model walks the odd list first | 2,681 of 7,740 order ticks fail |
+| catch-up limit 21 ticks | `timer-catchup` fails |
+| place and route at 200 MHz | `timer-ooc` fails on both seeds |
+
+### Not done or not checked
+
+The wheel is over its budget of 1,500 LUTs by about 1,180 TRELLIS_COMB. The
+second bank's heads and decide logic, the forwarding of three writes, the
+write stage and the queues take most of them. `make cmodel-test` now fails
+`wheel_newest_push_first`, whose expected order is the old single-list one
+(the new rule gives {4, 5, 2, 3, 1} and then fires {2, 3, 1}). The model guide
+and the class comment in `model/hv_model.hpp` still describe the old order and
+the failing load rows. The rule that hands the turn to a bank whose visit is read
+again is not reached by any check, because it needs the other bank to skip its
+cycle just before. The replay path is reached only a few times a run by the
+load rows. No unit testbench was written, and the wheel was not run in the
+whole design.
