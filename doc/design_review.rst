@@ -34,7 +34,8 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        Br+128)), with masks from thermometer codes.
      - ``ack_merge_stale_bits.scn``, ``ack_merge_swapped.scn``,
        ``formal/transport.m``, ``make full`` at 1% loss
-     - planned
+     - test exists: ``formal/transport.m``, ``ack_merge_stale_bits.scn`` and
+       ``ack_merge_swapped.scn`` on the model, no RTL test
    * - R2
      - Forwarding the execute output before normalization. Two events of one
        slot a cycle apart both find the message complete, giving two
@@ -44,7 +45,8 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        granted points from the next older normalized output of the slot, and
        issues a completion only when done changes.
      - ``formal/inbound_pipe.m``, ``same_slot_back_to_back.scn``
-     - planned
+     - test exists: ``inbound-test`` (``same_slot_back_to_back``),
+       ``formal/inbound_pipe.m``
    * - R3
      - One shared 32-entry shortest-first set. Short RPCs to one busy or dead
        port fill it, and long RPCs to the other three ports wait for
@@ -54,7 +56,8 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        size-class lists, served round-robin among ports with room.
      - ``make full``, with a port-0 backlog of short RPCs and a dead-port
        variant
-     - planned
+     - test exists: ``sched-test`` (``round_robin``, ``serve_under_updates``),
+       scheduler alone
    * - R4
      - Finished RPCs kept their slots for the linger time. At 5.95 million
        one-packet RPCs a second any linger over 344 µs leaves no slot free,
@@ -63,7 +66,8 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - Slot and lookup entry are freed at completion, and the key, final count
        and outcome move to a done table sized from peak rate times linger.
      - ``runs/model_fill``, ``done_table_reack.scn``, ``make full``
-     - planned
+     - test exists: ``runs/model_fill``, ``done_table_reack.scn``,
+       ``lookup-test`` (``slot_exhaustion``, ``done_outcomes``)
    * - R5
      - A PHY loss flushed the receive FIFO although the events of its committed
        frames had already been acted on. Their payload was lost, or stale
@@ -81,7 +85,7 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - A completion carries the mover sequence of its last placement and is
        released only after that sequence has gone to the host link.
      - ``completion_after_payload.scn``
-     - planned
+     - planned (``inbound-test`` checks only the sequence field)
    * - R7
      - Acknowledgments built by the data-frame builder waited behind one
        1,518-byte frame (2 µs) or four of them (8.6 µs).
@@ -100,7 +104,7 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - Grants ride in acknowledgments, entries for one peer are merged into one
        frame, and line rate is wire occupancy with goodput from the model.
      - ``make full`` with 2-byte RPCs both ways, ``runs/model_goodput``
-     - planned
+     - test exists: ``runs/model_goodput`` on the model
    * - R9
      - The per-slot state did not fit. Outbound needed about 312 bits against
        252 in 28 EBR, inbound about 304 against 288 in 32 EBR, and timer-driven
@@ -109,7 +113,7 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - Field tables per RAM with a 16-bit buffer handle. Both engines take
        36 EBR of state.
      - ``make test`` (synthesis EBR count per unit)
-     - planned
+     - test exists: ``make test`` (``inbound-synth``, ``outbound-synth``)
    * - R10
      - A lookup of 2,048 RPCs in 8 EBR is a full table, and at 1,900 keys half
        of all inserts fail. Two inserts to one bucket on consecutive cycles
@@ -118,7 +122,9 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - Two 512-bucket 4-way tables (4,096 entries, half load), an 8-entry
        stash, and forwarding of inserts.
      - ``runs/model_fill``, ``same_bucket_inserts.scn``
-     - planned
+     - test exists: ``runs/model_fill``, ``lookup-test`` (``shared_buckets``,
+       ``same_bucket_consecutive``, ``fill_churn_random``),
+       ``same_bucket_inserts.scn``
    * - R11
      - At one-packet 64-byte RPCs the host link needs about 95 million words a
        second from NIC to host against 84.4 million.
@@ -132,7 +138,7 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - minor
      - It travels NIC to host in its own credit class RR.
      - ``register_read.scn``
-     - planned
+     - test exists: ``hostlink-loop-test`` (``register_access``)
    * - R13
      - After a core reset alone, read completions for old tags matched reissued
        tags, and a half-sent write stayed in the host-link FIFO.
@@ -140,7 +146,7 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - Core reset fences the link at a transaction boundary and advances a tag
        epoch, and stale completions are dropped.
      - ``core_reset_reads.scn``, ``formal/hostlink.m``
-     - planned
+     - test exists: ``hostlink-loop-test`` (``core_reset``)
    * - R14
      - A 63-byte frame padded to 64 bytes had its UDP checksum summed to the
        frame end, padding included.
@@ -157,7 +163,8 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - The done entry stores the outcome. A hit on a failed entry is answered
        with DONE and ABORT, which ends the sender's RPC with TX_ERR.
      - ``done_table_abort.scn``
-     - planned
+     - test exists: ``done_table_abort.scn``, ``inbound-test`` (``timers``,
+       ``done_hit_no_slot``)
    * - S2
      - A lost acknowledgment was never repeated for a live RPC, because
        duplicates change no state and entries were sent only on a change. The
@@ -167,7 +174,8 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        packet or a receiver timer expiry always queues an entry with the
        current base, bitmap and grant.
      - ``duplicate_reacks.scn``, ``formal/transport.m``
-     - planned
+     - test exists: ``duplicate_reacks.scn``, ``formal/transport.m``,
+       ``inbound-test`` (``acks``)
    * - S3
      - Eight blocked RPCs (peer crashed, window or grant exhausted) filled a
        port's 8-entry sorted set and stopped all other scheduled traffic on
@@ -177,7 +185,8 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        promoted. It returns when an acknowledgment or data packet lets it
        proceed.
      - ``sched_blocked_rpcs.scn``
-     - planned
+     - test exists: ``sched_blocked_rpcs.scn``, ``sched-test``
+       (``ineligible_leaves``)
    * - S4
      - A port that failed in mid-frame blocked the single transmit payload path
        for the other three ports.
@@ -204,7 +213,7 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        entries, its oldest entry reaches the age limit, or another peer's entry
        waits behind it. Entries are still queued within 1 µs.
      - ``runs/model_goodput``, ``make full``
-     - planned
+     - test exists: ``runs/model_goodput`` on the model
    * - S7
      - A single-hash done table at 87% load at the peak completion rate. It
        replaces 31% of its entries within the 240 µs retry span, a retried
@@ -215,7 +224,7 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        entry goes to the less loaded bucket, and the oldest entry is replaced
        only when both buckets are full.
      - ``runs/model_fill``, ``done_table_reack.scn``
-     - planned
+     - failing: ``make cmodel-fill`` (done-table rows, 0.011% early evictions)
    * - S8
      - One-packet 64-byte messages both ways with 16 peers on a port. An entry
        for another peer is nearly always behind the head, which released every
@@ -230,7 +239,7 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        12.2 to 12.5 Mb/s.
      - ``runs/model_goodput`` (16 peers a port), ``make full`` with 16 peers a
        port
-     - planned
+     - test exists: ``runs/model_goodput`` on the model
    * - S9
      - 2,048 live RPCs with churn and inserts into the less-loaded bucket. The
        8-entry stash filled, and 37 to 64 of 10 million inserts were dropped.
@@ -238,7 +247,8 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - major
      - A 16-entry stash, which dropped none with a high-water mark of 14.
      - ``runs/model_fill``
-     - planned
+     - test exists: ``runs/model_fill``, ``lookup-test`` (``fill_churn_random``,
+       ``fill_churn_counted``)
    * - S10
      - Every granted packet is acknowledged and the ack that raises the grant
        is lost. The RTO resend of packet B lies at the grant, and a receiver
@@ -248,7 +258,8 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - At the grant the RTO resend is packet B − 1, which the receiver answers
        as a duplicate with its current base and grant.
      - ``rto_probe_at_grant_limit.scn``, ``formal/transport.m``
-     - planned
+     - test exists: ``rto_probe_at_grant_limit.scn`` and ``formal/transport.m``
+       on the model
    * - S11
      - One-packet 64-byte messages, 64 in flight per port and direction. With
        every expiry counted, RPCs that were only waiting for the wire, with
@@ -258,7 +269,7 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - On a live port an expiry is not counted while the RPC has sent nothing
        or a resend still waits for the wire.
      - ``runs/model_goodput`` (one-packet messages)
-     - planned
+     - test exists: ``runs/model_goodput`` on the model
    * - S12
      - Three 200-packet messages a port from the NIC. With the RPC chosen
        shortest first and its resend sent only when it was chosen, a started
@@ -267,7 +278,7 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - Resends of any RPC of the port go ahead of new data, so the RTO resend
        of a waiting message reaches its receiver every RTO.
      - ``runs/model_goodput`` (200-packet messages)
-     - planned
+     - test exists: ``runs/model_goodput`` on the model
    * - S13
      - 2,048 live outbound RPCs at the default RTO of 40 ticks. The wheel walk
        visits every armed entry once per timeout, 51 entries a tick, but it
@@ -278,13 +289,18 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        deliver its message twice. The inbound wheel at 60 ticks fell 63 ticks
        behind.
      - critical
-     - The walk must sustain 51 visits a tick beside the arms, at most 1.8
-       cycles a visit (Sizes and margins, Timer wheels), for example with the
-       slots split over four wheels walked side by side. Such a split changes
-       the expiry order within a tick, and the specification and the model must
-       follow it.
-     - ``make cmodel-rtl-check`` (wheel-load rows)
-     - failing
+     - The entries are split by slot parity into two banks with their own
+       bucket heads. Each bank reads its next entry while it decides the
+       previous one, and the banks take turns, so the walk visits one entry a
+       cycle. Arms use the cycles that the walk leaves free in their bank. The
+       expiries of a tick leave with the even and odd lists in turn (Timers
+       and constants), and the model follows that order. The lag stays at 2 at
+       full load and peaks at 22 when all 2,048 entries are due at once
+       (Sizes and margins, Timer wheels).
+     - ``make cmodel-rtl-check`` (wheel-order and wheel-load rows),
+       ``make timer-catchup``
+     - failing: ``make cmodel-rtl-check`` (wheel-load rows) on the committed
+       wheel
    * - S14
      - One transmit scheduler instance, as built, with the outbound engine
        choosing a resend over new data only for the RPC that the scheduler
@@ -299,4 +315,93 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        and each send takes one packet of one RPC in turn (Scheduling).
      - ``cmodel-test`` (``resend_queue_takes_rpcs_in_turn``),
        ``runs/model_goodput`` (200-packet messages)
+     - test exists: ``cmodel-test`` (``resend_queue_takes_rpcs_in_turn``) and
+       ``runs/model_goodput`` on the model, no RTL resend queue
+   * - S15
+     - A GRANT event whose raise leaves the RPC ineligible sends no update to
+       the grant scheduler. Scheduling asks for an update after every event
+       that can change the key or the eligibility, while the list of inbound
+       updates there and the decisions of the inbound pipeline leave GRANT
+       events out, as the engine does.
+     - minor
+     - None yet. The specification must settle whether a GRANT event updates
+       the scheduler, and the engine or the rule then follows.
+     - ``inbound-test`` (``grant_raise_update``)
+     - failing: ``inbound-test`` (``grant_raise_update``)
+   * - S16
+     - A DATA event up to 4 cycles behind a GRANT event of its slot is tested
+       against the old grant and dropped as beyond. Packet base + 127 on the
+       cycle after the base advanced and the grant was raised is dropped in
+       the same way. The interface guide (Concurrent requests) asks for the
+       result of one event after the other, while the Inbound pipeline section
+       accepts the difference because no peer can send at the new grant before
+       the entry that carries it arrives.
+     - minor
+     - None in the RTL. The interface row and the Inbound pipeline rule
+       disagree, and one of them must change.
+     - ``inbound-test`` (``grant_then_data``, ``window_edge_consecutive``)
+     - failing: ``inbound-test`` (``grant_then_data``,
+       ``window_edge_consecutive``)
+   * - S17
+     - With 8 or more ticks during the clearing after reset (a tick every 64
+       cycles or faster), the inbound lookup's forced sweep takes the first
+       cycle after the clearing, so ``req_ready`` rises after 513 cycles
+       against the 512 of Clocks and resets.
+     - minor
+     - None yet.
+     - ``lookup-test`` (``in.clear_time``)
+     - failing: ``lookup-test`` (``in.clear_time``)
+   * - S18
+     - Four grant-scheduler updates on consecutive cycles, one for each port,
+       are served 9, 14, 19 and 22 cycles after they enter, because updates
+       issue every second cycle and take turns with serves. The latency budget
+       gives the grant scheduler 16 cycles. Without other delays the grant
+       entry is still queued after 683 ns.
+     - major
+     - None yet. The scheduler must serve faster, or the budget must be
+       derived again from the margin that the other steps leave.
+     - ``sched-test`` (``grant.latency``)
+     - failing: ``sched-test`` (``grant.latency``)
+   * - S19
+     - A 64-byte DATA frame follows a control frame of 16 plain entries on one
+       port. The port keeps DATA and ACK records in one event FIFO and reads
+       them one at a time, an ACK record in 7 cycles, so the DATA event
+       reaches the inbound engine about 460 ns later than the latency budget
+       assumes, and its grant entry is queued after about 1,140 ns. Behind 60
+       entries it is 3.7 µs late. The case is derived from the RTL of
+       ``hv_rx_queues`` and has not been run.
+     - critical
+     - None in the RTL. The FIFO plan (Sizes and margins, FIFO depths) keeps
+       DATA and ACK records in separate FIFOs so that entries never delay a
+       DATA event.
+     - a port testbench case with a control frame ahead of a DATA frame,
+       ``make full`` with the 1 µs assertion
      - planned
+   * - S20
+     - Each port's control queue takes 8 EBR (six for the 208-bit entry written
+       in one cycle, one for the links, one for the peer table) where the plan
+       shares 6 among the four ports, so the ports take 52 EBR against 30. With
+       the lookups (40), the host queue engines (40) and the other units as
+       built, the design needs 229 EBR against the device's 208.
+     - critical
+     - None yet (Sizes and margins, Resources).
+     - ``runs/port_ooc``, ``runs/host_ooc``, whole-design synthesis
+     - planned
+   * - S21
+     - The units as built take 88,227 LUTs, each placed alone, against the
+       device's 83,640 and the budget of 56,400, before the core integration
+       is added. The host queue engines take 23,700 against 8,000, the ports
+       20,292 against 14,400, the outbound engine 9,528 against 6,500, and the
+       register block and mover 7,167 against 1,500.
+     - critical
+     - None yet (Sizes and margins, Resources).
+     - the unit run records, whole-design synthesis
+     - planned
+   * - S22
+     - Placed alone at 125 MHz, a third above ``core_clk``, the outbound
+       engine reaches 108.8 MHz (seed 1) and 108.1 MHz (seed 2), and the eight
+       host queue engines with their arbiter reach 106.5 MHz.
+     - major
+     - None yet. The run records name the next steps.
+     - ``make outbound-ooc``, ``make host-ooc``
+     - failing: ``make outbound-ooc``, ``make host-ooc``

@@ -163,9 +163,10 @@ register bus in ``core_clk``. Directions below are those of the register block.
 
 Requests are executed in order. Every read gives exactly one response, in
 request order, and writes give none. Data stays stable while valid is high and
-ready is low. ``rb_req_ready`` is low during a core reset and while the core
-clears its tables after one. A read of an unmapped or reserved address returns
-0, and a write to one is ignored. Reserved bits read 0 and ignore writes.
+ready is low. ``rb_req_ready`` is low during a core reset and for the 512
+cycles after one in which the register block clears the peer table. A read of
+an unmapped or reserved address returns 0, and a write to one is ignored.
+Reserved bits read 0 and ignore writes.
 
 Register map
 ============
@@ -711,8 +712,8 @@ followed by *i*.
      - VALID
      - entry in use
 
-Other bits read 0. The table is cleared after every core reset, within the 512
-cycles in which the core clears its tables. A DATA packet from a peer whose
+Other bits read 0. The table is cleared within 512 cycles after every core
+reset. A DATA packet from a peer whose
 entry is not valid is dropped and counted (IN_BAD_PEER), and a descriptor for
 such a peer ends with TX_ERR.
 
@@ -927,8 +928,10 @@ Where two requests meet on one address or resource, the outcome is as follows.
        not fail.
    * - An acknowledgment entry for an RPC that has completed, or is unknown
      - Dropped and counted (OUT_ACK_UNKNOWN).
-   * - A done entry for a bucket whose four ways are live
-     - It replaces the oldest entry, counted in DONE_EVICT.
+   * - A done entry whose two buckets have all eight ways live
+     - The earliest inserted entries of the two buckets are compared, and the
+       one with the older time stamp is replaced (the one in table 0 when the
+       stamps are equal), counted in DONE_EVICT.
    * - Reuse of an RPC id towards one peer inside the linger time
      - The peer answers from its done table with DONE, and ABORT if the old
        RPC failed, and drops the data. The new RPC ends with TX_DONE (or
@@ -959,11 +962,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - Dropped, because its tag epoch is stale. Its credits are returned and
        it is counted (HL_STALE_COMPLETIONS).
    * - Register accesses arriving during a core reset
-     - Held, then executed in order once the core has cleared its tables,
-       against reset values.
+     - Held, then executed in order once the peer table is clear, against
+       reset values.
    * - A register access in the first cycle after any reset ends
      - Executed normally, except after a core reset, when it waits until the
-       tables are clear (512 cycles).
+       peer table is clear (512 cycles).
    * - A transaction in flight during a host-link retrain
      - Delivered once after the replay, never lost or repeated.
    * - The NIC's receiver retrains while the NIC has data for the host

@@ -93,8 +93,9 @@ Acknowledgments and grants travel together in acknowledgment entries, so there
 is one control frame type. A control frame carries *k* entries for one peer
 (its IPv4 destination), back to back after the transport header. Each entry is
 16 bytes and is followed by a 16-byte bitmap only when its HAS_BITMAP flag is
-set. The frame is 62 + 16\ *k* bytes plus 16 for each bitmap, and the builder
-never makes it longer than 1,518 bytes.
+set. The frame is 62 + 16\ *k* bytes plus 16 for each bitmap. The builder puts
+at most 63 entries and 960 bytes of entries and bitmaps into one frame (60 plain
+entries or 30 with bitmaps), so a control frame is at most 1,022 bytes long.
 
 .. list-table:: Acknowledgment entry
    :header-rows: 1
@@ -319,6 +320,17 @@ always queues an acknowledgment entry (see `Inbound pipeline`_). The inbound
 engine updates the grant scheduler after an insert and after every well-formed
 DATA event, with key 0 at completion and at abort, but not after a GRANT event.
 
+Each scheduler instance keeps its slot records (list links, list port and
+class, and the stored key) in 4 EBR, and its sets and list ends in distributed
+RAM. Updates enter a 16-entry queue and issue one every second cycle, taking
+turns with grant-mode serves. ``upd_ready`` is low while the queue is full and
+for the 2,048 cycles after reset in which the slot records are cleared. A
+grant-mode serve samples ``port_room`` one cycle before it issues, and
+``srv_valid`` follows four cycles after that sample. A transmit-mode
+``srv_valid`` follows its room by one cycle. Four updates on consecutive cycles,
+one for each port, are served 9, 14, 19 and 22 cycles after they enter, which
+exceeds the 16 cycles of the latency budget (see `Response latency`_).
+
 The transmit side has a single scheduler, so the priority of resends over new
 data is kept by a resend queue per port in front of it. The queue is a FIFO of
 slots, and a slot is in at most one of the four queues at a time. After every
@@ -343,6 +355,14 @@ them go ahead of new data of any RPC of the port. For the hold rule of the
 control queue, data is waiting on a port while its resend queue or its transmit
 set is not empty.
 
+The outbound engine takes the chosen slot on ``send_valid`` with ``send_slot``
+and ``send_port``, and answers every request it accepts on ``sent_valid`` with
+``sent_port``. ``sent_packet`` is clear when the request yielded no packet,
+which lets step 1 go on to the next entry. After every event that leaves its RPC
+live with a resend pending, the engine asks for the append on ``rq_valid``
+(``rq_slot``, ``rq_port``), whether or not the slot is queued already, so the
+queue itself must drop a slot that it holds.
+
 A started message that gets no packet for 4 × RX_INACTIVITY (240 µs) is aborted
 by its receiver. Its RTO resend, one packet every RTO ahead of new data, keeps
 the receiver's timer from running out. When the RPC was chosen first and its
@@ -354,17 +374,21 @@ Timers and constants
 
 A tick is TICK_DIV core cycles, and every timeout is 1 to 255 ticks. Each
 engine has a timer wheel of 256 buckets (``rtl/timer/hv_timer_wheel.v``). Every
-slot owns exactly one entry of 34 bits (deadline 13, generation 8, armed,
-linked and a next pointer of 11), so an arm never fails for want of space. A
-bucket is a list threaded through the entries, and a push puts an entry at the
-front of its list.
+slot owns exactly one entry, so an arm never fails for want of space. The
+entries are kept in two banks, even slots in one and odd slots in the other,
+and every bucket is one list in each bank. A list is threaded through the
+entries of its bank, and a push puts an entry at the front of its list. An
+entry holds 34 bits (deadline 13, generation 8, armed, linked, home and a next
+pointer of 10 within its bank). An entry is home when its deadline is the next
+visit of the bucket that lists it.
 
-Arming a slot whose entry is not linked pushes it onto bucket (deadline mod
-256). Arming a slot whose entry is linked rewrites its deadline and generation
-in place and sets armed, and the entry keeps its place in its list. A cancel
-only clears armed. Tick *T* is walked once the tick count has reached *T*, in
-tick order, and no tick is skipped when a walk overruns. The walk detaches the
-list of bucket *T* mod 256 and visits it front to back.
+Arming a slot whose entry is not linked pushes it onto its bank's list of
+bucket (deadline mod 256). Arming a slot whose entry is linked rewrites its
+deadline and generation in place and sets armed, and the entry keeps its place
+in its list. A cancel only clears armed. Tick *T* is walked once the tick count
+has reached *T*, in tick order, and no tick is skipped when a walk overruns.
+The walk detaches both lists of bucket *T* mod 256 and visits them in turn,
+even list first. When one list ends, the rest of the other list follows.
 
 .. list-table:: Walk of tick T
    :header-rows: 1
@@ -377,18 +401,23 @@ list of bucket *T* mod 256 and visits it front to back.
    * - armed, deadline *T*
      - fires with its slot, generation and deadline, and is unlinked
    * - armed, any other deadline
-     - pushed onto bucket (deadline mod 256), which is bucket *T* mod 256 again
-       when the entry waits another lap
+     - pushed onto its bank's list of bucket (deadline mod 256), which is
+       bucket *T* mod 256 again when the entry waits another lap
 
-The expiries of one tick therefore leave newest push first. Arms of unlinked
-slots push in arm order, and walks of earlier ticks push the entries that they
-move on, in visit order. The walk of the previous lap of a bucket pushes its
-waiting entries one by one, so the next lap visits them in reverse. An arm in
-place moves nothing. Arms have priority on the entry table and the walk takes
-the cycles that they leave free, so a long walk delays expiries but never an
-arm. Note that an arm in tick *T* of a slot whose entry is still in bucket *T*
-mod 256 is applied in place when it comes before the walk of *T* has reached
-the entry, so a testbench compares expiries per RPC (see ``model/README.md``).
+The expiries of one tick leave in visit order. For example, with even entries
+E1 and E2 and odd entries O1, O2 and O3 listed from the front, the walk visits
+E1, O1, E2, O2, O3. Within a list the newest push is at the front. Arms of
+unlinked slots push in arm order, and walks push the entries that they move on
+in visit order, so a list that waits another lap is visited in reverse on the
+next one. An arm in place moves nothing.
+
+Arms have priority over the walk, and ``arm_ready`` is low only during the
+reset sweep. An arm waits in a four-entry queue of its bank for a cycle that
+the walk leaves free in that bank, and a full queue takes the next cycle from
+the walk. A long walk therefore delays expiries but never an arm. Note that an
+arm in tick *T* of a slot whose entry is still in bucket *T* mod 256 is applied
+in place when it comes before the walk of *T* has reached the entry, so a
+testbench compares expiries per RPC (see ``model/README.md``).
 
 An entry armed in tick *t* with a timeout of *d* ticks therefore fires in tick
 *t* + *d*, and a re-arm moves its deadline. Each wheel uses one timeout, so the
@@ -461,19 +490,32 @@ Control queue and the hold rule
 
 The inbound engine writes each acknowledgment entry straight into the control
 queue of the peer's egress port, within the 1 µs that the specification allows
-(Havelock NIC requirements, Response latency). A full queue drops the entry and
-counts it. A later duplicate or timer expiry repeats it.
+(Havelock NIC requirements, Response latency). Each port keeps its own queue of
+up to 128 live entries in ``hv_port``, in ``core_clk``. The queue takes one
+entry in every cycle in which ``cq_full`` is low, and ``cq_ready`` is its
+inverse. An entry offered while ``cq_full`` is high is lost and counted
+(CTRL_DROP), and a later duplicate or timer expiry repeats it. ``cq_full`` is
+high while 128 entries are live, while the ring has no free position, during a
+core reset or a transmit reset of the port, and for the 512 cycles after either
+reset in which the queue clears its tables.
 
-The control builder of a port takes the entry at the head of its queue and
-every other waiting entry for the same peer, in queue order, up to 63 entries
-or 1,518 bytes, and sends them as one frame. The MAC sends a ready control frame
-ahead of the next data frame. While data frames are waiting, the head frame is
-held until it has CTRL_HOLD entries (16 by default) or its head entry has
-waited the CTRL_HOLD age (8 µs by default). Entries for other peers wait behind
-a held head, for at most the age limit. When no data frame waits, the frame
-goes at once. The hold never delays the queueing of an entry, only its frame.
-Without it, acknowledgments take about 59% of a loaded wire at one-packet
-messages (see `Port wire load`_).
+Entries are written into a ring of 512 positions, 216 bits each with the time
+stamp (6 EBR), so the holes that a frame leaves behind the head cost no
+capacity until the head passes them. Every position carries a link to the next
+entry of the same peer (1 EBR), and a table of 256 peers keeps the last
+position of each (1 EBR). A queue therefore takes 8 EBR.
+
+The control builder of a port starts a frame at the oldest live entry and
+follows the links of its peer, in queue order, until the frame holds 63
+entries or 960 bytes of entries and bitmaps, or until it reaches the first
+entry queued after the frame started. The MAC sends a ready control frame ahead
+of the next data frame. While data frames are waiting, the frame is held until
+its peer has CTRL_HOLD entries (16 by default) or its head entry has waited the
+CTRL_HOLD age (8 µs by default). Entries for other peers wait behind a held
+head, for at most the age limit. When no data frame waits, the frame goes at
+once. The hold never delays the queueing of an entry, only its frame. Without
+it, acknowledgments take about 59% of a loaded wire at one-packet messages (see
+`Port wire load`_).
 
 An entry for another peer behind the head does not release the frame. With 16
 peers on a port such an entry is nearly always there, and frames would leave
@@ -482,6 +524,23 @@ data frame. Because a ready control frame goes first, the direction that falls
 behind then sends only control frames and its data stops. Taking every entry
 of the head's peer, not only the run behind the head, lets a held frame grow
 while the entries of several peers interleave.
+
+The age limit is converted to floor(age × 93.75) core cycles, 750 for the
+default of 8 µs. Entries are stamped in steps of 8 cycles, so a frame is
+released 0 to 9 cycles after its head entry reaches the limit, never before.
+The builder counts the entries of the head's peer by following the links, two
+cycles a link, so a frame whose count is already reached when its head comes up
+leaves up to 2 × CTRL_HOLD cycles later than in the reference model. An entry
+leaves the count of 128 when it is read into its frame, not when the frame
+starts.
+
+Control frames and data frames share the port's frame writer, which writes them
+into the transmit memory. A data frame is offered only when its whole payload
+is buffered, so its beats are written back to back. A control frame released
+just after a data frame started waits for the rest of that frame, up to 204
+core cycles (2.2 µs) for a 1,518-byte frame. The entries were queued before
+this wait, so it does not count against the response limit. The writer starts
+a released control frame ahead of any data frame that has not started.
 
 Core records
 ============
@@ -625,6 +684,8 @@ cycle and has no ready input, so its upstream never waits for it. The lookup,
 the done table and the slot and buffer allocation sit upstream and hand the
 engine their result as the event's kind. When several sources offer an event in
 the same cycle, DATA events go first, then grant raises, then timer expiries.
+The layout of the engine's event is given below and as the ``HV_IE_*`` macros of
+``rtl/include/hv_defs.vh``.
 
 .. list-table:: Inbound engine event (216 bits)
    :header-rows: 1
@@ -784,6 +845,14 @@ the slot's, and a new packet clears the expiry count. The grant-scheduler
 update carries eligible = live and grant < message packets and grant − base <
 GRANT_WINDOW, and never right after a raise.
 
+Every output is registered and leaves 7 cycles after the clock edge that takes
+its event, so a testbench that offers an event in cycle *c* sees the outputs in
+cycle *c* + 8. No output waits. Each consumer has a ``*_full`` input instead of
+a ready, and an output that meets a full input is lost and counted
+(``cnt_cq_lost`` and its companions). The slot RAM is 33 EBR (see `Per-slot
+state and lookup tables`_), and the engine keeps no free-slot list, because the
+lookup hands out the slots.
+
 The grant is raised in the engine itself. The Murphi pipeline model
 (``formal/README.rst``, Findings and decisions) applies a value computed at
 issue from the written state in its execute stage. Here N2 computes the raise
@@ -802,38 +871,143 @@ five-place grant history.
 Outbound engine
 ===============
 
-The outbound engine is built the same way and is the only writer of outbound
-state. Its events are ACK events, sent-packet updates from the transmit
-scheduler, timer expiries and new submissions, in that order of priority. It
-reads and forwards the slot state as the inbound engine does, and two stages
-follow its execute stage.
+The outbound engine (``rtl/outbound/hv_outbound.v``) is one pipeline and the
+only writer of outbound state. It takes four kinds of event, in this order of
+priority.
+
+.. list-table:: Outbound engine inputs
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Ports
+     - Event
+     - Taken when
+   * - ``ack_valid``, ``ack_slot``, ``ack_event``
+     - an acknowledgment entry that the outbound lookup resolved to a slot,
+       with its parser event record
+     - in every cycle, there is no ready
+   * - ``send_valid``, ``send_slot``, ``send_port``
+     - a slot that the resend queue or the transmit scheduler chose for a port
+     - no acknowledgment arrives and no older event of the slot is unwritten
+   * - ``tmo_valid``, ``tmo_slot``, ``tmo_gen``
+     - a retransmit timer expiry
+     - as a send, and no send is taken
+   * - ``sub_valid``, ``sub_slot`` and the descriptor fields
+     - a new RPC
+     - as an expiry, no expiry is taken, and the last submission was taken 12
+       or more cycles before
+
+A send, an expiry or a submission waits while an older event of its slot is in
+stages A to Z, so it always reads final state from the RAM, and only
+acknowledgments are forwarded. The fixed fields of a slot (peer, port, RPC id,
+message length and buffer handle) change only with a submission, and nothing of
+its slot is older than a submission. A register that holds the last submission
+therefore stands in for the RAM until every event that read the RAM before its
+write has passed stage P, which is why submissions are at least 12 cycles
+apart. The engine also samples ``port_up``, which decides whether an expiry is
+counted, and ``tick_now`` for the timer deadlines.
 
 .. list-table:: Outbound pipeline stages
    :header-rows: 1
-   :widths: 16 84
+   :widths: 10 90
 
    * - Stage
      - Work
-   * - M (merge)
-     - B = max(Bs, Br), the masked OR of S and R with ring() masks from two
-       thermometer codes each, the advance over set bits, the grant maximum,
-       and the DONE and ABORT flags.
-   * - E (encoder)
-     - Masked 128-bit priority encoders find the missing ranges and the next
-       resend. Completion and eligibility changes for the transmit scheduler
-       are decided here, and the state is written back.
+   * - A
+     - The event is registered and its slot addresses the slot RAM.
+   * - R
+     - The RAM read is in flight, and the slot is compared with the events in
+       stages P to W and with the record written one cycle before.
+   * - P
+     - The RAM word is registered beside the RAM. The fixed fields come from
+       the last submission when it is for this slot, and the youngest older
+       source of the merge state and of the send state is picked.
+   * - S
+     - The merge state (base, grant, bitmap and base thermometer) and the send
+       state of the youngest older event are selected. Br is compared as a
+       serial number with every base that the event one ahead can leave. For
+       a send or an expiry the resend span [max(pointer, base), mark) is set up
+       from the RAM word.
+   * - F
+     - The keep masks of both bitmaps are built from the registered compares,
+       with a copy of the controls for every group of 16 bits. The grant is
+       clamped to the message, and the pending resends of a send or an expiry
+       are formed.
+   * - X
+     - The merge, the one-cycle loop. Base, bitmap, thermometer and grant come
+       from the event one ahead or from stage F. The search for the lowest
+       pending resend starts.
+   * - V
+     - Priority encoders find the first zero at or after the base and the
+       highest set bit, in ring order.
+   * - U
+     - The new base and the highest acknowledged packet are formed, and the
+       send state of the events two to five ahead is taken from the written
+       records.
+   * - Z
+     - The passed bits are cleared and the send state is settled, with the
+       event one ahead forwarded (the second loop): the progress or end of an
+       acknowledgment, the packet to send (timeout resend, lowest pending
+       resend or new packet), whether an expiry counts, the arm and the
+       completion.
+   * - W
+     - The record is written. In the next three cycles the pending resends of
+       the written state are found again for the scheduler and the resend
+       queue, and the byte offset and length of the packet are formed.
 
-The E stage takes the done flag from the youngest older event of the same RPC,
-so two acknowledgments of one RPC a cycle apart give one completion.
+Pending resends are not kept in the record. They are the unacknowledged packets
+in [max(pointer, base), mark), found again from the written state. Stage Z takes
+the done flag with the rest of the send state from the youngest older event of
+the slot, so two acknowledgments of one RPC a cycle apart give one completion.
+An acknowledgment whose slot is finished or holds another key is counted
+(OUT_ACK_UNKNOWN) and changes nothing.
+
+Every output is registered and leaves 13 cycles after the clock edge that takes
+its event. No output waits. ``tx_full``, ``ts_full``, ``tm_full``, ``cm_full``
+and ``rel_full`` only make the engine count a lost output on ``inc_lost``.
+
+.. list-table:: Outbound engine outputs
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Content
+   * - ``tx_*``
+     - data packet for the frame builder of the slot's port: slot, peer, RPC
+       id, index, flags, byte offset, length, message length and buffer handle
+   * - ``sent_valid``, ``sent_port``, ``sent_packet``
+     - the outcome of every accepted send request (see `Scheduling`_)
+   * - ``ts_*``
+     - transmit-scheduler update after an acknowledgment that moves the base,
+       the grant or the mark, a counted expiry, a submission or a completion,
+       and after a send that leaves the RPC ineligible
+   * - ``rq_valid``, ``rq_slot``, ``rq_port``
+     - append request for the resend queue of the slot's port
+   * - ``tm_*``
+     - retransmit timer arm with the deadline ``tick_now`` + RTO
+   * - ``cm_valid``, ``cm_record``
+     - TX_DONE or TX_ERR completion record
+   * - ``rel_*``
+     - release of the slot and its key to the outbound lookup
+   * - ``inc_*``
+     - increments of OUT_ACK_UNKNOWN, OUT_RETRANSMIT, OUT_TIMEOUT and
+       OUT_ABORT, and the lost-output flags
+
+An RPC is eligible for the transmit scheduler while it is live and has the
+timeout resend or another resend pending, or may send a new packet (next new
+packet below the grant and the message packets, and less than 128 beyond the
+base).
 
 Per-slot state and lookup tables
 ================================
 
-Each EBR is a DP16KD used as 512 × 36 in these tables. A table of *w* bits per
-row and *d* rows takes ceil(*w*/36) columns and ceil(*d*/512) banks, and its EBR
-count is columns × banks. The slot RAMs are 2,048 deep (4 banks, selected by
-slot bits 10:9). The bucket tables are read a whole bucket at a time, so all
-four ways sit side by side in one 512-deep bank.
+Each EBR is a DP16KD. The outbound slot RAM and the bucket tables use it as
+512 × 36, so a table of *w* bits per row and *d* rows takes ceil(*w*/36)
+columns and ceil(*d*/512) banks, and its EBR count is columns × banks. The
+outbound slot RAM is 2,048 deep (4 banks, selected by slot bits 10:9). The
+inbound slot RAM is mapped by Yosys in 2,048 × 9 mode, so it takes one EBR for
+every 9 bits of its record. The bucket tables are read a whole bucket at a
+time, so all four ways sit side by side in one 512-deep bank.
 
 .. list-table:: Inbound slot state (2,048 slots)
    :header-rows: 1
@@ -842,15 +1016,27 @@ four ways sit side by side in one 512-deep bank.
    * - Field
      - Bits
      - Notes
-   * - RPC id
-     - 32
-     - also needed by timer-driven entries
+   * - live
+     - 1
+     - the slot holds a live RPC
+   * - done
+     - 1
+     - the message is complete
+   * - abort
+     - 1
+     - the fourth expiry ended the RPC
    * - peer
      - 8
      -
+   * - RPC id
+     - 32
+     - also needed by timer-driven entries
    * - port
      - 2
      - egress port for the acknowledgment entries
+   * - queue
+     - 3
+     - queue of the completion
    * - base
      - 16
      -
@@ -867,26 +1053,23 @@ four ways sit side by side in one 512-deep bank.
      - 16
      -
    * - new packets since the last entry
-     - 4
-     - 0 to 8
-   * - done
-     - 1
-     - also marks a free slot
+     - 3
+     - 0 to 7, the 8th queues an entry
    * - timer generation
      - 8
      -
    * - expiry count
      - 3
-     - 0 to 4
+     - 0 to 3, the 4th expiry aborts
    * - buffer handle
      - 16
-     - entry in the queue engine's table, queue in bits 15:13
+     - entry in the queue engine's table
    * - mover sequence
      - 16
      - of the last placement
    * - total
-     - 290
-     - 9 columns (324 bits) × 4 banks = **36 EBR**
+     - 294
+     - 33 columns of 2,048 × 9 = **33 EBR**
 
 .. list-table:: Outbound slot state (2,048 slots)
    :header-rows: 1
@@ -968,14 +1151,17 @@ four ways sit side by side in one 512-deep bank.
        way, 288 bits a bucket
      - 8 columns × 1 bank = 8 each, 16
 
-Each engine also keeps a free-slot FIFO of 2,048 entries of 11 bits (2 EBR as
-1,024 × 18). Slots that were never used are handed out by a counter first, so
-the FIFO starts empty and needs no clearing.
+Each lookup unit also keeps the free-slot FIFO of its direction, 2,048 entries
+of 11 bits in 2 EBR. Slots that were never used are handed out by a counter
+first, so the FIFO starts empty and needs no clearing. An inbound lookup
+therefore takes 28 EBR and an outbound one 12.
 
-The time stamp is the tick count mod 2\ :sup:`14`. An aging sweep visits one
-done bucket a tick and clears expired entries, so no entry reaches an age of
-LINGER + 512 ticks and the stamp never wraps onto a live entry. LINGER must
-therefore stay below 8,192.
+A lookup unit answers every request 6 cycles after it takes it. After reset it
+clears its tables in 512 cycles with ``req_ready`` low. When 8 or more ticks
+fall into the clearing, the aging sweep takes the next cycle as well, so
+``req_ready`` rises after 513 cycles (``doc/design_review.rst``, S17). The done
+time stamp is the tick count mod 2\ :sup:`15`, and its sweep is derived under
+`Done table`_.
 
 Hash functions
 --------------
@@ -1045,11 +1231,29 @@ takes a transaction, so entries are batched only under load. It fetches a
 descriptor only when it holds room for the completion that the descriptor will
 cause, so the engines' completion records never wait.
 
-A queue engine keeps a table of 512 buffers (address and cookie, 72 bits) in its
-2 EBR. A table entry is taken when a descriptor is fetched and freed when its
+A queue engine keeps a table of 512 buffers (address and cookie, 72 bits, 2
+EBR). A table entry is taken when a descriptor is fetched and freed when its
 completion is written. The buffer handle is {queue, entry}. A queue therefore
 holds at most 512 RPCs in flight across both directions, and the full 2,048 in
-each direction needs traffic spread over all eight queues.
+each direction needs traffic spread over all eight queues. The table has one
+read port, which the mover owns whenever it asks and which answers 3 cycles
+after the request, because a true dual-port EBR is only 18 bits wide.
+
+The inbound and outbound engines drop a completion record that meets a full
+input, so a record cannot wait at its source. Each queue engine therefore keeps
+a completion RAM of 512 records (92 bits, 3 EBR) in arrival order, where a
+record waits for its mover sequence and for the host link. The positions
+behind the write-out pointer hold the handles that written completions freed,
+so the same RAM is the free list of the buffer table. An engine takes 5 EBR in
+all. Fetched submissions and receive buffers wait in two 16-entry FIFOs of
+distributed RAM, with at most two reads in flight for each ring.
+
+The eight engines share an arbiter for their memory reads and writes and the
+logic that hands out submissions and receive buffers (``rtl/host/hv_host.v``).
+Inbound completion records go straight to their engine, and outbound ones wait
+in a FIFO until no inbound record takes the same engine. Submissions are taken
+round-robin over the engines, one every three cycles. The engines own the read
+tags whose index has bit 5 set, and the mover uses indices 0 to 31.
 
 Host link
 =========
@@ -1361,6 +1565,320 @@ started by the NIC's transmitter) and HL_STALE_COMPLETIONS. Events in the link
 clocks cross as toggles, which is safe because two events are at least one
 flit apart. It also gives ``hl_locked`` and ``hl_partner_locked`` for STATUS.
 
+Core integration
+================
+
+The transport core ``hv_core`` (``rtl/core/hv_core.v``) contains every unit
+that runs in ``core_clk`` and the glue between them: the register block, both
+lookups, both engines, both schedulers, both timer wheels, the payload mover
+and the queue engines. The top level ``havelock_top`` adds the clock and reset
+controller (instance ``clocks``, whose nets the LPF names), the I/O ring
+(``io_ring``), the four ports, the host link and the reset-request adapter.
+The glue is kept thin. It routes records, holds them where a unit can refuse
+them, and never changes a unit's own rules.
+
+Latencies below are in core cycles, from the cycle in which a record is
+offered to the cycle in which the next unit sees it, with no queueing.
+
+.. list-table:: Paths through the core
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Path
+     - Glue
+     - Latency
+   * - port event FIFO to the arbiter register (``mon_ev``)
+     - ``hv_core_event_arb``
+     - 1
+   * - arbiter register to an inbound lookup request
+     - ``hv_core_rx_events``
+     - 3
+   * - inbound lookup, request to result
+     - ``hv_lookup``
+     - 6
+   * - lookup result to an inbound engine event
+     - ``hv_core_rx_events``
+     - 1
+   * - arbiter register to an outbound lookup request
+     - ``hv_core_tx_events``
+     - 2
+   * - outbound lookup result to an ACK event of the engine
+     - ``hv_core_tx_events``
+     - 1
+   * - grant serve to a GRANT event
+     - ``hv_core_rx_events``
+     - 2
+   * - timer expiry to a TIMER event
+     - ``hv_core_rx_events``
+     - 1
+   * - descriptor taken to a submission offered to the engine
+     - ``hv_core_tx_events``
+     - 10
+   * - transmit serve or resend-queue head to a SEND event
+     - ``hv_core_tx_send``
+     - 1
+   * - send request to a fetch request of the mover
+     - ``hv_core_tx_send``
+     - 6
+   * - memory write, read or completion to or from the host link
+     - ``hv_core_txn``
+     - 0
+   * - completion record to a queue engine
+     - ``hv_core_completions``
+     - 1
+
+From the arbiter register to a control-queue write, an acknowledgment therefore
+takes 3 + 6 + 1 + 8 = 18 cycles, against the 3 + 6 + 8 + 2 that the latency
+budget allows for arbitration, lookup, engine and queue write.
+
+Port events
+-----------
+
+The arbiter takes at most one event a cycle from the four ports, round-robin
+from the port after the one served last. A DATA event is offered only while
+the inbound path has room and the mover's ``pl_hold`` is low, and an ACK
+event only while the outbound path has room. A port whose head cannot go on is
+passed over, so a held DATA path never stops acknowledgments. A DATA event
+waits for at most three others. While ENABLE is clear, every event is taken.
+A DATA event then becomes a drop placement that releases its receive-FIFO
+space, and an ACK event is discarded. Neither appears on ``mon_ev``.
+
+The mover raises ``pl_hold`` when its command FIFO holds 8 of its 32 commands
+(``HOLD_MARGIN`` = 24). Between the arbiter and that FIFO at most 24 DATA
+events can be in flight (8 in the DATA event queue, 1 in the issue stage, 6 in
+the lookup, 1 in the result stage and 8 in the engine), so the engine never
+meets a full command FIFO.
+
+Inbound events
+--------------
+
+Each DATA event reads the peer's valid bit, queue and egress port from the
+peer-table copy and issues one lookup. The operation is INSERT when the
+peer's queue had a receive buffer when the event left the arbiter, and FIND
+otherwise, so a new RPC never takes a slot for which no buffer exists. The
+lookup results come back in order, and each one is turned into one engine
+event.
+
+.. list-table:: Lookup result to inbound engine event
+   :header-rows: 1
+   :widths: 18 40 22 20
+
+   * - Result
+     - Condition
+     - Engine event
+     - Counter
+   * - any
+     - ENABLE clear, or peer entry not valid
+     - NO_SLOT
+     - IN_BAD_PEER for an invalid peer
+   * - HIT
+     -
+     - DATA
+     -
+   * - DONE
+     -
+     - DONE_HIT
+     - IN_DONE_HIT
+   * - NEW
+     - a buffer was announced for the queue, message fits
+     - INSERT+DATA
+     -
+   * - NEW
+     - a buffer was announced, message longer than the buffer
+     - DONE_HIT with reject
+     - IN_ABORT (from the RX_ERR)
+   * - NEW
+     - every announced buffer was used by earlier RPCs
+     - NO_SLOT
+     - IN_NO_BUFFER
+   * - miss
+     - FIND, the queue had no buffer
+     - NO_SLOT
+     - IN_NO_BUFFER
+   * - drop
+     - no free slot, or both buckets and the stash full
+     - NO_SLOT
+     - IN_NO_SLOT, IN_NO_LOOKUP
+
+A NEW entry that finds no buffer is deleted again. A rejected one is deleted
+with an aborted done entry of count 0, so a retransmission is answered from
+the done table with DONE and ABORT. Both deletes go to the lookup ahead of
+every other request, which keeps the window in which a later packet could hit
+the entry to a few cycles.
+
+The engine takes one event a cycle. A DATA event goes first, then the oldest
+grant raise, then a timer expiry, which waits in the wheel.
+
+Inbound lookup requests are served in this order: the deletes above, DATA
+events, and slot releases from the engine. Outbound lookup requests are
+served as ACK events, the descriptor being checked, and slot releases.
+
+Receive buffers
+---------------
+
+Up to two receive buffers a queue are taken from the queue engines ahead of
+need, one take at a time, round-robin over the queues that have room and a
+fetched buffer. A buffer counts as announced in the cycle its take returns,
+which is the ``mon_buf`` record. A new RPC uses the oldest announced buffer of
+its queue, and only when that buffer was announced no later than the cycle in
+which its event left the arbiter. The testbench's model sees the same
+buffers in the same order, so both decide IN_NO_BUFFER alike.
+
+Descriptors
+-----------
+
+One descriptor is checked at a time. It is taken only while ENABLE is set and
+the outbound lookup has more than 4 free slots, because a freed slot is handed
+out again only from the fourth lookup operation after its delete. A
+descriptor whose peer entry is not valid, or whose packet count is not
+ceil(bytes / 1,456) (checked with a sum of shifts), ends at once with TX_ERR.
+So does one whose insert finds the key live or no room. The TX_ERR record goes
+to the completion merge, and OUT_REJECT and OUT_ABORT count it.
+
+Sends
+-----
+
+The transmit side chooses a slot for a port whenever the port can take a
+frame: its link is up, ENABLE is set, the mover's ``port_room`` bit is set,
+and no send of the port is on its way. A send is on its way from the choice of
+its slot until the engine reports that it gave no packet, or until the
+fetcher takes the packet, so the mover's room count is exact at every choice.
+
+Each port has a resend queue in front of the transmit scheduler, as the
+Scheduling section asks. The queues are lists linked through a next pointer
+per slot, with a flag per slot that keeps a slot in at most one queue. A slot
+is appended whenever the engine reports it with a resend pending (``rq_valid``)
+and is not queued yet. A port whose resend queue is not empty shows the
+scheduler no room, and its head is taken instead, round-robin over the ports,
+in a cycle without a serve. A queue entry that gives no packet frees the port
+at once, so the next entry follows. The engine drops an entry whose RPC has
+ended or moved to another port.
+
+.. list-table:: Transmit choice
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Port state
+     - Slot sent for
+   * - a send on its way, link down, or fetcher full
+     - none
+   * - resend queue not empty
+     - head of the resend queue
+   * - resend queue empty
+     - first entry of the port's transmit set, through a transmit serve
+
+Each send request waits in a 16-entry queue. Its buffer address is read from
+the queue engines' buffer table in a cycle in which the receive mover does
+not read it, and the table answers in the fourth cycle. The mover is
+instantiated with ``BUF_LATENCY`` = 4 for the same reason.
+
+Host-link transactions
+----------------------
+
+Memory writes of the mover and the queue engines pass straight through to the
+host link. The source changes only between transactions, found from the
+length in each header word, and the two alternate when both wait. Nothing is
+buffered, so a word has entered the host-link FIFO in the cycle its source
+sees it taken, and the mover's sent sequence stays ahead of every completion
+that waits for it. Memory reads are single words and alternate in the same
+way. Read completions go to the queue engines when tag bit 5 is set and to the
+fetcher otherwise.
+
+Completions
+-----------
+
+Completions of the inbound engine, the outbound engine and rejected
+descriptors wait in their own queues. One record a cycle goes on, inbound
+first, then the outbound engine, then rejected descriptors. Transmit records
+move only while the queue engines' transmit FIFO is not full. The record that
+goes on is ``mon_cm``.
+
+Queues between units
+--------------------
+
+Every queue refuses early enough that a unit which must never stall is never
+stalled. Where a record can still be lost, the unit that offers it counts the
+loss.
+
+.. list-table:: Glue queues
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Queue
+     - Entries
+     - Refuses at
+     - A refusal means
+   * - DATA and ACK event queues
+     - 8 each
+     - 6
+     - the arbiter passes over that kind
+   * - grant raises
+     - 16
+     - 8
+     - the grant scheduler sees no room
+   * - grant and transmit scheduler updates
+     - 32 each
+     - 30
+     - the engine counts a lost update
+   * - inbound and outbound slot releases
+     - 16 each
+     - 14
+     - the engine counts a lost release
+   * - chosen slots
+     - 4
+     - 2
+     - no port is chosen
+   * - resend appends
+     - 8
+     - full
+     - the append is lost and is made again at the RPC's next event
+   * - send requests
+     - 16
+     - 14
+     - the engine counts a lost send
+   * - inbound and outbound completions
+     - 16 each
+     - 14
+     - the engine counts a lost completion
+
+The engines' loss counts have no address in the register map.
+
+Peer table copy
+---------------
+
+The data path reads the peer table with a fixed latency, which the register
+block's shared read port cannot give. The core therefore keeps a copy that
+follows every accepted peer-table write on the register bus, with the register
+block's rule that MAC_LO waits for MAC_HI, and clears it after a core reset as
+the register block does. Valid, queue and port sit in distributed RAM with
+one read port each for the inbound events and the descriptors. The MAC sits in
+block RAM with one read port. A changed fetcher address takes that port at
+once, because the fetcher samples the MAC two cycles after it sets the
+address. A changed control-builder address goes next, lowest port first, and
+idle cycles refresh every reader in turn.
+
+Reset requests
+--------------
+
+The register block holds a RESET request for 16 core cycles. The adapter
+``hv_core_resets`` samples it in ``clk25``, holds the requested reset for 64
+``clk25`` cycles, and asserts it in each domain with a two-flop release. A
+core request joins ``core_rst``, a GTX request joins every ``tx_port_rst[p]``,
+and a host-link request joins ``hl_tx_rst`` and ``hl_rx_rst``. RESET.PORT and
+a clear PORT_ENABLE bit reach the controller's ``rx_hold`` input. The register
+block counts the tag epoch from the core reset of the controller and the
+adapter together, and only a device reset clears it.
+
+Core counters
+-------------
+
+Running totals of the units are turned into one count a step. Where two
+sources can count the same register in one cycle (OUT_ACK_UNKNOWN from the
+lookup and the engine, OUT_ABORT from the engine and rejected descriptors), a
+small pending count keeps both. HL_RETRAINS counts each loss of
+``hl_locked``. IN_DUPLICATE, HL_CRC_ERRORS, HL_REPLAYS and
+HL_STALE_COMPLETIONS have no event source at the core and read 0.
+
 Clocks and resets
 =================
 
@@ -1383,12 +1901,12 @@ treated as asynchronous, even where nextpnr sees two PLL outputs as related.
      - 93.75
      - PLL_CORE, VCO 750 MHz divided by 8
      - transport core, lookups, schedulers, timers, queue engines, mover,
-       register block, discard stages, core sides of the crossing FIFOs
+       register block and tag epoch, control queues, frame builders and
+       writers, discard stages, core sides of the crossing FIFOs
    * - ``gtx_clk``
      - 125
      - PLL_CORE, VCO divided by 6
-     - MAC transmit, control builders, read sides of the transmit FIFOs and
-       control queue
+     - MAC transmit, read side of the transmit memory
    * - ``gtx_clk90``
      - 125, 90°
      - PLL_CORE, VCO divided by 6 with phase
@@ -1406,7 +1924,7 @@ treated as asynchronous, even where nextpnr sees two PLL outputs as related.
    * - ``hl_rx_eclk``, ``hl_rx_clk``
      - 300, 150
      - forwarded clock on the PCLKT6_0 pair, ECLKSYNCB, CLKDIVF by 2
-     - IDDRX2F, DELAYF, ALIGNWD, deskew, flit check, tag epoch
+     - IDDRX2F, DELAYF, ALIGNWD, deskew, flit check
 
 Every reset is asserted asynchronously and released synchronously through two
 flip-flops of its own clock. No port accepts a transfer while the logic behind
@@ -1424,8 +1942,10 @@ in the sequences below.
      - device reset, RESET.CORE
      - All transport state, tables, schedulers, timers, queue engines and
        registers return to their reset values, and the tag epoch advances.
-       After release the core clears its lookup, done, wheel and peer tables in
-       512 cycles, with its inputs not ready. The receive, event and transmit
+       After release the lookups, the done table, the peer table and the
+       control queues clear their tables in 512 cycles, and the timer wheels
+       and the schedulers clear their slot tables in 2,048 cycles, each with
+       its inputs not ready. The receive, event and transmit
        FIFOs and the control queue are reset on both sides with the core, and a
        frame in transmission is cut short with a bad FCS. The MACs and parsers
        keep running and count the frames they cannot deliver. The host link
@@ -1435,10 +1955,12 @@ in the sequences below.
      - Asserts every ``tx_port_rst[p]``.
    * - ``tx_port_rst[p]``
      - ``gtx_rst``, link loss of port *p*, RESET.PORT, PORT_ENABLE clear
-     - The MAC transmit, the control builder and the read sides of the
-       transmit FIFO and control-queue partition of port *p* reset. A frame in
-       progress is cut short with a bad FCS. The discard stage drops data for
-       the port, and its control entries are dropped and counted.
+     - The MAC transmit and the read side of the transmit memory of port *p*
+       reset. In ``core_clk`` the port's frame writer is held in reset, and its
+       control queue raises ``cq_full``, so entries for the port are dropped
+       and counted, and clears its tables for 512 cycles after the release. A
+       frame in progress is cut short with a bad FCS. The discard stage drops
+       data for the port.
    * - ``rx_rst[p]``
      - device reset, link loss of port *p* (in-band status or RXC),
        RESET.PORT, PORT_ENABLE clear
@@ -1477,7 +1999,7 @@ The events of frames already committed to the receive FIFO have been acted on
 keeps draining committed frames up to the last committed write pointer that it
 has synchronized, and drops only the uncommitted tail. The write side stays in
 reset until the read side is empty, and then both pointers are reset together.
-The event FIFOs follow the same sequence.
+The event FIFO follows the same sequence.
 
 On the transmit side, a discard stage in ``core_clk`` sits ahead of each
 transmit FIFO. While its port is in reset it accepts and drops the rest of the
@@ -1516,8 +2038,8 @@ gray pointer is less than the source clock period.
      - Bound (ns)
    * - ``rx_clk[p]``
      - ``core_clk``
-     - receive FIFO committed write pointer, DATA and ACK event FIFO write
-       pointers
+     - receive FIFO committed write pointer, event FIFO committed pointer
+       (stepped one gray count a cycle)
      - gray code, 2 flops
      - delay 10.67, skew 8.0
    * - ``core_clk``
@@ -1532,22 +2054,23 @@ gray pointer is less than the source clock period.
      - delay 10.67
    * - ``rx_clk[p]``
      - ``core_clk``
-     - receive counters
-     - request and acknowledge, data held
-     - delay 10.67
+     - frame counts for the receive counters, one 4-bit count per result
+     - gray code, 2 flops
+     - delay 10.67, skew 8.0
    * - ``core_clk``
      - ``gtx_clk``
-     - transmit FIFO and control-queue write pointers
+     - committed frame counts of the data and control rings of the transmit
+       memory
      - gray code, 2 flops
      - delay 8.0, skew 10.67
    * - ``gtx_clk``
      - ``core_clk``
-     - transmit FIFO and control-queue read pointers, transmit counters
-     - gray code, 2 flops, or request and acknowledge
+     - read pointers of both rings, sent data and control frame counts
+     - gray code, 2 flops
      - delay 10.67, skew 8.0
    * - ``hl_rx_clk``
      - ``core_clk``
-     - host-to-core FIFO write pointer, tag epoch
+     - host-to-core FIFO write pointer
      - gray code, 2 flops
      - delay 10.67, skew 6.67
    * - ``core_clk``
@@ -1586,10 +2109,10 @@ gray pointer is less than the source clock period.
      - 2-flop reset synchronizer
      - delay of one destination period
    * - ``clk25``
-     - ``hl_rx_clk``
-     - tag epoch advance
-     - toggle, 2 flops
-     - delay 6.67
+     - ``core_clk``
+     - assertion of ``core_rst``, counted for the tag epoch
+     - 2 flops
+     - delay 10.67
    * - every domain
      - ``clk25``
      - reset requests, PLL lock
@@ -1685,15 +2208,15 @@ With the hold rule a frame carries *H* entries, and control frames take
      - 27%
    * - 16 (entry limit)
      - 25%
-   * - 63
+   * - 60 (plain entries in 960 bytes)
      - 21%
 
 At the default, entries arrive every 0.67 µs, so the 8 µs age limit closes a
 frame at about 11.9 entries, before the 16-entry limit. A longer age limit would
 merge more, but the acknowledgment must still reach the sender well inside its
 RTO. Its worst delay is 1 µs to queue, 8 µs of hold, a data frame in progress
-(12.3 µs), a control frame of up to 12.3 µs and the sender's processing, about
-34 µs against 40 µs. When entries for many peers interleave on one port, a
+(12.3 µs), a control frame of up to 8.3 µs (1,022 bytes) and the sender's
+processing, about 30 µs against 40 µs. When entries for many peers interleave on one port, a
 frame gathers only the entries of its peer that arrive within the age limit.
 With 16 peers on a port the model merges 1.4 entries a frame, and control
 frames take 47% of each wire (see `Goodput`_). The wire is then still busy in
@@ -1845,53 +2368,97 @@ round-robin among four ports.
 
 .. list-table:: Latency budget
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 44 14 14 14 14
 
    * - Step
-     - Core cycles
-     - ns
+     - Budget, cycles
+     - Budget, ns
+     - As built, cycles
+     - As built, ns
    * - IDDR, MAC, FCS check, checksum fold, event commit
+     - 8 ``rx_clk``
+     - 64
      - 8 ``rx_clk``
      - 64
    * - event pointer synchronizer
      - 3
      - 32
-   * - event record read (5 words of 36 bits)
+     - 3
+     - 32
+   * - event record read (5 words of 36 bits) and handshake
      - 5
      - 53
+     - 9
+     - 96
    * - arbitration behind three ports
+     - 3
+     - 32
      - 3
      - 32
    * - lookup and done table
      - 6
      - 64
-   * - inbound pipeline to decision
+     - 6
+     - 64
+   * - inbound pipeline to its registered outputs
      - 8
      - 85
+     - 7
+     - 75
    * - control-queue write
      - 2
      - 21
+     - 1
+     - 11
    * - **acknowledgment entry queued**
      -
      - **351**
-   * - decision, as above without the queue write
+     -
+     - **373**
+   * - grant-scheduler update, as above without the queue write
      -
      - 330
+     -
+     - 363
    * - grant scheduler, worst case
      - 16
      - 171
+     - 22
+     - 235
    * - grant raise through the pipeline
      - 8
      - 85
+     - 7
+     - 75
    * - control-queue write
      - 2
      - 21
+     - 1
+     - 11
    * - **grant entry queued**
      -
      - **607**
+     -
+     - **683**
 
-The worst path leaves 393 ns of the 1,000 ns. The control queue is written
-directly by the engine, never behind a data frame or the payload path.
+The as-built cycles come from the units. The event record read is counted from
+the RTL of the port's event FIFO, the lookup, scheduler and engine figures are
+those that their testbenches measure, and the arbitration is still a budget
+figure. The worst path leaves 317 ns of the 1,000 ns, although the grant
+scheduler takes 22 cycles against its share of 16 (``doc/design_review.rst``,
+S18). The control queue is written directly by the engine, never behind a data
+frame or the payload path.
+
+The table assumes that no ACK records wait ahead of the DATA record in its
+port's event FIFO. As built, one FIFO holds both kinds in arrival order, and
+its records are read one at a time, an ACK record in 7 cycles, or 11 with a
+bitmap, including the handshake. The entries of a control frame are committed
+together at its end. A 64-byte DATA frame that follows a control frame of 16
+plain entries (the default CTRL_HOLD) is therefore read about 460 ns later than
+the table assumes, and its grant entry is queued after about 1,140 ns. Behind a
+frame of 60 plain entries it is about 3.7 µs late, and both entries miss the
+limit (``doc/design_review.rst``, S19). These figures are derived from the RTL
+and were not measured.
 
 FIFO depths
 -----------
@@ -1910,42 +2477,58 @@ FIFO depths
      - Holds 2.8 full payloads (182 words each) or 512 minimum ones. A full
        payload waits at most for three others on the host link (6.7 µs) plus
        its own 2.2 µs, while 0.73 more frames arrive.
-   * - DATA event FIFO, per port
-     - 102 records of 5 × 36
+   * - event FIFO, per port
+     - 64 records of 8 × 36, at most 63 committed
      - 1
-     - Drains at one record per 5 cycles against one per 63 cycles.
-   * - ACK event FIFO, per port
-     - 85 records of 6 × 36
-     - 1
-     - Entries are read only after the frame's FCS, so it must hold one
-       63-entry frame while the next one arrives. Separate from the DATA FIFO
-       so that a burst of entries never delays a DATA event.
+     - A DATA record takes 5 words and an ACK record 3, or 7 with a bitmap.
+       Records are read in 7 to 11 cycles, against one DATA frame per 63
+       cycles or one entry per 12. The plan had separate DATA and ACK FIFOs
+       (1 EBR each) so that a burst of entries never delays a DATA event (see
+       `Response latency`_).
    * - control queue, per port
-     - 128 entries of 208 bits
-     - 6 for all
-     - One 512 × 216 RAM in four partitions. Holds a held frame of 16 plus 73
-       entries that four ports can queue during one 1,518-byte frame (12.3 µs
-       at 5.95 million a second).
-   * - transmit FIFO, per port
-     - 512 × 72
+     - 128 entries of 208 bits in a ring of 512
+     - 8
+     - Holds a held frame of 16 plus 73 entries that four ports can queue
+       during one 1,518-byte frame (12.3 µs at 5.95 million a second). An
+       entry written in one cycle takes six 36-bit RAMs, and the links and the
+       peer table one each. The plan was one 512 × 216 RAM in four partitions,
+       6 EBR for all ports, and four queues take 32.
+   * - transmit memory, per port
+     - 512 × 72, a data ring of 376 words and a control ring of 136
      - 2
-     - Two 1,518-byte frames (190 words each). The builder back-fills the UDP
-       checksum, so a frame is sent only when complete.
-   * - host-to-core and core-to-host FIFOs
-     - 512 × 72 each
-     - 4
-     - About 6 µs of link traffic each.
+     - The data ring holds just under two 1,518-byte frames (190 words each),
+       and the control ring one control frame of up to 1,022 bytes behind the
+       writer's margin. A frame is sent only when it is complete, because the
+       builder back-fills the UDP checksum.
+   * - core-to-host write FIFO
+     - 512 × 64
+     - 2
+     - About 6 µs of link traffic.
+   * - register FIFO, host to core
+     - 512 × 57
+     - 2
+     - The RW and RRQ credits, 256 words each.
+   * - read-completion FIFO, host to core
+     - 512 × 65
+     - 2
+     - The RC credits, 512 words.
    * - replay buffer
-     - 48 flits
+     - 32 flits, 16 words of 64 bits each
      - 2
-     - 9 words of 72 bits a flit. 48 flits last 5.1 µs, against an assumed ack
-       round trip of 1 µs.
+     - At most 30 flits are unacknowledged. They last 3.2 µs, against an
+       assumed ack round trip of 1 µs.
+   * - mover completion buffer
+     - 512 × 72, 64 blocks of 8 words
+     - 2
+     - See `Read tags and completion buffer`_.
 
-A retrain with the full scan (about 230 µs) lasts longer than the receive FIFOs
-can absorb, so frames arriving meanwhile are dropped, counted and later
-retransmitted by their senders. Because 230 µs is close to the retry span of
-240 µs, an RPC whose packets all fall into such a retrain can end with an error
-completion.
+A full retrain (about 250 µs) lasts longer than the receive FIFOs can absorb,
+so frames arriving meanwhile are dropped, counted and later retransmitted by
+their senders. Because 250 µs exceeds the retry span of 240 µs, an RPC whose
+packets all fall into such a retrain can end with an error completion. A quick
+relock (about 8 µs, and at most 13.7 µs before the partial retrain) is
+absorbed, because a receive FIFO holds about 34 µs of 1,518-byte frames at
+line rate.
 
 Read tags and completion buffer
 -------------------------------
@@ -1954,8 +2537,10 @@ The host memory round trip is assumed to be 2 µs. This figure is not measured
 and must be checked against the host. At 84.4 million words a second, 2 µs
 holds 169 words in flight, which is 5.3 reads of 32 words. At 64 bytes the NIC
 issues 5.95 million one-word payload reads and 1.49 million descriptor reads a
-second, or about 15 in flight. The 6-bit tag index (64 reads) covers more than
-four times the larger count. The completion buffer holds 512 words (2 EBR), three
+second, or about 15 in flight. The 6-bit tag index is split. The mover uses
+indices 0 to 31 for payload reads (about 12 in flight) and the queue engines
+use 32 to 63 for descriptor reads (about 3), so each half covers more than
+twice its count. The mover's completion buffer holds 512 words (2 EBR), three
 times the data in flight, so reads keep flowing up to a round trip of about
 6 µs.
 
@@ -2017,50 +2602,91 @@ the sweep has cleared.
 Timer wheels
 ------------
 
-Each wheel holds exactly 2,048 entries, one per slot, so it can never fill.
-Re-arming happens at most once a packet, or 5.95 million times a second in all,
-and rewrites an entry in place. The walk visits every armed entry at least once
-per timeout, at its deadline when it fires, or at its old deadline when it was
-re-armed and then moves on. With every slot live, a wheel must therefore visit
-2,048 / 40 = 51 entries a tick at the default RTO and 2,048 / 60 = 34 at the
-default RX_INACTIVITY. The walk therefore has 94 / 51 = 1.8 cycles a visit,
-less the table cycles that the arms take (about 6 a tick at 5.95 Mpps, and one
-for each expiry that re-arms).
+Each wheel holds exactly 2,048 entries, one per slot, so it can never fill,
+and a bank holds at most 1,024 of them. Re-arming happens at most once a
+packet, or 5.95 million times a second in all, and rewrites an entry in place.
+The walk visits every armed entry at least once per timeout, at its deadline
+when it fires, or at its old deadline when it was re-armed and then moves on.
+With every slot live, a wheel must therefore visit 2,048 / 40 = 51 entries a
+tick at the default RTO and 2,048 / 60 = 34 at the default RX_INACTIVITY, in a
+tick of 94 cycles.
 
-The wheel as built visits one entry every four cycles. The check against the
-RTL (``make cmodel-rtl-check``) keeps a number of slots live, re-arms each one
-when it fires and re-arms 6 others in place every tick. The walk then managed
-16 to 17 visits a tick and fell behind until the period of every entry,
-timeout plus lag, matched that rate.
+Each bank reads the next entry of its list in the cycle that decides the
+previous one, two cycles after reading it. The banks take turns, so the walk
+visits one entry a cycle while both lists of a bucket last and one every two
+cycles for the rest of the longer list. An arm takes one cycle of its bank, and
+the walk leaves every second cycle of each bank free for them. Arms at up to
+one every two cycles per bank therefore cost the walk nothing. That covers the
+6 arms a tick at 5.95 Mpps and the re-arm that follows each expiry, which comes
+after it and so alternates between the banks as well. When the walk is behind,
+the next tick's lists are taken by the last visit or in the next free cycle,
+and the next walk starts about 3 cycles after the last visit. The expiry port
+passes one expiry a cycle, which matches the walk.
 
-.. list-table:: Walk lag of the wheel as built, TICK_DIV 94, 3,000 ticks
+The walk lag is the ``scan_lag`` output, the number of ticks begun whose walk
+has not ended. It is 1 while the current tick is walked, and 2 when a walk runs
+into the next tick. The sustained load of 51 visits a tick takes about 55
+cycles and ends within its tick. The largest load per tick comes from arms made
+one a cycle, which put 94 entries into each of 22 consecutive buckets at full
+load. Each such tick takes about 97 cycles, so the walk falls behind by about
+3 cycles a tick, or about 66 cycles after 22 ticks. It never loses a whole
+tick, and the lag stays at most 2. When all 2,048 entries are due in one tick,
+the walk of that tick takes 2,048 cycles plus about 20, or 22 ticks. The lag
+then peaks at 22, at most 23, and the empty ticks that follow are walked in a
+few cycles each. The entries that fire are re-armed one a cycle, which is the
+case above one timeout later.
+
+The check against the RTL (``make cmodel-rtl-check``) keeps a number of slots
+live, re-arms each one when it fires and re-arms 6 random live slots every
+tick, all through the one arm port. It also checks every expiry against the
+arms that the slot received. The load rows must keep the lag at 2 or less, and
+``make timer-catchup`` must keep the all-due case at 23 or less. The "before"
+column is the wheel that visited one entry every four cycles, under the same
+check.
+
+.. list-table:: Walk lag, TICK_DIV 94, 3,000 ticks
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 12 14 14 14 30
 
    * - Live slots
      - Timeout
+     - Highest lag before
      - Highest lag
      - Lag at the end
+     - Latest expiry after its tick began
    * - 900
      - 40 ticks
-     - 38 ticks
-     - 16 ticks
+     - 39
+     - 2
+     - 1
+     - 122 cycles
    * - 2,048
      - 40 ticks
-     - 87 ticks
-     - 83 ticks
+     - 91
+     - 2
+     - 1
+     - 161 cycles
    * - 2,048
      - 60 ticks
-     - 86 ticks
-     - 63 ticks
+     - 90
+     - 2
+     - 1
+     - 164 cycles
+   * - 2,048, all due at once
+     - 40 ticks
+     - 109
+     - 22
+     - 1
+     - 2,066 cycles
 
-A lag stretches every timeout by that much. At 2,048 live outbound RPCs the
-retry span becomes about 6 × 123 = 740 ticks, which exceeds LINGER, so the
-exactly-once rule does not hold at full load until the walk reaches the rate
-above (``doc/design_review.rst``, S13). A walk that runs into the next tick
-makes expiries late but never early and never lost. The generation that an
-expiry carries only has to tell apart the arms of one slot that can be in
-flight between the wheel and the engine, so 8 bits are ample.
+A lag of 2 makes an expiry up to 2 ticks late, so an RTO of 40 ticks runs for
+at most 42 and the retry span of an RPC is at most 6 × 42 = 252 ticks, which is
+less than LINGER. An RPC whose expiry falls into the all-due walk loses up to
+22 more ticks once, which still leaves its retry span at 274 ticks. A walk that
+runs into the next tick makes expiries late but never early and never lost.
+The generation that an expiry carries only has to tell apart the arms of one
+slot that can be in flight between the wheel and the engine, so 8 bits are
+ample.
 
 Lookup stash
 ------------
@@ -2076,99 +2702,117 @@ counted up per peer. A 16-entry stash dropped none, with a high-water mark of
 Resources
 ---------
 
-The LUT figures are the budgets in the requirements' unit table. The EBR figures
-follow from the tables above. The register block (with the peer table), the
-reset controller and the payload mover are not in that table, and their LUTs
-are an estimate.
+The LUT budget of each unit is the requirements' unit table. The register block
+(with the peer table), the reset controller and the payload mover are not in
+that table, and their budget of 1,500 LUTs is an estimate. The planned EBR
+follow from the tables above. The requirements' RAM column (136 in all) is an
+estimate, not a limit, and the planned count replaces it.
 
-.. list-table:: LUT and EBR budget
+The as-built figures are the TRELLIS_COMB cells and DP16KD blocks that
+nextpnr reports when each unit is placed and routed alone, as recorded in its
+run record. TRELLIS_COMB counts every logic cell that a LUT site holds, carry
+and distributed-RAM cells included, which is what the device's 83,640 counts.
+The I/O-ring figure is from a test top whose signature logic is counted too.
+The core integration (event arbiter, resend queues and glue) has no run record
+yet and is not counted.
+
+.. list-table:: LUT and EBR, budget and as built
    :header-rows: 1
-   :widths: 34 8 12 12 10 24
+   :widths: 24 7 10 10 10 8 31
 
    * - Unit
      - Count
-     - LUTs each
-     - LUTs
-     - EBR
-     - EBR use
-   * - RGMII MAC
+     - LUT budget
+     - LUTs as built
+     - EBR planned
+     - EBR as built
+     - Run record and notes
+   * - port: RGMII MAC with FIFOs and counters, parser and builders, control
+       queue
      - 4
-     - 2,000
-     - 8,000
-     - 16
-     - receive and transmit FIFOs
-   * - frame parser and builder
-     - 4
-     - 1,600
-     - 6,400
-     - 8
-     - event FIFOs
-   * - control queues
-     -
-     -
-     -
-     - 6
-     - 512 × 216
+     - 14,400
+     - 20,292
+     - 30
+     - 52
+     - ``runs/port_ooc``, 5,073 LUTs and 13 EBR each. The plan shares one
+       6-EBR control queue among the ports, and each port takes 8.
    * - RPC lookup
      - 2
-     - 1,500
      - 3,000
-     - 32
-     - 2 × 12 tables, 8 done table
+     - 4,583
+     - 36
+     - 40
+     - ``runs/core_units_ooc`` (Lookup), 2,841 and 28 inbound, 1,742 and 12
+       outbound. The free-slot FIFOs (2 EBR each) are here, not in the engines
+       as planned.
    * - inbound engine
      - 1
      - 7,000
-     - 7,000
+     - 6,963
      - 38
-     - 36 state, 2 free slots
+     - 33
+     - ``runs/inbound_ooc``, run 13
    * - outbound engine
      - 1
      - 6,500
-     - 6,500
+     - 9,528
      - 38
-     - 36 state, 2 free slots
+     - 36
+     - ``runs/outbound_ooc``, r4
    * - grant and transmit schedulers
      - 2
-     - 3,500
      - 7,000
+     - 8,053
      - 4
-     - size-class list links
+     - 8
+     - ``runs/core_units_ooc`` (second versions), 4,095 and 3,958, 4 EBR each
    * - timer wheels
      - 2
-     - 1,500
      - 3,000
+     - 2,710
      - 8
-     - wheel entries
+     - 8
+     - ``runs/core_units_ooc`` (second versions), 1,355 and 4 EBR each
    * - host link
      - 2
-     - 3,000
      - 6,000
+     - 5,231
      - 8
-     - FIFOs, replay, completion buffer
+     - 8
+     - ``runs/hostlink_ooc``, receive half 2,991, transmit half 2,240, 4 EBR
+       each
    * - host queue engines
      - 8
-     - 1,000
      - 8,000
+     - 23,700
      - 16
-     - buffer tables
+     - 40
+     - ``runs/host_ooc`` (``hv_host``, the eight engines with their arbiter),
+       5 EBR an engine
    * - register block, reset controller, mover
      - 1
      - 1,500
-     - 1,500
+     - 7,167
      - 2
-     - peer table (256 × 54)
+     - 4
+     - ``runs/host_ooc`` (``hv_regs``, 2,592 and 2), ``runs/mover_ooc``
+       (4,219 and 2), ``runs/ioring`` (356 and 0)
    * - **total**
      -
-     -
      - **56,400**
-     - **176**
+     - **88,227**
+     - **180**
+     - **229**
      -
 
-The device has 83,640 LUTs and 208 EBR, so the design uses 67% and 85%. The
-architecture counted 164 EBR (Havelock NIC architecture, Units), which is the
-same table without the free-slot FIFOs (4), the control queue (6) and the peer
-table (2). The requirements' unit table lists 136 RAMs. The difference of 40 is
-the lookup and done tables (16 more), the slot state (4 more inbound and 8 more
-outbound) and the same 12. The requirements give their RAM column as an
-estimate, not a limit, so the count above replaces it, while their LUT column
-is kept as the budget of each unit.
+The budget uses 67% of the device's 83,640 LUTs and the plan 87% of its 208
+EBR. As built, the units take 88,227 LUTs, which is 105% of the device and
+4,587 more than it has, and 156% of the budget. They take 229 EBR, which is
+110% of the device and 21 more than it has. The design therefore does not fit
+the LFE5U-85F as built, before the core integration is added
+(``doc/design_review.rst``, S20 and S21). The LUT budget is exceeded by the
+ports (5,892 over), the lookups (1,583), the outbound engine (3,028), the
+schedulers (1,053), the host queue engines (15,700) and the register block and
+mover (5,667). The plan's EBR count is exceeded by the ports (22 over, from the
+control queues), the lookups (4), the schedulers (4), the host queue engines
+(24) and the register block and mover (2).

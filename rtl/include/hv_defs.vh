@@ -63,6 +63,35 @@
 `define HV_CM_RX_ERR     2'd2
 `define HV_CM_TX_ERR     2'd3
 
+// inbound engine event, lookup to inbound engine
+`define HV_IE_W          216
+`define HV_IE_KIND       2:0
+`define HV_IE_SLOT       13:3
+`define HV_IE_PORT       15:14
+`define HV_IE_ACK_PORT   17:16
+`define HV_IE_PEER       25:18
+`define HV_IE_FLAGS      33:26
+`define HV_IE_RPC        65:34
+`define HV_IE_IDX        81:66
+`define HV_IE_PAYLEN     92:82
+`define HV_IE_HANDLE     101:93
+`define HV_IE_MSG_PKTS   117:102
+`define HV_IE_MSG_BYTES  141:118
+`define HV_IE_BUF        157:142
+`define HV_IE_QUEUE      160:158
+`define HV_IE_FINAL      176:161
+`define HV_IE_GEN        184:177
+`define HV_IE_ABORTED    185
+`define HV_IE_REJECT     186
+`define HV_IE_OFFSET     210:187
+`define HV_IE_DATA        3'd1
+`define HV_IE_INSERT      3'd2
+`define HV_IE_INSERT_DATA 3'd3
+`define HV_IE_GRANT       3'd4
+`define HV_IE_TIMER       3'd5
+`define HV_IE_DONE_HIT    3'd6
+`define HV_IE_NO_SLOT     3'd7
+
 // device constants
 `define HV_MSS           11'd1456
 `define HV_SLOTS         2048
