@@ -5,6 +5,7 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -47,10 +48,46 @@ def plant(row, work):
     return index + 1
 
 
+def run_check(work, check, timeout):
+    try:
+        result = subprocess.run(["make", "-C", str(work), check], capture_output=True, text=True,
+                                timeout=timeout)
+        return result.returncode != 0, (result.stdout + result.stderr).strip().splitlines()
+    except subprocess.TimeoutExpired:
+        return True, ["time-out"]
+
+
+def baseline(base, check, timeout):
+    work = copy_tree(base / f"clean-{check}")
+    failed, lines = run_check(work, check, timeout)
+    shutil.rmtree(work, ignore_errors=True)
+    return check, failed, lines
+
+
+def trial(base, row, timeout):
+    work = copy_tree(base / row["id"])
+    where = plant(row, work)
+    if where is None:
+        shutil.rmtree(work, ignore_errors=True)
+        return row, "retired", f"line gone from {row['file']}"
+    if not builds(row, work):
+        shutil.rmtree(work, ignore_errors=True)
+        return row, "retired", "does not build"
+    start = time.time()
+    failed, lines = run_check(work, row["check"], timeout)
+    shutil.rmtree(work, ignore_errors=True)
+    took = time.time() - start
+    where_text = f"{row['operator']} at {row['file']}:{where}"
+    if failed:
+        return row, "caught", f"{where_text} caught by {row['check']} in {took:.0f} s: {' | '.join(lines[-2:])}"
+    return row, "missed", f"{where_text} MISSED, {row['check']} passed in {took:.0f} s"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="row ids to run")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--jobs", type=int, default=6)
     args = parser.parse_args()
 
     header, *body = [l for l in TABLE.read_text().splitlines() if l.strip()]
@@ -60,57 +97,43 @@ def main():
         rows = [r for r in rows if r["id"] in args.only]
     if not rows:
         sys.exit("mutants: no rows to run")
-
-    base = ROOT / "build" / "mutants"
-
-    # run each check once on a clean copy, so that a broken check cannot pass as a catch
-    for check in sorted({r["check"] for r in rows if not r["note"].startswith("equivalent")}):
-        work = copy_tree(base / f"clean-{check}")
-        print(f"mutants: baseline make {check}", flush=True)
-        result = subprocess.run(["make", "-C", str(work), check], capture_output=True, text=True,
-                                timeout=args.timeout)
-        if result.returncode != 0:
-            print("\n".join((result.stdout + result.stderr).splitlines()[-20:]))
-            sys.exit(f"mutants: baseline {check} fails on the clean design")
-        shutil.rmtree(work, ignore_errors=True)
-
-    caught = missed = gone = 0
     for row in rows:
         if row["note"].startswith("equivalent"):
             print(f"mutants: {row['id']} listed as {row['note']}, not run", flush=True)
-            continue
-        work = copy_tree(base / row["id"])
-        where = plant(row, work)
-        if where is None:
-            print(f"mutants: {row['id']} line gone from {row['file']}, row retired", flush=True)
-            gone += 1
-            continue
-        if not builds(row, work):
-            print(f"mutants: {row['id']} does not build, row retired", flush=True)
-            gone += 1
-            continue
-        print(f"mutants: {row['id']} {row['operator']} at {row['file']}:{where}, running make {row['check']}", flush=True)
-        start = time.time()
-        try:
-            result = subprocess.run(["make", "-C", str(work), row["check"]], capture_output=True,
-                                    text=True, timeout=args.timeout)
-            failed = result.returncode != 0
-            tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
-        except subprocess.TimeoutExpired:
-            failed, tail = True, ["time-out"]
-        took = time.time() - start
-        if failed:
-            caught += 1
-            print(f"mutants: {row['id']} caught in {took:.0f} s: {' | '.join(tail)}", flush=True)
-        else:
-            missed += 1
-            print(f"mutants: {row['id']} MISSED ({row['check']} passed in {took:.0f} s)", flush=True)
-        shutil.rmtree(work, ignore_errors=True)
+    live_rows = [r for r in rows if not r["note"].startswith("equivalent")]
 
-    print(f"mutants: {caught} caught, {missed} missed, {gone} retired")
-    print(f"{caught} passed, {missed} failed")
-    live = caught + missed
-    sys.exit(1 if missed or live < 3 else 0)
+    base = ROOT / "build" / "mutants"
+    pool = ThreadPoolExecutor(max_workers=args.jobs)
+
+    # run each check once on a clean copy, so that a broken check cannot pass as a catch
+    checks = sorted({r["check"] for r in live_rows})
+    print(f"mutants: baselines of {len(checks)} checks, {args.jobs} at a time", flush=True)
+    for check, failed, lines in pool.map(lambda c: baseline(base, c, args.timeout), checks):
+        if failed:
+            print("\n".join(lines[-20:]))
+            sys.exit(f"mutants: baseline {check} fails on the clean design")
+        print(f"mutants: baseline {check} passes", flush=True)
+
+    counts = {"caught": 0, "missed": 0, "retired": 0}
+    caught_kinds = set()
+    futures = [pool.submit(trial, base, row, args.timeout) for row in live_rows]
+    for future in as_completed(futures):
+        row, status, text = future.result()
+        counts[status] += 1
+        if status == "caught":
+            caught_kinds.add("rtl" if row["file"].startswith("rtl/") else "constraints or flow")
+        print(f"mutants: {row['id']} {text}", flush=True)
+
+    print(f"mutants: {counts['caught']} caught, {counts['missed']} missed, {counts['retired']} retired")
+    problems = []
+    if counts["caught"] + counts["missed"] < 3:
+        problems.append("fewer than three live faults")
+    if "constraints or flow" not in caught_kinds:
+        problems.append("no caught fault in constraints or flow settings")
+    for problem in problems:
+        print(f"mutants: FAIL {problem}")
+    print(f"{counts['caught']} passed, {counts['missed']} failed")
+    sys.exit(1 if counts["missed"] or problems else 0)
 
 
 if __name__ == "__main__":

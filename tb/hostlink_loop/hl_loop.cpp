@@ -17,6 +17,9 @@ namespace tb {
 
 constexpr uint64_t kNs = 1000;
 constexpr uint64_t kUs = 1000 * kNs;
+constexpr double kFlitPs = 16.0 * 20000.0 / 3.0;
+constexpr unsigned kLockFlits = 64;
+constexpr unsigned kQuickRelockFlits = 128;
 
 struct Bench {
     std::unique_ptr<VerilatedContext> context;
@@ -281,12 +284,35 @@ void report_counters(Bench& bench) {
     bench.note(text);
 }
 
-HostLinkConfig as_built_config() {
+HostLinkConfig bench_config() {
     HostLinkConfig config;
-    config.format = TrainFormat::AsBuilt;
-    config.accept_sequenced_idle = true;
     config.lane_skew_ps = {{0, 410, 2150, 5230, 930, 3470, 1290, 6980, 260, 4400}};
     return config;
+}
+
+double flit_times(uint64_t duration) { return double(duration) / kFlitPs; }
+
+// Break the NIC's lock with a burst of bad flits
+bool break_nic_lock(Bench& bench) {
+    bench.host->corrupt_outgoing(6);
+    if (!bench.run_until([&] { return !bench.top->hl_locked; }, 20 * kUs)) {
+        bench.fail("NIC kept its lock through 6 bad flits");
+        return false;
+    }
+    return true;
+}
+
+// A quick relock counts 64 TRAIN flits and must finish within 128 flit times
+void check_quick_relock(Bench& bench, uint64_t lost, uint64_t relocked) {
+    double flits = flit_times(relocked - lost);
+    char text[160];
+    std::snprintf(text, sizeof text, "NIC relocked %.1f flit times (%lu ns) after losing lock", flits,
+                  (unsigned long)((relocked - lost) / kNs));
+    bench.note(text);
+    if (flits > kQuickRelockFlits)
+        bench.fail(std::string(text) + ", beyond the quick relock limit of 128");
+    else if (flits < kLockFlits)
+        bench.fail(std::string(text) + ", before 64 TRAIN flits could arrive");
 }
 
 // Run mixed traffic with an action part way through, then check it all
@@ -338,7 +364,7 @@ struct Test {
 std::vector<Test> tests() {
     std::vector<Test> list;
 
-    list.push_back({"train_lock_skew", as_built_config, [](Bench& bench) {
+    list.push_back({"train_lock_skew", bench_config, [](Bench& bench) {
                         if (!bench.bring_up())
                             return;
                         if (bench.host->lock_time() > 600 * kUs)
@@ -356,64 +382,88 @@ std::vector<Test> tests() {
                         report_counters(bench);
                     }});
 
-    list.push_back({"train_spec_format",
-                    [] {
-                        HostLinkConfig config = as_built_config();
-                        config.format = TrainFormat::Spec;
-                        return config;
-                    },
-                    [](Bench& bench) {
-                        bench.bring_up();
+    list.push_back({"train_spec_format", bench_config, [](Bench& bench) {
+                        if (!bench.bring_up())
+                            return;
+                        const HostLinkCounters& c = bench.host->counters();
+                        bench.note("host received " + std::to_string(c.partner_train_flits) + " TRAIN flits, " +
+                                   std::to_string(c.partner_train_unlocked_flits) + " of them TRAIN-U");
+                        if (c.partner_train_unlocked_flits == 0)
+                            bench.fail("NIC sent no TRAIN-U while its receiver was unlocked");
+
+                        // Retrain the host alone, so the NIC must answer with TRAIN-L
+                        bench.run_for(10 * kUs);
+                        uint64_t train = c.partner_train_flits;
+                        uint64_t unlocked = c.partner_train_unlocked_flits;
+                        bench.host->retrain_host();
+                        if (!bench.run_until([&] { return bench.link_up() && bench.host->locked(); }, 200 * kUs)) {
+                            bench.fail("host receiver not locked again within 200 us of its retrain");
+                            return;
+                        }
+                        bench.note("NIC answered the host's retrain with " +
+                                   std::to_string(c.partner_train_flits - train) + " TRAIN flits");
+                        if (c.partner_train_unlocked_flits != unlocked)
+                            bench.fail("NIC sent TRAIN-U while its own receiver stayed locked");
+                        if (bench.nic_lock_losses != 0)
+                            bench.fail("NIC lost lock while only the host retrained");
                         check_clean(bench);
                     }});
 
-    list.push_back({"credit_grant_spec", as_built_config, [](Bench& bench) {
+    list.push_back({"credit_grant_spec", bench_config, [](Bench& bench) {
                         if (!bench.bring_up())
                             return;
                         bench.run_for(20 * kUs);
                         auto credits = bench.host->credits_from_nic();
-                        const uint64_t expected[kClasses] = {32, 32, 512};
+                        const uint64_t expected[kClasses] = {256, 256, 512};
                         for (unsigned cls = 0; cls < kClasses; ++cls)
                             if (credits[cls] != expected[cls])
                                 bench.fail("NIC returned " + std::to_string(credits[cls]) + " words of class " +
                                            std::to_string(cls) + " after lock, specified " +
                                            std::to_string(expected[cls]));
-                    }});
-
-    list.push_back({"credit_only_flits",
-                    [] {
-                        HostLinkConfig config = as_built_config();
-                        config.accept_sequenced_idle = false;
-                        return config;
-                    },
-                    [](Bench& bench) {
-                        bench.run_until([&] { return bench.top->hl_locked && bench.host->partner_ready(); },
-                                        1500 * kUs);
-                        bench.run_for(50 * kUs);
-                        if (bench.host->counters().sequenced_idle == 0 && bench.host->credits_from_nic()[0] == 0)
-                            bench.fail("no credits returned in DATA flits");
                         check_clean(bench);
                     }});
 
-    list.push_back({"register_access", as_built_config, [](Bench& bench) {
+    list.push_back({"credit_only_flits", bench_config, [](Bench& bench) {
+                        // Corrupt the first two credit returns, which must be replayed and counted once
+                        bench.host->corrupt_incoming_sequenced(2);
+                        if (!bench.bring_up())
+                            return;
+                        bench.run_for(20 * kUs);
+                        const HostLinkCounters& c = bench.host->counters();
+                        bench.note(std::to_string(c.credit_flits_accepted) + " credit-only IDLE flits accepted, " +
+                                   std::to_string(c.credit_flits_corrupted) + " corrupted on the way");
+                        if (c.credit_flits_corrupted != 2)
+                            bench.fail(std::to_string(c.credit_flits_corrupted) +
+                                       " of the first two sequenced flits were credit-only IDLE flits");
+                        auto credits = bench.host->credits_from_nic();
+                        const uint64_t expected[kClasses] = {256, 256, 512};
+                        for (unsigned cls = 0; cls < kClasses; ++cls)
+                            if (credits[cls] != expected[cls])
+                                bench.fail("NIC returned " + std::to_string(credits[cls]) + " words of class " +
+                                           std::to_string(cls) + " across the replay, specified " +
+                                           std::to_string(expected[cls]));
+                        check_clean(bench);
+                    }});
+
+    list.push_back({"register_access", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.registers = 400;
                         traffic_test(bench, traffic, 11, nullptr);
                     }});
 
-    list.push_back({"memory_write", as_built_config, [](Bench& bench) {
+    list.push_back({"memory_write", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.writes = 300;
                         traffic_test(bench, traffic, 12, nullptr);
                     }});
 
-    list.push_back({"memory_read", as_built_config, [](Bench& bench) {
+    list.push_back({"memory_read", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.reads = 300;
                         traffic_test(bench, traffic, 13, nullptr);
                     }});
 
-    list.push_back({"mixed_traffic", as_built_config, [](Bench& bench) {
+    list.push_back({"mixed_traffic", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.writes = 200;
                         traffic.reads = 200;
@@ -423,7 +473,7 @@ std::vector<Test> tests() {
 
     list.push_back({"credit_backpressure",
                     [] {
-                        HostLinkConfig config = as_built_config();
+                        HostLinkConfig config = bench_config();
                         config.host_buffer = {{40, 2, 2}};
                         return config;
                     },
@@ -435,7 +485,7 @@ std::vector<Test> tests() {
                         traffic_test(bench, traffic, 15, nullptr);
                     }});
 
-    list.push_back({"crc_to_nic", as_built_config, [](Bench& bench) {
+    list.push_back({"crc_to_nic", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.writes = 150;
                         traffic.reads = 150;
@@ -446,30 +496,39 @@ std::vector<Test> tests() {
                                 b.host->corrupt_outgoing(1);
                             }
                         });
-                        if (bench.host->counters().naks_received == 0)
-                            bench.fail("no NAK after corrupted flits");
+                        if (bench.host->counters().naks_received < 10)
+                            bench.fail(std::to_string(bench.host->counters().naks_received) +
+                                       " NAKs for 10 isolated bad flits");
                         if (bench.nic_lock_losses != 0)
                             bench.fail("NIC lost lock on isolated CRC errors");
                     }});
 
-    list.push_back({"crc_to_host", as_built_config, [](Bench& bench) {
+    list.push_back({"crc_to_host", bench_config, [](Bench& bench) {
                         Traffic traffic;
-                        traffic.writes = 200;
+                        traffic.writes = 800;
                         traffic.reads = 100;
                         traffic.registers = 100;
                         traffic_test(bench, traffic, 17, [](Bench& b) {
                             for (int i = 0; i < 10; ++i) {
                                 b.run_for(12 * kUs);
-                                b.host->corrupt_incoming(1);
+                                b.host->corrupt_incoming_sequenced(1);
                             }
                         });
-                        if (bench.host->counters().naks_sent == 0)
-                            bench.fail("host sent no NAK");
+                        const HostLinkCounters& c = bench.host->counters();
+                        bench.note("longest recovery " + std::to_string(c.longest_recovery_flits) + " flit times");
+                        if (c.sequenced_flits_corrupted != 10)
+                            bench.fail("only " + std::to_string(c.sequenced_flits_corrupted) +
+                                       " of 10 losses hit a sequenced flit during the traffic");
+
+                        // Only a replay on the NAK recovers a loss well before the 1,024-flit timer
+                        if (c.longest_recovery_flits > 64)
+                            bench.fail("a lost flit took " + std::to_string(c.longest_recovery_flits) +
+                                       " flit times to arrive after the host's NAK");
                         if (bench.host->counters().lock_losses != 0)
                             bench.fail("host lost lock on isolated CRC errors");
                     }});
 
-    list.push_back({"replay_timer", as_built_config, [](Bench& bench) {
+    list.push_back({"replay_timer", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.writes = 200;
                         traffic.registers = 50;
@@ -481,7 +540,7 @@ std::vector<Test> tests() {
                         });
                     }});
 
-    list.push_back({"retrain_crc_burst", as_built_config, [](Bench& bench) {
+    list.push_back({"retrain_crc_burst", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.writes = 300;
                         traffic.reads = 150;
@@ -499,7 +558,7 @@ std::vector<Test> tests() {
                             bench.fail("NIC not locked again");
                     }});
 
-    list.push_back({"retrain_clock_stop", as_built_config, [](Bench& bench) {
+    list.push_back({"retrain_clock_stop", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.writes = 300;
                         traffic.reads = 150;
@@ -517,7 +576,7 @@ std::vector<Test> tests() {
                             bench.fail("NIC not locked again");
                     }});
 
-    list.push_back({"retrain_host_side", as_built_config, [](Bench& bench) {
+    list.push_back({"retrain_host_side", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.writes = 300;
                         traffic.reads = 150;
@@ -533,7 +592,7 @@ std::vector<Test> tests() {
                             bench.fail("host receiver did not lock again");
                     }});
 
-    list.push_back({"retrain_quick_relock", as_built_config, [](Bench& bench) {
+    list.push_back({"retrain_quick_relock", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.writes = 100;
                         traffic.registers = 100;
@@ -541,53 +600,61 @@ std::vector<Test> tests() {
                             bench, traffic, 24,
                             [](Bench& b) {
                                 b.run_for(10 * kUs);
-                                b.host->corrupt_outgoing(6);
-                                if (!b.run_until([&] { return !b.top->hl_locked; }, 20 * kUs)) {
-                                    b.fail("NIC kept its lock through 6 bad flits");
+                                if (!break_nic_lock(b))
                                     return;
-                                }
                                 uint64_t lost = b.nic_lock_lost_at;
                                 if (!b.run_until([&] { return bool(b.top->hl_locked); }, 1000 * kUs)) {
                                     b.fail("NIC not locked again within 1 ms");
                                     return;
                                 }
-                                uint64_t took = b.nic_relocked_at - lost;
-                                b.note("NIC relocked " + std::to_string(took / kNs) + " ns after losing lock");
-                                if (took > 20 * kUs)
-                                    b.fail("retrain with unchanged lanes took " + std::to_string(took / kNs) +
-                                           " ns, the quick relock is about 7 us");
+                                check_quick_relock(b, lost, b.nic_relocked_at);
                             },
                             2000 * kUs);
                     }});
 
-    list.push_back({"retrain_keeps_other_direction", as_built_config, [](Bench& bench) {
+    list.push_back({"retrain_keeps_other_direction", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.writes = 2000;
                         traffic_test(
                             bench, traffic, 25,
                             [](Bench& b) {
                                 b.run_for(10 * kUs);
-                                b.host->corrupt_outgoing(6);
-                                if (!b.run_until([&] { return !b.top->hl_locked; }, 20 * kUs)) {
-                                    b.fail("NIC kept its lock through 6 bad flits");
+                                const HostLinkCounters& c = b.host->counters();
+                                uint64_t train = c.partner_train_flits;
+                                if (!break_nic_lock(b))
+                                    return;
+                                uint64_t lost = b.nic_lock_lost_at;
+                                uint64_t retrain = c.partner_retrain_flits;
+                                if (!b.run_until([&] { return bool(b.top->hl_locked); }, 1000 * kUs)) {
+                                    b.fail("NIC not locked again within 1 ms");
                                     return;
                                 }
-                                size_t before = b.host->writes.size();
-                                uint64_t train_before = b.host->counters().partner_train_flits;
-                                b.run_for(30 * kUs);
-                                size_t during = b.host->writes.size() - before;
-                                uint64_t train = b.host->counters().partner_train_flits - train_before;
-                                b.note(std::to_string(during) + " memory writes and " + std::to_string(train) +
-                                       " training flits reached the host in 30 us of the NIC's retrain");
-                                if (b.top->hl_locked)
-                                    b.fail("NIC relocked within 30 us, so the window was not measured");
-                                else if (during == 0)
-                                    b.fail("NIC to host direction stopped while only the NIC's receiver retrained");
+                                uint64_t relocked = b.nic_relocked_at;
+
+                                // Count what reached the host while the NIC was unlocked
+                                size_t writes = std::count_if(
+                                    b.host->writes.begin(), b.host->writes.end(),
+                                    [&](const MemWriteRecord& w) { return w.time >= lost && w.time <= relocked; });
+                                train = c.partner_train_flits - train;
+                                retrain = c.partner_retrain_flits - retrain;
+                                b.note(std::to_string(writes) + " memory writes, " + std::to_string(retrain) +
+                                       " flits with RETRAIN_REQ and " + std::to_string(train) +
+                                       " TRAIN flits reached the host while the NIC was unlocked");
+                                if (writes == 0)
+                                    b.fail("no memory write reached the host while only the NIC's receiver retrained");
+                                if (retrain == 0)
+                                    b.fail("NIC sent no DATA or IDLE flit with RETRAIN_REQ while unlocked");
+                                if (train != 0)
+                                    b.fail("NIC sent " + std::to_string(train) +
+                                           " TRAIN flits while the host's receiver stayed locked");
+                                if (b.host->counters().lock_losses != 0)
+                                    b.fail("host receiver lost lock");
+                                check_quick_relock(b, lost, relocked);
                             },
                             3000 * kUs);
                     }});
 
-    list.push_back({"replay_timer_interval", as_built_config, [](Bench& bench) {
+    list.push_back({"replay_timer_interval", bench_config, [](Bench& bench) {
                         if (!bench.bring_up())
                             return;
                         bench.run_for(10 * kUs);
@@ -603,16 +670,87 @@ std::vector<Test> tests() {
                         uint64_t accepted = bench.host->counters().data_flits_accepted;
                         bench.run_until([&] { return bench.host->counters().data_flits_accepted > accepted; },
                                         400 * kUs);
-                        double flits = double(bench.now - lost) / (16.0 * 20000.0 / 3.0);
+                        double flits = flit_times(bench.now - lost);
                         char text[120];
                         std::snprintf(text, sizeof text, "NIC replayed %.0f flit times after the loss", flits);
                         bench.note(text);
-                        if (flits < 1000)
+
+                        // Allow 32 flit times for the ack and the replay to cross the link
+                        if (flits < 1000 || flits > 1056)
                             bench.fail(std::string(text) + ", the replay timer is 1024 flit times");
                         check_clean(bench);
                     }});
 
-    list.push_back({"core_reset", as_built_config, [](Bench& bench) {
+    list.push_back({"nak_repeat", bench_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.registers = 300;
+                        traffic_test(bench, traffic, 27, [](Bench& b) {
+                            const HostLinkCounters& c = b.host->counters();
+                            b.host->ignore_naks(1);
+                            b.host->corrupt_outgoing(1);
+                            if (!b.run_until([&] { return c.naks_ignored == 1; }, 10 * kUs)) {
+                                b.fail("no NAK for a bad flit");
+                                return;
+                            }
+
+                            // A second error soon after the NAK must stay unanswered
+                            b.host->corrupt_outgoing(1);
+                            b.run_for(uint64_t(25 * kFlitPs));
+                            if (c.naks_received != 1) {
+                                b.fail("NIC answered another error within 32 flit times of its NAK");
+                                return;
+                            }
+
+                            // A later one must get the NAK again
+                            b.run_for(uint64_t(15 * kFlitPs));
+                            b.host->corrupt_outgoing(1);
+                            if (!b.run_until([&] { return c.naks_received >= 2; }, 10 * kUs))
+                                b.fail("no second NAK for an error 40 flit times after the first");
+                        });
+                        const HostLinkCounters& c = bench.host->counters();
+                        if (c.replays_on_timer != 0)
+                            bench.fail("host needed its replay timer, so the repeated NAK did not recover the loss");
+                    }});
+
+    list.push_back({"nak_lost_to_nic", bench_config, [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.writes = 300;
+                        traffic_test(bench, traffic, 28, [](Bench& b) {
+                            const HostLinkCounters& c = b.host->counters();
+                            if (!b.run_until([&] { return b.host->writes.size() >= 5; }, 100 * kUs)) {
+                                b.fail("no memory write reached the host");
+                                return;
+                            }
+
+                            // Lose a flit and the host's NAK for it
+                            b.host->corrupt_outgoing_naks(1);
+                            b.host->corrupt_incoming_sequenced(1);
+                            if (!b.run_until([&] { return c.naks_sent == 1; }, 10 * kUs)) {
+                                b.fail("host sent no NAK");
+                                return;
+                            }
+                            uint64_t first = b.now;
+                            uint64_t accepted = c.data_flits_accepted + c.credit_flits_accepted;
+
+                            // The host repeats its NAK on the first error after 32 flit times
+                            b.run_for(uint64_t(40 * kFlitPs));
+                            b.host->corrupt_incoming(1);
+                            if (!b.run_until([&] { return c.data_flits_accepted + c.credit_flits_accepted > accepted; },
+                                             20 * kUs)) {
+                                b.fail("NIC did not replay on the host's second NAK");
+                                return;
+                            }
+                            char text[120];
+                            std::snprintf(text, sizeof text, "lost flit replayed %.0f flit times after the first NAK",
+                                          flit_times(b.now - first));
+                            b.note(text);
+                        });
+                        const HostLinkCounters& c = bench.host->counters();
+                        if (c.naks_sent < 2)
+                            bench.fail("host sent " + std::to_string(c.naks_sent) + " NAKs, the first one was lost");
+                    }});
+
+    list.push_back({"core_reset", bench_config, [](Bench& bench) {
                         Traffic traffic;
                         traffic.writes = 200;
                         traffic.reads = 150;

@@ -30,6 +30,8 @@ struct FlitHeader {
     uint8_t credits = 0;
     uint8_t count = 0;
 
+    bool sequenced() const { return kind == FlitKind::Data || (kind == FlitKind::Idle && credits != 0); }
+
     uint32_t pack() const {
         return (uint32_t(kind) << 30) | (uint32_t(seq) << 22) | (uint32_t(ack) << 14) | (uint32_t(nak) << 13) |
                (uint32_t(retrain) << 12) | (uint32_t(credit_class & 3) << 10) | (uint32_t(credits & 63) << 4) |
@@ -94,6 +96,23 @@ inline uint32_t crc32_msb(const uint8_t* data, unsigned length, uint32_t crc = 0
 }
 
 inline uint32_t Flit::compute_crc() const { return ~crc32_msb(bytes.data(), 76); }
+
+// TRAIN flit link words
+constexpr uint64_t kTrainWord0 = 0x8000000000ull;
+constexpr uint64_t kTrainRetrainBit = 0x0000100000ull;
+constexpr uint64_t kTrainMarker = 0x5555555555ull;
+constexpr uint64_t kTrainFill = 0xCCCCCCCCCCull;
+
+// TRAIN-U when the sender's receiver is unlocked, TRAIN-L otherwise
+inline Flit train_flit(bool unlocked) {
+    Flit flit;
+    flit.set_word(0, kTrainWord0 | (unlocked ? kTrainRetrainBit : 0));
+    flit.set_word(1, kTrainMarker);
+    for (unsigned w = 2; w < 16; ++w)
+        flit.set_word(w, kTrainFill);
+    flit.seal();
+    return flit;
+}
 
 // transaction header word
 struct TxnHeader {

@@ -1,18 +1,18 @@
 // Host model of the host link
 #include "host_link.hpp"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace tb {
 
 namespace {
 
-constexpr uint64_t kSpecMarker = 0xBBBBBBBBBBull;
-constexpr uint64_t kFives = 0x5555555555ull;
-constexpr uint64_t kTwelves = 0xCCCCCCCCCCull;
 constexpr unsigned kBitsPerFlit = 64;
-constexpr uint64_t kTrainFirst = 0x005555555555CCCCull;
-constexpr uint64_t kTrainRest = 0xCCCCCCCCCCCCCCCCull;
+constexpr unsigned kLockFlits = 64;
+constexpr unsigned kUnackedLimit = 30;
+constexpr uint64_t kReplayWaitFlits = 1024;
+constexpr uint64_t kNakRepeatFlits = 32;
 constexpr uint64_t kFallbackFlits = 16384;
 
 }  // namespace
@@ -94,27 +94,6 @@ void HostLink::stop_clock(uint64_t now, uint64_t duration) {
 
 // Transmitter
 
-Flit HostLink::train_flit(bool locked) const {
-    Flit flit;
-    if (config_.format == TrainFormat::Spec) {
-        flit.set_word(0, kSpecMarker);
-        flit.set_word(1, locked ? kFives : kTwelves);
-        for (unsigned w = 2; w < 16; ++w)
-            flit.set_word(w, kFives);
-        return flit;
-    }
-    FlitHeader header;
-    header.kind = FlitKind::Train;
-    header.retrain = !locked;
-    header.credit_class = 0;
-    flit.set_header(header.pack());
-    flit.set_payload(0, kTrainFirst);
-    for (unsigned i = 1; i < 9; ++i)
-        flit.set_payload(i, kTrainRest);
-    flit.seal();
-    return flit;
-}
-
 Flit HostLink::data_flit(const FlitHeader& header, const std::array<uint64_t, 9>& payload) const {
     Flit flit;
     flit.set_header(header.pack());
@@ -128,18 +107,15 @@ Flit HostLink::build_flit(uint64_t now) {
     take_completions(now);
     ++counters_.flits_sent;
 
-    bool send_data;
-    if (!rx_locked_) {
-        ++unlocked_flits_;
-        send_data = partner_header_clear_ && unlocked_flits_ < kFallbackFlits;
-    } else {
-        send_data = !partner_train_unlocked_ && !partner_retrain_;
-    }
+    // Forget the partner after a long loss of lock
+    if (!rx_locked_ && ++unlocked_flits_ == kFallbackFlits)
+        partner_locked_ = false;
 
-    if (!send_data) {
+    if (!partner_locked_) {
         tx_data_mode_ = false;
+        ack_stall_flits_ = 0;
         ++counters_.train_flits_sent;
-        return train_flit(rx_locked_);
+        return train_flit(!rx_locked_);
     }
 
     // Replay from ack+1 whenever data resumes after training
@@ -148,7 +124,10 @@ Flit HostLink::build_flit(uint64_t now) {
         replay_next_ = 0;
     }
 
-    if (!replay_.empty() && ++ack_stall_flits_ >= config_.replay_wait_flits) {
+    // Hold the replay timer while no ack can arrive
+    if (!rx_locked_ || replay_.empty()) {
+        ack_stall_flits_ = 0;
+    } else if (++ack_stall_flits_ >= kReplayWaitFlits) {
         ack_stall_flits_ = 0;
         replay_next_ = 0;
         ++counters_.replays_on_timer;
@@ -172,6 +151,10 @@ Flit HostLink::build_flit(uint64_t now) {
         ++counters_.data_flits_sent;
 
     Flit flit = data_flit(header, payload);
+    if (header.nak && corrupt_nak_out_ > 0) {
+        --corrupt_nak_out_;
+        ++corrupt_out_;
+    }
     if (corrupt_out_ > 0) {
         --corrupt_out_;
         ++counters_.corrupted_sent;
@@ -182,7 +165,7 @@ Flit HostLink::build_flit(uint64_t now) {
 
 void HostLink::fill_new(FlitHeader& header, std::array<uint64_t, 9>& payload) {
     header = FlitHeader();
-    if (replay_.size() >= config_.replay_depth)
+    if (replay_.size() >= kUnackedLimit)
         return;
 
     unsigned count = 0;
@@ -224,9 +207,10 @@ void HostLink::fill_new(FlitHeader& header, std::array<uint64_t, 9>& payload) {
         break;
     }
 
+    // A flit that only returns credits is a sequenced IDLE flit
     if (count == 0 && header.credits == 0)
         return;
-    header.kind = FlitKind::Data;
+    header.kind = count > 0 ? FlitKind::Data : FlitKind::Idle;
     header.seq = next_seq_++;
     header.count = uint8_t(count);
     ReplayEntry entry;
@@ -285,6 +269,7 @@ void HostLink::observe(uint64_t now, bool txc, uint16_t txd) {
 }
 
 void HostLink::sample(uint64_t now, uint16_t bits) {
+    last_sample_ = now;
     for (unsigned lane = 0; lane < 10; ++lane)
         lane_history_[lane] = (lane_history_[lane] << 1) | ((bits >> lane) & 1);
 
@@ -311,25 +296,36 @@ bool HostLink::find_alignment() {
         for (unsigned k = 0; k < 3; ++k)
             words[k] |= ((lane_history_[lane] >> (8 - 4 * k)) & 15) << (4 * lane);
 
-    if (config_.format == TrainFormat::Spec) {
-        if (words[0] != kFives || words[1] != kSpecMarker || (words[2] != kFives && words[2] != kTwelves))
-            return false;
-        rx_flit_.set_word(0, words[1]);
-        rx_flit_.set_word(1, words[2]);
-        word_index_ = 2;
-    } else {
-        uint64_t fixed = words[0] & ~(uint64_t(1) << 20);
-        if (words[1] != kFives || words[2] != kTwelves || fixed != (uint64_t(2) << 38))
-            return false;
-        rx_flit_.set_word(0, words[0]);
-        rx_flit_.set_word(1, words[1]);
-        rx_flit_.set_word(2, words[2]);
-        word_index_ = 3;
-    }
+    // Frame on link words 0 to 2 of a TRAIN flit
+    if ((words[0] & ~kTrainRetrainBit) != kTrainWord0 || words[1] != kTrainMarker || words[2] != kTrainFill)
+        return false;
+    for (unsigned k = 0; k < 3; ++k)
+        rx_flit_.set_word(k, words[k]);
+    word_index_ = 3;
     aligned_ = true;
     bit_in_word_ = 0;
     good_train_ = 0;
     return true;
+}
+
+void HostLink::gain_lock(uint64_t now) {
+    rx_locked_ = true;
+    ++counters_.locks;
+    lock_time_ = now;
+    unlocked_flits_ = 0;
+    error_flits_.clear();
+    if (log)
+        log("host link: host receiver locked at " + std::to_string(now / 1000) + " ns");
+
+    // Return the whole buffer after the first lock
+    if (!ever_locked_) {
+        ever_locked_ = true;
+        for (unsigned cls = 0; cls < kClasses; ++cls)
+            owed_[cls] = config_.host_buffer[cls];
+    }
+
+    // Replay from ack+1 after a relock
+    replay_next_ = 0;
 }
 
 void HostLink::lose_lock(uint64_t now, const char* reason) {
@@ -346,48 +342,54 @@ void HostLink::lose_lock(uint64_t now, const char* reason) {
     error_flits_.clear();
 }
 
-void HostLink::retrain_host() { lose_lock(0, "requested"); }
+void HostLink::retrain_host() { lose_lock(last_sample_, "requested"); }
 
 void HostLink::receive_flit(uint64_t now, const Flit& flit) {
     ++rx_flit_count_;
     ++counters_.flits_received;
+    if (!nak_armed_ && rx_flit_count_ - nak_flit_ >= kNakRepeatFlits)
+        nak_armed_ = true;
 
-    // Classify training flits
-    bool is_train = false;
-    bool pattern_ok = false;
-    bool train_unlocked = false;
-    if (config_.format == TrainFormat::Spec) {
-        is_train = flit.word(0) == kSpecMarker;
-        pattern_ok = flit.word(1) == kFives || flit.word(1) == kTwelves;
-        for (unsigned w = 2; w < 16; ++w)
-            pattern_ok = pattern_ok && flit.word(w) == kFives;
-        train_unlocked = flit.word(1) == kTwelves;
-    } else {
-        FlitHeader header = FlitHeader::unpack(flit.header());
-        is_train = header.kind == FlitKind::Train && flit.crc_good();
-        pattern_ok = flit.payload(0) == kTrainFirst;
-        for (unsigned i = 1; i < 9; ++i)
-            pattern_ok = pattern_ok && flit.payload(i) == kTrainRest;
-        train_unlocked = header.retrain;
+    FlitHeader header = FlitHeader::unpack(flit.header());
+    bool good = flit.crc_good();
+    bool train = header.kind == FlitKind::Train;
+
+    // Injected line errors
+    if (good && rx_locked_ && !train) {
+        if (corrupt_in_ > 0) {
+            --corrupt_in_;
+            good = false;
+        } else if (corrupt_sequenced_in_ > 0 && header.sequenced()) {
+            --corrupt_sequenced_in_;
+            ++counters_.sequenced_flits_corrupted;
+            if (header.kind == FlitKind::Idle)
+                ++counters_.credit_flits_corrupted;
+            good = false;
+        }
+    }
+
+    // Take the partner's lock state from every good header
+    if (good) {
+        partner_locked_ = !header.retrain;
+        if (train) {
+            ++counters_.partner_train_flits;
+            if (header.retrain)
+                ++counters_.partner_train_unlocked_flits;
+            if (flit.bytes != train_flit(header.retrain).bytes) {
+                char text[120];
+                std::snprintf(text, sizeof text, "TRAIN flit with link word 0 0x%010llx differs from the pattern",
+                              (unsigned long long)flit.word(0));
+                error(text);
+            }
+        } else if (header.retrain) {
+            ++counters_.partner_retrain_flits;
+        }
     }
 
     if (!rx_locked_) {
-        if (is_train && pattern_ok) {
-            partner_train_unlocked_ = train_unlocked;
-            partner_retrain_ = false;
-            if (++good_train_ >= config_.lock_flits) {
-                rx_locked_ = true;
-                ++counters_.locks;
-                lock_time_ = now;
-                error_flits_.clear();
-                if (log)
-                    log("host link: host receiver locked at " + std::to_string(now / 1000) + " ns");
-                if (!ever_locked_) {
-                    ever_locked_ = true;
-                    for (unsigned cls = 0; cls < kClasses; ++cls)
-                        owed_[cls] = config_.host_buffer[cls];
-                }
-            }
+        if (good && train && flit.bytes == train_flit(header.retrain).bytes) {
+            if (++good_train_ >= kLockFlits)
+                gain_lock(now);
         } else {
             good_train_ = 0;
             aligned_ = false;
@@ -395,58 +397,40 @@ void HostLink::receive_flit(uint64_t now, const Flit& flit) {
         return;
     }
 
-    if (is_train) {
-        ++counters_.partner_train_flits;
-        if (!pattern_ok) {
-            lose_lock(now, "training flit with a broken pattern");
+    // A TRAIN flit with intact 0xCC words and a wrong marker means the word alignment has slipped
+    if (train) {
+        bool fill_intact = true;
+        for (unsigned w = 2; w < 15; ++w)
+            fill_intact = fill_intact && flit.word(w) == kTrainFill;
+        if (fill_intact && flit.word(1) != kTrainMarker) {
+            lose_lock(now, "TRAIN flit with a wrong marker");
             return;
         }
-        partner_train_unlocked_ = train_unlocked;
-        partner_retrain_ = false;
-        return;
     }
 
-    bool good = flit.crc_good();
-    if (good && corrupt_in_ > 0) {
-        --corrupt_in_;
-        good = false;
-    }
     if (!good) {
         ++counters_.crc_errors;
         error_flits_.push_back(rx_flit_count_);
         while (!error_flits_.empty() && rx_flit_count_ - error_flits_.front() >= 256)
             error_flits_.pop_front();
-        if (nak_armed_ && !nak_suppressed_) {
-            nak_pending_ = true;
-            nak_armed_ = false;
-            ++counters_.naks_sent;
-        }
+        receive_error();
         if (error_flits_.size() >= 4)
             lose_lock(now, "4 CRC errors in 256 flits");
         return;
     }
+    if (train)
+        return;
 
-    FlitHeader header = FlitHeader::unpack(flit.header());
-    if (header.kind == FlitKind::Reserved) {
-        error("flit of reserved kind with a good CRC");
-        return;
-    }
-    if (header.count > 9) {
-        error("flit with " + std::to_string(header.count) + " payload words");
-        return;
-    }
+    check_header(header);
     receive_header(now, header);
-
-    bool sequenced = header.kind == FlitKind::Data;
-    if (header.kind == FlitKind::Idle && (header.credits != 0 || header.count != 0 || header.seq != 0)) {
-        if (counters_.sequenced_idle++ == 0 && !config_.accept_sequenced_idle)
-            error("IDLE flit with sequence " + std::to_string(header.seq) + ", " +
-                  std::to_string(header.credits) + " credits and " + std::to_string(header.count) +
-                  " payload words, where credits ride only in DATA flits");
-        sequenced = config_.accept_sequenced_idle && header.credits != 0;
-    }
-    if (!sequenced)
+    if (!header.sequenced())
         return;
+
+    // The NIC cannot have seen a later ack than the host's own
+    uint8_t ahead = uint8_t(header.seq - uint8_t(expected_ - 1));
+    if (ahead > kUnackedLimit && ahead < 128)
+        error("NIC sent flit " + std::to_string(header.seq) + " with the host's ack at " +
+              std::to_string(uint8_t(expected_ - 1)) + ", more than 30 unacknowledged");
 
     if (lose_in_ > 0) {
         --lose_in_;
@@ -456,10 +440,18 @@ void HostLink::receive_flit(uint64_t now, const Flit& flit) {
 
     if (header.seq == expected_) {
         ++expected_;
-        ++counters_.data_flits_accepted;
         nak_armed_ = true;
         nak_suppressed_ = false;
-        if (header.credit_class < kClasses)
+        if (recovering_) {
+            recovering_ = false;
+            counters_.longest_recovery_flits =
+                std::max(counters_.longest_recovery_flits, rx_flit_count_ - recovery_start_);
+        }
+        if (header.kind == FlitKind::Data)
+            ++counters_.data_flits_accepted;
+        else
+            ++counters_.credit_flits_accepted;
+        if (header.credits != 0 && header.credit_class < kClasses)
             nic_credit_total_[header.credit_class] += header.credits;
         for (unsigned i = 0; i < header.count; ++i)
             receive_word(now, flit.payload(i));
@@ -467,27 +459,55 @@ void HostLink::receive_flit(uint64_t now, const Flit& flit) {
         ++counters_.duplicates;
     } else {
         ++counters_.sequence_gaps;
-        if (nak_armed_ && !nak_suppressed_) {
-            nak_pending_ = true;
-            nak_armed_ = false;
-            ++counters_.naks_sent;
-        }
+        receive_error();
     }
 }
 
-void HostLink::receive_header(uint64_t now, const FlitHeader& header) {
-    partner_train_unlocked_ = false;
-    partner_retrain_ = header.retrain;
-    partner_header_clear_ = !header.retrain;
-    take_ack(header.ack);
-    if (header.nak) {
-        ++counters_.naks_received;
-        ++counters_.replays_on_nak;
-        replay_next_ = 0;
-        if (log)
-            log("host link: NAK from the NIC, replay from " + std::to_string(uint8_t(header.ack + 1)) + " at " +
-                std::to_string(now / 1000) + " ns");
+// Answer a bad or early flit with one NAK, and again after 32 flit times
+void HostLink::receive_error() {
+    if (!recovering_) {
+        recovering_ = true;
+        recovery_start_ = rx_flit_count_;
     }
+    if (!nak_armed_ || nak_suppressed_)
+        return;
+    nak_pending_ = true;
+    nak_armed_ = false;
+    nak_flit_ = rx_flit_count_;
+    ++counters_.naks_sent;
+}
+
+void HostLink::check_header(const FlitHeader& header) {
+    std::string what = "flit seq " + std::to_string(header.seq) + " with ";
+    if (header.kind == FlitKind::Reserved)
+        error("flit of reserved kind with a good CRC");
+    else if (header.kind == FlitKind::Data && (header.count == 0 || header.count > 9))
+        error("DATA " + what + std::to_string(header.count) + " payload words");
+    else if (header.kind == FlitKind::Idle && header.count != 0)
+        error("IDLE " + what + std::to_string(header.count) + " payload words");
+    else if (header.kind == FlitKind::Idle && header.credits == 0 && header.seq != 0)
+        error("IDLE " + what + "no credits, where only sequenced flits take a number");
+    if (header.credits != 0 && header.credit_class >= kClasses)
+        error(what + std::to_string(header.credits) + " credits of class 3");
+}
+
+void HostLink::receive_header(uint64_t now, const FlitHeader& header) {
+    take_ack(header.ack);
+    if (!header.nak)
+        return;
+    ++counters_.naks_received;
+    if (ignore_naks_ > 0) {
+        --ignore_naks_;
+        ++counters_.naks_ignored;
+        if (log)
+            log("host link: NAK from the NIC ignored at " + std::to_string(now / 1000) + " ns");
+        return;
+    }
+    ++counters_.replays_on_nak;
+    replay_next_ = 0;
+    if (log)
+        log("host link: NAK from the NIC, replay from " + std::to_string(uint8_t(header.ack + 1)) + " at " +
+            std::to_string(now / 1000) + " ns");
 }
 
 void HostLink::take_ack(uint8_t ack) {

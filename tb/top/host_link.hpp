@@ -14,25 +14,13 @@
 
 namespace tb {
 
-// Spec is the training flit of the specification (marker word of 0xB nibbles,
-// no header or CRC). AsBuilt is the one that rtl/hostlink sends and expects: a
-// TRAIN header with RETRAIN_REQ as the U/L flag, a 0x5 marker in word 1, 0xC
-// nibbles after it and a CRC.
-enum class TrainFormat : uint8_t { Spec, AsBuilt };
-
 struct HostLinkConfig {
-    TrainFormat format = TrainFormat::Spec;
-    // take a credit-only IDLE flit with a sequence number as a DATA flit
-    bool accept_sequenced_idle = false;
     uint64_t half_period_ps = 1667;
     std::array<uint64_t, 10> lane_skew_ps{};
     uint64_t jitter_ps = 200;
     uint64_t read_latency_ps = 2000000;
     // host receive buffers per class (MW, MR, RR) in words
     std::array<unsigned, kClasses> host_buffer{{512, 64, 64}};
-    unsigned replay_depth = 64;
-    unsigned replay_wait_flits = 1024;
-    unsigned lock_flits = 64;
     uint32_t seed = 1;
 };
 
@@ -68,11 +56,17 @@ struct HostLinkCounters {
     uint64_t sequence_gaps = 0;
     uint64_t duplicates = 0;
     uint64_t data_flits_accepted = 0;
+    uint64_t credit_flits_accepted = 0;
+    uint64_t sequenced_flits_corrupted = 0;
+    uint64_t credit_flits_corrupted = 0;
+    uint64_t longest_recovery_flits = 0;
     uint64_t naks_received = 0;
-    uint64_t sequenced_idle = 0;
+    uint64_t naks_ignored = 0;
     uint64_t locks = 0;
     uint64_t lock_losses = 0;
     uint64_t partner_train_flits = 0;
+    uint64_t partner_train_unlocked_flits = 0;
+    uint64_t partner_retrain_flits = 0;
 };
 
 class HostLink {
@@ -92,7 +86,11 @@ public:
     // faults and link events
     void corrupt_outgoing(unsigned flits) { corrupt_out_ += flits; }
     void corrupt_incoming(unsigned flits) { corrupt_in_ += flits; }
+    void corrupt_incoming_sequenced(unsigned flits) { corrupt_sequenced_in_ += flits; }
+    void corrupt_outgoing_naks(unsigned flits) { corrupt_nak_out_ += flits; }
+    // The flits are dropped and every NAK for them is lost, so only a replay timer recovers them.
     void lose_incoming(unsigned flits) { lose_in_ += flits; }
+    void ignore_naks(unsigned count) { ignore_naks_ += count; }
     void stop_clock(uint64_t now, uint64_t duration);
     void retrain_host();
 
@@ -139,7 +137,6 @@ private:
     void schedule_flit(const Flit& flit);
     void produce(uint64_t now);
     Flit build_flit(uint64_t now);
-    Flit train_flit(bool partner_view_locked) const;
     Flit data_flit(const FlitHeader& header, const std::array<uint64_t, 9>& payload) const;
     void fill_new(FlitHeader& header, std::array<uint64_t, 9>& payload);
     void take_completions(uint64_t now);
@@ -147,7 +144,10 @@ private:
     void sample(uint64_t now, uint16_t bits);
     bool find_alignment();
     void receive_flit(uint64_t now, const Flit& flit);
+    void check_header(const FlitHeader& header);
     void receive_header(uint64_t now, const FlitHeader& header);
+    void receive_error();
+    void gain_lock(uint64_t now);
     void take_ack(uint8_t ack);
     void receive_word(uint64_t now, uint64_t word);
     void lose_lock(uint64_t now, const char* reason);
@@ -162,12 +162,12 @@ private:
     uint64_t pin_order_ = 0;
     uint64_t origin_ = 0;
     uint64_t bits_scheduled_ = 0;
-    bool started_ = false;
     std::array<uint8_t, 10> lane_last_{};
     uint8_t rxc_ = 0;
     uint16_t rxd_ = 0;
 
     // transmitter state
+    bool partner_locked_ = false;
     bool tx_data_mode_ = false;
     uint8_t next_seq_ = 0;
     std::deque<ReplayEntry> replay_;
@@ -183,12 +183,14 @@ private:
     unsigned credit_turn_ = 0;
     bool nak_pending_ = false;
     unsigned corrupt_out_ = 0;
+    unsigned corrupt_nak_out_ = 0;
     uint8_t next_tag_ = 0;
     std::deque<DueCompletion> due_;
 
     // receiver state
     std::array<uint64_t, 10> lane_history_{};
     bool last_txc_ = false;
+    uint64_t last_sample_ = 0;
     bool aligned_ = false;
     unsigned bit_in_word_ = 0;
     unsigned word_index_ = 0;
@@ -200,17 +202,16 @@ private:
     uint64_t unlocked_flits_ = 0;
     std::deque<uint64_t> error_flits_;
     uint64_t rx_flit_count_ = 0;
-    bool partner_train_ = false;
-    bool partner_train_unlocked_ = true;
-    bool partner_retrain_ = true;
-    bool partner_header_clear_ = false;
     uint8_t expected_ = 0;
     bool nak_armed_ = true;
+    uint64_t nak_flit_ = 0;
+    bool recovering_ = false;
+    uint64_t recovery_start_ = 0;
     bool nak_suppressed_ = false;
     unsigned corrupt_in_ = 0;
+    unsigned corrupt_sequenced_in_ = 0;
     unsigned lose_in_ = 0;
-    bool acked_any_ = false;
-    uint8_t peer_ack_ = 0xFF;
+    unsigned ignore_naks_ = 0;
 
     // transaction stream from the NIC
     bool in_txn_ = false;

@@ -15,7 +15,6 @@ namespace {
 
 BenchConfig base_config() {
     BenchConfig config;
-    config.link.format = TrainFormat::Spec;
     config.link.lane_skew_ps = {{0, 410, 2150, 5230, 930, 3470, 1290, 6980, 260, 4400}};
     return config;
 }
