@@ -4,7 +4,7 @@
 TEST_LINT   := ioring-lint port-lint inbound-lint outbound-lint hostlink-lint lookup-lint timer-lint sched-lint \
                mover-lint host-lint
 # reference model, directed scenarios and primitive models
-TEST_MODEL  := cmodel-test cmodel-scenarios prims-test tb-top-selftest hostlink-loop-test inbound-test lookup-test sched-test port-test
+TEST_MODEL  := cmodel-test cmodel-scenarios prims-test tb-top-selftest hostlink-loop-test inbound-test lookup-test sched-test port-test outbound-test
 # synthesis of every unit with its cell checks
 TEST_SYNTH  := port-synth inbound-synth outbound-synth hostlink-synth mover-synth host-synth
 # planted faults, each against the check that must catch it
