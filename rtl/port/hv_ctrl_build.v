@@ -102,9 +102,9 @@ module hv_ctrl_build (
   reg          h1_we;
   reg  [7:0]   h1_peer;
   reg  [10:0]  h1_data;
-  reg          h2_we;
-  reg  [7:0]   h2_peer;
   reg  [10:0]  h2_data;
+  reg          h1_hit;
+  reg          h2_hit;
 
   // tail of the last frame's peer, kept until the table has dropped it
   reg          clr_pending;
@@ -119,9 +119,9 @@ module hv_ctrl_build (
   wire a_load = accept || (clr_pending && !clr_sent);
 
   // The tail read misses the two table writes just ahead of it (one
-  // collides with the read), so those are forwarded.
-  wire [10:0] tail = (h1_we && h1_peer == b_peer) ? h1_data :
-                     (h2_we && h2_peer == b_peer) ? h2_data : t_r;
+  // collides with the read), so those are forwarded. The peer matches are
+  // found a cycle ahead, because this mux feeds the RAM write enables.
+  wire [10:0] tail = h1_hit ? h1_data : h2_hit ? h2_data : t_r;
 
   wire clr_hit = clr_pending && b_peer == clr_peer && tail[10] && tail[9:0] == clr_tail;
 
@@ -270,9 +270,9 @@ module hv_ctrl_build (
       h1_we       <= 1'b0;
       h1_peer     <= 8'd0;
       h1_data     <= 11'd0;
-      h2_we       <= 1'b0;
-      h2_peer     <= 8'd0;
       h2_data     <= 11'd0;
+      h1_hit      <= 1'b0;
+      h2_hit      <= 1'b0;
       clr_pending <= 1'b0;
       clr_sent    <= 1'b0;
       clr_peer    <= 8'd0;
@@ -283,7 +283,8 @@ module hv_ctrl_build (
       b_push      <= 1'b0;
       b_clear     <= 1'b0;
       h1_we       <= 1'b0;
-      h2_we       <= 1'b0;
+      h1_hit      <= 1'b0;
+      h2_hit      <= 1'b0;
       clr_pending <= 1'b0;
       clr_sent    <= 1'b0;
     end else begin
@@ -303,9 +304,9 @@ module hv_ctrl_build (
       h1_we   <= t_we && state != S_INIT;
       h1_peer <= b_peer;
       h1_data <= t_wdata;
-      h2_we   <= h1_we;
-      h2_peer <= h1_peer;
       h2_data <= h1_data;
+      h1_hit  <= t_we && state != S_INIT && b_peer == a_peer;
+      h2_hit  <= h1_we && h1_peer == a_peer;
 
       // a clear goes down the pipeline in a cycle without a push
       if (a_load && !accept)
@@ -328,7 +329,12 @@ module hv_ctrl_build (
   wire       rd_step   = state == S_LOOK && rq2 && !coll_r && n_r[0] == rd[9];
   wire [9:0] rd_next   = rd + {9'd0, rd_step};
   wire [7:0] live_next = live + {7'd0, accept} - {7'd0, took};
-  wire [9:0] used_next = wr_next - rd_next;
+  wire [9:0] used      = wr - rd;
+
+  // The full flag gates accept, so accept comes in only at the last gate
+  // of the next flag and not ahead of the counts' carry chains.
+  wire live_full = (live[7] && (accept || !took)) || (live == 8'd127 && accept && !took);
+  wire ring_full = !rd_step && (used == 10'd512 || (used == 10'd511 && accept));
 
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -345,7 +351,7 @@ module hv_ctrl_build (
       wr      <= wr_next;
       rd      <= rd_next;
       live    <= live_next;
-      full    <= live_next[7] || used_next == 10'd512;
+      full    <= live_full || ring_full;
     end
 
   // ---------------------------------------------------------------

@@ -20,7 +20,7 @@ module hv_data_build (
   input  wire [3:0]   pl_bytes,
 
   output wire         start,
-  output wire [111:0] transport,
+  output wire [103:0] transport,
   output wire         body_valid,
   input  wire         body_ready,
   output wire [3:0]   body_bytes,
@@ -29,7 +29,8 @@ module hv_data_build (
   input  wire         ctrl_want,
   input  wire [9:0]   free_words,
 
-  output wire         busy
+  output wire         busy,
+  output reg          discard
 );
 
   localparam [1:0] B_IDLE = 2'd0,
@@ -47,13 +48,16 @@ module hv_data_build (
   wire accept = alive && state == B_IDLE && !tx_down && hdr_valid &&
                 writer_idle && !ctrl_want && fits;
 
-  // Headers and beats are taken and dropped while the port is in reset,
-  // so the shared payload path never waits on a dead port.
-  assign hdr_ready  = accept || (alive && tx_down);
-  assign pl_ready   = alive && (tx_down || state == B_DROP || (state == B_BODY && body_ready));
+  // A header taken in reset sends its frame to the drop state, which takes
+  // the whole payload even when the reset ends part way through it. The
+  // shared payload path therefore never waits on a dead port.
+  wire drop_hdr = alive && state == B_IDLE && tx_down;
+
+  assign hdr_ready  = accept || drop_hdr;
+  assign pl_ready   = alive && (state == B_DROP || (state == B_BODY && (tx_down || body_ready)));
 
   assign start      = accept;
-  assign transport  = {8'h11, hdr_flags, hdr_idx, hdr_rpc, hdr_offset, hdr_msg_bytes};
+  assign transport  = {hdr_flags, hdr_idx, hdr_rpc, hdr_offset, hdr_msg_bytes};
   assign body_valid = state == B_BODY && !tx_down && pl_valid;
   assign body_bytes = pl_last ? pl_bytes : 4'd8;
   assign body_end   = state == B_END;
@@ -61,15 +65,20 @@ module hv_data_build (
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      state <= B_IDLE;
-      alive <= 1'b0;
+      state   <= B_IDLE;
+      alive   <= 1'b0;
+      discard <= 1'b0;
     end else begin
-      alive <= 1'b1;
+      alive   <= 1'b1;
+      discard <= (drop_hdr && hdr_valid) || (state == B_BODY && tx_down);
       case (state)
         B_IDLE:
           if (accept)
             state <= B_BODY;
+          else if (drop_hdr && hdr_valid)
+            state <= B_DROP;
 
+        // a port reset cuts the frame, and its last beat may be here already
         B_BODY:
           if (tx_down)
             state <= (pl_valid && pl_last) ? B_IDLE : B_DROP;
@@ -79,7 +88,7 @@ module hv_data_build (
         B_END:
           state <= B_IDLE;
 
-        // drop the rest of a frame cut by a port reset
+        // drop the rest of a discarded frame
         default:
           if (pl_valid && pl_last)
             state <= B_IDLE;

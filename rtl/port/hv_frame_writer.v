@@ -18,7 +18,7 @@ module hv_frame_writer #(
   input  wire         data_start,
   input  wire [47:0]  data_mac,
   input  wire [7:0]   data_peer,
-  input  wire [111:0] data_transport,
+  input  wire [103:0] data_transport,
   input  wire [15:0]  data_tail,
 
   // control frame start and end
@@ -30,6 +30,7 @@ module hv_frame_writer #(
   input  wire         body_valid,
   output wire         body_ready,
   input  wire [63:0]  body_data,
+  input  wire [63:0]  ctrl_data,
   input  wire [3:0]   body_bytes,
   input  wire         body_end,
 
@@ -69,7 +70,7 @@ module hv_frame_writer #(
   reg          ctrl_frame;
   reg  [47:0]  dst_mac;
   reg  [7:0]   peer;
-  reg  [111:0] transport;
+  reg  [103:0] transport;
   reg  [15:0]  tail;
   reg  [8:0]   data_start_addr;
   reg  [8:0]   ctrl_start_addr;
@@ -122,8 +123,13 @@ module hv_frame_writer #(
       ctrl_free <= CTRL_SIZE - ctrl_used;
     end
 
+  // The free counts are registers, so they lag a frame commit by a cycle.
+  // The writer reports idle one cycle after the commit to avoid taking a
+  // frame against the stale count.
+  reg settle;
+
   assign data_pending = data_used != 10'd0;
-  assign idle         = state == W_IDLE;
+  assign idle         = state == W_IDLE && !settle;
   assign is_ctrl      = ctrl_frame;
 
   // ---------------------------------------------------------------
@@ -163,22 +169,31 @@ module hv_frame_writer #(
   wire [15:0] udp_len = {5'd0, body_len} + 16'd24;
   reg  [63:0] hdr;
 
+  // The registers hold the data header only. A control frame's transport
+  // header is type 2 with its entry count and zeros. The count, the peer
+  // and its MAC stay put in the control builder until the writer is idle.
+  wire [111:0] fields      = ctrl_frame ? {8'h21, 8'h00, 10'd0, ctrl_count, 80'd0} :
+                                          {8'h11, transport};
+  wire [15:0]  fields_tail = ctrl_frame ? 16'h0000 : tail;
+  wire [47:0]  to_mac      = ctrl_frame ? ctrl_mac : dst_mac;
+  wire [7:0]   to_peer     = ctrl_frame ? ctrl_peer : peer;
+
   always @* begin
     case (step_word)
-      3'd0: hdr = {local_mac[39:32], local_mac[47:40], dst_mac[7:0], dst_mac[15:8],
-                   dst_mac[23:16], dst_mac[31:24], dst_mac[39:32], dst_mac[47:40]};
+      3'd0: hdr = {local_mac[39:32], local_mac[47:40], to_mac[7:0], to_mac[15:8],
+                   to_mac[23:16], to_mac[31:24], to_mac[39:32], to_mac[47:40]};
       3'd1: hdr = {8'h00, 8'h45, 8'h00, 8'h08,
                    local_mac[7:0], local_mac[15:8], local_mac[23:16], local_mac[31:24]};
       3'd2: hdr = {8'h11, 8'd64, 8'h00, 8'h40, 8'h00, 8'h00, ip_len[7:0], ip_len[15:8]};
       3'd3: hdr = {subnet[15:8], subnet[23:16], local_ip[7:0], local_ip[15:8],
                    local_ip[23:16], local_ip[31:24], ip_csum[7:0], ip_csum[15:8]};
       3'd4: hdr = {udp_len[7:0], udp_len[15:8], udp_port[7:0], udp_port[15:8],
-                   udp_port[7:0], udp_port[15:8], peer, subnet[7:0]};
-      3'd5: hdr = {transport[71:64], transport[79:72], transport[87:80], transport[95:88],
-                   transport[103:96], transport[111:104], udp_csum[7:0], udp_csum[15:8]};
-      3'd6: hdr = {transport[7:0], transport[15:8], transport[23:16], transport[31:24],
-                   transport[39:32], transport[47:40], transport[55:48], transport[63:56]};
-      default: hdr = {48'd0, tail[7:0], tail[15:8]};
+                   udp_port[7:0], udp_port[15:8], to_peer, subnet[7:0]};
+      3'd5: hdr = {fields[71:64], fields[79:72], fields[87:80], fields[95:88],
+                   fields[103:96], fields[111:104], udp_csum[7:0], udp_csum[15:8]};
+      3'd6: hdr = {fields[7:0], fields[15:8], fields[23:16], fields[31:24],
+                   fields[39:32], fields[47:40], fields[55:48], fields[63:56]};
+      default: hdr = {48'd0, fields_tail[7:0], fields_tail[15:8]};
     endcase
   end
 
@@ -188,8 +203,17 @@ module hv_frame_writer #(
                              {udp_len[6:0], udp_len[15], udp_len[14:7], hdr[47:0]} : hdr;
 
   // ---------------------------------------------------------------
+  // Beat bytes: control entries whole, payload bytes zero past the last one.
+  // The zeros go into the ring too, behind the word's byte count.
+  reg  [63:0] beat;
+  integer b;
+  always @*
+    for (b = 0; b < 8; b = b + 1)
+      beat[8*b +: 8] = ctrl_frame ? ctrl_data[8*b +: 8] :
+                       (b < body_bytes) ? body_data[8*b +: 8] : 8'h00;
+
   // body stream, two bytes behind because the header is 58 bytes
-  wire [63:0] joined      = {body_data[47:0], carry};
+  wire [63:0] joined      = {beat[47:0], carry};
   wire [2:0]  joined_lane = (body_bytes > 4'd6) ? 3'd7 : body_bytes[2:0] + 3'd1;
   wire [2:0]  next_carry  = (body_bytes > 4'd6) ? body_bytes[2:0] + 3'd2 : 3'd0;
 
@@ -206,13 +230,7 @@ module hv_frame_writer #(
     else
       ctrl_room <= {2'd0, offset} + 10'd12 <= ctrl_free;
 
-  // lane adder input: a masked body beat or a header word, registered
-  reg  [63:0] body_masked;
-  integer b;
-  always @*
-    for (b = 0; b < 8; b = b + 1)
-      body_masked[8*b +: 8] = (b < body_bytes) ? body_data[8*b +: 8] : 8'h00;
-
+  // lane adder input: a body beat or a header word, registered
   wire [17:0] lanes = (sum_mask[0] ? {2'd0, sum_word[7:0],   sum_word[15:8]}  : 18'd0) +
                       (sum_mask[1] ? {2'd0, sum_word[23:16], sum_word[31:24]} : 18'd0) +
                       (sum_mask[2] ? {2'd0, sum_word[39:32], sum_word[47:40]} : 18'd0) +
@@ -261,10 +279,10 @@ module hv_frame_writer #(
   always @(posedge clk or posedge rst)
     if (rst) begin
       state            <= W_IDLE;
-      ctrl_frame          <= 1'b0;
+      ctrl_frame       <= 1'b0;
       dst_mac          <= 48'd0;
       peer             <= 8'd0;
-      transport        <= 112'd0;
+      transport        <= 104'd0;
       tail             <= 16'd0;
       data_start_addr  <= DATA_BASE;
       ctrl_start_addr  <= CTRL_BASE;
@@ -298,7 +316,9 @@ module hv_frame_writer #(
       fold             <= 17'd0;
       ip_csum          <= 16'd0;
       udp_csum         <= 16'd0;
+      settle           <= 1'b0;
     end else begin
+      settle     <= 1'b0;
       sum_valid  <= 1'b0;
       lane_valid <= sum_valid;
       lane_ip    <= sum_ip;
@@ -316,14 +336,13 @@ module hv_frame_writer #(
         // control frames are started ahead of data frames
         W_IDLE: begin
           if (ctrl_start) begin
-            ctrl_frame   <= 1'b1;
-            tail      <= 16'h0000;
+            ctrl_frame <= 1'b1;
           end else if (data_start) begin
-            ctrl_frame   <= 1'b0;
-            dst_mac   <= data_mac;
-            peer      <= data_peer;
-            transport <= data_transport;
-            tail      <= data_tail;
+            ctrl_frame <= 1'b0;
+            dst_mac    <= data_mac;
+            peer       <= data_peer;
+            transport  <= data_transport;
+            tail       <= data_tail;
           end
           if (ctrl_start || data_start) begin
             state       <= W_BODY;
@@ -347,10 +366,10 @@ module hv_frame_writer #(
             held        <= joined;
             held_lane   <= joined_lane;
             held_valid  <= 1'b1;
-            carry       <= body_data[63:48];
+            carry       <= beat[63:48];
             carry_count <= next_carry;
             body_len    <= body_len + {7'd0, body_bytes};
-            sum_word    <= body_masked;
+            sum_word    <= beat;
             sum_mask    <= 4'b1111;
             sum_valid   <= 1'b1;
             sum_ip      <= 1'b0;
@@ -373,11 +392,6 @@ module hv_frame_writer #(
             frame_words  <= offset + 8'd1;
             state        <= W_HDR;
             step         <= 4'd0;
-            if (ctrl_frame) begin
-              dst_mac   <= ctrl_mac;
-              peer      <= ctrl_peer;
-              transport <= {8'h21, 8'h00, 10'd0, ctrl_count, 80'd0};
-            end
           end
         end
 
@@ -418,7 +432,8 @@ module hv_frame_writer #(
               udp_csum <= 16'hFFFF;
             state <= W_HDR;
           end else begin
-            state <= W_IDLE;
+            state  <= W_IDLE;
+            settle <= 1'b1;
             if (ctrl_frame) begin
               ctrl_start_addr  <= ring_addr;
               ctrl_written     <= ctrl_written + {2'd0, frame_words};

@@ -1,5 +1,7 @@
 // RGMII transmit MAC
 
+`include "hv_defs.vh"
+
 module hv_mac_tx #(
   parameter [8:0] DATA_BASE = 9'd0,
   parameter [9:0] DATA_SIZE = 10'd376,
@@ -21,7 +23,8 @@ module hv_mac_tx #(
   output reg  [4:0]  tx_fall,
 
   output reg         sent_data,
-  output reg         sent_ctrl
+  output reg         sent_ctrl,
+  output reg         sent_retx
 );
 
   localparam [2:0] T_IDLE = 3'd0,
@@ -49,6 +52,7 @@ module hv_mac_tx #(
   reg  [2:0]  lane;
   reg  [71:0] word;
   reg  [10:0] length;
+  reg         retx;
   reg  [6:0]  data_frames;
   reg  [6:0]  ctrl_frames;
   reg  [6:0]  data_seen;
@@ -125,6 +129,7 @@ module hv_mac_tx #(
       lane           <= 3'd0;
       word           <= 72'd0;
       length         <= 11'd0;
+      retx           <= 1'b0;
       data_seen      <= 7'd0;
       ctrl_seen      <= 7'd0;
       data_ptr       <= DATA_BASE;
@@ -142,9 +147,11 @@ module hv_mac_tx #(
       line_crc_init  <= 1'b0;
       sent_data      <= 1'b0;
       sent_ctrl      <= 1'b0;
+      sent_retx      <= 1'b0;
     end else begin
       sent_data     <= 1'b0;
       sent_ctrl     <= 1'b0;
+      sent_retx     <= 1'b0;
       line_en       <= 1'b0;
       line_byte     <= 8'h00;
       line_crc      <= 1'b0;
@@ -183,6 +190,9 @@ module hv_mac_tx #(
           lane      <= lane + 3'd1;
           if (lane == 3'd0 && !word_last)
             fetch(use_ctrl);
+          // byte 43 is the transport flags byte
+          if (length == 11'd43)
+            retx <= word_byte[`HV_FLAG_RETX];
           if (word_last && lane == last_lane)
             state <= (length < 11'd59) ? T_PAD : T_FCS;
           else if (lane == 3'd7)
@@ -213,6 +223,7 @@ module hv_mac_tx #(
             end else begin
               data_seen <= data_seen + 7'd1;
               sent_data <= 1'b1;
+              sent_retx <= retx;
             end
           end
         end

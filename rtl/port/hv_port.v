@@ -85,12 +85,32 @@ module hv_port #(
   wire gtx_rst;
   wire wr_rst;
   wire writer_rst = core_rst | tx_down;
+  wire count_rst;
+  wire gtx_count_rst;
 
-  hv_rst_sync u_tx_down (.clk(core_clk), .rst_in(tx_port_rst), .rst_out(tx_down));
+  // tx_down is taken through two flops in both directions. The data builder
+  // and the control queue decide their handshakes from it, and an
+  // asynchronous assertion would let ready change in mid-cycle. A core reset
+  // leaves it alone, so that it is valid in the first cycle after one.
+  reg [1:0] tx_down_pipe;
+
+  always @(posedge core_clk or posedge count_rst)
+    if (count_rst)
+      tx_down_pipe <= 2'b11;
+    else
+      tx_down_pipe <= {tx_down_pipe[0], tx_port_rst};
+
+  assign tx_down = tx_down_pipe[1];
 
   // A core reset clears the write side of the transmit rings, so the
   // read side in gtx_clk must restart with it.
   hv_rst_sync u_gtx_rst (.clk(gtx_clk), .rst_in(tx_port_rst | core_rst), .rst_out(gtx_rst));
+
+  // The port counters and the link status survive a core reset. rx_por_rst
+  // is asserted by a device reset only, so it serves as their reset in
+  // every clock.
+  hv_rst_sync u_count_rst (.clk(core_clk), .rst_in(rx_por_rst), .rst_out(count_rst));
+  hv_rst_sync u_gtx_count_rst (.clk(gtx_clk), .rst_in(rx_por_rst), .rst_out(gtx_count_rst));
 
   // ---------------------------------------------------------------
   // link status
@@ -98,6 +118,7 @@ module hv_port #(
   wire [1:0] ib_speed;
   wire       ib_duplex;
   wire [3:0] link_sync;
+  wire       alive_sync;
   reg  [3:0] link_prev;
   reg  [3:0] link_state;
 
@@ -107,13 +128,13 @@ module hv_port #(
     .link(ib_link), .speed(ib_speed), .duplex(ib_duplex),
     .alive_toggle(rx_alive_toggle));
 
-  hv_sync #(.WIDTH(4)) u_link_sync (
-    .clk(core_clk), .rst(core_rst),
-    .d({ib_duplex, ib_speed, ib_link}), .q(link_sync));
+  hv_sync #(.WIDTH(5)) u_link_sync (
+    .clk(core_clk), .rst(count_rst),
+    .d({rx_alive_toggle, ib_duplex, ib_speed, ib_link}), .q({alive_sync, link_sync}));
 
   // take the status once two samples agree
-  always @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
+  always @(posedge core_clk or posedge count_rst)
+    if (count_rst) begin
       link_prev  <= 4'd0;
       link_state <= 4'd0;
     end else begin
@@ -126,13 +147,36 @@ module hv_port #(
   assign link_speed  = link_state[2:1];
   assign link_duplex = link_state[3];
 
+  // Count a loss of link or of RXC once, with the rule of the reset
+  // controller: no toggle edge for 64 core_clk cycles.
+  reg        alive_prev;
+  reg  [5:0] alive_quiet;
+  reg        link_good;
+  wire       link_good_now = link_state[0] && alive_quiet != 6'd63;
+  wire       link_loss     = link_good && !link_good_now;
+
+  always @(posedge core_clk or posedge count_rst)
+    if (count_rst) begin
+      alive_prev  <= 1'b0;
+      alive_quiet <= 6'd0;
+      link_good   <= 1'b0;
+    end else begin
+      alive_prev <= alive_sync;
+      if (alive_sync != alive_prev)
+        alive_quiet <= 6'd0;
+      else if (alive_quiet != 6'd63)
+        alive_quiet <= alive_quiet + 6'd1;
+      link_good <= link_good_now;
+    end
+
   // ---------------------------------------------------------------
-  // configuration into rx_clk
+  // configuration into rx_clk, kept through a core reset so that the
+  // parser goes on classifying frames
   wire [119:0] rx_cfg;
   wire         rx_cfg_valid;
 
   hv_bus_cross #(.WIDTH(120)) u_cfg_cross (
-    .src_clk(core_clk), .src_rst(core_rst),
+    .src_clk(core_clk), .src_rst(count_rst),
     .src_data({cfg_local_mac, cfg_local_ip, cfg_subnet[31:8], cfg_udp_port}),
     .dst_clk(rx_clk), .dst_rst(rx_por_rst),
     .dst_data(rx_cfg), .dst_valid(rx_cfg_valid));
@@ -157,7 +201,10 @@ module hv_port #(
   wire        ev_full;
   wire        fr_done;
   wire        fr_commit;
-  wire [3:0]  fr_code;
+  wire [2:0]  fr_code;
+  wire        fr_ctrl;
+  wire        refuse;
+  wire [6:0]  ack_gray;
 
   hv_mac_rx u_mac_rx (
     .clk(rx_clk), .rst(wr_rst),
@@ -168,45 +215,49 @@ module hv_port #(
   hv_rx_parse u_parse (
     .clk(rx_clk), .rst(wr_rst),
     .local_mac(rx_cfg[119:72]), .local_ip(rx_cfg[71:40]),
-    .subnet(rx_cfg[39:16]), .udp_port(rx_cfg[15:0]), .cfg_valid(rx_cfg_valid),
+    .subnet(rx_cfg[39:16]), .udp_port(rx_cfg[15:0]), .cfg_valid(rx_cfg_valid), .refuse(refuse),
     .in_valid(mac_valid), .in_first(mac_first), .in_byte(mac_byte),
     .in_end(mac_end), .in_fcs_ok(mac_fcs_ok), .in_len_ok(mac_len_ok),
     .pl_we(pl_we), .pl_wdata(pl_wdata), .pl_full(pl_full), .pl_head(pl_head),
     .ev_we(ev_we), .ev_word(ev_word), .ev_be(ev_be), .ev_wdata(ev_wdata),
     .ev_next(ev_next), .ev_full(ev_full),
-    .fr_done(fr_done), .fr_commit(fr_commit), .fr_code(fr_code));
+    .fr_done(fr_done), .fr_commit(fr_commit), .fr_code(fr_code), .fr_ctrl(fr_ctrl));
 
   hv_rx_queues #(.PORT(PORT)) u_queues (
     .rx_clk(rx_clk), .rx_rst(rx_rst), .rx_por_rst(rx_por_rst),
-    .core_clk(core_clk), .core_rst(core_rst), .wr_rst(wr_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .wr_rst(wr_rst), .refuse(refuse),
     .pl_we(pl_we), .pl_wdata(pl_wdata), .pl_full(pl_full), .pl_head(pl_head),
     .ev_we(ev_we), .ev_word(ev_word), .ev_be(ev_be), .ev_wdata(ev_wdata),
     .ev_next(ev_next), .ev_full(ev_full),
-    .fr_done(fr_done), .fr_commit(fr_commit),
+    .fr_done(fr_done), .fr_commit(fr_commit), .fr_ctrl(fr_ctrl), .ack_gray(ack_gray),
     .ev_valid(ev_valid), .ev_data(ev_data), .ev_ready(ev_ready),
     .rxf_rd_addr(rxf_rd_addr), .rxf_rd_data(rxf_rd_data),
     .rxf_release_valid(rxf_release_valid), .rxf_release_words(rxf_release_words));
 
-  // frame results, one gray counter a code
-  wire [31:0] rx_gray;
+  // frame results, one gray counter a result, then the DATA events
+  wire [27:0] rx_gray;
   genvar c;
   generate
-    for (c = 0; c < 8; c = c + 1) begin : g_rx_count
-      localparam [3:0] CODE = (c == 7) ? 4'd10 : c;
+    for (c = 0; c < 6; c = c + 1) begin : g_rx_count
       hv_gray_count u_count (
         .clk(rx_clk), .rst(rx_por_rst),
-        .inc(fr_done && fr_code == CODE), .gray(rx_gray[4*c +: 4]));
+        .inc(fr_done && fr_code == c), .gray(rx_gray[4*c +: 4]));
     end
   endgenerate
+
+  hv_gray_count u_rx_data (
+    .clk(rx_clk), .rst(rx_por_rst),
+    .inc(fr_done && fr_commit && !fr_ctrl), .gray(rx_gray[27:24]));
 
   // ---------------------------------------------------------------
   // frame builders and the shared writer
   wire         d_start;
-  wire [111:0] d_transport;
+  wire [103:0] d_transport;
   wire         d_body_valid;
   wire [3:0]   d_body_bytes;
   wire         d_body_end;
   wire         d_busy;
+  wire         d_discard;
   wire         c_want;
   wire         c_start;
   wire [47:0]  c_dst_mac;
@@ -241,7 +292,7 @@ module hv_port #(
     .body_valid(d_body_valid), .body_ready(w_body_ready && !w_ctrl),
     .body_bytes(d_body_bytes), .body_end(d_body_end),
     .writer_idle(w_idle), .ctrl_want(c_want), .free_words(w_data_free),
-    .busy(d_busy));
+    .busy(d_busy), .discard(d_discard));
 
   hv_ctrl_build u_ctrl_build (
     .clk(core_clk), .rst(core_rst), .tx_down(tx_down),
@@ -266,7 +317,7 @@ module hv_port #(
     .data_transport(d_transport), .data_tail(dtx_hdr_msg_pkts),
     .ctrl_start(c_start), .ctrl_peer(peer_rd_addr), .ctrl_mac(c_dst_mac), .ctrl_count(c_count),
     .body_valid(w_ctrl ? c_body_valid : d_body_valid), .body_ready(w_body_ready),
-    .body_data(w_ctrl ? c_body_data : dtx_pl_data),
+    .body_data(dtx_pl_data), .ctrl_data(c_body_data),
     .body_bytes(w_ctrl ? 4'd8 : d_body_bytes),
     .body_end(w_ctrl ? c_body_end : d_body_end),
     .idle(w_idle), .is_ctrl(w_ctrl), .data_free(w_data_free), .data_pending(w_data_pending),
@@ -281,7 +332,8 @@ module hv_port #(
   wire [71:0] tx_rd_data;
   wire        sent_data;
   wire        sent_ctrl;
-  wire [7:0]  tx_gray;
+  wire        sent_retx;
+  wire [11:0] tx_gray;
 
   hv_tx_mem u_tx_mem (
     .core_clk(core_clk), .we(w_we), .wr_addr(w_addr), .wr_data(w_data),
@@ -296,17 +348,22 @@ module hv_port #(
     .data_frames_gray(data_frames_gray), .ctrl_frames_gray(ctrl_frames_gray),
     .data_read_gray(data_read_gray), .ctrl_read_gray(ctrl_read_gray),
     .tx_rise(rgmii_tx_rise), .tx_fall(rgmii_tx_fall),
-    .sent_data(sent_data), .sent_ctrl(sent_ctrl));
+    .sent_data(sent_data), .sent_ctrl(sent_ctrl), .sent_retx(sent_retx));
 
-  hv_gray_count u_sent_data (.clk(gtx_clk), .rst(gtx_rst), .inc(sent_data), .gray(tx_gray[3:0]));
-  hv_gray_count u_sent_ctrl (.clk(gtx_clk), .rst(gtx_rst), .inc(sent_ctrl), .gray(tx_gray[7:4]));
+  hv_gray_count u_sent_frames (
+    .clk(gtx_clk), .rst(gtx_count_rst), .inc(sent_data || sent_ctrl), .gray(tx_gray[3:0]));
+  hv_gray_count u_sent_ctrl (
+    .clk(gtx_clk), .rst(gtx_count_rst), .inc(sent_ctrl), .gray(tx_gray[7:4]));
+  hv_gray_count u_sent_retx (
+    .clk(gtx_clk), .rst(gtx_count_rst), .inc(sent_retx), .gray(tx_gray[11:8]));
 
   // ---------------------------------------------------------------
   // counters
   hv_port_counters u_counters (
-    .clk(core_clk), .rst(core_rst), .tx_down(tx_down),
-    .rx_gray(rx_gray), .tx_gray(tx_gray),
+    .clk(core_clk), .rst(count_rst),
+    .rx_gray(rx_gray), .ack_gray(ack_gray), .tx_gray(tx_gray),
     .entries_valid(sent_valid), .entries(c_count),
+    .ctrl_drop(cq_valid && cq_full), .tx_discard(d_discard), .link_loss(link_loss),
     .rd_addr(cnt_rd_addr), .rd_data(cnt_rd_data));
 
 endmodule

@@ -9,6 +9,7 @@ module hv_rx_parse (
   input  wire [23:0] subnet,
   input  wire [15:0] udp_port,
   input  wire        cfg_valid,
+  input  wire        refuse,
 
   input  wire        in_valid,
   input  wire        in_first,
@@ -31,17 +32,17 @@ module hv_rx_parse (
 
   output reg         fr_done,
   output reg         fr_commit,
-  output reg  [3:0]  fr_code
+  output reg  [2:0]  fr_code,
+  output reg         fr_ctrl
 );
 
-  localparam [3:0] C_GOOD      = 4'd0,
-                   C_FCS       = 4'd1,
-                   C_IP_SUM    = 4'd2,
-                   C_UDP_SUM   = 4'd3,
-                   C_LENGTH    = 4'd4,
-                   C_FULL      = 4'd5,
-                   C_OTHER     = 4'd6,
-                   C_MALFORMED = 4'd10;
+  // frame results, numbered as the receive counters
+  localparam [2:0] C_GOOD      = 3'd0,
+                   C_FCS       = 3'd1,
+                   C_CHECKSUM  = 3'd2,
+                   C_FILTERED  = 3'd3,
+                   C_MALFORMED = 3'd4,
+                   C_FULL      = 3'd5;
 
   localparam [1:0] K_BYTE = 2'd0,
                    K_DATA = 2'd1,
@@ -86,6 +87,22 @@ module hv_rx_parse (
   reg  [5:0]  ent_left;
   reg         ent_more;
   reg         udp_more;
+
+  // DATA fields for the MSS rules
+  reg  [15:0] d_idx;
+  reg  [23:0] d_offset;
+  reg  [23:0] d_bytes;
+  reg  [15:0] d_pkts;
+  reg         d_use_pkts;
+  reg  [18:0] d_times5;
+  reg  [19:0] d_times13;
+  reg  [22:0] d_times91;
+  reg  [26:0] d_spare;
+  reg  [16:0] d_left;
+  reg  [10:0] d_need;
+  reg         d_whole;
+  reg         d_offset_ok;
+  reg         d_bad;
 
   // event writes are decided here and formed one cycle later
   reg         put_we;
@@ -180,6 +197,8 @@ module hv_rx_parse (
   wire udp_ok = udp_sum[16] ? (udp_sum[15:0] == 16'hFFFE) : (udp_sum[15:0] == 16'hFFFF);
 
   wire [10:0] pay_bytes = udp_len - 11'd24;
+  wire        shape_bad = malformed || total_bad || udp_len_bad || state != S_TAIL ||
+                          !long_enough || (!is_ctrl && d_bad);
   wire        ent_end   = (eb == 5'd15 && !ent_bitmap) || eb == 5'd31;
 
   always @(posedge clk or posedge rst)
@@ -228,6 +247,7 @@ module hv_rx_parse (
       fr_done     <= 1'b0;
       fr_commit   <= 1'b0;
       fr_code     <= C_GOOD;
+      fr_ctrl     <= 1'b0;
     end else begin
       pl_we   <= 1'b0;
       put_we   <= 1'b0;
@@ -401,33 +421,94 @@ module hv_rx_parse (
         endcase
       end
 
+      // A refused frame is dropped whole. The verdict looks at the refusal
+      // too, so that no frame commits after the read side has asked for it.
+      if (refuse)
+        overflow <= 1'b1;
+
       // frame verdict
       if (in_end) begin
         fr_done <= 1'b1;
-        if (!in_fcs_ok)
+        fr_ctrl <= is_ctrl;
+        if (!in_fcs_ok || !in_len_ok)
           fr_code <= C_FCS;
-        else if (!in_len_ok)
-          fr_code <= C_LENGTH;
         else if (other || type_bad || field_bad != 7'd0)
-          fr_code <= C_OTHER;
+          fr_code <= C_FILTERED;
         else if (!ip_ok)
-          fr_code <= C_IP_SUM;
-        else if (malformed || total_bad || udp_len_bad || state != S_TAIL || !long_enough)
+          fr_code <= C_CHECKSUM;
+        else if (shape_bad)
           fr_code <= C_MALFORMED;
         else if (!udp_ok && !udp_zero)
-          fr_code <= C_UDP_SUM;
-        else if (overflow)
+          fr_code <= C_CHECKSUM;
+        else if (overflow || refuse)
           fr_code <= C_FULL;
         else
           fr_code <= C_GOOD;
         fr_commit <= in_fcs_ok && in_len_ok && !other && !type_bad && field_bad == 7'd0 &&
-                     ip_ok && !malformed &&
-                     !total_bad && !udp_len_bad &&
-                     state == S_TAIL && long_enough && (udp_ok || udp_zero) && !overflow;
+                     ip_ok && !shape_bad && (udp_ok || udp_zero) && !overflow && !refuse;
         at    <= 59'd0;
         pos   <= 11'd0;
         state <= S_HEAD;
       end
+    end
+
+  // MSS rules of a DATA packet, from the header fields captured above.
+  // offset must be idx * 1,456, and the packet count must be
+  // ceil(bytes / 1,456), which holds when pkts * 1,456 - bytes is 0 to
+  // 1,455. The last packet (pkts - idx = 1) carries the rest of the
+  // message, so spare + length = 1,456, and every other packet carries
+  // exactly 1,456 bytes. The free-running stages settle by byte 63, ahead
+  // of the verdict. 1,456 = 91 * 16 and 91 = 13 * 8 - 13. The payload is
+  // the UDP length less 24, so 1,456 less the payload is 1,480 less it.
+  wire [15:0] d_factor = d_use_pkts ? d_pkts : d_idx;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      d_idx       <= 16'd0;
+      d_offset    <= 24'd0;
+      d_bytes     <= 24'd0;
+      d_pkts      <= 16'd0;
+      d_use_pkts  <= 1'b0;
+      d_times5    <= 19'd0;
+      d_times13   <= 20'd0;
+      d_times91   <= 23'd0;
+      d_spare     <= 27'd0;
+      d_left      <= 17'd0;
+      d_need      <= 11'd0;
+      d_whole     <= 1'b0;
+      d_offset_ok <= 1'b0;
+      d_bad       <= 1'b0;
+    end else begin
+      // capture the fields
+      if (in_valid && at[45])
+        d_idx <= word;
+      if (in_valid && at[52])
+        d_offset <= {recent[15:0], in_byte};
+      if (in_valid && at[55])
+        d_bytes <= {recent[15:0], in_byte};
+      if (in_valid && at[57]) begin
+        d_pkts     <= word;
+        d_use_pkts <= 1'b1;
+      end else if (in_valid && in_first)
+        d_use_pkts <= 1'b0;
+
+      // scale idx, then pkts, by 91
+      d_times5  <= {1'b0, d_factor, 2'd0} + {3'd0, d_factor};
+      d_times13 <= {1'b0, d_times5} + {1'b0, d_factor, 3'd0};
+      d_times91 <= {d_times13, 3'd0} - {3'd0, d_times13};
+
+      // check the offset while the product is still idx * 91
+      if (in_valid && at[56])
+        d_offset_ok <= d_offset[3:0] == 4'd0 && d_times91 == {3'd0, d_offset[23:4]};
+
+      // compare pkts * 1456 with the message bytes
+      d_spare <= {d_times91, 4'd0} - {3'd0, d_bytes};
+      d_left  <= {1'b0, d_pkts} - {1'b0, d_idx};
+      d_need  <= 11'd1480 - udp_len;
+      d_whole <= udp_len == 11'd1480;
+      d_bad   <= !d_offset_ok || d_spare[26:11] != 16'd0 || d_spare[10:0] > 11'd1455 ||
+                 (d_left == 17'd1 ? d_spare[10:0] != d_need :
+                                    d_left[16] || d_left == 17'd0 || !d_whole);
     end
 
   // record word of each event write

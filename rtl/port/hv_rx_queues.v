@@ -10,6 +10,7 @@ module hv_rx_queues #(
   input  wire         core_rst,
 
   output wire         wr_rst,
+  output wire         refuse,
 
   input  wire         pl_we,
   input  wire [71:0]  pl_wdata,
@@ -25,6 +26,8 @@ module hv_rx_queues #(
 
   input  wire         fr_done,
   input  wire         fr_commit,
+  input  wire         fr_ctrl,
+  output wire [6:0]   ack_gray,
 
   output reg          ev_valid,
   output wire [215:0] ev_data,
@@ -55,10 +58,10 @@ module hv_rx_queues #(
   endfunction
 
   // drain control states (core_clk)
-  localparam [1:0] D_RUN     = 2'd0,
-                   D_DRAIN   = 2'd1,
-                   D_CLEAR   = 2'd2,
-                   D_RELEASE = 2'd3;
+  localparam [1:0] D_RUN   = 2'd0,
+                   D_DRAIN = 2'd1,
+                   D_CLEAR = 2'd2,
+                   D_HOLD  = 2'd3;
 
   reg  [1:0] drain_state;
   reg  [6:0] drain_wait;
@@ -75,10 +78,11 @@ module hv_rx_queues #(
   // ---------------------------------------------------------------
   // write side (rx_clk)
 
-  // The write side takes its reset on an rx_clk edge, both ways. The
-  // committed pointers are not reset with it, so an asynchronous assertion
-  // could race a frame commit and leave them torn. With RXC stopped nothing
-  // is written anyway, and the pointer clear below still acts at once.
+  // The write side enters reset two rx_clk edges after rx_rst, because the
+  // committed pointers are not reset with it and an asynchronous assertion
+  // could race a frame commit and leave them torn. It leaves reset together
+  // with rx_rst, which is released on an rx_clk edge, so a frame whose
+  // preamble starts in the first cycle after the release is taken.
   reg [1:0] wr_rst_pipe;
 
   // rx_rst is sampled here as data and is an asynchronous reset elsewhere
@@ -87,16 +91,28 @@ module hv_rx_queues #(
     if (rx_por_rst)
       wr_rst_pipe <= 2'b11;
     else
-      wr_rst_pipe <= {wr_rst_pipe[0], rx_rst | wr_block};
+      wr_rst_pipe <= {wr_rst_pipe[0], rx_rst};
+
+  assign wr_rst = wr_rst_pipe[1] && rx_rst;
   /* verilator lint_on SYNCASYNCNET */
 
-  assign wr_rst = wr_rst_pipe[1];
+  // While the read side drains or clears, the parser keeps running and
+  // refuses every frame, which it counts as a full FIFO.
+  reg [1:0] refuse_pipe;
+
+  always @(posedge rx_clk or posedge rx_por_rst)
+    if (rx_por_rst)
+      refuse_pipe <= 2'b11;
+    else
+      refuse_pipe <= {refuse_pipe[0], wr_block};
+
+  assign refuse = refuse_pipe[1];
 
   hv_rst_sync u_ptr_clear (.clk(rx_clk), .rst_in(ptr_clear), .rst_out(ptr_clear_rx));
 
   reg  [9:0] pl_commit;
   reg  [6:0] ev_commit;
-  reg  [9:0] pl_offset;
+  reg  [9:0] pl_write;
   reg  [6:0] ev_write;
   wire [9:0] pl_read_gray;
   wire [6:0] ev_read_gray;
@@ -105,8 +121,12 @@ module hv_rx_queues #(
   wire [6:0] ev_commit_gray;
   reg  [9:0] pl_read_bin;
   reg  [6:0] ev_read_bin;
-  reg        pl_full_q;
+  reg        pl_free_none;
+  reg        pl_free_one;
+  reg        pl_free_two;
+  reg        pl_we_q;
   reg        ev_full_q;
+  reg  [6:0] ack_total;
 
   // The committed pointers survive rx_rst. Only the core's pointer clear,
   // issued once the read side is empty, resets them.
@@ -115,62 +135,79 @@ module hv_rx_queues #(
       pl_commit <= 10'd0;
       ev_commit <= 7'd0;
     end else if (fr_done && fr_commit) begin
-      pl_commit <= pl_commit + pl_offset;
+      pl_commit <= pl_write;
       ev_commit <= ev_write;
     end
 
-  // The event write pointer has a register of its own, so the full check
-  // starts from it instead of from commit plus offset. It returns to the
-  // committed pointer at a dropped frame and while the write side is in
+  // The write pointers are registers of their own, so the full checks start
+  // from them instead of from commit plus offset. They return to the
+  // committed pointers at a dropped frame and while the write side is in
   // reset, which is synchronous to rx_clk here.
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge rx_clk or posedge ptr_clear_rx)
-    if (ptr_clear_rx)
+    if (ptr_clear_rx) begin
+      pl_write <= 10'd0;
       ev_write <= 7'd0;
-    else if (wr_rst || (fr_done && !fr_commit))
+    end else if (wr_rst || (fr_done && !fr_commit)) begin
+      pl_write <= pl_commit;
       ev_write <= ev_commit;
-    else if (ev_next && !fr_done)
-      ev_write <= ev_write + 7'd1;
+    end else if (!fr_done) begin
+      if (pl_we)
+        pl_write <= pl_write + 10'd1;
+      if (ev_next)
+        ev_write <= ev_write + 7'd1;
+    end
   /* verilator lint_on SYNCASYNCNET */
 
-  wire [9:0] pl_write = pl_commit + pl_offset;
   wire [9:0] pl_used  = pl_write - pl_read_bin;
   wire [6:0] ev_used  = ev_write - ev_read_bin;
   wire       ev_limit = ev_next ? ev_used >= 7'd62 : ev_used >= 7'd63;
 
-  // The full flags are registered. Payload words are eight bytes apart, so
-  // the payload flag is exact. A record can finish while the event flag is
-  // still in flight, so that flag rises one record early.
+  // The room flags are registered, so they miss the writes of this cycle and
+  // the last one. A payload's last partial word can follow the word before
+  // it by one cycle, so both writes are added back here. The flag says
+  // whether the parser may still issue a word. A record can finish while the
+  // event flag is still in flight, so that flag rises one record early.
   always @(posedge rx_clk or posedge ptr_clear_rx)
     if (ptr_clear_rx) begin
-      pl_read_bin <= 10'd0;
-      ev_read_bin <= 7'd0;
-      pl_full_q   <= 1'b0;
-      ev_full_q   <= 1'b0;
+      pl_read_bin  <= 10'd0;
+      ev_read_bin  <= 7'd0;
+      pl_free_none <= 1'b0;
+      pl_free_one  <= 1'b0;
+      pl_free_two  <= 1'b0;
+      pl_we_q      <= 1'b0;
+      ev_full_q    <= 1'b0;
     end else begin
-      pl_read_bin <= gray_to_bin10(pl_read_sync);
-      ev_read_bin <= gray_to_bin7(ev_read_sync);
-      pl_full_q   <= pl_used == 10'd512;
-      ev_full_q   <= ev_limit;
+      pl_read_bin  <= gray_to_bin10(pl_read_sync);
+      ev_read_bin  <= gray_to_bin7(ev_read_sync);
+      pl_free_none <= pl_used == 10'd512;
+      pl_free_one  <= pl_used == 10'd511;
+      pl_free_two  <= pl_used == 10'd510;
+      pl_we_q      <= pl_we;
+      ev_full_q    <= ev_limit;
     end
 
-  assign pl_full = pl_full_q;
+  assign pl_full = pl_free_none || (pl_free_one && (pl_we || pl_we_q)) ||
+                   (pl_free_two && pl_we && pl_we_q);
   assign ev_full = ev_full_q;
   assign pl_head = pl_commit[8:0];
 
-  // speculative payload offset of the frame in flight
-  always @(posedge rx_clk or posedge wr_rst)
-    if (wr_rst)
-      pl_offset <= 10'd0;
-    else if (fr_done)
-      pl_offset <= 10'd0;
-    else if (pl_we && !pl_full)
-      pl_offset <= pl_offset + 10'd1;
-
+  // the parser issues a word only when it has room
   always @(posedge rx_clk) begin
-    if (pl_we && !pl_full)
+    if (pl_we)
       pl_mem[pl_write[8:0]] <= pl_wdata;
   end
+
+  // ACK events committed, for the port counters; only a device reset
+  // clears the count
+  always @(posedge rx_clk or posedge rx_por_rst)
+    if (rx_por_rst)
+      ack_total <= 7'd0;
+    else if (fr_done && fr_commit && fr_ctrl)
+      ack_total <= ack_total + (ev_write - ev_commit);
+
+  hv_gray_chase #(.WIDTH(7)) u_ack_total (
+    .clk(rx_clk), .rst(rx_por_rst), .target(ack_total), .gray(ack_gray));
 
   // byte-lane writes of event records
   always @(posedge rx_clk) begin
@@ -345,7 +382,10 @@ module hv_rx_queues #(
 
   // A commit just before the write side stopped reaches this side only
   // after the gray chase (up to 63 rx_clk steps) and the synchronizer, so
-  // the drain looks for an empty FIFO only after 127 cycles.
+  // the drain looks for an empty FIFO only after 127 cycles. The pointers
+  // are then cleared for 8 cycles, and the refusal is held 8 more so that
+  // the rx_clk side has left the clear before it takes a frame. The write
+  // side may stay in rx_rst after that, and it leaves reset with rx_rst.
   always @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       drain_state <= D_CLEAR;
@@ -365,17 +405,22 @@ module hv_rx_queues #(
             drain_wait <= drain_wait + 7'd1;
           else if (empty) begin
             drain_state <= D_CLEAR;
+            drain_wait  <= 7'd0;
             ptr_clear   <= 1'b1;
           end
-        D_CLEAR:
-          if (!rx_down) begin
-            drain_state <= D_RELEASE;
-            ptr_clear   <= 1'b0;
+        D_CLEAR: begin
+          drain_wait <= drain_wait + 7'd1;
+          if (drain_wait == 7'd7)
+            ptr_clear <= 1'b0;
+          if (drain_wait == 7'd15) begin
+            wr_block    <= 1'b0;
+            drain_state <= D_HOLD;
           end
-        default: begin
-          drain_state <= D_RUN;
-          wr_block    <= 1'b0;
         end
+        // wait for the end of the rx_rst that started the drain
+        default:
+          if (!rx_down)
+            drain_state <= D_RUN;
       endcase
     end
 
