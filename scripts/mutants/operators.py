@@ -85,8 +85,18 @@ def flow_speed_grade(line):
     return line[:match.start()] + "--speed 6" + line[match.end():]
 
 
-RTL_OPERATORS = [eq_to_ne, ne_to_eq, land_to_lor, lor_to_land, plus_to_minus,
-                 const_increment, negate_if]
+def _outside_loop_headers(op):
+    # leave for-loop headers alone: a changed step never ends elaboration
+    def guarded(line):
+        if re.match(r"\s*for\s*\(", line):
+            return None
+        return op(line)
+    guarded.__name__ = op.__name__
+    return guarded
+
+
+RTL_OPERATORS = [_outside_loop_headers(op) for op in
+                 (eq_to_ne, ne_to_eq, land_to_lor, lor_to_land, plus_to_minus, const_increment, negate_if)]
 LPF_OPERATORS = [lpf_frequency_halve, lpf_iotype_swap, lpf_site_shift]
 FLOW_OPERATORS = [flow_speed_grade]
 

@@ -28,8 +28,11 @@ def builds(row, work):
         return True
     unit = Path(row["file"]).parent
     sources = sorted(str(p.relative_to(work)) for p in (work / unit).glob("*.v"))
-    result = subprocess.run(["yosys", "-q", "-p", "read_verilog -Irtl/include " + " ".join(sources)],
-                            cwd=work, capture_output=True, text=True)
+    try:
+        result = subprocess.run(["yosys", "-q", "-p", "read_verilog -Irtl/include " + " ".join(sources)],
+                                cwd=work, capture_output=True, text=True, timeout=120)
+    except subprocess.TimeoutExpired:
+        return False
     return result.returncode == 0
 
 
@@ -98,9 +101,9 @@ def main():
     if not rows:
         sys.exit("mutants: no rows to run")
     for row in rows:
-        if row["note"].startswith("equivalent"):
+        if row["note"].startswith(("equivalent", "does not build")):
             print(f"mutants: {row['id']} listed as {row['note']}, not run", flush=True)
-    live_rows = [r for r in rows if not r["note"].startswith("equivalent")]
+    live_rows = [r for r in rows if not r["note"].startswith(("equivalent", "does not build"))]
 
     base = ROOT / "build" / "mutants"
     pool = ThreadPoolExecutor(max_workers=args.jobs)
