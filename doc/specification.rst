@@ -1623,6 +1623,9 @@ offered to the cycle in which the next unit sees it, with no queueing.
    * - memory write, read or completion to or from the host link
      - ``hv_core_txn``
      - 0
+   * - placement to the mover
+     - placement queue in ``hv_core``
+     - 1
    * - completion record to a queue engine
      - ``hv_core_completions``
      - 1
@@ -1636,18 +1639,22 @@ Port events
 
 The arbiter takes at most one event a cycle from the four ports, round-robin
 from the port after the one served last. A DATA event is offered only while
-the inbound path has room and the mover's ``pl_hold`` is low, and an ACK
-event only while the outbound path has room. A port whose head cannot go on is
+the inbound path has room and the placement queue is below its hold level,
+and an ACK event only while the outbound path has room. A port whose head cannot go on is
 passed over, so a held DATA path never stops acknowledgments. A DATA event
 waits for at most three others. While ENABLE is clear, every event is taken.
 A DATA event then becomes a drop placement that releases its receive-FIFO
 space, and an ACK event is discarded. Neither appears on ``mon_ev``.
 
-The mover raises ``pl_hold`` when its command FIFO holds 8 of its 32 commands
-(``HOLD_MARGIN`` = 24). Between the arbiter and that FIFO at most 24 DATA
-events can be in flight (8 in the DATA event queue, 1 in the issue stage, 6 in
-the lookup, 1 in the result stage and 8 in the engine), so the engine never
-meets a full command FIFO.
+Placements wait in a 64-entry queue in front of the mover, which takes them
+while its own command FIFO is not full. An inline placement waits in the mover
+until its queue engine can take the bytes, and meanwhile the commands behind
+it pile up, so the mover's own ``pl_hold`` (at 16 of 32 commands) would stop
+acknowledgments for microseconds at a time. DATA events are held instead when
+40 placements wait. Between the arbiter and the queue at most 24 DATA events
+can be in flight (8 in the DATA event queue, 1 in the issue stage, 6 in the
+lookup, 1 in the result stage and 8 in the engine), so the engine never meets
+a full queue.
 
 Inbound events
 --------------
@@ -1836,6 +1843,10 @@ loss.
      - 16
      - 14
      - the engine counts a lost send
+   * - placements
+     - 64
+     - 40
+     - the arbiter passes over DATA events
    * - inbound and outbound completions
      - 16 each
      - 14
@@ -1852,7 +1863,8 @@ follows every accepted peer-table write on the register bus, with the register
 block's rule that MAC_LO waits for MAC_HI, and clears it after a core reset as
 the register block does. Valid, queue and port sit in distributed RAM with
 one read port each for the inbound events and the descriptors. The MAC sits in
-block RAM with one read port. A changed fetcher address takes that port at
+distributed RAM with one registered read port, because the units fill every
+block RAM of the device. A changed fetcher address takes that port at
 once, because the fetcher samples the MAC two cycles after it sets the
 address. A changed control-builder address goes next, lowest port first, and
 idle cycles refresh every reader in turn.

@@ -16,7 +16,11 @@ $(FLOW_DIR)/havelock.json: $(FLOW_SYNTH_STAMP)
 	@echo "flow: synthesizing havelock_top"
 	sed -e 's#{SOURCES}#$(RTL_SOURCES)#' -e 's#{OUTPUT}#$@.tmp#' -e 's#{STAT}#$(FLOW_DIR)/synth_stat.txt#' \
 	  flow/synth.ys > $(FLOW_DIR)/synth.ys
+	@cat $(RTL_SOURCES) rtl/include/*.vh | sha256sum > $(FLOW_DIR)/synth_sources.sha
 	yosys -q -l $(FLOW_DIR)/synth.log $(FLOW_DIR)/synth.ys
+	@# A source edited during the run leaves a netlist older than its stamp
+	@cat $(RTL_SOURCES) rtl/include/*.vh | sha256sum | cmp -s - $(FLOW_DIR)/synth_sources.sha || \
+	  { echo "flow: RTL changed during synthesis, run make synth again"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 pack-check: $(FLOW_DIR)/pack.ok
