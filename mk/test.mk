@@ -2,13 +2,16 @@
 
 # lint of every unit and the I/O ring, with the pin plan check
 TEST_LINT   := ioring-lint port-lint inbound-lint outbound-lint hostlink-lint lookup-lint timer-lint sched-lint \
-               mover-lint host-lint
-# reference model, directed scenarios and primitive models
-TEST_MODEL  := cmodel-test cmodel-scenarios prims-test tb-top-selftest hostlink-loop-test inbound-test lookup-test sched-test port-test outbound-test
+               mover-lint host-lint top-lint
+# reference model, scenarios, primitive models and unit benches
+TEST_MODEL  := cmodel-test cmodel-scenarios prims-test tb-top-selftest hostlink-loop-test inbound-test \
+               lookup-test sched-test port-test outbound-test tb-top-short
 # synthesis of every unit with its cell checks
 TEST_SYNTH  := port-synth inbound-synth outbound-synth hostlink-synth mover-synth host-synth
 # planted faults, each against the check that must catch it
 TEST_FAULTS := mutants
+# whole design, synthesized and packed for the device beside the rest
+TEST_WHOLE  := synth pack-check
 
 .PHONY: test lint mutants
 lint: $(TEST_LINT)
@@ -17,7 +20,10 @@ mutants:
 	python3 scripts/mutants/run.py
 
 test:
-	@set -e; total=0; failed=0; failures=""; \
+	@mkdir -p $(BUILD)/test
+	@echo "test: whole-design synthesis and pack started beside the other checks"
+	@( $(MAKE) --no-print-directory $(TEST_WHOLE) > $(BUILD)/test/whole.log 2>&1; echo $$? > $(BUILD)/test/whole.rc ) & \
+	set -e; total=0; failed=0; failures=""; \
 	for target in $(TEST_LINT) $(TEST_MODEL) $(TEST_SYNTH) $(TEST_FAULTS); do \
 	  total=$$((total + 1)); start=$$(date +%s); \
 	  echo "test: $$target"; \
@@ -28,6 +34,14 @@ test:
 	    echo "test: $$target FAILED"; \
 	  fi; \
 	done; \
+	echo "test: waiting for the whole-design synthesis and pack"; \
+	wait; \
+	total=$$((total + 1)); tail -n 25 $(BUILD)/test/whole.log; \
+	if [ "$$(cat $(BUILD)/test/whole.rc 2>/dev/null)" = 0 ]; then \
+	  echo "test: $(TEST_WHOLE) passed"; \
+	else \
+	  failed=$$((failed + 1)); failures="$$failures whole-design"; echo "test: $(TEST_WHOLE) FAILED"; \
+	fi; \
 	echo "test: failed:$${failures:- none}"; \
 	echo "$$((total - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
