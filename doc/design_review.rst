@@ -299,8 +299,8 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        (Sizes and margins, Timer wheels).
      - ``make cmodel-rtl-check`` (wheel-order and wheel-load rows),
        ``make timer-catchup``
-     - failing: ``make cmodel-rtl-check`` (wheel-load rows) on the committed
-       wheel
+     - test exists: ``make cmodel-rtl-check`` passes its wheel-load rows on
+       the two-bank wheel
    * - S14
      - One transmit scheduler instance, as built, with the outbound engine
        choosing a resend over new data only for the RPC that the scheduler
