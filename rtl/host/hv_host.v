@@ -15,21 +15,23 @@ module hv_host #(
     input  wire [6:0]          qreg_addr,
     input  wire [31:0]         qreg_wdata,
     input  wire [6:0]          qreg_rd_addr,
-    output reg  [31:0]         qreg_rd_data,
+    output wire [31:0]         qreg_rd_data,
 
-    // completion records
+    // completion records, bits 127:101 are 0
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire                cm_rx_valid,
     input  wire [`HV_CM_W-1:0] cm_rx_record,
     output wire                cm_rx_full,
     input  wire                cm_tx_valid,
     input  wire [`HV_CM_W-1:0] cm_tx_record,
-    output wire                cm_tx_full,
+    output reg                 cm_tx_full,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // payload mover
     input  wire                seq_sent_valid,
     input  wire [15:0]         seq_sent,
     input  wire                il_valid,
-    // only the queue of a handle is used here
+    // only the queue and entry of a handle are used here
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0]         il_handle,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -40,7 +42,7 @@ module hv_host #(
     input  wire                buf_rd_valid,
     input  wire [15:0]         buf_rd_handle,
     /* verilator lint_on UNUSEDSIGNAL */
-    output reg  [39:0]         buf_rd_addr,
+    output wire [39:0]         buf_rd_addr,
 
     // submissions to the outbound side
     output reg                 sub_valid,
@@ -74,234 +76,242 @@ module hv_host #(
     output wire                rc_ready
 );
 
-    // completion record to queue-engine entry,
-    // {queue, inline, seq, bytes, rpc, peer, kind, entry}
-    /* verilator lint_off UNUSEDSIGNAL */
-    function [94:0] cm_pack(input [`HV_CM_W-1:0] record);
-        reg [15:0] handle;
-        reg        inline;
-        begin
-            handle  = record[`HV_CM_BUF];
-            inline  = record[`HV_CM_KIND] == `HV_CM_RX_DONE && record[`HV_CM_MSG_BYTES] <= 24'd16;
-            cm_pack = {record[`HV_CM_QUEUE], inline, record[`HV_CM_SEQ], record[`HV_CM_MSG_BYTES],
-                       record[`HV_CM_RPC], record[`HV_CM_PEER], record[`HV_CM_KIND], handle[8:0]};
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
+    localparam POOL_LOG2 = 6;
+    localparam SUB_LOG2  = 5;
 
-    // first requester after the last one served
-    function [3:0] round_robin(input [7:0] req, input [2:0] last);
-        integer k;
-        reg [2:0] index;
-        begin
-            round_robin = 4'd0;
-            for (k = 8; k >= 1; k = k - 1) begin
-                index = last + k[2:0];
-                if (req[index])
-                    round_robin = {1'b1, index};
-            end
-        end
-    endfunction
+    // Outbound records are refused while fewer than this many pool slots
+    // are free, which keeps the rest for inbound records that cannot wait.
+    localparam TX_MARGIN = 24;
 
     // ------------------------------------------------------------------
     // Completion records
     // ------------------------------------------------------------------
 
-    // Inbound records go straight to their engine. Outbound records wait
-    // in a FIFO and move when no inbound record takes the same engine.
-    reg         rx_on;
-    reg  [94:0] rx_entry;
-    reg  [94:0] tx_mem [0:15];
-    reg  [3:0]  tx_wp;
-    reg  [3:0]  tx_rp;
-    reg  [4:0]  tx_fill;
+    // An inbound record is always taken. An outbound record that meets one
+    // waits in a holding register, and cm_tx_full stops the next one.
+    reg  [100:0] tx_hold;
+    reg          tx_held;
 
-    wire [94:0] tx_head = tx_mem[tx_rp];
-    wire        tx_on   = tx_fill != 5'd0;
-    wire        tx_move = tx_on && !(rx_on && rx_entry[94:92] == tx_head[94:92]);
+    wire         tx_in    = cm_tx_valid && !cm_tx_full;
+    wire         tx_park  = tx_in && cm_rx_valid;
+    wire         tx_leave = !cm_rx_valid && tx_held;
+
+    // the handle's queue bits repeat the record's queue
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [100:0] record   = cm_rx_valid ? cm_rx_record[100:0] :
+                            tx_held     ? tx_hold : cm_tx_record[100:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire         rec_on   = cm_rx_valid || tx_held || tx_in;
+
+    wire [POOL_LOG2:0] pool_free;
 
     assign cm_rx_full = 1'b0;
-    assign cm_tx_full = tx_fill[4];
 
     always @(posedge core_clk)
-        if (cm_tx_valid && !cm_tx_full)
-            tx_mem[tx_wp] <= cm_pack(cm_tx_record);
+        if (tx_park)
+            tx_hold <= cm_tx_record[100:0];
 
     always @(posedge core_clk)
         if (core_rst) begin
-            rx_on    <= 1'b0;
-            rx_entry <= 95'd0;
-            tx_wp    <= 4'd0;
-            tx_rp    <= 4'd0;
-            tx_fill  <= 5'd0;
+            tx_held    <= 1'b0;
+            cm_tx_full <= 1'b1;
         end else begin
-            rx_on    <= cm_rx_valid;
-            rx_entry <= cm_pack(cm_rx_record);
-            if (cm_tx_valid && !cm_tx_full)
-                tx_wp <= tx_wp + 4'd1;
-            if (tx_move)
-                tx_rp <= tx_rp + 4'd1;
-            tx_fill <= tx_fill + {4'd0, cm_tx_valid && !cm_tx_full} - {4'd0, tx_move};
+            tx_held    <= tx_park || tx_held && !tx_leave;
+            cm_tx_full <= tx_park || tx_held && !tx_leave || pool_free < TX_MARGIN;
         end
 
     // ------------------------------------------------------------------
-    // Mover inputs
+    // Mover reports
     // ------------------------------------------------------------------
 
     reg  [15:0]  sent;
-    reg          il_on;
-    reg  [2:0]   il_queue;
-    reg  [127:0] il_word;
-    wire [7:0]   il_ready_queue;
+    reg  [127:0] il_masked;
 
-    assign il_ready = !il_on || il_ready_queue[il_queue];
+    always @(posedge core_clk)
+        if (core_rst)
+            sent <= 16'hFFFF;
+        else if (seq_sent_valid)
+            sent <= seq_sent;
 
     // bytes past the inline length read 0
-    reg  [127:0] il_masked;
     integer b;
     always @(*)
         for (b = 0; b < 16; b = b + 1)
             il_masked[8*b +: 8] = (b < il_len) ? il_data[8*b +: 8] : 8'd0;
 
+    // ------------------------------------------------------------------
+    // Queue register writes
+    // ------------------------------------------------------------------
+
+    // The register block leaves at least 16 cycles between queue register
+    // writes, so one waiting write is enough.
+    reg         hw_valid;
+    reg  [6:0]  hw_addr;
+    reg  [31:0] hw_wdata;
+    wire        hw_taken;
+
     always @(posedge core_clk)
         if (core_rst) begin
-            sent     <= 16'hFFFF;
-            il_on    <= 1'b0;
-            il_queue <= 3'd0;
-            il_word  <= 128'd0;
-        end else begin
-            if (seq_sent_valid)
-                sent <= seq_sent;
-            if (il_ready) begin
-                il_on    <= il_valid;
-                il_queue <= il_handle[15:13];
-                il_word  <= il_masked;
-            end
+            hw_valid <= 1'b0;
+            hw_addr  <= 7'd0;
+            hw_wdata <= 32'd0;
+        end else if (qreg_wr) begin
+            hw_valid <= 1'b1;
+            hw_addr  <= qreg_addr;
+            hw_wdata <= qreg_wdata;
+        end else if (hw_taken) begin
+            hw_valid <= 1'b0;
         end
 
-    // buffer address, four cycles
-    reg         buf_on;
-    reg  [8:0]  buf_entry;
-    reg  [2:0]  buf_queue_1;
-    reg  [2:0]  buf_queue_2;
-    reg  [2:0]  buf_queue_3;
-    wire [319:0] buf_addr_queue;
-
-    always @(posedge core_clk) begin
-        buf_on      <= buf_rd_valid && !core_rst;
-        buf_entry   <= buf_rd_handle[8:0];
-        buf_queue_1 <= buf_rd_handle[15:13];
-        buf_queue_2 <= buf_queue_1;
-        buf_queue_3 <= buf_queue_2;
-        buf_rd_addr <= buf_addr_queue[40*buf_queue_3 +: 40];
-    end
-
     // ------------------------------------------------------------------
-    // Register access
+    // Engine, completion store and buffer table
     // ------------------------------------------------------------------
 
-    reg  [2:0]   qreg_rd_queue;
-    wire [255:0] reg_rd_queue;
+    reg         take_in;
+    reg  [2:0]  take_queue;
+    wire        rd_on;
+    wire [4:0]  rd_dest;
+    wire        rd_end;
+    wire [63:0] rd_word;
+    wire        rd_take;
+    wire        desc_done;
+    wire        sub_pop;
+    wire        rxb_pop;
 
-    always @(posedge core_clk) begin
-        qreg_rd_queue <= qreg_rd_addr[6:4];
-        qreg_rd_data  <= reg_rd_queue[32*qreg_rd_queue +: 32];
-    end
+    wire [7:0]  cpl_waiting;
+    wire [2:0]  cpl_queue;
+    wire [7:0]  cpl_count;
+    wire        wo_busy;
+    wire        batch_valid;
+    wire [2:0]  batch_queue;
+    wire [3:0]  batch_n;
+    wire [39:0] batch_addr;
+    wire        batch_phase;
 
-    // ------------------------------------------------------------------
-    // Engines
-    // ------------------------------------------------------------------
+    hv_host_queue #(.READ_SPACE(READ_SPACE)) engine (
+        .core_clk      (core_clk),
+        .core_rst      (core_rst),
+        .cfg_enable    (cfg_enable),
+        .tag_epoch     (tag_epoch),
+        .hw_valid      (hw_valid),
+        .hw_queue      (hw_addr[6:4]),
+        .hw_index      (hw_addr[3:0]),
+        .hw_wdata      (hw_wdata),
+        .hw_taken      (hw_taken),
+        .rd_addr       (qreg_rd_addr),
+        .rd_data       (qreg_rd_data),
+        .mr_valid      (mr_valid),
+        .mr_data       (mr_data),
+        .mr_ready      (mr_ready),
+        .rc_word       (rd_on && rd_take),
+        .rc_last       (rd_end),
+        .done_valid    (desc_done),
+        .done_queue    (rd_dest[4:2]),
+        .done_ring     (rd_dest[1]),
+        .done_slot     (rd_dest[0]),
+        .sub_pop       (sub_pop),
+        .rxb_pop       (rxb_pop),
+        .rxb_pop_queue (take_queue),
+        .cpl_waiting   (cpl_waiting),
+        .cpl_queue     (cpl_queue),
+        .cpl_count     (cpl_count),
+        .wo_busy       (wo_busy),
+        .batch_valid   (batch_valid),
+        .batch_queue   (batch_queue),
+        .batch_n       (batch_n),
+        .batch_addr    (batch_addr),
+        .batch_phase   (batch_phase)
+    );
 
-    reg          take_in;
-    reg  [2:0]   take_in_queue;
-    wire [7:0]   sub_on;
-    wire [711:0] sub_desc;
-    wire [7:0]   sub_pop;
-    wire [7:0]   rxb_ok_queue;
-    wire [263:0] rxb_buffer_queue;
-    wire [7:0]   mr_req;
-    wire [511:0] mr_word;
-    wire [7:0]   mr_gnt;
-    wire [7:0]   mw_req;
-    wire [7:0]   mw_gnt;
-    wire [7:0]   mw_on;
-    wire [511:0] mw_word;
-    wire [7:0]   mw_end;
-    wire [7:0]   mw_ready_queue;
-    wire         rd_on;
-    wire [4:0]   rd_dest;
-    wire         rd_end;
-    wire [63:0]  rd_word;
+    wire        cookie_req;
+    wire [11:0] cookie_handle;
+    wire        cookie_gnt;
+    wire [31:0] cookie;
+    wire        free_valid;
+    wire [11:0] free_handle;
+    wire        free_ready;
+    wire        wo_valid;
+    wire [63:0] wo_data;
+    wire        wo_ready;
 
-    genvar q;
-    generate
-        for (q = 0; q < 8; q = q + 1) begin : queue
-            wire cm_rx_here = rx_on && rx_entry[94:92] == q;
-            wire cm_tx_here = tx_move && tx_head[94:92] == q;
+    hv_host_cpl #(.POOL_LOG2(POOL_LOG2)) completions (
+        .core_clk      (core_clk),
+        .core_rst      (core_rst),
+        .rec_valid     (rec_on),
+        .rec_kind      (record[`HV_CM_KIND]),
+        .rec_queue     (record[`HV_CM_QUEUE]),
+        .rec_peer      (record[`HV_CM_PEER]),
+        .rec_rpc       (record[`HV_CM_RPC]),
+        .rec_bytes     (record[`HV_CM_MSG_BYTES]),
+        .rec_entry     (record[77:69]),
+        .rec_seq       (record[`HV_CM_SEQ]),
+        .free_count    (pool_free),
+        .sent          (sent),
+        .il_valid      (il_valid),
+        .il_handle     ({il_handle[15:13], il_handle[8:0]}),
+        .il_data       (il_masked),
+        .il_ready      (il_ready),
+        .waiting       (cpl_waiting),
+        .count_queue   (cpl_queue),
+        .count_value   (cpl_count),
+        .batch_valid   (batch_valid),
+        .batch_queue   (batch_queue),
+        .batch_n       (batch_n),
+        .batch_addr    (batch_addr),
+        .batch_phase   (batch_phase),
+        .busy          (wo_busy),
+        .cookie_req    (cookie_req),
+        .cookie_handle (cookie_handle),
+        .cookie_gnt    (cookie_gnt),
+        .cookie        (cookie),
+        .free_valid    (free_valid),
+        .free_handle   (free_handle),
+        .free_ready    (free_ready),
+        .mw_valid      (wo_valid),
+        .mw_data       (wo_data),
+        .mw_ready      (wo_ready)
+    );
 
-            hv_host_queue #(.QUEUE(q)) engine (
-                .core_clk     (core_clk),
-                .core_rst     (core_rst),
-                .cfg_enable   (cfg_enable),
-                .tag_epoch    (tag_epoch),
-                .reg_in_wr    (qreg_wr && qreg_addr[6:4] == q),
-                .reg_in_index (qreg_addr[3:0]),
-                .reg_in_wdata (qreg_wdata),
-                .reg_rd_index (qreg_rd_addr[3:0]),
-                .reg_rd_data  (reg_rd_queue[32*q +: 32]),
-                .cm_valid     (cm_rx_here || cm_tx_here),
-                .cm_entry     (cm_rx_here ? rx_entry[91:0] : tx_head[91:0]),
-                .seq_in_sent  (sent),
-                .il_valid     (il_on && il_queue == q),
-                .il_data      (il_word),
-                .il_ready     (il_ready_queue[q]),
-                .sub_valid    (sub_on[q]),
-                .sub_desc     (sub_desc[89*q +: 89]),
-                .sub_in_pop   (sub_pop[q]),
-                .rxb_count    (rxb_count[5*q +: 5]),
-                .rxb_take     (take_in && take_in_queue == q),
-                .rxb_ok       (rxb_ok_queue[q]),
-                .rxb_buffer   (rxb_buffer_queue[33*q +: 33]),
-                .buf_rd_on    (buf_on),
-                .buf_rd_entry (buf_entry),
-                .buf_rd_addr  (buf_addr_queue[40*q +: 40]),
-                .mr_req       (mr_req[q]),
-                .mr_word      (mr_word[64*q +: 64]),
-                .mr_gnt       (mr_gnt[q]),
-                .rd_in_valid  (rd_on && rd_dest[4:2] == q),
-                .rd_in_ring   (rd_dest[1]),
-                .rd_in_slot   (rd_dest[0]),
-                .rd_in_last   (rd_end),
-                .rd_in_data   (rd_word),
-                .mw_req       (mw_req[q]),
-                .mw_gnt       (mw_gnt[q]),
-                .mw_valid     (mw_on[q]),
-                .mw_data      (mw_word[64*q +: 64]),
-                .mw_last      (mw_end[q]),
-                .mw_ready     (mw_ready_queue[q])
-            );
-        end
-    endgenerate
+    wire        fill_valid;
+    wire [11:0] fill_handle;
+    wire [71:0] fill_data;
+    wire [7:0]  spare_ready;
+    wire        spare_take;
+    wire [8:0]  spare_entry;
 
-    hv_host_arb #(.READ_SPACE(READ_SPACE)) arbiter (
+    hv_host_table buffers (
+        .core_clk      (core_clk),
+        .core_rst      (core_rst),
+        .buf_valid     (buf_rd_valid),
+        .buf_handle    ({buf_rd_handle[15:13], buf_rd_handle[8:0]}),
+        .buf_addr      (buf_rd_addr),
+        .fill_valid    (fill_valid),
+        .fill_handle   (fill_handle),
+        .fill_data     (fill_data),
+        .spare_ready   (spare_ready),
+        .spare_take    (spare_take),
+        .spare_queue   (rd_dest[4:2]),
+        .spare_entry   (spare_entry),
+        .cookie_req    (cookie_req),
+        .cookie_handle (cookie_handle),
+        .cookie_gnt    (cookie_gnt),
+        .cookie        (cookie),
+        .free_valid    (free_valid),
+        .free_handle   (free_handle),
+        .free_ready    (free_ready)
+    );
+
+    hv_host_arb link (
         .core_clk    (core_clk),
         .core_rst    (core_rst),
-        .mr_req      (mr_req),
-        .mr_word     (mr_word),
-        .mr_gnt      (mr_gnt),
-        .mw_req      (mw_req),
-        .mw_gnt      (mw_gnt),
-        .mw_valid    (mw_on),
-        .mw_data     (mw_word),
-        .mw_last     (mw_end),
-        .mw_ready    (mw_ready_queue),
+        .mw_valid    (wo_valid),
+        .mw_data     (wo_data),
+        .mw_ready    (wo_ready),
         .rd_valid    (rd_on),
         .rd_dest     (rd_dest),
         .rd_last     (rd_end),
         .rd_data     (rd_word),
-        .hl_mr_valid (mr_valid),
-        .hl_mr_data  (mr_data),
-        .hl_mr_ready (mr_ready),
+        .rd_take     (rd_take),
         .hl_mw_valid (mw_valid),
         .hl_mw_data  (mw_data),
         .hl_mw_ready (mw_ready),
@@ -313,76 +323,164 @@ module hv_host #(
     );
 
     // ------------------------------------------------------------------
-    // Receive-buffer take, three cycles
+    // Descriptor intake
     // ------------------------------------------------------------------
 
-    reg        take_on;
-    reg  [2:0] take_queue;
+    // A read returns whole descriptors, four words for a submission and two
+    // for a receive buffer. The last word waits for a free table entry.
+    reg  [1:0]  word_count;
+    reg  [7:0]  d_peer;
+    reg  [15:0] d_packets;
+    reg  [31:0] d_rpc;
+    reg  [23:0] d_bytes;
+    reg  [39:0] d_addr;
+
+    wire        rd_ring  = rd_dest[1];
+    wire        rd_final = rd_ring ? word_count[0] : word_count == 2'd3;
+    wire [2:0]  rd_queue = rd_dest[4:2];
+
+    assign rd_take    = rd_on && (!rd_final || spare_ready[rd_queue]);
+    assign spare_take = rd_on && rd_final && spare_ready[rd_queue];
+    assign desc_done  = rd_on && rd_take && rd_end;
+
+    wire sq_end = spare_take && !rd_ring;
+    wire rb_end = spare_take && rd_ring;
+
+    assign fill_valid  = spare_take;
+    assign fill_handle = {rd_queue, spare_entry};
+    assign fill_data   = {rd_ring ? rd_word[63:32] : rd_word[31:0], d_addr};
 
     always @(posedge core_clk)
-        if (core_rst) begin
-            take_in         <= 1'b0;
-            take_in_queue   <= 3'd0;
-            take_on         <= 1'b0;
-            take_queue      <= 3'd0;
-            rxb_take_done   <= 1'b0;
-            rxb_take_ok     <= 1'b0;
-            rxb_take_handle <= 16'd0;
-            rxb_take_size   <= 24'd0;
-        end else begin
-            take_in         <= rxb_take_valid;
-            take_in_queue   <= rxb_take_queue;
-            take_on         <= take_in;
-            take_queue      <= take_in_queue;
-            rxb_take_done   <= take_on;
-            rxb_take_ok     <= take_on && rxb_ok_queue[take_queue];
-            rxb_take_handle <= {take_queue, 4'd0, rxb_buffer_queue[33*take_queue +: 9]};
-            rxb_take_size   <= rxb_buffer_queue[33*take_queue + 9 +: 24];
+        if (core_rst)
+            word_count <= 2'd0;
+        else if (rd_on && rd_take)
+            word_count <= rd_end ? 2'd0 : (rd_ring ? {1'b0, !word_count[0]} : word_count + 2'd1);
+
+    always @(posedge core_clk)
+        if (rd_on && rd_take) begin
+            if (!rd_ring && word_count == 2'd0) begin
+                d_peer    <= rd_word[7:0];
+                d_packets <= rd_word[31:16];
+                d_rpc     <= rd_word[63:32];
+            end
+            if (!rd_ring && word_count == 2'd1)
+                d_bytes <= rd_word[23:0];
+            if (rd_ring ? !word_count[0] : word_count == 2'd2)
+                d_addr <= rd_word[39:0];
         end
 
     // ------------------------------------------------------------------
-    // Submissions, round-robin over the engines
+    // Submissions, in arrival order
     // ------------------------------------------------------------------
 
-    // The pick is registered, and an engine pops a cycle after it is
-    // told, so a load is followed by two cycles without one.
-    reg  [2:0]  sub_last_served;
-    reg  [2:0]  sub_pick;
-    reg         sub_pick_on;
-    reg  [1:0]  sub_rest;
-    wire [3:0]  sub_next = round_robin(sub_on, sub_last_served);
-    wire        sub_load = sub_pick_on && sub_rest == 2'b00 && (!sub_valid || sub_ready);
-    wire [88:0] sub_head = sub_desc[89*sub_pick +: 89];
+    reg  [91:0]        sub_mem [0:(1<<SUB_LOG2)-1];
+    reg  [SUB_LOG2-1:0] sub_wp;
+    reg  [SUB_LOG2-1:0] sub_rp;
+    reg  [SUB_LOG2:0]   sub_fill;
+    wire [91:0]        sub_head = sub_mem[sub_rp];
 
-    assign sub_pop = {7'd0, sub_load} << sub_pick;
+    assign sub_pop = sub_fill != 0 && (!sub_valid || sub_ready);
+
+    always @(posedge core_clk)
+        if (sq_end)
+            sub_mem[sub_wp] <= {d_bytes, d_rpc, d_packets, d_peer, rd_queue, spare_entry};
 
     always @(posedge core_clk)
         if (core_rst) begin
-            sub_last_served <= 3'd7;
-            sub_pick        <= 3'd0;
-            sub_pick_on     <= 1'b0;
-            sub_rest        <= 2'b00;
-            sub_valid       <= 1'b0;
-            sub_peer        <= 8'd0;
-            sub_rpc         <= 32'd0;
-            sub_msg_pkts    <= 16'd0;
-            sub_msg_bytes   <= 24'd0;
-            sub_buffer      <= 16'd0;
+            sub_wp        <= {SUB_LOG2{1'b0}};
+            sub_rp        <= {SUB_LOG2{1'b0}};
+            sub_fill      <= {SUB_LOG2+1{1'b0}};
+            sub_valid     <= 1'b0;
+            sub_peer      <= 8'd0;
+            sub_rpc       <= 32'd0;
+            sub_msg_pkts  <= 16'd0;
+            sub_msg_bytes <= 24'd0;
+            sub_buffer    <= 16'd0;
         end else begin
-            sub_pick    <= sub_next[2:0];
-            sub_pick_on <= sub_next[3];
-            sub_rest    <= {sub_rest[0], sub_load};
-            if (sub_load) begin
-                sub_last_served <= sub_pick;
-                sub_valid       <= 1'b1;
-                sub_buffer      <= {sub_pick, 4'd0, sub_head[8:0]};
-                sub_peer        <= sub_head[16:9];
-                sub_msg_pkts    <= sub_head[32:17];
-                sub_rpc         <= sub_head[64:33];
-                sub_msg_bytes   <= sub_head[88:65];
+            if (sq_end)
+                sub_wp <= sub_wp + 1'b1;
+            if (sub_pop)
+                sub_rp <= sub_rp + 1'b1;
+            sub_fill <= sub_fill + {{SUB_LOG2{1'b0}}, sq_end} - {{SUB_LOG2{1'b0}}, sub_pop};
+            if (sub_pop) begin
+                sub_valid     <= 1'b1;
+                sub_buffer    <= {sub_head[11:9], 4'd0, sub_head[8:0]};
+                sub_peer      <= sub_head[19:12];
+                sub_msg_pkts  <= sub_head[35:20];
+                sub_rpc       <= sub_head[67:36];
+                sub_msg_bytes <= sub_head[91:68];
             end else if (sub_ready) begin
                 sub_valid <= 1'b0;
             end
         end
+
+    // ------------------------------------------------------------------
+    // Receive buffers, sixteen places a queue
+    // ------------------------------------------------------------------
+
+    (* ram_style = "distributed" *)
+    reg  [32:0] rxb_mem [0:127];
+    reg  [3:0]  rxb_wp   [0:7];
+    reg  [3:0]  rxb_rp   [0:7];
+    reg  [4:0]  rxb_fill [0:7];
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : count_out
+            assign rxb_count[5*g +: 5] = rxb_fill[g];
+        end
+    endgenerate
+
+    always @(posedge core_clk)
+        if (rb_end)
+            rxb_mem[{rd_queue, rxb_wp[rd_queue]}] <= {rd_word[23:0], spare_entry};
+
+    // take, answered in the third cycle
+    reg         take_on;
+    reg         rxb_take_ok_next;
+    reg  [32:0] take_buffer;
+    reg  [2:0]  take_from;
+
+    assign rxb_pop = take_in && rxb_fill[take_queue] != 5'd0;
+
+    integer q;
+    always @(posedge core_clk)
+        if (core_rst) begin
+            take_in         <= 1'b0;
+            take_queue      <= 3'd0;
+            take_on         <= 1'b0;
+            take_buffer     <= 33'd0;
+            take_from       <= 3'd0;
+            rxb_take_done   <= 1'b0;
+            rxb_take_ok     <= 1'b0;
+            rxb_take_handle <= 16'd0;
+            rxb_take_size   <= 24'd0;
+            for (q = 0; q < 8; q = q + 1) begin
+                rxb_wp[q]   <= 4'd0;
+                rxb_rp[q]   <= 4'd0;
+                rxb_fill[q] <= 5'd0;
+            end
+        end else begin
+            take_in         <= rxb_take_valid;
+            take_queue      <= rxb_take_queue;
+            take_on         <= take_in;
+            take_buffer     <= rxb_mem[{take_queue, rxb_rp[take_queue]}];
+            take_from       <= take_queue;
+            rxb_take_done   <= take_on;
+            rxb_take_ok     <= take_on && rxb_take_ok_next;
+            rxb_take_handle <= {take_from, 4'd0, take_buffer[8:0]};
+            rxb_take_size   <= take_buffer[32:9];
+            for (q = 0; q < 8; q = q + 1) begin
+                if (rb_end && rd_queue == q[2:0])
+                    rxb_wp[q] <= rxb_wp[q] + 4'd1;
+                if (rxb_pop && take_queue == q[2:0])
+                    rxb_rp[q] <= rxb_rp[q] + 4'd1;
+                rxb_fill[q] <= rxb_fill[q] + {4'd0, rb_end && rd_queue == q[2:0]}
+                               - {4'd0, rxb_pop && take_queue == q[2:0]};
+            end
+        end
+
+    always @(posedge core_clk)
+        rxb_take_ok_next <= rxb_pop;
 
 endmodule
