@@ -2,7 +2,7 @@
 
 HOST_DIR  := $(BUILD)/host
 HOST_SRC  := $(sort $(wildcard rtl/host/*.v)) rtl/include/hv_defs.vh
-HOST_TOPS := hv_host_queue hv_regs hv_host
+HOST_TOPS := hv_regs hv_host
 HOST_SEED ?= 1
 
 .PHONY: host-lint host-synth host-ooc
@@ -46,6 +46,7 @@ echo $$? > $(HOST_DIR)/ooc_$(1)_$(2).rc
 endef
 
 # A top passes only when nextpnr exited cleanly and reported core_clk with PASS.
+# Run a second seed with `make host-ooc HOST_SEED=2`.
 host-ooc: $(foreach top,$(HOST_TOPS),$(HOST_DIR)/$(top).json) $(HOST_DIR)/ooc_clock.py
 	@echo "host-ooc: nextpnr-ecp5 out of context, $(HOST_TOPS) side by side, seed $(HOST_SEED)"
 	@$(foreach top,$(HOST_TOPS),( $(call host_pnr,$(top),$(HOST_SEED)) ) &) wait

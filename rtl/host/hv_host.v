@@ -91,6 +91,7 @@ module hv_host #(
     // waits in a holding register, and cm_tx_full stops the next one.
     reg  [100:0] tx_hold;
     reg          tx_held;
+    wire [POOL_LOG2:0] pool_free;
 
     wire         tx_in    = cm_tx_valid && !cm_tx_full;
     wire         tx_park  = tx_in && cm_rx_valid;
@@ -101,9 +102,10 @@ module hv_host #(
     wire [100:0] record   = cm_rx_valid ? cm_rx_record[100:0] :
                             tx_held     ? tx_hold : cm_tx_record[100:0];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire         rec_on   = cm_rx_valid || tx_held || tx_in;
 
-    wire [POOL_LOG2:0] pool_free;
+    // An inbound record that meets a full pool is dropped rather than
+    // written over a waiting one.
+    wire         rec_on   = (cm_rx_valid || tx_held || tx_in) && pool_free != 0;
 
     assign cm_rx_full = 1'b0;
 
@@ -143,7 +145,7 @@ module hv_host #(
     // Queue register writes
     // ------------------------------------------------------------------
 
-    // The register block leaves at least 16 cycles between queue register
+    // The register block leaves at least 20 cycles between queue register
     // writes, so one waiting write is enough.
     reg         hw_valid;
     reg  [6:0]  hw_addr;
@@ -176,6 +178,15 @@ module hv_host #(
     wire        rd_take;
     wire        desc_done;
     wire        sub_pop;
+
+    // The engine hears of read data and buffer takes a cycle late, which
+    // only delays a fetch.
+    reg         pop_seen;
+    reg  [2:0]  pop_queue;
+    reg         word_seen;
+    reg         last_seen;
+    reg         done_seen;
+    reg  [4:0]  done_dest;
     wire        rxb_pop;
 
     wire [7:0]  cpl_waiting;
@@ -203,15 +214,15 @@ module hv_host #(
         .mr_valid      (mr_valid),
         .mr_data       (mr_data),
         .mr_ready      (mr_ready),
-        .rc_word       (rd_on && rd_take),
-        .rc_last       (rd_end),
-        .done_valid    (desc_done),
-        .done_queue    (rd_dest[4:2]),
-        .done_ring     (rd_dest[1]),
-        .done_slot     (rd_dest[0]),
+        .rc_word       (word_seen),
+        .rc_last       (last_seen),
+        .done_valid    (done_seen),
+        .done_queue    (done_dest[4:2]),
+        .done_ring     (done_dest[1]),
+        .done_slot     (done_dest[0]),
         .sub_pop       (sub_pop),
-        .rxb_pop       (rxb_pop),
-        .rxb_pop_queue (take_queue),
+        .rxb_pop       (pop_seen),
+        .rxb_pop_queue (pop_queue),
         .cpl_waiting   (cpl_waiting),
         .cpl_queue     (cpl_queue),
         .cpl_count     (cpl_count),
@@ -343,12 +354,43 @@ module hv_host #(
     assign spare_take = rd_on && rd_final && spare_ready[rd_queue];
     assign desc_done  = rd_on && rd_take && rd_end;
 
-    wire sq_end = spare_take && !rd_ring;
-    wire rb_end = spare_take && rd_ring;
+    // A finished descriptor is written to the table and its FIFO a cycle
+    // after its last word.
+    reg         fill_on;
+    reg         fill_ring;
+    reg  [2:0]  fill_queue;
+    reg  [8:0]  fill_entry;
+    reg  [71:0] fill_word;
+    reg  [79:0] fill_sub;
+    reg  [23:0] fill_size;
 
-    assign fill_valid  = spare_take;
-    assign fill_handle = {rd_queue, spare_entry};
-    assign fill_data   = {rd_ring ? rd_word[63:32] : rd_word[31:0], d_addr};
+    wire sq_end = fill_on && !fill_ring;
+    wire rb_end = fill_on && fill_ring;
+
+    assign fill_valid  = fill_on;
+    assign fill_handle = {fill_queue, fill_entry};
+    assign fill_data   = fill_word;
+
+    always @(posedge core_clk) begin
+        fill_on <= spare_take && !core_rst;
+        if (spare_take) begin
+            fill_ring  <= rd_ring;
+            fill_queue <= rd_queue;
+            fill_entry <= spare_entry;
+            fill_word  <= {rd_ring ? rd_word[63:32] : rd_word[31:0], d_addr};
+            fill_sub   <= {d_bytes, d_rpc, d_packets, d_peer};
+            fill_size  <= rd_word[23:0];
+        end
+    end
+
+    always @(posedge core_clk) begin
+        pop_seen  <= rxb_pop && !core_rst;
+        pop_queue <= take_queue;
+        word_seen <= rd_on && rd_take && !core_rst;
+        last_seen <= rd_end;
+        done_seen <= desc_done && !core_rst;
+        done_dest <= rd_dest;
+    end
 
     always @(posedge core_clk)
         if (core_rst)
@@ -383,7 +425,7 @@ module hv_host #(
 
     always @(posedge core_clk)
         if (sq_end)
-            sub_mem[sub_wp] <= {d_bytes, d_rpc, d_packets, d_peer, rd_queue, spare_entry};
+            sub_mem[sub_wp] <= {fill_sub, fill_queue, fill_entry};
 
     always @(posedge core_clk)
         if (core_rst) begin
@@ -433,11 +475,12 @@ module hv_host #(
 
     always @(posedge core_clk)
         if (rb_end)
-            rxb_mem[{rd_queue, rxb_wp[rd_queue]}] <= {rd_word[23:0], spare_entry};
+            rxb_mem[{fill_queue, rxb_wp[fill_queue]}] <= {fill_size, fill_entry};
 
     // take, answered in the third cycle
     reg         take_on;
     reg         rxb_take_ok_next;
+    reg  [6:0]  take_at;
     reg  [32:0] take_buffer;
     reg  [2:0]  take_from;
 
@@ -450,6 +493,7 @@ module hv_host #(
             take_queue      <= 3'd0;
             take_on         <= 1'b0;
             take_buffer     <= 33'd0;
+            take_at         <= 7'd0;
             take_from       <= 3'd0;
             rxb_take_done   <= 1'b0;
             rxb_take_ok     <= 1'b0;
@@ -464,18 +508,20 @@ module hv_host #(
             take_in         <= rxb_take_valid;
             take_queue      <= rxb_take_queue;
             take_on         <= take_in;
-            take_buffer     <= rxb_mem[{take_queue, rxb_rp[take_queue]}];
+            take_at         <= {rxb_take_queue, rxb_rp[rxb_take_queue] +
+                                {3'd0, rxb_pop && take_queue == rxb_take_queue}};
+            take_buffer     <= rxb_mem[take_at];
             take_from       <= take_queue;
             rxb_take_done   <= take_on;
             rxb_take_ok     <= take_on && rxb_take_ok_next;
             rxb_take_handle <= {take_from, 4'd0, take_buffer[8:0]};
             rxb_take_size   <= take_buffer[32:9];
             for (q = 0; q < 8; q = q + 1) begin
-                if (rb_end && rd_queue == q[2:0])
+                if (rb_end && fill_queue == q[2:0])
                     rxb_wp[q] <= rxb_wp[q] + 4'd1;
                 if (rxb_pop && take_queue == q[2:0])
                     rxb_rp[q] <= rxb_rp[q] + 4'd1;
-                rxb_fill[q] <= rxb_fill[q] + {4'd0, rb_end && rd_queue == q[2:0]}
+                rxb_fill[q] <= rxb_fill[q] + {4'd0, rb_end && fill_queue == q[2:0]}
                                - {4'd0, rxb_pop && take_queue == q[2:0]};
             end
         end

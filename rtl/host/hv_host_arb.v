@@ -36,6 +36,7 @@ module hv_host_arb (
 
     // The intake can wait for a free table entry, so completions are taken
     // into a buffer whose ready output is a register.
+    (* ram_style = "logic" *)
     reg  [69:0] rc_mem [0:1];
     reg         rc_wp;
     reg         rc_rp;

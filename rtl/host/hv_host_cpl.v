@@ -25,9 +25,9 @@ module hv_host_cpl #(
     output wire                 il_ready,
 
     // batches
-    output wire [7:0]           waiting,
+    output reg  [7:0]           waiting,
     input  wire [2:0]           count_queue,
-    output wire [7:0]           count_value,
+    output reg  [7:0]           count_value,
     input  wire                 batch_valid,
     input  wire [2:0]           batch_queue,
     input  wire [3:0]           batch_n,
@@ -83,33 +83,39 @@ module hv_host_cpl #(
     // ------------------------------------------------------------------
 
     // A TX record is ready at once. An RX record waits until the mover has
-    // reported its sequence as sent.
+    // reported its sequence as sent. The oldest record is read, then judged
+    // against the report of the next cycle, so one record joins its list at
+    // most every third cycle.
+    reg                  meta_valid;
+    reg  [19:0]          meta_held;
     reg                  cand_valid;
+    reg                  cand_ready;
     reg  [POOL_LOG2:0]   cand_ptr;
     reg  [2:0]           cand_queue;
-    reg                  cand_tx;
-    reg  [15:0]          cand_seq;
+
+    wire                 promote = cand_valid && cand_ready;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0]          cand_behind = sent - cand_seq;
+    wire [15:0]          behind  = sent - meta_held[15:0];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire                 promote     = cand_valid && (cand_tx || !cand_behind[15]);
-    wire [POOL_LOG2:0]   cand_next   = promote ? cand_ptr + 1'b1 : cand_ptr;
-    wire [19:0]          cand_meta   = meta_mem[cand_next[POOL_LOG2-1:0]];
+
+    always @(posedge core_clk)
+        meta_held <= meta_mem[cand_ptr[POOL_LOG2-1:0]];
 
     always @(posedge core_clk)
         if (core_rst) begin
+            meta_valid <= 1'b0;
             cand_valid <= 1'b0;
+            cand_ready <= 1'b0;
             cand_ptr   <= {POOL_LOG2+1{1'b0}};
             cand_queue <= 3'd0;
-            cand_tx    <= 1'b0;
-            cand_seq   <= 16'd0;
         end else begin
-            cand_ptr   <= cand_next;
-            cand_valid <= cand_next != write_ptr;
-            cand_queue <= cand_meta[19:17];
-            cand_tx    <= cand_meta[16];
-            cand_seq   <= cand_meta[15:0];
+            if (promote)
+                cand_ptr <= cand_ptr + 1'b1;
+            meta_valid <= cand_ptr != write_ptr && !promote;
+            cand_valid <= meta_valid && !promote;
+            cand_ready <= meta_held[16] || !behind[15];
+            cand_queue <= meta_held[19:17];
         end
 
     // ------------------------------------------------------------------
@@ -120,11 +126,12 @@ module hv_host_cpl #(
     reg  [POOL_LOG2-1:0] tail   [0:7];
     reg  [POOL_LOG2:0]   linked [0:7];
 
-    // write-out walk, see below
+    // write-out walk
     wire                 take;
     reg  [2:0]           out_queue;
     reg  [3:0]           walk_left;
-    wire [POOL_LOG2-1:0] take_slot = head[out_queue];
+    reg  [POOL_LOG2-1:0] walk_slot;
+    wire [POOL_LOG2-1:0] take_slot = walk_slot;
     wire [POOL_LOG2-1:0] take_next = next_mem[take_slot];
     wire [74:0]          take_body = body_mem[take_slot];
 
@@ -140,9 +147,11 @@ module hv_host_cpl #(
             wire join_here = promote && cand_queue == g;
             wire take_here = take && out_queue == g;
 
-            // records not yet claimed by a batch
-            assign waiting[g] = linked[g] != {POOL_LOG2+1{1'b0}} &&
-                                !(busy && out_queue == g && linked[g] == {{POOL_LOG2-3{1'b0}}, walk_left});
+            // Records not yet claimed by a batch. The flag and the count
+            // are a cycle late, which only delays a batch.
+            always @(posedge core_clk)
+                waiting[g] <= linked[g] != {POOL_LOG2+1{1'b0}} &&
+                              !(busy && out_queue == g && linked[g] == {{POOL_LOG2-3{1'b0}}, walk_left});
 
             always @(posedge core_clk)
                 if (core_rst) begin
@@ -164,7 +173,8 @@ module hv_host_cpl #(
     wire [POOL_LOG2:0] count_sel = linked[count_queue] -
                                    ((busy && out_queue == count_queue) ? {{POOL_LOG2-3{1'b0}}, walk_left}
                                                                         : {POOL_LOG2+1{1'b0}});
-    assign count_value = {{7-POOL_LOG2{1'b0}}, count_sel};
+    always @(posedge core_clk)
+        count_value <= {{7-POOL_LOG2{1'b0}}, count_sel};
 
     // ------------------------------------------------------------------
     // Slots given back in arrival order
@@ -209,12 +219,13 @@ module hv_host_cpl #(
 
     assign il_ready = il_free_any;
 
+    integer f;
     always @(*) begin
         il_free_slot = 3'd0;
         il_free_any  = 1'b0;
-        for (i = 7; i >= 0; i = i - 1)
-            if (!il_used[i]) begin
-                il_free_slot = i[2:0];
+        for (f = 7; f >= 0; f = f - 1)
+            if (!il_used[f]) begin
+                il_free_slot = f[2:0];
                 il_free_any  = 1'b1;
             end
     end
@@ -270,12 +281,14 @@ module hv_host_cpl #(
     // inline payload of the record whose cookie was granted
     reg  [2:0]   match_slot;
     reg          match_any;
+    integer m;
+    integer n;
     always @(*) begin
         match_slot = 3'd0;
         match_any  = 1'b0;
-        for (i = 0; i < 8; i = i + 1)
-            if (il_used[i] && il_key[i] == {out_queue, p1_body[74:66]}) begin
-                match_slot = i[2:0];
+        for (m = 0; m < 8; m = m + 1)
+            if (il_used[m] && il_key[m] == {out_queue, p1_body[74:66]}) begin
+                match_slot = m[2:0];
                 match_any  = 1'b1;
             end
     end
@@ -328,6 +341,7 @@ module hv_host_cpl #(
             busy        <= 1'b0;
             out_queue   <= 3'd0;
             walk_left   <= 4'd0;
+            walk_slot   <= {POOL_LOG2{1'b0}};
             out_left    <= 4'd0;
             out_phase   <= 1'b0;
             out_addr    <= 40'd0;
@@ -345,8 +359,11 @@ module hv_host_cpl #(
             free_handle <= 12'd0;
             il_used     <= 8'd0;
         end else begin
+            // A batch starts on a list with records, so no join moves the
+            // head in this cycle.
             if (batch_valid) begin
                 busy       <= 1'b1;
+                walk_slot  <= head[batch_queue];
                 out_queue  <= batch_queue;
                 walk_left  <= batch_n;
                 out_left   <= batch_n;
@@ -356,8 +373,10 @@ module hv_host_cpl #(
             end
 
             // walk and cookie read
-            if (take)
+            if (take) begin
                 walk_left <= walk_left - 4'd1;
+                walk_slot <= take_next;
+            end
             if (take)
                 p1_valid <= 1'b1;
             else if (cookie_gnt)
@@ -396,11 +415,11 @@ module hv_host_cpl #(
                 busy <= 1'b0;
 
             // inline slots
-            for (i = 0; i < 8; i = i + 1) begin
-                if (il_valid && il_ready && il_free_slot == i[2:0])
-                    il_used[i] <= 1'b1;
-                if (entry_done && top_inline && stage_il_slot[stage_rp] == i[2:0])
-                    il_used[i] <= 1'b0;
+            for (n = 0; n < 8; n = n + 1) begin
+                if (il_valid && il_ready && il_free_slot == n[2:0])
+                    il_used[n] <= 1'b1;
+                if (entry_done && top_inline && stage_il_slot[stage_rp] == n[2:0])
+                    il_used[n] <= 1'b0;
             end
         end
 

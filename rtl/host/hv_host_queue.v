@@ -197,16 +197,25 @@ module hv_host_queue #(
 
     wire [15:0] cons_due = (busy0 & done0 & ~done_slot_at) | (busy1 & done1 & done_slot_at);
     wire [7:0]  batch_want = cpl_waiting & ~ring_full;
-    wire [3:0]  fetch_pick = round_robin(fetch_want, last_fetch);
-    wire [3:0]  batch_pick = round_robin(batch_want, last_batch);
-
-    reg  [4:0]  cons_pick;
+    reg  [4:0]  cons_first;
     integer r;
     always @(*) begin
-        cons_pick = 5'd0;
+        cons_first = 5'd0;
         for (r = 15; r >= 0; r = r - 1)
             if (cons_due[r])
-                cons_pick = {1'b1, r[3:0]};
+                cons_first = {1'b1, r[3:0]};
+    end
+
+    // The picks are a cycle old. A stale fetch or batch pick finds nothing
+    // to do, and a consumer pick is checked again before it is used.
+    reg  [3:0]  fetch_pick;
+    reg  [3:0]  batch_pick;
+    reg  [4:0]  cons_pick;
+
+    always @(posedge core_clk) begin
+        fetch_pick <= round_robin(fetch_want, last_fetch);
+        batch_pick <= round_robin(batch_want, last_batch);
+        cons_pick  <= cons_first;
     end
 
     assign cpl_queue = job_queue;
@@ -245,6 +254,8 @@ module hv_host_queue #(
     reg  [3:0]  avail_8;
     reg  [16:0] cq_fill;
     reg  [3:0]  hold_8;
+    reg  [11:0] c_reserve;
+    reg  [16:0] room_base;
     reg         space_ok;
     reg         reg_fits;
     reg         enable_rise;
@@ -264,17 +275,20 @@ module hv_host_queue #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [12:0] mask    = entries_of(c_size) - 13'd1;
     wire [12:0] cq_mask = entries_of(c_cq_size) - 13'd1;
+    wire [12:0] cq_all  = entries_of(c_cq_size);
+    wire [12:0] load_all = entries_of(cq_size_rd);
+    wire [11:0] load_half = load_all[12:1];
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Receive buffers may only use the room beyond half the completion
     // ring, so prefetched buffers never keep submissions out of a small one.
-    wire [16:0] ring_room  = {4'd0, cq_entries} - cq_fill - {7'd0, c_used}
-                             - (job_ring ? {5'd0, cq_entries[12:1]} : 17'd0);
+    wire [16:0] ring_room  = room_base - cq_fill;
     wire        fetch_on   = cfg_enable && c_enable && c_slot_free && space_ok;
     wire [3:0]  fetch_n    = fetch_on ? min4(min4(end_8, room_8), hold_8) : 4'd0;
+    wire        fetch_any  = fetch_on && end_8 != 4'd0 && room_8 != 4'd0 && hold_8 != 4'd0;
     wire [3:0]  cq_n       = min4(min4(cq_end_8, cq_room_8), up_to_8({9'd0, c_waiting}));
-    wire [5:0]  fetch_words = job_ring ? {1'b0, fetch_n, 1'b0} : {fetch_n, 2'd0};
     wire [7:0]  fetch_tag  = {tag_epoch, 1'b1, job_queue, job_ring, c_slot};
+    wire [5:0]  fetch_words_held = job_ring ? {1'b0, take_n, 1'b0} : {take_n, 2'd0};
 
     assign hw_taken = state == S_IDLE && hw_valid;
 
@@ -316,8 +330,10 @@ module hv_host_queue #(
                         job_queue <= hw_queue;
                         job_ring  <= hw_index >= R_RB_BASE_LO && hw_index != R_CONTROL;
                         state     <= S_LOAD;
-                    end else if (cons_pick[4]) begin
+                    end else if (cons_pick[4] && cons_due[cons_pick[3:0]]) begin
                         job       <= J_CONS;
+                        c_cons_count <= done_slot_at[cons_pick[3:0]] ? count1[cons_pick[3:0]]
+                                                                     : count0[cons_pick[3:0]];
                         job_queue <= cons_pick[2:0];
                         job_ring  <= cons_pick[3];
                         state     <= S_LOAD;
@@ -358,10 +374,8 @@ module hv_host_queue #(
                         end else begin
                             state <= S_IDLE;
                         end
-                    end else if (fetch_n != 4'd0) begin
-                        mr_valid <= 1'b1;
-                        mr_data  <= {TYPE_MEM_READ, fetch_tag, fetch_words, 3'd0, 3'd7, ring_addr};
-                        state    <= S_WRITE;
+                    end else if (fetch_any) begin
+                        state <= S_WRITE;
                     end else if (!second_try) begin
                         second_try <= 1'b1;
                         job_ring   <= !job_ring;
@@ -372,8 +386,13 @@ module hv_host_queue #(
                 end
 
                 // setting ENABLE also clears the other ring's indices
-                S_WRITE:
+                S_WRITE: begin
                     state <= (job == J_REG && enable_rise) ? S_WRITE2 : S_IDLE;
+                    if (job == J_FETCH) begin
+                        mr_valid <= 1'b1;
+                        mr_data  <= {TYPE_MEM_READ, fetch_tag, fetch_words_held, 3'd0, 3'd7, ring_addr};
+                    end
+                end
 
                 default:
                     state <= S_IDLE;
@@ -406,23 +425,24 @@ module hv_host_queue #(
             c_cq_prod    <= cq_prod_rd;
             c_cq_cons    <= cq_cons_rd;
             c_used       <= used_rd;
+            c_reserve    <= {2'd0, used_rd} + (job_ring ? load_half : 12'd0);
             c_enable     <= enable_rd;
-            c_cons_count <= done_slot_at[job_slot_at] ? count1[job_slot_at] : count0[job_slot_at];
             c_rxb_held   <= rxb_held[job_queue];
             c_slot       <= issue_slot[job_slot_at];
             c_slot_free  <= issue_slot[job_slot_at] ? !busy1[job_slot_at] : !busy0[job_slot_at];
         end
 
-        if (state == S_STEP1)
+        if (state == S_STEP2)
             c_waiting <= cpl_count;
 
-        // step 1: positions, fill and limits
+        // positions, fill and limits
         entries     <= entries_of(c_size);
         cq_entries  <= entries_of(c_cq_size);
         pos         <= c_next[11:0] & mask[11:0];
         cq_pos      <= c_cq_prod[11:0] & cq_mask[11:0];
         avail_8     <= up_to_8({1'b0, avail});
         cq_fill     <= {1'b0, c_cq_prod - c_cq_cons};
+        room_base   <= {4'd0, cq_all} - {5'd0, c_reserve};
         hold_8      <= job_ring ? up_to_8({12'd0, RXB_PLACES[4:0] - c_rxb_held})
                                 : up_to_8({11'd0, SUB_PLACES[5:0] - sub_held});
         space_ok    <= read_held <= READ_SPACE - 33 && c_used <= 10'd504;
@@ -433,7 +453,7 @@ module hv_host_queue #(
             default:              reg_fits <= !c_enable;
         endcase
 
-        // step 2: distance to the ring end, room and addresses
+        // distance to the ring end, room and addresses
         end_8     <= min4(up_to_8({4'd0, entries} - {5'd0, pos}), avail_8);
         cq_end_8  <= up_to_8({4'd0, cq_entries} - {5'd0, cq_pos});
         room_8    <= ring_room[16] ? 4'd0 : up_to_8(ring_room);
@@ -500,7 +520,6 @@ module hv_host_queue #(
     // Per-queue state
     // ------------------------------------------------------------------
 
-    wire [5:0] fetch_words_held = job_ring ? {1'b0, take_n, 1'b0} : {take_n, 2'd0};
     wire [8:0] read_need = {3'd0, fetch_words_held} + 9'd1;
     wire [1:0] read_back = rc_word ? (rc_last ? 2'd2 : 2'd1) : 2'd0;
     wire [3:0] done_at   = {done_ring, done_queue};
@@ -538,7 +557,7 @@ module hv_host_queue #(
                                - {4'd0, rxb_pop && rxb_pop_queue == q[2:0]};
 
                 // wake a queue whenever its fetch limits may have moved
-                if (state == S_STEP3 && job == J_FETCH && second_try && job_queue == q[2:0] && fetch_n == 4'd0)
+                if (state == S_STEP3 && job == J_FETCH && second_try && job_queue == q[2:0] && !fetch_any)
                     fetch_want[q] <= 1'b0;
                 if (sub_pop || rxb_pop && rxb_pop_queue == q[2:0] || rc_word && rc_last ||
                     (write_reg || write_cons || write_batch) && job_queue == q[2:0] ||

@@ -32,7 +32,7 @@ module hv_host_table (
     output wire         free_ready
 );
 
-    localparam [1:0] U_IDLE = 2'd0, U_READ = 2'd1, U_WAIT = 2'd2, U_LINK = 2'd3;
+    localparam [2:0] U_IDLE = 3'd0, U_PICK = 3'd1, U_READ = 3'd2, U_WAIT = 3'd3, U_LINK = 3'd4;
 
     // first requester after the last one served
     function [3:0] round_robin(input [7:0] req, input [2:0] last);
@@ -74,7 +74,7 @@ module hv_host_table (
     reg         buf_on_1;
     reg         buf_on_2;
 
-    reg  [1:0]  supply_state;
+    reg  [2:0]  supply_state;
     reg  [2:0]  supply_queue;
     wire        supply_read = supply_state == U_READ && !buf_on && !cookie_req;
 
@@ -125,25 +125,34 @@ module hv_host_table (
     reg  [2:0]  supply_last;
 
     reg  [7:0]  supply_want;
-    integer q;
+    integer w;
     always @(*)
-        for (q = 0; q < 8; q = q + 1)
-            supply_want[q] = !spare_on[q] && (!fresh[q][9] || top_valid[q]);
+        for (w = 0; w < 8; w = w + 1)
+            supply_want[w] = !spare_on[w] && (!fresh[w][9] || top_valid[w]);
+
+    integer q;
 
     assign spare_ready = spare_on;
     assign spare_entry = spare[spare_queue];
 
-    wire [3:0] supply_pick = round_robin(supply_want, supply_last);
-    wire       use_fresh   = supply_state == U_IDLE && supply_pick[3] && !fresh[supply_pick[2:0]][9];
-    wire       use_stack   = supply_state == U_IDLE && supply_pick[3] && fresh[supply_pick[2:0]][9];
+    // The wants and the pick are registered. A pick is checked again before
+    // it fills a spare, because its want can be a cycle old.
+    reg  [7:0] want_held;
+    reg        supply_new;
+    wire [3:0] supply_pick = round_robin(want_held, supply_last);
+    wire       pick_good   = !spare_on[supply_queue] && (supply_new || top_valid[supply_queue]);
+    wire       use_fresh   = supply_state == U_PICK && supply_new && pick_good;
+
+    always @(posedge core_clk)
+        want_held <= supply_want;
     wire       link_in     = supply_state == U_LINK;
-    wire [2:0] push_queue  = use_fresh ? supply_pick[2:0] : supply_queue;
-    wire [8:0] push_entry  = use_fresh ? fresh[supply_pick[2:0]][8:0] : top[supply_queue];
+    wire [8:0] push_entry  = use_fresh ? fresh[supply_queue][8:0] : top[supply_queue];
 
     always @(posedge core_clk)
         if (core_rst) begin
             supply_state <= U_IDLE;
             supply_queue <= 3'd0;
+            supply_new   <= 1'b0;
             supply_last  <= 3'd7;
             top_valid    <= 8'd0;
             spare_on     <= 8'd0;
@@ -156,12 +165,13 @@ module hv_host_table (
             case (supply_state)
                 U_IDLE:
                     if (supply_pick[3]) begin
-                        supply_last <= supply_pick[2:0];
-                        if (use_stack) begin
-                            supply_queue <= supply_pick[2:0];
-                            supply_state <= U_READ;
-                        end
+                        supply_last  <= supply_pick[2:0];
+                        supply_queue <= supply_pick[2:0];
+                        supply_new   <= !fresh[supply_pick[2:0]][9];
+                        supply_state <= U_PICK;
                     end
+                U_PICK:
+                    supply_state <= (supply_new || !pick_good) ? U_IDLE : U_READ;
                 U_READ:
                     if (supply_read)
                         supply_state <= U_WAIT;
@@ -172,10 +182,10 @@ module hv_host_table (
             endcase
 
             for (q = 0; q < 8; q = q + 1) begin
-                if (use_fresh && supply_pick[2:0] == q[2:0])
+                if (use_fresh && supply_queue == q[2:0])
                     fresh[q] <= fresh[q] + 10'd1;
 
-                // pop: the entry read two cycles ago leaves the stack
+                // pop the entry read two cycles ago
                 if (link_in && supply_queue == q[2:0]) begin
                     top[q]       <= table_q[8:0];
                     top_valid[q] <= table_q[9];
@@ -185,7 +195,7 @@ module hv_host_table (
                     top_valid[q] <= 1'b1;
                 end
 
-                if ((use_fresh || link_in) && push_queue == q[2:0]) begin
+                if ((use_fresh || link_in) && supply_queue == q[2:0]) begin
                     spare[q]    <= push_entry;
                     spare_on[q] <= 1'b1;
                 end

@@ -105,8 +105,9 @@ module hv_regs #(
     reg  [7:0]  req_tag;
     reg  [9:0]  clear_index;
     reg         clearing;
+    reg  [4:0]  settle;
 
-    assign rb_req_ready    = state == S_IDLE && !clearing;
+    assign rb_req_ready    = state == S_IDLE && !clearing && settle == 5'd0;
     assign tables_clearing = clearing;
 
     wire accept = rb_req_valid && rb_req_ready;
@@ -402,6 +403,7 @@ module hv_regs #(
             req_tag      <= 8'd0;
             clearing     <= 1'b1;
             clear_index  <= 10'd0;
+            settle       <= 5'd0;
             qreg_wr      <= 1'b0;
             rb_rsp_valid <= 1'b0;
             rb_rsp_data  <= 32'd0;
@@ -414,6 +416,13 @@ module hv_regs #(
             end
 
             qreg_wr <= accept && rb_req_write && rb_req_addr[15:10] == 6'b000010;
+
+            // The queue engine applies a queue register write within 20
+            // cycles, so the next request waits that long.
+            if (state == S_ISSUE && req_write && in_queue)
+                settle <= 5'd20;
+            else if (settle != 5'd0)
+                settle <= settle - 5'd1;
 
             case (state)
                 S_IDLE:

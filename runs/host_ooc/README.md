@@ -1,123 +1,144 @@
 # Host queues out of context
 
-Three tops were synthesized with Yosys `synth_ecp5` and placed and routed
-alone with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
---placer static --seed 1`, with `core_clk` set to 125 MHz from a pre-pack
-script: one queue engine (`hv_host_queue`), the register block with the peer
-table (`hv_regs`), and the eight engines with their arbiter and the shared
-completion, submission and take logic (`hv_host`). You can repeat the run with
-`make host-ooc`. It fails unless every top reports PASS, so it fails today.
-
-The engine and the register block meet 125 MHz. The eight engines together
-reach 106.5 MHz, which is above the 93.75 MHz working rate but short of
-the target by 15%.
+The eight host queues are served by one time-shared engine. Two tops were
+synthesized with Yosys `synth_ecp5` and placed and routed alone with
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
+static`, with `core_clk` set to 125 MHz from a pre-pack script: the register
+block with the peer table (`hv_regs`) and the eight queues (`hv_host`). You
+repeat the run with `make host-ooc` (seed 1) and `make host-ooc HOST_SEED=2`.
+The target fails unless both tops report PASS.
 
 ## Results
 
-| Top | TRELLIS_COMB | FF | EBR | RAM slices | Fmax (MHz) |
-|---|---|---|---|---|---|
-| `hv_host_queue` | 2,567 | 2,247 | 5 | 32 | 126.7 (pass) |
-| `hv_regs` | 2,592 | 1,575 | 2 | 0 | 143.3 (pass) |
-| `hv_host` | 23,700 | 17,977 | 40 | 280 | 106.5 (fail) |
+| Top | Run | TRELLIS_COMB | FF | EBR | RAM slices | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) |
+|---|---|---|---|---|---|---|---|
+| `hv_host` | before | 23,700 | 17,977 | 40 | 280 | 106.5 | not run |
+| `hv_host` | after | 7,889 | 3,301 | 16 | 333 | 132.1 | 148.5 |
+| `hv_regs` | before | 2,592 | 1,575 | 2 | 0 | 143.3 | not run |
+| `hv_regs` | after | 2,753 | 1,580 | 2 | 0 | 142.2 | 142.7 |
 
-Counting a CCU2C as two LUTs and a DPR16X4 as six, one engine is 2,365
-LUT-equivalents against its budget of 1,000, and the eight engines with the
-arbiter are 22,038 against 8,000. The register block alone is 2,498, against
-1,500 for the register block, reset controller and mover together. Every
-engine holds 5 EBR instead of 2 (see below). The tool figures are in
-`fmax.txt`, `utilisation.txt` and `synth_cells.txt`.
+The budget of the eight queues is 8,000 LUTs and 16 EBR, which `hv_host` now
+meets. The register block does not meet the 1,500-LUT estimate that it
+shares with the reset controller and the payload mover (see below). The tool
+figures are in `fmax.txt`, `utilisation.txt` and `synth_cells.txt`, and
+`placement.png` shows the routed `hv_host` of seed 1.
+
+## Structure
+
+| Module | Contents |
+|---|---|
+| `hv_host_queue` | context of the eight queues in distributed RAM, one job at a time (register write, descriptor fetch, consumer update, batch start), register reads |
+| `hv_host_table` | buffer table of 4,096 x 72 bits (16 EBR), a free stack per queue linked through free entries, one spare entry per queue |
+| `hv_host_cpl` | pool of 64 waiting completions in arrival order, a ready list per queue, inline payloads, the completion write-out |
+| `hv_host_arb` | read-completion buffer and the memory-write output stage |
+| `hv_host` | record intake, descriptor intake, shared submission FIFO (32), receive-buffer FIFOs (16 a queue), take and buffer-address paths |
+
+The submission and receive-buffer rings share one context layout at
+{ring, queue}, so a single datapath computes positions, room and addresses
+for both. A job loads its queue's context, computes in up to three
+registered steps and writes the context back. The register read port of the
+context RAM is free whenever no job loads, which is at least every other
+cycle. `CQ_PRODUCER` advances when a batch starts, a few dozen cycles before
+its entries reach the host link.
 
 ## Cause and fix
 
-The first engine run gave 91.8 MHz. The worst path decoded the completion
-ring size, subtracted the ring fill and took three minimums in one cycle to
-size the next completion write. The sizes of the next descriptor reads and
-completion write are now formed in two registered steps, and the fetch and
-write-out decisions wait until both steps have seen the last change. That gave
-114.3 MHz. The next path started at the completion RAM, whose output has no
-register (4.26 ns clock to output), and compared the message length for the
-inline test. The inline flag is now formed when the record arrives and is
-stored in the RAM with it.
+The eight engines each held a full copy of the ring arithmetic, a 5-EBR
+completion RAM and their own register file, so the LUTs grew eightfold for
+work that runs at a few million descriptors a second. One engine now serves
+every queue, and only state that must be written by several units at once
+(read slots, prefetch counts, wake flags, list heads) stays in flip-flops.
 
-```
-clk-to-q 4.26 4.26 completion_ram.mem.0.1.DOB3
-setup    0.00 8.75 cand_inline_TRELLIS_FF_Q.M
-```
+The first netlist used 7,816 LUTs. The static placer did not finish it, and
+the default placer reached 100.5 MHz. Each fix below moved a decision one
+register earlier where a cycle of delay is harmless. The figures are after
+routing, with the static placer and seed 1 unless stated.
 
-The eight engines together first gave 82.5 MHz. The read grant ran from the
-arbiter's pick through the 64-bit word multiplexer, the credit addition and
-compare, and into the issue logic of an engine across the die (12.1 ns). The
-arbiter now registers the candidate read before the credit test, and each
-engine applies a grant one cycle later. Completion entries, read data and the
-buffer address are registered at each engine. That gave 86.9 MHz. The next
-path ran from an engine's submission count through the round-robin pick and
-the pop back into that engine's counters (11.5 ns). The pick is now
-registered, an engine pops one cycle after it is told, and a load is followed
-by two idle cycles, which still serves one descriptor every three cycles.
-The take request, the mover's sequence and the queue register writes are
-registered at each engine, and the write-out applies the end of a batch one
-cycle later. That gave 96.4 MHz, with the write grant then on the worst path:
-
-```
-clk-to-q 0.40  0.40 queue[4].engine.mw_req_TRELLIS_FF_Q.Q
-setup    0.00 10.38 queue[4].engine.mw_data_TRELLIS_FF_Q_48.CE
-```
-
-The write arbiter now registers its pick as well, which gave 106.5 MHz.
-About 300 endpoints still fail, by at most 0.95 ns. The worst path is the
-doorbell range check, which subtracts the consumer index from the written
-value and compares the result with the ring size before it enables the
-producer register:
-
-```
-clk-to-q 0.40 0.40 queue[6].engine.reg_wdata_TRELLIS_FF_Q.Q
-routing  2.93 3.32 queue[0].engine.reg_wdata[0]
-setup    0.00 9.39 queue[7].engine.rb_prod_TRELLIS_FF_Q_7.CE
-```
-
-Yosys merged the eight engines' identical copies of the register-write
-inputs into one, so a single copy drives all eight engines across the die.
-The next step is to keep those copies apart (a `keep` attribute) and to split
-the range check over two cycles. Neither was done or timed in this run.
-
-| Top | Step | Fmax (MHz) |
+| Step | Worst path that remained | Fmax (MHz) |
 |---|---|---|
-| `hv_host_queue` | first run | 91.8 |
-| `hv_host_queue` | write size in two steps | 114.3 |
-| `hv_host_queue` | inline flag stored | 130.2 |
-| `hv_host_queue` | inputs registered at the engine | 126.7 |
-| `hv_regs` | first run | 143.3 |
-| `hv_host` | first run | 82.5 |
-| `hv_host` | read grant and engine inputs registered | 86.9 |
-| `hv_host` | submission pick and pops registered | 96.4 |
-| `hv_host` | write pick registered | 106.5 |
+| first netlist (default placer) | write-out queue through the waiting flags into the job pick | 100.5 |
+| waiting flags and count registered | supply pick of the table into the spare entries | 105.2 |
+| supply pick registered, readiness judged at load | list head select into the next-pointer read | 111.0 |
+| walk pointer and take address registered | read-completion buffer through the intake into the engine | 103.1 |
+| read data reported to the engine a cycle late | last descriptor word into the table write and the free handshake | 115.6 |
+| descriptor written a cycle later | promote loop of the completion pool (seed 2) | 117.3 |
+| promotion at most every third cycle | three-operand ring-room subtraction | 122.2 |
+| reservation summed at load | consumer-count select at load | 120.6 |
+| count selected at the pick, takes reported a cycle late | fetch size into the read request word | 118.6 |
+| fetch decided on a non-zero test, request built at write back | supply wants of the table (seed 3 124.5) | 130.7 |
+| supply wants registered and checked again at the pick | pool list count | 132.1 |
+
+The worst path of the recorded run (seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source completions.p2_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.57 Source completions.linked[5]_TRELLIS_FF_Q_6.DI
+Info: 2.09 ns logic, 5.48 ns routing
+```
+
+Seed 3 of the recorded netlist reaches 137.2 MHz. The LUT count moved between
+7,632 and 7,889 over these steps, so the margin to the budget is about 110
+LUTs.
+
+The register block needs one change: after a queue register write it holds
+`rb_req_ready` low for 20 cycles, because the engine applies a write as a job
+and a read or write that followed at once could overtake it. Its size moved
+from 2,592 to 2,753 LUTs. With the current tools the unchanged file also
+synthesizes to about 40 LUT4 more than the first record, and the rest is
+packing. Its 19 counters of 32 bits with their adders and read multiplexer
+are the largest part, and they were not reworked in this run.
+
+The static placer did not finish two of the netlists above, the first one
+(seeds 1 and 2) and seed 1 of the sixth. It held the block RAM overlap at 50%
+for several minutes and was stopped. The next netlist placed normally each
+time, and a standalone 4,096 x 72 table placed without trouble, so the cause
+was not found. `make host-ooc` has no time limit of its own, so a recurrence
+would show as a run that does not end.
 
 ## Storage of waiting completions
 
-A completion record cannot wait at its source, because the inbound and
-outbound engines drop a record that meets a full input. Every RPC of a queue
-can complete while its completion waits for the mover's sequence or for the
-host link, so each engine keeps a completion RAM of 512 records in arrival
-order (92 bits, 3 EBR) beside the buffer table (72 bits, 2 EBR). The positions
-behind the write-out pointer hold the handles that written completions freed,
-so the same RAM is the free list. The buffer table has one read port, which
-the mover owns whenever it asks, because a true dual-port EBR is only 18 bits
-wide and two read ports would have doubled it.
+A completion waits in the queues for two reasons only: the mover has not yet
+reported the sequence of the message's last placement, or the host link has
+not taken the write yet. It never waits for room in the completion ring,
+because a descriptor is fetched only while the ring has room for the
+completions of every RPC that the queue holds (`CQ_SIZE` entries minus the
+unconsumed completions minus the table entries in use). Receive buffers may
+only use the room beyond half the completion ring, so that prefetched buffers
+cannot lock out submissions on a small ring. The one exception is a ring
+that was made smaller while RPCs of its queue were in flight. Their records
+then wait for room, and because pool slots are given back in arrival order,
+they can hold up the completions of the other queues as well.
+
+The pool holds 64 records. At the specification's peak of 11.9 million
+completions a second (5.95 million message pairs, Havelock NIC
+specification, Host-link load) that is 5.4 µs of arrivals. A record that is
+ready waits for at most one mover write of 33 words on the host link (0.4 µs)
+before its batch starts, and an inbound record waits for the placements still
+queued ahead of it in the mover. While fewer than 24 slots are free,
+`cm_tx_full` holds outbound records in the core. The 24 slots left cover the
+inbound records that the DATA events already past the mover's hold point can
+still complete (22 in the core's pipeline).
+
+The pool can still fill when the NIC-to-host direction stalls for longer than
+about 3 µs while records arrive, for example during a retrain with the full
+scan (about 230 µs) while many inbound RPCs end by inactivity timeout. An
+outbound record then waits in the core's merge queue and, once that is full,
+is lost in the outbound engine, which counts it. An inbound record that meets
+a full pool is dropped without a count. Keeping every record safe would need
+a slot for each of the 4,096 RPCs in flight, about 390 kbit or 21 EBR beyond
+the buffer tables.
 
 ## Not checked
 
-Only seed 1 was run, and hold timing was not examined. No testbench in the
-repository covers these units yet. A sanity simulation outside the
-repository (Icarus) drove the eight engines against a host-memory model: five
-submissions with two reads in flight, four receive buffers, buffer-address
-and take reads, TX and RX completions with a sequence wait, an inline payload,
-an outbound and an inbound completion for one queue in the same cycle,
-doorbells beyond the ring size, base writes while enabled, and sixteen
-submissions through an 8-entry ring with a phase flip. A second one drove the
-register block: reset values, clamps, STATUS, a counter clear in the same
-cycle as an event, the staged peer-table write seen by a data-path client,
-a port counter clear, the reserved counter, a queue register read and the tag
-epoch across a core reset. Neither covered a core reset with reads in flight,
-a full completion ring, the 512-entry limit or the read-space limit of the
-arbiter. `placement.png` was drawn with `scripts/placement_png.py` from the
-routed `hv_host`.
+A private Icarus bench (not committed) drove `hv_host` against a host-memory
+model with three queues: submissions, receive buffers, buffer-address reads
+checked four cycles later, TX and RX completions with sequence waits, inline
+payloads from the mover, completions checked field by field in host memory,
+register read-back, clamps, a size write while enabled and a doorbell beyond
+the ring size. Three seeds of 1,200 RPCs a queue recycled every table entry
+through the free stacks and passed. The bench did not cover a core reset with
+reads in flight, a full completion ring, a shrunk completion ring, a full
+pool, read completions out of order or `cfg_enable` low. The register block
+was not simulated after its change. No committed testbench covers these
+units yet, and hold timing was not examined. The pass test of `make
+host-ooc` was not changed and was not made to fail again in this run.
