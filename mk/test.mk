@@ -21,6 +21,7 @@ mutants:
 
 test:
 	@mkdir -p $(BUILD)/test
+	@rm -f $(BUILD)/test/whole.rc $(BUILD)/test/whole.log
 	@echo "test: whole-design synthesis and pack started beside the other checks"
 	@( $(MAKE) --no-print-directory $(TEST_WHOLE) > $(BUILD)/test/whole.log 2>&1; echo $$? > $(BUILD)/test/whole.rc ) & \
 	set -e; total=0; failed=0; failures=""; \
