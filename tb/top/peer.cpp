@@ -50,6 +50,8 @@ void Peer::send_data(uint32_t rpc, uint16_t idx, uint8_t flags) {
 }
 
 void Peer::send_entry(const hv::AckEntry& entry) {
+    PeerReceive& state = receives[entry.rpc];
+    state.advertised = std::max(state.advertised, entry.grant);
     Packet packet;
     packet.type = kTypeControl;
     packet.entries.push_back(entry);
@@ -142,7 +144,7 @@ void Peer::take_data(uint64_t now, const Packet& packet) {
         state.bytes = packet.message_bytes;
         state.packets = packet.message_packets;
         state.received.assign(state.packets, false);
-        state.advertised = uint16_t(std::min<unsigned>(config_.unscheduled, state.packets));
+        state.advertised = std::max(state.advertised, uint16_t(std::min<unsigned>(config_.unscheduled, state.packets)));
     }
     if (packet.message_bytes != state.bytes || packet.message_packets != state.packets ||
         packet.message_packets != hv::packets_for(packet.message_bytes) || packet.idx >= state.packets ||

@@ -82,6 +82,10 @@ public:
     // scripted traffic
     void send_data(uint32_t rpc, uint16_t idx, uint8_t flags);
     void send_entry(const hv::AckEntry& entry);
+    void set_window(unsigned unscheduled, unsigned grant_window) {
+        config_.unscheduled = unscheduled;
+        config_.grant_window = grant_window;
+    }
 
     std::map<uint32_t, PeerMessage> messages;
     std::map<uint32_t, PeerReceive> receives;

@@ -13,11 +13,10 @@ TopBench::TopBench(const std::string& test_name, const BenchConfig& bench_config
     host->log = [this](const std::string& text) { note(text); };
     queues = std::make_unique<HostQueues>(*host, memory);
 
-    Endpoint nic{kLocalMac, kLocalIp, kDefaultUdpPort};
-    PeerConfig peer_config;
-    peer_config.automatic = !config.scripted_peers;
-    peer_config.unscheduled = config.transport.unscheduled;
-    peer_config.grant_window = config.transport.grant_window;
+    nic_ = Endpoint{kLocalMac, kLocalIp, kDefaultUdpPort};
+    peer_config_.automatic = !config.scripted_peers;
+    peer_config_.unscheduled = config.transport.unscheduled;
+    peer_config_.grant_window = config.transport.grant_window;
     for (unsigned port = 0; port < 4; ++port) {
         PhyConfig phy;
         phy.ppm = config.ppm[port];
@@ -34,7 +33,9 @@ TopBench::TopBench(const std::string& test_name, const BenchConfig& bench_config
 
         phys[port]->on_error = [this](const std::string& text) { fail(text); };
         phys[port]->on_receive = [this, port](const Bytes& frame, uint64_t) { networks[port]->to_peers(now_, frame); };
-        phys[port]->on_sent = [this, port](const Bytes& frame, uint64_t) {
+        phys[port]->on_sent = [this, port](const Bytes& frame, uint64_t time) {
+            if (on_frame_in)
+                on_frame_in(port, frame, time);
             ParsedFrame parsed = parse_frame(frame);
             if (parsed.ok && parsed.packet.type == kTypeData && scoreboard)
                 scoreboard->data_at_pins(port, parsed.packet, uint8_t(parsed.from.ip & 0xFF), cycles_);
@@ -43,11 +44,8 @@ TopBench::TopBench(const std::string& test_name, const BenchConfig& bench_config
 
     // Peer i sits on port i mod 4, as the model's default peer table has it
     for (unsigned which = 0; which < config.peers_per_port; ++which)
-        for (unsigned port = 0; port < 4; ++port) {
-            uint8_t index = peer_on(port, which);
-            Endpoint self{0x02C0FFEE0000ull | index, kSubnet | index, kDefaultUdpPort};
-            peers[index] = std::make_unique<Peer>(index, self, nic, peer_config);
-        }
+        for (unsigned port = 0; port < 4; ++port)
+            add_peer(peer_on(port, which));
     if (config.scoreboard)
         scoreboard = std::make_unique<Scoreboard>(config.transport);
 
@@ -60,11 +58,35 @@ TopBench::TopBench(const std::string& test_name, const BenchConfig& bench_config
     top->hl_rxd = 0;
     top->eval();
 
+    // The core cycle count needs the monitor even without the scoreboard
     std::string missing;
-    if (config.scoreboard && !monitor.open(missing)) {
+    monitor_open_ = monitor.open(missing);
+    if (!monitor_open_) {
         fail("monitor signals not found: " + missing);
         scoreboard.reset();
     }
+}
+
+Peer& TopBench::add_peer(uint8_t index) {
+    auto found = peers.find(index);
+    if (found != peers.end())
+        return *found->second;
+    Endpoint self{0x02C0FFEE0000ull | index, kSubnet | index, kDefaultUdpPort};
+    Peer& peer = *(peers[index] = std::make_unique<Peer>(index, self, nic_, peer_config_));
+    std::vector<Peer*>& local = port_peers_[index % 4];
+    local.clear();
+    for (const auto& [other, entry] : peers)
+        if (other % 4 == index % 4)
+            local.push_back(entry.get());
+    return peer;
+}
+
+// Its RPCs go to queue i mod 8
+void TopBench::write_peer_entry(uint8_t index) {
+    uint64_t mac = peers.at(index)->endpoint().mac;
+    write_register(reg::peer_entry(index), uint32_t(mac));
+    write_register(uint16_t(reg::peer_entry(index) + 4),
+                   0x80000000u | ((index % 8u) << 24) | ((index % 4u) << 16) | uint32_t(mac >> 32));
 }
 
 void TopBench::note(const std::string& text) {
@@ -116,19 +138,21 @@ void TopBench::step() {
                             uint8_t((top->rgmii_txd >> (4 * port)) & 15));
 
     // Sample the monitor between the edges of core_clk
-    if (scoreboard) {
+    if (monitor_open_) {
         bool core_clk = monitor.core_clk();
         if (core_clk && !last_core_clk_) {
             ++cycles_;
         } else if (!core_clk && last_core_clk_) {
             MonitorSample sample;
             monitor.read(sample);
-            if (sample.core_rst && !last_core_rst_) {
+            if (sample.core_rst && !last_core_rst_ && scoreboard) {
                 note("core reset, the scoreboard starts again");
                 scoreboard->reset(cycles_);
             }
+            if (!sample.core_rst && last_core_rst_)
+                reset_end_cycle_ = cycles_ + 1;
             last_core_rst_ = sample.core_rst;
-            if (!sample.core_rst)
+            if (!sample.core_rst && scoreboard)
                 scoreboard->cycle(cycles_ + 1, sample);
         }
         last_core_clk_ = core_clk;
@@ -171,9 +195,10 @@ void TopBench::pace_peers() {
     for (unsigned port = 0; port < 4; ++port) {
         if (phys[port]->queued() >= 2 || !phys[port]->link_up())
             continue;
-        for (unsigned step = 0; step < config.peers_per_port; ++step) {
-            unsigned which = (turn_[port] + step) % config.peers_per_port;
-            Peer& peer = *peers[peer_on(port, which)];
+        const std::vector<Peer*>& local = port_peers_[port];
+        for (unsigned step = 0; step < local.size(); ++step) {
+            unsigned which = (turn_[port] + step) % unsigned(local.size());
+            Peer& peer = *local[which];
             Bytes frame;
             if (peer.wants_to_send(now_) && peer.next_frame(now_, frame)) {
                 networks[port]->to_nic(now_, frame);
@@ -244,12 +269,8 @@ bool TopBench::bring_up() {
     write_register(reg::kLocalIp, kLocalIp);
     write_register(reg::kSubnet, kSubnet);
     write_register(reg::kUdpPort, kDefaultUdpPort);
-    for (const auto& [index, peer] : peers) {
-        uint64_t mac = peer->endpoint().mac;
-        write_register(reg::peer_entry(index), uint32_t(mac));
-        write_register(uint16_t(reg::peer_entry(index) + 4),
-                       0x80000000u | ((index % 8u) << 24) | ((index % 4u) << 16) | uint32_t(mac >> 32));
-    }
+    for (const auto& item : peers)
+        write_peer_entry(item.first);
     const hv::Config& t = config.transport;
     write_register(reg::kUnscheduled, t.unscheduled);
     write_register(reg::kGrantWindow, t.grant_window);

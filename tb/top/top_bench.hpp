@@ -52,6 +52,7 @@ public:
     void run_cycles(uint64_t cycles);
     uint64_t now() const { return now_; }
     uint64_t core_cycles() const { return cycles_; }
+    uint64_t core_reset_end() const { return reset_end_cycle_; }
 
     // bring-up and configuration through the host link
     bool bring_up();
@@ -61,6 +62,8 @@ public:
 
     // traffic
     uint8_t peer_on(unsigned port, unsigned which) const { return uint8_t(4 * which + port); }
+    Peer& add_peer(uint8_t index);
+    void write_peer_entry(uint8_t index);
     void message_in(uint8_t peer, uint32_t rpc, uint32_t bytes);
     bool message_out(uint8_t peer, uint32_t rpc, uint32_t bytes);
     bool all_done() const;
@@ -86,6 +89,9 @@ public:
     std::vector<std::string> failures;
     bool verbose = true;
 
+    // every frame toward the NIC, with the time of its last byte at the pins
+    std::function<void(unsigned, const Bytes&, uint64_t)> on_frame_in;
+
     // messages the bench started, for the exactly-once check
     std::map<std::pair<uint8_t, uint32_t>, uint32_t> inbound;
     std::map<std::pair<uint8_t, uint32_t>, uint32_t> outbound;
@@ -94,9 +100,15 @@ private:
     void pace_peers();
     void deliver(unsigned port);
 
+    Endpoint nic_;
+    PeerConfig peer_config_;
+    std::array<std::vector<Peer*>, 4> port_peers_;
+    bool monitor_open_ = false;
+
     uint64_t now_ = 0;
     uint64_t next_clk25_ = 0;
     uint64_t cycles_ = 0;
+    uint64_t reset_end_cycle_ = 0;
     uint64_t next_poll_ = 0;
     bool last_core_clk_ = false;
     bool last_core_rst_ = true;

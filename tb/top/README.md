@@ -53,7 +53,7 @@ The scoreboard needs the records that enter and leave the transport core. The in
 | `mon_cm_valid`, `mon_cm` | 1, 128 | completion record |
 | `mon_port_up` | 4 | ports out of reset with link up |
 
-The scoreboard feeds `hv::Transport` the events, descriptors, buffers and link states, and it calls `pull` for the port of each send request. Acknowledgment entries, sends and completions are matched per RPC and in order. An entry that the model queues while it takes a DATA event, or within 24 core cycles after one for a grant raise, must appear at the RTL's control queue within 93 core cycles of that packet's last byte at the pins, which the PHY model time-stamps. A core reset starts the model again.
+The bench counts core cycles on `mon_core_clk` and notes the end of each core reset on `mon_core_rst`, with or without the scoreboard. The scoreboard feeds `hv::Transport` the events, descriptors, buffers and link states, and it calls `pull` for the port of each send request. Acknowledgment entries, sends and completions are matched per RPC and in order. An entry that the model queues while it takes a DATA event, or within 24 core cycles after one for a grant raise, must appear at the RTL's control queue within 93 core cycles of that packet's last byte at the pins, which the PHY model time-stamps. A core reset starts the model again.
 
 ## Tests
 
@@ -87,8 +87,54 @@ A test is a name, a `BenchConfig` and a body that runs against a `TopBench` that
 | `all_done()`, `check_exactly_once()` | end of traffic and the bench's own record |
 | `fail(text)`, `note(text)` | report |
 
-A directed scenario needs no code. Put it in `tests/cases/` and it runs as `scenario_<name>`. Its `data` and `ackin` lines become frames from a scripted peer, `submit` becomes a host submission, and its expectations are matched against the entries and packets that the peer receives on the wire and the completions in the host rings.
+A directed scenario needs no code. Put it in `tests/cases/` and it runs as `scenario_<name>`, as described below.
+
+## Directed scenarios
+
+The scenario front end (`scenario.cpp`) reads the whole file before any traffic, in the format of `model/README.md`, so a malformed line fails the test at once and names the line. Each peer that an `rpc` line names becomes a scripted peer of the bench. Peer *P* has the IPv4 address SUBNET + *P* and the MAC address 02:C0:FF:EE:00:*P*, and its peer table entry (0x1000 + 8*P*) is written with VALID, port *P* mod 4 and queue *P* mod 8, which is the model's default table. The bench's own peers 0 to 3 are reused. A scripted peer sends only what the scenario gives it and never acknowledges on its own.
+
+| Line | Through the pins |
+|---|---|
+| `config` | register write over the host link, taken before scenario cycle 0 |
+| `data` | DATA frame from the message's peer |
+| `ackin` | control frame with one entry from the message's peer |
+| `submit` | submission descriptor on queue *P* mod 8 and its doorbell |
+| `linkdown`, `linkup` | the port's PHY reports link down or up in band |
+| `expect ack` | entries of the control frames that the peer receives |
+| `expect data` | index and flags of the DATA packets that the peer receives |
+| `expect completion` | entries in the host's completion rings |
+
+### Timing
+
+Scenario cycles are core cycles, counted on `mon_core_clk`. Cycle 0 is placed at least 1,300 cycles after the last configuration write, so that the longest frame can be released ahead of it. You can rely on these rules:
+
+* A frame is released so that its event reaches the core in the cycle that the scenario gives, taking the last byte at the pins plus 20 cycles as the event.
+* While the tick phase is known, a frame lands in the middle of the tick that holds its cycle (47 cycles in at TICK_DIV 94), after the expiries at the start of that tick. Ticks are counted from the first core cycle after the core reset, which the bench sees on `mon_core_rst`. A TICK_DIV write takes effect in a cycle that the bench cannot see, so after one the phase is unknown and frames land in their own cycle.
+* Frames of one port follow each other at wire speed. A 1,518-byte frame takes 1,154 cycles with preamble and gap. A frame that lands later than planned moves every later line by its delay, in whole ticks while the phase is known, so the spacing that the scenario gives is kept after it.
+* An `ackin` line is held until the peer has received every packet that the entry acknowledges (below the base and in the bitmap), for 3,000 cycles at most. A real peer cannot acknowledge a packet that is still inside the NIC. The NIC's packets leave later than in the model because of the descriptor and payload reads, and the present cases hold an `ackin` for 200 to 610 cycles. The hold moves later lines as well.
+* A frame for a port whose link is down is lost, as in the model. No present scenario uses `linkdown` or `linkup`, so this path has not run yet.
+
+Every hold and move is noted in the test's output, and the end of the test notes how far the frames landed from their plan (within 1 cycle in the present cases).
+
+### Checks
+
+Outputs are matched per message and kind in order, as in the model, and a mismatch fails at once, naming the expectation's line. A `run N` line requires every expectation above it to be met 3,000 cycles after its own scenario cycle. That allowance covers the slowest path, an acknowledgment entry on a port that also sends data.
+
+| Step | Core cycles |
+|---|---|
+| CTRL_HOLD age of a held control frame | 750 |
+| a 1,518-byte data frame ahead of it on the wire | 1,154 |
+| the control frame itself, 1,022 bytes at most | 782 |
+| network delay of 500 ns | 47 |
+| receive path of the PHY model | 20 |
+| total | 2,753 |
+
+A data packet needs a 2 µs payload read and its own wire time, and a completion needs a host-link write and the host's 1 µs poll, so both stay well inside the allowance. At the end of the file the bench runs 3,000 cycles more and checks every expectation. A message with an `expect none` line must then have no output beyond its expectations. The model counts such outputs only from the `expect none` line on, while the bench also fails one that came before it.
+
+A `config` line switches the scoreboard off for the rest of the test, with a note, because its model keeps the register values that the bench started with. The scoreboard stays on in the scenarios that write no register.
 
 ## Limits
+
+Two scenario lines at the same cycle or one cycle apart on one port land a frame time apart. In `same_bucket_inserts` the two inserts into one table-0 bucket are about 1,150 cycles apart, and in `same_slot_back_to_back` the late copy of packet 0 follows packet 2 by about 1,150 cycles, so neither test exercises the one-cycle hazard that it was written for. In `done_table_reack` the second retransmission waits 470 cycles behind the first, so the two land in ticks 299 and 304 of the linger. The test shows that the done entry still answers in tick 299 and has expired by tick 304, but not that it expires in exactly tick 300. In `done_table_abort` the late packet lands 47 cycles into tick 240, where the model has it one cycle after the abort.
 
 The harness does not model MDIO, so `phy_mdio` and `phy_mdc` are left alone. The host receiver expects all ten NIC lanes with the same delay, which holds in simulation because every ODDRX2F model shares one clock. The grant-raise window of 24 cycles is the harness's rule for tying a grant entry to its packet, not a figure of the specification.
