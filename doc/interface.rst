@@ -365,7 +365,9 @@ Control and status
      - Bit *p* + 4 asserts ``rx_rst[p]`` and ``tx_port_rst[p]``.
    * - 8
      - HOST_LINK
-     - Asserts ``hl_tx_rst`` and ``hl_rx_rst``. Follow it with a core reset.
+     - Asserts ``hl_rx_train_rst``. The NIC's receiver trains again from a full
+       delay scan, and the link keeps its sequence numbers, credits and FIFOs, so
+       both directions replay from where they stopped.
    * - 31:9
      - reserved
      -
@@ -373,6 +375,10 @@ Control and status
 Writing 1 to a bit asserts that reset for 64 ``clk25`` cycles (2.56 µs), and the
 normal release sequence follows. Writing 0 has no effect. A write with several
 bits set asserts those resets together.
+
+After a write with CORE set, the NIC takes no further register request until
+the core reset is asserted. Requests that follow the write wait in the host
+link and are executed after the reset, each with its response.
 
 Addresses
 ---------

@@ -1497,6 +1497,12 @@ alignment that a clock stop has shifted, and only when these fail does it run
 the full scan. A retrain keeps the sequence numbers, the credits and the
 replay buffer, and needs no reset.
 
+RESET.HOST_LINK asserts ``hl_rx_train_rst``, which sends the receiver back to
+step 1 of the full scan and marks the partner's receiver as unlocked. The
+sequence numbers, the credits, the replay buffers and the FIFOs are kept, as in
+any retrain, because the host keeps its own and does not know of the reset.
+Both transmitters replay from ack + 1 once the receiver has locked again.
+
 What a transmitter sends depends on its own receiver and on the partner's
 receiver, as the last good header from the partner reports it. That header
 can be of any kind, and it counts also while the own receiver is framing but
@@ -1554,6 +1560,12 @@ register address. At most 4 reads wait for their responses at once, and a
 fifth read holds the head of the FIFO until a response arrives. Requests wait in the FIFO while
 ``core_rst`` is asserted, and a core reset drops the responses still owed. The
 bus is specified in ``doc/interface.rst``.
+
+A write to RESET with CORE set is the last request that the register block
+takes before the reset. It keeps ``rb_req_ready`` low from that write until
+``core_rst`` arrives and then for the 512 cycles in which it clears its tables.
+No read is therefore owed when the reset begins, and the requests that follow
+the write are executed after the reset, each with its response.
 
 Events for the counters
 -----------------------
@@ -1876,10 +1888,10 @@ The register block holds a RESET request for 16 core cycles. The adapter
 ``hv_core_resets`` samples it in ``clk25``, holds the requested reset for 64
 ``clk25`` cycles, and asserts it in each domain with a two-flop release. A
 core request joins ``core_rst``, a GTX request joins every ``tx_port_rst[p]``,
-and a host-link request joins ``hl_tx_rst`` and ``hl_rx_rst``. RESET.PORT and
-a clear PORT_ENABLE bit reach the controller's ``rx_hold`` input. The register
-block counts the tag epoch from the core reset of the controller and the
-adapter together, and only a device reset clears it.
+and a host-link request asserts ``hl_rx_train_rst`` in ``hl_rx_clk``.
+RESET.PORT and a clear PORT_ENABLE bit reach the controller's ``rx_hold`` input.
+The register block counts the tag epoch from the core reset of the controller
+and the adapter together, and only a device reset clears it.
 
 Core counters
 -------------
@@ -1983,10 +1995,15 @@ in the sequences below.
      - The in-band status decoder and the clock-activity toggle of port *p*
        reset, so the port can always see its own recovery.
    * - ``hl_tx_rst``, ``hl_rx_rst``
-     - device reset, RESET.HOST_LINK (both)
-     - The link restarts training. Flits and transactions in flight are lost or
-       may be repeated, so you must follow this reset with a core reset. It is
-       meant for bring-up and test, and a retrain never needs it.
+     - device reset
+     - The link restarts training with its sequence numbers, credits and
+       FIFOs cleared, as at power-up.
+   * - ``hl_rx_train_rst``
+     - RESET.HOST_LINK
+     - The receive half restarts training from the full scan, and the link
+       keeps its sequence numbers, credits, replay buffers and FIFOs, so no
+       transaction is lost or repeated. It is meant for bring-up and test, and
+       a retrain never needs it.
 
 At a device reset the releases come in this order:
 

@@ -106,8 +106,9 @@ module hv_regs #(
     reg  [9:0]  clear_index;
     reg         clearing;
     reg  [4:0]  settle;
+    reg         reset_pending;
 
-    assign rb_req_ready    = state == S_IDLE && !clearing && settle == 5'd0;
+    assign rb_req_ready    = state == S_IDLE && !clearing && settle == 5'd0 && !reset_pending && !core_rst;
     assign tables_clearing = clearing;
 
     wire accept = rb_req_valid && rb_req_ready;
@@ -170,6 +171,7 @@ module hv_regs #(
             reset_port        <= 4'd0;
             reset_host_link   <= 1'b0;
             reset_hold        <= 4'd0;
+            reset_pending     <= 1'b0;
         end else begin
             if (low_write)
                 case (word_low)
@@ -194,8 +196,12 @@ module hv_regs #(
                 endcase
 
             // Hold each reset request for 16 cycles so that the reset
-            // controller sees it at 25 MHz.
+            // controller sees it at 25 MHz. After a core request the bus
+            // takes nothing more until core_rst arrives, because a read taken
+            // in those cycles would lose its response to the reset. The
+            // requests behind the write wait in the host-link FIFO instead.
             if (low_write && word_low == 8'h03 && |{req_wdata[8], req_wdata[7:4], req_wdata[1:0]}) begin
+                reset_pending   <= req_wdata[0];
                 reset_core      <= req_wdata[0];
                 reset_gtx       <= req_wdata[1];
                 reset_port      <= req_wdata[7:4];

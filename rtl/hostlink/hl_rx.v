@@ -8,6 +8,7 @@ module hl_rx #(
 ) (
     input  wire        hl_rx_clk,
     input  wire        hl_rx_rst,
+    input  wire        hl_rx_train_rst,
     input  wire [39:0] hl_rx_word,
     output wire [9:0]  delay_loadn,
     output wire [9:0]  delay_move,
@@ -69,6 +70,17 @@ module hl_rx #(
     wire clk = hl_rx_clk;
     wire rst = hl_rx_rst;
 
+    // A training reset restarts lane training and framing, and leaves the
+    // sequence numbers, credits and FIFOs to the device reset, because the
+    // partner keeps its own and a mismatch would stall the link for good.
+    wire line_rst;
+
+    hl_rst_sync line_reset (
+        .clk     (clk),
+        .rst_in  (hl_rx_rst || hl_rx_train_rst),
+        .rst_out (line_rst)
+    );
+
     // ------------------------------------------------------------------
     // Training and deskew
     // ------------------------------------------------------------------
@@ -97,7 +109,7 @@ module hl_rx #(
         .MIN_EYE (MIN_EYE)
     ) train (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (line_rst),
         .lanes_in        (hl_rx_word),
         .delay_loadn     (delay_loadn),
         .delay_move      (delay_move),
@@ -149,8 +161,8 @@ module hl_rx #(
     reg         verdict;
     wire [31:0] crc;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge line_rst)
+        if (line_rst) begin
             word_1       <= 40'd0;
             word_2       <= 16'd0;
             header       <= 32'd0;
@@ -197,8 +209,8 @@ module hl_rx #(
     // Flag word 0 a cycle ahead for the CRC
     reg word_first;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge line_rst)
+        if (line_rst)
             word_first <= 1'b0;
         else
             word_first <= index == 4'd15;
@@ -244,8 +256,8 @@ module hl_rx #(
     reg        lose_seen;
 
     // Report flit events to the training FSM a cycle later
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge line_rst)
+        if (line_rst) begin
             verdict_seen    <= 1'b0;
             good_train_seen <= 1'b0;
             lose_seen       <= 1'b0;
@@ -261,8 +273,8 @@ module hl_rx #(
 
     // Judge the current flit once the previous verdict is in, and the
     // finished flit against the sequence it is judged by
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge line_rst)
+        if (line_rst) begin
             candidate <= 1'b0;
             duplicate <= 1'b0;
         end else begin
@@ -276,8 +288,8 @@ module hl_rx #(
 
 
     integer e;
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge line_rst)
+        if (line_rst) begin
             error_live <= 3'd0;
             for (e = 0; e < 3; e = e + 1)
                 error_age[e] <= 8'd0;
@@ -302,8 +314,8 @@ module hl_rx #(
     reg  [17:0] unlocked_time;
     wire        unlocked_long = &unlocked_time;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge line_rst)
+        if (line_rst)
             unlocked_time <= 18'd0;
         else if (rx_locked)
             unlocked_time <= 18'd0;
@@ -353,7 +365,6 @@ module hl_rx #(
             nak_wait        <= 5'd0;
             nak_flag        <= 1'b0;
             peer_ack        <= 8'hFF;
-            rx_peer_retrain <= 1'b1;
             rx_info_req     <= 1'b0;
             rx_info         <= {8'hFF, 49'd0};
             for (g = 0; g < 3; g = g + 1)
@@ -380,13 +391,6 @@ module hl_rx #(
                     nak_armed <= 1'b1;
             end
 
-            // Take the partner's lock state from every good header, and
-            // forget it after a long loss of lock
-            if (good)
-                rx_peer_retrain <= done_retrain;
-            else if (unlocked_long)
-                rx_peer_retrain <= 1'b1;
-
             // Pass acknowledgments and grants to the transmit half
             if (info_ack_sync == rx_info_req) begin
                 rx_info_req <= !rx_info_req;
@@ -399,6 +403,16 @@ module hl_rx #(
                     nak_flag <= 1'b1;
             end
         end
+
+    // Take the partner's lock state from every good header, and forget it
+    // after a long loss of lock or a training reset
+    always @(posedge clk or posedge line_rst)
+        if (line_rst)
+            rx_peer_retrain <= 1'b1;
+        else if (good)
+            rx_peer_retrain <= done_retrain;
+        else if (unlocked_long)
+            rx_peer_retrain <= 1'b1;
 
     // ------------------------------------------------------------------
     // Payload words
@@ -432,8 +446,8 @@ module hl_rx #(
     reg [63:0] stage_2;
     reg        stage_2_on;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge line_rst)
+        if (line_rst) begin
             stage_1    <= 64'd0;
             stage_1_on <= 1'b0;
             stage_2    <= 64'd0;
@@ -471,8 +485,8 @@ module hl_rx #(
     reg [56:0] reg_word;
     reg [64:0] rc_word;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge line_rst)
+        if (line_rst) begin
             reg_push <= 1'b0;
             rc_push  <= 1'b0;
             odd_push <= 1'b0;

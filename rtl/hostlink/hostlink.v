@@ -8,6 +8,7 @@ module hostlink #(
 ) (
     input  wire        hl_rx_clk,
     input  wire        hl_rx_rst,
+    input  wire        hl_rx_train_rst,
     input  wire [39:0] hl_rx_word,
     output wire [9:0]  delay_loadn,
     output wire [9:0]  delay_move,
@@ -83,6 +84,7 @@ module hostlink #(
     ) rx (
         .hl_rx_clk       (hl_rx_clk),
         .hl_rx_rst       (hl_rx_rst),
+        .hl_rx_train_rst (hl_rx_train_rst),
         .hl_rx_word      (hl_rx_word),
         .delay_loadn     (delay_loadn),
         .delay_move      (delay_move),

@@ -47,10 +47,13 @@ module havelock_top (
         .hl_tx_gear_rst(hl_tx_gear_rst), .hl_rx_gear_rst(hl_rx_gear_rst),
         .port_down(port_down), .rx_clock_alive(rx_clock_alive), .hl_rx_clock_alive(hl_rx_clock_alive));
 
-    // RESET register requests join the controller's resets here
-    wire       core_rst, hl_tx_rst, hl_rx_rst;
+    // RESET register requests join the controller's resets here. A host-link
+    // request restarts the training of the receive half only.
+    wire       core_rst, hl_rx_train_rst;
     wire [3:0] tx_port_rst;
     wire       rst_req_core, rst_req_gtx, rst_req_host_link;
+    wire       hl_tx_rst = device_hl_tx_rst;
+    wire       hl_rx_rst = device_hl_rx_rst;
     /* verilator lint_off UNUSEDSIGNAL */
     wire       gtx_rst;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -58,12 +61,11 @@ module havelock_top (
     hv_core_resets resets (
         .clk25(clk25_pin), .core_clk(core_clk),
         .req_core(rst_req_core), .req_gtx(rst_req_gtx), .req_host_link(rst_req_host_link),
-        .gtx_clk(gtx_clk), .hl_tx_clk(hl_tx_clk), .hl_rx_clk(hl_rx_clk),
+        .gtx_clk(gtx_clk), .hl_rx_clk(hl_rx_clk),
         .device_core_rst(device_core_rst), .device_gtx_rst(device_gtx_rst),
         .device_tx_port_rst(device_tx_port_rst),
-        .device_hl_tx_rst(device_hl_tx_rst), .device_hl_rx_rst(device_hl_rx_rst),
         .core_rst(core_rst), .gtx_rst(gtx_rst), .tx_port_rst(tx_port_rst),
-        .hl_tx_rst(hl_tx_rst), .hl_rx_rst(hl_rx_rst));
+        .hl_rx_train_rst(hl_rx_train_rst));
 
     // ---------------------------------------------------------------
     // I/O ring
@@ -176,7 +178,8 @@ module havelock_top (
     /* verilator lint_on UNUSEDSIGNAL */
 
     hostlink host_link (
-        .hl_rx_clk(hl_rx_clk), .hl_rx_rst(hl_rx_rst), .hl_rx_word(hl_rx_word),
+        .hl_rx_clk(hl_rx_clk), .hl_rx_rst(hl_rx_rst), .hl_rx_train_rst(hl_rx_train_rst),
+        .hl_rx_word(hl_rx_word),
         .delay_loadn(hl_delay_loadn), .delay_move(hl_delay_move), .delay_direction(hl_delay_direction),
         .delay_cflag(hl_delay_cflag), .align(hl_align),
         .hl_tx_clk(hl_tx_clk), .hl_tx_rst(hl_tx_rst), .hl_tx_word(hl_tx_word),

@@ -141,6 +141,7 @@ module hl_loop_top (
     hostlink link (
         .hl_rx_clk       (hl_rx_clk),
         .hl_rx_rst       (hl_rx_rst),
+        .hl_rx_train_rst (1'b0),
         .hl_rx_word      (hl_rx_word),
         .delay_loadn     (delay_loadn),
         .delay_move      (delay_move),
