@@ -2040,8 +2040,10 @@ Core reset fence
 ----------------
 
 The core-to-host FIFO holds only whole transactions, because its write pointer
-is committed at the end of each one. At a core reset the host-link transmitter
-finishes the transaction it is sending, and the rest of the FIFO is discarded.
+is committed at the end of each one. At a core reset the write pointer rolls
+back over a transaction that is only half written, and the transactions already
+committed are still sent. A read request among them is answered with the old
+epoch, so its completion is dropped.
 The host-to-core FIFO keeps its contents and its core-side pointer through a
 core reset, so register accesses that arrive during the reset are executed once
 the core has finished clearing. Read completions with the old epoch are dropped,
