@@ -496,8 +496,15 @@ entry in every cycle in which ``cq_full`` is low, and ``cq_ready`` is its
 inverse. An entry offered while ``cq_full`` is high is lost and counted
 (CTRL_DROP), and a later duplicate or timer expiry repeats it. ``cq_full`` is
 high while 128 entries are live, while the ring has no free position, during a
-core reset or a transmit reset of the port, and for the 512 cycles after either
-reset in which the queue clears its tables.
+transmit reset of the port, and during a core reset and the 512 cycles after it
+in which the queue clears its tables.
+
+A transmit reset keeps the queue and its tables. The queue takes entries again
+as soon as the release has passed its two ``core_clk`` flip-flops, because the
+receive side of the port may already be delivering events then. No frame starts during the reset. A
+frame that was being built when the reset came still takes its entries, which
+the writer drops while it is held in reset, so they are lost with the frame.
+The entries still queued go out once the port is back.
 
 Entries are written into a ring of 512 positions, 216 bits each with the time
 stamp (6 EBR), so the holes that a frame leaves behind the head cost no
@@ -962,6 +969,15 @@ the slot, so two acknowledgments of one RPC a cycle apart give one completion.
 An acknowledgment whose slot is finished or holds another key is counted
 (OUT_ACK_UNKNOWN) and changes nothing.
 
+A core reset voids every event in stages A to Q, so nothing that was taken
+before the reset comes out after it, however short the reset. The slot RAM is
+not cleared. Each word instead carries the number of core resets (modulo 32)
+at its write, and a word with an older number reads as a finished slot. Every
+slot is therefore idle in the first cycle after a reset, and the engine takes
+events at once. The count starts from zero at configuration. A slot left
+unwritten across 32 resets would read live again, but after a reset only
+slots that were submitted since can be named by an event.
+
 Every output is registered and leaves 13 cycles after the clock edge that takes
 its event. No output waits. ``tx_full``, ``ts_full``, ``tm_full``, ``cm_full``
 and ``rel_full`` only make the engine count a lost output on ``inc_lost``.
@@ -980,7 +996,8 @@ and ``rel_full`` only make the engine count a lost output on ``inc_lost``.
    * - ``ts_*``
      - transmit-scheduler update after an acknowledgment that moves the base,
        the grant or the mark, a counted expiry, a submission or a completion,
-       and after a send that leaves the RPC ineligible
+       and after a send or any other acknowledgment that leaves the RPC
+       ineligible
    * - ``rq_valid``, ``rq_slot``, ``rq_port``
      - append request for the resend queue of the slot's port
    * - ``tm_*``
@@ -1127,8 +1144,11 @@ time, so all four ways sit side by side in one 512-deep bank.
    * - done
      - 1
      -
+   * - core reset count
+     - 5
+     - at the write, see `Outbound engine`_
    * - total
-     - 319
+     - 324
      - 9 columns (324 bits) × 4 banks = **36 EBR**
 
 .. list-table:: Lookup and done tables
@@ -1982,9 +2002,11 @@ in the sequences below.
      - The MAC transmit and the read side of the transmit memory of port *p*
        reset. In ``core_clk`` the port's frame writer is held in reset, and its
        control queue raises ``cq_full``, so entries for the port are dropped
-       and counted, and clears its tables for 512 cycles after the release. A
-       frame in progress is cut short with a bad FCS. The discard stage drops
-       data for the port.
+       and counted. The queue keeps its entries and takes new ones two
+       ``core_clk`` cycles after the release. A frame in progress is cut short with a
+       bad FCS. The discard stage drops data for the port, and a packet that
+       the outbound engine puts out for the port after its link went down is
+       not queued for a fetch.
    * - ``rx_rst[p]``
      - device reset, link loss of port *p* (in-band status or RXC),
        RESET.PORT, PORT_ENABLE clear

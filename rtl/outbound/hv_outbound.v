@@ -119,7 +119,8 @@ module hv_outbound (
     localparam R_NEXT  = R_MAP + 128;
     localparam R_MARK  = R_NEXT + 16;
     localparam R_PTR   = R_MARK + 16;
-    localparam REC_W   = R_PTR + 16;
+    localparam R_EPOCH = R_PTR + 16;
+    localparam REC_W   = R_EPOCH + 5;
 
     // fixed fields, written by a submission
     localparam S_PEER = 0;
@@ -150,7 +151,7 @@ module hv_outbound (
 
     // Stop elaboration when the record outgrows its 9 columns of EBR.
     generate
-        if (REC_W != 319 || ST_W != 98) begin : layout_check
+        if (REC_W != 324 || ST_W != 98) begin : layout_check
             hv_outbound_record_layout_mismatch layout_error();
         end
     endgenerate
@@ -314,6 +315,22 @@ module hv_outbound (
     // an unused slot reads as finished
     localparam [REC_W-1:0] IDLE_REC = {{(REC_W-1){1'b0}}, 1'b1};
 
+    // Count core resets. The RAM keeps its words through a reset, and a word
+    // written before the last reset reads as finished. The count starts at
+    // configuration, because core_rst must not clear it. A slot left
+    // unwritten for 32 resets would read live again, but after a reset no
+    // event reaches a slot that was not submitted since.
+    /* verilator lint_off PROCASSINIT */
+    reg [4:0] epoch       = 5'd0;
+    reg       reset_seen  = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge core_clk) begin
+        reset_seen <= core_rst;
+        if (core_rst && !reset_seen)
+            epoch <= epoch + 5'd1;
+    end
+
     hv_outbound_ram #(
         .WIDTH   (REC_W),
         .DEPTH   (`HV_SLOTS),
@@ -466,7 +483,7 @@ module hv_outbound (
         s_merge_pick <= p_merge_pick;
         s_send_pick  <= p_send_pick;
         s_late_hit   <= p_hit[5:2];
-        s_ram        <= p_ram;
+        s_ram        <= {p_ram[REC_W-1:1], p_ram[R_DONE] | (p_ram[R_EPOCH +: 5] != epoch)};
         s_ptr_therm  <= below(p_ram[R_PTR +: 7]);
         s_mark_therm <= below(p_ram[R_MARK +: 7]);
     end
@@ -939,10 +956,12 @@ module hv_outbound (
 
     // Outputs that depend on pending resends are settled after the write.
     // An event that concerns its RPC reports the resend state, and some
-    // also update the scheduler.
+    // also update the scheduler. An ack that moves nothing can still fill
+    // the last pending hole, so it updates the scheduler when the RPC is
+    // left with nothing to send, as a send does.
     wire        concerns  = ack_ok | send_go | tmo_hit | is_sub;
     wire        upd_now   = (ack_ok & (progress | mark_up)) | counted | is_sub | finish;
-    wire        upd_idle  = send_go & ~finish;
+    wire        upd_idle  = (send_go | ack_go) & ~finish;
 
     reg             w_concerns, w_upd_now, w_upd_idle, w_sent, w_finish, w_error, w_arm;
     reg             w_unknown, w_retx, w_timeout, w_send_req;
@@ -956,12 +975,12 @@ module hv_outbound (
         w_st        <= z_st;
         w_ms        <= {z_therm_out, z_map_out, z_grant_c, z_new_base};
         w_sc        <= {out_ptr, out_mark, out_next, z_new_base, out_gen, out_retry, out_rto, out_done};
-        w_concerns  <= concerns & ~finish;
+        w_concerns  <= z_valid & concerns & ~finish;
         w_upd_now   <= z_valid & upd_now;
         w_upd_idle  <= z_valid & upd_idle;
         w_sent      <= z_valid & sent;
         w_finish    <= z_valid & finish;
-        w_error     <= (ack_end & z_abort) | tmo_fail;
+        w_error     <= z_valid & ((ack_end & z_abort) | tmo_fail);
         w_arm       <= z_valid & arm & ~finish;
         w_unknown   <= z_valid & is_ack & ~ack_ok;
         w_retx      <= z_valid & (use_rto | use_hole);
@@ -981,7 +1000,7 @@ module hv_outbound (
     wire [15:0] w_ptr  = w_sc[C_PTR +: 16];
     wire [15:0] w_msgp = w_st[S_MSGP +: 16];
 
-    assign wr_rec = {w_ptr, w_mark, w_next, w_ms[M_MAP +: 128], w_ms[M_GRANT +: 16], w_base, w_st,
+    assign wr_rec = {epoch, w_ptr, w_mark, w_next, w_ms[M_MAP +: 128], w_ms[M_GRANT +: 16], w_base, w_st,
                      w_sc[C_GEN +: 8], w_sc[C_RETRY +: 3], w_sc[C_RTO], w_sc[C_DONE]};
 
     always @(posedge core_clk) begin
@@ -995,7 +1014,7 @@ module hv_outbound (
     wire        w_from_ptr = after16(w_ptr, w_base);
     wire [15:0] w_window   = w_next - w_base;
 
-    reg             o_new_ok, o_rto, o_live, o_from_ptr, o_ptr_gt, o_base_gt;
+    reg             o_valid, o_new_ok, o_rto, o_live, o_from_ptr, o_ptr_gt, o_base_gt;
     reg [127:0]     o_map, o_ptr_therm, o_base_therm, o_mark_therm;
     reg [15:0]      o_ptr_count, o_base_count;
     reg             o_concerns, o_upd_now, o_upd_idle, o_sent, o_finish, o_error, o_arm;
@@ -1008,6 +1027,7 @@ module hv_outbound (
 
 
     always @(posedge core_clk) begin
+        o_valid       <= w_valid & ~core_rst;
         o_from_ptr    <= w_from_ptr;
         o_ptr_therm   <= below(w_ptr[6:0]);
         o_base_therm  <= w_ms[M_THERM +: 128];
@@ -1048,7 +1068,7 @@ module hv_outbound (
     wire [15:0]  o_count = o_from_ptr ? o_ptr_count : o_base_count;
     wire         o_empty = o_count == 16'd0 || o_count[15];
 
-    reg             n_new_ok, n_rto, n_live, n_start_gt, n_empty, n_full;
+    reg             n_valid, n_new_ok, n_rto, n_live, n_start_gt, n_empty, n_full;
     reg [127:0]     n_map, n_start_therm, n_mark_therm;
     reg             n_concerns, n_upd_now, n_upd_idle, n_sent, n_finish, n_error, n_arm;
     reg             n_unknown, n_retx, n_timeout, n_send_req;
@@ -1060,6 +1080,7 @@ module hv_outbound (
     reg [23:0]      n_offset;
 
     always @(posedge core_clk) begin
+        n_valid       <= o_valid & ~core_rst;
         n_new_ok      <= o_new_ok;
         n_rto         <= o_rto;
         n_live        <= o_live;
@@ -1092,7 +1113,7 @@ module hv_outbound (
 
     wire [127:0] n_span = n_full ? ALL : n_empty ? 128'd0 : n_start_therm ^ n_mark_therm ^ {128{n_start_gt}};
 
-    reg             q_new_ok, q_rto, q_live;
+    reg             q_valid, q_new_ok, q_rto, q_live;
     reg [127:0]     q_pending;
     reg             q_concerns, q_upd_now, q_upd_idle, q_sent, q_finish, q_error, q_arm;
     reg             q_unknown, q_retx, q_timeout, q_send_req;
@@ -1104,6 +1125,7 @@ module hv_outbound (
     reg [23:0]      q_offset;
 
     always @(posedge core_clk) begin
+        q_valid     <= n_valid & ~core_rst;
         q_pending   <= ~n_map & n_span;
         q_new_ok    <= n_new_ok;
         q_rto       <= n_rto;
@@ -1146,8 +1168,11 @@ module hv_outbound (
                          q_st[S_BUF + 13 +: 3],
                          q_error ? `HV_CM_TX_ERR : `HV_CM_TX_DONE};
 
+    // A core reset voids every event still on its way out
+    wire q_go = q_valid & ~core_rst;
+
     always @(posedge core_clk) begin
-        tx_valid     <= ~core_rst & q_sent;
+        tx_valid     <= q_go & q_sent;
         tx_port      <= q_st[S_PORT +: 2];
         tx_slot      <= q_slot;
         tx_peer      <= q_st[S_PEER +: 8];
@@ -1160,36 +1185,36 @@ module hv_outbound (
         tx_msg_pkts  <= q_st[S_MSGP +: 16];
         tx_buffer    <= q_st[S_BUF +: 16];
 
-        sent_valid   <= ~core_rst & q_send_req;
+        sent_valid   <= q_go & q_send_req;
         sent_port    <= q_send_port;
         sent_packet  <= q_sent;
 
-        ts_valid     <= ~core_rst & (q_upd_now | (q_upd_idle & ~q_eligible));
+        ts_valid     <= q_go & (q_upd_now | (q_upd_idle & ~q_eligible));
         ts_slot      <= q_slot;
         ts_port      <= q_st[S_PORT +: 2];
         ts_remaining <= q_remaining;
         ts_eligible  <= q_eligible & ~q_finish;
 
-        rq_valid     <= ~core_rst & q_concerns & q_live & q_resend;
+        rq_valid     <= q_go & q_concerns & q_live & q_resend;
         rq_slot      <= q_slot;
         rq_port      <= q_st[S_PORT +: 2];
 
-        tm_valid     <= ~core_rst & q_arm;
+        tm_valid     <= q_go & q_arm;
         tm_slot      <= q_slot;
         tm_gen       <= q_gen;
         tm_deadline  <= tick_now + {5'd0, rto_q};
 
-        cm_valid     <= ~core_rst & q_finish;
+        cm_valid     <= q_go & q_finish;
         cm_record    <= q_cm;
 
-        rel_valid    <= ~core_rst & q_finish;
+        rel_valid    <= q_go & q_finish;
         rel_slot     <= q_slot;
         rel_key      <= {q_st[S_PEER +: 8], q_st[S_RPC +: 32]};
 
-        inc_ack_unknown <= ~core_rst & q_unknown;
-        inc_retransmit  <= ~core_rst & q_retx;
-        inc_timeout     <= ~core_rst & q_timeout;
-        inc_abort       <= ~core_rst & q_finish & q_error;
+        inc_ack_unknown <= q_go & q_unknown;
+        inc_retransmit  <= q_go & q_retx;
+        inc_timeout     <= q_go & q_timeout;
+        inc_abort       <= q_go & q_finish & q_error;
         inc_lost        <= core_rst ? 5'd0 : {rel_valid & rel_full, cm_valid & cm_full,
                                               tm_valid & tm_full, ts_valid & ts_full,
                                               tx_valid & tx_full};

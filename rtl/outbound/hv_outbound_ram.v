@@ -1,7 +1,7 @@
 // Outbound slot RAM
 
 module hv_outbound_ram #(
-    parameter integer       WIDTH   = 319,
+    parameter integer       WIDTH   = 324,
     parameter integer       DEPTH   = 2048,
     parameter integer       ABITS   = 11,
     parameter integer       COLUMNS = 9,

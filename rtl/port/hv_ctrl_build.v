@@ -112,7 +112,10 @@ module hv_ctrl_build (
   reg  [7:0]   clr_peer;
   reg  [9:0]   clr_tail;
 
-  // the flag is up in the first cycle of a transmit reset as well
+  // A transmit reset refuses entries and stops frames, but it keeps the
+  // queue and its tables. The queue therefore takes entries again in the
+  // first cycle after the reset, while the receive side of the port is
+  // already delivering events.
   assign cq_full = full || tx_down;
 
   wire accept = cq_valid && !cq_full;
@@ -185,8 +188,12 @@ module hv_ctrl_build (
   wire [10:0] bytes_after = bytes + entry_size;
   wire [1:0]  last_beat   = cur_bitmap ? 2'd3 : 2'd1;
 
+  // No frame starts while the writer is held in reset. A frame that was
+  // under way goes on taking its entries, which the writer drops.
+  wire writer_free = writer_idle && !tx_down;
+
   assign want     = state == S_WANT;
-  assign start    = want && writer_idle;
+  assign start    = want && writer_free;
   assign body_end = state == S_END;
 
   // ---------------------------------------------------------------
@@ -277,16 +284,6 @@ module hv_ctrl_build (
       clr_sent    <= 1'b0;
       clr_peer    <= 8'd0;
       clr_tail    <= 10'd0;
-    end else if (tx_down) begin
-      a_push      <= 1'b0;
-      a_clear     <= 1'b0;
-      b_push      <= 1'b0;
-      b_clear     <= 1'b0;
-      h1_we       <= 1'b0;
-      h1_hit      <= 1'b0;
-      h2_hit      <= 1'b0;
-      clr_pending <= 1'b0;
-      clr_sent    <= 1'b0;
     end else begin
       a_push   <= accept;
       a_clear  <= !accept && clr_pending && !clr_sent;
@@ -342,11 +339,11 @@ module hv_ctrl_build (
       rd      <= 10'd0;
       live    <= 8'd0;
       full    <= 1'b1;
-    end else if (tx_down || state == S_INIT) begin
+    end else if (state == S_INIT) begin
       wr      <= 10'd0;
       rd      <= 10'd0;
       live    <= 8'd0;
-      full    <= tx_down || init_addr != 9'd511;
+      full    <= init_addr != 9'd511;
     end else begin
       wr      <= wr_next;
       rd      <= rd_next;
@@ -387,14 +384,6 @@ module hv_ctrl_build (
       peer_rd_addr <= 8'd0;
       dst_mac      <= 48'd0;
       sent_valid   <= 1'b0;
-    end else if (tx_down) begin
-      state      <= S_INIT;
-      init_addr  <= 9'd0;
-      rq1        <= 1'b0;
-      rq2        <= 1'b0;
-      took       <= 1'b0;
-      body_valid <= 1'b0;
-      sent_valid <= 1'b0;
     end else begin
       rq1        <= issue;
       rq2        <= rq1;
@@ -450,7 +439,7 @@ module hv_ctrl_build (
         // The frame takes the entries queued before it starts. Reads of
         // their links begin two cycles later, after the last link write.
         S_WANT:
-          if (writer_idle) begin
+          if (writer_free) begin
             peer_rd_addr <= key;
             bound        <= wr - rd;
             cur          <= rd;
