@@ -168,6 +168,27 @@ cycles after one in which the register block clears the peer table. A read of
 an unmapped or reserved address returns 0, and a write to one is ignored.
 Reserved bits read 0 and ignore writes.
 
+The register block takes one request at a time, and ``rb_req_ready`` stays low
+until it is done. A write to a queue register (0x0800 to 0x0BFF) is applied by
+the queue engine as a job, which can wait for the job in progress, so the bus
+then pauses long enough for the write to take effect. A read that follows a
+queue register write therefore returns the new value. The spacing below is
+counted from the cycle in which a request is accepted to the first cycle in
+which the next one can be, with ``rb_rsp_ready`` held high.
+
+.. list-table:: Request spacing
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Request accepted
+     - Next request accepted after
+   * - write to a queue register
+     - 22 cycles
+   * - any other write
+     - 5 cycles
+   * - read
+     - 6 cycles
+
 Register map
 ============
 
@@ -872,10 +893,26 @@ memory write, never across the ring end.
 
 A descriptor slot can be reused once the consumer index of its ring has passed
 it, which is at the latest when its completion has been written. A producer
-write that would make a ring hold more than its size is ignored. The NIC writes
-a completion only while the completion ring has room. When it has none,
-completions of that queue wait in the queue engine, which stops fetching
-descriptors for the queue, and other queues carry on.
+write that would make a ring hold more than its size is ignored.
+
+The NIC reserves a completion entry for every descriptor when it fetches it,
+so a completion never waits for ring room. It fetches *n* descriptors of a
+queue only while *n* is at most CQ entries − (CQ_PRODUCER − CQ_CONSUMER) − *u*
+− *h*. Here *u* counts the descriptors of the queue that are fetched and not
+yet completed, both rings together, and *h* is half the completion ring for a
+receive-buffer fetch and 0 for a submission fetch. Fetched receive buffers
+therefore never reserve more than half of the ring. For example, with CQ_SIZE
+3 (8 entries) and nothing pending, a queue holds at most 4 fetched receive
+buffers and at most 8 fetched descriptors in all until completions are written
+and consumed. You
+see the reservation as SQ_CONSUMER or RB_CONSUMER standing still while the
+completion ring is too full, and it clears as you advance CQ_CONSUMER.
+
+If you make a completion ring smaller while RPCs of its queue are still in
+flight, their completions can find it full. They then wait in the NIC's
+completion store, which all queues share and which releases its slots in
+arrival order, so they can delay the completions of every queue until you
+consume entries from the small ring.
 
 A queue holds at most 512 RPCs in flight, counting both directions. A new
 inbound RPC that finds its queue without a fetched receive buffer is dropped and
@@ -959,9 +996,14 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - Ignored.
    * - A write to a ring base or size while the queue is enabled
      - Ignored.
-   * - A completion for a full completion ring
-     - Waits in the queue engine, and the queue stops fetching. Other queues
-       carry on.
+   * - A completion for a full completion ring (only after the ring was made
+       smaller with RPCs in flight)
+     - Waits in the shared completion store until the ring has room. The
+       queue stops fetching, and completions of other queues that arrive
+       after it can wait too.
+   * - A read of a queue register right after a write to it
+     - Returns the written value. The bus accepts the read no earlier than
+       22 cycles after the write.
    * - A peer-table write while frames for that peer are built
      - Each frame uses either the old or the new entry in full. Order free.
    * - A read completion arriving during a core reset

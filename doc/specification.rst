@@ -1244,36 +1244,149 @@ Host queues
 
 Each of the eight queues has a submission ring, a receive-buffer ring and a
 completion ring in host memory. Their registers and entry layouts are in
-``doc/interface.rst``. A queue engine prefetches descriptors, up to 8 in one
-memory read and never past the ring end or the producer index. It writes all
-ready completion entries, up to 8 in one memory write, as soon as the host link
-takes a transaction, so entries are batched only under load. It fetches a
-descriptor only when it holds room for the completion that the descriptor will
-cause, so the engines' completion records never wait.
+``doc/interface.rst``. One job engine (``hv_host_queue``) serves all eight
+queues in turn. It keeps their ring context in distributed RAM and runs one job
+at a time: a register write, a descriptor fetch, a consumer update or the start
+of a completion batch. A job loads its queue's context, computes in up to
+three registered steps and writes the context back. A register write waits for
+the job in progress, which is why the register bus pauses after a queue
+register write (``doc/interface.rst``, Register bus).
 
-A queue engine keeps a table of 512 buffers (address and cookie, 72 bits, 2
-EBR). A table entry is taken when a descriptor is fetched and freed when its
-completion is written. The buffer handle is {queue, entry}. A queue therefore
-holds at most 512 RPCs in flight across both directions, and the full 2,048 in
-each direction needs traffic spread over all eight queues. The table has one
-read port, which the mover owns whenever it asks and which answers 3 cycles
-after the request, because a true dual-port EBR is only 18 bits wide.
+Descriptors are prefetched up to 8 in one memory read, never past the ring end
+or the producer index, with at most two reads in flight for each ring. Fetched
+submissions wait in one 32-entry FIFO shared by the queues, and fetched receive
+buffers in 16 places a queue. The buffer address and cookie of every fetched
+descriptor go to a buffer table of 4,096 × 72 bits (16 EBR, ``hv_host_table``),
+512 entries a queue, and the buffer handle is {queue, entry}. An entry is taken
+when its descriptor arrives and freed when its completion entry is written, so
+a queue holds at most 512 RPCs in flight across both directions. The full
+2,048 in each direction needs traffic spread over all eight queues. The mover
+owns the table's read port whenever it asks, and the table answers in the
+fourth cycle.
 
-The inbound and outbound engines drop a completion record that meets a full
-input, so a record cannot wait at its source. Each queue engine therefore keeps
-a completion RAM of 512 records (92 bits, 3 EBR) in arrival order, where a
-record waits for its mover sequence and for the host link. The positions
-behind the write-out pointer hold the handles that written completions freed,
-so the same RAM is the free list of the buffer table. An engine takes 5 EBR in
-all. Fetched submissions and receive buffers wait in two 16-entry FIFOs of
-distributed RAM, with at most two reads in flight for each ring.
+Completion ring room
+--------------------
 
-The eight engines share an arbiter for their memory reads and writes and the
-logic that hands out submissions and receive buffers (``rtl/host/hv_host.v``).
-Inbound completion records go straight to their engine, and outbound ones wait
-in a FIFO until no inbound record takes the same engine. Submissions are taken
-round-robin over the engines, one every three cycles. The engines own the read
-tags whose index has bit 5 set, and the mover uses indices 0 to 31.
+A completion never waits for room in its ring, because room is reserved when
+the descriptor is fetched. A fetch of *n* descriptors is made only while
+
+   *n* ≤ CQ entries − (CQ_PRODUCER − CQ_CONSUMER) − *u* − *h*,
+
+where *u* is the number of table entries that the queue holds (descriptors
+fetched whose completion is not yet written) and *h* is half the completion
+ring for a receive-buffer fetch and 0 for a submission fetch. Prefetched
+receive buffers therefore never fill more than half of the ring, and
+submissions still find room on a small one. A fetch also needs *u* ≤ 504 and
+room for its data in the 128-word read buffer.
+
+The one exception is a completion ring that is made smaller while RPCs of its
+queue are in flight. Their completions can then meet a full ring and wait in
+the completion pool below.
+
+Completion pool
+---------------
+
+Completion records wait in a pool of 64 slots (``hv_host_cpl``), kept in
+arrival order. A TX record is ready at once. An RX record is ready when the
+mover has reported the sequence of the message's last placement as sent (see
+`Core records`_). Records are judged oldest first, and a ready one joins its
+queue's list, at most one every third cycle. The job engine starts a batch for a queue
+with listed records and ring room, and the write-out sends up to 8 entries in
+one memory write, never across the ring end. A slot is given back once every
+slot before it has been written out. Inline payloads of up to 16 bytes wait in
+8 places until their entry is written.
+
+At the peak of 11.9 million completions a second (5.95 million message pairs,
+see `Host-link load`_), 64 slots hold 5.4 µs of arrivals. A
+ready record waits at most for one mover write of 33 words on the host link
+(0.4 µs) before its batch starts, and an RX record also waits for the
+placements queued ahead of it in the mover.
+
+Completion backpressure
+-----------------------
+
+The pool takes one record a cycle, inbound first, whenever it has a free slot.
+``cm_rx_full`` is high while it has none, and ``cm_tx_full`` is high while it
+has none or an inbound record is offered in the same cycle. Both are high
+during a core reset. Records that the pool refuses wait in the core's
+completion queues (`Completions`_), 64 a direction. Once 8 records wait in a
+queue, the core stops the events that can produce more records of that
+direction at their sources. No record is dropped anywhere on the way.
+
+.. list-table:: Sources stopped by a completion hold
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Direction
+     - Held
+     - Still running
+   * - inbound
+     - DATA events at the port arbiter, receiver timer expiries in the wheel
+     - grant raises, slot releases, placements already issued
+   * - outbound
+     - ACK events at the port arbiter, retransmit timer expiries in the wheel
+     - submissions, sends
+
+The engines never stall, so every event that has passed the sources when the
+hold is raised still reaches the queue. The hold is registered and acts one
+cycle after the queue count, and the table below counts the events that can
+still arrive.
+
+.. list-table:: Records that can follow a hold
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Position
+     - Inbound
+     - Outbound
+   * - arbiter register and the event picked in the hold's first cycle
+     - 2
+     - 2
+   * - DATA or ACK event queue
+     - 8
+     - 8
+   * - issue register (inbound only)
+     - 1
+     - 0
+   * - lookup request register and the 6 cycles of the lookup
+     - 7
+     - 7
+   * - engine event register
+     - 1
+     - 1
+   * - timer expiry taken in the hold's first cycle
+     - 1
+     - 1
+   * - engine pipeline, up to the completion output register
+     - 8
+     - 14
+   * - **total**
+     - **28**
+     - **33**
+
+A queue therefore holds at most 8 + 33 = 41 of its 64 records. The simulation
+model of ``hv_core_completions`` stops with an error if a record ever meets a
+full queue.
+
+A hold cannot deadlock the transport. A record in the pool needs only the
+mover's progress on placements that were issued with or before it and the
+host link's acceptance of memory writes, and neither waits for a new event.
+The mover can wait for one of the 8 inline places, but an inline payload is
+handed over only after its record has entered the core's queue. Every record
+ahead of that one is a TX record or waits for an earlier sequence, which the
+mover has already passed, so the pool drains, the record is written and its
+place is freed.
+
+A hold lasts only while the host link takes no completion writes, for example
+when the host withholds write credits. Meanwhile DATA events wait in the port
+event FIFOs, which drop and count new frames once they are full, and the
+senders retransmit. Timer expiries are delayed rather than lost, so a hold
+alone never ends an RPC. Acknowledgments of waiting DATA events miss the 1 µs
+response latency for as long as the hold lasts, and the reference model, which
+does not see the hold, can then disagree with the RTL about timeouts. The done
+table keeps aging during a hold. A hold much longer than the 60 µs between
+LINGER and the retry span can therefore let a late retransmission open an RPC
+that has already ended, which then completes a second time.
 
 Host link
 =========
@@ -1672,8 +1785,10 @@ Port events
 The arbiter takes at most one event a cycle from the four ports, round-robin
 from the port after the one served last. A DATA event is offered only while
 the inbound path has room and the placement queue is below its hold level,
-and an ACK event only while the outbound path has room. A port whose head cannot go on is
-passed over, so a held DATA path never stops acknowledgments. A DATA event
+and an ACK event only while the outbound path has room. Both kinds also wait
+while the completion hold of their direction is on (`Completion
+backpressure`_). A port whose head cannot go on is passed over, so a held DATA
+path never stops acknowledgments. A DATA event
 waits for at most three others. While ENABLE is clear, every event is taken.
 A DATA event then becomes a drop placement that releases its receive-FIFO
 space, and an ACK event is discarded. Neither appears on ``mon_ev``.
@@ -1826,11 +1941,14 @@ fetcher otherwise.
 Completions
 -----------
 
-Completions of the inbound engine, the outbound engine and rejected
-descriptors wait in their own queues. One record a cycle goes on, inbound
-first, then the outbound engine, then rejected descriptors. Transmit records
-move only while the queue engines' transmit FIFO is not full. The record that
-goes on is ``mon_cm``.
+Completions of the inbound engine and the outbound engine wait in their own
+queues of 64 records, and a rejected descriptor waits in the descriptor
+checker. One record a cycle is offered to the completion pool, inbound first,
+then the outbound engine, then rejected descriptors, and it moves on only when
+the pool takes it (``cm_rx_full`` or ``cm_tx_full`` low). A record that is
+taken is ``mon_cm``. While 8 or more records wait in a queue, ``in_hold`` or
+``out_hold`` stops the sources of that direction, as described in `Completion
+backpressure`_.
 
 Queues between units
 --------------------
@@ -1880,9 +1998,9 @@ loss.
      - 40
      - the arbiter passes over DATA events
    * - inbound and outbound completions
-     - 16 each
-     - 14
-     - the engine counts a lost completion
+     - 64 each
+     - 8 (hold)
+     - the sources of that direction are stopped, and the queue never fills
 
 The engines' loss counts have no address in the register map.
 
@@ -2837,11 +2955,11 @@ yet and is not counted.
    * - host queue engines
      - 8
      - 8,000
-     - 23,700
+     - 7,727
      - 16
-     - 40
-     - ``runs/host_ooc`` (``hv_host``, the eight engines with their arbiter),
-       5 EBR an engine
+     - 16
+     - ``runs/host_ooc`` (``hv_host``, one job engine for the eight queues,
+       the buffer table and the completion pool)
    * - register block, reset controller, mover
      - 1
      - 1,500
@@ -2853,19 +2971,18 @@ yet and is not counted.
    * - **total**
      -
      - **56,400**
-     - **88,227**
+     - **72,254**
      - **180**
-     - **229**
+     - **205**
      -
 
 The budget uses 67% of the device's 83,640 LUTs and the plan 87% of its 208
-EBR. As built, the units take 88,227 LUTs, which is 105% of the device and
-4,587 more than it has, and 156% of the budget. They take 229 EBR, which is
-110% of the device and 21 more than it has. The design therefore does not fit
-the LFE5U-85F as built, before the core integration is added
-(``doc/design_review.rst``, S20 and S21). The LUT budget is exceeded by the
-ports (5,892 over), the lookups (1,583), the outbound engine (3,028), the
-schedulers (1,053), the host queue engines (15,700) and the register block and
-mover (5,667). The plan's EBR count is exceeded by the ports (22 over, from the
-control queues), the lookups (4), the schedulers (4), the host queue engines
-(24) and the register block and mover (2).
+EBR. As built, the units take 72,254 LUTs, which is 86% of the device and 128%
+of the budget. They take 205 EBR, which is 99% of the device and leaves 3
+free. The core integration is not yet counted and must fit in the 11,386 LUTs
+and 3 EBR that remain (``doc/design_review.rst``, S20 and S21). The LUT budget
+is exceeded by the ports (5,892 over), the lookups (1,583), the outbound
+engine (3,028), the schedulers (1,053) and the register block and mover
+(5,667). The plan's EBR count is exceeded by the ports (22 over, from the
+control queues), the lookups (4), the schedulers (4) and the register block
+and mover (2).

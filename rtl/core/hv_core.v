@@ -185,13 +185,14 @@ module hv_core (
     // Port events
 
     wire                data_room, ack_room;
+    wire                in_cm_hold, out_cm_hold;
     wire                arb_valid, arb_drop, arb_is_data;
     wire [`HV_EV_W-1:0] arb_event;
 
     hv_core_event_arb event_arb (
         .clk(core_clk), .rst(core_rst), .enable(cfg_enable),
         .ev_valid(port_ev_valid), .ev_data(port_ev_data), .ev_ready(port_ev_ready),
-        .data_room(data_room), .ack_room(ack_room),
+        .data_room(data_room), .ack_room(ack_room & ~out_cm_hold),
         .out_valid(arb_valid), .out_drop(arb_drop), .out_is_data(arb_is_data), .out_event(arb_event));
 
     assign mon_ev_valid = arb_valid & ~arb_drop;
@@ -279,7 +280,7 @@ module hv_core (
     hv_core_rx_events rx_events (
         .clk(core_clk), .rst(core_rst),
         .in_valid(arb_valid & arb_is_data), .in_drop(arb_drop), .in_event(arb_event),
-        .in_announced(announced), .pl_hold(pl_hold), .data_room(data_room),
+        .in_announced(announced), .pl_hold(pl_hold | in_cm_hold), .data_room(data_room),
         .attr_peer(in_attr_peer), .attr(in_attr),
         .req_valid(il_req_valid), .req_ready(il_req_ready), .req_op(il_req_op),
         .req_peer(il_req_peer), .req_rpc(il_req_rpc), .req_count(il_req_count),
@@ -291,7 +292,8 @@ module hv_core (
         .rel_valid(in_rel_valid), .rel_key(in_rel_key), .rel_count(in_rel_count),
         .rel_abort(in_rel_abort), .rel_full(in_rel_full),
         .grant_valid(grant_srv_valid), .grant_slot(grant_srv_slot), .grant_room(grant_room),
-        .exp_valid(in_exp_valid), .exp_slot(in_exp_slot), .exp_gen(in_exp_gen), .exp_ready(in_exp_ready),
+        .exp_valid(in_exp_valid & ~in_cm_hold), .exp_slot(in_exp_slot), .exp_gen(in_exp_gen),
+        .exp_ready(in_exp_ready),
         .ev_valid(in_ev_valid), .ev_data(in_ev_data),
         .inc_no_slot(inc_no_slot), .inc_no_buffer(inc_no_buffer), .inc_no_lookup(inc_no_lookup),
         .inc_done_hit(inc_done_hit), .inc_bad_peer(inc_bad_peer));
@@ -392,7 +394,7 @@ module hv_core (
         .tick_div(cfg_tick_div), .tick(in_tick), .now_tick(in_now),
         .arm_valid(in_tm_valid), .arm_ready(in_arm_ready), .arm_slot(in_tm_slot), .arm_gen(in_tm_gen),
         .arm_deadline(in_tm_deadline[12:0]), .arm_cancel(1'b0),
-        .exp_valid(in_exp_valid), .exp_ready(in_exp_ready), .exp_slot(in_exp_slot),
+        .exp_valid(in_exp_valid), .exp_ready(in_exp_ready & ~in_cm_hold), .exp_slot(in_exp_slot),
         .exp_gen(in_exp_gen), .exp_deadline(in_exp_deadline),
         .scan_lag(in_scan_lag), .entries_linked(in_linked));
 
@@ -514,7 +516,7 @@ module hv_core (
         .ack_valid(ack_valid), .ack_slot(ack_slot), .ack_event(ack_event),
         .send_valid(send_valid), .send_ready(send_ready), .send_slot(send_slot),
         .send_port(send_port),
-        .tmo_valid(tmo_valid), .tmo_ready(tmo_ready), .tmo_slot(tmo_slot), .tmo_gen(tmo_gen),
+        .tmo_valid(tmo_valid & ~out_cm_hold), .tmo_ready(tmo_ready), .tmo_slot(tmo_slot), .tmo_gen(tmo_gen),
         .sub_valid(eng_sub_valid), .sub_ready(eng_sub_ready), .sub_slot(eng_sub_slot),
         .sub_peer(eng_sub_peer), .sub_rpc(eng_sub_rpc), .sub_port(eng_sub_port),
         .sub_msg_pkts(eng_sub_msg_pkts), .sub_msg_bytes(eng_sub_msg_bytes), .sub_buffer(eng_sub_buffer),
@@ -539,7 +541,7 @@ module hv_core (
         .tick_div(cfg_tick_div), .tick(out_tick), .now_tick(out_now),
         .arm_valid(out_tm_valid), .arm_ready(out_arm_ready), .arm_slot(out_tm_slot), .arm_gen(out_tm_gen),
         .arm_deadline(out_tm_deadline), .arm_cancel(1'b0),
-        .exp_valid(tmo_valid), .exp_ready(tmo_ready), .exp_slot(tmo_slot),
+        .exp_valid(tmo_valid), .exp_ready(tmo_ready & ~out_cm_hold), .exp_slot(tmo_slot),
         .exp_gen(tmo_gen), .exp_deadline(out_exp_deadline),
         .scan_lag(out_scan_lag), .entries_linked(out_linked));
 
@@ -661,27 +663,24 @@ module hv_core (
         .dtx_pl_last(dtx_pl_last), .dtx_pl_bytes(dtx_pl_bytes));
 
     // Completions, one record a cycle
-    wire                cm_rx_valid, cm_tx_valid, cm_rx_full, cm_tx_full;
+    wire                cm_rx_valid, cm_tx_valid, cm_rx_full, cm_tx_full, cm_taken;
     wire [`HV_CM_W-1:0] cm_record;
     wire                inc_rx_err;
 
     hv_core_completions completions (
         .clk(core_clk), .rst(core_rst),
-        .in_valid(in_cm_valid), .in_record(in_cm_record), .in_full(in_cm_full),
-        .out_valid(out_cm_valid), .out_record(out_cm_record), .out_full(out_cm_full),
+        .in_valid(in_cm_valid), .in_record(in_cm_record), .in_full(in_cm_full), .in_hold(in_cm_hold),
+        .out_valid(out_cm_valid), .out_record(out_cm_record), .out_full(out_cm_full), .out_hold(out_cm_hold),
         .rej_valid(rej_valid), .rej_record(rej_record), .rej_ready(rej_ready),
         .cm_rx_valid(cm_rx_valid), .cm_tx_valid(cm_tx_valid), .cm_record(cm_record),
-        .cm_tx_full(cm_tx_full), .inc_rx_err(inc_rx_err));
+        .cm_rx_full(cm_rx_full), .cm_tx_full(cm_tx_full), .cm_taken(cm_taken), .inc_rx_err(inc_rx_err));
 
-    assign mon_cm_valid = cm_rx_valid | cm_tx_valid;
+    assign mon_cm_valid = cm_taken;
     assign mon_cm       = cm_record;
 
     wire        queue_mw_valid, queue_mw_ready, queue_mr_valid, queue_mr_ready;
     wire        queue_rc_valid, queue_rc_ready;
     wire [63:0] queue_mw_data, queue_mr_data;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        cm_rx_full_unused = cm_rx_full;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     hv_host host (
         .core_clk(core_clk), .core_rst(core_rst), .cfg_enable(cfg_enable), .tag_epoch(tag_epoch),

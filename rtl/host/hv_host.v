@@ -24,7 +24,7 @@ module hv_host #(
     output wire                cm_rx_full,
     input  wire                cm_tx_valid,
     input  wire [`HV_CM_W-1:0] cm_tx_record,
-    output reg                 cm_tx_full,
+    output wire                cm_tx_full,
     /* verilator lint_on UNUSEDSIGNAL */
 
     // payload mover
@@ -79,48 +79,24 @@ module hv_host #(
     localparam POOL_LOG2 = 6;
     localparam SUB_LOG2  = 5;
 
-    // Outbound records are refused while fewer than this many pool slots
-    // are free, which keeps the rest for inbound records that cannot wait.
-    localparam TX_MARGIN = 24;
-
     // ------------------------------------------------------------------
     // Completion records
     // ------------------------------------------------------------------
 
-    // An inbound record is always taken. An outbound record that meets one
-    // waits in a holding register, and cm_tx_full stops the next one.
-    reg  [100:0] tx_hold;
-    reg          tx_held;
+    // A record is taken whenever the pool has a free slot, an inbound one
+    // first. The producers wait upstream, so nothing is dropped here.
     wire [POOL_LOG2:0] pool_free;
-
-    wire         tx_in    = cm_tx_valid && !cm_tx_full;
-    wire         tx_park  = tx_in && cm_rx_valid;
-    wire         tx_leave = !cm_rx_valid && tx_held;
+    wire               pool_room = pool_free != 0 && !core_rst;
 
     // the handle's queue bits repeat the record's queue
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [100:0] record   = cm_rx_valid ? cm_rx_record[100:0] :
-                            tx_held     ? tx_hold : cm_tx_record[100:0];
+    wire [100:0] record = cm_rx_valid ? cm_rx_record[100:0] : cm_tx_record[100:0];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // An inbound record that meets a full pool is dropped rather than
-    // written over a waiting one.
-    wire         rec_on   = (cm_rx_valid || tx_held || tx_in) && pool_free != 0;
+    wire rec_on = (cm_rx_valid || cm_tx_valid) && pool_room;
 
-    assign cm_rx_full = 1'b0;
-
-    always @(posedge core_clk)
-        if (tx_park)
-            tx_hold <= cm_tx_record[100:0];
-
-    always @(posedge core_clk)
-        if (core_rst) begin
-            tx_held    <= 1'b0;
-            cm_tx_full <= 1'b1;
-        end else begin
-            tx_held    <= tx_park || tx_held && !tx_leave;
-            cm_tx_full <= tx_park || tx_held && !tx_leave || pool_free < TX_MARGIN;
-        end
+    assign cm_rx_full = !pool_room;
+    assign cm_tx_full = !pool_room || cm_rx_valid;
 
     // ------------------------------------------------------------------
     // Mover reports
