@@ -2289,6 +2289,12 @@ gray pointer is less than the source clock period.
      - reset requests, PLL lock
      - 2 flops
      - delay 40.0
+   * - ``clk25``
+     - ``hl_tx_eclk``, ``hl_rx_eclk`` (DDR cells)
+     - reset of the host-link gearing cells during the start sequence
+     - none needed, the edge clock is stopped at the ECLKSYNCB by a register
+       of the same ``clk25`` while the reset changes
+     - delay of one ``clk25`` period
 
 ``gtx_clk90`` drives only output registers and crosses nothing.
 

@@ -7,7 +7,7 @@ TEST_LINT   := ioring-lint port-lint inbound-lint outbound-lint hostlink-lint lo
 TEST_MODEL  := cmodel-test cmodel-scenarios prims-test tb-top-selftest hostlink-loop-test inbound-test \
                lookup-test sched-test port-test outbound-test tb-top-short
 # synthesis of every unit with its cell checks
-TEST_SYNTH  := port-synth inbound-synth outbound-synth hostlink-synth mover-synth host-synth
+TEST_SYNTH  := port-synth inbound-synth outbound-synth hostlink-synth mover-synth host-synth flow-check-test
 # planted faults, each against the check that must catch it
 TEST_FAULTS := mutants
 # whole design, synthesized and packed for the device beside the rest
