@@ -506,11 +506,14 @@ frame that was being built when the reset came still takes its entries, which
 the writer drops while it is held in reset, so they are lost with the frame.
 The entries still queued go out once the port is back.
 
-Entries are written into a ring of 512 positions, 216 bits each with the time
-stamp (6 EBR), so the holes that a frame leaves behind the head cost no
-capacity until the head passes them. Every position carries a link to the next
-entry of the same peer (1 EBR), and a table of 256 peers keeps the last
-position of each (1 EBR). A queue therefore takes 8 EBR.
+Entries are written into a ring of 256 positions, 216 bits each with the time
+stamp, so the holes that a frame leaves behind the head cost no capacity until
+the head passes them. The four ports share one store of 1,024 x 216 bits
+(12 EBR), in which each port owns 256 positions and reads its own every fourth
+cycle. Every position carries a link to the next entry of the same peer
+(1 EBR), and a table of 256 peers keeps the last position of each (1 EBR), so
+a port takes 2 EBR of its own. A port built alone, as in its testbench and its
+out-of-context run, keeps a 6-EBR store of its own with the same read turns.
 
 The control builder of a port starts a frame at the oldest live entry and
 follows the links of its peer, in queue order, until the frame holds 63
@@ -2013,8 +2016,7 @@ follows every accepted peer-table write on the register bus, with the register
 block's rule that MAC_LO waits for MAC_HI, and clears it after a core reset as
 the register block does. Valid, queue and port sit in distributed RAM with
 one read port each for the inbound events and the descriptors. The MAC sits in
-distributed RAM with one registered read port, because the units fill every
-block RAM of the device. A changed fetcher address takes that port at
+two block RAMs with one registered read port. A changed fetcher address takes that port at
 once, because the fetcher samples the MAC two cycles after it sets the
 address. A changed control-builder address goes next, lowest port first, and
 idle cycles refresh every reader in turn.
@@ -2663,13 +2665,14 @@ FIFO depths
        (1 EBR each) so that a burst of entries never delays a DATA event (see
        `Response latency`_).
    * - control queue, per port
-     - 128 entries of 208 bits in a ring of 512
-     - 8
+     - 128 entries of 208 bits in a ring of 512, at most 256 positions in use
+     - 2, and 12 shared
      - Holds a held frame of 16 plus 73 entries that four ports can queue
-       during one 1,518-byte frame (12.3 µs at 5.95 million a second). An
-       entry written in one cycle takes six 36-bit RAMs, and the links and the
-       peer table one each. The plan was one 512 × 216 RAM in four partitions,
-       6 EBR for all ports, and four queues take 32.
+       during one 1,518-byte frame (12.3 µs at 5.95 million a second). The
+       entries of all four queues sit in one store of 1,024 × 216 bits
+       (12 EBR), 256 positions a port, which each port reads in every fourth
+       cycle. The links and the peer table take one EBR each a port, so four
+       queues take 20. A port placed alone keeps a store of its own (6 EBR).
    * - transmit memory, per port
      - 512 × 72, a data ring of 376 words and a control ring of 136
      - 2
@@ -2910,9 +2913,10 @@ yet and is not counted.
      - 14,400
      - 20,292
      - 30
-     - 52
-     - ``runs/port_ooc``, 5,073 LUTs and 13 EBR each. The plan shares one
-       6-EBR control queue among the ports, and each port takes 8.
+     - 40
+     - ``runs/port_ooc``, 5,073 LUTs and 13 EBR each, with a control-queue
+       store of the port's own. In the whole design the four ports share one
+       12-EBR store and take 7 EBR each, 40 in all.
    * - RPC lookup
      - 2
      - 3,000
@@ -2946,10 +2950,12 @@ yet and is not counted.
    * - timer wheels
      - 2
      - 3,000
-     - 2,710
+     - 3,540
      - 8
-     - 8
-     - ``runs/core_units_ooc`` (second versions), 1,355 and 4 EBR each
+     - 12
+     - ``runs/core_units_ooc`` (two-bank wheel), 2,677 and 4 EBR each. With
+       the bucket heads in block RAM, 1,770 and 6 EBR each (127.7 and
+       127.4 MHz on seeds 1 and 2).
    * - host link
      - 2
      - 6,000
@@ -2969,26 +2975,27 @@ yet and is not counted.
    * - register block, reset controller, mover
      - 1
      - 1,500
-     - 7,167
+     - 6,933
      - 2
-     - 4
+     - 6
      - ``runs/host_ooc`` (``hv_regs``, 2,592 and 2), ``runs/mover_ooc``
-       (4,219 and 2), ``runs/ioring`` (356 and 0)
+       (4,219 and 2, now 3,985 and 4 with the command FIFO in block RAM),
+       ``runs/ioring`` (356 and 0)
    * - **total**
      -
      - **56,400**
-     - **72,254**
+     - **72,850**
      - **180**
-     - **205**
+     - **199**
      -
 
 The budget uses 67% of the device's 83,640 LUTs and the plan 87% of its 208
-EBR. As built, the units take 72,254 LUTs, which is 86% of the device and 128%
-of the budget. They take 205 EBR, which is 99% of the device and leaves 3
-free. The core integration is not yet counted and must fit in the 11,386 LUTs
-and 3 EBR that remain (``doc/design_review.rst``, S20 and S21). The LUT budget
-is exceeded by the ports (5,892 over), the lookups (1,583), the outbound
-engine (3,028), the schedulers (1,053) and the register block and mover
-(5,667). The plan's EBR count is exceeded by the ports (22 over, from the
-control queues), the lookups (4), the schedulers (4) and the register block
-and mover (2).
+EBR. As built, the units take 72,850 LUTs, which is 87% of the device and 129%
+of the budget, and 199 EBR with the ports' shared control-queue store. The
+core integration comes on top, and the whole design packs at 76,144
+TRELLIS_COMB and 205 EBR (``doc/design_review.rst``, S20 and S21). The LUT
+budget is exceeded by the ports (5,892 over), the lookups (1,583), the
+outbound engine (3,028), the schedulers (1,053), the timer wheels (540) and
+the register block and mover (5,433). The plan's EBR count is exceeded by the
+ports (10 over), the lookups (4), the schedulers (4), the timer wheels (4) and
+the register block and mover (4).

@@ -626,7 +626,7 @@ module hv_core (
     wire [16:0] pl_spare = pl_command[95:79];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    hv_core_fifo #(.WIDTH(79), .DEPTH_LOG2(6)) placements (
+    hv_core_fifo #(.WIDTH(79), .DEPTH_LOG2(6), .BLOCK(1)) placements (
         .clk(core_clk), .rst(core_rst),
         .push(pl_valid), .push_data(pl_command[78:0]),
         .pop(placement_go), .head(placement), .empty(placement_empty), .count(placement_count));

@@ -106,10 +106,9 @@ module hv_core_peers (
     assign in_attr  = attr_in[in_peer];
     assign sub_attr = attr_sub[sub_peer];
 
-    // MAC halves in distributed RAM with one shared read port. The block RAM
-    // of the device is fully taken by the units.
-    (* ram_style = "distributed" *) reg [31:0] mac_low  [0:255];
-    (* ram_style = "distributed" *) reg [15:0] mac_high [0:255];
+    // MAC halves in block RAM with one shared read port
+    reg [31:0] mac_low  [0:255];
+    reg [15:0] mac_high [0:255];
     reg [31:0] low_q;
     reg [15:0] high_q;
     reg [7:0]  read_addr;

@@ -103,7 +103,7 @@ module hv_mover_rx #(
   wire             cmd_full = cmd_count[5];
   wire             cmd_pop;
 
-  hv_mover_fifo #(.WIDTH(CMD_W), .DEPTH_LOG2(5)) u_commands (
+  hv_mover_fifo #(.WIDTH(CMD_W), .DEPTH_LOG2(5), .BLOCK(1)) u_commands (
     .clk(core_clk), .rst(core_rst),
     .push(pl_valid && !cmd_full), .push_data(cmd_in),
     .pop(cmd_pop), .head(cmd_head), .empty(cmd_empty), .count(cmd_count));

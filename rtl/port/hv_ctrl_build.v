@@ -18,6 +18,14 @@ module hv_ctrl_build (
   /* verilator lint_on UNUSEDSIGNAL */
   output wire         cq_full,
 
+  // entry store, read in this queue's turn
+  output wire         store_wr_en,
+  output wire [7:0]   store_wr_index,
+  output wire [12:0]  store_wr_stamp,
+  output wire [7:0]   store_rd_index,
+  input  wire         store_turn,
+  input  wire [215:0] store_rd_data,
+
   output reg  [7:0]   peer_rd_addr,
   input  wire [47:0]  peer_rd_mac,
 
@@ -63,14 +71,14 @@ module hv_ctrl_build (
 
   // Queue positions are 10-bit indices into a 512-entry ring, so bit 9 is
   // the lap. At most 128 entries are live, and the ring keeps the holes that
-  // a frame leaves behind the head until the head passes them.
+  // a frame leaves behind the head until the head passes them. The entry
+  // store holds 256 positions a queue, so no more than 256 are in use.
   //
   // Link word, one a position: bit 0 lap mark, bit 1 link valid, bits 11:2
   // index of the next entry of the same peer, bit 12 its HAS_BITMAP flag.
   // An entry is live while its lap mark differs from its own lap. Taking an
   // entry writes its lap into the mark and drops the link, so the position
   // reads live again once the ring brings a new entry to it.
-  (* no_rw_check *) reg [215:0] dmem [0:511];
   (* no_rw_check *) reg [12:0]  nmem [0:511];
   (* no_rw_check *) reg [10:0]  tmem [0:255];
 
@@ -161,16 +169,16 @@ module hv_ctrl_build (
 
   reg          rq1;
   reg          rq2;
-  reg  [215:0] d_q;
   reg  [215:0] d_r;
   reg  [12:0]  n_q;
   reg  [12:0]  n_r;
   reg          coll_q;
   reg          coll_r;
 
-  wire issue = (state == S_SCAN && rd != wr) ||
+  // The hold walk reads links only, so it does not wait for the store
+  wire issue = (state == S_SCAN && rd != wr && store_turn) ||
                (state == S_HOLD && !rq1 && held != ENTRIES_MAX) ||
-               state == S_FETCH;
+               (state == S_FETCH && store_turn);
 
   wire dead_we = (state == S_BEATS && beat == 2'd0 && prev_valid) || state == S_DEAD;
 
@@ -198,14 +206,10 @@ module hv_ctrl_build (
 
   // ---------------------------------------------------------------
   // storage
-  always @(posedge clk) begin
-    if (accept)
-      dmem[wr[8:0]] <= {cq_data[`HV_CQ_PEER], cycle[15:3], cq_data[10:8],
-                        cq_data[`HV_CQ_RPC], cq_data[`HV_CQ_BASE],
-                        cq_data[`HV_CQ_GRANT], cq_data[`HV_CQ_BITMAP]};
-    if (issue)
-      d_q <= dmem[nb_index[8:0]];
-  end
+  assign store_wr_en    = accept;
+  assign store_wr_index = wr[7:0];
+  assign store_wr_stamp = cycle[15:3];
+  assign store_rd_index = nb_index[7:0];
 
   always @(posedge clk)
     if (na_we)
@@ -231,7 +235,7 @@ module hv_ctrl_build (
   always @(posedge clk) begin
     coll_q <= na_we && na_addr == nb_addr;
     if (rq1) begin
-      d_r    <= d_q;
+      d_r    <= store_rd_data;
       n_r    <= n_q;
       coll_r <= coll_q;
     end
@@ -331,7 +335,7 @@ module hv_ctrl_build (
   // The full flag gates accept, so accept comes in only at the last gate
   // of the next flag and not ahead of the counts' carry chains.
   wire live_full = (live[7] && (accept || !took)) || (live == 8'd127 && accept && !took);
-  wire ring_full = !rd_step && (used == 10'd512 || (used == 10'd511 && accept));
+  wire ring_full = !rd_step && (used == 10'd256 || (used == 10'd255 && accept));
 
   always @(posedge clk or posedge rst)
     if (rst) begin
@@ -405,7 +409,7 @@ module hv_ctrl_build (
         end
 
         S_SCAN:
-          if (rd != wr)
+          if (rd != wr && store_turn)
             state <= S_LOOK;
 
         // skip taken positions; the first live one is the head
@@ -464,7 +468,8 @@ module hv_ctrl_build (
           end
 
         S_FETCH:
-          state <= S_TAKE;
+          if (store_turn)
+            state <= S_TAKE;
 
         S_TAKE:
           if (rq2) begin

@@ -217,18 +217,34 @@ module hv_timer_wheel (
             // is read and written in its decide stage, and the entry that
             // takes the old head as its next pointer is written a stage later.
             // This keeps the head RAM out of the entry memory's data path.
-            (* ram_style = "distributed" *) reg [10:0] heads [0:255];
             reg  [7:0]  s2_bucket;
             reg         s2_use_rec;
             wire [7:0]  head_raddr = s2_use_rec ? s2_rec[7:0] : s2_bucket;
             wire [7:0]  head_waddr = init_busy ? init_count[7:0] : head_raddr;
             reg         head_we;
             reg  [10:0] head_wdata;
-            wire [10:0] head_rd = heads[head_raddr];
 
-            always @(posedge clk)
+            // Block RAM reads the head at the read stage's address, a cycle
+            // ahead. The decide stage's own head write lands at the same edge
+            // and is not seen by that read, so it is taken from a bypass.
+            wire [7:0]  bucket_next  = ((s1_kind == OP_ARM) | (s1_kind == OP_START)) ?
+                                       s1_deadline[7:0] : scan_bucket_next;
+            wire        use_rec_next = (s1_kind == OP_WALK) & table_rd[E_ARMED] & ~table_rd[E_HOME];
+            wire [7:0]  head_ahead   = use_rec_next ? table_rd[7:0] : bucket_next;
+
+            (* ram_style = "block", no_rw_check *) reg [10:0] heads [0:255];
+            reg  [10:0] head_q;
+            reg  [10:0] head_bypass;
+            reg         head_hit;
+            wire [10:0] head_rd = head_hit ? head_bypass : head_q;
+
+            always @(posedge clk) begin
                 if (head_we)
                     heads[head_waddr] <= head_wdata;
+                head_q      <= heads[head_ahead];
+                head_hit    <= head_we & (head_waddr == head_ahead);
+                head_bypass <= head_wdata;
+            end
 
             // Write stage record
             reg         s3_we, s3_home, s3_linked, s3_armed, s3_use_head;
@@ -464,8 +480,8 @@ module hv_timer_wheel (
                 s2_hit1     <= s1_reads & s2_reads & (s1_index == s2_index);
                 s2_hit2     <= s1_reads & s3_we & (s1_index == s3_index);
                 s2_hit3     <= s1_reads & last1_we & (s1_index == last1_addr);
-                s2_bucket   <= ((s1_kind == OP_ARM) | (s1_kind == OP_START)) ? s1_deadline[7:0] : scan_bucket_next;
-                s2_use_rec  <= (s1_kind == OP_WALK) & table_rd[E_ARMED] & ~table_rd[E_HOME];
+                s2_bucket   <= bucket_next;
+                s2_use_rec  <= use_rec_next;
                 s2_squash   <= (s1_kind == OP_WALK) & walk_hit[1 - bank];
             end
 

@@ -129,10 +129,21 @@ module havelock_top (
     wire [7:0]              link_speed;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // control queue entries of all four ports in one store
+    wire [3:0]   store_wr_en, store_turn;
+    wire [31:0]  store_wr_index, store_rd_index;
+    wire [51:0]  store_wr_stamp;
+    wire [215:0] store_rd_data;
+
+    hv_ctrl_store #(.PORTS(4)) ctrl_store (
+        .clk(core_clk), .rst(core_rst),
+        .entry(cq_data), .wr_en(store_wr_en), .wr_index(store_wr_index), .wr_stamp(store_wr_stamp),
+        .rd_index(store_rd_index), .rd_turn(store_turn), .rd_data(store_rd_data));
+
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : port
-            hv_port #(.PORT(p)) mac (
+            hv_port_core #(.PORT(p)) mac (
                 .rx_clk(rx_clk[p]), .rx_rst(rx_rst[p]), .rx_por_rst(rx_por_rst[p]),
                 .gtx_clk(gtx_clk), .tx_port_rst(tx_port_rst[p]),
                 .core_clk(core_clk), .core_rst(core_rst),
@@ -146,6 +157,9 @@ module havelock_top (
                 .rxf_rd_addr(rxf_rd_addr), .rxf_rd_data(rxf_rd_data[72*p +: 72]),
                 .rxf_release_valid(rxf_release_valid[p]), .rxf_release_words(rxf_release_words),
                 .cq_valid(cq_valid[p]), .cq_data(cq_data), .cq_full(cq_full[p]), .cq_ready(cq_ready[p]),
+                .store_wr_en(store_wr_en[p]), .store_wr_index(store_wr_index[8*p +: 8]),
+                .store_wr_stamp(store_wr_stamp[13*p +: 13]), .store_rd_index(store_rd_index[8*p +: 8]),
+                .store_turn(store_turn[p]), .store_rd_data(store_rd_data),
                 .peer_rd_addr(ctrl_peer_addr[8*p +: 8]), .peer_rd_mac(ctrl_peer_mac[48*p +: 48]),
                 .dtx_hdr_valid(dtx_hdr_valid[p]), .dtx_hdr_ready(dtx_hdr_ready[p]),
                 .dtx_hdr_mac(dtx_hdr_mac[48*p +: 48]), .dtx_hdr_peer(dtx_hdr_peer[8*p +: 8]),
