@@ -317,8 +317,9 @@ others. The first entry of that port's set is served.
 A grant serve enters the inbound engine as a GRANT event. It sets the grant to
 min(message packets, base + GRANT_WINDOW) from the base that it meets there and
 always queues an acknowledgment entry (see `Inbound pipeline`_). The inbound
-engine updates the grant scheduler after an insert and after every well-formed
-DATA event, with key 0 at completion and at abort, but not after a GRANT event.
+engine updates the grant scheduler after an insert, after every well-formed
+DATA event and after every GRANT event that raises the grant. The key is 0 at
+completion, at abort and after a raise, which leaves the RPC ineligible.
 
 Each scheduler instance keeps its slot records (list links, list port and
 class, and the stored key) in 4 EBR, and its sets and list ends in distributed
@@ -326,10 +327,13 @@ RAM. Updates enter a 16-entry queue and issue one every second cycle, taking
 turns with grant-mode serves. ``upd_ready`` is low while the queue is full and
 for the 2,048 cycles after reset in which the slot records are cleared. A
 grant-mode serve samples ``port_room`` one cycle before it issues, and
-``srv_valid`` follows four cycles after that sample. A transmit-mode
-``srv_valid`` follows its room by one cycle. Four updates on consecutive cycles,
-one for each port, are served 9, 14, 19 and 22 cycles after they enter, which
-exceeds the 16 cycles of the latency budget (see `Response latency`_).
+``srv_valid`` follows three cycles after that sample. A serve stops the issue
+of the next operation only when its port has slots in its lists, because only
+then can a refill follow. A port is not chosen for a serve while a serve of it
+is still in flight. A transmit-mode ``srv_valid`` follows its room by one
+cycle. Four updates on consecutive cycles, one for each port, are served 8,
+11, 14 and 15 cycles after they enter, within the 16 cycles of the latency
+budget (see `Response latency`_).
 
 The transmit side has a single scheduler, so the priority of resends over new
 data is kept by a resend queue per port in front of it. The queue is a FIFO of
@@ -785,37 +789,49 @@ only gives the drop placement. DONE_HIT and NO_SLOT do not touch the slot RAM.
      - The RAM word arrives, and the slot is compared with the older events in
        flight.
    * - PM
-     - Base and bitmap are taken from the newest written record of the slot,
-       and the new bits of the events two and three ahead are ORed in. The
-       window, grant and length tests are made against that state.
+     - The carried fields are taken from the youngest older record. The
+       window, grant and bit tests are prepared against the newest written
+       record and against the records in N1 and N2, whose new bases are not
+       known yet.
    * - EX
-     - The short loop. The new bit of the event one ahead is added, the bit is
-       tested and set, and the packet is classed as new, duplicate or beyond.
-       Expiries are counted here and the acknowledgment is decided.
+     - The short loop. Base and bitmap are taken from the youngest older
+       record that has been normalized, and the new bit of the event one ahead
+       is added. The bit is tested and set, and the packet is classed as new,
+       duplicate or beyond. Expiries are counted here and the acknowledgment
+       is decided.
    * - N1
      - The first hole at or after base is found.
    * - N2
-     - Base advances to that hole, the passed bits are cleared, done is tested,
-       and the raise min(message packets, new base + GRANT_WINDOW) is formed.
+     - Base advances to that hole, the passed bits are cleared, and done is
+       tested. A GRANT event forms the raise min(message packets, new base +
+       GRANT_WINDOW), and every other event takes the grant of the youngest
+       older record of the slot.
    * - DC
      - Completion, acknowledgment entry, placement, grant-scheduler update,
        timer arm and release are issued, and the record is written.
 
 Events of one slot may arrive on consecutive cycles, and the pipeline never
-stalls. When an event is in PM, the three events ahead of it (in EX, N1 and N2)
-have not written their records. The record in DC is written in that cycle, and
-with the two written in the cycles before it, these are the written records
-that PM can take. Without a match the state comes from the RAM. The other
-fields (live, counts, generation, message length) come from the youngest older
-record, whether written or not, and an INSERT among the events ahead starts the
-state afresh.
+stalls. When an event is in EX, the event one ahead of it is in N1 and has not
+been normalized. The record in N2 has its new base and cleared bitmap as
+combinational values, and the record in DC has them in registers. EX takes base
+and bitmap from the youngest of these two, or else from the newest written
+record (the one written in the cycle before, the two before it, or the RAM
+word), and adds the new bit of the event in N1. The other fields (live, counts,
+generation, message length) come from the youngest older record, whether
+written or not, and an INSERT among the events ahead starts the state afresh.
 
-The base used by EX can lag the true base by up to three events, and the result
-is still that of the sequential rules. A packet between the stale base and the
-true base finds its bit still set and is a duplicate, as it should be, and a
-packet below the stale base is behind it. No packet at or beyond the stale base
-+ 128 can pass, because the grant that PM tests comes from the same or an older
-written record and never exceeds that record's base + 128.
+The base used by EX therefore lags the true base by at most the event in N1,
+and the result is that of the sequential rules. That event adds at most one
+bit, inside the window of the base that EX uses. A packet between that base and
+the true base finds its bit set and is a duplicate, as it should be, and a
+packet below that base is behind it. No grant that EX tests exceeds that base +
+128, so no packet can be taken for a set bit one ring turn back. The new base
+of the record in N2 is {high part, hole} or {high part + 1, hole}. PM therefore
+compares the packet index, and the index − GRANT_WINDOW, with the old high part
+and the two above it. It also tests whether the record in N1 has a free ring
+position at or below the low part of each, which tells how they compare with
+the hole that N1 finds in the same cycle. EX only picks the results for the
+hole that N2 took.
 
 Completions need no bypass of their own. DC gives a completion only when a new
 packet completes the message, and only the packet that sets the last bit is new,
@@ -843,7 +859,8 @@ meets a done slot is dropped.
        generation
    * - grant-scheduler update
      - an insert, a well-formed DATA event of a live slot (the completing one
-       included, with key 0), or an abort (key 0)
+       included, with key 0), a GRANT event that raises the grant (key 0), or
+       an abort (key 0)
    * - placement
      - every DATA, INSERT+DATA, DONE_HIT and NO_SLOT event, place only for a
        new packet
@@ -863,20 +880,23 @@ a ready, and an output that meets a full input is lost and counted
 state and lookup tables`_), and the engine keeps no free-slot list, because the
 lookup hands out the slots.
 
-The grant is raised in the engine itself. The Murphi pipeline model
+The grant is raised in the engine itself. N2 computes the raise from the base
+that the GRANT event meets in event order, which is the base of the sequential
+rules at that event. The grant carried from PM can miss a raise that was still
+in the pipeline, so N2 gives every other event the grant of the youngest older
+record of the slot among the one in DC and the five written before it, and the
+carried grant only when there is none. Every record therefore leaves N2 with the exact grant.
+
+A DATA event behind a raise tests the raised grant, as the sequential rules
+require. When the GRANT event is in N1, the raise is min(message packets, B +
+GRANT_WINDOW) for the base B that EX takes, because a GRANT event adds no bit.
+When it is in N2 or DC, EX tests the grant that N2 forms. Each test is prepared
+as a comparison with every grant that N2 can pick, and the pick is made on
+those results, which keeps 16-bit compares out of EX. The Murphi pipeline model
 (``formal/README.rst``, Findings and decisions) applies a value computed at
-issue from the written state in its execute stage. Here N2 computes the raise
-from the base that the GRANT event meets in event order, which is the base of
-the sequential rules at that event, so the written grant is exact. Two rules
-keep it so. First, a raise is never lost. The events up to five places behind
-a raise carried the old grant, and DC gives each of them the grant of the
-youngest older record of the slot written in the last five cycles. Second, the
-events behind a raise in the pipeline still test the old grant, so they differ
-from the sequential rules only for a packet at or beyond that grant. No peer
-can send one, because the entry that carries the new grant leaves from the same
-DC, and a peer uses a grant only a round trip later. The Murphi model assumes
-the same of its peer. Note that it checks the value formed at issue, not the
-five-place grant history.
+issue from the written state in its execute stage and assumes that no peer
+sends against a raise still in the pipeline. It does not check the forwarding
+described here.
 
 Outbound engine
 ===============
@@ -1180,10 +1200,10 @@ first, so the FIFO starts empty and needs no clearing. An inbound lookup
 therefore takes 28 EBR and an outbound one 12.
 
 A lookup unit answers every request 6 cycles after it takes it. After reset it
-clears its tables in 512 cycles with ``req_ready`` low. When 8 or more ticks
-fall into the clearing, the aging sweep takes the next cycle as well, so
-``req_ready`` rises after 513 cycles (``doc/design_review.rst``, S17). The done
-time stamp is the tick count mod 2\ :sup:`15`, and its sweep is derived under
+clears its tables in 512 cycles with ``req_ready`` low. Ticks that fall into
+the clearing are not counted towards the forced sweep, because the tables hold
+nothing to age, so ``req_ready`` rises after 512 cycles at any tick rate. The
+done time stamp is the tick count mod 2\ :sup:`15`, and its sweep is derived under
 `Done table`_.
 
 Hash functions
@@ -2602,8 +2622,8 @@ round-robin among four ports.
    * - grant scheduler, worst case
      - 16
      - 171
-     - 22
-     - 235
+     - 15
+     - 160
    * - grant raise through the pipeline
      - 8
      - 85
@@ -2618,14 +2638,12 @@ round-robin among four ports.
      -
      - **607**
      -
-     - **683**
+     - **608**
 
 The as-built cycles come from the units. The event record read is counted from
 the RTL of the port's event FIFO, the lookup, scheduler and engine figures are
 those that their testbenches measure, and the arbitration is still a budget
-figure. The worst path leaves 317 ns of the 1,000 ns, although the grant
-scheduler takes 22 cycles against its share of 16 (``doc/design_review.rst``,
-S18). The control queue is written directly by the engine, never behind a data
+figure. The worst path leaves 392 ns of the 1,000 ns. The control queue is written directly by the engine, never behind a data
 frame or the payload path.
 
 The table assumes that no ACK records wait ahead of the DATA record in its
@@ -2634,7 +2652,7 @@ its records are read one at a time, an ACK record in 7 cycles, or 11 with a
 bitmap, including the handshake. The entries of a control frame are committed
 together at its end. A 64-byte DATA frame that follows a control frame of 16
 plain entries (the default CTRL_HOLD) is therefore read about 460 ns later than
-the table assumes, and its grant entry is queued after about 1,140 ns. Behind a
+the table assumes, and its grant entry is queued after about 1,070 ns. Behind a
 frame of 60 plain entries it is about 3.7 µs late, and both entries miss the
 limit (``doc/design_review.rst``, S19). These figures are derived from the RTL
 and were not measured.

@@ -158,26 +158,102 @@ module hv_inbound (
         end
     endfunction
 
-    // ring positions at or above p
+    // Ring positions at or above p. Built from the compares of the high three
+    // and the low four bits, two LUTs deep, where Yosys would give each
+    // position a carry chain of its own.
     function [127:0] at_or_above;
         input [6:0] p;
         integer i;
+        reg [7:0]  high_above, high_same;
+        reg [15:0] low_at_or_above;
         begin
+            for (i = 0; i < 8; i = i + 1) begin
+                high_above[i] = i[2:0] > p[6:4];
+                high_same[i]  = i[2:0] == p[6:4];
+            end
+            for (i = 0; i < 16; i = i + 1)
+                low_at_or_above[i] = i[3:0] >= p[3:0];
             for (i = 0; i < 128; i = i + 1)
-                at_or_above[i] = i[6:0] >= p;
+                at_or_above[i] = high_above[i / 16] | (high_same[i / 16] & low_at_or_above[i % 16]);
         end
     endfunction
 
-    // {behind, near} of packet idx against base
-    function [1:0] window;
-        input [15:0] idx;
-        input [15:0] base;
-        /* verilator lint_off UNUSEDSIGNAL */
-        reg   [16:0] distance;
-        /* verilator lint_on UNUSEDSIGNAL */
+    // ring positions at or below p, built the same way
+    function [127:0] at_or_below;
+        input [6:0] p;
+        integer i;
+        reg [7:0]  high_below, high_same;
+        reg [15:0] low_at_or_below;
         begin
-            distance = {1'b0, idx} - {1'b0, base};
-            window = {distance[16], distance[15:7] == 9'd0};
+            for (i = 0; i < 8; i = i + 1) begin
+                high_below[i] = i[2:0] < p[6:4];
+                high_same[i]  = i[2:0] == p[6:4];
+            end
+            for (i = 0; i < 16; i = i + 1)
+                low_at_or_below[i] = i[3:0] <= p[3:0];
+            for (i = 0; i < 128; i = i + 1)
+                at_or_below[i] = high_below[i / 16] | (high_same[i / 16] & low_at_or_below[i % 16]);
+        end
+    endfunction
+
+    // Window tests against a base that N2 may still move by up to one ring
+    // turn. The flags compare the high part of idx, and of idx - W, with the
+    // old high part and the two above it.
+    function [6:0] ahead_flags;
+        input [8:0] idx_high;
+        input [9:0] reach_high;
+        input [8:0] high;
+        begin
+            ahead_flags[0] = idx_high == high;
+            ahead_flags[1] = idx_high == high + 9'd1;
+            ahead_flags[2] = idx_high == high + 9'd2;
+            ahead_flags[3] = idx_high < high;
+            ahead_flags[4] = reach_high[9] | (reach_high[8:0] < high);
+            ahead_flags[5] = ~reach_high[9] & (reach_high[8:0] == high);
+            ahead_flags[6] = ~reach_high[9] & (reach_high[8:0] == high + 9'd1);
+        end
+    endfunction
+
+    // {below base + W, behind, in window} against the base {high + carry,
+    // zero}, given ring >= zero and (idx - W)[6:0] < zero
+    function [2:0] window_pick;
+        input [6:0] flags;
+        input       past;
+        input       reach_under;
+        input       carry;
+        reg         same, next, under;
+        begin
+            same  = carry ? flags[1] : flags[0];
+            next  = carry ? flags[2] : flags[1];
+            under = carry ? flags[3] | flags[0] : flags[3];
+            window_pick[0] = past ? same : next;
+            window_pick[1] = under | (same & ~past);
+            window_pick[2] = (carry ? flags[4] | flags[5] : flags[4]) |
+                             ((carry ? flags[6] : flags[5]) & reach_under);
+        end
+    endfunction
+
+    function [2:0] window_test;
+        input [6:0] flags;
+        input [6:0] ring;
+        input [6:0] reach_low;
+        input       carry;
+        input [6:0] zero;
+        begin
+            window_test = window_pick(flags, ring >= zero, reach_low < zero, carry);
+        end
+    endfunction
+
+    // ring positions that a base move from p to zero passes
+    function cleared;
+        input [6:0] ring;
+        input [6:0] p;
+        input [6:0] zero;
+        input       found_above;
+        input       found_any;
+        begin
+            cleared = ~(found_above | found_any) |
+                      (found_above ? (ring >= p) & (ring < zero) : (ring >= p) | (ring < zero));
         end
     endfunction
 
@@ -217,6 +293,29 @@ module hv_inbound (
     reg [RECORD_W-1:0] n1_exec, n1_settled, n2_exec, dc_record, h1_record;
     reg [143:0]        h2_norm;
     reg [15:0]         h2_grant;
+
+    // marks of the record in N1, and N2 results, that PM and EX read
+    reg [127:0] n1_above_base;
+    reg         n1_regrant;
+
+    // A copy of the executed bitmap for the hole search alone. It loads only
+    // for events that carry slot state, which keeps Yosys from merging it
+    // with the record.
+    reg [127:0] n1_map_search;
+    reg         n2_found_above, n2_found_any, n2_regrant;
+    reg [5:0]   n2_history_hit, n1_history_hit;
+    reg [6:0]   n2_hole_above, n2_hole_any;
+    reg [8:0]   n2_high_up;
+    wire        n2_carry;
+    wire [6:0]  n2_zero, n2_p;
+    wire [15:0] n2_newbase, n2_grant_kept;
+    wire [127:0] n2_map_normal, n2_above_hole;
+    reg  [127:0] dc_above_base;
+
+    // slots and grants written in the last cycles
+    reg [3:0]  history_state;
+    reg [43:0] history_slot;
+    reg [79:0] history_grant;
 
     // ---------------------------------------------------------------
     // RA: capture the event and address the slot RAM
@@ -273,11 +372,13 @@ module hv_inbound (
     reg [6:0]   rd_kind;
     reg [215:0] rd_ev;
     reg [15:0]  rd_grant_init;
+    reg [16:0]  rd_v;
 
     always @(posedge core_clk) begin
         rd_kind       <= core_rst ? 7'd0 : ra_kind;
         rd_ev         <= ra_ev;
         rd_grant_init <= ra_grant_init;
+        rd_v          <= {1'b0, ra_ev[E_IDX +: 16]} - {9'd0, cfg_grant_window};
     end
 
     wire [10:0] rd_slot = rd_ev[E_SLOT +: 11];
@@ -291,11 +392,16 @@ module hv_inbound (
     reg [31:0]         pm_ram_pick;
     reg                pm_dc_bit, pm_h1_bit, pm_h2_bit;
     reg [15:0]         pm_grant_init;
+    reg [16:0]         pm_v;
+    reg [6:0]          pm_a3_flags;
+    reg                pm_a3_raw;
+    reg [127:0]        pm_upto_ring, pm_upto_reach;
 
     always @(posedge core_clk) begin
         pm_kind       <= core_rst ? 7'd0 : rd_kind;
         pm_ev         <= rd_ev;
         pm_grant_init <= rd_grant_init;
+        pm_v          <= rd_v;
         pm_ram        <= ram_data;
         pm_hit_a1     <= rd_kind[T_STATE] & pm_kind[T_STATE] & (rd_slot == pm_slot);
         pm_hit_n1     <= rd_kind[T_STATE] & ex_kind[T_STATE] & (rd_slot == ex_slot);
@@ -329,16 +435,30 @@ module hv_inbound (
         pm_h2_bit <= h1_map_now[rd_ring];
     end
 
+    // The record now in N1 is normalized in N2 while this event is in PM,
+    // and in DC when it reaches EX. Compare with its old base here.
+    always @(posedge core_clk) begin
+        pm_a3_flags <= ahead_flags(rd_ev[E_IDX + 7 +: 9], rd_v[16:7], n1_exec[F_BASE + 7 +: 9]);
+        pm_a3_raw   <= n1_settled[F_BITMAP + {25'd0, rd_ring}];
+    end
+
+    // masks for the hole tests against the record that will be in N2
+    always @(posedge core_clk) begin
+        pm_upto_ring  <= at_or_below(rd_ring);
+        pm_upto_reach <= at_or_below(rd_v[6:0]);
+    end
+
     // ---------------------------------------------------------------
-    // PM: merge everything older than the event one cycle ahead
+    // PM: carried fields, and the written state for EX
     //
     // A1, A2 and A3 are the events one, two and three cycles ahead of this
-    // one in the pipeline. A2 and A3 are handled here, A1 in EX.
+    // one in the pipeline. EX takes base and bitmap from the youngest of
+    // them that has been normalized (A2 in N2, A3 in DC) or else from the
+    // newest written record, and adds the new bit of A1. PM prepares the
+    // window and grant tests against each of those sources.
 
     reg         n1_accept, n1_new;
     reg [127:0] n1_ring_bit;
-    reg         n2_accept, n2_new;
-    reg [127:0] n2_ring_bit;
 
     // youngest older record for the carried fields
     wire [RECORD_W-1:0] pm_chain = pm_hit_n1 ? n1_settled : pm_merged_hit ? pm_merged : pm_ram;
@@ -354,39 +474,11 @@ module hv_inbound (
     wire [6:0]  pm_ring  = pm_idx[6:0];
     wire        pm_data  = pm_kind[T_DATA];
     wire [6:0]  ex_ring  = ex_ev[E_IDX +: 7];
-    wire [6:0]  n1_ring  = n1_ev[E_IDX +: 7];
-    wire [6:0]  n2_ring  = n2_ev[E_IDX +: 7];
-
-    // compare against every candidate base, then pick
-    wire [1:0] pm_window_dc  = window(pm_idx, dc_record[F_BASE +: 16]);
-    wire [1:0] pm_window_h1  = window(pm_idx, h1_record[F_BASE +: 16]);
-    wire [1:0] pm_window_h2  = window(pm_idx, h2_norm[15:0]);
-    wire [1:0] pm_window_ram = window(pm_idx, pm_ram[F_BASE +: 16]);
-    wire [1:0] pm_window     = pm_hit_dc ? pm_window_dc :
-                               pm_hit_h1 ? pm_window_h1 :
-                               pm_hit_h2 ? pm_window_h2 : pm_window_ram;
 
     wire pm_ram_bit = pm_ram_pick[pm_ring[6:2]];
     wire pm_bit     = pm_hit_dc ? pm_dc_bit :
                       pm_hit_h1 ? pm_h1_bit :
                       pm_hit_h2 ? pm_h2_bit : pm_ram_bit;
-
-    // Add the new bits of A2 and A3, which are not written yet. An insert
-    // among them starts the slot afresh.
-    wire fresh_a2  = pm_hit_n1 & n1_kind[T_INSERT];
-    wire fresh_a3  = pm_hit_n2 & n2_kind[T_INSERT];
-    wire add_a2    = pm_hit_n1 & n1_new;
-    wire add_a3    = pm_hit_n2 & n2_new;
-    wire eq_a2     = pm_ring == n1_ring;
-    wire eq_a3     = pm_ring == n2_ring;
-    wire fresh_old = fresh_a2 | fresh_a3;
-
-    wire [127:0] map_a3  = fresh_a3 ? n2_exec[F_BITMAP +: 128] :
-                                      (pm_norm[143:16] | (add_a3 ? n2_ring_bit : 128'd0));
-    wire [127:0] map_old = fresh_a2 ? n1_settled[F_BITMAP +: 128] :
-                                      (map_a3 | (add_a2 ? n1_ring_bit : 128'd0));
-    wire         bit_a3  = fresh_a3 ? (n2_accept & eq_a3) : (pm_bit | (add_a3 & eq_a3));
-    wire         bit_old = fresh_a2 ? (n1_accept & eq_a2) : (bit_a3 | (add_a2 & eq_a2));
 
     // test every candidate record, then pick
     wire [5:0] pm_tests_a2     = chain_tests(pm_idx, pm_bytes, pm_gen, n1_settled);
@@ -395,31 +487,85 @@ module hv_inbound (
     wire [5:0] pm_tests        = pm_hit_n1 ? pm_tests_a2 : pm_merged_hit ? pm_tests_merged : pm_tests_ram;
 
     wire near_zero = pm_idx[15:7] == 9'd0;
-    wire near_old  = fresh_old ? near_zero : pm_window[0];
 
-    // Test the grant of the newest written record, or of an insert still in
-    // flight. A raise still in flight is ignored, because its entry has not
-    // left yet and no peer can send against it. Taking the grant from the
-    // carried fields instead could leave a raise unseen for as long as the
-    // slot gets an event every cycle.
-    wire fresh_a4     = pm_hit_dc & dc_kind[T_INSERT];
-    wire below_a2     = pm_idx < n1_settled[F_GRANT +: 16];
-    wire below_a3     = pm_idx < n2_exec[F_GRANT +: 16];
-    wire below_a4     = pm_idx < dc_record[F_GRANT +: 16];
-    wire below_h1     = pm_idx < h1_record[F_GRANT +: 16];
-    wire below_h2     = pm_idx < h2_grant;
-    wire below_ram    = pm_idx < pm_ram[F_GRANT +: 16];
-    wire below_grant  = fresh_a2  ? below_a2 :
-                        fresh_a3  ? below_a3 :
-                        fresh_a4  ? below_a4 :
-                        pm_hit_h1 ? below_h1 :
-                        pm_hit_h2 ? below_h2 : below_ram;
+    // window and reach against the written base
+    wire [6:0] pm_written_flags = ahead_flags(pm_idx[15:7], pm_v[16:7], pm_norm[15:7]);
+    wire [2:0] pm_written_test  = window_test(pm_written_flags, pm_ring, pm_v[6:0], 1'b0, pm_norm[6:0]);
+
+    // the written grants are exact
+    wire below_dc    = pm_idx < dc_record[F_GRANT +: 16];
+    wire below_h1    = pm_idx < h1_record[F_GRANT +: 16];
+    wire below_h2    = pm_idx < h2_grant;
+    wire below_ram   = pm_idx < pm_ram[F_GRANT +: 16];
+    wire below_written = pm_hit_dc ? below_dc :
+                         pm_hit_h1 ? below_h1 :
+                         pm_hit_h2 ? below_h2 : below_ram;
+
+    // the record now in N2 is in DC when this event is in EX
+    wire [2:0] pm_a3_test = window_test(pm_a3_flags, pm_ring, pm_v[6:0], n2_carry, n2_zero);
+    wire       pm_a3_bit  = pm_a3_raw & ~cleared(pm_ring, n2_p, n2_zero, n2_found_above, n2_found_any);
+
+    // Compare with the grants that N2 picks from, then pick, to keep the
+    // 16-bit compares off the EX loop.
+    reg [4:0] below_history;
+    integer   h;
+    always @(*)
+        for (h = 0; h < 5; h = h + 1)
+            below_history[h] = pm_idx < history_grant[16 * h +: 16];
+
+    wire below_a3_exec = pm_idx < n2_exec[F_GRANT +: 16];
+    wire below_a3_kept = n2_history_hit[0] ? below_dc :
+                         n2_history_hit[1] ? below_history[0] :
+                         n2_history_hit[2] ? below_history[1] :
+                         n2_history_hit[3] ? below_history[2] :
+                         n2_history_hit[4] ? below_history[3] :
+                         n2_history_hit[5] ? below_history[4] : below_a3_exec;
+    wire below_a3      = n2_kind[T_INSERT] ? below_a3_exec :
+                         n2_regrant        ? pm_a3_test[2] : below_a3_kept;
+
+    // the same for the record in N1, which is in N2 when this event is in EX
+    wire below_a2_exec = pm_idx < n1_exec[F_GRANT +: 16];
+    wire below_a2_kept = n1_history_hit[0] ? below_a3 :
+                         n1_history_hit[1] ? below_dc :
+                         n1_history_hit[2] ? below_history[0] :
+                         n1_history_hit[3] ? below_history[1] :
+                         n1_history_hit[4] ? below_history[2] :
+                         n1_history_hit[5] ? below_history[3] : below_a2_exec;
+
+    // Accept against the record in DC or a written one, without and with a
+    // raise in A1. EX only picks.
+    wire accept_a3_plain    = pm_a3_test[0] & below_a3;
+    wire accept_a3_raised   = pm_a3_test[0] & pm_a3_test[2];
+    wire accept_old_plain   = pm_written_test[0] & below_written;
+    wire accept_old_raised  = pm_written_test[0] & pm_written_test[2];
+
+    // older records of the slot in N1: the one in N2, the one in DC and the
+    // four written before, where they will be when it reaches N2
+    integer k;
+    always @(*) begin
+        n1_history_hit[0] = n1_kind[T_STATE] & n2_kind[T_STATE] & (n1_slot == n2_slot);
+        n1_history_hit[1] = n1_kind[T_STATE] & dc_kind[T_STATE] & (n1_slot == dc_slot);
+        for (k = 2; k < 6; k = k + 1)
+            n1_history_hit[k] = n1_kind[T_STATE] & history_state[k - 2] &
+                                (n1_slot == history_slot[11 * (k - 2) +: 11]);
+    end
+
+    // The record in N1 gets its holes in this cycle. A free position at or
+    // below the ring of this packet, or of idx - W, tells how each compares
+    // with the hole without waiting for it.
+    wire [127:0] n1_free       = ~n1_exec[F_BITMAP +: 128];
+    wire [127:0] n1_free_above = n1_free & n1_above_base;
 
     reg [RECORD_W-1:0] ex_older;
-    reg [15:0]         ex_base_old;
-    reg [127:0]        ex_map_old;
-    reg                ex_bit_old, ex_behind_old;
-    reg                ex_accept_insert, ex_accept_old;
+    reg [15:0]         ex_written_base;
+    reg [127:0]        ex_written_map;
+    reg                ex_written_behind, ex_a3_behind, ex_written_bit, ex_a3_bit;
+    reg                ex_a2_below, ex_a2_plain_reach, ex_other_plain, ex_other_raised, ex_old_common;
+    reg [6:0]          ex_a2_flags;
+    reg                ex_a2_raw, ex_a2_at_or_past_p, ex_a2_reach_under_p;
+    reg                ex_free_to_ring, ex_free_to_ring_above, ex_free_to_reach, ex_free_to_reach_above;
+    reg                ex_hit_a2, ex_hit_a3;
+    reg                ex_accept_insert;
     reg                ex_old_gen_match, ex_old_last_expiry, ex_old_ack_due, ex_old_same_length;
     reg [7:0]          ex_old_gen_inc;
     reg [127:0]        ex_ring_bit;
@@ -427,25 +573,40 @@ module hv_inbound (
     reg [15:0]         ex_grant_init;
 
     always @(posedge core_clk) begin
-        ex_kind            <= core_rst ? 7'd0 : pm_kind;
-        ex_ev              <= pm_ev;
-        ex_grant_init      <= pm_grant_init;
-        ex_older           <= pm_chain;
-        ex_base_old        <= fresh_old ? 16'd0 : pm_norm[15:0];
-        ex_map_old         <= map_old;
-        ex_bit_old         <= bit_old;
-        ex_behind_old      <= ~fresh_old & pm_window[1];
-        ex_accept_insert   <= pm_data & near_zero & (pm_idx < pm_grant_init) &
-                              (pm_idx < pm_ev[E_MSG_PKTS +: 16]);
-        ex_accept_old      <= pm_data & near_old & pm_tests[C_LIVE] & below_grant &
-                              pm_tests[C_BELOW_LENGTH] & pm_tests[C_SAME_LENGTH];
-        ex_old_same_length <= pm_tests[C_SAME_LENGTH];
-        ex_old_gen_match   <= pm_tests[C_GEN_MATCH];
-        ex_old_gen_inc     <= pm_chain[F_GEN +: 8] + 8'd1;
-        ex_old_last_expiry <= pm_tests[C_LAST_EXPIRY];
-        ex_old_ack_due     <= pm_tests[C_ACK_DUE];
-        ex_ring_bit        <= 128'd1 << pm_ring;
-        ex_hit_n1          <= pm_hit_a1;
+        ex_kind             <= core_rst ? 7'd0 : pm_kind;
+        ex_ev               <= pm_ev;
+        ex_grant_init       <= pm_grant_init;
+        ex_older            <= pm_chain;
+        ex_written_base     <= pm_norm[15:0];
+        ex_written_map      <= pm_norm[143:16];
+        ex_written_behind   <= pm_written_test[1];
+        ex_written_bit      <= pm_bit;
+        ex_a3_behind        <= pm_a3_test[1];
+        ex_a3_bit           <= pm_a3_bit;
+        ex_a2_below         <= n1_kind[T_INSERT] ? below_a2_exec : below_a2_kept;
+        ex_a2_plain_reach   <= n1_regrant & ~n1_kind[T_INSERT];
+        ex_other_plain      <= pm_hit_n2 ? accept_a3_plain : accept_old_plain;
+        ex_other_raised     <= pm_hit_n2 ? accept_a3_raised : accept_old_raised;
+        ex_old_common       <= pm_tests[C_BELOW_LENGTH] & pm_tests[C_SAME_LENGTH] & pm_tests[C_LIVE];
+        ex_a2_flags         <= ahead_flags(pm_idx[15:7], pm_v[16:7], n1_exec[F_BASE + 7 +: 9]);
+        ex_a2_raw           <= n1_settled[F_BITMAP + pm_ring];
+        ex_a2_at_or_past_p  <= pm_ring >= n1_exec[F_BASE +: 7];
+        ex_a2_reach_under_p <= pm_v[6:0] < n1_exec[F_BASE +: 7];
+        ex_free_to_ring        <= |(n1_free & pm_upto_ring);
+        ex_free_to_ring_above  <= |(n1_free_above & pm_upto_ring);
+        ex_free_to_reach       <= |(n1_free & pm_upto_reach);
+        ex_free_to_reach_above <= |(n1_free_above & pm_upto_reach);
+        ex_hit_a2           <= pm_hit_n1;
+        ex_hit_a3           <= pm_hit_n2;
+        ex_accept_insert    <= pm_data & near_zero & (pm_idx < pm_grant_init) &
+                               (pm_idx < pm_ev[E_MSG_PKTS +: 16]);
+        ex_old_same_length  <= pm_tests[C_SAME_LENGTH];
+        ex_old_gen_match    <= pm_tests[C_GEN_MATCH];
+        ex_old_gen_inc      <= pm_chain[F_GEN +: 8] + 8'd1;
+        ex_old_last_expiry  <= pm_tests[C_LAST_EXPIRY];
+        ex_old_ack_due      <= pm_tests[C_ACK_DUE];
+        ex_ring_bit         <= 128'd1 << pm_ring;
+        ex_hit_n1           <= pm_hit_a1;
     end
 
     // ---------------------------------------------------------------
@@ -454,9 +615,12 @@ module hv_inbound (
     reg         n1_new_gen, n1_ack, n1_expiry;
     reg [7:0]   n1_gen_inc;
     reg [15:0]  n1_mover_seq;
-    reg         ex_a1_accept, ex_a1_bit, ex_a1_gen_match, ex_a1_last_expiry, ex_a1_ack_due;
-    reg         ex_a1_same_length;
+    reg         ex_a1_gen_match, ex_a1_last_expiry, ex_a1_ack_due;
+    reg         ex_a1_same_length, ex_a1_equal, ex_a1_common, ex_a1_fresh_ok;
     reg [15:0]  mover_seq;
+
+    // count the packet in N1 one cycle late
+    wire [15:0] mover_now = mover_seq + {15'd0, n1_new};
 
     // Settle the fields that EX leaves open. Counters, generation and mover
     // sequence are applied one stage late to keep them off the loop.
@@ -480,27 +644,63 @@ module hv_inbound (
     wire [2:0] c_expiries = ex_chain[F_EXPIRIES +: 3];
     wire [7:0] c_gen_inc  = ex_hit_n1 ? n1_settled[F_GEN +: 8] + 8'd1 : ex_old_gen_inc;
 
+    // tests against the record normalized in N2
+    wire ex_cleared    = n2_found_above ? ex_a2_at_or_past_p & ~ex_free_to_ring_above :
+                         n2_found_any   ? ex_a2_at_or_past_p | ~ex_free_to_ring : 1'b1;
+
+    wire       ex_a2_bit  = ex_a2_raw & ~ex_cleared;
+
+    // window tests for each hole
+    wire [2:0] a2_test_above = window_pick(ex_a2_flags, ex_free_to_ring_above, ~ex_free_to_reach_above, 1'b0);
+    wire [2:0] a2_test_any   = window_pick(ex_a2_flags, ex_free_to_ring, ~ex_free_to_reach, 1'b1);
+    wire [2:0] a2_test_none  = window_pick(ex_a2_flags, ex_a2_at_or_past_p, ex_a2_reach_under_p, 1'b1);
+    wire       a2_behind     = n2_found_above ? a2_test_above[1] :
+                               n2_found_any   ? a2_test_any[1] : a2_test_none[1];
+
+    // pick the youngest normalized source
+    wire [15:0]  source_base  = ex_hit_a2 ? n2_newbase :
+                                ex_hit_a3 ? dc_record[F_BASE +: 16] : ex_written_base;
+    wire [127:0] source_map   = ex_hit_a2 ? n2_map_normal :
+                                ex_hit_a3 ? dc_record[F_BITMAP +: 128] : ex_written_map;
+    wire         source_behind = ex_hit_a2 ? a2_behind : ex_hit_a3 ? ex_a3_behind : ex_written_behind;
+    wire         source_bit   = ex_hit_a2 ? ex_a2_bit : ex_hit_a3 ? ex_a3_bit : ex_written_bit;
+
     // merge A1
     wire fresh_a1 = ex_hit_n1 & n1_kind[T_INSERT];
     wire add_a1   = ex_hit_n1 & n1_new;
     wire restart  = ex_insert | fresh_a1;
 
     wire [127:0] map_in  = ex_insert ? 128'd0 :
-                           fresh_a1  ? n1_exec[F_BITMAP +: 128] :
-                                       (ex_map_old | (add_a1 ? n1_ring_bit : 128'd0));
-    wire         bit_in  = ex_insert ? 1'b0 : ex_hit_n1 ? ex_a1_bit : ex_bit_old;
-    wire [15:0]  base_in = restart ? 16'd0 : ex_base_old;
-    wire         behind  = ~restart & ex_behind_old;
+                           fresh_a1  ? n1_settled[F_BITMAP +: 128] :
+                                       (source_map | (add_a1 ? n1_ring_bit : 128'd0));
+    wire         bit_in  = ex_insert ? 1'b0 :
+                           fresh_a1  ? n1_accept & ex_a1_equal : source_bit | (add_a1 & ex_a1_equal);
+    wire [15:0]  base_in = restart ? 16'd0 : source_base;
+    wire         behind  = ~restart & source_behind;
     wire         live    = ex_insert | c_live;
 
     // A packet whose message length differs from the slot's is malformed and
     // leaves no trace but its count and a drop command.
-    wire same_length = ex_insert | (ex_hit_n1 ? ex_a1_same_length : ex_old_same_length);
-    wire malformed   = is_data & live & ~same_length;
-    wire well        = is_data & live & same_length;
+    wire same_length  = ex_insert | (ex_hit_n1 ? ex_a1_same_length : ex_old_same_length);
+    wire malformed    = is_data & live & ~same_length;
+    wire well         = is_data & live & same_length;
 
-    // window, grant and length, settled before EX
-    wire accept      = is_data & (ex_insert ? ex_accept_insert : ex_hit_n1 ? ex_a1_accept : ex_accept_old);
+    // A raise in A1 sets the grant to base + W from the source base, where
+    // the base of A1 itself ends. Only the tests against N2 are formed here,
+    // and the rest comes ready from PM.
+    wire raise_a1     = ex_hit_n1 & n1_regrant;
+    wire a2_reach     = raise_a1 | ex_a2_plain_reach;
+    wire common       = ex_hit_n1 ? ex_a1_common : ex_old_common;
+
+    // decide for each hole, then pick
+    wire accept_above = a2_test_above[0] & (a2_reach ? a2_test_above[2] : ex_a2_below);
+    wire accept_any   = a2_test_any[0] & (a2_reach ? a2_test_any[2] : ex_a2_below);
+    wire accept_none  = a2_test_none[0] & (a2_reach ? a2_test_none[2] : ex_a2_below);
+    wire accept_a2    = n2_found_above ? accept_above : n2_found_any ? accept_any : accept_none;
+    wire accept_other = raise_a1 ? ex_other_raised : ex_other_plain;
+
+    wire accept = is_data & ((ex_insert & ex_accept_insert) | (fresh_a1 & ex_a1_fresh_ok) |
+                             (~restart & common & (ex_hit_a2 ? accept_a2 : accept_other)));
     wire is_new      = accept & ~bit_in;
     wire duplicate   = well & (behind | (accept & bit_in));
     wire beyond      = well & ~behind & ~accept;
@@ -512,9 +712,7 @@ module hv_inbound (
     wire expire_abort = expiry & (ex_hit_n1 ? ex_a1_last_expiry : ex_old_last_expiry);
     wire expire_ack   = expiry & ~expire_abort;
 
-    // Raise the grant at DC, from the normalized base. The events just behind
-    // still test against the old grant, which is safe because no peer can
-    // have seen the new one yet.
+    // the raise itself is formed in N2 from the normalized base
     wire regrant = ex_kind[T_GRANT] & live;
 
     wire [2:0] unacked_in = ex_insert ? 3'd0 : c_unacked;
@@ -541,10 +739,10 @@ module hv_inbound (
             ex_record[F_GRANT +: 16]       = ex_grant_init;
             ex_record[F_DONE]              = 1'b0;
             ex_record[F_ABORT]             = 1'b0;
-            ex_record[F_MOVER_SEQ +: 16]   = mover_seq - 16'd1;
+            ex_record[F_MOVER_SEQ +: 16]   = mover_now - 16'd1;
         end
         if (ex_kind[T_DONE_HIT])
-            ex_record[F_MOVER_SEQ +: 16]   = mover_seq - 16'd1;
+            ex_record[F_MOVER_SEQ +: 16]   = mover_now - 16'd1;
         ex_record[F_LIVE]                  = live & ~expire_abort;
         ex_record[F_ABORT]                 = ex_record[F_ABORT] | expire_abort;
         ex_record[F_BASE +: 16]            = base_in;
@@ -564,11 +762,6 @@ module hv_inbound (
     wire next_same_length  = ex_insert ? pm_bytes == ex_ev[E_MSG_BYTES +: 24] :
                              ex_hit_n1 ? pm_bytes == n1_settled[F_MSG_BYTES +: 24] :
                                          pm_bytes == ex_older[F_MSG_BYTES +: 24];
-    wire next_accept       = (ex_insert ? pm_data & near_zero & (pm_idx < ex_grant_init) :
-                                          pm_data & near_old & below_grant) &
-                             next_below_length & next_same_length & live & ~expire_abort;
-    wire eq_next           = pm_ring == ex_ring;
-    wire next_bit          = ex_insert ? accept & eq_next : bit_old | (is_new & eq_next);
 
     wire [2:0] expiries_next    = c_expiries + 3'd1;
     wire       next_last_expiry = ~new_gen & (expiry ? expiries_next == EXPIRY_LAST :
@@ -578,35 +771,41 @@ module hv_inbound (
                                                         unacked_in == UNACKED_LAST);
 
     // mark ring positions at or above base for the hole search
-    wire [127:0] ex_above_base = at_or_above(base_in[6:0]);
+    //
+    // Take the mark from the source, as the base itself comes late.
+    wire [127:0] ex_above_base = restart   ? {128{1'b1}} :
+                                 ex_hit_a2 ? n2_above_hole :
+                                 ex_hit_a3 ? dc_above_base : at_or_above(ex_written_base[6:0]);
 
     reg         n1_well, n1_malformed;
-    reg         n1_dead, n1_beyond, n1_abort, n1_regrant, n1_arm;
-    reg [127:0] n1_above_base;
+    reg         n1_dead, n1_beyond, n1_abort, n1_arm;
 
     always @(posedge core_clk) begin
         if (core_rst)
             mover_seq <= 16'd0;
-        else if (is_new)
-            mover_seq <= mover_seq + 16'd1;
+        else
+            mover_seq <= mover_now;
 
-        ex_a1_accept      <= next_accept;
-        ex_a1_bit         <= next_bit;
-        ex_a1_gen_match   <= next_gen_match;
-        ex_a1_last_expiry <= next_last_expiry;
-        ex_a1_ack_due     <= next_ack_due;
-        ex_a1_same_length <= next_same_length;
+        ex_a1_gen_match    <= next_gen_match;
+        ex_a1_last_expiry  <= next_last_expiry;
+        ex_a1_ack_due      <= next_ack_due;
+        ex_a1_same_length  <= next_same_length;
+        ex_a1_common       <= next_below_length & next_same_length & live & ~expire_abort;
+        ex_a1_fresh_ok     <= near_zero & (pm_idx < ex_grant_init) & next_below_length & next_same_length;
+        ex_a1_equal        <= pm_ring == ex_ring;
 
         n1_kind       <= core_rst ? 7'd0 : ex_kind;
         n1_ev         <= ex_ev;
         n1_exec       <= ex_record;
+        if (ex_kind[T_STATE])
+            n1_map_search <= ex_record[F_BITMAP +: 128];
         n1_accept     <= core_rst ? 1'b0 : accept;
         n1_new        <= core_rst ? 1'b0 : is_new;
         n1_new_gen    <= core_rst ? 1'b0 : new_gen;
         n1_ack        <= core_rst ? 1'b0 : ack_exec;
         n1_expiry     <= core_rst ? 1'b0 : expiry;
         n1_gen_inc    <= c_gen_inc;
-        n1_mover_seq  <= mover_seq;
+        n1_mover_seq  <= mover_now;
         n1_ring_bit   <= ex_ring_bit;
         n1_above_base <= ex_above_base;
         n1_well       <= core_rst ? 1'b0 : well;
@@ -621,40 +820,41 @@ module hv_inbound (
     // ---------------------------------------------------------------
     // N1: find the first hole at or after base
 
-    wire [127:0] n1_map  = n1_settled[F_BITMAP +: 128];
-    wire [15:0]  n1_base = n1_settled[F_BASE +: 16];
+    wire [15:0]  n1_pkts    = n1_settled[F_MSG_PKTS +: 16];
+    wire [8:0]   n1_high    = n1_settled[F_BASE + 7 +: 9];
+    wire [8:0]   n1_high_up = n1_high + 9'd1;
     wire         n1_found_above, n1_found_any;
     wire [6:0]   n1_hole_above, n1_hole_any;
 
     hv_inbound_ffs hole_above (
-        .vec   (~n1_map & n1_above_base),
+        .vec   (~n1_map_search & n1_above_base),
         .found (n1_found_above),
         .index (n1_hole_above)
     );
 
     hv_inbound_ffs hole_any (
-        .vec   (~n1_map),
+        .vec   (~n1_map_search),
         .found (n1_found_any),
         .index (n1_hole_any)
     );
 
+    // The new base is {high, hole} or {high + 1, hole}, so N2 needs no adder
+    // for it. The raise limit msg_pkts - W is compared here the same way.
+    wire [16:0] n1_limit = {1'b0, n1_pkts} - {9'd0, cfg_grant_window};
+
     reg         n2_well, n2_malformed;
-    reg         n2_dead, n2_beyond, n2_ack, n2_abort, n2_regrant, n2_arm;
+    reg         n2_dead, n2_beyond, n2_ack, n2_abort, n2_arm, n2_new;
     reg [127:0] n2_above_base;
-    reg         n2_found_above, n2_found_any;
-    reg [6:0]   n2_hole_above, n2_hole_any;
-    reg [15:0]  n2_remaining;
-    reg [15:0]  n2_reach;
-    reg [16:0]  n2_room;
+    reg [15:0]  n2_reach_low, n2_reach_high;
+    reg         n2_short_low, n2_short_high, n2_edge_low, n2_edge_high;
+    reg [6:0]   n2_limit_low;
+    reg         n2_end_low, n2_end_high;
 
     always @(posedge core_clk) begin
         n2_kind        <= core_rst ? 7'd0 : n1_kind;
         n2_ev          <= n1_ev;
         n2_exec        <= n1_settled;
-        n2_accept      <= core_rst ? 1'b0 : n1_accept;
         n2_new         <= core_rst ? 1'b0 : n1_new;
-        n2_ring_bit    <= n1_ring_bit;
-        n2_above_base  <= n1_above_base;
         n2_well        <= core_rst ? 1'b0 : n1_well;
         n2_malformed   <= core_rst ? 1'b0 : n1_malformed;
         n2_beyond      <= core_rst ? 1'b0 : n1_beyond;
@@ -663,86 +863,93 @@ module hv_inbound (
         n2_abort       <= core_rst ? 1'b0 : n1_abort;
         n2_regrant     <= core_rst ? 1'b0 : n1_regrant;
         n2_arm         <= core_rst ? 1'b0 : n1_arm;
+        n2_above_base  <= n1_above_base;
         n2_found_above <= n1_found_above;
         n2_found_any   <= n1_found_any;
         n2_hole_above  <= n1_hole_above;
         n2_hole_any    <= n1_hole_any;
-        n2_remaining   <= n1_settled[F_MSG_PKTS +: 16] - n1_base;
-        n2_reach       <= n1_base + {8'd0, cfg_grant_window};
-        n2_room        <= {1'b0, n1_settled[F_MSG_PKTS +: 16] - n1_base} - {9'd0, cfg_grant_window};
+        n2_high_up     <= n1_high_up;
+        n2_reach_low   <= {n1_high, 7'd0} + {8'd0, cfg_grant_window};
+        n2_reach_high  <= {n1_high_up, 7'd0} + {8'd0, cfg_grant_window};
+        n2_short_low   <= ~n1_limit[16] & (n1_high < n1_limit[15:7]);
+        n2_short_high  <= ~n1_limit[16] & (n1_high_up < n1_limit[15:7]);
+        n2_edge_low    <= ~n1_limit[16] & (n1_high == n1_limit[15:7]);
+        n2_edge_high   <= ~n1_limit[16] & (n1_high_up == n1_limit[15:7]);
+        n2_limit_low   <= n1_limit[6:0];
+        n2_end_low     <= n1_pkts[15:7] == n1_high;
+        n2_end_high    <= n1_pkts[15:7] == n1_high_up;
+
+        n2_history_hit <= n1_history_hit;
     end
 
     // ---------------------------------------------------------------
-    // N2: advance base, clear the passed bits, test done
+    // N2: advance base, clear the passed bits, test done, raise
 
-    wire [127:0] n2_map        = n2_exec[F_BITMAP +: 128];
-    wire [15:0]  n2_base       = n2_exec[F_BASE +: 16];
-    wire [6:0]   n2_p          = n2_base[6:0];
-    wire         n2_found      = n2_found_above | n2_found_any;
-    wire [6:0]   n2_z          = n2_found_above ? n2_hole_above : n2_hole_any;
-    wire [127:0] n2_above_hole = at_or_above(n2_z);
+    wire [127:0] n2_map   = n2_exec[F_BITMAP +: 128];
+    wire [15:0]  n2_base  = n2_exec[F_BASE +: 16];
+    wire [15:0]  n2_pkts  = n2_exec[F_MSG_PKTS +: 16];
+    assign       n2_p     = n2_base[6:0];
+    wire         n2_found = n2_found_above | n2_found_any;
+
+    // ring position of the new base, and whether it passed the ring end
+    assign n2_carry = ~n2_found_above;
+    assign n2_zero  = n2_found_above ? n2_hole_above :
+                      n2_found_any   ? n2_hole_any : n2_p;
+
+    assign n2_above_hole = at_or_above(n2_zero);
 
     // clear [p, z) on the ring, or everything when no hole is left
     wire [127:0] n2_clear = ~n2_found      ? {128{1'b1}} :
                             n2_found_above ? (n2_above_base & ~n2_above_hole) :
                                              (n2_above_base | ~n2_above_hole);
 
-    // subtract before the pick to keep the raise below off a second chain
-    wire [6:0]  n2_step_above = n2_hole_above - n2_p;
-    wire [6:0]  n2_step_any   = n2_hole_any - n2_p;
-    wire [7:0]  n2_step       = n2_found_above ? {1'b0, n2_step_above} :
-                                n2_found_any   ? {1'b0, n2_step_any} : 8'd128;
-    wire [15:0] n2_newbase   = n2_base + {8'd0, n2_step};
-    wire        n2_used      = n2_exec[F_MSG_PKTS +: 16] != 16'd0;
+    assign n2_map_normal = n2_map & ~n2_clear;
+    assign n2_newbase    = {n2_carry ? n2_high_up : n2_base[15:7], n2_zero};
+    wire         n2_used       = n2_pkts != 16'd0;
+    wire         n2_done       = n2_used & (n2_carry ? n2_end_high : n2_end_low) & (n2_zero == n2_pkts[6:0]);
 
-    // A raise sets the grant to min(msg_pkts, base + W) from the new base,
-    // which is base + W while step < msg_pkts - base - W.
-    wire [15:0] n2_reach_new = n2_reach + {8'd0, n2_step};
-    wire        n2_short     = ~n2_room[16] & ((n2_room[15:8] != 8'd0) | (n2_step < n2_room[7:0]));
-    wire [15:0] n2_raise     = n2_short ? n2_reach_new : n2_exec[F_MSG_PKTS +: 16];
-    wire        n2_done      = n2_used & (n2_remaining == {8'd0, n2_step});
+    // A raise sets the grant to min(msg_pkts, base + W) from the new base.
+    wire        n2_below_limit = n2_zero < n2_limit_low;
+    wire        n2_short = n2_carry ? n2_short_high | (n2_edge_high & n2_below_limit) :
+                                      n2_short_low | (n2_edge_low & n2_below_limit);
+    wire [15:0] n2_reach = (n2_carry ? n2_reach_high : n2_reach_low) + {9'd0, n2_zero};
+    wire [15:0] n2_raise = n2_short ? n2_reach : n2_pkts;
+
+    // Take the grant of the youngest older record of the slot written in the
+    // last six cycles, because the carried copy misses a raise that was
+    // still in flight when this event left PM.
+    wire [15:0] n2_grant_older = n2_history_hit[0] ? dc_record[F_GRANT +: 16] :
+                                 n2_history_hit[1] ? history_grant[15:0] :
+                                 n2_history_hit[2] ? history_grant[31:16] :
+                                 n2_history_hit[3] ? history_grant[47:32] :
+                                 n2_history_hit[4] ? history_grant[63:48] :
+                                 n2_history_hit[5] ? history_grant[79:64] : n2_exec[F_GRANT +: 16];
+    assign      n2_grant_kept  = n2_kind[T_INSERT] ? n2_exec[F_GRANT +: 16] : n2_grant_older;
+    wire [15:0] n2_grant       = (n2_regrant & ~n2_done) ? n2_raise : n2_grant_kept;
 
     // Look up the normalized bit for the event now in RD. It meets this
     // record in PM once the record has moved to DC.
-    wire rd_ge_p  = rd_ring >= n2_p;
-    wire rd_lt_z  = rd_ring < n2_z;
-    wire rd_clear = ~n2_found | (n2_found_above ? (rd_ge_p & rd_lt_z) : (rd_ge_p | rd_lt_z));
-
     always @(posedge core_clk)
-        pm_dc_bit <= n2_map[rd_ring] & ~rd_clear;
+        pm_dc_bit <= n2_map[rd_ring] & ~cleared(rd_ring, n2_p, n2_zero, n2_found_above, n2_found_any);
 
     reg [RECORD_W-1:0] n2_record;
     always @(*) begin
         n2_record = n2_exec;
         n2_record[F_BASE +: 16]    = n2_newbase;
-        n2_record[F_BITMAP +: 128] = n2_map & ~n2_clear;
+        n2_record[F_BITMAP +: 128] = n2_map_normal;
+        n2_record[F_GRANT +: 16]   = n2_grant;
         n2_record[F_DONE]          = n2_done;
         n2_record[F_LIVE]          = n2_exec[F_LIVE] & ~n2_done;
     end
 
     reg        dc_well, dc_malformed;
     reg        dc_new, dc_dead, dc_beyond, dc_ack, dc_abort, dc_regrant, dc_arm;
-    reg [15:0] dc_raise;
-
-    // Grants of the last five records written. An event up to five behind a
-    // raise took the old grant into its record and picks up the new one at DC.
-    reg [4:0]  history_state;
-    reg [54:0] history_slot;
-    reg [79:0] history_grant;
-    reg [4:0]  dc_history_hit;
-
-    integer k;
-    always @(posedge core_clk) begin
-        dc_history_hit[0] <= n2_kind[T_STATE] & dc_kind[T_STATE] & (n2_slot == dc_slot);
-        for (k = 1; k < 5; k = k + 1)
-            dc_history_hit[k] <= n2_kind[T_STATE] & history_state[k - 1] &
-                                 (n2_slot == history_slot[11 * (k - 1) +: 11]);
-    end
 
     always @(posedge core_clk) begin
         dc_kind      <= core_rst ? 7'd0 : n2_kind;
         dc_ev        <= n2_ev;
         dc_record    <= n2_record;
+        dc_above_base <= n2_above_hole;
         dc_new       <= core_rst ? 1'b0 : n2_new;
         dc_well      <= core_rst ? 1'b0 : n2_well;
         dc_malformed <= core_rst ? 1'b0 : n2_malformed;
@@ -751,7 +958,6 @@ module hv_inbound (
         dc_ack       <= core_rst ? 1'b0 : n2_ack;
         dc_abort     <= core_rst ? 1'b0 : n2_abort;
         dc_regrant   <= core_rst ? 1'b0 : n2_regrant;
-        dc_raise     <= n2_raise;
         dc_arm       <= core_rst ? 1'b0 : n2_arm;
     end
 
@@ -764,6 +970,7 @@ module hv_inbound (
     wire [15:0]  dc_base     = dc_record[F_BASE +: 16];
     wire [15:0]  dc_msg_pkts = dc_record[F_MSG_PKTS +: 16];
     wire [127:0] dc_map      = dc_record[F_BITMAP +: 128];
+    wire [15:0]  dc_grant    = dc_record[F_GRANT +: 16];
     wire         dc_done     = dc_record[F_DONE];
 
     // complete only on the packet that fills the last hole
@@ -774,33 +981,19 @@ module hv_inbound (
     wire void_event = (dc_kind[T_TIMER] | dc_kind[T_GRANT]) & dc_done;
     wire abort      = dc_abort & ~dc_done;
     wire ack        = (dc_ack & ~void_event) | complete;
-
-    // take the grant of the youngest older record, or raise it
-    wire [15:0] grant_older = dc_history_hit[0] ? history_grant[15:0] :
-                              dc_history_hit[1] ? history_grant[31:16] :
-                              dc_history_hit[2] ? history_grant[47:32] :
-                              dc_history_hit[3] ? history_grant[63:48] :
-                              dc_history_hit[4] ? history_grant[79:64] : dc_record[F_GRANT +: 16];
-    wire [15:0] grant_keep  = dc_kind[T_INSERT] ? dc_record[F_GRANT +: 16] : grant_older;
-    wire        raise       = dc_regrant & ~void_event;
-    wire [15:0] dc_grant    = raise ? dc_raise : grant_keep;
-
-    reg [RECORD_W-1:0] dc_written;
-    always @(*) begin
-        dc_written = dc_record;
-        dc_written[F_GRANT +: 16] = dc_grant;
-    end
+    wire raise      = dc_regrant & ~void_event;
 
     assign wr_en     = dc_kind[T_STATE];
     assign wr_slot   = dc_slot;
-    assign wr_record = dc_written;
+    assign wr_record = dc_record;
 
+    // written grants for the N2 history
     always @(posedge core_clk) begin
-        h1_record     <= dc_written;
+        h1_record     <= dc_record;
         h2_norm       <= h1_record[F_BASE +: 144];
         h2_grant      <= h1_record[F_GRANT +: 16];
-        history_state <= {history_state[3:0], ~core_rst & dc_kind[T_STATE]};
-        history_slot  <= {history_slot[43:0], dc_slot};
+        history_state <= {history_state[2:0], ~core_rst & dc_kind[T_STATE]};
+        history_slot  <= {history_slot[32:0], dc_slot};
         history_grant <= {history_grant[63:0], dc_grant};
     end
 
@@ -883,8 +1076,8 @@ module hv_inbound (
 
     // Eligible while grant < min(msg_pkts, base + W), never right after a
     // raise, which sets the grant to that limit.
-    wire [15:0] dc_granted  = grant_keep - dc_base;
-    wire        dc_eligible = ~raise & dc_record[F_LIVE] & (grant_keep < dc_msg_pkts) &
+    wire [15:0] dc_granted  = dc_grant - dc_base;
+    wire        dc_eligible = ~raise & dc_record[F_LIVE] & (dc_grant < dc_msg_pkts) &
                               (dc_granted < {8'd0, cfg_grant_window});
 
     always @(posedge core_clk) begin
@@ -898,7 +1091,7 @@ module hv_inbound (
         pl_valid     <= ~core_rst & dc_kind[T_PLACE];
         pl_command   <= pl_next;
 
-        gs_valid     <= ~core_rst & (dc_kind[T_INSERT] | (dc_well & (~dc_done | complete)) | abort);
+        gs_valid     <= ~core_rst & (dc_kind[T_INSERT] | (dc_well & (~dc_done | complete)) | abort | raise);
         gs_slot      <= dc_slot;
         gs_port      <= dc_port;
         gs_remaining <= (complete | abort) ? 16'd0 : dc_msg_pkts - dc_base;

@@ -153,7 +153,9 @@ module hv_lookup #(
                 sweep_bucket <= sweep_bucket + 9'd1;
             if (init_busy && sweep_bucket == 9'd511)
                 init_busy <= 1'b0;
-            if (scrub_go)
+            // Drop ticks during the clear, which leaves nothing to age, so
+            // that a forced sweep cannot hold req_ready low past cycle 512.
+            if (init_busy | scrub_go)
                 ticks_unswept <= 4'd0;
             else if (tick & ~ticks_unswept[3])
                 ticks_unswept <= ticks_unswept + 4'd1;

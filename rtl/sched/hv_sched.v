@@ -69,10 +69,11 @@ module hv_sched #(
     // back, and a transmit-mode serve sees the sets as they are at the start
     // of its cycle. Updates are accepted into a 16-entry queue (upd_ready low
     // when full) and issued at one every two cycles. Cases a and b, an update
-    // that only removes, a serve and every refill stop the issue until they
-    // are done, and rule b walks the list. A grant-mode serve samples
-    // port_room one cycle before its issue, and srv_valid follows four cycles
-    // after that sample. A transmit-mode srv_valid follows one cycle after.
+    // that only removes, a serve on a port with listed slots and every refill
+    // stop the issue until they are done, and rule b walks the list. A
+    // grant-mode serve samples port_room one cycle before its issue, and
+    // srv_valid follows three cycles after that sample. A transmit-mode
+    // srv_valid follows one cycle after.
 
     integer i, p, w, k, v, u, x, y, m, n, j;
 
@@ -244,7 +245,7 @@ module hv_sched #(
     reg [7:0]  b_same_0, b_next_0, b_prev_0, b_new_0;
     reg [7:0]  b_same_1, b_next_1, b_prev_1, b_new_1;
     reg        b_shift, b_remove, b_live;
-    reg        b_displace_raw, b_overflow_raw, b_cut_ok;
+    reg        b_displace_raw, b_overflow_raw;
     reg [1:0]  b_hit_port;
     reg        b_linked;
     reg [5:0]  b_list;
@@ -290,8 +291,16 @@ module hv_sched #(
     reg  [1:0] serve_port;
     reg  [1:0] candidate;
 
+    // A serve in flight may empty its set, so its port waits for the write.
+    reg  [3:0] cut_busy;
+
+    always @(*)
+        for (p = 0; p < 4; p = p + 1)
+            cut_busy[p] = (a_valid & (a_kind == K_CUT) & (a_port == p[1:0])) |
+                          (b_valid & (b_kind == K_CUT) & (b_port == p[1:0]));
+
     always @(*) begin
-        serve_ok   = port_room & set_any & ~refill_need;
+        serve_ok   = port_room & set_any & ~refill_need & ~cut_busy;
         serve_go   = 1'b0;
         serve_port = 2'd0;
         for (i = 4; i >= 1; i = i - 1) begin
@@ -431,6 +440,11 @@ module hv_sched #(
     wire a_remove = |a_match;
     wire a_insert = ((a_kind == K_UPD) & a_live) | (a_kind == K_FILL);
 
+    // A serve holds the issue only when its port has listed slots, which a
+    // refill must bring in before the next op. An append in stage C is not in
+    // port_lists yet.
+    wire a_refills = port_lists[a_port] | (c_append & (c_list[5:4] == a_port));
+
     // Entries before the key, without the one removed: the count drops by
     // one when the removed entry was before the key (the shift)
     wire       a_shift = |(a_before[7:0] & a_match);
@@ -468,7 +482,6 @@ module hv_sched #(
         b_live   <= a_live;
         b_displace_raw <= a_insert & ~a_remove & work_v[7] & ~a_below_0[7];
         b_overflow_raw <= a_insert & ~a_remove & work_v[7] & a_below_0[7];
-        b_cut_ok   <= work_v[0];
     end
 
     always @(posedge clk or posedge rst) begin
@@ -488,7 +501,7 @@ module hv_sched #(
         b_list          <= {a_info[5:4], a_info[3:0]};
         b_key_class     <= top_bit(a_key);
         b_last_class    <= top_bit(work_r[7]);
-        b_hold_base     <= (a_kind != K_UPD) | a_split;
+        b_hold_base     <= (a_kind == K_FILL) | ((a_kind == K_CUT) & a_refills) | a_split;
         b_split_request <= a_split;
         b_walk_request  <= a_walk;
     end
@@ -586,7 +599,7 @@ module hv_sched #(
             rr_last   <= 2'd3;
             srv_valid <= 1'b0;
         end else if (SERVE_REMOVES != 0) begin
-            srv_valid <= b_valid & (b_kind == K_CUT) & b_cut_ok;
+            srv_valid <= a_valid & (a_kind == K_CUT) & work_v[0];
             if (issue_cut)
                 rr_last <= next_port;
         end else begin
@@ -598,8 +611,8 @@ module hv_sched #(
 
     always @(posedge clk)
         if (SERVE_REMOVES != 0) begin
-            srv_port <= b_port;
-            srv_slot <= b_slot;
+            srv_port <= a_port;
+            srv_slot <= work_s[0];
         end else begin
             srv_port <= serve_port;
             case (serve_port)
@@ -671,11 +684,25 @@ module hv_sched #(
 
     assign pick_fill = (engine == E_POP) & settled & (rd_rem_q != 16'd0);
 
+    // Keep E_PICK and E_WALK in flops of their own. The list read address
+    // and the captures behind the list RAM then skip the state decode.
+    reg picking, walking;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            picking <= 1'b0;
+            walking <= 1'b0;
+        end else begin
+            picking <= engine == E_SEL;
+            walking <= ((engine == E_RUN) & ~start_fill & start_walk) | ((engine == E_WALK) & ~settled);
+        end
+    end
+
     // Record, list and flag port use. A lookup holds its record address for
     // two cycles and uses the registered EBR output in the third.
     always @(*) begin
         rd_addr    = next_slot;
-        list_raddr = c_list;
+        list_raddr = picking ? fill_list : walking ? walk_list : c_list;
         low_we     = 1'b0;
         low_waddr  = d_tail;
         low_wdata  = d_slot[8:0];
@@ -714,8 +741,6 @@ module hv_sched #(
             end
 
             case (engine)
-                E_PICK:
-                    list_raddr = fill_list;
                 E_POP: begin
                     rd_addr = fill_slot;
                     if (settled) begin
@@ -727,10 +752,8 @@ module hv_sched #(
                         info_wdata = 9'd0;
                     end
                 end
-                E_WALK: begin
-                    list_raddr = walk_list;
-                    rd_addr    = walk_slot;
-                end
+                E_WALK:
+                    rd_addr = walk_slot;
                 E_FIND:
                     if (walk_at_head) begin
                         list_waddr = walk_list;
@@ -864,7 +887,7 @@ module hv_sched #(
             fill_port <= pick_port;
         if (engine == E_SEL)
             fill_list <= {fill_port, lowest_class[fill_port]};
-        if (engine == E_PICK) begin
+        if (picking) begin
             fill_slot <= head_rd;
             fill_tail <= tail_rd;
         end
@@ -877,7 +900,7 @@ module hv_sched #(
             walk_slot   <= b_slot;
             walk_list   <= b_list;
         end
-        if (engine == E_WALK) begin
+        if (walking) begin
             walk_head         <= head_rd;
             walk_tail         <= tail_rd;
             walk_next_of_slot <= rd_next_q;

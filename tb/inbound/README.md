@@ -28,7 +28,7 @@ Around the engine, `traffic.cpp` plays the peers, the grant scheduler and the ti
 
 Generations are not predicted. The bench learns each from the timer arm that the engine puts out and uses it for later TIMER events of that arm.
 
-The reference does not require an update to the grant scheduler after a GRANT event, except in `grant_raise_update`. The engine never sends one, and requiring it everywhere would hide other faults. Updates that change neither the key nor the eligibility may be sent or left out. When sent, they must carry the current state.
+The reference does not require an update to the grant scheduler after a GRANT event, except in `grant_raise_update`. The engine sends one after every raise, and requiring it everywhere would hide other faults. Updates that change neither the key nor the eligibility may be sent or left out. When sent, they must carry the current state.
 
 ## Tests
 
