@@ -8,7 +8,7 @@ SEED      ?= 1
 
 FLOW_SYNTH_STAMP = $(call hv_stamp,flow-synth,$(RTL_SOURCES) $(wildcard rtl/include/*.vh) flow/synth.ys mk/flow.mk)
 
-.PHONY: synth pack-check pnr pnr-checks full bitstream flow-check-test flow-check-port
+.PHONY: synth pack-check pnr pnr-checks full-flow bitstream flow-check-test flow-check-port
 
 synth: $(FLOW_DIR)/havelock.json
 $(FLOW_DIR)/havelock.json: $(FLOW_SYNTH_STAMP)
@@ -80,8 +80,8 @@ pnr-checks: $(FLOW_DIR)/seed$(SEED)/verdict.txt
 FULL_SEEDS := 1 2 3 4
 FULL_JOBS ?= 4
 
-full:
-	@echo "full: synthesis, then seeds $(FULL_SEEDS) side by side"
+full-flow:
+	@echo "full-flow: synthesis, then seeds $(FULL_SEEDS) side by side"
 	$(MAKE) synth
 	-$(MAKE) -k -j$(FULL_JOBS) $(foreach seed,$(FULL_SEEDS),$(FLOW_DIR)/seed$(seed)/verdict.txt)
 	python3 scripts/flow_report.py summary $(FLOW_DIR) $(FLOW_SEED) $(FULL_SEEDS)

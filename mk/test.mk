@@ -7,7 +7,7 @@ TEST_LINT   := ioring-lint port-lint inbound-lint outbound-lint hostlink-lint lo
 TEST_MODEL  := cmodel-test cmodel-scenarios prims-test tb-top-selftest hostlink-loop-test inbound-test \
                lookup-test sched-test port-test outbound-test tb-top-short
 # synthesis of every unit with its cell checks
-TEST_SYNTH  := port-synth inbound-synth outbound-synth hostlink-synth mover-synth host-synth flow-check-test
+TEST_SYNTH  := port-synth inbound-synth outbound-synth hostlink-synth mover-synth host-synth flow-check-test fourstate
 # planted faults, each against the check that must catch it
 TEST_FAULTS := mutants
 # whole design, synthesized and packed for the device beside the rest
@@ -45,4 +45,24 @@ test:
 	fi; \
 	echo "test: failed:$${failures:- none}"; \
 	echo "$$((total - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Full-size runs outside CI: every seed of the whole design with its crossing
+# and hold checks, the full-length bench, coverage, the netlist smoke test,
+# the four-state run and the model's goodput and fill runs
+FULL_CHECKS := full-flow tb-top-full tb-top-coverage netlist-smoke fourstate cmodel-goodput cmodel-fill
+
+.PHONY: full
+full:
+	@failed=0; failures=""; \
+	for target in $(FULL_CHECKS); do \
+	  start=$$(date +%s); echo "full: $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    echo "full: $$target passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$target"; echo "full: $$target FAILED"; \
+	  fi; \
+	done; \
+	echo "full: failed:$${failures:- none}"; \
+	echo "$$(( $(words $(FULL_CHECKS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -3,6 +3,7 @@
 
 #include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 #include <random>
 
 #include "runner.hpp"
@@ -57,6 +58,11 @@ RunnerTest make(const std::string& name, const std::function<BenchConfig()>& con
                 if (bench.failures.empty() && bench.bring_up())
                     body(bench);
                 bench.collect_errors();
+#if VM_COVERAGE
+                // Write one file a test, because every test runs in its own process
+                if (const char* folder = std::getenv("TB_TOP_COVERAGE_DIR"))
+                    bench.context->coveragep()->write(std::string(folder) + "/" + name + ".dat");
+#endif
                 return bench.failures;
             }};
 }
