@@ -38,6 +38,9 @@ $(FLOW_DIR)/pack.ok: $(FLOW_DIR)/havelock.json $(call hv_stamp,flow-lpf,$(LPF))
 FLOW_HOOK_STAMP = $(call hv_stamp,flow-hook,scripts/crossings.py)
 FLOW_CHECKS_STAMP = $(call hv_stamp,flow-checks,scripts/crossings.py scripts/flow_report.py scripts/placement_png.py)
 FLOW_SEED := 1
+# router1 left 278,000 of 376,000 arcs unrouted after 40 minutes on the whole
+# design, while router2 brings the overuse down in every iteration
+PNR_THREADS ?= 2
 
 pnr: $(FLOW_DIR)/seed$(SEED)/routed.json
 	python3 scripts/flow_report.py pnr $(FLOW_DIR)/seed$(SEED)/report.json $(FLOW_DIR)/seed$(SEED)/pnr.log \
@@ -48,7 +51,7 @@ $(FLOW_DIR)/seed%/routed.json: $(FLOW_DIR)/havelock.json $(call hv_stamp,flow-lp
 	@echo "flow: place and route, seed $*"
 	rm -f $@.tmp $(dir $@)timing_graph.json
 	HV_TIMING_GRAPH=$(dir $@)timing_graph.json nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* \
-	  --placer static --ignore-rel-clk --post-route scripts/crossings.py \
+	  --placer static --router router2 --threads $(PNR_THREADS) --ignore-rel-clk --post-route scripts/crossings.py \
 	  --report $(dir $@)report.json --detailed-timing-report --sdf $(dir $@)routed.sdf \
 	  --write $@.tmp --textcfg $(dir $@)havelock.config -l $(dir $@)pnr.log > /dev/null; \
 	  echo $$? > $(dir $@)pnr.rc
