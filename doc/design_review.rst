@@ -324,10 +324,10 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        updates there and the decisions of the inbound pipeline leave GRANT
        events out, as the engine does.
      - minor
-     - None yet. The specification must settle whether a GRANT event updates
-       the scheduler, and the engine or the rule then follows.
+     - A GRANT event that raises the grant sends a scheduler update (Inbound
+       pipeline, decisions).
      - ``inbound-test`` (``grant_raise_update``)
-     - failing: ``inbound-test`` (``grant_raise_update``)
+     - passes: ``inbound-test`` (``grant_raise_update``)
    * - S16
      - A DATA event up to 4 cycles behind a GRANT event of its slot is tested
        against the old grant and dropped as beyond. Packet base + 127 on the
@@ -337,10 +337,12 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        accepts the difference because no peer can send at the new grant before
        the entry that carries it arrives.
      - minor
-     - None in the RTL. The interface row and the Inbound pipeline rule
-       disagree, and one of them must change.
+     - The interface row stands. The execute stage takes base, bitmap and an
+       exact grant from the youngest normalized record of the slot, and the
+       grant, window and hole tests are prepared a stage earlier (Inbound
+       pipeline). The Murphi pipeline model does not cover this forwarding.
      - ``inbound-test`` (``grant_then_data``, ``window_edge_consecutive``)
-     - failing: ``inbound-test`` (``grant_then_data``,
+     - passes: ``inbound-test`` (``grant_then_data``,
        ``window_edge_consecutive``)
    * - S17
      - With 8 or more ticks during the clearing after reset (a tick every 64
@@ -348,9 +350,9 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        cycle after the clearing, so ``req_ready`` rises after 513 cycles
        against the 512 of Clocks and resets.
      - minor
-     - None yet.
+     - Ticks during the clearing no longer count toward the forced sweep.
      - ``lookup-test`` (``in.clear_time``)
-     - failing: ``lookup-test`` (``in.clear_time``)
+     - passes: ``lookup-test`` (``in.clear_time``)
    * - S18
      - Four grant-scheduler updates on consecutive cycles, one for each port,
        are served 9, 14, 19 and 22 cycles after they enter, because updates
@@ -358,10 +360,11 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
        gives the grant scheduler 16 cycles. Without other delays the grant
        entry is still queued after 683 ns.
      - major
-     - None yet. The scheduler must serve faster, or the budget must be
-       derived again from the margin that the other steps leave.
+     - The scheduler holds the issue only for a port with listed slots, never
+       picks a port with a serve in flight, and raises ``srv_valid`` a stage
+       earlier. Four updates are served after 8, 11, 14 and 15 cycles.
      - ``sched-test`` (``grant.latency``)
-     - failing: ``sched-test`` (``grant.latency``)
+     - passes: ``sched-test`` (``grant.latency``)
    * - S19
      - A 64-byte DATA frame follows a control frame of 16 plain entries on one
        port. The port keeps DATA and ACK records in one event FIFO and reads
