@@ -64,6 +64,15 @@ public:
 
     const NetworkCounters& counters(bool toward_nic) const { return counters_[toward_nic ? 0 : 1]; }
 
+    // frames toward the NIC that arrive by the given time, so a reordered frame held back is not counted
+    size_t toward_nic_by(uint64_t time) const {
+        size_t count = 0;
+        for (auto it = to_nic_.begin(); it != to_nic_.end() && it->first.first <= time; ++it)
+            ++count;
+        return count;
+    }
+    uint64_t delay() const { return config_.delay_ps; }
+
 private:
     using Queue = std::map<std::pair<uint64_t, uint64_t>, Bytes>;
 

@@ -13,9 +13,8 @@ void Peer::start_message(uint64_t now, uint32_t rpc, uint32_t bytes) {
     message.packets = uint16_t(hv::packets_for(bytes));
     message.grant = uint16_t(std::min<unsigned>(config_.unscheduled, message.packets));
     message.acked.assign(message.packets, false);
-    message.last_progress = now;
+    message.deadline = now + config_.rto_ps;
     message.started = now;
-    send_order_.push_back(rpc);
 }
 
 Packet Peer::data_packet(const PeerMessage& message, uint16_t idx, uint8_t flags) const {
@@ -92,25 +91,23 @@ void Peer::take_entry(uint64_t now, const hv::AckEntry& entry) {
         error("entry for " + std::to_string(entry.rpc) + " acknowledges packet " + std::to_string(entry.base - 1) +
               " that was never sent");
 
-    bool progress = false;
     for (uint16_t i = 0; i < entry.base; ++i)
-        if (!message.acked[i]) {
-            message.acked[i] = true;
-            progress = true;
-        }
+        message.acked[i] = true;
     uint16_t highest = entry.base;
     if (entry.flags & hv::kAckHasBitmap)
         for (unsigned k = 0; k < hv::kRing; ++k) {
             uint16_t idx = uint16_t(entry.base + k);
             if (idx < message.packets && entry.bitmap.test(idx % hv::kRing)) {
-                if (!message.acked[idx])
-                    progress = true;
                 message.acked[idx] = true;
                 highest = std::max<uint16_t>(highest, uint16_t(idx + 1));
             }
         }
+
+    // Only a base advance or a grant raise counts as progress
+    uint16_t old_base = message.base;
     while (message.base < message.packets && message.acked[message.base])
         ++message.base;
+    bool progress = message.base != old_base;
     if (entry.grant > message.grant) {
         message.grant = entry.grant;
         progress = true;
@@ -131,7 +128,7 @@ void Peer::take_entry(uint64_t now, const hv::AckEntry& entry) {
     if (highest > message.retx_mark)
         message.retx_mark = highest;
     if (progress) {
-        message.last_progress = now;
+        message.deadline = now + config_.rto_ps;
         message.retries = 0;
     }
 }
@@ -207,28 +204,35 @@ void Peer::queue_entry(uint64_t now, PeerReceive& state) {
     entries_.push_back(entry);
 }
 
+// Retransmit timer, with the NIC's own rules for a sender
 void Peer::check_timers(uint64_t now) {
     for (auto& [rpc, message] : messages) {
-        if (message.done || message.aborted || message.gave_up)
+        if (message.done || message.aborted || message.gave_up || now < message.deadline)
             continue;
-        if (now - message.last_progress < config_.rto_ps)
+        message.deadline = now + config_.rto_ps;
+
+        // Skip the count while nothing was sent or a resend still waits for the wire
+        if (!message.sent || !message.resend.empty())
             continue;
-        message.last_progress = now;
         if (++message.retries > config_.retry_limit) {
             message.gave_up = true;
             message.finished = now;
             continue;
         }
-        message.resend.clear();
+
+        // Probe base, or base - 1 once base has reached the grant
         uint16_t probe = message.base;
-        if (probe >= message.next_new && probe > 0)
+        if (probe >= message.grant && probe > 0)
             probe = uint16_t(probe - 1);
+        message.resend.clear();
         message.resend.push_back(uint16_t(0x8000 | probe));
         message.retx_mark = message.base;
     }
 }
 
 bool Peer::wants_to_send(uint64_t now) {
+    if (!wire_idle(now))
+        return false;
     if (!scripted_.empty())
         return true;
     if (!config_.automatic)
@@ -244,6 +248,13 @@ bool Peer::wants_to_send(uint64_t now) {
 }
 
 bool Peer::next_frame(uint64_t now, Bytes& frame) {
+    if (!wire_idle(now) || !pick_frame(now, frame))
+        return false;
+    wire_free_ = now + (frame.size() + config_.wire_overhead_bytes) * config_.byte_ps;
+    return true;
+}
+
+bool Peer::pick_frame(uint64_t now, Bytes& frame) {
     if (!scripted_.empty()) {
         frame = frame_for(scripted_.front());
         scripted_.pop_front();
@@ -270,38 +281,42 @@ bool Peer::next_frame(uint64_t now, Bytes& frame) {
         return true;
     }
 
-    // Resends first, then new data, shortest remaining message first
-    PeerMessage* best = nullptr;
+    // Resends in turn, then new data of the shortest remaining message
+    PeerMessage* resend = nullptr;
+    PeerMessage* fresh = nullptr;
     for (auto& [rpc, message] : messages) {
         if (message.done || message.aborted || message.gave_up)
             continue;
-        if (!message.resend.empty()) {
-            best = &message;
-            break;
-        }
+        if (!message.resend.empty() && (!resend || message.last_sent < resend->last_sent))
+            resend = &message;
         if (message.next_new < message.grant &&
-            (!best || message.packets - message.base < best->packets - best->base))
-            best = &message;
+            (!fresh || message.packets - message.base < fresh->packets - fresh->base))
+            fresh = &message;
     }
+    PeerMessage* best = resend ? resend : fresh;
     if (!best)
         return false;
-    if (!best->resend.empty()) {
+    if (resend) {
         uint16_t item = best->resend.front();
         best->resend.pop_front();
         bool probe = item & 0x8000;
         uint16_t idx = item & 0x7FFF;
         if (!probe && best->acked[idx])
-            return next_frame(now, frame);
+            return pick_frame(now, frame);
         uint8_t flags = hv::kFlagRetx | (probe ? hv::kFlagAckReq : 0);
-        if (idx >= best->next_new) {
-            flags = probe ? hv::kFlagAckReq : 0;
+
+        // A resend of a packet never sent counts as its first send
+        if (idx >= best->next_new)
             best->next_new = uint16_t(idx + 1);
-        }
         frame = frame_for(data_packet(*best, idx, flags));
-        return true;
+    } else {
+        frame = frame_for(data_packet(*best, best->next_new++, 0));
     }
-    uint16_t idx = best->next_new++;
-    frame = frame_for(data_packet(*best, idx, 0));
+
+    // Every send re-arms the retransmit timer
+    best->sent = true;
+    best->last_sent = now;
+    best->deadline = now + config_.rto_ps;
     return true;
 }
 

@@ -17,6 +17,9 @@ struct PeerConfig {
     unsigned retry_limit = 5;
     uint64_t control_hold_ps = 2000000;
     unsigned control_entries = 16;
+    // own gigabit wire, with preamble and inter-frame gap
+    uint64_t byte_ps = 8000;
+    unsigned wire_overhead_bytes = 20;
     // a scripted peer sends only what a scenario tells it to, and never acknowledges
     bool automatic = true;
 };
@@ -32,8 +35,10 @@ struct PeerMessage {
     uint16_t retx_mark = 0;
     std::vector<bool> acked;
     std::deque<uint16_t> resend;
-    uint64_t last_progress = 0;
+    uint64_t deadline = 0;
     unsigned retries = 0;
+    bool sent = false;
+    uint64_t last_sent = 0;
     bool done = false;
     bool aborted = false;
     bool gave_up = false;
@@ -75,9 +80,10 @@ public:
     // a frame from the network, already parsed
     void receive(uint64_t now, const Packet& packet);
 
-    // next frame the peer wants on the wire, control frames first
+    // next frame the peer wants on the wire, control frames first, while its wire is idle
     bool next_frame(uint64_t now, Bytes& frame);
     bool wants_to_send(uint64_t now);
+    bool wire_idle(uint64_t now) const { return now >= wire_free_; }
 
     // scripted traffic
     void send_data(uint32_t rpc, uint16_t idx, uint8_t flags);
@@ -104,6 +110,7 @@ private:
     void take_data(uint64_t now, const Packet& packet);
     void queue_entry(uint64_t now, PeerReceive& state);
     void check_timers(uint64_t now);
+    bool pick_frame(uint64_t now, Bytes& frame);
     Bytes frame_for(const Packet& packet);
 
     uint8_t index_;
@@ -114,7 +121,7 @@ private:
     std::deque<Packet> scripted_;
     std::deque<hv::AckEntry> entries_;
     uint64_t oldest_entry_ = 0;
-    std::deque<uint32_t> send_order_;
+    uint64_t wire_free_ = 0;
 };
 
 }  // namespace tb

@@ -519,7 +519,8 @@ void ScenarioRun::write_config(const Line& line) {
         fail(line.number, "register write not taken");
 
     // Forget the tick phase at a TICK_DIV change, since the write lands at an unknown cycle
-    if (key == "TICK_DIV" && value != tick_div_) {
+    bool tick_change = key == "TICK_DIV" && value != tick_div_;
+    if (tick_change) {
         ticks_known_ = false;
         tick_div_ = value;
     }
@@ -529,12 +530,46 @@ void ScenarioRun::write_config(const Line& line) {
         for (auto& item : bench_.peers)
             item.second->set_window(transport.unscheduled, transport.grant_window);
     }
+    if (!bench_.scoreboard)
+        return;
 
-    // Drop the scoreboard, its model keeps the old registers
-    if (bench_.scoreboard) {
-        bench_.note("scoreboard off, its model cannot take the scenario's register settings");
+    // Keep the scoreboard only where the cycle of the write is bounded
+    std::string reason;
+    if (started_)
+        reason = "the write lands at an unknown cycle during traffic";
+    else if (tick_change)
+        reason = "the tick phase after a TICK_DIV write is unknown";
+    if (!reason.empty()) {
+        bench_.note(where(line.number) + "scoreboard off, " + reason);
         bench_.scoreboard.reset();
+        return;
     }
+
+    // Read the value back, so the write has been taken before the model gets it
+    hv::Config clamped;
+    clamped.set(key, value);
+    uint32_t expected = 0;
+    if (key == "UNSCHEDULED")
+        expected = clamped.unscheduled;
+    else if (key == "GRANT_WINDOW")
+        expected = clamped.grant_window;
+    else if (key == "RTO")
+        expected = clamped.rto;
+    else if (key == "RETRY_LIMIT")
+        expected = clamped.retry_limit;
+    else if (key == "RX_INACTIVITY")
+        expected = clamped.rx_inactivity;
+    else if (key == "LINGER")
+        expected = clamped.linger;
+    else
+        expected = clamped.tick_div;
+    uint32_t read = bench_.read_register(kRegisters.at(key));
+    if (read != expected)
+        fail(line.number, key + " reads back " + std::to_string(read) + " after a write of " + std::to_string(value) +
+                              ", the model holds " + std::to_string(expected));
+    bench_.scoreboard->set_register(bench_.core_cycles(), key, value);
+    bench_.note(where(line.number) + key + " " + std::to_string(read) + " taken by core cycle " +
+                std::to_string(bench_.core_cycles()) + " and passed to the scoreboard");
 }
 
 // Start scenario cycle 0 on a tick boundary

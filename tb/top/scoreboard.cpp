@@ -1,6 +1,7 @@
 // Reference-model scoreboard
 #include "scoreboard.hpp"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace tb {
@@ -19,7 +20,88 @@ bool transmit_kind(unsigned kind) { return kind == 1 || kind == 3; }
 }  // namespace
 
 void Scoreboard::data_at_pins(unsigned port, const Packet& packet, uint8_t peer, uint64_t cycle) {
-    pins_[{port, peer, packet.rpc, packet.idx}].push_back(cycle);
+    pins_[port % hv::kPorts].push_back({peer, packet.rpc, packet.idx, cycle});
+}
+
+// Events of a port keep the order of its frames, so every frame ahead of the
+// one that became this event was dropped by the NIC (in a reset, or for a bad
+// FCS or checksum). A copy older than the window is such a frame too.
+bool Scoreboard::pin_cycle_of(const hv::DataEvent& data, uint64_t cycle, uint64_t& pin_cycle) {
+    std::deque<PinRecord>& records = pins_[data.port % hv::kPorts];
+    size_t match = 0;
+    while (match < records.size() && records[match].cycle <= cycle) {
+        const PinRecord& record = records[match];
+        if (record.peer == data.peer && record.rpc == data.rpc && record.idx == data.idx &&
+            cycle - record.cycle <= kPinToEventCycles)
+            break;
+        ++match;
+    }
+    bool found = match < records.size() && records[match].cycle <= cycle;
+    if (found) {
+        pin_cycle = records[match].cycle;
+        latency_.worst_pin_to_event = std::max(latency_.worst_pin_to_event, cycle - pin_cycle);
+        latency_.frames_not_taken += match;
+        records.erase(records.begin(), records.begin() + long(match) + 1);
+        return true;
+    }
+
+    // Drop only the records that no later event can take
+    while (!records.empty() && cycle - std::min(cycle, records.front().cycle) > kPinToEventCycles) {
+        records.pop_front();
+        ++latency_.frames_not_taken;
+    }
+    return false;
+}
+
+// The RTL's transmit scheduler sees a descriptor 25 to 32 cycles after
+// mon_sub, later under load. Hold each one back until the RTL sends for it, or
+// until the limit has passed. A send hands the model every descriptor up to
+// its own, in order, before the model takes the send.
+void Scoreboard::admit(uint64_t cycle, uint64_t at, const MonitorSample& sample) {
+    uint8_t peer = uint8_t(sample.send.field(55, 48));
+    uint32_t rpc = uint32_t(sample.send.field(47, 16));
+    size_t due = 0;
+    for (size_t i = 0; sample.send_valid && i < submits_.size(); ++i)
+        if (submits_[i].descriptor.peer == peer && submits_[i].descriptor.rpc == rpc) {
+            due = i + 1;
+            latency_.worst_admit_by_send = std::max(latency_.worst_admit_by_send, cycle - submits_[i].cycle);
+        }
+    if (due == 0)
+        return;
+    latency_.admitted_by_send += due;
+    uint64_t before_send = at > kSendTakeCycles ? at - kSendTakeCycles - 1 : 0;
+    for (size_t i = 0; i < due; ++i)
+        model_->submit(std::max(before_send, model_->cycle()), submits_[i].descriptor);
+    submits_.erase(submits_.begin(), submits_.begin() + long(due));
+}
+
+bool Scoreboard::set_register(uint64_t cycle, const std::string& name, uint32_t value) {
+    hv::Config check;
+    if (!check.set(name, value))
+        return false;
+    if (!started_) {
+        registers_.push_back({name, value});
+        return true;
+    }
+    uint64_t at = std::max(cycle, last_cycle_) - origin_;
+    schedule(at, kLink, [this, at, name, value] { model_->set_register(at, name, value); });
+    return true;
+}
+
+// Run the model up to the horizon, each input at the cycle the RTL's engine takes it
+void Scoreboard::run_model(uint64_t horizon) {
+    while (!actions_.empty() && actions_.begin()->first.first <= horizon) {
+        uint64_t at = actions_.begin()->first.first;
+        Action action = actions_.begin()->second;
+        actions_.erase(actions_.begin());
+        model_->advance(at);
+        take_model(origin_ + at, 0, false);
+        action();
+    }
+    if (horizon > model_->cycle()) {
+        model_->advance(horizon);
+        take_model(origin_ + horizon, 0, false);
+    }
 }
 
 void Scoreboard::take_model(uint64_t cycle, uint64_t trigger, bool timed) {
@@ -52,37 +134,51 @@ void Scoreboard::cycle(uint64_t cycle, const MonitorSample& sample) {
     if (!started_) {
         started_ = true;
         origin_ = cycle;
+        ports_up_ = 15;
+        for (const auto& [name, value] : registers_)
+            model_->set_register(0, name, value);
+        registers_.clear();
     }
     uint64_t at = cycle - origin_;
+    admit(cycle, at, sample);
 
     // Inputs of the model, in the model's order within a cycle
-    if (sample.buffer_valid)
-        model_->post_buffer(at, unsigned(sample.buffer.field(2, 0)), uint16_t(sample.buffer.field(18, 3)),
-                            uint32_t(sample.buffer.field(42, 19)));
-    for (unsigned port = 0; port < hv::kPorts; ++port) {
-        bool up = (sample.ports_up >> port) & 1;
-        model_->set_link(at, port, up);
+    if (sample.buffer_valid) {
+        unsigned queue = unsigned(sample.buffer.field(2, 0));
+        uint16_t handle = uint16_t(sample.buffer.field(18, 3));
+        uint32_t size = uint32_t(sample.buffer.field(42, 19));
+        schedule(at, kBuffer, [this, at, queue, handle, size] { model_->post_buffer(at, queue, handle, size); });
+    }
+    if (sample.ports_up != ports_up_) {
+        for (unsigned port = 0; port < hv::kPorts; ++port) {
+            bool up = (sample.ports_up >> port) & 1;
+            if (up != bool((ports_up_ >> port) & 1))
+                schedule(at, kLink, [this, at, port, up] { model_->set_link(at, port, up); });
+        }
+        ports_up_ = sample.ports_up;
     }
     if (sample.event_valid) {
         unsigned kind = unsigned(sample.event.field(2, 0));
         if (kind == 1) {
             hv::DataEvent data = decode_data(sample.event);
             uint64_t pin_cycle = cycle;
-            auto found = pins_.find({data.port, data.peer, data.rpc, data.idx});
-            if (found == pins_.end() || found->second.empty()) {
+            if (!pin_cycle_of(data, cycle, pin_cycle))
                 error("DATA event of peer " + std::to_string(data.peer) + " RPC " + std::to_string(data.rpc) +
                       " packet " + std::to_string(data.idx) + " on port " + std::to_string(data.port) +
-                      " that no PHY delivered");
-            } else {
-                pin_cycle = found->second.front();
-                found->second.pop_front();
-            }
-            last_data_[{data.peer, data.rpc}] = {cycle, pin_cycle};
-            model_->data(at, data);
-            take_model(cycle, pin_cycle, true);
+                      " at cycle " + std::to_string(cycle) + " that no PHY delivered in the " +
+                      std::to_string(kPinToEventCycles) + " cycles before");
+            schedule(at, kEvent, [this, at, cycle, data, pin_cycle] {
+                last_data_[{data.peer, data.rpc}] = {cycle, pin_cycle};
+                model_->data(at, data);
+                take_model(cycle, pin_cycle, true);
+            });
         } else if (kind == 2) {
-            model_->ack(at, decode_ack(sample.event));
-            take_model(cycle, 0, false);
+            hv::AckEvent ack = decode_ack(sample.event);
+            uint64_t taken = at + kAckTakeCycles;
+            schedule(taken, kEvent, [this, taken, ack] {
+                model_->ack(taken, ack);
+                take_model(origin_ + taken, 0, false);
+            });
         } else {
             error("event record of kind " + std::to_string(kind) + " at cycle " + std::to_string(cycle));
         }
@@ -94,15 +190,32 @@ void Scoreboard::cycle(uint64_t cycle, const MonitorSample& sample) {
                                            uint16_t(sample.send.field(15, 0))});
 
         // The port's transmit path takes its next data frame in the model too
-        hv::Frame frame;
-        while (model_->pull(at, sample.send_port, frame) && frame.kind != hv::Frame::Kind::Data) {
-        }
-        take_model(cycle, 0, false);
+        uint64_t taken = at > kSendTakeCycles ? at - kSendTakeCycles : 0;
+        unsigned port = sample.send_port;
+        schedule(taken, kPull, [this, taken, cycle, port] {
+            hv::Frame frame;
+            while (model_->pull(taken, port, frame) && frame.kind != hv::Frame::Kind::Data) {
+            }
+            take_model(cycle, 0, false);
+        });
     }
-    if (sample.submit_valid)
-        model_->submit(at, decode_submit(sample.submit));
-    model_->advance(at);
-    take_model(cycle, 0, false);
+    if (sample.submit_valid) {
+        uint64_t number = submit_number_++;
+        submits_.push_back({cycle, number, decode_submit(sample.submit)});
+        uint64_t limit = at + kAdmitCycles;
+        schedule(limit, kSubmit, [this, limit, number] {
+            if (submits_.empty() || submits_.front().number > number)
+                return;
+            while (!submits_.empty() && submits_.front().number <= number) {
+                model_->submit(limit, submits_.front().descriptor);
+                submits_.pop_front();
+                ++latency_.admitted_by_limit;
+            }
+        });
+    }
+
+    // The model runs behind the RTL by the send request's lead
+    run_model(at > kSendTakeCycles ? at - kSendTakeCycles : 0);
 
     // Outputs of the RTL
     if (sample.control_valid) {
@@ -186,7 +299,11 @@ void Scoreboard::reset(uint64_t cycle) {
     (void)cycle;
     started_ = false;
     model_ = std::make_unique<hv::Transport>(config_);
-    pins_.clear();
+    for (auto& records : pins_)
+        records.clear();
+    registers_.clear();
+    submits_.clear();
+    actions_.clear();
     last_data_.clear();
     model_acks_.clear();
     rtl_acks_.clear();
@@ -198,6 +315,8 @@ void Scoreboard::reset(uint64_t cycle) {
 
 void Scoreboard::finish(uint64_t cycle) {
     (void)cycle;
+    if (!actions_.empty())
+        run_model(actions_.rbegin()->first.first);
     compare();
     auto leftover = [this](const char* what, const auto& queues, const char* side) {
         for (const auto& [key, queue] : queues)

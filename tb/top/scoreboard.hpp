@@ -1,7 +1,9 @@
 // Reference-model scoreboard
 #pragma once
+#include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <string>
@@ -18,6 +20,11 @@ struct LatencyFigures {
     uint64_t checked = 0;
     uint64_t worst_cycles = 0;
     uint64_t late = 0;
+    uint64_t worst_pin_to_event = 0;
+    uint64_t frames_not_taken = 0;
+    uint64_t admitted_by_send = 0;
+    uint64_t worst_admit_by_send = 0;
+    uint64_t admitted_by_limit = 0;
 };
 
 // Feeds hv::Transport the records that enter the core and matches its acks,
@@ -28,6 +35,14 @@ public:
     static constexpr uint64_t kLatencyCycles = 93;
     // a grant raise counts as triggered by the DATA event of its RPC that came this many cycles before
     static constexpr uint64_t kGrantWindowCycles = 24;
+    // a DATA frame becomes its event at most this many cycles after its last byte, or never
+    static constexpr uint64_t kPinToEventCycles = 200;
+    // a descriptor reaches the RTL's transmit scheduler at most this many cycles after mon_sub
+    static constexpr uint64_t kAdmitCycles = 100;
+    // the outbound engine takes an ACK event this many cycles after mon_ev, and a send
+    // request this many cycles before mon_tx
+    static constexpr uint64_t kAckTakeCycles = 9;
+    static constexpr uint64_t kSendTakeCycles = 14;
 
     explicit Scoreboard(const hv::Config& config) : config_(config) { model_ = std::make_unique<hv::Transport>(config); }
 
@@ -39,6 +54,9 @@ public:
 
     // a core reset ends every RPC in flight in the RTL and the model
     void reset(uint64_t cycle);
+
+    // a register write that the RTL has taken by this cycle
+    bool set_register(uint64_t cycle, const std::string& name, uint32_t value);
 
     // every output compared, nothing left over
     void finish(uint64_t cycle);
@@ -67,6 +85,19 @@ private:
         uint8_t flags;
         uint16_t idx;
     };
+    struct PinRecord {
+        uint8_t peer;
+        uint32_t rpc;
+        uint16_t idx;
+        uint64_t cycle;
+    };
+    struct Submit {
+        uint64_t cycle;
+        uint64_t number;
+        hv::Descriptor descriptor;
+    };
+    enum Rank { kBuffer, kLink, kEvent, kPull, kSubmit };
+    using Action = std::function<void()>;
     struct Completion {
         uint64_t cycle;
         unsigned kind;
@@ -80,11 +111,20 @@ private:
             errors.push_back(text);
     }
     void take_model(uint64_t cycle, uint64_t trigger, bool timed);
+    bool pin_cycle_of(const hv::DataEvent& data, uint64_t cycle, uint64_t& pin_cycle);
+    void admit(uint64_t cycle, uint64_t at, const MonitorSample& sample);
+    void schedule(uint64_t at, Rank rank, const Action& action) { actions_.insert({{at, rank}, action}); }
+    void run_model(uint64_t horizon);
     void compare();
 
     hv::Config config_;
     std::unique_ptr<hv::Transport> model_;
-    std::map<std::tuple<unsigned, uint8_t, uint32_t, uint16_t>, std::deque<uint64_t>> pins_;
+    std::array<std::deque<PinRecord>, hv::kPorts> pins_;
+    std::vector<std::pair<std::string, uint32_t>> registers_;
+    std::deque<Submit> submits_;
+    uint64_t submit_number_ = 0;
+    std::multimap<std::pair<uint64_t, int>, Action> actions_;
+    unsigned ports_up_ = 15;
     std::map<Key, std::pair<uint64_t, uint64_t>> last_data_;
     std::map<Key, std::deque<TimedAck>> model_acks_;
     std::map<Key, std::deque<RtlAck>> rtl_acks_;

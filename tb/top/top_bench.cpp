@@ -190,10 +190,15 @@ void TopBench::deliver(unsigned port) {
         });
 }
 
-// Keep a few frames queued at each PHY, peers of a port taking turns
+// Peers of a port take turns, each on its own wire at line rate
 void TopBench::pace_peers() {
     for (unsigned port = 0; port < 4; ++port) {
-        if (phys[port]->queued() >= 2 || !phys[port]->link_up())
+        if (!phys[port]->link_up())
+            continue;
+
+        // Stop the peers while the switch holds a full queue for the port
+        size_t queued = phys[port]->queued() + networks[port]->toward_nic_by(now_ + networks[port]->delay());
+        if (queued >= kSwitchFrames)
             continue;
         const std::vector<Peer*>& local = port_peers_[port];
         for (unsigned step = 0; step < local.size(); ++step) {
@@ -367,6 +372,11 @@ void TopBench::collect_errors() {
         note("scoreboard matched " + std::to_string(scoreboard->matched()) + " records, " +
              std::to_string(latency.checked) + " ack entries timed, worst " + std::to_string(latency.worst_cycles) +
              " core cycles");
+        note("DATA frames to their events: worst " + std::to_string(latency.worst_pin_to_event) + " core cycles, " +
+             std::to_string(latency.frames_not_taken) + " frames dropped by the NIC");
+        note("descriptors admitted to the model: " + std::to_string(latency.admitted_by_send) +
+             " at the RTL's first send (worst " + std::to_string(latency.worst_admit_by_send) + " cycles), " +
+             std::to_string(latency.admitted_by_limit) + " at the limit");
     }
 }
 

@@ -23,6 +23,9 @@ namespace tb {
 constexpr uint64_t kNs = 1000;
 constexpr uint64_t kUs = 1000 * kNs;
 
+// Frames that the switch queues toward one NIC port before its peers must wait
+constexpr size_t kSwitchFrames = 4;
+
 struct BenchConfig {
     std::array<double, 4> ppm{{60, -85, 25, -40}};
     double wander = 0;

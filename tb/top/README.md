@@ -28,7 +28,7 @@ The harness owns every clock that enters the chip, and the models own the clocks
 * the next frame due out of each network,
 * `nextTimeSlot()` of the Verilated model, while it has events pending.
 
-Time is counted in picoseconds. After each evaluation the host model samples `hl_txd` on every edge of `hl_txc`, each PHY samples its transmit pins on every edge of its `rgmii_txc`, and the scoreboard reads the monitor on every falling edge of the core clock. Frames that the networks deliver go to the PHYs or the peers, and peers may queue a new frame whenever their PHY holds fewer than two.
+Time is counted in picoseconds. After each evaluation the host model samples `hl_txd` on every edge of `hl_txc`, each PHY samples its transmit pins on every edge of its `rgmii_txc`, and the scoreboard reads the monitor on every falling edge of the core clock. Frames that the networks deliver go to the PHYs or the peers.
 
 | Part | Clock | Notes |
 |---|---|---|
@@ -36,6 +36,22 @@ Time is counted in picoseconds. After each evaluation the host model samples `hl
 | host transmit | 299.9 MHz forwarded clock, 600 Mb/s a lane | per-lane skew up to 4.2 bit times and ±200 ps jitter on every edge |
 | host receive | NIC's `hl_txc` | all lanes aligned together on the training marker |
 | host memory | 2 µs read round trip | set by `HostLinkConfig::read_latency_ps` |
+
+## Peers
+
+Each peer is a remote endpoint of the same transport, with its own gigabit wire. A peer puts a frame into the network only when its previous frame has left its wire, counting 8 bytes of preamble and 12 bytes of gap, so a 1,518-byte frame occupies it for 12.3 µs. Control frames go ahead of data once their hold of 2 µs or 16 entries is over. The switch in front of a NIC port queues at most four frames for it (the PHY's queue and the frames in the network that arrive within the normal 500 ns delay), and the peers of a port wait and take turns while that queue is full.
+
+As a sender, a peer follows the NIC's own rules from the Sender section of `doc/specification.rst`:
+
+* Resends go ahead of new data, one packet per message in turn, and new data is sent shortest remaining message first.
+* The retransmit timer (40 µs) is armed when the message starts, on every send, and on an acknowledgment that advances the base or raises the grant. That progress also clears the retry count.
+* An expiry is not counted while the message has sent nothing or while a resend still waits for the wire.
+* A counted expiry drops the pending resends and sends one packet with ACK_REQ and RETX, which is the base, or the base − 1 once the base has reached the grant. A resend of a packet that was never sent counts as its first send.
+* After 5 counted expiries in a row the message is given up.
+
+A message that waits behind shorter ones therefore still sends one new packet every RTO, which keeps the NIC's receiver timer (4 × 60 µs) from running out. A peer as a receiver acknowledges every 8 new packets, every duplicate or ACK_REQ packet, its completion and every grant raise, and it has no receiver timer of its own.
+
+Note that with full-size frames both ways an acknowledgment can take longer than the NIC's RTO of 40 µs to come back: 2 µs for the payload read, up to a frame ahead of the packet at the NIC, the packet itself, the peer's hold, a frame ahead of the control frame on the peer's wire and one in the switch. Early RTO probes are therefore normal in the traffic tests and are answered as duplicates.
 
 ## Monitor path
 
@@ -53,7 +69,20 @@ The scoreboard needs the records that enter and leave the transport core. The in
 | `mon_cm_valid`, `mon_cm` | 1, 128 | completion record |
 | `mon_port_up` | 4 | ports out of reset with link up |
 
-The bench counts core cycles on `mon_core_clk` and notes the end of each core reset on `mon_core_rst`, with or without the scoreboard. The scoreboard feeds `hv::Transport` the events, descriptors, buffers and link states, and it calls `pull` for the port of each send request. Acknowledgment entries, sends and completions are matched per RPC and in order. An entry that the model queues while it takes a DATA event, or within 24 core cycles after one for a grant raise, must appear at the RTL's control queue within 93 core cycles of that packet's last byte at the pins, which the PHY model time-stamps. A core reset starts the model again.
+The bench counts core cycles on `mon_core_clk` and notes the end of each core reset on `mon_core_rst`, with or without the scoreboard. The scoreboard feeds `hv::Transport` the events, descriptors, buffers, link states and register writes, and it calls `pull` for the port of each send request. Acknowledgment entries, sends and completions are matched per RPC and in order. A core reset starts the model again.
+
+The model has no pipeline, so each input is given to it at the cycle the RTL's engine takes it, and the model runs 14 cycles behind the monitor to allow that. The figures below were measured in a scratch build that made the internal signals of `hv_outbound` readable, in `drift`, `reset_port0` and `short_frames`, and for descriptors also in `smoke` and `stalls`.
+
+| Input | Taken by the model | Measured in the RTL |
+|---|---|---|
+| DATA event, buffer, link state | at its monitor cycle | |
+| ACK event | 9 cycles after `mon_ev` | engine take 9 cycles after `mon_ev` in every case |
+| send request | 14 cycles before `mon_tx` | engine take of a send that yields a packet 14 cycles before `mon_tx` |
+| descriptor | the cycle before the model takes the RTL's first send of it, at most 100 cycles after `mon_sub` | scheduler update 24 to 27 cycles after `mon_sub`, behind 0 to 2 queued updates |
+
+The descriptor's path to the transmit scheduler is not fixed, because its lookup insert waits behind acknowledgment lookups and the engine spaces submissions 12 cycles apart. A descriptor is therefore held back until the RTL shows that its scheduler holds it. Every descriptor ahead of it is handed over at the same time, so the model admits them in the RTL's order. A descriptor that the RTL has not served after 100 cycles is handed over anyway, so a descriptor that the RTL loses or serves late still fails the test.
+
+An entry that the model queues while it takes a DATA event, or within 24 core cycles after one for a grant raise, must appear at the RTL's control queue within 93 core cycles of that packet's last byte at the pins, which the PHY model time-stamps. The events of a port keep the order of its frames, so the scoreboard times an entry from the frame that became its event. A frame ahead of that one, or a copy more than 200 cycles older than the event, was dropped by the NIC (in a reset, or for a bad FCS or checksum) and is discarded. The measured delay from the last byte to the event is 18 to 20 cycles. The end of each test notes the worst delay, the number of frames that the NIC dropped and how the descriptors were admitted.
 
 ## Tests
 
@@ -131,10 +160,17 @@ Outputs are matched per message and kind in order, as in the model, and a mismat
 
 A data packet needs a 2 µs payload read and its own wire time, and a completion needs a host-link write and the host's 1 µs poll, so both stay well inside the allowance. At the end of the file the bench runs 3,000 cycles more and checks every expectation. A message with an `expect none` line must then have no output beyond its expectations. The model counts such outputs only from the `expect none` line on, while the bench also fails one that came before it.
 
-A `config` line switches the scoreboard off for the rest of the test, with a note, because its model keeps the register values that the bench started with. The scoreboard stays on in the scenarios that write no register.
+A `config` line ahead of scenario cycle 0 is read back, which shows that the RTL has taken it, and the scoreboard then passes the value to its model with `set_register`. A read-back that differs from the model's clamped value fails the test. The scoreboard is switched off for the rest of the test, with a note, by a TICK_DIV write that changes the value, because the tick phase after it is unknown, and by any write after scenario cycle 0, because it lands at an unknown cycle.
 
 ## Limits
 
 Two scenario lines at the same cycle or one cycle apart on one port land a frame time apart. In `same_bucket_inserts` the two inserts into one table-0 bucket are about 1,150 cycles apart, and in `same_slot_back_to_back` the late copy of packet 0 follows packet 2 by about 1,150 cycles, so neither test exercises the one-cycle hazard that it was written for. In `done_table_reack` the second retransmission waits 470 cycles behind the first, so the two land in ticks 299 and 304 of the linger. The test shows that the done entry still answers in tick 299 and has expired by tick 304, but not that it expires in exactly tick 300. In `done_table_abort` the late packet lands 47 cycles into tick 240, where the model has it one cycle after the abort.
+
+Two gaps remain between the model's order and the RTL's, and each fails one test (`tb/top/known_misses.txt`):
+
+* The model expires an outbound RPC at the start of its tick, and its resend is ready for the next send at once. The RTL's engine takes the expiry a few cycles into the tick, behind the wheel walk and any send or acknowledgment, and needs its 14-cycle pipeline before the resend queue has the probe. A send request that the engine takes in that window differs between the two (`stalls`, expiry taken at cycle 32888 after a send taken at 32885). The scoreboard cannot shift the model's expiries alone, because the arm of each timer must stay in the tick that the RTL uses. A model option that delays outbound expiries by a given number of cycles would close this gap.
+* `mon_tx` shows only the packets that the port takes. A packet that the engine sent and the port then dropped because the port went down in the 14 cycles since the serve (`hv_core_tx_send`, `tx_dropped`) never reaches the model, although the engine has advanced the RPC and re-armed its timer (`reset_port3`, engine take at 30367, port down at 30381). To close it, `mon_tx_valid` in `rtl/core/hv_core_tx_send.v` must also be asserted for a dropped packet (`tx_valid & ~port_up[tx_port]`). The scoreboard already gives the model that send 14 cycles before `mon_tx`, when its link is still up.
+
+The descriptor path has no fixed latency, so the 100-cycle limit is the bench's bound, not a figure of the specification. The exact point would be the transmit scheduler's update of a new slot. Monitor wires in `rtl/core/hv_core.v` driven by the take of the `transmit_updates` FIFO into `transmit_sched` (`~ts_empty & ts_ready`, with `ts_head[10:0]` as the slot) would let the scoreboard admit each descriptor at the cycle its scheduler takes it, once the bench also knows the slot of each descriptor.
 
 The harness does not model MDIO, so `phy_mdio` and `phy_mdc` are left alone. The host receiver expects all ten NIC lanes with the same delay, which holds in simulation because every ODDRX2F model shares one clock. The grant-raise window of 24 cycles is the harness's rule for tying a grant entry to its packet, not a figure of the specification.
