@@ -140,7 +140,7 @@ module hv_core_tx_send (
         .pop(request_pop), .head(request), .empty(request_empty), .count(request_count));
 
     assign tx_full      = request_count >= 5'd14;
-    assign mon_tx_valid = tx_live & ~request_count[4];
+    assign mon_tx_valid = (tx_live & ~request_count[4]) | (tx_valid & ~port_up[tx_port]);
     assign mon_tx       = {tx_flags, tx_peer, tx_rpc, tx_idx};
 
     assign fetch_port      = request[1:0];
