@@ -408,3 +408,57 @@ Scenario files are in ``tests/cases/``, and the Murphi models are in
      - None yet. The run records name the next steps.
      - ``make outbound-ooc``, ``make host-ooc``
      - failing: ``make outbound-ooc``, ``make host-ooc``
+   * - S23
+     - The host queues hold waiting completions in one pool of 64 records. In
+       a host-link stall of more than about 3 µs while completions keep
+       arriving, the pool overflows and a completion is lost, so its RPC
+       never completes at the host.
+     - critical
+     - The pool pushes back instead of dropping. Once 8 records wait in the
+       core's completion queue of a direction, that direction's event
+       sources hold (DATA events and receiver expiries inbound, ACK events
+       and retransmit expiries outbound), and the 64-record queues take the
+       records already in flight (Host queues, Completion backpressure).
+     - a simulation stop on a record that meets a full queue; ``stalls`` and
+       ``short_frames`` with the pool refusing writes for half of every
+       350 µs, run outside the repository
+     - partly covered: no committed test fills the pool, and the bounds of 28
+       and 33 records after a hold are counted from the RTL, not proved
+   * - S24
+     - An RPC that has sent and then waits behind shorter RPCs of its port
+       counts its expiries. Each counted expiry sends packet B as a probe,
+       and its answer returns the retry count to 0, so a starved RPC lives
+       while its probes are answered. Six unanswered probes in a row, as on a
+       return path that holds acknowledgments behind a burst, end it with
+       TX_ERR although both ends are healthy.
+     - major
+     - None in the specification. An uncounted probe for an RPC that waits
+       for its port, with the receiver's expiry count cleared by ACK_REQ, was
+       modelled (C++ and Murphi) and built, and is held back because it
+       slowed the outbound engine and lets a dead peer's RPC live while its
+       port stays busy.
+     - ``runs/model_goodput`` (no error completion at 1% loss), top-level
+       ``drift`` and ``reset_gtx``
+     - open
+   * - S25
+     - RESET.HOST_LINK reset both host-link halves, which cleared the NIC's
+       sequence numbers, credits and replay buffer while the host kept its
+       own. Every flit after the reset was a sequence gap, and with no
+       register-read credit no response could be sent.
+     - critical
+     - RESET.HOST_LINK asserts only ``hl_rx_train_rst``. The receiver trains
+       again from a full delay scan, and both directions replay from where
+       they stopped (Training and lock, Reset requests).
+     - top-level ``reset_host_link``
+     - passes: ``reset_host_link``
+   * - S26
+     - The top-level scenario front end sends each scripted frame through a
+       port's wire, so two scenario lines one cycle apart on one port land a
+       frame time (about 1,150 core cycles) apart. ``same_bucket_inserts``
+       and ``same_slot_back_to_back`` then do not exercise the one-cycle
+       hazards at the pins.
+     - minor
+     - None. The hazards are covered where events can be driven cycle by
+       cycle.
+     - ``lookup-test``, ``inbound-test``, ``formal/inbound_pipe.m``
+     - covered at unit level only
