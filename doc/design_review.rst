@@ -5,14 +5,13 @@ Havelock NIC design review
 The plan was reviewed against the requirements alone, by working concrete cases
 through it step by step and recomputing its budgets. Each row below is a fault
 shown with its failing case. Rows R1 to R14 were found in the plan
-(Havelock NIC architecture) before any design work, and rows S1 to S6 were found
-in the plan as fixed after them. Every row has been fixed in
-``doc/specification.rst``, and none was settled by easing a requirement.
+(Havelock NIC architecture) before any design work. Rows S1 to S26 were found
+later, in the plan as fixed and in the units as they were built and integrated.
+No row was settled by easing a requirement.
 
-The last column says whether the covering test exists in the repository. Every
-test is still being written, so every row reads "planned" until its test lands.
-Scenario files are in ``tests/cases/``, and the Murphi models are in
-``formal/`` and run with ``make model``.
+The last column gives the state of the covering test: planned, failing, passes,
+or partly covered with the reason. Scenario files are in ``tests/cases/``, and
+the Murphi models are in ``formal/`` and run with ``make model``.
 
 .. list-table:: Review findings
    :header-rows: 1
