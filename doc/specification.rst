@@ -2063,6 +2063,13 @@ small pending count keeps both. HL_RETRAINS counts each loss of
 ``hl_locked``. IN_DUPLICATE, HL_CRC_ERRORS, HL_REPLAYS and
 HL_STALE_COMPLETIONS have no event source at the core and read 0.
 
+The register block keeps the 19 counts in distributed RAM with one adder.
+Each event adds to a 5-bit pending count of its counter, and a scan folds one
+pending count a cycle into the RAM, so every counter is folded at least once
+in 25 cycles. A register read folds its own counter out of turn and returns
+that sum, which holds every event up to the fold. A clear zeroes the RAM word
+and the pending count together.
+
 Clocks and resets
 =================
 
@@ -2929,10 +2936,10 @@ yet and is not counted.
        queue
      - 4
      - 14,400
-     - 20,292
+     - 18,744
      - 30
      - 40
-     - ``runs/port_ooc``, 5,073 LUTs and 13 EBR each, with a control-queue
+     - ``runs/port_ooc``, 4,686 LUTs and 13 EBR each, with a control-queue
        store of the port's own. In the whole design the four ports share one
        12-EBR store and take 7 EBR each, 40 in all.
    * - RPC lookup
@@ -2947,10 +2954,11 @@ yet and is not counted.
    * - inbound engine
      - 1
      - 7,000
-     - 6,963
+     - 7,369
      - 38
      - 33
-     - ``runs/inbound_ooc``, run 13
+     - ``runs/units_recheck``, with the grant forwarding (``runs/inbound_ooc``,
+       run 13, had 6,963)
    * - outbound engine
      - 1
      - 6,500
@@ -2993,27 +3001,27 @@ yet and is not counted.
    * - register block, reset controller, mover
      - 1
      - 1,500
-     - 6,933
+     - 6,071
      - 2
      - 6
-     - ``runs/host_ooc`` (``hv_regs``, 2,592 and 2), ``runs/mover_ooc``
+     - ``runs/host_ooc`` (``hv_regs``, 1,730 and 2), ``runs/mover_ooc``
        (4,219 and 2, now 3,985 and 4 with the command FIFO in block RAM),
        ``runs/ioring`` (356 and 0)
    * - **total**
      -
      - **56,400**
-     - **72,850**
+     - **70,846**
      - **180**
      - **199**
      -
 
 The budget uses 67% of the device's 83,640 LUTs and the plan 87% of its 208
-EBR. As built, the units take 72,850 LUTs, which is 87% of the device and 129%
+EBR. As built, the units take 70,846 LUTs, which is 85% of the device and 126%
 of the budget, and 199 EBR with the ports' shared control-queue store. The
-core integration comes on top, and the whole design packs at 76,144
-TRELLIS_COMB and 205 EBR (``doc/design_review.rst``, S20 and S21). The LUT
-budget is exceeded by the ports (5,892 over), the lookups (1,583), the
-outbound engine (3,028), the schedulers (1,053), the timer wheels (540) and
-the register block and mover (5,433). The plan's EBR count is exceeded by the
+core integration comes on top, and the whole design packs at 74,275
+TRELLIS_COMB and 205 EBR (``make synth pack-check``). The LUT budget is
+exceeded by the ports (4,344 over), the lookups (1,583), the inbound engine
+(369), the outbound engine (3,028), the schedulers (1,053), the timer wheels (540) and the register
+block and mover (4,571). The plan's EBR count is exceeded by the
 ports (10 over), the lookups (4), the schedulers (4), the timer wheels (4) and
 the register block and mover (4).

@@ -49,7 +49,14 @@ module hv_core_event_arb (
 
     assign ev_ready = found ? (4'b0001 << pick) : 4'b0000;
 
-    wire [`HV_EV_W-1:0] picked = ev_data[pick*`HV_EV_W +: `HV_EV_W];
+    // Choose between port pairs first and keep both halves as wires. Left
+    // whole, each bit became a six-input LUT, which costs four LUT4s instead
+    // of three.
+    (* keep *) wire [`HV_EV_W-1:0] lower_pair = pick[0] ? ev_data[1*`HV_EV_W +: `HV_EV_W]
+                                                        : ev_data[0*`HV_EV_W +: `HV_EV_W];
+    (* keep *) wire [`HV_EV_W-1:0] upper_pair = pick[0] ? ev_data[3*`HV_EV_W +: `HV_EV_W]
+                                                        : ev_data[2*`HV_EV_W +: `HV_EV_W];
+    wire [`HV_EV_W-1:0] picked = pick[1] ? upper_pair : lower_pair;
 
     always @(posedge clk or posedge rst)
         if (rst) begin

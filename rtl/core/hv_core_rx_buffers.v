@@ -21,10 +21,11 @@ module hv_core_rx_buffers (
     output wire [7:0]   held
 );
 
-    // Two buffers a queue, kept in arrival order
-    reg [39:0] slot_a [0:7];
-    reg [39:0] slot_b [0:7];
-    reg [1:0]  fill   [0:7];
+    // Two buffers a queue in LUT RAM, addressed {queue, side}
+    reg [39:0] slot [0:15];
+    reg [7:0]  read_side;
+    reg [7:0]  write_side;
+    reg [1:0]  fill    [0:7];
     reg [2:0]  arrived [0:7];
 
     reg        busy;
@@ -43,7 +44,7 @@ module hv_core_rx_buffers (
         end
     endgenerate
 
-    assign head = slot_a[use_queue];
+    assign head = slot[{use_queue, read_side[use_queue]}];
 
     // Choose the next queue with room and a fetched buffer, round-robin
     reg [7:0] wanted;
@@ -68,17 +69,24 @@ module hv_core_rx_buffers (
     // One take in flight, so the count of the queue is fresh for the next one
     wire arrive = rxb_take_done & rxb_take_ok;
 
+    // The RAM has no reset. A side is read only while its queue holds a
+    // buffer, and an arrival never lands on a held side because a take is
+    // issued only below two.
+    always @(posedge clk)
+        if (arrive)
+            slot[{rxb_take_queue, write_side[rxb_take_queue]}] <= {rxb_take_size, rxb_take_handle};
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             busy           <= 1'b0;
             last           <= 3'd7;
             rxb_take_valid <= 1'b0;
             rxb_take_queue <= 3'd0;
+            read_side      <= 8'd0;
+            write_side     <= 8'd0;
             for (q = 0; q < 8; q = q + 1) begin
                 fill[q]    <= 2'd0;
                 arrived[q] <= 3'd0;
-                slot_a[q]  <= 40'd0;
-                slot_b[q]  <= 40'd0;
             end
         end else begin
             rxb_take_valid <= 1'b0;
@@ -92,20 +100,15 @@ module hv_core_rx_buffers (
             end
 
             for (q = 0; q < 8; q = q + 1) begin
-                if (arrive && rxb_take_queue == q[2:0])
-                    arrived[q] <= arrived[q] + 3'd1;
-
-                // Shift out the used head and append the arrival behind it
+                // step past the used head and behind the arrival
+                if (arrive && rxb_take_queue == q[2:0]) begin
+                    arrived[q]    <= arrived[q] + 3'd1;
+                    write_side[q] <= ~write_side[q];
+                end
                 if (use_valid && use_queue == q[2:0] && fill[q] != 2'd0) begin
-                    slot_a[q] <= (fill[q] == 2'd2) ? slot_b[q] : {rxb_take_size, rxb_take_handle};
-                    if (arrive && rxb_take_queue == q[2:0] && fill[q] == 2'd2)
-                        slot_b[q] <= {rxb_take_size, rxb_take_handle};
-                    fill[q] <= fill[q] - 2'd1 + {1'b0, arrive && rxb_take_queue == q[2:0]};
+                    read_side[q] <= ~read_side[q];
+                    fill[q]      <= fill[q] - 2'd1 + {1'b0, arrive && rxb_take_queue == q[2:0]};
                 end else if (arrive && rxb_take_queue == q[2:0]) begin
-                    if (fill[q] == 2'd0)
-                        slot_a[q] <= {rxb_take_size, rxb_take_handle};
-                    else
-                        slot_b[q] <= {rxb_take_size, rxb_take_handle};
                     fill[q] <= fill[q] + 2'd1;
                 end
             end

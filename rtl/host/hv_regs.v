@@ -221,32 +221,84 @@ module hv_regs #(
     // Core counters
     // ------------------------------------------------------------------
 
-    reg  [32*19-1:0] core_count;
-    wire             count_area  = word_low >= 8'h20 && word_low <= 8'h32;
+    reg              count_area;
     wire [4:0]       count_index = word_low[4:0];
 
-    // A clear zeroes the upper bits through the flip-flop reset and
-    // leaves bit 0 to the event of the same cycle.
-    genvar g;
-    generate
-        for (g = 0; g < 19; g = g + 1) begin : counter
-            wire        clear = low_write && count_area && count_index == g;
-            wire [31:0] sum   = core_count[32*g +: 32] + {31'd0, count_inc[g]};
+    // Decode the counter range as the request is taken. The scan's RAM
+    // address and pending select hang off this flag, and a compare on
+    // req_addr in front of them missed 125 MHz.
+    always @(posedge core_clk)
+        if (core_rst)
+            count_area <= 1'b0;
+        else if (accept)
+            count_area <= rb_req_addr[15:8] == 8'h00 && rb_req_addr[9:2] >= 8'h20 &&
+                          rb_req_addr[9:2] <= 8'h32;
 
-            always @(posedge core_clk) begin
-                if (core_rst || clear)
-                    core_count[32*g+1 +: 31] <= 31'd0;
-                else
-                    core_count[32*g+1 +: 31] <= sum[31:1];
-                if (core_rst)
-                    core_count[32*g] <= 1'b0;
-                else
-                    core_count[32*g] <= clear ? count_inc[g] : sum[0];
+    // The counts sit in LUT RAM with one adder. Each event adds to a small
+    // pending sum, and a scan folds one pending sum a cycle into the RAM.
+    reg  [4:0]  scan;
+    reg         fresh;
+    reg  [4:0]  pending [0:18];
+    reg  [4:0]  target;
+    reg  [31:0] base;
+    reg  [4:0]  delta;
+    reg         update;
+    reg  [31:0] count_ram [0:31];
+
+    // A register read folds its own counter in place of the scan, so that
+    // the sum is exact a cycle later. A clear takes the RAM write port and
+    // holds the scan for that cycle.
+    wire        count_clear = low_write && count_area;
+    wire        count_fold  = state == S_WAIT && count_area;
+    wire [4:0]  fold_index  = count_fold ? count_index : scan;
+    wire [31:0] count_sum   = base + {27'd0, delta};
+
+    // The fold just ahead may be for the same counter and is not in the
+    // RAM yet, so its sum is taken instead.
+    wire [31:0] fold_base = (update && target == fold_index) ? count_sum : count_ram[fold_index];
+
+    always @(posedge core_clk)
+        if (count_clear)
+            count_ram[count_index] <= 32'd0;
+        else if (update)
+            count_ram[target] <= count_sum;
+
+    // The first pass after a reset writes the pending sums over whatever
+    // the RAM held. A clear drops a fold of its own counter still in
+    // flight, and the event of the clearing cycle is kept.
+    integer c;
+    always @(posedge core_clk)
+        if (core_rst) begin
+            scan   <= 5'd0;
+            fresh  <= 1'b1;
+            target <= 5'd0;
+            base   <= 32'd0;
+            delta  <= 5'd0;
+            update <= 1'b0;
+            for (c = 0; c < 19; c = c + 1)
+                pending[c] <= 5'd0;
+        end else begin
+            if (count_clear) begin
+                if (target == count_index)
+                    update <= 1'b0;
+            end else begin
+                target <= fold_index;
+                base   <= fresh ? 32'd0 : fold_base;
+                delta  <= pending[fold_index];
+                update <= 1'b1;
+                if (!count_fold) begin
+                    scan <= (scan == 5'd18) ? 5'd0 : scan + 5'd1;
+                    if (scan == 5'd18)
+                        fresh <= 1'b0;
+                end
             end
-        end
-    endgenerate
 
-    wire [31:0] count_read = core_count[32*count_index +: 32];
+            for (c = 0; c < 19; c = c + 1)
+                if ((count_clear ? count_index : fold_index) == c[4:0])
+                    pending[c] <= {4'd0, count_inc[c]};
+                else if (count_inc[c])
+                    pending[c] <= pending[c] + 5'd1;
+        end
 
     // ------------------------------------------------------------------
     // Peer table and port counter baselines
@@ -383,7 +435,7 @@ module hv_regs #(
             8'h17: low_word = {16'd0, cfg_ctrl_age, 2'd0, cfg_ctrl_hold};
             default:
                 if (count_area)
-                    low_word = count_read;
+                    low_word = count_sum;
         endcase
     end
 

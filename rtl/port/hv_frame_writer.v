@@ -94,7 +94,6 @@ module hv_frame_writer #(
   reg  [25:0]  udp_acc;
   reg  [25:0]  ip_acc;
   reg  [63:0]  sum_word;
-  reg  [3:0]   sum_mask;
   reg          sum_valid;
   reg          sum_ip;
   reg  [17:0]  lane_sum;
@@ -230,11 +229,16 @@ module hv_frame_writer #(
     else
       ctrl_room <= {2'd0, offset} + 10'd12 <= ctrl_free;
 
-  // lane adder input: a body beat or a header word, registered
-  wire [17:0] lanes = (sum_mask[0] ? {2'd0, sum_word[7:0],   sum_word[15:8]}  : 18'd0) +
-                      (sum_mask[1] ? {2'd0, sum_word[23:16], sum_word[31:24]} : 18'd0) +
-                      (sum_mask[2] ? {2'd0, sum_word[39:32], sum_word[47:40]} : 18'd0) +
-                      (sum_mask[3] ? {2'd0, sum_word[55:48], sum_word[63:56]} : 18'd0);
+  // Lane adder input: a body beat or a header word, registered. Header
+  // lanes outside the step's sums are zeroed as the word is loaded.
+  wire [17:0] lanes = {2'd0, sum_word[7:0],   sum_word[15:8]}  +
+                      {2'd0, sum_word[23:16], sum_word[31:24]} +
+                      {2'd0, sum_word[39:32], sum_word[47:40]} +
+                      {2'd0, sum_word[55:48], sum_word[63:56]};
+
+  wire [3:0]  step_lanes = step_ip | step_udp;
+  wire [63:0] hdr_lanes  = hdr_sum_word & {{16{step_lanes[3]}}, {16{step_lanes[2]}},
+                                           {16{step_lanes[1]}}, {16{step_lanes[0]}}};
 
   // ---------------------------------------------------------------
   // ring addressing
@@ -305,7 +309,6 @@ module hv_frame_writer #(
       udp_acc          <= 26'd0;
       ip_acc           <= 26'd0;
       sum_word         <= 64'd0;
-      sum_mask         <= 4'd0;
       sum_valid        <= 1'b0;
       sum_ip           <= 1'b0;
       lane_sum         <= 18'd0;
@@ -370,7 +373,6 @@ module hv_frame_writer #(
             carry_count <= next_carry;
             body_len    <= body_len + {7'd0, body_bytes};
             sum_word    <= beat;
-            sum_mask    <= 4'b1111;
             sum_valid   <= 1'b1;
             sum_ip      <= 1'b0;
           end else if (body_end) begin
@@ -398,8 +400,7 @@ module hv_frame_writer #(
         // sums first, then the words that carry the checksums
         W_HDR: begin
           if (step_ip != 4'b0000 || step_udp != 4'b0000) begin
-            sum_word  <= hdr_sum_word;
-            sum_mask  <= step_ip | step_udp;
+            sum_word  <= hdr_lanes;
             sum_valid <= 1'b1;
             sum_ip    <= step_ip != 4'b0000;
           end

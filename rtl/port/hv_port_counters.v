@@ -38,7 +38,7 @@ module hv_port_counters (
   // cycles. A four-bit gray count covers the shortest frames that the
   // receive MAC can end in that time.
   reg  [3:0]  scan;
-  reg  [3:0]  seen [0:11];
+  reg  [3:0]  seen [0:15];
   reg  [6:0]  ack_seen;
   reg  [7:0]  entries_pending;
   reg  [4:0]  drop_pending;
@@ -61,7 +61,7 @@ module hv_port_counters (
   wire [3:0] value     = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
   wire [6:0] ack_value = {ack_sync[6], ^ack_sync[6:5], ^ack_sync[6:4], ^ack_sync[6:3],
                           ^ack_sync[6:2], ^ack_sync[6:1], ^ack_sync[6:0]};
-  wire [3:0] last      = (scan < 4'd12) ? seen[scan] : 4'd0;
+  wire [3:0] last      = seen[scan];
 
   reg  [7:0] step;
   always @*
@@ -107,9 +107,13 @@ module hv_port_counters (
     rd_data <= count_read[rd_addr];
   end
 
+  // The baselines sit in LUT RAM too, and the clearing pass zeroes them.
+  // An address without a gray count always holds zero.
+  always @(posedge clk)
+    seen[scan] <= clearing ? 4'd0 : value;
+
   // take the scanned value as the new baseline and restart the pending sums,
   // both left alone while the first pass clears the RAM
-  integer i;
   always @(posedge clk or posedge rst)
     if (rst) begin
       scan            <= 4'd0;
@@ -119,15 +123,11 @@ module hv_port_counters (
       drop_pending    <= 5'd0;
       discard_pending <= 5'd0;
       loss_pending    <= 5'd0;
-      for (i = 0; i < 12; i = i + 1)
-        seen[i] <= 4'd0;
     end else begin
       scan <= scan + 4'd1;
       if (scan == 4'd15)
         clearing <= 1'b0;
 
-      if (scan < 4'd12 && !clearing)
-        seen[scan] <= value;
       if (scan == RX_ACK_ENTRIES && !clearing)
         ack_seen <= ack_value;
 

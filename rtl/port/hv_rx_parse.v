@@ -113,6 +113,7 @@ module hv_rx_parse (
   reg         ent_bitmap;
   reg  [4:0]  eb;
 
+  integer     k;
   wire [7:0]  hold = recent[7:0];
   wire [15:0] word = {hold, in_byte};
   wire        odd  = pos[0];
@@ -191,6 +192,17 @@ module hv_rx_parse (
       grid_use = eb_grid[5];
     end
   end
+
+  // Compare against a constant bit by bit. Written as a compare, each of
+  // these became a carry chain at twice the LUT cost.
+  function greater(input [15:0] value, input [15:0] limit);
+    integer i;
+    begin
+      greater = 1'b0;
+      for (i = 0; i < 16; i = i + 1)
+        greater = (value[i] & ~limit[i]) | (~(value[i] ^ limit[i]) & greater);
+    end
+  endfunction
 
   // fold-free ones' complement test, the carry bit still pending
   wire ip_ok  = ip_sum[16]  ? (ip_sum[15:0]  == 16'hFFFE) : (ip_sum[15:0]  == 16'hFFFF);
@@ -298,7 +310,7 @@ module hv_rx_parse (
         // lengths and the peer
         if (at[17]) begin
           ip_total  <= word[10:0];
-          total_bad <= word > 16'd1500 || word < 16'd44;
+          total_bad <= greater(word, 16'd1500) || greater(16'd44, word);
         end
         if (at[18]) begin
           min_length <= ip_total + 11'd17;
@@ -312,7 +324,7 @@ module hv_rx_parse (
           udp_len  <= word[10:0];
           udp_left <= word[10:0] - 11'd6;
           udp_more <= word[10:0] != 11'd6;
-          udp_len_bad <= word < 16'd24 || word > udp_max;
+          udp_len_bad <= greater(16'd24, word) || word > udp_max;
         end
         if (at[40])
           pl_left <= pay_bytes;
@@ -367,7 +379,9 @@ module hv_rx_parse (
             if (pl_left != 11'd0) begin
               pl_left <= pl_left - 11'd1;
               lane    <= lane + 3'd1;
-              pl_word[8*lane +: 8] <= in_byte;
+              for (k = 0; k < 8; k = k + 1)
+                if (lane == k[2:0])
+                  pl_word[8*k +: 8] <= in_byte;
               pl_mask <= (lane == 3'd0) ? 8'h01 : (pl_mask | (8'h01 << lane));
               if (lane == 3'd7 || pl_left == 11'd1) begin
                 if (pl_full)
@@ -506,7 +520,7 @@ module hv_rx_parse (
       d_left  <= {1'b0, d_pkts} - {1'b0, d_idx};
       d_need  <= 11'd1480 - udp_len;
       d_whole <= udp_len == 11'd1480;
-      d_bad   <= !d_offset_ok || d_spare[26:11] != 16'd0 || d_spare[10:0] > 11'd1455 ||
+      d_bad   <= !d_offset_ok || d_spare[26:11] != 16'd0 || greater({5'd0, d_spare[10:0]}, 16'd1455) ||
                  (d_left == 17'd1 ? d_spare[10:0] != d_need :
                                     d_left[16] || d_left == 17'd0 || !d_whole);
     end

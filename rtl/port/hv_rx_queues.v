@@ -359,17 +359,22 @@ module hv_rx_queues #(
   // flip-flops' own synchronous reset.
   wire record_start = !reading && !ev_valid && ev_pending && !clearing;
 
+  // Each word position is decoded on its own. A part select indexed by
+  // load_word was built as a shifter across all 208 bits.
+  integer w;
   always @(posedge core_clk)
     if (record_start)
       grid <= 208'd0;
-    else if (loading && !ev_valid) begin
-      grid[{load_word, 5'd0}  +: 8] <= ev_r[7:0];
-      grid[{load_word, 5'd8}  +: 8] <= ev_r[16:9];
-      if (!drop_bitmap && load_word != 3'd6) begin
-        grid[{load_word, 5'd16} +: 8] <= ev_r[25:18];
-        grid[{load_word, 5'd24} +: 8] <= ev_r[34:27];
-      end
-    end
+    else if (loading && !ev_valid)
+      for (w = 0; w < 7; w = w + 1)
+        if (load_word == w[2:0]) begin
+          grid[32*w +: 8]     <= ev_r[7:0];
+          grid[32*w + 8 +: 8] <= ev_r[16:9];
+          if (w < 6 && !drop_bitmap) begin
+            grid[32*w + 16 +: 8] <= ev_r[25:18];
+            grid[32*w + 24 +: 8] <= ev_r[34:27];
+          end
+        end
 
   assign ev_data[212:5]   = grid;
   assign ev_data[4:3]     = PORT;
