@@ -17,7 +17,7 @@ The target fails unless both tops report PASS.
 | `hv_host` | completion backpressure | 7,727 | 3,205 | 16 | 333 | 139.6 | 143.6 |
 | `hv_regs` | before its queue-write pause | 2,592 | 1,575 | 2 | 0 | 143.3 | not run |
 | `hv_regs` | with the pause | 2,753 | 1,580 | 2 | 0 | 142.2 | 142.7 |
-| `hv_regs` | counters in LUT RAM with one adder | 1,730 | 1,118 | 2 | 16 | 145.2 | not run |
+| `hv_regs` | counters in LUT RAM with one adder | 1,730 | 1,118 | 2 | not read | 145.2 | not run |
 
 The budget of the eight queues is 8,000 LUTs and 16 EBR, which `hv_host`
 meets with 273 LUTs to spare. The register block does not meet the 1,500-LUT
