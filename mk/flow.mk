@@ -34,8 +34,13 @@ $(FLOW_DIR)/pack.ok: $(FLOW_DIR)/havelock.json $(call hv_stamp,flow-lpf,$(LPF))
 # Place and route
 # nextpnr exits 1 after a missed clock or a hold violation but still writes
 # its outputs, so the netlist, report and log are kept and the exit status
-# is judged afterwards. The post-route hook dumps the routed timing graph.
-FLOW_HOOK_STAMP = $(call hv_stamp,flow-hook,scripts/crossings.py)
+# is judged afterwards. With FLOORPLAN=1 the pre-place hook binds every unit
+# to its floorplan region and refuses regions too small for their cells; it is
+# off by default because the static placer's legaliser did not finish with it.
+# The post-route hook dumps the routed timing graph.
+FLOORPLAN ?= 0
+FLOORPLAN_HOOK = $(if $(filter 1,$(FLOORPLAN)),--pre-place scripts/floorplan.py)
+FLOW_HOOK_STAMP = $(call hv_stamp,flow-hook,scripts/crossings.py scripts/floorplan.py)
 FLOW_CHECKS_STAMP = $(call hv_stamp,flow-checks,scripts/crossings.py scripts/flow_report.py scripts/placement_png.py)
 FLOW_SEED := 1
 # router1 left 278,000 of 376,000 arcs unrouted after 40 minutes on the whole
@@ -49,13 +54,19 @@ pnr: $(FLOW_DIR)/seed$(SEED)/routed.json
 $(FLOW_DIR)/seed%/routed.json: $(FLOW_DIR)/havelock.json $(call hv_stamp,flow-lpf,$(LPF)) $(FLOW_HOOK_STAMP)
 	@mkdir -p $(dir $@)
 	@echo "flow: place and route, seed $*"
-	rm -f $@.tmp $(dir $@)timing_graph.json
-	HV_TIMING_GRAPH=$(dir $@)timing_graph.json nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* \
-	  --placer static --router router2 --threads $(PNR_THREADS) --ignore-rel-clk --post-route scripts/crossings.py \
+	rm -f $@.tmp $(dir $@)timing_graph.json $(dir $@)floorplan.txt
+	HV_TIMING_GRAPH=$(dir $@)timing_graph.json HV_FLOORPLAN_REPORT=$(dir $@)floorplan.txt \
+	  nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* \
+	  --placer static --router router2 --threads $(PNR_THREADS) --ignore-rel-clk \
+	  $(FLOORPLAN_HOOK) --post-route scripts/crossings.py \
 	  --report $(dir $@)report.json --detailed-timing-report --sdf $(dir $@)routed.sdf \
 	  --write $@.tmp --textcfg $(dir $@)havelock.config -l $(dir $@)pnr.log > /dev/null; \
 	  echo $$? > $(dir $@)pnr.rc
 	@echo "flow: seed $* nextpnr exit status $$(cat $(dir $@)pnr.rc)"
+	@test "$(FLOORPLAN)" != 1 || test -s $(dir $@)floorplan.txt || \
+	  { echo "flow: seed $* floorplan script did not run, see $(dir $@)pnr.log"; exit 1; }
+	@test "$(FLOORPLAN)" != 1 || ! grep '^FAIL' $(dir $@)floorplan.txt || \
+	  { echo "flow: seed $* floorplan regions too small"; exit 1; }
 	@test -s $@.tmp || { echo "flow: seed $* wrote no routed netlist, see $(dir $@)pnr.log"; exit 1; }
 	mv $@.tmp $@
 
