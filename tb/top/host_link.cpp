@@ -169,6 +169,7 @@ void HostLink::fill_new(FlitHeader& header, std::array<uint64_t, 9>& payload) {
         return;
 
     unsigned count = 0;
+    std::array<bool, kClasses> blocked{};
     while (count < 9) {
         if (current_next_ < current_words_.size()) {
             payload[count++] = current_words_[current_next_++];
@@ -180,8 +181,10 @@ void HostLink::fill_new(FlitHeader& header, std::array<uint64_t, 9>& payload) {
             if (pending_[cls].empty())
                 continue;
             uint64_t need = pending_[cls].front().words.size();
-            if (nic_credit_total_[cls] - host_used_[cls] < need)
+            if (nic_credit_total_[cls] - host_used_[cls] < need) {
+                blocked[cls] = true;
                 continue;
+            }
             host_used_[cls] += need;
             current_words_ = std::move(pending_[cls].front().words);
             current_next_ = 0;
@@ -192,6 +195,9 @@ void HostLink::fill_new(FlitHeader& header, std::array<uint64_t, 9>& payload) {
         if (!started)
             break;
     }
+
+    for (unsigned cls = 0; cls < kClasses; ++cls)
+        counters_.credit_stall_flits[cls] += blocked[cls];
 
     // Return one class of credits a flit
     for (unsigned step = 0; step < kClasses; ++step) {
@@ -211,6 +217,7 @@ void HostLink::fill_new(FlitHeader& header, std::array<uint64_t, 9>& payload) {
     if (count == 0 && header.credits == 0)
         return;
     header.kind = count > 0 ? FlitKind::Data : FlitKind::Idle;
+    counters_.words_sent += count;
     header.seq = next_seq_++;
     header.count = uint8_t(count);
     ReplayEntry entry;
@@ -447,9 +454,10 @@ void HostLink::receive_flit(uint64_t now, const Flit& flit) {
             counters_.longest_recovery_flits =
                 std::max(counters_.longest_recovery_flits, rx_flit_count_ - recovery_start_);
         }
-        if (header.kind == FlitKind::Data)
+        if (header.kind == FlitKind::Data) {
             ++counters_.data_flits_accepted;
-        else
+            counters_.words_received += header.count;
+        } else
             ++counters_.credit_flits_accepted;
         if (header.credits != 0 && header.credit_class < kClasses)
             nic_credit_total_[header.credit_class] += header.credits;
@@ -580,6 +588,8 @@ void HostLink::receive_word(uint64_t now, uint64_t word) {
         return;
     }
     nic_used_[cls] += 1 + header.length;
+    if (nic_used_[cls] <= host_granted_[cls])
+        counters_.least_nic_credit[cls] = std::min(counters_.least_nic_credit[cls], host_granted_[cls] - nic_used_[cls]);
     if (nic_used_[cls] > host_granted_[cls])
         error("NIC used " + std::to_string(nic_used_[cls]) + " words of class " + std::to_string(cls) +
               " against " + std::to_string(host_granted_[cls]) + " granted");

@@ -67,6 +67,12 @@ struct HostLinkCounters {
     uint64_t partner_train_flits = 0;
     uint64_t partner_train_unlocked_flits = 0;
     uint64_t partner_retrain_flits = 0;
+
+    // occupancy and credits
+    uint64_t words_sent = 0;
+    uint64_t words_received = 0;
+    std::array<uint64_t, kClasses> credit_stall_flits{};
+    std::array<uint64_t, kClasses> least_nic_credit{{UINT64_MAX, UINT64_MAX, UINT64_MAX}};
 };
 
 class HostLink {
@@ -103,6 +109,7 @@ public:
     std::array<uint64_t, kClasses> credits_used() const { return host_used_; }
     size_t replay_outstanding() const { return replay_.size(); }
     const HostLinkCounters& counters() const { return counters_; }
+    void clear_least_credit() { counters_.least_nic_credit.fill(UINT64_MAX); }
 
     std::vector<MemWriteRecord> writes;
     std::vector<MemReadRecord> reads;

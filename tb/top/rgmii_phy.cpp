@@ -45,6 +45,8 @@ void RgmiiPhy::next_byte() {
     dv_ = false;
     er_ = false;
     if (gap_ < config_.min_gap || queue_.empty() || !link_up_) {
+        if (gap_ < config_.min_gap)
+            ++counters_.gap_byte_times;
         ++gap_;
         byte_ = link_up_ ? uint8_t(kStatusUp | (kStatusUp << 4)) : uint8_t(kStatusDown | (kStatusDown << 4));
         while (!link_up_ && !queue_.empty()) {
@@ -129,7 +131,9 @@ void RgmiiPhy::observe(uint64_t now, bool txc, bool tx_ctl, uint8_t txd) {
     // Falling edge completes one byte
     bool er = tx_ctl != en_;
     uint8_t byte = uint8_t(low_ | ((txd & 15) << 4));
+    ++counters_.tx_byte_times;
     if (en_) {
+        ++counters_.tx_busy_byte_times;
         if (!in_frame_) {
             in_frame_ = true;
             rebuilt_.clear();
@@ -137,6 +141,11 @@ void RgmiiPhy::observe(uint64_t now, bool txc, bool tx_ctl, uint8_t txd) {
             if (seen_frame_ && idle_bytes_ < config_.min_gap) {
                 ++counters_.short_gaps;
                 error("gap of " + std::to_string(idle_bytes_) + " byte times before a frame");
+            }
+            if (seen_frame_ && idle_bytes_ > config_.min_gap) {
+                ++counters_.tx_long_gaps;
+                counters_.tx_last_long_gap = idle_bytes_;
+                counters_.tx_longest_gap = std::max<uint64_t>(counters_.tx_longest_gap, idle_bytes_);
             }
         }
         if (er) {
@@ -148,6 +157,8 @@ void RgmiiPhy::observe(uint64_t now, bool txc, bool tx_ctl, uint8_t txd) {
     }
     if (!in_frame_) {
         ++idle_bytes_;
+        if (seen_frame_ && idle_bytes_ <= config_.min_gap)
+            ++counters_.tx_gap_byte_times;
         return;
     }
 
@@ -155,6 +166,7 @@ void RgmiiPhy::observe(uint64_t now, bool txc, bool tx_ctl, uint8_t txd) {
     in_frame_ = false;
     seen_frame_ = true;
     idle_bytes_ = 1;
+    ++counters_.tx_gap_byte_times;
     bool preamble = rebuilt_.size() >= 8 && rebuilt_[7] == 0xD5 &&
                     std::all_of(rebuilt_.begin(), rebuilt_.begin() + 7, [](uint8_t b) { return b == 0x55; });
     if (!preamble) {

@@ -29,7 +29,16 @@ struct PhyCounters {
     uint64_t bad_preambles = 0;
     uint64_t tx_errors = 0;
     uint64_t busy_byte_times = 0;
+    uint64_t gap_byte_times = 0;
     uint64_t byte_times = 0;
+
+    // NIC's transmit wire
+    uint64_t tx_busy_byte_times = 0;
+    uint64_t tx_gap_byte_times = 0;
+    uint64_t tx_byte_times = 0;
+    uint64_t tx_long_gaps = 0;
+    uint64_t tx_longest_gap = 0;
+    uint64_t tx_last_long_gap = 0;
 };
 
 // One PHY: it drives RXC, RX_CTL and RXD of its port and rebuilds the frames
@@ -58,6 +67,7 @@ public:
     std::function<void(const Bytes&, uint64_t)> on_sent;
     std::function<void(const std::string&)> on_error;
     const PhyCounters& counters() const { return counters_; }
+    void clear_longest_gap() { counters_.tx_longest_gap = 0; }
 
 private:
     struct Queued {

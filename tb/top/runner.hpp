@@ -24,7 +24,8 @@ struct RunnerTest {
 // Runs each test in its own process, a few side by side, and prints one
 // PASS or FAIL line a test and "N passed, N failed" at the end. With a list
 // of known misses it succeeds only when exactly the listed tests fail.
-inline int run_tests(int argc, char** argv, const std::vector<RunnerTest>& all, const char* label) {
+inline int run_tests(int argc, char** argv, const std::vector<RunnerTest>& all, const char* label,
+                     const std::vector<std::string>& other_suites = {}) {
     std::vector<std::string> only;
     std::string known_path;
     unsigned jobs = 8;
@@ -142,7 +143,8 @@ inline int run_tests(int argc, char** argv, const std::vector<RunnerTest>& all, 
     }
     if (only.empty())
         for (const std::string& name : known)
-            if (std::none_of(all.begin(), all.end(), [&](const RunnerTest& t) { return t.name == name; })) {
+            if (std::none_of(all.begin(), all.end(), [&](const RunnerTest& t) { return t.name == name; }) &&
+                std::find(other_suites.begin(), other_suites.end(), name) == other_suites.end()) {
                 std::printf("%s: listed miss %s is not a test\n", label, name.c_str());
                 as_listed = false;
             }

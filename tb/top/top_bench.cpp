@@ -1,6 +1,7 @@
 // Top-level bench of havelock_top
 #include "top_bench.hpp"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace tb {
@@ -11,7 +12,7 @@ TopBench::TopBench(const std::string& test_name, const BenchConfig& bench_config
     top = std::make_unique<Vhavelock_top>(context.get());
     host = std::make_unique<HostLink>(config.link, memory);
     host->log = [this](const std::string& text) { note(text); };
-    queues = std::make_unique<HostQueues>(*host, memory);
+    queues = std::make_unique<HostQueues>(*host, memory, config.ring_log2);
 
     nic_ = Endpoint{kLocalMac, kLocalIp, kDefaultUdpPort};
     peer_config_.automatic = !config.scripted_peers;
@@ -32,11 +33,18 @@ TopBench::TopBench(const std::string& test_name, const BenchConfig& bench_config
         networks.push_back(std::make_unique<Network>(net));
 
         phys[port]->on_error = [this](const std::string& text) { fail(text); };
-        phys[port]->on_receive = [this, port](const Bytes& frame, uint64_t) { networks[port]->to_peers(now_, frame); };
+        phys[port]->on_receive = [this, port](const Bytes& frame, uint64_t) {
+            ParsedFrame parsed = parse_frame(frame);
+            if (parsed.ok && parsed.packet.type == kTypeControl)
+                tally[port].entries_sent += parsed.packet.entries.size();
+            networks[port]->to_peers(now_, frame);
+        };
         phys[port]->on_sent = [this, port](const Bytes& frame, uint64_t time) {
             if (on_frame_in)
                 on_frame_in(port, frame, time);
             ParsedFrame parsed = parse_frame(frame);
+            if (parsed.ok && parsed.packet.type == kTypeData && (parsed.packet.flags & hv::kFlagRetx))
+                ++tally[port].resends_in;
             if (parsed.ok && parsed.packet.type == kTypeData && scoreboard)
                 scoreboard->data_at_pins(port, parsed.packet, uint8_t(parsed.from.ip & 0xFF), cycles_);
         };
@@ -90,8 +98,10 @@ void TopBench::write_peer_entry(uint8_t index) {
 }
 
 void TopBench::note(const std::string& text) {
-    if (verbose)
-        std::printf("  [%s %8.2f us] %s\n", name.c_str(), now_ / double(kUs), text.c_str());
+    if (!verbose)
+        return;
+    std::printf("  [%s %8.2f us] %s\n", name.c_str(), now_ / double(kUs), text.c_str());
+    std::fflush(stdout);
 }
 
 void TopBench::fail(const std::string& text) {
@@ -133,9 +143,21 @@ void TopBench::step() {
     top->eval();
 
     host->observe(now_, top->hl_txc, top->hl_txd);
-    for (unsigned port = 0; port < 4; ++port)
+    for (unsigned port = 0; port < 4; ++port) {
         phys[port]->observe(now_, (top->rgmii_txc >> port) & 1, (top->rgmii_tx_ctl >> port) & 1,
                             uint8_t((top->rgmii_txd >> (4 * port)) & 15));
+
+        // Note each long transmit gap with the packets the port still had to send
+        const PhyCounters& phy = phys[port]->counters();
+        PortTally& port_tally = tally[port];
+        if (phy.tx_long_gaps != port_tally.long_gaps_seen) {
+            port_tally.long_gaps_seen = phy.tx_long_gaps;
+            if (port_tally.gaps.size() < gaps_kept)
+                port_tally.gaps.push_back({now_, cycles_, phy.tx_last_long_gap,
+                                           port_tally.packets_submitted - port_tally.packets_sent,
+                                           port_tally.last_send_cycle});
+        }
+    }
 
     // Sample the monitor between the edges of core_clk
     if (monitor_open_) {
@@ -152,6 +174,23 @@ void TopBench::step() {
             if (!sample.core_rst && last_core_rst_)
                 reset_end_cycle_ = cycles_ + 1;
             last_core_rst_ = sample.core_rst;
+
+            // Count first sends of data packets
+            if (sample.send_valid && !sample.core_rst) {
+                PortTally& port = tally[sample.send_port & 3];
+                port.last_send_cycle = cycles_;
+                if (!(sample.send.field(63, 56) & hv::kFlagRetx))
+                    ++port.packets_sent;
+            }
+
+            // Bound the control queue by the entries not yet seen on the wire
+            if (sample.control_valid && !sample.core_rst) {
+                PortTally& port = tally[sample.control_port & 3];
+                ++port.entries_queued;
+                if (port.entries_queued > port.entries_sent)
+                    port.entries_waiting_peak =
+                        std::max(port.entries_waiting_peak, port.entries_queued - port.entries_sent);
+            }
             if (!sample.core_rst && scoreboard)
                 scoreboard->cycle(cycles_ + 1, sample);
         }
@@ -162,7 +201,7 @@ void TopBench::step() {
         deliver(port);
     pace_peers();
     if (now_ >= next_poll_) {
-        next_poll_ = now_ + 1 * kUs;
+        next_poll_ = now_ + config.poll_ps;
         queues->poll(now_);
     }
 }
@@ -309,6 +348,7 @@ bool TopBench::message_out(uint8_t peer, uint32_t rpc, uint32_t bytes) {
     if (!queues->submit(peer % 8u, peer, rpc, bytes))
         return false;
     outbound[{peer, rpc}] = bytes;
+    tally[peer % 4].packets_submitted += hv::packets_for(bytes);
     return true;
 }
 
@@ -340,8 +380,10 @@ void TopBench::check_exactly_once() {
         if (rx_count[key] != 1)
             fail("message " + std::to_string(key.second) + " of peer " + std::to_string(key.first) + " completed " +
                  std::to_string(rx_count[key]) + " times at the host");
-        const PeerMessage& sent = peers.at(key.first)->messages.at(key.second);
-        if (!sent.done)
+        const auto& messages = peers.at(key.first)->messages;
+        auto sent = messages.find(key.second);
+        bool done = sent != messages.end() ? sent->second.done : retired.count(key) != 0;
+        if (!done)
             fail("peer " + std::to_string(key.first) + " never saw DONE for RPC " + std::to_string(key.second));
     }
     for (const auto& [key, bytes] : outbound) {
@@ -354,6 +396,19 @@ void TopBench::check_exactly_once() {
             fail("peer " + std::to_string(key.first) + " did not receive every packet of RPC " +
                  std::to_string(key.second));
     }
+}
+
+// Drop finished messages from the peers, whose timers walk every message they hold
+void TopBench::retire_finished() {
+    for (auto& [index, peer] : peers)
+        for (auto it = peer->messages.begin(); it != peer->messages.end();) {
+            if (it->second.done && inbound.count({index, it->first})) {
+                retired.insert({index, it->first});
+                it = peer->messages.erase(it);
+            } else {
+                ++it;
+            }
+        }
 }
 
 void TopBench::collect_errors() {

@@ -5,6 +5,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -26,6 +27,28 @@ constexpr uint64_t kUs = 1000 * kNs;
 // Frames that the switch queues toward one NIC port before its peers must wait
 constexpr size_t kSwitchFrames = 4;
 
+// A transmit gap over the minimum, with what the port had left to send
+struct GapRecord {
+    uint64_t time = 0;
+    uint64_t cycle = 0;
+    uint64_t byte_times = 0;
+    uint64_t unsent = 0;
+    uint64_t last_send_cycle = 0;
+};
+
+// Control entries, resends and sends of one port, counted at the pins and the monitor
+struct PortTally {
+    uint64_t entries_queued = 0;
+    uint64_t entries_sent = 0;
+    uint64_t entries_waiting_peak = 0;
+    uint64_t resends_in = 0;
+    uint64_t packets_submitted = 0;
+    uint64_t packets_sent = 0;
+    uint64_t last_send_cycle = 0;
+    uint64_t long_gaps_seen = 0;
+    std::vector<GapRecord> gaps;
+};
+
 struct BenchConfig {
     std::array<double, 4> ppm{{60, -85, 25, -40}};
     double wander = 0;
@@ -38,6 +61,10 @@ struct BenchConfig {
     bool scripted_peers = false;
     bool scoreboard = true;
     uint32_t seed = 1;
+    // entries of every host ring, as a power of two
+    unsigned ring_log2 = 8;
+    // period of the host's completion polls, each of which writes CQ_CONSUMER of every queue it served
+    uint64_t poll_ps = 1000000;
 };
 
 class TopBench {
@@ -71,6 +98,7 @@ public:
     bool message_out(uint8_t peer, uint32_t rpc, uint32_t bytes);
     bool all_done() const;
     void check_exactly_once();
+    void retire_finished();
 
     // reporting
     void note(const std::string& text);
@@ -92,12 +120,19 @@ public:
     std::vector<std::string> failures;
     bool verbose = true;
 
+    std::array<PortTally, 4> tally{};
+    // keep this many transmit gaps a port while set
+    size_t gaps_kept = 0;
+
     // every frame toward the NIC, with the time of its last byte at the pins
     std::function<void(unsigned, const Bytes&, uint64_t)> on_frame_in;
 
     // messages the bench started, for the exactly-once check
     std::map<std::pair<uint8_t, uint32_t>, uint32_t> inbound;
     std::map<std::pair<uint8_t, uint32_t>, uint32_t> outbound;
+
+    // inbound messages whose peer saw DONE, no longer kept by the peer
+    std::set<std::pair<uint8_t, uint32_t>> retired;
 
 private:
     void pace_peers();

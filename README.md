@@ -26,10 +26,13 @@ a cache folder. Every stage rebuilds when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint of every unit, reference-model tests and scenarios, primitive-model tests, unit synthesis with cell checks, planted-fault checks |
+| `make test` | the CI set: lint of every unit, reference-model tests and scenarios, primitive-model tests, unit benches, the top-level short cases, unit synthesis with cell checks, the crossing and hold checks on a small top, the four-state run, planted-fault checks, and whole-design synthesis and packing |
+| `make full` | every full-size run outside CI: whole-design place and route on seeds 1 to 4 with the crossing and hold checks (`full-flow`), the full-length top-level runs, line coverage, the netlist smoke test, the four-state run and the model's goodput and fill runs |
 | `make model` | the Murphi models (outside CI, needs `rumur`) |
 | `make cmodel-goodput cmodel-fill` | the reference model's 1% loss runs and the lookup fill run |
-| `make <unit>-ooc` | one unit placed and routed out of context (`port`, `inbound`, `outbound`, `hostlink`, `lookup`, `timer`, `sched`) |
+| `make <unit>-ooc` | one unit placed and routed out of context (`port`, `inbound`, `outbound`, `hostlink`, `lookup`, `timer`, `sched`, `mover`, `host`) |
+| `make pnr SEED=n` | the whole design placed and routed on one seed, judged for clocks, crossings and hold |
+| `make tb-top-full`, `make tb-top-coverage`, `make netlist-smoke`, `make fourstate` | the top-level release checks one at a time |
 | `make ioring-pnr` | the I/O ring test top on four seeds |
 
 CI runs `.ci/run`, which installs its packages and calls `make test`.
@@ -43,7 +46,8 @@ that changed it last (`git log -1 README.md`).
 ### Met
 
 - The specification, interface guide, pin plan and review table exist, and the
-  review table names the test or run that covers each finding, with its status.
+  review table names the test or run that covers each finding, with its status
+  (R1 to R14, S1 to S26).
 - The pinout is frozen: 104 of 205 pins on the bank plan, checked against the
   Trellis database and a generated frozen list (`scripts/pinplan.py`). The I/O
   ring test top places and routes with every edge clock legal and every timed
@@ -57,42 +61,58 @@ that changed it last (`git log -1 README.md`).
   2,048 live keys with churn and drops no insert with the 16-entry stash
   (`runs/model_fill`).
 - Unit benches written from the specification by an engineer who did not write
-  the unit: port (49 of 50), inbound engine (11 of 14), outbound engine (18 of
-  21), lookup (34 of 35), scheduler (24 of 25) and the host-link loopback bench
-  (21 of 21). Each failing test is a listed miss below.
-- Out of context at the targets of the clock table, on the committed seed and
-  at least one other: port (core 134-136, rx 181-184, gtx 187-192 MHz,
-  `runs/port_ooc`), inbound engine (129-134 MHz, `runs/inbound_ooc`), lookup
-  (129-147 MHz, `runs/core_units_ooc`), timer wheel (134 MHz), scheduler
-  (131-132 MHz on seed 1), host link (both link clocks over 200 MHz on seeds 2
-  and 3, `runs/hostlink_ooc`), movers (147-150 MHz, `runs/mover_ooc`).
+  the unit: port (49 of 50), inbound engine (14 of 14), outbound engine (21 of
+  21), lookup (35 of 35), scheduler (25 of 25) and the host-link loopback
+  bench (21 of 21).
+- The top-level bench drives `havelock_top` through its pins and passes 24 of
+  its 25 short cases, among them every reset alone in mid-traffic with a
+  register access as it ends, drifting clocks, bad frames, both kinds of link
+  loss and all eleven directed scenarios (`tb/top/known_misses.txt`).
+- The top-level release checks: 95.7% of RTL lines covered by the short cases,
+  the netlist smoke test passes 8 of 8 steps on the synthesized netlist, and
+  the four-state run shows no unknown output in 40 µs after reset
+  (`runs/verif_checks`).
+- Out of context at the targets of the clock table: port (core 134.8 and
+  135.8, rx 171.9 and 182.5, gtx 195.5 and 195.2 MHz on seeds 1 and 2,
+  `runs/port_ooc`), inbound engine (129.2 MHz), lookups (138.3 and 138.4),
+  schedulers (128.5 and 129.4), timer wheel (127.7 and 127.4 on seeds 1 and 2)
+  and host link (`hl_rx_clk` 202.1, `hl_tx_clk` 219.3 MHz on seed 2), all in
+  `runs/units_recheck`; host queues (139.6 and 143.6) and register block
+  (145.2, seed 1) in `runs/host_ooc`; movers (`runs/mover_ooc`).
+- The crossing and hold checks judge every routed seed, and are proved on a
+  small two-clock top with a planted unsynchronized path (`runs/flow_checks`,
+  in CI).
 - CI plants faults drawn by script into copies of the design (constraints and
   RTL) and fails unless each is caught (`tests/mutants.tsv`).
 
 ### Open
 
 The whole design is assembled in `rtl/top/havelock_top.v` and `rtl/core/`. It
-synthesizes and packs for the device (`runs/top_first`), but it has not been
-routed whole, and the top-level bench passes only 4 of its 25 short cases. The
-list below is the known-issues list.
+synthesizes and packs for the device at 74,432 of 83,640 TRELLIS_COMB and 205
+of 208 EBR, but no seed has routed to completion, and every full-length
+top-level run fails at least one of its claims. The list below is the
+known-issues list.
 
 | Issue | Figure | Cause or reason |
 |---|---|---|
-| whole-design timing | placement estimate: core_clk 39.9 MHz against 93.75, hl_rx_clk 87.7 against 150, gtx_clk 106.7 against 125 (`runs/top_first`) | no floorplan yet and a nearly full device; routing was stopped unfinished |
-| device fill | 80,103 of 83,640 LUTs (95.8%) and 207 of 208 EBR after packing (`runs/top_first`) | 35% over the LUT budget: ports, schedulers, outbound engine, timer wheels and the core glue are each over their budgets; per-port control queues take 8 EBR each where one shared RAM was planned |
-| outbound engine timing | 108.8 MHz out of context against 125 (two attempts, `runs/outbound_ooc`) | merge loop and accept logic span the 36 RAMs |
-| host queue engines timing | 106.5 MHz against 125 for the first eight-engine version (`runs/host_ooc`); the committed shared-store version has no recorded run | shared register-write fan-out in the first version |
-| host link receive half | 192.75 MHz on seed 1 against 200, passes seeds 2 and 3 (`runs/hostlink_ooc`) | thin margin on the receive training paths; the unit rule's committed seed is 2 |
-| scheduler, grant mode | 122.3 MHz on seed 3 (`runs/core_units_ooc`) | list-flag next-state path |
-| top-level bench | 4 of 25 short cases pass (`tb/top/known_misses.txt`) | early timeout resends that end RPCs with TX_ERR, register reads unanswered after core and host-link resets, acknowledgments lost while a port's control queue clears, and a scenario front end that cannot yet map scenario peers |
-| inbound engine misses | `grant_raise_update`, `grant_then_data`, `window_edge_consecutive` (`tb/inbound`) | a GRANT event sends no scheduler update; DATA events within four cycles after a raise are checked against the old grant |
-| outbound engine misses | `ack_clears_resend_update`, `reset_frees_slots`, `core_reset_short` (`tb/outbound`) | a missing scheduler update; slot state and in-flight outputs survive a core reset |
-| lookup miss | `in.clear_time` (`tb/lookup`) | tables clear in 513 cycles under fast ticks, against 512 |
-| scheduler miss | `grant.latency` (`tb/sched`) | four updates at once are served after up to 22 cycles, against 16 |
+| whole-design place and route | no seed routes: router2's overuse falls to 34,564 to 50,718 wires and then climbs again, on three netlists and five seeds; placement estimates of the last netlist put `core_clk` at 37.4 to 43.1 MHz against 93.75 and `hl_rx_clk` at 82 against 150 (`runs/top_route`) | routing congestion at 89 to 96% LUT fill and 205 of 208 EBR; `core_clk` is limited by a path across units that no out-of-context run timed (port_up into the transmit take decision and the resend flag RAM), and each port's receive reset synchronizer drives 676 loads from mid-chip (`runs/floorplan`); the floorplan hook did not get through the static legaliser. No routed Fmax, crossing report, hold report or bitstream exists for the whole design |
+| device fill | 74,432 of 83,640 TRELLIS_COMB (89%) and 205 of 208 EBR after packing (`runs/top_route`) | 26% over the specification's LUT budget of 56,400 (units as built 70,846): ports 4,344 over, register block and mover 4,571, outbound engine 3,028, lookups 1,583, schedulers 1,053, timer wheels 540, inbound engine 369; the core glue has no budget line |
+| outbound engine timing | 107.27 MHz out of context against 125 on its committed seed, 114.35 on seed 2 (`runs/units_recheck`, `runs/outbound_ooc`) | the merge path from stage S to stage F and the accept logic across the 36 RAMs |
+| transmit wire at 1,518 bytes | 95.7 to 97.8% busy against the 99% bound (`runs/top_full`, `line_rate_1518`) | the mover's completion buffer (64 blocks of 8 words) holds two full-size payloads, so send requests wait for blocks and `port_room` is low for 98% of the time |
+| long inbound RPCs aborted under a grant backlog | 70 and 65 aborts (`r3_short_backlog`, `r3_dead_port`) | an RPC that waits for grants behind shorter ones gets only duplicate probes, which do not re-arm the receiver timer, so the fourth expiry ends it; an RPC that waits for its port on the sender side ends with TX_ERR after six unanswered probes in a row (review S24). A rule change was modelled and built and is held back, see S24 |
+| 64-byte full-length runs | transmit wires 75 to 77% busy, completions stop at 2.3 ms (`line_rate_64`, `r8_r11_small_rpcs`) | the host model writes a doorbell per submission and CQ_CONSUMER on every poll, while the NIC takes a queue-register write only every 22 cycles; the bench now polls every 4 µs, not rerun |
+| scoreboard under a backlog | event-for-event match and the 93-cycle latency are not shown for any full-length run | the scoreboard holds a descriptor until the RTL's first send of it, for at most 100 cycles, and with a backlog the model then chooses other RPCs; a monitor point at the transmit scheduler's take is needed |
+| `stalls` | first mismatch of sends at cycle 32899 (`tb/top/known_misses.txt`) | the model expires a timer at the start of its tick, the RTL's engine takes the expiry three cycles after a send of the same port |
+| register bus after a queue-register write | 22 cycles to the next request (`doc/interface.rst`, Register bus) | the queue engine's job holds the bus |
 | port miss | `rst_rx_link_loss` (`tb/port`) | the bench's expected payload position after a drain is in doubt |
+| DATA events behind ACK records | review S19, derived from the RTL and not run | one event FIFO a port, read one record at a time |
+| completion backpressure | no committed test fills the completion pool (review S23) | the bounds of 28 and 33 records after a hold are counted from the RTL |
 | done-table early evictions | 0.011% of inserts at the sustained peak (`runs/model_fill`) | two 512 x 4 tables at 5.95 M completions a second |
 | ack share at 64-byte frames | 47% of the wire with 16 peers a port, 22% with one (`runs/model_goodput`) | few entries a control frame when many peers interleave |
-| not yet done | | full-length Verilator runs, 90% top-level line coverage, netlist smoke test, four-state top-level run, crossing report with routed delays, whole-design place and route on four seeds, hold analysis (nextpnr 0.11 reports none) |
+| scenario hazards at the pins | `same_bucket_inserts` and `same_slot_back_to_back` land their frames a frame time apart (review S26) | one wire a port; the hazards are covered by the unit benches and the Murphi pipeline model |
+| thin margins out of context | inbound 129.2, schedulers 128.5 and 129.4, timer 127.7 MHz against 125; `hl_rx_clk` 202.1 against 200 (`runs/units_recheck`) | one seed each for most units in the latest run |
+| crossing check limits | `runs/flow_checks` | gray pointers are recognised by name, held handshake data is not proven stable, RAM write-to-read time and the CLKDIVF ALIGNWD and RST inputs are not timed |
+| synthesis warnings | six "drivers conflicting with a constant" warnings from `hv_core_peers`, `hv_core_rx_buffers` and `hv_outbound_lowest` | module-level loop variables assigned in more than one process; not yet cleaned |
 
 `make test` runs every unit bench with its listed misses, the top-level short
 cases with theirs, and the whole-design synthesis and pack check. A bench

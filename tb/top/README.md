@@ -96,9 +96,44 @@ An entry that the model queues while it takes a DATA event, or within 24 core cy
 | `drift` | PHY clocks at +100, -100, +73 and -64 ppm, wandering |
 | `link_loss_rxc`, `link_loss_inband` | one PHY stops its clock or reports link down, its RPCs end in error and the others complete |
 | `scenario_*` | every `tests/cases/*.scn`, with scripted peers |
-| `line_rate_64`, `line_rate_1518` (full) | four ports both ways with 1% loss, reordering and duplicates, four peers a port, every RPC exactly once with its payload checked in host memory |
+| `line_rate_64`, `line_rate_1518` (full) | one-packet messages of 2 or 1,456 bytes both ways on four ports with 1% loss, reordering and duplicates and four peers a port: line rate on every wire, no drops, the scoreboard's match and latency, every RPC exactly once with its payload checked in host memory |
+| `r3_short_backlog` (full) | a backlog of one-packet 1,456-byte messages both ways on port 0 and 64-packet messages both ways on ports 1 to 3, without impairments: line rate on every wire |
+| `r3_dead_port` (full) | the same with port 0's link down for the whole run: line rate on ports 1 to 3, and every submission for port 0 ends once with TX_ERR |
+| `r8_r11_small_rpcs` (full) | 2-byte messages both ways on four ports without impairments: line rate, no timer fires on either side, no control entry dropped, host-link occupancy, and no read completion or memory write short of credits |
 
 Every traffic test ends with the bench's own checks: each message completes exactly once at the host and at its peer, every RX_DONE payload is in host memory (or inline) with the right bytes before its completion is seen, and every peer saw each packet of its messages.
+
+## Full-length runs
+
+`make tb-top-full` runs the full-length tests, each in its own process, three side by side with `TB_TOP_JOBS=3`. They are too slow for CI. Each run keeps a backlog of messages in flight for every port and direction and tops it up every microsecond, so the peers and the host always have frames for the NIC. New messages start for a fixed time, and the rest must then complete within the drain time.
+
+| Test | Port 0 | Ports 1 to 3 | In flight a port, in / out | Traffic | Drain |
+|---|---|---|---|---|---|
+| `line_rate_64` | 2 bytes | 2 bytes | 256 / 128 | 1 ms | 3 ms |
+| `line_rate_1518` | 1,456 bytes | 1,456 bytes | 64 / 64 | 12 ms | 4 ms |
+| `r3_short_backlog` | 1,456 bytes | 93,184 bytes (64 packets) | 64 / 64 on port 0, 4 / 4 on the others | 10 ms | 6 ms |
+| `r3_dead_port` | none in, 1,456 bytes out | 93,184 bytes | as above | 10 ms | 6 ms |
+| `r8_r11_small_rpcs` | 2 bytes | 2 bytes | 256 / 128 | 1 ms | 3 ms |
+
+The host rings have 1,024 entries in these runs, and every queue holds 192 receive buffers, which are given back as their completions are seen. The host polls its completion rings and posts the returned buffers every 4 µs rather than every 1 µs, because each poll writes CQ_CONSUMER of every queue it served and the NIC takes a queue-register write only every 22 cycles. Every 100 µs a run notes the completions of each port and the host transactions still waiting. With rings of 256 the NIC stops fetching receive buffers while half of the completion ring is reserved for submissions in flight, so inbound RPCs find no buffer and are dropped (Havelock NIC specification, Completion ring room). R8 and R11 ask for the same traffic, so `r8_r11_small_rpcs` checks both.
+
+### Steady state and the line-rate bound
+
+The steady-state window opens when every loaded port and direction has completed its first message, and it closes when the last messages start. Inside it every backlog is full. The PHY model counts byte times on both wires of its port. A byte time counts as busy when it carries a preamble, SFD or frame byte, or one of the 12 bytes of minimum gap after a frame, so a wire that carries frames back to back reads 100% whatever the frame sizes. Each loaded wire must read at least 99% over the window. One idle byte more than the minimum after every 64-byte frame gives 98.8% and fails. At 1,518 bytes the bound allows 15 idle bytes a frame, so the end of each run also reports the number of gaps over the minimum and the longest one. When a transmit wire fails, the test lists the first long gaps in the window with the packets that the port had been given and not yet sent (descriptors submitted minus first sends on `mon_tx`) and the cycle of its last send request.
+
+### Checks at the end of a run
+
+Besides the checks of every traffic test, a full-length run fails on any of these:
+
+* a loaded wire under 99% in the window,
+* a port counter RX_BAD_FCS, RX_BAD_CHECKSUM, RX_FILTERED, RX_MALFORMED, RX_FIFO_FULL, CTRL_DROP, TX_DISCARD or LINK_LOSS that is not zero,
+* a core counter IN_NO_SLOT, IN_NO_BUFFER, IN_NO_LOOKUP, IN_OUT_OF_WINDOW, IN_ABORT, OUT_ABORT, OUT_REJECT, IN_MALFORMED, IN_BAD_PEER or one of the host-link error counters that moved during the run (bring-up already moves HL_REPLAYS, so each is compared with its value before the traffic),
+* RX_FRAMES of a port that differs from the frames its PHY sent, or TX_FRAMES that differs from the good frames its PHY received,
+* a DATA frame at the pins that never became an event, or a scoreboard that timed no entry.
+
+Every counter is read through the register map over the host link after the drain. IN_DUPLICATE, IN_DONE_HIT, DONE_EVICT, OUT_ACK_UNKNOWN, OUT_RETRANSMIT and OUT_TIMEOUT follow the injected impairments and are only reported. The dead port is exempt from the port counters and OUT_ABORT.
+
+`r8_r11_small_rpcs` also fails when OUT_TIMEOUT or a port's TX_RETRANSMITS is not zero, when a peer sent a frame with RETX, or when the model saw a receiver expiry. The RTL counts only the receiver expiries that abort, so the model's count stands in for the others. The model's control-queue drops are reported but not held against the RTL, because the scoreboard drains the model's control queue of a port only when the RTL sends a data packet there. It reports the payload words of each host-link direction as a share of the flits' nine payload words over the window, and it fails when a read completion of the host waited for the NIC's credits, or when the memory-write credit left to the NIC, as the host sees it after each write, fell under one write of 32 words. The control queue is held to its size by CTRL_DROP. The bench also reports, for each port, the most entries that were written to the control queue and not yet seen on the wire, which bounds the queue from above.
 
 ## Adding a test
 
@@ -172,5 +207,7 @@ Two gaps remain between the model's order and the RTL's, and each fails one test
 * `mon_tx` shows only the packets that the port takes. A packet that the engine sent and the port then dropped because the port went down in the 14 cycles since the serve (`hv_core_tx_send`, `tx_dropped`) never reaches the model, although the engine has advanced the RPC and re-armed its timer (`reset_port3`, engine take at 30367, port down at 30381). To close it, `mon_tx_valid` in `rtl/core/hv_core_tx_send.v` must also be asserted for a dropped packet (`tx_valid & ~port_up[tx_port]`). The scoreboard already gives the model that send 14 cycles before `mon_tx`, when its link is still up.
 
 The descriptor path has no fixed latency, so the 100-cycle limit is the bench's bound, not a figure of the specification. The exact point would be the transmit scheduler's update of a new slot. Monitor wires in `rtl/core/hv_core.v` driven by the take of the `transmit_updates` FIFO into `transmit_sched` (`~ts_empty & ts_ready`, with `ts_head[10:0]` as the slot) would let the scoreboard admit each descriptor at the cycle its scheduler takes it, once the bench also knows the slot of each descriptor.
+
+In the full-length runs every port has a backlog of descriptors, so nearly every descriptor waits in the RTL's transmit scheduler for longer than the 100-cycle limit and reaches the model at the limit. The model then chooses among a different set of RPCs than the RTL for some sends, its timers drift from the RTL's, and the scoreboard reports completions of another kind and sends that are never matched. The monitor wires described above would remove this. The scoreboard also walks every RPC that it has seen on every core cycle, so a run slows as it goes. A 64-byte run falls to about 2 µs of simulated time a second after 4,000 RPCs, which is what keeps those runs to 1 ms of traffic. Erasing the records of an RPC once both of its queues are empty would keep the walk to the RPCs in flight.
 
 The harness does not model MDIO, so `phy_mdio` and `phy_mdc` are left alone. The host receiver expects all ten NIC lanes with the same delay, which holds in simulation because every ODDRX2F model shares one clock. The grant-raise window of 24 cycles is the harness's rule for tying a grant entry to its packet, not a figure of the specification.
