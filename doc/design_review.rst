@@ -386,9 +386,12 @@ the Murphi models are in ``formal/`` and run with ``make model``.
        the lookups (40), the host queue engines (40) and the other units as
        built, the design needs 229 EBR against the device's 208.
      - critical
-     - None yet (Sizes and margins, Resources).
-     - ``runs/port_ooc``, ``runs/host_ooc``, whole-design synthesis
-     - planned
+     - The four ports share one 12-EBR control-queue store and take 2 EBR
+       each of their own, the peer MAC copy, placement queue, mover commands
+       and timer bucket heads sit in block RAM, and the host queues share one
+       16-EBR buffer table (Sizes and margins, Resources).
+     - whole-design synthesis and pack (``make synth pack-check``, in CI)
+     - passes: 205 of 208 EBR (``runs/top_route``)
    * - S21
      - The units as built take 88,227 LUTs, each placed alone, against the
        device's 83,640 and the budget of 56,400, before the core integration
@@ -396,17 +399,24 @@ the Murphi models are in ``formal/`` and run with ``make model``.
        20,292 against 14,400, the outbound engine 9,528 against 6,500, and the
        register block and mover 7,167 against 1,500.
      - critical
-     - None yet (Sizes and margins, Resources).
-     - the unit run records, whole-design synthesis
-     - planned
+     - The host queues share one job engine (7,727 LUTs), and the ports,
+       register block, receive buffers and event arbiter were slimmed. The
+       units take 70,846 LUTs and the whole design packs at 74,432
+       TRELLIS_COMB (Sizes and margins, Resources).
+     - the unit run records, whole-design synthesis and pack
+     - failing: 26% over the LUT budget, and no seed of the whole design
+       routes (``runs/top_route``)
    * - S22
      - Placed alone at 125 MHz, a third above ``core_clk``, the outbound
        engine reaches 108.8 MHz (seed 1) and 108.1 MHz (seed 2), and the eight
        host queue engines with their arbiter reach 106.5 MHz.
      - major
-     - None yet. The run records name the next steps.
+     - The host queues now share one job engine and meet 125 MHz (139.6 and
+       143.6 MHz on seeds 1 and 2). The outbound engine's next steps are in
+       its run record.
      - ``make outbound-ooc``, ``make host-ooc``
-     - failing: ``make outbound-ooc``, ``make host-ooc``
+     - failing: ``make outbound-ooc`` (107.27 MHz, ``runs/units_recheck``);
+       passes: ``make host-ooc``
    * - S23
      - The host queues hold waiting completions in one pool of 64 records. In
        a host-link stall of more than about 3 µs while completions keep
