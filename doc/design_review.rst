@@ -401,7 +401,7 @@ the Murphi models are in ``formal/`` and run with ``make model``.
      - critical
      - The host queues share one job engine (7,727 LUTs), and the ports,
        register block, receive buffers and event arbiter were slimmed. The
-       units take 70,846 LUTs and the whole design packs at 74,432
+       units take 71,901 LUTs and the whole design packed at 74,432
        TRELLIS_COMB (Sizes and margins, Resources).
      - the unit run records, whole-design synthesis and pack
      - failing: 26% over the LUT budget, and no seed of the whole design
@@ -412,11 +412,12 @@ the Murphi models are in ``formal/`` and run with ``make model``.
        host queue engines with their arbiter reach 106.5 MHz.
      - major
      - The host queues now share one job engine and meet 125 MHz (139.6 and
-       143.6 MHz on seeds 1 and 2). The outbound engine's next steps are in
-       its run record.
+       143.6 MHz on seeds 1 and 2). The outbound engine compares the
+       acknowledgment's base with every base ahead of it a stage earlier and
+       registers each source's take before the slot multiplexer (r5).
      - ``make outbound-ooc``, ``make host-ooc``
-     - failing: ``make outbound-ooc`` (107.27 MHz, ``runs/units_recheck``);
-       passes: ``make host-ooc``
+     - passes: ``make outbound-ooc`` (126.18 MHz on seed 1, 127.93 on seed 2,
+       but 122.99 on seed 3, ``runs/outbound_ooc``) and ``make host-ooc``
    * - S23
      - The host queues hold waiting completions in one pool of 64 records. In
        a host-link stall of more than about 3 µs while completions keep

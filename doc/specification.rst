@@ -944,20 +944,24 @@ counted, and ``tick_now`` for the timer deadlines.
    * - Stage
      - Work
    * - A
-     - The event is registered and its slot addresses the slot RAM.
+     - The event is registered, with the take of each source and its slot held
+       apart. The slot of the taken event is selected here and addresses the
+       slot RAM, and a submission is copied into the last-submission register.
    * - R
      - The RAM read is in flight, and the slot is compared with the events in
        stages P to W and with the record written one cycle before.
    * - P
      - The RAM word is registered beside the RAM. The fixed fields come from
        the last submission when it is for this slot, and the youngest older
-       source of the merge state and of the send state is picked.
+       source of the merge state and of the send state is picked. Br is
+       compared as a serial number with every base that the events ahead can
+       leave by the next cycle, and the results are registered.
    * - S
      - The merge state (base, grant, bitmap and base thermometer) and the send
-       state of the youngest older event are selected. Br is compared as a
-       serial number with every base that the event one ahead can leave. For
-       a send or an expiry the resend span [max(pointer, base), mark) is set up
-       from the RAM word.
+       state of the youngest older event are selected, and so is the
+       registered compare of Br with the base that the event one ahead
+       leaves. For a send or an expiry the resend span [max(pointer, base),
+       mark) is set up from the RAM word.
    * - F
      - The keep masks of both bitmaps are built from the registered compares,
        with a copy of the controls for every group of 16 bits. The grant is
@@ -969,17 +973,21 @@ counted, and ``tick_now`` for the timer deadlines.
        pending resend starts.
    * - V
      - Priority encoders find the first zero at or after the base and the
-       highest set bit, in ring order.
+       highest set bit, in ring order. The merged grant is clamped to the
+       message.
    * - U
      - The new base and the highest acknowledged packet are formed, and the
        send state of the events two to five ahead is taken from the written
-       records.
+       records. The event kind, the port check of a send and the test of the
+       picked resend against the grant are registered for stage Z.
    * - Z
      - The passed bits are cleared and the send state is settled, with the
        event one ahead forwarded (the second loop): the progress or end of an
        acknowledgment, the packet to send (timeout resend, lowest pending
        resend or new packet), whether an expiry counts, the arm and the
-       completion.
+       completion. The compares and increments of the send state are made for
+       both the forwarded and the selected state, and the results are picked
+       afterwards.
    * - W
      - The record is written. In the next three cycles the pending resends of
        the written state are found again for the scheduler and the resend
@@ -2962,10 +2970,10 @@ yet and is not counted.
    * - outbound engine
      - 1
      - 6,500
-     - 9,528
+     - 10,583
      - 38
      - 36
-     - ``runs/outbound_ooc``, r4
+     - ``runs/outbound_ooc``, r5
    * - grant and transmit schedulers
      - 2
      - 7,000
@@ -3010,18 +3018,18 @@ yet and is not counted.
    * - **total**
      -
      - **56,400**
-     - **70,846**
+     - **71,901**
      - **180**
      - **199**
      -
 
 The budget uses 67% of the device's 83,640 LUTs and the plan 87% of its 208
-EBR. As built, the units take 70,846 LUTs, which is 85% of the device and 126%
+EBR. As built, the units take 71,901 LUTs, which is 86% of the device and 127%
 of the budget, and 199 EBR with the ports' shared control-queue store. The
 core integration comes on top, and the whole design packs at 74,275
 TRELLIS_COMB and 205 EBR (``make synth pack-check``). The LUT budget is
 exceeded by the ports (4,344 over), the lookups (1,583), the inbound engine
-(369), the outbound engine (3,028), the schedulers (1,053), the timer wheels (540) and the register
+(369), the outbound engine (4,083), the schedulers (1,053), the timer wheels (540) and the register
 block and mover (4,571). The plan's EBR count is exceeded by the
 ports (10 over), the lookups (4), the schedulers (4), the timer wheels (4) and
 the register block and mover (4).

@@ -221,9 +221,9 @@ module hv_outbound (
     end
 
     // stage valid and slot registers, A to W, then the written records
-    reg        a_valid, r_valid, p_valid, s_valid, f_valid, x_valid, v_valid, u_valid, z_valid, w_valid;
-    reg [10:0] a_slot, r_slot, p_slot, s_slot, f_slot, x_slot, v_slot, u_slot, z_slot, w_slot;
-    reg [1:0]  a_kind, r_kind, p_kind, s_kind, f_kind, x_kind, v_kind, u_kind, z_kind;
+    reg        r_valid, p_valid, s_valid, f_valid, x_valid, v_valid, u_valid, z_valid, w_valid;
+    reg [10:0] r_slot, p_slot, s_slot, f_slot, x_slot, v_slot, u_slot, z_slot, w_slot;
+    reg [1:0]  r_kind, p_kind, s_kind, f_kind, x_kind, v_kind, u_kind;
     reg        h1_valid;
     reg [10:0] h1_slot;
     reg [REC_W-1:0] h1_rec, h2_rec, h3_rec;
@@ -233,10 +233,18 @@ module hv_outbound (
     // its slot has not been written, so it always reads final state and
     // only acknowledgments need forwarding.
 
+    // Stage A keeps the take of each source and its slot apart, so the
+    // accept decision drives only four flip-flops and the slot multiplexer
+    // is placed after them, in front of the RAM address.
+    reg        a_take_ack, a_take_send, a_take_tmo, a_take_sub;
+    reg [10:0] a_ack_slot, a_send_slot, a_tmo_slot, a_sub_slot;
+
     function in_flight;
         input [10:0] slot;
         begin
-            in_flight = (a_valid & a_slot == slot) | (r_valid & r_slot == slot) |
+            in_flight = (a_take_ack & a_ack_slot == slot) | (a_take_send & a_send_slot == slot) |
+                        (a_take_tmo & a_tmo_slot == slot) | (a_take_sub & a_sub_slot == slot) |
+                        (r_valid & r_slot == slot) |
                         (p_valid & p_slot == slot) | (s_valid & s_slot == slot) |
                         (f_valid & f_slot == slot) | (x_valid & x_slot == slot) |
                         (v_valid & v_slot == slot) | (u_valid & u_slot == slot) |
@@ -252,11 +260,11 @@ module hv_outbound (
     assign tmo_ready  = ~core_rst & ~ack_valid & ~(send_valid & ~send_busy) & ~tmo_busy;
     // Submissions are spaced so that the last one can stand in for the
     // fixed fields of its slot until every event that read the RAM before
-    // its write has passed stage P.
+    // its write has passed stage P. The count starts in stage A.
     reg [3:0] sub_gap;
 
     assign sub_ready  = ~core_rst & ~ack_valid & ~(send_valid & ~send_busy) &
-                        ~(tmo_valid & ~tmo_busy) & ~sub_busy & (sub_gap == 4'd0);
+                        ~(tmo_valid & ~tmo_busy) & ~sub_busy & ~a_take_sub & (sub_gap == 4'd0);
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0] ack_flags = ack_event[`HV_EV_FLAGS];
@@ -265,26 +273,6 @@ module hv_outbound (
     wire take_send = send_ready & send_valid;
     wire take_tmo  = tmo_ready & tmo_valid;
     wire take_sub  = sub_ready & sub_valid;
-
-    reg            last_sub_valid;
-    reg [10:0]     last_sub_slot;
-    reg [ST_W-1:0] last_sub_st;
-
-    always @(posedge core_clk) begin
-        if (core_rst) begin
-            sub_gap        <= 4'd0;
-            last_sub_valid <= 1'b0;
-        end else if (take_sub) begin
-            sub_gap        <= 4'd11;
-            last_sub_valid <= 1'b1;
-        end else if (sub_gap != 4'd0) begin
-            sub_gap        <= sub_gap - 4'd1;
-        end
-        if (take_sub) begin
-            last_sub_slot <= sub_slot;
-            last_sub_st   <= {sub_buffer, sub_msg_bytes, sub_msg_pkts, sub_rpc, sub_port, sub_peer};
-        end
-    end
 
     reg [39:0]     a_key;
     reg            a_abort, a_done;
@@ -295,9 +283,14 @@ module hv_outbound (
     reg [ST_W-1:0] a_new;
 
     always @(posedge core_clk) begin
-        a_valid     <= take_ack | take_send | take_tmo | take_sub;
-        a_kind      <= take_ack ? K_ACK : take_send ? K_SEND : take_tmo ? K_TMO : K_SUB;
-        a_slot      <= take_ack ? ack_slot : take_send ? send_slot : take_tmo ? tmo_slot : sub_slot;
+        a_take_ack  <= take_ack;
+        a_take_send <= take_send;
+        a_take_tmo  <= take_tmo;
+        a_take_sub  <= take_sub;
+        a_ack_slot  <= ack_slot;
+        a_send_slot <= send_slot;
+        a_tmo_slot  <= tmo_slot;
+        a_sub_slot  <= sub_slot;
         a_key       <= {ack_event[`HV_EV_PEER], ack_event[`HV_EV_RPC]};
         a_abort     <= ack_flags[`HV_ACKF_ABORT];
         a_done      <= ack_flags[`HV_ACKF_DONE];
@@ -307,6 +300,32 @@ module hv_outbound (
         a_gen       <= tmo_gen;
         a_send_port <= send_port;
         a_new       <= {sub_buffer, sub_msg_bytes, sub_msg_pkts, sub_rpc, sub_port, sub_peer};
+    end
+
+    wire        a_valid = a_take_ack | a_take_send | a_take_tmo | a_take_sub;
+    wire [1:0]  a_kind  = a_take_ack ? K_ACK : a_take_send ? K_SEND : a_take_tmo ? K_TMO : K_SUB;
+    wire [10:0] a_slot  = a_take_ack ? a_ack_slot : a_take_send ? a_send_slot :
+                          a_take_tmo ? a_tmo_slot : a_sub_slot;
+
+    // hold the last submission
+    reg            last_sub_valid;
+    reg [10:0]     last_sub_slot;
+    reg [ST_W-1:0] last_sub_st;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            sub_gap        <= 4'd0;
+            last_sub_valid <= 1'b0;
+        end else if (a_take_sub) begin
+            sub_gap        <= 4'd10;
+            last_sub_valid <= 1'b1;
+        end else if (sub_gap != 4'd0) begin
+            sub_gap        <= sub_gap - 4'd1;
+        end
+        if (a_take_sub) begin
+            last_sub_slot <= a_sub_slot;
+            last_sub_st   <= a_new;
+        end
     end
 
     wire [REC_W-1:0] ram_q;
@@ -491,8 +510,10 @@ module hv_outbound (
     // ---------------------------------------------------------------
     // S: merge state and send state of the youngest older event
 
-    reg [MS_W-1:0] v_ms, u_ms, z_ms, w_ms;
+    reg [MS_W-1:0] f_ms, v_ms, u_ms, z_ms, w_ms;
     reg [SC_W-1:0] w_sc;
+    reg            x_hit1, x_take_br, x_clear, x_ack_ok;
+    reg [15:0]     x_br, x_src_base, z_new_base;
 
     wire            s_ram_pick = ~|s_merge_pick;
     wire [159:0] s_state = ({160{s_merge_pick[3]}} & v_ms[159:0]) | ({160{s_merge_pick[4]}} & u_ms[159:0]) |
@@ -514,16 +535,69 @@ module hv_outbound (
 
     // The event one ahead ends on zero, on its own base or on its source,
     // and that choice is already made in stage F, so the serial compare of
-    // the merge is done here and stage F only uses the result.
+    // the merge is done here and stage F only uses the result. Br is
+    // compared in stage P with every base that the events ahead can leave
+    // by the next cycle, so stage S only selects among registered results.
     wire [15:0] f_src_base;
     wire [15:0] x_base_out;
     wire        f_ahead;
     wire        f_clear;
 
-    wire [3:0] rel_one = f_clear ? relation(s_br, 16'd0) : f_ahead ? relation(s_br, f_br) :
-                         f_hit[1] ? relation(s_br, x_base_out) : relation(s_br, f_src_base);
-    wire [3:0] rel_two = relation(s_br, x_base_out);
-    wire [3:0] rel_own = relation(s_br, s_state[M_BASE +: 16]);
+    // compare in stage P
+    wire [3:0] pre_zero  = relation(p_br, 16'd0);
+    wire [3:0] pre_s_br  = relation(p_br, s_br);
+    wire [3:0] pre_f_br  = relation(p_br, f_br);
+    wire [3:0] pre_x_br  = relation(p_br, x_br);
+    wire [3:0] pre_x_src = relation(p_br, x_src_base);
+    wire [3:0] pre_v     = relation(p_br, v_ms[M_BASE +: 16]);
+    wire [3:0] pre_u     = relation(p_br, u_ms[M_BASE +: 16]);
+    wire [3:0] pre_z     = relation(p_br, z_ms[M_BASE +: 16]);
+    wire [3:0] pre_z_new = relation(p_br, z_new_base);
+    wire [3:0] pre_w     = relation(p_br, w_ms[M_BASE +: 16]);
+    wire [3:0] pre_h1    = relation(p_br, h1_rec[R_BASE +: 16]);
+    wire [3:0] pre_h2    = relation(p_br, h2_rec[R_BASE +: 16]);
+    wire [3:0] pre_h3    = relation(p_br, h3_rec[R_BASE +: 16]);
+    wire [3:0] pre_p_ram = relation(p_br, p_ram[R_BASE +: 16]);
+    wire [3:0] pre_s_ram = relation(p_br, s_ram[R_BASE +: 16]);
+    wire [3:0] pre_f_ms  = relation(p_br, f_ms[M_BASE +: 16]);
+
+    // follow the base that stage X and stage S leave this cycle
+    wire [3:0] pre_x_out = x_clear ? pre_zero : x_take_br ? pre_x_br : x_hit1 ? pre_v : pre_x_src;
+    wire [3:0] pre_s_ms  = ({4{s_merge_pick[3]}} & pre_v)  | ({4{s_merge_pick[4]}} & pre_u) |
+                           ({4{s_merge_pick[5]}} & pre_z)  | ({4{s_merge_pick[6]}} & pre_w) |
+                           ({4{s_merge_pick[7]}} & pre_h1) | ({4{s_merge_pick[8]}} & pre_h2) |
+                           ({4{s_merge_pick[9]}} & pre_h3) | ({4{s_ram_pick}} & pre_s_ram);
+    wire [3:0] pre_f_src = f_hit[2] ? pre_v : pre_f_ms;
+
+    reg [3:0] rel_zero, rel_f_br, rel_x_br, rel_x_src, rel_v, rel_u, rel_z, rel_w;
+    reg [3:0] rel_h1, rel_h2, rel_h3, rel_ram, rel_f_ms;
+
+    always @(posedge core_clk) begin
+        rel_zero  <= pre_zero;
+        rel_f_br  <= pre_s_br;
+        rel_x_br  <= pre_f_br;
+        rel_x_src <= pre_f_src;
+        rel_v     <= pre_x_out;
+        rel_u     <= pre_v;
+        rel_z     <= pre_u;
+        rel_w     <= pre_z_new;
+        rel_h1    <= pre_w;
+        rel_h2    <= pre_h1;
+        rel_h3    <= pre_h2;
+        rel_ram   <= pre_p_ram;
+        rel_f_ms  <= pre_s_ms;
+    end
+
+    // against the base that stage X leaves this cycle
+    wire [3:0] rel_x_out = x_clear ? rel_zero : x_take_br ? rel_x_br : x_hit1 ? rel_v : rel_x_src;
+
+    wire [3:0] rel_one = f_clear ? rel_zero : f_ahead ? rel_f_br : f_hit[1] ? rel_x_out :
+                         f_hit[2] ? rel_v : rel_f_ms;
+    wire [3:0] rel_two = rel_x_out;
+    wire [3:0] rel_own = ({4{s_merge_pick[3]}} & rel_v)  | ({4{s_merge_pick[4]}} & rel_u) |
+                         ({4{s_merge_pick[5]}} & rel_z)  | ({4{s_merge_pick[6]}} & rel_w) |
+                         ({4{s_merge_pick[7]}} & rel_h1) | ({4{s_merge_pick[8]}} & rel_h2) |
+                         ({4{s_merge_pick[9]}} & rel_h3) | ({4{s_ram_pick}} & rel_ram);
     wire [3:0] s_rel   = s_hit[1] ? rel_one : s_hit[2] ? rel_two : rel_own;
 
     // Resend pick of a send or an expiry: unacknowledged packets in
@@ -546,7 +620,6 @@ module hv_outbound (
     // at the grant limit the probe is the acknowledged packet below base
     wire         d_at_grant = ~after16(d_grant, d_base) & (d_base != 16'd0);
 
-    reg [MS_W-1:0]  f_ms;
     reg [SC_W-1:0]  f_sc;
     reg             f_ack_ok;
     reg             f_abort, f_done;
@@ -597,9 +670,7 @@ module hv_outbound (
     // ahead ends on its own base or on its source, so every compare here
     // starts from registers and stage X only selects.
 
-    reg             x_hit1, x_take_br, x_clear, x_ack_ok;
     wire [127:0]    x_therm_out;
-    reg [15:0]      x_br, x_src_base;
     reg [127:0]     x_br_therm, x_src_therm;
 
     assign       f_src_base  = f_hit[2] ? v_ms[M_BASE +: 16] : f_ms[M_BASE +: 16];
@@ -800,7 +871,11 @@ module hv_outbound (
     reg             u_hit1;
     reg             u_pick_found;
     reg [7:0]       u_pick_index;
-    reg [15:0]      u_probe;
+    reg [15:0]      u_probe, u_grant_c;
+
+    // clamp the grant to the message a stage ahead of its compares
+    wire [15:0] v_grant = v_ms[M_GRANT +: 16];
+    wire [15:0] v_msgp  = v_st[S_MSGP +: 16];
 
     always @(posedge core_clk) begin
         u_valid      <= v_valid & ~core_rst;
@@ -826,6 +901,7 @@ module hv_outbound (
         u_pick_index <= pick_index;
         u_probe      <= v_probe;
         u_new_ok     <= v_new_ok;
+        u_grant_c    <= after16(v_grant, v_msgp) ? v_msgp : v_grant;
     end
 
     // ---------------------------------------------------------------
@@ -836,8 +912,7 @@ module hv_outbound (
     wire [6:0]  u_base7    = u_ms[M_BASE +: 7];
     wire [15:0] u_new_base = zero_found ? {zero_index[7] ? u_lap1 : u_lap, zero_index[6:0]} : {u_lap1, u_base7};
     wire [15:0] u_high     = {high_index[7] ? u_lap1 : u_lap, high_index[6:0]};
-    wire [15:0] u_msgp     = u_st[S_MSGP +: 16];
-    wire [15:0] u_grant    = u_ms[M_GRANT +: 16];
+    wire [15:0] u_pick     = {u_pick_index[7] ? u_start_lap1 : u_start_lap, u_pick_index[6:0]};
     wire        u_ram_send = ~|u_send_pick;
 
     wire [SC_W-1:0] u_sc_in = ({SC_W{u_send_pick[1]}} & w_sc) |
@@ -846,25 +921,31 @@ module hv_outbound (
                               ({SC_W{u_send_pick[4]}} & rec_send_state(h3_rec)) |
                               ({SC_W{u_ram_send}}     & u_sc);
 
-    reg             z_ack_ok, z_raise, z_abort, z_done, z_new_ok;
+    reg             z_ack_ok, z_raise, z_abort, z_new_ok;
+    reg             z_is_ack, z_is_send, z_is_tmo, z_is_sub;
+    reg             z_ack_stop, z_port_match, z_pick_granted;
     reg [SC_W-1:0]  z_sc;
     reg [7:0]       z_gen;
     reg [1:0]       z_send_port;
     reg             z_hit1;
-    reg [15:0]      z_new_base, z_high, z_grant_c, z_pick, z_probe;
+    reg [15:0]      z_high, z_grant_c, z_pick, z_probe;
     reg             z_high_found, z_zero_found, z_zero_wrap, z_pick_found;
     reg [6:0]       z_zero7;
 
     always @(posedge core_clk) begin
         z_valid      <= u_valid & ~core_rst;
-        z_kind       <= u_kind;
+        z_is_ack     <= u_kind == K_ACK;
+        z_is_send    <= u_kind == K_SEND;
+        z_is_tmo     <= u_kind == K_TMO;
+        z_is_sub     <= u_kind == K_SUB;
         z_slot       <= u_slot;
         z_st         <= u_st;
         z_ms         <= u_ms;
         z_ack_ok     <= u_ack_ok;
         z_raise      <= u_raise;
         z_abort      <= u_abort;
-        z_done       <= u_done;
+        z_ack_stop   <= u_abort | u_done;
+        z_port_match <= u_send_port == u_st[S_PORT +: 2];
         z_sc         <= u_sc_in;
         z_gen        <= u_gen;
         z_send_port  <= u_send_port;
@@ -875,8 +956,9 @@ module hv_outbound (
         z_zero_found <= zero_found;
         z_zero_wrap  <= zero_index[7];
         z_zero7      <= zero_index[6:0];
-        z_grant_c    <= after16(u_grant, u_msgp) ? u_msgp : u_grant;
-        z_pick       <= {u_pick_index[7] ? u_start_lap1 : u_start_lap, u_pick_index[6:0]};
+        z_grant_c    <= u_grant_c;
+        z_pick       <= u_pick;
+        z_pick_granted <= after16(u_grant_c, u_pick);
         z_pick_found <= u_pick_found;
         z_probe      <= u_probe;
         z_new_ok     <= u_new_ok;
@@ -897,31 +979,72 @@ module hv_outbound (
     wire        in_rto   = z_in[C_RTO];
     wire [2:0]  in_retry = z_in[C_RETRY +: 3];
     wire [7:0]  in_gen   = z_in[C_GEN +: 8];
-    wire [15:0] in_base  = z_in[C_BASE +: 16];
     wire [15:0] in_next  = z_in[C_NEXT +: 16];
     wire [15:0] in_mark  = z_in[C_MARK +: 16];
     wire [15:0] in_ptr   = z_in[C_PTR +: 16];
     wire        live     = ~in_done;
 
+    // Make the tests against the send state for both inputs of the loop
+    // multiplexer and pick the results with z_hit1, so that no compare or
+    // increment waits for the forwarded state.
+    wire [15:0] z_test;
+    wire [31:0] z_next_inc;
+    wire [15:0] z_gen_inc;
+    wire [5:0]  z_retry_inc;
+
+    genvar k;
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : loop_test
+            wire [SC_W-1:C_RETRY] sc = k == 1 ? w_sc[SC_W-1:C_RETRY] : z_sc[SC_W-1:C_RETRY];
+            wire [15:0] base  = sc[C_BASE +: 16];
+            wire [15:0] next  = sc[C_NEXT +: 16];
+            wire [15:0] mark  = sc[C_MARK +: 16];
+            wire [15:0] ptr   = sc[C_PTR +: 16];
+            wire [7:0]  gen   = sc[C_GEN +: 8];
+            wire [2:0]  retry = sc[C_RETRY +: 3];
+            wire [15:0] gap   = z_high - mark;
+
+            assign z_test[8*k +: 8] = {retry >= retry_limit_q,
+                                       next == 16'd0,
+                                       gen == z_gen,
+                                       z_pick == next,
+                                       (ptr == next) & after16(z_grant_c, ptr),
+                                       ~gap[15] & (gap != 16'h7FFF),
+                                       after16(z_new_base, next),
+                                       z_new_base != base};
+            assign z_next_inc[16*k +: 16] = next + 16'd1;
+            assign z_gen_inc[8*k +: 8]    = gen + 8'd1;
+            assign z_retry_inc[3*k +: 3]  = retry + 3'd1;
+        end
+    endgenerate
+
+    wire [7:0]  z_tests      = z_hit1 ? z_test[15:8] : z_test[7:0];
+    wire [15:0] in_next_inc  = z_hit1 ? z_next_inc[31:16] : z_next_inc[15:0];
+    wire [7:0]  in_gen_inc   = z_hit1 ? z_gen_inc[15:8] : z_gen_inc[7:0];
+    wire [2:0]  in_retry_inc = z_hit1 ? z_retry_inc[5:3] : z_retry_inc[2:0];
+
+    wire        base_moved  = z_tests[0];
+    wire        next_behind = z_tests[1];
+    wire        mark_below  = z_tests[2];
+    wire        ptr_first   = z_tests[3];
+    wire        pick_next   = z_tests[4];
+    wire        gen_match   = z_tests[5];
+    wire        next_zero   = z_tests[6];
+    wire        retry_over  = z_tests[7];
+
     wire [15:0] z_msgp  = z_st[S_MSGP +: 16];
     wire [1:0]  z_port  = z_st[S_PORT +: 2];
-    wire        is_ack  = z_kind == K_ACK;
-    wire        is_send = z_kind == K_SEND;
-    wire        is_tmo  = z_kind == K_TMO;
-    wire        is_sub  = z_kind == K_SUB;
 
     // acknowledgment
-    wire        ack_ok    = is_ack & z_ack_ok & live;
-    wire        ack_end   = ack_ok & (z_abort | z_done | ~after16(z_msgp, z_new_base));
+    wire        ack_ok    = z_is_ack & z_ack_ok & live;
+    wire        ack_end   = ack_ok & (z_ack_stop | ~after16(z_msgp, z_new_base));
     wire        ack_go    = ack_ok & ~ack_end;
-    wire        progress  = ack_go & ((z_new_base != in_base) | z_raise);
-    wire [15:0] high_gap  = z_high - in_mark;
-    wire        mark_up   = ack_go & z_high_found & after16(z_high, z_new_base) &
-                            ~high_gap[15] & (high_gap != 16'h7FFF);
-    wire [15:0] ack_next  = after16(z_new_base, in_next) ? z_new_base : in_next;
+    wire        progress  = ack_go & (base_moved | z_raise);
+    wire        mark_up   = ack_go & z_high_found & after16(z_high, z_new_base) & mark_below;
+    wire [15:0] ack_next  = next_behind ? z_new_base : in_next;
 
     // send: timeout resend, then the lowest pending resend, then new data
-    wire        send_go   = is_send & live & (z_send_port == z_port);
+    wire        send_go   = z_is_send & live & z_port_match;
     wire        use_rto   = send_go & in_rto;
     wire        use_hole  = send_go & ~in_rto & z_pick_found;
     wire        use_new   = send_go & ~in_rto & ~z_pick_found & z_new_ok;
@@ -930,37 +1053,37 @@ module hv_outbound (
     wire [7:0]  send_flag = use_rto ? 8'h03 : use_hole ? 8'h02 : 8'h00;
 
     // a resend of a packet never sent counts as its first send
-    wire        first_send = (send_idx == in_next) & after16(z_grant_c, send_idx);
-    wire        next_step  = use_new | ((use_rto | use_hole) & first_send);
+    wire        hole_first = pick_next & z_pick_granted;
+    wire        next_step  = use_new | (use_rto & ptr_first) | (use_hole & hole_first);
 
     // Expiry. On a live port it is not counted while nothing was sent or a
     // resend still waits for the wire, and the timer is only re-armed.
-    wire        tmo_hit   = is_tmo & live & (z_gen == in_gen);
-    wire        waiting   = (in_next == 16'd0) | in_rto | z_pick_found;
+    wire        tmo_hit   = z_is_tmo & live & gen_match;
+    wire        waiting   = next_zero | in_rto | z_pick_found;
     wire        counted   = tmo_hit & (~port_up_q[z_port] | ~waiting);
-    wire        tmo_fail  = counted & (in_retry >= retry_limit_q);
+    wire        tmo_fail  = counted & retry_over;
     wire        tmo_rearm = counted & ~tmo_fail;
     wire        tmo_only  = tmo_hit & ~counted;
 
     wire        finish    = ack_end | tmo_fail;
-    wire        arm       = progress | sent | tmo_rearm | tmo_only | is_sub;
+    wire        arm       = progress | sent | tmo_rearm | tmo_only | z_is_sub;
 
     // settled send state
-    wire        out_done  = is_sub ? 1'b0 : in_done | finish;
-    wire        out_rto   = is_sub ? 1'b0 : tmo_rearm ? 1'b1 : use_rto ? 1'b0 : in_rto;
-    wire [2:0]  out_retry = is_sub ? 3'd0 : tmo_rearm ? in_retry + 3'd1 : progress ? 3'd0 : in_retry;
-    wire [7:0]  out_gen   = arm ? in_gen + 8'd1 : in_gen;
-    wire [15:0] out_next  = is_sub ? 16'd0 : ack_go ? ack_next : next_step ? in_next + 16'd1 : in_next;
-    wire [15:0] out_mark  = is_sub ? 16'd0 : tmo_rearm ? z_new_base : mark_up ? z_high + 16'd1 : in_mark;
-    wire [15:0] out_ptr   = is_sub ? 16'd0 : tmo_rearm ? z_probe : use_hole ? z_pick + 16'd1 : in_ptr;
+    wire        out_done  = z_is_sub ? 1'b0 : in_done | finish;
+    wire        out_rto   = z_is_sub ? 1'b0 : tmo_rearm ? 1'b1 : use_rto ? 1'b0 : in_rto;
+    wire [2:0]  out_retry = z_is_sub ? 3'd0 : tmo_rearm ? in_retry_inc : progress ? 3'd0 : in_retry;
+    wire [7:0]  out_gen   = arm ? in_gen_inc : in_gen;
+    wire [15:0] out_next  = z_is_sub ? 16'd0 : ack_go ? ack_next : next_step ? in_next_inc : in_next;
+    wire [15:0] out_mark  = z_is_sub ? 16'd0 : tmo_rearm ? z_new_base : mark_up ? z_high + 16'd1 : in_mark;
+    wire [15:0] out_ptr   = z_is_sub ? 16'd0 : tmo_rearm ? z_probe : use_hole ? z_pick + 16'd1 : in_ptr;
 
     // Outputs that depend on pending resends are settled after the write.
     // An event that concerns its RPC reports the resend state, and some
     // also update the scheduler. An ack that moves nothing can still fill
     // the last pending hole, so it updates the scheduler when the RPC is
     // left with nothing to send, as a send does.
-    wire        concerns  = ack_ok | send_go | tmo_hit | is_sub;
-    wire        upd_now   = (ack_ok & (progress | mark_up)) | counted | is_sub | finish;
+    wire        concerns  = ack_ok | send_go | tmo_hit | z_is_sub;
+    wire        upd_now   = (ack_ok & (progress | mark_up)) | counted | z_is_sub | finish;
     wire        upd_idle  = (send_go | ack_go) & ~finish;
 
     reg             w_concerns, w_upd_now, w_upd_idle, w_sent, w_finish, w_error, w_arm;
@@ -982,10 +1105,10 @@ module hv_outbound (
         w_finish    <= z_valid & finish;
         w_error     <= z_valid & ((ack_end & z_abort) | tmo_fail);
         w_arm       <= z_valid & arm & ~finish;
-        w_unknown   <= z_valid & is_ack & ~ack_ok;
+        w_unknown   <= z_valid & z_is_ack & ~ack_ok;
         w_retx      <= z_valid & (use_rto | use_hole);
         w_timeout   <= z_valid & counted;
-        w_send_req  <= z_valid & is_send;
+        w_send_req  <= z_valid & z_is_send;
         w_send_port <= z_send_port;
         w_idx       <= send_idx;
         w_flags     <= send_flag;

@@ -77,7 +77,8 @@ that changed it last (`git log -1 README.md`).
   `runs/port_ooc`), inbound engine (129.2 MHz), lookups (138.3 and 138.4),
   schedulers (128.5 and 129.4), timer wheel (127.7 and 127.4 on seeds 1 and 2)
   and host link (`hl_rx_clk` 202.1, `hl_tx_clk` 219.3 MHz on seed 2), all in
-  `runs/units_recheck`; host queues (139.6 and 143.6) and register block
+  `runs/units_recheck`; outbound engine (126.18 and 127.93 on seeds 1 and 2,
+  `runs/outbound_ooc`); host queues (139.6 and 143.6) and register block
   (145.2, seed 1) in `runs/host_ooc`; movers (`runs/mover_ooc`).
 - The crossing and hold checks judge every routed seed, and are proved on a
   small two-clock top with a planted unsynchronized path (`runs/flow_checks`,
@@ -96,8 +97,8 @@ known-issues list.
 | Issue | Figure | Cause or reason |
 |---|---|---|
 | whole-design place and route | no seed routes: router2's overuse falls to 34,564 to 50,718 wires and then climbs again, on three netlists and five seeds; placement estimates of the last netlist put `core_clk` at 37.4 to 43.1 MHz against 93.75 and `hl_rx_clk` at 82 against 150 (`runs/top_route`) | routing congestion at 89 to 96% LUT fill and 205 of 208 EBR; `core_clk` is limited by a path across units that no out-of-context run timed (port_up into the transmit take decision and the resend flag RAM), and each port's receive reset synchronizer drives 676 loads from mid-chip (`runs/floorplan`); the floorplan hook did not get through the static legaliser. No routed Fmax, crossing report, hold report or bitstream exists for the whole design |
-| device fill | 74,432 of 83,640 TRELLIS_COMB (89%) and 205 of 208 EBR after packing (`runs/top_route`) | 26% over the specification's LUT budget of 56,400 (units as built 70,846): ports 4,344 over, register block and mover 4,571, outbound engine 3,028, lookups 1,583, schedulers 1,053, timer wheels 540, inbound engine 369; the core glue has no budget line |
-| outbound engine timing | 107.27 MHz out of context against 125 on its committed seed, 114.35 on seed 2 (`runs/units_recheck`, `runs/outbound_ooc`) | the merge path from stage S to stage F and the accept logic across the 36 RAMs |
+| device fill | 74,432 of 83,640 TRELLIS_COMB (89%) and 205 of 208 EBR after packing (`runs/top_route`) | 26% over the specification's LUT budget of 56,400 (units as built 70,846): ports 4,344 over, register block and mover 4,571, outbound engine 4,083, lookups 1,583, schedulers 1,053, timer wheels 540, inbound engine 369; the core glue has no budget line |
+| outbound engine timing | 126.18 and 127.93 MHz out of context on seeds 1 and 2, 122.99 on seed 3, against 125 (`runs/outbound_ooc`, r5) | seed 3 is limited by one long wire from the resend-pick encoder to its index register (6.45 of 8.13 ns routing); seed 1 passes by 0.9%, and the unit takes 10,583 TRELLIS_COMB against 6,500 |
 | transmit wire at 1,518 bytes | 95.7 to 97.8% busy against the 99% bound (`runs/top_full`, `line_rate_1518`) | the mover's completion buffer (64 blocks of 8 words) holds two full-size payloads, so send requests wait for blocks and `port_room` is low for 98% of the time |
 | long inbound RPCs aborted under a grant backlog | 70 and 65 aborts (`r3_short_backlog`, `r3_dead_port`) | an RPC that waits for grants behind shorter ones gets only duplicate probes, which do not re-arm the receiver timer, so the fourth expiry ends it; an RPC that waits for its port on the sender side ends with TX_ERR after six unanswered probes in a row (review S24). A rule change was modelled and built and is held back, see S24 |
 | 64-byte full-length runs | transmit wires 75 to 77% busy, completions stop at 2.3 ms (`line_rate_64`, `r8_r11_small_rpcs`) | the host model writes a doorbell per submission and CQ_CONSUMER on every poll, while the NIC takes a queue-register write only every 22 cycles; the bench now polls every 4 µs, not rerun |
