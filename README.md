@@ -97,7 +97,7 @@ known-issues list.
 | Issue | Figure | Cause or reason |
 |---|---|---|
 | whole-design place and route | no seed routes: router2's overuse falls to 34,564 to 50,718 wires and then climbs again, on three netlists and five seeds; placement estimates of the last netlist put `core_clk` at 37.4 to 43.1 MHz against 93.75 and `hl_rx_clk` at 82 against 150 (`runs/top_route`) | routing congestion at 89 to 96% LUT fill and 205 of 208 EBR; `core_clk` is limited by a path across units that no out-of-context run timed (port_up into the transmit take decision and the resend flag RAM), and each port's receive reset synchronizer drives 676 loads from mid-chip (`runs/floorplan`); the floorplan hook did not get through the static legaliser. No routed Fmax, crossing report, hold report or bitstream exists for the whole design |
-| device fill | 74,432 of 83,640 TRELLIS_COMB (89%) and 205 of 208 EBR after packing (`runs/top_route`) | 26% over the specification's LUT budget of 56,400 (units as built 70,846): ports 4,344 over, register block and mover 4,571, outbound engine 4,083, lookups 1,583, schedulers 1,053, timer wheels 540, inbound engine 369; the core glue has no budget line |
+| device fill | 74,432 of 83,640 TRELLIS_COMB (89%) and 205 of 208 EBR after packing, before the outbound engine's r5 (`runs/top_route`) | the units as built take 71,901 LUTs against the specification's budget of 56,400 (27% over): ports 4,344 over, register block and mover 4,571, outbound engine 4,083, lookups 1,583, schedulers 1,053, timer wheels 540, inbound engine 369; the core glue has no budget line |
 | outbound engine timing | 126.18 and 127.93 MHz out of context on seeds 1 and 2, 122.99 on seed 3, against 125 (`runs/outbound_ooc`, r5) | seed 3 is limited by one long wire from the resend-pick encoder to its index register (6.45 of 8.13 ns routing); seed 1 passes by 0.9%, and the unit takes 10,583 TRELLIS_COMB against 6,500 |
 | transmit wire at 1,518 bytes | 95.7 to 97.8% busy against the 99% bound (`runs/top_full`, `line_rate_1518`) | the mover's completion buffer (64 blocks of 8 words) holds two full-size payloads, so send requests wait for blocks and `port_room` is low for 98% of the time |
 | long inbound RPCs aborted under a grant backlog | 70 and 65 aborts (`r3_short_backlog`, `r3_dead_port`) | an RPC that waits for grants behind shorter ones gets only duplicate probes, which do not re-arm the receiver timer, so the fourth expiry ends it; an RPC that waits for its port on the sender side ends with TX_ERR after six unanswered probes in a row (review S24). A rule change was modelled and built and is held back, see S24 |
