@@ -138,7 +138,7 @@ module hv_core_peers (
     reg  [47:0] mover_keep;
 
     reg  [3:0]  port_changed;
-    integer p;
+    integer p, r;
     always @(*)
         for (p = 0; p < 4; p = p + 1)
             port_changed[p] = port_addr[8*p +: 8] != port_held[8*p +: 8];
@@ -184,14 +184,14 @@ module hv_core_peers (
             port_read  <= take_port;
             if (take_mover)
                 mover_held <= mover_addr;
-            for (p = 0; p < 4; p = p + 1)
-                if (take_port[p])
-                    port_held[8*p +: 8] <= port_addr[8*p +: 8];
+            for (r = 0; r < 4; r = r + 1)
+                if (take_port[r])
+                    port_held[8*r +: 8] <= port_addr[8*r +: 8];
             if (mover_read)
                 mover_keep <= mac_q;
-            for (p = 0; p < 4; p = p + 1)
-                if (port_read[p])
-                    port_mac[48*p +: 48] <= mac_q;
+            for (r = 0; r < 4; r = r + 1)
+                if (port_read[r])
+                    port_mac[48*r +: 48] <= mac_q;
         end
 
     assign mover_mac = mover_read ? mac_q : mover_keep;

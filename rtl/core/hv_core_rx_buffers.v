@@ -31,7 +31,7 @@ module hv_core_rx_buffers (
     reg        busy;
     reg [2:0]  last;
 
-    integer q;
+    integer q, r;
     always @(*)
         for (q = 0; q < 8; q = q + 1)
             announced[3*q +: 3] = arrived[q] +
@@ -84,9 +84,9 @@ module hv_core_rx_buffers (
             rxb_take_queue <= 3'd0;
             read_side      <= 8'd0;
             write_side     <= 8'd0;
-            for (q = 0; q < 8; q = q + 1) begin
-                fill[q]    <= 2'd0;
-                arrived[q] <= 3'd0;
+            for (r = 0; r < 8; r = r + 1) begin
+                fill[r]    <= 2'd0;
+                arrived[r] <= 3'd0;
             end
         end else begin
             rxb_take_valid <= 1'b0;
@@ -99,17 +99,17 @@ module hv_core_rx_buffers (
                 busy <= 1'b0;
             end
 
-            for (q = 0; q < 8; q = q + 1) begin
+            for (r = 0; r < 8; r = r + 1) begin
                 // step past the used head and behind the arrival
-                if (arrive && rxb_take_queue == q[2:0]) begin
-                    arrived[q]    <= arrived[q] + 3'd1;
-                    write_side[q] <= ~write_side[q];
+                if (arrive && rxb_take_queue == r[2:0]) begin
+                    arrived[r]    <= arrived[r] + 3'd1;
+                    write_side[r] <= ~write_side[r];
                 end
-                if (use_valid && use_queue == q[2:0] && fill[q] != 2'd0) begin
-                    read_side[q] <= ~read_side[q];
-                    fill[q]      <= fill[q] - 2'd1 + {1'b0, arrive && rxb_take_queue == q[2:0]};
-                end else if (arrive && rxb_take_queue == q[2:0]) begin
-                    fill[q] <= fill[q] + 2'd1;
+                if (use_valid && use_queue == r[2:0] && fill[r] != 2'd0) begin
+                    read_side[r] <= ~read_side[r];
+                    fill[r]      <= fill[r] - 2'd1 + {1'b0, arrive && rxb_take_queue == r[2:0]};
+                end else if (arrive && rxb_take_queue == r[2:0]) begin
+                    fill[r] <= fill[r] + 2'd1;
                 end
             end
         end

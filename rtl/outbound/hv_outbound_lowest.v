@@ -26,7 +26,7 @@ module hv_outbound_lowest #(
     reg [GROUPS-1:0]       group_any;
     reg [GROUPS*LBITS-1:0] group_pos;
 
-    integer g, b;
+    integer g, b, r;
     reg [GROUPS*LBITS-1:0] pos;
 
     always @(*) begin
@@ -38,8 +38,8 @@ module hv_outbound_lowest #(
     end
 
     always @(posedge clk) begin
-        for (g = 0; g < GROUPS; g = g + 1)
-            group_any[g] <= |vec[g*GROUP +: GROUP];
+        for (r = 0; r < GROUPS; r = r + 1)
+            group_any[r] <= |vec[r*GROUP +: GROUP];
         group_pos <= pos;
     end
 

@@ -113,7 +113,6 @@ known-issues list.
 | scenario hazards at the pins | `same_bucket_inserts` and `same_slot_back_to_back` land their frames a frame time apart (review S26) | one wire a port; the hazards are covered by the unit benches and the Murphi pipeline model |
 | thin margins out of context | inbound 129.2, schedulers 128.5 and 129.4, timer 127.7 MHz against 125; `hl_rx_clk` 202.1 against 200 (`runs/units_recheck`) | one seed each for most units in the latest run |
 | crossing check limits | `runs/flow_checks` | gray pointers are recognised by name, held handshake data is not proven stable, RAM write-to-read time and the CLKDIVF ALIGNWD and RST inputs are not timed |
-| synthesis warnings | six "drivers conflicting with a constant" warnings from `hv_core_peers`, `hv_core_rx_buffers` and `hv_outbound_lowest` | module-level loop variables assigned in more than one process; not yet cleaned |
 
 `make test` runs every unit bench with its listed misses, the top-level short
 cases with theirs, and the whole-design synthesis and pack check. A bench
