@@ -22,8 +22,8 @@ on every netlist tried:
 | 3cef10a | 80,622 (96%) | 3 | 50,718 (6) | 9 | 58,851 |
 | 1885107 | 77,340 (92%) | 1 | 46,516 (5) | 10 | 55,142 |
 | 1885107 | 77,340 (92%) | 2 | 34,564 (8) | 13 | 44,900 |
-| 7e75f20 | 74,432 (89%) | 1 | ROUTE_PLACEHOLDER_1 | | |
-| 7e75f20 | 74,432 (89%) | 3 | ROUTE_PLACEHOLDER_3 | | |
+| 7e75f20 | 74,432 (89%) | 1 | 23,563 (9) | 13 | 27,069 |
+| 7e75f20 | 74,432 (89%) | 3 | 38,766 (6) | 9 | 42,427 |
 
 The lines behind this table are in `router2.txt`. About 1.5 million wires are
 in use, and the overuse stays in the tens of thousands, far from the few
@@ -31,8 +31,8 @@ hundred that a router clears in its last iterations. The device holds 205 of
 208 block RAMs and 89% of its LUTs at the last netlist, and the static placer
 packs the logic densely around the four block RAM rows, so the fill is the
 first suspect. Each netlist in the table was about 3,000 LUTs smaller than
-the one before, and the best seed improved from 50,718 to 34,564 overused
-wires.
+the one before, and the best seed improved from 50,718 to 34,564 and then
+23,563 overused wires.
 
 The placement estimates (`placement_fmax.txt`) miss `core_clk`, `hl_rx_clk`
 and at least three of the four `rgmii_rxc` clocks on every netlist and seed,
