@@ -96,11 +96,11 @@ known-issues list.
 
 | Issue | Figure | Cause or reason |
 |---|---|---|
-| whole-design place and route | no seed routes: router2's overuse falls to 34,564 to 50,718 wires and then climbs again, on three netlists and five seeds; placement estimates of the last netlist put `core_clk` at 37.4 to 43.1 MHz against 93.75 and `hl_rx_clk` at 82 against 150 (`runs/top_route`) | routing congestion at 89 to 96% LUT fill and 205 of 208 EBR; `core_clk` is limited by a path across units that no out-of-context run timed (port_up into the transmit take decision and the resend flag RAM), and each port's receive reset synchronizer drives 676 loads from mid-chip (`runs/floorplan`); the floorplan hook did not get through the static legaliser. No routed Fmax, crossing report, hold report or bitstream exists for the whole design |
+| whole-design place and route | no seed routes: router2's overuse falls to 23,563 to 50,718 wires and then climbs again, on three netlists and five seeds; placement estimates of the last netlist put `core_clk` at 37.4 to 43.1 MHz against 93.75 and `hl_rx_clk` at 82 against 150 (`runs/top_route`) | routing congestion at 89 to 96% LUT fill and 205 of 208 EBR; `core_clk` is limited by a path across units that no out-of-context run timed (port_up into the transmit take decision and the resend flag RAM), and each port's receive reset synchronizer drives 676 loads from mid-chip (`runs/floorplan`); the floorplan hook did not get through the static legaliser. No routed Fmax, crossing report, hold report or bitstream exists for the whole design |
 | device fill | 74,432 of 83,640 TRELLIS_COMB (89%) and 205 of 208 EBR after packing, before the outbound engine's r5 (`runs/top_route`) | the units as built take 71,901 LUTs against the specification's budget of 56,400 (27% over): ports 4,344 over, register block and mover 4,571, outbound engine 4,083, lookups 1,583, schedulers 1,053, timer wheels 540, inbound engine 369; the core glue has no budget line |
 | outbound engine timing | 126.18 and 127.93 MHz out of context on seeds 1 and 2, 122.99 on seed 3, against 125 (`runs/outbound_ooc`, r5) | seed 3 is limited by one long wire from the resend-pick encoder to its index register (6.45 of 8.13 ns routing); seed 1 passes by 0.9%, and the unit takes 10,583 TRELLIS_COMB against 6,500 |
 | transmit wire at 1,518 bytes | 95.7 to 97.8% busy against the 99% bound (`runs/top_full`, `line_rate_1518`) | the mover's completion buffer (64 blocks of 8 words) holds two full-size payloads, so send requests wait for blocks and `port_room` is low for 98% of the time |
-| long inbound RPCs aborted under a grant backlog | 70 and 65 aborts (`r3_short_backlog`, `r3_dead_port`) | an RPC that waits for grants behind shorter ones gets only duplicate probes, which do not re-arm the receiver timer, so the fourth expiry ends it; an RPC that waits for its port on the sender side ends with TX_ERR after six unanswered probes in a row (review S24). A rule change was modelled and built and is held back, see S24 |
+| long inbound RPCs aborted under a grant backlog | 70 and 65 aborts (`r3_short_backlog`, `r3_dead_port`) | an RPC that waits for grants behind shorter ones gets only duplicate probes, which do not re-arm the receiver timer, so the fourth expiry ends it, and peers that start an aborted message again make some RPCs complete twice; an RPC that waits for its port on the sender side ends with TX_ERR after six unanswered probes in a row (review S24). A rule change was modelled and built and is held back, see S24 |
 | 64-byte full-length runs | transmit wires 75 to 77% busy, completions stop at 2.3 ms (`line_rate_64`, `r8_r11_small_rpcs`) | the host model writes a doorbell per submission and CQ_CONSUMER on every poll, while the NIC takes a queue-register write only every 22 cycles; the bench now polls every 4 µs, not rerun |
 | scoreboard under a backlog | event-for-event match and the 93-cycle latency are not shown for any full-length run | the scoreboard holds a descriptor until the RTL's first send of it, for at most 100 cycles, and with a backlog the model then chooses other RPCs; a monitor point at the transmit scheduler's take is needed |
 | `stalls` | first mismatch of sends at cycle 32899 (`tb/top/known_misses.txt`) | the model expires a timer at the start of its tick, the RTL's engine takes the expiry three cycles after a send of the same port |
@@ -113,6 +113,8 @@ known-issues list.
 | scenario hazards at the pins | `same_bucket_inserts` and `same_slot_back_to_back` land their frames a frame time apart (review S26) | one wire a port; the hazards are covered by the unit benches and the Murphi pipeline model |
 | thin margins out of context | inbound 129.2, schedulers 128.5 and 129.4, timer 127.7 MHz against 125; `hl_rx_clk` 202.1 against 200 (`runs/units_recheck`) | one seed each for most units in the latest run |
 | crossing check limits | `runs/flow_checks` | gray pointers are recognised by name, held handshake data is not proven stable, RAM write-to-read time and the CLKDIVF ALIGNWD and RST inputs are not timed |
+| smaller open points | | RESET.HOST_LINK cannot recover a link whose sequence state is wrong, only a device reset can; an outbound slot left unwritten for 32 core resets would read live again (5-bit reset count); a frame cut by a transmit reset still counts as sent; the Murphi transport model probes with base − 1 whenever nothing beyond the base was sent, unlike the specification's rule |
+| duplicated code | | the netlist smoke driver repeats the top-level bench's bring-up, and the bench's scenario parser repeats the model's; one shared piece should serve each |
 
 `make test` runs every unit bench with its listed misses, the top-level short
 cases with theirs, and the whole-design synthesis and pack check. A bench
