@@ -19,22 +19,26 @@ lint: $(TEST_LINT)
 mutants:
 	python3 scripts/mutants/run.py
 
+# Run each target of $(2) in turn, counting into the shell's total, failed
+# and failures, and label every line with $(1)
+hv_run_checks = for target in $(2); do \
+	  total=$$((total + 1)); start=$$(date +%s); \
+	  echo "$(1): $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    echo "$(1): $$target passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$target"; \
+	    echo "$(1): $$target FAILED"; \
+	  fi; \
+	done;
+
 test:
 	@mkdir -p $(BUILD)/test
 	@rm -f $(BUILD)/test/whole.rc $(BUILD)/test/whole.log
 	@echo "test: whole-design synthesis and pack started beside the other checks"
 	@( $(MAKE) --no-print-directory $(TEST_WHOLE) > $(BUILD)/test/whole.log 2>&1; echo $$? > $(BUILD)/test/whole.rc ) & \
 	set -e; total=0; failed=0; failures=""; \
-	for target in $(TEST_LINT) $(TEST_MODEL) $(TEST_SYNTH) $(TEST_FAULTS); do \
-	  total=$$((total + 1)); start=$$(date +%s); \
-	  echo "test: $$target"; \
-	  if $(MAKE) --no-print-directory $$target; then \
-	    echo "test: $$target passed in $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$target"; \
-	    echo "test: $$target FAILED"; \
-	  fi; \
-	done; \
+	$(call hv_run_checks,test,$(TEST_LINT) $(TEST_MODEL) $(TEST_SYNTH) $(TEST_FAULTS)) \
 	echo "test: waiting for the whole-design synthesis and pack"; \
 	wait; \
 	total=$$((total + 1)); tail -n 25 $(BUILD)/test/whole.log; \
@@ -54,15 +58,8 @@ FULL_CHECKS := full-flow tb-top-full tb-top-coverage netlist-smoke fourstate cmo
 
 .PHONY: full
 full:
-	@failed=0; failures=""; \
-	for target in $(FULL_CHECKS); do \
-	  start=$$(date +%s); echo "full: $$target"; \
-	  if $(MAKE) --no-print-directory $$target; then \
-	    echo "full: $$target passed in $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$target"; echo "full: $$target FAILED"; \
-	  fi; \
-	done; \
+	@total=0; failed=0; failures=""; \
+	$(call hv_run_checks,full,$(FULL_CHECKS)) \
 	echo "full: failed:$${failures:- none}"; \
-	echo "$$(( $(words $(FULL_CHECKS)) - failed )) passed, $$failed failed"; \
+	echo "$$((total - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
