@@ -65,12 +65,12 @@ Top-level ports
    * - ``phy_mdc``
      - out
      - 1
-     - management clock
+     - management clock, held low because the NIC has no management master
      - bank 1, LVCMOS25
    * - ``phy_mdio``
      - inout
      - 1
-     - management data
+     - management data, never driven and pulled up
      - bank 1, LVCMOS25
    * - ``phy_rst_n``
      - out
@@ -195,8 +195,10 @@ Register map
 All registers are 32 bits wide. The access types are RW (read and write), RO
 (read only, writes ignored), WO (write only, reads return 0), and CW (counter,
 cleared by any write). Every register returns to its reset value on a device
-reset and on a core reset, apart from the port receive and transmit counters,
-which a core reset leaves alone.
+reset and on a core reset, apart from the port counters, which keep counting
+through a core reset. A write clears a port counter by storing its value as a
+baseline that later reads subtract. A core reset zeroes these baselines, so
+after one each port counter reads its count since the device reset.
 
 .. list-table:: Register summary
    :header-rows: 1
@@ -302,7 +304,7 @@ which a core reset leaves alone.
      - CW
      - 0x00000000
      - see `Port counters`_
-   * - 0x0800 + 0x40 *q*
+   * - 0x0800 + 0x40 *q*, alias 0x0A00 + 0x40 *q*
      - queue *q* registers
      - RW, RO
      - see `Queue registers`_
@@ -349,7 +351,9 @@ Control and status
    * - 3:0
      - LINK_UP
      - Bit *p* is set while port *p* is out of reset with link up and RXC
-       active.
+       active. The speed in the PHY's in-band status is not checked, and the
+       MAC runs at 1,000 Mb/s only, so the PHYs must be set to advertise
+       1000BASE-T alone. A link at 10 or 100 Mb/s also sets the bit.
    * - 7:4
      - PORT_IN_RESET
      - Bit *p* + 4 is set while port *p* is held in reset or draining.
@@ -494,7 +498,7 @@ Core counters
      - DATA packets beyond the window or the grant
    * - 0x0090
      - IN_DUPLICATE
-     - duplicate DATA packets of live RPCs
+     - no event source, reads 0
    * - 0x0094
      - IN_DONE_HIT
      - DATA packets answered from the done table
@@ -509,10 +513,14 @@ Core counters
      - acknowledgment entries that match no live outbound RPC
    * - 0x00A4
      - OUT_RETRANSMIT
-     - DATA packets sent again
+     - DATA packets that the engine gives out as resends, the timeout resend
+       included, also when the packet was never sent before. A resend for a
+       port that has gone down is counted but not sent, so the count can
+       exceed the ports' TX_RETRANSMITS.
    * - 0x00A8
      - OUT_TIMEOUT
-     - sender timer expiries
+     - sender timer expiries that count a retry, the one that ends the RPC
+       included. An expiry that only re-arms the timer is not counted.
    * - 0x00AC
      - OUT_ABORT
      - TX_ERR completions
@@ -525,7 +533,10 @@ Core counters
    * - 0x00B8
      - HL_REPLAYS
      - replays started by the NIC's transmitter (a NAK, the replay timer or
-       the end of a retrain)
+       the end of a retrain). A device reset adds one as the transmitter
+       starts, before any flit, and the NIC's first lock adds one when the
+       host's receiver locked first, so a bring-up leaves 2 (1 when the NIC's
+       receiver locks first).
    * - 0x00BC
      - HL_RETRAINS
      - losses of lock of the NIC's receiver
@@ -554,11 +565,13 @@ Port counters
    * - 0x00
      - RX_FRAMES
      - ``rx_clk[p]``
-     - frames that passed every check
+     - frames that passed every check and were kept. A good frame dropped for
+       want of room counts in RX_FIFO_FULL only.
    * - 0x04
      - RX_BAD_FCS
      - ``rx_clk[p]``
-     - frames with a bad FCS, shorter than 64 or longer than 1,518 bytes
+     - frames with a bad FCS, shorter than 64 or longer than 1,518 bytes, or
+       with RX_ER asserted inside the frame, all dropped
    * - 0x08
      - RX_BAD_CHECKSUM
      - ``rx_clk[p]``
@@ -611,7 +624,7 @@ Port counters
    * - 0x38
      - LINK_LOSS
      - ``core_clk``
-     - losses of link or RXC
+     - losses of in-band link or RXC, not a PORT_ENABLE clear or RESET.PORT
    * - 0x3C
      - reserved
      -
@@ -620,7 +633,9 @@ Port counters
 Queue registers
 ---------------
 
-Each queue *q* has a block of 16 registers at 0x0800 + 0x40 *q*. Ring indices
+Each queue *q* has a block of 16 registers at 0x0800 + 0x40 *q*. Address bit 9
+is ignored, so 0x0A00 to 0x0BFF alias the blocks of queues 0 to 7 (a write to
+0x0A00 changes SQ_BASE_LO of queue 0). Ring indices
 are free-running 16-bit counts, and the ring position of index *n* is *n* mod
 the ring size. A ring holds (producer − consumer) mod 2\ :sup:`16` entries,
 never more than its size. Ring bases and sizes can be written only while

@@ -535,6 +535,116 @@ first in time on the wire. The DELAYF of each receive lane starts at 0 taps
 and LOADN returns it there. DIRECTION low adds delay, and each MOVE pulse moves
 one tap on its falling edge.
 
+``hv_port``
+-----------
+
+``hv_port`` is one port with a control-entry store of its own, built alone for
+its testbench and its out-of-context run. ``havelock_top`` places
+``hv_port_core`` four times around one shared store instead. The RGMII fields
+are those of ``hv_io_ring`` ({CTL, D[3:0]}). The falling-edge CTL carries
+RX_DV xor RX_ER on receive and TX_EN xor TX_ER on transmit, and the port never
+asserts TX_ER. Ports without a named clock are in ``core_clk``, and the records
+are those of the specification's Core records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``rx_clk``, ``gtx_clk``, ``core_clk``
+     - in
+     - 1
+     - receive, transmit and core clocks
+   * - ``rx_por_rst``, ``rx_rst``
+     - in
+     - 1
+     - resets from ``hv_clocks``, active high, ``rx_clk``
+   * - ``tx_port_rst``
+     - in
+     - 1
+     - transmit reset from ``hv_clocks``, active high, ``gtx_clk``
+   * - ``core_rst``
+     - in
+     - 1
+     - core reset, active high
+   * - ``rgmii_rx_rise``, ``rgmii_rx_fall``
+     - in
+     - 5
+     - samples of the rising edge and of the falling edge after it, ``rx_clk``
+   * - ``rgmii_tx_rise``, ``rgmii_tx_fall``
+     - out
+     - 5
+     - values sent after the rising and the falling edge of ``gtx_clk``
+   * - ``rx_alive_toggle``
+     - out
+     - 1
+     - flips every fourth ``rx_clk`` cycle under ``rx_por_rst``. The port
+       watches it for LINK_LOSS, and ``havelock_top`` leaves it open because
+       the reset controller keeps its own toggle.
+   * - ``cfg_local_mac``, ``cfg_local_ip``, ``cfg_subnet``, ``cfg_udp_port``
+     - in
+     - 48, 32, 32, 16
+     - LOCAL_MAC, LOCAL_IP, SUBNET (bits 31:8 used) and UDP_PORT
+   * - ``cfg_ctrl_hold``, ``cfg_ctrl_age``
+     - in
+     - 6, 8
+     - the two fields of CTRL_HOLD
+   * - ``link_up``, ``link_speed``, ``link_duplex``
+     - out
+     - 1, 2, 1
+     - in-band status (RXD[0], RXD[2:1] and RXD[3]). ``link_speed`` is 0 for
+       10, 1 for 100 and 2 for 1,000 Mb/s, and no logic uses it.
+   * - ``ev_valid``, ``ev_data``, ``ev_ready``
+     - out, out, in
+     - 1, 216, 1
+     - event records, ``ev_data`` held while ``ev_valid`` waits
+   * - ``rxf_rd_addr``, ``rxf_rd_data``
+     - in, out
+     - 9, 72
+     - receive FIFO read, data one cycle after the address
+   * - ``rxf_release_valid``, ``rxf_release_words``
+     - in
+     - 1, 10
+     - one release a DATA event, in event order, with its word count
+   * - ``cq_valid``, ``cq_data``, ``cq_full``, ``cq_ready``
+     - in, in, out, out
+     - 1, 208, 1, 1
+     - control-queue entries, pushed while ``cq_full`` is low
+   * - ``peer_rd_addr``, ``peer_rd_mac``
+     - out, in
+     - 8, 48
+     - peer MAC of a control frame. The address is set as the frame starts and
+       held for it, and the MAC is taken at the ninth clock edge after the
+       change at the earliest, so it must follow within eight cycles.
+   * - ``dtx_hdr_valid``, ``dtx_hdr_ready``
+     - in, out
+     - 1
+     - header of a data frame, taken when the writer is idle, no control
+       frame is waiting and the whole frame fits in the data ring. During a
+       transmit reset it is taken at once and the frame is dropped.
+   * - ``dtx_hdr_mac``, ``dtx_hdr_peer``, ``dtx_hdr_rpc``, ``dtx_hdr_idx``,
+       ``dtx_hdr_flags``, ``dtx_hdr_offset``, ``dtx_hdr_msg_bytes``,
+       ``dtx_hdr_msg_pkts``, ``dtx_hdr_len``
+     - in
+     - 48, 8, 32, 16, 8, 24, 24, 16, 11
+     - peer MAC and index, RPC id, packet index, flags byte, byte offset,
+       message bytes, message packets and payload bytes of the frame
+   * - ``dtx_pl_valid``, ``dtx_pl_ready``, ``dtx_pl_data``, ``dtx_pl_last``,
+       ``dtx_pl_bytes``
+     - in, out, in, in, in
+     - 1, 1, 64, 1, 4
+     - payload beats after the header, byte 0 in bits 7:0, 8 bytes each
+       except the last, which carries ``dtx_pl_bytes``
+   * - ``cnt_rd_addr``, ``cnt_rd_data``
+     - in, out
+     - 4, 32
+     - port counter at register offset 4 × ``cnt_rd_addr``, one cycle after
+       the address. The counts run from the release of ``rx_por_rst``,
+       because the register block applies clears as baselines.
+
 Timing budgets
 ==============
 

@@ -1541,7 +1541,9 @@ words. A flit that only returns credits is therefore an IDLE flit with no
 payload words, the next sequence number and a non-zero credit count. Every
 sequenced flit takes the next 8-bit sequence number and is kept for replay, so
 a credit return is never lost to a CRC error and never counted twice. Other
-IDLE flits and every TRAIN flit carry sequence number 0 and take none.
+IDLE flits and every TRAIN flit carry sequence number 0 and take none. After a
+device reset the first sequenced flit of each direction is number 0, and DATA
+and IDLE flits carry ack 255 until their side's receiver has accepted a flit.
 
 Every flit header carries the ack, the NAK bit and RETRAIN_REQ, and a receiver
 takes them from any flit with a good CRC. A locked receiver accepts a sequenced
@@ -1558,7 +1560,7 @@ most 30 are unacknowledged at once. It replays from ack + 1 in these cases:
 - the ack has not moved for 1,024 flit times (16,384 ``hl_tx_clk`` cycles)
   while flits are unacknowledged,
 - it starts sending DATA and IDLE flits again after TRAIN flits,
-- its own receiver locks again after a loss of lock.
+- its own receiver locks, the first time or again after a loss of lock.
 
 The replay timer is held at zero while the transmitter sends TRAIN flits and
 while its own receiver is not locked, because no ack can arrive then. An ack
@@ -1568,9 +1570,10 @@ or duplicated across a CRC error or a retrain.
 
 Credits count payload words of the receiver's buffer per class, and a
 transaction of length *n* needs 1 + *n* words of its class. A flit returns at
-most 63 words of one class. After its first lock each receiver returns its
-whole buffer as credits. The NIC's buffers and the credits it returns are
-these:
+most 63 words of one class. Each side returns its whole buffer as credits in
+its first DATA or IDLE flits. These can go out before its own receiver has
+locked, when the partner's receiver locks first, and are then replayed after
+the lock. The NIC's buffers and the credits it returns are these:
 
 .. list-table:: NIC receive buffers
    :header-rows: 1
@@ -2068,8 +2071,7 @@ Running totals of the units are turned into one count a step. Where two
 sources can count the same register in one cycle (OUT_ACK_UNKNOWN from the
 lookup and the engine, OUT_ABORT from the engine and rejected descriptors), a
 small pending count keeps both. HL_RETRAINS counts each loss of
-``hl_locked``. IN_DUPLICATE, HL_CRC_ERRORS, HL_REPLAYS and
-HL_STALE_COMPLETIONS have no event source at the core and read 0.
+``hl_locked``. IN_DUPLICATE has no event source and reads 0.
 
 The register block keeps the 19 counts in distributed RAM with one adder.
 Each event adds to a 5-bit pending count of its counter, and a scan folds one
@@ -2196,9 +2198,10 @@ Loss of a PHY
 -------------
 
 A port loses link when its in-band status reports link down or when
-``core_clk`` sees no edge of ``rx_alive_toggle[p]`` for 64 cycles. The toggle
-flips every ``rx_clk[p]`` cycle in the ``rx_por_rst[p]`` domain and is sampled
-through two flip-flops. Both ``rx_rst[p]`` and ``tx_port_rst[p]`` are asserted.
+``core_clk`` sees no edge of ``rx_alive_toggle[p]`` for 64 cycles. This toggle
+is the reset controller's own. It flips every ``rx_clk[p]`` cycle in the
+``rx_por_rst[p]`` domain and is sampled through two flip-flops. Both
+``rx_rst[p]`` and ``tx_port_rst[p]`` are asserted.
 
 The events of frames already committed to the receive FIFO have been acted on
 (bits set, entries queued), so their payload must still reach the host. The core
@@ -2693,8 +2696,10 @@ FIFO depths
      - 64 records of 8 × 36, at most 63 committed
      - 1
      - A DATA record takes 5 words and an ACK record 3, or 7 with a bitmap.
-       Records are read in 7 to 11 cycles, against one DATA frame per 63
-       cycles or one entry per 12. The plan had separate DATA and ACK FIFOs
+       While the core takes no event, a port holds 64 records in any mix of
+       DATA and ACK, 63 in the FIFO and one in the read side's output
+       register. Records are read in 7 to 11 cycles, against one DATA frame
+       per 63 cycles or one entry per 12. The plan had separate DATA and ACK FIFOs
        (1 EBR each) so that a burst of entries never delays a DATA event (see
        `Response latency`_).
    * - control queue, per port
