@@ -471,8 +471,10 @@ Counters are 32 bits, count up, and wrap. Any write clears a counter. When a
 clear and an increment fall in the same cycle of the counter's clock, the clear
 is applied first and the increment then counts, so the counter reads 1. A read
 returns a value that the counter held between the request and the response.
-Counters in ``rx_clk[p]`` and ``gtx_clk`` are read and cleared by handshake, and
-only a device reset or a write clears them.
+A port counter takes its events from the clock named in its table through a
+four-bit gray count and keeps its 32-bit total in ``core_clk``, where it is
+read and cleared. A device reset or a write clears it, and a core reset undoes
+the clears made before it (see `Register map`_).
 
 Core counters
 ^^^^^^^^^^^^^
