@@ -16,7 +16,7 @@ void HostQueues::setup() {
     ready_ = true;
     buffers_.clear();
     for (unsigned q = 0; q < 8; ++q) {
-        sq_producer_[q] = rb_producer_[q] = cq_consumer_[q] = sq_consumer_[q] = 0;
+        sq_producer_[q] = rb_producer_[q] = cq_consumer_[q] = sq_consumer_[q] = cq_reported_[q] = 0;
         sq_base_[q] = 0x10000000ull + 0x100000ull * q;
         rb_base_[q] = 0x18000000ull + 0x100000ull * q;
         cq_base_[q] = 0x20000000ull + 0x100000ull * q;
@@ -59,6 +59,7 @@ bool HostQueues::submit(unsigned queue, uint8_t peer, uint32_t rpc, uint32_t byt
     for (uint32_t i = 0; i < bytes; ++i)
         memory_.write_byte(address + i, message_byte(peer, rpc, i));
     buffers_[cookie] = {address, bytes, true, peer, rpc, bytes};
+    payloads[{peer, rpc}] = address;
     uint64_t slot = sq_base_[queue] + 32ull * (sq_producer_[queue] & (entries_ - 1));
     uint64_t packets = hv::packets_for(bytes);
     memory_.write_word(slot, peer | (packets << 16) | (uint64_t(rpc) << 32));
@@ -66,8 +67,13 @@ bool HostQueues::submit(unsigned queue, uint8_t peer, uint32_t rpc, uint32_t byt
     memory_.write_word(slot + 16, address);
     memory_.write_word(slot + 24, cookie);
     ++sq_producer_[queue];
-    link_.reg_write(reg::queue_register(queue, reg::kSqProducer), sq_producer_[queue]);
+    if (!hold_doorbells)
+        ring_doorbell(queue);
     return true;
+}
+
+void HostQueues::ring_doorbell(unsigned queue) {
+    link_.reg_write(reg::queue_register(queue, reg::kSqProducer), sq_producer_[queue]);
 }
 
 void HostQueues::poll(uint64_t now) {
@@ -137,8 +143,10 @@ void HostQueues::poll(uint64_t now) {
                 phase_[q] = !phase_[q];
             took = true;
         }
-        if (took)
+        if (took && uint16_t(cq_consumer_[q] - cq_reported_[q]) >= consumer_batch) {
             link_.reg_write(reg::queue_register(q, reg::kCqConsumer), cq_consumer_[q]);
+            cq_reported_[q] = cq_consumer_[q];
+        }
     }
 }
 

@@ -62,6 +62,16 @@ public:
     void post_buffers(unsigned queue, unsigned count, uint32_t size);
     bool submit(unsigned queue, uint8_t peer, uint32_t rpc, uint32_t bytes);
     void poll(uint64_t now);
+    void ring_doorbell(unsigned queue);
+    uint64_t completion_base(unsigned queue) const { return cq_base_[queue]; }
+    unsigned entries() const { return entries_; }
+
+    // one SQ doorbell for a batch of submissions when set, and CQ_CONSUMER once this many entries are taken
+    bool hold_doorbells = false;
+    unsigned consumer_batch = 1;
+
+    // payload address of every submission, kept after its completion
+    std::map<std::pair<uint8_t, uint32_t>, uint64_t> payloads;
 
     std::vector<HostCompletion> completions;
     std::vector<std::string> errors;
@@ -90,6 +100,7 @@ private:
     std::array<uint64_t, 8> sq_base_{}, rb_base_{}, cq_base_{};
     std::array<uint16_t, 8> sq_producer_{}, rb_producer_{}, cq_consumer_{};
     std::array<uint16_t, 8> sq_consumer_{};
+    std::array<uint16_t, 8> cq_reported_{};
     std::array<bool, 8> phase_{};
     std::map<uint32_t, Buffer> buffers_;
     uint32_t next_cookie_ = 1;

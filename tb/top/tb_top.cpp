@@ -8,6 +8,7 @@
 #include <map>
 #include <random>
 
+#include "cases_send.hpp"
 #include "runner.hpp"
 #include "scenario.hpp"
 #include "top_bench.hpp"
@@ -209,6 +210,12 @@ std::vector<RunnerTest> short_tests() {
             if (errors == 0)
                 bench.fail("no error completion for the RPCs of the dead port");
         }));
+
+    list.push_back(make("grant_wait_backlog", [] { return grant_wait_config(base_config()); }, grant_wait_backlog));
+    list.push_back(make("sends_after_done", [] { return answer_config(base_config()); }, sends_after_done));
+    list.push_back(make("sends_after_abort", [] { return answer_config(base_config()); }, sends_after_abort));
+    list.push_back(make("probe_after_departure", [] { return probe_config(base_config()); }, probe_after_departure));
+    list.push_back(make("wire_at_round_trip", [] { return round_trip_config(base_config()); }, wire_at_round_trip));
 
     // Every directed scenario through the pins
     DIR* folder = opendir("tests/cases");
@@ -520,9 +527,6 @@ void check_counters(TopBench& bench, const Load& load, const RunRecord& record) 
                        " bad frames at its PHY");
     }
 }
-
-// At least this share of a loaded wire carries frames and their minimum gaps
-constexpr double kLineRate = 0.99;
 
 // Assert line rate over the window and report the figures of the run
 void check_run(TopBench& bench, const Load& load, const RunRecord& record) {

@@ -27,6 +27,9 @@ constexpr uint64_t kUs = 1000 * kNs;
 // Frames that the switch queues toward one NIC port before its peers must wait
 constexpr size_t kSwitchFrames = 4;
 
+// At least this share of a loaded wire carries frames and their minimum gaps
+constexpr double kLineRate = 0.99;
+
 // A transmit gap over the minimum, with what the port had left to send
 struct GapRecord {
     uint64_t time = 0;

@@ -95,6 +95,11 @@ An entry that the model queues while it takes a DATA event, or within 24 core cy
 | `reset_core`, `reset_gtx`, `reset_port0` to `reset_port3`, `reset_host_link` | each reset alone through RESET in mid-traffic, with register reads queued to run the moment it ends |
 | `drift` | PHY clocks at +100, -100, +73 and -64 ppm, wandering |
 | `link_loss_rxc`, `link_loss_inband` | one PHY stops its clock or reports link down, its RPCs end in error and the others complete |
+| `grant_wait_backlog` | four peers on port 1, each with a 40-packet message each way, so each sender shares its switch turns with three others and with its own acknowledgments: no RPC of a live sender ends with RX_ERR, and each completes once. The test stops at the first RX_ERR and notes its sender's base, grant, next packet and last send |
+| `sends_after_done` | two messages of 1 to 8 packets a port to peers that answer only with DONE at completion: no payload read of an RPC's buffer and no frame of it at the pins after its TX_DONE reached host memory, apart from a frame that the transmit data ring already held |
+| `sends_after_abort` | one message of 12 to 30 packets a port, which its peer aborts 5 packets in (port 0), behind a shorter message (port 1), 25 µs into its wait for grants (port 2) and after its first packet (port 3): the same check after TX_ERR |
+| `probe_after_departure` | a 40-packet message a port keeps every transmit wire busy at 1,518 bytes while one message a port goes to a peer that never answers (400 ns host round trip): every probe is fetched, and TX_ERR written, at least RTO − 1 tick after the RPC's last frame started at the pins |
+| `wire_at_round_trip` | two 15-packet messages, then 150 one-packet messages of 1 to 16 bytes a port, one SQ doorbell a queue for each batch, CQ_CONSUMER every 32 completions, peers that grant 128 packets at once: every transmit wire at line rate over 210 µs and 85 µs windows |
 | `scenario_*` | every `tests/cases/*.scn`, with scripted peers |
 | `line_rate_64`, `line_rate_1518` (full) | one-packet messages of 2 or 1,456 bytes both ways on four ports with 1% loss, reordering and duplicates and four peers a port: line rate on every wire, no drops, the scoreboard's match and latency, every RPC exactly once with its payload checked in host memory |
 | `r3_short_backlog` (full) | a backlog of one-packet 1,456-byte messages both ways on port 0 and 64-packet messages both ways on ports 1 to 3, without impairments: line rate on every wire |
@@ -102,6 +107,8 @@ An entry that the model queues while it takes a DATA event, or within 24 core cy
 | `r8_r11_small_rpcs` (full) | 2-byte messages both ways on four ports without impairments: line rate, no timer fires on either side, no control entry dropped, host-link occupancy, and no read completion or memory write short of credits |
 
 Every traffic test ends with the bench's own checks: each message completes exactly once at the host and at its peer, every RX_DONE payload is in host memory (or inline) with the right bytes before its completion is seen, and every peer saw each packet of its messages.
+
+The send and timer tests (`sends_after_*`, `probe_after_departure`, `wire_at_round_trip`) run without the scoreboard and judge from the PHYs' frames, the host's memory reads and the completion entries as they reach host memory. A frame leaves the NIC when its preamble starts at the pins, which the bench dates from the frame's last byte at 8 ns a byte. The data ring of a port's transmit memory is a FIFO of 376 words (Havelock NIC specification, FIFO depths), so a frame that the ring held when a completion was written left behind data frames that were all in the ring at that moment. A frame of an ended RPC fails when its own words and those of the data frames that started on its port between the completion and its start exceed 376. Control frames have a ring of their own and are not counted. An expiry must come at least RTO − 1 tick after the last frame of its RPC started, one tick being the rounding of the arm, and the probe's payload read and the TX_ERR entry both come after the expiry, so each is held to that bound. A peer that never answers is made by keeping the NIC's data frames for it from the network.
 
 ## Full-length runs
 
@@ -149,6 +156,8 @@ A test is a name, a `BenchConfig` and a body that runs against a `TopBench` that
 | `host->corrupt_outgoing(n)`, `host->stop_clock(now, ps)`, `host->retrain_host()` | host-link faults |
 | `peers.at(i)->next_faults` | damage the next frame of a peer |
 | `all_done()`, `check_exactly_once()` | end of traffic and the bench's own record |
+| `queues->hold_doorbells`, `queues->ring_doorbell(queue)`, `queues->consumer_batch` | one SQ doorbell for a batch of submissions, and CQ_CONSUMER once that many completions are taken |
+| `host->reads`, `host->writes`, `queues->payloads` | the NIC's memory reads and writes with their host times, and the payload address of every submission |
 | `fail(text)`, `note(text)` | report |
 
 A directed scenario needs no code. Put it in `tests/cases/` and it runs as `scenario_<name>`, as described below.
