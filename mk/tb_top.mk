@@ -34,7 +34,7 @@ TB_TOP_RTL     := rtl/top/havelock_top.v $(filter-out rtl/top/havelock_top.v,$(s
                   $(sort $(wildcard tb/prims/*.v))
 TB_TOP_CPP     := tb/top/tb_top.cpp tb/top/top_bench.cpp tb/top/scenario.cpp tb/top/scoreboard.cpp \
                   tb/top/monitor.cpp tb/top/host_link.cpp tb/top/host_queues.cpp tb/top/rgmii_phy.cpp \
-                  tb/top/peer.cpp tb/top/frames.cpp tb/top/cases_send.cpp
+                  tb/top/peer.cpp tb/top/frames.cpp tb/top/cases_send.cpp tb/top/cases_link.cpp tb/top/cases_queue.cpp
 TB_TOP_HDR     := $(sort $(wildcard tb/top/*.hpp)) tb/top/monitor.vlt
 TB_TOP_JOBS    ?= 8
 TB_SELFTEST    := tb/top/selftest.cpp tb/top/frames.cpp tb/top/rgmii_phy.cpp tb/top/peer.cpp

@@ -107,6 +107,11 @@ Flit HostLink::build_flit(uint64_t now) {
     take_completions(now);
     ++counters_.flits_sent;
 
+    // Lead-in before the first TRAIN flit
+    uint64_t start = origin_ + bits_scheduled_ * config_.half_period_ps;
+    if (config_.lead_in != LeadIn::None && start < config_.lead_in_end_ps)
+        return lead_in_flit();
+
     // Forget the partner after a long loss of lock
     if (!rx_locked_ && ++unlocked_flits_ == kFallbackFlits)
         partner_locked_ = false;
@@ -161,6 +166,16 @@ Flit HostLink::build_flit(uint64_t now) {
         flit.bytes[4 + random_() % 72] ^= uint8_t(1u << (random_() % 8));
     }
     return flit;
+}
+
+// Unsequenced IDLE flits take no state, so only the ack varies
+Flit HostLink::lead_in_flit() {
+    if (config_.lead_in == LeadIn::ZeroLanes)
+        return Flit();
+    FlitHeader header;
+    header.ack = uint8_t(random_());
+    header.retrain = !rx_locked_;
+    return data_flit(header, {});
 }
 
 void HostLink::fill_new(FlitHeader& header, std::array<uint64_t, 9>& payload) {
@@ -241,6 +256,13 @@ void HostLink::take_completions(uint64_t now) {
             pending.words.push_back(memory_.read_word(base + 8 * i));
         pending_[2].push_back(std::move(pending));
     }
+}
+
+// Answer the held reads ahead of every read still due
+void HostLink::release_reads(uint64_t now) {
+    for (auto it = held_.rbegin(); it != held_.rend(); ++it)
+        due_.push_front({now, *it});
+    held_.clear();
 }
 
 void HostLink::reg_write(uint16_t address, uint32_t data) {
@@ -573,7 +595,10 @@ void HostLink::receive_word(uint64_t now, uint64_t word) {
     case kTxnMemRead:
         cls = 1;
         reads.push_back({now, header});
-        due_.push_back({now + config_.read_latency_ps, header});
+        if (hold_read && hold_read(header))
+            held_.push_back(header);
+        else
+            due_.push_back({now + config_.read_latency_ps, header});
         owed_[1] += 1;
         header.length = 0;
         break;

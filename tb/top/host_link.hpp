@@ -14,6 +14,9 @@
 
 namespace tb {
 
+// What the host drives before its first TRAIN flit after reset
+enum class LeadIn : uint8_t { None, ZeroLanes, RandomIdle };
+
 struct HostLinkConfig {
     uint64_t half_period_ps = 1667;
     std::array<uint64_t, 10> lane_skew_ps{};
@@ -22,6 +25,9 @@ struct HostLinkConfig {
     // host receive buffers per class (MW, MR, RR) in words
     std::array<unsigned, kClasses> host_buffer{{512, 64, 64}};
     uint32_t seed = 1;
+    LeadIn lead_in = LeadIn::None;
+    // flits that start before this time carry the lead-in
+    uint64_t lead_in_end_ps = 0;
 };
 
 struct MemWriteRecord {
@@ -100,6 +106,10 @@ public:
     void stop_clock(uint64_t now, uint64_t duration);
     void retrain_host();
 
+    // memory reads whose completions wait until release_reads
+    std::function<bool(const TxnHeader&)> hold_read;
+    void release_reads(uint64_t now);
+
     // state seen by tests
     bool locked() const { return rx_locked_; }
     bool data_mode() const { return tx_data_mode_; }
@@ -144,6 +154,7 @@ private:
     void schedule_flit(const Flit& flit);
     void produce(uint64_t now);
     Flit build_flit(uint64_t now);
+    Flit lead_in_flit();
     Flit data_flit(const FlitHeader& header, const std::array<uint64_t, 9>& payload) const;
     void fill_new(FlitHeader& header, std::array<uint64_t, 9>& payload);
     void take_completions(uint64_t now);
@@ -193,6 +204,7 @@ private:
     unsigned corrupt_nak_out_ = 0;
     uint8_t next_tag_ = 0;
     std::deque<DueCompletion> due_;
+    std::vector<TxnHeader> held_;
 
     // receiver state
     std::array<uint64_t, 10> lane_history_{};

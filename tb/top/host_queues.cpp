@@ -17,7 +17,7 @@ void HostQueues::setup() {
     buffers_.clear();
     for (unsigned q = 0; q < 8; ++q) {
         sq_producer_[q] = rb_producer_[q] = cq_consumer_[q] = sq_consumer_[q] = cq_reported_[q] = 0;
-        sq_base_[q] = 0x10000000ull + 0x100000ull * q;
+        sq_base_[q] = 0x10000000ull + 0x100000ull * q + submission_shift;
         rb_base_[q] = 0x18000000ull + 0x100000ull * q;
         cq_base_[q] = 0x20000000ull + 0x100000ull * q;
         phase_[q] = true;

@@ -77,6 +77,10 @@ public:
     std::vector<std::string> errors;
     uint64_t bytes_checked = 0;
     size_t submissions_waiting(unsigned queue) const { return sq_producer_[queue] - sq_consumer_[queue]; }
+    uint64_t submission_ring(unsigned queue) const { return sq_base_[queue]; }
+
+    // bytes by which setup moves every submission ring from its usual place
+    uint64_t submission_shift = 0;
 
 private:
     struct Buffer {

@@ -9,6 +9,7 @@
 #include <random>
 
 #include "cases_send.hpp"
+#include "case_groups.hpp"
 #include "runner.hpp"
 #include "scenario.hpp"
 #include "top_bench.hpp"
@@ -54,11 +55,12 @@ void report_load(TopBench& bench) {
 
 using Body = std::function<void(TopBench&)>;
 
-RunnerTest make(const std::string& name, const std::function<BenchConfig()>& config, const Body& body) {
-    return {name, [name, config, body](bool verbose) {
+RunnerTest make(const std::string& name, const std::function<BenchConfig()>& config, const Body& body,
+                bool configure = true) {
+    return {name, [name, config, body, configure](bool verbose) {
                 TopBench bench(name, config());
                 bench.verbose = verbose;
-                if (bench.failures.empty() && bench.bring_up())
+                if (bench.failures.empty() && (!configure || bench.bring_up()))
                     body(bench);
                 bench.collect_errors();
 #if VM_COVERAGE
@@ -216,6 +218,8 @@ std::vector<RunnerTest> short_tests() {
     list.push_back(make("sends_after_abort", [] { return answer_config(base_config()); }, sends_after_abort));
     list.push_back(make("probe_after_departure", [] { return probe_config(base_config()); }, probe_after_departure));
     list.push_back(make("wire_at_round_trip", [] { return round_trip_config(base_config()); }, wire_at_round_trip));
+    add_link_cases(list, make, base_config());
+    add_queue_cases(list, make, base_config());
 
     // Every directed scenario through the pins
     DIR* folder = opendir("tests/cases");

@@ -100,6 +100,12 @@ An entry that the model queues while it takes a DATA event, or within 24 core cy
 | `sends_after_abort` | one message of 12 to 30 packets a port, which its peer aborts 5 packets in (port 0), behind a shorter message (port 1), 25 µs into its wait for grants (port 2) and after its first packet (port 3): the same check after TX_ERR |
 | `probe_after_departure` | a 40-packet message a port keeps every transmit wire busy at 1,518 bytes while one message a port goes to a peer that never answers (400 ns host round trip): every probe is fetched, and TX_ERR written, at least RTO − 1 tick after the RPC's last frame started at the pins |
 | `wire_at_round_trip` | two 15-packet messages, then 150 one-packet messages of 1 to 16 bytes a port, one SQ doorbell a queue for each batch, CQ_CONSUMER every 32 completions, peers that grant 128 packets at once: every transmit wire at line rate over 210 µs and 85 µs windows |
+| `train_after_zero_lanes` | after reset the host holds all ten lanes at 0 for 200 µs with its forwarded clock running, then sends TRAIN flits: the NIC receiver must lock within 111,616 receive-clock cycles (744 µs) of the first TRAIN flit, two training attempts at their longest. The lanes have no jitter |
+| `train_after_idle_flits` | the same with random unsequenced IDLE flits for the 200 µs |
+| `stale_completion_four_resets` | the host holds the completion of queue 0's first descriptor read (3,000 bytes to peer 1) across four core resets, each confirmed by an ID read, and answers it ahead of the read of a new descriptor (2,000 bytes to peer 2) in a submission ring 4 KiB further on: HL_STALE_COMPLETIONS must read 1, no peer may receive a frame of the old message, its buffer must not be read after the resets, and the new message must reach peer 2 |
+| `new_rpcs_one_queue` | peers 0 to 3, one a port, all in queue 0, which has fetched at least 16 receive buffers: three rounds, 5 µs apart, of four one-packet RPCs whose frames end within a few ns of each other. All 12 must complete with IN_NO_BUFFER 0 within 38 µs of the first round, before a refused RPC could come back at the peers' 40 µs timeout |
+| `control_entries_link_loss` | ten one-packet messages from port 0's scripted peer, each a DATA packet with ACK_REQ, and the port's link lost 0.1 to 8 µs after each last byte until the LED goes dark: TX_CONTROL_ENTRIES and TX_CONTROL_FRAMES must equal the entries and the good control frames that the PHY received. The scoreboard is off, because the model keeps the entries that the RTL drops in transmit reset |
+| `link_bounce_release` | port 1's link down until its LED goes dark, 3 µs later up for 3 µs, down for 5 µs, then up: from the first link-up until 8.192 µs after the last, the LED must stay dark and every STATUS read must show LINK_UP clear, and the port must be back within 100 µs. Port 1's PHY runs 85 ppm slow, so 1,024 of its RXC cycles take longer than 8.192 µs |
 | `scenario_*` | every `tests/cases/*.scn`, with scripted peers |
 | `line_rate_64`, `line_rate_1518` (full) | one-packet messages of 2 or 1,456 bytes both ways on four ports with 1% loss, reordering and duplicates and four peers a port: line rate on every wire, no drops, the scoreboard's match and latency, every RPC exactly once with its payload checked in host memory |
 | `r3_short_backlog` (full) | a backlog of one-packet 1,456-byte messages both ways on port 0 and 64-packet messages both ways on ports 1 to 3, without impairments: line rate on every wire |
@@ -144,7 +150,7 @@ Every counter is read through the register map over the host link after the drai
 
 ## Adding a test
 
-A test is a name, a `BenchConfig` and a body that runs against a `TopBench` that is already up and configured. Add it to `short_tests()` or `full_tests()` in `tb_top.cpp` with `make(name, config, body)`.
+A test is a name, a `BenchConfig` and a body that runs against a `TopBench` that is already up and configured. Add it to `short_tests()` or `full_tests()` in `tb_top.cpp` with `make(name, config, body)`. With `make(name, config, body, false)` the body runs from reset and calls `bring_up()` itself. Groups of cases can live in their own file (`cases_link.cpp`, `cases_queue.cpp`), declared in `case_groups.hpp` and added by one call each in `short_tests()`.
 
 | Call | Use |
 |---|---|
@@ -154,6 +160,10 @@ A test is a name, a `BenchConfig` and a body that runs against a `TopBench` that
 | `read_register(address)`, `write_register(address, value)` | register access over the host link |
 | `phys[p]->set_link(up)`, `phys[p]->stop_clock(stopped)` | link loss |
 | `host->corrupt_outgoing(n)`, `host->stop_clock(now, ps)`, `host->retrain_host()` | host-link faults |
+| `config.link.lead_in`, `config.link.lead_in_end_ps` | lanes held at 0 or random unsequenced IDLE flits before the host's first TRAIN flit |
+| `host->hold_read`, `host->release_reads(now)` | keep the completions of chosen memory reads, then answer them ahead of every read still due |
+| `queues->submission_shift` | move every submission ring by this many bytes at the next `queues->setup()` |
+| `step_until(bench, done, timeout)` | advance one event at a time, for checks finer than `run_until`'s 200 ns |
 | `peers.at(i)->next_faults` | damage the next frame of a peer |
 | `all_done()`, `check_exactly_once()` | end of traffic and the bench's own record |
 | `queues->hold_doorbells`, `queues->ring_doorbell(queue)`, `queues->consumer_batch` | one SQ doorbell for a batch of submissions, and CQ_CONSUMER once that many completions are taken |
@@ -218,5 +228,7 @@ Two gaps remain between the model's order and the RTL's, and each fails one test
 The descriptor path has no fixed latency, so the 100-cycle limit is the bench's bound, not a figure of the specification. The exact point would be the transmit scheduler's update of a new slot. Monitor wires in `rtl/core/hv_core.v` driven by the take of the `transmit_updates` FIFO into `transmit_sched` (`~ts_empty & ts_ready`, with `ts_head[10:0]` as the slot) would let the scoreboard admit each descriptor at the cycle its scheduler takes it, once the bench also knows the slot of each descriptor.
 
 In the full-length runs every port has a backlog of descriptors, so nearly every descriptor waits in the RTL's transmit scheduler for longer than the 100-cycle limit and reaches the model at the limit. The model then chooses among a different set of RPCs than the RTL for some sends, its timers drift from the RTL's, and the scoreboard reports completions of another kind and sends that are never matched. The monitor wires described above would remove this. The scoreboard also walks every RPC that it has seen on every core cycle, so a run slows as it goes. A 64-byte run falls to about 2 µs of simulated time a second after 4,000 RPCs, which is what keeps those runs to 1 ms of traffic. Erasing the records of an RPC once both of its queues are empty would keep the walk to the RPCs in flight.
+
+The training cases run the host lanes without jitter. The scan that straddles the first TRAIN flit then centres on a tap at which every lane reads the 0xC words, and after lanes held at 0 no lane shows the marker there, so the marker timing waits for a marker that never comes. After IDLE flits the same scan leaves lanes 0 and 1 seeing the marker, so `train_after_idle_flits` never reaches that wait. It locks after one restart, 184.6 µs after the first TRAIN flit, and no IDLE lead-in from 60 to 200 µs, with or without lane skew and jitter, was seen to reach the wait (`runs/top_new_cases`).
 
 The harness does not model MDIO, so `phy_mdio` and `phy_mdc` are left alone. The host receiver expects all ten NIC lanes with the same delay, which holds in simulation because every ODDRX2F model shares one clock. The grant-raise window of 24 cycles is the harness's rule for tying a grant entry to its packet, not a figure of the specification.
