@@ -1633,24 +1633,44 @@ TRAIN-U, and link words 2 to 14 are 0xCCCCCCCCCC. On every lane the 0xC nibbles
 fix the bit order within a nibble, and the 0x5 nibbles of the marker fix the
 word within the flit.
 
-A receiver trains its lanes in these steps after a device reset.
+A receiver trains its lanes in these steps after a device reset. Every step
+either passes on to the next one or restarts the scan at step 1, and no step
+waits on the lanes without a limit.
 
 1. Wait 1,024 cycles, then step DELAYF through all 128 taps. At each tap, wait
    24 cycles and then watch the lane for 128 cycles (8 flits). The tap passes
    when every nibble equals the nibble one flit earlier. A failing tap is
-   watched a second time before it counts as failed.
+   watched a second time before it counts as failed. The step ends after the
+   last tap, and a delay line that reports its end before the last tap
+   restarts the scan.
 2. Set DELAYF to the middle of the longest passing run. A run shorter than 8
    taps restarts the scan.
 3. Pulse ALIGNWD on each lane until at least 32 of 64 nibbles read 0xC. After
    7 pulses without success the scan restarts.
-4. Time the marker on every lane against the earliest lane, twice, and delay
-   each lane by 7 words minus its arrival (up to 7 words) so that all markers
-   line up. Two measurements that disagree are repeated, up to 7 times.
+4. Time the marker on every lane against the earliest lane and delay each lane
+   by 7 words minus its arrival (up to 7 words), so that all markers line up.
+   Each measurement first waits for a gap between markers and then for the
+   first marker. It fails when that wait lasts 64 cycles, because the marker
+   never comes or never stops, or when a lane shows no marker within 7 words
+   of the earliest one. The step ends when a second complete measurement
+   agrees with the first. Two complete measurements that disagree count as
+   one failure and are both taken again, and the eighth failure restarts the
+   scan.
 5. Frame on the marker word and declare lock after 64 consecutive TRAIN flits
-   with a good CRC. A flit that fails restarts the count, and 2,048 flits
-   without lock restart the scan.
+   with a good CRC. A flit that fails restarts the count. A marker word that
+   is not found within 64 cycles, or 2,048 flits without lock, restart the
+   scan.
 
-This takes about 250 µs. A locked receiver loses lock when 4 flits among 256
+This takes about 250 µs. A scan that runs while the lanes carry something
+other than TRAIN flits cannot lock, and it ends in one of the restarts above.
+The receiver therefore locks within 525 µs of the first TRAIN flit: the scan
+in progress ends within 38,900 cycles (259 µs, every tap watched twice and
+every later step failing at its limit), and the next training takes at most
+39,500 cycles (263 µs). The bound assumes that the next training passes
+every step, and it grows by 218 µs when the scan in progress reaches step 5
+and runs out its 2,048 flits.
+
+A locked receiver loses lock when 4 flits among 256
 consecutive flits have a bad CRC, when the forwarded clock stops (no edge seen
 for 63 ``hl_tx_clk`` cycles), or when a TRAIN flit arrives whose 0xCC words
 are intact but whose marker word is wrong.
@@ -2192,7 +2212,9 @@ At a device reset the releases come in this order:
 4. ``rx_por_rst[p]`` is released on the first edges of each ``rx_clk[p]``.
 5. ``rx_rst[p]`` and ``tx_port_rst[p]`` are released once PORT_ENABLE[p] is set,
    the link has been up for 1,024 ``rx_clk`` cycles, the RXC is active and the
-   core has finished clearing.
+   core has finished clearing (2,048 ``core_clk`` cycles after step 2, the
+   schedulers' clear). A loss of RXC restarts the count of link-up cycles, and
+   a later loss of link of either kind goes through the same step again.
 
 Loss of a PHY
 -------------

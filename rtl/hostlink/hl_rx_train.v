@@ -57,6 +57,7 @@ module hl_rx_train #(
     reg  [10:0] flits;
     reg         quick;
     reg  [11:0] budget;
+    reg  [5:0]  search;
 
     wire [9:0]  lane_clean;
     wire [9:0]  lane_eye;
@@ -72,6 +73,7 @@ module hl_rx_train #(
     // one cycle, and the centring steps keep their order.
     reg  dwell_last;
     reg  budget_out;
+    reg  search_out;
     wire dwell_end  = state == S_DWELL && dwell_last;
     reg  all_clean;
     reg  all_eye;
@@ -98,6 +100,19 @@ module hl_rx_train #(
         end else begin
             dwell_last <= state == S_DWELL && timer == DWELL - 2;
             budget_out <= quick && budget == 12'h7FE;
+        end
+
+    // Limit the wait for a quiet gap and the first marker to 64 cycles. The
+    // count restarts after each measurement and after each time-out.
+    wire searching = state == S_DQUIET || (state == S_DMEAS && !started);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            search     <= 6'd0;
+            search_out <= 1'b0;
+        end else begin
+            search     <= (searching && !search_out) ? search + 6'd1 : 6'd0;
+            search_out <= searching && !search_out && search == 6'd62;
         end
 
     always @(posedge clk or posedge rst)
@@ -450,16 +465,27 @@ module hl_rx_train #(
                     started <= 1'b0;
                     stamp   <= 4'd0;
                     timer   <= any_marker ? 12'd0 : timer + 12'd1;
-                    if (timer >= 12'd6 && !any_marker && !(|lane_marker))
+                    if (search_out) begin
+                        timer <= 12'd0;
+                        tries <= tries + 3'd1;
+                        state <= (tries == 3'd7) ? S_HOLD : S_DQUIET;
+                    end else if (timer >= 12'd6 && !any_marker && !(|lane_marker)) begin
                         state <= S_DMEAS;
+                    end
                 end
 
-                // Time stamp each lane's marker against the first one
+                // Time stamp each lane's marker against the first one. A
+                // marker that does not come fails the measurement, so that
+                // a tap set on the wrong data cannot hold the link here.
                 S_DMEAS: begin
                     if (!started) begin
                         if (|lane_marker) begin
                             started <= 1'b1;
                             stamp   <= 4'd1;
+                        end else if (search_out) begin
+                            timer <= 12'd0;
+                            tries <= tries + 3'd1;
+                            state <= (tries == 3'd7) ? S_HOLD : S_DQUIET;
                         end
                     end else if (stamp != 4'd10) begin
                         stamp <= stamp + 4'd1;

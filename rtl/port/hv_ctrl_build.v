@@ -37,9 +37,7 @@ module hv_ctrl_build (
   output reg  [63:0]  body_data,
   output wire         body_end,
   input  wire         writer_idle,
-  input  wire         room,
-
-  output reg          sent_valid
+  input  wire         room
 );
 
   // Entries are kept to 960 bytes a frame, so the last entry still finds
@@ -387,12 +385,10 @@ module hv_ctrl_build (
       body_data    <= 64'd0;
       peer_rd_addr <= 8'd0;
       dst_mac      <= 48'd0;
-      sent_valid   <= 1'b0;
     end else begin
       rq1        <= issue;
       rq2        <= rq1;
       took       <= 1'b0;
-      sent_valid <= 1'b0;
       body_valid <= 1'b0;
 
       age  <= cycle - {key_stamp, 3'd0};
@@ -514,9 +510,8 @@ module hv_ctrl_build (
             state <= S_END;
 
         S_END: begin
-          dst_mac    <= peer_rd_mac;
-          sent_valid <= 1'b1;
-          state      <= S_CLEAR;
+          dst_mac <= peer_rd_mac;
+          state   <= S_CLEAR;
         end
 
         // Publish the last entry before taking it, so that no push links

@@ -24,7 +24,8 @@ module hv_mac_tx #(
 
   output reg         sent_data,
   output reg         sent_ctrl,
-  output reg         sent_retx
+  output reg         sent_retx,
+  output reg  [5:0]  sent_entries
 );
 
   localparam [2:0] T_IDLE = 3'd0,
@@ -53,6 +54,7 @@ module hv_mac_tx #(
   reg  [71:0] word;
   reg  [10:0] length;
   reg         retx;
+  reg  [5:0]  entries;
   reg  [6:0]  data_frames;
   reg  [6:0]  ctrl_frames;
   reg  [6:0]  data_seen;
@@ -130,6 +132,7 @@ module hv_mac_tx #(
       word           <= 72'd0;
       length         <= 11'd0;
       retx           <= 1'b0;
+      entries        <= 6'd0;
       data_seen      <= 7'd0;
       ctrl_seen      <= 7'd0;
       data_ptr       <= DATA_BASE;
@@ -148,6 +151,7 @@ module hv_mac_tx #(
       sent_data      <= 1'b0;
       sent_ctrl      <= 1'b0;
       sent_retx      <= 1'b0;
+      sent_entries   <= 6'd0;
     end else begin
       sent_data     <= 1'b0;
       sent_ctrl     <= 1'b0;
@@ -190,9 +194,12 @@ module hv_mac_tx #(
           lane      <= lane + 3'd1;
           if (lane == 3'd0 && !word_last)
             fetch(use_ctrl);
-          // byte 43 is the transport flags byte
+          // byte 43 is the transport flags byte, and byte 45 holds a
+          // control frame's entry count (1 to 63)
           if (length == 11'd43)
             retx <= word_byte[`HV_FLAG_RETX];
+          if (length == 11'd45)
+            entries <= word_byte[5:0];
           if (word_last && lane == last_lane)
             state <= (length < 11'd59) ? T_PAD : T_FCS;
           else if (lane == 3'd7)
@@ -218,8 +225,9 @@ module hv_mac_tx #(
             state <= T_GAP;
             count <= 4'd0;
             if (use_ctrl) begin
-              ctrl_seen <= ctrl_seen + 7'd1;
-              sent_ctrl <= 1'b1;
+              ctrl_seen    <= ctrl_seen + 7'd1;
+              sent_ctrl    <= 1'b1;
+              sent_entries <= entries;
             end else begin
               data_seen <= data_seen + 7'd1;
               sent_data <= 1'b1;

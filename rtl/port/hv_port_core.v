@@ -273,7 +273,6 @@ module hv_port_core #(
   wire         c_body_valid;
   wire [63:0]  c_body_data;
   wire         c_body_end;
-  wire         sent_valid;
   wire         w_idle;
   wire         w_ctrl;
   wire         w_body_ready;
@@ -312,7 +311,7 @@ module hv_port_core #(
     .want(c_want), .start(c_start), .dst_mac(c_dst_mac), .count(c_count),
     .body_valid(c_body_valid),
     .body_data(c_body_data), .body_end(c_body_end),
-    .writer_idle(w_idle), .room(w_ctrl_room), .sent_valid(sent_valid));
+    .writer_idle(w_idle), .room(w_ctrl_room));
 
   assign cq_ready = !cq_full;
 
@@ -343,7 +342,9 @@ module hv_port_core #(
   wire        sent_data;
   wire        sent_ctrl;
   wire        sent_retx;
+  wire [5:0]  sent_entries;
   wire [11:0] tx_gray;
+  wire [6:0]  entries_gray;
 
   hv_tx_mem u_tx_mem (
     .core_clk(core_clk), .we(w_we), .wr_addr(w_addr), .wr_data(w_data),
@@ -358,7 +359,8 @@ module hv_port_core #(
     .data_frames_gray(data_frames_gray), .ctrl_frames_gray(ctrl_frames_gray),
     .data_read_gray(data_read_gray), .ctrl_read_gray(ctrl_read_gray),
     .tx_rise(rgmii_tx_rise), .tx_fall(rgmii_tx_fall),
-    .sent_data(sent_data), .sent_ctrl(sent_ctrl), .sent_retx(sent_retx));
+    .sent_data(sent_data), .sent_ctrl(sent_ctrl), .sent_retx(sent_retx),
+    .sent_entries(sent_entries));
 
   hv_gray_count u_sent_frames (
     .clk(gtx_clk), .rst(gtx_count_rst), .inc(sent_data || sent_ctrl), .gray(tx_gray[3:0]));
@@ -367,12 +369,25 @@ module hv_port_core #(
   hv_gray_count u_sent_retx (
     .clk(gtx_clk), .rst(gtx_count_rst), .inc(sent_retx), .gray(tx_gray[11:8]));
 
+  // Count control entries as the MAC sends their frame. A frame can carry
+  // 63 entries, so the total crosses as a pointer that steps once a cycle.
+  reg [6:0] entries_total;
+
+  always @(posedge gtx_clk or posedge gtx_count_rst)
+    if (gtx_count_rst)
+      entries_total <= 7'd0;
+    else if (sent_ctrl)
+      entries_total <= entries_total + {1'b0, sent_entries};
+
+  hv_gray_chase #(.WIDTH(7)) u_sent_entries (
+    .clk(gtx_clk), .rst(gtx_count_rst), .target(entries_total), .gray(entries_gray));
+
   // ---------------------------------------------------------------
   // counters
   hv_port_counters u_counters (
     .clk(core_clk), .rst(count_rst),
     .rx_gray(rx_gray), .ack_gray(ack_gray), .tx_gray(tx_gray),
-    .entries_valid(sent_valid), .entries(c_count),
+    .entries_gray(entries_gray),
     .ctrl_drop(cq_valid && cq_full), .tx_discard(d_discard), .link_loss(link_loss),
     .rd_addr(cnt_rd_addr), .rd_data(cnt_rd_data));
 

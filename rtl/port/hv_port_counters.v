@@ -7,8 +7,7 @@ module hv_port_counters (
   input  wire [27:0] rx_gray,
   input  wire [6:0]  ack_gray,
   input  wire [11:0] tx_gray,
-  input  wire        entries_valid,
-  input  wire [5:0]  entries,
+  input  wire [6:0]  entries_gray,
   input  wire        ctrl_drop,
   input  wire        tx_discard,
   input  wire        link_loss,
@@ -29,10 +28,12 @@ module hv_port_counters (
   wire [27:0] rx_sync;
   wire [6:0]  ack_sync;
   wire [11:0] tx_sync;
+  wire [6:0]  entries_sync;
 
   hv_sync #(.WIDTH(28)) u_rx_sync  (.clk(clk), .rst(rst), .d(rx_gray),  .q(rx_sync));
   hv_sync #(.WIDTH(7))  u_ack_sync (.clk(clk), .rst(rst), .d(ack_gray), .q(ack_sync));
   hv_sync #(.WIDTH(12)) u_tx_sync  (.clk(clk), .rst(rst), .d(tx_gray),  .q(tx_sync));
+  hv_sync #(.WIDTH(7))  u_entries_sync (.clk(clk), .rst(rst), .d(entries_gray), .q(entries_sync));
 
   // The scan visits one counter a cycle, so each is updated every 16
   // cycles. A four-bit gray count covers the shortest frames that the
@@ -40,7 +41,7 @@ module hv_port_counters (
   reg  [3:0]  scan;
   reg  [3:0]  seen [0:15];
   reg  [6:0]  ack_seen;
-  reg  [7:0]  entries_pending;
+  reg  [6:0]  entries_seen;
   reg  [4:0]  drop_pending;
   reg  [4:0]  discard_pending;
   reg  [4:0]  loss_pending;
@@ -61,13 +62,16 @@ module hv_port_counters (
   wire [3:0] value     = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
   wire [6:0] ack_value = {ack_sync[6], ^ack_sync[6:5], ^ack_sync[6:4], ^ack_sync[6:3],
                           ^ack_sync[6:2], ^ack_sync[6:1], ^ack_sync[6:0]};
+  wire [6:0] entries_value = {entries_sync[6], ^entries_sync[6:5], ^entries_sync[6:4],
+                              ^entries_sync[6:3], ^entries_sync[6:2], ^entries_sync[6:1],
+                              ^entries_sync[6:0]};
   wire [3:0] last      = seen[scan];
 
   reg  [7:0] step;
   always @*
     case (scan)
       RX_ACK_ENTRIES:     step = {1'b0, ack_value - ack_seen};
-      TX_CONTROL_ENTRIES: step = entries_pending;
+      TX_CONTROL_ENTRIES: step = {1'b0, entries_value - entries_seen};
       CTRL_DROP:          step = {3'd0, drop_pending};
       TX_DISCARD:         step = {3'd0, discard_pending};
       LINK_LOSS:          step = {3'd0, loss_pending};
@@ -119,7 +123,7 @@ module hv_port_counters (
       scan            <= 4'd0;
       clearing        <= 1'b1;
       ack_seen        <= 7'd0;
-      entries_pending <= 8'd0;
+      entries_seen    <= 7'd0;
       drop_pending    <= 5'd0;
       discard_pending <= 5'd0;
       loss_pending    <= 5'd0;
@@ -132,9 +136,7 @@ module hv_port_counters (
         ack_seen <= ack_value;
 
       if (scan == TX_CONTROL_ENTRIES && !clearing)
-        entries_pending <= entries_valid ? {2'd0, entries} : 8'd0;
-      else if (entries_valid)
-        entries_pending <= entries_pending + {2'd0, entries};
+        entries_seen <= entries_value;
 
       if (scan == CTRL_DROP && !clearing)
         drop_pending <= {4'd0, ctrl_drop};

@@ -238,9 +238,24 @@ module hv_clocks (
         .reset(gtx_rst)
     );
 
+    // Wait out the core's table clears after its reset. The schedulers take
+    // the longest, one slot a cycle for 2,048 cycles.
+    reg [11:0] clear_count;
+    reg        core_cleared;
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            clear_count <= 12'd0;
+            core_cleared <= 1'b0;
+        end else if (!core_cleared) begin
+            clear_count <= clear_count + 12'd1;
+            core_cleared <= clear_count == 12'd2047;
+        end
+    end
+
     // Per-port receive and transmit resets
     wire [3:0] clock_lost;
     wire [3:0] link_up_core;
+    wire [3:0] link_steady_core;
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : port
@@ -274,12 +289,49 @@ module hv_clocks (
                 .q(link_up_core[p])
             );
 
+            // Count 1,024 rx_clk cycles of link up. A loss of RXC restarts
+            // the count, and it is cleared asynchronously because rx_clk may
+            // be stopped.
+            wire settle_rst;
+            hv_clocks_reset_sync settle_reset_sync (
+                .clk(rx_clk[p]),
+                .assert_reset(rx_por_rst[p] || clock_lost[p]),
+                .reset(settle_rst)
+            );
+
+            wire link_up_rx;
+            hv_clocks_bit_sync link_rx_sync (
+                .clk(rx_clk[p]),
+                .reset(settle_rst),
+                .d(rx_link_up[p]),
+                .q(link_up_rx)
+            );
+
+            reg [10:0] up_count;
+            always @(posedge rx_clk[p] or posedge settle_rst) begin
+                if (settle_rst)
+                    up_count <= 11'd0;
+                else if (!link_up_rx)
+                    up_count <= 11'd0;
+                else if (!up_count[10])
+                    up_count <= up_count + 11'd1;
+            end
+
+            hv_clocks_bit_sync steady_sync (
+                .clk(core_clk),
+                .reset(core_rst),
+                .d(up_count[10]),
+                .q(link_steady_core[p])
+            );
+
+            // A loss takes the direct link status, a release waits for the count
             reg down;
             always @(posedge core_clk or posedge core_rst) begin
                 if (core_rst)
                     down <= 1'b1;
                 else
-                    down <= clock_lost[p] || !link_up_core[p] || rx_hold[p];
+                    down <= clock_lost[p] || !link_up_core[p] || !link_steady_core[p] || rx_hold[p] ||
+                            !core_cleared;
             end
             assign port_down[p] = down;
 

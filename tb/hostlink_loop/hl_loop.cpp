@@ -20,6 +20,11 @@ constexpr uint64_t kUs = 1000 * kNs;
 constexpr double kFlitPs = 16.0 * 20000.0 / 3.0;
 constexpr unsigned kLockFlits = 64;
 constexpr unsigned kQuickRelockFlits = 128;
+constexpr unsigned kBitsPerFlit = 64;
+constexpr uint64_t kTrainLockLimit = 525 * kUs;
+
+// What the lanes carry in place of the host's flits
+enum class Filler { None, Zero, Idle };
 
 struct Bench {
     std::unique_ptr<VerilatedContext> context;
@@ -37,6 +42,16 @@ struct Bench {
     uint64_t nic_lock_lost_at = 0;
     uint64_t nic_relocked_at = 0;
     bool verbose = true;
+
+    // lane filler, one bit a forwarded-clock edge
+    Filler filler = Filler::None;
+    uint64_t filler_bit = 0;
+    uint64_t filler_end_bit = 0;
+    uint64_t filler_end_time = 0;
+    bool filler_rxc = false;
+    uint16_t filler_lanes = 0;
+    Flit filler_flit;
+    std::mt19937 filler_random{7};
 
     Bench(const std::string& test_name, const HostLinkConfig& config, uint32_t seed) : name(test_name) {
         context = std::make_unique<VerilatedContext>();
@@ -77,6 +92,8 @@ struct Bench {
         uint8_t rxc;
         uint16_t rxd;
         host->drive(now, rxc, rxd);
+        if (filler != Filler::None)
+            fill_lanes(rxc, rxd);
         top->hl_rxc = rxc;
         top->hl_rxd = rxd;
         top->eval();
@@ -101,6 +118,53 @@ struct Bench {
             note("NIC receiver locked");
         }
         last_nic_locked = nic_locked;
+    }
+
+    // Replace the host's lane bits for the given number of whole flits
+    void hold_lanes(Filler kind, uint64_t flits) {
+        filler = kind;
+        filler_bit = 0;
+        filler_end_bit = flits * kBitsPerFlit;
+        filler_rxc = false;
+        filler_lanes = 0;
+    }
+
+    // Each edge of the forwarded clock starts the next filler bit. The host's
+    // own flits run on underneath, so its next flit follows the last filler
+    // flit without a break.
+    void fill_lanes(uint8_t rxc, uint16_t& rxd) {
+        if (bool(rxc) != filler_rxc) {
+            filler_rxc = rxc;
+            if (filler_bit == filler_end_bit) {
+                filler = Filler::None;
+                filler_end_time = now;
+                note("lane filler ends, host flits from here");
+                return;
+            }
+            unsigned slot = unsigned(filler_bit % kBitsPerFlit);
+            if (slot == 0)
+                filler_flit = next_filler_flit();
+            uint64_t word = filler_flit.word(slot / 4);
+            filler_lanes = 0;
+            for (unsigned lane = 0; lane < 10; ++lane)
+                filler_lanes |= uint16_t(((word >> (4 * lane + 3 - slot % 4)) & 1) << lane);
+            ++filler_bit;
+        }
+        rxd = filler_lanes;
+    }
+
+    // Zeros, or an IDLE flit without credits, sequence number or payload
+    Flit next_filler_flit() {
+        Flit flit;
+        if (filler == Filler::Zero)
+            return flit;
+        FlitHeader header;
+        header.kind = FlitKind::Idle;
+        header.ack = uint8_t(filler_random());
+        header.retrain = filler_random() & 1;
+        flit.set_header(header.pack());
+        flit.seal();
+        return flit;
     }
 
     void run_for(uint64_t duration) {
@@ -315,6 +379,33 @@ void check_quick_relock(Bench& bench, uint64_t lost, uint64_t relocked) {
         bench.fail(std::string(text) + ", before 64 TRAIN flits could arrive");
 }
 
+// Lanes at 0 or unsequenced IDLE flits for 200 us after reset, then TRAIN flits
+void late_train_test(Bench& bench, Filler kind) {
+    const uint64_t filler_flits = uint64_t(200 * kUs / kFlitPs);
+    bench.hold_lanes(kind, filler_flits);
+    bench.note(std::string("lanes carry ") + (kind == Filler::Zero ? "zeros" : "random unsequenced IDLE flits") +
+               " for " + std::to_string(filler_flits) + " flit times");
+    if (!bench.run_until([&] { return bench.filler == Filler::None; }, 250 * kUs)) {
+        bench.fail("lane filler did not end");
+        return;
+    }
+    uint64_t train_start = bench.filler_end_time;
+    if (bench.top->hl_locked)
+        bench.fail("NIC locked before any TRAIN flit arrived");
+
+    if (!bench.run_until([&] { return bool(bench.top->hl_locked); }, kTrainLockLimit)) {
+        bench.fail("NIC not locked " + std::to_string(kTrainLockLimit / kUs) + " us after the first TRAIN flit");
+        return;
+    }
+    char text[120];
+    std::snprintf(text, sizeof text, "NIC locked %.1f us after the first TRAIN flit",
+                  double(bench.nic_relocked_at - train_start) / kUs);
+    bench.note(text);
+    if (!bench.bring_up(200 * kUs))
+        return;
+    check_clean(bench);
+}
+
 // Run mixed traffic with an action part way through, then check it all
 void traffic_test(Bench& bench, Traffic& traffic, uint32_t seed, const std::function<void(Bench&)>& during,
                   uint64_t timeout = 1500 * kUs) {
@@ -381,6 +472,12 @@ std::vector<Test> tests() {
                         check_clean(bench);
                         report_counters(bench);
                     }});
+
+    list.push_back({"train_after_zero_lanes", bench_config,
+                    [](Bench& bench) { late_train_test(bench, Filler::Zero); }});
+
+    list.push_back({"train_after_idle_flits", bench_config,
+                    [](Bench& bench) { late_train_test(bench, Filler::Idle); }});
 
     list.push_back({"train_spec_format", bench_config, [](Bench& bench) {
                         if (!bench.bring_up())

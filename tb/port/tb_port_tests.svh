@@ -14,7 +14,7 @@
       "tx_ctrl_hold_count", "tx_ctrl_hold_age", "tx_ctrl_hold_other_peer", "tx_ctrl_merge",
       "tx_ctrl_frame_limit", "tx_cq_accept", "tx_cq_burst", "tx_counters",
       "rst_rx_link_loss", "rst_rx_stalled_core", "rst_tx_port", "rst_tx_port_counters",
-      "rst_core", "rst_core_counters",
+      "rst_tx_ctrl_entries", "rst_core", "rst_core_counters",
       "link_inband"
     };
   
@@ -1270,6 +1270,73 @@
       cq_pending.delete();
     endtask
   
+    // A transmit reset at a growing delay after each batch of entries, so
+    // that it catches frames being built, waiting in the ring and on the wire
+    task automatic t_rst_tx_ctrl_entries();
+      counts_t old_counts;
+      counts_t new_counts;
+      int      first;
+      int      offered = 0;
+      int      entries = 0;
+      int      frames;
+      int      counted;
+      int      late_cut[$];
+      bit      matched = 0;
+      realtime start;
+      CqRec    rec;
+      next_ctrl_hold = 6'd1;
+      read_counters(old_counts);
+      first = tx_log.size();
+      start = $realtime;
+      for (int round = 0; round < 16; round++) begin
+        int batch = $urandom_range(1, 4);
+        repeat (batch) cq_put(random_entry(8'(40 + round), 2), rec);
+        offered += batch;
+        repeat (12 * round) @(posedge core_clk);
+        next_tx_port_rst = 1'b1;
+        tx_reset_point();
+        cut_from = $realtime;
+        cut_to = $realtime + 200.0;
+        wait_us(2);
+        next_tx_port_rst = 1'b0;
+        last_release = $realtime;
+        wait_us(1);
+        tx_settle();
+      end
+      read_counters(new_counts);
+
+      // A control frame cut within its last FCS bytes may count as sent, but
+      // then its entries count with it
+      for (int i = first; i < tx_log.size(); i++) begin
+        bytes_t d = tx_log[i].data;
+        entries += tx_log[i].entries.size();
+        if (tx_log[i].kind == 0 && d.size() >= 46 && d[42] == 8'h21 &&
+            d.size() >= 18 + int'(get16(d, 16)) - 3)
+          late_cut.push_back(int'(d[45][5:0]));
+      end
+      frames = new_counts[TX_CONTROL_FRAMES] - old_counts[TX_CONTROL_FRAMES];
+      counted = new_counts[TX_CONTROL_ENTRIES] - old_counts[TX_CONTROL_ENTRIES];
+      note($sformatf("%0d entries offered, %0d control frames with %0d entries on the wire, %0d cut (%0d at the FCS)",
+                     offered, count_kind(2, start), entries, cut_seen, late_cut.size()));
+      note($sformatf("TX_CONTROL_FRAMES changed by %0d, TX_CONTROL_ENTRIES by %0d", frames, counted));
+      for (int pick = 0; pick < (1 << late_cut.size()); pick++) begin
+        int extra_frames = 0;
+        int extra_entries = 0;
+        foreach (late_cut[i])
+          if (pick[i]) begin
+            extra_frames++;
+            extra_entries += late_cut[i];
+          end
+        if (frames == count_kind(2, start) + extra_frames && counted == entries + extra_entries)
+          matched = 1;
+      end
+      if (!matched)
+        fail($sformatf("TX_CONTROL_FRAMES and TX_CONTROL_ENTRIES changed by %0d and %0d for %0d frames with %0d entries on the wire",
+                       frames, counted, count_kind(2, start), entries));
+      dtx_pending.delete();
+      cq_pending.delete();
+    endtask
+
     bit   in_core_reset;
     CqRec reset_entry;
     CqRec late_entry;
@@ -1520,6 +1587,7 @@
         "rst_rx_stalled_core":     t_rst_rx_stalled_core();
         "rst_tx_port":             t_rst_tx_port();
         "rst_tx_port_counters":    t_rst_tx_port_counters();
+        "rst_tx_ctrl_entries":     t_rst_tx_ctrl_entries();
         "rst_core":                t_rst_core();
         "rst_core_counters":       t_rst_core_counters();
         "link_inband":             t_link_inband();

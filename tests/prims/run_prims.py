@@ -14,8 +14,9 @@ BENCHES = {
     "tb_gearing": ["x2_loopback_fixed_lag", "x2_alignwd_steps", "eclksync_stop_glitch_free",
                    "eclkbridge_select"],
     "tb_ddr_x1": ["x1_loopback"],
-    "tb_clocks": ["clocks_reset_release", "clocks_ports_up", "clocks_hl_tx_start", "clocks_hl_rx_start",
-                  "clocks_rxc_loss_one_port", "clocks_rxc_recovery", "clocks_link_loss", "clocks_link_recovery",
+    "tb_clocks": ["clocks_reset_release", "clocks_ports_wait_clear", "clocks_ports_up", "clocks_hl_tx_start",
+                  "clocks_hl_rx_start", "clocks_rxc_loss_one_port", "clocks_rxc_recovery", "clocks_link_loss",
+                  "clocks_link_bounce", "clocks_link_recovery", "clocks_port_hold", "clocks_port_enable",
                   "clocks_hl_rx_loss_keeps_reset", "clocks_hl_rx_restart", "clocks_board_reset_asserts_all"],
 }
 

@@ -34,6 +34,7 @@ The bench sets only the environment. Lane skew is 0 to 6,980 ps (up to 4.2 bit t
 | Test | What it checks |
 |---|---|
 | `train_lock_skew` | both receivers lock with lane skew, and every class gets credit |
+| `train_after_zero_lanes`, `train_after_idle_flits` | the lanes carry zeros, or random IDLE flits without credits, for 200 µs after reset with the forwarded clock running, then TRAIN flits, and the NIC locks within 525 µs of the first TRAIN flit (Havelock NIC specification, Training and lock) |
 | `train_spec_format` | the NIC sends TRAIN-U until its receiver locks and answers a retrain of the host alone with TRAIN-L only, with every TRAIN flit exact |
 | `credit_grant_spec` | after lock the NIC returns exactly 256, 256 and 512 words of RW, RRQ and RC credit |
 | `credit_only_flits` | the NIC returns credits in sequenced IDLE flits, and two of them lost to CRC errors are replayed and counted once |
@@ -57,11 +58,12 @@ Every traffic test also checks that each credit the NIC held before the traffic 
 
 ## Results
 
-Against the present `rtl/hostlink` all 21 tests pass, so `known_misses.txt` lists none. The measured figures are these.
+Against the present `rtl/hostlink` all 23 tests pass, so `known_misses.txt` lists none. The measured figures are these.
 
 | Figure | Measured | Specified |
 |---|---|---|
 | host lock, NIC lock after device reset | 11.7 µs, 260.4 µs | about 250 µs for the NIC |
+| NIC lock after the first TRAIN flit, lanes at 0 or IDLE flits before it | 422.4 µs, 305.3 µs (`runs/hl_train_limits`) | at most 525 µs |
 | quick relock of the NIC | 72 flit times (7.68 µs) | about 8 µs, at most 128 flit times |
 | NIC replay after a lost flit and lost NAKs | 1,032 flit times | 1,024 flit times |
 | NIC traffic while its receiver relocked | 8 memory writes and 71 flits with RETRAIN_REQ, no TRAIN flit | data continues, no TRAIN |
@@ -87,4 +89,4 @@ Thirteen single-line faults were planted one at a time in a private copy of `rtl
 
 ## Limits
 
-The 16,384-flit fallback, in which both receivers are unlocked at once, is not exercised. Neither is the path to steps 3 to 5 of the training when a quick relock fails. A loss of lock on a wrong marker word is not caused in the NIC, because the host never shifts its words. The exact comparison of TRAIN flits was not seen to fail on its own, because a TRAIN flit that differs also keeps the host from locking, which fails the test first. `replay_timer` still passed with the replay timer that fires only on a coinciding ack update, because such coincidences recover its losses within its time-out, so only `replay_timer_interval` times the replay.
+The lane filler of the two late-training tests replaces the host's bits in the bench, on the edges of the forwarded clock and without lane skew or jitter, while the host model keeps sending TRAIN flits underneath. In this bench the scan that runs when the TRAIN flits begin fails at ALIGNWD or at its eye, and never reaches the marker timing with a tap that misses every marker, so neither test waits on the marker limit of step 4. The 16,384-flit fallback, in which both receivers are unlocked at once, is not exercised. Neither is the path to steps 3 to 5 of the training when a quick relock fails. A loss of lock on a wrong marker word is not caused in the NIC, because the host never shifts its words. The exact comparison of TRAIN flits was not seen to fail on its own, because a TRAIN flit that differs also keeps the host from locking, which fails the test first. `replay_timer` still passed with the replay timer that fires only on a coinciding ack update, because such coincidences recover its losses within its time-out, so only `replay_timer_interval` times the replay.

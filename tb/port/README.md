@@ -92,6 +92,7 @@ fails. A build and a run take about one minute.
 | `rst_rx_stalled_core` | a short `rx_rst` while the core stalls: frames are refused until the drain ends and every frame after is taken |
 | `rst_tx_port` | `tx_port_rst` in a frame: the frame is cut, nothing else leaves, headers and beats are taken within 2 us, and traffic resumes after a release in mid-payload |
 | `rst_tx_port_counters` | CTRL_DROP and TX_DISCARD count what the reset dropped |
+| `rst_tx_ctrl_entries` | `tx_port_rst` 0 to 1.9 µs after each of 16 batches of entries: TX_CONTROL_FRAMES and TX_CONTROL_ENTRIES count the frames on the wire and their entries, and a frame cut in its last FCS bytes counts in both or in neither |
 | `rst_core` | `core_rst` with unread events and a frame on the wire: ready low in reset, unread and in-reset frames never delivered, the frame cut, first-cycle header and entry, clean traffic after |
 | `rst_core_counters` | port counters unchanged by a core reset, frames in reset counted in RX_FIFO_FULL |
 | `link_inband` | link down and up on `link_up` while `rx_rst` is held, speed and duplex, the activity toggle in `rx_rst` and with `rx_clk` stopped |
