@@ -199,7 +199,8 @@ void link_bounce_release(TopBench& bench) {
         return;
     }
     bench.note("port 1 LED lit " + microseconds(lit_at - back) + " after the link returned");
-    if (!bench.wait_registers())
+    // Wait for the answer to the last STATUS read of the watch, so that the read below gets its own
+    if (waiting && !bench.run_until([&] { return bench.host->responses.size() > answered; }, 20 * kUs))
         bench.fail("STATUS reads not answered after the bounce");
     if (!((bench.read_register(reg::kStatus) >> port) & 1))
         bench.fail("LINK_UP of port 1 clear after its LED lit");
