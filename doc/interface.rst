@@ -544,8 +544,8 @@ Core counters
      - losses of lock of the NIC's receiver
    * - 0x00C0
      - HL_STALE_COMPLETIONS
-     - read completions dropped for a stale tag epoch, counted once each at
-       the header
+     - read completions dropped because their read was issued before the
+       last core reset, counted once each at the header
    * - 0x00C4
      - IN_MALFORMED
      - DATA packets whose message length differs from that of their RPC
@@ -1024,8 +1024,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - A peer-table write while frames for that peer are built
      - Each frame uses either the old or the new entry in full. Order free.
    * - A read completion arriving during a core reset
-     - Dropped, because its tag epoch is stale. Its credits are returned and
-       it is counted (HL_STALE_COMPLETIONS).
+     - Dropped, because its read was issued before the reset. Its credits are
+       returned and it is counted (HL_STALE_COMPLETIONS).
    * - Register accesses arriving during a core reset
      - Held, then executed in order once the peer table is clear, against
        reset values.

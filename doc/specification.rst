@@ -1285,9 +1285,9 @@ register write (``doc/interface.rst``, Register bus).
 
 Descriptors are prefetched up to 8 in one memory read, never past the ring end
 or the producer index, with at most two reads in flight for each ring. Fetched
-submissions wait in one 32-entry FIFO shared by the queues, and fetched receive
-buffers in 16 places a queue. The buffer address and cookie of every fetched
-descriptor go to a buffer table of 4,096 × 72 bits (16 EBR, ``hv_host_table``),
+submissions wait in one 32-entry FIFO shared by the queues, and each fetched
+receive buffer is handed to the core as it arrives (`Receive buffers`_). The
+buffer address and cookie of every fetched descriptor go to a buffer table of 4,096 × 72 bits (16 EBR, ``hv_host_table``),
 512 entries a queue, and the buffer handle is {queue, entry}. An entry is taken
 when its descriptor arrives and freed when its completion entry is written, so
 a queue holds at most 512 RPCs in flight across both directions. The full
@@ -1729,14 +1729,31 @@ once, because neither side can then decode the other's request.
 Tag epoch
 ---------
 
-The tag epoch is a 2-bit count that the register block keeps outside
-``core_rst`` and advances on every core reset. Every memory read carries the
-epoch in its tag. When the host link takes the header of a read completion
-from its completion FIFO in ``core_clk``, it compares the tag's epoch with the
-current one. A completion of another epoch is dropped word by word, its RC
-credits are returned, and it is counted once (HL_STALE_COMPLETIONS). A
-completion issued before a core reset can therefore never match a tag reused
-after it. Completions wait in the FIFO while ``core_rst`` is asserted.
+Every memory read carries a tag of two fields. The epoch (bits 7:6) is a
+2-bit count of core resets that the register block keeps outside
+``core_rst``. The index (bits 5:0) names the read among those in flight: 0 to
+31 are the mover's payload reads and 32 to 63 the queue engines' descriptor
+reads.
+
+The host link keeps two bits for each index in ``core_clk`` (``hl_tags``).
+Both are set when the host link takes a read, and both are cleared when it
+takes the header of that read's completion from its completion FIFO. A core
+reset clears the live bits and leaves the owed bits alone, because the host
+still answers the reads that it was sent before the reset. Only ``hl_rx_rst``
+clears the owed bits, and it empties the completion FIFO at the same time.
+Until the table runs after that reset, every index reads as owed. The core
+offers no read whose index is owed (`Host-link transactions`_), so at most one
+completion for an index can be on its way, however many core resets have
+passed since its read was issued.
+
+When the host link takes the header of a read completion, it delivers the
+completion only when its index is live and its epoch is the current one. Any
+other completion is dropped word by word, its RC credits are returned, and it
+is counted once (HL_STALE_COMPLETIONS). A completion issued before a core
+reset can therefore never match a tag reused after it. Completions wait in the
+FIFO while ``core_rst`` is asserted. After a core reset, a read whose index is
+still owed waits until the old completion has arrived, which is at most the
+host's read latency.
 
 Register bus
 ------------
@@ -1888,15 +1905,15 @@ event.
      - DONE_HIT
      - IN_DONE_HIT
    * - NEW
-     - a buffer was announced for the queue, message fits
+     - a buffer was handed over for the queue, message fits
      - INSERT+DATA
      -
    * - NEW
-     - a buffer was announced, message longer than the buffer
+     - a buffer was handed over, message longer than the buffer
      - DONE_HIT with reject
      - IN_ABORT (from the RX_ERR)
    * - NEW
-     - every announced buffer was used by earlier RPCs
+     - every buffer handed over was used by earlier RPCs
      - NO_SLOT
      - IN_NO_BUFFER
    * - miss
@@ -1924,13 +1941,22 @@ served as ACK events, the descriptor being checked, and slot releases.
 Receive buffers
 ---------------
 
-Up to two receive buffers a queue are taken from the queue engines ahead of
-need, one take at a time, round-robin over the queues that have room and a
-fetched buffer. A buffer counts as announced in the cycle its take returns,
-which is the ``mon_buf`` record. A new RPC uses the oldest announced buffer of
-its queue, and only when that buffer was announced no later than the cycle in
-which its event left the arbiter. The testbench's model sees the same
-buffers in the same order, so both decide IN_NO_BUFFER alike.
+The queue engines hand each receive buffer over to the core in the cycle after
+the last word of its descriptor arrives, and the hand-over is the ``mon_buf``
+record. The core keeps the buffers of each queue in their order of arrival, in
+16 places a queue (``hv_core_rx_buffers``), because a queue engine holds at most
+16 receive buffers of a queue fetched and not yet used. Every buffer that a new
+RPC takes is reported back to the queue engine, which frees its place for the
+next fetch.
+
+Each DATA event carries, for every queue, the number of buffers handed over up
+to and including the cycle in which it left the arbiter. A new RPC takes the
+oldest buffer of its queue when that number is larger than the number of
+buffers that earlier RPCs of the queue have taken. A new RPC is therefore
+refused only when every buffer that its queue had fetched by that cycle is
+already used, however many ports deliver new RPCs to the queue at once. The
+testbench's model is given the buffers in the same cycles and order, so both
+decide IN_NO_BUFFER alike.
 
 Descriptors
 -----------
@@ -1989,8 +2015,9 @@ length in each header word, and the two alternate when both wait. Nothing is
 buffered, so a word has entered the host-link FIFO in the cycle its source
 sees it taken, and the mover's sent sequence stays ahead of every completion
 that waits for it. Memory reads are single words and alternate in the same
-way. Read completions go to the queue engines when tag bit 5 is set and to the
-fetcher otherwise.
+way. A read whose tag index is owed waits, and a read of the other source can
+pass it (`Tag epoch`_). Read completions go to the queue engines when tag bit 5
+is set and to the fetcher otherwise.
 
 Completions
 -----------
@@ -2091,7 +2118,9 @@ Running totals of the units are turned into one count a step. Where two
 sources can count the same register in one cycle (OUT_ACK_UNKNOWN from the
 lookup and the engine, OUT_ABORT from the engine and rejected descriptors), a
 small pending count keeps both. HL_RETRAINS counts each loss of
-``hl_locked``. IN_DUPLICATE has no event source and reads 0.
+``hl_locked``, and HL_CRC_ERRORS, HL_REPLAYS and HL_STALE_COMPLETIONS count
+the pulses of the host link (`Events for the counters`_). IN_DUPLICATE has no
+event source and reads 0.
 
 The register block keeps the 19 counts in distributed RAM with one adder.
 Each event adds to a 5-bit pending count of its counter, and a scan folds one
@@ -2162,7 +2191,8 @@ in the sequences below.
    * - ``core_rst``
      - device reset, RESET.CORE
      - All transport state, tables, schedulers, timers, queue engines and
-       registers return to their reset values, and the tag epoch advances.
+       registers return to their reset values, the tag epoch advances, and no
+       tag index is live.
        After release the lookups, the done table, the peer table and the
        control queues clear their tables in 512 cycles, and the timer wheels
        and the schedulers clear their slot tables in 2,048 cycles, each with
@@ -2244,12 +2274,12 @@ Core reset fence
 The core-to-host FIFO holds only whole transactions, because its write pointer
 is committed at the end of each one. At a core reset the write pointer rolls
 back over a transaction that is only half written, and the transactions already
-committed are still sent. A read request among them is answered with the old
-epoch, so its completion is dropped.
+committed are still sent. A read request among them is answered after the
+reset, and its completion is dropped because its index is no longer live.
 The host-to-core FIFO keeps its contents and its core-side pointer through a
 core reset, so register accesses that arrive during the reset are executed once
-the core has finished clearing. Read completions with the old epoch are dropped,
-whether they are in that FIFO or still arriving. The link itself stays locked
+the core has finished clearing. Read completions of reads issued before the
+reset are dropped, whether they are in that FIFO or still arriving. The link itself stays locked
 throughout.
 
 Clock crossings

@@ -69,6 +69,7 @@ module hv_core (
     output wire [63:0]             hl_mr_data,
     input  wire                    hl_mr_ready,
     output wire [1:0]              hl_rc_epoch,
+    input  wire [63:0]             hl_rc_owed,
     input  wire                    hl_rc_valid,
     input  wire [7:0]              hl_rc_tag,
     input  wire [63:0]             hl_rc_data,
@@ -201,30 +202,24 @@ module hv_core (
     // ---------------------------------------------------------------
     // Receive buffers
 
-    wire        rxb_take_valid;
-    wire [2:0]  rxb_take_queue;
-    wire        rxb_take_done, rxb_take_ok;
-    wire [15:0] rxb_take_handle;
-    wire [23:0] rxb_take_size;
-    wire [39:0] rxb_count;
-    wire [23:0] announced;
+    wire        rxb_valid;
+    wire [2:0]  rxb_queue;
+    wire [15:0] rxb_handle;
+    wire [23:0] rxb_size;
+    wire [39:0] announced;
     wire        buffer_use;
     wire [2:0]  buffer_queue;
     wire [39:0] buffer_head;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0]  buffers_held;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     hv_core_rx_buffers rx_buffers (
         .clk(core_clk), .rst(core_rst),
-        .rxb_count(rxb_count), .rxb_take_valid(rxb_take_valid), .rxb_take_queue(rxb_take_queue),
-        .rxb_take_done(rxb_take_done), .rxb_take_ok(rxb_take_ok),
-        .rxb_take_handle(rxb_take_handle), .rxb_take_size(rxb_take_size),
+        .fetched_valid(rxb_valid), .fetched_queue(rxb_queue), .fetched_handle(rxb_handle),
+        .fetched_size(rxb_size),
         .announced(announced), .use_valid(buffer_use), .use_queue(buffer_queue),
-        .head(buffer_head), .held(buffers_held));
+        .head(buffer_head));
 
-    assign mon_buf_valid = rxb_take_done & rxb_take_ok;
-    assign mon_buf       = {rxb_take_size, rxb_take_handle, rxb_take_queue};
+    assign mon_buf_valid = rxb_valid;
+    assign mon_buf       = {rxb_size, rxb_handle, rxb_queue};
 
     // ---------------------------------------------------------------
     // Inbound lookup, events and engine
@@ -693,9 +688,8 @@ module hv_core (
         .buf_rd_valid(host_buf_valid), .buf_rd_handle(host_buf_handle), .buf_rd_addr(host_buf_addr),
         .sub_valid(sub_valid), .sub_ready(sub_ready), .sub_peer(sub_peer), .sub_rpc(sub_rpc),
         .sub_msg_pkts(sub_msg_pkts), .sub_msg_bytes(sub_msg_bytes), .sub_buffer(sub_buffer),
-        .rxb_count(rxb_count), .rxb_take_valid(rxb_take_valid), .rxb_take_queue(rxb_take_queue),
-        .rxb_take_done(rxb_take_done), .rxb_take_ok(rxb_take_ok), .rxb_take_handle(rxb_take_handle),
-        .rxb_take_size(rxb_take_size),
+        .rxb_valid(rxb_valid), .rxb_queue(rxb_queue), .rxb_handle(rxb_handle), .rxb_size(rxb_size),
+        .rxb_used(buffer_use), .rxb_used_queue(buffer_queue),
         .mr_valid(queue_mr_valid), .mr_data(queue_mr_data), .mr_ready(queue_mr_ready),
         .mw_valid(queue_mw_valid), .mw_data(queue_mw_data), .mw_ready(queue_mw_ready),
         .rc_valid(queue_rc_valid), .rc_tag(hl_rc_tag), .rc_data(hl_rc_data), .rc_last(hl_rc_last),
@@ -711,6 +705,7 @@ module hv_core (
         .queue_rc_valid(queue_rc_valid), .queue_rc_ready(queue_rc_ready),
         .hl_mw_valid(hl_mw_valid), .hl_mw_data(hl_mw_data), .hl_mw_ready(hl_mw_ready),
         .hl_mr_valid(hl_mr_valid), .hl_mr_data(hl_mr_data), .hl_mr_ready(hl_mr_ready),
+        .hl_rc_owed(hl_rc_owed),
         .hl_rc_valid(hl_rc_valid), .hl_rc_tag(hl_rc_tag), .hl_rc_ready(hl_rc_ready));
 
     // ---------------------------------------------------------------

@@ -10,7 +10,7 @@ module hv_core_rx_events (
     input  wire                  in_valid,
     input  wire                  in_drop,
     input  wire [`HV_EV_W-1:0]   in_event,
-    input  wire [23:0]           in_announced,
+    input  wire [39:0]           in_announced,
     input  wire                  pl_hold,
     output wire                  data_room,
 
@@ -84,7 +84,7 @@ module hv_core_rx_events (
 
 
     // Input queue: {announced, drop, event}
-    localparam IN_W = 24 + 1 + `HV_EV_W;
+    localparam IN_W = 40 + 1 + `HV_EV_W;
 
     wire [IN_W-1:0] queue_head;
     wire            queue_empty;
@@ -108,7 +108,7 @@ module hv_core_rx_events (
     reg                 s1_peer_valid;
     reg  [2:0]          s1_queue;
     reg  [1:0]          s1_egress;
-    reg  [23:0]         s1_announced;
+    reg  [39:0]         s1_announced;
     reg  [`HV_EV_W-1:0] s1_event;
 
     // Lookup request sources, builder deletes first
@@ -148,14 +148,14 @@ module hv_core_rx_events (
     assign queue_pop = ~queue_empty & (~s1_valid | issue_data);
 
     // Ring of events in flight through the lookup, in issue order
-    localparam RING_W = 3 + 2 + 3 + 1 + 1 + `HV_EV_W;
+    localparam RING_W = 5 + 2 + 3 + 1 + 1 + `HV_EV_W;
 
     (* ram_style = "distributed" *) reg [RING_W-1:0] ring [0:15];
     reg [3:0] ring_at;
 
     // An INSERT only when the queue had a buffer when the event was seen
-    wire [2:0] s1_snapshot   = s1_announced[3*s1_queue +: 3];
-    reg  [2:0] consumed [0:7];
+    wire [4:0] s1_snapshot   = s1_announced[5*s1_queue +: 5];
+    reg  [4:0] consumed [0:7];
     wire       s1_may_insert = s1_peer_valid & ~s1_drop & (s1_snapshot != consumed[s1_queue]);
 
     always @(posedge clk or posedge rst)
@@ -178,7 +178,7 @@ module hv_core_rx_events (
         if (queue_pop) begin
             s1_event      <= head_event;
             s1_drop       <= queue_head[`HV_EV_W];
-            s1_announced  <= queue_head[IN_W-1 -: 24];
+            s1_announced  <= queue_head[IN_W-1 -: 40];
             s1_peer_valid <= attr[5];
             s1_queue      <= attr[4:2];
             s1_egress     <= attr[1:0];
@@ -219,7 +219,7 @@ module hv_core_rx_events (
     wire                r_peer_ok   = found[`HV_EV_W + 1];
     wire [2:0]          r_queue     = found[`HV_EV_W + 2 +: 3];
     wire [1:0]          r_egress    = found[`HV_EV_W + 5 +: 2];
-    wire [2:0]          r_snapshot  = found[`HV_EV_W + 7 +: 3];
+    wire [4:0]          r_snapshot  = found[`HV_EV_W + 7 +: 5];
     wire                r_data      = res_valid & res_tag[4];
 
     assign use_queue = r_queue;
@@ -300,11 +300,11 @@ module hv_core_rx_events (
             inc_done_hit  <= 1'b0;
             inc_bad_peer  <= 1'b0;
             for (q = 0; q < 8; q = q + 1)
-                consumed[q] <= 3'd0;
+                consumed[q] <= 5'd0;
         end else begin
             ev_valid  <= r_data | ~grant_empty | exp_valid;
             if (r_take)
-                consumed[r_queue] <= consumed[r_queue] + 3'd1;
+                consumed[r_queue] <= consumed[r_queue] + 5'd1;
 
             // A new entry without a buffer is taken out again, and a message
             // longer than its buffer leaves an aborted done entry behind

@@ -33,6 +33,7 @@ module hv_core_txn (
     output wire         hl_mr_valid,
     output wire [63:0]  hl_mr_data,
     input  wire         hl_mr_ready,
+    input  wire [63:0]  hl_rc_owed,
     input  wire         hl_rc_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]   hl_rc_tag,
@@ -77,14 +78,18 @@ module hv_core_txn (
             end
         end
 
-    // Read requests are one word each and alternate when both wait
+    // Read requests are one word each and alternate when both can go. A
+    // read waits while a completion for its tag index is still owed, which
+    // after a core reset can be one for a read issued before it.
     reg read_last;
 
-    wire read_pick = (fetch_mr_valid & queue_mr_valid) ? ~read_last : queue_mr_valid;
+    wire fetch_go  = fetch_mr_valid & ~hl_rc_owed[fetch_mr_data[57:52]];
+    wire queue_go  = queue_mr_valid & ~hl_rc_owed[queue_mr_data[57:52]];
+    wire read_pick = (fetch_go & queue_go) ? ~read_last : queue_go;
 
-    assign hl_mr_valid    = read_pick ? queue_mr_valid : fetch_mr_valid;
+    assign hl_mr_valid    = read_pick ? queue_go : fetch_go;
     assign hl_mr_data     = read_pick ? queue_mr_data : fetch_mr_data;
-    assign fetch_mr_ready = hl_mr_ready & ~read_pick;
+    assign fetch_mr_ready = hl_mr_ready & ~read_pick & fetch_go;
     assign queue_mr_ready = hl_mr_ready & read_pick;
 
     always @(posedge clk or posedge rst)

@@ -53,14 +53,13 @@ module hv_host #(
     output reg  [23:0]         sub_msg_bytes,
     output reg  [15:0]         sub_buffer,
 
-    // receive buffers for the inbound side
-    output wire [39:0]         rxb_count,
-    input  wire                rxb_take_valid,
-    input  wire [2:0]          rxb_take_queue,
-    output reg                 rxb_take_done,
-    output reg                 rxb_take_ok,
-    output reg  [15:0]         rxb_take_handle,
-    output reg  [23:0]         rxb_take_size,
+    // receive buffers for the inbound side, each handed over as it arrives
+    output wire                rxb_valid,
+    output wire [2:0]          rxb_queue,
+    output wire [15:0]         rxb_handle,
+    output wire [23:0]         rxb_size,
+    input  wire                rxb_used,
+    input  wire [2:0]          rxb_used_queue,
 
     // host link
     output wire                mr_valid,
@@ -145,8 +144,6 @@ module hv_host #(
     // Engine, completion store and buffer table
     // ------------------------------------------------------------------
 
-    reg         take_in;
-    reg  [2:0]  take_queue;
     wire        rd_on;
     wire [4:0]  rd_dest;
     wire        rd_end;
@@ -155,7 +152,7 @@ module hv_host #(
     wire        desc_done;
     wire        sub_pop;
 
-    // The engine hears of read data and buffer takes a cycle late, which
+    // The engine hears of read data and buffer uses a cycle late, which
     // only delays a fetch.
     reg         pop_seen;
     reg  [2:0]  pop_queue;
@@ -163,7 +160,6 @@ module hv_host #(
     reg         last_seen;
     reg         done_seen;
     reg  [4:0]  done_dest;
-    wire        rxb_pop;
 
     wire [7:0]  cpl_waiting;
     wire [2:0]  cpl_queue;
@@ -360,8 +356,8 @@ module hv_host #(
     end
 
     always @(posedge core_clk) begin
-        pop_seen  <= rxb_pop && !core_rst;
-        pop_queue <= take_queue;
+        pop_seen  <= rxb_used && !core_rst;
+        pop_queue <= rxb_used_queue;
         word_seen <= rd_on && rd_take && !core_rst;
         last_seen <= rd_end;
         done_seen <= desc_done && !core_rst;
@@ -433,76 +429,14 @@ module hv_host #(
         end
 
     // ------------------------------------------------------------------
-    // Receive buffers, sixteen places a queue
+    // Receive buffers
     // ------------------------------------------------------------------
 
-    (* ram_style = "distributed" *)
-    reg  [32:0] rxb_mem [0:127];
-    reg  [3:0]  rxb_wp   [0:7];
-    reg  [3:0]  rxb_rp   [0:7];
-    reg  [4:0]  rxb_fill [0:7];
-
-    genvar g;
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : count_out
-            assign rxb_count[5*g +: 5] = rxb_fill[g];
-        end
-    endgenerate
-
-    always @(posedge core_clk)
-        if (rb_end)
-            rxb_mem[{fill_queue, rxb_wp[fill_queue]}] <= {fill_size, fill_entry};
-
-    // take, answered in the third cycle
-    reg         take_on;
-    reg         rxb_take_ok_next;
-    reg  [6:0]  take_at;
-    reg  [32:0] take_buffer;
-    reg  [2:0]  take_from;
-
-    assign rxb_pop = take_in && rxb_fill[take_queue] != 5'd0;
-
-    integer q;
-    always @(posedge core_clk)
-        if (core_rst) begin
-            take_in         <= 1'b0;
-            take_queue      <= 3'd0;
-            take_on         <= 1'b0;
-            take_buffer     <= 33'd0;
-            take_at         <= 7'd0;
-            take_from       <= 3'd0;
-            rxb_take_done   <= 1'b0;
-            rxb_take_ok     <= 1'b0;
-            rxb_take_handle <= 16'd0;
-            rxb_take_size   <= 24'd0;
-            for (q = 0; q < 8; q = q + 1) begin
-                rxb_wp[q]   <= 4'd0;
-                rxb_rp[q]   <= 4'd0;
-                rxb_fill[q] <= 5'd0;
-            end
-        end else begin
-            take_in         <= rxb_take_valid;
-            take_queue      <= rxb_take_queue;
-            take_on         <= take_in;
-            take_at         <= {rxb_take_queue, rxb_rp[rxb_take_queue] +
-                                {3'd0, rxb_pop && take_queue == rxb_take_queue}};
-            take_buffer     <= rxb_mem[take_at];
-            take_from       <= take_queue;
-            rxb_take_done   <= take_on;
-            rxb_take_ok     <= take_on && rxb_take_ok_next;
-            rxb_take_handle <= {take_from, 4'd0, take_buffer[8:0]};
-            rxb_take_size   <= take_buffer[32:9];
-            for (q = 0; q < 8; q = q + 1) begin
-                if (rb_end && fill_queue == q[2:0])
-                    rxb_wp[q] <= rxb_wp[q] + 4'd1;
-                if (rxb_pop && take_queue == q[2:0])
-                    rxb_rp[q] <= rxb_rp[q] + 4'd1;
-                rxb_fill[q] <= rxb_fill[q] + {4'd0, rb_end && fill_queue == q[2:0]}
-                               - {4'd0, rxb_pop && take_queue == q[2:0]};
-            end
-        end
-
-    always @(posedge core_clk)
-        rxb_take_ok_next <= rxb_pop;
+    // The core keeps the buffers in fetch order and reports each use, which
+    // frees its place for the next fetch.
+    assign rxb_valid  = rb_end;
+    assign rxb_queue  = fill_queue;
+    assign rxb_handle = {fill_queue, 4'd0, fill_entry};
+    assign rxb_size   = fill_size;
 
 endmodule

@@ -30,6 +30,9 @@ module hl_rx #(
     input  wire        core_clk,
     input  wire        core_rst,
     input  wire [1:0]  rc_epoch,
+    output wire        rc_header,
+    output wire [5:0]  rc_header_index,
+    input  wire        rc_header_live,
     output wire        rc_valid,
     output wire [7:0]  rc_tag,
     output wire [63:0] rc_data,
@@ -649,15 +652,16 @@ module hl_rx #(
         .rrq_pops_gray (rrq_pops_gray)
     );
 
-    // Deliver read completions of the current epoch
+    // Deliver read completions of reads issued since the last core reset
     reg        compl_open;
+    reg        compl_live;
     reg  [7:0] compl_tag;
     reg  [5:0] compl_count;
     reg  [11:0] rc_pops;
 
     wire core_open = !core_rst && !fence && !core_side_rst;
     wire is_head   = rc_head[64];
-    wire current   = compl_open && compl_tag[7:6] == rc_epoch;
+    wire current   = compl_open && compl_live;
 
     assign rc_valid = rc_head_valid && !is_head && current && core_open;
     assign rc_tag   = compl_tag;
@@ -665,12 +669,20 @@ module hl_rx #(
     assign rc_last  = compl_count == 6'd1;
     assign rc_pop   = rc_head_valid && core_open && (is_head || !current || rc_ready);
 
-    // Count each completion of a stale epoch once, at its header
-    assign count_stale = rc_pop && is_head && rc_head[59:58] != rc_epoch;
+    // Deliver a completion only while its index is live in the tag table
+    wire head_live = rc_header_live && rc_head[59:58] == rc_epoch;
+    wire head_pop  = rc_pop && is_head;
+
+    assign rc_header       = head_pop;
+    assign rc_header_index = rc_head[57:52];
+
+    // Count each stale completion once, at its header
+    assign count_stale = head_pop && !head_live;
 
     always @(posedge core_clk or posedge core_side_rst)
         if (core_side_rst) begin
             compl_open   <= 1'b0;
+            compl_live   <= 1'b0;
             compl_tag    <= 8'd0;
             compl_count  <= 6'd0;
             rc_pops      <= 12'd0;
@@ -681,6 +693,7 @@ module hl_rx #(
                 rc_pops <= rc_pops + 12'd1;
                 if (is_head) begin
                     compl_open  <= rc_head[51:46] != 6'd0;
+                    compl_live  <= head_live;
                     compl_tag   <= rc_head[59:52];
                     compl_count <= rc_head[51:46];
                 end else begin
@@ -688,6 +701,8 @@ module hl_rx #(
                     compl_count <= compl_count - 6'd1;
                 end
             end
+            if (core_rst)
+                compl_live <= 1'b0;
         end
 
 endmodule

@@ -29,6 +29,7 @@ module hostlink #(
     input  wire [63:0] mr_data,
     output wire        mr_ready,
     input  wire [1:0]  rc_epoch,
+    output wire [63:0] rc_owed,
     output wire        rc_valid,
     output wire [7:0]  rc_tag,
     output wire [63:0] rc_data,
@@ -75,6 +76,21 @@ module hostlink #(
     wire [11:0] rw_pops_gray;
     wire [11:0] rrq_pops_gray;
     wire [11:0] rc_pops_gray;
+    wire        rc_header;
+    wire [5:0]  rc_header_index;
+    wire        rc_header_live;
+
+    hl_tags tags (
+        .core_clk     (core_clk),
+        .hl_rx_rst    (hl_rx_rst),
+        .core_rst     (core_rst),
+        .issue        (mr_valid && mr_ready),
+        .issue_index  (mr_data[57:52]),
+        .header       (rc_header),
+        .header_index (rc_header_index),
+        .header_live  (rc_header_live),
+        .owed         (rc_owed)
+    );
 
     hl_rx #(
         .SETTLE  (SETTLE),
@@ -104,6 +120,9 @@ module hostlink #(
         .core_clk        (core_clk),
         .core_rst        (core_rst),
         .rc_epoch        (rc_epoch),
+        .rc_header       (rc_header),
+        .rc_header_index (rc_header_index),
+        .rc_header_live  (rc_header_live),
         .rc_valid        (rc_valid),
         .rc_tag          (rc_tag),
         .rc_data         (rc_data),

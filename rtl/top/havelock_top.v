@@ -179,6 +179,7 @@ module havelock_top (
     wire        hl_mw_valid, hl_mw_ready, hl_mr_valid, hl_mr_ready;
     wire [63:0] hl_mw_data, hl_mr_data, hl_rc_data;
     wire [1:0]  hl_rc_epoch;
+    wire [63:0] hl_rc_owed;
     wire        hl_rc_valid, hl_rc_last, hl_rc_ready;
     wire [7:0]  hl_rc_tag;
     wire        rb_req_valid, rb_req_write, rb_req_ready, rb_rsp_valid, rb_rsp_ready;
@@ -200,7 +201,7 @@ module havelock_top (
         .core_clk(core_clk), .core_rst(core_rst),
         .mw_valid(hl_mw_valid), .mw_data(hl_mw_data), .mw_ready(hl_mw_ready),
         .mr_valid(hl_mr_valid), .mr_data(hl_mr_data), .mr_ready(hl_mr_ready),
-        .rc_epoch(hl_rc_epoch), .rc_valid(hl_rc_valid), .rc_tag(hl_rc_tag), .rc_data(hl_rc_data),
+        .rc_epoch(hl_rc_epoch), .rc_owed(hl_rc_owed), .rc_valid(hl_rc_valid), .rc_tag(hl_rc_tag), .rc_data(hl_rc_data),
         .rc_last(hl_rc_last), .rc_ready(hl_rc_ready),
         .rb_req_valid(rb_req_valid), .rb_req_write(rb_req_write), .rb_req_addr(rb_req_addr),
         .rb_req_wdata(rb_req_wdata), .rb_req_tag(rb_req_tag), .rb_req_ready(rb_req_ready),
@@ -255,7 +256,7 @@ module havelock_top (
         .rst_req_host_link(rst_req_host_link),
         .hl_mw_valid(hl_mw_valid), .hl_mw_data(hl_mw_data), .hl_mw_ready(hl_mw_ready),
         .hl_mr_valid(hl_mr_valid), .hl_mr_data(hl_mr_data), .hl_mr_ready(hl_mr_ready),
-        .hl_rc_epoch(hl_rc_epoch), .hl_rc_valid(hl_rc_valid), .hl_rc_tag(hl_rc_tag),
+        .hl_rc_epoch(hl_rc_epoch), .hl_rc_owed(hl_rc_owed), .hl_rc_valid(hl_rc_valid), .hl_rc_tag(hl_rc_tag),
         .hl_rc_data(hl_rc_data), .hl_rc_last(hl_rc_last), .hl_rc_ready(hl_rc_ready),
         .rb_req_valid(rb_req_valid), .rb_req_write(rb_req_write), .rb_req_addr(rb_req_addr),
         .rb_req_wdata(rb_req_wdata), .rb_req_tag(rb_req_tag), .rb_req_ready(rb_req_ready),

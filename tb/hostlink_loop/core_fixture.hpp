@@ -34,7 +34,8 @@ struct ReadRequest {
 };
 
 // Plays the core on the far side of the host link: a register block stand-in,
-// a memory-write and memory-read source and a read-completion sink. Inputs
+// a memory-write and memory-read source and a read-completion sink. Read tags
+// start again from index 0 after a core reset, as in the core. Inputs
 // change on the falling edge of core_clk, and a transfer is taken as done at
 // the next rising edge when valid and ready were both high after the change.
 class CoreFixture {
@@ -60,6 +61,7 @@ public:
     std::vector<ReadRequest> completed_reads;
     unsigned abandoned_reads = 0;
     unsigned reads_issued = 0;
+    unsigned stale_completions = 0;
     std::vector<std::string> errors;
     uint64_t first_request_after_reset = 0;
     uint64_t reset_release_cycle = 0;
@@ -106,6 +108,7 @@ private:
     uint8_t completion_tag_ = 0;
     uint64_t completion_data_ = 0;
     bool completion_last_ = false;
+    bool stale_fire_ = false;
 
     bool request_fire_ = false;
     RegisterRequest request_;
@@ -204,6 +207,8 @@ inline void CoreFixture::falling_edge() {
     }
     if (response_fire_)
         responses_.pop_front();
+    if (stale_fire_)
+        ++stale_completions;
 
     // Follow the core reset
     if (reset_cycles_ > 0)
@@ -220,6 +225,7 @@ inline void CoreFixture::falling_edge() {
             }
         responses_.clear();
         write_word_ = 0;
+        next_index_ = 0;
     }
     if (!reset && in_reset_ && resets_ > 0)
         reset_release_cycle = cycle_;
@@ -238,6 +244,9 @@ inline void CoreFixture::falling_edge() {
             unsigned index = (next_index_ + step) & 63;
             if (outstanding_[index].busy)
                 continue;
+            // Wait while the host still owes a completion on this index, as the core does
+            if ((top_.rc_owed >> index) & 1)
+                break;
             TxnHeader header;
             header.type = kTxnMemRead;
             header.tag = uint8_t((epoch_ << 6) | index);
@@ -281,6 +290,7 @@ inline void CoreFixture::predict() {
         request_.returned = request_.write ? 0 : register_value(request_.address);
     }
     response_fire_ = top_.rb_rsp_valid && top_.rb_rsp_ready;
+    stale_fire_ = top_.hl_count_stale;
 }
 
 }  // namespace tb

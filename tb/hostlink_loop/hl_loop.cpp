@@ -873,6 +873,47 @@ std::vector<Test> tests() {
                                        std::to_string(bench.core->first_request_after_reset));
                     }});
 
+    // The epoch repeats after four core resets, so only the owed indices keep
+    // the held completions from answering the new reads
+    list.push_back({"core_reset_held_reads",
+                    [] {
+                        HostLinkConfig config = bench_config();
+                        config.read_latency_ps = 60 * kUs;
+                        return config;
+                    },
+                    [](Bench& bench) {
+                        Traffic traffic;
+                        traffic.reads = 8;
+                        traffic_test(bench, traffic, 24, [&traffic](Bench& b) {
+                            b.run_for(2 * kUs);
+                            for (unsigned reset = 0; reset < 4; ++reset) {
+                                b.core->request_core_reset(60);
+                                if (!b.run_until([&] { return b.top->core_rst; }, 2 * kUs) ||
+                                    !b.run_until([&] { return !b.top->core_rst; }, 5 * kUs)) {
+                                    b.fail("core reset " + std::to_string(reset + 1) + " did not come and go");
+                                    return;
+                                }
+                                b.note("core reset " + std::to_string(reset + 1) + " released");
+                                b.run_for(2 * kUs);
+                            }
+                            std::mt19937 random(25);
+                            for (unsigned i = 0; i < 8; ++i)
+                                b.core->queue_read(0x9000000 + 0x200ull * i + random() % 8, 1 + random() % 32);
+                            traffic.reads += 8;
+                        });
+                        const CoreFixture& core = *bench.core;
+                        bench.note(std::to_string(core.abandoned_reads) + " reads abandoned, " +
+                                   std::to_string(core.stale_completions) + " stale completions counted");
+                        if (core.resets() != 4)
+                            bench.fail(std::to_string(core.resets()) + " core resets seen by the fixture, 4 asked");
+                        if (core.abandoned_reads != 8)
+                            bench.fail(std::to_string(core.abandoned_reads) +
+                                       " reads outstanding at the first reset, 8 expected");
+                        if (core.stale_completions != core.abandoned_reads)
+                            bench.fail("stale completions counted " + std::to_string(core.stale_completions) +
+                                       ", reads abandoned " + std::to_string(core.abandoned_reads));
+                    }});
+
     return list;
 }
 

@@ -14,6 +14,7 @@ module hl_loop_top (
     output wire        core_rst,
     input  wire        core_reset_request,
     input  wire [1:0]  rc_epoch,
+    output wire [63:0] rc_owed,
     input  wire        mw_valid,
     input  wire [63:0] mw_data,
     output wire        mw_ready,
@@ -37,6 +38,7 @@ module hl_loop_top (
     output wire        rb_rsp_ready,
     output wire        hl_locked,
     output wire        hl_fault,
+    output wire        hl_count_stale,
     output wire        hl_tx_rst,
     output wire        hl_rx_rst
 );
@@ -160,6 +162,7 @@ module hl_loop_top (
         .mr_data         (mr_data),
         .mr_ready        (mr_ready),
         .rc_epoch        (rc_epoch),
+        .rc_owed         (rc_owed),
         .rc_valid        (rc_valid),
         .rc_tag          (rc_tag),
         .rc_data         (rc_data),
@@ -176,7 +179,8 @@ module hl_loop_top (
         .rb_rsp_tag      (rb_rsp_tag),
         .rb_rsp_ready    (rb_rsp_ready),
         .hl_locked       (hl_locked),
-        .hl_fault        (hl_fault)
+        .hl_fault        (hl_fault),
+        .hl_count_stale  (hl_count_stale)
     );
 
 endmodule

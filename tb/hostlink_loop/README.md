@@ -1,6 +1,6 @@
 # Host-link loopback bench
 
-This bench runs the real host link (`rtl/hostlink/hostlink.v`) with the clock and reset controller (`rtl/top/hv_clocks.v`) and the I/O ring (`rtl/top/hv_io_ring.v`) against the host model of the top-level testbench. The pins are those of `havelock_top` (`clk25_pin`, `rst_n_pin`, `hl_txc`, `hl_txd`, `hl_rxc`, `hl_rxd`). On the core side a C++ fixture (`core_fixture.hpp`) stands in for the rest of the chip. It contains a register block that stalls at random and answers reads after one to four cycles, a source of memory writes and memory reads, and a sink for read completions. The fixture changes its inputs on the falling edge of `core_clk`. It also drives a core reset of its own, because RESET.CORE lives in the register block of the top.
+This bench runs the real host link (`rtl/hostlink/hostlink.v`) with the clock and reset controller (`rtl/top/hv_clocks.v`) and the I/O ring (`rtl/top/hv_io_ring.v`) against the host model of the top-level testbench. The pins are those of `havelock_top` (`clk25_pin`, `rst_n_pin`, `hl_txc`, `hl_txd`, `hl_rxc`, `hl_rxd`). On the core side a C++ fixture (`core_fixture.hpp`) stands in for the rest of the chip. It contains a register block that stalls at random and answers reads after one to four cycles, a source of memory writes and memory reads, and a sink for read completions. The fixture changes its inputs on the falling edge of `core_clk`. It also drives a core reset of its own, because RESET.CORE lives in the register block of the top. Like the core, the fixture starts its read tags again from index 0 after a core reset and holds a read while `rc_owed` shows its index as owed.
 
 You run it with `make hostlink-loop-test`. Each test runs in its own process, as many side by side as the machine has cores (`HL_LOOP_JOBS`), and the whole set takes about 35 s on 15 cores, build included. Every test brings the link up from a device reset.
 
@@ -53,12 +53,13 @@ The bench sets only the environment. Lane skew is 0 to 6,980 ps (up to 4.2 bit t
 | `retrain_quick_relock` | after six bad flits the NIC relocks between 64 and 128 flit times after its loss of lock |
 | `retrain_keeps_other_direction` | while only the NIC's receiver retrains, memory writes still reach the host, the NIC sends flits with RETRAIN_REQ and no TRAIN flit, the host stays locked, and the relock takes 64 to 128 flit times |
 | `core_reset` | a core reset in mid-traffic, with register writes that arrive during it executed afterwards in order, stale read completions dropped, and the memory writes accepted before it losing at most a tail |
+| `core_reset_held_reads` | eight reads held by the host for 60 µs across four core resets, so the epoch comes round again: each held completion is dropped and counted once, and the eight reads issued after the resets on the same indices complete with their own data |
 
 Every traffic test also checks that each credit the NIC held before the traffic is free again after it, that the host model saw no protocol error, and that `hl_fault` stays low. Lock times are taken from `hl_locked`, which crosses into `core_clk`, so both edges carry the same two-flop delay. A flit time is 16 `hl_tx_clk` cycles (106.7 ns).
 
 ## Results
 
-Against the present `rtl/hostlink` all 23 tests pass, so `known_misses.txt` lists none. The measured figures are these.
+Against the present `rtl/hostlink` all 24 tests pass, so `known_misses.txt` lists none. The measured figures are these.
 
 | Figure | Measured | Specified |
 |---|---|---|
