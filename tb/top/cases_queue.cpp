@@ -80,15 +80,16 @@ void stale_completion_four_resets(TopBench& bench) {
                 return true;
         return false;
     };
-    if (!step_until(bench, new_read, 50 * kUs)) {
-        bench.fail("no read of the new submission ring within 50 us of the doorbell");
-        host.release_reads(bench.now());
+    // Answer the held read first, once the new read is seen or 20 us after the doorbell. A NIC that keeps the
+    // owed tag index from being issued again only sends the new read after the held completion.
+    bool early = step_until(bench, new_read, 20 * kUs);
+    host.release_reads(bench.now());
+    bench.note("held completion released " + microseconds(bench.now() - held_at) + " after its read, " +
+               (early ? "after the new read" : "with no new read yet"));
+    if (!early && !step_until(bench, new_read, 50 * kUs)) {
+        bench.fail("no read of the new submission ring within 50 us of the held completion");
         return;
     }
-
-    // Answer the held read first, the new one follows after the usual round trip
-    host.release_reads(bench.now());
-    bench.note("held completion released " + microseconds(bench.now() - held_at) + " after its read");
 
     auto new_done = [&] {
         for (const HostCompletion& completion : bench.queues->completions)

@@ -102,7 +102,7 @@ An entry that the model queues while it takes a DATA event, or within 24 core cy
 | `wire_at_round_trip` | two 15-packet messages, then 150 one-packet messages of 1 to 16 bytes a port, one SQ doorbell a queue for each batch, CQ_CONSUMER every 32 completions, peers that grant 128 packets at once: every transmit wire at line rate over 210 µs and 85 µs windows |
 | `train_after_zero_lanes` | after reset the host holds all ten lanes at 0 for 200 µs with its forwarded clock running, then sends TRAIN flits: the NIC receiver must lock within 111,616 receive-clock cycles (744 µs) of the first TRAIN flit, two training attempts at their longest. The lanes have no jitter |
 | `train_after_idle_flits` | the same with random unsequenced IDLE flits for the 200 µs |
-| `stale_completion_four_resets` | the host holds the completion of queue 0's first descriptor read (3,000 bytes to peer 1) across four core resets, each confirmed by an ID read, and answers it ahead of the read of a new descriptor (2,000 bytes to peer 2) in a submission ring 4 KiB further on: HL_STALE_COMPLETIONS must read 1, no peer may receive a frame of the old message, its buffer must not be read after the resets, and the new message must reach peer 2 |
+| `stale_completion_four_resets` | the host holds the completion of queue 0's first descriptor read (3,000 bytes to peer 1) across four core resets, each confirmed by an ID read, and answers it ahead of the read of a new descriptor (2,000 bytes to peer 2) in a submission ring 4 KiB further on, as soon as that read is seen or 20 µs after its doorbell: HL_STALE_COMPLETIONS must read 1, no peer may receive a frame of the old message, its buffer must not be read after the resets, and the new message must reach peer 2 |
 | `new_rpcs_one_queue` | peers 0 to 3, one a port, all in queue 0, which has fetched at least 16 receive buffers: three rounds, 5 µs apart, of four one-packet RPCs whose frames end within a few ns of each other. All 12 must complete with IN_NO_BUFFER 0 within 38 µs of the first round, before a refused RPC could come back at the peers' 40 µs timeout |
 | `control_entries_link_loss` | ten one-packet messages from port 0's scripted peer, each a DATA packet with ACK_REQ, and the port's link lost 0.1 to 8 µs after each last byte until the LED goes dark: TX_CONTROL_ENTRIES and TX_CONTROL_FRAMES must equal the entries and the good control frames that the PHY received. The scoreboard is off, because the model keeps the entries that the RTL drops in transmit reset |
 | `link_bounce_release` | port 1's link down until its LED goes dark, 3 µs later up for 3 µs, down for 5 µs, then up: from the first link-up until 8.192 µs after the last, the LED must stay dark and every STATUS read must show LINK_UP clear, and the port must be back within 100 µs. Port 1's PHY runs 85 ppm slow, so 1,024 of its RXC cycles take longer than 8.192 µs |
