@@ -264,6 +264,12 @@ module hl_rx_train #(
                     arrive_first <= arrive;
             end
 
+            // Compare the arrivals a cycle early. They settle at stamp 8,
+            // and the decision reads all_same at stamp 10.
+            reg same;
+            always @(posedge clk)
+                same <= arrive == arrive_first;
+
             // Compare the run a cycle early, because commits are far apart
             always @(posedge clk) begin
                 run_empty    <= run_len == 8'd0;
@@ -288,7 +294,7 @@ module hl_rx_train #(
             assign lane_aligned[l]   = run_len[7:5] != 3'd0;
             assign lane_marker[l]    = marked;
             assign lane_seen[l]      = seen;
-            assign lane_same[l]      = arrive == arrive_first;
+            assign lane_same[l]      = same;
             assign lane_out[4*l+3:4*l] = skewed;
         end
     endgenerate
