@@ -224,8 +224,15 @@ each hole is requested once per loss episode, and the retransmit timer starts a
 new episode.
 
 The retransmit timer is armed at submission and re-armed whenever a packet is
-sent and whenever an acknowledgment advances B or raises the grant. That
-progress also returns the retry count to 0.
+sent, whenever a packet of the RPC has left its port's wire, and whenever an
+acknowledgment advances B or raises the grant. That progress also returns the
+retry count to 0. A packet is sent when the engine decides it, up to about
+27 µs before it leaves the wire, and later when control frames go ahead of it
+(see `Sends`_). The re-arm at its departure therefore makes the timer time the
+network. A departure re-arms only the RPC that sent the packet, and only while
+it is live. RTO must be at least 36 ticks, which covers that lead and one
+control frame of 1,022 bytes, because an expiry of the arm made at the send
+counts when the RPC has no resend waiting.
 
 On a port whose link is up, an expiry is not counted while the RPC has sent
 nothing yet or while one of its resends still waits for the wire. The timer is
@@ -311,7 +318,9 @@ others. The first entry of that port's set is served.
    * - transmit (``SERVE_REMOVES`` = 0)
      - a resend is pending, or next new packet < min(grant, base + 128,
        message packets)
-     - its transmit FIFO can take a 1,518-byte frame
+     - its data ring can take a 1,518-byte frame besides the frames already
+       sent for it, and fewer than 16 of its frames wait for their departure
+       (see `Sends`_)
      - changes nothing, and the entry stays until an update moves or removes it
 
 A grant serve enters the inbound engine as a GRANT event. It sets the grant to
@@ -919,8 +928,10 @@ priority.
    * - ``send_valid``, ``send_slot``, ``send_port``
      - a slot that the resend queue or the transmit scheduler chose for a port
      - no acknowledgment arrives and no older event of the slot is unwritten
-   * - ``tmo_valid``, ``tmo_slot``, ``tmo_gen``
-     - a retransmit timer expiry
+   * - ``tmo_valid``, ``tmo_slot``, ``tmo_gen``, ``tmo_dep``
+     - a retransmit timer expiry, or with ``tmo_dep`` set the departure of a
+       data frame of the slot, which re-arms the timer of a live RPC and
+       changes nothing else
      - as a send, and no send is taken
    * - ``sub_valid``, ``sub_slot`` and the descriptor fields
      - a new RPC
@@ -1975,8 +1986,54 @@ Sends
 The transmit side chooses a slot for a port whenever the port can take a
 frame: its link is up, ENABLE is set, the mover's ``port_room`` bit is set,
 and no send of the port is on its way. A send is on its way from the choice of
-its slot until the engine reports that it gave no packet, or until the
-fetcher takes the packet, so the mover's room count is exact at every choice.
+its slot until the engine reports that it gave no packet, or until the cycle
+after the fetcher takes the packet, so the mover's room is exact at every
+choice. The scheduler takes the engine's update some cycles after a send, so a
+serve of the slot that the engine last reported with nothing to send on that
+port is dropped before the engine, until an update makes the slot eligible
+again. Without that, every one-packet message would cost its port a second
+serve and the engine's round trip of about 15 cycles.
+
+The mover counts, for each port, the words that its frames will take in the
+port's data ring (58 header bytes and the payload, in 8-byte words) from the
+fetch request until the frame is handed to the port. The port reports the free
+words of its data ring less the frame that it is writing (``dtx_room``). A
+port has room while that count, less the words held for its requests, can take
+a 1,518-byte frame (190 words and the writer's spare word), and while fewer
+than 16 of its frames lie between the fetch request and their departure.
+
+A port's sends are therefore decided with at most 185 words and 15 frames
+ahead of the packet's own frame, counting what is left of the frame on the
+wire. At 1,518 bytes that is less than one frame. With 24 byte times of
+preamble, FCS and gap a frame, 15 frames that hold 185 words take at most
+14.7 µs on the wire, and the packet's own frame at most 12.3 µs more, so a
+packet leaves the wire at most about 27 µs after its send. Its payload read of
+2 µs overlaps the frames ahead, and control frames, which go ahead of data on
+the wire, add their own time. Every frame in the mover's completion buffer
+then fits its port's data ring at once, and it waits only while the port's
+writer finishes a control frame.
+
+The port counts the data frames that its MAC has sent, and the mover keeps the
+slot of every frame that it handed to the port in a 16-entry queue for that
+port, so each departure names its slot. A transmit reset of the port empties
+the queue, because the frames in the transmit memory are lost. Each departure
+enters the outbound engine on the expiry input with ``tmo_dep`` set, ahead of
+a waiting expiry, so an expiry of the same slot meets the re-armed timer.
+
+A send whose RPC ends before its payload is read is dropped, and so is a
+fetched frame of an ended RPC that the port has not taken. A table in
+``hv_core_tx_live`` holds, for each slot, a 9-bit count of the RPCs of that
+slot that have ended (one EBR, written when the engine releases the slot). The
+count is read when the engine sends a packet, and the request carries it with
+its slot. The mover checks the count again before it reserves the reads of a
+request and while it loads the header of a frame for its port, and it watches
+the ends of RPCs from the cycle of each check on. A request that fails is
+dropped before any read, and a frame that fails is read out of the completion
+buffer and discarded. The reads of a request are reserved with it, tags
+included, so they leave as soon as its chain of blocks is built, unless the
+host link holds them back. A departure is checked in the same way before it enters the engine. The count
+would repeat only after 512 ends of one slot while a request of it is still in
+the NIC.
 
 Each port has a resend queue in front of the transmit scheduler, as the
 Scheduling section asks. The queues are lists linked through a next pointer
@@ -2810,9 +2867,20 @@ issues 5.95 million one-word payload reads and 1.49 million descriptor reads a
 second, or about 15 in flight. The 6-bit tag index is split. The mover uses
 indices 0 to 31 for payload reads (about 12 in flight) and the queue engines
 use 32 to 63 for descriptor reads (about 3), so each half covers more than
-twice its count. The mover's completion buffer holds 512 words (2 EBR), three
-times the data in flight, so reads keep flowing up to a round trip of about
-6 µs.
+twice its count. A port may hold 15 frames between the fetch request and their
+departure (see `Sends`_), which at 64 bytes is 10 µs of its wire, several round
+trips.
+
+The mover's completion buffer holds 512 words (2 EBR) in 64 blocks of 8, three
+times the data in flight. It only matches the host's rate to the ports' rate,
+because a port has room only while its data ring can take every frame sent
+for it, so a complete frame goes to its port at once. A frame holds its blocks
+from its reservation for one round trip, the arrival of its payload and its
+stream into the port, about 6 µs for a 1,518-byte frame of 25 blocks. The 64
+blocks then serve about 0.4 full frames a microsecond against the 0.33 that
+four ports send. Requests are served in order, and a request waits while the
+blocks or the tags of all its reads are not free, so reads keep flowing up to
+a round trip of about 6 µs at 64 bytes and about 4 µs at 1,518 bytes.
 
 Done table
 ----------
@@ -3083,8 +3151,9 @@ yet and is not counted.
 The budget uses 67% of the device's 83,640 LUTs and the plan 87% of its 208
 EBR. As built, the units take 71,901 LUTs, which is 86% of the device and 127%
 of the budget, and 199 EBR with the ports' shared control-queue store. The
-core integration comes on top, and the whole design packs at 74,275
-TRELLIS_COMB and 205 EBR (``make synth pack-check``). The LUT budget is
+core integration comes on top, and the whole design packs at 77,224
+TRELLIS_COMB and 206 EBR (``make synth pack-check``, ``runs/send_lead``). The
+LUT budget is
 exceeded by the ports (4,344 over), the lookups (1,583), the inbound engine
 (369), the outbound engine (4,083), the schedulers (1,053), the timer wheels (540) and the register
 block and mover (4,571). The plan's EBR count is exceeded by the

@@ -208,6 +208,8 @@ private:
     std::vector<uint64_t> receivers_;
     std::array<ControlQueue, kPorts> peer_control_;
     std::array<uint64_t, kPorts> nic_wire_{};
+    // data frames on each NIC wire, with the quarter cycle at which they have left
+    std::array<std::deque<std::pair<uint64_t, SendRecord>>, kPorts> departing_;
     std::array<uint64_t, kPorts> peer_wire_{};
     std::array<std::array<std::vector<uint8_t>, kFifoWords>, kPorts> fifo_;
     std::array<uint16_t, kPorts> fifo_word_{};
@@ -757,9 +759,16 @@ RunResult Driver::run() {
 
         // transmitters
         for (unsigned port = 0; port < kPorts; ++port) {
+            auto& leaving = departing_[port];
+            while (!leaving.empty() && leaving.front().first <= 4 * now_) {
+                core_.depart(now_, leaving.front().second.peer, leaving.front().second.rpc);
+                leaving.pop_front();
+            }
             if (nic_wire_[port] <= 4 * now_) {
                 Frame frame;
                 if (core_.pull(now_, port, frame)) {
+                    if (frame.kind == Frame::Kind::Data)
+                        leaving.push_back({4 * now_ + 3 * uint64_t(frame.bytes), frame.data});
                     auto wire = std::make_shared<WireFrame>();
                     wire->port = static_cast<uint8_t>(port);
                     wire->peer = frame.peer;

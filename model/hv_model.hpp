@@ -492,6 +492,8 @@ public:
 
     // the port's transmit path takes its next frame
     bool pull(uint64_t cycle, unsigned port, Frame& frame);
+    // a data frame of the RPC has left the port's wire
+    void depart(uint64_t cycle, uint8_t peer, uint32_t rpc);
     bool data_waiting(unsigned port) const { return !resend_queue_[port].empty() || !tx_sched_.empty(port); }
     bool control_waiting(unsigned port) const { return control_[port].size() != 0; }
 

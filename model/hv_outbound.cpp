@@ -209,6 +209,15 @@ void Transport::ack(uint64_t cycle, const AckEvent& event) {
     update_transmit_candidate(index);
 }
 
+// the timer times the network, so it runs again from the packet's departure
+void Transport::depart(uint64_t cycle, uint8_t peer, uint32_t rpc) {
+    sync(cycle);
+    uint16_t index = 0;
+    if (!out_lookup_.find(make_key(peer, rpc), index) || !out_[index].live)
+        return;
+    out_wheel_.arm(index, tick_ + config_.rto);
+}
+
 void Transport::outbound_expiry(uint16_t index) {
     OutSlot& slot = out_[index];
     if (!slot.live)

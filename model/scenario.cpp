@@ -120,6 +120,8 @@ private:
     std::map<std::pair<int, uint64_t>, std::string> by_key_;
     uint64_t now_ = 0;
     std::array<uint64_t, kPorts> wire_free_{};
+    // data frames on each wire, with the quarter cycle at which they have left
+    std::array<std::deque<std::pair<uint64_t, SendRecord>>, kPorts> departing_;
     std::array<uint16_t, kPorts> fifo_word_{};
     std::array<bool, kPorts> link_{{true, true, true, true}};
     int line_ = 0;
@@ -482,12 +484,19 @@ void Scenario::advance(uint64_t cycles) {
     while (now_ < end) {
         ++now_;
         for (unsigned port = 0; port < kPorts; ++port) {
+            auto& leaving = departing_[port];
+            while (!leaving.empty() && leaving.front().first <= 4 * now_) {
+                core_->depart(now_, leaving.front().second.peer, leaving.front().second.rpc);
+                leaving.pop_front();
+            }
             if (!link_[port] || wire_free_[port] > 4 * now_)
                 continue;
             Frame frame;
             if (!core_->pull(now_, port, frame))
                 continue;
             wire_free_[port] = 4 * now_ + 3 * uint64_t(frame.bytes + kPreambleAndGap);
+            if (frame.kind == Frame::Kind::Data)
+                leaving.push_back({4 * now_ + 3 * uint64_t(frame.bytes), frame.data});
             if (frame.kind == Frame::Kind::Control) {
                 unsigned bytes = kFrameOverhead;
                 for (const AckEntry& entry : frame.entries)

@@ -907,6 +907,29 @@ TEST(outbound_timeout_and_retry_limit) {
     CHECK(item(out.completions, 0).kind == CompletionKind::TxError);
 }
 
+TEST(departure_rearms_the_timer) {
+    Config config;
+    Transport core(config);
+    uint64_t tick = config.tick_div;
+    core.submit(0, message(3, 5, 2 * kMss));
+    drain_data(core, 1, 3);
+
+    // the last packet leaves 30 ticks after its send, so the probe waits for RTO after that
+    core.depart(30 * tick, 3, 5);
+    std::vector<SendRecord> sent = drain_data(core, 40 * tick + 1, 3);
+    CHECK(sent.empty());
+    sent = drain_data(core, 70 * tick, 3);
+    CHECK(sent.empty());
+    sent = drain_data(core, 70 * tick + 1, 3);
+    CHECK(sent.size() == 1 && item(sent, 0).idx == 0 && item(sent, 0).flags == (kFlagRetx | kFlagAckReq));
+
+    // a departure of an RPC that has ended changes nothing
+    core.ack(71 * tick, ack_of(3, 5, 2, 2));
+    core.depart(72 * tick, 3, 5);
+    core.advance(200 * tick);
+    CHECK_EQ(core.counters().tx_timeouts, 1);
+}
+
 TEST(outbound_done_and_abort_flags) {
     Transport core;
     core.submit(0, message(1, 10, 50 * kMss));

@@ -43,6 +43,9 @@ module hv_core (
     output wire [63:0]             dtx_pl_data,
     output wire                    dtx_pl_last,
     output wire [3:0]              dtx_pl_bytes,
+    input  wire [39:0]             dtx_room,
+    input  wire [3:0]              dtx_sent,
+    input  wire [3:0]              dtx_down,
 
     // port counters and status
     output wire [3:0]              cnt_rd_addr,
@@ -105,6 +108,9 @@ module hv_core (
     output wire                    mon_tx_valid,
     output wire [1:0]              mon_tx_port,
     output wire [63:0]             mon_tx,
+    output wire [10:0]             mon_tx_slot,
+    output wire                    mon_dep_valid,
+    output wire [10:0]             mon_dep,
     output wire                    mon_cm_valid,
     output wire [`HV_CM_W-1:0]     mon_cm
 );
@@ -478,10 +484,11 @@ module hv_core (
     wire        sent_valid, sent_packet, rq_valid;
     wire [1:0]  sent_port, rq_port;
     wire [10:0] rq_slot;
-    wire        tmo_valid, tmo_ready;
-    wire [10:0] tmo_slot;
+    wire        tmo_valid, tmo_ready, exp_valid, exp_ready, dep_valid, dep_ready;
+    wire [10:0] tmo_slot, exp_slot, dep_slot;
     wire [7:0]  tmo_gen;
     wire [12:0] out_now;
+    wire [10:0] tx_len, tx_slot, out_rel_slot;
     wire        tx_valid, tx_full;
     wire [1:0]  tx_port;
     wire [7:0]  tx_peer, tx_flags;
@@ -500,9 +507,7 @@ module hv_core (
     wire [`HV_CM_W-1:0] out_cm_record;
     wire        inc_ack_unknown, inc_retransmit, inc_timeout, inc_out_abort;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [10:0] tx_slot, out_rel_slot;
     wire [23:0] tx_offset;
-    wire [10:0] tx_len;
     wire [4:0]  out_inc_lost;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -511,7 +516,8 @@ module hv_core (
         .ack_valid(ack_valid), .ack_slot(ack_slot), .ack_event(ack_event),
         .send_valid(send_valid), .send_ready(send_ready), .send_slot(send_slot),
         .send_port(send_port),
-        .tmo_valid(tmo_valid & ~out_cm_hold), .tmo_ready(tmo_ready), .tmo_slot(tmo_slot), .tmo_gen(tmo_gen),
+        .tmo_valid(tmo_valid), .tmo_ready(tmo_ready), .tmo_slot(tmo_slot), .tmo_gen(tmo_gen),
+        .tmo_dep(dep_valid),
         .sub_valid(eng_sub_valid), .sub_ready(eng_sub_ready), .sub_slot(eng_sub_slot),
         .sub_peer(eng_sub_peer), .sub_rpc(eng_sub_rpc), .sub_port(eng_sub_port),
         .sub_msg_pkts(eng_sub_msg_pkts), .sub_msg_bytes(eng_sub_msg_bytes), .sub_buffer(eng_sub_buffer),
@@ -536,9 +542,21 @@ module hv_core (
         .tick_div(cfg_tick_div), .tick(out_tick), .now_tick(out_now),
         .arm_valid(out_tm_valid), .arm_ready(out_arm_ready), .arm_slot(out_tm_slot), .arm_gen(out_tm_gen),
         .arm_deadline(out_tm_deadline), .arm_cancel(1'b0),
-        .exp_valid(tmo_valid), .exp_ready(tmo_ready & ~out_cm_hold), .exp_slot(tmo_slot),
+        .exp_valid(exp_valid), .exp_ready(exp_ready), .exp_slot(exp_slot),
         .exp_gen(tmo_gen), .exp_deadline(out_exp_deadline),
         .scan_lag(out_scan_lag), .entries_linked(out_linked));
+
+    // Departures share the expiry input and go first, so that an expiry of
+    // the same slot meets the timer that the departure re-armed. Only
+    // expiries wait while completions are held, because only they can end
+    // an RPC.
+    assign tmo_valid     = dep_valid | (exp_valid & ~out_cm_hold);
+    assign tmo_slot      = dep_valid ? dep_slot : exp_slot;
+    assign dep_ready     = tmo_ready;
+    assign exp_ready     = tmo_ready & ~out_cm_hold & ~dep_valid;
+    assign mon_dep_valid = dep_valid & tmo_ready;
+    assign mon_dep       = dep_slot;
+    assign mon_tx_slot   = tx_slot;
 
     // Transmit scheduler behind an update queue
     wire [29:0] ts_head;
@@ -578,7 +596,22 @@ module hv_core (
     wire [31:0] fetch_rpc;
     wire [15:0] fetch_idx, fetch_msg_pkts;
     wire [23:0] fetch_msg_bytes;
+    wire [10:0] fetch_len, fetch_slot;
+    wire [8:0]  fetch_stamp;
     wire [39:0] fetch_addr;
+    wire [8:0]  tx_stamp;
+    wire        ended_valid, check_ready;
+    wire [10:0] ended_slot, check_slot;
+    wire [8:0]  check_stamp;
+
+    // Sends carry the count of their slot's ended RPCs, so that the mover
+    // drops the payload read and the frame of an RPC that has ended
+    hv_core_tx_live tx_live (
+        .clk(core_clk), .rst(core_rst),
+        .tx_valid(tx_valid), .tx_slot(tx_slot), .tx_stamp(tx_stamp),
+        .end_valid(out_rel_valid), .end_slot(out_rel_slot),
+        .ended_valid(ended_valid), .ended_slot(ended_slot),
+        .check_ready(check_ready), .check_slot(check_slot), .check_stamp(check_stamp));
 
     hv_core_tx_send tx_send (
         .clk(core_clk), .rst(core_rst), .enable(cfg_enable),
@@ -587,16 +620,18 @@ module hv_core (
         .send_valid(send_valid), .send_ready(send_ready), .send_slot(send_slot),
         .send_port(send_port), .sent_valid(sent_valid), .sent_port(sent_port), .sent_packet(sent_packet),
         .rq_valid(rq_valid), .rq_slot(rq_slot), .rq_port(rq_port),
-        .tx_valid(tx_valid), .tx_port(tx_port), .tx_peer(tx_peer), .tx_rpc(tx_rpc), .tx_idx(tx_idx),
+        .ts_valid(ts_valid), .ts_slot(ts_slot), .ts_port(ts_port), .ts_eligible(ts_eligible),
+        .tx_valid(tx_valid), .tx_port(tx_port), .tx_slot(tx_slot), .tx_stamp(tx_stamp), .tx_peer(tx_peer),
+        .tx_rpc(tx_rpc), .tx_idx(tx_idx),
         .tx_flags(tx_flags), .tx_msg_bytes(tx_msg_bytes), .tx_msg_pkts(tx_msg_pkts),
-        .tx_buffer(tx_buffer), .tx_full(tx_full),
+        .tx_len(tx_len), .tx_buffer(tx_buffer), .tx_full(tx_full),
         .mon_tx_valid(mon_tx_valid), .mon_tx(mon_tx),
         .mover_buf_valid(mover_buf_valid), .mover_buf_handle(mover_buf_handle),
         .host_buf_valid(host_buf_valid), .host_buf_handle(host_buf_handle), .host_buf_addr(host_buf_addr),
         .fetch_valid(fetch_valid), .fetch_port(fetch_port), .fetch_peer(fetch_peer),
         .fetch_rpc(fetch_rpc), .fetch_idx(fetch_idx), .fetch_flags(fetch_flags),
-        .fetch_msg_bytes(fetch_msg_bytes), .fetch_msg_pkts(fetch_msg_pkts), .fetch_addr(fetch_addr),
-        .fetch_full(fetch_full));
+        .fetch_msg_bytes(fetch_msg_bytes), .fetch_msg_pkts(fetch_msg_pkts), .fetch_len(fetch_len),
+        .fetch_slot(fetch_slot), .fetch_stamp(fetch_stamp), .fetch_addr(fetch_addr), .fetch_full(fetch_full));
 
     assign mon_tx_port = tx_port;
 
@@ -643,8 +678,13 @@ module hv_core (
         .seq_sent_valid(seq_sent_valid), .seq_sent(seq_sent),
         .fetch_valid(fetch_valid), .fetch_port(fetch_port), .fetch_peer(fetch_peer),
         .fetch_rpc(fetch_rpc), .fetch_idx(fetch_idx), .fetch_flags(fetch_flags),
-        .fetch_msg_bytes(fetch_msg_bytes), .fetch_msg_pkts(fetch_msg_pkts), .fetch_addr(fetch_addr),
-        .fetch_full(fetch_full), .port_room(mover_room),
+        .fetch_msg_bytes(fetch_msg_bytes), .fetch_msg_pkts(fetch_msg_pkts), .fetch_len(fetch_len),
+        .fetch_slot(fetch_slot), .fetch_stamp(fetch_stamp),
+        .fetch_addr(fetch_addr), .fetch_full(fetch_full), .port_room(mover_room), .port_words(dtx_room),
+        .ended_valid(ended_valid), .ended_slot(ended_slot),
+        .check_ready(check_ready), .check_slot(check_slot), .check_stamp(check_stamp),
+        .port_sent(dtx_sent), .port_down(dtx_down),
+        .dep_valid(dep_valid), .dep_ready(dep_ready), .dep_slot(dep_slot),
         .mr_valid(fetch_mr_valid), .mr_data(fetch_mr_data), .mr_ready(fetch_mr_ready),
         .rc_valid(fetch_rc_valid), .rc_tag(hl_rc_tag), .rc_data(hl_rc_data), .rc_last(hl_rc_last),
         .rc_ready(fetch_rc_ready),

@@ -24,14 +24,21 @@ module hv_core_tx_send (
     input  wire         rq_valid,
     input  wire [10:0]  rq_slot,
     input  wire [1:0]   rq_port,
+    input  wire         ts_valid,
+    input  wire [10:0]  ts_slot,
+    input  wire [1:0]   ts_port,
+    input  wire         ts_eligible,
     input  wire         tx_valid,
     input  wire [1:0]   tx_port,
+    input  wire [10:0]  tx_slot,
+    input  wire [8:0]   tx_stamp,
     input  wire [7:0]   tx_peer,
     input  wire [31:0]  tx_rpc,
     input  wire [15:0]  tx_idx,
     input  wire [7:0]   tx_flags,
     input  wire [23:0]  tx_msg_bytes,
     input  wire [15:0]  tx_msg_pkts,
+    input  wire [10:0]  tx_len,
     input  wire [15:0]  tx_buffer,
     output wire         tx_full,
     output wire         mon_tx_valid,
@@ -53,6 +60,9 @@ module hv_core_tx_send (
     output wire [7:0]   fetch_flags,
     output wire [23:0]  fetch_msg_bytes,
     output wire [15:0]  fetch_msg_pkts,
+    output wire [10:0]  fetch_len,
+    output wire [10:0]  fetch_slot,
+    output wire [8:0]   fetch_stamp,
     output reg  [39:0]  fetch_addr,
     input  wire         fetch_full
 );
@@ -79,6 +89,28 @@ module hv_core_tx_send (
         .take_valid(take_valid), .take_port(take_port), .take_slot(resend_slot),
         .nonempty(resend_nonempty), .busy(resend_busy));
 
+    // A serve of the slot that the engine has just reported with nothing to
+    // send is dropped here while the scheduler has not applied that update.
+    // It would yield no packet and hold its port for the engine's round trip,
+    // which after every one-packet message costs about 15 cycles.
+    reg  [10:0] idle_slot [0:3];
+    reg  [3:0]  idle_valid;
+    wire        stale = srv_valid & idle_valid[srv_port] & (srv_slot == idle_slot[srv_port]);
+
+    integer q;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            idle_valid <= 4'd0;
+        else
+            for (q = 0; q < 4; q = q + 1)
+                if (ts_valid && ts_port == q[1:0]) begin
+                    if (!ts_eligible) begin
+                        idle_slot[q]  <= ts_slot;
+                        idle_valid[q] <= 1'b1;
+                    end else if (ts_slot == idle_slot[q])
+                        idle_valid[q] <= 1'b0;
+                end
+
     // Chosen slots wait for the engine, which may hold a SEND for a cycle
     wire [12:0] choice;
     wire        choice_empty;
@@ -86,7 +118,7 @@ module hv_core_tx_send (
 
     hv_core_fifo #(.WIDTH(13), .DEPTH_LOG2(2)) choices (
         .clk(clk), .rst(rst),
-        .push(srv_valid | take_valid),
+        .push((srv_valid & ~stale) | take_valid),
         .push_data(srv_valid ? {srv_port, srv_slot} : {take_port, resend_slot}),
         .pop(send_ready), .head(choice), .empty(choice_empty), .count(choice_count));
 
@@ -125,8 +157,8 @@ module hv_core_tx_send (
     wire       tx_live    = tx_valid & port_up[tx_port];
     wire [3:0] tx_dropped = (tx_valid & ~port_up[tx_port]) ? (4'b0001 << tx_port) : 4'b0000;
 
-    // Send requests, {buffer, packets, bytes, flags, index, rpc, peer, port}
-    localparam REQ_W = 16 + 16 + 24 + 8 + 16 + 32 + 8 + 2;
+    // Send requests, {slot, length, buffer, packets, bytes, flags, index, rpc, peer, port}
+    localparam REQ_W = 11 + 11 + 16 + 16 + 24 + 8 + 16 + 32 + 8 + 2;
 
     wire [REQ_W-1:0] request;
     wire             request_empty;
@@ -136,7 +168,7 @@ module hv_core_tx_send (
     hv_core_fifo #(.WIDTH(REQ_W), .DEPTH_LOG2(4)) request_queue (
         .clk(clk), .rst(rst),
         .push(tx_live),
-        .push_data({tx_buffer, tx_msg_pkts, tx_msg_bytes, tx_flags, tx_idx, tx_rpc, tx_peer, tx_port}),
+        .push_data({tx_slot, tx_len, tx_buffer, tx_msg_pkts, tx_msg_bytes, tx_flags, tx_idx, tx_rpc, tx_peer, tx_port}),
         .pop(request_pop), .head(request), .empty(request_empty), .count(request_count));
 
     assign tx_full      = request_count >= 5'd14;
@@ -151,6 +183,31 @@ module hv_core_tx_send (
     assign fetch_msg_bytes = request[89:66];
     assign fetch_msg_pkts  = request[105:90];
     wire [15:0] buffer     = request[121:106];
+    assign fetch_len       = request[132:122];
+    assign fetch_slot      = request[143:133];
+
+    // The stamp of a send arrives a cycle after it and enters its own queue
+    // then. A request waits at least for the buffer lookup, so both heads
+    // are ready together.
+    reg        stamp_push;
+    wire [8:0] stamp_head;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       stamp_empty;
+    wire [4:0] stamp_count;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stamp_push <= 1'b0;
+        else
+            stamp_push <= tx_live & ~request_count[4];
+
+    hv_core_fifo #(.WIDTH(9), .DEPTH_LOG2(4)) stamp_queue (
+        .clk(clk), .rst(rst),
+        .push(stamp_push), .push_data(tx_stamp),
+        .pop(request_pop), .head(stamp_head), .empty(stamp_empty), .count(stamp_count));
+
+    assign fetch_stamp = stamp_head;
 
     // Look the buffer address up in a cycle the mover leaves free
     reg        looking;
@@ -160,15 +217,21 @@ module hv_core_tx_send (
     assign host_buf_valid  = mover_buf_valid | issue;
     assign host_buf_handle = mover_buf_valid ? mover_buf_handle : buffer;
 
-    wire [3:0] fetched = request_pop ? (4'b0001 << fetch_port) : 4'b0000;
+    // The mover's room shows a request a cycle after it enters, so the port
+    // stays busy for that cycle too.
+    wire [3:0] fetching = request_pop ? (4'b0001 << fetch_port) : 4'b0000;
+    reg  [3:0] fetched;
     wire [3:0] no_send = (sent_valid & ~sent_packet) ? (4'b0001 << sent_port) : 4'b0000;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             outstanding <= 4'd0;
+            fetched     <= 4'd0;
             take_last   <= 2'd3;
         end else begin
-            outstanding <= (outstanding | served | (take_valid ? 4'b0001 << take_port : 4'b0000)) &
+            fetched     <= fetching;
+            outstanding <= (outstanding | (stale ? 4'b0000 : served) |
+                            (take_valid ? 4'b0001 << take_port : 4'b0000)) &
                            ~fetched & ~no_send & ~tx_dropped;
             if (take_valid)
                 take_last <= take_port;

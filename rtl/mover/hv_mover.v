@@ -5,9 +5,7 @@
 module hv_mover #(
   parameter BUF_LATENCY    = 3,
   parameter HOLD_MARGIN    = 16,
-  parameter TAGS           = 32,
-  parameter ROOM           = 4,
-  parameter REQUEST_MARGIN = 12
+  parameter TAGS           = 32
 ) (
   input  wire                core_clk,
   input  wire                core_rst,
@@ -46,9 +44,23 @@ module hv_mover #(
   input  wire [7:0]          fetch_flags,
   input  wire [23:0]         fetch_msg_bytes,
   input  wire [15:0]         fetch_msg_pkts,
+  input  wire [10:0]         fetch_len,
+  input  wire [10:0]         fetch_slot,
+  input  wire [8:0]          fetch_stamp,
   input  wire [39:0]         fetch_addr,
   output wire                fetch_full,
   output wire [3:0]          port_room,
+  input  wire [39:0]         port_words,
+  input  wire [3:0]          port_sent,
+  input  wire [3:0]          port_down,
+  input  wire                ended_valid,
+  input  wire [10:0]         ended_slot,
+  input  wire                check_ready,
+  output wire [10:0]         check_slot,
+  input  wire [8:0]          check_stamp,
+  output wire                dep_valid,
+  input  wire                dep_ready,
+  output wire [10:0]         dep_slot,
   output wire                mr_valid,
   output wire [63:0]         mr_data,
   input  wire                mr_ready,
@@ -90,14 +102,16 @@ module hv_mover #(
     .il_ready(il_ready),
     .seq_sent_valid(seq_sent_valid), .seq_sent(seq_sent));
 
-  hv_mover_tx #(
-    .TAGS(TAGS), .ROOM(ROOM), .REQUEST_MARGIN(REQUEST_MARGIN)
-  ) u_tx (
+  hv_mover_tx #(.TAGS(TAGS)) u_tx (
     .core_clk(core_clk), .core_rst(core_rst), .tag_epoch(tag_epoch),
     .fetch_valid(fetch_valid), .fetch_port(fetch_port), .fetch_peer(fetch_peer),
     .fetch_rpc(fetch_rpc), .fetch_idx(fetch_idx), .fetch_flags(fetch_flags),
-    .fetch_msg_bytes(fetch_msg_bytes), .fetch_msg_pkts(fetch_msg_pkts), .fetch_addr(fetch_addr),
-    .fetch_full(fetch_full), .port_room(port_room),
+    .fetch_msg_bytes(fetch_msg_bytes), .fetch_msg_pkts(fetch_msg_pkts), .fetch_len(fetch_len),
+    .fetch_slot(fetch_slot), .fetch_stamp(fetch_stamp),
+    .fetch_addr(fetch_addr), .fetch_full(fetch_full), .port_room(port_room), .port_words(port_words),
+    .ended_valid(ended_valid), .ended_slot(ended_slot), .check_ready(check_ready), .check_slot(check_slot), .check_stamp(check_stamp),
+    .port_sent(port_sent), .port_down(port_down),
+    .dep_valid(dep_valid), .dep_ready(dep_ready), .dep_slot(dep_slot),
     .mr_valid(mr_valid), .mr_data(mr_data), .mr_ready(mr_ready),
     .rc_valid(rc_valid), .rc_tag(rc_tag), .rc_data(rc_data), .rc_last(rc_last), .rc_ready(rc_ready),
     .peer_rd_addr(peer_rd_addr), .peer_rd_mac(peer_rd_mac),

@@ -1,9 +1,9 @@
 // Transmit payload fetcher
 
 module hv_mover_tx #(
-  parameter TAGS           = 32,
-  parameter ROOM           = 4,
-  parameter REQUEST_MARGIN = 12
+  parameter TAGS  = 32,
+  parameter ROOM  = 191,
+  parameter DEPTH = 16
 ) (
   input  wire          core_clk,
   input  wire          core_rst,
@@ -17,9 +17,27 @@ module hv_mover_tx #(
   input  wire [7:0]    fetch_flags,
   input  wire [23:0]   fetch_msg_bytes,
   input  wire [15:0]   fetch_msg_pkts,
+  input  wire [10:0]   fetch_len,
+  input  wire [10:0]   fetch_slot,
+  input  wire [8:0]    fetch_stamp,
   input  wire [39:0]   fetch_addr,
   output wire          fetch_full,
   output reg  [3:0]    port_room,
+  input  wire [39:0]   port_words,
+  input  wire [3:0]    port_sent,
+  input  wire [3:0]    port_down,
+
+  // the ends of RPCs and the checks of a request or frame against them
+  input  wire          ended_valid,
+  input  wire [10:0]   ended_slot,
+  input  wire          check_ready,
+  output wire [10:0]   check_slot,
+  input  wire [8:0]    check_stamp,
+
+  // frames that have left the wire, for the retransmit timer of their RPC
+  output reg           dep_valid,
+  input  wire          dep_ready,
+  output reg  [10:0]   dep_slot,
 
   output wire          mr_valid,
   output wire [63:0]   mr_data,
@@ -56,7 +74,7 @@ module hv_mover_tx #(
   output wire [3:0]    dtx_pl_bytes
 );
 
-  localparam REQ_W = 146;
+  localparam REQ_W = 177;
 
   localparam [2:0] C_IDLE  = 3'd0,
                    C_SPLIT = 3'd1,
@@ -106,6 +124,17 @@ module hv_mover_tx #(
     end
   endfunction
 
+  // words of a frame in the port's data ring, 58 header bytes and the payload
+  function [7:0] frame_words(input [10:0] length);
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [10:0] end_byte;
+    /* verilator lint_on UNUSEDSIGNAL */
+    begin
+      end_byte    = length + 11'd65;
+      frame_words = end_byte[10:3];
+    end
+  endfunction
+
   function [1:0] next_in_turn(input [3:0] ready, input [1:0] last);
     reg [1:0] step;
     reg       found;
@@ -139,11 +168,13 @@ module hv_mover_tx #(
 
   // ---------------------------------------------------------------
   // request queue and port room
-  wire [REQ_W-1:0] req_in = {fetch_addr, fetch_msg_pkts, fetch_msg_bytes, fetch_flags,
+  wire [REQ_W-1:0] req_in = {fetch_stamp, fetch_slot, fetch_len, fetch_addr, fetch_msg_pkts, fetch_msg_bytes, fetch_flags,
                              fetch_idx, fetch_rpc, fetch_peer, fetch_port};
   wire [REQ_W-1:0] req_head;
   wire             req_empty;
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [4:0]       req_count;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire             req_pop;
 
   hv_mover_fifo #(.WIDTH(REQ_W), .DEPTH_LOG2(4)) u_requests (
@@ -153,27 +184,55 @@ module hv_mover_tx #(
 
   assign fetch_full = req_count[4];
 
-  // frames of each port from request to the start of their stream
-  reg  [4:0] port_frames [0:3];
+  // Each port holds back the words of its frames from the request to the
+  // hand-over, and has room while its data ring minus those words can take
+  // a full frame. Its frames are also counted until they leave the wire,
+  // because each one waits for its departure in a queue of DEPTH entries.
+  // Frames that leave the mover are taken off a cycle late, which only
+  // lowers the room. The send path waits a cycle after a request enters
+  // before it chooses again, so that the room has seen the request.
   wire [3:0] frame_added;
-  wire [3:0] frame_removed;
-
-  integer p;
-  always @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      for (p = 0; p < 4; p = p + 1)
-        port_frames[p] <= 5'd0;
-      port_room <= 4'd0;
-    end else
-      for (p = 0; p < 4; p = p + 1) begin
-        if (frame_added[p] && !frame_removed[p])
-          port_frames[p] <= port_frames[p] + 5'd1;
-        else if (!frame_added[p] && frame_removed[p])
-          port_frames[p] <= port_frames[p] - 5'd1;
-        port_room[p] <= port_frames[p] < ROOM && req_count <= 5'd16 - REQUEST_MARGIN;
-      end
+  wire [3:0] frame_handed;
+  wire [3:0] frame_dropped;
+  wire [7:0] handed_words;
+  wire [7:0] added_words   = frame_words(fetch_len);
+  wire [7:0] dropped_words;
+  wire [4:0] departures [0:3];
 
   genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_room
+      reg  [9:0] claimed;
+      reg  [4:0] frames;
+      reg        handed_q, dropped_q;
+      wire [4:0] leaving = frames + departures[g];
+
+      always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+          claimed         <= 10'd0;
+          frames          <= 5'd0;
+          handed_q        <= 1'b0;
+          dropped_q       <= 1'b0;
+          port_room[g]    <= 1'b0;
+        end else begin
+          handed_q        <= frame_handed[g];
+          dropped_q       <= frame_dropped[g];
+          claimed         <= claimed + (frame_added[g] ? {2'd0, added_words} : 10'd0) -
+                             (handed_q ? {2'd0, handed_words_q} : 10'd0) -
+                             (dropped_q ? {2'd0, dropped_words_q} : 10'd0);
+          frames          <= frames + {4'd0, frame_added[g]} - {4'd0, handed_q} - {4'd0, dropped_q};
+          port_room[g]    <= {1'b0, port_words[10*g +: 10]} >= {1'b0, claimed} + ROOM && leaving < DEPTH;
+        end
+    end
+  endgenerate
+
+  // one frame leaves the mover at a time, so the words that it gives back are shared
+  reg [7:0] handed_words_q, dropped_words_q;
+  always @(posedge core_clk) begin
+    handed_words_q  <= handed_words;
+    dropped_words_q <= dropped_words;
+  end
+
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_added
       assign frame_added[g] = fetch_valid && !fetch_full && fetch_port == g;
@@ -194,10 +253,12 @@ module hv_mover_tx #(
   reg  [19:0]  c_part_a;
   reg  [19:0]  c_part_b;
   reg  [23:0]  c_offset;
-  reg  [24:0]  c_left;
   reg  [39:0]  c_host;
   reg  [10:0]  c_length;
   reg  [7:0]   c_words;
+  reg  [10:0]  c_len;
+  reg  [10:0]  c_slot;
+  reg  [8:0]   c_stamp;
   reg  [2:0]   c_reads;
   reg  [4:0]   c_blocks;
   wire         calc_take;
@@ -205,8 +266,6 @@ module hv_mover_tx #(
   assign req_pop = calc_state == C_IDLE && !req_empty;
 
   // 1456 = 16 x 91 and 91 = 80 + 11, so the offset needs adders only
-  wire [10:0] c_clamped = (c_left[24] || c_left == 25'd0) ? 11'd0 :
-                          (c_left < 25'd1456) ? c_left[10:0] : 11'd1456;
 
   always @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -222,8 +281,10 @@ module hv_mover_tx #(
       c_part_a    <= 20'd0;
       c_part_b    <= 20'd0;
       c_offset    <= 24'd0;
-      c_left      <= 25'd0;
       c_host      <= 40'd0;
+      c_len       <= 11'd0;
+      c_slot      <= 11'd0;
+      c_stamp     <= 9'd0;
       c_length    <= 11'd0;
       c_words     <= 8'd0;
       c_reads     <= 3'd0;
@@ -232,7 +293,7 @@ module hv_mover_tx #(
       case (calc_state)
         C_IDLE:
           if (req_pop) begin
-            {c_addr, c_msg_pkts, c_msg_bytes, c_flags, c_idx, c_rpc, c_peer, c_port} <= req_head;
+            {c_stamp, c_slot, c_len, c_addr, c_msg_pkts, c_msg_bytes, c_flags, c_idx, c_rpc, c_peer, c_port} <= req_head;
             calc_state <= C_SPLIT;
           end
 
@@ -248,14 +309,13 @@ module hv_mover_tx #(
         end
 
         C_LEFT: begin
-          c_left     <= {1'b0, c_msg_bytes} - {1'b0, c_offset};
           c_host     <= c_addr + {16'd0, c_offset};
           calc_state <= C_SIZE;
         end
 
         C_SIZE: begin
-          c_length   <= c_clamped;
-          c_words    <= words_spanned(c_host[2:0], c_clamped);
+          c_length   <= c_len;
+          c_words    <= words_spanned(c_host[2:0], c_len);
           calc_state <= C_COUNT;
         end
 
@@ -271,6 +331,77 @@ module hv_mover_tx #(
       endcase
 
   // ---------------------------------------------------------------
+  // checks against the ends of RPCs
+  // A request is checked while its size is worked out, and a frame while
+  // its header is loaded. An end of the slot seen from the cycle of the
+  // check on also kills it, because the count is written a cycle later.
+  reg        c_want, c_asked, c_known, c_live;
+  reg        l_want, l_asked, l_known, l_live;
+  reg [10:0] l_slot;
+  reg [8:0]  l_stamp;
+  reg        d_want, d_asked;
+  reg [10:0] d_slot;
+  reg [8:0]  d_stamp;
+  wire       c_ask   = c_want;
+  wire       l_ask   = l_want && !c_want;
+  wire       d_ask   = d_want && !c_want && !l_want;
+  wire       d_ended = ended_valid && ended_slot == d_slot;
+  wire       c_ended = ended_valid && ended_slot == c_slot;
+  wire       l_ended = ended_valid && ended_slot == l_slot;
+
+  assign check_slot  = c_ask ? c_slot : l_ask ? l_slot : d_slot;
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      l_want  <= 1'b0;
+      l_asked <= 1'b0;
+      l_known <= 1'b0;
+      l_live  <= 1'b0;
+      l_slot  <= 11'd0;
+      l_stamp <= 9'd0;
+    end else begin
+      l_asked <= l_ask && check_ready;
+      if (load_state == L_FIRST) begin
+        l_slot  <= frame_slot[{l_port, ring_head[l_port][3:0]}];
+        l_stamp <= frame_stamp[{l_port, ring_head[l_port][3:0]}];
+        l_want  <= 1'b1;
+        l_known <= 1'b0;
+        l_live  <= 1'b1;
+      end else begin
+        if (l_ask && check_ready)
+          l_want <= 1'b0;
+        if (l_asked) begin
+          l_known <= 1'b1;
+          l_live  <= l_live && check_stamp == l_stamp && !l_ended;
+        end else if (l_ended)
+          l_live <= 1'b0;
+      end
+    end
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      c_want  <= 1'b0;
+      c_asked <= 1'b0;
+      c_known <= 1'b0;
+      c_live  <= 1'b0;
+    end else begin
+      c_asked <= c_ask && check_ready;
+      if (req_pop) begin
+        c_want  <= 1'b1;
+        c_known <= 1'b0;
+        c_live  <= 1'b1;
+      end else begin
+        if (c_ask && check_ready)
+          c_want <= 1'b0;
+        if (c_asked) begin
+          c_known <= 1'b1;
+          c_live  <= c_live && check_stamp == c_stamp && !c_ended;
+        end else if (c_ended)
+          c_live <= 1'b0;
+      end
+    end
+
+  // ---------------------------------------------------------------
   // per-frame tables
   // A frame is {port, ring entry}. Its chain of blocks starts with two
   // header words, followed by the host words of the payload.
@@ -280,6 +411,8 @@ module hv_mover_tx #(
   reg  [5:0]  link_a     [0:63];
   reg  [5:0]  link_b     [0:63];
   reg  [11:0] tag_table  [0:63];
+  reg  [10:0] frame_slot [0:63];
+  reg  [8:0]  frame_stamp [0:63];
   reg  [4:0]  ring_head  [0:3];
   reg  [4:0]  ring_tail  [0:3];
 
@@ -301,6 +434,15 @@ module hv_mover_tx #(
   reg         decrement;
   reg  [5:0]  decrement_frame;
   reg  [5:0]  decrement_tag;
+
+  // Reads of a frame are reserved with it, so that they all go out at once
+  // behind its check.
+  reg [5:0] tags_free;
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      tags_free <= TAGS;
+    else
+      tags_free <= tags_free - {5'd0, tag_pop} + {5'd0, decrement};
 
   hv_mover_pool #(.COUNT(TAGS)) u_tags (
     .clk(core_clk), .rst(core_rst),
@@ -328,8 +470,8 @@ module hv_mover_tx #(
 
   wire [5:0] c_frame      = {c_port, ring_tail[c_port][3:0]};
   wire       c_ring_full  = ring_tail[c_port] == {~ring_head[c_port][4], ring_head[c_port][3:0]};
-  wire       c_drop       = c_length == 11'd0;
-  wire       c_fits       = {2'd0, c_blocks} <= blocks_free && !c_ring_full;
+  wire       c_drop       = c_length == 11'd0 || !c_live || c_ended;
+  wire       c_fits       = {2'd0, c_blocks} <= blocks_free && !c_ring_full && {3'd0, c_reads} <= tags_free;
 
   // Room is checked a cycle ahead. Free blocks and ring room only grow
   // until the next reservation, so the registered answer stays safe.
@@ -340,7 +482,7 @@ module hv_mover_tx #(
       c_checked <= 1'b0;
       c_fits_q  <= 1'b0;
     end else begin
-      c_checked <= calc_state == C_READY && !calc_take && intake_state == I_IDLE;
+      c_checked <= calc_state == C_READY && !calc_take && intake_state == I_IDLE && c_known;
       c_fits_q  <= c_fits;
     end
 
@@ -368,6 +510,12 @@ module hv_mover_tx #(
   always @(posedge core_clk)
     if (chain_step && i_count == 5'd0)
       ring_first[i_frame] <= block_head;
+
+  always @(posedge core_clk)
+    if (reserve) begin
+      frame_slot[c_frame]  <= c_slot;
+      frame_stamp[c_frame] <= c_stamp;
+    end
 
   always @(posedge core_clk)
     if (chain_step && i_count != 5'd0) begin
@@ -549,6 +697,10 @@ module hv_mover_tx #(
   reg  [5:0]   h_first     [0:3];
   reg  [7:0]   h_words     [0:3];
   reg  [7:0]   h_beats     [0:3];
+  reg  [10:0]  h_slot      [0:3];
+  reg  [8:0]   h_stamp     [0:3];
+  reg  [3:0]   h_dead;
+  reg  [7:0]   h_frame_words [0:3];
 
   wire [141:0] l_header = {l_word1, l_word0};
   wire [10:0]  l_len    = l_header[138:128];
@@ -569,6 +721,9 @@ module hv_mover_tx #(
       h_first[l_port]     <= l_first;
       h_words[l_port]     <= words_spanned(l_lane, l_len);
       h_beats[l_port]     <= words_spanned(3'd0, l_len);
+      h_slot[l_port]      <= l_slot;
+      h_frame_words[l_port] <= frame_words(l_len);
+      h_stamp[l_port]     <= l_stamp;
     end
     if (read_owner == 2'd1)
       l_word0 <= buffer_q;
@@ -606,14 +761,132 @@ module hv_mover_tx #(
     end
   endgenerate
 
-  wire [1:0] offer_pick = next_in_turn(armed, offer_last);
+  wire [3:0] offered    = armed & ~h_dead;
+  wire [1:0] offer_pick = next_in_turn(offered, offer_last);
 
-  assign frame_removed = intake_drop ? (4'b0001 << c_port) | accepted : accepted;
+  // A frame whose RPC has ended is streamed out of the buffer to nowhere.
+  // Its port is picked a cycle ahead, because the stream start is a wide
+  // multiplexer.
+  wire [3:0] doomed = armed & h_dead;
+  reg        discard_ready;
+  reg  [1:0] discard_port;
+  wire       discard    = discard_ready && !accept && !stream_busy;
+  wire       start      = accept || discard;
+  wire [1:0] start_port = accept ? accept_port : discard_port;
+  wire [3:0] discarded  = discard ? 4'b0001 << discard_port : 4'b0000;
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      discard_ready <= 1'b0;
+      discard_port  <= 2'd0;
+    end else begin
+      discard_ready <= doomed != 4'd0 && !discard_ready && !stream_busy;
+      discard_port  <= doomed[0] ? 2'd0 : doomed[1] ? 2'd1 : doomed[2] ? 2'd2 : 2'd3;
+    end
+
+  assign frame_handed  = accepted | discarded;
+  assign frame_dropped = intake_drop ? 4'b0001 << c_port : 4'b0000;
+  assign dropped_words = frame_words(c_len);
+
+  assign handed_words = h_frame_words[start_port];
+
+  // ---------------------------------------------------------------
+  // departures
+  // A frame handed to a live port waits in its port's queue until the port
+  // reports it sent. A port reset loses the frames of its transmit memory,
+  // so its queue is emptied and no frame handed meanwhile is queued.
+  reg  [19:0] dep_store [0:63];
+  reg  [4:0]  dep_write [0:3];
+  reg  [4:0]  dep_read  [0:3];
+  reg  [4:0]  dep_owed  [0:3];
+  reg  [1:0]  dep_last;
+  reg         d_busy;
+  reg         d_fetch;
+  reg  [1:0]  d_port;
+  wire [3:0]  dep_waiting;
+  wire [3:0]  dep_taken;
+  wire [1:0]  dep_pick = next_in_turn(dep_waiting, dep_last);
+  wire        dep_take = !d_busy && dep_waiting != 4'd0;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_departures
+      wire [4:0] queued = dep_write[g] - dep_read[g];
+      wire       push   = accepted[g] && !port_down[g];
+      assign dep_waiting[g]     = dep_owed[g] != 5'd0;
+      assign dep_taken[g]       = d_fetch && d_port == g && dep_owed[g] != 5'd0;
+      assign departures[g]      = queued;
+
+      always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+          dep_write[g] <= 5'd0;
+          dep_read[g]  <= 5'd0;
+          dep_owed[g]  <= 5'd0;
+        end else if (port_down[g]) begin
+          dep_read[g]  <= dep_write[g];
+          dep_owed[g]  <= 5'd0;
+        end else begin
+          if (push)
+            dep_write[g] <= dep_write[g] + 5'd1;
+          if (dep_taken[g])
+            dep_read[g] <= dep_read[g] + 5'd1;
+          if (port_sent[g] && dep_owed[g] != queued && !dep_taken[g])
+            dep_owed[g] <= dep_owed[g] + 5'd1;
+          else if (!(port_sent[g] && dep_owed[g] != queued) && dep_taken[g])
+            dep_owed[g] <= dep_owed[g] - 5'd1;
+        end
+    end
+  endgenerate
+
+  always @(posedge core_clk)
+    if (accept)
+      dep_store[{accept_port, dep_write[accept_port][3:0]}] <= {h_stamp[accept_port], h_slot[accept_port]};
+
+  // Pick a port, read its oldest frame, check it and pass a live one to the engine
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      d_busy    <= 1'b0;
+      d_fetch   <= 1'b0;
+      d_port    <= 2'd0;
+      d_want    <= 1'b0;
+      d_asked   <= 1'b0;
+      d_slot    <= 11'd0;
+      d_stamp   <= 9'd0;
+      dep_last  <= 2'd0;
+      dep_valid <= 1'b0;
+      dep_slot  <= 11'd0;
+    end else begin
+      d_asked <= d_ask && check_ready;
+      d_fetch <= dep_take;
+      if (dep_take) begin
+        d_port   <= dep_pick;
+        dep_last <= dep_pick;
+        d_busy   <= 1'b1;
+      end
+      if (d_fetch) begin
+        {d_stamp, d_slot} <= dep_store[{d_port, dep_read[d_port][3:0]}];
+        d_want            <= 1'b1;
+      end
+      if (d_ask && check_ready)
+        d_want <= 1'b0;
+      if (d_asked) begin
+        if (check_stamp == d_stamp && !d_ended) begin
+          dep_valid <= 1'b1;
+          dep_slot  <= d_slot;
+        end else
+          d_busy <= 1'b0;
+      end
+      if (dep_valid && dep_ready) begin
+        dep_valid <= 1'b0;
+        d_busy    <= 1'b0;
+      end
+    end
 
   // ---------------------------------------------------------------
   // stream one frame at a time
   // u1: buffer read, u2: word registered, then realigned into the queue.
   reg  [1:0]  s_port;
+  reg         s_discard;
+  reg         u1_discard, u2_discard;
   reg  [5:0]  s_block;
   reg  [2:0]  s_word;
   reg  [2:0]  s_lane;
@@ -654,7 +927,7 @@ module hv_mover_tx #(
 
   hv_mover_fifo #(.WIDTH(71), .DEPTH_LOG2(3)) u_beats (
     .clk(core_clk), .rst(core_rst),
-    .push(u2_valid && u2_beat), .push_data({u2_port, u2_last, u2_bytes, beat_word}),
+    .push(u2_valid && u2_beat && !u2_discard), .push_data({u2_port, u2_last, u2_bytes, beat_word}),
     .pop(queue_pop), .head(queue_head), .empty(queue_empty), .count(queue_count));
 
   assign dtx_pl_valid = queue_empty ? 4'd0 : 4'b0001 << queue_head[70:69];
@@ -667,12 +940,14 @@ module hv_mover_tx #(
     u1_beat  <= s_step != 8'd0;
     u1_last  <= last_step;
     u1_port  <= s_port;
+    u1_discard <= s_discard;
     u1_lane  <= s_lane;
     u1_bytes <= last_step ? s_tail_bytes : 4'd8;
 
     u2_beat  <= u1_beat;
     u2_last  <= u1_last;
     u2_port  <= u1_port;
+    u2_discard <= u1_discard;
     u2_lane  <= u1_lane;
     u2_bytes <= u1_bytes;
     u2_word  <= u1_read ? buffer_q[63:0] : 64'd0;
@@ -695,6 +970,8 @@ module hv_mover_tx #(
     if (core_rst) begin
       stream_busy      <= 1'b0;
       s_port           <= 2'd0;
+      s_discard        <= 1'b0;
+      h_dead           <= 4'd0;
       s_block          <= 6'd0;
       s_word           <= 3'd0;
       s_lane           <= 3'd0;
@@ -721,18 +998,19 @@ module hv_mover_tx #(
 
       // offer
       dtx_hdr_valid <= 4'd0;
-      if (accept) begin
-        stream_busy          <= 1'b1;
-        s_port               <= accept_port;
-        s_block              <= h_first[accept_port];
-        s_word               <= 3'd2;
-        s_lane               <= h_lane[accept_port];
-        s_words              <= h_words[accept_port];
-        s_beats              <= h_beats[accept_port];
-        s_tail_bytes         <= {h_len[accept_port][2:0] == 3'd0, h_len[accept_port][2:0]};
-        s_step               <= 8'd0;
-        ring_head[accept_port] <= ring_head[accept_port] + 5'd1;
-      end else if (!stream_busy && armed != 4'd0) begin
+      if (start) begin
+        stream_busy           <= 1'b1;
+        s_port                <= start_port;
+        s_discard             <= discard;
+        s_block               <= h_first[start_port];
+        s_word                <= 3'd2;
+        s_lane                <= h_lane[start_port];
+        s_words               <= h_words[start_port];
+        s_beats               <= h_beats[start_port];
+        s_tail_bytes          <= {h_len[start_port][2:0] == 3'd0, h_len[start_port][2:0]};
+        s_step                <= 8'd0;
+        ring_head[start_port] <= ring_head[start_port] + 5'd1;
+      end else if (!stream_busy && offered != 4'd0) begin
         dtx_hdr_valid <= 4'b0001 << offer_pick;
         offer_last    <= offer_pick;
       end
@@ -780,7 +1058,8 @@ module hv_mover_tx #(
           end
 
         L_WAIT:
-          load_state <= L_LOAD;
+          if (l_known)
+            load_state <= L_LOAD;
 
         default:
           load_state <= L_IDLE;
@@ -788,10 +1067,15 @@ module hv_mover_tx #(
       if (read_owner == 2'd1)
         peer_rd_addr <= buffer_q[7:0];
 
-      if (load_state == L_LOAD)
+      for (n = 0; n < 4; n = n + 1)
+        if (ended_valid && ended_slot == h_slot[n])
+          h_dead[n] <= 1'b1;
+      if (load_state == L_LOAD) begin
         loaded[l_port] <= 1'b1;
-      if (accept)
-        loaded[accept_port] <= 1'b0;
+        h_dead[l_port] <= !l_live || l_ended;
+      end
+      if (start)
+        loaded[start_port] <= 1'b0;
     end
 
 endmodule

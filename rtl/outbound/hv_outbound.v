@@ -24,6 +24,7 @@ module hv_outbound (
     output wire                tmo_ready,
     input  wire [10:0]         tmo_slot,
     input  wire [7:0]          tmo_gen,
+    input  wire                tmo_dep,
 
     // new RPCs
     input  wire                sub_valid,
@@ -279,6 +280,7 @@ module hv_outbound (
     reg [15:0]     a_br, a_grant;
     reg [127:0]    a_map;
     reg [7:0]      a_gen;
+    reg            a_dep;
     reg [1:0]      a_send_port;
     reg [ST_W-1:0] a_new;
 
@@ -298,6 +300,7 @@ module hv_outbound (
         a_grant     <= ack_event[`HV_EV_ACK_GRANT];
         a_map       <= ack_flags[`HV_ACKF_BITMAP] ? ack_event[`HV_EV_ACK_BITMAP] : 128'd0;
         a_gen       <= tmo_gen;
+        a_dep       <= tmo_dep;
         a_send_port <= send_port;
         a_new       <= {sub_buffer, sub_msg_bytes, sub_msg_pkts, sub_rpc, sub_port, sub_peer};
     end
@@ -374,6 +377,7 @@ module hv_outbound (
     reg [15:0]     r_br, r_grant;
     reg [127:0]    r_map;
     reg [7:0]      r_gen;
+    reg            r_dep;
     reg [1:0]      r_send_port;
     reg [ST_W-1:0] r_new;
     reg [15:0]     r_ginit;
@@ -389,6 +393,7 @@ module hv_outbound (
         r_grant     <= a_grant;
         r_map       <= a_map;
         r_gen       <= a_gen;
+        r_dep       <= a_dep;
         r_send_port <= a_send_port;
         r_new       <= a_new;
         r_ginit     <= a_new[S_MSGP +: 16] < {8'd0, unscheduled_q} ? a_new[S_MSGP +: 16] : {8'd0, unscheduled_q};
@@ -413,6 +418,7 @@ module hv_outbound (
     reg [15:0]       p_br, p_grant;
     reg [127:0]      p_map, p_br_therm;
     reg [7:0]        p_gen;
+    reg            p_dep;
     reg [1:0]        p_send_port;
     reg [ST_W-1:0]   p_new;
     reg [15:0]       p_ginit;
@@ -431,6 +437,7 @@ module hv_outbound (
         p_map       <= r_map;
         p_br_therm  <= below(r_br[6:0]);
         p_gen       <= r_gen;
+        p_dep       <= r_dep;
         p_send_port <= r_send_port;
         p_new       <= r_new;
         p_ginit     <= r_ginit;
@@ -472,6 +479,7 @@ module hv_outbound (
     reg [15:0]      s_br, s_grant;
     reg [127:0]     s_map, s_br_therm;
     reg [7:0]       s_gen;
+    reg            s_dep;
     reg [1:0]       s_send_port;
     reg [15:0]      s_ginit;
     reg [2:1]       s_hit;
@@ -495,6 +503,7 @@ module hv_outbound (
         s_map        <= p_map;
         s_br_therm   <= p_br_therm;
         s_gen        <= p_gen;
+        s_dep        <= p_dep;
         s_send_port  <= p_send_port;
         s_ginit      <= p_ginit;
         s_st         <= p_st;
@@ -626,6 +635,7 @@ module hv_outbound (
     reg [15:0]      f_grant;
     reg [127:0]     f_map, f_br_therm;
     reg [7:0]       f_gen;
+    reg            f_dep;
     reg [1:0]       f_send_port;
     reg [15:0]      f_ginit;
     reg [5:2]       f_late_hit;
@@ -650,6 +660,7 @@ module hv_outbound (
         f_map         <= s_map;
         f_br_therm    <= s_br_therm;
         f_gen         <= s_gen;
+        f_dep         <= s_dep;
         f_send_port   <= s_send_port;
         f_ginit       <= s_ginit;
         f_hit         <= s_hit;
@@ -729,6 +740,7 @@ module hv_outbound (
     reg [SC_W-1:0]  x_sc;
     reg             x_abort, x_done, x_new_ok;
     reg [7:0]       x_gen;
+    reg            x_dep;
     reg [1:0]       x_send_port;
     reg [5:2]       x_late_hit;
     reg [8:0]       x_start_lap;
@@ -758,6 +770,7 @@ module hv_outbound (
         x_abort       <= f_abort;
         x_done        <= f_done;
         x_gen         <= f_gen;
+        x_dep         <= f_dep;
         x_send_port   <= f_send_port;
         x_late_hit    <= f_late_hit;
         x_pending     <= f_pending;
@@ -804,6 +817,7 @@ module hv_outbound (
     reg             v_ack_ok, v_raise, v_abort, v_done, v_new_ok;
     reg [SC_W-1:0]  v_sc;
     reg [7:0]       v_gen;
+    reg            v_dep;
     reg [1:0]       v_send_port;
     reg [5:2]       v_late_hit;
     reg             v_hit1;
@@ -822,6 +836,7 @@ module hv_outbound (
         v_done      <= x_done;
         v_sc        <= x_sc;
         v_gen       <= x_gen;
+        v_dep       <= x_dep;
         v_send_port <= x_send_port;
         v_late_hit  <= x_late_hit;
         v_hit1      <= x_hit1;
@@ -865,6 +880,7 @@ module hv_outbound (
     reg             u_ack_ok, u_raise, u_abort, u_done, u_new_ok;
     reg [SC_W-1:0]  u_sc;
     reg [7:0]       u_gen;
+    reg            u_dep;
     reg [1:0]       u_send_port;
     reg [8:0]       u_lap, u_lap1, u_start_lap, u_start_lap1;
     reg [4:1]       u_send_pick;
@@ -889,6 +905,7 @@ module hv_outbound (
         u_done       <= v_done;
         u_sc         <= v_sc;
         u_gen        <= v_gen;
+        u_dep        <= v_dep;
         u_send_port  <= v_send_port;
         u_lap        <= v_ms[M_BASE + 7 +: 9];
         u_lap1       <= v_ms[M_BASE + 7 +: 9] + 9'd1;
@@ -926,6 +943,7 @@ module hv_outbound (
     reg             z_ack_stop, z_port_match, z_pick_granted;
     reg [SC_W-1:0]  z_sc;
     reg [7:0]       z_gen;
+    reg            z_dep;
     reg [1:0]       z_send_port;
     reg             z_hit1;
     reg [15:0]      z_high, z_grant_c, z_pick, z_probe;
@@ -948,6 +966,7 @@ module hv_outbound (
         z_port_match <= u_send_port == u_st[S_PORT +: 2];
         z_sc         <= u_sc_in;
         z_gen        <= u_gen;
+        z_dep        <= u_dep;
         z_send_port  <= u_send_port;
         z_hit1       <= u_hit1;
         z_new_base   <= u_new_base;
@@ -1058,7 +1077,7 @@ module hv_outbound (
 
     // Expiry. On a live port it is not counted while nothing was sent or a
     // resend still waits for the wire, and the timer is only re-armed.
-    wire        tmo_hit   = z_is_tmo & live & gen_match;
+    wire        tmo_hit   = z_is_tmo & ~z_dep & live & gen_match;
     wire        waiting   = next_zero | in_rto | z_pick_found;
     wire        counted   = tmo_hit & (~port_up_q[z_port] | ~waiting);
     wire        tmo_fail  = counted & retry_over;
@@ -1066,7 +1085,9 @@ module hv_outbound (
     wire        tmo_only  = tmo_hit & ~counted;
 
     wire        finish    = ack_end | tmo_fail;
-    wire        arm       = progress | sent | tmo_rearm | tmo_only | z_is_sub;
+    // A departure of a packet from the NIC only re-arms the timer
+    wire        dep_hit   = z_is_tmo & z_dep & live;
+    wire        arm       = progress | sent | tmo_rearm | tmo_only | dep_hit | z_is_sub;
 
     // settled send state
     wire        out_done  = z_is_sub ? 1'b0 : in_done | finish;

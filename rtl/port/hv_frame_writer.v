@@ -20,6 +20,7 @@ module hv_frame_writer #(
   input  wire [7:0]   data_peer,
   input  wire [103:0] data_transport,
   input  wire [15:0]  data_tail,
+  input  wire [7:0]   data_words,
 
   // control frame start and end
   input  wire         ctrl_start,
@@ -37,6 +38,7 @@ module hv_frame_writer #(
   output wire         idle,
   output wire         is_ctrl,
   output reg  [9:0]   data_free,
+  output reg  [9:0]   data_room,
   output wire         data_pending,
   output reg          ctrl_room,
 
@@ -81,6 +83,7 @@ module hv_frame_writer #(
   reg  [6:0]   data_frames;
   reg  [6:0]   ctrl_frames;
   reg  [9:0]   ctrl_free;
+  reg  [7:0]   open_words;
   reg  [7:0]   offset;
   reg  [7:0]   frame_words;
   reg  [15:0]  carry;
@@ -113,12 +116,17 @@ module hv_frame_writer #(
   wire [9:0] data_used = data_written - gray_to_bin10(data_read);
   wire [9:0] ctrl_used = ctrl_written - gray_to_bin10(ctrl_read);
 
+  // The room leaves out the data frame being written. Its words and the
+  // written count change at the same edge, so the room never runs ahead of
+  // the commit.
   always @(posedge clk or posedge rst)
     if (rst) begin
       data_free <= 10'd0;
+      data_room <= 10'd0;
       ctrl_free <= 10'd0;
     end else begin
       data_free <= DATA_SIZE - data_used;
+      data_room <= DATA_SIZE - data_used - {2'd0, open_words};
       ctrl_free <= CTRL_SIZE - ctrl_used;
     end
 
@@ -320,6 +328,7 @@ module hv_frame_writer #(
       ip_csum          <= 16'd0;
       udp_csum         <= 16'd0;
       settle           <= 1'b0;
+      open_words       <= 8'd0;
     end else begin
       settle     <= 1'b0;
       sum_valid  <= 1'b0;
@@ -342,6 +351,7 @@ module hv_frame_writer #(
             ctrl_frame <= 1'b1;
           end else if (data_start) begin
             ctrl_frame <= 1'b0;
+            open_words <= data_words;
             dst_mac    <= data_mac;
             peer       <= data_peer;
             transport  <= data_transport;
@@ -441,6 +451,7 @@ module hv_frame_writer #(
               ctrl_frames      <= ctrl_frames + 7'd1;
               ctrl_frames_gray <= (ctrl_frames + 7'd1) ^ ((ctrl_frames + 7'd1) >> 1);
             end else begin
+              open_words       <= 8'd0;
               data_start_addr  <= ring_addr;
               data_written     <= data_written + {2'd0, frame_words};
               data_frames      <= data_frames + 7'd1;

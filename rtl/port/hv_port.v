@@ -66,6 +66,9 @@ module hv_port #(
   input  wire [63:0]           dtx_pl_data,
   input  wire                  dtx_pl_last,
   input  wire [3:0]            dtx_pl_bytes,
+  output wire [9:0]            dtx_room,
+  output wire                  dtx_sent,
+  output wire                  dtx_down,
 
   input  wire [3:0]            cnt_rd_addr,
   output wire [31:0]           cnt_rd_data
@@ -101,7 +104,8 @@ module hv_port #(
     .dtx_hdr_offset(dtx_hdr_offset), .dtx_hdr_msg_bytes(dtx_hdr_msg_bytes),
     .dtx_hdr_msg_pkts(dtx_hdr_msg_pkts), .dtx_hdr_len(dtx_hdr_len), .dtx_pl_valid(dtx_pl_valid),
     .dtx_pl_ready(dtx_pl_ready), .dtx_pl_data(dtx_pl_data), .dtx_pl_last(dtx_pl_last),
-    .dtx_pl_bytes(dtx_pl_bytes), .cnt_rd_addr(cnt_rd_addr), .cnt_rd_data(cnt_rd_data),
+    .dtx_pl_bytes(dtx_pl_bytes), .dtx_room(dtx_room), .dtx_sent(dtx_sent), .dtx_down(dtx_down),
+    .cnt_rd_addr(cnt_rd_addr), .cnt_rd_data(cnt_rd_data),
     .store_wr_en(store_wr_en), .store_wr_index(store_wr_index), .store_wr_stamp(store_wr_stamp),
     .store_rd_index(store_rd_index), .store_turn(store_turn), .store_rd_data(store_rd_data));
 

@@ -77,6 +77,9 @@ module hv_port_core #(
   input  wire [63:0]           dtx_pl_data,
   input  wire                  dtx_pl_last,
   input  wire [3:0]            dtx_pl_bytes,
+  output wire [9:0]            dtx_room,
+  output reg                   dtx_sent,
+  output wire                  dtx_down,
 
   input  wire [3:0]            cnt_rd_addr,
   output wire [31:0]           cnt_rd_data
@@ -108,7 +111,8 @@ module hv_port_core #(
     else
       tx_down_pipe <= {tx_down_pipe[0], tx_port_rst};
 
-  assign tx_down = tx_down_pipe[1];
+  assign tx_down  = tx_down_pipe[1];
+  assign dtx_down = tx_down;
 
   // A core reset clears the write side of the transmit rings, so the
   // read side in gtx_clk must restart with it.
@@ -287,6 +291,10 @@ module hv_port_core #(
   wire [9:0]   data_read_gray;
   wire [9:0]   ctrl_read_gray;
   wire         data_waiting = d_busy || w_data_pending || (!w_idle && !w_ctrl);
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [10:0]  d_frame_end = dtx_hdr_len + 11'd65;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [7:0]   d_words = d_frame_end[10:3];
 
   hv_data_build u_data_build (
     .clk(core_clk), .rst(core_rst), .tx_down(tx_down),
@@ -323,13 +331,14 @@ module hv_port_core #(
     .local_mac(cfg_local_mac), .local_ip(cfg_local_ip),
     .subnet(cfg_subnet[31:8]), .udp_port(cfg_udp_port),
     .data_start(d_start), .data_mac(dtx_hdr_mac), .data_peer(dtx_hdr_peer),
-    .data_transport(d_transport), .data_tail(dtx_hdr_msg_pkts),
+    .data_transport(d_transport), .data_tail(dtx_hdr_msg_pkts), .data_words(d_words),
     .ctrl_start(c_start), .ctrl_peer(peer_rd_addr), .ctrl_mac(c_dst_mac), .ctrl_count(c_count),
     .body_valid(w_ctrl ? c_body_valid : d_body_valid), .body_ready(w_body_ready),
     .body_data(dtx_pl_data), .ctrl_data(c_body_data),
     .body_bytes(w_ctrl ? 4'd8 : d_body_bytes),
     .body_end(w_ctrl ? c_body_end : d_body_end),
-    .idle(w_idle), .is_ctrl(w_ctrl), .data_free(w_data_free), .data_pending(w_data_pending),
+    .idle(w_idle), .is_ctrl(w_ctrl), .data_free(w_data_free), .data_room(dtx_room),
+    .data_pending(w_data_pending),
     .ctrl_room(w_ctrl_room),
     .mem_we(w_we), .mem_addr(w_addr), .mem_data(w_data),
     .data_frames_gray(data_frames_gray), .ctrl_frames_gray(ctrl_frames_gray),
@@ -361,6 +370,29 @@ module hv_port_core #(
     .tx_rise(rgmii_tx_rise), .tx_fall(rgmii_tx_fall),
     .sent_data(sent_data), .sent_ctrl(sent_ctrl), .sent_retx(sent_retx),
     .sent_entries(sent_entries));
+
+  // Departures of data frames, counted at the end of the FCS and reset with
+  // the transmit rings. A count that moves by more than one is a reset and
+  // gives no departure.
+  wire [2:0] departed_gray;
+  wire [2:0] departed_sync;
+  reg  [2:0] departed_seen;
+  wire [2:0] departed_now = {departed_sync[2], departed_sync[2] ^ departed_sync[1],
+                             departed_sync[2] ^ departed_sync[1] ^ departed_sync[0]};
+
+  hv_gray_count #(.WIDTH(3)) u_departed (
+    .clk(gtx_clk), .rst(gtx_rst), .inc(sent_data), .gray(departed_gray));
+  hv_sync #(.WIDTH(3)) u_departed_sync (
+    .clk(core_clk), .rst(writer_rst), .d(departed_gray), .q(departed_sync));
+
+  always @(posedge core_clk or posedge writer_rst)
+    if (writer_rst) begin
+      departed_seen <= 3'd0;
+      dtx_sent      <= 1'b0;
+    end else begin
+      departed_seen <= departed_now;
+      dtx_sent      <= departed_now == departed_seen + 3'd1;
+    end
 
   hv_gray_count u_sent_frames (
     .clk(gtx_clk), .rst(gtx_count_rst), .inc(sent_data || sent_ctrl), .gray(tx_gray[3:0]));

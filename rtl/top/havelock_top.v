@@ -117,6 +117,8 @@ module havelock_top (
     wire [43:0]             dtx_hdr_len;
     wire                    dtx_pl_last;
     wire [3:0]              dtx_pl_bytes;
+    wire [39:0]             dtx_room;
+    wire [3:0]              dtx_sent, dtx_down;
     wire [3:0]              cnt_rd_addr;
     wire [127:0]            cnt_rd_data;
     wire [47:0]             cfg_local_mac;
@@ -169,6 +171,8 @@ module havelock_top (
                 .dtx_hdr_msg_pkts(dtx_hdr_msg_pkts[16*p +: 16]), .dtx_hdr_len(dtx_hdr_len[11*p +: 11]),
                 .dtx_pl_valid(dtx_pl_valid[p]), .dtx_pl_ready(dtx_pl_ready[p]), .dtx_pl_data(dtx_pl_data),
                 .dtx_pl_last(dtx_pl_last), .dtx_pl_bytes(dtx_pl_bytes),
+                .dtx_room(dtx_room[10*p +: 10]), .dtx_sent(dtx_sent[p]),
+                .dtx_down(dtx_down[p]),
                 .cnt_rd_addr(cnt_rd_addr), .cnt_rd_data(cnt_rd_data[32*p +: 32]));
         end
     endgenerate
@@ -231,6 +235,9 @@ module havelock_top (
     wire                  mon_tx_valid;
     wire [1:0]            mon_tx_port;
     wire [63:0]           mon_tx;
+    wire [10:0]           mon_tx_slot;
+    wire                  mon_dep_valid;
+    wire [10:0]           mon_dep;
     wire                  mon_cm_valid;
     wire [`HV_CM_W-1:0]   mon_cm;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -248,7 +255,8 @@ module havelock_top (
         .dtx_hdr_msg_bytes(dtx_hdr_msg_bytes), .dtx_hdr_msg_pkts(dtx_hdr_msg_pkts),
         .dtx_hdr_len(dtx_hdr_len),
         .dtx_pl_valid(dtx_pl_valid), .dtx_pl_ready(dtx_pl_ready), .dtx_pl_data(dtx_pl_data),
-        .dtx_pl_last(dtx_pl_last), .dtx_pl_bytes(dtx_pl_bytes),
+        .dtx_pl_last(dtx_pl_last), .dtx_pl_bytes(dtx_pl_bytes), .dtx_room(dtx_room),
+        .dtx_sent(dtx_sent), .dtx_down(dtx_down),
         .cnt_rd_addr(cnt_rd_addr), .cnt_rd_data(cnt_rd_data), .port_down(port_down),
         .cfg_local_mac(cfg_local_mac), .cfg_local_ip(cfg_local_ip), .cfg_subnet(cfg_subnet),
         .cfg_udp_port(cfg_udp_port), .cfg_ctrl_hold(cfg_ctrl_hold), .cfg_ctrl_age(cfg_ctrl_age),
@@ -267,6 +275,7 @@ module havelock_top (
         .mon_ev_valid(mon_ev_valid), .mon_ev(mon_ev), .mon_sub_valid(mon_sub_valid), .mon_sub(mon_sub),
         .mon_buf_valid(mon_buf_valid), .mon_buf(mon_buf), .mon_cq_valid(mon_cq_valid),
         .mon_cq_port(mon_cq_port), .mon_cq(mon_cq), .mon_tx_valid(mon_tx_valid),
-        .mon_tx_port(mon_tx_port), .mon_tx(mon_tx), .mon_cm_valid(mon_cm_valid), .mon_cm(mon_cm));
+        .mon_tx_port(mon_tx_port), .mon_tx(mon_tx), .mon_tx_slot(mon_tx_slot), .mon_dep_valid(mon_dep_valid),
+        .mon_dep(mon_dep), .mon_cm_valid(mon_cm_valid), .mon_cm(mon_cm));
 
 endmodule

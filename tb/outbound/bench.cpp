@@ -175,6 +175,7 @@ void Bench::drive(const Offer& offer) {
     top.tmo_valid = offer.expiry;
     top.tmo_slot = offer.expiry ? offer.expiry_event.slot : junk() & 2047;
     top.tmo_gen = offer.expiry ? offer.expiry_event.generation : junk() & 255;
+    top.tmo_dep = offer.expiry ? offer.expiry_event.departure : junk() & 1;
 
     top.sub_valid = offer.submit;
     const SubmitEvent& submit = offer.submit_event;

@@ -273,6 +273,13 @@ Expect Sender::expiry(const ExpiryEvent& event, unsigned port_up) {
     Expect out;
     out.slot = event.slot;
     SlotState& slot = slots_[event.slot];
+
+    // A departure re-arms a live RPC's timer whatever its generation
+    if (event.departure) {
+        if (slot.live)
+            arm(event.slot, out, false);
+        return out;
+    }
     if (!slot.live || event.arm != slot.arms)
         return out;
     unsigned key_before = scheduler_key(slot);

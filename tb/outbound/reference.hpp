@@ -65,6 +65,8 @@ struct ExpiryEvent {
     unsigned slot = 0;
     uint64_t arm = 0;
     unsigned generation = 0;
+    // a data frame of the slot has left the wire
+    bool departure = false;
 };
 
 struct SubmitEvent {

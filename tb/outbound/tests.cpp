@@ -103,6 +103,17 @@ public:
 
     void expire(const Rpc& rpc) { expire_arm(rpc, bench_.reference().slot(rpc.slot).arms); }
 
+    // a data frame of the RPC left the wire, with a stale generation on purpose
+    void depart(const Rpc& rpc) {
+        Offer offer;
+        offer.expiry = true;
+        offer.expiry_event.slot = rpc.slot;
+        offer.expiry_event.generation = 0x5A;
+        offer.expiry_event.departure = true;
+        this->offer(offer);
+        bench_.drain();
+    }
+
     // expect the next sends to carry these packets and flags
     void expect_sends(const Rpc& rpc, const std::vector<unsigned>& indices, unsigned flags) {
         for (unsigned index : indices) {
@@ -479,6 +490,35 @@ void test_timeout_probe_at_grant(Report& report) {
     single.expect_sends(small, {0}, kAckReq | kRetx);
     close(report, one);
     close(report, bench);
+}
+
+void test_departure_rearms(Report& report) {
+    Bench bench(report, "send lead", make_settings(8, 40, 2));
+    Driver drive(bench, report);
+
+    report.note("a departure re-arms, and the expiry of the send's arm is stale");
+    Rpc rpc = make_rpc(70, 4, 0);
+    drive.submit(rpc);
+    drive.expect_sends(rpc, drive.range(0, 4), 0);
+    uint64_t sent_arm = bench.reference().slot(rpc.slot).arms;
+    drive.depart(rpc);
+    report.expect(bench.reference().slot(rpc.slot).arms == sent_arm + 1, "departure gave no arm");
+    drive.expire_arm(rpc, sent_arm);
+    report.expect(bench.reference().slot(rpc.slot).retries == 0, "expiry of the send's arm was counted");
+    drive.expect_nothing_to_send(rpc);
+
+    report.note("the departure's own arm counts when it runs out");
+    drive.expire(rpc);
+    drive.expect_sends(rpc, {0}, kAckReq | kRetx);
+
+    report.note("a departure after the end changes nothing");
+    drive.ack(rpc, 4, 4);
+    report.expect(drive.completions_of(rpc, kTxDone) == 1, "no TX_DONE");
+    uint64_t arms = bench.reference().slot(rpc.slot).arms;
+    size_t seen = bench.arms.size();
+    drive.depart(rpc);
+    report.expect(bench.reference().slot(rpc.slot).arms == arms && bench.arms.size() == seen,
+                  "departure of an ended RPC armed its timer");
 }
 
 void test_timeout_not_counted(Report& report) {
@@ -1007,6 +1047,7 @@ std::vector<Test> all_tests() {
         {"timeout_resend", test_timeout_resend},
         {"timeout_probe_at_grant", test_timeout_probe_at_grant},
         {"timeout_not_counted", test_timeout_not_counted},
+        {"departure_rearms", test_departure_rearms},
         {"retry_limit", test_retry_limit},
         {"stale_generation", test_stale_generation},
         {"acks_back_to_back", test_acks_back_to_back},

@@ -45,7 +45,7 @@ module xcheck;
         .core_clk(core_clk), .core_rst(core_rst),
         .ack_valid(ack_valid), .ack_slot(ack_slot), .ack_event(ack_event),
         .send_valid(send_valid), .send_ready(send_ready), .send_slot(send_slot), .send_port(send_port),
-        .tmo_valid(tmo_valid), .tmo_ready(tmo_ready), .tmo_slot(tmo_slot), .tmo_gen(tmo_gen),
+        .tmo_valid(tmo_valid), .tmo_ready(tmo_ready), .tmo_slot(tmo_slot), .tmo_gen(tmo_gen), .tmo_dep(1'b0),
         .sub_valid(sub_valid), .sub_ready(sub_ready), .sub_slot(sub_slot), .sub_peer(sub_peer),
         .sub_rpc(sub_rpc), .sub_port(sub_port), .sub_msg_pkts(sub_msg_pkts), .sub_msg_bytes(sub_msg_bytes),
         .sub_buffer(sub_buffer),

@@ -134,6 +134,9 @@ module tb_port;
   logic [3:0]          dtx_pl_bytes = 0;
   logic [3:0]          cnt_rd_addr = 0;
   wire  [31:0]         cnt_rd_data;
+  wire  [9:0]          dtx_room;
+  wire                 dtx_sent;
+  wire                 dtx_down;
 
   hv_port #(.PORT(PORT)) dut (
     .rx_clk(rx_clk), .rx_rst(rx_rst), .rx_por_rst(rx_por_rst),
@@ -157,7 +160,14 @@ module tb_port;
     .dtx_hdr_len(dtx_hdr_len),
     .dtx_pl_valid(dtx_pl_valid), .dtx_pl_ready(dtx_pl_ready), .dtx_pl_data(dtx_pl_data),
     .dtx_pl_last(dtx_pl_last), .dtx_pl_bytes(dtx_pl_bytes),
+    .dtx_room(dtx_room), .dtx_sent(dtx_sent), .dtx_down(dtx_down),
     .cnt_rd_addr(cnt_rd_addr), .cnt_rd_data(cnt_rd_data));
+
+  // data frames that the port reports sent
+  int departures = 0;
+  always @(posedge core_clk)
+    if (dtx_sent)
+      departures++;
 
   // ---------------------------------------------------------------
   // input registers

@@ -646,6 +646,7 @@
   
     task automatic t_tx_data();
       int lens[$] = '{1, 2, 3, 7, 8, 9, 15, 16, 17, 100, 1455, 1456};
+      int sent_before = departures;
       repeat (20) lens.push_back($urandom_range(1, 1456));
       foreach (lens[i])
         dtx_queue.push_back(make_tx(lens[i]));
@@ -654,6 +655,11 @@
       note($sformatf("%0d data frames decoded", count_kind(1)));
       if (count_kind(1) != lens.size())
         fail($sformatf("%0d data frames on the wire for %0d offered", count_kind(1), lens.size()));
+      note($sformatf("%0d departures reported, data ring room %0d words", departures - sent_before, dtx_room));
+      if (departures - sent_before != lens.size())
+        fail($sformatf("%0d departures reported for %0d frames sent", departures - sent_before, lens.size()));
+      if (dtx_room != 10'd376 || dtx_down)
+        fail($sformatf("idle data ring reports %0d free words, down %0d", dtx_room, dtx_down));
       tx_check_all_sent();
     endtask
   

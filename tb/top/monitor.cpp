@@ -27,13 +27,17 @@ enum Signal {
     kCompletion,
     kPortsUp,
     kCoreRst,
+    kSendSlot,
+    kDepartureValid,
+    kDeparture,
     kSignals
 };
 
 const char* const kNames[kSignals] = {
     "mon_core_clk",   "mon_ev_valid", "mon_ev",      "mon_sub_valid", "mon_sub",       "mon_buf_valid",
     "mon_buf",        "mon_cq_valid", "mon_cq_port", "mon_cq",        "mon_tx_valid",  "mon_tx_port",
-    "mon_tx",         "mon_cm_valid", "mon_cm",      "mon_port_up",   "mon_core_rst",
+    "mon_tx",         "mon_cm_valid", "mon_cm",      "mon_port_up",   "mon_core_rst",  "mon_tx_slot",
+    "mon_dep_valid",  "mon_dep",
 };
 
 uint32_t scalar(void* handle) {
@@ -87,8 +91,12 @@ void Monitor::read(MonitorSample& sample) const {
     sample.send_valid = scalar(handles_[kSendValid]) & 1;
     if (sample.send_valid) {
         sample.send_port = scalar(handles_[kSendPort]) & 3;
+        sample.send_slot = scalar(handles_[kSendSlot]) & 2047;
         vector(handles_[kSend], sample.send);
     }
+    sample.departure_valid = scalar(handles_[kDepartureValid]) & 1;
+    if (sample.departure_valid)
+        sample.departure_slot = scalar(handles_[kDeparture]) & 2047;
     sample.completion_valid = scalar(handles_[kCompletionValid]) & 1;
     if (sample.completion_valid)
         vector(handles_[kCompletion], sample.completion);

@@ -43,7 +43,10 @@ struct MonitorSample {
     Wide control;
     bool send_valid = false;
     unsigned send_port = 0;
+    unsigned send_slot = 0;
     Wide send;
+    bool departure_valid = false;
+    unsigned departure_slot = 0;
     bool completion_valid = false;
     Wide completion;
     unsigned ports_up = 0;
@@ -60,7 +63,7 @@ public:
     void read(MonitorSample& sample) const;
 
 private:
-    void* handles_[17] = {};
+    void* handles_[20] = {};
 };
 
 // Decoders of the bundle's records

@@ -188,6 +188,7 @@ void Scoreboard::cycle(uint64_t cycle, const MonitorSample& sample) {
         uint32_t rpc = uint32_t(sample.send.field(47, 16));
         rtl_sends_[{peer, rpc}].push_back({cycle, sample.send_port, uint8_t(sample.send.field(63, 56)),
                                            uint16_t(sample.send.field(15, 0))});
+        slot_keys_[sample.send_slot] = {peer, rpc};
 
         // The port's transmit path takes its next data frame in the model too
         uint64_t taken = at > kSendTakeCycles ? at - kSendTakeCycles : 0;
@@ -197,6 +198,14 @@ void Scoreboard::cycle(uint64_t cycle, const MonitorSample& sample) {
             while (model_->pull(taken, port, frame) && frame.kind != hv::Frame::Kind::Data) {
             }
             take_model(cycle, 0, false);
+        });
+    }
+    // A departure re-arms the timer of its RPC in the cycle the engine takes it
+    if (sample.departure_valid) {
+        Key key = slot_keys_[sample.departure_slot];
+        schedule(at, kEvent, [this, at, key] {
+            model_->depart(at, key.first, key.second);
+            take_model(origin_ + at, 0, false);
         });
     }
     if (sample.submit_valid) {
@@ -311,6 +320,7 @@ void Scoreboard::reset(uint64_t cycle) {
     rtl_sends_.clear();
     model_completions_.clear();
     rtl_completions_.clear();
+    slot_keys_.fill({});
 }
 
 void Scoreboard::finish(uint64_t cycle) {

@@ -132,6 +132,8 @@ private:
     std::map<Key, std::deque<Send>> rtl_sends_;
     std::map<Key, std::deque<Completion>> model_completions_;
     std::map<Key, std::deque<Completion>> rtl_completions_;
+    // RPC of each RTL slot, from its latest send request
+    std::array<Key, hv::kSlots> slot_keys_{};
     LatencyFigures latency_;
     uint64_t matched_ = 0;
     uint64_t last_cycle_ = 0;

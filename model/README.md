@@ -29,6 +29,7 @@ Everything is in namespace `hv`. A testbench links `libhvmodel.a` and includes `
 | `void submit(cycle, const Descriptor&)` | a descriptor that a queue engine offers, with its submitting queue |
 | `void post_buffer(cycle, queue, buffer, size)` | host receive buffer handle and size in bytes for queue 0..7 |
 | `bool pull(cycle, port, Frame&)` | the port's transmit path takes its next frame, false when it has none |
+| `void depart(cycle, peer, rpc)` | a data frame of the RPC has left its port's wire, which re-arms the retransmit timer of the RPC while it is live |
 | `void set_link(cycle, port, up)` | PHY link of a port |
 | `bool set_register(cycle, name, value)` | register write by name, clamped to the register's range, false for an unknown name |
 | `void advance(cycle)` | run timers and grants up to a cycle with no event |
@@ -77,7 +78,7 @@ The specification fixes every transport rule. The rules below are those it leave
 
 ## Scenario files
 
-`hv_scenario` runs the directed scenario format of the specification. It posts 256 receive buffers of 16,777,215 bytes to every queue at cycle 0 and reposts each one when its receive completion is seen, and it submits each out-message on its peer's queue. A `config` value outside the register's range is clamped as the register block does. A `data` line builds the DATA event from the message's `rpc` line, and each port's transmit path takes a frame whenever its wire is free, at 0.75 cycles a byte plus 20 bytes of preamble and gap. Data and acknowledgment lines for a port whose link is down are lost.
+`hv_scenario` runs the directed scenario format of the specification. It posts 256 receive buffers of 16,777,215 bytes to every queue at cycle 0 and reposts each one when its receive completion is seen, and it submits each out-message on its peer's queue. A `config` value outside the register's range is clamped as the register block does. A `data` line builds the DATA event from the message's `rpc` line, and each port's transmit path takes a frame whenever its wire is free, at 0.75 cycles a byte plus 20 bytes of preamble and gap. Each data frame departs when its last byte has left the wire, and the goodput driver does the same. Data and acknowledgment lines for a port whose link is down are lost.
 
 Expectations are matched per message and kind (ack, data, completion) in order. The n-th `expect` line of a kind must match the n-th output of that kind for that message, whether the output came before or after the line, so nothing can be skipped. Fields left out of an `expect` line must be zero or absent in the output. `run N` checks that every expectation so far has been met. From an `expect none NAME` line on, every output for that message must be matched by an expectation. An unmet expectation at the end of the file, a malformed line or a file with no `expect` line is a failure.
 

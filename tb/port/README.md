@@ -79,7 +79,7 @@ fails. A build and a run take about one minute.
 | `rx_fifo_full` | releases held back: frames of 182, 148 and 1 words refused whole at 148, 147 and 0 free words, then all fine after the release |
 | `rx_event_fifo_depth`, `rx_ack_fifo_depth` | 63 DATA records, or a 63-entry CONTROL frame, held while the core stalls, and frames behind a full FIFO dropped whole |
 | `rx_event_latency` | event offered within 8 `rx_clk` and 8 `core_clk` cycles of the last byte (the specification's budget) plus one cycle of each |
-| `tx_data_frames` | 32 data frames of 1 to 1,456 bytes: every header field, checksums, padding to 64, FCS, gap |
+| `tx_data_frames` | 32 data frames of 1 to 1,456 bytes: every header field, checksums, padding to 64, FCS, gap, one departure (`dtx_sent`) a frame and the whole data ring free (`dtx_room` 376) once idle |
 | `tx_line_rate` | 64 and 1,518-byte frames sent at 98% of line rate or better |
 | `tx_ctrl_frames` | control frames with no data waiting leave within 2 us, fields, bitmaps, peers 0 and 255 |
 | `tx_ctrl_ahead` | a ready control frame goes ahead of the next data frame |

@@ -51,7 +51,7 @@ As a sender, a peer follows the NIC's own rules from the Sender section of `doc/
 
 A message that waits behind shorter ones therefore still sends one new packet every RTO, which keeps the NIC's receiver timer (4 × 60 µs) from running out. A peer as a receiver acknowledges every 8 new packets, every duplicate or ACK_REQ packet, its completion and every grant raise, and it has no receiver timer of its own.
 
-Note that with full-size frames both ways an acknowledgment can take longer than the NIC's RTO of 40 µs to come back: 2 µs for the payload read, up to a frame ahead of the packet at the NIC, the packet itself, the peer's hold, a frame ahead of the control frame on the peer's wire and one in the switch. Early RTO probes are therefore normal in the traffic tests and are answered as duplicates.
+Note that the NIC's RTO of 40 µs runs from the moment a packet has left its wire. With full-size frames both ways the acknowledgment then still waits for the peer's hold, a frame ahead of the control frame on the peer's wire and one in the switch, about 27 µs, and an RTO probe that comes before it is answered as a duplicate.
 
 ## Monitor path
 
@@ -65,7 +65,8 @@ The scoreboard needs the records that enter and leave the transport core. The in
 | `mon_sub_valid`, `mon_sub` | 1, 107 | descriptor offered to the outbound engine: buffer handle [106:91], bytes [90:67], RPC id [66:35], packets [34:19], flags [18:11], peer [10:3], queue [2:0] |
 | `mon_buf_valid`, `mon_buf` | 1, 43 | receive buffer made available to the inbound engine: size [42:19], buffer handle [18:3], queue [2:0] |
 | `mon_cq_valid`, `mon_cq_port`, `mon_cq` | 1, 2, 208 | control-queue write |
-| `mon_tx_valid`, `mon_tx_port`, `mon_tx` | 1, 2, 64 | data-frame send request of a port: flags [63:56], peer [55:48], RPC id [47:16], packet index [15:0] |
+| `mon_tx_valid`, `mon_tx_port`, `mon_tx`, `mon_tx_slot` | 1, 2, 64, 11 | data-frame send request of a port: flags [63:56], peer [55:48], RPC id [47:16], packet index [15:0], and its outbound slot |
+| `mon_dep_valid`, `mon_dep` | 1, 11 | departure of a data frame, with its slot, in the cycle the outbound engine takes it |
 | `mon_cm_valid`, `mon_cm` | 1, 128 | completion record |
 | `mon_port_up` | 4 | ports out of reset with link up |
 
@@ -78,6 +79,7 @@ The model has no pipeline, so each input is given to it at the cycle the RTL's e
 | DATA event, buffer, link state | at its monitor cycle | |
 | ACK event | 9 cycles after `mon_ev` | engine take 9 cycles after `mon_ev` in every case |
 | send request | 14 cycles before `mon_tx` | engine take of a send that yields a packet 14 cycles before `mon_tx` |
+| departure | at its monitor cycle, for the RPC that the slot's latest `mon_tx` named | `mon_dep_valid` is the engine's take |
 | descriptor | the cycle before the model takes the RTL's first send of it, at most 100 cycles after `mon_sub` | scheduler update 24 to 27 cycles after `mon_sub`, behind 0 to 2 queued updates |
 
 The descriptor's path to the transmit scheduler is not fixed, because its lookup insert waits behind acknowledgment lookups and the engine spaces submissions 12 cycles apart. A descriptor is therefore held back until the RTL shows that its scheduler holds it. Every descriptor ahead of it is handed over at the same time, so the model admits them in the RTL's order. A descriptor that the RTL has not served after 100 cycles is handed over anyway, so a descriptor that the RTL loses or serves late still fails the test.
@@ -220,7 +222,7 @@ A `config` line ahead of scenario cycle 0 is read back, which shows that the RTL
 
 Two scenario lines at the same cycle or one cycle apart on one port land a frame time apart. In `same_bucket_inserts` the two inserts into one table-0 bucket are about 1,150 cycles apart, and in `same_slot_back_to_back` the late copy of packet 0 follows packet 2 by about 1,150 cycles, so neither test exercises the one-cycle hazard that it was written for. In `done_table_reack` the second retransmission waits 470 cycles behind the first, so the two land in ticks 299 and 304 of the linger. The test shows that the done entry still answers in tick 299 and has expired by tick 304, but not that it expires in exactly tick 300. In `done_table_abort` the late packet lands 47 cycles into tick 240, where the model has it one cycle after the abort.
 
-Two gaps remain between the model's order and the RTL's, and each fails one test (`tb/top/known_misses.txt`):
+Two gaps remain between the model's order and the RTL's. No short case meets either of them with the present send timing, but a case that does fails:
 
 * The model expires an outbound RPC at the start of its tick, and its resend is ready for the next send at once. The RTL's engine takes the expiry a few cycles into the tick, behind the wheel walk and any send or acknowledgment, and needs its 14-cycle pipeline before the resend queue has the probe. A send request that the engine takes in that window differs between the two (`stalls`, expiry taken at cycle 32888 after a send taken at 32885). The scoreboard cannot shift the model's expiries alone, because the arm of each timer must stay in the tick that the RTL uses. A model option that delays outbound expiries by a given number of cycles would close this gap.
 * `mon_tx` shows only the packets that the port takes. A packet that the engine sent and the port then dropped because the port went down in the 14 cycles since the serve (`hv_core_tx_send`, `tx_dropped`) never reaches the model, although the engine has advanced the RPC and re-armed its timer (`reset_port3`, engine take at 30367, port down at 30381). To close it, `mon_tx_valid` in `rtl/core/hv_core_tx_send.v` must also be asserted for a dropped packet (`tx_valid & ~port_up[tx_port]`). The scoreboard already gives the model that send 14 cycles before `mon_tx`, when its link is still up.
