@@ -435,21 +435,32 @@ the Murphi models are in ``formal/`` and run with ``make model``.
      - partly covered: no committed test fills the pool, and the bounds of 28
        and 33 records after a hold are counted from the RTL, not proved
    * - S24
-     - An RPC that has sent and then waits behind shorter RPCs of its port
-       counts its expiries. Each counted expiry sends packet B as a probe,
-       and its answer returns the retry count to 0, so a starved RPC lives
-       while its probes are answered. Six unanswered probes in a row, as on a
-       return path that holds acknowledgments behind a burst, end it with
-       TX_ERR although both ends are healthy.
+     - An RPC that waits for grants behind shorter RPCs of its port has
+       nothing new to send, so its sender's timeout probe is packet B − 1,
+       a duplicate at the receiver. The duplicate did not re-arm the
+       receiver timer, and its answer did not clear the sender's retry
+       count. The receiver aborted the RPC at its fourth expiry and the
+       sender gave up after six probes, although both ends were healthy
+       (70 and 65 RX_ERR in ``r3_short_backlog`` and ``r3_dead_port``).
+       Peers that started an aborted message again made some RPCs complete
+       twice.
      - major
-     - None in the specification. An uncounted probe for an RPC that waits
-       for its port, with the receiver's expiry count cleared by ACK_REQ, was
-       modelled (C++ and Murphi) and built, and is held back because it
-       slowed the outbound engine and lets a dead peer's RPC live while its
-       port stays busy.
-     - ``runs/model_goodput`` (no error completion at 1% loss), top-level
-       ``drift`` and ``reset_gtx``
-     - open
+     - A packet with ACK_REQ re-arms the receiver timer and clears its
+       expiry count, also as a duplicate, and an entry whose base equals
+       the sender's base clears the retry count without re-arming the
+       timer (Transport, Receiver and Sender). A dead peer's RPCs still end
+       after 4 × RX_INACTIVITY at the receiver and after RETRY_LIMIT + 1
+       unanswered expiries at the sender. The expiries of a waiting RPC stay
+       counted, because a dead peer's RPC would otherwise live while its port
+       stays busy. A return path that holds every answer for 240 µs still
+       ends the RPC with TX_ERR, as a dead one does.
+     - ``inbound-test`` (``grant_wait_probes``), ``outbound-test``
+       (``timeout_answer_at_grant``), ``cmodel-test``, ``formal/transport.m``
+       with ``PROBE_NO_REARM`` and ``ANSWER_NO_CLEAR`` planted
+     - passes at unit level and in the models (``runs/grant_wait``);
+       failing: ``r3_short_backlog`` and ``r3_dead_port`` still abort 65 and
+       56 RPCs, one traced to a bench peer whose control frames held its
+       probe for 500 µs
    * - S25
      - RESET.HOST_LINK reset both host-link halves, which cleared the NIC's
        sequence numbers, credits and replay buffer while the host kept its

@@ -973,8 +973,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - Inbound: the packet is dropped and counted (IN_NO_LOOKUP). Outbound: the
        descriptor ends with TX_ERR (OUT_REJECT).
    * - A DATA packet and a receiver timer expiry of one RPC in one cycle
-     - The packet goes first. A new packet re-arms the timer, so the expiry is
-       stale and ignored. After a duplicate the expiry counts.
+     - The packet goes first. A new packet or a packet with ACK_REQ re-arms the
+       timer, so the expiry is stale and ignored. After any other duplicate the
+       expiry counts.
    * - A DATA event and a grant raise for one slot in one cycle
      - The DATA event goes first, and the raise uses the base it leaves.
    * - An acknowledgment and a retransmit timer expiry of one RPC in one cycle

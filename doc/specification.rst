@@ -179,11 +179,17 @@ waiting for a retry.
 
 At completion the slot and its lookup entry are freed at once, and the done
 table receives (peer, RPC id, message packets, ok, time stamp). The receiver
-timer is armed at allocation and re-armed on every new packet, which also clears
-the expiry count. Each expiry is counted and re-arms the timer. The first three
-expiries queue an acknowledgment entry, and the fourth ends the RPC with an
-RX_ERR completion, frees the slot, and writes (peer, RPC id, base, abort) to the
-done table.
+timer is armed at allocation and re-armed on every new packet and on every
+packet with ACK_REQ, a duplicate included. Either also clears the expiry count.
+Each expiry is counted and re-arms the timer. The first three expiries queue an
+acknowledgment entry, and the fourth ends the RPC with an RX_ERR completion,
+frees the slot, and writes (peer, RPC id, base, abort) to the done table.
+
+The ACK_REQ rule keeps an RPC alive while its sender waits for a grant. Such a
+sender has nothing new to send, and its timeout probe is packet B − 1, which
+the receiver already holds (see `Sender`_). A sender that has stopped sends no
+probe, so its RPC still ends at the fourth expiry, 4 × RX_INACTIVITY after its
+last new packet or probe.
 
 Sender
 ------
@@ -232,15 +238,22 @@ retry count to 0. A packet is sent when the engine decides it, up to about
 network. A departure re-arms only the RPC that sent the packet, and only while
 it is live. RTO must be at least 36 ticks, which covers that lead and one
 control frame of 1,022 bytes, because an expiry of the arm made at the send
-counts when the RPC has no resend waiting.
+counts when the RPC has no resend waiting. An entry whose base Br equals Bs
+returns the retry count to 0 as well, but it does not re-arm the timer. Such an
+entry is the receiver's answer to a probe while the RPC waits for a grant, and
+it shows that the receiver still holds the RPC. An older entry (Br behind Bs)
+leaves the count as it is, and so does the entry of a receiver that has lost
+the RPC and allocated it afresh, because its base is behind too.
 
 On a port whose link is up, an expiry is not counted while the RPC has sent
 nothing yet or while one of its resends still waits for the wire. The timer is
 then only re-armed. Such an RPC has been waiting behind other RPCs of its port,
 not for the network, and counting that time ended queued one-packet RPCs with
 TX_ERR after 240 µs in the model's goodput driver. Every other expiry
-increments the retry count, and over RETRY_LIMIT the RPC ends with TX_ERR. On a
-port whose link is down every expiry counts, so the port's RPCs end by timeout.
+increments the retry count, and over RETRY_LIMIT the RPC ends with TX_ERR. An
+RPC therefore ends after RETRY_LIMIT + 1 counted expiries in a row with neither
+progress nor an answer, which is how a dead receiver is found. On a port whose
+link is down every expiry counts, so the port's RPCs end by timeout.
 
 A counted expiry that stays within the limit drops the pending resends and
 queues one packet as the only resend, with ACK_REQ and RETX. The retransmit
@@ -376,11 +389,15 @@ live with a resend pending, the engine asks for the append on ``rq_valid``
 (``rq_slot``, ``rq_port``), whether or not the slot is queued already, so the
 queue itself must drop a slot that it holds.
 
-A started message that gets no packet for 4 × RX_INACTIVITY (240 µs) is aborted
-by its receiver. Its RTO resend, one packet every RTO ahead of new data, keeps
-the receiver's timer from running out. When the RPC was chosen first and its
-resend sent after it, the goodput driver's 200-packet messages were aborted in
-this way.
+A started message that gets neither a new packet nor a packet with ACK_REQ for
+4 × RX_INACTIVITY (240 µs) is aborted by its receiver. Its RTO resend, one
+packet with ACK_REQ every RTO ahead of new data, keeps the receiver's timer
+from running out. This holds while the grant scheduler serves shorter RPCs
+first and the message waits at its grant, because the probe re-arms the timer
+as a duplicate and its answer clears the sender's retry count. Such a message
+waits as long as shorter RPCs keep arriving on its port. When the RPC was
+chosen first and its resend sent after it, the goodput driver's 200-packet
+messages were aborted in this way.
 
 Timers and constants
 --------------------
@@ -479,8 +496,11 @@ ignores it when the slot has been re-armed or reused since.
      - 16 entries, 8 µs
      - control-frame hold limits
 
-The whole retry span of a sender is RTO × (RETRY_LIMIT + 1) = 240 ticks, which
-is less than LINGER. You must keep it so when you change either register.
+The counted expiries of a sender span at most RTO × (RETRY_LIMIT + 1) = 240
+ticks after the last entry that returned its retry count to 0, and this span is
+less than LINGER. You must keep it so when you change either register. Note
+that expiries are not counted while a resend waits for the wire, so a sender
+whose port keeps its probe waiting can outlive the receiver's done entry.
 
 Completion and the done table
 -----------------------------
@@ -863,9 +883,9 @@ meets a done slot is dropped.
      - a new packet completes the message (RX_DONE), the 4th expiry in a row
        (RX_ERR), or a DONE_HIT with reject (RX_ERR)
    * - timer arm
-     - an insert or a new packet that does not complete the message, with a
-       new generation, or an expiry that does not abort, with the same
-       generation
+     - an insert, a new packet that does not complete the message or a packet
+       with ACK_REQ of a live slot, with a new generation, or an expiry that
+       does not abort, with the same generation
    * - grant-scheduler update
      - an insert, a well-formed DATA event of a live slot (the completing one
        included, with key 0), a GRANT event that raises the grant (key 0), or
@@ -877,9 +897,9 @@ meets a done slot is dropped.
      - completion with the message packets, abort with the base
 
 An expiry counts only when the slot is live and the event's generation equals
-the slot's, and a new packet clears the expiry count. The grant-scheduler
-update carries eligible = live and grant < message packets and grant − base <
-GRANT_WINDOW, and never right after a raise.
+the slot's, and a new packet or a packet with ACK_REQ clears the expiry count.
+The grant-scheduler update carries eligible = live and grant < message packets
+and grant − base < GRANT_WINDOW, and never right after a raise.
 
 Every output is registered and leaves 7 cycles after the clock edge that takes
 its event, so a testbench that offers an event in cycle *c* sees the outputs in

@@ -16,12 +16,14 @@ const
 
   LOSS_MAX: 2;
   DUP_MAX: 1;
-  CAP: 8;
+  CAP: 12;
 
   -- Planted faults, all false in the committed model
   MERGE_OR: false;
   ACK_ON_CHANGE: false;
   RTO_ALWAYS_BASE: false;
+  PROBE_NO_REARM: false;
+  ANSWER_NO_CLEAR: false;
 
 type
   Count: 0..MSG;
@@ -97,6 +99,9 @@ var
   rx_outcome: RxOutcome;
 
   got: array [Packet] of boolean;
+
+  -- Ghost count of sender timeouts in a row at the grant limit
+  held: 0..RETRY_LIMIT+1;
 
 -- Ring helpers
 
@@ -286,11 +291,15 @@ begin
   if !dup then
     rx.map[d.idx % RING] := true;
     got[d.idx] := true;
-    rx.timer := RX_TIMEOUT;
-    rx.expiries := 0;
     if rx.fresh < N_ACK then
       rx.fresh := rx.fresh + 1;
     end;
+  end;
+
+  -- Re-arm on new data and on a probe, which at the grant limit is a duplicate
+  if !dup | (d.ackreq & !PROBE_NO_REARM) then
+    rx.timer := RX_TIMEOUT;
+    rx.expiries := 0;
   end;
 
   -- Normalize
@@ -317,6 +326,7 @@ begin
   tx_completions := tx_completions + 1;
   tx_phase := phase;
   undefine tx;
+  held := 0;
 end;
 
 procedure Tx_ack(a: Ack);
@@ -363,6 +373,9 @@ begin
   old := tx.base;
   tx.base := b;
   tx.map := merged;
+  if a.grant > tx.grant then
+    held := 0;
+  end;
   tx.grant := Max(tx.grant, a.grant);
 
   -- Advance over acknowledged packets
@@ -377,6 +390,11 @@ begin
   if tx.base > old then
     tx.retries := 0;
     tx.timer := RTO;
+  end;
+
+  -- An ack at the old base answers a probe and clears the count only
+  if a.base = old & !ANSWER_NO_CLEAR then
+    tx.retries := 0;
   end;
   for i: Packet do
     if i < tx.base then
@@ -426,7 +444,14 @@ begin
   if tx_phase = TX_LIVE & (Resend_pending() | tx.next < tx.grant | tx.timer = 0) then
     return false;
   end;
-  if rx_live & (rx.grant < Min(msg_pkts, rx.base + WINDOW) | rx.timer = 0) then
+  -- A raise may wait any number of timer units once every granted packet
+  -- is acknowledged, because the grant scheduler may serve other RPCs first.
+  -- The wait is limited to a link that stays up, where no error may happen.
+  if rx_live & rx.grant < Min(msg_pkts, rx.base + WINDOW)
+     & !(tx_phase = TX_LIVE & tx.base = tx.grant & link = LINK_UP) then
+    return false;
+  end;
+  if rx_live & rx.timer = 0 then
     return false;
   end;
   if dt_used & dt.linger = 0 then
@@ -472,6 +497,7 @@ ruleset n: 1..MSG do
     for i: Packet do
       got[i] := false;
     end;
+    held := 0;
   end;
 end;
 
@@ -512,6 +538,11 @@ rule "sender timeout"
 ==>
 var d: Data;
 begin
+  if tx.base = tx.grant & tx.next = tx.grant then
+    held := Min(held + 1, RETRY_LIMIT + 1);
+  else
+    held := 0;
+  end;
   if tx.retries = RETRY_LIMIT then
     Tx_complete(TX_ERR);
   else
@@ -699,3 +730,11 @@ cover "packet behind the receiver base in flight"
 
 cover "packet for the done table in flight"
   dt_used & !rx_live & to_rx_n > 0;
+
+cover "probe in flight while the grant is held"
+  tx_phase = TX_LIVE & rx_live & tx.base = tx.grant & tx.base < msg_pkts
+  & rx.grant < Min(msg_pkts, rx.base + WINDOW)
+  & exists i: Slot do i < to_rx_n & to_rx[i].ackreq & to_rx[i].idx < tx.base end;
+
+cover "sender held at its grant for more timeouts than its retry limit"
+  tx_phase = TX_LIVE & held = RETRY_LIMIT + 1;

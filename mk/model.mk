@@ -65,7 +65,9 @@ endef
 
 $(eval $(call model_fault,transport-merge-or,transport,MERGE_OR: false,MERGE_OR: true,sender bitmap covers received packets only))
 $(eval $(call model_fault,transport-ack-on-change,transport,ACK_ON_CHANGE: false,ACK_ON_CHANGE: true,no error completion while the link stays up))
-$(eval $(call model_fault,transport-rto-base,transport,RTO_ALWAYS_BASE: false,RTO_ALWAYS_BASE: true,ack base beyond the packets sent))
+$(eval $(call model_fault,transport-rto-base,transport,RTO_ALWAYS_BASE: false,RTO_ALWAYS_BASE: true,data packet beyond the grant))
+$(eval $(call model_fault,transport-probe-no-rearm,transport,PROBE_NO_REARM: false,PROBE_NO_REARM: true,no error completion while the link stays up))
+$(eval $(call model_fault,transport-answer-no-clear,transport,ANSWER_NO_CLEAR: false,ANSWER_NO_CLEAR: true,no error completion while the link stays up))
 $(eval $(call model_fault,inbound-bypass-done,inbound_pipe,NM_BYPASS_DONE: true,NM_BYPASS_DONE: false,slot completes at most once))
 $(eval $(call model_fault,inbound-bypass-points,inbound_pipe,NM_BYPASS_POINTS: true,NM_BYPASS_POINTS: false,ack decision differs from the sequential update))
 $(eval $(call model_fault,hostlink-no-timer,hostlink,NO_REPLAY_TIMER: false,NO_REPLAY_TIMER: true,deadlock))

@@ -224,6 +224,11 @@ void Transport::data(uint64_t cycle, const DataEvent& event) {
             slot.received.clear((slot.base + d) % kRing);
         slot.base = static_cast<uint16_t>(slot.base + run);
         ++slot.fresh;
+    }
+
+    // A probe re-arms like new data, also as a duplicate, so that an RPC whose
+    // sender waits at its grant outlives the grant backlog.
+    if (fresh || (event.flags & kFlagAckReq)) {
         slot.expiries = 0;
         in_wheel_.arm(index, tick_ + config_.rx_inactivity);
     }

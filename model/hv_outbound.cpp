@@ -178,6 +178,7 @@ void Transport::ack(uint64_t cycle, const AckEvent& event) {
     Bitmap theirs_mask = Bitmap::ring(base, static_cast<uint16_t>(their_base + kRing));
     slot.acked = (slot.acked & mine_mask) | (theirs & theirs_mask);
     bool progress = base != slot.base;
+    bool answer = event.base == slot.base;
     slot.base = base;
 
     // advance base over consecutive acknowledged packets
@@ -203,6 +204,11 @@ void Transport::ack(uint64_t cycle, const AckEvent& event) {
         slot.retries = 0;
         out_wheel_.arm(index, tick_ + config_.rto);
     }
+
+    // An entry at our own base shows that the receiver still holds the RPC,
+    // which is all that a probe at the grant limit can learn.
+    if (answer)
+        slot.retries = 0;
 
     extract_holes(slot);
     trim_retransmits(slot);

@@ -786,6 +786,36 @@ TEST(inbound_new_packet_resets_expiries) {
     CHECK_EQ(core.counters().rx_expiries, 5);
 }
 
+TEST(inbound_probe_rearms) {
+    Config config;
+    Transport core = with_buffers(config);
+    uint32_t bytes = 5 * kMss;
+    uint64_t tick = config.tick_div;
+
+    // duplicates with ACK_REQ every 150 ticks hold off the abort
+    core.data(0, packet(1, 9, bytes, 0));
+    for (uint64_t at : {150, 300, 450})
+        core.data(at * tick, packet(1, 9, bytes, 0, kFlagAckReq | kFlagRetx));
+    core.advance(689 * tick);
+    Records out = core.take();
+    CHECK(out.completions.empty());
+    CHECK_EQ(core.counters().rx_expiries, 9);
+    core.advance(690 * tick + 1);
+    out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK(item(out.completions, 0).kind == CompletionKind::RxError);
+
+    // a duplicate without ACK_REQ leaves the count running
+    core.data(700 * tick, packet(2, 10, bytes, 0));
+    core.data(850 * tick, packet(2, 10, bytes, 0));
+    core.advance(939 * tick);
+    CHECK(core.take().completions.empty());
+    core.advance(940 * tick + 1);
+    out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK(item(out.completions, 0).kind == CompletionKind::RxError);
+}
+
 TEST(grant_shortest_first_and_round_robin) {
     Transport core = with_buffers();
     uint32_t longer = 100 * kMss;
@@ -928,6 +958,37 @@ TEST(departure_rearms_the_timer) {
     core.depart(72 * tick, 3, 5);
     core.advance(200 * tick);
     CHECK_EQ(core.counters().tx_timeouts, 1);
+}
+
+TEST(outbound_probe_answer_clears_retries) {
+    Config config;
+    Transport core(config);
+    uint64_t tick = config.tick_div;
+    core.submit(0, message(3, 5, 16 * kMss));
+    CHECK_EQ(drain_data(core, 1, 3).size(), 8);
+    core.ack(2, ack_of(3, 5, 8, 8));
+
+    // at the grant limit each probe is packet 7, and an entry at base 8 answers it
+    unsigned round = 1;
+    for (; round <= 8; ++round) {
+        uint64_t when = (40 * round) * tick + 1;
+        std::vector<SendRecord> sent = drain_data(core, when, 3);
+        CHECK(sent.size() == 1 && item(sent, 0).idx == 7 && item(sent, 0).flags == (kFlagRetx | kFlagAckReq));
+        core.ack(when + 1, ack_of(3, 5, 8, 8));
+    }
+    CHECK(core.take().completions.empty());
+
+    // an older entry answers nothing, and six unanswered expiries end the RPC
+    for (; round <= 13; ++round) {
+        uint64_t when = (40 * round) * tick + 1;
+        CHECK_EQ(drain_data(core, when, 3).size(), 1);
+        core.ack(when + 1, ack_of(3, 5, 4, 8));
+    }
+    CHECK(core.take().completions.empty());
+    core.advance((40 * round) * tick + 1);
+    Records out = core.take();
+    CHECK_EQ(out.completions.size(), 1);
+    CHECK(item(out.completions, 0).kind == CompletionKind::TxError);
 }
 
 TEST(outbound_done_and_abort_flags) {

@@ -612,7 +612,7 @@ module hv_inbound (
     // ---------------------------------------------------------------
     // EX: the short loop
 
-    reg         n1_new_gen, n1_ack, n1_expiry;
+    reg         n1_new_gen, n1_ack, n1_expiry, n1_probe;
     reg [7:0]   n1_gen_inc;
     reg [15:0]  n1_mover_seq;
     reg         ex_a1_gen_match, ex_a1_last_expiry, ex_a1_ack_due;
@@ -624,11 +624,18 @@ module hv_inbound (
 
     // Settle the fields that EX leaves open. Counters, generation and mover
     // sequence are applied one stage late to keep them off the loop.
+    //
+    // A packet with ACK_REQ takes a new generation and clears the expiry
+    // count even as a duplicate, because the timeout probe of a sender that
+    // waits at its grant is one. It is applied here, not in new_gen, to keep
+    // it out of the tests that EX prepares behind accept.
+    wire n1_rearm = n1_new_gen | n1_probe;
+
     always @(*) begin
         n1_settled = n1_exec;
         n1_settled[F_UNACKED +: 3]    = n1_ack ? 3'd0 : n1_exec[F_UNACKED +: 3] + {2'd0, n1_new};
-        n1_settled[F_GEN +: 8]        = n1_new_gen ? n1_gen_inc : n1_exec[F_GEN +: 8];
-        n1_settled[F_EXPIRIES +: 3]   = n1_new_gen ? 3'd0 : n1_exec[F_EXPIRIES +: 3] + {2'd0, n1_expiry};
+        n1_settled[F_GEN +: 8]        = n1_rearm ? n1_gen_inc : n1_exec[F_GEN +: 8];
+        n1_settled[F_EXPIRIES +: 3]   = n1_rearm ? 3'd0 : n1_exec[F_EXPIRIES +: 3] + {2'd0, n1_expiry};
         n1_settled[F_MOVER_SEQ +: 16] = n1_new ? n1_mover_seq : n1_exec[F_MOVER_SEQ +: 16];
     end
 
@@ -707,8 +714,9 @@ module hv_inbound (
     wire dead        = is_data & ~live;
     wire ack_request = well & ex_ev[E_FLAGS + `HV_FLAG_ACK_REQ];
 
-    // timer expiry of the current generation
-    wire expiry       = ex_kind[T_TIMER] & live & (ex_hit_n1 ? ex_a1_gen_match : ex_old_gen_match);
+    // Timer expiry of the current generation. A probe one cycle ahead has
+    // taken a new generation, so an expiry right behind it is stale.
+    wire expiry       = ex_kind[T_TIMER] & live & (ex_hit_n1 ? ex_a1_gen_match & ~n1_probe : ex_old_gen_match);
     wire expire_abort = expiry & (ex_hit_n1 ? ex_a1_last_expiry : ex_old_last_expiry);
     wire expire_ack   = expiry & ~expire_abort;
 
@@ -802,6 +810,7 @@ module hv_inbound (
         n1_accept     <= core_rst ? 1'b0 : accept;
         n1_new        <= core_rst ? 1'b0 : is_new;
         n1_new_gen    <= core_rst ? 1'b0 : new_gen;
+        n1_probe      <= core_rst ? 1'b0 : ack_request;
         n1_ack        <= core_rst ? 1'b0 : ack_exec;
         n1_expiry     <= core_rst ? 1'b0 : expiry;
         n1_gen_inc    <= c_gen_inc;
@@ -843,7 +852,7 @@ module hv_inbound (
     wire [16:0] n1_limit = {1'b0, n1_pkts} - {9'd0, cfg_grant_window};
 
     reg         n2_well, n2_malformed;
-    reg         n2_dead, n2_beyond, n2_ack, n2_abort, n2_arm, n2_new;
+    reg         n2_dead, n2_beyond, n2_ack, n2_abort, n2_arm, n2_new, n2_probe;
     reg [127:0] n2_above_base;
     reg [15:0]  n2_reach_low, n2_reach_high;
     reg         n2_short_low, n2_short_high, n2_edge_low, n2_edge_high;
@@ -863,6 +872,7 @@ module hv_inbound (
         n2_abort       <= core_rst ? 1'b0 : n1_abort;
         n2_regrant     <= core_rst ? 1'b0 : n1_regrant;
         n2_arm         <= core_rst ? 1'b0 : n1_arm;
+        n2_probe       <= core_rst ? 1'b0 : n1_probe;
         n2_above_base  <= n1_above_base;
         n2_found_above <= n1_found_above;
         n2_found_any   <= n1_found_any;
@@ -943,7 +953,7 @@ module hv_inbound (
     end
 
     reg        dc_well, dc_malformed;
-    reg        dc_new, dc_dead, dc_beyond, dc_ack, dc_abort, dc_regrant, dc_arm;
+    reg        dc_new, dc_dead, dc_beyond, dc_ack, dc_abort, dc_regrant, dc_arm, dc_probe;
 
     always @(posedge core_clk) begin
         dc_kind      <= core_rst ? 7'd0 : n2_kind;
@@ -959,6 +969,7 @@ module hv_inbound (
         dc_abort     <= core_rst ? 1'b0 : n2_abort;
         dc_regrant   <= core_rst ? 1'b0 : n2_regrant;
         dc_arm       <= core_rst ? 1'b0 : n2_arm;
+        dc_probe     <= core_rst ? 1'b0 : n2_probe;
     end
 
     // ---------------------------------------------------------------
@@ -977,7 +988,8 @@ module hv_inbound (
     wire complete = dc_new & dc_done;
 
     // A timer or grant event that trails the completing packet closely still
-    // saw a live slot in EX. Drop its effects here, where done is known.
+    // saw a live slot in EX. Drop its effects here, where done is known, and
+    // so the arm of a trailing probe.
     wire void_event = (dc_kind[T_TIMER] | dc_kind[T_GRANT]) & dc_done;
     wire abort      = dc_abort & ~dc_done;
     wire ack        = (dc_ack & ~void_event) | complete;
@@ -1099,7 +1111,7 @@ module hv_inbound (
         gs_base      <= dc_base;
         gs_eligible  <= dc_eligible;
 
-        tm_valid     <= ~core_rst & dc_arm & ~complete & ~void_event;
+        tm_valid     <= ~core_rst & ((dc_arm & ~complete & ~void_event) | (dc_probe & ~dc_done));
         tm_slot      <= dc_slot;
         tm_gen       <= dc_record[F_GEN +: 8];
         tm_deadline  <= tick_now + cfg_rx_inactivity;

@@ -822,7 +822,7 @@ module hv_outbound (
     reg [5:2]       v_late_hit;
     reg             v_hit1;
     reg [8:0]       v_start_lap;
-    reg [15:0]      v_probe;
+    reg [15:0]      v_probe, v_br;
 
     always @(posedge core_clk) begin
         v_valid     <= x_valid & ~core_rst;
@@ -842,6 +842,7 @@ module hv_outbound (
         v_hit1      <= x_hit1;
         v_start_lap <= x_start_lap;
         v_probe     <= x_probe;
+        v_br        <= x_br;
         v_new_ok    <= x_new_ok;
     end
 
@@ -877,7 +878,7 @@ module hv_outbound (
         .index (high_index_rev)
     );
 
-    reg             u_ack_ok, u_raise, u_abort, u_done, u_new_ok;
+    reg             u_ack_ok, u_raise, u_abort, u_done, u_new_ok, u_at_br;
     reg [SC_W-1:0]  u_sc;
     reg [7:0]       u_gen;
     reg            u_dep;
@@ -917,6 +918,7 @@ module hv_outbound (
         u_pick_found <= pick_found;
         u_pick_index <= pick_index;
         u_probe      <= v_probe;
+        u_at_br      <= v_br == v_ms[M_BASE +: 16];
         u_new_ok     <= v_new_ok;
         u_grant_c    <= after16(v_grant, v_msgp) ? v_msgp : v_grant;
     end
@@ -938,7 +940,7 @@ module hv_outbound (
                               ({SC_W{u_send_pick[4]}} & rec_send_state(h3_rec)) |
                               ({SC_W{u_ram_send}}     & u_sc);
 
-    reg             z_ack_ok, z_raise, z_abort, z_new_ok;
+    reg             z_ack_ok, z_raise, z_abort, z_new_ok, z_at_br;
     reg             z_is_ack, z_is_send, z_is_tmo, z_is_sub;
     reg             z_ack_stop, z_port_match, z_pick_granted;
     reg [SC_W-1:0]  z_sc;
@@ -980,6 +982,7 @@ module hv_outbound (
         z_pick_granted <= after16(u_grant_c, u_pick);
         z_pick_found <= u_pick_found;
         z_probe      <= u_probe;
+        z_at_br      <= u_at_br;
         z_new_ok     <= u_new_ok;
     end
 
@@ -1062,6 +1065,11 @@ module hv_outbound (
     wire        mark_up   = ack_go & z_high_found & after16(z_high, z_new_base) & mark_below;
     wire [15:0] ack_next  = next_behind ? z_new_base : in_next;
 
+    // The merged base stands at Br when the entry is not behind our base.
+    // Such an entry answers a probe at the grant limit, so it clears the
+    // retry count, but it leaves the timer alone.
+    wire        answer    = ack_go & z_at_br;
+
     // send: timeout resend, then the lowest pending resend, then new data
     wire        send_go   = z_is_send & live & z_port_match;
     wire        use_rto   = send_go & in_rto;
@@ -1092,7 +1100,7 @@ module hv_outbound (
     // settled send state
     wire        out_done  = z_is_sub ? 1'b0 : in_done | finish;
     wire        out_rto   = z_is_sub ? 1'b0 : tmo_rearm ? 1'b1 : use_rto ? 1'b0 : in_rto;
-    wire [2:0]  out_retry = z_is_sub ? 3'd0 : tmo_rearm ? in_retry_inc : progress ? 3'd0 : in_retry;
+    wire [2:0]  out_retry = z_is_sub ? 3'd0 : tmo_rearm ? in_retry_inc : (progress | answer) ? 3'd0 : in_retry;
     wire [7:0]  out_gen   = arm ? in_gen_inc : in_gen;
     wire [15:0] out_next  = z_is_sub ? 16'd0 : ack_go ? ack_next : next_step ? in_next_inc : in_next;
     wire [15:0] out_mark  = z_is_sub ? 16'd0 : tmo_rearm ? z_new_base : mark_up ? z_high + 16'd1 : in_mark;

@@ -225,8 +225,12 @@ void Receiver::data(const Event& event, SlotState& slot, Outputs& out) {
             slot.base = (slot.base + 1) & 0xFFFF;
         }
         ++slot.fresh;
-        slot.expiries = 0;
     }
+
+    // a new packet or a request for an entry restarts the inactivity count
+    bool probe = (event.flags & kAckRequest) != 0;
+    if (fresh || probe)
+        slot.expiries = 0;
 
     // decide
     if (fresh && slot.base == slot.message_packets) {
@@ -234,7 +238,7 @@ void Receiver::data(const Event& event, SlotState& slot, Outputs& out) {
         finish(event.slot, slot, false, out);
         return;
     }
-    if (fresh)
+    if (fresh || probe)
         arm(event.slot, slot, true, out);
     if (slot.fresh >= kAckEvery || (event.flags & kAckRequest) || duplicate)
         state_entry(slot, out);

@@ -697,6 +697,55 @@ void test_timers(Report& report) {
     report.close(busy, "timers random");
 }
 
+// a sender held at its grant probes with packet 7, a duplicate with ACK_REQ
+void test_grant_wait_probes(Report& report) {
+    std::mt19937_64 random(report.seed);
+    Bench bench("grant wait", make_settings(8, 32));
+    Capture capture(bench);
+    Message message = make_message(random, 30, 64, 1);
+
+    report.note("packets 0 to 7 use the unscheduled grant, and no raise follows");
+    send(bench, insert_event(message, 0, random));
+    for (unsigned idx = 1; idx < 8; ++idx)
+        send(bench, data_event(message, idx, 0, random));
+
+    report.note("three expiries and a probe, five times over");
+    for (unsigned round = 0; round < 5; ++round) {
+        for (unsigned i = 0; i < 3; ++i)
+            send(bench, latest_timer(bench, 30));
+        send(bench, data_event(message, 7, kAckRequest | kRetransmit, random), 12);
+    }
+    report.expect(capture.completions.empty(), "an RPC whose sender probes at its grant was aborted");
+    auto entries = capture.entries(message);
+    report.expect(entries.size() == 21, text("%zu entries for 15 expiries and 5 probes, expected 21", entries.size()));
+    for (const AckEntry& entry : entries)
+        if (entry.base != 8 || entry.grant != 8 || entry.flags != 0) {
+            report.expect(false, "an entry of the waiting RPC is not base 8, grant 8, no flags: " + entry.text());
+            break;
+        }
+
+    report.note("a probe, then the expiry of the arm before it on the next cycle");
+    Event superseded = latest_timer(bench, 30);
+    send(bench, data_event(message, 7, kAckRequest | kRetransmit, random));
+    send(bench, superseded, 12);
+
+    report.note("an expiry, then a probe on the next cycle");
+    for (unsigned i = 0; i < 2; ++i)
+        send(bench, latest_timer(bench, 30));
+    send(bench, latest_timer(bench, 30));
+    send(bench, data_event(message, 7, kAckRequest | kRetransmit, random), 12);
+    report.expect(capture.completions.empty(), "a probe on the cycle after the third expiry did not clear the count");
+
+    report.note("the sender falls silent: the fourth expiry aborts");
+    for (unsigned i = 0; i < 3; ++i)
+        send(bench, latest_timer(bench, 30));
+    report.expect(capture.completions.empty(), "aborted before the fourth expiry after the last probe");
+    send(bench, latest_timer(bench, 30), 12);
+    report.expect(capture.completions.size() == 1 && capture.completions[0].kind == kRxError,
+                  "no RX_ERR at the fourth expiry without a probe");
+    report.close(bench, "grant wait");
+}
+
 // ---------------------------------------------------------------------------
 // 7. done-table hits and failed allocations
 
@@ -889,6 +938,7 @@ std::vector<Test> all_tests() {
         {"grant_then_data", test_grant_then_data},
         {"acks", test_acks},
         {"timers", test_timers},
+        {"grant_wait_probes", test_grant_wait_probes},
         {"done_hit_no_slot", test_done_hit_no_slot},
         {"outputs_full", test_outputs_full},
         {"core_reset", test_core_reset},

@@ -192,6 +192,10 @@ Expect Sender::ack(const AckEvent& event) {
         arm(event.slot, out, false);
     }
 
+    // an entry at the sender's base answers a probe: the count clears, the timer keeps its deadline
+    if (event.base == old_base)
+        slot.retries = 0;
+
     // request the missing ranges from max(B, mark) below the highest acknowledged packet
     bool was_pending = lowest_resend(slot) >= 0;
     int highest = -1;

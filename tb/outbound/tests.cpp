@@ -609,6 +609,51 @@ void test_retry_limit(Report& report) {
     }
 }
 
+void test_timeout_answer_at_grant(Report& report) {
+    Bench bench(report, "answer", make_settings(8, 40, 5));
+    Driver drive(bench, report);
+    Rpc rpc = make_rpc(90, 16, 2, 1456);
+    drive.submit(rpc);
+    drive.expect_sends(rpc, drive.range(0, 8), 0);
+    drive.ack(rpc, 8, 8);
+
+    report.note("held at the grant: ten probes of packet 7, each answered at base 8");
+    for (unsigned round = 0; round < 10; ++round) {
+        drive.expire(rpc);
+        drive.expect_sends(rpc, {7}, kAckReq | kRetx);
+        drive.ack(rpc, 8, 8);
+    }
+    report.expect(drive.completions_of(rpc, kTxErr) == 0, "an answered RPC at its grant ended by timeout");
+
+    report.note("three probes answered by an older entry, then an answer right behind one");
+    for (unsigned round = 0; round < 3; ++round) {
+        drive.expire(rpc);
+        drive.expect_sends(rpc, {7}, kAckReq | kRetx);
+        drive.ack(rpc, 4, 8);
+    }
+    report.expect(bench.reference().slot(rpc.slot).retries == 3, "an older entry cleared the retry count");
+    Offer older;
+    older.ack = true;
+    older.ack_event = Driver::ack_event(rpc, 4, 8);
+    Offer answer;
+    answer.ack = true;
+    answer.ack_event = Driver::ack_event(rpc, 8, 8);
+    bench.step(older);
+    drive.offer(answer);
+    bench.drain();
+
+    report.note("the receiver falls silent: TX_ERR at the sixth expiry");
+    for (unsigned round = 0; round < 5; ++round) {
+        drive.expire(rpc);
+        drive.expect_sends(rpc, {7}, kAckReq | kRetx);
+    }
+    report.expect(drive.completions_of(rpc, kTxErr) == 0, "TX_ERR before the sixth unanswered expiry");
+    drive.expire(rpc);
+    report.expect(drive.completions_of(rpc, kTxErr) == 1, "no TX_ERR at the sixth unanswered expiry");
+    drive.expect_nothing_to_send(rpc);
+    close(report, bench);
+}
+
 void test_stale_generation(Report& report) {
     Bench bench(report, "stale", make_settings(8, 40, 5));
     Driver drive(bench, report);
@@ -1049,6 +1094,7 @@ std::vector<Test> all_tests() {
         {"timeout_not_counted", test_timeout_not_counted},
         {"departure_rearms", test_departure_rearms},
         {"retry_limit", test_retry_limit},
+        {"timeout_answer_at_grant", test_timeout_answer_at_grant},
         {"stale_generation", test_stale_generation},
         {"acks_back_to_back", test_acks_back_to_back},
         {"ack_then_send", test_ack_then_send},

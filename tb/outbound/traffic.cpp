@@ -104,11 +104,6 @@ void Traffic::receive(Receiver& receiver, unsigned index, unsigned flags) {
             ++receiver.base;
         if (receiver.fresh >= settings_.ack_every)
             answer = true;
-        unsigned limit = std::min(receiver.packets, receiver.base + settings_.grant_window);
-        if (limit > receiver.grant && chance(settings_.grant_raise)) {
-            receiver.grant = limit;
-            answer = true;
-        }
         if (receiver.base == receiver.packets) {
             receiver.done = true;
             answer = true;
@@ -116,6 +111,15 @@ void Traffic::receive(Receiver& receiver, unsigned index, unsigned flags) {
             receiver.done = receiver.aborted = true;
             answer = true;
         }
+    }
+
+    // A raise may come with any packet, a probe included, as the grant
+    // scheduler serves a waiting RPC sooner or later. A sender held at its
+    // grant lives as long as its probes are answered.
+    unsigned limit = std::min(receiver.packets, receiver.base + settings_.grant_window);
+    if (!receiver.done && limit > receiver.grant && chance(settings_.grant_raise)) {
+        receiver.grant = limit;
+        answer = true;
     }
     if (answer) {
         receiver.fresh = 0;

@@ -131,6 +131,10 @@ void Peer::take_entry(uint64_t now, const hv::AckEntry& entry) {
         message.deadline = now + config_.rto_ps;
         message.retries = 0;
     }
+
+    // An entry at the old base answers a probe: the count clears, the deadline stays
+    if (entry.base == old_base)
+        message.retries = 0;
 }
 
 // Record a packet of a message that the NIC sends, and acknowledge it

@@ -53,16 +53,16 @@ that changed it last (`git log -1 README.md`).
   ring test top places and routes with every edge clock legal and every timed
   clock met on four seeds (`runs/ioring`).
 - `make model` checks the transport messages, the inbound pipeline and the host
-  link in about five minutes, and each of seven planted protocol faults gives
-  its counterexample (`runs/model`).
-- The C++ reference model passes 44 unit tests and 11 directed scenarios. Its
+  link in about five minutes, and each of nine planted protocol faults gives
+  its counterexample (`runs/model`, `runs/grant_wait`).
+- The C++ reference model passes 46 unit tests and 11 directed scenarios. Its
   1% loss, reordering and duplicate runs complete every RPC exactly once on
   two seeds, with goodput in `runs/model_goodput`. The lookup fill run holds
   2,048 live keys with churn and drops no insert with the 16-entry stash
   (`runs/model_fill`).
 - Unit benches written from the specification by an engineer who did not write
-  the unit: port (49 of 50), inbound engine (14 of 14), outbound engine (21 of
-  21), lookup (35 of 35), scheduler (25 of 25) and the host-link loopback
+  the unit: port (49 of 50), inbound engine (15 of 15), outbound engine (22 of
+  22), lookup (35 of 35), scheduler (25 of 25) and the host-link loopback
   bench (21 of 21).
 - The top-level bench drives `havelock_top` through its pins and passes 24 of
   its 25 short cases, among them every reset alone in mid-traffic with a
@@ -74,7 +74,7 @@ that changed it last (`git log -1 README.md`).
   (`runs/verif_checks`).
 - Out of context at the targets of the clock table: port (core 134.8 and
   135.8, rx 171.9 and 182.5, gtx 195.5 and 195.2 MHz on seeds 1 and 2,
-  `runs/port_ooc`), inbound engine (129.2 MHz), lookups (138.3 and 138.4),
+  `runs/port_ooc`), lookups (138.3 and 138.4),
   schedulers (128.5 and 129.4), timer wheel (127.7 and 127.4 on seeds 1 and 2)
   and host link (`hl_rx_clk` 202.1, `hl_tx_clk` 219.3 MHz on seed 2), all in
   `runs/units_recheck`; outbound engine (126.18 and 127.93 on seeds 1 and 2,
@@ -100,7 +100,8 @@ known-issues list.
 | device fill | 74,432 of 83,640 TRELLIS_COMB (89%) and 205 of 208 EBR after packing, before the outbound engine's r5 (`runs/top_route`) | the units as built take 71,901 LUTs against the specification's budget of 56,400 (27% over): ports 4,344 over, register block and mover 4,571, outbound engine 4,083, lookups 1,583, schedulers 1,053, timer wheels 540, inbound engine 369; the core glue has no budget line |
 | outbound engine timing | 126.18 and 127.93 MHz out of context on seeds 1 and 2, 122.99 on seed 3, against 125 (`runs/outbound_ooc`, r5) | seed 3 is limited by one long wire from the resend-pick encoder to its index register (6.45 of 8.13 ns routing); seed 1 passes by 0.9%, and the unit takes 10,583 TRELLIS_COMB against 6,500 |
 | transmit wire at 1,518 bytes | 95.7 to 97.8% busy against the 99% bound (`runs/top_full`, `line_rate_1518`) | the mover's completion buffer (64 blocks of 8 words) holds two full-size payloads, so send requests wait for blocks and `port_room` is low for 98% of the time |
-| long inbound RPCs aborted under a grant backlog | 70 and 65 aborts (`r3_short_backlog`, `r3_dead_port`) | an RPC that waits for grants behind shorter ones gets only duplicate probes, which do not re-arm the receiver timer, so the fourth expiry ends it, and peers that start an aborted message again make some RPCs complete twice; an RPC that waits for its port on the sender side ends with TX_ERR after six unanswered probes in a row (review S24). A rule change was modelled and built and is held back, see S24 |
+| long inbound RPCs aborted in the R3 runs | 65 and 56 aborts (`r3_short_backlog`, `r3_dead_port`, `runs/grant_wait`) | the one abort traced is a bench artifact: a peer sends a control frame at each of its turns while an entry waits, so its message's RTO probe waited 500 µs for the wire, and the NIC aborted the message as it would for a dead sender. The probe then arrived after the done entry had expired and opened a second slot, so the message completed twice. A waiting sender's expiries are not counted, so nothing bounds its life against LINGER (review S24) |
+| inbound engine timing | 122.91 and 112.82 MHz out of context on seeds 1 and 2 against 125 (`runs/grant_wait`) | every failing path is in the EX, N1 and N2 loop, with 2.4 ns of routing on `accept` into the 128-bit bitmap write; rewrites of the previous engine with the same function reach 122.19 to 129.60, so the earlier 129.2 was not a stable margin |
 | 64-byte full-length runs | transmit wires 75 to 77% busy, completions stop at 2.3 ms (`line_rate_64`, `r8_r11_small_rpcs`) | the host model writes a doorbell per submission and CQ_CONSUMER on every poll, while the NIC takes a queue-register write only every 22 cycles; the bench now polls every 4 µs, not rerun |
 | scoreboard under a backlog | event-for-event match and the 93-cycle latency are not shown for any full-length run | the scoreboard holds a descriptor until the RTL's first send of it, for at most 100 cycles, and with a backlog the model then chooses other RPCs; a monitor point at the transmit scheduler's take is needed |
 | `stalls` | first mismatch of sends at cycle 32899 (`tb/top/known_misses.txt`) | the model expires a timer at the start of its tick, the RTL's engine takes the expiry three cycles after a send of the same port |
@@ -111,7 +112,7 @@ known-issues list.
 | done-table early evictions | 0.011% of inserts at the sustained peak (`runs/model_fill`) | two 512 x 4 tables at 5.95 M completions a second |
 | ack share at 64-byte frames | 47% of the wire with 16 peers a port, 22% with one (`runs/model_goodput`) | few entries a control frame when many peers interleave |
 | scenario hazards at the pins | `same_bucket_inserts` and `same_slot_back_to_back` land their frames a frame time apart (review S26) | one wire a port; the hazards are covered by the unit benches and the Murphi pipeline model |
-| thin margins out of context | inbound 129.2, schedulers 128.5 and 129.4, timer 127.7 MHz against 125; `hl_rx_clk` 202.1 against 200 (`runs/units_recheck`) | one seed each for most units in the latest run |
+| thin margins out of context | schedulers 128.5 and 129.4, timer 127.7 MHz against 125; `hl_rx_clk` 202.1 against 200 (`runs/units_recheck`) | one seed each for most units in the latest run |
 | crossing check limits | `runs/flow_checks` | gray pointers are recognised by name, held handshake data is not proven stable, RAM write-to-read time and the CLKDIVF ALIGNWD and RST inputs are not timed |
 | smaller open points | | RESET.HOST_LINK cannot recover a link whose sequence state is wrong, only a device reset can; an outbound slot left unwritten for 32 core resets would read live again (5-bit reset count); a frame cut by a transmit reset still counts as sent; the Murphi transport model probes with base − 1 whenever nothing beyond the base was sent, unlike the specification's rule |
 | duplicated code | | the netlist smoke driver repeats the top-level bench's bring-up, and the bench's scenario parser repeats the model's; one shared piece should serve each |

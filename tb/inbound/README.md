@@ -1,6 +1,6 @@
 # Inbound engine testbench
 
-The bench drives `hv_inbound` (rtl/inbound) under Verilator from a C++ harness, one event a cycle at most, and checks every output against a sequential reference of the receiver rules. The reference is the bench's own (`reference.cpp`), written from the Receiver, Inbound pipeline, Core records, Timers and Completion sections of `doc/specification.rst` and from review findings R2, S1 and S2 of `doc/design_review.rst`. The project's C++ model is not linked, because its inbound part sits inside `hv::Transport` behind the lookup, the done table and the timer wheel, and cannot be given a slot, a generation or a done-table result directly.
+The bench drives `hv_inbound` (rtl/inbound) under Verilator from a C++ harness, one event a cycle at most, and checks every output against a sequential reference of the receiver rules. The reference is the bench's own (`reference.cpp`), written from the Receiver, Inbound pipeline, Core records, Timers and Completion sections of `doc/specification.rst` and from review findings R2, S1, S2 and S24 of `doc/design_review.rst`. The project's C++ model is not linked, because its inbound part sits inside `hv::Transport` behind the lookup, the done table and the timer wheel, and cannot be given a slot, a generation or a done-table result directly.
 
 ## How the bench works
 
@@ -44,6 +44,7 @@ The reference does not require an update to the grant scheduler after a GRANT ev
 | `grant_then_data` | a raise followed by the packet at the old grant after 0 to 7 idle cycles |
 | `acks` | entries every 8 new packets and at done, HAS_BITMAP only with holes, ACK_REQ restarting the count, duplicates, three expiries with entries and a fourth without |
 | `timers` | stale generations, three expiries cleared by a new packet, the fourth expiry with RX_ERR and an abort release, late packets answered with DONE and ABORT, an expiry right behind a new packet. Ticks of 3 and 2 cycles wrap the 16-bit tick count |
+| `grant_wait_probes` | S24: an RPC held at its unscheduled grant whose sender probes with packet 7 (ACK_REQ, a duplicate) after every third expiry lives through 15 expiries, a probe right before an expiry of the arm it replaced and one right after an expiry, then four expiries with no probe end it with RX_ERR |
 | `done_hit_no_slot` | DONE_HIT with ok and abort outcomes, a rejected RPC with its RX_ERR, NO_SLOT, a never allocated slot, duplicates on the cycles after completion |
 | `outputs_full` | every `*_full` input high a quarter of the time and for 300 cycles in every 5,000, while 256 live RPCs send an event every cycle |
 | `core_reset` | six core resets of 1 to 40 cycles in traffic, with junk events during reset and an event in the first cycle after it |

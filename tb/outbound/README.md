@@ -1,6 +1,6 @@
 # Outbound engine testbench
 
-The bench drives `hv_outbound` (rtl/outbound) under Verilator from a C++ harness and checks every output against a sequential reference of the sender rules. The reference (`reference.cpp`) is the bench's own. It is written from the Sender, Scheduling, Outbound engine, Timers and constants and Core records sections of `doc/specification.rst`, from the concurrent-request table of `doc/interface.rst`, and from review rows R1, S10, S11, S12 and S14 of `doc/design_review.rst`. The RTL was read only for its port list, its ready rules and the bit order of `inc_lost`, and the project's C++ model was not used.
+The bench drives `hv_outbound` (rtl/outbound) under Verilator from a C++ harness and checks every output against a sequential reference of the sender rules. The reference (`reference.cpp`) is the bench's own. It is written from the Sender, Scheduling, Outbound engine, Timers and constants and Core records sections of `doc/specification.rst`, from the concurrent-request table of `doc/interface.rst`, and from review rows R1, S10, S11, S12, S14 and S24 of `doc/design_review.rst`. The RTL was read only for its port list, its ready rules and the bit order of `inc_lost`, and the project's C++ model was not used.
 
 ## How the bench works
 
@@ -38,7 +38,7 @@ The engine sends no scheduler update after an ack that empties the pending resen
 
 The random tests use `traffic.cpp` to play everything around the engine:
 
-* Each peer receives the engine's packets after a random delay, with losses, and follows the receiver rules. It acknowledges every few new packets, on ACK_REQ, on a duplicate and on completion, raises the grant to min(message, base + W), and sometimes aborts. Acknowledgments are lost, repeated and reordered.
+* Each peer receives the engine's packets after a random delay, with losses, and follows the receiver rules. It acknowledges every few new packets, on ACK_REQ, on a duplicate and on completion, and sometimes aborts. Any packet, a probe included, may bring a raise of the grant to min(message, base + W), as a grant scheduler serves a waiting RPC in time. Acknowledgments are lost, repeated and reordered.
 * The timer wheel fires the newest arm of a slot at its deadline, and now and then an older arm of the slot as a stale expiry.
 * The scheduler sends for a slot with a pending resend first, then for a slot with new data, on a port chosen at random. A few requests go to ended RPCs, to slots never used, or name the wrong port.
 * Slots are reused 1 to 200 cycles after their release, and late acknowledgments of the old RPC still arrive.
@@ -56,6 +56,7 @@ The random tests use `traffic.cpp` to play everything around the engine:
 | `timeout_probe_at_grant` | S10: every granted packet acknowledged and the raise lost, so the probe is base − 1, also with U = 1 |
 | `timeout_not_counted` | S11: expiries with nothing sent, with a hole resend waiting and with an RTO resend waiting, progress that clears the retry count, every expiry counted on a dead port |
 | `retry_limit` | TX_ERR after RETRY_LIMIT + 1 counted expiries, for limits 0, 1, 5 and 6 |
+| `timeout_answer_at_grant` | S24: an RPC held at its grant whose probes of packet 7 are answered at base 8 lives through ten expiries, entries at base 4 leave the retry count, an answer on the cycle after such an entry clears it, and the sixth unanswered expiry gives TX_ERR |
 | `stale_generation` | expiries of superseded arms, an expiry on the cycle after an ack with and without progress, an expiry of the old RPC after reuse |
 | `acks_back_to_back` | 1 to 3 RPCs with acks on consecutive cycles in random order, then a send or an expiry right behind them, one completion each |
 | `ack_then_send` | a send behind an ack that raised the grant and opened a hole, in the same cycle and the next, and an ack on the cycle after a submission |

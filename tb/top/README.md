@@ -44,12 +44,12 @@ Each peer is a remote endpoint of the same transport, with its own gigabit wire.
 As a sender, a peer follows the NIC's own rules from the Sender section of `doc/specification.rst`:
 
 * Resends go ahead of new data, one packet per message in turn, and new data is sent shortest remaining message first.
-* The retransmit timer (40 µs) is armed when the message starts, on every send, and on an acknowledgment that advances the base or raises the grant. That progress also clears the retry count.
+* The retransmit timer (40 µs) is armed when the message starts, on every send, and on an acknowledgment that advances the base or raises the grant. That progress also clears the retry count, and so does an entry whose base equals the message's base, without arming the timer.
 * An expiry is not counted while the message has sent nothing or while a resend still waits for the wire.
 * A counted expiry drops the pending resends and sends one packet with ACK_REQ and RETX, which is the base, or the base − 1 once the base has reached the grant. A resend of a packet that was never sent counts as its first send.
 * After 5 counted expiries in a row the message is given up.
 
-A message that waits behind shorter ones therefore still sends one new packet every RTO, which keeps the NIC's receiver timer (4 × 60 µs) from running out. A peer as a receiver acknowledges every 8 new packets, every duplicate or ACK_REQ packet, its completion and every grant raise, and it has no receiver timer of its own.
+A message that waits behind shorter ones therefore still sends one packet with ACK_REQ every RTO, also while it waits at its grant, which keeps the NIC's receiver timer (4 × 60 µs) from running out. A peer as a receiver acknowledges every 8 new packets, every duplicate or ACK_REQ packet, its completion and every grant raise, and it has no receiver timer of its own.
 
 Note that the NIC's RTO of 40 µs runs from the moment a packet has left its wire. With full-size frames both ways the acknowledgment then still waits for the peer's hold, a frame ahead of the control frame on the peer's wire and one in the switch, about 27 µs, and an RTO probe that comes before it is answered as a duplicate.
 
