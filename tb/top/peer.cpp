@@ -268,9 +268,17 @@ bool Peer::pick_frame(uint64_t now, Bytes& frame) {
         return false;
     check_timers(now);
 
-    // Merged acknowledgments once the hold is over
+    // Merged acknowledgments once the hold is over. After a control frame a waiting data frame goes first,
+    // because a peer gets one frame a turn at the switch and its entries would otherwise take every turn.
     bool hold_over = now - oldest_entry_ >= config_.control_hold_ps || entries_.size() >= config_.control_entries;
-    if (!entries_.empty() && hold_over) {
+    bool data_waits = false;
+    if (control_last_)
+        for (const auto& [rpc, message] : messages)
+            if (!message.done && !message.aborted && !message.gave_up &&
+                (!message.resend.empty() || message.next_new < message.grant))
+                data_waits = true;
+    control_last_ = false;
+    if (!entries_.empty() && hold_over && !data_waits) {
         Packet packet;
         packet.type = kTypeControl;
         unsigned bytes = 62;
@@ -281,6 +289,7 @@ bool Peer::pick_frame(uint64_t now, Bytes& frame) {
             entries_.pop_front();
         }
         oldest_entry_ = now;
+        control_last_ = true;
         frame = frame_for(packet);
         return true;
     }

@@ -121,6 +121,7 @@ private:
     std::deque<Packet> scripted_;
     std::deque<hv::AckEntry> entries_;
     uint64_t oldest_entry_ = 0;
+    bool control_last_ = false;
     uint64_t wire_free_ = 0;
 };
 

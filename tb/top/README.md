@@ -39,7 +39,7 @@ Time is counted in picoseconds. After each evaluation the host model samples `hl
 
 ## Peers
 
-Each peer is a remote endpoint of the same transport, with its own gigabit wire. A peer puts a frame into the network only when its previous frame has left its wire, counting 8 bytes of preamble and 12 bytes of gap, so a 1,518-byte frame occupies it for 12.3 µs. Control frames go ahead of data once their hold of 2 µs or 16 entries is over. The switch in front of a NIC port queues at most four frames for it (the PHY's queue and the frames in the network that arrive within the normal 500 ns delay), and the peers of a port wait and take turns while that queue is full.
+Each peer is a remote endpoint of the same transport, with its own gigabit wire. A peer puts a frame into the network only when its previous frame has left its wire, counting 8 bytes of preamble and 12 bytes of gap, so a 1,518-byte frame occupies it for 12.3 µs. Control frames go ahead of data once their hold of 2 µs or 16 entries is over, but never twice in a row while data waits. The switch in front of a NIC port queues at most four frames for it (the PHY's queue and the frames in the network that arrive within the normal 500 ns delay), and the peers of a port wait and take turns while that queue is full.
 
 As a sender, a peer follows the NIC's own rules from the Sender section of `doc/specification.rst`:
 
