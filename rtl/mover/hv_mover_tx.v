@@ -199,6 +199,13 @@ module hv_mover_tx #(
   wire [7:0] dropped_words;
   wire [4:0] departures [0:3];
 
+  // one frame leaves the mover at a time, so the words that it gives back are shared
+  reg [7:0] handed_words_q, dropped_words_q;
+  always @(posedge core_clk) begin
+    handed_words_q  <= handed_words;
+    dropped_words_q <= dropped_words;
+  end
+
   genvar g;
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_room
@@ -225,13 +232,6 @@ module hv_mover_tx #(
         end
     end
   endgenerate
-
-  // one frame leaves the mover at a time, so the words that it gives back are shared
-  reg [7:0] handed_words_q, dropped_words_q;
-  always @(posedge core_clk) begin
-    handed_words_q  <= handed_words;
-    dropped_words_q <= dropped_words;
-  end
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_added
@@ -335,6 +335,11 @@ module hv_mover_tx #(
   // A request is checked while its size is worked out, and a frame while
   // its header is loaded. An end of the slot seen from the cycle of the
   // check on also kills it, because the count is written a cycle later.
+  reg  [10:0] frame_slot  [0:63];
+  reg  [8:0]  frame_stamp [0:63];
+  reg  [4:0]  ring_head   [0:3];
+  reg  [1:0]  l_port;
+  reg  [2:0]  load_state;
   reg        c_want, c_asked, c_known, c_live;
   reg        l_want, l_asked, l_known, l_live;
   reg [10:0] l_slot;
@@ -411,9 +416,6 @@ module hv_mover_tx #(
   reg  [5:0]  link_a     [0:63];
   reg  [5:0]  link_b     [0:63];
   reg  [11:0] tag_table  [0:63];
-  reg  [10:0] frame_slot [0:63];
-  reg  [8:0]  frame_stamp [0:63];
-  reg  [4:0]  ring_head  [0:3];
   reg  [4:0]  ring_tail  [0:3];
 
   reg  [6:0]  blocks_free;
@@ -664,8 +666,6 @@ module hv_mover_tx #(
 
   // ---------------------------------------------------------------
   // load the head frame header of each port
-  reg  [2:0]   load_state;
-  reg  [1:0]   l_port;
   reg  [5:0]   l_first;
   reg  [71:0]  l_word0;
   reg  [69:0]  l_word1;
