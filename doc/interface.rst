@@ -768,6 +768,8 @@ Each queue has a submission ring for outbound messages, a receive-buffer ring
 for inbound messages and a completion ring for both. Entries are made of
 little-endian 64-bit words. The host writes descriptors and then advances the
 producer index, and the NIC fetches them in order, up to 8 in one memory read.
+While several queues have submissions waiting, the NIC reads them in turn, one
+read a queue.
 Payload bytes are read from and written to host memory as bytes in message
 order, starting at the buffer address.
 

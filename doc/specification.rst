@@ -1326,6 +1326,33 @@ a queue holds at most 512 RPCs in flight across both directions. The full
 owns the table's read port whenever it asks, and the table answers in the
 fourth cycle.
 
+Fetch order
+-----------
+
+The engine looks at a queue for a fetch whenever one of its limits may have
+moved, and tries its two rings one after the other. Queues are taken round
+robin, starting after the queue of the last read, so a look that finds nothing
+to fetch does not move the order on.
+
+A submission read takes everything that its ring and its completion ring allow,
+up to 8. It waits until that many of the shared FIFO's places are free, where
+a read in flight holds the places of its descriptors, and until the read
+buffer has room for 33 words. Otherwise the places that the FIFO frees one at a
+time would go out as reads of one descriptor, each holding one of the ring's
+two reads for a whole round trip. The first queue that waits this way holds
+the turn. The engine looks at that queue first, and no other queue issues a
+submission read until the holder has issued its own or no longer waits for a
+shared limit. Freed places, freed read-buffer room and a released turn wake
+only the queues that last waited for one of them, and a wake that comes while
+a queue is being looked at keeps it in the order.
+
+The read buffer of 128 words holds three submission reads of 8, and with four
+queues busy each queue gets every fourth read. In the one-packet window of
+``wire_at_round_trip`` a submission read took 3.2 to 3.5 µs from its request
+to its last word, and each of the four queues was given 9.3 to 10 descriptors
+every 5 µs, against the 6.9 frames that its port sends in that time
+(``runs/desc_order/README.md``).
+
 Completion ring room
 --------------------
 

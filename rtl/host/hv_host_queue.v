@@ -190,6 +190,9 @@ module hv_host_queue #(
     // A queue is looked at for a fetch after anything that can let it fetch,
     // and for a batch until it is found without room in its ring.
     reg  [7:0]  fetch_want;
+    reg  [7:0]  fetch_shared;
+    reg         turn_on;
+    reg  [2:0]  turn_queue;
     reg  [7:0]  last_ring;
     reg  [7:0]  ring_full;
     reg  [2:0]  last_fetch;
@@ -207,13 +210,15 @@ module hv_host_queue #(
     end
 
     // The picks are a cycle old. A stale fetch or batch pick finds nothing
-    // to do, and a consumer pick is checked again before it is used.
+    // to do, and a consumer pick is checked again before it is used. The
+    // fetch pick starts at the queue that holds the turn, or else after the
+    // queue of the last read, because a failed look must not move it.
     reg  [3:0]  fetch_pick;
     reg  [3:0]  batch_pick;
     reg  [4:0]  cons_pick;
 
     always @(posedge core_clk) begin
-        fetch_pick <= round_robin(fetch_want, last_fetch);
+        fetch_pick <= round_robin(fetch_want, turn_on ? turn_queue - 3'd1 : last_fetch);
         batch_pick <= round_robin(batch_want, last_batch);
         cons_pick  <= cons_first;
     end
@@ -243,6 +248,8 @@ module hv_host_queue #(
     reg         c_slot;
     reg         c_slot_free;
     reg         second_try;
+    reg         try_shared;
+    reg         job_woken;
 
     wire [3:0]  job_slot_at = {job_ring, job_queue};
 
@@ -257,6 +264,7 @@ module hv_host_queue #(
     reg  [11:0] c_reserve;
     reg  [16:0] room_base;
     reg         space_ok;
+    reg         used_ok;
     reg         reg_fits;
     reg         enable_rise;
 
@@ -283,9 +291,16 @@ module hv_host_queue #(
     // Receive buffers may only use the room beyond half the completion
     // ring, so prefetched buffers never keep submissions out of a small one.
     wire [16:0] ring_room  = room_base - cq_fill;
-    wire        fetch_on   = cfg_enable && c_enable && c_slot_free && space_ok;
+    wire        fetch_own  = cfg_enable && c_enable && c_slot_free && used_ok;
+    wire        fetch_on   = fetch_own && space_ok;
     wire [3:0]  fetch_n    = fetch_on ? min4(min4(end_8, room_8), hold_8) : 4'd0;
-    wire        fetch_any  = fetch_on && end_8 != 4'd0 && room_8 != 4'd0 && hold_8 != 4'd0;
+    // A submission read waits for places for all that it can take, and
+    // while one queue waits no other takes the places or the read space.
+    wire        turn_mine  = !turn_on || turn_queue == job_queue;
+    wire [3:0]  fetch_most = min4(end_8, room_8);
+    wire        sub_fits   = hold_8 >= fetch_most && space_ok && turn_mine;
+    wire        fetch_any  = fetch_on && fetch_most != 4'd0 && (job_ring ? hold_8 != 4'd0 : sub_fits);
+    wire        fetch_wait = fetch_own && fetch_most != 4'd0 && (job_ring ? hold_8 != 4'd0 && !space_ok : !sub_fits);
     wire [3:0]  cq_n       = min4(min4(cq_end_8, cq_room_8), up_to_8({9'd0, c_waiting}));
     wire [7:0]  fetch_tag  = {tag_epoch, 1'b1, job_queue, job_ring, c_slot};
     wire [5:0]  fetch_words_held = job_ring ? {1'b0, take_n, 1'b0} : {take_n, 2'd0};
@@ -346,7 +361,6 @@ module hv_host_queue #(
                         job        <= J_FETCH;
                         job_queue  <= fetch_pick[2:0];
                         job_ring   <= !last_ring[fetch_pick[2:0]];
-                        last_fetch <= fetch_pick[2:0];
                         state      <= S_LOAD;
                     end
                 end
@@ -389,6 +403,7 @@ module hv_host_queue #(
                 S_WRITE: begin
                     state <= (job == J_REG && enable_rise) ? S_WRITE2 : S_IDLE;
                     if (job == J_FETCH) begin
+                        last_fetch <= job_queue;
                         mr_valid <= 1'b1;
                         mr_data  <= {TYPE_MEM_READ, fetch_tag, fetch_words_held, 3'd0, 3'd7, ring_addr};
                     end
@@ -445,7 +460,8 @@ module hv_host_queue #(
         room_base   <= {4'd0, cq_all} - {5'd0, c_reserve};
         hold_8      <= job_ring ? up_to_8({12'd0, RXB_PLACES[4:0] - c_rxb_held})
                                 : up_to_8({11'd0, SUB_PLACES[5:0] - sub_held});
-        space_ok    <= read_held <= READ_SPACE - 33 && c_used <= 10'd504;
+        space_ok    <= read_held <= READ_SPACE - 33;
+        used_ok     <= c_used <= 10'd504;
         enable_rise <= c_index == R_CONTROL && c_wdata[0] && !c_enable;
         case (c_index)
             R_SQ_PROD, R_RB_PROD: reg_fits <= {1'b0, fill_new} <= {4'd0, entries_of(c_size)};
@@ -528,12 +544,56 @@ module hv_host_queue #(
     always @(posedge core_clk)
         enable_seen <= cfg_enable && !core_rst;
 
+    // Freed shared places and a released turn wake only the queues that
+    // last waited for them, so queues with nothing to fetch do not hold the
+    // engine.
+    wire turn_look = state == S_STEP3 && job == J_FETCH && !job_ring;
+    wire turn_free = turn_look && turn_on && turn_queue == job_queue && !fetch_wait;
+
+    reg  [7:0] wake;
+    integer w;
+    always @(*)
+        for (w = 0; w < 8; w = w + 1)
+            wake[w] = (sub_pop || rc_word && rc_last || turn_free) && fetch_shared[w] ||
+                      rxb_pop && rxb_pop_queue == w[2:0] ||
+                      (write_reg || write_cons || write_batch) && job_queue == w[2:0] ||
+                      cfg_enable && !enable_seen;
+
+    wire fetch_ends = state == S_STEP3 && job == J_FETCH && second_try && !fetch_any;
+
+    // A wake during a fetch job may come after its limits were read, so it
+    // keeps the queue looked at. The wakes are registered first to keep
+    // sub_pop off the job_woken enable, and the end of the job also checks
+    // the register.
+    reg  [7:0] wake_seen;
+    always @(posedge core_clk) begin
+        wake_seen <= core_rst ? 8'd0 : wake;
+        if (state == S_IDLE)
+            job_woken <= 1'b0;
+        else if (wake_seen[job_queue])
+            job_woken <= 1'b1;
+        if (state == S_STEP3 && job == J_FETCH)
+            try_shared <= fetch_wait || second_try && try_shared;
+    end
+
+    // take the turn on a wait, give it up on a read or on no wait
+    always @(posedge core_clk)
+        if (core_rst)
+            turn_on <= 1'b0;
+        else if (turn_look && !turn_on && fetch_wait) begin
+            turn_on    <= 1'b1;
+            turn_queue <= job_queue;
+        end else if (turn_free) begin
+            turn_on <= 1'b0;
+        end
+
     integer q;
     always @(posedge core_clk)
         if (core_rst) begin
             sub_held     <= 6'd0;
             read_held    <= 9'd0;
             fetch_want   <= 8'hFF;
+            fetch_shared <= 8'd0;
             last_ring    <= 8'd0;
             ring_full    <= 8'd0;
             busy0        <= 16'd0;
@@ -557,11 +617,12 @@ module hv_host_queue #(
                                - {4'd0, rxb_pop && rxb_pop_queue == q[2:0]};
 
                 // wake a queue whenever its fetch limits may have moved
-                if (state == S_STEP3 && job == J_FETCH && second_try && job_queue == q[2:0] && !fetch_any)
-                    fetch_want[q] <= 1'b0;
-                if (sub_pop || rxb_pop && rxb_pop_queue == q[2:0] || rc_word && rc_last ||
-                    (write_reg || write_cons || write_batch) && job_queue == q[2:0] ||
-                    cfg_enable && !enable_seen)
+                if (fetch_ends && job_queue == q[2:0]) begin
+                    fetch_shared[q] <= fetch_wait || try_shared;
+                    if (!job_woken && !wake_seen[q])
+                        fetch_want[q] <= 1'b0;
+                end
+                if (wake[q])
                     fetch_want[q] <= 1'b1;
 
                 if (write_fetch && job_queue == q[2:0])

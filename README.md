@@ -64,8 +64,8 @@ that changed it last (`git log -1 README.md`).
   the unit: port (49 of 50), inbound engine (15 of 15), outbound engine (22 of
   22), lookup (35 of 35), scheduler (25 of 25) and the host-link loopback
   bench (21 of 21).
-- The top-level bench drives `havelock_top` through its pins and passes 24 of
-  its 25 short cases, among them every reset alone in mid-traffic with a
+- The top-level bench drives `havelock_top` through its pins and passes 34 of
+  its 36 short cases (`runs/desc_order`), among them every reset alone in mid-traffic with a
   register access as it ends, drifting clocks, bad frames, both kinds of link
   loss and all eleven directed scenarios (`tb/top/known_misses.txt`).
 - The top-level release checks: 95.7% of RTL lines covered by the short cases,
@@ -78,8 +78,9 @@ that changed it last (`git log -1 README.md`).
   schedulers (128.5 and 129.4), timer wheel (127.7 and 127.4 on seeds 1 and 2)
   and host link (`hl_rx_clk` 202.1, `hl_tx_clk` 219.3 MHz on seed 2), all in
   `runs/units_recheck`; outbound engine (126.18 and 127.93 on seeds 1 and 2,
-  `runs/outbound_ooc`); host queues (139.6 and 143.6) and register block
-  (145.2, seed 1) in `runs/host_ooc`; movers (`runs/mover_ooc`).
+  `runs/outbound_ooc`); host queues (140.04 and 135.32, `runs/desc_order`)
+  and register block (145.2, seed 1, `runs/host_ooc`); movers
+  (`runs/mover_ooc`).
 - The crossing and hold checks judge every routed seed, and are proved on a
   small two-clock top with a planted unsynchronized path (`runs/flow_checks`,
   in CI).
@@ -104,7 +105,7 @@ known-issues list.
 | inbound engine timing | 122.91 and 112.82 MHz out of context on seeds 1 and 2 against 125 (`runs/grant_wait`) | every failing path is in the EX, N1 and N2 loop, with 2.4 ns of routing on `accept` into the 128-bit bitmap write; rewrites of the previous engine with the same function reach 122.19 to 129.60, so the earlier 129.2 was not a stable margin |
 | 64-byte full-length runs | transmit wires 75 to 77% busy, completions stop at 2.3 ms (`line_rate_64`, `r8_r11_small_rpcs`) | the host model writes a doorbell per submission and CQ_CONSUMER on every poll, while the NIC takes a queue-register write only every 22 cycles; the bench now polls every 4 µs, not rerun |
 | scoreboard under a backlog | event-for-event match and the 93-cycle latency are not shown for any full-length run | the scoreboard holds a descriptor until the RTL's first send of it, for at most 100 cycles, and with a backlog the model then chooses other RPCs; a monitor point at the transmit scheduler's take is needed |
-| `stalls` | first mismatch of sends at cycle 32899 (`tb/top/known_misses.txt`) | the model expires a timer at the start of its tick, the RTL's engine takes the expiry three cycles after a send of the same port |
+| `stalls` | RX_ERR for peer 0 RPC 3149833, 68 frames dropped by the NIC (`runs/desc_order`) | the host's write credit of 48 words holds the payload mover below the rate of four ports, so the receive FIFOs overflow, and an RPC whose resends all meet a full FIFO for 240 µs is ended by its receiver timer. Whether one RPC is hit depends on timing. The model also expires a timer at the start of its tick and the RTL's engine a few cycles later, which can make the scoreboard differ on a send (`tb/top/README.md`) |
 | register bus after a queue-register write | 22 cycles to the next request (`doc/interface.rst`, Register bus) | the queue engine's job holds the bus |
 | port miss | `rst_rx_link_loss` (`tb/port`) | the bench's expected payload position after a drain is in doubt |
 | DATA events behind ACK records | review S19, derived from the RTL and not run | one event FIFO a port, read one record at a time |
