@@ -5,7 +5,7 @@ Havelock NIC design review
 The plan was reviewed against the requirements alone, by working concrete cases
 through it step by step and recomputing its budgets. Each row below is a fault
 shown with its failing case. Rows R1 to R14 were found in the plan
-(Havelock NIC architecture) before any design work. Rows S1 to S26 were found
+(Havelock NIC architecture) before any design work. Rows S1 to S33 were found
 later, in the plan as fixed and in the units as they were built and integrated.
 No row was settled by easing a requirement.
 
@@ -457,10 +457,9 @@ the Murphi models are in ``formal/`` and run with ``make model``.
      - ``inbound-test`` (``grant_wait_probes``), ``outbound-test``
        (``timeout_answer_at_grant``), ``cmodel-test``, ``formal/transport.m``
        with ``PROBE_NO_REARM`` and ``ANSWER_NO_CLEAR`` planted
-     - passes at unit level and in the models (``runs/grant_wait``);
-       failing: ``r3_short_backlog`` and ``r3_dead_port`` still abort 65 and
-       56 RPCs, one traced to a bench peer whose control frames held its
-       probe for 500 µs
+     - passes: ``grant_wait_backlog`` and the unit and model tests
+       (``runs/grant_wait``); ``r3_dead_port`` passes and
+       ``r3_short_backlog`` aborts no RPC (``runs/top_full_2``)
    * - S25
      - RESET.HOST_LINK reset both host-link halves, which cleared the NIC's
        sequence numbers, credits and replay buffer while the host kept its
@@ -483,3 +482,74 @@ the Murphi models are in ``formal/`` and run with ``make model``.
        cycle.
      - ``lookup-test``, ``inbound-test``, ``formal/inbound_pipe.m``
      - covered at unit level only
+   * - S27
+     - The marker timing of host-link training waited for a first marker and
+       for a quiet gap without a limit. A scan that centred on a tap where
+       every lane read training nibbles but no marker held the receiver
+       there until a device reset (lanes at 0 for 200 µs after reset, then
+       TRAIN flits).
+     - major
+     - Each wait fails the measurement after 64 cycles, and the eighth
+       failed measurement restarts the scan (Training and lock).
+     - top-level ``train_after_zero_lanes``
+     - passes: ``train_after_zero_lanes`` (``runs/hl_train_limits``)
+   * - S28
+     - The tag epoch is 2 bits, so after four core resets a read completion
+       held by the host across them matched a new read with the same tag,
+       and a message submitted before the resets was sent.
+     - major
+     - A tag index stays owed from its read to its completion across core
+       resets, and no read is issued on an owed index (Tag epoch).
+     - top-level ``stale_completion_four_resets``, loopback
+       ``core_reset_held_reads``
+     - passes (``runs/tag_buffers``)
+   * - S29
+     - Four new RPCs into one queue on consecutive cycles found at most two
+       announced receive buffers, so two of them were refused although the
+       queue held fetched buffers (IN_NO_BUFFER 6 of 12).
+     - major
+     - Each receive buffer is handed to the core as its descriptor arrives,
+       and a new RPC is refused only when every fetched buffer of its queue
+       is used (Receive buffers).
+     - top-level ``new_rpcs_one_queue``
+     - passes (``runs/tag_buffers``)
+   * - S30
+     - Sends were decided up to six frames ahead of the wire and the
+       retransmit timer was armed at the decision, so probes came while the
+       packet was still inside the NIC, and a send decided before TX_DONE or
+       TX_ERR was still read from the host and sent after it.
+     - major
+     - A port's sends are bounded in words of its data ring, the timer is
+       re-armed when a frame leaves the wire, and a send or fetched frame of
+       an ended RPC is dropped (Sender, Sends).
+     - top-level ``sends_after_done``, ``sends_after_abort``,
+       ``probe_after_departure``; ``outbound-test`` (``departure_rearms``)
+     - passes (``runs/send_lead``)
+   * - S31
+     - At a 2 µs host round trip the transmit wires stayed below line rate:
+       four frames a port between fetch and stream, every port closed while
+       the request queue held more than four, frames that waited for a full
+       transmit memory holding the completion buffer, and submission reads
+       issued small and in an order that favoured queue 0.
+     - major
+     - Room by words (S30), stale serves dropped before the engine, and
+       submission reads taken whole and in turn (Sends, Host queues).
+     - top-level ``wire_at_round_trip``
+     - passes (``runs/send_lead``, ``runs/desc_order``); the full-length
+       runs still miss (``runs/top_full_2``)
+   * - S32
+     - TX_CONTROL_ENTRIES counted the entries of control frames that the
+       frame writer dropped in transmit reset.
+     - minor
+     - The MAC counts the entries of each control frame it sends.
+     - ``port-test`` (``rst_tx_ctrl_entries``), top-level
+       ``control_entries_link_loss``
+     - passes (``runs/port_fixes``)
+   * - S33
+     - A port left reset about 0.1 µs after its in-band link came up, also
+       inside a 3 µs bounce.
+     - minor
+     - The release waits for 1,024 ``rx_clk`` cycles of link and for the
+       core's clear (Clocks and resets).
+     - ``prims-test`` (clocks tests), top-level ``link_bounce_release``
+     - passes (``runs/port_fixes``)
