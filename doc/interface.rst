@@ -437,7 +437,9 @@ reserved.
    * - RTO
      - 7:0
      - 1 to 255
-     - lower it only while no outbound RPC is live
+     - lower it only while no outbound RPC is live. It must cover at least
+       36 µs (36 ticks at the default TICK_DIV), the longest time from a send
+       to the end of its frame on the wire
    * - RETRY_LIMIT
      - 2:0
      - 0 to 6
