@@ -75,9 +75,10 @@ that changed it last (`git log -1 README.md`).
 - The full-length run `r3_dead_port` passes: line rate on ports 1 to 3 with
   port 0 dead, and every submission for the dead port ends once with TX_ERR
   (`runs/top_full_2`).
-- The four-state run shows no unknown output in 40 µs after reset, in
-  `make test` on commit 8fdd6cc. Line coverage of 95.7% and the netlist smoke
-  test (8 of 8 steps) are from `runs/verif_checks`, on an earlier netlist.
+- The top-level release checks on the RTL of commit 8fdd6cc: 95.9% of RTL
+  lines covered by the short cases, the netlist smoke test passes 8 of 8 steps
+  on the synthesized netlist, and the four-state run shows no unknown output
+  in 40 µs after reset (`runs/verif_checks_2`).
 - Out of context at the targets of the clock table: host link (`hl_rx_clk`
   205.00, 202.68 and 204.42, `hl_tx_clk` 217.53, 207.81 and 217.86 MHz on seeds
   1 to 3, `runs/hostlink_merged`), host queues (140.04 and 135.32 on seeds 1
