@@ -8,7 +8,7 @@ Line coverage and the netlist smoke test were run again on the RTL of commit 8fd
 | netlist smoke test | `make netlist-smoke` | 8 of 8 steps | 8 of 8 steps, 75 s |
 | four-state run | `make fourstate` | no unknown output | no unknown output |
 
-The coverage build ran the 36 short cases with their known misses (35 passed, `stalls` failed as listed). The files below 90% are the CRC and hash function files, whose lines are counted once per module and mostly hold declarations (`hl_crc40.v` 27.8%, `hv_lookup_hash.v` 31.2%), the scheduler (84.2%), the resend queues (85.7%), host-link training (87.0%), the buffer table (88.8%) and the transmit event glue (89.5%).
+The coverage build ran the 36 short cases with their known misses (35 passed, `stalls` failed as listed). The files below 90% are `hl_crc40.v` (27.8%), `hv_lookup_hash.v` (31.2%), the scheduler (84.2%), the resend queues (85.7%), host-link training (87.0%), the buffer table (88.8%) and the transmit event glue (89.5%).
 
 ```
 total                                        6589     6870   95.9%  6077/6705
