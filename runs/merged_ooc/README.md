@@ -32,6 +32,15 @@ Info:      setup  0.00  6.11 Source u_core.u_parse.ev_wdata_TRELLIS_FF_Q_24_DI_L
 Info: 2.13 ns logic, 3.98 ns routing
 ```
 
+## A copy of the merged base
+
+A copy of `z_new_base` for the end and mark tests of stage Z, kept apart from the original in `hv_outbound_copy`, was placed on the same three seeds. Seed 1 then met and seed 3 missed on another path (`s_ram` through `d_from_ptr` into `d_empty`, 6.10 ns of routing), so the change was not kept. `make outbound-test` passed 23 of 23 with it.
+
+| Build | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| as committed | 121.01 | 132.00 | 127.63 |
+| with the copy | 125.91 | 132.71 | 120.79 |
+
 ## Not checked
 
 Neither failing path was changed, and no seed other than 1 to 3 was run. The mover was placed on seed 1 only. The port's `core_clk` margin on seed 1 is 0.4%.
