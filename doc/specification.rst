@@ -1343,8 +1343,9 @@ two reads for a whole round trip. The first queue that waits this way holds
 the turn. The engine looks at that queue first, and no other queue issues a
 submission read until the holder has issued its own or no longer waits for a
 shared limit. Freed places, freed read-buffer room and a released turn wake
-only the queues that last waited for one of them, and a wake that comes while
-a queue is being looked at keeps it in the order.
+only the queues that last waited for one of them. A wake, or a freed shared
+limit, that comes while a queue is being looked at keeps it in the order,
+because the look may have read its limits before the change.
 
 The read buffer of 128 words holds three submission reads of 8, and with four
 queues busy each queue gets every fourth read. In the one-packet window of

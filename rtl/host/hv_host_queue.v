@@ -550,11 +550,16 @@ module hv_host_queue #(
     wire turn_look = state == S_STEP3 && job == J_FETCH && !job_ring;
     wire turn_free = turn_look && turn_on && turn_queue == job_queue && !fetch_wait;
 
+    // A shared limit can free while a queue is being looked at, before its
+    // wait is marked, so a freeing one cycle old still wakes it.
+    wire shared_event = sub_pop || rc_word && rc_last || turn_free;
+    reg  shared_seen;
+
     reg  [7:0] wake;
     integer w;
     always @(*)
         for (w = 0; w < 8; w = w + 1)
-            wake[w] = (sub_pop || rc_word && rc_last || turn_free) && fetch_shared[w] ||
+            wake[w] = (shared_event || shared_seen) && fetch_shared[w] ||
                       rxb_pop && rxb_pop_queue == w[2:0] ||
                       (write_reg || write_cons || write_batch) && job_queue == w[2:0] ||
                       cfg_enable && !enable_seen;
@@ -567,10 +572,11 @@ module hv_host_queue #(
     // the register.
     reg  [7:0] wake_seen;
     always @(posedge core_clk) begin
-        wake_seen <= core_rst ? 8'd0 : wake;
+        wake_seen   <= core_rst ? 8'd0 : wake;
+        shared_seen <= !core_rst && shared_event;
         if (state == S_IDLE)
             job_woken <= 1'b0;
-        else if (wake_seen[job_queue])
+        else if (wake_seen[job_queue] || shared_seen)
             job_woken <= 1'b1;
         if (state == S_STEP3 && job == J_FETCH)
             try_shared <= fetch_wait || second_try && try_shared;
@@ -619,7 +625,7 @@ module hv_host_queue #(
                 // wake a queue whenever its fetch limits may have moved
                 if (fetch_ends && job_queue == q[2:0]) begin
                     fetch_shared[q] <= fetch_wait || try_shared;
-                    if (!job_woken && !wake_seen[q])
+                    if (!job_woken && !wake_seen[q] && !shared_seen)
                         fetch_want[q] <= 1'b0;
                 end
                 if (wake[q])
