@@ -107,7 +107,7 @@ of their claims. The list below is the known-issues list.
 | inbound engine timing | 122.91, 112.82, 124.25, 118.33, 120.16 and 123.55 MHz on seeds 1 to 6 against 125; the best of eight restructurings met on 2 of 6 seeds (`runs/inbound_timing`) | one cycle holds the N2 mark decode and map clear, the EX merge and the 128-bit bitmap write, with 5.9 to 7.1 ns of routing per path; the engine before its last change met on 3 of the 6 seeds, so the margin was never stable. A shorter EX, N1 and N2 loop is needed |
 | outbound engine timing | 121.01, 132.00 and 127.63 MHz on seeds 1 to 3 against 125 (`runs/merged_ooc`) | seed 1 ends on a wire from `z_new_base` across 37 columns (6.05 of 8.27 ns routing); the unit takes 10,618 TRELLIS_COMB against 6,500 |
 | port timing on seed 1 | `rx_clk` 163.64 MHz against 166 on the committed seed of `make port-ooc-seeds`, met on seeds 2 and 3 (`runs/merged_ooc`) | a parser path (`put_next` into `ev_wdata`) whose RTL did not change; 3.98 of 6.11 ns is routing |
-| transmit wires in the full-length runs | 95.03 to 96.48% at 64 bytes, 97.76 to 98.19% at 1,518 bytes, 98.15% on port 0 of `r3_short_backlog`, against 99% (`runs/top_full_2`) | not traced; the 64-byte runs also refuse 428 and 495 inbound RPCs for want of a receive buffer with the host model posting buffers every 4 µs, and these runs predate the queue engines' fetch order. At the 2 µs round trip without impairments every wire is at line rate (`wire_at_round_trip`) |
+| transmit wires in the full-length runs | 95.01 to 96.09% at 64 bytes, 97.31 to 98.58% at 1,518 bytes, 98.63% on port 0 of `r3_short_backlog`, against 99% (`runs/top_full_2`) | not traced, and the queue engines' fetch order did not move them; the 64-byte runs also refuse 425 and 486 inbound RPCs for want of a receive buffer with the host model posting buffers every 4 µs. At the 2 µs round trip without impairments every wire is at line rate (`wire_at_round_trip`) |
 | scoreboard under a backlog | event-for-event match and the 93-cycle latency are not shown for any full-length run; the model gives TX_ERR for RPCs that the RTL completes (`runs/top_full_2`) | the scoreboard holds a descriptor until the RTL's first send of it, for at most 100 cycles, and with a backlog the model then chooses other sends, so its timers differ from the RTL's; a monitor point at the transmit scheduler's take is needed |
 | `stalls` | RX_ERR for peer 0 RPC 3149833, 68 frames dropped by the NIC (`tb/top/known_misses.txt`, `runs/desc_order`) | the host's write credit of 48 words holds the payload mover below the rate of four ports, so the receive FIFOs overflow, and an RPC whose resends all meet a full FIFO for 240 µs is ended by its receiver timer. Whether an RPC is hit depends on timing |
 | host-link training on clean TRAIN flits | in the loopback bench a scan on clean TRAIN flits can fail deskew; one run locked 553.9 µs and one variant 626 µs after the first TRAIN flit, past the specification's 525 µs bound (`runs/hl_train_limits`) | a lane can miss the marker in a measurement under skew and jitter; not traced. `train_after_idle_flits` never reached the unbounded marker wait on any input tried, so only `train_after_zero_lanes` shows that mend |

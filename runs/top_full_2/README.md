@@ -24,6 +24,21 @@ At 1,518 bytes with 1% loss, reordering and duplicates the wires lose about 2% i
 
 The scoreboard gives TX_ERR for RPCs that the RTL completes with TX_DONE in `line_rate_1518` and `r3_short_backlog`, and it leaves model sends and acknowledgment entries unmatched in all four failing runs. Most descriptors were admitted to the model at the 100-cycle limit (440 to 526 of them), so the model chose its own sends and its timers then differ from the RTL's. This is the known limit of the scoreboard under a backlog, and it was not traced further.
 
+## Second set, with the fetch order
+
+The five cases were run again on the RTL of commit 8fdd6cc, which adds the queue engines' fetch order. `r3_dead_port` passed again. `line_rate_64` left one outbound message of peer 4 unsent for good and timed out in its drain: a shared limit of the queue engines freed while the queue was being looked at, before its wait for that limit was marked, and nothing woke it once the traffic stopped. Commit 7faaa82 keeps such a queue in the order, and `line_rate_64` alone on that RTL completed every message again.
+
+| Test | RTL | Transmit wires | Other |
+|---|---|---|---|
+| `line_rate_64` | 8fdd6cc | 95.17 to 96.04% | one message never completed, drain timed out |
+| `line_rate_64` | 7faaa82 | 95.10 to 96.09% | every message completes, IN_NO_BUFFER 425 |
+| `line_rate_1518` | 8fdd6cc | 97.31 to 98.58% | OUT_TIMEOUT 1,962 |
+| `r3_short_backlog` | 8fdd6cc | 98.63% on port 0, 99.81 to 99.97% on ports 1 to 3 | no receiver abort |
+| `r3_dead_port` | 8fdd6cc | passes | |
+| `r8_r11_small_rpcs` | 8fdd6cc | 95.01 to 96.04% | IN_NO_BUFFER 486 |
+
+The fetch order did not move the full-length wires, so their gaps have another cause, which was not traced. `line_rate_1518`, `r3_short_backlog`, `r3_dead_port` and `r8_r11_small_rpcs` were not rerun on 7faaa82.
+
 ## Not checked
 
-No run has the queue engines' fetch order. The runs were made once each. The event-for-event match and the 93-cycle latency are still not shown for any full-length run.
+The runs of each set were made once each. The event-for-event match and the 93-cycle latency are still not shown for any full-length run.
