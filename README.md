@@ -81,8 +81,8 @@ that changed it last (`git log -1 README.md`).
   in 40 µs after reset (`runs/verif_checks_2`).
 - Out of context at the targets of the clock table: host link (`hl_rx_clk`
   205.00, 202.68 and 204.42, `hl_tx_clk` 217.53, 207.81 and 217.86 MHz on seeds
-  1 to 3, `runs/hostlink_merged`), host queues (140.04 and 135.32 on seeds 1
-  and 2, `runs/desc_order`), register block (145.2, `runs/host_ooc`), mover
+  1 to 3, `runs/hostlink_merged`), host queues (135.26 on seed 1,
+  `runs/desc_order`), register block (145.2, `runs/host_ooc`), mover
   (141.48 on seed 1, `runs/merged_ooc`), port on seeds 2 and 3
   (`runs/merged_ooc`), lookups (138.3 and 138.4), schedulers (128.5 and 129.4)
   and timer wheel (127.7 and 127.4 on seeds 1 and 2, `runs/units_recheck`).

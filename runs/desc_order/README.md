@@ -145,3 +145,7 @@ The run before the timing change gave the same two failures.
   until its own read fits. No run measured how long a queue with a small
   completion ring or a nearly full table holds the turn.
 * No full-length case was run.
+
+## Lost wake in the full-length runs
+
+A full-length `line_rate_64` run on this change left one outbound message unsent for good (`runs/top_full_2`): a shared limit freed while its queue was being looked at, before the wait was marked. Commit 7faaa82 keeps such a queue in the order. After it, `make host-ooc` gives `hv_host` 135.26 MHz on seed 1 (140.04 before the fix), and `hv_regs` 145.20 MHz. Seed 2 was not rerun.
