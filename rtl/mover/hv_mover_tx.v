@@ -333,15 +333,14 @@ module hv_mover_tx #(
   // ---------------------------------------------------------------
   // checks against the ends of RPCs
   // A request is checked while its size is worked out, and a frame while
-  // its header is loaded. An end of the slot seen from the cycle of the
-  // check on also kills it, because the count is written a cycle later.
+  // its header is loaded.
   reg  [10:0] frame_slot  [0:63];
   reg  [8:0]  frame_stamp [0:63];
   reg  [4:0]  ring_head   [0:3];
   reg  [1:0]  l_port;
   reg  [2:0]  load_state;
-  reg        c_want, c_asked, c_known, c_live;
-  reg        l_want, l_asked, l_known, l_live;
+  wire       c_want, c_known, c_live;
+  wire       l_want, l_known, l_live;
   reg [10:0] l_slot;
   reg [8:0]  l_stamp;
   reg        d_want, d_asked;
@@ -358,53 +357,22 @@ module hv_mover_tx #(
 
   always @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      l_want  <= 1'b0;
-      l_asked <= 1'b0;
-      l_known <= 1'b0;
-      l_live  <= 1'b0;
       l_slot  <= 11'd0;
       l_stamp <= 9'd0;
-    end else begin
-      l_asked <= l_ask && check_ready;
-      if (load_state == L_FIRST) begin
-        l_slot  <= frame_slot[{l_port, ring_head[l_port][3:0]}];
-        l_stamp <= frame_stamp[{l_port, ring_head[l_port][3:0]}];
-        l_want  <= 1'b1;
-        l_known <= 1'b0;
-        l_live  <= 1'b1;
-      end else begin
-        if (l_ask && check_ready)
-          l_want <= 1'b0;
-        if (l_asked) begin
-          l_known <= 1'b1;
-          l_live  <= l_live && check_stamp == l_stamp && !l_ended;
-        end else if (l_ended)
-          l_live <= 1'b0;
-      end
+    end else if (load_state == L_FIRST) begin
+      l_slot  <= frame_slot[{l_port, ring_head[l_port][3:0]}];
+      l_stamp <= frame_stamp[{l_port, ring_head[l_port][3:0]}];
     end
 
-  always @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      c_want  <= 1'b0;
-      c_asked <= 1'b0;
-      c_known <= 1'b0;
-      c_live  <= 1'b0;
-    end else begin
-      c_asked <= c_ask && check_ready;
-      if (req_pop) begin
-        c_want  <= 1'b1;
-        c_known <= 1'b0;
-        c_live  <= 1'b1;
-      end else begin
-        if (c_ask && check_ready)
-          c_want <= 1'b0;
-        if (c_asked) begin
-          c_known <= 1'b1;
-          c_live  <= c_live && check_stamp == c_stamp && !c_ended;
-        end else if (c_ended)
-          c_live <= 1'b0;
-      end
-    end
+  hv_mover_check request_check (
+    .clk(core_clk), .rst(core_rst), .start(req_pop), .granted(c_ask && check_ready),
+    .stamp(c_stamp), .check_stamp(check_stamp), .ended(c_ended),
+    .want(c_want), .known(c_known), .live(c_live));
+
+  hv_mover_check frame_check (
+    .clk(core_clk), .rst(core_rst), .start(load_state == L_FIRST), .granted(l_ask && check_ready),
+    .stamp(l_stamp), .check_stamp(check_stamp), .ended(l_ended),
+    .want(l_want), .known(l_known), .live(l_live));
 
   // ---------------------------------------------------------------
   // per-frame tables

@@ -83,7 +83,7 @@ that changed it last (`git log -1 README.md`).
   205.00, 202.68 and 204.42, `hl_tx_clk` 217.53, 207.81 and 217.86 MHz on seeds
   1 to 3, `runs/hostlink_merged`), host queues (135.26 on seed 1,
   `runs/desc_order`), register block (145.2, `runs/host_ooc`), mover
-  (141.48 on seed 1, `runs/merged_ooc`), port on seeds 2 and 3
+  (130.94 on seed 1, `runs/merged_ooc`), port on seeds 2 and 3
   (`runs/merged_ooc`), lookups (138.3 and 138.4), schedulers (128.5 and 129.4)
   and timer wheel (127.7 and 127.4 on seeds 1 and 2, `runs/units_recheck`).
 - The crossing and hold checks judge every routed seed, and are proved on a
@@ -123,7 +123,7 @@ of their claims. The list below is the known-issues list.
 | a waiting sender's life | review S24 | expiries are not counted while a probe waits for the wire, so such a sender can outlive the receiver's done-table entry (LINGER) |
 | descriptor fetch limits | `runs/desc_order` | submission reads are capped by the 128-word read buffer at three reads of 8 in flight, about 7 million descriptors a second at the measured 3.2 to 3.5 µs round trip; receive-buffer reads ignore the fetch turn, and how long other queues wait behind a turn with a small completion ring was not measured |
 | smaller open points | | RESET.HOST_LINK cannot recover a link whose sequence state is wrong, only a device reset can; a read lost in a reset of the transmit half alone keeps its tag index owed until a device reset; an outbound slot left unwritten for 32 core resets would read live again (5-bit reset count); a frame cut by a transmit reset, or a control frame cut in its FCS, still counts as sent; the port release waits 2,048 `core_clk` cycles after a core reset, counted in `hv_clocks` rather than from the units' own clear; a core reset undoes earlier port-counter clears; LINK_UP is set at 10 and 100 Mb/s although the MAC runs at 1,000 Mb/s only; IN_DUPLICATE has no source; `hv_core_rx_buffers` and `hv_host_queue` must agree on 16 buffer places a queue; the Murphi transport model probes with base − 1 whenever nothing beyond the base was sent, unlike the specification's rule |
-| duplicated code | | the netlist smoke driver repeats the top-level bench's bring-up, the bench's scenario parser repeats the model's, and the mover's request and frame liveness checks repeat one another; one shared piece should serve each |
+| duplicated code | | the netlist smoke driver repeats the top-level bench's bring-up, and the bench's scenario parser repeats the model's; one shared piece should serve each |
 
 `make test` runs every unit bench with its listed misses, the top-level short
 cases with theirs, and the whole-design synthesis and pack check. A bench

@@ -41,6 +41,10 @@ A copy of `z_new_base` for the end and mark tests of stage Z, kept apart from th
 | as committed | 121.01 | 132.00 | 127.63 |
 | with the copy | 125.91 | 132.71 | 120.79 |
 
+## Mover with one liveness check module
+
+The request and frame liveness checks of `hv_mover_tx` became two instances of `hv_mover_check`, with the same behaviour. `make mover-ooc` then gave 130.94 MHz on seed 1 (141.48 before), and the top-level short set gave the same result as before (35 of 36, `stalls` with the same RPC).
+
 ## Not checked
 
 Neither failing path was changed, and no seed other than 1 to 3 was run. The mover was placed on seed 1 only. The port's `core_clk` margin on seed 1 is 0.4%.
