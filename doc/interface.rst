@@ -519,8 +519,9 @@ Core counters
      - OUT_RETRANSMIT
      - DATA packets that the engine gives out as resends, the timeout resend
        included, also when the packet was never sent before. A resend for a
-       port that has gone down is counted but not sent, so the count can
-       exceed the ports' TX_RETRANSMITS.
+       port that has gone down, or one whose RPC ends before its payload is
+       read, is counted but not sent, so the count can exceed the ports'
+       TX_RETRANSMITS.
    * - 0x00A8
      - OUT_TIMEOUT
      - sender timer expiries that count a retry, the one that ends the RPC

@@ -638,6 +638,19 @@ are those of the specification's Core records.
      - 1, 1, 64, 1, 4
      - payload beats after the header, byte 0 in bits 7:0, 8 bytes each
        except the last, which carries ``dtx_pl_bytes``
+   * - ``dtx_room``
+     - out
+     - 10
+     - free words of the data ring less the frame that the writer is writing
+       (specification, Sends)
+   * - ``dtx_sent``
+     - out
+     - 1
+     - high for one cycle for each data frame that the MAC has sent
+   * - ``dtx_down``
+     - out
+     - 1
+     - ``tx_port_rst`` after two ``core_clk`` flip-flops
    * - ``cnt_rd_addr``, ``cnt_rd_data``
      - in, out
      - 4, 32
