@@ -379,28 +379,33 @@ void check_quick_relock(Bench& bench, uint64_t lost, uint64_t relocked) {
         bench.fail(std::string(text) + ", before 64 TRAIN flits could arrive");
 }
 
-// Lanes at 0 or unsequenced IDLE flits for 200 us after reset, then TRAIN flits
-void late_train_test(Bench& bench, Filler kind) {
-    const uint64_t filler_flits = uint64_t(200 * kUs / kFlitPs);
+// Lanes at 0 or unsequenced IDLE flits after reset, then TRAIN flits
+void late_train_test(Bench& bench, Filler kind, uint64_t filler_time = 200 * kUs) {
+    const uint64_t filler_flits = uint64_t(filler_time / kFlitPs);
     bench.hold_lanes(kind, filler_flits);
     bench.note(std::string("lanes carry ") + (kind == Filler::Zero ? "zeros" : "random unsequenced IDLE flits") +
                " for " + std::to_string(filler_flits) + " flit times");
-    if (!bench.run_until([&] { return bench.filler == Filler::None; }, 250 * kUs)) {
+    if (!bench.run_until([&] { return bench.filler == Filler::None; }, filler_time + 50 * kUs)) {
         bench.fail("lane filler did not end");
         return;
     }
     uint64_t train_start = bench.filler_end_time;
-    if (bench.top->hl_locked)
+    if (bench.top->hl_locked) {
         bench.fail("NIC locked before any TRAIN flit arrived");
-
-    if (!bench.run_until([&] { return bool(bench.top->hl_locked); }, kTrainLockLimit)) {
-        bench.fail("NIC not locked " + std::to_string(kTrainLockLimit / kUs) + " us after the first TRAIN flit");
         return;
     }
+
+    // Wait past the bound, so that a late lock still gives its time
+    if (!bench.run_until([&] { return bool(bench.top->hl_locked); }, 2 * kTrainLockLimit)) {
+        bench.fail("NIC not locked " + std::to_string(2 * kTrainLockLimit / kUs) + " us after the first TRAIN flit");
+        return;
+    }
+    uint64_t lock_time = bench.nic_relocked_at - train_start;
     char text[120];
-    std::snprintf(text, sizeof text, "NIC locked %.1f us after the first TRAIN flit",
-                  double(bench.nic_relocked_at - train_start) / kUs);
+    std::snprintf(text, sizeof text, "NIC locked %.1f us after the first TRAIN flit", double(lock_time) / kUs);
     bench.note(text);
+    if (lock_time > kTrainLockLimit)
+        bench.fail(std::string(text) + ", beyond the bound of " + std::to_string(kTrainLockLimit / kUs) + " us");
     if (!bench.bring_up(200 * kUs))
         return;
     check_clean(bench);
@@ -478,6 +483,22 @@ std::vector<Test> tests() {
 
     list.push_back({"train_after_idle_flits", bench_config,
                     [](Bench& bench) { late_train_test(bench, Filler::Idle); }});
+
+    list.push_back({"train_clean_after_idle_seed2",
+                    [] {
+                        HostLinkConfig config = bench_config();
+                        config.seed = 2;
+                        return config;
+                    },
+                    [](Bench& bench) { late_train_test(bench, Filler::Idle); }});
+
+    list.push_back({"train_skewed_after_long_idle",
+                    [] {
+                        HostLinkConfig config = bench_config();
+                        config.lane_skew_ps.fill(3000);
+                        return config;
+                    },
+                    [](Bench& bench) { late_train_test(bench, Filler::Idle, 218 * kUs); }});
 
     list.push_back({"train_spec_format", bench_config, [](Bench& bench) {
                         if (!bench.bring_up())

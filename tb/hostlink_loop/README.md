@@ -35,6 +35,8 @@ The bench sets only the environment. Lane skew is 0 to 6,980 ps (up to 4.2 bit t
 |---|---|
 | `train_lock_skew` | both receivers lock with lane skew, and every class gets credit |
 | `train_after_zero_lanes`, `train_after_idle_flits` | the lanes carry zeros, or random IDLE flits without credits, for 200 µs after reset with the forwarded clock running, then TRAIN flits, and the NIC locks within 525 µs of the first TRAIN flit (Havelock NIC specification, Training and lock) |
+| `train_clean_after_idle_seed2` | the same with IDLE flits and the host model's random seed at 2 |
+| `train_skewed_after_long_idle` | the same with IDLE flits for 218 µs and 3 ns of skew on every lane of the host |
 | `train_spec_format` | the NIC sends TRAIN-U until its receiver locks and answers a retrain of the host alone with TRAIN-L only, with every TRAIN flit exact |
 | `credit_grant_spec` | after lock the NIC returns exactly 256, 256 and 512 words of RW, RRQ and RC credit |
 | `credit_only_flits` | the NIC returns credits in sequenced IDLE flits, and two of them lost to CRC errors are replayed and counted once |
@@ -55,11 +57,11 @@ The bench sets only the environment. Lane skew is 0 to 6,980 ps (up to 4.2 bit t
 | `core_reset` | a core reset in mid-traffic, with register writes that arrive during it executed afterwards in order, stale read completions dropped, and the memory writes accepted before it losing at most a tail |
 | `core_reset_held_reads` | eight reads held by the host for 60 µs across four core resets, so the epoch comes round again: each held completion is dropped and counted once, and the eight reads issued after the resets on the same indices complete with their own data |
 
-Every traffic test also checks that each credit the NIC held before the traffic is free again after it, that the host model saw no protocol error, and that `hl_fault` stays low. Lock times are taken from `hl_locked`, which crosses into `core_clk`, so both edges carry the same two-flop delay. A flit time is 16 `hl_tx_clk` cycles (106.7 ns).
+Every traffic test also checks that each credit the NIC held before the traffic is free again after it, that the host model saw no protocol error, and that `hl_fault` stays low. Lock times are taken from `hl_locked`, which crosses into `core_clk`, so both edges carry the same two-flop delay. A late-training test waits up to 1,050 µs after the first TRAIN flit, so that a lock beyond the bound still gives its time. A flit time is 16 `hl_tx_clk` cycles (106.7 ns).
 
 ## Results
 
-Against the present `rtl/hostlink` all 24 tests pass, so `known_misses.txt` lists none. The measured figures are these.
+Against the present `rtl/hostlink` 24 of the 26 tests pass. `train_clean_after_idle_seed2` and `train_skewed_after_long_idle` lock later than 525 µs after the first TRAIN flit, and `known_misses.txt` lists them with their lock times. The measured figures of the passing tests are these.
 
 | Figure | Measured | Specified |
 |---|---|---|
@@ -90,4 +92,4 @@ Thirteen single-line faults were planted one at a time in a private copy of `rtl
 
 ## Limits
 
-The lane filler of the two late-training tests replaces the host's bits in the bench, on the edges of the forwarded clock and without lane skew or jitter, while the host model keeps sending TRAIN flits underneath. In this bench the scan that runs when the TRAIN flits begin fails at ALIGNWD or at its eye, and never reaches the marker timing with a tap that misses every marker, so neither test waits on the marker limit of step 4. The 16,384-flit fallback, in which both receivers are unlocked at once, is not exercised. Neither is the path to steps 3 to 5 of the training when a quick relock fails. A loss of lock on a wrong marker word is not caused in the NIC, because the host never shifts its words. The exact comparison of TRAIN flits was not seen to fail on its own, because a TRAIN flit that differs also keeps the host from locking, which fails the test first. `replay_timer` still passed with the replay timer that fires only on a coinciding ack update, because such coincidences recover its losses within its time-out, so only `replay_timer_interval` times the replay.
+The lane filler of the four late-training tests replaces the host's bits in the bench, on the edges of the forwarded clock and without lane skew or jitter, while the host model keeps sending TRAIN flits underneath. In `train_after_zero_lanes` and `train_after_idle_flits` the scan that runs when the TRAIN flits begin fails at ALIGNWD or at its eye, and never reaches the marker timing with a tap that misses every marker, so neither test waits on the marker limit of step 4. The bench cannot count the scans or the failed deskew measurements before a lock, because neither `hl_locked` nor any other output of `hl_loop_top` shows the training steps. A lock between 525 µs and 743 µs after the first TRAIN flit can therefore not be told apart from the case that the specification allows, in which the scan in progress reaches step 5 and runs out its 2,048 flits. Both failing tests depend on where the first TRAIN flit falls in the scan that is running, and slightly shorter or longer lead-ins lock within the bound. A pass of these two tests alone therefore does not show that the cause is gone. The 16,384-flit fallback, in which both receivers are unlocked at once, is not exercised. Neither is the path to steps 3 to 5 of the training when a quick relock fails. A loss of lock on a wrong marker word is not caused in the NIC, because the host never shifts its words. The exact comparison of TRAIN flits was not seen to fail on its own, because a TRAIN flit that differs also keeps the host from locking, which fails the test first. `replay_timer` still passed with the replay timer that fires only on a coinciding ack update, because such coincidences recover its losses within its time-out, so only `replay_timer_interval` times the replay.
