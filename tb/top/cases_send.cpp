@@ -33,6 +33,7 @@ uint64_t tick_ps(const TopBench& bench) { return uint64_t(bench.config.transport
 // A frame at the NIC's transmit pins
 struct WireFrame {
     uint64_t start = 0;
+    uint64_t end = 0;
     unsigned port = 0;
     bool data = false;
     uint8_t peer = 0;
@@ -61,6 +62,7 @@ public:
 
                 // Date the frame from its first preamble byte, 8 ns a byte
                 record.start = last_byte - (frame.size() + 8) * 8 * kNs;
+                record.end = last_byte;
                 record.port = port;
                 record.words = unsigned((frame.size() + 7) / 8);
                 if (parsed.ok) {
@@ -279,11 +281,33 @@ void check_expiries(TopBench& bench, const WireWatch& watch, const Key& key, uin
                    " probes, TX_ERR " + micro(ended - own.back().start) + " after its last frame");
 }
 
+// Wait until every port has sent a frame
+bool every_port_sends(TopBench& bench) {
+    auto sent = [&] {
+        for (auto& phy : bench.phys)
+            if (phy->counters().frames_received == 0)
+                return false;
+        return true;
+    };
+    if (bench.run_until(sent, 200 * kUs))
+        return true;
+    bench.fail("not every port sent within 200 us");
+    return false;
+}
+
+// Share of a transmit wire that frames and their minimum gaps took between two readings
+double wire_share(const PhyCounters& from, const PhyCounters& to) {
+    uint64_t span = to.tx_byte_times - from.tx_byte_times;
+    uint64_t busy = to.tx_busy_byte_times - from.tx_busy_byte_times + to.tx_gap_byte_times - from.tx_gap_byte_times;
+    return span ? double(busy) / double(span) : 0.0;
+}
+
 // Submit one batch of messages a port with one doorbell a queue, and hold every transmit wire to line
-// rate over a window that opens once every port has sent. The window closes early when a port has sent
-// every packet of the batch, so that no port is measured after its own traffic ends.
+// rate over a window that opens a delay after every port has sent. The window closes early when a port
+// has sent every packet of the batch, so that no port is measured after its own traffic ends. With a
+// step, the share of every wire is also noted for each step of the window.
 void batch_at_line_rate(TopBench& bench, const std::string& label, const std::vector<uint32_t>& sizes,
-                        uint32_t first_rpc, uint64_t window) {
+                        uint32_t first_rpc, uint64_t window, uint64_t delay = 0, uint64_t step = 0) {
     std::array<uint64_t, 4> before{};
     uint64_t packets = 0;
     for (uint32_t bytes : sizes)
@@ -315,6 +339,7 @@ void batch_at_line_rate(TopBench& bench, const std::string& label, const std::ve
         bench.fail(label + ": not every port sent within 200 us");
         return;
     }
+    bench.run_for(delay);
     std::array<PhyCounters, 4> open;
     for (unsigned port = 0; port < 4; ++port)
         open[port] = bench.phys[port]->counters();
@@ -327,14 +352,32 @@ void batch_at_line_rate(TopBench& bench, const std::string& label, const std::ve
                 return true;
         return false;
     };
-    bench.run_until(closing, window);
+    std::array<PhyCounters, 4> last = open;
+    uint64_t step_start = opened;
+    bool ran_out = false;
+    while (!ran_out && bench.now() < opened + window) {
+        uint64_t left = opened + window - bench.now();
+        ran_out = bench.run_until(closing, step ? std::min(step, left) : left);
+        if (!step)
+            continue;
+
+        // Note every wire's share of this step
+        std::string text = label + ": " + micro(step_start - opened) + " to " + micro(bench.now() - opened) + ":";
+        for (unsigned port = 0; port < 4; ++port) {
+            const PhyCounters& reading = bench.phys[port]->counters();
+            char share[32];
+            std::snprintf(share, sizeof share, " %.1f%%", 100.0 * wire_share(last[port], reading));
+            text += share;
+            last[port] = reading;
+        }
+        bench.note(text);
+        step_start = bench.now();
+    }
     uint64_t length = bench.now() - opened;
     for (unsigned port = 0; port < 4; ++port) {
         const PhyCounters& a = open[port];
         const PhyCounters& b = bench.phys[port]->counters();
-        uint64_t span = b.tx_byte_times - a.tx_byte_times;
-        uint64_t busy = b.tx_busy_byte_times - a.tx_busy_byte_times + b.tx_gap_byte_times - a.tx_gap_byte_times;
-        double share = span ? double(busy) / double(span) : 0.0;
+        double share = wire_share(a, b);
         char text[200];
         std::snprintf(text, sizeof text, "%s: port %u transmit wire %.2f%% busy over %.1f us (%lu frames)",
                       label.c_str(), port, 100.0 * share, length / double(kUs),
@@ -346,6 +389,85 @@ void batch_at_line_rate(TopBench& bench, const std::string& label, const std::ve
 
     if (!bench.run_until([&] { return bench.all_done(); }, 2000 * kUs))
         bench.fail(label + ": messages not complete after 2000 us");
+}
+
+// Without loss no sender timer may count and no peer may see a resend. A resend read from host memory
+// before the RPC's own frame had left the pins follows an expiry that counted while the packet was
+// still inside the NIC, so the first such RPC is named with its times.
+void check_no_probes(TopBench& bench, const WireWatch& watch) {
+    uint32_t timeouts = bench.read_register(0xA8);
+    uint32_t retransmits = bench.read_register(0xA4);
+    bench.note("OUT_TIMEOUT " + std::to_string(timeouts) + ", OUT_RETRANSMIT " + std::to_string(retransmits));
+    if (timeouts != 0)
+        bench.fail("OUT_TIMEOUT reads " + std::to_string(timeouts));
+    if (retransmits != 0)
+        bench.fail("OUT_RETRANSMIT reads " + std::to_string(retransmits));
+
+    // Resends at the pins
+    unsigned probes = 0;
+    for (const WireFrame& frame : watch.frames)
+        if (frame.data && (frame.flags & (hv::kFlagRetx | hv::kFlagAckReq)))
+            ++probes;
+    if (probes != 0)
+        bench.fail(std::to_string(probes) + " DATA frames with RETX or ACK_REQ left for the peers");
+
+    // Find resend reads ahead of the first frame of their RPC, and the longest wait of a first read
+    std::map<Key, HostEnd> ends = completion_writes(bench);
+    unsigned early = 0;
+    std::string first;
+    uint64_t first_time = UINT64_MAX;
+    uint64_t longest = 0;
+    std::string longest_name;
+    for (const auto& [key, bytes] : bench.outbound) {
+        std::vector<uint64_t> fetches = packet_fetches(bench, bench.queues->payloads.at(key), 0);
+        std::vector<const WireFrame*> own;
+        for (const WireFrame& frame : watch.frames)
+            if (frame.data && frame.peer == key.first && frame.rpc == key.second)
+                own.push_back(&frame);
+        if (!fetches.empty() && !own.empty() && own.front()->end - fetches[0] > longest) {
+            longest = own.front()->end - fetches[0];
+            longest_name = rpc_name(key);
+        }
+        if (fetches.size() < 2 || (!own.empty() && fetches[1] >= own.front()->end))
+            continue;
+        ++early;
+        if (fetches[1] >= first_time)
+            continue;
+        first_time = fetches[1];
+        first = rpc_name(key) + " was read at " + micro(fetches[0]) + " and its resend at " + micro(fetches[1]);
+        if (own.empty())
+            first += ", and no frame of it left the NIC";
+        else
+            first += ", while its frame left port " + std::to_string(own.front()->port) + " from " +
+                     micro(own.front()->start) + " to " + micro(own.front()->end);
+        if (ends.count(key))
+            first += ", its " + std::string(hv::completion_name(ends[key].kind)) + " was written at " +
+                     micro(ends[key].time);
+        for (size_t i = 1; i < own.size(); ++i)
+            if (own[i]->flags & (hv::kFlagRetx | hv::kFlagAckReq)) {
+                first += ", and its resend left the pins at " + micro(own[i]->end);
+                break;
+            }
+    }
+    if (longest)
+        bench.note("longest time from a first payload read to the end of its frame at the pins: " + micro(longest) +
+                   ", " + longest_name);
+    if (early != 0)
+        bench.fail(std::to_string(early) + " RPCs had a resend read before their packet left the NIC, first " +
+                   first);
+}
+
+// Every message ends once with TX_DONE, then nothing was resent
+void end_without_probes(TopBench& bench, const WireWatch& watch) {
+    if (!bench.run_until([&] { return bench.all_done(); }, 3000 * kUs))
+        bench.fail("messages not complete after 3000 us");
+    bench.run_for(kAfterEnd);
+    std::map<Key, hv::CompletionKind> expected;
+    for (const auto& [key, bytes] : bench.outbound)
+        expected[key] = hv::CompletionKind::TxDone;
+    expect_ends(bench, expected);
+    bench.check_exactly_once();
+    check_no_probes(bench, watch);
 }
 
 }  // namespace
@@ -511,16 +633,8 @@ void probe_after_departure(TopBench& bench) {
         bench.message_out(key.first, key.second, 40 * hv::kMss);
         expected[key] = hv::CompletionKind::TxDone;
     }
-    auto every_port_sent = [&] {
-        for (auto& phy : bench.phys)
-            if (phy->counters().frames_received == 0)
-                return false;
-        return true;
-    };
-    if (!bench.run_until(every_port_sent, 200 * kUs)) {
-        bench.fail("not every port sent within 200 us");
+    if (!every_port_sends(bench))
         return;
-    }
     bench.note("every port busy, submitting to the silent peers");
 
     // Submit to the silent peers 10 us apart
@@ -550,6 +664,98 @@ void wire_at_round_trip(TopBench& bench) {
     for (unsigned i = 0; i < 150; ++i)
         small.push_back(1 + i % 16);
     batch_at_line_rate(bench, "one-packet", small, 0xE000, 85 * kUs);
+    bench.run_for(20 * kUs);
+    bench.check_exactly_once();
+}
+
+BenchConfig short_rto_config(BenchConfig config) {
+    config.scoreboard = false;
+    config.transport.rto = 12;
+    config.transport.retry_limit = 5;
+    config.peer_hold_ps = 0;
+    return config;
+}
+
+BenchConfig slow_read_config(BenchConfig config) {
+    config = short_rto_config(config);
+    config.link.read_latency_ps = 20 * kUs;
+    return config;
+}
+
+BenchConfig relock_config(BenchConfig config) {
+    config.scoreboard = false;
+    config.peer_hold_ps = 0;
+    return config;
+}
+
+BenchConfig sustained_config(BenchConfig config) {
+    config = round_trip_config(config);
+    config.ring_log2 = 10;
+    config.submission_log2 = 9;
+    config.peer_hold_ps = 1 * kUs;
+    return config;
+}
+
+void short_rto_departure(TopBench& bench) {
+    WireWatch watch(bench);
+
+    // Queue 30 one-packet messages for every peer on queue 0, then ring once
+    bench.queues->hold_doorbells = true;
+    uint32_t rpc = 0xF000;
+    for (unsigned i = 0; i < 30; ++i)
+        for (unsigned port = 0; port < 4; ++port)
+            if (!bench.message_out_on(0, bench.peer_on(port, 0), ++rpc, hv::kMss - 7 + i % 8))
+                bench.fail("submission ring of queue 0 full");
+    bench.queues->ring_doorbell(0);
+    bench.queues->hold_doorbells = false;
+    bench.note("120 messages of 1,449 to 1,456 bytes on queue 0, RTO " +
+               std::to_string(bench.config.transport.rto) + " ticks");
+    end_without_probes(bench, watch);
+}
+
+void slow_read_short_rto(TopBench& bench) {
+    WireWatch watch(bench);
+
+    // Submit three one-packet messages a port
+    uint32_t rpc = 0xF100;
+    for (uint32_t bytes : {16u, 700u, hv::kMss})
+        for (unsigned port = 0; port < 4; ++port)
+            bench.message_out(bench.peer_on(port, 0), ++rpc, bytes);
+    bench.note("12 one-packet messages, host reads answered after " +
+               micro(bench.config.link.read_latency_ps) + ", RTO " + std::to_string(bench.config.transport.rto) +
+               " ticks");
+    end_without_probes(bench, watch);
+}
+
+void short_rto_relock(TopBench& bench) {
+    WireWatch watch(bench);
+
+    // Keep every wire busy with full-size one-packet messages
+    uint32_t rpc = 0xF200;
+    for (unsigned i = 0; i < 12; ++i)
+        for (unsigned port = 0; port < 4; ++port)
+            bench.message_out(bench.peer_on(port, 0), ++rpc, hv::kMss);
+    if (!every_port_sends(bench))
+        return;
+
+    // Stop the forwarded clock while payload reads are on their way
+    bench.run_for(30 * kUs);
+    bench.host->stop_clock(bench.now(), 3 * kUs);
+    end_without_probes(bench, watch);
+
+    // The NIC's receiver must have trained again, or the case did not run
+    uint32_t retrains = bench.read_register(0xBC);
+    bench.note("HL_RETRAINS " + std::to_string(retrains));
+    if (retrains == 0)
+        bench.fail("HL_RETRAINS reads 0, so the NIC's receiver never lost lock");
+}
+
+void wire_sustained_small(TopBench& bench) {
+    bench.queues->consumer_batch = 32;
+    std::vector<uint32_t> small;
+    for (unsigned i = 0; i < 400; ++i)
+        small.push_back(1 + i % 16);
+    batch_at_line_rate(bench, "one-packet", small, 0x10000, 250 * kUs, 20 * kUs, 20 * kUs);
     bench.run_for(20 * kUs);
     bench.check_exactly_once();
 }

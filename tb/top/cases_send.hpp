@@ -17,4 +17,14 @@ void probe_after_departure(TopBench& bench);
 BenchConfig round_trip_config(BenchConfig config);
 void wire_at_round_trip(TopBench& bench);
 
+BenchConfig short_rto_config(BenchConfig config);
+BenchConfig slow_read_config(BenchConfig config);
+BenchConfig relock_config(BenchConfig config);
+void short_rto_departure(TopBench& bench);
+void slow_read_short_rto(TopBench& bench);
+void short_rto_relock(TopBench& bench);
+
+BenchConfig sustained_config(BenchConfig config);
+void wire_sustained_small(TopBench& bench);
+
 }  // namespace tb

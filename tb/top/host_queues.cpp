@@ -3,8 +3,13 @@
 
 namespace tb {
 
-HostQueues::HostQueues(HostLink& link, HostMemory& memory, unsigned ring_log2)
-    : link_(link), memory_(memory), ring_log2_(ring_log2), entries_(1u << ring_log2) {}
+HostQueues::HostQueues(HostLink& link, HostMemory& memory, unsigned ring_log2, unsigned submission_log2)
+    : link_(link),
+      memory_(memory),
+      ring_log2_(ring_log2),
+      entries_(1u << ring_log2),
+      submission_log2_(submission_log2),
+      submission_entries_(1u << submission_log2) {}
 
 uint64_t HostQueues::allocate(uint32_t size) {
     uint64_t address = heap_;
@@ -27,7 +32,7 @@ void HostQueues::setup() {
             memory_.write_word(cq_base_[q] + i, 0);
         link_.reg_write(reg::queue_register(q, reg::kSqBaseLo), uint32_t(sq_base_[q]));
         link_.reg_write(reg::queue_register(q, reg::kSqBaseHi), uint32_t(sq_base_[q] >> 32));
-        link_.reg_write(reg::queue_register(q, reg::kSqSize), ring_log2_);
+        link_.reg_write(reg::queue_register(q, reg::kSqSize), submission_log2_);
         link_.reg_write(reg::queue_register(q, reg::kRbBaseLo), uint32_t(rb_base_[q]));
         link_.reg_write(reg::queue_register(q, reg::kRbBaseHi), uint32_t(rb_base_[q] >> 32));
         link_.reg_write(reg::queue_register(q, reg::kRbSize), ring_log2_);
@@ -52,7 +57,7 @@ void HostQueues::post_buffers(unsigned queue, unsigned count, uint32_t size) {
 }
 
 bool HostQueues::submit(unsigned queue, uint8_t peer, uint32_t rpc, uint32_t bytes) {
-    if (uint16_t(sq_producer_[queue] - sq_consumer_[queue]) >= entries_)
+    if (uint16_t(sq_producer_[queue] - sq_consumer_[queue]) >= submission_entries_)
         return false;
     uint32_t cookie = next_cookie_++;
     uint64_t address = allocate(bytes);
@@ -60,7 +65,7 @@ bool HostQueues::submit(unsigned queue, uint8_t peer, uint32_t rpc, uint32_t byt
         memory_.write_byte(address + i, message_byte(peer, rpc, i));
     buffers_[cookie] = {address, bytes, true, peer, rpc, bytes};
     payloads[{peer, rpc}] = address;
-    uint64_t slot = sq_base_[queue] + 32ull * (sq_producer_[queue] & (entries_ - 1));
+    uint64_t slot = sq_base_[queue] + 32ull * (sq_producer_[queue] & (submission_entries_ - 1));
     uint64_t packets = hv::packets_for(bytes);
     memory_.write_word(slot, peer | (packets << 16) | (uint64_t(rpc) << 32));
     memory_.write_word(slot + 8, bytes);

@@ -56,7 +56,7 @@ struct HostCompletion {
 // writes and completion polling by phase bit.
 class HostQueues {
 public:
-    HostQueues(HostLink& link, HostMemory& memory, unsigned ring_log2 = 8);
+    HostQueues(HostLink& link, HostMemory& memory, unsigned ring_log2 = 8, unsigned submission_log2 = 8);
 
     void setup();
     void post_buffers(unsigned queue, unsigned count, uint32_t size);
@@ -101,6 +101,8 @@ private:
     HostMemory& memory_;
     unsigned ring_log2_;
     unsigned entries_;
+    unsigned submission_log2_;
+    unsigned submission_entries_;
     std::array<uint64_t, 8> sq_base_{}, rb_base_{}, cq_base_{};
     std::array<uint16_t, 8> sq_producer_{}, rb_producer_{}, cq_consumer_{};
     std::array<uint16_t, 8> sq_consumer_{};

@@ -218,6 +218,10 @@ std::vector<RunnerTest> short_tests() {
     list.push_back(make("sends_after_abort", [] { return answer_config(base_config()); }, sends_after_abort));
     list.push_back(make("probe_after_departure", [] { return probe_config(base_config()); }, probe_after_departure));
     list.push_back(make("wire_at_round_trip", [] { return round_trip_config(base_config()); }, wire_at_round_trip));
+    list.push_back(make("short_rto_departure", [] { return short_rto_config(base_config()); }, short_rto_departure));
+    list.push_back(make("slow_read_short_rto", [] { return slow_read_config(base_config()); }, slow_read_short_rto));
+    list.push_back(make("short_rto_relock", [] { return relock_config(base_config()); }, short_rto_relock));
+    list.push_back(make("wire_sustained_small", [] { return sustained_config(base_config()); }, wire_sustained_small));
     add_link_cases(list, make, base_config());
     add_queue_cases(list, make, base_config());
 

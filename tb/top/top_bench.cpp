@@ -12,12 +12,14 @@ TopBench::TopBench(const std::string& test_name, const BenchConfig& bench_config
     top = std::make_unique<Vhavelock_top>(context.get());
     host = std::make_unique<HostLink>(config.link, memory);
     host->log = [this](const std::string& text) { note(text); };
-    queues = std::make_unique<HostQueues>(*host, memory, config.ring_log2);
+    queues = std::make_unique<HostQueues>(*host, memory, config.ring_log2,
+                                          config.submission_log2 ? config.submission_log2 : config.ring_log2);
 
     nic_ = Endpoint{kLocalMac, kLocalIp, kDefaultUdpPort};
     peer_config_.automatic = !config.scripted_peers;
     peer_config_.unscheduled = config.transport.unscheduled;
     peer_config_.grant_window = config.transport.grant_window;
+    peer_config_.control_hold_ps = config.peer_hold_ps;
     for (unsigned port = 0; port < 4; ++port) {
         PhyConfig phy;
         phy.ppm = config.ppm[port];
@@ -345,7 +347,11 @@ void TopBench::message_in(uint8_t peer, uint32_t rpc, uint32_t bytes) {
 }
 
 bool TopBench::message_out(uint8_t peer, uint32_t rpc, uint32_t bytes) {
-    if (!queues->submit(peer % 8u, peer, rpc, bytes))
+    return message_out_on(peer % 8u, peer, rpc, bytes);
+}
+
+bool TopBench::message_out_on(unsigned queue, uint8_t peer, uint32_t rpc, uint32_t bytes) {
+    if (!queues->submit(queue, peer, rpc, bytes))
         return false;
     outbound[{peer, rpc}] = bytes;
     tally[peer % 4].packets_submitted += hv::packets_for(bytes);

@@ -66,6 +66,10 @@ struct BenchConfig {
     uint32_t seed = 1;
     // entries of every host ring, as a power of two
     unsigned ring_log2 = 8;
+    // entries of each submission ring, as a power of two, where it differs from ring_log2
+    unsigned submission_log2 = 0;
+    // hold of a peer's acknowledgment entries before they go out as a control frame
+    uint64_t peer_hold_ps = 2000000;
     // period of the host's completion polls, each of which writes CQ_CONSUMER of every queue it served
     uint64_t poll_ps = 1000000;
 };
@@ -99,6 +103,7 @@ public:
     void write_peer_entry(uint8_t index);
     void message_in(uint8_t peer, uint32_t rpc, uint32_t bytes);
     bool message_out(uint8_t peer, uint32_t rpc, uint32_t bytes);
+    bool message_out_on(unsigned queue, uint8_t peer, uint32_t rpc, uint32_t bytes);
     bool all_done() const;
     void check_exactly_once();
     void retire_finished();

@@ -39,7 +39,7 @@ Time is counted in picoseconds. After each evaluation the host model samples `hl
 
 ## Peers
 
-Each peer is a remote endpoint of the same transport, with its own gigabit wire. A peer puts a frame into the network only when its previous frame has left its wire, counting 8 bytes of preamble and 12 bytes of gap, so a 1,518-byte frame occupies it for 12.3 µs. Control frames go ahead of data once their hold of 2 µs or 16 entries is over, but never twice in a row while data waits. The switch in front of a NIC port queues at most four frames for it (the PHY's queue and the frames in the network that arrive within the normal 500 ns delay), and the peers of a port wait and take turns while that queue is full.
+Each peer is a remote endpoint of the same transport, with its own gigabit wire. A peer puts a frame into the network only when its previous frame has left its wire, counting 8 bytes of preamble and 12 bytes of gap, so a 1,518-byte frame occupies it for 12.3 µs. Control frames go ahead of data once their hold of 2 µs or 16 entries is over, but never twice in a row while data waits. A test can change the hold with `BenchConfig::peer_hold_ps`, and with a hold of 0 a peer answers every packet at once. The switch in front of a NIC port queues at most four frames for it (the PHY's queue and the frames in the network that arrive within the normal 500 ns delay), and the peers of a port wait and take turns while that queue is full.
 
 As a sender, a peer follows the NIC's own rules from the Sender section of `doc/specification.rst`:
 
@@ -102,6 +102,10 @@ An entry that the model queues while it takes a DATA event, or within 24 core cy
 | `sends_after_abort` | one message of 12 to 30 packets a port, which its peer aborts 5 packets in (port 0), behind a shorter message (port 1), 25 µs into its wait for grants (port 2) and after its first packet (port 3): the same check after TX_ERR |
 | `probe_after_departure` | a 40-packet message a port keeps every transmit wire busy at 1,518 bytes while one message a port goes to a peer that never answers (400 ns host round trip): every probe is fetched, and TX_ERR written, at least RTO − 1 tick after the RPC's last frame started at the pins |
 | `wire_at_round_trip` | two 15-packet messages, then 150 one-packet messages of 1 to 16 bytes a port, one SQ doorbell a queue for each batch, CQ_CONSUMER every 32 completions, peers that grant 128 packets at once: every transmit wire at line rate over 210 µs and 85 µs windows |
+| `short_rto_departure` | RTO of 12 ticks and 30 one-packet messages of 1,449 to 1,456 bytes for each of the four peers, all on queue 0 with one doorbell, to peers that answer at once: every RPC ends once with TX_DONE, OUT_TIMEOUT and OUT_RETRANSMIT read 0, and no DATA frame with RETX or ACK_REQ leaves the NIC. A failure names the first RPC whose resend was read from host memory before its own frame had left the pins, with the times |
+| `slow_read_short_rto` | the same checks for three one-packet messages a port at an RTO of 12 ticks with a 20 µs memory round trip |
+| `short_rto_relock` | the same checks at the default RTO for 12 full-size one-packet messages a port, with the host's forwarded clock stopped for 3 µs, starting 30 µs after every port has sent. HL_RETRAINS must show that the NIC's receiver trained again |
+| `wire_sustained_small` | 400 one-packet messages of 1 to 16 bytes a port, one SQ doorbell a queue, submission rings of 512 and completion rings of 1,024 entries, CQ_CONSUMER every 32 completions, peers that grant 128 packets and answer after a hold of 1 µs: every transmit wire at line rate over 250 µs that start 20 µs after every port has sent. The share of each wire is noted for every 20 µs |
 | `train_after_zero_lanes` | after reset the host holds all ten lanes at 0 for 200 µs with its forwarded clock running, then sends TRAIN flits: the NIC receiver must lock within 111,616 receive-clock cycles (744 µs) of the first TRAIN flit, two training attempts at their longest. The lanes have no jitter |
 | `train_after_idle_flits` | the same with random unsequenced IDLE flits for the 200 µs |
 | `stale_completion_four_resets` | the host holds the completion of queue 0's first descriptor read (3,000 bytes to peer 1) across four core resets, each confirmed by an ID read, and answers it ahead of the read of a new descriptor (2,000 bytes to peer 2) in a submission ring 4 KiB further on, as soon as that read is seen or 20 µs after its doorbell: HL_STALE_COMPLETIONS must read 1, no peer may receive a frame of the old message, its buffer must not be read after the resets, and the new message must reach peer 2 |
@@ -157,7 +161,8 @@ A test is a name, a `BenchConfig` and a body that runs against a `TopBench` that
 | Call | Use |
 |---|---|
 | `message_in(peer, rpc, bytes)` | the peer sends a message to the NIC |
-| `message_out(peer, rpc, bytes)` | the host submits a message for the peer |
+| `message_out(peer, rpc, bytes)`, `message_out_on(queue, peer, rpc, bytes)` | the host submits a message for the peer, on queue *peer* mod 8 or on the given queue |
+| `config.ring_log2`, `config.submission_log2` | entries of every host ring, and of the submission rings where they differ |
 | `run_for(ps)`, `run_until(done, timeout)`, `run_cycles(n)` | advance time |
 | `read_register(address)`, `write_register(address, value)` | register access over the host link |
 | `phys[p]->set_link(up)`, `phys[p]->stop_clock(stopped)` | link loss |
@@ -226,6 +231,8 @@ Two gaps remain between the model's order and the RTL's. No short case meets eit
 
 * The model expires an outbound RPC at the start of its tick, and its resend is ready for the next send at once. The RTL's engine takes the expiry a few cycles into the tick, behind the wheel walk and any send or acknowledgment, and needs its 14-cycle pipeline before the resend queue has the probe. A send request that the engine takes in that window differs between the two (`stalls`, expiry taken at cycle 32888 after a send taken at 32885). The scoreboard cannot shift the model's expiries alone, because the arm of each timer must stay in the tick that the RTL uses. A model option that delays outbound expiries by a given number of cycles would close this gap.
 * `mon_tx` shows only the packets that the port takes. A packet that the engine sent and the port then dropped because the port went down in the 14 cycles since the serve (`hv_core_tx_send`, `tx_dropped`) never reaches the model, although the engine has advanced the RPC and re-armed its timer (`reset_port3`, engine take at 30367, port down at 30381). To close it, `mon_tx_valid` in `rtl/core/hv_core_tx_send.v` must also be asserted for a dropped packet (`tx_valid & ~port_up[tx_port]`). The scoreboard already gives the model that send 14 cycles before `mon_tx`, when its link is still up.
+
+The timer cases see an expiry only through OUT_TIMEOUT and the payload read of its resend. A counted expiry whose resend is dropped before it is read, as in `short_rto_relock`, shows in the counters only, so the bench cannot name its RPC or time it.
 
 The descriptor path has no fixed latency, so the 100-cycle limit is the bench's bound, not a figure of the specification. The exact point would be the transmit scheduler's update of a new slot. Monitor wires in `rtl/core/hv_core.v` driven by the take of the `transmit_updates` FIFO into `transmit_sched` (`~ts_empty & ts_ready`, with `ts_head[10:0]` as the slot) would let the scoreboard admit each descriptor at the cycle its scheduler takes it, once the bench also knows the slot of each descriptor.
 
