@@ -1059,7 +1059,9 @@ and ``rel_full`` only make the engine count a lost output on ``inc_lost``.
      - transmit-scheduler update after an acknowledgment that moves the base,
        the grant or the mark, a counted expiry, a submission or a completion,
        and after a send or any other acknowledgment that leaves the RPC
-       ineligible
+       ineligible. An acknowledgment that ends an RPC which had sent every
+       packet and owed no resend gives no update, because its last send
+       already left it ineligible
    * - ``rq_valid``, ``rq_slot``, ``rq_port``
      - append request for the resend queue of the slot's port
    * - ``tm_*``

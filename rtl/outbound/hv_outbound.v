@@ -1166,6 +1166,13 @@ module hv_outbound (
     wire        w_from_ptr = after16(w_ptr, w_base);
     wire [15:0] w_window   = w_next - w_base;
 
+    // Skip the update when an acknowledgment ends an RPC that had sent every
+    // packet and owed no resend, because its last send already left it
+    // ineligible and each update takes a transmit-scheduler issue slot. Such
+    // an event leaves the send state as it was, apart from the base.
+    wire        w_quiet_end = w_finish & ~w_timeout & ~w_sc[C_RTO] & (w_next == w_msgp) &
+                              ~after16(w_mark, w_ptr);
+
     reg             o_valid, o_new_ok, o_rto, o_live, o_from_ptr, o_ptr_gt, o_base_gt;
     reg [127:0]     o_map, o_ptr_therm, o_base_therm, o_mark_therm;
     reg [15:0]      o_ptr_count, o_base_count;
@@ -1193,7 +1200,7 @@ module hv_outbound (
         o_rto         <= w_sc[C_RTO];
         o_live        <= ~w_sc[C_DONE];
         o_concerns    <= w_concerns;
-        o_upd_now     <= w_upd_now;
+        o_upd_now     <= w_upd_now & ~w_quiet_end;
         o_upd_idle    <= w_upd_idle;
         o_sent        <= w_sent;
         o_finish      <= w_finish;
