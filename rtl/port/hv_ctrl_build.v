@@ -159,6 +159,8 @@ module hv_ctrl_build (
   reg  [9:0]   prev;
   reg          prev_valid;
   reg  [10:0]  bytes;
+  reg          fits_plain;
+  reg          fits_bitmap;
   reg  [1:0]   beat;
   reg          took;
   reg          more;
@@ -193,6 +195,12 @@ module hv_ctrl_build (
   wire [10:0] entry_size  = cur_bitmap ? 11'd32 : 11'd16;
   wire [10:0] bytes_after = bytes + entry_size;
   wire [1:0]  last_beat   = cur_bitmap ? 2'd3 : 2'd1;
+
+  // Room for one more entry without and with a bitmap is set as bytes is
+  // written, so that S_FIT tests a flag rather than a sum and a compare.
+  wire fits_plain_after  = bytes_after <= ENTRY_BYTES_MAX - 11'd16;
+  wire fits_bitmap_after = bytes_after <= ENTRY_BYTES_MAX - 11'd32;
+  wire fits              = cur_bitmap ? fits_bitmap : fits_plain;
 
   // No frame starts while the writer is held in reset. A frame that was
   // under way goes on taking its entries, which the writer drops.
@@ -375,6 +383,8 @@ module hv_ctrl_build (
       prev         <= 10'd0;
       prev_valid   <= 1'b0;
       bytes        <= 11'd0;
+      fits_plain   <= 1'b1;
+      fits_bitmap  <= 1'b1;
       beat         <= 2'd0;
       took         <= 1'b0;
       more         <= 1'b0;
@@ -447,20 +457,24 @@ module hv_ctrl_build (
             prev_valid   <= 1'b0;
             count        <= 6'd0;
             bytes        <= 11'd0;
+            fits_plain   <= 1'b1;
+            fits_bitmap  <= 1'b1;
             state        <= S_FIT;
           end
 
         // Stop at the frame limit, where the last entry taken is prev. Wait
         // for ring room before each entry.
         S_FIT:
-          if (count == ENTRIES_MAX || bytes_after > ENTRY_BYTES_MAX) begin
+          if (count == ENTRIES_MAX || !fits) begin
             cur   <= prev;
             state <= S_DRAIN;
           end else if (room) begin
-            took  <= 1'b1;
-            count <= count + 6'd1;
-            bytes <= bytes_after;
-            state <= S_FETCH;
+            took        <= 1'b1;
+            count       <= count + 6'd1;
+            bytes       <= bytes_after;
+            fits_plain  <= fits_plain_after;
+            fits_bitmap <= fits_bitmap_after;
+            state       <= S_FETCH;
           end
 
         S_FETCH:

@@ -39,7 +39,7 @@ module hv_frame_writer #(
   output wire         is_ctrl,
   output reg  [9:0]   data_free,
   output reg  [9:0]   data_room,
-  output wire         data_pending,
+  output reg          data_pending,
   output reg          ctrl_room,
 
   output reg          mem_we,
@@ -78,6 +78,8 @@ module hv_frame_writer #(
   reg  [8:0]   ctrl_start_addr;
   reg  [8:0]   data_start_back;
   reg  [8:0]   ctrl_start_back;
+  reg  [9:0]   data_start_left;
+  reg  [9:0]   ctrl_start_left;
   reg  [9:0]   data_written;
   reg  [9:0]   ctrl_written;
   reg  [6:0]   data_frames;
@@ -121,21 +123,22 @@ module hv_frame_writer #(
   // the commit.
   always @(posedge clk or posedge rst)
     if (rst) begin
-      data_free <= 10'd0;
-      data_room <= 10'd0;
-      ctrl_free <= 10'd0;
+      data_free    <= 10'd0;
+      data_room    <= 10'd0;
+      data_pending <= 1'b0;
+      ctrl_free    <= 10'd0;
     end else begin
-      data_free <= DATA_SIZE - data_used;
-      data_room <= DATA_SIZE - data_used - {2'd0, open_words};
-      ctrl_free <= CTRL_SIZE - ctrl_used;
+      data_free    <= DATA_SIZE - data_used;
+      data_room    <= DATA_SIZE - data_used - {2'd0, open_words};
+      data_pending <= data_used != 10'd0;
+      ctrl_free    <= CTRL_SIZE - ctrl_used;
     end
 
-  // The free counts are registers, so they lag a frame commit by a cycle.
-  // The writer reports idle one cycle after the commit to avoid taking a
-  // frame against the stale count.
+  // The free counts and the pending flag are registers, so they lag a frame
+  // commit by a cycle. The writer reports idle one cycle after the commit to
+  // avoid taking a frame against the stale count.
   reg settle;
 
-  assign data_pending = data_used != 10'd0;
   assign idle         = state == W_IDLE && !settle;
   assign is_ctrl      = ctrl_frame;
 
@@ -251,25 +254,32 @@ module hv_frame_writer #(
   // ---------------------------------------------------------------
   // ring addressing
   // Start addresses are absolute. The wrapped address is formed beside the
-  // plain one from a start already moved back by the ring size.
+  // plain one from a start already moved back by the ring size. The wrap
+  // test compares the word index with the words left to the ring's end,
+  // also registered, so that no adder sits ahead of the compare.
   localparam [9:0] DATA_END = {1'b0, DATA_BASE} + DATA_SIZE;
   localparam [9:0] CTRL_END = {1'b0, CTRL_BASE} + CTRL_SIZE;
 
   wire [8:0] ring_start = ctrl_frame ? ctrl_start_addr : data_start_addr;
   wire [8:0] ring_back  = ctrl_frame ? ctrl_start_back : data_start_back;
   wire [7:0] word_index = state == W_HDR ? {5'd0, step_word} : offset;
-  wire [9:0] ring_pos   = {1'b0, ring_start} + {2'd0, word_index};
+  wire [9:0] ring_left  = ctrl_frame ? ctrl_start_left : data_start_left;
+  wire [8:0] ring_pos   = ring_start + {1'b0, word_index};
   wire [8:0] ring_wrap  = ring_back + {1'b0, word_index};
-  wire       ring_over  = ring_pos >= (ctrl_frame ? CTRL_END : DATA_END);
-  wire [8:0] ring_addr  = ring_over ? ring_wrap : ring_pos[8:0];
+  wire       ring_over  = {2'd0, word_index} >= ring_left;
+  wire [8:0] ring_addr  = ring_over ? ring_wrap : ring_pos;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
       data_start_back <= DATA_BASE - DATA_SIZE[8:0];
       ctrl_start_back <= CTRL_BASE - CTRL_SIZE[8:0];
+      data_start_left <= DATA_SIZE;
+      ctrl_start_left <= CTRL_SIZE;
     end else begin
       data_start_back <= data_start_addr - DATA_SIZE[8:0];
       ctrl_start_back <= ctrl_start_addr - CTRL_SIZE[8:0];
+      data_start_left <= DATA_END - {1'b0, data_start_addr};
+      ctrl_start_left <= CTRL_END - {1'b0, ctrl_start_addr};
     end
 
   wire held_last = state == W_FLUSH && !flush_two;
@@ -345,30 +355,32 @@ module hv_frame_writer #(
       end
 
       case (state)
-        // control frames are started ahead of data frames
+        // Control frames are started ahead of data frames. The data header
+        // and the starting values of a frame are loaded in every idle cycle,
+        // so that about 300 registers are enabled by the state rather than
+        // by the start decision, which arrives late from the builders.
         W_IDLE: begin
+          dst_mac     <= data_mac;
+          peer        <= data_peer;
+          transport   <= data_transport;
+          tail        <= data_tail;
+          offset      <= 8'd7;
+          carry       <= ctrl_start ? 16'h0000 : {data_tail[7:0], data_tail[15:8]};
+          carry_count <= 3'd2;
+          held_valid  <= 1'b0;
+          body_len    <= 11'd0;
+          udp_acc     <= 26'h0000011;
+          ip_acc      <= 26'd0;
+          ip_csum     <= 16'd0;
+          udp_csum    <= 16'd0;
           if (ctrl_start) begin
             ctrl_frame <= 1'b1;
           end else if (data_start) begin
             ctrl_frame <= 1'b0;
             open_words <= data_words;
-            dst_mac    <= data_mac;
-            peer       <= data_peer;
-            transport  <= data_transport;
-            tail       <= data_tail;
           end
-          if (ctrl_start || data_start) begin
-            state       <= W_BODY;
-            offset      <= 8'd7;
-            carry       <= ctrl_start ? 16'h0000 : {data_tail[7:0], data_tail[15:8]};
-            carry_count <= 3'd2;
-            held_valid  <= 1'b0;
-            body_len    <= 11'd0;
-            udp_acc     <= 26'h0000011;
-            ip_acc      <= 26'd0;
-            ip_csum     <= 16'd0;
-            udp_csum    <= 16'd0;
-          end
+          if (ctrl_start || data_start)
+            state <= W_BODY;
         end
 
         // each half pushes out the word held from the half before

@@ -60,11 +60,8 @@ module hv_port_counters (
     endcase
 
   wire [3:0] value     = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
-  wire [6:0] ack_value = {ack_sync[6], ^ack_sync[6:5], ^ack_sync[6:4], ^ack_sync[6:3],
-                          ^ack_sync[6:2], ^ack_sync[6:1], ^ack_sync[6:0]};
-  wire [6:0] entries_value = {entries_sync[6], ^entries_sync[6:5], ^entries_sync[6:4],
-                              ^entries_sync[6:3], ^entries_sync[6:2], ^entries_sync[6:1],
-                              ^entries_sync[6:0]};
+  reg  [6:0] ack_value;
+  reg  [6:0] entries_value;
   wire [3:0] last      = seen[scan];
 
   reg  [7:0] step;
@@ -122,6 +119,8 @@ module hv_port_counters (
     if (rst) begin
       scan            <= 4'd0;
       clearing        <= 1'b1;
+      ack_value       <= 7'd0;
+      entries_value   <= 7'd0;
       ack_seen        <= 7'd0;
       entries_seen    <= 7'd0;
       drop_pending    <= 5'd0;
@@ -131,6 +130,14 @@ module hv_port_counters (
       scan <= scan + 4'd1;
       if (scan == 4'd15)
         clearing <= 1'b0;
+
+      // Decode the two 7-bit totals into registers, which keeps the gray
+      // decode out of the step and its subtraction.
+      ack_value     <= {ack_sync[6], ^ack_sync[6:5], ^ack_sync[6:4], ^ack_sync[6:3],
+                        ^ack_sync[6:2], ^ack_sync[6:1], ^ack_sync[6:0]};
+      entries_value <= {entries_sync[6], ^entries_sync[6:5], ^entries_sync[6:4],
+                        ^entries_sync[6:3], ^entries_sync[6:2], ^entries_sync[6:1],
+                        ^entries_sync[6:0]};
 
       if (scan == RX_ACK_ENTRIES && !clearing)
         ack_seen <= ack_value;

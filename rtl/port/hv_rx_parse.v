@@ -44,11 +44,6 @@ module hv_rx_parse (
                    C_MALFORMED = 3'd4,
                    C_FULL      = 3'd5;
 
-  localparam [1:0] K_BYTE = 2'd0,
-                   K_DATA = 2'd1,
-                   K_ACK  = 2'd2,
-                   K_META = 2'd3;
-
   localparam [1:0] S_HEAD = 2'd0,
                    S_PAY  = 2'd1,
                    S_ENT  = 2'd2,
@@ -58,7 +53,7 @@ module hv_rx_parse (
   reg  [59:1] at;
   reg  [1:0]  state;
   reg  [10:0] pos;
-  reg  [39:0] recent;
+  reg  [15:0] recent;
   reg         other;
   reg         malformed;
   reg         overflow;
@@ -66,12 +61,16 @@ module hv_rx_parse (
   reg         ev_skip;
   reg  [16:0] ip_sum;
   reg  [16:0] udp_sum;
+  reg         ip_ok;
+  reg         udp_ok;
   reg  [10:0] ip_total;
   reg  [10:0] min_length;
   reg  [15:0] udp_max;
+  reg         total_big;
   reg         total_bad;
   reg         type_bad;
-  reg  [6:0]  field_bad;
+  reg  [8:0]  field_bad;
+  reg         filtered;
   reg         udp_len_bad;
   reg         long_enough;
   reg  [10:0] udp_len;
@@ -81,6 +80,8 @@ module hv_rx_parse (
   reg         udp_zero;
   reg  [7:0]  peer;
   reg  [10:0] pl_left;
+  reg         pl_more;
+  reg         pl_last;
   reg  [2:0]  lane;
   reg  [63:0] pl_word;
   reg  [7:0]  pl_mask;
@@ -104,14 +105,19 @@ module hv_rx_parse (
   reg         d_offset_ok;
   reg         d_bad;
 
-  // event writes are decided here and formed one cycle later
-  reg         put_we;
-  reg  [1:0]  put_kind;
+  // Event writes are decided here and formed one cycle later. Each kind of
+  // write has its own flag, which keeps the decision free of a held kind.
+  reg         put_field;
+  reg         put_data;
+  reg         put_ack;
+  reg         put_meta;
   reg  [4:0]  put_grid;
   reg  [7:0]  put_byte;
   reg         put_next;
   reg         ent_bitmap;
   reg  [4:0]  eb;
+  reg         eb_zero;
+  reg         eb_one;
 
   integer     k;
   wire [7:0]  hold = recent[7:0];
@@ -120,14 +126,18 @@ module hv_rx_parse (
 
   assign pl_wdata = {pl_mask, pl_word};
 
-  // header fields against the configuration
-  wire mac_bad   = {recent, in_byte} != local_mac;
-  wire eth_bad   = {recent[15:0], in_byte} != 24'h080045;
-  wire frag_bad  = {recent[5:0], in_byte} != 14'd0;
-  wire proto_bad = in_byte != 8'h11;
-  wire net_bad   = {recent[15:0], in_byte} != subnet;
-  wire ip_bad    = {recent[23:0], in_byte} != local_ip;
-  wire port_bad  = word != udp_port;
+  // Header fields against the configuration. The MAC and IPv4 addresses
+  // are compared in halves as their bytes arrive, which keeps every compare
+  // to 24 bits.
+  wire mac_high_bad = {recent, in_byte} != local_mac[47:24];
+  wire mac_low_bad  = {recent, in_byte} != local_mac[23:0];
+  wire eth_bad      = {recent, in_byte} != 24'h080045;
+  wire frag_bad     = {recent[5:0], in_byte} != 14'd0;
+  wire proto_bad    = in_byte != 8'h11;
+  wire net_bad      = {recent, in_byte} != subnet;
+  wire ip_high_bad  = word != local_ip[31:16];
+  wire ip_low_bad   = word != local_ip[15:0];
+  wire port_bad     = word != udp_port;
 
 
   // checksum word positions
@@ -142,20 +152,41 @@ module hv_rx_parse (
   wire [15:0] udp_term = at[39]                ? {word[14:0], word[15]} :
                          udp_tail && !udp_more ? {hold, 8'h00} : word;
 
-  // record byte of entry byte n; bit 5 says whether it is kept
-  function [5:0] entry_grid(input [4:0] n);
+  // Record byte of the entry byte after byte n, or of byte 0 after the last
+  // byte of an entry; bit 5 says whether it is kept. The step is a table on
+  // n rather than a decode of n + 1, which keeps a carry chain out of this
+  // rx_clk path.
+  localparam [5:0] FIRST_GRID = {1'b1, 5'd1};
+
+  function [5:0] entry_grid_next(input [4:0] n, input bitmap);
     begin
       case (n)
-        5'd0:    entry_grid = {1'b1, 5'd1};
-        5'd2:    entry_grid = {1'b1, 5'd7};
-        5'd3:    entry_grid = {1'b1, 5'd6};
-        5'd4:    entry_grid = {1'b1, 5'd5};
-        5'd5:    entry_grid = {1'b1, 5'd4};
-        5'd6:    entry_grid = {1'b1, 5'd3};
-        5'd7:    entry_grid = {1'b1, 5'd2};
-        5'd8:    entry_grid = {1'b1, 5'd9};
-        5'd9:    entry_grid = {1'b1, 5'd8};
-        default: entry_grid = {n[4], n - 5'd6};
+        5'd1:   entry_grid_next = {1'b1, 5'd7};
+        5'd2:   entry_grid_next = {1'b1, 5'd6};
+        5'd3:   entry_grid_next = {1'b1, 5'd5};
+        5'd4:   entry_grid_next = {1'b1, 5'd4};
+        5'd5:   entry_grid_next = {1'b1, 5'd3};
+        5'd6:   entry_grid_next = {1'b1, 5'd2};
+        5'd7:   entry_grid_next = {1'b1, 5'd9};
+        5'd8:   entry_grid_next = {1'b1, 5'd8};
+        5'd15:  entry_grid_next = bitmap ? {1'b1, 5'd10} : FIRST_GRID;
+        5'd16:  entry_grid_next = {1'b1, 5'd11};
+        5'd17:  entry_grid_next = {1'b1, 5'd12};
+        5'd18:  entry_grid_next = {1'b1, 5'd13};
+        5'd19:  entry_grid_next = {1'b1, 5'd14};
+        5'd20:  entry_grid_next = {1'b1, 5'd15};
+        5'd21:  entry_grid_next = {1'b1, 5'd16};
+        5'd22:  entry_grid_next = {1'b1, 5'd17};
+        5'd23:  entry_grid_next = {1'b1, 5'd18};
+        5'd24:  entry_grid_next = {1'b1, 5'd19};
+        5'd25:  entry_grid_next = {1'b1, 5'd20};
+        5'd26:  entry_grid_next = {1'b1, 5'd21};
+        5'd27:  entry_grid_next = {1'b1, 5'd22};
+        5'd28:  entry_grid_next = {1'b1, 5'd23};
+        5'd29:  entry_grid_next = {1'b1, 5'd24};
+        5'd30:  entry_grid_next = {1'b1, 5'd25};
+        5'd31:  entry_grid_next = FIRST_GRID;
+        default: entry_grid_next = 6'd0;
       endcase
     end
   endfunction
@@ -204,10 +235,6 @@ module hv_rx_parse (
     end
   endfunction
 
-  // fold-free ones' complement test, the carry bit still pending
-  wire ip_ok  = ip_sum[16]  ? (ip_sum[15:0]  == 16'hFFFE) : (ip_sum[15:0]  == 16'hFFFF);
-  wire udp_ok = udp_sum[16] ? (udp_sum[15:0] == 16'hFFFE) : (udp_sum[15:0] == 16'hFFFF);
-
   wire [10:0] pay_bytes = udp_len - 11'd24;
   wire        shape_bad = malformed || total_bad || udp_len_bad || state != S_TAIL ||
                           !long_enough || (!is_ctrl && d_bad);
@@ -218,7 +245,7 @@ module hv_rx_parse (
       at          <= 59'd0;
       state       <= S_HEAD;
       pos         <= 11'd0;
-      recent      <= 40'd0;
+      recent      <= 16'd0;
       other       <= 1'b0;
       malformed   <= 1'b0;
       overflow    <= 1'b0;
@@ -226,12 +253,16 @@ module hv_rx_parse (
       ev_skip     <= 1'b0;
       ip_sum      <= 17'd0;
       udp_sum     <= 17'd0;
+      ip_ok       <= 1'b0;
+      udp_ok      <= 1'b0;
       ip_total    <= 11'd0;
       min_length  <= 11'd0;
       udp_max     <= 16'd0;
+      total_big   <= 1'b0;
       total_bad   <= 1'b0;
       type_bad    <= 1'b0;
-      field_bad   <= 7'd0;
+      field_bad   <= 9'd0;
+      filtered    <= 1'b0;
       udp_len_bad <= 1'b0;
       long_enough <= 1'b0;
       udp_len     <= 11'd0;
@@ -241,31 +272,49 @@ module hv_rx_parse (
       udp_zero    <= 1'b0;
       peer        <= 8'h00;
       pl_left     <= 11'd0;
+      pl_more     <= 1'b0;
+      pl_last     <= 1'b0;
       lane        <= 3'd0;
       pl_word     <= 64'd0;
       pl_mask     <= 8'h00;
       ent_left    <= 6'd0;
       ent_more    <= 1'b0;
       udp_more    <= 1'b0;
-      put_we      <= 1'b0;
-      put_kind    <= K_BYTE;
+      put_field   <= 1'b0;
+      put_data    <= 1'b0;
+      put_ack     <= 1'b0;
+      put_meta    <= 1'b0;
       put_grid    <= 5'd0;
       put_byte    <= 8'h00;
       put_next    <= 1'b0;
       ent_bitmap  <= 1'b0;
       eb          <= 5'd0;
-      eb_grid  <= {1'b1, 5'd1};
+      eb_zero     <= 1'b1;
+      eb_one      <= 1'b0;
+      eb_grid  <= FIRST_GRID;
       pl_we       <= 1'b0;
       fr_done     <= 1'b0;
       fr_commit   <= 1'b0;
       fr_code     <= C_GOOD;
       fr_ctrl     <= 1'b0;
     end else begin
-      pl_we   <= 1'b0;
-      put_we   <= 1'b0;
-      put_next <= 1'b0;
-      put_byte <= in_byte;
-      fr_done  <= 1'b0;
+      pl_we     <= 1'b0;
+      put_field <= 1'b0;
+      put_data  <= 1'b0;
+      put_ack   <= 1'b0;
+      put_meta  <= 1'b0;
+      put_next  <= 1'b0;
+      put_grid  <= grid;
+      put_byte  <= in_byte;
+      fr_done   <= 1'b0;
+
+      // Fold-free ones' complement tests, the carry bit still pending, and
+      // the filter result. They are registered, because in_end comes at
+      // least four bytes (the FCS) after the last byte that a well-formed
+      // frame adds to a sum, and the filter fields end at byte 42.
+      ip_ok    <= ip_sum[16]  ? (ip_sum[15:0]  == 16'hFFFE) : (ip_sum[15:0]  == 16'hFFFF);
+      udp_ok   <= udp_sum[16] ? (udp_sum[15:0] == 16'hFFFE) : (udp_sum[15:0] == 16'hFFFF);
+      filtered <= other || type_bad || field_bad != 9'd0;
 
       // restart per frame
       if (in_valid && in_first) begin
@@ -273,7 +322,7 @@ module hv_rx_parse (
         malformed   <= 1'b0;
         total_bad   <= 1'b0;
         type_bad    <= 1'b0;
-        field_bad   <= 7'd0;
+        field_bad   <= 9'd0;
         udp_len_bad <= 1'b0;
         overflow    <= 1'b0;
         is_ctrl     <= 1'b0;
@@ -289,12 +338,13 @@ module hv_rx_parse (
       if (in_valid) begin
         at     <= {at[58:1], in_first};
         pos    <= pos + 11'd1;
-        recent <= {recent[31:0], in_byte};
+        recent <= {recent[7:0], in_byte};
 
         // each field check is registered on its own and gathered later
-        field_bad <= (in_first ? 7'd0 : field_bad) | {at[5] & mac_bad, at[14] & eth_bad, at[21] & frag_bad,
-                                                       at[23] & proto_bad, at[28] & net_bad, at[33] & ip_bad,
-                                                       at[37] & port_bad};
+        field_bad <= (in_first ? 9'd0 : field_bad) |
+                     {at[2] & mac_high_bad, at[5] & mac_low_bad, at[14] & eth_bad, at[21] & frag_bad,
+                      at[23] & proto_bad, at[28] & net_bad, at[31] & ip_high_bad, at[33] & ip_low_bad,
+                      at[37] & port_bad};
 
         // checksums
         if (ip_word)
@@ -307,14 +357,17 @@ module hv_rx_parse (
         end
         udp_prev <= udp_tail && udp_more;
 
-        // lengths and the peer
+        // Lengths and the peer. The IPv4 total length is checked a byte
+        // after its capture, to keep its compares off the input byte.
         if (at[17]) begin
           ip_total  <= word[10:0];
-          total_bad <= greater(word, 16'd1500) || greater(16'd44, word);
+          total_big <= word[15:11] != 5'd0;
         end
         if (at[18]) begin
           min_length <= ip_total + 11'd17;
           udp_max    <= {5'd0, ip_total} - 16'd20;
+          total_bad  <= total_big || greater({5'd0, ip_total}, 16'd1500) ||
+                        greater(16'd44, {5'd0, ip_total});
         end
         long_enough <= pos >= min_length;
         if (at[29])
@@ -326,8 +379,13 @@ module hv_rx_parse (
           udp_more <= word[10:0] != 11'd6;
           udp_len_bad <= greater(16'd24, word) || word > udp_max;
         end
-        if (at[40])
+        // Keep flags for a nonzero and a last payload byte, so that the 64
+        // word enables do not wait on an 11-bit compare.
+        if (at[40]) begin
           pl_left <= pay_bytes;
+          pl_more <= pay_bytes != 11'd0;
+          pl_last <= pay_bytes == 11'd1;
+        end
         if (at[41])
           udp_zero <= word == 16'h0000;
 
@@ -341,10 +399,8 @@ module hv_rx_parse (
         end
         if (at[43] && !is_ctrl && ev_skip)
           overflow <= 1'b1;
-        if (at[58] && !is_ctrl && !ev_skip) begin
-          put_we   <= 1'b1;
-          put_kind <= K_DATA;
-        end
+        if (at[58] && !is_ctrl && !ev_skip)
+          put_data <= 1'b1;
 
         if (is_ctrl) begin
           if (at[44] && in_byte != 8'h00)
@@ -355,16 +411,15 @@ module hv_rx_parse (
             if (in_byte == 8'h00 || in_byte > 8'd63)
               malformed <= 1'b1;
           end
-        end else if (state == S_HEAD && grid_use && !ev_skip) begin
-          put_we   <= 1'b1;
-          put_kind <= K_BYTE;
-          put_grid <= grid;
-        end
+        end else if (state == S_HEAD && grid_use && !ev_skip)
+          put_field <= 1'b1;
 
         if (at[57]) begin
           state <= is_ctrl ? S_ENT : S_PAY;
           eb         <= 5'd0;
-          eb_grid <= entry_grid(5'd0);
+          eb_zero    <= 1'b1;
+          eb_one     <= 1'b0;
+          eb_grid <= FIRST_GRID;
           lane  <= 3'd0;
         end
 
@@ -372,18 +427,19 @@ module hv_rx_parse (
           // DATA payload into the receive FIFO; the record closes on its first byte
           S_PAY: begin
             if (at[59] && !ev_skip) begin
-              put_we   <= 1'b1;
-              put_kind <= K_META;
+              put_meta <= 1'b1;
               put_next <= 1'b1;
             end
-            if (pl_left != 11'd0) begin
+            if (pl_more) begin
               pl_left <= pl_left - 11'd1;
+              pl_more <= !pl_last;
+              pl_last <= pl_left == 11'd2;
               lane    <= lane + 3'd1;
               for (k = 0; k < 8; k = k + 1)
                 if (lane == k[2:0])
                   pl_word[8*k +: 8] <= in_byte;
               pl_mask <= (lane == 3'd0) ? 8'h01 : (pl_mask | (8'h01 << lane));
-              if (lane == 3'd7 || pl_left == 11'd1) begin
+              if (lane == 3'd7 || pl_last) begin
                 if (pl_full)
                   overflow <= 1'b1;
                 else if (!overflow)
@@ -396,7 +452,7 @@ module hv_rx_parse (
           // acknowledgment entries, each an event
           S_ENT:
             if (!udp_more) begin
-              if (ent_more || eb != 5'd0)
+              if (ent_more || !eb_zero)
                 malformed <= 1'b1;
               state <= S_TAIL;
             end else if (!ent_more) begin
@@ -404,26 +460,23 @@ module hv_rx_parse (
               state     <= S_TAIL;
             end else begin
               eb         <= eb + 5'd1;
-              eb_grid <= entry_grid(eb + 5'd1);
-              if (eb == 5'd0) begin
+              eb_zero    <= 1'b0;
+              eb_one     <= eb_zero;
+              eb_grid <= entry_grid_next(eb, ent_bitmap);
+              if (eb_zero) begin
                 ent_bitmap <= in_byte[0];
                 ev_skip    <= ev_full || overflow;
                 if (ev_full)
                   overflow <= 1'b1;
               end
-              if (eb == 5'd1) begin
-                if (!ev_skip) begin
-                  put_we   <= 1'b1;
-                  put_kind <= K_ACK;
-                end
-              end else if (grid_use && !(eb == 5'd0 ? (ev_full || overflow) : ev_skip)) begin
-                put_we   <= 1'b1;
-                put_kind <= K_BYTE;
-                put_grid <= grid;
-              end
+              if (eb_one) begin
+                if (!ev_skip)
+                  put_ack <= 1'b1;
+              end else if (grid_use && !(eb_zero ? (ev_full || overflow) : ev_skip))
+                put_field <= 1'b1;
               if (ent_end) begin
                 eb         <= 5'd0;
-                eb_grid <= entry_grid(5'd0);
+                eb_zero    <= 1'b1;
                 ent_left <= ent_left - 6'd1;
                 ent_more <= ent_left != 6'd1;
                 if (!ev_skip)
@@ -446,7 +499,7 @@ module hv_rx_parse (
         fr_ctrl <= is_ctrl;
         if (!in_fcs_ok || !in_len_ok)
           fr_code <= C_FCS;
-        else if (other || type_bad || field_bad != 7'd0)
+        else if (filtered)
           fr_code <= C_FILTERED;
         else if (!ip_ok)
           fr_code <= C_CHECKSUM;
@@ -458,8 +511,8 @@ module hv_rx_parse (
           fr_code <= C_FULL;
         else
           fr_code <= C_GOOD;
-        fr_commit <= in_fcs_ok && in_len_ok && !other && !type_bad && field_bad == 7'd0 &&
-                     ip_ok && !shape_bad && (udp_ok || udp_zero) && !overflow && !refuse;
+        fr_commit <= in_fcs_ok && in_len_ok && !filtered && ip_ok && !shape_bad &&
+                     (udp_ok || udp_zero) && !overflow && !refuse;
         at    <= 59'd0;
         pos   <= 11'd0;
         state <= S_HEAD;
@@ -534,25 +587,21 @@ module hv_rx_parse (
       ev_wdata <= 36'd0;
       ev_next  <= 1'b0;
     end else begin
-      ev_we   <= put_we;
+      ev_we   <= put_field || put_data || put_ack || put_meta;
       ev_next <= put_next;
-      case (put_kind)
-        K_BYTE: begin
-          ev_word  <= put_grid[4:2];
-          ev_be    <= 4'b0001 << put_grid[1:0];
-          ev_wdata <= {4{1'b0, put_byte}};
-        end
-        K_META: begin
-          ev_word  <= 3'd4;
-          ev_be    <= 4'b1111;
-          ev_wdata <= {9'd0, 5'd0, pl_head[8:5], 1'b0, pl_head[4:0], pay_bytes[10:8],
-                       1'b0, pay_bytes[7:0]};
-        end
-        default: begin
-          ev_word  <= 3'd0;
-          ev_be    <= 4'b0001;
-          ev_wdata <= {27'd0, put_kind == K_ACK, peer};
-        end
-      endcase
+      if (put_meta) begin
+        ev_word  <= 3'd4;
+        ev_be    <= 4'b1111;
+        ev_wdata <= {9'd0, 5'd0, pl_head[8:5], 1'b0, pl_head[4:0], pay_bytes[10:8],
+                     1'b0, pay_bytes[7:0]};
+      end else if (put_data || put_ack) begin
+        ev_word  <= 3'd0;
+        ev_be    <= 4'b0001;
+        ev_wdata <= {27'd0, put_ack, peer};
+      end else begin
+        ev_word  <= put_grid[4:2];
+        ev_be    <= 4'b0001 << put_grid[1:0];
+        ev_wdata <= {4{1'b0, put_byte}};
+      end
     end
 endmodule

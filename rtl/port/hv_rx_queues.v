@@ -39,21 +39,22 @@ module hv_rx_queues #(
   input  wire [9:0]   rxf_release_words
 );
 
+  // Each binary bit is the parity of the gray bits from its own upward,
+  // written per bit so that synthesis builds a tree for each bit rather than
+  // one chain through all of them.
   function [9:0] gray_to_bin10(input [9:0] g);
     integer i;
     begin
-      gray_to_bin10[9] = g[9];
-      for (i = 8; i >= 0; i = i - 1)
-        gray_to_bin10[i] = gray_to_bin10[i+1] ^ g[i];
+      for (i = 0; i < 10; i = i + 1)
+        gray_to_bin10[i] = ^(g >> i);
     end
   endfunction
 
   function [6:0] gray_to_bin7(input [6:0] g);
     integer i;
     begin
-      gray_to_bin7[6] = g[6];
-      for (i = 5; i >= 0; i = i - 1)
-        gray_to_bin7[i] = gray_to_bin7[i+1] ^ g[i];
+      for (i = 0; i < 7; i = i + 1)
+        gray_to_bin7[i] = ^(g >> i);
     end
   endfunction
 

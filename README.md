@@ -83,8 +83,9 @@ that changed it last (`git log -1 README.md`).
   205.00, 202.68 and 204.42, `hl_tx_clk` 217.53, 207.81 and 217.86 MHz on seeds
   1 to 3, `runs/hostlink_merged`), host queues (135.26 on seed 1,
   `runs/desc_order`), register block (145.2, `runs/host_ooc`), mover
-  (130.94 on seed 1, `runs/merged_ooc`), port on seeds 2 and 3
-  (`runs/merged_ooc`), lookups (138.3 and 138.4), schedulers (128.5 and 129.4)
+  (130.94 on seed 1, `runs/merged_ooc`), port on seeds 1 to 6 (`rx_clk`
+  192.12 and `core_clk` 140.63 on seed 1, `runs/port_timing`), lookups (138.3
+  and 138.4), schedulers (128.5 and 129.4)
   and timer wheel (127.7 and 127.4 on seeds 1 and 2, `runs/units_recheck`).
 - The crossing and hold checks judge every routed seed, and are proved on a
   small two-clock top with a planted unsynchronized path (`runs/flow_checks`,
@@ -106,7 +107,6 @@ of their claims. The list below is the known-issues list.
 | device fill | 78,047 of 83,640 TRELLIS_COMB (93.3%) and 206 of 208 EBR after packing | the units take about 27% more LUTs than the specification's budget of 56,400 (`runs/top_route` breaks down an earlier netlist); the bounded send lead added a liveness table (1 EBR) and about 2,000 LUTs, most of them in the mover (`runs/send_lead`) |
 | inbound engine timing | 122.91, 112.82, 124.25, 118.33, 120.16 and 123.55 MHz on seeds 1 to 6 against 125; the best of eight restructurings met on 2 of 6 seeds (`runs/inbound_timing`) | one cycle holds the N2 mark decode and map clear, the EX merge and the 128-bit bitmap write, with 5.9 to 7.1 ns of routing per path; the engine before its last change met on 3 of the 6 seeds, so the margin was never stable. A shorter EX, N1 and N2 loop is needed |
 | outbound engine timing | 121.01, 132.00 and 127.63 MHz on seeds 1 to 3 against 125 (`runs/merged_ooc`) | seed 1 ends on a wire from `z_new_base` across 37 columns (6.05 of 8.27 ns routing); the unit takes 10,618 TRELLIS_COMB against 6,500 |
-| port timing on seed 1 | `rx_clk` 163.64 MHz against 166 on the committed seed of `make port-ooc-seeds`, met on seeds 2 and 3 (`runs/merged_ooc`) | a parser path (`put_next` into `ev_wdata`) whose RTL did not change; 3.98 of 6.11 ns is routing |
 | transmit wires in the full-length runs | 95.01 to 96.09% at 64 bytes, 97.31 to 98.58% at 1,518 bytes, 98.63% on port 0 of `r3_short_backlog`, against 99% (`runs/top_full_2`) | not traced, and the queue engines' fetch order did not move them; the 64-byte runs also refuse 425 and 486 inbound RPCs for want of a receive buffer with the host model posting buffers every 4 µs. At the 2 µs round trip without impairments every wire is at line rate (`wire_at_round_trip`) |
 | scoreboard under a backlog | event-for-event match and the 93-cycle latency are not shown for any full-length run; the model gives TX_ERR for RPCs that the RTL completes (`runs/top_full_2`) | the scoreboard holds a descriptor until the RTL's first send of it, for at most 100 cycles, and with a backlog the model then chooses other sends, so its timers differ from the RTL's; a monitor point at the transmit scheduler's take is needed |
 | `stalls` | RX_ERR for peer 0 RPC 3149833, 68 frames dropped by the NIC (`tb/top/known_misses.txt`, `runs/desc_order`) | the host's write credit of 48 words holds the payload mover below the rate of four ports, so the receive FIFOs overflow, and an RPC whose resends all meet a full FIFO for 240 µs is ended by its receiver timer. Whether an RPC is hit depends on timing |
@@ -118,8 +118,8 @@ of their claims. The list below is the known-issues list.
 | done-table early evictions | 0.011% of inserts at the sustained peak (`runs/model_fill`) | two 512 x 4 tables at 5.95 M completions a second |
 | ack share at 64-byte frames | 47% of the wire with 16 peers a port, 22% with one (`runs/model_goodput`) | few entries a control frame when many peers interleave |
 | scenario hazards at the pins | `same_bucket_inserts` and `same_slot_back_to_back` land their frames a frame time apart (review S26) | one wire a port; the hazards are covered by the unit benches and the Murphi pipeline model |
-| thin margins out of context | port `core_clk` 125.53 on seed 1, schedulers 128.5 and 129.4, timer 127.7 MHz against 125, `hl_rx_clk` 202.68 against 200 on seed 2 | one or two seeds for most units |
-| crossing check limits | `runs/flow_checks` | gray pointers are recognised by name, held handshake data is not proven stable, RAM write-to-read time and the CLKDIVF ALIGNWD and RST inputs are not timed. The new gray count of sent control entries and the port release count in `rx_clk` were not run through the check |
+| thin margins out of context | schedulers 128.5 and 129.4, timer 127.7 MHz against 125, `hl_rx_clk` 202.68 against 200 on seed 2 | one or two seeds for most units |
+| crossing check limits | `runs/flow_checks` | gray pointers are recognised by name, held handshake data is not proven stable, RAM write-to-read time and the CLKDIVF ALIGNWD and RST inputs are not timed. The port release count in `rx_clk` was not run through the check, and the gray count of sent control entries only on the port alone (`runs/port_timing`) |
 | a waiting sender's life | review S24 | expiries are not counted while a probe waits for the wire, so such a sender can outlive the receiver's done-table entry (LINGER) |
 | descriptor fetch limits | `runs/desc_order` | submission reads are capped by the 128-word read buffer at three reads of 8 in flight, about 7 million descriptors a second at the measured 3.2 to 3.5 µs round trip; receive-buffer reads ignore the fetch turn, and how long other queues wait behind a turn with a small completion ring was not measured |
 | smaller open points | | RESET.HOST_LINK cannot recover a link whose sequence state is wrong, only a device reset can; a read lost in a reset of the transmit half alone keeps its tag index owed until a device reset; an outbound slot left unwritten for 32 core resets would read live again (5-bit reset count); a frame cut by a transmit reset, or a control frame cut in its FCS, still counts as sent; the port release waits 2,048 `core_clk` cycles after a core reset, counted in `hv_clocks` rather than from the units' own clear; a core reset undoes earlier port-counter clears; LINK_UP is set at 10 and 100 Mb/s although the MAC runs at 1,000 Mb/s only; IN_DUPLICATE has no source; `hv_core_rx_buffers` and `hv_host_queue` must agree on 16 buffer places a queue; the Murphi transport model probes with base − 1 whenever nothing beyond the base was sent, unlike the specification's rule |
