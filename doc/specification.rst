@@ -825,29 +825,54 @@ only gives the drop placement. DONE_HIT and NO_SLOT do not touch the slot RAM.
    * - EX
      - The short loop. Base and bitmap are taken from the youngest older
        record that has been normalized, and the new bit of the event one ahead
-       is added. The bit is tested and set, and the packet is classed as new,
-       duplicate or beyond. Expiries are counted here and the acknowledgment
-       is decided.
+       is added. The bit is tested, and the packet is classed as new,
+       duplicate or beyond. The free ring positions at or above base and
+       below it are formed with the packet's own bit. Expiries are counted
+       here and the acknowledgment is decided.
    * - N1
-     - The first hole at or after base is found.
+     - The bit of an accepted packet is written into the record, and the
+       first hole at or after base is found.
    * - N2
-     - Base advances to that hole, the passed bits are cleared, and done is
-       tested. A GRANT event forms the raise min(message packets, new base +
+     - Base advances to that hole, and done is tested. The bitmap is left as
+       it is. A GRANT event forms the raise min(message packets, new base +
        GRANT_WINDOW), and every other event takes the grant of the youngest
        older record of the slot.
    * - DC
      - Completion, acknowledgment entry, placement, grant-scheduler update,
        timer arm and release are issued, and the record is written.
 
+The bitmap is kept in a form that needs no clearing. Ring position *r* holds
+the received flag XOR bit 7 of the packet index that it stands for, which is
+the index in [base, base + 128) whose low 7 bits are *r*. When base passes *r*,
+the position stands for the packet one ring turn later, whose bit 7 is the
+inverse, so its flag reads as 0 without a write. A packet inside the window was
+therefore received when the stored bit of its ring position differs from bit 7
+of its index, whatever the base of the record, and an INSERT writes zeros for
+base 0. From EX to N2 the record holds the bitmap XOR bit 7 of its own base
+instead, so that a set bit means received at or above base and not received
+below it. EX inverts the bitmap that it takes from N2 when the new base has
+passed the ring end, and N2 returns the bitmap to the stored form. DC forms the
+bitmap of the acknowledgment entry as the stored bits XOR bit 7 of base,
+inverted below base.
+
 Events of one slot may arrive on consecutive cycles, and the pipeline never
 stalls. When an event is in EX, the event one ahead of it is in N1 and has not
-been normalized. The record in N2 has its new base and cleared bitmap as
-combinational values, and the record in DC has them in registers. EX takes base
-and bitmap from the youngest of these two, or else from the newest written
-record (the one written in the cycle before, the two before it, or the RAM
-word), and adds the new bit of the event in N1. The other fields (live, counts,
-generation, message length) come from the youngest older record, whether
-written or not, and an INSERT among the events ahead starts the state afresh.
+been normalized. The record in N2 has its new base as a combinational value,
+formed from the hole that N1 registered, and its bitmap in a register, because
+N2 leaves the bitmap as it is. The record in DC has both in registers. EX takes
+base and bitmap from the youngest of these two, or else from the newest
+written record (the one written in the cycle before, the two before it, or the
+RAM word), and adds the new bit of the event in N1. The other fields (live,
+counts, generation, message length) come from the youngest older record,
+whether written or not, and an INSERT among the events ahead starts the state
+afresh.
+
+The loop from one event of a slot to the next therefore holds EX and N1, with
+registers between them in both directions. EX hands N1 the free positions,
+which already exclude the packet's own bit, and N1 hands back only the hole and
+its found flags. The accept decision reaches the free positions through 16
+selects, one for each group of eight ring positions, and the record takes the
+accepted bit in N1.
 
 The base used by EX therefore lags the true base by at most the event in N1,
 and the result is that of the sequential rules. That event adds at most one
@@ -1123,7 +1148,8 @@ time, so all four ways sit side by side in one 512-deep bank.
      -
    * - bitmap
      - 128
-     - absolute ring positions
+     - absolute ring positions, each the received flag XOR bit 7 of its
+       packet index (see `Inbound pipeline`_)
    * - message packets
      - 16
      -

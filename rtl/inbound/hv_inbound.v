@@ -244,16 +244,38 @@ module hv_inbound (
         end
     endfunction
 
-    // ring positions that a base move from p to zero passes
-    function cleared;
-        input [6:0] ring;
-        input [6:0] p;
-        input [6:0] zero;
-        input       found_above;
-        input       found_any;
+    // Write one ring position of a stored bitmap. Positions hold the
+    // received flag XOR bit 7 of the packet index they stand for.
+    function [127:0] mark_received;
+        input [127:0] map;
+        input [127:0] position;
+        input         value;
         begin
-            cleared = ~(found_above | found_any) |
-                      (found_above ? (ring >= p) & (ring < zero) : (ring >= p) | (ring < zero));
+            mark_received = (map & ~position) | (position & {128{value}});
+        end
+    endfunction
+
+    // Expand a ring position given as one-hot group of eight and one-hot
+    // place in the group. The write of an accepted bit then fans out from
+    // 16 group signals instead of one.
+    function [127:0] ring_positions;
+        input [15:0] group;
+        input [7:0]  place;
+        integer r;
+        begin
+            for (r = 0; r < 128; r = r + 1)
+                ring_positions[r] = group[r / 8] & place[r % 8];
+        end
+    endfunction
+
+    // the ring positions 4q + offset of a bitmap, for a lookup cut in two
+    function [31:0] every_fourth;
+        input [127:0] map;
+        input [1:0]   offset;
+        integer q;
+        begin
+            for (q = 0; q < 32; q = q + 1)
+                every_fourth[q] = map[4 * q + {30'd0, offset}];
         end
     endfunction
 
@@ -290,18 +312,13 @@ module hv_inbound (
     wire [10:0] n2_slot = n2_ev[E_SLOT +: 11];
     wire [10:0] dc_slot = dc_ev[E_SLOT +: 11];
 
-    reg [RECORD_W-1:0] n1_exec, n1_settled, n2_exec, dc_record, h1_record;
+    reg [RECORD_W-1:0] n1_exec, n1_settled, n2_exec, n2_record, dc_record, h1_record;
     reg [143:0]        h2_norm;
-    reg [15:0]         h2_grant;
 
-    // marks of the record in N1, and N2 results, that PM and EX read
-    reg [127:0] n1_above_base;
+    // free positions and grant flag of the record in N1, and N2 results,
+    // that PM and EX read
+    reg [127:0] n1_free_above, n1_free_below;
     reg         n1_regrant;
-
-    // A copy of the executed bitmap for the hole search alone. It loads only
-    // for events that carry slot state, which keeps Yosys from merging it
-    // with the record.
-    reg [127:0] n1_map_search;
     reg         n2_found_above, n2_found_any, n2_regrant;
     reg [5:0]   n2_history_hit, n1_history_hit;
     reg [6:0]   n2_hole_above, n2_hole_any;
@@ -309,7 +326,7 @@ module hv_inbound (
     wire        n2_carry;
     wire [6:0]  n2_zero, n2_p;
     wire [15:0] n2_newbase, n2_grant_kept;
-    wire [127:0] n2_map_normal, n2_above_hole;
+    wire [127:0] n2_above_hole;
     reg  [127:0] dc_above_base;
 
     // slots and grants written in the last cycles
@@ -384,6 +401,19 @@ module hv_inbound (
     wire [10:0] rd_slot = rd_ev[E_SLOT +: 11];
     wire [6:0]  rd_ring = rd_ev[E_IDX +: 7];
 
+    // Cut the bit lookups of the records bound for DC, H1 and H2 to 32
+    // candidates while they are in N1, N2 and DC. The one in N1 still holds
+    // its bitmap XOR bit 7 of its base.
+    reg [31:0] rd_dc_pick, rd_h1_pick, rd_h2_pick;
+    reg        rd_dc_turn;
+
+    always @(posedge core_clk) begin
+        rd_dc_pick <= every_fourth(n1_settled[F_BITMAP +: 128], ra_ev[E_IDX +: 2]);
+        rd_dc_turn <= n1_settled[F_BASE + 7];
+        rd_h1_pick <= every_fourth(n2_record[F_BITMAP +: 128], ra_ev[E_IDX +: 2]);
+        rd_h2_pick <= every_fourth(dc_record[F_BITMAP +: 128], ra_ev[E_IDX +: 2]);
+    end
+
     // Each flag names the stage that the older event will have reached when
     // this one is in PM, or in EX for pm_hit_a1.
     reg                pm_hit_a1, pm_hit_n1, pm_hit_n2, pm_hit_dc, pm_hit_h1, pm_hit_h2;
@@ -394,7 +424,8 @@ module hv_inbound (
     reg [15:0]         pm_grant_init;
     reg [16:0]         pm_v;
     reg [6:0]          pm_a3_flags;
-    reg                pm_a3_raw;
+    reg [31:0]         pm_a3_pick;
+    reg                pm_a3_turn;
     reg [127:0]        pm_upto_ring, pm_upto_reach;
 
     always @(posedge core_clk) begin
@@ -421,25 +452,42 @@ module hv_inbound (
                          rd_merge_dc ? dc_record : h1_record;
     end
 
-    // Start the ring-bit lookups here. The records bound for H1 and H2 are
-    // already registers, and the RAM word is cut down to 32 candidates.
-    wire [127:0] ram_map    = ram_data[F_BITMAP +: 128];
-    wire [127:0] dc_map_now = dc_record[F_BITMAP +: 128];
-    wire [127:0] h1_map_now = h1_record[F_BITMAP +: 128];
+    // Finish the ring-bit lookups of the records bound for DC, H1 and H2,
+    // and cut the RAM word down to 32 candidates.
+    wire [127:0] ram_map = ram_data[F_BITMAP +: 128];
 
-    integer q;
     always @(posedge core_clk) begin
-        for (q = 0; q < 32; q = q + 1)
-            pm_ram_pick[q] <= ram_map[4 * q + {30'd0, rd_ring[1:0]}];
-        pm_h1_bit <= dc_map_now[rd_ring];
-        pm_h2_bit <= h1_map_now[rd_ring];
+        pm_ram_pick <= every_fourth(ram_map, rd_ring[1:0]);
+        pm_dc_bit   <= rd_dc_pick[rd_ring[6:2]] ^ rd_dc_turn;
+        pm_h1_bit   <= rd_h1_pick[rd_ring[6:2]];
+        pm_h2_bit   <= rd_h2_pick[rd_ring[6:2]];
     end
 
     // The record now in N1 is normalized in N2 while this event is in PM,
-    // and in DC when it reaches EX. Compare with its old base here.
+    // and in DC when it reaches EX. Compare with its old base here. Its
+    // bitmap does not change in N2.
+    wire [127:0] n1_map_now = n1_settled[F_BITMAP +: 128];
+
     always @(posedge core_clk) begin
         pm_a3_flags <= ahead_flags(rd_ev[E_IDX + 7 +: 9], rd_v[16:7], n1_exec[F_BASE + 7 +: 9]);
-        pm_a3_raw   <= n1_settled[F_BITMAP + {25'd0, rd_ring}];
+        pm_a3_pick  <= every_fourth(n1_map_now, rd_ring[1:0]);
+        pm_a3_turn  <= n1_exec[F_BASE + 7];
+    end
+
+    // Compare with the grants that are registers one stage early, each
+    // named after the grant that it stands for in PM.
+    wire [15:0] rd_idx = rd_ev[E_IDX +: 16];
+
+    reg [4:0] pm_below_history;
+    reg       pm_below_a3_exec, pm_insert_fits;
+
+    always @(posedge core_clk) begin
+        pm_below_history <= {rd_idx < history_grant[63:48], rd_idx < history_grant[47:32],
+                             rd_idx < history_grant[31:16], rd_idx < history_grant[15:0],
+                             rd_idx < dc_record[F_GRANT +: 16]};
+        pm_below_a3_exec <= rd_idx < n1_exec[F_GRANT +: 16];
+        pm_insert_fits   <= rd_idx[15:7] == 9'd0 && rd_idx < rd_grant_init &&
+                            rd_idx < rd_ev[E_MSG_PKTS +: 16];
     end
 
     // masks for the hole tests against the record that will be in N2
@@ -458,7 +506,14 @@ module hv_inbound (
     // window and grant tests against each of those sources.
 
     reg         n1_accept, n1_new;
-    reg [127:0] n1_ring_bit;
+    reg [15:0]  n1_ring_group;
+    reg [7:0]   n1_ring_place;
+
+    // The accepted bit reaches the record in N1, from one register for
+    // every eight ring positions.
+    reg [15:0]   n1_accept_group;
+    reg          n1_accept_value;
+    wire [127:0] n1_accept_ring = ring_positions(n1_accept_group, n1_ring_place);
 
     // youngest older record for the carried fields
     wire [RECORD_W-1:0] pm_chain = pm_hit_n1 ? n1_settled : pm_merged_hit ? pm_merged : pm_ram;
@@ -475,10 +530,12 @@ module hv_inbound (
     wire        pm_data  = pm_kind[T_DATA];
     wire [6:0]  ex_ring  = ex_ev[E_IDX +: 7];
 
+    // stored bit of the ring position, and whether the packet was received
     wire pm_ram_bit = pm_ram_pick[pm_ring[6:2]];
     wire pm_bit     = pm_hit_dc ? pm_dc_bit :
                       pm_hit_h1 ? pm_h1_bit :
                       pm_hit_h2 ? pm_h2_bit : pm_ram_bit;
+    wire pm_seen    = pm_bit ^ pm_idx[7];
 
     // test every candidate record, then pick
     wire [5:0] pm_tests_a2     = chain_tests(pm_idx, pm_bytes, pm_gen, n1_settled);
@@ -492,35 +549,36 @@ module hv_inbound (
     wire [6:0] pm_written_flags = ahead_flags(pm_idx[15:7], pm_v[16:7], pm_norm[15:7]);
     wire [2:0] pm_written_test  = window_test(pm_written_flags, pm_ring, pm_v[6:0], 1'b0, pm_norm[6:0]);
 
-    // the written grants are exact
+    // The written grants are exact. The records in H1 and H2 are the last
+    // two written, so their grants head the history.
+    wire [4:0] below_history = pm_below_history;
+
     wire below_dc    = pm_idx < dc_record[F_GRANT +: 16];
-    wire below_h1    = pm_idx < h1_record[F_GRANT +: 16];
-    wire below_h2    = pm_idx < h2_grant;
+    wire below_h1    = below_history[0];
+    wire below_h2    = below_history[1];
     wire below_ram   = pm_idx < pm_ram[F_GRANT +: 16];
     wire below_written = pm_hit_dc ? below_dc :
                          pm_hit_h1 ? below_h1 :
                          pm_hit_h2 ? below_h2 : below_ram;
 
-    // the record now in N2 is in DC when this event is in EX
-    wire [2:0] pm_a3_test = window_test(pm_a3_flags, pm_ring, pm_v[6:0], n2_carry, n2_zero);
-    wire       pm_a3_bit  = pm_a3_raw & ~cleared(pm_ring, n2_p, n2_zero, n2_found_above, n2_found_any);
+    // The record now in N2 is in DC when this event is in EX. Test against
+    // each hole, then pick.
+    wire [2:0] pm_a3_above = window_test(pm_a3_flags, pm_ring, pm_v[6:0], 1'b0, n2_hole_above);
+    wire [2:0] pm_a3_any   = window_test(pm_a3_flags, pm_ring, pm_v[6:0], 1'b1, n2_hole_any);
+    wire [2:0] pm_a3_none  = window_test(pm_a3_flags, pm_ring, pm_v[6:0], 1'b1, n2_p);
+    wire [2:0] pm_a3_test  = n2_found_above ? pm_a3_above : n2_found_any ? pm_a3_any : pm_a3_none;
+
+    wire pm_a3_bit = pm_a3_pick[pm_ring[6:2]] ^ pm_a3_turn ^ pm_idx[7];
 
     // Compare with the grants that N2 picks from, then pick, to keep the
     // 16-bit compares off the EX loop.
-    reg [4:0] below_history;
-    integer   h;
-    always @(*)
-        for (h = 0; h < 5; h = h + 1)
-            below_history[h] = pm_idx < history_grant[16 * h +: 16];
-
-    wire below_a3_exec = pm_idx < n2_exec[F_GRANT +: 16];
     wire below_a3_kept = n2_history_hit[0] ? below_dc :
                          n2_history_hit[1] ? below_history[0] :
                          n2_history_hit[2] ? below_history[1] :
                          n2_history_hit[3] ? below_history[2] :
                          n2_history_hit[4] ? below_history[3] :
-                         n2_history_hit[5] ? below_history[4] : below_a3_exec;
-    wire below_a3      = n2_kind[T_INSERT] ? below_a3_exec :
+                         n2_history_hit[5] ? below_history[4] : pm_below_a3_exec;
+    wire below_a3      = n2_kind[T_INSERT] ? pm_below_a3_exec :
                          n2_regrant        ? pm_a3_test[2] : below_a3_kept;
 
     // the same for the record in N1, which is in N2 when this event is in EX
@@ -553,8 +611,7 @@ module hv_inbound (
     // The record in N1 gets its holes in this cycle. A free position at or
     // below the ring of this packet, or of idx - W, tells how each compares
     // with the hole without waiting for it.
-    wire [127:0] n1_free       = ~n1_exec[F_BITMAP +: 128];
-    wire [127:0] n1_free_above = n1_free & n1_above_base;
+    wire [127:0] n1_free = n1_free_above | n1_free_below;
 
     reg [RECORD_W-1:0] ex_older;
     reg [15:0]         ex_written_base;
@@ -562,13 +619,14 @@ module hv_inbound (
     reg                ex_written_behind, ex_a3_behind, ex_written_bit, ex_a3_bit;
     reg                ex_a2_below, ex_a2_plain_reach, ex_other_plain, ex_other_raised, ex_old_common;
     reg [6:0]          ex_a2_flags;
-    reg                ex_a2_raw, ex_a2_at_or_past_p, ex_a2_reach_under_p;
+    reg                ex_a2_bit, ex_a2_at_or_past_p, ex_a2_reach_under_p;
     reg                ex_free_to_ring, ex_free_to_ring_above, ex_free_to_reach, ex_free_to_reach_above;
     reg                ex_hit_a2, ex_hit_a3;
-    reg                ex_accept_insert;
+    reg                ex_insert_accept, ex_data_plain, ex_fresh_map;
     reg                ex_old_gen_match, ex_old_last_expiry, ex_old_ack_due, ex_old_same_length;
     reg [7:0]          ex_old_gen_inc;
-    reg [127:0]        ex_ring_bit;
+    reg [15:0]         ex_ring_group;
+    reg [7:0]          ex_ring_place;
     reg                ex_hit_n1;
     reg [15:0]         ex_grant_init;
 
@@ -580,7 +638,7 @@ module hv_inbound (
         ex_written_base     <= pm_norm[15:0];
         ex_written_map      <= pm_norm[143:16];
         ex_written_behind   <= pm_written_test[1];
-        ex_written_bit      <= pm_bit;
+        ex_written_bit      <= pm_seen;
         ex_a3_behind        <= pm_a3_test[1];
         ex_a3_bit           <= pm_a3_bit;
         ex_a2_below         <= n1_kind[T_INSERT] ? below_a2_exec : below_a2_kept;
@@ -589,7 +647,8 @@ module hv_inbound (
         ex_other_raised     <= pm_hit_n2 ? accept_a3_raised : accept_old_raised;
         ex_old_common       <= pm_tests[C_BELOW_LENGTH] & pm_tests[C_SAME_LENGTH] & pm_tests[C_LIVE];
         ex_a2_flags         <= ahead_flags(pm_idx[15:7], pm_v[16:7], n1_exec[F_BASE + 7 +: 9]);
-        ex_a2_raw           <= n1_settled[F_BITMAP + pm_ring];
+        ex_a2_bit           <= (n1_exec[F_BITMAP + pm_ring] ^ n1_exec[F_BASE + 7] ^ pm_idx[7]) |
+                               (n1_accept & (pm_ring == n1_ev[E_IDX +: 7]));
         ex_a2_at_or_past_p  <= pm_ring >= n1_exec[F_BASE +: 7];
         ex_a2_reach_under_p <= pm_v[6:0] < n1_exec[F_BASE +: 7];
         ex_free_to_ring        <= |(n1_free & pm_upto_ring);
@@ -598,14 +657,16 @@ module hv_inbound (
         ex_free_to_reach_above <= |(n1_free_above & pm_upto_reach);
         ex_hit_a2           <= pm_hit_n1;
         ex_hit_a3           <= pm_hit_n2;
-        ex_accept_insert    <= pm_data & near_zero & (pm_idx < pm_grant_init) &
-                               (pm_idx < pm_ev[E_MSG_PKTS +: 16]);
+        ex_insert_accept    <= ~core_rst & pm_data & pm_kind[T_INSERT] & pm_insert_fits;
+        ex_data_plain       <= ~core_rst & pm_data & ~pm_kind[T_INSERT];
+        ex_fresh_map        <= pm_kind[T_INSERT];
         ex_old_same_length  <= pm_tests[C_SAME_LENGTH];
         ex_old_gen_match    <= pm_tests[C_GEN_MATCH];
         ex_old_gen_inc      <= pm_chain[F_GEN +: 8] + 8'd1;
         ex_old_last_expiry  <= pm_tests[C_LAST_EXPIRY];
         ex_old_ack_due      <= pm_tests[C_ACK_DUE];
-        ex_ring_bit         <= 128'd1 << pm_ring;
+        ex_ring_group       <= 16'd1 << pm_ring[6:3];
+        ex_ring_place       <= 8'd1 << pm_ring[2:0];
         ex_hit_n1           <= pm_hit_a1;
     end
 
@@ -623,7 +684,8 @@ module hv_inbound (
     wire [15:0] mover_now = mover_seq + {15'd0, n1_new};
 
     // Settle the fields that EX leaves open. Counters, generation and mover
-    // sequence are applied one stage late to keep them off the loop.
+    // sequence are applied one stage late to keep them off the loop, and so
+    // is the accepted bit.
     //
     // A packet with ACK_REQ takes a new generation and clears the expiry
     // count even as a duplicate, because the timeout probe of a sender that
@@ -633,6 +695,7 @@ module hv_inbound (
 
     always @(*) begin
         n1_settled = n1_exec;
+        n1_settled[F_BITMAP +: 128]   = mark_received(n1_exec[F_BITMAP +: 128], n1_accept_ring, n1_accept_value);
         n1_settled[F_UNACKED +: 3]    = n1_ack ? 3'd0 : n1_exec[F_UNACKED +: 3] + {2'd0, n1_new};
         n1_settled[F_GEN +: 8]        = n1_rearm ? n1_gen_inc : n1_exec[F_GEN +: 8];
         n1_settled[F_EXPIRIES +: 3]   = n1_rearm ? 3'd0 : n1_exec[F_EXPIRIES +: 3] + {2'd0, n1_expiry};
@@ -651,38 +714,43 @@ module hv_inbound (
     wire [2:0] c_expiries = ex_chain[F_EXPIRIES +: 3];
     wire [7:0] c_gen_inc  = ex_hit_n1 ? n1_settled[F_GEN +: 8] + 8'd1 : ex_old_gen_inc;
 
-    // tests against the record normalized in N2
-    wire ex_cleared    = n2_found_above ? ex_a2_at_or_past_p & ~ex_free_to_ring_above :
-                         n2_found_any   ? ex_a2_at_or_past_p | ~ex_free_to_ring : 1'b1;
-
-    wire       ex_a2_bit  = ex_a2_raw & ~ex_cleared;
-
-    // window tests for each hole
+    // window tests against the record normalized in N2, for each hole
     wire [2:0] a2_test_above = window_pick(ex_a2_flags, ex_free_to_ring_above, ~ex_free_to_reach_above, 1'b0);
     wire [2:0] a2_test_any   = window_pick(ex_a2_flags, ex_free_to_ring, ~ex_free_to_reach, 1'b1);
     wire [2:0] a2_test_none  = window_pick(ex_a2_flags, ex_a2_at_or_past_p, ex_a2_reach_under_p, 1'b1);
     wire       a2_behind     = n2_found_above ? a2_test_above[1] :
                                n2_found_any   ? a2_test_any[1] : a2_test_none[1];
 
-    // pick the youngest normalized source
-    wire [15:0]  source_base  = ex_hit_a2 ? n2_newbase :
-                                ex_hit_a3 ? dc_record[F_BASE +: 16] : ex_written_base;
-    wire [127:0] source_map   = ex_hit_a2 ? n2_map_normal :
-                                ex_hit_a3 ? dc_record[F_BITMAP +: 128] : ex_written_map;
+    // Pick the youngest normalized source. N2 leaves the bitmap as it is,
+    // so the record there gives its bitmap from a register and only its
+    // base from the hole. From here to N2 the bitmap is held XOR bit 7 of
+    // base, which reads as received at or above base and as free below it,
+    // so a carry past the ring end inverts it.
+    wire [15:0]  source_base   = ex_hit_a2 ? n2_newbase :
+                                 ex_hit_a3 ? dc_record[F_BASE +: 16] : ex_written_base;
+    wire [127:0] source_map    = ex_hit_a2 ? n2_exec[F_BITMAP +: 128] ^ {128{n2_carry}} :
+                                 ex_hit_a3 ? dc_record[F_BITMAP +: 128] ^ {128{dc_record[F_BASE + 7]}} :
+                                             ex_written_map ^ {128{ex_written_base[7]}};
     wire         source_behind = ex_hit_a2 ? a2_behind : ex_hit_a3 ? ex_a3_behind : ex_written_behind;
-    wire         source_bit   = ex_hit_a2 ? ex_a2_bit : ex_hit_a3 ? ex_a3_bit : ex_written_bit;
+    wire         source_bit    = ex_hit_a2 ? ex_a2_bit : ex_hit_a3 ? ex_a3_bit : ex_written_bit;
 
     // merge A1
     wire fresh_a1 = ex_hit_n1 & n1_kind[T_INSERT];
     wire add_a1   = ex_hit_n1 & n1_new;
     wire restart  = ex_insert | fresh_a1;
 
-    wire [127:0] map_in  = ex_insert ? 128'd0 :
-                           fresh_a1  ? n1_settled[F_BITMAP +: 128] :
-                                       (source_map | (add_a1 ? n1_ring_bit : 128'd0));
-    wire         bit_in  = ex_insert ? 1'b0 :
-                           fresh_a1  ? n1_accept & ex_a1_equal : source_bit | (add_a1 & ex_a1_equal);
-    wire [15:0]  base_in = restart ? 16'd0 : source_base;
+    // The bitmap and base take their own copy of the insert flag, so that
+    // its flop can sit with the record muxes, away from the accept logic.
+    wire restart_map = ex_fresh_map | fresh_a1;
+
+    wire [15:0]  base_in   = restart_map ? 16'd0 : source_base;
+    wire [127:0] a1_ring   = ring_positions(add_a1 ? n1_ring_group : 16'd0, n1_ring_place);
+    wire         a1_value  = ~n1_ev[E_IDX + 7];
+    wire [127:0] map_in    = ex_fresh_map ? 128'd0 :
+                             fresh_a1     ? n1_settled[F_BITMAP +: 128] :
+                                            mark_received(source_map, a1_ring, a1_value ^ base_in[7]);
+    wire         bit_in    = ex_insert ? 1'b0 :
+                             fresh_a1  ? n1_accept & ex_a1_equal : source_bit | (add_a1 & ex_a1_equal);
     wire         behind  = ~restart & source_behind;
     wire         live    = ex_insert | c_live;
 
@@ -706,8 +774,8 @@ module hv_inbound (
     wire accept_a2    = n2_found_above ? accept_above : n2_found_any ? accept_any : accept_none;
     wire accept_other = raise_a1 ? ex_other_raised : ex_other_plain;
 
-    wire accept = is_data & ((ex_insert & ex_accept_insert) | (fresh_a1 & ex_a1_fresh_ok) |
-                             (~restart & common & (ex_hit_a2 ? accept_a2 : accept_other)));
+    wire accept = ex_insert_accept | (is_data & fresh_a1 & ex_a1_fresh_ok) |
+                  (ex_data_plain & ~fresh_a1 & common & (ex_hit_a2 ? accept_a2 : accept_other));
     wire is_new      = accept & ~bit_in;
     wire duplicate   = well & (behind | (accept & bit_in));
     wire beyond      = well & ~behind & ~accept;
@@ -732,6 +800,11 @@ module hv_inbound (
     wire new_gen = ex_insert | is_new;
     wire arm     = new_gen | expire_ack;
 
+    // Keep the 16 group selects, so that synthesis does not fold accept
+    // into each of the 256 LUTs of the free positions.
+    (* keep *) wire [15:0] accept_group = accept ? ex_ring_group : 16'd0;
+    wire [127:0] accept_ring = ring_positions(accept_group, ex_ring_place);
+
     // build the executed record
     reg [RECORD_W-1:0] ex_record;
     always @(*) begin
@@ -754,7 +827,7 @@ module hv_inbound (
         ex_record[F_LIVE]                  = live & ~expire_abort;
         ex_record[F_ABORT]                 = ex_record[F_ABORT] | expire_abort;
         ex_record[F_BASE +: 16]            = base_in;
-        ex_record[F_BITMAP +: 128]         = map_in | (accept ? ex_ring_bit : 128'd0);
+        ex_record[F_BITMAP +: 128]         = map_in;
         ex_record[F_UNACKED +: 3]          = unacked_in;
     end
 
@@ -781,9 +854,9 @@ module hv_inbound (
     // mark ring positions at or above base for the hole search
     //
     // Take the mark from the source, as the base itself comes late.
-    wire [127:0] ex_above_base = restart   ? {128{1'b1}} :
-                                 ex_hit_a2 ? n2_above_hole :
-                                 ex_hit_a3 ? dc_above_base : at_or_above(ex_written_base[6:0]);
+    wire [127:0] ex_above_base = restart_map ? {128{1'b1}} :
+                                 ex_hit_a2   ? n2_above_hole :
+                                 ex_hit_a3   ? dc_above_base : at_or_above(ex_written_base[6:0]);
 
     reg         n1_well, n1_malformed;
     reg         n1_dead, n1_beyond, n1_abort, n1_arm;
@@ -805,9 +878,12 @@ module hv_inbound (
         n1_kind       <= core_rst ? 7'd0 : ex_kind;
         n1_ev         <= ex_ev;
         n1_exec       <= ex_record;
-        if (ex_kind[T_STATE])
-            n1_map_search <= ex_record[F_BITMAP +: 128];
+        // free positions for the hole search, the accepted one taken out
+        n1_free_above <= ~map_in & ex_above_base & ~accept_ring;
+        n1_free_below <= map_in & ~ex_above_base & ~accept_ring;
         n1_accept     <= core_rst ? 1'b0 : accept;
+        n1_accept_group <= accept_group;
+        n1_accept_value <= ex_ev[E_IDX + 7] == base_in[7];
         n1_new        <= core_rst ? 1'b0 : is_new;
         n1_new_gen    <= core_rst ? 1'b0 : new_gen;
         n1_probe      <= core_rst ? 1'b0 : ack_request;
@@ -815,8 +891,8 @@ module hv_inbound (
         n1_expiry     <= core_rst ? 1'b0 : expiry;
         n1_gen_inc    <= c_gen_inc;
         n1_mover_seq  <= mover_now;
-        n1_ring_bit   <= ex_ring_bit;
-        n1_above_base <= ex_above_base;
+        n1_ring_group <= ex_ring_group;
+        n1_ring_place <= ex_ring_place;
         n1_well       <= core_rst ? 1'b0 : well;
         n1_malformed  <= core_rst ? 1'b0 : malformed;
         n1_beyond     <= core_rst ? 1'b0 : beyond;
@@ -827,7 +903,7 @@ module hv_inbound (
     end
 
     // ---------------------------------------------------------------
-    // N1: find the first hole at or after base
+    // N1: write the accepted bit, find the first hole at or after base
 
     wire [15:0]  n1_pkts    = n1_settled[F_MSG_PKTS +: 16];
     wire [8:0]   n1_high    = n1_settled[F_BASE + 7 +: 9];
@@ -836,13 +912,13 @@ module hv_inbound (
     wire [6:0]   n1_hole_above, n1_hole_any;
 
     hv_inbound_ffs hole_above (
-        .vec   (~n1_map_search & n1_above_base),
+        .vec   (n1_free_above),
         .found (n1_found_above),
         .index (n1_hole_above)
     );
 
     hv_inbound_ffs hole_any (
-        .vec   (~n1_map_search),
+        .vec   (n1_free_below),
         .found (n1_found_any),
         .index (n1_hole_any)
     );
@@ -853,7 +929,6 @@ module hv_inbound (
 
     reg         n2_well, n2_malformed;
     reg         n2_dead, n2_beyond, n2_ack, n2_abort, n2_arm, n2_new, n2_probe;
-    reg [127:0] n2_above_base;
     reg [15:0]  n2_reach_low, n2_reach_high;
     reg         n2_short_low, n2_short_high, n2_edge_low, n2_edge_high;
     reg [6:0]   n2_limit_low;
@@ -873,7 +948,6 @@ module hv_inbound (
         n2_regrant     <= core_rst ? 1'b0 : n1_regrant;
         n2_arm         <= core_rst ? 1'b0 : n1_arm;
         n2_probe       <= core_rst ? 1'b0 : n1_probe;
-        n2_above_base  <= n1_above_base;
         n2_found_above <= n1_found_above;
         n2_found_any   <= n1_found_any;
         n2_hole_above  <= n1_hole_above;
@@ -893,13 +967,12 @@ module hv_inbound (
     end
 
     // ---------------------------------------------------------------
-    // N2: advance base, clear the passed bits, test done, raise
+    // N2: advance base, test done, raise
 
     wire [127:0] n2_map   = n2_exec[F_BITMAP +: 128];
     wire [15:0]  n2_base  = n2_exec[F_BASE +: 16];
     wire [15:0]  n2_pkts  = n2_exec[F_MSG_PKTS +: 16];
     assign       n2_p     = n2_base[6:0];
-    wire         n2_found = n2_found_above | n2_found_any;
 
     // ring position of the new base, and whether it passed the ring end
     assign n2_carry = ~n2_found_above;
@@ -907,13 +980,6 @@ module hv_inbound (
                       n2_found_any   ? n2_hole_any : n2_p;
 
     assign n2_above_hole = at_or_above(n2_zero);
-
-    // clear [p, z) on the ring, or everything when no hole is left
-    wire [127:0] n2_clear = ~n2_found      ? {128{1'b1}} :
-                            n2_found_above ? (n2_above_base & ~n2_above_hole) :
-                                             (n2_above_base | ~n2_above_hole);
-
-    assign n2_map_normal = n2_map & ~n2_clear;
     assign n2_newbase    = {n2_carry ? n2_high_up : n2_base[15:7], n2_zero};
     wire         n2_used       = n2_pkts != 16'd0;
     wire         n2_done       = n2_used & (n2_carry ? n2_end_high : n2_end_low) & (n2_zero == n2_pkts[6:0]);
@@ -937,16 +1003,10 @@ module hv_inbound (
     assign      n2_grant_kept  = n2_kind[T_INSERT] ? n2_exec[F_GRANT +: 16] : n2_grant_older;
     wire [15:0] n2_grant       = (n2_regrant & ~n2_done) ? n2_raise : n2_grant_kept;
 
-    // Look up the normalized bit for the event now in RD. It meets this
-    // record in PM once the record has moved to DC.
-    always @(posedge core_clk)
-        pm_dc_bit <= n2_map[rd_ring] & ~cleared(rd_ring, n2_p, n2_zero, n2_found_above, n2_found_any);
-
-    reg [RECORD_W-1:0] n2_record;
     always @(*) begin
         n2_record = n2_exec;
         n2_record[F_BASE +: 16]    = n2_newbase;
-        n2_record[F_BITMAP +: 128] = n2_map_normal;
+        n2_record[F_BITMAP +: 128] = n2_map ^ {128{n2_base[7]}};
         n2_record[F_GRANT +: 16]   = n2_grant;
         n2_record[F_DONE]          = n2_done;
         n2_record[F_LIVE]          = n2_exec[F_LIVE] & ~n2_done;
@@ -984,6 +1044,10 @@ module hv_inbound (
     wire [15:0]  dc_grant    = dc_record[F_GRANT +: 16];
     wire         dc_done     = dc_record[F_DONE];
 
+    // A ring position at or above base stands for a packet in the turn of
+    // base, and one below it for a packet in the next turn.
+    wire [127:0] dc_received = dc_map ^ {128{dc_base[7]}} ^ ~dc_above_base;
+
     // complete only on the packet that fills the last hole
     wire complete = dc_new & dc_done;
 
@@ -1003,7 +1067,6 @@ module hv_inbound (
     always @(posedge core_clk) begin
         h1_record     <= dc_record;
         h2_norm       <= h1_record[F_BASE +: 144];
-        h2_grant      <= h1_record[F_GRANT +: 16];
         history_state <= {history_state[2:0], ~core_rst & dc_kind[T_STATE]};
         history_slot  <= {history_slot[32:0], dc_slot};
         history_grant <= {history_grant[63:0], dc_grant};
@@ -1048,8 +1111,8 @@ module hv_inbound (
             cq_next[`HV_CQ_RPC]          = dc_rpc;
             cq_next[`HV_CQ_BASE]         = dc_base;
             cq_next[`HV_CQ_GRANT]        = dc_grant;
-            cq_next[`HV_CQ_BITMAP]       = dc_map;
-            cq_next[8 + `HV_ACKF_BITMAP] = |dc_map;
+            cq_next[`HV_CQ_BITMAP]       = dc_received;
+            cq_next[8 + `HV_ACKF_BITMAP] = |dc_received;
             cq_next[8 + `HV_ACKF_DONE]   = dc_done;
         end
     end

@@ -84,7 +84,8 @@ that changed it last (`git log -1 README.md`).
   1 to 3, `runs/hostlink_merged`), host queues (135.26 on seed 1,
   `runs/desc_order`), register block (145.2, `runs/host_ooc`), mover
   (130.94 on seed 1, `runs/merged_ooc`), port on seeds 1 to 6 (`rx_clk`
-  192.12 and `core_clk` 140.63 on seed 1, `runs/port_timing`), lookups (138.3
+  192.12 and `core_clk` 140.63 on seed 1, `runs/port_timing`), inbound engine
+  (128.83 on seed 1, and seeds 3 to 6, `runs/inbound_loop`), lookups (138.3
   and 138.4), schedulers (128.5 and 129.4)
   and timer wheel (127.7 and 127.4 on seeds 1 and 2, `runs/units_recheck`).
 - The crossing and hold checks judge every routed seed, and are proved on a
@@ -105,7 +106,7 @@ of their claims. The list below is the known-issues list.
 |---|---|---|
 | whole-design place and route | no seed routes: router2's overuse falls to 23,563 to 50,718 wires and then climbs again, on three netlists and five seeds of an earlier design; placement estimates of the last netlist put `core_clk` at 37.4 to 43.1 MHz against 93.75 and `hl_rx_clk` at 82 against 150 (`runs/top_route`). The present netlist was not placed | routing congestion at 89 to 96% LUT fill and 205 of 208 EBR; `core_clk` is limited by a path across units that no out-of-context run timed (port_up into the transmit take decision and the resend flag RAM), and each port's receive reset synchronizer drives 676 loads from mid-chip (`runs/floorplan`); the floorplan hook did not get through the static legaliser. No routed Fmax, crossing report, hold report or bitstream exists for the whole design |
 | device fill | 78,047 of 83,640 TRELLIS_COMB (93.3%) and 206 of 208 EBR after packing | the units take about 27% more LUTs than the specification's budget of 56,400 (`runs/top_route` breaks down an earlier netlist); the bounded send lead added a liveness table (1 EBR) and about 2,000 LUTs, most of them in the mover (`runs/send_lead`) |
-| inbound engine timing | 122.91, 112.82, 124.25, 118.33, 120.16 and 123.55 MHz on seeds 1 to 6 against 125; the best of eight restructurings met on 2 of 6 seeds (`runs/inbound_timing`) | one cycle holds the N2 mark decode and map clear, the EX merge and the 128-bit bitmap write, with 5.9 to 7.1 ns of routing per path; the engine before its last change met on 3 of the 6 seeds, so the margin was never stable. A shorter EX, N1 and N2 loop is needed |
+| inbound engine timing | 123.47 MHz on seed 2 against 125; seeds 1 and 3 to 6 meet at 125.98 to 129.87 (`runs/inbound_loop`) | the worst paths are spread over the accept decision and the insert restart into the free positions handed to N1, and the 128-bit hole search, with 5.8 to 6.6 ns of routing each. The engine grew by 393 TRELLIS_COMB |
 | outbound engine timing | 121.01, 132.00 and 127.63 MHz on seeds 1 to 3 against 125 (`runs/merged_ooc`) | seed 1 ends on a wire from `z_new_base` across 37 columns (6.05 of 8.27 ns routing); the unit takes 10,618 TRELLIS_COMB against 6,500 |
 | transmit wires in the full-length runs | 95.01 to 96.09% at 64 bytes, 97.31 to 98.58% at 1,518 bytes, 98.63% on port 0 of `r3_short_backlog`, against 99% (`runs/top_full_2`) | not traced, and the queue engines' fetch order did not move them; the 64-byte runs also refuse 425 and 486 inbound RPCs for want of a receive buffer with the host model posting buffers every 4 µs. At the 2 µs round trip without impairments every wire is at line rate (`wire_at_round_trip`) |
 | scoreboard under a backlog | event-for-event match and the 93-cycle latency are not shown for any full-length run; the model gives TX_ERR for RPCs that the RTL completes (`runs/top_full_2`) | the scoreboard holds a descriptor until the RTL's first send of it, for at most 100 cycles, and with a backlog the model then chooses other sends, so its timers differ from the RTL's; a monitor point at the transmit scheduler's take is needed |

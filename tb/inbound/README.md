@@ -64,7 +64,7 @@ Outputs go to `build/inbound_test/`. You can run single tests with `build/inboun
 
 ## Coverage
 
-Every one of the 354 line-coverage points of rtl/inbound is hit. Verilator places line points only on procedural blocks and their branches, and most of the engine is continuous assignments, so this figure says little about the forwarding paths. A toggle-coverage run of the same tests (the same build with `--coverage-toggle` instead of `--coverage-line`, run once, not part of a target) found every one-bit signal of the engine toggled, the stale-slot path only once. The toggle points never hit are the upper bits of the counters and of the 16-bit packet counts (a message has at most 11,523 packets), the settings, which stay fixed within a bench, the reserved flag bits, and bit 0 of the completion kind, which is 0 in every RX completion.
+Every one of the 467 line-coverage points of rtl/inbound is hit. Verilator places line points only on procedural blocks and their branches, and most of the engine is continuous assignments, so this figure says little about the forwarding paths. A toggle-coverage run of the same tests (the same build with `--coverage-toggle` instead of `--coverage-line`, run once, not part of a target) found every one-bit signal of the engine toggled, the stale-slot path only once. The toggle points never hit are the upper bits of the counters and of the 16-bit packet counts (a message has at most 11,523 packets), the settings, which stay fixed within a bench, the reserved flag bits, and bit 0 of the completion kind, which is 0 in every RX completion.
 
 ## What is not checked
 
