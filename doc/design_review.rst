@@ -5,7 +5,7 @@ Havelock NIC design review
 The plan was reviewed against the requirements alone, by working concrete cases
 through it step by step and recomputing its budgets. Each row below is a fault
 shown with its failing case. Rows R1 to R14 were found in the plan
-(Havelock NIC architecture) before any design work. Rows S1 to S33 were found
+(Havelock NIC architecture) before any design work. Rows S1 to S34 were found
 later, in the plan as fixed and in the units as they were built and integrated.
 No row was settled by easing a requirement.
 
@@ -553,3 +553,17 @@ the Murphi models are in ``formal/`` and run with ``make model``.
        core's clear (Clocks and resets).
      - ``prims-test`` (clocks tests), top-level ``link_bounce_release``
      - passes (``runs/port_fixes``)
+   * - S34
+     - An expiry of the arm made at a send counted while the packet still
+       waited inside the NIC, behind other frames of its port or for its
+       payload read. At RTO 12, 120 answered one-packet RPCs gave OUT_TIMEOUT
+       156 and 75 probes, and at RTO 40 a host-link relock in the middle of
+       48 such RPCs gave OUT_TIMEOUT 4.
+     - major
+     - The engine counts each RPC's packets between send and departure, and
+       no expiry counts while one is held on a port whose link is up. A link
+       loss voids the count (Sender).
+     - top-level ``short_rto_departure``, ``slow_read_short_rto``,
+       ``short_rto_relock``; ``outbound-test`` (``departure_rearms``);
+       ``cmodel-test`` (``expiry_waits_for_departure``)
+     - passes (``runs/expiry_in_nic``)

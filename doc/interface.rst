@@ -437,9 +437,7 @@ reserved.
    * - RTO
      - 7:0
      - 1 to 255
-     - lower it only while no outbound RPC is live. It must cover at least
-       36 µs (36 ticks at the default TICK_DIV), the longest time from a send
-       to the end of its frame on the wire
+     - lower it only while no outbound RPC is live
    * - RETRY_LIMIT
      - 2:0
      - 0 to 6
@@ -987,8 +985,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - The acknowledgment goes first. If it advanced the base or raised the
        grant, the timer was re-armed and the expiry is ignored. Otherwise the
        expiry counts a retry and queues the RTO resend, unless the port's link
-       is up and the RPC has sent nothing yet or still has a resend waiting, in
-       which case the timer is only re-armed.
+       is up and the RPC has sent nothing yet, still has a resend waiting or
+       has a sent packet that has not left the wire, in which case the timer
+       is only re-armed.
    * - A descriptor while every outbound slot is taken
      - It waits in its queue engine and enters once a slot is freed. It does
        not fail.

@@ -233,27 +233,40 @@ The retransmit timer is armed at submission and re-armed whenever a packet is
 sent, whenever a packet of the RPC has left its port's wire, and whenever an
 acknowledgment advances B or raises the grant. That progress also returns the
 retry count to 0. A packet is sent when the engine decides it, up to about
-27 µs before it leaves the wire, and later when control frames go ahead of it
+27 µs before it leaves the wire when the host answers its payload read at
+once, and later when control frames go ahead of it or the read is held back
 (see `Sends`_). The re-arm at its departure therefore makes the timer time the
 network. A departure re-arms only the RPC that sent the packet, and only while
-it is live. RTO must be at least 36 ticks, which covers that lead and one
-control frame of 1,022 bytes, because an expiry of the arm made at the send
-counts when the RPC has no resend waiting. An entry whose base Br equals Bs
-returns the retry count to 0 as well, but it does not re-arm the timer. Such an
-entry is the receiver's answer to a probe while the RPC waits for a grant, and
-it shows that the receiver still holds the RPC. An older entry (Br behind Bs)
-leaves the count as it is, and so does the entry of a receiver that has lost
-the RPC and allocated it afresh, because its base is behind too.
+it is live. An entry whose base Br equals Bs returns the retry count to 0 as
+well, but it does not re-arm the timer. Such an entry is the receiver's answer
+to a probe while the RPC waits for a grant, and it shows that the receiver
+still holds the RPC. An older entry (Br behind Bs) leaves the count as it is,
+and so does the entry of a receiver that has lost the RPC and allocated it
+afresh, because its base is behind too.
 
 On a port whose link is up, an expiry is not counted while the RPC has sent
-nothing yet or while one of its resends still waits for the wire. The timer is
-then only re-armed. Such an RPC has been waiting behind other RPCs of its port,
-not for the network, and counting that time ended queued one-packet RPCs with
+nothing yet, while one of its resends still waits for the wire, or while a
+packet that it has sent has not left the wire. The timer is then only re-armed.
+Such an RPC has been waiting behind other RPCs of its port or for the host, not
+for the network, and counting that time ended queued one-packet RPCs with
 TX_ERR after 240 µs in the model's goodput driver. Every other expiry
 increments the retry count, and over RETRY_LIMIT the RPC ends with TX_ERR. An
 RPC therefore ends after RETRY_LIMIT + 1 counted expiries in a row with neither
 progress nor an answer, which is how a dead receiver is found. On a port whose
 link is down every expiry counts, so the port's RPCs end by timeout.
+
+To tell whether a sent packet has left the wire, the engine keeps a count of
+held packets for each RPC. A send on a port whose link is up adds one, and a
+departure takes one off. A port whose link goes down drops the frames it holds
+and those that reach it while it is down, so a count taken before the port's
+last loss of link is void and reads as 0. The engine counts the link losses of
+each port in 4 bits and keeps that count with the held count. A packet sent
+while the port's link is down is not counted, because the transmit side drops
+it, so every count of a down port is 0. A slot's held count starts at 0 with
+its submission, and a departure of an ended RPC never reaches the engine (see
+`Sends`_), so the frames of an earlier RPC of the slot do not count. Note that
+a frame whose payload read outlasts a link loss of its port still leaves the
+wire after the link returns, and its RPC's expiries count meanwhile.
 
 A counted expiry that stays within the limit drops the pending resends and
 queues one packet as the only resend, with ACK_REQ and RETX. The retransmit
@@ -975,8 +988,8 @@ priority.
      - no acknowledgment arrives and no older event of the slot is unwritten
    * - ``tmo_valid``, ``tmo_slot``, ``tmo_gen``, ``tmo_dep``
      - a retransmit timer expiry, or with ``tmo_dep`` set the departure of a
-       data frame of the slot, which re-arms the timer of a live RPC and
-       changes nothing else
+       data frame of the slot, which re-arms the timer of a live RPC, takes
+       one off its held packets and changes nothing else
      - as a send, and no send is taken
    * - ``sub_valid``, ``sub_slot`` and the descriptor fields
      - a new RPC
@@ -991,7 +1004,8 @@ its slot is older than a submission. A register that holds the last submission
 therefore stands in for the RAM until every event that read the RAM before its
 write has passed stage P, which is why submissions are at least 12 cycles
 apart. The engine also samples ``port_up``, which decides whether an expiry is
-counted, and ``tick_now`` for the timer deadlines.
+counted and whether a send adds a held packet, and ``tick_now`` for the timer
+deadlines.
 
 .. list-table:: Outbound pipeline stages
    :header-rows: 1
@@ -1022,7 +1036,8 @@ counted, and ``tick_now`` for the timer deadlines.
      - The keep masks of both bitmaps are built from the registered compares,
        with a copy of the controls for every group of 16 bits. The grant is
        clamped to the message, and the pending resends of a send or an expiry
-       are formed.
+       are formed. The held packets of a send, departure, expiry or
+       submission are settled, void when the port has lost its link since.
    * - X
      - The merge, the one-cycle loop. Base, bitmap, thermometer and grant come
        from the event one ahead or from stage F. The search for the lowest
@@ -1034,8 +1049,9 @@ counted, and ``tick_now`` for the timer deadlines.
    * - U
      - The new base and the highest acknowledged packet are formed, and the
        send state of the events two to five ahead is taken from the written
-       records. The event kind, the port check of a send and the test of the
-       picked resend against the grant are registered for stage Z.
+       records. The event kind, the port check of a send, the test of the
+       picked resend against the grant and whether a send adds a held packet
+       are registered for stage Z.
    * - Z
      - The passed bits are cleared and the send state is settled, with the
        event one ahead forwarded (the second loop): the progress or end of an
@@ -1240,6 +1256,15 @@ time, so all four ways sit side by side in one 512-deep bank.
    * - total
      - 324
      - 9 columns (324 bits) × 4 banks = **36 EBR**
+
+A second RAM of 2,048 × 9 beside the record holds the held packets of each slot
+(5 bits, more than the 16 frames of a port that can lie between their send and
+their departure) and the link-loss count of its port when they were counted (4
+bits), see `Sender`_. Only sends, expiries, departures and submissions write
+it, so acknowledgments do not forward it, and the one write that the read of
+such an event can miss is taken from the record written as the event was taken.
+Yosys maps the RAM in 2,048 × 9 mode to one EBR, so the outbound engine takes
+37 EBR.
 
 .. list-table:: Lookup and done tables
    :header-rows: 1
@@ -3171,10 +3196,10 @@ yet and is not counted.
    * - outbound engine
      - 1
      - 6,500
-     - 10,583
+     - 10,739
      - 38
-     - 36
-     - ``runs/outbound_ooc``, r5
+     - 37
+     - ``runs/expiry_in_nic``, with the held-packet RAM
    * - grant and transmit schedulers
      - 2
      - 7,000
@@ -3219,19 +3244,19 @@ yet and is not counted.
    * - **total**
      -
      - **56,400**
-     - **71,901**
+     - **72,057**
      - **180**
-     - **199**
+     - **200**
      -
 
 The budget uses 67% of the device's 83,640 LUTs and the plan 87% of its 208
-EBR. As built, the units take 71,901 LUTs, which is 86% of the device and 127%
-of the budget, and 199 EBR with the ports' shared control-queue store. The
-core integration comes on top, and the whole design packs at 77,224
-TRELLIS_COMB and 206 EBR (``make synth pack-check``, ``runs/send_lead``). The
+EBR. As built, the units take 72,057 LUTs, which is 86% of the device and 128%
+of the budget, and 200 EBR with the ports' shared control-queue store. The
+core integration comes on top, and the whole design packs at 78,440
+TRELLIS_COMB and 207 EBR (``make synth pack-check``, ``runs/expiry_in_nic``). The
 LUT budget is
 exceeded by the ports (4,344 over), the lookups (1,583), the inbound engine
-(369), the outbound engine (4,083), the schedulers (1,053), the timer wheels (540) and the register
+(369), the outbound engine (4,239), the schedulers (1,053), the timer wheels (540) and the register
 block and mover (4,571). The plan's EBR count is exceeded by the
 ports (10 over), the lookups (4), the schedulers (4), the timer wheels (4) and
 the register block and mover (4).

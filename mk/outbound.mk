@@ -5,8 +5,8 @@ OUTBOUND_SRC := rtl/outbound/hv_outbound.v rtl/outbound/hv_outbound_lowest.v rtl
                 rtl/outbound/hv_outbound_ram.v
 OUTBOUND_IN   = $(call hv_stamp,outbound_src,$(OUTBOUND_SRC) rtl/include/hv_defs.vh mk/outbound.mk)
 
-# slot state is 9 columns by 4 banks of DP16KD
-OUTBOUND_EBR := 36
+# slot state is 9 columns by 4 banks of DP16KD, and the held packets one more
+OUTBOUND_EBR := 37
 
 .PHONY: outbound-lint outbound-synth outbound-ooc
 

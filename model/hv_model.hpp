@@ -553,6 +553,8 @@ private:
         uint16_t retx_mark = 0;
         uint16_t buffer = 0;
         uint32_t retries = 0;
+        // data frames sent that have not left the wire
+        uint32_t inside = 0;
         Bitmap acked;
         std::deque<Range> retransmit;
     };

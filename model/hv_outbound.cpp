@@ -221,6 +221,9 @@ void Transport::depart(uint64_t cycle, uint8_t peer, uint32_t rpc) {
     uint16_t index = 0;
     if (!out_lookup_.find(make_key(peer, rpc), index) || !out_[index].live)
         return;
+    OutSlot& slot = out_[index];
+    if (slot.inside > 0)
+        --slot.inside;
     out_wheel_.arm(index, tick_ + config_.rto);
 }
 
@@ -228,8 +231,9 @@ void Transport::outbound_expiry(uint16_t index) {
     OutSlot& slot = out_[index];
     if (!slot.live)
         return;
-    // on a live port, an RPC that has not sent yet or whose resend still waits for the wire is not counted
-    if (link_up_[slot.port] && (slot.next_new == 0 || !slot.retransmit.empty())) {
+    // On a live port, an RPC that has not sent yet, whose resend still waits for the wire or whose
+    // packet has not left the wire yet is not counted.
+    if (link_up_[slot.port] && (slot.next_new == 0 || !slot.retransmit.empty() || slot.inside > 0)) {
         out_wheel_.arm(index, tick_ + config_.rto);
         return;
     }

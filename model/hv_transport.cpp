@@ -135,8 +135,14 @@ void Transport::serve_grant() {
 
 void Transport::set_link(uint64_t cycle, unsigned port, bool up) {
     sync(cycle);
-    if (!up)
+    if (!up) {
         control_[port].clear();
+
+        // the port's frames are lost and never depart
+        for (OutSlot& slot : out_)
+            if (slot.port == port)
+                slot.inside = 0;
+    }
     link_up_[port] = up;
 }
 
@@ -252,6 +258,7 @@ void Transport::emit_data(uint16_t index, uint16_t idx, uint8_t flags, Frame& fr
     frame.data = record;
     frame.bytes = std::max(kMinFrame, kFrameOverhead + record.length);
     ++counters_.tx_packets;
+    ++slot.inside;
 
     out_wheel_.arm(index, tick_ + config_.rto);
 }

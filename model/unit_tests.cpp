@@ -132,6 +132,14 @@ std::vector<SendRecord> drain_data(Transport& core, uint64_t cycle, unsigned por
     return sent;
 }
 
+// data frames the port sends at this cycle, each leaving the wire in the same cycle
+std::vector<SendRecord> drain_departed(Transport& core, uint64_t cycle, unsigned port) {
+    std::vector<SendRecord> sent = drain_data(core, cycle, port);
+    for (const SendRecord& send : sent)
+        core.depart(cycle, send.peer, send.rpc);
+    return sent;
+}
+
 // keys of one peer that share a table-0 bucket (and optionally a table-1 bucket)
 std::vector<uint64_t> colliding_keys(uint8_t peer, unsigned count, bool both_tables) {
     uint32_t first = key_crc(make_key(peer, 0));
@@ -918,7 +926,7 @@ TEST(outbound_timeout_and_retry_limit) {
     Transport core(config);
     uint64_t tick = config.tick_div;
     core.submit(0, message(3, 4, 4 * kMss));
-    drain_data(core, 1, 3);
+    drain_departed(core, 1, 3);
     core.ack(2, ack_of(3, 4, 1, 4));
 
     // each expiry resends base with ACK_REQ, the sixth gives up
@@ -926,7 +934,7 @@ TEST(outbound_timeout_and_retry_limit) {
         uint64_t when = (40 * retry) * tick + 1;
         std::vector<SendRecord> sent = drain_data(core, when - 1, 3);
         CHECK(sent.empty());
-        sent = drain_data(core, when, 3);
+        sent = drain_departed(core, when, 3);
         CHECK(sent.size() == 1 && item(sent, 0).idx == 1 && item(sent, 0).flags == (kFlagRetx | kFlagAckReq));
     }
     Records out = core.take();
@@ -945,6 +953,7 @@ TEST(departure_rearms_the_timer) {
     drain_data(core, 1, 3);
 
     // the last packet leaves 30 ticks after its send, so the probe waits for RTO after that
+    core.depart(1, 3, 5);
     core.depart(30 * tick, 3, 5);
     std::vector<SendRecord> sent = drain_data(core, 40 * tick + 1, 3);
     CHECK(sent.empty());
@@ -960,19 +969,44 @@ TEST(departure_rearms_the_timer) {
     CHECK_EQ(core.counters().tx_timeouts, 1);
 }
 
+TEST(expiry_waits_for_departure) {
+    Config config;
+    config.rto = 12;
+    Transport core(config);
+    uint64_t tick = config.tick_div;
+    core.submit(0, message(3, 6, 2 * kMss));
+    CHECK_EQ(drain_data(core, 1, 3).size(), 2);
+
+    // no expiry counts while either packet is inside the NIC
+    core.depart(50 * tick, 3, 6);
+    CHECK(drain_data(core, 100 * tick, 3).empty());
+    core.depart(100 * tick, 3, 6);
+    CHECK(drain_data(core, 112 * tick, 3).empty());
+    CHECK_EQ(core.counters().tx_timeouts, 0);
+    std::vector<SendRecord> sent = drain_data(core, 112 * tick + 1, 3);
+    CHECK(sent.size() == 1 && item(sent, 0).idx == 0 && item(sent, 0).flags == (kFlagRetx | kFlagAckReq));
+    CHECK_EQ(core.counters().tx_timeouts, 1);
+
+    // a probe lost by a link loss does not hold the RPC once the link is back
+    core.set_link(120 * tick, 3, false);
+    core.set_link(121 * tick, 3, true);
+    core.advance(124 * tick + 1);
+    CHECK_EQ(core.counters().tx_timeouts, 2);
+}
+
 TEST(outbound_probe_answer_clears_retries) {
     Config config;
     Transport core(config);
     uint64_t tick = config.tick_div;
     core.submit(0, message(3, 5, 16 * kMss));
-    CHECK_EQ(drain_data(core, 1, 3).size(), 8);
+    CHECK_EQ(drain_departed(core, 1, 3).size(), 8);
     core.ack(2, ack_of(3, 5, 8, 8));
 
     // at the grant limit each probe is packet 7, and an entry at base 8 answers it
     unsigned round = 1;
     for (; round <= 8; ++round) {
         uint64_t when = (40 * round) * tick + 1;
-        std::vector<SendRecord> sent = drain_data(core, when, 3);
+        std::vector<SendRecord> sent = drain_departed(core, when, 3);
         CHECK(sent.size() == 1 && item(sent, 0).idx == 7 && item(sent, 0).flags == (kFlagRetx | kFlagAckReq));
         core.ack(when + 1, ack_of(3, 5, 8, 8));
     }
@@ -981,7 +1015,7 @@ TEST(outbound_probe_answer_clears_retries) {
     // an older entry answers nothing, and six unanswered expiries end the RPC
     for (; round <= 13; ++round) {
         uint64_t when = (40 * round) * tick + 1;
-        CHECK_EQ(drain_data(core, when, 3).size(), 1);
+        CHECK_EQ(drain_departed(core, when, 3).size(), 1);
         core.ack(when + 1, ack_of(3, 5, 4, 8));
     }
     CHECK(core.take().completions.empty());

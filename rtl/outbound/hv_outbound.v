@@ -221,6 +221,19 @@ module hv_outbound (
         port_up_q     <= port_up;
     end
 
+    // Count the link losses of each port. A count of held packets is only
+    // valid while its port has not gone down since, because a port that
+    // goes down drops the frames it holds and they never depart.
+    reg [15:0] port_downs;
+
+    integer n;
+    always @(posedge core_clk)
+        for (n = 0; n < 4; n = n + 1)
+            if (core_rst)
+                port_downs[4*n +: 4] <= 4'd0;
+            else if (port_up_q[n] && !port_up[n])
+                port_downs[4*n +: 4] <= port_downs[4*n +: 4] + 4'd1;
+
     // stage valid and slot registers, A to W, then the written records
     reg        r_valid, p_valid, s_valid, f_valid, x_valid, v_valid, u_valid, z_valid, w_valid;
     reg [10:0] r_slot, p_slot, s_slot, f_slot, x_slot, v_slot, u_slot, z_slot, w_slot;
@@ -228,6 +241,8 @@ module hv_outbound (
     reg        h1_valid;
     reg [10:0] h1_slot;
     reg [REC_W-1:0] h1_rec, h2_rec, h3_rec;
+    reg             h1_held_we;
+    reg [8:0]       h1_held, h2_held, h3_held;
 
     // ---------------------------------------------------------------
     // Accept. A send, expiry or submission waits while an older event of
@@ -369,6 +384,28 @@ module hv_outbound (
         .wr_data (wr_rec)
     );
 
+    // Packets held inside the NIC, {port's link losses, count}, in one
+    // DP16KD in 2048 x 9 mode. Only sends, expiries and submissions write
+    // them, so an acknowledgment never carries them.
+    wire [8:0] held_q;
+    reg  [8:0] w_held;
+    reg        w_held_we;
+
+    hv_outbound_ram #(
+        .WIDTH   (9),
+        .DEPTH   (`HV_SLOTS),
+        .ABITS   (11),
+        .COLUMNS (1),
+        .BANKS   (4)
+    ) held_ram (
+        .clk     (core_clk),
+        .rd_addr (a_slot),
+        .rd_data (held_q),
+        .wr_en   (w_valid & w_held_we),
+        .wr_addr (w_slot),
+        .wr_data (w_held)
+    );
+
     // ---------------------------------------------------------------
     // R: the RAM word is on its way, find the older events of the slot
 
@@ -399,6 +436,10 @@ module hv_outbound (
         r_ginit     <= a_new[S_MSGP +: 16] < {8'd0, unscheduled_q} ? a_new[S_MSGP +: 16] : {8'd0, unscheduled_q};
     end
 
+    // The only writer of held packets that the RAM read can miss is one
+    // written as this event was taken, now in stage H1.
+    wire r_held_hit = r_valid & h1_valid & h1_held_we & (h1_slot == r_slot);
+
     // bit d-1 is set when the event d places ahead is for the same slot
     wire [9:1] r_hit = {h1_valid & (h1_slot == r_slot),
                         w_valid  & (w_slot  == r_slot),
@@ -424,6 +465,8 @@ module hv_outbound (
     reg [15:0]       p_ginit;
     reg [9:1]        p_hit;
     reg [REC_W-1:0]  p_ram;
+    reg              p_held_hit;
+    reg [8:0]        p_held;
 
     always @(posedge core_clk) begin
         p_valid     <= r_valid & ~core_rst;
@@ -443,6 +486,8 @@ module hv_outbound (
         p_ginit     <= r_ginit;
         p_hit       <= r_hit;
         p_ram       <= ram_q;
+        p_held_hit  <= r_held_hit;
+        p_held      <= held_q;
     end
 
     // Fixed fields change only with a submission, and nothing of its slot
@@ -489,6 +534,8 @@ module hv_outbound (
     reg [9:6]       s_send_pick;
     reg [5:2]       s_late_hit;
     reg [REC_W-1:0] s_ram;
+    reg             s_held_hit;
+    reg [8:0]       s_held;
     reg [127:0]     s_ptr_therm, s_mark_therm;
 
     always @(posedge core_clk) begin
@@ -512,6 +559,8 @@ module hv_outbound (
         s_send_pick  <= p_send_pick;
         s_late_hit   <= p_hit[5:2];
         s_ram        <= {p_ram[REC_W-1:1], p_ram[R_DONE] | (p_ram[R_EPOCH +: 5] != epoch)};
+        s_held_hit   <= p_held_hit;
+        s_held       <= p_held;
         s_ptr_therm  <= below(p_ram[R_PTR +: 7]);
         s_mark_therm <= below(p_ram[R_MARK +: 7]);
     end
@@ -644,6 +693,7 @@ module hv_outbound (
     reg             f_start_gt, f_empty, f_full, f_new_ok;
     reg [8:0]       f_start_lap;
     reg [15:0]      f_probe;
+    reg [8:0]       f_held;
 
     always @(posedge core_clk) begin
         f_valid       <= s_valid & ~core_rst;
@@ -674,6 +724,7 @@ module hv_outbound (
         f_new_ok      <= d_new_ok;
         f_start_lap   <= d_start;
         f_probe       <= d_at_grant ? d_base - 16'd1 : d_base;
+        f_held        <= s_held_hit ? h3_held : s_held;
     end
 
     // ---------------------------------------------------------------
@@ -746,6 +797,16 @@ module hv_outbound (
     reg [8:0]       x_start_lap;
     reg [15:0]      x_probe;
 
+    // Held packets of a send, departure, expiry or submission, which read
+    // final state, settled here so that stage Z only picks the count after a
+    // send. A count taken before the port last went down is void, which also
+    // leaves every count of a down port at 0.
+    wire [3:0]      f_downs = port_downs[4*f_st[S_PORT +: 2] +: 4];
+    wire [4:0]      f_count = f_held[8:5] == f_downs ? f_held[4:0] : 5'd0;
+    reg             x_inside;
+    reg [4:0]       x_held_kept, x_held_more;
+    reg [3:0]       x_downs;
+
     always @(posedge core_clk) begin
         x_valid       <= f_valid & ~core_rst;
         x_kind        <= f_kind;
@@ -778,6 +839,11 @@ module hv_outbound (
         x_start_lap   <= f_start_lap;
         x_probe       <= f_probe;
         x_new_ok      <= f_new_ok;
+        x_inside      <= f_count != 5'd0;
+        x_held_kept   <= f_kind == K_SUB || f_count == 5'd0 ? 5'd0 :
+                         f_kind == K_TMO && f_dep ? f_count - 5'd1 : f_count;
+        x_held_more   <= f_count + 5'd1;
+        x_downs       <= f_downs;
     end
 
     // ---------------------------------------------------------------
@@ -823,6 +889,9 @@ module hv_outbound (
     reg             v_hit1;
     reg [8:0]       v_start_lap;
     reg [15:0]      v_probe, v_br;
+    reg             v_inside;
+    reg [4:0]       v_held_kept, v_held_more;
+    reg [3:0]       v_downs;
 
     always @(posedge core_clk) begin
         v_valid     <= x_valid & ~core_rst;
@@ -844,6 +913,10 @@ module hv_outbound (
         v_probe     <= x_probe;
         v_br        <= x_br;
         v_new_ok    <= x_new_ok;
+        v_inside    <= x_inside;
+        v_held_kept <= x_held_kept;
+        v_held_more <= x_held_more;
+        v_downs     <= x_downs;
     end
 
     // ---------------------------------------------------------------
@@ -889,6 +962,9 @@ module hv_outbound (
     reg             u_pick_found;
     reg [7:0]       u_pick_index;
     reg [15:0]      u_probe, u_grant_c;
+    reg             u_inside;
+    reg [4:0]       u_held_kept, u_held_more;
+    reg [3:0]       u_downs;
 
     // clamp the grant to the message a stage ahead of its compares
     wire [15:0] v_grant = v_ms[M_GRANT +: 16];
@@ -921,6 +997,10 @@ module hv_outbound (
         u_at_br      <= v_br == v_ms[M_BASE +: 16];
         u_new_ok     <= v_new_ok;
         u_grant_c    <= after16(v_grant, v_msgp) ? v_msgp : v_grant;
+        u_inside     <= v_inside;
+        u_held_kept  <= v_held_kept;
+        u_held_more  <= v_held_more;
+        u_downs      <= v_downs;
     end
 
     // ---------------------------------------------------------------
@@ -940,6 +1020,11 @@ module hv_outbound (
                               ({SC_W{u_send_pick[4]}} & rec_send_state(h3_rec)) |
                               ({SC_W{u_ram_send}}     & u_sc);
 
+    // A send adds a held packet when it gives one and its port's link is up
+    wire [1:0]  u_port  = u_st[S_PORT +: 2];
+    wire        u_adds  = u_kind == K_SEND && !u_sc_in[C_DONE] && u_send_port == u_port &&
+                          (u_sc_in[C_RTO] || u_pick_found || u_new_ok) && port_up_q[u_port];
+
     reg             z_ack_ok, z_raise, z_abort, z_new_ok, z_at_br;
     reg             z_is_ack, z_is_send, z_is_tmo, z_is_sub;
     reg             z_ack_stop, z_port_match, z_pick_granted;
@@ -951,6 +1036,9 @@ module hv_outbound (
     reg [15:0]      z_high, z_grant_c, z_pick, z_probe;
     reg             z_high_found, z_zero_found, z_zero_wrap, z_pick_found;
     reg [6:0]       z_zero7;
+    reg             z_inside, z_adds;
+    reg [4:0]       z_held_kept, z_held_more;
+    reg [3:0]       z_downs;
 
     always @(posedge core_clk) begin
         z_valid      <= u_valid & ~core_rst;
@@ -984,6 +1072,11 @@ module hv_outbound (
         z_probe      <= u_probe;
         z_at_br      <= u_at_br;
         z_new_ok     <= u_new_ok;
+        z_inside     <= u_inside;
+        z_adds       <= u_adds;
+        z_held_kept  <= u_held_kept;
+        z_held_more  <= u_held_more;
+        z_downs      <= u_downs;
     end
 
     // ---------------------------------------------------------------
@@ -1083,17 +1176,18 @@ module hv_outbound (
     wire        hole_first = pick_next & z_pick_granted;
     wire        next_step  = use_new | (use_rto & ptr_first) | (use_hole & hole_first);
 
-    // Expiry. On a live port it is not counted while nothing was sent or a
-    // resend still waits for the wire, and the timer is only re-armed.
+    // Expiry. On a live port it is not counted while nothing was sent, a
+    // resend still waits for the wire or a sent packet has not left it, and
+    // the timer is only re-armed.
     wire        tmo_hit   = z_is_tmo & ~z_dep & live & gen_match;
-    wire        waiting   = next_zero | in_rto | z_pick_found;
+    wire        waiting   = next_zero | in_rto | z_pick_found | z_inside;
     wire        counted   = tmo_hit & (~port_up_q[z_port] | ~waiting);
     wire        tmo_fail  = counted & retry_over;
     wire        tmo_rearm = counted & ~tmo_fail;
     wire        tmo_only  = tmo_hit & ~counted;
 
     wire        finish    = ack_end | tmo_fail;
-    // A departure of a packet from the NIC only re-arms the timer
+    // A departure of a packet from the NIC re-arms the timer
     wire        dep_hit   = z_is_tmo & z_dep & live;
     wire        arm       = progress | sent | tmo_rearm | tmo_only | dep_hit | z_is_sub;
 
@@ -1141,6 +1235,8 @@ module hv_outbound (
         w_send_port <= z_send_port;
         w_idx       <= send_idx;
         w_flags     <= send_flag;
+        w_held      <= {z_downs, z_adds ? z_held_more : z_held_kept};
+        w_held_we   <= ~z_is_ack;
     end
 
     // ---------------------------------------------------------------
@@ -1161,6 +1257,10 @@ module hv_outbound (
         h1_rec   <= wr_rec;
         h2_rec   <= h1_rec;
         h3_rec   <= h2_rec;
+        h1_held_we <= w_valid & w_held_we;
+        h1_held    <= w_held;
+        h2_held    <= h1_held;
+        h3_held    <= h2_held;
     end
 
     wire        w_from_ptr = after16(w_ptr, w_base);

@@ -265,7 +265,7 @@ Taken Bench::step(const Offer& offer) {
         if (taken.ack)
             pending.expects.push_back(sender_.ack(offer.ack_event));
         if (taken.send)
-            pending.expects.push_back(sender_.send(offer.send_event));
+            pending.expects.push_back(sender_.send(offer.send_event, port_up_));
         if (taken.expiry)
             pending.expects.push_back(sender_.expiry(offer.expiry_event, port_up_));
         if (taken.submit)
@@ -471,6 +471,13 @@ void Bench::compare_one(const Expect& expect, uint64_t accepted) {
         (expect.timeout == Need::none && top.inc_timeout))
         mismatch("slot %u: OUT_TIMEOUT strobe %d, expected %s", slot, top.inc_timeout,
                  need_name(expect.timeout));
+}
+
+void Bench::set_port_up(unsigned mask) {
+    for (unsigned port = 0; port < 4; ++port)
+        if (((port_up_ & ~mask) >> port) & 1)
+            sender_.link_lost(port);
+    port_up_ = mask;
 }
 
 void Bench::idle(unsigned cycles) {

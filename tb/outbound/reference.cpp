@@ -226,7 +226,7 @@ Expect Sender::ack(const AckEvent& event) {
     return out;
 }
 
-Expect Sender::send(const SendEvent& event) {
+Expect Sender::send(const SendEvent& event, unsigned port_up) {
     Expect out;
     out.slot = event.slot;
     out.is_send = true;
@@ -261,6 +261,10 @@ Expect Sender::send(const SendEvent& event) {
     if (flags & kRetx)
         out.retransmit = sent_before ? Need::required : Need::optional;
 
+    // a packet for a port whose link is down never leaves the wire
+    if ((port_up >> slot.port) & 1)
+        ++slot.inside;
+
     unsigned offset = index * kMss;
     unsigned left = slot.bytes > offset ? slot.bytes - offset : 0;
     out.packet_valid = true;
@@ -280,15 +284,18 @@ Expect Sender::expiry(const ExpiryEvent& event, unsigned port_up) {
 
     // A departure re-arms a live RPC's timer whatever its generation
     if (event.departure) {
-        if (slot.live)
+        if (slot.live) {
+            if (slot.inside > 0)
+                --slot.inside;
             arm(event.slot, out, false);
+        }
         return out;
     }
     if (!slot.live || event.arm != slot.arms)
         return out;
     unsigned key_before = scheduler_key(slot);
 
-    bool waiting = slot.next == 0 || resend_pending(slot);
+    bool waiting = slot.next == 0 || resend_pending(slot) || slot.inside > 0;
     bool link_up = (port_up >> slot.port) & 1;
     if (link_up && waiting) {
         out.timeout = Need::optional;
@@ -315,6 +322,13 @@ Expect Sender::expiry(const ExpiryEvent& event, unsigned port_up) {
     report_update(event.slot, key_before, false, out);
     report_resend(event.slot, out);
     return out;
+}
+
+// the frames that a port held when its link went down never leave the wire
+void Sender::link_lost(unsigned port) {
+    for (SlotState& slot : slots_)
+        if (slot.port == port)
+            slot.inside = 0;
 }
 
 void Sender::reset() {

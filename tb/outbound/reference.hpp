@@ -145,6 +145,8 @@ struct SlotState {
     unsigned rto_index = 0;
     unsigned retries = 0;
     uint64_t arms = 0;
+    // packets sent that have not left the wire
+    unsigned inside = 0;
 };
 
 class Sender {
@@ -152,10 +154,11 @@ public:
     explicit Sender(const Settings& settings) : settings_(settings), slots_(kSlots) {}
 
     Expect ack(const AckEvent& event);
-    Expect send(const SendEvent& event);
+    Expect send(const SendEvent& event, unsigned port_up);
     Expect expiry(const ExpiryEvent& event, unsigned port_up);
     Expect submit(const SubmitEvent& event);
     void reset();
+    void link_lost(unsigned port);
 
     void set_settings(const Settings& settings) { settings_ = settings; }
     const Settings& settings() const { return settings_; }

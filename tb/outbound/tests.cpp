@@ -40,6 +40,9 @@ class Driver {
 public:
     Driver(Bench& bench, Report& report) : bench_(bench), report_(report) {}
 
+    // every packet leaves the wire right after its send, unless a test holds it
+    bool depart_sends = true;
+
     void offer(const Offer& offer) {
         for (unsigned wait = 0; wait < 200; ++wait)
             if (bench_.step(offer).any())
@@ -87,7 +90,11 @@ public:
         offer.send_event = {rpc.slot, rpc.port};
         this->offer(offer);
         bench_.drain();
-        return bench_.packets.size() > before ? &bench_.packets.back().packet : nullptr;
+        if (bench_.packets.size() == before)
+            return nullptr;
+        if (depart_sends)
+            depart(rpc);
+        return &bench_.packets[before].packet;
     }
 
     void expire_arm(const Rpc& rpc, uint64_t arm) {
@@ -495,6 +502,7 @@ void test_timeout_probe_at_grant(Report& report) {
 void test_departure_rearms(Report& report) {
     Bench bench(report, "send lead", make_settings(8, 40, 2));
     Driver drive(bench, report);
+    drive.depart_sends = false;
 
     report.note("a departure re-arms, and the expiry of the send's arm is stale");
     Rpc rpc = make_rpc(70, 4, 0);
@@ -507,7 +515,24 @@ void test_departure_rearms(Report& report) {
     report.expect(bench.reference().slot(rpc.slot).retries == 0, "expiry of the send's arm was counted");
     drive.expect_nothing_to_send(rpc);
 
-    report.note("the departure's own arm counts when it runs out");
+    report.note("three packets still inside: the departure's own arm only re-arms");
+    for (unsigned round = 0; round < 8; ++round)
+        drive.expire(rpc);
+    report.expect(bench.reference().slot(rpc.slot).retries == 0, "expiry counted while packets were inside");
+    report.expect(drive.completions_of(rpc, kTxErr) == 0, "RPC with packets inside ended by timeout");
+    drive.expect_nothing_to_send(rpc);
+
+    report.note("the last departure's arm counts when it runs out");
+    for (unsigned packet = 1; packet < 4; ++packet)
+        drive.depart(rpc);
+    drive.expire(rpc);
+    drive.expect_sends(rpc, {0}, kAckReq | kRetx);
+
+    report.note("the probe is inside: expiries only re-arm until it leaves");
+    for (unsigned round = 0; round < 4; ++round)
+        drive.expire(rpc);
+    drive.expect_nothing_to_send(rpc);
+    drive.depart(rpc);
     drive.expire(rpc);
     drive.expect_sends(rpc, {0}, kAckReq | kRetx);
 
@@ -519,6 +544,21 @@ void test_departure_rearms(Report& report) {
     drive.depart(rpc);
     report.expect(bench.reference().slot(rpc.slot).arms == arms && bench.arms.size() == seen,
                   "departure of an ended RPC armed its timer");
+
+    report.note("a link loss voids the packets inside, so expiries count");
+    Rpc lost = make_rpc(71, 4, 3);
+    drive.submit(lost);
+    drive.expect_sends(lost, drive.range(0, 2), 0);
+    drive.expire(lost);
+    report.expect(bench.reference().slot(lost.slot).retries == 0, "expiry counted while packets were inside");
+    bench.idle(30);
+    bench.set_port_up(15 & ~8u);
+    bench.idle(30);
+    bench.set_port_up(15);
+    bench.idle(30);
+    drive.expire(lost);
+    drive.expect_sends(lost, {0}, kAckReq | kRetx);
+    close(report, bench);
 }
 
 void test_timeout_not_counted(Report& report) {

@@ -12,8 +12,15 @@ Traffic::Traffic(Bench& bench, const TrafficSettings& settings, uint64_t seed)
     for (unsigned slot = 0; slot < settings_.slots; ++slot)
         free_slots_.push_back(slot);
 
+    // Every packet for a live port leaves the wire a little later, also one
+    // that the engine's output lost, so that its RPC can still time out.
     bench_.on_packet = [this](const Packet& packet, bool dropped) {
-        if (dropped || (port_down_ >> packet.port) & 1 || chance(settings_.data_loss))
+        if ((port_down_ >> packet.port) & 1)
+            return;
+        uint64_t leave = settings_.leave_min + random_below(settings_.leave_max - settings_.leave_min + 1);
+        departures_.insert({bench_.cycle() + leave, {packet.slot, packet.port, packet.rpc}});
+        ++leaving_[packet.port];
+        if (dropped || chance(settings_.data_loss))
             return;
         Delivery delivery;
         delivery.rpc = packet.rpc;
@@ -173,10 +180,11 @@ bool Traffic::pick_send(SendEvent& event) {
         event.port = random_below(4);
         return used_[event.slot];
     }
+    // a port takes no send while 16 of its frames wait for their departure
     unsigned first = random_below(4);
     for (unsigned step = 0; step < 4; ++step) {
         unsigned port = (first + step) & 3;
-        if ((port_down_ >> port) & 1)
+        if ((port_down_ >> port) & 1 || leaving_[port] >= 16)
             continue;
         std::vector<unsigned>& set = resend_sets_[port].empty() ? new_sets_[port] : resend_sets_[port];
         if (set.empty())
@@ -262,16 +270,46 @@ void Traffic::cycle() {
         cooling_.erase(cooling_.begin());
     }
 
+    // drop the departures of RPCs that have ended
+    while (!departures_.empty() && departures_.begin()->first <= bench_.cycle()) {
+        const Departure& departure = departures_.begin()->second;
+        if (slot_live_[departure.slot] && slot_rpc_[departure.slot] == departure.rpc)
+            break;
+        --leaving_[departure.port];
+        departures_.erase(departures_.begin());
+    }
+
+    // The wheel never fires an arm that a later arm of the same generation
+    // has replaced, so such an expiry is dropped while it waits.
+    while (!expiries_ready_.empty()) {
+        const ExpiryEvent& expiry = expiries_ready_.front();
+        uint64_t latest = bench_.reference().slot(expiry.slot).arms;
+        unsigned generation;
+        if (expiry.arm == latest || !bench_.generation(expiry.slot, latest, generation) ||
+            generation != expiry.generation)
+            break;
+        expiries_ready_.pop_front();
+    }
+
+    // departures and expiries share the expiry input in turn
+    bool leaving = !departures_.empty() && departures_.begin()->first <= bench_.cycle() &&
+                   (departure_turn_ || expiries_ready_.empty() || hold_link_events_);
+
     Offer offer;
     if (!acks_ready_.empty()) {
         offer.ack = true;
         offer.ack_event = acks_ready_.front();
     }
-    if (!send_held_ && chance(settings_.send_rate))
+    if (!send_held_ && !hold_link_events_ && chance(settings_.send_rate))
         send_held_ = pick_send(send_);
-    offer.send = send_held_;
+    offer.send = send_held_ && !hold_link_events_;
     offer.send_event = send_;
-    if (!expiries_ready_.empty() && !hold_expiries_) {
+    if (leaving) {
+        offer.expiry = true;
+        offer.expiry_event.slot = departures_.begin()->second.slot;
+        offer.expiry_event.generation = random_below(256);
+        offer.expiry_event.departure = true;
+    } else if (!expiries_ready_.empty() && !hold_link_events_) {
         offer.expiry = true;
         offer.expiry_event = expiries_ready_.front();
     }
@@ -292,7 +330,13 @@ void Traffic::cycle() {
         send_held_ = false;
         track(offer.send_event.slot);
     }
-    if (taken.expiry) {
+    if (taken.expiry)
+        departure_turn_ = !leaving;
+    if (taken.expiry && leaving) {
+        --leaving_[departures_.begin()->second.port];
+        departures_.erase(departures_.begin());
+        track(offer.expiry_event.slot);
+    } else if (taken.expiry) {
         expiries_ready_.pop_front();
         ++expiries_;
         track(offer.expiry_event.slot);
@@ -338,6 +382,9 @@ void Traffic::restart() {
     network_.clear();
     acks_ready_.clear();
     expiries_ready_.clear();
+    departures_.clear();
+    for (unsigned& count : leaving_)
+        count = 0;
     deadlines_.clear();
     receivers_.clear();
     cooling_.clear();
@@ -357,18 +404,23 @@ void Traffic::restart() {
     submit_held_ = false;
 }
 
-// The engine reads the link state a few cycles after an expiry enters, so
-// expiries are held back for 32 cycles on either side of a change.
+// The engine reads the link state a few cycles after an expiry or a send
+// enters, so both are held back for 32 cycles on either side of a change.
+// The frames of a port that goes down never leave its wire.
 void Traffic::set_port_down(unsigned port, bool down) {
-    hold_expiries_ = true;
+    hold_link_events_ = true;
     run(32);
-    if (down)
+    if (down) {
         port_down_ |= 1u << port;
-    else
+        for (auto it = departures_.begin(); it != departures_.end();)
+            it = it->second.port == port ? departures_.erase(it) : std::next(it);
+        leaving_[port] = 0;
+    } else {
         port_down_ &= ~(1u << port);
+    }
     bench_.set_port_up(15 & ~port_down_);
     run(32);
-    hold_expiries_ = false;
+    hold_link_events_ = false;
 }
 
 }  // namespace outbound

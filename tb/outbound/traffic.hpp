@@ -23,6 +23,7 @@ struct TrafficSettings {
     double ack_loss = 0.01;
     double ack_duplicate = 0.02;
     unsigned delay_min = 20, delay_max = 300;
+    unsigned leave_min = 1, leave_max = 20;  // cycles from a packet to its departure
     double grant_raise = 0.5;    // chance that a new packet brings a raise
     double abort = 0.005;        // chance that a receiver aborts its RPC
     double send_rate = 0.5;      // chance of a send request in a cycle
@@ -83,6 +84,11 @@ private:
         unsigned index = 0, flags = 0;
     };
 
+    struct Departure {
+        unsigned slot = 0, port = 0;
+        uint32_t rpc = 0;
+    };
+
     void deliver(const Delivery& delivery);
     void receive(Receiver& receiver, unsigned index, unsigned flags);
     void queue_ack(const Receiver& receiver);
@@ -101,12 +107,15 @@ private:
     uint64_t now_tick_ = 0;
     unsigned tick_phase_ = 0;
     unsigned port_down_ = 0;
-    bool hold_expiries_ = false;
+    bool hold_link_events_ = false;
 
     std::unordered_map<uint32_t, Receiver> receivers_;
     std::multimap<uint64_t, Delivery> network_;
     std::deque<AckEvent> acks_ready_;
     std::deque<ExpiryEvent> expiries_ready_;
+    std::multimap<uint64_t, Departure> departures_;
+    unsigned leaving_[4] = {0, 0, 0, 0};
+    bool departure_turn_ = false;
     std::multimap<uint64_t, unsigned> deadlines_;
     std::vector<Timer> timers_;
     std::vector<std::vector<uint64_t>> history_;

@@ -55,7 +55,7 @@ that changed it last (`git log -1 README.md`).
 - `make model` checks the transport messages, the inbound pipeline and the host
   link in about five minutes, and each of nine planted protocol faults gives
   its counterexample (`runs/model`, `runs/grant_wait`).
-- The C++ reference model passes 47 unit tests and 11 directed scenarios. Its
+- The C++ reference model passes 48 unit tests and 11 directed scenarios. Its
   1% loss, reordering and duplicate runs complete every RPC exactly once on
   two seeds, with goodput in `runs/model_goodput`. The lookup fill run holds
   2,048 live keys with churn and drops no insert with the 16-entry stash
@@ -85,7 +85,8 @@ that changed it last (`git log -1 README.md`).
   `runs/desc_order`), register block (145.2, `runs/host_ooc`), mover
   (130.94 on seed 1, `runs/merged_ooc`), port on seeds 1 to 6 (`rx_clk`
   192.12 and `core_clk` 140.63 on seed 1, `runs/port_timing`), inbound engine
-  (128.83 on seed 1, and seeds 3 to 6, `runs/inbound_loop`), lookups (138.3
+  (128.83 on seed 1, and seeds 3 to 6, `runs/inbound_loop`), outbound engine
+  (127.05 on seed 1, and seeds 2 to 5, `runs/expiry_in_nic`), lookups (138.3
   and 138.4), schedulers (128.5 and 129.4)
   and timer wheel (127.7 and 127.4 on seeds 1 and 2, `runs/units_recheck`).
 - The crossing and hold checks judge every routed seed, and are proved on a
@@ -97,17 +98,17 @@ that changed it last (`git log -1 README.md`).
 ### Open
 
 The whole design is assembled in `rtl/top/havelock_top.v` and `rtl/core/`. It
-synthesizes and packs for the device at 78,047 of 83,640 TRELLIS_COMB (93.3%)
-and 206 of 208 EBR (`make test` on commit 8fdd6cc), but no seed has routed to
+synthesizes and packs for the device at 78,440 of 83,640 TRELLIS_COMB (93.8%)
+and 207 of 208 EBR (`make synth pack-check`, `runs/expiry_in_nic`), but no seed has routed to
 completion, and four of the five full-length top-level runs fail at least one
 of their claims. The list below is the known-issues list.
 
 | Issue | Figure | Cause or reason |
 |---|---|---|
 | whole-design place and route | no seed routes: router2's overuse falls to 23,563 to 50,718 wires and then climbs again, on three netlists and five seeds of an earlier design; placement estimates of the last netlist put `core_clk` at 37.4 to 43.1 MHz against 93.75 and `hl_rx_clk` at 82 against 150 (`runs/top_route`). The present netlist was not placed | routing congestion at 89 to 96% LUT fill and 205 of 208 EBR; `core_clk` is limited by a path across units that no out-of-context run timed (port_up into the transmit take decision and the resend flag RAM), and each port's receive reset synchronizer drives 676 loads from mid-chip (`runs/floorplan`); the floorplan hook did not get through the static legaliser. No routed Fmax, crossing report, hold report or bitstream exists for the whole design |
-| device fill | 78,047 of 83,640 TRELLIS_COMB (93.3%) and 206 of 208 EBR after packing | the units take about 27% more LUTs than the specification's budget of 56,400 (`runs/top_route` breaks down an earlier netlist); the bounded send lead added a liveness table (1 EBR) and about 2,000 LUTs, most of them in the mover (`runs/send_lead`) |
+| device fill | 78,440 of 83,640 TRELLIS_COMB (93.8%) and 207 of 208 EBR after packing (`runs/expiry_in_nic`) | the units take about 28% more LUTs than the specification's budget of 56,400 (`runs/top_route` breaks down an earlier netlist); the bounded send lead added a liveness table (1 EBR) and about 2,000 LUTs, most of them in the mover (`runs/send_lead`), and the outbound engine's held-packet RAM one more EBR |
 | inbound engine timing | 123.47 MHz on seed 2 against 125; seeds 1 and 3 to 6 meet at 125.98 to 129.87 (`runs/inbound_loop`) | the worst paths are spread over the accept decision and the insert restart into the free positions handed to N1, and the 128-bit hole search, with 5.8 to 6.6 ns of routing each. The engine grew by 393 TRELLIS_COMB |
-| outbound engine timing | 121.01, 132.00 and 127.63 MHz on seeds 1 to 3 against 125 (`runs/merged_ooc`) | seed 1 ends on a wire from `z_new_base` across 37 columns (6.05 of 8.27 ns routing); the unit takes 10,618 TRELLIS_COMB against 6,500 |
+| outbound engine timing | 119.72 MHz on seed 6 against 125; seeds 1 to 5 meet at 127.05, 130.43, 138.50, 125.28 and 132.40 (`runs/expiry_in_nic`) | seed 6 ends on the acknowledgment's path in stage Z, from `z_new_base` through the end test (6.31 of 8.35 ns routing), and seed 4 has 0.2% margin; the unit takes 10,867 TRELLIS_COMB against 6,500 |
 | transmit wires in the full-length runs | 95.01 to 96.09% at 64 bytes, 97.31 to 98.58% at 1,518 bytes, 98.63% on port 0 of `r3_short_backlog`, against 99% (`runs/top_full_2`) | not traced, and the queue engines' fetch order did not move them; the 64-byte runs also refuse 425 and 486 inbound RPCs for want of a receive buffer with the host model posting buffers every 4 µs. At the 2 µs round trip without impairments every wire is at line rate (`wire_at_round_trip`) |
 | scoreboard under a backlog | event-for-event match and the 93-cycle latency are not shown for any full-length run; the model gives TX_ERR for RPCs that the RTL completes (`runs/top_full_2`) | the scoreboard holds a descriptor until the RTL's first send of it, for at most 100 cycles, and with a backlog the model then chooses other sends, so its timers differ from the RTL's; a monitor point at the transmit scheduler's take is needed |
 | `stalls` | RX_ERR for peer 0 RPC 3149833, 68 frames dropped by the NIC (`tb/top/known_misses.txt`, `runs/desc_order`) | the host's write credit of 48 words holds the payload mover below the rate of four ports, so the receive FIFOs overflow, and an RPC whose resends all meet a full FIFO for 240 µs is ended by its receiver timer. Whether an RPC is hit depends on timing |
@@ -121,7 +122,7 @@ of their claims. The list below is the known-issues list.
 | scenario hazards at the pins | `same_bucket_inserts` and `same_slot_back_to_back` land their frames a frame time apart (review S26) | one wire a port; the hazards are covered by the unit benches and the Murphi pipeline model |
 | thin margins out of context | schedulers 128.5 and 129.4, timer 127.7 MHz against 125, `hl_rx_clk` 202.68 against 200 on seed 2 | one or two seeds for most units |
 | crossing check limits | `runs/flow_checks` | gray pointers are recognised by name, held handshake data is not proven stable, RAM write-to-read time and the CLKDIVF ALIGNWD and RST inputs are not timed. The port release count in `rx_clk` was not run through the check, and the gray count of sent control entries only on the port alone (`runs/port_timing`) |
-| a waiting sender's life | review S24 | expiries are not counted while a probe waits for the wire, so such a sender can outlive the receiver's done-table entry (LINGER) |
+| a waiting sender's life | review S24 | expiries are not counted while a probe waits for the wire or has not left it, so such a sender can outlive the receiver's done-table entry (LINGER) |
 | descriptor fetch limits | `runs/desc_order` | submission reads are capped by the 128-word read buffer at three reads of 8 in flight, about 7 million descriptors a second at the measured 3.2 to 3.5 µs round trip; receive-buffer reads ignore the fetch turn, and how long other queues wait behind a turn with a small completion ring was not measured |
 | smaller open points | | RESET.HOST_LINK cannot recover a link whose sequence state is wrong, only a device reset can; a read lost in a reset of the transmit half alone keeps its tag index owed until a device reset; an outbound slot left unwritten for 32 core resets would read live again (5-bit reset count); a frame cut by a transmit reset, or a control frame cut in its FCS, still counts as sent; the port release waits 2,048 `core_clk` cycles after a core reset, counted in `hv_clocks` rather than from the units' own clear; a core reset undoes earlier port-counter clears; LINK_UP is set at 10 and 100 Mb/s although the MAC runs at 1,000 Mb/s only; IN_DUPLICATE has no source; `hv_core_rx_buffers` and `hv_host_queue` must agree on 16 buffer places a queue; the Murphi transport model probes with base − 1 whenever nothing beyond the base was sent, unlike the specification's rule |
 | duplicated code | | the netlist smoke driver repeats the top-level bench's bring-up, and the bench's scenario parser repeats the model's; one shared piece should serve each |

@@ -29,8 +29,8 @@ Everything is in namespace `hv`. A testbench links `libhvmodel.a` and includes `
 | `void submit(cycle, const Descriptor&)` | a descriptor that a queue engine offers, with its submitting queue |
 | `void post_buffer(cycle, queue, buffer, size)` | host receive buffer handle and size in bytes for queue 0..7 |
 | `bool pull(cycle, port, Frame&)` | the port's transmit path takes its next frame, false when it has none |
-| `void depart(cycle, peer, rpc)` | a data frame of the RPC has left its port's wire, which re-arms the retransmit timer of the RPC while it is live |
-| `void set_link(cycle, port, up)` | PHY link of a port |
+| `void depart(cycle, peer, rpc)` | a data frame of the RPC has left its port's wire, which takes it off the RPC's held packets and re-arms the retransmit timer of the RPC while it is live |
+| `void set_link(cycle, port, up)` | PHY link of a port, whose loss voids the held packets of the port's RPCs |
 | `bool set_register(cycle, name, value)` | register write by name, clamped to the register's range, false for an unknown name |
 | `void advance(cycle)` | run timers and grants up to a cycle with no event |
 | `Records& records()`, `Records take()` | outputs since the last `take` or `clear` |

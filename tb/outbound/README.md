@@ -4,7 +4,7 @@ The bench drives `hv_outbound` (rtl/outbound) under Verilator from a C++ harness
 
 ## How the bench works
 
-Each test builds one or more benches. A bench holds the engine and the reference. The engine takes at most one event a cycle, ACK events always and sends, expiries and submissions when their ready is high. An event is applied to the reference in the cycle that the engine takes it, and the reference says which outputs the event must, may or must not give.
+Each test builds one or more benches. A bench holds the engine and the reference. In the directed tests every packet leaves the wire right after its send, unless the test holds it. The engine takes at most one event a cycle, ACK events always and sends, expiries and submissions when their ready is high. An event is applied to the reference in the cycle that the engine takes it, and the reference says which outputs the event must, may or must not give.
 
 The bench expects every output of an event in one cycle, a fixed number of cycles after the engine took the event. It learns that number from the first output of a bench (14 cycles in the engine as built) and then compares each cycle's outputs with the expectations of the one event taken that many cycles earlier. An output in a cycle with no event due, or a missing one, is a failure. Because of this, the outputs are compared per slot and in order, and a wrong output can never be paired with another event's expectation.
 
@@ -30,7 +30,8 @@ The bench takes these readings where the specification leaves room:
 * A resend is pending when the RTO resend is queued, or when a packet from max(resend pointer, base) up to the retransmit mark is not acknowledged. Acknowledged packets are skipped, so an RPC whose holes were all filled has no resend pending.
 * The timeout resend is packet base, or base − 1 when base has reached the grant. A timeout resend of a packet that was never sent moves the next new packet on.
 * OUT_TIMEOUT may count an expiry that only re-arms, and OUT_RETRANSMIT may count a first send that goes out as a resend.
-* The link state and the settings are kept steady around the events that read them. The traffic holds expiries back for 32 cycles on either side of a change of `port_up`.
+* A packet is held from its send until a departure of its RPC takes it off, and departures are counted, not matched to packets. A packet sent while its port's link is down is not held, and a port that goes down voids the held packets of its RPCs.
+* The link state and the settings are kept steady around the events that read them. The traffic holds expiries and sends back for 32 cycles on either side of a change of `port_up`.
 
 The engine sends no scheduler update after an ack that empties the pending resends without moving the base or the grant. Only `ack_clears_resend_update` insists on that update, and the other tests accept either. The number of updates that were not insisted on is printed at the end of each bench.
 
@@ -39,7 +40,8 @@ The engine sends no scheduler update after an ack that empties the pending resen
 The random tests use `traffic.cpp` to play everything around the engine:
 
 * Each peer receives the engine's packets after a random delay, with losses, and follows the receiver rules. It acknowledges every few new packets, on ACK_REQ, on a duplicate and on completion, and sometimes aborts. Any packet, a probe included, may bring a raise of the grant to min(message, base + W), as a grant scheduler serves a waiting RPC in time. Acknowledgments are lost, repeated and reordered.
-* The timer wheel fires the newest arm of a slot at its deadline, and now and then an older arm of the slot as a stale expiry.
+* The timer wheel fires the newest arm of a slot at its deadline, and now and then an older arm of the slot as a stale expiry. An expiry that waits while a later arm of the same generation replaces its arm is dropped, because the wheel never fires it.
+* Every packet for a port whose link is up leaves the wire 1 to 20 cycles after the engine puts it out, also one that met `tx_full`, and its departure takes the expiry input in turn with the expiries. A port takes no send while 16 of its frames wait for their departure, and a port that goes down loses the departures of its frames. Departures of ended RPCs are dropped, as the mover drops them.
 * The scheduler sends for a slot with a pending resend first, then for a slot with new data, on a port chosen at random. A few requests go to ended RPCs, to slots never used, or name the wrong port.
 * Slots are reused 1 to 200 cycles after their release, and late acknowledgments of the old RPC still arrive.
 
@@ -55,6 +57,7 @@ The random tests use `traffic.cpp` to play everything around the engine:
 | `timeout_resend` | the timeout resend of a sent base, and of a base that the grant allows but that was never sent |
 | `timeout_probe_at_grant` | S10: every granted packet acknowledged and the raise lost, so the probe is base − 1, also with U = 1 |
 | `timeout_not_counted` | S11: expiries with nothing sent, with a hole resend waiting and with an RTO resend waiting, progress that clears the retry count, every expiry counted on a dead port |
+| `departure_rearms` | packets held inside the NIC: a departure re-arms and makes the send's arm stale, expiries while three packets or a probe are still held only re-arm, the last departure's arm counts, a departure after the end changes nothing, and a link loss voids the held packets |
 | `retry_limit` | TX_ERR after RETRY_LIMIT + 1 counted expiries, for limits 0, 1, 5 and 6 |
 | `timeout_answer_at_grant` | S24: an RPC held at its grant whose probes of packet 7 are answered at base 8 lives through ten expiries, entries at base 4 leave the retry count, an answer on the cycle after such an entry clears it, and the sixth unanswered expiry gives TX_ERR |
 | `stale_generation` | expiries of superseded arms, an expiry on the cycle after an ack with and without progress, an expiry of the old RPC after reuse |
@@ -84,7 +87,7 @@ Outputs go to `build/outbound_test/`. You can run single tests with `build/outbo
 
 ## Coverage
 
-Every one of the 462 lines with coverage points in rtl/outbound is hit, and 191 of its 192 branch points. The branch point not hit is the replacement of RTO = 0 by 1, which the RTO register range (1 to 255) excludes. Verilator puts line points only on procedural blocks, and most of the engine is continuous assignments, so this figure says little about the forwarding paths.
+Every one of the 554 lines with coverage points in rtl/outbound is hit, and 247 of its 248 branch points. The branch point not hit is the replacement of RTO = 0 by 1, which the RTO register range (1 to 255) excludes. Verilator puts line points only on procedural blocks, and most of the engine is continuous assignments, so this figure says little about the forwarding paths.
 
 A toggle-coverage build of the same tests (`--coverage-toggle` instead of `--coverage-line`, run once and not a target) hit 24,000 of 24,644 toggle points. The points not hit are the settings, which stay fixed within a bench, the upper bits of packet indices, bases and counts (a message has at most 11,523 packets), the reserved flag bits, and the found flag of the first-zero finder, which always finds a zero.
 
@@ -94,4 +97,5 @@ A toggle-coverage build of the same tests (`--coverage-toggle` instead of `--cov
 * Acknowledgments that claim packets that were never sent, or a grant beyond the message. No peer sends them, and the specification does not say what the sender does with them.
 * Priority among sends, expiries and submissions. The bench checks only that one event is taken a cycle and that an ACK event is always taken.
 * Expiries arrive when the traffic chooses, not from a timer wheel, and a deadline is checked only as tick + RTO.
+* Departures come from the traffic, not from a mover, so a departure is never lost or late in the way of a port reset, and the count of held packets is seen only through the expiries that it holds back.
 * Under Icarus, `send_ready`, `tmo_ready` and `sub_ready` are not re-evaluated when the pipeline drains, because the function that finds a slot in flight reads the stage registers without taking them as arguments. The four-state check therefore takes fewer events than it offers. Verilator and Yosys are not affected.
