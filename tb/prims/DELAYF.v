@@ -53,8 +53,31 @@ module DELAYF (
     // Raise CFLAG at the end of the range in the selected direction
     assign CFLAG = DIRECTION ? (taps == 7'd0) : (taps == 7'd127);
 
-    always @(A)
-        z_q <= #(taps * TAP_NS) A;
+    // Queue every edge with its due time. Under Verilator an intra-assignment
+    // delay longer than the gap between two edges loses edges.
+    localparam integer DEPTH = 16;
+
+    reg     edge_value [0:DEPTH-1];
+    real    edge_due   [0:DEPTH-1];
+    integer pushed = 0;
+    integer popped = 0;
+
+    always @(A) begin
+        if (pushed - popped == DEPTH)
+            $display("DELAYF %m: more than %0d edges in flight", DEPTH);
+        edge_value[pushed % DEPTH] = A;
+        edge_due[pushed % DEPTH]   = $realtime + taps * TAP_NS;
+        pushed = pushed + 1;
+    end
+
+    // Apply the edges in order
+    always begin
+        wait (popped != pushed);
+        if (edge_due[popped % DEPTH] > $realtime)
+            #(edge_due[popped % DEPTH] - $realtime);
+        z_q <= edge_value[popped % DEPTH];
+        popped = popped + 1;
+    end
 
     assign Z = z_q;
 endmodule

@@ -112,7 +112,6 @@ of their claims. The list below is the known-issues list.
 | transmit wires in the full-length runs | 95.01 to 96.09% at 64 bytes, 97.31 to 98.58% at 1,518 bytes, 98.63% on port 0 of `r3_short_backlog`, against 99% (`runs/top_full_2`) | not traced, and the queue engines' fetch order did not move them; the 64-byte runs also refuse 425 and 486 inbound RPCs for want of a receive buffer with the host model posting buffers every 4 µs. At the 2 µs round trip without impairments every wire is at line rate (`wire_at_round_trip`) |
 | scoreboard under a backlog | event-for-event match and the 93-cycle latency are not shown for any full-length run; the model gives TX_ERR for RPCs that the RTL completes (`runs/top_full_2`) | the scoreboard holds a descriptor until the RTL's first send of it, for at most 100 cycles, and with a backlog the model then chooses other sends, so its timers differ from the RTL's; a monitor point at the transmit scheduler's take is needed |
 | `stalls` | RX_ERR for peer 0 RPC 3149833, 68 frames dropped by the NIC (`tb/top/known_misses.txt`, `runs/desc_order`) | the host's write credit of 48 words holds the payload mover below the rate of four ports, so the receive FIFOs overflow, and an RPC whose resends all meet a full FIFO for 240 µs is ended by its receiver timer. Whether an RPC is hit depends on timing |
-| host-link training on clean TRAIN flits | in the loopback bench a scan on clean TRAIN flits can fail deskew; one run locked 553.9 µs and one variant 626 µs after the first TRAIN flit, past the specification's 525 µs bound (`runs/hl_train_limits`) | a lane can miss the marker in a measurement under skew and jitter; not traced. `train_after_idle_flits` never reached the unbounded marker wait on any input tried, so only `train_after_zero_lanes` shows that mend |
 | register bus after a queue-register write | 22 cycles to the next request (`doc/interface.rst`, Register bus) | the queue engine's job holds the bus |
 | port miss | `rst_rx_link_loss` (`tb/port`) | the bench's expected payload position after a drain is in doubt |
 | DATA events behind ACK records | review S19, derived from the RTL and not run | one event FIFO a port, read one record at a time |

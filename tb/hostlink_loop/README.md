@@ -61,12 +61,13 @@ Every traffic test also checks that each credit the NIC held before the traffic 
 
 ## Results
 
-Against the present `rtl/hostlink` 24 of the 26 tests pass. `train_clean_after_idle_seed2` and `train_skewed_after_long_idle` lock later than 525 µs after the first TRAIN flit, and `known_misses.txt` lists them with their lock times. The measured figures of the passing tests are these.
+Against the present `rtl/hostlink` all 26 tests pass, so `known_misses.txt` lists none. The measured figures are these.
 
 | Figure | Measured | Specified |
 |---|---|---|
 | host lock, NIC lock after device reset | 11.7 µs, 260.4 µs | about 250 µs for the NIC |
-| NIC lock after the first TRAIN flit, lanes at 0 or IDLE flits before it | 422.4 µs, 305.3 µs (`runs/hl_train_limits`) | at most 525 µs |
+| NIC lock after the first TRAIN flit, lanes at 0 or IDLE flits before it | 170.9 µs, 305.3 µs (`runs/deskew_clean_train`) | at most 525 µs |
+| the same after IDLE flits with host seed 2, and with 3 ns of skew after 218 µs of IDLE flits | 304.4 µs, 31.3 µs (`runs/deskew_clean_train`) | at most 525 µs |
 | quick relock of the NIC | 72 flit times (7.68 µs) | about 8 µs, at most 128 flit times |
 | NIC replay after a lost flit and lost NAKs | 1,032 flit times | 1,024 flit times |
 | NIC traffic while its receiver relocked | 8 memory writes and 71 flits with RETRAIN_REQ, no TRAIN flit | data continues, no TRAIN |
@@ -92,4 +93,4 @@ Thirteen single-line faults were planted one at a time in a private copy of `rtl
 
 ## Limits
 
-The lane filler of the four late-training tests replaces the host's bits in the bench, on the edges of the forwarded clock and without lane skew or jitter, while the host model keeps sending TRAIN flits underneath. In `train_after_zero_lanes` and `train_after_idle_flits` the scan that runs when the TRAIN flits begin fails at ALIGNWD or at its eye, and never reaches the marker timing with a tap that misses every marker, so neither test waits on the marker limit of step 4. The bench cannot count the scans or the failed deskew measurements before a lock, because neither `hl_locked` nor any other output of `hl_loop_top` shows the training steps. A lock between 525 µs and 743 µs after the first TRAIN flit can therefore not be told apart from the case that the specification allows, in which the scan in progress reaches step 5 and runs out its 2,048 flits. Both failing tests depend on where the first TRAIN flit falls in the scan that is running, and slightly shorter or longer lead-ins lock within the bound. A pass of these two tests alone therefore does not show that the cause is gone. The 16,384-flit fallback, in which both receivers are unlocked at once, is not exercised. Neither is the path to steps 3 to 5 of the training when a quick relock fails. A loss of lock on a wrong marker word is not caused in the NIC, because the host never shifts its words. The exact comparison of TRAIN flits was not seen to fail on its own, because a TRAIN flit that differs also keeps the host from locking, which fails the test first. `replay_timer` still passed with the replay timer that fires only on a coinciding ack update, because such coincidences recover its losses within its time-out, so only `replay_timer_interval` times the replay.
+The lane filler of the four late-training tests replaces the host's bits in the bench, on the edges of the forwarded clock and without lane skew or jitter, while the host model keeps sending TRAIN flits underneath. The scan that runs when the TRAIN flits begin locks in `train_after_zero_lanes` and `train_skewed_after_long_idle`, and it fails at its eye in the other two. No late-training test waits on the marker limit of step 4. The bench cannot count the scans or the failed deskew measurements before a lock, because neither `hl_locked` nor any other output of `hl_loop_top` shows the training steps. A lock between 525 µs and 743 µs after the first TRAIN flit can therefore not be told apart from the case that the specification allows, in which the scan in progress reaches step 5 and runs out its 2,048 flits. Whether a fault in training shows depends on where the first TRAIN flit falls in the running scan, and each test holds one lead-in, so the marker timing on clean TRAIN flits was also checked over 960 lead-ins, skews, jitters and host seeds from a temporary copy of the bench (`runs/deskew_clean_train`). The 16,384-flit fallback, in which both receivers are unlocked at once, is not exercised. Neither is the path to steps 3 to 5 of the training when a quick relock fails. A loss of lock on a wrong marker word is not caused in the NIC, because the host never shifts its words. The exact comparison of TRAIN flits was not seen to fail on its own, because a TRAIN flit that differs also keeps the host from locking, which fails the test first. `replay_timer` still passed with the replay timer that fires only on a coinciding ack update, because such coincidences recover its losses within its time-out, so only `replay_timer_interval` times the replay.
