@@ -753,9 +753,18 @@ pair or drives from a C/D pair, when a clock input is off its clock pin or has
 no FREQUENCY constraint, and when a port leaves the bank plan.
 
 ``make ioring-pnr`` runs the I/O ring test top through Yosys, nextpnr on four
-seeds and ecppack (see ``runs/ioring``). ``make prims-test`` runs the Icarus
-tests of the primitive models in ``tb/prims``, which the top-level simulation
-uses in place of the device library, and a test of ``hv_clocks`` on those
-models. It starts from a board reset, stops one RXC, drops one in-band link,
-stops the forwarded host clock and resets the board again in mid-run, and
+seeds and ecppack (see ``runs/ioring``). ``make prims-test`` runs the tests
+of the primitive models in ``tb/prims``, which the top-level simulation uses in
+place of the device library, and a test of ``hv_clocks`` on those models. The
+``hv_clocks`` test starts from a board reset, stops one RXC, drops one in-band
+link, stops the forwarded host clock and resets the board again in mid-run, and
 checks every reset and status output after each step.
+
+Every bench is built and run under Icarus and under Verilator with
+``--timing``, and the results of each simulator are counted apart. The target
+fails when either simulator reports a FAIL, misses a result, or cannot build or
+run a bench, because a model can be right under one scheduler and wrong under
+the other. The DELAYF and DELAYG bench sends a 40-bit burst of 1.667 ns bits
+(600 Mb/s) through a DELAYF at 100 taps and at 127 taps and a DELAYG at 120
+taps. These delays are longer than a bit, and every edge must come out in
+order and within 0.5 ps of the set delay.

@@ -34,6 +34,7 @@ ioring-pnr: $(IORING_DIR)/ioring.bit
 
 $(IORING_DIR)/prims.ok: $(call hv_stamp,prims-test,$(IORING_PRIMS) $(wildcard tests/prims/*.v) tests/prims/run_prims.py \
     rtl/top/hv_clocks.v)
+	@echo "prims-test: every bench under Icarus and Verilator"
 	python3 tests/prims/run_prims.py --models tb/prims --build $(IORING_DIR)/prims
 	@touch $@
 
