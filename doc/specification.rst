@@ -1390,9 +1390,10 @@ to fetch does not move the order on.
 A submission read takes everything that its ring and its completion ring allow,
 up to 8. It waits until that many of the shared FIFO's places are free, where
 a read in flight holds the places of its descriptors, and until the read
-buffer has room for 33 words. Otherwise the places that the FIFO frees one at a
-time would go out as reads of one descriptor, each holding one of the ring's
-two reads for a whole round trip. The first queue that waits this way holds
+buffer has room for 50 words, its own 33 and the 17 of a receive-buffer read
+of 8. Otherwise the places that the FIFO frees one at a time would go out as
+reads of one descriptor, each holding one of the ring's two reads for a whole
+round trip. The first queue that waits this way holds
 the turn. The engine looks at that queue first, and no other queue issues a
 submission read until the holder has issued its own or no longer waits for a
 shared limit. Freed places, freed read-buffer room and a released turn wake
@@ -1400,8 +1401,14 @@ only the queues that last waited for one of them. A wake, or a freed shared
 limit, that comes while a queue is being looked at keeps it in the order,
 because the look may have read its limits before the change.
 
-The read buffer of 128 words holds three submission reads of 8, and with four
-queues busy each queue gets every fourth read. In the one-packet window of
+A receive-buffer read needs room for only 17 words. Submission reads therefore
+always leave room for one, and the 16 fetched receive buffers of a queue are
+refilled while every queue fetches a burst of submissions
+(``runs/line_rate_64/README.md``).
+
+The read buffer of 128 words holds three submission reads of 8 beside a
+receive-buffer read of 8, and with four queues busy each queue gets every
+fourth read. In the one-packet window of
 ``wire_at_round_trip`` a submission read took 3.2 to 3.5 µs from its request
 to its last word, and each of the four queues was given 9.3 to 10 descriptors
 every 5 µs, against the 6.9 frames that its port sends in that time

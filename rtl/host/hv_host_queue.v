@@ -460,7 +460,9 @@ module hv_host_queue #(
         room_base   <= {4'd0, cq_all} - {5'd0, c_reserve};
         hold_8      <= job_ring ? up_to_8({12'd0, RXB_PLACES[4:0] - c_rxb_held})
                                 : up_to_8({11'd0, SUB_PLACES[5:0] - sub_held});
-        space_ok    <= read_held <= READ_SPACE - 33;
+        // A submission read also leaves room for one receive-buffer read of
+        // 8, so a burst of submissions cannot hold the receive buffers back.
+        space_ok    <= read_held <= (job_ring ? READ_SPACE - 17 : READ_SPACE - 50);
         used_ok     <= c_used <= 10'd504;
         enable_rise <= c_index == R_CONTROL && c_wdata[0] && !c_enable;
         case (c_index)

@@ -337,6 +337,9 @@ const CounterName kPortZero[] = {
     {0x14, "RX_FIFO_FULL"}, {0x30, "CTRL_DROP"},       {0x34, "TX_DISCARD"},  {0x38, "LINK_LOSS"},
 };
 
+// Completions and returned buffers behind each CQ_CONSUMER and RB_PRODUCER write of a full-length run
+constexpr unsigned kHostBatch = 16;
+
 // Keep every flow's backlog full for the run's time, then wait for the rest
 RunRecord stream(TopBench& bench, const Load& load) {
     RunRecord record;
@@ -345,6 +348,11 @@ RunRecord stream(TopBench& bench, const Load& load) {
     std::array<std::array<unsigned, 2>, 4> finished{};
     uint32_t rpc = 0x00100000;
     size_t seen = 0;
+
+    // Write queue registers in batches, because the NIC takes one only every 22 cycles
+    bench.queues->hold_doorbells = true;
+    bench.queues->consumer_batch = kHostBatch;
+    std::array<bool, 8> submitted{};
 
     // Give every queue 192 receive buffers, more than its share of any backlog
     for (unsigned queue = 0; queue < 8; ++queue)
@@ -381,11 +389,16 @@ RunRecord stream(TopBench& bench, const Load& load) {
         }
         if (bench.now() >= next_post) {
             next_post += bench.config.poll_ps;
-            for (unsigned queue = 0; queue < 8; ++queue)
-                if (used[queue]) {
+            for (unsigned queue = 0; queue < 8; ++queue) {
+                if (used[queue] >= kHostBatch) {
                     bench.queues->post_buffers(queue, used[queue], 1 << 20);
                     used[queue] = 0;
                 }
+                if (submitted[queue]) {
+                    bench.queues->ring_doorbell(queue);
+                    submitted[queue] = false;
+                }
+            }
         }
 
         // Open the window once every live flow has completed a message
@@ -428,6 +441,7 @@ RunRecord stream(TopBench& bench, const Load& load) {
                     if (way) {
                         if (!bench.message_out(peer, ++rpc, f.bytes))
                             break;
+                        submitted[peer % 8] = true;
                     } else {
                         bench.message_in(peer, ++rpc, f.bytes);
                     }
@@ -465,6 +479,19 @@ RunRecord stream(TopBench& bench, const Load& load) {
     record.completed = bench.queues->completions.size();
     record.wall_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
     bench.run_for(20 * kUs);
+
+    // Let the peers see the DONE of the last messages, with five retransmit timeouts for a lost one
+    bench.run_until(
+        [&] {
+            for (const auto& item : bench.inbound) {
+                const auto& messages = bench.peers.at(item.first.first)->messages;
+                auto found = messages.find(item.first.second);
+                if (found != messages.end() && !found->second.done && !found->second.aborted && !found->second.gave_up)
+                    return false;
+            }
+            return true;
+        },
+        200 * kUs);
 
     // Keep the dead port's completions apart, they must all be errors
     if (load.dead_port >= 0) {

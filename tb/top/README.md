@@ -134,7 +134,7 @@ The send and timer tests (`sends_after_*`, `probe_after_departure`, `wire_at_rou
 | `r3_dead_port` | none in, 1,456 bytes out | 93,184 bytes | as above | 10 ms | 6 ms |
 | `r8_r11_small_rpcs` | 2 bytes | 2 bytes | 256 / 128 | 1 ms | 3 ms |
 
-The host rings have 1,024 entries in these runs, and every queue holds 192 receive buffers, which are given back as their completions are seen. The host polls its completion rings and posts the returned buffers every 4 µs rather than every 1 µs, because each poll writes CQ_CONSUMER of every queue it served and the NIC takes a queue-register write only every 22 cycles. Every 100 µs a run notes the completions of each port and the host transactions still waiting. With rings of 256 the NIC stops fetching receive buffers while half of the completion ring is reserved for submissions in flight, so inbound RPCs find no buffer and are dropped (Havelock NIC specification, Completion ring room). R8 and R11 ask for the same traffic, so `r8_r11_small_rpcs` checks both.
+The host rings have 1,024 entries in these runs, and every queue holds 192 receive buffers, which are given back as their completions are seen. The NIC takes a queue-register write only every 22 cycles (4.26 million a second), so the host writes its queue registers in batches. It polls its completion rings every 4 µs and writes CQ_CONSUMER of a queue once 16 more of its completions have been taken. On each poll it rings the SQ doorbell of every queue that has new submissions and posts the returned buffers of every queue that has 16 or more. A doorbell for every submission and both writes for every queue on each poll would need about 8 million writes a second at 64 bytes (`runs/line_rate_64`). Once every message has completed at the host, the bench waits up to 200 µs for the peers to receive the DONE of their last messages. Every 100 µs a run notes the completions of each port and the host transactions still waiting. With rings of 256 the NIC stops fetching receive buffers while half of the completion ring is reserved for submissions in flight, so inbound RPCs find no buffer and are dropped (Havelock NIC specification, Completion ring room). R8 and R11 ask for the same traffic, so `r8_r11_small_rpcs` checks both.
 
 ### Steady state and the line-rate bound
 
