@@ -111,6 +111,11 @@ module hv_core (
     output wire [10:0]             mon_tx_slot,
     output wire                    mon_dep_valid,
     output wire [10:0]             mon_dep,
+    output wire                    mon_slot_valid,
+    output wire [50:0]             mon_slot,
+    output wire                    mon_rej_valid,
+    output wire                    mon_ts_valid,
+    output wire [29:0]             mon_ts,
     output wire                    mon_cm_valid,
     output wire [`HV_CM_W-1:0]     mon_cm
 );
@@ -478,6 +483,10 @@ module hv_core (
         .rej_valid(rej_valid), .rej_record(rej_record), .rej_ready(rej_ready),
         .inc_ack_unknown(inc_ack_missing), .inc_reject(inc_reject));
 
+    assign mon_slot_valid = eng_sub_valid & eng_sub_ready;
+    assign mon_slot       = {eng_sub_rpc, eng_sub_peer, eng_sub_slot};
+    assign mon_rej_valid  = rej_valid & rej_ready;
+
     wire        send_valid, send_ready;
     wire [10:0] send_slot;
     wire [1:0]  send_port;
@@ -573,7 +582,9 @@ module hv_core (
         .push(ts_valid), .push_data({ts_eligible, ts_remaining, ts_port, ts_slot}),
         .pop(ts_ready), .head(ts_head), .empty(ts_empty), .count(ts_count));
 
-    assign ts_full = ts_count >= 6'd30;
+    assign ts_full      = ts_count >= 6'd30;
+    assign mon_ts_valid = ~ts_empty & ts_ready;
+    assign mon_ts       = ts_head;
 
     hv_sched #(.SERVE_REMOVES(0)) transmit_sched (
         .clk(core_clk), .rst(core_rst),

@@ -238,6 +238,11 @@ module havelock_top (
     wire [10:0]           mon_tx_slot;
     wire                  mon_dep_valid;
     wire [10:0]           mon_dep;
+    wire                  mon_slot_valid;
+    wire [50:0]           mon_slot;
+    wire                  mon_rej_valid;
+    wire                  mon_ts_valid;
+    wire [29:0]           mon_ts;
     wire                  mon_cm_valid;
     wire [`HV_CM_W-1:0]   mon_cm;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -276,6 +281,8 @@ module havelock_top (
         .mon_buf_valid(mon_buf_valid), .mon_buf(mon_buf), .mon_cq_valid(mon_cq_valid),
         .mon_cq_port(mon_cq_port), .mon_cq(mon_cq), .mon_tx_valid(mon_tx_valid),
         .mon_tx_port(mon_tx_port), .mon_tx(mon_tx), .mon_tx_slot(mon_tx_slot), .mon_dep_valid(mon_dep_valid),
-        .mon_dep(mon_dep), .mon_cm_valid(mon_cm_valid), .mon_cm(mon_cm));
+        .mon_dep(mon_dep), .mon_slot_valid(mon_slot_valid), .mon_slot(mon_slot),
+        .mon_rej_valid(mon_rej_valid), .mon_ts_valid(mon_ts_valid), .mon_ts(mon_ts),
+        .mon_cm_valid(mon_cm_valid), .mon_cm(mon_cm));
 
 endmodule

@@ -30,6 +30,11 @@ enum Signal {
     kSendSlot,
     kDepartureValid,
     kDeparture,
+    kSlotValid,
+    kSlot,
+    kRejectValid,
+    kUpdateValid,
+    kUpdate,
     kSignals
 };
 
@@ -37,7 +42,8 @@ const char* const kNames[kSignals] = {
     "mon_core_clk",   "mon_ev_valid", "mon_ev",      "mon_sub_valid", "mon_sub",       "mon_buf_valid",
     "mon_buf",        "mon_cq_valid", "mon_cq_port", "mon_cq",        "mon_tx_valid",  "mon_tx_port",
     "mon_tx",         "mon_cm_valid", "mon_cm",      "mon_port_up",   "mon_core_rst",  "mon_tx_slot",
-    "mon_dep_valid",  "mon_dep",
+    "mon_dep_valid",  "mon_dep",      "mon_slot_valid", "mon_slot", "mon_rej_valid", "mon_ts_valid",
+    "mon_ts",
 };
 
 uint32_t scalar(void* handle) {
@@ -57,6 +63,8 @@ void vector(void* handle, Wide& out) {
 }
 
 }  // namespace
+
+static_assert(sizeof(Monitor) / sizeof(void*) == kSignals, "one handle a signal");
 
 bool Monitor::open(std::string& missing) {
     missing.clear();
@@ -97,6 +105,13 @@ void Monitor::read(MonitorSample& sample) const {
     sample.departure_valid = scalar(handles_[kDepartureValid]) & 1;
     if (sample.departure_valid)
         sample.departure_slot = scalar(handles_[kDeparture]) & 2047;
+    sample.slot_valid = scalar(handles_[kSlotValid]) & 1;
+    if (sample.slot_valid)
+        vector(handles_[kSlot], sample.slot);
+    sample.reject_valid = scalar(handles_[kRejectValid]) & 1;
+    sample.update_valid = scalar(handles_[kUpdateValid]) & 1;
+    if (sample.update_valid)
+        sample.update = scalar(handles_[kUpdate]) & 0x3FFFFFFF;
     sample.completion_valid = scalar(handles_[kCompletionValid]) & 1;
     if (sample.completion_valid)
         vector(handles_[kCompletion], sample.completion);

@@ -47,6 +47,11 @@ struct MonitorSample {
     Wide send;
     bool departure_valid = false;
     unsigned departure_slot = 0;
+    bool slot_valid = false;
+    Wide slot;
+    bool reject_valid = false;
+    bool update_valid = false;
+    uint32_t update = 0;
     bool completion_valid = false;
     Wide completion;
     unsigned ports_up = 0;
@@ -63,7 +68,7 @@ public:
     void read(MonitorSample& sample) const;
 
 private:
-    void* handles_[20] = {};
+    void* handles_[25] = {};
 };
 
 // Decoders of the bundle's records

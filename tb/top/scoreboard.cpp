@@ -53,26 +53,70 @@ bool Scoreboard::pin_cycle_of(const hv::DataEvent& data, uint64_t cycle, uint64_
     return false;
 }
 
-// The RTL's transmit scheduler sees a descriptor 25 to 32 cycles after
-// mon_sub, later under load. Hold each one back until the RTL sends for it, or
-// until the limit has passed. A send hands the model every descriptor up to
-// its own, in order, before the model takes the send.
-void Scoreboard::admit(uint64_t cycle, uint64_t at, const MonitorSample& sample) {
-    uint8_t peer = uint8_t(sample.send.field(55, 48));
-    uint32_t rpc = uint32_t(sample.send.field(47, 16));
-    size_t due = 0;
-    for (size_t i = 0; sample.send_valid && i < submits_.size(); ++i)
-        if (submits_[i].descriptor.peer == peer && submits_[i].descriptor.rpc == rpc) {
-            due = i + 1;
-            latency_.worst_admit_by_send = std::max(latency_.worst_admit_by_send, cycle - submits_[i].cycle);
+void Scoreboard::admit(uint64_t at, const Submit& submit) {
+    unadmitted_.erase(submit.number);
+    schedule(at, kSubmit, [this, at, submit] { model_->submit(at, submit.descriptor); });
+}
+
+// The engine takes descriptors one at a time in mon_sub order, and each
+// leaves as a slot or as a reject. A slot's first update after that take is
+// the descriptor's own, so its take by the transmit scheduler admits the
+// descriptor to the model. Anything else fails the test.
+void Scoreboard::take_descriptor(uint64_t cycle, uint64_t at, const MonitorSample& sample) {
+    if (sample.slot_valid || sample.reject_valid) {
+        const char* what = sample.slot_valid ? "slot" : "reject";
+        if (submits_.empty()) {
+            error(std::string("engine ") + what + " at cycle " + std::to_string(cycle) + " with no descriptor waiting");
+        } else {
+            Submit submit = submits_.front();
+            submits_.pop_front();
+            submit.slot_cycle = cycle;
+            uint8_t peer = uint8_t(sample.slot.field(18, 11));
+            uint32_t rpc = uint32_t(sample.slot.field(50, 19));
+            unsigned slot = unsigned(sample.slot.field(10, 0));
+            if (sample.reject_valid) {
+                ++latency_.admitted_by_reject;
+                admit(at, submit);
+            } else if (peer != submit.descriptor.peer || rpc != submit.descriptor.rpc) {
+                error("engine took peer " + std::to_string(peer) + " RPC " + std::to_string(rpc) + " into slot " +
+                      std::to_string(slot) + " at cycle " + std::to_string(cycle) + ", the next descriptor was peer " +
+                      std::to_string(submit.descriptor.peer) + " RPC " + std::to_string(submit.descriptor.rpc));
+            } else if (slotted_.count(slot)) {
+                error("slot " + std::to_string(slot) + " given to peer " + std::to_string(peer) + " RPC " +
+                      std::to_string(rpc) + " at cycle " + std::to_string(cycle) +
+                      " before the scheduler took the update of its last descriptor");
+            } else {
+                slotted_[slot] = submit;
+            }
         }
-    if (due == 0)
+    }
+    if (!sample.update_valid)
         return;
-    latency_.admitted_by_send += due;
-    uint64_t before_send = at > kSendTakeCycles ? at - kSendTakeCycles - 1 : 0;
-    for (size_t i = 0; i < due; ++i)
-        model_->submit(std::max(before_send, model_->cycle()), submits_[i].descriptor);
-    submits_.erase(submits_.begin(), submits_.begin() + long(due));
+
+    // Check the update against the new slot's state
+    auto found = slotted_.find(sample.update & 2047);
+    if (found == slotted_.end())
+        return;
+    const Submit submit = found->second;
+    slotted_.erase(found);
+    const hv::Descriptor& descriptor = submit.descriptor;
+    unsigned port = (sample.update >> 11) & 3;
+    unsigned remaining = (sample.update >> 13) & 0xFFFF;
+    bool eligible = (sample.update >> 29) & 1;
+    uint64_t lead = cycle - submit.slot_cycle;
+    if (port != model_->config().peers[descriptor.peer].port || remaining != descriptor.message_packets ||
+        eligible != (model_->config().unscheduled != 0) || lead < kUpdateLeadCycles)
+        error("scheduler took an update of slot " + std::to_string(sample.update & 2047) + " at cycle " +
+              std::to_string(cycle) + ", " + std::to_string(lead) + " cycles after peer " +
+              std::to_string(descriptor.peer) + " RPC " + std::to_string(descriptor.rpc) + " took it, with port " +
+              std::to_string(port) + ", remaining " + std::to_string(remaining) + " and eligible " +
+              std::to_string(eligible) + ", which is not the update of a new descriptor");
+    latency_.least_update_lead =
+        latency_.admitted_by_update ? std::min(latency_.least_update_lead, lead) : lead;
+    latency_.worst_update_lead = std::max(latency_.worst_update_lead, lead);
+    latency_.worst_admit = std::max(latency_.worst_admit, cycle - submit.cycle);
+    ++latency_.admitted_by_update;
+    admit(at, submit);
 }
 
 bool Scoreboard::set_register(uint64_t cycle, const std::string& name, uint32_t value) {
@@ -140,7 +184,7 @@ void Scoreboard::cycle(uint64_t cycle, const MonitorSample& sample) {
         registers_.clear();
     }
     uint64_t at = cycle - origin_;
-    admit(cycle, at, sample);
+    take_descriptor(cycle, at, sample);
 
     // Inputs of the model, in the model's order within a cycle
     if (sample.buffer_valid) {
@@ -209,18 +253,19 @@ void Scoreboard::cycle(uint64_t cycle, const MonitorSample& sample) {
         });
     }
     if (sample.submit_valid) {
-        uint64_t number = submit_number_++;
-        submits_.push_back({cycle, number, decode_submit(sample.submit)});
-        uint64_t limit = at + kAdmitCycles;
-        schedule(limit, kSubmit, [this, limit, number] {
-            if (submits_.empty() || submits_.front().number > number)
-                return;
-            while (!submits_.empty() && submits_.front().number <= number) {
-                model_->submit(limit, submits_.front().descriptor);
-                submits_.pop_front();
-                ++latency_.admitted_by_limit;
-            }
-        });
+        Submit submit{cycle, submit_number_++, decode_submit(sample.submit), 0};
+        submits_.push_back(submit);
+        unadmitted_[submit.number] = submit;
+    }
+
+    // Fail a descriptor that the scheduler has not taken by the limit
+    while (!unadmitted_.empty() && cycle - unadmitted_.begin()->second.cycle > kAdmitCycles) {
+        const Submit& late = unadmitted_.begin()->second;
+        ++latency_.not_taken;
+        error("descriptor of peer " + std::to_string(late.descriptor.peer) + " RPC " +
+              std::to_string(late.descriptor.rpc) + " from cycle " + std::to_string(late.cycle) +
+              " not taken by the transmit scheduler within " + std::to_string(kAdmitCycles) + " cycles");
+        unadmitted_.erase(unadmitted_.begin());
     }
 
     // The model runs behind the RTL by the send request's lead
@@ -312,6 +357,8 @@ void Scoreboard::reset(uint64_t cycle) {
         records.clear();
     registers_.clear();
     submits_.clear();
+    slotted_.clear();
+    unadmitted_.clear();
     actions_.clear();
     last_data_.clear();
     model_acks_.clear();

@@ -22,9 +22,12 @@ struct LatencyFigures {
     uint64_t late = 0;
     uint64_t worst_pin_to_event = 0;
     uint64_t frames_not_taken = 0;
-    uint64_t admitted_by_send = 0;
-    uint64_t worst_admit_by_send = 0;
-    uint64_t admitted_by_limit = 0;
+    uint64_t admitted_by_update = 0;
+    uint64_t admitted_by_reject = 0;
+    uint64_t worst_admit = 0;
+    uint64_t least_update_lead = 0;
+    uint64_t worst_update_lead = 0;
+    uint64_t not_taken = 0;
 };
 
 // Feeds hv::Transport the records that enter the core and matches its acks,
@@ -39,6 +42,8 @@ public:
     static constexpr uint64_t kPinToEventCycles = 200;
     // a descriptor reaches the RTL's transmit scheduler at most this many cycles after mon_sub
     static constexpr uint64_t kAdmitCycles = 100;
+    // the scheduler can take the update of a new slot this many cycles after mon_slot at the earliest
+    static constexpr uint64_t kUpdateLeadCycles = 15;
     // the outbound engine takes an ACK event this many cycles after mon_ev, and a send
     // request this many cycles before mon_tx
     static constexpr uint64_t kAckTakeCycles = 9;
@@ -95,6 +100,7 @@ private:
         uint64_t cycle;
         uint64_t number;
         hv::Descriptor descriptor;
+        uint64_t slot_cycle;
     };
     enum Rank { kBuffer, kLink, kEvent, kPull, kSubmit };
     using Action = std::function<void()>;
@@ -112,7 +118,8 @@ private:
     }
     void take_model(uint64_t cycle, uint64_t trigger, bool timed);
     bool pin_cycle_of(const hv::DataEvent& data, uint64_t cycle, uint64_t& pin_cycle);
-    void admit(uint64_t cycle, uint64_t at, const MonitorSample& sample);
+    void take_descriptor(uint64_t cycle, uint64_t at, const MonitorSample& sample);
+    void admit(uint64_t at, const Submit& submit);
     void schedule(uint64_t at, Rank rank, const Action& action) { actions_.insert({{at, rank}, action}); }
     void run_model(uint64_t horizon);
     void compare();
@@ -121,7 +128,11 @@ private:
     std::unique_ptr<hv::Transport> model_;
     std::array<std::deque<PinRecord>, hv::kPorts> pins_;
     std::vector<std::pair<std::string, uint32_t>> registers_;
+    // descriptors that the engine has not taken yet, in mon_sub order
     std::deque<Submit> submits_;
+    // descriptors that hold a slot and wait for the scheduler's take of its first update
+    std::map<unsigned, Submit> slotted_;
+    std::map<uint64_t, Submit> unadmitted_;
     uint64_t submit_number_ = 0;
     std::multimap<std::pair<uint64_t, int>, Action> actions_;
     unsigned ports_up_ = 15;

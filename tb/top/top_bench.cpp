@@ -435,9 +435,11 @@ void TopBench::collect_errors() {
              " core cycles");
         note("DATA frames to their events: worst " + std::to_string(latency.worst_pin_to_event) + " core cycles, " +
              std::to_string(latency.frames_not_taken) + " frames dropped by the NIC");
-        note("descriptors admitted to the model: " + std::to_string(latency.admitted_by_send) +
-             " at the RTL's first send (worst " + std::to_string(latency.worst_admit_by_send) + " cycles), " +
-             std::to_string(latency.admitted_by_limit) + " at the limit");
+        note("descriptors admitted to the model: " + std::to_string(latency.admitted_by_update) +
+             " at the scheduler's take (worst " + std::to_string(latency.worst_admit) + " cycles after mon_sub, " +
+             std::to_string(latency.least_update_lead) + " to " + std::to_string(latency.worst_update_lead) +
+             " after the slot), " + std::to_string(latency.admitted_by_reject) + " at a reject, " +
+             std::to_string(latency.not_taken) + " not taken by the limit");
     }
 }
 

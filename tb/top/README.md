@@ -67,12 +67,15 @@ The scoreboard needs the records that enter and leave the transport core. The in
 | `mon_cq_valid`, `mon_cq_port`, `mon_cq` | 1, 2, 208 | control-queue write |
 | `mon_tx_valid`, `mon_tx_port`, `mon_tx`, `mon_tx_slot` | 1, 2, 64, 11 | data-frame send request of a port: flags [63:56], peer [55:48], RPC id [47:16], packet index [15:0], and its outbound slot |
 | `mon_dep_valid`, `mon_dep` | 1, 11 | departure of a data frame, with its slot, in the cycle the outbound engine takes it |
+| `mon_slot_valid`, `mon_slot` | 1, 51 | descriptor taken by the outbound engine: RPC id [50:19], peer [18:11], slot [10:0] |
+| `mon_rej_valid` | 1 | descriptor ended with TX_ERR before it was given a slot |
+| `mon_ts_valid`, `mon_ts` | 1, 30 | update taken by the transmit scheduler from its queue (`transmit_updates`): eligible [29], remaining packets [28:13], port [12:11], slot [10:0] |
 | `mon_cm_valid`, `mon_cm` | 1, 128 | completion record |
 | `mon_port_up` | 4 | ports out of reset with link up |
 
 The bench counts core cycles on `mon_core_clk` and notes the end of each core reset on `mon_core_rst`, with or without the scoreboard. The scoreboard feeds `hv::Transport` the events, descriptors, buffers, link states and register writes, and it calls `pull` for the port of each send request. Acknowledgment entries, sends and completions are matched per RPC and in order. A core reset starts the model again.
 
-The model has no pipeline, so each input is given to it at the cycle the RTL's engine takes it, and the model runs 14 cycles behind the monitor to allow that. The figures below were measured in a scratch build that made the internal signals of `hv_outbound` readable, in `drift`, `reset_port0` and `short_frames`, and for descriptors also in `smoke` and `stalls`.
+The model has no pipeline, so each input is given to it at the cycle the RTL's engine takes it, and the model runs 14 cycles behind the monitor to allow that. The figures below were measured in a scratch build that made the internal signals of `hv_outbound` readable, in `drift`, `reset_port0` and `short_frames`. The descriptor's figures come from the monitor records themselves.
 
 | Input | Taken by the model | Measured in the RTL |
 |---|---|---|
@@ -80,9 +83,13 @@ The model has no pipeline, so each input is given to it at the cycle the RTL's e
 | ACK event | 9 cycles after `mon_ev` | engine take 9 cycles after `mon_ev` in every case |
 | send request | 14 cycles before `mon_tx` | engine take of a send that yields a packet 14 cycles before `mon_tx` |
 | departure | at its monitor cycle, for the RPC that the slot's latest `mon_tx` named | `mon_dep_valid` is the engine's take |
-| descriptor | the cycle before the model takes the RTL's first send of it, at most 100 cycles after `mon_sub` | scheduler update 24 to 27 cycles after `mon_sub`, behind 0 to 2 queued updates |
+| descriptor | at the `mon_ts` of its slot's first update, or at its `mon_rej` | `mon_ts` 15 cycles after `mon_slot` in every case, and 25 to 28 cycles after `mon_sub` in the short cases and at most 39 in the full-length runs (`runs/scoreboard_take`) |
 
-The descriptor's path to the transmit scheduler is not fixed, because its lookup insert waits behind acknowledgment lookups and the engine spaces submissions 12 cycles apart. A descriptor is therefore held back until the RTL shows that its scheduler holds it. Every descriptor ahead of it is handed over at the same time, so the model admits them in the RTL's order. A descriptor that the RTL has not served after 100 cycles is handed over anyway, so a descriptor that the RTL loses or serves late still fails the test.
+The descriptor's path to the transmit scheduler is not fixed, because its lookup insert waits behind acknowledgment lookups, the engine spaces submissions 12 cycles apart and the update can queue behind others. The scoreboard therefore follows each descriptor through the RTL with these rules, and a descriptor that breaks one fails the test:
+
+* The engine checks one descriptor at a time, so every `mon_sub` is followed by exactly one `mon_slot` or `mon_rej` before the next. A `mon_slot` must name the peer and RPC of that descriptor.
+* The engine's update of a new slot can be taken 15 cycles after `mon_slot` at the earliest, and the scheduler's queue keeps its order. The slot's first `mon_ts` after its `mon_slot` must be that update: at least 15 cycles later, with the peer's port, the message's packet count as remaining, and eligible unless UNSCHEDULED is 0. The last update of the slot's previous RPC is ineligible, so an update left over from it fails these checks. A slot must not be handed out again before this update is taken.
+* The model takes the descriptor in the cycle of that `mon_ts`, or of its `mon_rej`. A descriptor that is not taken within 100 cycles of its `mon_sub` fails the test.
 
 An entry that the model queues while it takes a DATA event, or within 24 core cycles after one for a grant raise, must appear at the RTL's control queue within 93 core cycles of that packet's last byte at the pins, which the PHY model time-stamps. The events of a port keep the order of its frames, so the scoreboard times an entry from the frame that became its event. A frame ahead of that one, or a copy more than 200 cycles older than the event, was dropped by the NIC (in a reset, or for a bad FCS or checksum) and is discarded. The measured delay from the last byte to the event is 18 to 20 cycles. The end of each test notes the worst delay, the number of frames that the NIC dropped and how the descriptors were admitted.
 
@@ -234,9 +241,15 @@ Two gaps remain between the model's order and the RTL's. No short case meets eit
 
 The timer cases see an expiry only through OUT_TIMEOUT and the payload read of its resend. A counted expiry whose resend is dropped before it is read, as in `short_rto_relock`, shows in the counters only, so the bench cannot name its RPC or time it.
 
-The descriptor path has no fixed latency, so the 100-cycle limit is the bench's bound, not a figure of the specification. The exact point would be the transmit scheduler's update of a new slot. Monitor wires in `rtl/core/hv_core.v` driven by the take of the `transmit_updates` FIFO into `transmit_sched` (`~ts_empty & ts_ready`, with `ts_head[10:0]` as the slot) would let the scoreboard admit each descriptor at the cycle its scheduler takes it, once the bench also knows the slot of each descriptor.
+The 100-cycle bound on a descriptor's path is the bench's, not a figure of the specification. In every short and full-length case the scheduler took the update of a new slot exactly 15 cycles after `mon_slot`, so no update has yet waited in the scheduler's queue, and no descriptor has been rejected, so the `mon_rej` path has not run.
 
-In the full-length runs every port has a backlog of descriptors, so nearly every descriptor waits in the RTL's transmit scheduler for longer than the 100-cycle limit and reaches the model at the limit. The model then chooses among a different set of RPCs than the RTL for some sends, its timers drift from the RTL's, and the scoreboard reports completions of another kind and sends that are never matched. The monitor wires described above would remove this. The scoreboard also walks every RPC that it has seen on every core cycle, so a run slows as it goes. A 64-byte run falls to about 2 µs of simulated time a second after 4,000 RPCs, which is what keeps those runs to 1 ms of traffic. Erasing the records of an RPC once both of its queues are empty would keep the walk to the RPCs in flight.
+Only `r3_dead_port` of the full-length runs passes the scoreboard. Every timed entry of the five runs met the 93-cycle bound, at worst 62 cycles, but the others leave records unmatched (`runs/scoreboard_take`):
+
+* In `line_rate_64` and `r8_r11_small_rpcs` the RTL writes 14 and 12 acknowledgment entries of port 3 at the end of the traffic that the model never queued. In `r8_r11_small_rpcs` the model reports exactly 12 entries dropped for a full control queue. The scoreboard drains the model's control queue of a port only when the RTL sends a data packet there, and port 3 has the fewest outbound messages. `line_rate_64` also has one RTL send (peer 4, RPC 1048906) that the model never made. The model held that descriptor from cycle 30933 but picked another RPC at the RTL's send at 34705, and it completed the RPC on the acknowledgment without sending it.
+* In `r3_short_backlog` 15 RPCs have 1 or 2 RTL sends and 19 RPCs have 1 model send that the other side never made, all on port 0, which counted 466 sender timeouts. In the four RPCs that were traced, the model sent nothing or sent packet 0 at the RTL's send of another RPC, and the RTL's RTO probe then has no partner. `line_rate_1518` (1% loss, 1,971 sender timeouts) has at least 35 such RPCs on the RTL's side and 65 on the model's, where the list of failures stops, and was not traced.
+* In the traced cases every message has one packet, so the pick is a tie among equal remaining counts. The RTL's scheduler orders ties by slot within a set of 8 and by arrival in its lists beyond that, and the model numbers its slots on its own, so the two probably break such ties differently. This was not confirmed.
+
+The scoreboard also walks every RPC that it has seen on every core cycle, so a run slows as it goes. A 64-byte run falls to about 2 µs of simulated time a second after 4,000 RPCs, which is what keeps those runs to 1 ms of traffic. Erasing the records of an RPC once both of its queues are empty would keep the walk to the RPCs in flight.
 
 The training cases run the host lanes without jitter. The scan that straddles the first TRAIN flit then centres on a tap at which every lane reads the 0xC words, and after lanes held at 0 no lane shows the marker there, so the marker timing waits for a marker that never comes. After IDLE flits the same scan leaves lanes 0 and 1 seeing the marker, so `train_after_idle_flits` never reaches that wait. It locks after one restart, 184.6 µs after the first TRAIN flit, and no IDLE lead-in from 60 to 200 µs, with or without lane skew and jitter, was seen to reach the wait (`runs/top_new_cases`).
 
