@@ -3177,10 +3177,10 @@ yet and is not counted.
        queue
      - 4
      - 14,400
-     - 18,744
+     - 19,192
      - 30
      - 40
-     - ``runs/port_ooc``, 4,686 LUTs and 13 EBR each, with a control-queue
+     - ``runs/port_timing``, 4,798 LUTs and 13 EBR each, with a control-queue
        store of the port's own. In the whole design the four ports share one
        12-EBR store and take 7 EBR each, 40 in all.
    * - RPC lookup
@@ -3195,15 +3195,14 @@ yet and is not counted.
    * - inbound engine
      - 1
      - 7,000
-     - 7,369
+     - 7,688
      - 38
      - 33
-     - ``runs/units_recheck``, with the grant forwarding (``runs/inbound_ooc``,
-       run 13, had 6,963)
+     - ``runs/inbound_loop``, with the bitmap kept without a clear
    * - outbound engine
      - 1
      - 6,500
-     - 10,739
+     - 10,867
      - 38
      - 37
      - ``runs/expiry_in_nic``, with the held-packet RAM
@@ -3234,10 +3233,10 @@ yet and is not counted.
    * - host queue engines
      - 8
      - 8,000
-     - 7,727
+     - 7,034
      - 16
      - 16
-     - ``runs/host_ooc`` (``hv_host``, one job engine for the eight queues,
+     - ``runs/line_rate_64`` (``hv_host``, one job engine for the eight queues,
        the buffer table and the completion pool)
    * - register block, reset controller, mover
      - 1
@@ -3251,19 +3250,18 @@ yet and is not counted.
    * - **total**
      -
      - **56,400**
-     - **72,057**
+     - **72,259**
      - **180**
      - **200**
      -
 
 The budget uses 67% of the device's 83,640 LUTs and the plan 87% of its 208
-EBR. As built, the units take 72,057 LUTs, which is 86% of the device and 128%
+EBR. As built, the units take 72,259 LUTs, which is 86% of the device and 128%
 of the budget, and 200 EBR with the ports' shared control-queue store. The
-core integration comes on top, and the whole design packs at 78,440
-TRELLIS_COMB and 207 EBR (``make synth pack-check``, ``runs/expiry_in_nic``). The
-LUT budget is
-exceeded by the ports (4,344 over), the lookups (1,583), the inbound engine
-(369), the outbound engine (4,239), the schedulers (1,053), the timer wheels (540) and the register
-block and mover (4,571). The plan's EBR count is exceeded by the
-ports (10 over), the lookups (4), the schedulers (4), the timer wheels (4) and
-the register block and mover (4).
+core integration comes on top, and the whole design packs at 78,909
+TRELLIS_COMB and 207 EBR (``make synth pack-check``, ``runs/top_full_3``). The LUT
+budget is exceeded by the ports (4,792 over), the lookups (1,583), the inbound
+engine (688), the outbound engine (4,367), the schedulers (1,053), the timer
+wheels (540) and the register block and mover (4,571). The plan's EBR count is
+exceeded by the ports (10 over), the lookups (4), the schedulers (4), the timer
+wheels (4) and the register block and mover (4).

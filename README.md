@@ -47,7 +47,7 @@ that changed it last (`git log -1 README.md`).
 
 - The specification, interface guide, pin plan and review table exist, and the
   review table names the test or run that covers each finding, with its status
-  (R1 to R14, S1 to S33).
+  (R1 to R14, S1 to S34).
 - The pinout is frozen: 104 of 205 pins on the bank plan, checked against the
   Trellis database and a generated frozen list (`scripts/pinplan.py`). The I/O
   ring test top places and routes with every edge clock legal and every timed
@@ -63,26 +63,33 @@ that changed it last (`git log -1 README.md`).
 - Unit benches written from the specification by an engineer who did not write
   the unit: port (50 of 51), inbound engine (15 of 15), outbound engine (23 of
   23), lookup (35 of 35), scheduler (25 of 25) and the host-link loopback
-  bench (24 of 24), in `make test` on commit 8fdd6cc.
-- The top-level bench drives `havelock_top` through its pins and passes 35 of
-  its 36 short cases, among them every reset alone in mid-traffic with a
+  bench (26 of 26), in `make test` (`runs/top_full_3`). The primitive models
+  pass their 38 checks under Icarus and under Verilator alike.
+- The top-level bench drives `havelock_top` through its pins and passes all 40
+  of its short cases, among them every reset alone in mid-traffic with a
   register access as it ends, drifting clocks, bad frames, both kinds of link
   loss, all eleven directed scenarios, training after 200 µs of zeros, a read
   completion held across four core resets, four new RPCs into one queue at
-  once, sends after the end of an RPC, probe timing against departures and
-  the transmit wires at a 2 µs host round trip (`tb/top/known_misses.txt`,
-  `runs/top_new_cases`, `runs/top_timer_cases`).
+  once, sends after the end of an RPC, probe timing against departures, no
+  sender expiry while a packet is still inside the NIC at an RTO of 12 µs,
+  with 20 µs host reads and across a host-link relock, and the transmit wires
+  at a 2 µs host round trip, also under 400 one-packet messages a port
+  (`runs/top_new_cases`, `runs/top_timer_cases`, `runs/expiry_in_nic`,
+  `runs/wire_sustained`).
 - The full-length run `r3_dead_port` passes: line rate on ports 1 to 3 with
-  port 0 dead, and every submission for the dead port ends once with TX_ERR
-  (`runs/top_full_2`).
-- The top-level release checks on the RTL of commit 8fdd6cc: 95.9% of RTL
+  port 0 dead, every submission for the dead port ends once with TX_ERR, and
+  the scoreboard matches event for event (`runs/top_full_3`). The 64-byte runs
+  `line_rate_64` and `r8_r11_small_rpcs` hold every wire at 99.96 to 100.00%
+  with no counter moved that must stay at zero, and fail on the scoreboard
+  only.
+- The top-level release checks on the RTL of commit 4012449: 96.1% of RTL
   lines covered by the short cases, the netlist smoke test passes 8 of 8 steps
   on the synthesized netlist, and the four-state run shows no unknown output
-  in 40 µs after reset (`runs/verif_checks_2`).
+  in 40 µs after reset (`runs/top_full_3`).
 - Out of context at the targets of the clock table: host link (`hl_rx_clk`
   205.00, 202.68 and 204.42, `hl_tx_clk` 217.53, 207.81 and 217.86 MHz on seeds
-  1 to 3, `runs/hostlink_merged`), host queues (135.26 on seed 1,
-  `runs/desc_order`), register block (145.2, `runs/host_ooc`), mover
+  1 to 3, `runs/hostlink_merged`), host queues (142.05, 133.62 and 140.57 on
+  seeds 1 to 3, `runs/line_rate_64`), register block (145.2, `runs/host_ooc`), mover
   (130.94 on seed 1, `runs/merged_ooc`), port on seeds 1 to 6 (`rx_clk`
   192.12 and `core_clk` 140.63 on seed 1, `runs/port_timing`), inbound engine
   (128.83 on seed 1, and seeds 3 to 6, `runs/inbound_loop`), outbound engine
@@ -98,21 +105,22 @@ that changed it last (`git log -1 README.md`).
 ### Open
 
 The whole design is assembled in `rtl/top/havelock_top.v` and `rtl/core/`. It
-synthesizes and packs for the device at 78,440 of 83,640 TRELLIS_COMB (93.8%)
-and 207 of 208 EBR (`make synth pack-check`, `runs/expiry_in_nic`), but no seed has routed to
-completion, and four of the five full-length top-level runs fail at least one
-of their claims. The list below is the known-issues list.
+synthesizes and packs for the device at 78,909 of 83,640 TRELLIS_COMB
+(94.3%) and 207 of 208 EBR (`make test`, `runs/top_full_3`), but no seed
+has routed to completion, and four of the five full-length top-level runs
+fail at least one of their claims. The list below is the known-issues list.
 
 | Issue | Figure | Cause or reason |
 |---|---|---|
-| whole-design place and route | no seed routes: router2's overuse falls to 23,563 to 50,718 wires and then climbs again, on three netlists and five seeds of an earlier design; placement estimates of the last netlist put `core_clk` at 37.4 to 43.1 MHz against 93.75 and `hl_rx_clk` at 82 against 150 (`runs/top_route`). The present netlist was not placed | routing congestion at 89 to 96% LUT fill and 205 of 208 EBR; `core_clk` is limited by a path across units that no out-of-context run timed (port_up into the transmit take decision and the resend flag RAM), and each port's receive reset synchronizer drives 676 loads from mid-chip (`runs/floorplan`); the floorplan hook did not get through the static legaliser. No routed Fmax, crossing report, hold report or bitstream exists for the whole design |
-| device fill | 78,440 of 83,640 TRELLIS_COMB (93.8%) and 207 of 208 EBR after packing (`runs/expiry_in_nic`) | the units take about 28% more LUTs than the specification's budget of 56,400 (`runs/top_route` breaks down an earlier netlist); the bounded send lead added a liveness table (1 EBR) and about 2,000 LUTs, most of them in the mover (`runs/send_lead`), and the outbound engine's held-packet RAM one more EBR |
+| whole-design place and route | no seed routes: router2's overuse falls to 23,563 to 50,718 wires and then climbs again, on three netlists and five seeds of an earlier design (`runs/top_route`). The netlist of commit c0874d5 was placed but not routed, and its estimates put `core_clk` at 43.00 and 41.69 MHz against 93.75 and `hl_rx_clk` at 84.31 and 81.08 against 150 on seeds 1 and 2 (`runs/top_place_3`) | routing congestion at 89 to 96% LUT fill and 205 to 207 of 208 EBR; `core_clk` is limited by paths across units that no out-of-context run times (port_up into the transmit take decision and the resend flag RAM), and each port's receive reset synchronizer drives 676 loads from mid-chip (`runs/floorplan`); the unit repairs did not move the whole-design estimates. No routed Fmax, crossing report, hold report or bitstream exists for the whole design |
+| device fill | 78,909 of 83,640 TRELLIS_COMB (94.3%) and 207 of 208 EBR after packing (`runs/top_full_3`) | the units take about 28% more LUTs than the specification's budget of 56,400 (the specification's budget table gives each unit); the outbound engine (10,867 against 6,500), the ports and the mover are furthest over |
 | inbound engine timing | 123.47 MHz on seed 2 against 125; seeds 1 and 3 to 6 meet at 125.98 to 129.87 (`runs/inbound_loop`) | the worst paths are spread over the accept decision and the insert restart into the free positions handed to N1, and the 128-bit hole search, with 5.8 to 6.6 ns of routing each. The engine grew by 393 TRELLIS_COMB |
 | outbound engine timing | 119.72 MHz on seed 6 against 125; seeds 1 to 5 meet at 127.05, 130.43, 138.50, 125.28 and 132.40 (`runs/expiry_in_nic`) | seed 6 ends on the acknowledgment's path in stage Z, from `z_new_base` through the end test (6.31 of 8.35 ns routing), and seed 4 has 0.2% margin; the unit takes 10,867 TRELLIS_COMB against 6,500 |
-| transmit wires in the full-length runs | 95.01 to 96.09% at 64 bytes, 97.31 to 98.58% at 1,518 bytes, 98.63% on port 0 of `r3_short_backlog`, against 99% (`runs/top_full_2`) | not traced, and the queue engines' fetch order did not move them; the 64-byte runs also refuse 425 and 486 inbound RPCs for want of a receive buffer with the host model posting buffers every 4 µs. At the 2 µs round trip without impairments every wire is at line rate (`wire_at_round_trip`) |
-| scoreboard under a backlog | event-for-event match and the 93-cycle latency are not shown for any full-length run; the model gives TX_ERR for RPCs that the RTL completes (`runs/top_full_2`) | the scoreboard holds a descriptor until the RTL's first send of it, for at most 100 cycles, and with a backlog the model then chooses other sends, so its timers differ from the RTL's; a monitor point at the transmit scheduler's take is needed |
-| `stalls` | RX_ERR for peer 0 RPC 3149833, 68 frames dropped by the NIC (`tb/top/known_misses.txt`, `runs/desc_order`) | the host's write credit of 48 words holds the payload mover below the rate of four ports, so the receive FIFOs overflow, and an RPC whose resends all meet a full FIFO for 240 µs is ended by its receiver timer. Whether an RPC is hit depends on timing |
-| register bus after a queue-register write | 22 cycles to the next request (`doc/interface.rst`, Register bus) | the queue engine's job holds the bus |
+| transmit wires in the full-length runs | 98.14 to 98.57% in `line_rate_1518` and 98.55% on port 0 of `r3_short_backlog`, against 99%; the 64-byte runs are at 99.96 to 100.00% (`runs/top_full_3`) | not traced. The 64-byte gaps came from the bench's host, which wrote a doorbell for every submission at a rate the NIC cannot take, and from receive-buffer reads held behind submission reads (`runs/line_rate_64`). The full-size gaps did not move with that fix |
+| scoreboard in the full-length runs | only `r3_dead_port` matches event for event. `line_rate_64` and `r8_r11_small_rpcs` leave at least 100 RTL acknowledgment entries unmatched (the list stops at 100), and `r3_short_backlog` and `line_rate_1518` leave sends unmatched. Every timed entry met the 93-cycle bound, at worst 62 cycles (`runs/scoreboard_take`, `runs/top_full_3`) | descriptors reach the model at the transmit scheduler's take, which changed none of these records. The model's control queue of a port drains only when the RTL sends data there, so the model drops entries that the RTL sends (195 in `r8_r11_small_rpcs`). In the traced cases of unmatched sends the model picks another of several one-packet RPCs at the RTL's send, probably a different tie-break; the rest were not traced |
+| frames dropped under a small write credit | `stalls` passes, but the NIC drops 69 frames of its input (`runs/line_rate_64`) | the host's write credit of 48 words holds the payload mover below the rate of four ports, so the receive FIFOs overflow. With the earlier fetch timing one RPC met a full FIFO with every resend for 240 µs and was ended by its receiver timer (`runs/desc_order`), so whether an RPC is hit depends on timing |
+| queue-register writes | 22 cycles from a queue-register write to the next request (`doc/interface.rst`, Register bus), about 4.26 million writes a second | the queue engine's job holds the bus. A host that rings a doorbell for every 64-byte message and writes CQ_CONSUMER and RB_PRODUCER often would need about 8 million a second, so the full-length runs batch their writes (`runs/line_rate_64`). What a real driver writes was not measured |
+| transmit scheduler load | busy in about 98% of its cycles while descriptors are fetched under 400 one-packet messages a port (`runs/wire_sustained`) | each one-packet message costs a refill of about 10 cycles besides its updates, so a load with more updates a message could slow the wires again |
 | port miss | `rst_rx_link_loss` (`tb/port`) | the bench's expected payload position after a drain is in doubt |
 | DATA events behind ACK records | review S19, derived from the RTL and not run | one event FIFO a port, read one record at a time |
 | completion backpressure | no committed test fills the completion pool (review S23) | the bounds of 28 and 33 records after a hold are counted from the RTL |
@@ -123,7 +131,7 @@ of their claims. The list below is the known-issues list.
 | crossing check limits | `runs/flow_checks` | gray pointers are recognised by name, held handshake data is not proven stable, RAM write-to-read time and the CLKDIVF ALIGNWD and RST inputs are not timed. The port release count in `rx_clk` was not run through the check, and the gray count of sent control entries only on the port alone (`runs/port_timing`) |
 | a waiting sender's life | review S24 | expiries are not counted while a probe waits for the wire or has not left it, so such a sender can outlive the receiver's done-table entry (LINGER) |
 | descriptor fetch limits | `runs/desc_order` | submission reads are capped by the 128-word read buffer at three reads of 8 in flight, about 7 million descriptors a second at the measured 3.2 to 3.5 µs round trip; receive-buffer reads ignore the fetch turn, and how long other queues wait behind a turn with a small completion ring was not measured |
-| smaller open points | | RESET.HOST_LINK cannot recover a link whose sequence state is wrong, only a device reset can; a read lost in a reset of the transmit half alone keeps its tag index owed until a device reset; an outbound slot left unwritten for 32 core resets would read live again (5-bit reset count); a frame cut by a transmit reset, or a control frame cut in its FCS, still counts as sent; the port release waits 2,048 `core_clk` cycles after a core reset, counted in `hv_clocks` rather than from the units' own clear; a core reset undoes earlier port-counter clears; LINK_UP is set at 10 and 100 Mb/s although the MAC runs at 1,000 Mb/s only; IN_DUPLICATE has no source; `hv_core_rx_buffers` and `hv_host_queue` must agree on 16 buffer places a queue; the Murphi transport model probes with base − 1 whenever nothing beyond the base was sent, unlike the specification's rule |
+| smaller open points | | a frame whose payload read outlasts a link loss of its port still leaves after the link returns, and its RPC's expiries count meanwhile; 16 link losses of one port within one RTO would make a void count of packets held in the NIC look valid again (`runs/expiry_in_nic`); the inbound bitmap's stored form (received XOR bit 7 of the packet index) is covered by the benches only, and the Murphi pipeline model still clears bits in its own normalize step (`runs/inbound_loop`); RESET.HOST_LINK cannot recover a link whose sequence state is wrong, only a device reset can; a read lost in a reset of the transmit half alone keeps its tag index owed until a device reset; an outbound slot left unwritten for 32 core resets would read live again (5-bit reset count); a frame cut by a transmit reset, or a control frame cut in its FCS, still counts as sent; the port release waits 2,048 `core_clk` cycles after a core reset, counted in `hv_clocks` rather than from the units' own clear; a core reset undoes earlier port-counter clears; LINK_UP is set at 10 and 100 Mb/s although the MAC runs at 1,000 Mb/s only; IN_DUPLICATE has no source; `hv_core_rx_buffers` and `hv_host_queue` must agree on 16 buffer places a queue; the Murphi transport model probes with base − 1 whenever nothing beyond the base was sent, unlike the specification's rule |
 | duplicated code | | the netlist smoke driver repeats the top-level bench's bring-up, and the bench's scenario parser repeats the model's; one shared piece should serve each |
 
 `make test` runs every unit bench with its listed misses, the top-level short
