@@ -256,17 +256,24 @@ progress nor an answer, which is how a dead receiver is found. On a port whose
 link is down every expiry counts, so the port's RPCs end by timeout.
 
 To tell whether a sent packet has left the wire, the engine keeps a count of
-held packets for each RPC. A send on a port whose link is up adds one, and a
-departure takes one off. A port whose link goes down drops the frames it holds
-and those that reach it while it is down, so a count taken before the port's
-last loss of link is void and reads as 0. The engine counts the link losses of
-each port in 4 bits and keeps that count with the held count. A packet sent
-while the port's link is down is not counted, because the transmit side drops
-it, so every count of a down port is 0. A slot's held count starts at 0 with
-its submission, and a departure of an ended RPC never reaches the engine (see
-`Sends`_), so the frames of an earlier RPC of the slot do not count. Note that
-a frame whose payload read outlasts a link loss of its port still leaves the
-wire after the link returns, and its RPC's expiries count meanwhile.
+held packets for each RPC. Every send that gives a packet adds one, whatever
+the state of its port, and each such packet later comes back from the mover in
+exactly one report: a departure once the port's MAC has sent its frame, or a
+loss when the port has lost it. A port loses the frames of its transmit memory
+whenever its transmit path is reset (``tx_port_rst``, by a link loss,
+RESET.GTX, RESET.PORT or a PORT_ENABLE clear, see `Clocks and resets`_), and it drops
+every frame that is handed to it while that reset lasts. A departure or a loss
+takes one off the held packets. A loss changes nothing else: it neither re-arms
+the timer nor counts as progress. The count therefore holds exactly the packets
+of the RPC that are still inside the NIC, whatever reset lost the others and
+however many losses come between two writes of the slot, and the engine keeps
+no record of a port's losses. A slot's held count starts at 0 with its
+submission, and neither the departure nor the loss of a frame of an ended RPC
+reaches the engine (see `Sends`_), so the frames of an earlier RPC of the slot
+do not count. Note that a frame whose payload read outlasts a link loss of its
+port still leaves the wire after the link returns and is held until then. Its
+RPC's expiries count while the link is down, as every expiry of a down port
+does.
 
 A counted expiry that stays within the limit drops the pending resends and
 queues one packet as the only resend, with ACK_REQ and RETX. The retransmit
@@ -986,10 +993,12 @@ priority.
    * - ``send_valid``, ``send_slot``, ``send_port``
      - a slot that the resend queue or the transmit scheduler chose for a port
      - no acknowledgment arrives and no older event of the slot is unwritten
-   * - ``tmo_valid``, ``tmo_slot``, ``tmo_gen``, ``tmo_dep``
+   * - ``tmo_valid``, ``tmo_slot``, ``tmo_gen``, ``tmo_dep``, ``tmo_lost``
      - a retransmit timer expiry, or with ``tmo_dep`` set the departure of a
        data frame of the slot, which re-arms the timer of a live RPC, takes
-       one off its held packets and changes nothing else
+       one off its held packets and changes nothing else. With ``tmo_lost``
+       set as well it is the loss of such a frame, which only takes one off
+       the held packets
      - as a send, and no send is taken
    * - ``sub_valid``, ``sub_slot`` and the descriptor fields
      - a new RPC
@@ -1004,8 +1013,7 @@ its slot is older than a submission. A register that holds the last submission
 therefore stands in for the RAM until every event that read the RAM before its
 write has passed stage P, which is why submissions are at least 12 cycles
 apart. The engine also samples ``port_up``, which decides whether an expiry is
-counted and whether a send adds a held packet, and ``tick_now`` for the timer
-deadlines.
+counted, and ``tick_now`` for the timer deadlines.
 
 .. list-table:: Outbound pipeline stages
    :header-rows: 1
@@ -1022,13 +1030,17 @@ deadlines.
        stages P to W and with the record written one cycle before.
    * - P
      - The RAM word is registered beside the RAM. The fixed fields come from
-       the last submission when it is for this slot, and the youngest older
-       source of the merge state and of the send state is picked. Br is
-       compared as a serial number with every base that the events ahead can
-       leave by the next cycle, and the results are registered.
+       the last submission when it is for this slot, and the key of an
+       acknowledgment is compared with both. The youngest older source of the
+       merge state and of the send state is picked, and when that source is
+       three or more events ahead, or the RAM, the thermometer of its base is
+       formed here. Br is compared as a serial number with every base that
+       the events ahead can leave by the next cycle, and the results are
+       registered.
    * - S
      - The merge state (base, grant, bitmap and base thermometer) and the send
-       state of the youngest older event are selected, and so is the
+       state of the youngest older event are selected, each of the nearer
+       events with the thermometer that it carries, and so is the
        registered compare of Br with the base that the event one ahead
        leaves. For a send or an expiry the resend span [max(pointer, base),
        mark) is set up from the RAM word.
@@ -1036,8 +1048,8 @@ deadlines.
      - The keep masks of both bitmaps are built from the registered compares,
        with a copy of the controls for every group of 16 bits. The grant is
        clamped to the message, and the pending resends of a send or an expiry
-       are formed. The held packets of a send, departure, expiry or
-       submission are settled, void when the port has lost its link since.
+       are formed. The held packets of a send, departure, loss, expiry or
+       submission are settled.
    * - X
      - The merge, the one-cycle loop. Base, bitmap, thermometer and grant come
        from the event one ahead or from stage F. The search for the lowest
@@ -1059,7 +1071,10 @@ deadlines.
        resend or new packet), whether an expiry counts, the arm and the
        completion. The compares and increments of the send state are made for
        both the forwarded and the selected state, and the results are picked
-       afterwards.
+       afterwards. An acknowledgment that ends its RPC updates the send state
+       as one that does not, because a finished slot's state is read again
+       only through its done flag, so the end test drives only the done flag
+       and the outputs. It reads its own copy of the new base.
    * - W
      - The record is written. In the next three cycles the pending resends of
        the written state are found again for the scheduler and the resend
@@ -1257,14 +1272,13 @@ time, so all four ways sit side by side in one 512-deep bank.
      - 324
      - 9 columns (324 bits) × 4 banks = **36 EBR**
 
-A second RAM of 2,048 × 9 beside the record holds the held packets of each slot
+A second RAM of 2,048 × 5 beside the record holds the held packets of each slot
 (5 bits, more than the 16 frames of a port that can lie between their send and
-their departure) and the link-loss count of its port when they were counted (4
-bits), see `Sender`_. Only sends, expiries, departures and submissions write
-it, so acknowledgments do not forward it, and the one write that the read of
+their report), see `Sender`_. Only sends, expiries, departures, losses and
+submissions write it, so acknowledgments do not forward it, and the one write that the read of
 such an event can miss is taken from the record written as the event was taken.
-Yosys maps the RAM in 2,048 × 9 mode to one EBR, so the outbound engine takes
-37 EBR.
+Yosys maps the RAM in 2,048 × 9 mode to one EBR, with 4 bits unused, so the
+outbound engine takes 37 EBR.
 
 .. list-table:: Lookup and done tables
    :header-rows: 1
@@ -2121,12 +2135,19 @@ the wire, add their own time. Every frame in the mover's completion buffer
 then fits its port's data ring at once, and it waits only while the port's
 writer finishes a control frame.
 
-The port counts the data frames that its MAC has sent, and the mover keeps the
-slot of every frame that it handed to the port in a 16-entry queue for that
-port, so each departure names its slot. A transmit reset of the port empties
-the queue, because the frames in the transmit memory are lost. Each departure
-enters the outbound engine on the expiry input with ``tmo_dep`` set, ahead of
-a waiting expiry, so an expiry of the same slot meets the re-armed timer.
+The mover keeps the slot of every frame that it hands to the port in a
+16-entry queue for that port, with a flag for each entry that the port has
+sent it. The port counts the data frames that its MAC has sent, and each count
+flags the oldest entry not yet flagged, so each departure names its slot.
+While the port's transmit path is reset (``dtx_down``), every entry of the
+queue and every frame handed to the port meanwhile is due for its report at
+once: a flagged entry is a departure, and any other is a loss, because the
+frames in the transmit memory are lost. The reports leave each queue in order.
+Each enters the outbound engine on the expiry input with ``tmo_dep`` set, and a
+loss with ``tmo_lost`` set as well, ahead of a waiting expiry, so an expiry of
+the same slot meets the re-armed timer. A packet that the engine sends for a
+port whose link has gone down meanwhile is fetched and handed to the port like
+any other, which drops it, so its loss is reported too.
 
 A send whose RPC ends before its payload is read is dropped, and so is a
 fetched frame of an ended RPC that the port has not taken. A table in
@@ -2139,7 +2160,7 @@ the ends of RPCs from the cycle of each check on. A request that fails is
 dropped before any read, and a frame that fails is read out of the completion
 buffer and discarded. The reads of a request are reserved with it, tags
 included, so they leave as soon as its chain of blocks is built, unless the
-host link holds them back. A departure is checked in the same way before it enters the engine. The count
+host link holds them back. A departure or a loss is checked in the same way before it enters the engine. The count
 would repeat only after 512 ends of one slot while a request of it is still in
 the NIC.
 
@@ -2376,9 +2397,9 @@ in the sequences below.
        control queue raises ``cq_full``, so entries for the port are dropped
        and counted. The queue keeps its entries and takes new ones two
        ``core_clk`` cycles after the release. A frame in progress is cut short with a
-       bad FCS. The discard stage drops data for the port, and a packet that
-       the outbound engine puts out for the port after its link went down is
-       not queued for a fetch.
+       bad FCS. The discard stage drops data for the port, and the mover
+       reports each frame that the port loses to the outbound engine
+       (`Sends`_).
    * - ``rx_rst[p]``
      - device reset, link loss of port *p* (in-band status or RXC),
        RESET.PORT, PORT_ENABLE clear
@@ -3202,10 +3223,10 @@ yet and is not counted.
    * - outbound engine
      - 1
      - 6,500
-     - 10,867
+     - 10,771
      - 38
      - 37
-     - ``runs/expiry_in_nic``, with the held-packet RAM
+     - ``runs/lost_frames``, with the held-packet RAM and loss reports
    * - grant and transmit schedulers
      - 2
      - 7,000
@@ -3250,18 +3271,18 @@ yet and is not counted.
    * - **total**
      -
      - **56,400**
-     - **72,259**
+     - **72,163**
      - **180**
      - **200**
      -
 
 The budget uses 67% of the device's 83,640 LUTs and the plan 87% of its 208
-EBR. As built, the units take 72,259 LUTs, which is 86% of the device and 128%
+EBR. As built, the units take 72,163 LUTs, which is 86% of the device and 128%
 of the budget, and 200 EBR with the ports' shared control-queue store. The
-core integration comes on top, and the whole design packs at 78,909
-TRELLIS_COMB and 207 EBR (``make synth pack-check``, ``runs/top_full_3``). The LUT
+core integration comes on top, and the whole design packs at 79,489
+TRELLIS_COMB and 207 EBR (``make synth pack-check``, ``runs/lost_frames``). The LUT
 budget is exceeded by the ports (4,792 over), the lookups (1,583), the inbound
-engine (688), the outbound engine (4,367), the schedulers (1,053), the timer
+engine (688), the outbound engine (4,271), the schedulers (1,053), the timer
 wheels (540) and the register block and mover (4,571). The plan's EBR count is
 exceeded by the ports (10 over), the lookups (4), the schedulers (4), the timer
 wheels (4) and the register block and mover (4).

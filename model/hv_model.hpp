@@ -494,6 +494,8 @@ public:
     bool pull(uint64_t cycle, unsigned port, Frame& frame);
     // a data frame of the RPC has left the port's wire
     void depart(uint64_t cycle, uint8_t peer, uint32_t rpc);
+    // a data frame of the RPC was lost in a transmit reset of its port
+    void lose(uint64_t cycle, uint8_t peer, uint32_t rpc);
     bool data_waiting(unsigned port) const { return !resend_queue_[port].empty() || !tx_sched_.empty(port); }
     bool control_waiting(unsigned port) const { return control_[port].size() != 0; }
 
@@ -515,6 +517,8 @@ public:
     const SrfScheduler& grant_scheduler() const { return grant_sched_; }
     const SrfScheduler& transmit_scheduler() const { return tx_sched_; }
     const std::deque<uint16_t>& resend_queue(unsigned port) const { return resend_queue_[port]; }
+    // data frames of a live outbound RPC not yet reported as departed or lost, 0 for any other
+    unsigned held_packets(uint8_t peer, uint32_t rpc) const;
 
 private:
     struct InSlot {
@@ -553,7 +557,7 @@ private:
         uint16_t retx_mark = 0;
         uint16_t buffer = 0;
         uint32_t retries = 0;
-        // data frames sent that have not left the wire
+        // data frames sent and not yet reported as departed or lost
         uint32_t inside = 0;
         Bitmap acked;
         std::deque<Range> retransmit;
@@ -590,6 +594,7 @@ private:
     bool send_for(uint16_t slot, Frame& frame);
     void finish_outbound(uint16_t slot, CompletionKind kind);
     void outbound_expiry(uint16_t slot);
+    bool release_held(uint64_t cycle, uint8_t peer, uint32_t rpc, uint16_t& index);
     bool send_retransmit(uint16_t slot, Frame& frame);
     void emit_data(uint16_t slot, uint16_t idx, uint8_t flags, Frame& frame);
     void admit_descriptors();

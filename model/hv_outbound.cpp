@@ -215,24 +215,42 @@ void Transport::ack(uint64_t cycle, const AckEvent& event) {
     update_transmit_candidate(index);
 }
 
+// take a frame that left the NIC off its live RPC's held packets
+bool Transport::release_held(uint64_t cycle, uint8_t peer, uint32_t rpc, uint16_t& index) {
+    sync(cycle);
+    if (!out_lookup_.find(make_key(peer, rpc), index) || !out_[index].live)
+        return false;
+    if (out_[index].inside > 0)
+        --out_[index].inside;
+    return true;
+}
+
 // the timer times the network, so it runs again from the packet's departure
 void Transport::depart(uint64_t cycle, uint8_t peer, uint32_t rpc) {
-    sync(cycle);
+    uint16_t index = 0;
+    if (release_held(cycle, peer, rpc, index))
+        out_wheel_.arm(index, tick_ + config_.rto);
+}
+
+// a lost frame is taken off the held packets, and the timer keeps its deadline
+void Transport::lose(uint64_t cycle, uint8_t peer, uint32_t rpc) {
+    uint16_t index = 0;
+    release_held(cycle, peer, rpc, index);
+}
+
+unsigned Transport::held_packets(uint8_t peer, uint32_t rpc) const {
     uint16_t index = 0;
     if (!out_lookup_.find(make_key(peer, rpc), index) || !out_[index].live)
-        return;
-    OutSlot& slot = out_[index];
-    if (slot.inside > 0)
-        --slot.inside;
-    out_wheel_.arm(index, tick_ + config_.rto);
+        return 0;
+    return out_[index].inside;
 }
 
 void Transport::outbound_expiry(uint16_t index) {
     OutSlot& slot = out_[index];
     if (!slot.live)
         return;
-    // On a live port, an RPC that has not sent yet, whose resend still waits for the wire or whose
-    // packet has not left the wire yet is not counted.
+    // On a live port, an RPC that has not sent yet, whose resend still waits for the wire or that
+    // still holds a packet is not counted.
     if (link_up_[slot.port] && (slot.next_new == 0 || !slot.retransmit.empty() || slot.inside > 0)) {
         out_wheel_.arm(index, tick_ + config_.rto);
         return;

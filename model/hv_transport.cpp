@@ -135,14 +135,8 @@ void Transport::serve_grant() {
 
 void Transport::set_link(uint64_t cycle, unsigned port, bool up) {
     sync(cycle);
-    if (!up) {
+    if (!up)
         control_[port].clear();
-
-        // the port's frames are lost and never depart
-        for (OutSlot& slot : out_)
-            if (slot.port == port)
-                slot.inside = 0;
-    }
     link_up_[port] = up;
 }
 

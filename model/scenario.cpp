@@ -120,7 +120,7 @@ private:
     std::map<std::pair<int, uint64_t>, std::string> by_key_;
     uint64_t now_ = 0;
     std::array<uint64_t, kPorts> wire_free_{};
-    // data frames on each wire, with the quarter cycle at which they have left
+    // data frames on each wire, with the quarter cycle at which they have left, lost at a link loss
     std::array<std::deque<std::pair<uint64_t, SendRecord>>, kPorts> departing_;
     std::array<uint16_t, kPorts> fifo_word_{};
     std::array<bool, kPorts> link_{{true, true, true, true}};
@@ -354,6 +354,13 @@ void Scenario::execute(const std::vector<std::string>& words) {
             throw Malformed{command + " PORT"};
         link_[port] = command == "linkup";
         core_->set_link(now_, static_cast<unsigned>(port), link_[port]);
+
+        // report the data frames still on the wire as lost
+        if (!link_[port]) {
+            for (const auto& leaving : departing_[port])
+                core_->lose(now_, leaving.second.peer, leaving.second.rpc);
+            departing_[port].clear();
+        }
         return;
     }
 

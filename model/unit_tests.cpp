@@ -987,11 +987,112 @@ TEST(expiry_waits_for_departure) {
     CHECK(sent.size() == 1 && item(sent, 0).idx == 0 && item(sent, 0).flags == (kFlagRetx | kFlagAckReq));
     CHECK_EQ(core.counters().tx_timeouts, 1);
 
-    // a probe lost by a link loss does not hold the RPC once the link is back
+    // a probe lost by a link loss does not hold the RPC once its loss is reported
     core.set_link(120 * tick, 3, false);
+    core.lose(120 * tick, 3, 6);
     core.set_link(121 * tick, 3, true);
     core.advance(124 * tick + 1);
     CHECK_EQ(core.counters().tx_timeouts, 2);
+}
+
+TEST(loss_leaves_the_timer) {
+    Config config;
+    Transport core(config);
+    uint64_t tick = config.tick_div;
+    core.submit(0, message(3, 7, 2 * kMss));
+    CHECK_EQ(drain_data(core, 1, 3).size(), 2);
+    CHECK_EQ(core.held_packets(3, 7), 2);
+
+    // the departure re-arms for tick 50, and the loss 20 ticks later does not
+    core.depart(10 * tick, 3, 7);
+    core.lose(30 * tick, 3, 7);
+    CHECK_EQ(core.held_packets(3, 7), 0);
+    CHECK(drain_data(core, 50 * tick, 3).empty());
+    CHECK_EQ(core.counters().tx_timeouts, 0);
+    std::vector<SendRecord> sent = drain_data(core, 50 * tick + 1, 3);
+    CHECK(sent.size() == 1 && item(sent, 0).idx == 0 && item(sent, 0).flags == (kFlagRetx | kFlagAckReq));
+    CHECK_EQ(core.counters().tx_timeouts, 1);
+
+    // a loss of an ended RPC changes nothing
+    core.ack(51 * tick, ack_of(3, 7, 2, 2));
+    core.lose(52 * tick, 3, 7);
+    core.advance(200 * tick);
+    CHECK_EQ(core.counters().tx_timeouts, 1);
+    CHECK_EQ(core.held_packets(3, 7), 0);
+}
+
+TEST(link_losses_leave_held_packets) {
+    Config config;
+    Transport core(config);
+    uint64_t tick = config.tick_div;
+    const unsigned losses[] = {17, 18};
+    for (uint8_t port = 1; port <= 2; ++port)
+        core.submit(0, message(port, 20 + port, 3 * kMss));
+    for (uint8_t port = 1; port <= 2; ++port)
+        CHECK_EQ(drain_data(core, 1, port).size(), 3);
+
+    // packet 0 is lost at the first link loss, the other two outlast it and 16 or 17 more
+    for (unsigned loss = 0; loss < 18; ++loss) {
+        uint64_t when = (2 + loss) * tick + 10;
+        for (uint8_t port = 1; port <= 2; ++port) {
+            if (loss >= losses[port - 1])
+                continue;
+            core.set_link(when, port, false);
+            if (loss == 0)
+                core.lose(when, port, 20 + port);
+        }
+        for (uint8_t port = 1; port <= 2; ++port)
+            if (loss < losses[port - 1])
+                core.set_link(when + 10, port, true);
+    }
+    for (uint8_t port = 1; port <= 2; ++port)
+        CHECK_EQ(core.held_packets(port, 20 + port), 2);
+
+    // one departs at tick 25, and the last one still holds the expiry at tick 65
+    for (uint8_t port = 1; port <= 2; ++port)
+        core.depart(25 * tick, port, 20 + port);
+    for (uint8_t port = 1; port <= 2; ++port) {
+        CHECK(drain_data(core, 65 * tick + 1, port).empty());
+        CHECK_EQ(core.held_packets(port, 20 + port), 1);
+    }
+    CHECK_EQ(core.counters().tx_timeouts, 0);
+
+    // once it is lost the expiry at tick 105 counts
+    for (uint8_t port = 1; port <= 2; ++port)
+        core.lose(80 * tick, port, 20 + port);
+    for (uint8_t port = 1; port <= 2; ++port)
+        CHECK(drain_data(core, 105 * tick, port).empty());
+    CHECK_EQ(core.counters().tx_timeouts, 0);
+    for (uint8_t port = 1; port <= 2; ++port) {
+        std::vector<SendRecord> sent = drain_data(core, 105 * tick + 1, port);
+        CHECK(sent.size() == 1 && item(sent, 0).idx == 0 && item(sent, 0).flags == (kFlagRetx | kFlagAckReq));
+    }
+    CHECK_EQ(core.counters().tx_timeouts, 2);
+}
+
+TEST(send_as_link_drops_is_held_until_lost) {
+    Config config;
+    Transport core(config);
+    uint64_t tick = config.tick_div;
+    core.submit(0, message(3, 8, kMss));
+
+    // the engine takes the send in the cycle the port goes down, so the port drops the frame
+    CHECK_EQ(drain_data(core, 1, 3).size(), 1);
+    core.set_link(1, 3, false);
+    core.advance(2);
+    CHECK_EQ(core.held_packets(3, 8), 1);
+
+    // the packet stays held after the link returns, until its loss is reported
+    core.set_link(5 * tick, 3, true);
+    CHECK(drain_data(core, 40 * tick + 1, 3).empty());
+    CHECK_EQ(core.held_packets(3, 8), 1);
+    CHECK_EQ(core.counters().tx_timeouts, 0);
+    core.lose(50 * tick, 3, 8);
+    CHECK_EQ(core.held_packets(3, 8), 0);
+    CHECK(drain_data(core, 80 * tick, 3).empty());
+    std::vector<SendRecord> sent = drain_data(core, 80 * tick + 1, 3);
+    CHECK(sent.size() == 1 && item(sent, 0).idx == 0 && item(sent, 0).flags == (kFlagRetx | kFlagAckReq));
+    CHECK_EQ(core.counters().tx_timeouts, 1);
 }
 
 TEST(outbound_probe_answer_clears_retries) {

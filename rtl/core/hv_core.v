@@ -110,6 +110,7 @@ module hv_core (
     output wire [63:0]             mon_tx,
     output wire [10:0]             mon_tx_slot,
     output wire                    mon_dep_valid,
+    output wire                    mon_dep_lost,
     output wire [10:0]             mon_dep,
     output wire                    mon_slot_valid,
     output wire [50:0]             mon_slot,
@@ -493,7 +494,7 @@ module hv_core (
     wire        sent_valid, sent_packet, rq_valid;
     wire [1:0]  sent_port, rq_port;
     wire [10:0] rq_slot;
-    wire        tmo_valid, tmo_ready, exp_valid, exp_ready, dep_valid, dep_ready;
+    wire        tmo_valid, tmo_ready, exp_valid, exp_ready, dep_valid, dep_ready, dep_lost;
     wire [10:0] tmo_slot, exp_slot, dep_slot;
     wire [7:0]  tmo_gen;
     wire [12:0] out_now;
@@ -526,7 +527,7 @@ module hv_core (
         .send_valid(send_valid), .send_ready(send_ready), .send_slot(send_slot),
         .send_port(send_port),
         .tmo_valid(tmo_valid), .tmo_ready(tmo_ready), .tmo_slot(tmo_slot), .tmo_gen(tmo_gen),
-        .tmo_dep(dep_valid),
+        .tmo_dep(dep_valid), .tmo_lost(dep_lost),
         .sub_valid(eng_sub_valid), .sub_ready(eng_sub_ready), .sub_slot(eng_sub_slot),
         .sub_peer(eng_sub_peer), .sub_rpc(eng_sub_rpc), .sub_port(eng_sub_port),
         .sub_msg_pkts(eng_sub_msg_pkts), .sub_msg_bytes(eng_sub_msg_bytes), .sub_buffer(eng_sub_buffer),
@@ -565,6 +566,7 @@ module hv_core (
     assign exp_ready     = tmo_ready & ~out_cm_hold & ~dep_valid;
     assign mon_dep_valid = dep_valid & tmo_ready;
     assign mon_dep       = dep_slot;
+    assign mon_dep_lost  = dep_lost;
     assign mon_tx_slot   = tx_slot;
 
     // Transmit scheduler behind an update queue
@@ -695,7 +697,7 @@ module hv_core (
         .ended_valid(ended_valid), .ended_slot(ended_slot),
         .check_ready(check_ready), .check_slot(check_slot), .check_stamp(check_stamp),
         .port_sent(dtx_sent), .port_down(dtx_down),
-        .dep_valid(dep_valid), .dep_ready(dep_ready), .dep_slot(dep_slot),
+        .dep_valid(dep_valid), .dep_ready(dep_ready), .dep_slot(dep_slot), .dep_lost(dep_lost),
         .mr_valid(fetch_mr_valid), .mr_data(fetch_mr_data), .mr_ready(fetch_mr_ready),
         .rc_valid(fetch_rc_valid), .rc_tag(hl_rc_tag), .rc_data(hl_rc_data), .rc_last(hl_rc_last),
         .rc_ready(fetch_rc_ready),

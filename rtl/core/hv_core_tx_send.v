@@ -151,12 +151,6 @@ module hv_core_tx_send (
         end
     end
 
-    // Drop a packet whose port went down after its serve. The engine takes
-    // a few cycles from the serve to the packet, and a packet queued for a
-    // dead port would only run into the discard stage.
-    wire       tx_live    = tx_valid & port_up[tx_port];
-    wire [3:0] tx_dropped = (tx_valid & ~port_up[tx_port]) ? (4'b0001 << tx_port) : 4'b0000;
-
     // Send requests, {slot, length, buffer, packets, bytes, flags, index, rpc, peer, port}
     localparam REQ_W = 11 + 11 + 16 + 16 + 24 + 8 + 16 + 32 + 8 + 2;
 
@@ -167,12 +161,12 @@ module hv_core_tx_send (
 
     hv_core_fifo #(.WIDTH(REQ_W), .DEPTH_LOG2(4)) request_queue (
         .clk(clk), .rst(rst),
-        .push(tx_live),
+        .push(tx_valid),
         .push_data({tx_slot, tx_len, tx_buffer, tx_msg_pkts, tx_msg_bytes, tx_flags, tx_idx, tx_rpc, tx_peer, tx_port}),
         .pop(request_pop), .head(request), .empty(request_empty), .count(request_count));
 
     assign tx_full      = request_count >= 5'd14;
-    assign mon_tx_valid = (tx_live & ~request_count[4]) | (tx_valid & ~port_up[tx_port]);
+    assign mon_tx_valid = tx_valid & ~request_count[4];
     assign mon_tx       = {tx_flags, tx_peer, tx_rpc, tx_idx};
 
     assign fetch_port      = request[1:0];
@@ -200,7 +194,7 @@ module hv_core_tx_send (
         if (rst)
             stamp_push <= 1'b0;
         else
-            stamp_push <= tx_live & ~request_count[4];
+            stamp_push <= tx_valid & ~request_count[4];
 
     hv_core_fifo #(.WIDTH(9), .DEPTH_LOG2(4)) stamp_queue (
         .clk(clk), .rst(rst),
@@ -232,7 +226,7 @@ module hv_core_tx_send (
             fetched     <= fetching;
             outstanding <= (outstanding | (stale ? 4'b0000 : served) |
                             (take_valid ? 4'b0001 << take_port : 4'b0000)) &
-                           ~fetched & ~no_send & ~tx_dropped;
+                           ~fetched & ~no_send;
             if (take_valid)
                 take_last <= take_port;
         end

@@ -38,6 +38,7 @@ module hv_mover_tx #(
   output reg           dep_valid,
   input  wire          dep_ready,
   output reg  [10:0]   dep_slot,
+  output reg           dep_lost,
 
   output wire          mr_valid,
   output wire [63:0]   mr_data,
@@ -760,10 +761,12 @@ module hv_mover_tx #(
 
   // ---------------------------------------------------------------
   // departures
-  // A frame handed to a live port waits in its port's queue until the port
-  // reports it sent. A port reset loses the frames of its transmit memory,
-  // so its queue is emptied and no frame handed meanwhile is queued.
+  // Every frame handed to a port waits in its port's queue until it is
+  // reported. A departure flags the oldest unflagged entry. While the port is
+  // in reset its transmit memory is lost, so every entry is due at once, and
+  // an unflagged one is reported as a loss.
   reg  [19:0] dep_store [0:63];
+  wire [63:0] dep_flags;
   reg  [4:0]  dep_write [0:3];
   reg  [4:0]  dep_read  [0:3];
   reg  [4:0]  dep_owed  [0:3];
@@ -771,6 +774,7 @@ module hv_mover_tx #(
   reg         d_busy;
   reg         d_fetch;
   reg  [1:0]  d_port;
+  reg         d_lost;
   wire [3:0]  dep_waiting;
   wire [3:0]  dep_taken;
   wire [1:0]  dep_pick = next_in_turn(dep_waiting, dep_last);
@@ -778,29 +782,38 @@ module hv_mover_tx #(
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_departures
-      wire [4:0] queued = dep_write[g] - dep_read[g];
-      wire       push   = accepted[g] && !port_down[g];
+      wire [4:0] queued   = dep_write[g] - dep_read[g];
+      wire       push     = accepted[g];
+      wire       sent     = port_sent[g] && !port_down[g] && dep_owed[g] != queued;
+      wire [3:0] unflagged = dep_read[g][3:0] + dep_owed[g][3:0];
+      reg  [15:0] flags;
       assign dep_waiting[g]     = dep_owed[g] != 5'd0;
       assign dep_taken[g]       = d_fetch && d_port == g && dep_owed[g] != 5'd0;
       assign departures[g]      = queued;
+      assign dep_flags[16*g +: 16] = flags;
 
       always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
           dep_write[g] <= 5'd0;
           dep_read[g]  <= 5'd0;
           dep_owed[g]  <= 5'd0;
-        end else if (port_down[g]) begin
-          dep_read[g]  <= dep_write[g];
-          dep_owed[g]  <= 5'd0;
+          flags        <= 16'd0;
         end else begin
           if (push)
             dep_write[g] <= dep_write[g] + 5'd1;
           if (dep_taken[g])
             dep_read[g] <= dep_read[g] + 5'd1;
-          if (port_sent[g] && dep_owed[g] != queued && !dep_taken[g])
-            dep_owed[g] <= dep_owed[g] + 5'd1;
-          else if (!(port_sent[g] && dep_owed[g] != queued) && dep_taken[g])
-            dep_owed[g] <= dep_owed[g] - 5'd1;
+
+          // in reset every entry is owed, the one pushed now included
+          if (port_down[g])
+            dep_owed[g] <= queued + {4'd0, push} - {4'd0, dep_taken[g]};
+          else
+            dep_owed[g] <= dep_owed[g] + {4'd0, sent} - {4'd0, dep_taken[g]};
+
+          if (sent)
+            flags[unflagged] <= 1'b1;
+          if (push)
+            flags[dep_write[g][3:0]] <= 1'b0;
         end
     end
   endgenerate
@@ -822,6 +835,8 @@ module hv_mover_tx #(
       dep_last  <= 2'd0;
       dep_valid <= 1'b0;
       dep_slot  <= 11'd0;
+      dep_lost  <= 1'b0;
+      d_lost    <= 1'b0;
     end else begin
       d_asked <= d_ask && check_ready;
       d_fetch <= dep_take;
@@ -832,6 +847,7 @@ module hv_mover_tx #(
       end
       if (d_fetch) begin
         {d_stamp, d_slot} <= dep_store[{d_port, dep_read[d_port][3:0]}];
+        d_lost            <= !dep_flags[{d_port, dep_read[d_port][3:0]}];
         d_want            <= 1'b1;
       end
       if (d_ask && check_ready)
@@ -840,6 +856,7 @@ module hv_mover_tx #(
         if (check_stamp == d_stamp && !d_ended) begin
           dep_valid <= 1'b1;
           dep_slot  <= d_slot;
+          dep_lost  <= d_lost;
         end else
           d_busy <= 1'b0;
       end

@@ -25,6 +25,7 @@ module hv_outbound (
     input  wire [10:0]         tmo_slot,
     input  wire [7:0]          tmo_gen,
     input  wire                tmo_dep,
+    input  wire                tmo_lost,
 
     // new RPCs
     input  wire                sub_valid,
@@ -221,19 +222,6 @@ module hv_outbound (
         port_up_q     <= port_up;
     end
 
-    // Count the link losses of each port. A count of held packets is only
-    // valid while its port has not gone down since, because a port that
-    // goes down drops the frames it holds and they never depart.
-    reg [15:0] port_downs;
-
-    integer n;
-    always @(posedge core_clk)
-        for (n = 0; n < 4; n = n + 1)
-            if (core_rst)
-                port_downs[4*n +: 4] <= 4'd0;
-            else if (port_up_q[n] && !port_up[n])
-                port_downs[4*n +: 4] <= port_downs[4*n +: 4] + 4'd1;
-
     // stage valid and slot registers, A to W, then the written records
     reg        r_valid, p_valid, s_valid, f_valid, x_valid, v_valid, u_valid, z_valid, w_valid;
     reg [10:0] r_slot, p_slot, s_slot, f_slot, x_slot, v_slot, u_slot, z_slot, w_slot;
@@ -242,7 +230,7 @@ module hv_outbound (
     reg [10:0] h1_slot;
     reg [REC_W-1:0] h1_rec, h2_rec, h3_rec;
     reg             h1_held_we;
-    reg [8:0]       h1_held, h2_held, h3_held;
+    reg [4:0]       h1_held, h2_held, h3_held;
 
     // ---------------------------------------------------------------
     // Accept. A send, expiry or submission waits while an older event of
@@ -296,6 +284,7 @@ module hv_outbound (
     reg [127:0]    a_map;
     reg [7:0]      a_gen;
     reg            a_dep;
+    reg            a_lost;
     reg [1:0]      a_send_port;
     reg [ST_W-1:0] a_new;
 
@@ -316,6 +305,7 @@ module hv_outbound (
         a_map       <= ack_flags[`HV_ACKF_BITMAP] ? ack_event[`HV_EV_ACK_BITMAP] : 128'd0;
         a_gen       <= tmo_gen;
         a_dep       <= tmo_dep;
+        a_lost      <= tmo_lost;
         a_send_port <= send_port;
         a_new       <= {sub_buffer, sub_msg_bytes, sub_msg_pkts, sub_rpc, sub_port, sub_peer};
     end
@@ -384,15 +374,15 @@ module hv_outbound (
         .wr_data (wr_rec)
     );
 
-    // Packets held inside the NIC, {port's link losses, count}, in one
-    // DP16KD in 2048 x 9 mode. Only sends, expiries and submissions write
-    // them, so an acknowledgment never carries them.
-    wire [8:0] held_q;
-    reg  [8:0] w_held;
+    // Packets held inside the NIC, in one DP16KD in 2048 x 9 mode. Only
+    // sends, expiries, departures, losses and submissions write them, so an
+    // acknowledgment never carries them.
+    wire [4:0] held_q;
+    reg  [4:0] w_held;
     reg        w_held_we;
 
     hv_outbound_ram #(
-        .WIDTH   (9),
+        .WIDTH   (5),
         .DEPTH   (`HV_SLOTS),
         .ABITS   (11),
         .COLUMNS (1),
@@ -415,6 +405,7 @@ module hv_outbound (
     reg [127:0]    r_map;
     reg [7:0]      r_gen;
     reg            r_dep;
+    reg            r_lost;
     reg [1:0]      r_send_port;
     reg [ST_W-1:0] r_new;
     reg [15:0]     r_ginit;
@@ -431,6 +422,7 @@ module hv_outbound (
         r_map       <= a_map;
         r_gen       <= a_gen;
         r_dep       <= a_dep;
+        r_lost      <= a_lost;
         r_send_port <= a_send_port;
         r_new       <= a_new;
         r_ginit     <= a_new[S_MSGP +: 16] < {8'd0, unscheduled_q} ? a_new[S_MSGP +: 16] : {8'd0, unscheduled_q};
@@ -460,13 +452,14 @@ module hv_outbound (
     reg [127:0]      p_map, p_br_therm;
     reg [7:0]        p_gen;
     reg            p_dep;
+    reg            p_lost;
     reg [1:0]        p_send_port;
     reg [ST_W-1:0]   p_new;
     reg [15:0]       p_ginit;
     reg [9:1]        p_hit;
     reg [REC_W-1:0]  p_ram;
     reg              p_held_hit;
-    reg [8:0]        p_held;
+    reg [4:0]        p_held;
 
     always @(posedge core_clk) begin
         p_valid     <= r_valid & ~core_rst;
@@ -481,6 +474,7 @@ module hv_outbound (
         p_br_therm  <= below(r_br[6:0]);
         p_gen       <= r_gen;
         p_dep       <= r_dep;
+        p_lost      <= r_lost;
         p_send_port <= r_send_port;
         p_new       <= r_new;
         p_ginit     <= r_ginit;
@@ -496,6 +490,15 @@ module hv_outbound (
 
     wire            p_last_sub = last_sub_valid & (last_sub_slot == p_slot);
     wire [ST_W-1:0] p_st       = p_kind == K_SUB ? p_new : p_last_sub ? last_sub_st : p_ram[R_PEER +: ST_W];
+
+    // compare the key of an acknowledgment with both sources of the fixed fields
+    wire p_key_ram = p_key == {p_ram[R_PEER + S_PEER +: 8], p_ram[R_PEER + S_RPC +: 32]};
+    wire p_key_sub = p_key == {last_sub_st[S_PEER +: 8], last_sub_st[S_RPC +: 32]};
+
+    // The low base bits of a source three or more events ahead, or of the
+    // RAM, are picked here for the base thermometer, because those bases are
+    // registers a cycle before stage S
+    wire [6:0] p_late_base7;
 
     // youngest older source for stage S, merge state and send state
     wire [9:3] p_merge_pick;
@@ -519,30 +522,32 @@ module hv_outbound (
         end
     endgenerate
 
-    reg [39:0]      s_key;
+    reg             s_key_match;
     reg             s_abort, s_done;
     reg [15:0]      s_br, s_grant;
     reg [127:0]     s_map, s_br_therm;
     reg [7:0]       s_gen;
     reg            s_dep;
+    reg            s_lost;
     reg [1:0]       s_send_port;
     reg [15:0]      s_ginit;
     reg [2:1]       s_hit;
     reg [2:1]       f_hit;
     reg [15:0]      f_br;
     reg [9:3]       s_merge_pick;
+    reg [6:0]       s_late_base7;
     reg [9:6]       s_send_pick;
     reg [5:2]       s_late_hit;
     reg [REC_W-1:0] s_ram;
     reg             s_held_hit;
-    reg [8:0]       s_held;
+    reg [4:0]       s_held;
     reg [127:0]     s_ptr_therm, s_mark_therm;
 
     always @(posedge core_clk) begin
         s_valid      <= p_valid & ~core_rst;
         s_kind       <= p_kind;
         s_slot       <= p_slot;
-        s_key        <= p_key;
+        s_key_match  <= p_last_sub ? p_key_sub : p_key_ram;
         s_abort      <= p_abort;
         s_done       <= p_done;
         s_br         <= p_br;
@@ -551,6 +556,7 @@ module hv_outbound (
         s_br_therm   <= p_br_therm;
         s_gen        <= p_gen;
         s_dep        <= p_dep;
+        s_lost       <= p_lost;
         s_send_port  <= p_send_port;
         s_ginit      <= p_ginit;
         s_st         <= p_st;
@@ -563,6 +569,7 @@ module hv_outbound (
         s_held       <= p_held;
         s_ptr_therm  <= below(p_ram[R_PTR +: 7]);
         s_mark_therm <= below(p_ram[R_MARK +: 7]);
+        s_late_base7 <= p_late_base7;
     end
 
     // ---------------------------------------------------------------
@@ -573,6 +580,12 @@ module hv_outbound (
     reg            x_hit1, x_take_br, x_clear, x_ack_ok;
     reg [15:0]     x_br, x_src_base, z_new_base;
 
+    // late sources of the base thermometer, see stage P
+    assign p_late_base7 = ({7{p_merge_pick[7]}} & w_ms[M_BASE +: 7]) |
+                          ({7{p_merge_pick[8]}} & h1_rec[R_BASE +: 7]) |
+                          ({7{p_merge_pick[9]}} & h2_rec[R_BASE +: 7]) |
+                          ({7{~|p_merge_pick}}  & p_ram[R_BASE +: 7]);
+
     wire            s_ram_pick = ~|s_merge_pick;
     wire [159:0] s_state = ({160{s_merge_pick[3]}} & v_ms[159:0]) | ({160{s_merge_pick[4]}} & u_ms[159:0]) |
                            ({160{s_merge_pick[5]}} & z_ms[159:0]) | ({160{s_merge_pick[6]}} & w_ms[159:0]) |
@@ -580,7 +593,10 @@ module hv_outbound (
                            ({160{s_merge_pick[8]}} & h2_rec[R_BASE +: 160]) |
                            ({160{s_merge_pick[9]}} & h3_rec[R_BASE +: 160]) |
                            ({160{s_ram_pick}}      & s_ram[R_BASE +: 160]);
-    wire [MS_W-1:0] s_ms = {below(s_state[M_BASE +: 7]), s_state};
+    wire [6:0]      s_base7 = ({7{s_merge_pick[3]}} & v_ms[M_BASE +: 7]) | ({7{s_merge_pick[4]}} & u_ms[M_BASE +: 7]) |
+                              ({7{s_merge_pick[5]}} & z_ms[M_BASE +: 7]) | ({7{s_merge_pick[6]}} & w_ms[M_BASE +: 7]) |
+                              s_late_base7;
+    wire [MS_W-1:0] s_ms    = {below(s_base7), s_state};
 
     wire            s_ram_send = ~|s_send_pick;
     wire [SC_W-1:0] s_sc = ({SC_W{s_send_pick[6]}} & w_sc) |
@@ -589,7 +605,7 @@ module hv_outbound (
                            ({SC_W{s_send_pick[9]}} & rec_send_state(h3_rec)) |
                            ({SC_W{s_ram_send}}     & rec_send_state(s_ram));
 
-    wire s_ack_ok = s_kind == K_ACK && s_key == {s_st[S_PEER +: 8], s_st[S_RPC +: 32]};
+    wire s_ack_ok = s_kind == K_ACK && s_key_match;
 
     // The event one ahead ends on zero, on its own base or on its source,
     // and that choice is already made in stage F, so the serial compare of
@@ -685,6 +701,7 @@ module hv_outbound (
     reg [127:0]     f_map, f_br_therm;
     reg [7:0]       f_gen;
     reg            f_dep;
+    reg            f_lost;
     reg [1:0]       f_send_port;
     reg [15:0]      f_ginit;
     reg [5:2]       f_late_hit;
@@ -693,7 +710,7 @@ module hv_outbound (
     reg             f_start_gt, f_empty, f_full, f_new_ok;
     reg [8:0]       f_start_lap;
     reg [15:0]      f_probe;
-    reg [8:0]       f_held;
+    reg [4:0]       f_held;
 
     always @(posedge core_clk) begin
         f_valid       <= s_valid & ~core_rst;
@@ -711,6 +728,7 @@ module hv_outbound (
         f_br_therm    <= s_br_therm;
         f_gen         <= s_gen;
         f_dep         <= s_dep;
+        f_lost        <= s_lost;
         f_send_port   <= s_send_port;
         f_ginit       <= s_ginit;
         f_hit         <= s_hit;
@@ -792,20 +810,18 @@ module hv_outbound (
     reg             x_abort, x_done, x_new_ok;
     reg [7:0]       x_gen;
     reg            x_dep;
+    reg            x_lost;
     reg [1:0]       x_send_port;
     reg [5:2]       x_late_hit;
     reg [8:0]       x_start_lap;
     reg [15:0]      x_probe;
 
-    // Held packets of a send, departure, expiry or submission, which read
-    // final state, settled here so that stage Z only picks the count after a
-    // send. A count taken before the port last went down is void, which also
-    // leaves every count of a down port at 0.
-    wire [3:0]      f_downs = port_downs[4*f_st[S_PORT +: 2] +: 4];
-    wire [4:0]      f_count = f_held[8:5] == f_downs ? f_held[4:0] : 5'd0;
+    // Held packets of a send, departure, loss, expiry or submission, which
+    // read final state, settled here so that stage Z only picks the count
+    // after a send
+    wire [4:0]      f_count = f_held;
     reg             x_inside;
     reg [4:0]       x_held_kept, x_held_more;
-    reg [3:0]       x_downs;
 
     always @(posedge core_clk) begin
         x_valid       <= f_valid & ~core_rst;
@@ -832,6 +848,7 @@ module hv_outbound (
         x_done        <= f_done;
         x_gen         <= f_gen;
         x_dep         <= f_dep;
+        x_lost        <= f_lost;
         x_send_port   <= f_send_port;
         x_late_hit    <= f_late_hit;
         x_pending     <= f_pending;
@@ -843,7 +860,6 @@ module hv_outbound (
         x_held_kept   <= f_kind == K_SUB || f_count == 5'd0 ? 5'd0 :
                          f_kind == K_TMO && f_dep ? f_count - 5'd1 : f_count;
         x_held_more   <= f_count + 5'd1;
-        x_downs       <= f_downs;
     end
 
     // ---------------------------------------------------------------
@@ -884,6 +900,7 @@ module hv_outbound (
     reg [SC_W-1:0]  v_sc;
     reg [7:0]       v_gen;
     reg            v_dep;
+    reg            v_lost;
     reg [1:0]       v_send_port;
     reg [5:2]       v_late_hit;
     reg             v_hit1;
@@ -891,7 +908,6 @@ module hv_outbound (
     reg [15:0]      v_probe, v_br;
     reg             v_inside;
     reg [4:0]       v_held_kept, v_held_more;
-    reg [3:0]       v_downs;
 
     always @(posedge core_clk) begin
         v_valid     <= x_valid & ~core_rst;
@@ -906,6 +922,7 @@ module hv_outbound (
         v_sc        <= x_sc;
         v_gen       <= x_gen;
         v_dep       <= x_dep;
+        v_lost      <= x_lost;
         v_send_port <= x_send_port;
         v_late_hit  <= x_late_hit;
         v_hit1      <= x_hit1;
@@ -916,7 +933,6 @@ module hv_outbound (
         v_inside    <= x_inside;
         v_held_kept <= x_held_kept;
         v_held_more <= x_held_more;
-        v_downs     <= x_downs;
     end
 
     // ---------------------------------------------------------------
@@ -955,6 +971,7 @@ module hv_outbound (
     reg [SC_W-1:0]  u_sc;
     reg [7:0]       u_gen;
     reg            u_dep;
+    reg            u_lost;
     reg [1:0]       u_send_port;
     reg [8:0]       u_lap, u_lap1, u_start_lap, u_start_lap1;
     reg [4:1]       u_send_pick;
@@ -964,7 +981,6 @@ module hv_outbound (
     reg [15:0]      u_probe, u_grant_c;
     reg             u_inside;
     reg [4:0]       u_held_kept, u_held_more;
-    reg [3:0]       u_downs;
 
     // clamp the grant to the message a stage ahead of its compares
     wire [15:0] v_grant = v_ms[M_GRANT +: 16];
@@ -983,6 +999,7 @@ module hv_outbound (
         u_sc         <= v_sc;
         u_gen        <= v_gen;
         u_dep        <= v_dep;
+        u_lost       <= v_lost;
         u_send_port  <= v_send_port;
         u_lap        <= v_ms[M_BASE + 7 +: 9];
         u_lap1       <= v_ms[M_BASE + 7 +: 9] + 9'd1;
@@ -1000,7 +1017,6 @@ module hv_outbound (
         u_inside     <= v_inside;
         u_held_kept  <= v_held_kept;
         u_held_more  <= v_held_more;
-        u_downs      <= v_downs;
     end
 
     // ---------------------------------------------------------------
@@ -1020,17 +1036,20 @@ module hv_outbound (
                               ({SC_W{u_send_pick[4]}} & rec_send_state(h3_rec)) |
                               ({SC_W{u_ram_send}}     & u_sc);
 
-    // A send adds a held packet when it gives one and its port's link is up
+    // A send adds a held packet when it gives one, whatever its port's state,
+    // because the mover reports the loss of every frame that the port drops
     wire [1:0]  u_port  = u_st[S_PORT +: 2];
     wire        u_adds  = u_kind == K_SEND && !u_sc_in[C_DONE] && u_send_port == u_port &&
-                          (u_sc_in[C_RTO] || u_pick_found || u_new_ok) && port_up_q[u_port];
+                          (u_sc_in[C_RTO] || u_pick_found || u_new_ok);
 
     reg             z_ack_ok, z_raise, z_abort, z_new_ok, z_at_br;
     reg             z_is_ack, z_is_send, z_is_tmo, z_is_sub;
     reg             z_ack_stop, z_port_match, z_pick_granted;
+    reg [15:0]      z_end_base;
     reg [SC_W-1:0]  z_sc;
     reg [7:0]       z_gen;
     reg            z_dep;
+    reg            z_lost;
     reg [1:0]       z_send_port;
     reg             z_hit1;
     reg [15:0]      z_high, z_grant_c, z_pick, z_probe;
@@ -1038,7 +1057,6 @@ module hv_outbound (
     reg [6:0]       z_zero7;
     reg             z_inside, z_adds;
     reg [4:0]       z_held_kept, z_held_more;
-    reg [3:0]       z_downs;
 
     always @(posedge core_clk) begin
         z_valid      <= u_valid & ~core_rst;
@@ -1057,6 +1075,7 @@ module hv_outbound (
         z_sc         <= u_sc_in;
         z_gen        <= u_gen;
         z_dep        <= u_dep;
+        z_lost       <= u_lost;
         z_send_port  <= u_send_port;
         z_hit1       <= u_hit1;
         z_new_base   <= u_new_base;
@@ -1076,8 +1095,12 @@ module hv_outbound (
         z_adds       <= u_adds;
         z_held_kept  <= u_held_kept;
         z_held_more  <= u_held_more;
-        z_downs      <= u_downs;
     end
+
+    // Keep a copy of the new base for the end test alone. Its reset keeps
+    // synthesis from merging it with z_new_base, whose fan-out is wide.
+    always @(posedge core_clk)
+        z_end_base <= core_rst ? 16'd0 : u_new_base;
 
     // ---------------------------------------------------------------
     // Z: clear the passed bits, settle the send state, the second loop
@@ -1106,6 +1129,8 @@ module hv_outbound (
     wire [31:0] z_next_inc;
     wire [15:0] z_gen_inc;
     wire [5:0]  z_retry_inc;
+    wire [1:0]  z_quiet;
+    wire [15:0] z_msgp  = z_st[S_MSGP +: 16];
 
     genvar k;
     generate
@@ -1130,6 +1155,7 @@ module hv_outbound (
             assign z_next_inc[16*k +: 16] = next + 16'd1;
             assign z_gen_inc[8*k +: 8]    = gen + 8'd1;
             assign z_retry_inc[3*k +: 3]  = retry + 3'd1;
+            assign z_quiet[k]             = next == z_msgp && !after16(mark, ptr);
         end
     endgenerate
 
@@ -1147,13 +1173,15 @@ module hv_outbound (
     wire        next_zero   = z_tests[6];
     wire        retry_over  = z_tests[7];
 
-    wire [15:0] z_msgp  = z_st[S_MSGP +: 16];
     wire [1:0]  z_port  = z_st[S_PORT +: 2];
 
     // acknowledgment
     wire        ack_ok    = z_is_ack & z_ack_ok & live;
-    wire        ack_end   = ack_ok & (z_ack_stop | ~after16(z_msgp, z_new_base));
-    wire        ack_go    = ack_ok & ~ack_end;
+    wire        ack_end   = ack_ok & (z_ack_stop | ~after16(z_msgp, z_end_base));
+    // An acknowledgment that ends its RPC still updates the send state like
+    // any other, because a finished slot's send state is read again only
+    // through its done flag. This keeps the end test off those paths.
+    wire        ack_go    = ack_ok;
     wire        progress  = ack_go & (base_moved | z_raise);
     wire        mark_up   = ack_go & z_high_found & after16(z_high, z_new_base) & mark_below;
     wire [15:0] ack_next  = next_behind ? z_new_base : in_next;
@@ -1187,8 +1215,8 @@ module hv_outbound (
     wire        tmo_only  = tmo_hit & ~counted;
 
     wire        finish    = ack_end | tmo_fail;
-    // A departure of a packet from the NIC re-arms the timer
-    wire        dep_hit   = z_is_tmo & z_dep & live;
+    // A departure of a packet from the NIC re-arms the timer, a loss does not
+    wire        dep_hit   = z_is_tmo & z_dep & ~z_lost & live;
     wire        arm       = progress | sent | tmo_rearm | tmo_only | dep_hit | z_is_sub;
 
     // settled send state
@@ -1210,7 +1238,7 @@ module hv_outbound (
     wire        upd_idle  = (send_go | ack_go) & ~finish;
 
     reg             w_concerns, w_upd_now, w_upd_idle, w_sent, w_finish, w_error, w_arm;
-    reg             w_unknown, w_retx, w_timeout, w_send_req;
+    reg             w_unknown, w_retx, w_timeout, w_send_req, w_quiet;
     reg [15:0]      w_idx;
     reg [7:0]       w_flags;
     reg [1:0]       w_send_port;
@@ -1232,10 +1260,11 @@ module hv_outbound (
         w_retx      <= z_valid & (use_rto | use_hole);
         w_timeout   <= z_valid & counted;
         w_send_req  <= z_valid & z_is_send;
+        w_quiet     <= z_hit1 ? z_quiet[1] : z_quiet[0];
         w_send_port <= z_send_port;
         w_idx       <= send_idx;
         w_flags     <= send_flag;
-        w_held      <= {z_downs, z_adds ? z_held_more : z_held_kept};
+        w_held      <= z_adds ? z_held_more : z_held_kept;
         w_held_we   <= ~z_is_ack;
     end
 
@@ -1268,10 +1297,9 @@ module hv_outbound (
 
     // Skip the update when an acknowledgment ends an RPC that had sent every
     // packet and owed no resend, because its last send already left it
-    // ineligible and each update takes a transmit-scheduler issue slot. Such
-    // an event leaves the send state as it was, apart from the base.
-    wire        w_quiet_end = w_finish & ~w_timeout & ~w_sc[C_RTO] & (w_next == w_msgp) &
-                              ~after16(w_mark, w_ptr);
+    // ineligible and each update takes a transmit-scheduler issue slot. The
+    // test is made in stage Z on the send state before the event.
+    wire        w_quiet_end = w_finish & ~w_timeout & ~w_sc[C_RTO] & w_quiet;
 
     reg             o_valid, o_new_ok, o_rto, o_live, o_from_ptr, o_ptr_gt, o_base_gt;
     reg [127:0]     o_map, o_ptr_therm, o_base_therm, o_mark_therm;

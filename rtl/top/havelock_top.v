@@ -237,6 +237,7 @@ module havelock_top (
     wire [63:0]           mon_tx;
     wire [10:0]           mon_tx_slot;
     wire                  mon_dep_valid;
+    wire                  mon_dep_lost;
     wire [10:0]           mon_dep;
     wire                  mon_slot_valid;
     wire [50:0]           mon_slot;
@@ -280,7 +281,7 @@ module havelock_top (
         .mon_ev_valid(mon_ev_valid), .mon_ev(mon_ev), .mon_sub_valid(mon_sub_valid), .mon_sub(mon_sub),
         .mon_buf_valid(mon_buf_valid), .mon_buf(mon_buf), .mon_cq_valid(mon_cq_valid),
         .mon_cq_port(mon_cq_port), .mon_cq(mon_cq), .mon_tx_valid(mon_tx_valid),
-        .mon_tx_port(mon_tx_port), .mon_tx(mon_tx), .mon_tx_slot(mon_tx_slot), .mon_dep_valid(mon_dep_valid),
+        .mon_tx_port(mon_tx_port), .mon_tx(mon_tx), .mon_tx_slot(mon_tx_slot), .mon_dep_valid(mon_dep_valid), .mon_dep_lost(mon_dep_lost),
         .mon_dep(mon_dep), .mon_slot_valid(mon_slot_valid), .mon_slot(mon_slot),
         .mon_rej_valid(mon_rej_valid), .mon_ts_valid(mon_ts_valid), .mon_ts(mon_ts),
         .mon_cm_valid(mon_cm_valid), .mon_cm(mon_cm));

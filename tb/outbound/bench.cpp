@@ -176,6 +176,7 @@ void Bench::drive(const Offer& offer) {
     top.tmo_slot = offer.expiry ? offer.expiry_event.slot : junk() & 2047;
     top.tmo_gen = offer.expiry ? offer.expiry_event.generation : junk() & 255;
     top.tmo_dep = offer.expiry ? offer.expiry_event.departure : junk() & 1;
+    top.tmo_lost = offer.expiry ? offer.expiry_event.lost : junk() & 1;
 
     top.sub_valid = offer.submit;
     const SubmitEvent& submit = offer.submit_event;
@@ -265,7 +266,7 @@ Taken Bench::step(const Offer& offer) {
         if (taken.ack)
             pending.expects.push_back(sender_.ack(offer.ack_event));
         if (taken.send)
-            pending.expects.push_back(sender_.send(offer.send_event, port_up_));
+            pending.expects.push_back(sender_.send(offer.send_event));
         if (taken.expiry)
             pending.expects.push_back(sender_.expiry(offer.expiry_event, port_up_));
         if (taken.submit)
@@ -471,13 +472,6 @@ void Bench::compare_one(const Expect& expect, uint64_t accepted) {
         (expect.timeout == Need::none && top.inc_timeout))
         mismatch("slot %u: OUT_TIMEOUT strobe %d, expected %s", slot, top.inc_timeout,
                  need_name(expect.timeout));
-}
-
-void Bench::set_port_up(unsigned mask) {
-    for (unsigned port = 0; port < 4; ++port)
-        if (((port_up_ & ~mask) >> port) & 1)
-            sender_.link_lost(port);
-    port_up_ = mask;
 }
 
 void Bench::idle(unsigned cycles) {

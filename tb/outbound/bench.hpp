@@ -91,7 +91,7 @@ public:
     void close();
 
     void set_full(unsigned mask) { full_ = mask; }
-    void set_port_up(unsigned mask);
+    void set_port_up(unsigned mask) { port_up_ = mask; }
     void set_tick(unsigned tick) { tick_ = tick & 0x1FFF; }
     unsigned tick() const { return tick_; }
     unsigned port_up() const { return port_up_; }

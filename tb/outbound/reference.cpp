@@ -226,7 +226,7 @@ Expect Sender::ack(const AckEvent& event) {
     return out;
 }
 
-Expect Sender::send(const SendEvent& event, unsigned port_up) {
+Expect Sender::send(const SendEvent& event) {
     Expect out;
     out.slot = event.slot;
     out.is_send = true;
@@ -261,9 +261,8 @@ Expect Sender::send(const SendEvent& event, unsigned port_up) {
     if (flags & kRetx)
         out.retransmit = sent_before ? Need::required : Need::optional;
 
-    // a packet for a port whose link is down never leaves the wire
-    if ((port_up >> slot.port) & 1)
-        ++slot.inside;
+    // hold every packet until its departure or loss, whatever the link state
+    ++slot.inside;
 
     unsigned offset = index * kMss;
     unsigned left = slot.bytes > offset ? slot.bytes - offset : 0;
@@ -282,12 +281,14 @@ Expect Sender::expiry(const ExpiryEvent& event, unsigned port_up) {
     out.slot = event.slot;
     SlotState& slot = slots_[event.slot];
 
-    // A departure re-arms a live RPC's timer whatever its generation
+    // A departure re-arms a live RPC's timer whatever its generation. A
+    // loss only takes the packet off, so the timer keeps its deadline.
     if (event.departure) {
         if (slot.live) {
             if (slot.inside > 0)
                 --slot.inside;
-            arm(event.slot, out, false);
+            if (!event.lost)
+                arm(event.slot, out, false);
         }
         return out;
     }
@@ -322,13 +323,6 @@ Expect Sender::expiry(const ExpiryEvent& event, unsigned port_up) {
     report_update(event.slot, key_before, false, out);
     report_resend(event.slot, out);
     return out;
-}
-
-// the frames that a port held when its link went down never leave the wire
-void Sender::link_lost(unsigned port) {
-    for (SlotState& slot : slots_)
-        if (slot.port == port)
-            slot.inside = 0;
 }
 
 void Sender::reset() {

@@ -65,8 +65,9 @@ struct ExpiryEvent {
     unsigned slot = 0;
     uint64_t arm = 0;
     unsigned generation = 0;
-    // a data frame of the slot has left the wire
+    // a data frame of the slot has left the wire, or with lost set, the port lost it
     bool departure = false;
+    bool lost = false;
 };
 
 struct SubmitEvent {
@@ -145,7 +146,7 @@ struct SlotState {
     unsigned rto_index = 0;
     unsigned retries = 0;
     uint64_t arms = 0;
-    // packets sent that have not left the wire
+    // packets sent and not yet reported as departed or lost
     unsigned inside = 0;
 };
 
@@ -154,11 +155,10 @@ public:
     explicit Sender(const Settings& settings) : settings_(settings), slots_(kSlots) {}
 
     Expect ack(const AckEvent& event);
-    Expect send(const SendEvent& event, unsigned port_up);
+    Expect send(const SendEvent& event);
     Expect expiry(const ExpiryEvent& event, unsigned port_up);
     Expect submit(const SubmitEvent& event);
     void reset();
-    void link_lost(unsigned port);
 
     void set_settings(const Settings& settings) { settings_ = settings; }
     const Settings& settings() const { return settings_; }

@@ -110,16 +110,29 @@ public:
 
     void expire(const Rpc& rpc) { expire_arm(rpc, bench_.reference().slot(rpc.slot).arms); }
 
-    // a data frame of the RPC left the wire, with a stale generation on purpose
-    void depart(const Rpc& rpc) {
+    // a data frame of the RPC left the wire, or was lost, with a stale generation on purpose
+    static Offer report_offer(const Rpc& rpc, bool lost) {
         Offer offer;
         offer.expiry = true;
         offer.expiry_event.slot = rpc.slot;
         offer.expiry_event.generation = 0x5A;
         offer.expiry_event.departure = true;
-        this->offer(offer);
+        offer.expiry_event.lost = lost;
+        return offer;
+    }
+
+    void depart(const Rpc& rpc) {
+        offer(report_offer(rpc, false));
         bench_.drain();
     }
+
+    void lose(const Rpc& rpc) {
+        offer(report_offer(rpc, true));
+        bench_.drain();
+    }
+
+    unsigned held(const Rpc& rpc) const { return bench_.reference().slot(rpc.slot).inside; }
+    unsigned retries(const Rpc& rpc) const { return bench_.reference().slot(rpc.slot).retries; }
 
     // expect the next sends to carry these packets and flags
     void expect_sends(const Rpc& rpc, const std::vector<unsigned>& indices, unsigned flags) {
@@ -545,19 +558,215 @@ void test_departure_rearms(Report& report) {
     report.expect(bench.reference().slot(rpc.slot).arms == arms && bench.arms.size() == seen,
                   "departure of an ended RPC armed its timer");
 
-    report.note("a link loss voids the packets inside, so expiries count");
+    report.note("a fall of port_up keeps the packets held, and their losses take them off");
     Rpc lost = make_rpc(71, 4, 3);
     drive.submit(lost);
     drive.expect_sends(lost, drive.range(0, 2), 0);
     drive.expire(lost);
-    report.expect(bench.reference().slot(lost.slot).retries == 0, "expiry counted while packets were inside");
+    report.expect(drive.retries(lost) == 0, "expiry counted while packets were inside");
     bench.idle(30);
     bench.set_port_up(15 & ~8u);
     bench.idle(30);
     bench.set_port_up(15);
     bench.idle(30);
     drive.expire(lost);
+    report.expect(drive.retries(lost) == 0, "expiry counted with two packets held after a fall of port_up");
+    drive.lose(lost);
+    drive.lose(lost);
+    drive.expire(lost);
+    report.expect(drive.retries(lost) == 1, "expiry not counted after both packets were lost");
     drive.expect_sends(lost, {0}, kAckReq | kRetx);
+    close(report, bench);
+}
+
+void test_loss_keeps_timer(Report& report) {
+    Bench bench(report, "loss", make_settings(8, 40, 2));
+    Driver drive(bench, report);
+    drive.depart_sends = false;
+    Rpc rpc = make_rpc(120, 4, 1);
+    drive.submit(rpc);
+    drive.expect_sends(rpc, drive.range(0, 4), 0);
+
+    report.note("two departures and a loss: the loss gives no arm");
+    drive.depart(rpc);
+    drive.depart(rpc);
+    uint64_t due = bench.reference().slot(rpc.slot).arms;
+    unsigned deadline = bench.arms.back().deadline;
+    size_t arms = bench.arms.size();
+    bench.set_tick(bench.tick() + 20);
+    drive.lose(rpc);
+    report.expect(bench.arms.size() == arms, "the loss armed the timer");
+
+    report.note("the expiry at the second departure's deadline only re-arms, one packet is still held");
+    bench.set_tick(deadline);
+    drive.expire_arm(rpc, due);
+    report.expect(drive.retries(rpc) == 0, "expiry counted with one packet held");
+    report.expect(bench.arms.size() == arms + 1, "the expiry with a packet held gave no arm");
+    drive.expect_nothing_to_send(rpc);
+
+    report.note("the last packet is lost: the next expiry comes at the deadline of that arm and counts");
+    due = bench.reference().slot(rpc.slot).arms;
+    deadline = bench.arms.back().deadline;
+    arms = bench.arms.size();
+    bench.set_tick(bench.tick() + 20);
+    drive.lose(rpc);
+    report.expect(bench.arms.size() == arms, "the loss armed the timer");
+    bench.set_tick(deadline);
+    drive.expire_arm(rpc, due);
+    report.expect(drive.retries(rpc) == 1, "expiry not counted with nothing held");
+    drive.expect_sends(rpc, {0}, kAckReq | kRetx);
+
+    report.note("lost resends neither re-arm nor clear the retry count: TX_ERR at the third expiry");
+    drive.lose(rpc);
+    drive.expire(rpc);
+    report.expect(drive.retries(rpc) == 2, "retry count %u after the second expiry", drive.retries(rpc));
+    drive.expect_sends(rpc, {0}, kAckReq | kRetx);
+    drive.lose(rpc);
+    report.expect(drive.completions_of(rpc, kTxErr) == 0, "TX_ERR before the third counted expiry");
+    drive.expire(rpc);
+    report.expect(drive.completions_of(rpc, kTxErr) == 1, "no TX_ERR at the third counted expiry");
+    close(report, bench);
+}
+
+void test_send_while_port_down(Report& report) {
+    Bench bench(report, "down send", make_settings(8, 40, 5));
+    Driver drive(bench, report);
+    drive.depart_sends = false;
+    Rpc rpc = make_rpc(130, 4, 2);
+    drive.submit(rpc);
+
+    report.note("port 2 down: the expiry of an RPC that sent nothing counts");
+    bench.idle(30);
+    bench.set_port_up(15 & ~4u);
+    bench.idle(30);
+    drive.expire(rpc);
+    report.expect(drive.retries(rpc) == 1, "expiry on a down port not counted");
+
+    report.note("sends on the down port are held, and the expiry still counts");
+    drive.expect_sends(rpc, {0}, kAckReq | kRetx);
+    drive.expect_sends(rpc, {1, 2, 3}, 0);
+    drive.expire(rpc);
+    report.expect(drive.retries(rpc) == 2, "expiry on a down port with four packets held not counted");
+    drive.expect_sends(rpc, {0}, kAckReq | kRetx);
+    report.expect(drive.held(rpc) == 5, "reference holds %u packets", drive.held(rpc));
+
+    report.note("port 2 up again: expiries only re-arm until the fifth loss");
+    bench.idle(30);
+    bench.set_port_up(15);
+    bench.idle(30);
+    for (unsigned held = 5; held > 0; --held) {
+        drive.expire(rpc);
+        report.expect(drive.retries(rpc) == 2, "expiry counted with %u packets held", held);
+        drive.lose(rpc);
+    }
+    drive.expire(rpc);
+    report.expect(drive.retries(rpc) == 3, "expiry not counted after the last loss");
+    drive.expect_sends(rpc, {0}, kAckReq | kRetx);
+    drive.depart(rpc);
+    drive.ack(rpc, 4, 4);
+    report.expect(drive.completions_of(rpc, kTxDone) == 1, "no TX_DONE");
+    close(report, bench);
+}
+
+void test_port_falls(Report& report) {
+    for (unsigned falls : {16u, 17u}) {
+        Bench bench(report, std::to_string(falls) + " falls", make_settings(8, 40, 2));
+        Driver drive(bench, report);
+        drive.depart_sends = false;
+        Rpc rpc = make_rpc(140 + falls, 4, 1);
+        drive.submit(rpc);
+        drive.expect_sends(rpc, drive.range(0, 4), 0);
+
+        report.note("%u falls of port_up with four packets held", falls);
+        bench.idle(30);
+        for (unsigned fall = 0; fall < falls; ++fall) {
+            bench.set_port_up(15 & ~2u);
+            bench.idle(4);
+            bench.set_port_up(15);
+            bench.idle(4);
+        }
+        bench.idle(30);
+
+        report.note("two losses, then the expiries only re-arm while a packet is held");
+        drive.lose(rpc);
+        drive.lose(rpc);
+        drive.expire(rpc);
+        drive.depart(rpc);
+        drive.expire(rpc);
+        report.expect(drive.retries(rpc) == 0, "expiry counted with a packet held after %u falls", falls);
+        drive.depart(rpc);
+
+        report.note("nothing held: the RPC ends after three counted expiries with every resend lost");
+        for (unsigned round = 0; round < 2; ++round) {
+            drive.expire(rpc);
+            drive.expect_sends(rpc, {0}, kAckReq | kRetx);
+            drive.lose(rpc);
+        }
+        drive.expire(rpc);
+        report.expect(drive.completions_of(rpc, kTxErr) == 1, "no TX_ERR after %u falls and lost resends",
+                      falls);
+        close(report, bench);
+    }
+}
+
+// Report the held packets of one slot as departures and losses in random
+// order, some on consecutive cycles and some right ahead of an expiry.
+void test_departures_losses_mixed(Report& report) {
+    Bench bench(report, "mixed", make_settings(16, 40, 7));
+    Driver drive(bench, report);
+    drive.depart_sends = false;
+    std::mt19937_64 random(report.seed * 107);
+    Rpc rpc = make_rpc(150, 600, 3, 1456);
+    drive.submit(rpc);
+    unsigned departures = 0, losses = 0, counted = 0, quiet = 0, most = 0;
+    for (unsigned round = 0; round < 200 && bench.reference().slot(rpc.slot).live; ++round) {
+        // send a few packets, at most 16 held
+        for (unsigned sends = 1 + random() % 6; sends > 0 && drive.held(rpc) < 16; --sends)
+            drive.send(rpc);
+        most = std::max(most, drive.held(rpc));
+
+        // report some of them, back to back or settled one at a time
+        unsigned reports = unsigned(random() % (drive.held(rpc) + 1));
+        bool burst = random() % 2;
+        for (unsigned n = 0; n < reports; ++n) {
+            bool lost = random() % 3 == 0;
+            drive.offer(Driver::report_offer(rpc, lost));
+            if (lost)
+                ++losses;
+            else
+                ++departures;
+            if (!burst)
+                bench.drain();
+        }
+
+        // put an expiry of the latest arm right behind the reports
+        uint64_t arm = bench.reference().slot(rpc.slot).arms;
+        unsigned generation = 0;
+        unsigned retries = drive.retries(rpc);
+        if (random() % 4 != 0 && bench.generation(rpc.slot, arm, generation)) {
+            Offer expiry;
+            expiry.expiry = true;
+            expiry.expiry_event = {rpc.slot, arm, generation};
+            drive.offer(expiry);
+        }
+        bench.drain();
+        if (drive.retries(rpc) > retries)
+            ++counted;
+        else
+            ++quiet;
+
+        // acknowledge what was sent now and then
+        const SlotState& state = bench.reference().slot(rpc.slot);
+        if (state.live && random() % 3 == 0) {
+            unsigned base = state.base + unsigned(random() % (state.next - state.base + 1));
+            drive.ack(rpc, base, std::min(rpc.packets, base + 16));
+        }
+    }
+    report.note("%u departures, %u losses, at most %u held, %u rounds with a counted expiry, %u without",
+                departures, losses, most, counted, quiet);
+    report.expect(losses > 20 && departures > 20 && counted > 5 && quiet > 5, "too few of each kind of round");
+    if (bench.reference().slot(rpc.slot).live)
+        drive.ack(rpc, rpc.packets, rpc.packets, {}, kDone);
     close(report, bench);
 }
 
@@ -956,13 +1165,16 @@ void test_random_loss(Report& report) {
     settings.abort = 0.02;
     settings.reuse_min = 1;
     settings.reuse_max = 20;
+    settings.transmit_reset = 0.005;
     Traffic traffic(bench, settings, report.seed * 11);
     for (unsigned part = 0; part < 4; ++part) {
         traffic.run(60000);
-        report.note("%llu cycles, %llu done, %llu failed, %llu expiries", (unsigned long long)bench.cycle(),
-                    (unsigned long long)traffic.completed(), (unsigned long long)traffic.failed(),
-                    (unsigned long long)traffic.expiries());
+        report.note("%llu cycles, %llu done, %llu failed, %llu expiries, %llu frames lost",
+                    (unsigned long long)bench.cycle(), (unsigned long long)traffic.completed(),
+                    (unsigned long long)traffic.failed(), (unsigned long long)traffic.expiries(),
+                    (unsigned long long)traffic.losses());
     }
+    report.expect(traffic.losses() > 100, "only %llu frames lost", (unsigned long long)traffic.losses());
     report.expect(traffic.drain(200000), "%llu RPCs still live after the drain",
                   (unsigned long long)traffic.live());
     report.expect(traffic.completed() > 50 && traffic.failed() > 0, "traffic too thin: %llu done, %llu failed",
@@ -1027,7 +1239,8 @@ void test_port_down(Report& report) {
         if (state.live && state.port == 2 && bench.cycle() - std::max(down, traffic.submitted_at(slot)) > 4000)
             ++stuck;
     }
-    report.note("%llu RPCs failed while port 2 was down", (unsigned long long)(traffic.failed() - failed));
+    report.note("%llu RPCs failed and %llu frames were lost while port 2 was down",
+                (unsigned long long)(traffic.failed() - failed), (unsigned long long)traffic.losses());
     report.expect(traffic.failed() > failed, "no RPC failed on the dead port");
     report.expect(stuck == 0, "%u RPCs of the dead port live 4,000 cycles after the loss or their submission",
                   stuck);
@@ -1133,6 +1346,10 @@ std::vector<Test> all_tests() {
         {"timeout_probe_at_grant", test_timeout_probe_at_grant},
         {"timeout_not_counted", test_timeout_not_counted},
         {"departure_rearms", test_departure_rearms},
+        {"loss_keeps_timer", test_loss_keeps_timer},
+        {"send_while_port_down", test_send_while_port_down},
+        {"port_falls", test_port_falls},
+        {"departures_losses_mixed", test_departures_losses_mixed},
         {"retry_limit", test_retry_limit},
         {"timeout_answer_at_grant", test_timeout_answer_at_grant},
         {"stale_generation", test_stale_generation},

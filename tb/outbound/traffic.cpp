@@ -13,20 +13,21 @@ Traffic::Traffic(Bench& bench, const TrafficSettings& settings, uint64_t seed)
         free_slots_.push_back(slot);
 
     // Every packet for a live port leaves the wire a little later, also one
-    // that the engine's output lost, so that its RPC can still time out.
+    // that the engine's output lost, so that its RPC can still time out. A
+    // port whose link is down drops the packet and reports it as lost.
     bench_.on_packet = [this](const Packet& packet, bool dropped) {
-        if ((port_down_ >> packet.port) & 1)
-            return;
+        Departure departure;
+        departure.slot = packet.slot;
+        departure.port = packet.port;
+        departure.rpc = packet.rpc;
+        departure.lost = (port_down_ >> packet.port) & 1;
+        departure.delivered = !departure.lost && !dropped && !chance(settings_.data_loss);
+        departure.delivery.rpc = packet.rpc;
+        departure.delivery.index = packet.index;
+        departure.delivery.flags = packet.flags;
         uint64_t leave = settings_.leave_min + random_below(settings_.leave_max - settings_.leave_min + 1);
-        departures_.insert({bench_.cycle() + leave, {packet.slot, packet.port, packet.rpc}});
+        departures_.insert({bench_.cycle() + leave, departure});
         ++leaving_[packet.port];
-        if (dropped || chance(settings_.data_loss))
-            return;
-        Delivery delivery;
-        delivery.rpc = packet.rpc;
-        delivery.index = packet.index;
-        delivery.flags = packet.flags;
-        post(delivery, false);
     };
 
     bench_.on_arm = [this](const SeenArm& arm) {
@@ -264,6 +265,10 @@ void Traffic::cycle() {
         }
     }
 
+    // reset a port's transmit path now and then
+    if (settings_.transmit_reset > 0 && chance(settings_.transmit_reset))
+        lose_frames(random_below(4));
+
     // return the slots of ended RPCs
     while (!cooling_.empty() && cooling_.begin()->first <= bench_.cycle()) {
         free_slots_.push_back(cooling_.begin()->second);
@@ -293,23 +298,24 @@ void Traffic::cycle() {
 
     // departures and expiries share the expiry input in turn
     bool leaving = !departures_.empty() && departures_.begin()->first <= bench_.cycle() &&
-                   (departure_turn_ || expiries_ready_.empty() || hold_link_events_);
+                   (departure_turn_ || expiries_ready_.empty() || hold_expiries_);
 
     Offer offer;
     if (!acks_ready_.empty()) {
         offer.ack = true;
         offer.ack_event = acks_ready_.front();
     }
-    if (!send_held_ && !hold_link_events_ && chance(settings_.send_rate))
+    if (!send_held_ && chance(settings_.send_rate))
         send_held_ = pick_send(send_);
-    offer.send = send_held_ && !hold_link_events_;
+    offer.send = send_held_;
     offer.send_event = send_;
     if (leaving) {
         offer.expiry = true;
         offer.expiry_event.slot = departures_.begin()->second.slot;
         offer.expiry_event.generation = random_below(256);
         offer.expiry_event.departure = true;
-    } else if (!expiries_ready_.empty() && !hold_link_events_) {
+        offer.expiry_event.lost = departures_.begin()->second.lost;
+    } else if (!expiries_ready_.empty() && !hold_expiries_) {
         offer.expiry = true;
         offer.expiry_event = expiries_ready_.front();
     }
@@ -333,7 +339,11 @@ void Traffic::cycle() {
     if (taken.expiry)
         departure_turn_ = !leaving;
     if (taken.expiry && leaving) {
-        --leaving_[departures_.begin()->second.port];
+        const Departure& departure = departures_.begin()->second;
+        if (!departure.lost && departure.delivered)
+            post(departure.delivery, false);
+        losses_ += departure.lost;
+        --leaving_[departure.port];
         departures_.erase(departures_.begin());
         track(offer.expiry_event.slot);
     } else if (taken.expiry) {
@@ -404,23 +414,39 @@ void Traffic::restart() {
     submit_held_ = false;
 }
 
-// The engine reads the link state a few cycles after an expiry or a send
-// enters, so both are held back for 32 cycles on either side of a change.
-// The frames of a port that goes down never leave its wire.
+// A port whose transmit path is reset loses every frame that its MAC has
+// not sent yet. Their losses are due at once, in the order of their leave
+// times and behind the departures that are due already.
+void Traffic::lose_frames(unsigned port) {
+    std::vector<Departure> lost;
+    for (auto it = departures_.begin(); it != departures_.end();) {
+        if (it->second.port == port && it->first > bench_.cycle()) {
+            lost.push_back(it->second);
+            lost.back().lost = true;
+            it = departures_.erase(it);
+        } else {
+            ++it;
+        }
+    }
+    for (const Departure& departure : lost)
+        departures_.insert({bench_.cycle(), departure});
+}
+
+// The engine reads the link state a few cycles after an expiry enters, so
+// expiries are held back for 32 cycles on either side of a change. Sends go
+// on, because a send adds a held packet whatever the link state.
 void Traffic::set_port_down(unsigned port, bool down) {
-    hold_link_events_ = true;
+    hold_expiries_ = true;
     run(32);
     if (down) {
         port_down_ |= 1u << port;
-        for (auto it = departures_.begin(); it != departures_.end();)
-            it = it->second.port == port ? departures_.erase(it) : std::next(it);
-        leaving_[port] = 0;
+        lose_frames(port);
     } else {
         port_down_ &= ~(1u << port);
     }
     bench_.set_port_up(15 & ~port_down_);
     run(32);
-    hold_link_events_ = false;
+    hold_expiries_ = false;
 }
 
 }  // namespace outbound

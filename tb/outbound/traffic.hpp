@@ -30,6 +30,7 @@ struct TrafficSettings {
     double stray_send = 0.02;    // request for a random slot or port
     double stale_expiry = 0.05;  // chance that an expiry carries an older arm
     double early_expiry = 0.0;   // chance of an expiry before its deadline
+    double transmit_reset = 0.0; // chance that a port loses the frames it has not sent
     unsigned reuse_min = 1, reuse_max = 200;
     bool expire_dropped_arms = false;  // stand in for the wheel when arms are lost
 };
@@ -53,6 +54,7 @@ public:
     uint64_t live() const { return live_; }
     uint64_t acks() const { return acks_; }
     uint64_t expiries() const { return expiries_; }
+    uint64_t losses() const { return losses_; }
     uint64_t events() const { return events_; }
     uint64_t submitted_at(unsigned slot) const { return submit_cycle_[slot]; }
 
@@ -84,9 +86,13 @@ private:
         unsigned index = 0, flags = 0;
     };
 
+    // the report of a frame handed to its port
     struct Departure {
         unsigned slot = 0, port = 0;
         uint32_t rpc = 0;
+        bool lost = false;
+        bool delivered = false;
+        Delivery delivery;
     };
 
     void deliver(const Delivery& delivery);
@@ -94,6 +100,7 @@ private:
     void queue_ack(const Receiver& receiver);
     void post(const Delivery& delivery, bool lossy);
     void track(unsigned slot);
+    void lose_frames(unsigned port);
     bool pick_send(SendEvent& event);
     bool pick_submit(SubmitEvent& event);
     unsigned random_below(unsigned limit) { return unsigned(random_() % limit); }
@@ -107,7 +114,7 @@ private:
     uint64_t now_tick_ = 0;
     unsigned tick_phase_ = 0;
     unsigned port_down_ = 0;
-    bool hold_link_events_ = false;
+    bool hold_expiries_ = false;
 
     std::unordered_map<uint32_t, Receiver> receivers_;
     std::multimap<uint64_t, Delivery> network_;
@@ -138,6 +145,7 @@ private:
 
     uint32_t next_rpc_ = 1;
     uint64_t submitted_ = 0, completed_ = 0, failed_ = 0, live_ = 0, acks_ = 0, expiries_ = 0, events_ = 0;
+    uint64_t losses_ = 0;
 };
 
 }  // namespace outbound

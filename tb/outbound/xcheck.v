@@ -18,6 +18,8 @@ module xcheck;
     reg                tmo_valid = 1'b0;
     reg  [10:0]        tmo_slot;
     reg  [7:0]         tmo_gen;
+    reg                tmo_dep;
+    reg                tmo_lost;
     reg                sub_valid = 1'b0;
     reg  [10:0]        sub_slot;
     reg  [7:0]         sub_peer;
@@ -45,7 +47,8 @@ module xcheck;
         .core_clk(core_clk), .core_rst(core_rst),
         .ack_valid(ack_valid), .ack_slot(ack_slot), .ack_event(ack_event),
         .send_valid(send_valid), .send_ready(send_ready), .send_slot(send_slot), .send_port(send_port),
-        .tmo_valid(tmo_valid), .tmo_ready(tmo_ready), .tmo_slot(tmo_slot), .tmo_gen(tmo_gen), .tmo_dep(1'b0),
+        .tmo_valid(tmo_valid), .tmo_ready(tmo_ready), .tmo_slot(tmo_slot), .tmo_gen(tmo_gen), .tmo_dep(tmo_dep),
+        .tmo_lost(tmo_lost),
         .sub_valid(sub_valid), .sub_ready(sub_ready), .sub_slot(sub_slot), .sub_peer(sub_peer),
         .sub_rpc(sub_rpc), .sub_port(sub_port), .sub_msg_pkts(sub_msg_pkts), .sub_msg_bytes(sub_msg_bytes),
         .sub_buffer(sub_buffer),
@@ -114,6 +117,8 @@ module xcheck;
             send_port  = 2'bx;
             tmo_slot   = 11'bx;
             tmo_gen    = 8'bx;
+            tmo_dep    = 1'bx;
+            tmo_lost   = 1'bx;
             sub_slot   = 11'bx;
             sub_peer   = 8'bx;
             sub_rpc    = 32'bx;
@@ -121,6 +126,25 @@ module xcheck;
             sub_msg_pkts  = 16'bx;
             sub_msg_bytes = 24'bx;
             sub_buffer    = 16'bx;
+        end
+    endtask
+
+    // offer an expiry, a departure or a loss after a quiet gap, held until taken
+    task offer_tmo;
+        input [10:0] slot;
+        input        departure;
+        input        lost;
+        begin
+            repeat (16) @(posedge core_clk);
+            #1;
+            tmo_valid = 1'b1;
+            tmo_slot = slot;
+            tmo_gen = 8'd0;
+            tmo_dep = departure;
+            tmo_lost = lost;
+            wait_ready(1);
+            @(posedge core_clk);
+            #1 idle_inputs;
         end
     endtask
 
@@ -149,7 +173,7 @@ module xcheck;
         $display("  xcheck: idle after reset");
         repeat (40) @(posedge core_clk);
 
-        $display("  xcheck: a submission, sends, an ack and an expiry");
+        $display("  xcheck: a submission, sends, an ack, an expiry, a departure and a loss");
         for (round = 0; round < 3; round = round + 1) begin
             #1;
             sub_valid = 1'b1;
@@ -181,12 +205,9 @@ module xcheck;
             ack_event[`HV_EV_ACK_GRANT] = 16'd3;
             @(posedge core_clk);
             #1 idle_inputs;
-            tmo_valid = 1'b1;
-            tmo_slot = 11'd5 + round;
-            tmo_gen = 8'd0;
-            wait_ready(1);
-            @(posedge core_clk);
-            #1 idle_inputs;
+            offer_tmo(11'd5 + round, 1'b0, 1'b0);
+            offer_tmo(11'd5 + round, 1'b1, 1'b0);
+            offer_tmo(11'd5 + round, 1'b1, 1'b1);
         end
         repeat (40) @(posedge core_clk);
 

@@ -35,6 +35,7 @@ enum Signal {
     kRejectValid,
     kUpdateValid,
     kUpdate,
+    kDepartureLost,
     kSignals
 };
 
@@ -43,7 +44,7 @@ const char* const kNames[kSignals] = {
     "mon_buf",        "mon_cq_valid", "mon_cq_port", "mon_cq",        "mon_tx_valid",  "mon_tx_port",
     "mon_tx",         "mon_cm_valid", "mon_cm",      "mon_port_up",   "mon_core_rst",  "mon_tx_slot",
     "mon_dep_valid",  "mon_dep",      "mon_slot_valid", "mon_slot", "mon_rej_valid", "mon_ts_valid",
-    "mon_ts",
+    "mon_ts",         "mon_dep_lost",
 };
 
 uint32_t scalar(void* handle) {
@@ -103,8 +104,10 @@ void Monitor::read(MonitorSample& sample) const {
         vector(handles_[kSend], sample.send);
     }
     sample.departure_valid = scalar(handles_[kDepartureValid]) & 1;
-    if (sample.departure_valid)
+    if (sample.departure_valid) {
         sample.departure_slot = scalar(handles_[kDeparture]) & 2047;
+        sample.departure_lost = scalar(handles_[kDepartureLost]) & 1;
+    }
     sample.slot_valid = scalar(handles_[kSlotValid]) & 1;
     if (sample.slot_valid)
         vector(handles_[kSlot], sample.slot);

@@ -47,6 +47,7 @@ struct MonitorSample {
     Wide send;
     bool departure_valid = false;
     unsigned departure_slot = 0;
+    bool departure_lost = false;
     bool slot_valid = false;
     Wide slot;
     bool reject_valid = false;
@@ -68,7 +69,7 @@ public:
     void read(MonitorSample& sample) const;
 
 private:
-    void* handles_[25] = {};
+    void* handles_[26] = {};
 };
 
 // Decoders of the bundle's records

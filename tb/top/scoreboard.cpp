@@ -244,11 +244,16 @@ void Scoreboard::cycle(uint64_t cycle, const MonitorSample& sample) {
             take_model(cycle, 0, false);
         });
     }
-    // A departure re-arms the timer of its RPC in the cycle the engine takes it
+    // A departure re-arms the timer of its RPC in the cycle the engine takes it, and a loss only
+    // takes the frame off the RPC's held packets
     if (sample.departure_valid) {
         Key key = slot_keys_[sample.departure_slot];
-        schedule(at, kEvent, [this, at, key] {
-            model_->depart(at, key.first, key.second);
+        bool lost = sample.departure_lost;
+        schedule(at, kEvent, [this, at, key, lost] {
+            if (lost)
+                model_->lose(at, key.first, key.second);
+            else
+                model_->depart(at, key.first, key.second);
             take_model(origin_ + at, 0, false);
         });
     }

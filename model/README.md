@@ -30,11 +30,12 @@ Everything is in namespace `hv`. A testbench links `libhvmodel.a` and includes `
 | `void post_buffer(cycle, queue, buffer, size)` | host receive buffer handle and size in bytes for queue 0..7 |
 | `bool pull(cycle, port, Frame&)` | the port's transmit path takes its next frame, false when it has none |
 | `void depart(cycle, peer, rpc)` | a data frame of the RPC has left its port's wire, which takes it off the RPC's held packets and re-arms the retransmit timer of the RPC while it is live |
-| `void set_link(cycle, port, up)` | PHY link of a port, whose loss voids the held packets of the port's RPCs |
+| `void lose(cycle, peer, rpc)` | a data frame of the RPC was lost in a transmit reset of its port, which takes it off the RPC's held packets and changes nothing else |
+| `void set_link(cycle, port, up)` | PHY link of a port. Its loss clears the port's control queue and leaves the held packets alone, so the caller must report every data frame that the port loses with `lose` |
 | `bool set_register(cycle, name, value)` | register write by name, clamped to the register's range, false for an unknown name |
 | `void advance(cycle)` | run timers and grants up to a cycle with no event |
 | `Records& records()`, `Records take()` | outputs since the last `take` or `clear` |
-| `counters()`, `inbound_lookup()`, `outbound_lookup()`, `done_table()`, `control_queue(port)`, `grant_scheduler()`, `transmit_scheduler()`, `resend_queue(port)`, `descriptors_waiting()` | inspection |
+| `counters()`, `inbound_lookup()`, `outbound_lookup()`, `done_table()`, `control_queue(port)`, `grant_scheduler()`, `transmit_scheduler()`, `resend_queue(port)`, `descriptors_waiting()`, `held_packets(peer, rpc)` | inspection |
 
 The register names are `UNSCHEDULED`, `GRANT_WINDOW`, `RTO`, `RETRY_LIMIT`, `RX_INACTIVITY`, `LINGER`, `TICK_DIV`, `CTRL_HOLD` (entries) and `CTRL_AGE`. `CTRL_AGE` is in core cycles, and its default of 750 is the register's 8 µs. Note that the port builders count the age in their own 94-cycle units, so an RTL frame can close up to one such unit away from the model's.
 
@@ -78,7 +79,7 @@ The specification fixes every transport rule. The rules below are those it leave
 
 ## Scenario files
 
-`hv_scenario` runs the directed scenario format of the specification. It posts 256 receive buffers of 16,777,215 bytes to every queue at cycle 0 and reposts each one when its receive completion is seen, and it submits each out-message on its peer's queue. A `config` value outside the register's range is clamped as the register block does. A `data` line builds the DATA event from the message's `rpc` line, and each port's transmit path takes a frame whenever its wire is free, at 0.75 cycles a byte plus 20 bytes of preamble and gap. Each data frame departs when its last byte has left the wire, and the goodput driver does the same. Data and acknowledgment lines for a port whose link is down are lost.
+`hv_scenario` runs the directed scenario format of the specification. It posts 256 receive buffers of 16,777,215 bytes to every queue at cycle 0 and reposts each one when its receive completion is seen, and it submits each out-message on its peer's queue. A `config` value outside the register's range is clamped as the register block does. A `data` line builds the DATA event from the message's `rpc` line, and each port's transmit path takes a frame whenever its wire is free, at 0.75 cycles a byte plus 20 bytes of preamble and gap. Each data frame departs when its last byte has left the wire, and the goodput driver does the same. A `linkdown` line reports the data frame still on the port's wire as lost. The goodput driver never takes a link down. Data and acknowledgment lines for a port whose link is down are lost.
 
 Expectations are matched per message and kind (ack, data, completion) in order. The n-th `expect` line of a kind must match the n-th output of that kind for that message, whether the output came before or after the line, so nothing can be skipped. Fields left out of an `expect` line must be zero or absent in the output. `run N` checks that every expectation so far has been met. From an `expect none NAME` line on, every output for that message must be matched by an expectation. An unmet expectation at the end of the file, a malformed line or a file with no `expect` line is a failure.
 
