@@ -1,5 +1,6 @@
 // Send and timer cases
 #include "cases_send.hpp"
+#include "case_groups.hpp"
 
 #include <algorithm>
 #include <cstdio>
@@ -17,6 +18,12 @@ constexpr double kCoreMhz = 93.75;
 
 // Words of a port's transmit data ring (specification, FIFO depths)
 constexpr unsigned kDataRingWords = 376;
+
+constexpr uint16_t kOutTimeout = 0xA8;
+constexpr unsigned kLinkLoss = 0x38;
+
+// Bytes past the SFD that a frame must have at the pins before a case cuts it
+constexpr size_t kCutDepth = 200;
 
 std::string micro(uint64_t ps) {
     char text[32];
@@ -470,6 +477,59 @@ void end_without_probes(TopBench& bench, const WireWatch& watch) {
     check_no_probes(bench, watch);
 }
 
+// Bytes of the frame now at a port's transmit pins, after the preamble and SFD
+size_t frame_depth(const RgmiiPhy& phy) {
+    size_t bytes = phy.transmit_progress();
+    return bytes > 8 ? bytes - 8 : 0;
+}
+
+// Frames that reached the PHYs broken, as a transmit reset leaves them
+uint64_t cut_frames(const TopBench& bench) {
+    uint64_t cut = 0;
+    for (const auto& phy : bench.phys)
+        cut += phy->counters().bad_fcs_received;
+    return cut;
+}
+
+// Link losses of every port together
+uint32_t link_losses(TopBench& bench) {
+    uint32_t losses = 0;
+    for (unsigned port = 0; port < 4; ++port)
+        losses += bench.read_register(reg::port_counter(port, kLinkLoss));
+    return losses;
+}
+
+std::string hex(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "%X", value);
+    return text;
+}
+
+// RPCs whose first good frame at the pins was a timeout resend
+std::map<Key, const WireFrame*> first_sent_as_probe(const WireWatch& watch) {
+    const uint8_t probe = hv::kFlagRetx | hv::kFlagAckReq;
+    std::set<Key> seen;
+    std::map<Key, const WireFrame*> resent;
+    for (const WireFrame& frame : watch.frames) {
+        Key key{frame.peer, frame.rpc};
+        if (frame.data && seen.insert(key).second && (frame.flags & probe) == probe)
+            resent[key] = &frame;
+    }
+    return resent;
+}
+
+// Name the RPCs that have no completion yet
+std::string unfinished(TopBench& bench) {
+    std::set<Key> ended;
+    for (const HostCompletion& completion : bench.queues->completions)
+        ended.insert({completion.peer, completion.rpc});
+    std::string names;
+    for (const auto& [key, bytes] : bench.outbound)
+        if (!ended.count(key))
+            names += (names.empty() ? "" : ", ") + rpc_name(key);
+    return names;
+}
+
 }  // namespace
 
 // Grant-wait backlog
@@ -758,6 +818,158 @@ void wire_sustained_small(TopBench& bench) {
     batch_at_line_rate(bench, "one-packet", small, 0x10000, 250 * kUs, 20 * kUs, 20 * kUs);
     bench.run_for(20 * kUs);
     bench.check_exactly_once();
+}
+
+void gtx_reset_lost_frames(TopBench& bench) {
+    WireWatch watch(bench);
+    uint32_t timeouts_before = bench.read_register(kOutTimeout);
+    uint32_t losses_before = link_losses(bench);
+    uint64_t cut_before = cut_frames(bench);
+
+    // Queue three one-packet messages for every peer on queue 0, then ring once
+    bench.queues->hold_doorbells = true;
+    uint32_t rpc = 0xF300;
+    for (unsigned i = 0; i < 3; ++i)
+        for (unsigned port = 0; port < 4; ++port)
+            if (!bench.message_out_on(0, bench.peer_on(port, 0), ++rpc, hv::kMss - 7 + (4 * i + port) % 8))
+                bench.fail("submission ring of queue 0 full");
+    bench.queues->ring_doorbell(0);
+    bench.queues->hold_doorbells = false;
+    bench.note("12 messages of 1,449 to 1,456 bytes on queue 0");
+
+    // Reset the transmit paths while a frame is deep into every wire
+    auto every_wire_deep = [&] {
+        for (const auto& phy : bench.phys)
+            if (frame_depth(*phy) <= kCutDepth)
+                return false;
+        return true;
+    };
+    if (!step_until(bench, every_wire_deep, 100 * kUs)) {
+        bench.fail("no moment within 100 us of the doorbell with a frame more than " + std::to_string(kCutDepth) +
+                   " bytes into every transmit wire");
+        return;
+    }
+    std::string depths;
+    for (const auto& phy : bench.phys)
+        depths += (depths.empty() ? "" : ", ") + std::to_string(frame_depth(*phy));
+    bench.write_register(reg::kReset, 0x2);
+    uint64_t reset_at = bench.now();
+    bench.note("RESET.GTX written with frames " + depths + " bytes into the wires of ports 0 to 3");
+
+    // Every link must stay up, as a transmit reset is no link loss
+    bench.run_for(5 * kUs);
+    uint32_t status = bench.read_register(reg::kStatus) & 0xFF;
+    bench.note("STATUS port bits 0x" + hex(status) + " after the reset");
+    if (status != 0x0F)
+        bench.fail("STATUS port bits read 0x" + hex(status) + " after the reset, not 0x0F");
+
+    // Every RPC must end within 300 us of the reset
+    const uint64_t bound = 300 * kUs;
+    if (bench.run_until([&] { return bench.all_done(); }, reset_at + bound - bench.now()))
+        bench.note("every RPC complete " + micro(bench.now() - reset_at) + " after the reset");
+    else
+        bench.fail("RPCs not complete " + micro(bound) + " after the reset: " + unfinished(bench));
+    bench.run_for(20 * kUs);
+    bench.check_exactly_once();
+
+    // A lost one-packet RPC comes back only by a timeout resend
+    uint64_t cut = cut_frames(bench) - cut_before;
+    std::map<Key, const WireFrame*> resent = first_sent_as_probe(watch);
+    for (const auto& [key, frame] : resent) {
+        std::vector<uint64_t> reads = packet_fetches(bench, bench.queues->payloads.at(key), 0);
+        std::string text = rpc_name(key) + " first left port " + std::to_string(frame->port) +
+                           " as a timeout resend, " + micro(frame->start - reset_at) + " after the reset";
+        if (!reads.empty())
+            text += " and " + micro(frame->start - reads.front()) + " after its first payload read";
+        bench.note(text);
+    }
+    uint32_t timeouts = bench.read_register(kOutTimeout) - timeouts_before;
+    uint32_t losses = link_losses(bench) - losses_before;
+    bench.note(std::to_string(cut) + " frames cut at the pins, " + std::to_string(resent.size()) +
+               " RPCs first sent as a timeout resend, OUT_TIMEOUT moved by " + std::to_string(timeouts) +
+               ", LINK_LOSS by " + std::to_string(losses));
+    if (losses != 0)
+        bench.fail("LINK_LOSS of the ports moved by " + std::to_string(losses));
+    if (cut == 0)
+        bench.fail("no frame was cut at the pins, so the reset lost no frame on the wire");
+    if (resent.size() < cut)
+        bench.fail(std::to_string(cut) + " frames were cut, but only " + std::to_string(resent.size()) +
+                   " RPCs came back by a timeout resend");
+    if (timeouts == 0)
+        bench.fail("OUT_TIMEOUT did not move");
+    else if (timeouts != resent.size())
+        bench.fail("OUT_TIMEOUT moved by " + std::to_string(timeouts) + ", but " + std::to_string(resent.size()) +
+                   " RPCs were first sent as a timeout resend");
+}
+
+BenchConfig link_losses_config(BenchConfig config) {
+    config.transport.rto = 250;
+    config.transport.retry_limit = 2;
+    return config;
+}
+
+void link_losses_16(TopBench& bench) {
+    const unsigned port = 0;
+    const unsigned losses = 16;
+    RgmiiPhy& phy = *bench.phys[port];
+    WireWatch watch(bench);
+    Key key{bench.peer_on(port, 0), 0xF400};
+    uint64_t cut_before = phy.counters().bad_fcs_received;
+    uint32_t losses_before = bench.read_register(reg::port_counter(port, kLinkLoss));
+    uint32_t timeouts_before = bench.read_register(kOutTimeout);
+    uint32_t rto = bench.config.transport.rto;
+    bench.message_out(key.first, key.second, hv::kMss);
+    bench.note("one 1,456-byte message for peer " + std::to_string(key.first) + ", RTO " + std::to_string(rto) +
+               " ticks (" + micro(rto * tick_ps(bench)) + "), RETRY_LIMIT " +
+               std::to_string(bench.config.transport.retry_limit));
+
+    // Cut its frame by a link loss
+    if (!step_until(bench, [&] { return frame_depth(phy) > kCutDepth; }, 50 * kUs)) {
+        bench.fail("the frame did not reach port 0's wire within 50 us");
+        return;
+    }
+    uint64_t frame_start = bench.now() - phy.transmit_progress() * 8 * kNs;
+    bench.note("link down with the frame " + std::to_string(frame_depth(phy)) + " bytes into port 0's wire");
+
+    // Take the link down for 0.5 us each time the port is back
+    for (unsigned loss = 1; loss <= losses; ++loss) {
+        phy.set_link(false);
+        bench.run_for(500 * kNs);
+        phy.set_link(true);
+        if (!bench.run_until([&] { return (bench.read_register(reg::kStatus) >> port) & 1; }, 100 * kUs)) {
+            bench.fail("port 0 not back 100 us after link loss " + std::to_string(loss));
+            return;
+        }
+        bench.note("port 0 back after link loss " + std::to_string(loss));
+    }
+
+    // The first expiry must count, and its resend must complete the RPC
+    uint64_t due = frame_start + (rto + 1) * tick_ps(bench);
+    uint64_t deadline = due + 50 * kUs;
+    bench.note("first expiry due by " + micro(due) + ", completion by " + micro(deadline));
+    if (bench.run_until([&] { return bench.all_done(); }, deadline > bench.now() ? deadline - bench.now() : 0))
+        bench.note(rpc_name(key) + " complete " + micro(bench.now() - frame_start) + " after its frame was cut");
+    else
+        bench.fail(rpc_name(key) + " not complete " + micro(bench.now() - frame_start) +
+                   " after its frame was cut, RTO + 1 tick + 50 us");
+    bench.run_for(20 * kUs);
+    bench.check_exactly_once();
+
+    // Show that the case ran as planned
+    uint64_t cut = phy.counters().bad_fcs_received - cut_before;
+    uint32_t counted = bench.read_register(reg::port_counter(port, kLinkLoss)) - losses_before;
+    uint32_t timeouts = bench.read_register(kOutTimeout) - timeouts_before;
+    std::map<Key, const WireFrame*> resent = first_sent_as_probe(watch);
+    bench.note(std::to_string(cut) + " frames cut, LINK_LOSS moved by " + std::to_string(counted) +
+               ", OUT_TIMEOUT by " + std::to_string(timeouts));
+    if (cut == 0)
+        bench.fail("no frame was cut on port 0");
+    if (counted != losses)
+        bench.fail("LINK_LOSS of port 0 moved by " + std::to_string(counted) + ", not " + std::to_string(losses));
+    if (timeouts != 1)
+        bench.fail("OUT_TIMEOUT moved by " + std::to_string(timeouts) + ", not 1");
+    if (!resent.count(key))
+        bench.fail(rpc_name(key) + " did not first reach the pins as a timeout resend");
 }
 
 }  // namespace tb

@@ -27,4 +27,8 @@ void short_rto_relock(TopBench& bench);
 BenchConfig sustained_config(BenchConfig config);
 void wire_sustained_small(TopBench& bench);
 
+void gtx_reset_lost_frames(TopBench& bench);
+BenchConfig link_losses_config(BenchConfig config);
+void link_losses_16(TopBench& bench);
+
 }  // namespace tb

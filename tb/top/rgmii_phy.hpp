@@ -61,6 +61,8 @@ public:
 
     // from the NIC
     void observe(uint64_t now, bool txc, bool tx_ctl, uint8_t txd);
+    // bytes of the frame now at the transmit pins, preamble and SFD included, or 0 between frames
+    size_t transmit_progress() const { return in_frame_ ? rebuilt_.size() : 0; }
 
     // frame and the time of its last byte at the pins
     std::function<void(const Bytes&, uint64_t)> on_receive;

@@ -222,6 +222,8 @@ std::vector<RunnerTest> short_tests() {
     list.push_back(make("slow_read_short_rto", [] { return slow_read_config(base_config()); }, slow_read_short_rto));
     list.push_back(make("short_rto_relock", [] { return relock_config(base_config()); }, short_rto_relock));
     list.push_back(make("wire_sustained_small", [] { return sustained_config(base_config()); }, wire_sustained_small));
+    list.push_back(make("gtx_reset_lost_frames", base_config, gtx_reset_lost_frames));
+    list.push_back(make("link_losses_16", [] { return link_losses_config(base_config()); }, link_losses_16));
     add_link_cases(list, make, base_config());
     add_queue_cases(list, make, base_config());
 

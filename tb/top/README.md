@@ -66,7 +66,7 @@ The scoreboard needs the records that enter and leave the transport core. The in
 | `mon_buf_valid`, `mon_buf` | 1, 43 | receive buffer made available to the inbound engine: size [42:19], buffer handle [18:3], queue [2:0] |
 | `mon_cq_valid`, `mon_cq_port`, `mon_cq` | 1, 2, 208 | control-queue write |
 | `mon_tx_valid`, `mon_tx_port`, `mon_tx`, `mon_tx_slot` | 1, 2, 64, 11 | data-frame send request of a port: flags [63:56], peer [55:48], RPC id [47:16], packet index [15:0], and its outbound slot |
-| `mon_dep_valid`, `mon_dep` | 1, 11 | departure of a data frame, with its slot, in the cycle the outbound engine takes it |
+| `mon_dep_valid`, `mon_dep`, `mon_dep_lost` | 1, 11, 1 | departure or loss of a data frame, with its slot, in the cycle the outbound engine takes it. `mon_dep_lost` is asserted for a frame that its port lost in a transmit reset |
 | `mon_slot_valid`, `mon_slot` | 1, 51 | descriptor taken by the outbound engine: RPC id [50:19], peer [18:11], slot [10:0] |
 | `mon_rej_valid` | 1 | descriptor ended with TX_ERR before it was given a slot |
 | `mon_ts_valid`, `mon_ts` | 1, 30 | update taken by the transmit scheduler from its queue (`transmit_updates`): eligible [29], remaining packets [28:13], port [12:11], slot [10:0] |
@@ -82,7 +82,7 @@ The model has no pipeline, so each input is given to it at the cycle the RTL's e
 | DATA event, buffer, link state | at its monitor cycle | |
 | ACK event | 9 cycles after `mon_ev` | engine take 9 cycles after `mon_ev` in every case |
 | send request | 14 cycles before `mon_tx` | engine take of a send that yields a packet 14 cycles before `mon_tx` |
-| departure | at its monitor cycle, for the RPC that the slot's latest `mon_tx` named | `mon_dep_valid` is the engine's take |
+| departure or loss | at its monitor cycle, for the RPC that the slot's latest `mon_tx` named, as `depart` or with `mon_dep_lost` as `lose` | `mon_dep_valid` is the engine's take |
 | descriptor | at the `mon_ts` of its slot's first update, or at its `mon_rej` | `mon_ts` 15 cycles after `mon_slot` in every case, and 25 to 28 cycles after `mon_sub` in the short cases and at most 39 in the full-length runs (`runs/scoreboard_take`) |
 
 The descriptor's path to the transmit scheduler is not fixed, because its lookup insert waits behind acknowledgment lookups, the engine spaces submissions 12 cycles apart and the update can queue behind others. The scoreboard therefore follows each descriptor through the RTL with these rules, and a descriptor that breaks one fails the test:
@@ -113,6 +113,8 @@ An entry that the model queues while it takes a DATA event, or within 24 core cy
 | `slow_read_short_rto` | the same checks for three one-packet messages a port at an RTO of 12 ticks with a 20 µs memory round trip |
 | `short_rto_relock` | the same checks at the default RTO for 12 full-size one-packet messages a port, with the host's forwarded clock stopped for 3 µs, starting 30 µs after every port has sent. HL_RETRAINS must show that the NIC's receiver trained again |
 | `wire_sustained_small` | 400 one-packet messages of 1 to 16 bytes a port, one SQ doorbell a queue, submission rings of 512 and completion rings of 1,024 entries, CQ_CONSUMER every 32 completions, peers that grant 128 packets and answer after a hold of 1 µs: every transmit wire at line rate over 250 µs that start 20 µs after every port has sent. The share of each wire is noted for every 20 µs |
+| `gtx_reset_lost_frames` | three one-packet messages of 1,449 to 1,456 bytes for each of the four peers, all on queue 0 with one doorbell, and RESET.GTX while a frame is more than 200 bytes into every transmit wire: STATUS still shows every port up and LINK_LOSS does not move, at least one frame reaches a PHY cut, every RPC ends once with TX_DONE within 300 µs of the reset, and OUT_TIMEOUT moves by exactly the number of RPCs whose first good frame at the pins is a timeout resend, which must be at least the number of cut frames |
+| `link_losses_16` | RTO of 250 ticks, RETRY_LIMIT 2 and one 1,456-byte message for port 0's peer. Port 0's link goes down for 0.5 µs while the frame is more than 200 bytes into the wire, and again each time STATUS shows the port back, 16 times in all, so a count of losses kept in 4 bits would wrap: LINK_LOSS moves by 16, the frame reaches the PHY cut, OUT_TIMEOUT moves by 1, and the RPC's first good frame is its timeout resend, which completes it within RTO + 1 tick + 50 µs of the cut frame's start |
 | `train_after_zero_lanes` | after reset the host holds all ten lanes at 0 for 200 µs with its forwarded clock running, then sends TRAIN flits: the NIC receiver must lock within 111,616 receive-clock cycles (744 µs) of the first TRAIN flit, two training attempts at their longest. The lanes have no jitter |
 | `train_after_idle_flits` | the same with random unsequenced IDLE flits for the 200 µs |
 | `stale_completion_four_resets` | the host holds the completion of queue 0's first descriptor read (3,000 bytes to peer 1) across four core resets, each confirmed by an ID read, and answers it ahead of the read of a new descriptor (2,000 bytes to peer 2) in a submission ring 4 KiB further on, as soon as that read is seen or 20 µs after its doorbell: HL_STALE_COMPLETIONS must read 1, no peer may receive a frame of the old message, its buffer must not be read after the resets, and the new message must reach peer 2 |
@@ -173,6 +175,7 @@ A test is a name, a `BenchConfig` and a body that runs against a `TopBench` that
 | `run_for(ps)`, `run_until(done, timeout)`, `run_cycles(n)` | advance time |
 | `read_register(address)`, `write_register(address, value)` | register access over the host link |
 | `phys[p]->set_link(up)`, `phys[p]->stop_clock(stopped)` | link loss |
+| `phys[p]->transmit_progress()` | bytes of the frame now at a port's transmit pins, preamble included, for a fault in mid-frame |
 | `host->corrupt_outgoing(n)`, `host->stop_clock(now, ps)`, `host->retrain_host()` | host-link faults |
 | `config.link.lead_in`, `config.link.lead_in_end_ps` | lanes held at 0 or random unsequenced IDLE flits before the host's first TRAIN flit |
 | `host->hold_read`, `host->release_reads(now)` | keep the completions of chosen memory reads, then answer them ahead of every read still due |
@@ -237,7 +240,7 @@ Two scenario lines at the same cycle or one cycle apart on one port land a frame
 Two gaps remain between the model's order and the RTL's. No short case meets either of them with the present send timing, but a case that does fails:
 
 * The model expires an outbound RPC at the start of its tick, and its resend is ready for the next send at once. The RTL's engine takes the expiry a few cycles into the tick, behind the wheel walk and any send or acknowledgment, and needs its 14-cycle pipeline before the resend queue has the probe. A send request that the engine takes in that window differs between the two (`stalls`, expiry taken at cycle 32888 after a send taken at 32885). The scoreboard cannot shift the model's expiries alone, because the arm of each timer must stay in the tick that the RTL uses. A model option that delays outbound expiries by a given number of cycles would close this gap.
-* `mon_tx` shows only the packets that the port takes. A packet that the engine sent and the port then dropped because the port went down in the 14 cycles since the serve (`hv_core_tx_send`, `tx_dropped`) never reaches the model, although the engine has advanced the RPC and re-armed its timer (`reset_port3`, engine take at 30367, port down at 30381). To close it, `mon_tx_valid` in `rtl/core/hv_core_tx_send.v` must also be asserted for a dropped packet (`tx_valid & ~port_up[tx_port]`). The scoreboard already gives the model that send 14 cycles before `mon_tx`, when its link is still up.
+* A packet that the engine sends for a port whose link went down after the serve is fetched and handed to the port, which drops it, and `mon_tx` shows it like any other. The scoreboard gives the model its send at the engine's take, where the model's `pull` refuses a port whose link is already down, so such an RTL send would stay unmatched. No case was seen to hit this.
 
 The timer cases see an expiry only through OUT_TIMEOUT and the payload read of its resend. A counted expiry whose resend is dropped before it is read, as in `short_rto_relock`, shows in the counters only, so the bench cannot name its RPC or time it.
 
