@@ -5,7 +5,7 @@ Havelock NIC design review
 The plan was reviewed against the requirements alone, by working concrete cases
 through it step by step and recomputing its budgets. Each row below is a fault
 shown with its failing case. Rows R1 to R14 were found in the plan
-(Havelock NIC architecture) before any design work. Rows S1 to S34 were found
+(Havelock NIC architecture) before any design work. Rows S1 to S35 were found
 later, in the plan as fixed and in the units as they were built and integrated.
 No row was settled by easing a requirement.
 
@@ -561,9 +561,29 @@ the Murphi models are in ``formal/`` and run with ``make model``.
        48 such RPCs gave OUT_TIMEOUT 4.
      - major
      - The engine counts each RPC's packets between send and departure, and
-       no expiry counts while one is held on a port whose link is up. A link
-       loss voids the count (Sender).
+       no expiry counts while one is held on a port whose link is up. A frame
+       that its port loses is reported to the engine as a loss (Sender, S35).
      - top-level ``short_rto_departure``, ``slow_read_short_rto``,
        ``short_rto_relock``; ``outbound-test`` (``departure_rearms``);
        ``cmodel-test`` (``expiry_waits_for_departure``)
      - passes (``runs/expiry_in_nic``)
+   * - S35
+     - RESET.GTX in mid-traffic lost the frames in every port's transmit
+       memory without a link loss, and the held counts were voided only by a
+       loss of link, so each lost packet stayed held and every expiry of its
+       RPC was only re-armed. Of 12 one-packet RPCs, the 6 whose frames were
+       lost never completed. With 16 losses of link within one RTO, the
+       4-bit count of a port's losses came round and a void count read as
+       valid again, with the same result.
+     - critical
+     - Every frame that a port loses in a reset of its transmit path, or
+       drops because it was handed over during one, is reported to the
+       outbound engine as a loss, which only takes it off the held packets.
+       Every send that gives a packet is counted, and the engine keeps no
+       count of a port's losses (Sender, Sends).
+     - top-level ``gtx_reset_lost_frames``, ``link_losses_16``;
+       ``outbound-test`` (``loss_keeps_timer``, ``send_while_port_down``,
+       ``port_falls``, ``departures_losses_mixed``); ``cmodel-test``
+       (``loss_leaves_the_timer``, ``link_losses_leave_held_packets``,
+       ``send_as_link_drops_is_held_until_lost``)
+     - passes (``runs/lost_frames``)
